@@ -1,0 +1,184 @@
+Data formats and arithmetic
+===========================
+
+This note fixes every format and every piece of arithmetic on which the RTL and the Python model must agree bit for bit. Everything else in the specification builds on it. All integers are two's complement where signed, ``>>>`` is an arithmetic (flooring) right shift and ``>>`` a logical one.
+
+Units and coordinates
+---------------------
+
+We use board-local coordinates throughout.
+
+* ``phi`` is 12 bits, unsigned, in units of 1/64 degree. Zero is 8 degrees below the start of the board's first sector, so the board's 40 degrees run from 512 to 3071 and the whole field covers 64 degrees.
+* ``z`` is 12 bits, unsigned, in units of 1/16 cm. Zero is at z = -120 cm, so the 240 cm of the barrel run from 0 to 3839. The centred value is ``zc = z - 1920``.
+* A phi bin is 0.125 degree, so ``bin = phi >> 3``. A z row is 1 cm, so ``row = z >> 4`` for 0 <= row < 240.
+
+Sector ``s`` (0 to 3) owns layer-2 phi from ``512 + 640*s`` to ``1151 + 640*s``. Its layer-1 and layer-3 window is the 128 bins starting at absolute bin ``40 + 80*s`` (3 degrees below the sector). The local bin of a layer-1 or layer-3 hit is ``bin - (40 + 80*s)`` and the hit belongs to sector ``s`` when that value is in 0 to 127.
+
+Hit word
+--------
+
+Every hit on the input links, in the hit lists and in the seeds is one 32-bit word.
+
+============  ======  ==========================================================
+Bits          Name    Meaning
+============  ======  ==========================================================
+31:30         layer   1, 2 or 3. Zero marks a pad word, which is never a hit.
+29:24         module  module number within the layer, indexing the module table
+23:12         phi     board-local phi, 1/64 degree
+11:0          z       board-local z, 1/16 cm
+============  ======  ==========================================================
+
+Module table and hit conversion
+-------------------------------
+
+The host loads one entry per (layer, module), 64 modules per layer. Each entry is a radius ratio in unsigned Q1.16 (18 bits), computed by the table generator from the module radius ``r`` in mm as ``round(R * 65536 / r)`` with round half away from zero, where ``R`` is 250, 375 or 525.
+
+* Layer 1 and layer 3 entries hold ``sigma = round(R_L * 65536 / r)``. The hit converter refers the hit's z to the nominal radius: ``zref = (zc * sigma) >>> 16``, then ``row = (zref + 1920) >>> 4``. A hit whose row falls outside 0 to 239 is not stored and counts as a z-range error.
+* Layer 2 entries hold two ratios, ``rho1 = round(250 * 65536 / r2)`` and ``rho3 = round(525 * 65536 / r2)``. Layer-2 hits keep their raw phi and z.
+
+A module entry of zero marks an absent module. Hits from it are dropped and counted.
+
+r-z projection
+--------------
+
+There are ``NZ0`` z0 bins of 2 cm (ten now, eleven after the change), with edges ``e_k = -16*NZ0 + 32*k`` for k = 0 to NZ0, in 1/16 cm. For a layer-2 hit with centred ``z2c`` and ratio ``rho_L`` the projection of edge k onto layer L is::
+
+    zp(L, k) = (z2c * rho_L + e_k * (65536 - rho_L)) >>> 16
+
+which is ``e_k + (z2c - e_k) * R_L / r2`` in fixed point. The products fit 18 x 18 multipliers, and ``e_k * (65536 - rho_L)`` steps by a constant with k, so the RTL may use adders for it as long as the sum is the same integer.
+
+The interval of z0 bin k on layer L is widened by a host-loaded margin ``M_L`` (1/16 cm) that covers the module-radius remainder and the vertex spread::
+
+    lo(L, k) = min(zp(L, k), zp(L, k+1)) - M_L
+    hi(L, k) = max(zp(L, k), zp(L, k+1)) + M_L
+    rlo(L, k) = (lo + 1920) >>> 4,   rhi(L, k) = (hi + 1920) >>> 4
+
+The band base row is ``base_L = min over k of rlo(L, k)``, a signed 9-bit value. Copy ``i`` of layer L (0 to ``NROW_L - 1``) is read at absolute row ``base_L + i``, and a row outside 0 to 239 reads as all zeros. The row set of bin k is the mask of copies ``i`` with ``rlo <= base_L + i <= rhi``. A row above the last copy is lost. The hit then counts once as a band clip, which the table generator makes impossible for any table that it accepts.
+
+Copies: ``NROW1 = 8`` and ``NROW3 = 10`` for ten z0 bins, and 9 and 11 for eleven.
+
+Pattern store
+-------------
+
+Each copy holds 240 rows of 8 chunks of 16 bits. Chunk ``c`` of row ``r`` holds local bins ``16*c`` to ``16*c + 15``, bit ``j`` of the chunk being bin ``16*c + j``. Each stored word is 18 bits: data in bits 15:0 and the epoch tag in bits 17:16. Even chunks live in one EBR and odd chunks in the other, both in 1K x 18 true dual-port mode, at word address ``row*4 + (c >> 1)``.
+
+* The epoch is a 2-bit counter that steps once per event slot. A word whose tag differs from the current epoch reads as zero.
+* A hit sets its bit by read-modify-write in every copy of its layer: ``data = (tag == epoch ? data : 0) | bit`` and ``tag = epoch``.
+* The scrub of event ``e`` zeroes each word that ``e`` wrote, through the same read-modify-write path, and only while the word's tag still equals ``e`` modulo 4. It must be finished before event ``e + 4`` writes its first hit.
+* After a core reset every word is zeroed with tag 0 before the first event is accepted, and the first event after the clear uses epoch 1.
+
+At most 256 hits per layer per sector are written per event. Later hits are dropped and counted, which bounds the scrub log.
+
+Windows
+-------
+
+For each layer-2 hit with phi ``p2`` in sector ``s`` the window of layer L starts at local bin::
+
+    start_L = ((p2 - W_L) >>> 3) - (40 + 80*s)
+
+where ``W_L`` (at most 192) is the host-loaded half-width in 1/64 degree. The window is 49 bits wide. Bit ``j`` is local bin ``start_L + j`` and reads as zero at 128 and above. The chunks read are ``start_L >> 4`` to ``(start_L >> 4) + 3``, chunks 8 and 9 reading as zero, and the residual shift is ``start_L & 15``.
+
+Roads and matches
+-----------------
+
+The road box is a fixed list of (a, b) pairs, 0 <= a, b < 49, ordered by a then b, which the table generator writes into the RTL as a generated package. Each road has a host-loaded enable. For each z0 bin k the windows of the copies in the row set are ORed, giving ``w1[k]`` and ``w3[k]``. Then::
+
+    fired[r][k] = enable[r] & w1[k][a_r] & w3[k][b_r]
+
+and road r matches when any bit of ``fired[r]`` is set. A match carries the layer-2 hit index, the road index, ``fired[r]``, and the copies that hold its bits: ``rows1[i] = copy1_i[a_r]`` and ``rows3[j] = copy3_j[b_r]``.
+
+Seed building
+-------------
+
+For a match the builder takes every pair of copies (i, j) such that ``rows1[i]`` and ``rows3[j]`` are set and some bin k with ``fired[k]`` set has both i and j in its row sets. Pairs are taken with i ascending, then j ascending. For each pair it takes every layer-1 hit in the hit list of absolute row ``base_1 + i`` whose local bin is ``start_1 + a``, in list order, and for each of those every layer-3 hit in the list of row ``base_3 + j`` with local bin ``start_3 + b``, in list order. Each gives one seed. A triplet cannot come twice, because a (road, pair) is visited once per layer-2 hit.
+
+The hit list of a row keeps the first four hits written to it in the event, in arrival order. Later hits still set their bit but are not listed, and count as row overflow.
+
+Seed word (112 bits), most significant first:
+
+========  =========================================================
+Bits      Meaning
+========  =========================================================
+111:108   lowest z0 bin k that has both copies of the pair and fired
+107:96    road index
+95:64     layer-1 hit word
+63:32     layer-2 hit word
+31:0      layer-3 hit word
+========  =========================================================
+
+Order and budget
+----------------
+
+Layer-2 hits are searched in hit list order, which is the merge order below. Up to 112 layer-2 hits per sector are listed and the rest are dropped and counted. Matches of one hit are taken in ascending road index, and seeds in the order above.
+
+The search is limited by a work budget of ``B = 176`` units, counted as follows. A layer-2 hit with no match costs one unit. A match costs one unit, or one per seed when it gives more than one. When the next unit would exceed the budget, the search stops. Whatever is left is not searched, the record is flagged as truncated, and the layer-2 hits that were not finished are counted. A record holds at most 64 seeds. Seeds beyond that are counted and not sent, but they still spend budget. The RTL must never be slower than this count, so its seeds do not depend on its pipeline.
+
+Merge order
+-----------
+
+Links are paired by layer: links 0 and 1 carry layer 1, links 2 and 3 layer 2, and links 4 and 5 layer 3. Each pair is merged into one lane in the order (hit index in the frame, link number), so hit n of the even link comes before hit n of the odd link, which comes before hit n+1 of the even link. The merger holds back the link that is ahead until the other has delivered its hit of the same index, its trailer, or is marked lost. A hit whose layer field differs from its lane's layer is dropped and counted as a format error. The lane order is the order in which hits are written into the pattern stores and hit lists, and the layer-2 list order.
+
+Link symbols and framing
+------------------------
+
+A link carries one 12-bit symbol per core cycle: three data pairs at 480 Mb/s, each sending 4 bits per 120 MHz cycle, plus a 240 MHz forwarded clock. Pair ``i`` carries symbol bits ``4*i+3`` down to ``4*i``, most significant first in time. Between frames the link sends the idle symbol ``0x333``, which is also the training pattern for bit alignment (nibble ``0011`` on every pair). At least 16 idle symbols separate two frames.
+
+Frames are built of blocks of eight symbols, which carry 96 bits or three 32-bit words. Word 0 is sent first and symbol 0 of a block carries its bits 95:84.
+
+Input frame:
+
+=========  ======================================================================
+Block      Words
+=========  ======================================================================
+header     ``0xB0C1A5E5``; event number (23:0) with link number (7:4) and flags (3:0) below it, as ``{event[23:0], link[3:0], flags[3:0]}``; ``{hit_count[15:0], 16'h0000}``
+hits       ``ceil(hit_count / 3)`` blocks of three hit words, padded with zero words
+trailer    ``0xE0F0A5E5``; ``{hit_count[15:0], 16'h0000}``; CRC
+=========  ======================================================================
+
+Output record:
+
+=========  ======================================================================
+Block      Words
+=========  ======================================================================
+header     ``0xB0C15EED``; ``{event[23:0], sector[1:0], flags[5:0]}``; ``{seed_count[7:0], 24'h000000}``
+seeds      ``seed_count`` seeds of ten symbols, each ``{8'h00, seed[111:0]}``
+trailer    ``0xE0F05EED``; counters word; CRC
+=========  ======================================================================
+
+The counters word is ``{seeds_over[7:0], l2_unsearched[7:0], row_overflow[7:0], l2_overflow[7:0]}``, each saturating at 255, for that sector and event.
+
+Record flags: bit 0 empty, bit 1 link lost, bit 2 missing mark, bit 3 truncated, bit 4 replay, bit 5 first event after a resynchronisation.
+
+The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion, over the bits of every word after the sync word and before the CRC word, most significant bit first. A 64-seed record is 8 + 640 + 8 = 656 symbols.
+
+Event timing
+------------
+
+Cycle 0 is the core cycle that samples the event's mark. Hits accepted by the binners up to cycle 720 belong to the event and later ones are dropped and counted as late. The search starts at cycle 724. The record's first symbol leaves the core at cycle ``L = 936``, and a 656-symbol record ends at cycle 1,592, before the next record at 1,896.
+
+Table registers
+---------------
+
+The tables sit on the 32-bit register bus at word addresses. Every table resets to the default set that the table generator writes into ``rtl/generated/``, so the board seeds without a host load.
+
+==============================  ==========================================================
+Address                         Contents
+==============================  ==========================================================
+``0x1000 + 64*(L-1) + m``       layer 1 and 3 modules: ``sigma`` in bits 17:0
+``0x1040 + m``                  layer 2 module ``m``: ``rho1`` in bits 17:0
+``0x10C0 + m``                  layer 2 module ``m``: ``rho3`` in bits 17:0
+``0x1100``, ``0x1101``          ``W_1``, ``W_3`` (8 bits each)
+``0x1102``, ``0x1103``          ``M_1``, ``M_3`` (8 bits each)
+``0x1110 + n``                  link ``n``: mask of the sectors that it feeds, bits 3:0
+``0x2000 + r/32``               road enables, bit ``r mod 32``
+==============================  ==========================================================
+
+Test vectors
+------------
+
+The model writes each case into ``tests/cases/<case>/``:
+
+* ``case.json``: the number of events, per-event mark times and flags (extra mark, missing mark, lost link, reset), link clock offsets in ppm, and the table set used.
+* ``link<N>.txt``: one line per event, ``<event> <symbols>``, with the frame as three-digit hex symbols separated by spaces, or ``<event> -`` when the link sends no frame.
+* ``record<S>.txt``: one line per event with the expected record in the same form.
+* ``tables.txt``: the register writes that load the tables, one ``<address> <data>`` pair of hex numbers a line.
