@@ -1,0 +1,111 @@
+import numpy as np
+
+from .geometry import NOMINAL_RADIUS
+
+MIN_PT = 2.0
+Z0_LIMIT_MM = 100.0
+D0_LIMIT_MM = 2.0
+
+
+def crossing(geometry, radius, phi0, inverse_radius, d0, z0, cot_theta):
+    """Phi (rad) and z (mm) where helices cross a cylinder of the given radius.
+
+    inverse_radius is the signed curvature q / Rc in 1/mm. A helix that does not
+    reach the radius gives NaN.
+    """
+    radius = np.asarray(radius, dtype=float)
+    charge = np.sign(inverse_radius)
+    charge = np.where(charge == 0, 1.0, charge)
+    curvature_radius = 1.0 / np.maximum(np.abs(inverse_radius), 1e-12)
+
+    # Helix centre, to the right of the direction of flight for positive charge
+    start_x = -d0 * np.sin(phi0)
+    start_y = d0 * np.cos(phi0)
+    centre_x = start_x + charge * curvature_radius * np.sin(phi0)
+    centre_y = start_y - charge * curvature_radius * np.cos(phi0)
+    centre_distance = np.hypot(centre_x, centre_y)
+    centre_angle = np.arctan2(centre_y, centre_x)
+
+    cosine = (radius**2 + centre_distance**2 - curvature_radius**2) / (2 * radius * centre_distance)
+    reachable = np.abs(cosine) <= 1.0
+    opening = np.arccos(np.clip(cosine, -1.0, 1.0))
+
+    # Outgoing branch is the one nearer the small-radius estimate
+    estimate = phi0 - charge * np.arcsin(np.clip(radius / (2 * curvature_radius), -1, 1))
+    first = centre_angle + opening
+    second = centre_angle - opening
+    distance_first = np.abs(np.angle(np.exp(1j * (first - estimate))))
+    distance_second = np.abs(np.angle(np.exp(1j * (second - estimate))))
+    phi = np.where(distance_first <= distance_second, first, second)
+
+    chord = np.hypot(radius * np.cos(phi) - start_x, radius * np.sin(phi) - start_y)
+    arc = 2 * curvature_radius * np.arcsin(np.clip(chord / (2 * curvature_radius), -1, 1))
+    z = z0 + arc * cot_theta
+    phi = np.where(reachable, phi, np.nan)
+    z = np.where(reachable, z, np.nan)
+    return phi, z
+
+
+def to_phi_units(phi):
+    return np.floor(np.degrees(phi) * 64.0)
+
+
+def to_z_units(z):
+    return np.floor(z * 1.6 + 1920.0)
+
+
+def layer_hits(geometry, layer, phi0, inverse_radius, d0, z0, cot_theta):
+    """Module, phi and z words of each helix on one layer, -1 where there is no hit."""
+    count = len(phi0)
+    radii = np.array([r if r is not None else np.nan for r in geometry.radii[layer]])
+    width = geometry.module_phi_width
+
+    phi, z = crossing(geometry, np.full(count, NOMINAL_RADIUS[layer]), phi0, inverse_radius, d0, z0, cot_theta)
+    module = np.floor(np.nan_to_num(to_phi_units(phi), nan=-1) / width).astype(int)
+
+    # Two passes settle the module at the staggered radius
+    for _ in range(2):
+        valid = (module >= 0) & (module < len(radii))
+        radius = np.where(valid, radii[np.clip(module, 0, len(radii) - 1)], np.nan)
+        phi, z = crossing(geometry, np.nan_to_num(radius, nan=NOMINAL_RADIUS[layer]), phi0, inverse_radius, d0, z0, cot_theta)
+        phi = np.where(np.isnan(radius), np.nan, phi)
+        new_module = np.floor(np.nan_to_num(to_phi_units(phi), nan=-1) / width).astype(int)
+        module = np.where(np.isnan(radius), -1, new_module)
+
+    phi_units = to_phi_units(phi)
+    z_units = to_z_units(z)
+    valid = (~np.isnan(phi_units) & ~np.isnan(z_units) & (module >= 0) & (module < len(radii)))
+    valid &= np.nan_to_num(phi_units, nan=-1) >= 0
+    valid &= np.nan_to_num(phi_units, nan=1e9) < 4096
+    valid &= np.nan_to_num(z_units, nan=-1) >= 0
+    valid &= np.nan_to_num(z_units, nan=1e9) < 3840
+    safe_module = np.clip(module, 0, len(radii) - 1)
+    valid &= ~np.isnan(radii[safe_module])
+    valid &= (np.nan_to_num(phi_units, nan=-1) // width) == module
+    phi_units = np.where(valid, phi_units, -1).astype(int)
+    z_units = np.where(valid, z_units, -1).astype(int)
+    module = np.where(valid, module, -1)
+    return module, phi_units, z_units
+
+
+def sample_tracks(rng, count, phi_low, phi_high, geometry):
+    """Helices whose layer-2 hit lands uniformly in board phi [phi_low, phi_high)."""
+    inverse_pt = rng.uniform(0.0, 1.0 / MIN_PT, count)
+    inverse_pt = np.maximum(inverse_pt, 1e-4)
+    charge = rng.choice([-1.0, 1.0], count)
+    pt = 1.0 / inverse_pt
+    inverse_radius = charge / geometry.curvature_radius_mm(pt)
+    d0 = rng.uniform(-D0_LIMIT_MM, D0_LIMIT_MM, count)
+    z0 = rng.uniform(-Z0_LIMIT_MM, Z0_LIMIT_MM, count)
+    cot_theta = rng.uniform(-2.4, 2.4, count)
+    target = rng.uniform(phi_low, phi_high, count)
+
+    # Rotate each helix so that its layer-2 crossing sits at the target phi
+    target_rad = np.radians(target / 64.0)
+    module = np.clip((target // geometry.module_phi_width).astype(int), 0, 63)
+    radii = np.array([r if r is not None else np.nan for r in geometry.radii[2]])
+    radius = np.nan_to_num(radii[module], nan=NOMINAL_RADIUS[2])
+    phi_at_zero, _ = crossing(geometry, radius, np.zeros(count), inverse_radius, d0, z0, cot_theta)
+    phi0 = target_rad - phi_at_zero
+    return dict(pt=pt, charge=charge, inverse_radius=inverse_radius, d0=d0, z0=z0,
+                cot_theta=cot_theta, phi0=phi0)
