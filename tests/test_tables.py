@@ -1,0 +1,96 @@
+import copy
+import math
+
+import pytest
+
+from conftest import band_mask
+from tsf.geometry import default_geometry
+from tsf.tables import TableError, generate
+
+TRAINING = {"training_events": 20_000}
+NOMINAL = {1: 250, 2: 375, 3: 525}
+
+
+def rounded_ratio(radius_nominal, radius):
+    return int(math.floor(radius_nominal * 65536 / radius + 0.5))
+
+
+def geometry_with(layer, module, radius):
+    geometry = copy.deepcopy(default_geometry())
+    geometry.radii[layer][module] = radius
+    return geometry
+
+
+@pytest.fixture(scope="module")
+def default_tables():
+    return generate(default_geometry(), **TRAINING)
+
+
+# DEFAULT TABLES
+def test_module_entries_follow_the_radii(default_tables):
+    geometry = default_geometry()
+    for module in range(64):
+        for layer, name in [(1, "sigma1"), (3, "sigma3")]:
+            radius = geometry.radii[layer][module]
+            expected = 0 if radius is None else rounded_ratio(NOMINAL[layer], radius)
+            assert getattr(default_tables, name)[module] == expected
+        radius = geometry.radii[2][module]
+        for nominal, name in [(250, "rho1"), (525, "rho3")]:
+            expected = 0 if radius is None else rounded_ratio(nominal, radius)
+            assert getattr(default_tables, name)[module] == expected
+
+
+def test_windows_and_roads_fit(default_tables):
+    assert 0 < default_tables.W1 <= 192 and 0 < default_tables.W3 <= 192
+    roads = list(default_tables.roads)
+    assert roads == sorted(roads)
+    assert len(set(roads)) == len(roads)
+    assert all(0 <= a < 49 and 0 <= b < 49 for a, b in roads)
+    assert len(default_tables.enables) == len(roads)
+
+
+def test_accepted_tables_never_clip_a_band(default_tables):
+    for rho1, rho3 in set(zip(default_tables.rho1, default_tables.rho3)):
+        if rho1 == 0:
+            continue
+        for z2c in range(-1920, 1920):
+            assert not band_mask(z2c, rho1, default_tables.M1, 10, 8)[2], (rho1, z2c)
+            assert not band_mask(z2c, rho3, default_tables.M3, 10, 10)[2], (rho3, z2c)
+
+
+def test_eleven_bins_fit_nine_and_eleven_copies():
+    tables = generate(default_geometry(), nz0=11, nrow1=9, nrow3=11, **TRAINING)
+    for rho1, rho3 in set(zip(tables.rho1, tables.rho3)):
+        if rho1 == 0:
+            continue
+        for z2c in range(-1920, 1920, 3):
+            assert not band_mask(z2c, rho1, tables.M1, 11, 9)[2]
+            assert not band_mask(z2c, rho3, tables.M3, 11, 11)[2]
+
+
+# REJECTED TABLES
+def test_table_error_is_a_value_error():
+    assert issubclass(TableError, ValueError)
+
+
+@pytest.mark.parametrize("radius", [340.0, 420.0])
+def test_layer2_module_out_of_band_range_is_rejected(radius):
+    with pytest.raises(TableError):
+        generate(geometry_with(2, 0, radius), **TRAINING)
+
+
+def test_band_overrun_at_340_mm_is_real():
+    rho3 = rounded_ratio(525, 340)
+    assert any(band_mask(z2c, rho3, 0, 10, 10)[2] for z2c in range(-1920, 1920))
+
+
+def test_ratio_over_18_bits_is_rejected():
+    with pytest.raises(TableError):
+        generate(geometry_with(1, 0, 60.0), **TRAINING)
+
+
+def test_window_over_192_is_rejected():
+    geometry = copy.deepcopy(default_geometry())
+    geometry.radii[3] = [None if radius is None else 700.0 for radius in geometry.radii[3]]
+    with pytest.raises(TableError):
+        generate(geometry, **TRAINING)
