@@ -143,11 +143,15 @@ def test_parse_output_record_round_trip():
     record = list(output_record(0x00F00D, 1, 0x09, seeds, COUNTERS))
     parsed = parse_output_record(record)
     values = parsed if isinstance(parsed, dict) else vars(parsed)
-    assert values["event_number"] == 0x00F00D
+    assert values["event"] == 0x00F00D
     assert values["sector"] == 1
     assert values["flags"] == 0x09
     assert list(values["seeds"]) == seeds
     assert dict(values["counters"]) == COUNTERS
+    assert values["crc_ok"]
+
+    record[20] ^= 0x010
+    assert not parse_output_record(record)["crc_ok"]
 
 
 def test_symbol_bits_first_in_time():

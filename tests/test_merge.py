@@ -7,17 +7,7 @@ def hits(layer, link, count):
 
 
 def lanes_of(result):
-    if isinstance(result, tuple):
-        return list(result[0])
-    if hasattr(result, "lanes"):
-        return list(result.lanes)
-    return list(result)
-
-
-def format_errors(result):
-    if isinstance(result, tuple):
-        return result[1]
-    return result.format_errors
+    return [list(lane) for lane in result]
 
 
 def link_set(**filled):
@@ -65,6 +55,7 @@ def test_lost_link_is_not_waited_for():
 def test_wrong_layer_is_dropped_and_counted():
     good = hits(2, 2, 2)
     stray = make_hit(3, 2, 900, 1000)
-    result = merge_lanes(link_set(link2=[good[0], stray, good[1]]))
+    counters = {}
+    result = merge_lanes(link_set(link2=[good[0], stray, good[1]]), counters=counters)
     assert lanes_of(result)[1] == good
-    assert format_errors(result) == 1
+    assert counters["format_error"] == 1
