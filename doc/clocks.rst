@@ -1,0 +1,94 @@
+Clocks, crossings and resets
+============================
+
+The board has two clock sources. The 40 MHz timing reference drives the core PLL, which gives the 240 MHz output edge clock and, through CLKDIVF, the 120 MHz core clock. The local 25 MHz oscillator drives the system PLL, which gives the 125 MHz clocks of the register bus, the SDRAM and the MAC. Each input link brings its own forwarded 240 MHz clock. Pins, banks and the placement of the PLLs and edge clocks are in the pin and bank plan.
+
+Clocks
+------
+
+=====================  ============================================  =====  ========================================
+Clock                  Source                                        MHz    Use
+=====================  ============================================  =====  ========================================
+``ref_clk``            timing reference pin                          40     core PLL reference, launches the mark
+``clk_edge``           core PLL CLKOP through ECLKSYNCB              240    ODDRX2F edge clock of the output links
+``clk_core``           CLKDIVF /2 of ``clk_edge``                    120    datapath, output link SCLK, PLL feedback
+``link_in_clk[5:0]``   forwarded clock pins                          240    IDDRX1F capture, symbol FIFO write
+``clk_sys``            system PLL from the 25 MHz oscillator         125    register bus, SDRAM controller, MAC transmit
+``clk_sdram``          system PLL, phase-shifted                     125    SDRAM clock pin only
+``clk_tx90``           system PLL, 90 degrees                        125    RGMII transmit clock pin only
+``rgmii_rxc``          RGMII receive clock pin                       125    MAC receive
+=====================  ============================================  =====  ========================================
+
+The core PLL takes its feedback from ``clk_core`` (the CLKDIVF output) and not from CLKOP. With CLKOP feedback the divider could start on either of two 240 MHz edges after a lock, and the record start would move by 4.17 ns between locks. With the divided clock in the loop, the PLL aligns ``clk_core`` itself to the reference, so only one phase exists and the mark is sampled in the same core cycle after every lock.
+
+``clk_sdram`` and ``clk_tx90`` drive only their pins. Data to the SDRAM and the PHY is launched by ``clk_sys``, so neither is a crossing. The 240 MHz edge clock and the core clock meet only inside the ODDRX2F gearboxes, which take both from the same PLL and CLKDIVF.
+
+Crossings
+---------
+
+Every crossing is one of three kinds: a gray-pointer FIFO, a request and acknowledge handshake, or a two-flop synchronizer on a signal that is quasi-static. A FIFO is reset on both sides whenever either side is reset. The bound column gives the largest routed delay that the crossing tolerates, which the release checks in the routed design.
+
+===================================  ============================  ==============  ==================================
+Crossing                             From, to                      Kind            Bound
+===================================  ============================  ==============  ==================================
+Link symbols, 16 entries, per link   ``link_in_clk[n]``, core      gray FIFO       pointer bits 4.17 ns
+Register and table access            ``clk_sys``, core, and back   handshake       data 8.0 ns, held until acknowledged
+Spy data, 4 EBRs                     core, ``clk_sys``             gray FIFO       pointer bits 8.0 ns
+Replay hits, 3 EBRs                  ``clk_sys``, core             gray FIFO       pointer bits 8.0 ns
+MAC receive                          ``rgmii_rxc``, ``clk_sys``    gray FIFO       pointer bits 8.0 ns
+PLL locks, link up, clock present    any, ``clk_sys`` or core      two flops       quasi-static, held 3 cycles or more
+Mode bits (replay, spy period)       ``clk_sys``, core             two flops       quasi-static, applied at a slot boundary
+Reset release, each domain           asynchronous, own clock       two flops       release only, assertion asynchronous
+Timing mark                          ``ref_clk``, core             synchronous     setup and hold at the I/O register
+===================================  ============================  ==============  ==================================
+
+The pointer bound is one period of the faster clock of the pair, so that at most one pointer bit can be in flight at a sampling edge. The mark is the only synchronous input. It is launched by the reference and captured in the I/O register of its pin by ``clk_core``, which the PLL locks to the reference. Its setup and hold budget, with the figures assumed for the timing system marked as such, is part of the pin and bank plan.
+
+The link symbol FIFO is elastic. The link clocks may differ from the core clock by a few hundred ppm, and the FIFO drops idle symbols when it runs full, never frame symbols. At least 16 idle symbols separate two frames, which leaves room for the correction.
+
+Resets
+------
+
+Each clock is its own reset domain. A reset is asserted asynchronously and released synchronously on its own clock. No port accepts a transfer while the logic behind it is in reset, and a transfer in the first cycle after a reset ends is accepted and handled normally.
+
+=============  ===================================  ==================================================================
+Domain         Reset by                             What the reset does
+=============  ===================================  ==================================================================
+Core           core PLL unlocked, host command      Flywheel to search, event counters cleared, stores cleared (480
+                                                    cycles, ``ready`` low), tables back to their defaults, link frame
+                                                    parsers and lane merges cleared, seed units emptied. Output links
+                                                    send idle symbols. Core register accesses return an error at once.
+                                                    Link and spy FIFOs are reset on both sides, and the spy writer
+                                                    closes its open record as truncated.
+Link ``n``     its clock absent, retraining         Capture logic and delay training restart, the link symbol FIFO is
+                                                    reset on both sides, and the link is down until it is aligned again.
+System         system PLL unlocked, power-up        Register bus, SDRAM controller, spy and replay state, MAC transmit.
+                                                    The boot number changes. Replay mode returns to live at the next
+                                                    slot boundary. The core keeps running.
+MAC receive    ``rgmii_rxc`` absent                 Receive FIFO reset on both sides, the frame in flight is dropped.
+=============  ===================================  ==================================================================
+
+The system domain never depends on the reference or on any link, so register access and spy readout stay up through the loss of either.
+
+The tables return to their defaults on a core reset, as the "Data formats and arithmetic" note requires. After a loss of the reference the board therefore resumes seeding on the default tables, and the host must reload its own tables. The status register shows when the tables are at their defaults. This is listed as an open finding in the design review.
+
+Loss and recovery
+-----------------
+
+The datapath must resume within 100 us of a link's return or of the core PLL relocking, with no host action.
+
+When a link is lost (no symbols or no alignment for about 1 us) its ``link up`` falls. From the next slot on, every sector that the link feeds in the link-to-sector map sends flagged empty records, and the other sectors run on. When the clock and data return, the link retrains on the idle pattern, aligns its words in the core domain and rejoins at the next frame whose event number matches its slot.
+
+When the reference is lost, the core PLL unlocks and the core domain is held in reset. The output links send idle symbols, so no record is sent for slots that the board could not time. When the PLL relocks, the core reset is released, the stores are cleared and the flywheel acquires the mark again with the event number from the links.
+
+=================================================  ==========  =========================================
+Step after the relock                              Budget      Note
+=================================================  ==========  =========================================
+Core reset release after lock                      under 1 us  synchronizer and reset sequencing
+Store clear                                        4 us        480 cycles, runs while the flywheel searches
+Flywheel acquisition, two marks 960 cycles apart   16 us       at most two slot periods
+First record after the locking mark                7.8 us      ``L``
+Total                                              25 us       against 100 us
+=================================================  ==========  =========================================
+
+For a returning link, the same 100 us must cover training, word alignment and the wait for the next frame (8 us), which leaves 92 us for training and alignment.
