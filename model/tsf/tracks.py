@@ -55,36 +55,37 @@ def to_z_units(z):
 
 
 def layer_hits(geometry, layer, phi0, inverse_radius, d0, z0, cot_theta):
-    """Module, phi and z words of each helix on one layer, -1 where there is no hit."""
+    """Module, phi and z words of each helix on one layer, -1 where there is no hit.
+
+    A helix is tried against the module under its nominal-radius crossing and both
+    neighbours, and hits the innermost module whose own phi range holds its crossing.
+    """
     count = len(phi0)
     radii = np.array([r if r is not None else np.nan for r in geometry.radii[layer]])
     width = geometry.module_phi_width
+    args = (phi0, inverse_radius, d0, z0, cot_theta)
 
-    phi, z = crossing(geometry, np.full(count, NOMINAL_RADIUS[layer]), phi0, inverse_radius, d0, z0, cot_theta)
-    module = np.floor(np.nan_to_num(to_phi_units(phi), nan=-1) / width).astype(int)
+    phi, _ = crossing(geometry, np.full(count, NOMINAL_RADIUS[layer]), *args)
+    centre = np.floor(np.nan_to_num(to_phi_units(phi), nan=-10 * width) / width).astype(int)
 
-    # Two passes settle the module at the staggered radius
-    for _ in range(2):
-        valid = (module >= 0) & (module < len(radii))
-        radius = np.where(valid, radii[np.clip(module, 0, len(radii) - 1)], np.nan)
-        phi, z = crossing(geometry, np.nan_to_num(radius, nan=NOMINAL_RADIUS[layer]), phi0, inverse_radius, d0, z0, cot_theta)
-        phi = np.where(np.isnan(radius), np.nan, phi)
-        new_module = np.floor(np.nan_to_num(to_phi_units(phi), nan=-1) / width).astype(int)
-        module = np.where(np.isnan(radius), -1, new_module)
-
-    phi_units = to_phi_units(phi)
-    z_units = to_z_units(z)
-    valid = (~np.isnan(phi_units) & ~np.isnan(z_units) & (module >= 0) & (module < len(radii)))
-    valid &= np.nan_to_num(phi_units, nan=-1) >= 0
-    valid &= np.nan_to_num(phi_units, nan=1e9) < 4096
-    valid &= np.nan_to_num(z_units, nan=-1) >= 0
-    valid &= np.nan_to_num(z_units, nan=1e9) < 3840
-    safe_module = np.clip(module, 0, len(radii) - 1)
-    valid &= ~np.isnan(radii[safe_module])
-    valid &= (np.nan_to_num(phi_units, nan=-1) // width) == module
-    phi_units = np.where(valid, phi_units, -1).astype(int)
-    z_units = np.where(valid, z_units, -1).astype(int)
-    module = np.where(valid, module, -1)
+    module = np.full(count, -1)
+    best_radius = np.full(count, np.inf)
+    phi_units = np.full(count, -1)
+    z_units = np.full(count, -1)
+    for step in (-1, 0, 1):
+        candidate = centre + step
+        inside = (candidate >= 0) & (candidate < len(radii))
+        radius = np.where(inside, radii[np.clip(candidate, 0, len(radii) - 1)], np.nan)
+        present = ~np.isnan(radius)
+        phi, z = crossing(geometry, np.where(present, radius, NOMINAL_RADIUS[layer]), *args)
+        p = np.nan_to_num(to_phi_units(phi), nan=-1e9)
+        q = np.nan_to_num(to_z_units(z), nan=-1e9)
+        good = present & (np.floor(p / width) == candidate) & (p >= 0) & (p < 4096) & (q >= 0) & (q < 3840)
+        better = good & (np.where(present, radius, np.inf) < best_radius)
+        module = np.where(better, candidate, module)
+        best_radius = np.where(better, radius, best_radius)
+        phi_units = np.where(better, p, phi_units).astype(int)
+        z_units = np.where(better, q, z_units).astype(int)
     return module, phi_units, z_units
 
 

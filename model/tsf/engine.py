@@ -1,0 +1,244 @@
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import arith
+from .hits import local_bin, unpack_hit
+
+WINDOW = 49
+ROWS = 240
+BINS = 128
+MAX_L2 = 112
+MAX_SEEDS = 64
+MAX_LAYER_HITS = 256
+ROW_LIST_DEPTH = 4
+WORK_BUDGET = 176
+FLAG_TRUNCATED = 3
+
+
+@dataclass
+class Match:
+    l2_index: int
+    l2_word: int
+    road: int
+    a: int
+    b: int
+    fired: int
+    rows1: int
+    rows3: int
+    rowsets1: list
+    rowsets3: list
+    base1: int
+    base3: int
+    start1: int
+    start3: int
+    seeds: int = 0
+
+
+@dataclass
+class SectorResult:
+    sector: int
+    seeds: list = field(default_factory=list)
+    counters: dict = field(default_factory=dict)
+    flags: int = 0
+    matches: list = field(default_factory=list)
+    work: int = 0
+    layer2: list = field(default_factory=list)
+
+
+class LayerStore:
+    """Bit pattern of one layer with the per-row hit lists; every copy holds the same bits."""
+
+    def __init__(self):
+        self.bits = np.zeros((ROWS, BINS + 64), dtype=bool)
+        self.lists = {}
+        self.written = 0
+
+    def add(self, row, bin_, word, counters):
+        self.bits[row, bin_] = True
+        entries = self.lists.setdefault(row, [])
+        if len(entries) < ROW_LIST_DEPTH:
+            entries.append((bin_, word))
+        else:
+            counters["row_overflow"] += 1
+
+    def window(self, row, start):
+        if not 0 <= row < ROWS:
+            return np.zeros(WINDOW, dtype=bool)
+        return self.bits[row, start:start + WINDOW].copy()
+
+    def listed(self, row, bin_):
+        return [word for b, word in self.lists.get(row, []) if b == bin_]
+
+
+def new_counters():
+    return {name: 0 for name in (
+        "seeds_over", "l2_unsearched", "row_overflow", "l2_overflow",
+        "format_error", "absent_module", "z_range", "layer_overflow", "band_clip")}
+
+
+def bin_layer(store, layer, words, sector, sigma, counters):
+    for word in words:
+        hit_layer, module, phi, z = unpack_hit(word)
+        if hit_layer != layer:
+            counters["format_error"] += 1
+            continue
+        if sigma[module] == 0:
+            counters["absent_module"] += 1
+            continue
+        bin_ = local_bin(phi, sector)
+        if not 0 <= bin_ < BINS:
+            continue
+        row = arith.layer_row(z, sigma[module])
+        if not 0 <= row < ROWS:
+            counters["z_range"] += 1
+            continue
+        if store.written >= MAX_LAYER_HITS:
+            counters["layer_overflow"] += 1
+            continue
+        store.written += 1
+        store.add(row, bin_, word, counters)
+
+
+def list_layer2(words, sector, tables, counters):
+    listed = []
+    low = 512 + 640 * sector
+    for word in words:
+        hit_layer, module, phi, z = unpack_hit(word)
+        if hit_layer != 2:
+            counters["format_error"] += 1
+            continue
+        if tables.rho1[module] == 0 or tables.rho3[module] == 0:
+            counters["absent_module"] += 1
+            continue
+        if not low <= phi < low + 640:
+            continue
+        if len(listed) >= MAX_L2:
+            counters["l2_overflow"] += 1
+            continue
+        listed.append(word)
+    return listed
+
+
+def road_arrays(tables):
+    a = np.array([r[0] for r in tables.roads], dtype=np.int64)
+    b = np.array([r[1] for r in tables.roads], dtype=np.int64)
+    enable = np.array([bool(e) for e in tables.enables], dtype=bool)
+    return a, b, enable
+
+
+def mask_bits(mask, count):
+    return np.array([(mask >> i) & 1 for i in range(count)], dtype=bool)
+
+
+def bits_mask(bits):
+    return sum(1 << i for i, bit in enumerate(bits) if bit)
+
+
+def run_sector(sector, lane_hits, tables, nz0=10, nrow1=8, nrow3=10):
+    counters = new_counters()
+    result = SectorResult(sector=sector, counters=counters)
+    stores = {1: LayerStore(), 3: LayerStore()}
+
+    # BINNING
+    bin_layer(stores[1], 1, lane_hits[0], sector, tables.sigma1, counters)
+    bin_layer(stores[3], 3, lane_hits[2], sector, tables.sigma3, counters)
+    layer2 = list_layer2(lane_hits[1], sector, tables, counters)
+    result.layer2 = layer2
+
+    road_a, road_b, road_enable = road_arrays(tables)
+    nrow = {1: nrow1, 3: nrow3}
+    used = 0
+    stopped = False
+
+    # SEARCH
+    for index, word in enumerate(layer2):
+        _, module, phi2, z2 = unpack_hit(word)
+        z2c = z2 - 1920
+        geometry = {}
+        for layer, rho, half_width, margin in ((1, tables.rho1[module], tables.W1, tables.M1),
+                                               (3, tables.rho3[module], tables.W3, tables.M3)):
+            base, rowsets, clipped = arith.band(z2c, rho, margin, nz0, nrow[layer])
+            start = arith.window_start(phi2, half_width, sector)
+            copies = np.array([stores[layer].window(base + i, start) for i in range(nrow[layer])])
+            member = np.array([mask_bits(m, nrow[layer]) for m in rowsets])
+            merged = (member[:, :, None] & copies[None, :, :]).any(axis=1)
+            geometry[layer] = (base, rowsets, start, copies, member, merged, clipped)
+        if geometry[1][6] or geometry[3][6]:
+            counters["band_clip"] += 1
+
+        merged1, merged3 = geometry[1][5], geometry[3][5]
+        fired_bits = merged1[:, road_a] & merged3[:, road_b] & road_enable[None, :]
+        matched = np.nonzero(fired_bits.any(axis=0))[0]
+
+        if len(matched) == 0:
+            if used + 1 > WORK_BUDGET:
+                stopped = True
+                counters["l2_unsearched"] = len(layer2) - index
+                break
+            used += 1
+            continue
+
+        for road in matched:
+            road = int(road)
+            a, b = int(road_a[road]), int(road_b[road])
+            base1, rowsets1, start1, copies1, member1 = geometry[1][:5]
+            base3, rowsets3, start3, copies3, member3 = geometry[3][:5]
+            fired = bits_mask(fired_bits[:, road])
+            rows1 = bits_mask(copies1[:, a])
+            rows3 = bits_mask(copies3[:, b])
+            match = Match(l2_index=index, l2_word=word, road=road, a=a, b=b, fired=fired,
+                          rows1=rows1, rows3=rows3, rowsets1=rowsets1, rowsets3=rowsets3,
+                          base1=base1, base3=base3, start1=start1, start3=start3)
+            seeds = build_seeds(match, stores, nz0, nrow1, nrow3)
+            match.seeds = len(seeds)
+            result.matches.append(match)
+
+            # One unit per match, or one per seed when there are several
+            if len(seeds) <= 1:
+                if used + 1 > WORK_BUDGET:
+                    stopped = True
+                    break
+                used += 1
+                emit = seeds
+            else:
+                room = WORK_BUDGET - used
+                emit = seeds[:room]
+                used += len(emit)
+                if len(emit) < len(seeds):
+                    stopped = True
+            for seed in emit:
+                if len(result.seeds) < MAX_SEEDS:
+                    result.seeds.append(seed)
+                else:
+                    counters["seeds_over"] += 1
+            if stopped:
+                break
+        if stopped:
+            counters["l2_unsearched"] = len(layer2) - index
+            break
+
+    result.work = used
+    if stopped:
+        result.flags |= 1 << FLAG_TRUNCATED
+    return result
+
+
+def build_seeds(match, stores, nz0, nrow1, nrow3):
+    seeds = []
+    for i in range(nrow1):
+        if not (match.rows1 >> i) & 1:
+            continue
+        for j in range(nrow3):
+            if not (match.rows3 >> j) & 1:
+                continue
+            bins = [k for k in range(nz0)
+                    if (match.fired >> k) & 1 and (match.rowsets1[k] >> i) & 1 and (match.rowsets3[k] >> j) & 1]
+            if not bins:
+                continue
+            hits1 = stores[1].listed(match.base1 + i, match.start1 + match.a)
+            hits3 = stores[3].listed(match.base3 + j, match.start3 + match.b)
+            for word1 in hits1:
+                for word3 in hits3:
+                    seeds.append((bins[0] << 108) | (match.road << 96) | (word1 << 64) | (match.l2_word << 32) | word3)
+    return seeds
