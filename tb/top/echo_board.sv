@@ -1,0 +1,167 @@
+// Pin-level stand-in that replays the expected records, used to show that the testbench catches faults.
+`timescale 1ns / 1ps
+
+module echo_board (
+  input  logic            ref_clk,
+  input  logic            mark,
+  input  logic [5:0]      link_clk,
+  input  logic [5:0][2:0] link_data,
+  output logic [3:0]      out_clk,
+  output logic [3:0][2:0] out_data
+);
+
+  localparam real HALF_BIT = 1000.0 / 480.0;
+
+  string  case_dir;
+  string  fault = "none";
+  int     first_mark = 0;
+  string  lines[4][$];
+
+  logic   core_clk = 1'b0;
+  logic   mark_sampled = 1'b0;
+  logic   mark_last = 1'b0;
+  int     marks = 0;
+  int     countdown[$];
+  int     sent = 0;
+  int     pending[4][$];
+
+  initial begin
+    int    fd;
+    string line;
+    if (!$value$plusargs("echo_dir=%s", case_dir)) $fatal(1, "echo_board: +echo_dir=<case> is required");
+    void'($value$plusargs("echo_first_mark=%d", first_mark));
+    void'($value$plusargs("echo_fault=%s", fault));
+    for (int s = 0; s < 4; s++) begin
+      fd = $fopen($sformatf("%s/record%0d.txt", case_dir, s), "r");
+      if (fd == 0) $fatal(1, "echo_board: cannot open records in %s", case_dir);
+      while ($fgets(line, fd) > 0) if (line.len() > 1) lines[s].push_back(line);
+      $fclose(fd);
+    end
+    out_clk = '0;
+    out_data = '0;
+  end
+
+  // Core clock in phase with the reference
+  always @(posedge ref_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      core_clk = 1'b1;
+      #(2.0 * HALF_BIT) core_clk = 1'b0;
+      if (k < 2) #(2.0 * HALF_BIT);
+    end
+  end
+
+  // Mark and record start
+  always @(posedge core_clk) begin
+    mark_sampled <= mark;
+    mark_last <= mark_sampled;
+    if (mark_sampled && !mark_last) begin
+      marks++;
+      if (marks > first_mark)
+        countdown.push_back(tsf_pkg::LATENCY - 1 + ((fault == "late" && marks > first_mark + 2) ? 1 : 0));
+    end
+    foreach (countdown[i]) countdown[i]--;
+    if (countdown.size() > 0 && countdown[0] == 0) begin
+      void'(countdown.pop_front());
+      for (int s = 0; s < 4; s++) load(s, sent);
+      sent++;
+    end
+  end
+
+  task automatic load(int sector, int index);
+    string line;
+    int    value = 0;
+    bit    in_number = 0;
+    int    split = 0;
+    int    first = pending[sector].size();
+    if (fault == "swap" && index == 2) index = 3;
+    else if (fault == "swap" && index == 3) index = 2;
+    if (index >= lines[sector].size()) return;
+    if (fault == "drop" && index == 2 && sector == 1) return;
+    line = lines[sector][index];
+    while (split < line.len() && line[split] != " ") split++;
+    for (int i = split; i <= line.len(); i++) begin
+      byte c = (i < line.len()) ? line[i] : " ";
+      if (c >= "0" && c <= "9") begin value = value * 16 + (int'(c) - "0"); in_number = 1; end
+      else if (c >= "a" && c <= "f") begin value = value * 16 + (int'(c) - "a" + 10); in_number = 1; end
+      else if (c >= "A" && c <= "F") begin value = value * 16 + (int'(c) - "A" + 10); in_number = 1; end
+      else begin
+        if (in_number) pending[sector].push_back(value);
+        value = 0; in_number = 0;
+      end
+    end
+    if (fault == "flip" && index == 1 && sector == 2 && pending[sector].size() > first + 12)
+      pending[sector][first + 12] ^= 1;
+  endtask
+
+  // Serializer, one symbol a core cycle
+  for (genvar s = 0; s < 4; s++) begin : serializer
+    always @(posedge core_clk) begin
+      automatic logic [11:0] symbol = (pending[s].size() > 0) ? 12'(pending[s].pop_front()) : tsf_pkg::IDLE_SYMBOL;
+      for (int b = 0; b < 4; b++) begin
+        out_clk[s] = (b % 2 == 0);
+        for (int i = 0; i < 3; i++) out_data[s][i] = symbol[4 * i + 3 - b];
+        if (b < 3) #(HALF_BIT);
+      end
+    end
+  end
+
+  // Input link capture, to check the testbench serializers
+  int frames_good[6];
+  int frames_bad[6];
+
+  for (genvar n = 0; n < 6; n++) begin : capture
+    initial begin
+      static logic [2:0][3:0] nibble = '0;
+      static int  bit_count = 0;
+      static bit  aligned = 0;
+      static int  length = 0;
+      logic [11:0] symbol;
+      logic [31:0] crc;
+      bit   bits[$];
+      frames_good[n] = 0;
+      frames_bad[n] = 0;
+      forever begin
+        @(link_clk[n]);
+        for (int i = 0; i < 3; i++) nibble[i] = {nibble[i][2:0], link_data[n][i]};
+        bit_count++;
+        if (!aligned) begin
+          if (!link_clk[n] && bit_count >= 4 && {nibble[2], nibble[1], nibble[0]} == tsf_pkg::IDLE_SYMBOL) begin
+            aligned = 1;
+            bit_count = 0;
+          end
+          continue;
+        end
+        if (bit_count < 4) continue;
+        bit_count = 0;
+        symbol = {nibble[2], nibble[1], nibble[0]};
+        if (bits.size() == 0 && symbol == tsf_pkg::IDLE_SYMBOL) continue;
+        for (int b = 11; b >= 0; b--) bits.push_back(symbol[b]);
+        if (bits.size() == 96) begin
+          logic [95:0] header;
+          foreach (bits[k]) header[95 - k] = bits[k];
+          length = 192 + 96 * ((int'(header[31:16]) + 2) / 3);
+          if (header[95:64] != tsf_pkg::SYNC_FRAME) begin
+            frames_bad[n]++;
+            bits.delete();
+            aligned = 0;
+          end
+        end
+        if (bits.size() > 0 && bits.size() == length) begin
+          automatic logic [31:0] sent = '0;
+          crc = 32'hFFFFFFFF;
+          for (int g = 32; g < length - 32; g++)
+            crc = (crc[31] ^ bits[g]) ? ({crc[30:0], 1'b0} ^ tsf_pkg::CRC_POLY) : {crc[30:0], 1'b0};
+          for (int g = length - 32; g < length; g++) sent = {sent[30:0], bits[g]};
+          if (sent == crc) frames_good[n]++;
+          else frames_bad[n]++;
+          bits.delete();
+        end
+      end
+    end
+  end
+
+  final
+    for (int n = 0; n < 6; n++)
+      $display("echo_board: link%0d %0d good frames, %0d bad frames", n, frames_good[n], frames_bad[n]);
+
+endmodule

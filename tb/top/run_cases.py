@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import subprocess
+import sys
+import time
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+LEAD_IN_MARKS = 5
+
+# name, case, scenario, schedule options, expected outcome
+SELFTEST = [
+    ("echo_clean", "standin", "normal", [], "pass", ""),
+    ("echo_crc_error", "standin", "crc_error", [], "pass", ""),
+    ("echo_flip", "standin", "normal", [], "fail", "flip"),
+    ("echo_late", "standin", "normal", [], "fail", "late"),
+    ("echo_drop", "standin", "normal", [], "fail", "drop"),
+    ("echo_swap", "standin", "normal", [], "fail", "swap"),
+]
+
+CI = [
+    ("short_frames", "ci", "normal", []),
+    ("crc_error", "directed", "crc_error", []),
+    ("link_loss", "directed", "link_loss", ["--link", "3"]),
+    ("ref_loss_in_phase", "directed", "ref_loss", ["--phase", "0"]),
+    ("ref_loss_half_period", "directed", "ref_loss", ["--phase", "12.5"]),
+    ("extra_mark", "directed", "extra_mark", []),
+    ("missing_mark", "directed", "missing_mark", []),
+    ("mark_shift", "directed", "mark_shift", []),
+]
+
+NOT_RUN = [
+    ("reset_system_alone", "the top has no pin or hook that resets the system domain alone"),
+    ("reset_rgmii_rx_alone", "the top has no pin or hook that resets the RGMII receive domain alone"),
+]
+
+
+def case_dir(name, build):
+    if name == "standin":
+        path = build / "cases" / "standin"
+        if not path.exists():
+            subprocess.run([sys.executable, str(HERE / "standin_case.py"), str(path)], check=True)
+        return path
+    committed = ROOT / "tests" / "cases" / name
+    if committed.is_dir():
+        return committed
+    generated = build / "cases" / name
+    if name == "directed":
+        command = [sys.executable, str(HERE / "directed_case.py"), str(generated)]
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError(f"cannot make the directed case: {result.stderr.strip() or result.stdout.strip()}")
+        return generated
+    raise RuntimeError(f"no case {name} in tests/cases")
+
+
+def run_one(name, case, scenario, options, simulator, build, extra):
+    folder = build / name
+    folder.mkdir(parents=True, exist_ok=True)
+    cases = case_dir(case, build)
+    schedule = folder / "schedule.txt"
+    command = [sys.executable, str(HERE / "schedule.py"), str(cases), str(schedule), "--scenario", scenario]
+    result = subprocess.run(command + options, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(result.stderr.strip() or "schedule.py failed")
+    command = [str(simulator), f"+schedule={schedule}", f"+case={name}"] + extra(cases)
+    with open(folder / "sim.log", "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=900)
+    text = (folder / "sim.log").read_text()
+    lines = [line for line in text.splitlines() if "ERROR" in line or line.startswith("tb_top:")]
+    return result.returncode, lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run top-level testbench cases and count the results.")
+    parser.add_argument("suite", choices=["selftest", "ci", "one"])
+    parser.add_argument("--simulator", type=pathlib.Path, required=True)
+    parser.add_argument("--build", type=pathlib.Path, required=True)
+    parser.add_argument("--case", default="ci")
+    parser.add_argument("--scenario", default="normal")
+    parser.add_argument("--option", action="append", default=[])
+    args = parser.parse_args()
+
+    if args.suite == "selftest":
+        runs = [(n, c, s, o, e, f) for n, c, s, o, e, f in SELFTEST]
+    elif args.suite == "ci":
+        runs = [(n, c, s, o, "pass", "") for n, c, s, o in CI]
+    else:
+        options = [word for option in args.option for word in option.split()]
+        runs = [(f"{args.case}-{args.scenario}", args.case, args.scenario, options, "pass", "")]
+
+    passed, failed = [], []
+    for name, case, scenario, options, expected, fault in runs:
+        started = time.monotonic()
+
+        def extra(cases):
+            if args.suite != "selftest":
+                return []
+            return [f"+echo_dir={cases}", f"+echo_first_mark={LEAD_IN_MARKS}", f"+echo_fault={fault or 'none'}"]
+
+        try:
+            code, lines = run_one(name, case, scenario, options, args.simulator, args.build, extra)
+        except (RuntimeError, OSError, subprocess.SubprocessError) as error:
+            failed.append(name)
+            print(f"FAIL {name}: not run: {error}")
+            continue
+        outcome = "pass" if code == 0 else "fail"
+        seconds = time.monotonic() - started
+        for line in lines[:8]:
+            print(f"  {line}")
+        if outcome == expected:
+            passed.append(name)
+            print(f"ok   {name} ({outcome} as expected, {seconds:.1f} s)")
+        else:
+            failed.append(name)
+            print(f"FAIL {name} ({outcome}, expected {expected}, {seconds:.1f} s, log {args.build / name / 'sim.log'})")
+
+    if args.suite == "ci":
+        for name, reason in NOT_RUN:
+            failed.append(name)
+            print(f"FAIL {name}: not run: {reason}")
+
+    print(f"tb-{args.suite}: {len(passed)} passed, {len(failed)} failed")
+    sys.exit(1 if failed or not passed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,228 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import pathlib
+import sys
+
+REF_PERIOD = 25.0
+SLOT = 320 * REF_PERIOD
+LEAD_IN_MARKS = 5
+FRAME_DELAY = 400.0
+RECOVERY = 100_000.0
+SYMBOL = 1000.0 / 120.0
+INPUT_ALLOWANCE = 720 * SYMBOL
+
+DEFAULT_PPM = [35.0, -20.0, 48.0, -41.0, 12.0, -30.0]
+DEFAULT_SWING = [6.0, 9.0, 4.0, 7.0, 10.0, 5.0]
+DEFAULT_SKEW = [0.00, 0.12, 0.25]
+
+FLAG_EMPTY = 0x01
+FLAG_LINK_LOST = 0x02
+FLAG_NO_MARK = 0x04
+
+
+class ScheduleError(Exception):
+    pass
+
+
+def read_vectors(path):
+    lines = {}
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        if not text.strip():
+            continue
+        fields = text.split(None, 1)
+        try:
+            event = int(fields[0])
+        except ValueError:
+            raise ScheduleError(f"{path}:{number}: unparsed line")
+        body = fields[1].strip() if len(fields) > 1 else ""
+        if body != "-" and any(len(s) != 3 for s in body.split()):
+            raise ScheduleError(f"{path}:{number}: symbols must be three hex digits")
+        lines[event] = body
+    return lines
+
+
+def load_case(case_dir):
+    if not case_dir.is_dir():
+        raise ScheduleError(f"case folder {case_dir} does not exist")
+    links = [read_vectors(case_dir / f"link{n}.txt") for n in range(6)]
+    records = [read_vectors(case_dir / f"record{s}.txt") for s in range(4)]
+    events = sorted(set().union(*[set(r) for r in records]))
+    if not events:
+        raise ScheduleError(f"{case_dir}: no records")
+    for n, link in enumerate(links):
+        missing = [e for e in events if e not in link]
+        if missing:
+            raise ScheduleError(f"{case_dir}: link{n}.txt has no line for events {missing[:4]}")
+    info = {}
+    if (case_dir / "case.json").exists():
+        info = json.loads((case_dir / "case.json").read_text())
+    return links, records, events, info
+
+
+class Schedule:
+    def __init__(self, events, info):
+        self.lines = []
+        self.events = events
+        self.ppm = list(info.get("link_ppm", DEFAULT_PPM))
+        if len(self.ppm) != 6:
+            raise ScheduleError("case.json link_ppm must have six entries")
+        first = (LEAD_IN_MARKS + 1) * SLOT
+        self.slot = {e: first + i * SLOT for i, e in enumerate(events)}
+        self.alt = {}
+        self.marks = [k * SLOT for k in range(1, LEAD_IN_MARKS + 1)] + [self.slot[e] for e in events]
+        self.ref = [(0.0, 1.0e12, 0.0)]
+        self.end = self.slot[events[-1]] + 2 * SLOT
+
+    def index_time(self, index):
+        return self.slot[self.events[index]]
+
+    def need_events(self, index, what):
+        if index >= len(self.events):
+            raise ScheduleError(f"{what} needs at least {index + 1} events, the case has {len(self.events)}")
+
+    def add(self, text):
+        self.lines.append(text)
+
+    def relax(self, start, end):
+        self.need_events(0, "relaxed window")
+        if end > self.end - SLOT:
+            raise ScheduleError(f"recovery deadline {end:.0f} ns is past the last checked event")
+        self.add(f"relaxed {start:.3f} {end:.3f}")
+
+    def write(self, case_dir, path):
+        out = [f"case_dir {case_dir}"]
+        for start, end, phase in self.ref:
+            out.append(f"ref {start:.3f} {end:.3f} {phase:.3f}")
+        for t in sorted(self.marks):
+            out.append(f"mark {t:.3f}")
+        for e in self.events:
+            slot = self.slot[e]
+            out.append(f"event {e} {slot:.3f} {slot + FRAME_DELAY:.3f} {self.alt.get(e, slot):.3f}")
+        for n in range(6):
+            out.append(f"ppm {n} {self.ppm[n]:.3f} {DEFAULT_SWING[n]:.3f} {40_000.0 + 7_000.0 * n:.1f}")
+            skew = [DEFAULT_SKEW[(i + n) % 3] for i in range(3)]
+            out.append(f"skew {n} {skew[0]:.3f} {skew[1]:.3f} {skew[2]:.3f}")
+        out += self.lines
+        out.append(f"end {self.end:.3f}")
+        path.write_text("\n".join(out) + "\n")
+
+
+# SCENARIOS
+
+def normal(schedule, args):
+    pass
+
+
+def crc_error(schedule, args):
+    schedule.need_events(4, "crc_error")
+    event = schedule.events[3]
+    schedule.add(f"crc_flip 0 {event}")
+    schedule.relax(schedule.slot[event], schedule.slot[event] + SLOT)
+
+
+def link_loss(schedule, args):
+    schedule.need_events(20, "link_loss")
+    link = args.link
+    start = schedule.index_time(4) - 2000.0
+    end = schedule.index_time(7) - 3000.0
+    schedule.add(f"link_loss {link} {start:.3f} {end:.3f}")
+    for e in schedule.events[5:7]:
+        for s in range(4):
+            if args.sectors >> s & 1:
+                schedule.add(f"flagged {s} {e} {FLAG_EMPTY | FLAG_LINK_LOST}")
+    schedule.relax(start - SLOT, end + RECOVERY)
+
+
+def ref_loss(schedule, args):
+    schedule.need_events(20, "ref_loss")
+    start = schedule.index_time(4) + 2000.0
+    end = start + 20_000.0
+    phase = args.phase
+    schedule.ref = [(0.0, start, 0.0), (end, 1.0e12, phase)]
+    kept = []
+    for t in schedule.marks:
+        if t < start:
+            kept.append(t)
+        elif t + phase >= end:
+            kept.append(t + phase)
+    schedule.marks = kept
+    for e in schedule.events:
+        if schedule.slot[e] >= start:
+            schedule.slot[e] += phase
+    schedule.relax(start - SLOT, end + RECOVERY)
+
+
+def extra_mark(schedule, args):
+    schedule.need_events(8, "extra_mark")
+    schedule.marks.append(schedule.index_time(3) + 120 * REF_PERIOD)
+
+
+def missing_mark(schedule, args):
+    schedule.need_events(8, "missing_mark")
+    event = schedule.events[4]
+    schedule.marks.remove(schedule.slot[event])
+    for s in range(4):
+        schedule.add(f"flagged {s} {event} {FLAG_EMPTY | FLAG_NO_MARK}")
+
+
+def mark_shift(schedule, args):
+    schedule.need_events(20, "mark_shift")
+    shift = 10 * REF_PERIOD
+    start = schedule.index_time(4)
+    schedule.marks = [t + shift if t >= start else t for t in schedule.marks]
+    for e in schedule.events:
+        if schedule.slot[e] >= start:
+            schedule.alt[e] = schedule.slot[e]
+            schedule.slot[e] += shift
+    for e in schedule.events[4:6]:
+        for s in range(4):
+            schedule.add(f"flagged {s} {e} {FLAG_EMPTY | FLAG_NO_MARK}")
+    schedule.relax(start - SLOT, start + RECOVERY)
+
+
+SCENARIOS = {
+    "normal": normal,
+    "crc_error": crc_error,
+    "link_loss": link_loss,
+    "ref_loss": ref_loss,
+    "extra_mark": extra_mark,
+    "missing_mark": missing_mark,
+    "mark_shift": mark_shift,
+}
+
+
+def check_frames(schedule, links):
+    for n, link in enumerate(links):
+        for e, body in link.items():
+            if body == "-" or e not in schedule.slot:
+                continue
+            length = (len(body.split()) + 16) * SYMBOL
+            if FRAME_DELAY + length > INPUT_ALLOWANCE:
+                raise ScheduleError(f"link{n} event {e}: frame ends past the input allowance")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the pin schedule of one top-level testbench run.")
+    parser.add_argument("case_dir", type=pathlib.Path)
+    parser.add_argument("output", type=pathlib.Path)
+    parser.add_argument("--scenario", default="normal", choices=sorted(SCENARIOS))
+    parser.add_argument("--link", type=int, default=3)
+    parser.add_argument("--sectors", type=lambda text: int(text, 0), default=0xF,
+                        help="sectors that the lost link feeds")
+    parser.add_argument("--phase", type=float, default=0.0,
+                        help="reference phase after a loss, in ns")
+    args = parser.parse_args()
+    try:
+        links, records, events, info = load_case(args.case_dir)
+        schedule = Schedule(events, info)
+        check_frames(schedule, links)
+        SCENARIOS[args.scenario](schedule, args)
+        args.output.parent.mkdir(parents=True, exist_ok=True)
+        schedule.write(args.case_dir.resolve(), args.output)
+    except (ScheduleError, OSError, ValueError) as error:
+        sys.exit(f"schedule.py: {error}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,528 @@
+// Board-level testbench that drives the pins of the top and checks every output record.
+`timescale 1ns / 1ps
+
+`ifndef DUT
+`define DUT top
+`endif
+
+module tb_top;
+
+  import tsf_pkg::*;
+
+  localparam real REF_PERIOD  = 25.0;
+  localparam real CORE_PERIOD = 25.0 / 3.0;
+  localparam real OSC_PERIOD  = 40.0;
+  localparam real BIT_PERIOD  = 1000.0 / 480.0;
+  localparam real MARK_DELAY  = 1.0;        // launch delay after the reference edge
+  localparam real SAMPLE_DELAY = BIT_PERIOD / 4.0;
+  localparam real CLOCK_GAP   = 6.0;        // longer than this between forwarded clock edges is a stop
+
+  // PINS
+  logic             ref_clk = 1'b0;
+  logic             osc_clk = 1'b0;
+  logic             mark = 1'b0;
+  logic [5:0]       link_clk = '0;
+  logic [5:0][2:0]  link_data = '0;
+  wire  [3:0]       out_clk;
+  wire  [3:0][2:0]  out_data;
+
+  `include "tb_top_dut.svh"
+
+  // SCHEDULE
+  string      schedule_path;
+  string      case_name = "case";
+  string      case_dir;
+
+  real        segment_start[$], segment_end[$], segment_phase[$];
+  real        mark_time[$];
+  int         event_number[$];
+  real        slot_time[$];
+  real        frame_time[$];
+  real        ppm_base[6], ppm_swing[6], ppm_cycle[6];
+  real        lane_skew[6][3];
+  real        loss_start[6][$], loss_end[6][$];
+  int         crc_flip[6][$];
+  real        relaxed_start[$], relaxed_end[$];
+  int         flagged_sector[$], flagged_event[$], flagged_mask[$];
+  real        end_time = 200000.0;
+  real        latency_min = 936.0 * CORE_PERIOD;
+  real        latency_max = 940.0 * CORE_PERIOD;
+  real        latency_tolerance = 0.5;
+  int         max_errors = 20;
+
+  string      frame_text[6][int];
+  string      record_text[4][int];
+  real        slot_of_event[int];
+  real        alternative_slot[int];   // slot kept by the flywheel after the marks moved
+
+  // RESULTS
+  int         errors = 0;
+  int         records_exact = 0;
+  int         records_tolerated = 0;
+  int         records_lead_in = 0;
+  int         records_broken = 0;
+  int         realigns = 0;
+  real        latency = -1.0;
+  int         last_event[4] = '{-1, -1, -1, -1};
+  bit         seen[4][int];
+
+  function automatic void fail(string message);
+    errors++;
+    $display("%0.3f ns ERROR %s", $realtime, message);
+    if (errors >= max_errors) begin
+      summary();
+      $fatal(1, "tb_top: stopped after %0d errors", errors);
+    end
+  endfunction
+
+  function automatic void parse_symbols(string text, ref int symbols[$]);
+    int value = 0;
+    bit in_number = 0;
+    symbols.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      byte c = (i < text.len()) ? text[i] : " ";
+      if (c >= "0" && c <= "9") begin
+        value = value * 16 + (int'(c) - "0"); in_number = 1;
+      end else if (c >= "a" && c <= "f") begin
+        value = value * 16 + (int'(c) - "a" + 10); in_number = 1;
+      end else if (c >= "A" && c <= "F") begin
+        value = value * 16 + (int'(c) - "A" + 10); in_number = 1;
+      end else begin
+        if (in_number) symbols.push_back(value);
+        value = 0; in_number = 0;
+      end
+    end
+  endfunction
+
+  // One line a event: "<event> <symbols>" or "<event> -"
+  task automatic read_vector_file(string path, int unit_index, bit is_record);
+    int fd;
+    string line;
+    int number;
+    int split;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2) continue;
+      if ($sscanf(line, "%d", number) != 1) begin
+        fail($sformatf("%s: unparsed line: %s", path, line));
+        continue;
+      end
+      split = 0;
+      while (split < line.len() && line[split] != " ") split++;
+      line = line.substr(split + 1, line.len() - 1);
+      if (is_record) record_text[unit_index][number] = line;
+      else frame_text[unit_index][number] = line;
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic read_schedule();
+    int fd;
+    string line, keyword;
+    int n, a, b, c;
+    real x, y, z;
+    if (!$value$plusargs("schedule=%s", schedule_path)) $fatal(1, "tb_top: +schedule=<file> is required");
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    fd = $fopen(schedule_path, "r");
+    if (fd == 0) $fatal(1, "tb_top: cannot open %s", schedule_path);
+    for (int i = 0; i < 6; i++) begin
+      ppm_base[i] = 0.0; ppm_swing[i] = 0.0; ppm_cycle[i] = 1.0e5;
+      for (int j = 0; j < 3; j++) lane_skew[i][j] = 0.0;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2 || line[0] == "#") continue;
+      void'($sscanf(line, "%s", keyword));
+      case (keyword)
+        "case_dir":  void'($sscanf(line, "%s %s", keyword, case_dir));
+        "ref":       begin void'($sscanf(line, "%s %f %f %f", keyword, x, y, z));
+                       segment_start.push_back(x); segment_end.push_back(y); segment_phase.push_back(z); end
+        "mark":      begin void'($sscanf(line, "%s %f", keyword, x)); mark_time.push_back(x); end
+        "event":     begin void'($sscanf(line, "%s %d %f %f %f", keyword, n, x, y, z));
+                       event_number.push_back(n); slot_time.push_back(x); frame_time.push_back(y);
+                       slot_of_event[n] = x; alternative_slot[n] = z; end
+        "ppm":       begin void'($sscanf(line, "%s %d %f %f %f", keyword, n, x, y, z));
+                       ppm_base[n] = x; ppm_swing[n] = y; ppm_cycle[n] = z; end
+        "skew":      begin void'($sscanf(line, "%s %d %f %f %f", keyword, n, x, y, z));
+                       lane_skew[n][0] = x; lane_skew[n][1] = y; lane_skew[n][2] = z; end
+        "link_loss": begin void'($sscanf(line, "%s %d %f %f", keyword, n, x, y));
+                       loss_start[n].push_back(x); loss_end[n].push_back(y); end
+        "crc_flip":  begin void'($sscanf(line, "%s %d %d", keyword, n, a)); crc_flip[n].push_back(a); end
+        "relaxed":   begin void'($sscanf(line, "%s %f %f", keyword, x, y));
+                       relaxed_start.push_back(x); relaxed_end.push_back(y); end
+        "flagged":   begin void'($sscanf(line, "%s %d %d %d", keyword, a, b, c));
+                       flagged_sector.push_back(a); flagged_event.push_back(b); flagged_mask.push_back(c); end
+        "latency":   void'($sscanf(line, "%s %f %f", keyword, latency_min, latency_max));
+        "end":       void'($sscanf(line, "%s %f", keyword, end_time));
+        "reset", "extra_mark", "missing_mark": ;
+        default:     fail($sformatf("schedule: unknown line: %s", line));
+      endcase
+    end
+    $fclose(fd);
+    for (int n = 0; n < 6; n++) read_vector_file($sformatf("%s/link%0d.txt", case_dir, n), n, 0);
+    for (int s = 0; s < 4; s++) read_vector_file($sformatf("%s/record%0d.txt", case_dir, s), s, 1);
+    if (event_number.size() == 0) fail("schedule has no events");
+    $display("tb_top: case %s, %0d events, %0d marks, end at %0.0f ns", case_name,
+             event_number.size(), mark_time.size(), end_time);
+  endtask
+
+  function automatic bit relaxed_at(real slot);
+    foreach (relaxed_start[i])
+      if (slot >= relaxed_start[i] && slot < relaxed_end[i]) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit link_lost_at(int link, real t);
+    foreach (loss_start[link][i])
+      if (t >= loss_start[link][i] && t < loss_end[link][i]) return 1;
+    return 0;
+  endfunction
+
+  function automatic real link_ppm(int link, real t);
+    return ppm_base[link] + ppm_swing[link] * $sin(6.283185307179586 * t / ppm_cycle[link]);
+  endfunction
+
+  initial begin
+    read_schedule();
+  end
+
+  // REFERENCE AND OSCILLATOR
+  initial begin : reference
+    real t;
+    #0.001;
+    foreach (segment_start[i]) begin
+      t = segment_phase[i];
+      while (t < segment_start[i]) t += REF_PERIOD;
+      while (t + REF_PERIOD <= segment_end[i]) begin
+        #(t - $realtime) ref_clk = 1'b1;
+        #(REF_PERIOD / 2.0) ref_clk = 1'b0;
+        t += REF_PERIOD;
+      end
+    end
+  end
+
+  initial begin : oscillator
+    #3.1;
+    forever #(OSC_PERIOD / 2.0) osc_clk = ~osc_clk;
+  end
+
+  // TIMING MARK
+  initial begin : marks
+    #0.002;
+    foreach (mark_time[i]) begin
+      #(mark_time[i] + MARK_DELAY - $realtime) mark = 1'b1;
+      #(REF_PERIOD) mark = 1'b0;
+    end
+  end
+
+  // INPUT LINKS
+  for (genvar n = 0; n < 6; n++) begin : tx
+    int  queue[$];
+    logic [2:0] lane_bit = '0;
+
+    for (genvar i = 0; i < 3; i++) begin : lane
+      always @(lane_bit[i]) begin
+        automatic logic value = lane_bit[i];
+        link_data[n][i] <= #(lane_skew[n][i]) value;
+      end
+    end
+
+    // Frames are queued at their slot time, each behind 16 idle symbols
+    initial begin : frames
+      int symbols[$];
+      #0.003;
+      foreach (event_number[e]) begin
+        automatic int number = event_number[e];
+        #(frame_time[e] - $realtime);
+        if (link_lost_at(n, $realtime) || !frame_text[n].exists(number)) continue;
+        if (frame_text[n][number][0] == "-") continue;
+        parse_symbols(frame_text[n][number], symbols);
+        foreach (crc_flip[n][k])
+          if (crc_flip[n][k] == number) begin
+            automatic int last = symbols.size() - 1;
+            symbols[last] ^= 1;
+          end
+        repeat (16) queue.push_back(int'(IDLE_SYMBOL));
+        foreach (symbols[k]) queue.push_back(symbols[k]);
+      end
+    end
+
+    // Edge times are kept as absolute reals so the ppm offset survives the time precision
+    initial begin : serializer
+      static real t = 5.0 + 0.37 * n;
+      real bit_time;
+      logic [11:0] symbol;
+      #0.004;
+      forever begin
+        if (link_lost_at(n, t)) begin
+          link_clk[n] = 1'b0;
+          lane_bit = '0;
+          queue.delete();
+          while (link_lost_at(n, t)) t += 100.0;
+          continue;
+        end
+        symbol = (queue.size() > 0) ? 12'(queue.pop_front()) : IDLE_SYMBOL;
+        bit_time = BIT_PERIOD / (1.0 + link_ppm(n, t) * 1.0e-6);
+        for (int b = 0; b < 4; b++) begin
+          #(t - bit_time / 2.0 - $realtime);
+          for (int i = 0; i < 3; i++) lane_bit[i] = symbol[4 * i + 3 - b];
+          #(t - $realtime) link_clk[n] = (b % 2 == 0);
+          t += bit_time;
+        end
+        if (t > end_time + 1000.0) break;
+      end
+    end
+  end
+
+  // OUTPUT LINKS
+  for (genvar s = 0; s < 4; s++) begin : rx
+    initial begin : deserializer
+      static real  last_edge = -100.0;
+      static int   bit_count = 0;
+      static bit   aligned = 0;
+      static int   wrong_phase = 0;
+      static real  record_start = 0.0;
+      static int   record_length = 0;
+      real  edge_time, symbol_start, rise_time[2];
+      logic level;
+      logic [2:0][3:0] nibble;
+      logic [11:0] symbol;
+      int   record[$];
+
+      forever begin
+        @(out_clk[s]);
+        edge_time = $realtime;
+        level = out_clk[s];
+        if (edge_time - last_edge > CLOCK_GAP) begin
+          if (record.size() > 0) broken_record(s, record_start, "forwarded clock stopped in a record");
+          record.delete();
+          aligned = 0;
+          bit_count = 0;
+        end
+        last_edge = edge_time;
+        if (level) begin
+          rise_time[1] = rise_time[0];
+          rise_time[0] = edge_time;
+        end
+        #(SAMPLE_DELAY);
+        for (int i = 0; i < 3; i++) nibble[i] = {nibble[i][2:0], out_data[s][i]};
+        bit_count++;
+        if (!aligned) begin
+          if (!level && {nibble[2], nibble[1], nibble[0]} == IDLE_SYMBOL && bit_count >= 4) begin
+            aligned = 1;
+            bit_count = 0;
+            wrong_phase = 0;
+          end
+          continue;
+        end
+        if (bit_count < 4) continue;
+        bit_count = 0;
+        symbol = {nibble[2], nibble[1], nibble[0]};
+        symbol_start = rise_time[1];
+
+        if (record.size() == 0) begin
+          if (symbol == IDLE_SYMBOL) begin
+            wrong_phase = 0;
+            continue;
+          end
+          if (symbol == 12'hCCC) wrong_phase++;
+          if (wrong_phase >= 4) begin
+            fail($sformatf("out%0d: idle seen on the wrong 240 MHz phase, realigning", s));
+            realigns++;
+            bit_count = 2;
+            wrong_phase = 0;
+            continue;
+          end
+          if (symbol == 12'hCCC) continue;
+          record_start = symbol_start;
+          record_length = 16;
+        end
+        record.push_back(int'(symbol));
+        if (record.size() == 8) begin
+          logic [95:0] header;
+          for (int k = 0; k < 8; k++) header[95 - 12 * k -: 12] = record[k][11:0];
+          if (header[95:64] != SYNC_RECORD) begin
+            broken_record(s, record_start, $sformatf("bad record sync word %08h", header[95:64]));
+            record.delete();
+            continue;
+          end
+          record_length = 16 + 10 * int'(header[31:24]);
+        end
+        if (record.size() == record_length) begin
+          check_record(s, record, record_start);
+          record.delete();
+        end
+      end
+    end
+  end
+
+  // RECORD CHECKS
+  function automatic logic [31:0] record_crc(ref int symbols[$]);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    int total = 12 * symbols.size();
+    for (int g = 32; g < total - 32; g++) begin
+      logic data_bit = symbols[g / 12][11 - g % 12];
+      crc = (crc[31] ^ data_bit) ? ({crc[30:0], 1'b0} ^ CRC_POLY) : {crc[30:0], 1'b0};
+    end
+    return crc;
+  endfunction
+
+  // Seeds are 120 bits, so trailer words are located from the end of the record
+  function automatic logic [31:0] record_word(ref int symbols[$], input int offset);
+    logic [31:0] word = '0;
+    for (int g = offset; g < offset + 32; g++) word = {word[30:0], symbols[g / 12][11 - g % 12]};
+    return word;
+  endfunction
+
+  function automatic bit is_lead_in(real t);
+    return t < slot_time[0] + latency_min;
+  endfunction
+
+  function automatic void broken_record(int s, real start, string message);
+    records_broken++;
+    if (is_lead_in(start)) return;
+    if (latency >= 0.0 && relaxed_at(start - latency)) begin
+      $display("%0.3f ns note out%0d: %s (tolerated in a disturbed slot)", $realtime, s, message);
+      return;
+    end
+    fail($sformatf("out%0d: %s, record started at %0.3f ns", s, message, start));
+  endfunction
+
+  function automatic void check_record(int s, ref int symbols[$], input real start);
+    int   n = symbols.size();
+    logic [31:0] header1 = record_word(symbols, 32);
+    logic [31:0] header2 = record_word(symbols, 64);
+    int   number = int'(header1[31:8]);
+    int   flags = int'(header1[5:0]);
+    int   seeds = int'(header2[31:24]);
+    logic [31:0] trailer0 = record_word(symbols, 12 * n - 96);
+    logic [31:0] crc_sent = record_word(symbols, 12 * n - 32);
+    logic [31:0] crc = record_crc(symbols);
+    real  delta;
+    bit   relaxed;
+    int   expected[$];
+    string where = $sformatf("out%0d event %0d", s, number);
+
+    if (!slot_of_event.exists(number)) begin
+      if (is_lead_in(start)) begin
+        records_lead_in++;
+        return;
+      end
+      fail($sformatf("%s: record for an event that was never sent (flags %02h, start %0.3f ns)",
+                     where, flags, start));
+      return;
+    end
+
+    // Latency and alignment
+    relaxed = relaxed_at(slot_of_event[number]);
+    delta = start - slot_of_event[number];
+    if (relaxed && latency >= 0.0 && (delta > latency + latency_tolerance || delta < latency - latency_tolerance))
+      delta = start - alternative_slot[number];
+    if (latency < 0.0) begin
+      latency = delta;
+      $display("tb_top: latency %0.3f ns (%0.2f core cycles) from %s", delta, delta / CORE_PERIOD, where);
+      if (delta < latency_min || delta > latency_max)
+        fail($sformatf("%s: latency %0.3f ns outside %0.3f to %0.3f ns", where, delta, latency_min, latency_max));
+    end else if (delta > latency + latency_tolerance || delta < latency - latency_tolerance) begin
+      fail($sformatf("%s: latency %0.3f ns differs from %0.3f ns", where, delta, latency));
+    end
+
+    // Structure
+    if (header1[7:6] != 2'(s)) fail($sformatf("%s: sector field %0d", where, header1[7:6]));
+    if (trailer0 != END_RECORD) fail($sformatf("%s: trailer sync word %08h", where, trailer0));
+    if (crc != crc_sent) fail($sformatf("%s: CRC %08h, computed %08h", where, crc_sent, crc));
+    if (number <= last_event[s])
+      fail($sformatf("%s: event number does not advance (previous %0d)", where, last_event[s]));
+    last_event[s] = number;
+    seen[s][number] = 1;
+
+    foreach (flagged_event[i])
+      if (flagged_sector[i] == s && flagged_event[i] == number &&
+          ((flags & flagged_mask[i]) != flagged_mask[i] || seeds != 0))
+        fail($sformatf("%s: flags %02h seeds %0d, expected an empty record with flags %02h",
+                       where, flags, seeds, flagged_mask[i]));
+
+    // Contents
+    if (!record_text[s].exists(number)) begin
+      fail($sformatf("%s: no expected record in the case", where));
+      return;
+    end
+    parse_symbols(record_text[s][number], expected);
+    if (expected.size() == 0) begin
+      if (relaxed && flags != 0) records_tolerated++;
+      else fail($sformatf("%s: record sent where none is expected (flags %02h)", where, flags));
+      return;
+    end
+    if (expected == symbols) begin
+      records_exact++;
+      return;
+    end
+    if (relaxed && (flags != 0) && seeds == 0) begin
+      records_tolerated++;
+      return;
+    end
+    if (relaxed && same_but_resync(expected, symbols)) begin
+      records_tolerated++;
+      return;
+    end
+    for (int k = 0; k < n || k < expected.size(); k++) begin
+      if (k >= n || k >= expected.size() || expected[k] != symbols[k]) begin
+        fail($sformatf("%s: symbol %0d of %0d is %03h, expected %03h of %0d (header %08h %08h)",
+                       where, k, n, (k < n) ? symbols[k] : 0, (k < expected.size()) ? expected[k] : 0,
+                       expected.size(), header1, header2));
+        break;
+      end
+    end
+  endfunction
+
+  // A resynchronised slot may carry flag bit 5 that the model does not predict
+  function automatic bit same_but_resync(ref int expected[$], ref int symbols[$]);
+    int n = symbols.size();
+    logic [31:0] word;
+    if (expected.size() != n) return 0;
+    for (int k = 0; k < n - 3; k++)
+      if (k != 4 && expected[k] != symbols[k]) return 0;
+    if (record_word(symbols, 12 * n - 64) != record_word(expected, 12 * n - 64)) return 0;
+    word = record_word(symbols, 32) ^ record_word(expected, 32);
+    return word == 32'h20;
+  endfunction
+
+  // END OF RUN
+  function automatic void summary();
+    int missing = 0;
+    foreach (event_number[e]) begin
+      int number = event_number[e];
+      if (latency < 0.0 || slot_time[e] + latency + 2000.0 > end_time) continue;
+      for (int s = 0; s < 4; s++) begin
+        bit required = 0;
+        if (record_text[s].exists(number) && record_text[s][number][0] != "-") required = !relaxed_at(slot_time[e]);
+        foreach (flagged_event[i]) if (flagged_sector[i] == s && flagged_event[i] == number) required = 1;
+        if (required && !seen[s].exists(number)) begin
+          missing++;
+          errors++;
+          $display("ERROR out%0d event %0d: no record received", s, number);
+        end
+      end
+    end
+    if (latency < 0.0) begin
+      errors++;
+      $display("ERROR no record received at all");
+    end
+    $display("tb_top: %s: %0d exact, %0d tolerated, %0d lead-in, %0d broken, %0d missing records, latency %0.3f ns",
+             case_name, records_exact, records_tolerated, records_lead_in, records_broken, missing, latency);
+  endfunction
+
+  initial begin : finish
+    #0.005;
+    #(end_time - $realtime);
+    summary();
+    if (errors > 0) $fatal(1, "tb_top: %s FAILED with %0d errors", case_name, errors);
+    $display("tb_top: %s PASSED", case_name);
+    $finish;
+  end
+
+endmodule
