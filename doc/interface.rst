@@ -1,0 +1,255 @@
+Board interface
+===============
+
+The board is seen from outside through its links, its timing inputs and its host port. The input links carry hit frames and the output links carry one seed record per sector and event. The timing reference and the mark set the event slots. The host reaches the registers, the tables, the spy ring and the replay area over UDP. Frame, record and table formats are fixed by the "Data formats and arithmetic" note and are not repeated here.
+
+Ports
+-----
+
+Pin numbers, banks and I/O standards are in the pin and bank plan. The top level has these ports.
+
+==================  =====  ======  ===============  ==============================================
+Port                Dir    Width   Standard         Function
+==================  =====  ======  ===============  ==============================================
+``ref_clk``         in     1       LVCMOS25         40 MHz timing reference
+``timing_mark``     in     1       LVCMOS25         event mark, launched by ``ref_clk``
+``link_in_clk``     in     6       LVDS             forwarded 240 MHz clock of input link ``n``
+``link_in_data``    in     18      LVDS             pair ``i`` of input link ``n`` at bit ``3n + i``
+``link_out_clk``    out    4       LVDS             forwarded 240 MHz clock of sector ``s``
+``link_out_data``   out    12      LVDS             pair ``i`` of sector ``s`` at bit ``3s + i``
+``osc_clk``         in     1       LVCMOS33         25 MHz local oscillator
+``sdram_*``         io     56      LVCMOS33         32-bit SDR SDRAM, clock, command, address, data
+``rgmii_*``         io     12      LVCMOS33         RGMII to the gigabit PHY
+``phy_mdc``         out    1       LVCMOS33         PHY management clock
+``phy_mdio``        io     1       LVCMOS33         PHY management data
+``phy_reset_n``     out    1       LVCMOS33         PHY reset, low active
+``led``             out    4       LVCMOS33         status lights
+``board_id``        in     4       LVCMOS33         board number strap, read in ``BOARD_ID``
+==================  =====  ======  ===============  ==============================================
+
+Until the SDRAM controller and the host port are built, the SDRAM pins are held idle (CKE low, CS# high, DQ released), the RGMII transmit pins are low and the PHY is held in reset.
+
+Timing inputs
+-------------
+
+``ref_clk`` runs at 40 MHz. ``timing_mark`` is high for one reference cycle every 320 reference cycles and is launched by the rising edge of ``ref_clk``. The first core cycle that samples it high is cycle 0 of the event slot. The flywheel rules for extra, missing and moved marks are in "Event timing and the mark flywheel".
+
+Input links
+-----------
+
+An input link is three LVDS data pairs at 480 Mb/s and a forwarded 240 MHz clock, with data on both clock edges. One 12-bit symbol is carried per core cycle. Framing, hit words, the idle symbol and the CRC are those of the formats note.
+
+The upstream must meet these rules:
+
+* links 0 and 1 carry layer 1, links 2 and 3 layer 2, links 4 and 5 layer 3, each layer's hits dealt alternately onto its two links,
+* one frame per link and event, carrying the event number of its slot, with the link number in the header,
+* the frame starts at the board pins in the cycle of the sampled mark or later, and its last hit word reaches the pins by cycle 696,
+* at least 16 idle symbols between frames, and idle symbols whenever no frame is sent,
+* layer-1 and layer-3 hits are sent for board phi from 320 to 3263 (the union of the sector windows), layer-2 hits for 512 to 3071.
+
+A frame that breaks a rule is handled as follows. Hits that reach the binners after cycle 720 are dropped and counted as late. A frame with a wrong event number is dropped whole and counted, and the sectors that its link feeds send flagged empty records for the slot. A CRC error is counted and nothing is dropped. A header or trailer that does not parse is counted as a format error, and the frame's remaining hits are dropped.
+
+A link is up when its lanes are aligned on the idle pattern and it has seen idle or frames within the last 1 us. When it goes down, every sector in its entry of the link-to-sector map (table address ``0x1110 + n``) sends flagged empty records. The default map sends every link to all four sectors, because every link carries hits of every sector when hits are dealt.
+
+Output links
+------------
+
+An output link has the same electrical form as an input link. Each sector sends exactly one record per slot while the flywheel is locked. The first symbol of the header block leaves the core at cycle ``L = 936`` of the slot and reaches the pins a fixed number of cycles later, the same for every slot and after every lock. Between records the link sends the idle symbol. While the flywheel searches or the core is in reset, the link sends idle only.
+
+Register bus
+------------
+
+The host sees one space of 32-bit registers at 16-bit word addresses. System-domain registers answer whenever the host port is up. Core-domain registers and tables answer only while the core is out of reset. An access to them during a core reset returns the status ``CORE_RESET`` at once and changes nothing. Unmapped addresses and writes to read-only registers return ``BAD_ADDRESS`` and change nothing.
+
+Counters are 32 bits, count up, wrap at 2^32 and read atomically. Core-domain counters are cleared by a core reset and by ``CONTROL.CLEAR_COUNTERS``.
+
+System domain
+~~~~~~~~~~~~~
+
+===========  ==================  ======  =================  ========================================================
+Address      Name                Access  Reset              Contents
+===========  ==================  ======  =================  ========================================================
+``0x0000``   ``BOARD_ID``        RO      ``0x5453461x``     bits 7:4 interface version (1), bits 3:0 ``board_id`` pins
+``0x0001``   ``BOOT``            RO      previous + 1       boot number, 1 after configuration
+``0x0002``   ``STATUS``          RO                         see below
+``0x0003``   ``CONTROL``         RW      0                  see below
+``0x0004``   ``CLOCK_PRESENT``   RO                         one bit per counted clock, in the order of ``0x0010``
+``0x0010``   ``RATE_REF``        RO      0                  ``ref_clk`` cycles per ms of ``clk_sys`` (40,000)
+``0x0011``   ``RATE_CORE``       RO      0                  ``clk_core`` cycles per ms (120,000)
+``0x0012+n`` ``RATE_LINK[n]``    RO      0                  ``link_in_clk[n]`` cycles per ms (240,000)
+``0x0018``   ``RATE_RX``         RO      0                  ``rgmii_rxc`` cycles per ms (125,000)
+``0x0020``   ``CORE_UNLOCKS``    RO      0                  core PLL lock losses
+``0x0021``   ``CORE_RESETS``     RO      0                  core resets of any cause
+``0x0022``   ``HOST_REJECTS``    RO      0                  requests answered with a rejection
+===========  ==================  ======  =================  ========================================================
+
+A clock is present when its rate is within 1% of its nominal value. Rates are updated every millisecond.
+
+``STATUS`` bits: 0 core PLL locked, 1 core out of reset, 2 all pattern stores ready, 3 flywheel locked, 4 tables at their defaults since the last core reset, 5 spy ring frozen, 6 replay active, 13:8 link up per link, 19:16 sector sending flagged empty records because of a lost link.
+
+``CONTROL`` bits: 0 hold the core in reset while set, 1 clear the core-domain counters at the next slot boundary (reads 0), 13:8 retrain link ``n`` (reads 0).
+
+Core domain
+~~~~~~~~~~~
+
+==================  ========================  ======  =============================================
+Address             Name                      Access  Contents
+==================  ========================  ======  =============================================
+``0x0100``          ``EVENT_NUMBER``          RO      event number of the current slot
+``0x0101``          ``FLYWHEEL``              RO      bits 1:0 state (0 search, 1 candidate, 2 locked), bits 3:2 missing marks in a row
+``0x0102``          ``SLOTS``                 RO      slots run
+``0x0103``          ``MARKS_OUT_OF_SLOT``     RO      marks counted and ignored
+``0x0104``          ``MARKS_MISSING``         RO      slots run without a mark
+``0x0105``          ``SLOT_LOSSES``           RO      slots dropped after three missing marks
+``0x0106``          ``ACQUISITIONS``          RO      locks of the flywheel
+``0x0200+16n+0``    ``LINK_STATUS[n]``        RO      bit 0 up, bit 1 lanes aligned
+``0x0200+16n+1``    ``LINK_FRAMES[n]``        RO      frames received
+``0x0200+16n+2``    ``LINK_CRC_ERRORS[n]``    RO      frames with a CRC error
+``0x0200+16n+3``    ``LINK_FORMAT_ERRORS[n]`` RO      headers or trailers that did not parse
+``0x0200+16n+4``    ``LINK_MISMATCHES[n]``    RO      frames with a wrong event number
+``0x0200+16n+5``    ``LINK_LOSSES[n]``        RO      transitions from up to down
+``0x0200+16n+6``    ``LINK_RETRAINS[n]``      RO      delay trainings started
+``0x0280+16m+0``    ``LANE_LAYER_ERRORS[m]``  RO      hits whose layer differs from lane ``m``
+``0x0280+16m+1``    ``LANE_ABSENT[m]``        RO      hits from absent modules
+``0x0280+16m+2``    ``LANE_ROW_RANGE[m]``     RO      layer-1 or layer-3 hits outside rows 0 to 239
+``0x0300+32s+0``    ``RECORDS[s]``            RO      records sent
+``0x0300+32s+1``    ``EMPTY_RECORDS[s]``      RO      records flagged empty
+``0x0300+32s+2``    ``TRUNCATED[s]``          RO      records flagged truncated
+``0x0300+32s+3``    ``SEEDS[s]``              RO      seeds sent
+``0x0300+32s+4``    ``SEEDS_OVER[s]``         RO      seeds beyond 64
+``0x0300+32s+5``    ``L2_OVERFLOW[s]``        RO      layer-2 hits beyond 112
+``0x0300+32s+6``    ``L2_UNSEARCHED[s]``      RO      layer-2 hits left by the work budget
+``0x0300+32s+7``    ``ROW_OVERFLOW[s]``       RO      hits not listed in a full row list
+``0x0300+32s+8``    ``STORE_OVERFLOW1[s]``    RO      layer-1 hits beyond 256
+``0x0300+32s+9``    ``STORE_OVERFLOW3[s]``    RO      layer-3 hits beyond 256
+``0x0300+32s+10``   ``LATE1[s]``              RO      late layer-1 hits
+``0x0300+32s+11``   ``LATE2[s]``              RO      late layer-2 hits
+``0x0300+32s+12``   ``LATE3[s]``              RO      late layer-3 hits
+``0x0300+32s+13``   ``BAND_CLIP1[s]``         RO      layer-1 hits above the last copy
+``0x0300+32s+14``   ``BAND_CLIP3[s]``         RO      layer-3 hits above the last copy
+``0x1000-0x207F``   tables                    RW      addresses and contents of the formats note
+==================  ========================  ======  =============================================
+
+Spy and replay (system domain)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ===================  ======  ============  ===================================================
+Address     Name                 Access  Reset         Contents
+==========  ===================  ======  ============  ===================================================
+``0x0400``  ``SPY_CONTROL``      RW      0             bit 0 freeze request
+``0x0401``  ``SPY_STATUS``       RO      0             bit 0 frozen, bit 1 freeze pending, bit 2 ring has wrapped
+``0x0402``  ``SPY_OLDEST``       RO      0             SDRAM word address of the oldest complete spy record
+``0x0403``  ``SPY_NEXT``         RO      0             SDRAM word address of the next spy record
+``0x0404``  ``SPY_RECORDS``      RO      0             spy records written
+``0x0405``  ``SPY_TRUNCATED``    RO      0             spy records closed as truncated
+``0x0406``  ``SPY_SKIPPED``      RO      0             spied events not written (ring frozen)
+``0x0410``  ``REPLAY_CONTROL``   RW      0             bit 0 enable, bit 1 loop over the list
+``0x0411``  ``REPLAY_FIRST``     RW      ``0x7C0000``  SDRAM word address of the first replay event
+``0x0412``  ``REPLAY_COUNT``     RW      0             replay events in the list
+``0x0413``  ``REPLAY_SPACING``   RW      4             slots from one replay event to the next, at least 4
+``0x0414``  ``REPLAY_STATUS``    RO      0             bit 0 active, bits 31:16 index of the next event
+``0x0415``  ``REPLAY_INJECTED``  RO      0             replay events injected
+==========  ===================  ======  ============  ===================================================
+
+A value below 4 written to ``REPLAY_SPACING`` reads back as 4.
+
+Host protocol
+-------------
+
+The host talks to the board with UDP requests to port 50,000 of the board. The board answers every request that it can parse with one response to the sender's address and port. Words are 32 bits, most significant byte first.
+
+=======  ====================================  ====================================
+Word     Request                               Response
+=======  ====================================  ====================================
+0        ``{16'h7A5F, version 8'h01, op}``     same as the request
+1        boot number the host last saw         current boot number
+2        sequence number                       sequence number of the request
+3        address                               ``{status[7:0], 8'h00, count[15:0]}``
+4        ``{16'h0000, count[15:0]}``           data words (reads), or the last executed sequence number (rejections)
+5 on     data words (writes)
+=======  ====================================  ====================================
+
+========  ==================  ===========================================================================
+Op        Name                Action
+========  ==================  ===========================================================================
+0         ``HELLO``           opens the session after a boot, executes nothing else
+1         ``READ``            reads ``count`` registers from ``address`` upwards
+2         ``WRITE``           writes ``count`` registers from ``address`` upwards
+3         ``SPY_READ``        reads ``count`` SDRAM words of the ring, only while it is frozen
+4         ``REPLAY_WRITE``    writes ``count`` SDRAM words of the replay area, only while replay is off
+========  ==================  ===========================================================================
+
+``count`` is 1 to 256. Status values are 0 ``OK``, 1 ``STALE_BOOT``, 2 ``OLD_SEQUENCE``, 3 ``NO_SESSION``, 4 ``CORE_RESET``, 5 ``BAD_ADDRESS``, 6 ``NOT_FROZEN``, 7 ``BUSY`` and 8 ``BAD_REQUEST``.
+
+The board keeps its boot number, the sequence number of the last executed request and that request's response. The boot number changes on every system-domain reset, and a session is closed by every boot. A request is handled by these rules, in this order:
+
+1. A request that does not parse is answered with ``BAD_REQUEST`` and not executed.
+2. While no session is open, a ``HELLO`` opens one and its sequence number becomes the last executed one. Any other request is answered with ``NO_SESSION``.
+3. A request whose boot number differs from the current one is answered with ``STALE_BOOT``.
+4. A request with the last executed sequence number is a retry. The stored response is sent again and nothing is executed.
+5. A request with the last executed sequence number plus one (modulo 2^32) is executed, and its response is stored.
+6. Any other sequence number is answered with ``OLD_SEQUENCE``.
+
+Rejections carry the current boot number and the last executed sequence number, and they are not stored. An executed request counts as executed even when its status is an error, so its retry gets the same error. A request that fails part way, for example when the core enters reset, stops at the failing word and reports the words done in ``count``.
+
+The host keeps one request outstanding and retries with the same words when no response comes. A retry is therefore answered again but never executed twice. A system-domain reset between a request and its retry changes the boot number, so the retry is rejected. The host then cannot tell whether the first copy was executed, and it must read back the state that the request would have changed before it goes on. A board that is configured again starts at boot 1 with no session, so a retry from before the configuration is rejected as well.
+
+Table load
+~~~~~~~~~~
+
+The host loads tables with ``WRITE`` requests at the addresses of the formats note. The tables start from the defaults written by the table generator and return to them on every core reset.
+
+While the flywheel is locked, a table write is applied only in cycles 940 to 959 of a slot, when no unit reads the tables. One entry therefore never changes inside a slot, and the first slot that starts after the write is applied uses the new value throughout. The entries of one request may be applied in different slots. A read waits behind the earlier writes of its request, so a read-back returns the value written. While the flywheel is not locked, writes are applied at once.
+
+Spy ring
+~~~~~~~~
+
+Every event whose number is a multiple of 8 is spied. Its six input frames and its four output records are written into the ring as one spy record behind a header.
+
+========  ==========================================================================
+Word      Contents
+========  ==========================================================================
+0         ``0x5B1D0001``
+1         ``{event[23:0], flags[7:0]}``, flags bit 0 truncated, bit 1 replay slot
+2         length of the spy record in words, header included
+3 on      ten blocks, links 0 to 5 then sectors 0 to 3
+========  ==========================================================================
+
+Each block is a word ``{source[3:0], 12'h000, symbols[15:0]}`` followed by its symbols, packed eight to three words with the first symbol in bits 31:20. A link that sent no frame has zero symbols. A truncated block is padded with idle symbols to a multiple of eight. The ring fills the SDRAM from word 0 to word ``0x7BFFFF`` and wraps, overwriting the oldest records.
+
+The host freezes the ring by setting ``SPY_CONTROL`` bit 0. The spy writer finishes the spy record in progress and then stops, and ``SPY_STATUS`` shows frozen once that record is complete in the SDRAM. If the core domain is reset or loses its clock while a record is open, the writer closes it at once as truncated, so a freeze never waits on the core. While frozen, spied events are skipped and counted, and ``SPY_READ`` returns ring words. Complete records lie between ``SPY_OLDEST`` and ``SPY_NEXT``, in event order. Clearing bit 0 releases the ring, and spying resumes with the next spied event.
+
+Replay
+~~~~~~
+
+A replay event has the spy record format with the six link blocks only. The host writes replay events into the replay area (words ``0x7C0000`` to ``0x7FFFFF``) with ``REPLAY_WRITE`` while replay is off, sets the list in ``REPLAY_FIRST`` and ``REPLAY_COUNT`` and the rate in ``REPLAY_SPACING``, and then sets ``REPLAY_CONTROL`` bit 0.
+
+The switch takes effect at the next slot boundary and leaves one empty slot, as described in "Event timing and the mark flywheel". The engine then injects one replay event every ``REPLAY_SPACING`` slots, in place of the link frames, and the records of that slot carry the replay flag. Without the loop bit, replay ends after the last event of the list and the board returns to live with one empty slot. Clearing bit 0 or a system-domain reset also returns it to live.
+
+Where requests meet
+-------------------
+
+======================================================  ==================================================================
+Requests                                                Outcome
+======================================================  ==================================================================
+Host table write and the core reading that table        applied in cycles 940 to 959, never inside a slot
+Host table read and an earlier write of the same entry  the read returns the written value
+Host access to a core register during a core reset      ``CORE_RESET`` at once, nothing changed
+Host access in the first cycle after a core reset ends  handled normally, tables at their defaults
+System reset and a request in flight                    the request is lost, its retry gets ``STALE_BOOT``
+Two requests from the host                              handled one at a time in arrival order
+Freeze request and a spy record being written           the record completes, or closes as truncated on a core reset
+Release while a freeze is pending                       the freeze is cancelled and spying continues
+``SPY_READ`` and spy writes                             cannot meet, reads need a frozen ring
+``REPLAY_WRITE`` while replay is on                     ``BUSY``, nothing written
+Replay switch and a live slot                           at a slot boundary with one empty slot between
+Core reset during replay                                the buffered replay event is dropped, replay resumes after the lock
+Counter clear and a count in the same cycle             order is free, the count may be kept or lost
+Mark in the first cycle after a core reset ends         starts a flywheel candidate
+Link return and a slot in progress                      the link rejoins at the next frame of a matching event number
+======================================================  ==================================================================
+
+Build state
+-----------
+
+The register bus, the host port with its protocol, the SDRAM controller, the spy ring and replay are specified here but not built. The core-domain table bus exists inside the core and is tied to the default tables.
