@@ -66,22 +66,22 @@ Counters are 32 bits, count up, wrap at 2^32 and read atomically. Core-domain co
 System domain
 ~~~~~~~~~~~~~
 
-===========  ==================  ======  =================  ========================================================
-Address      Name                Access  Reset              Contents
-===========  ==================  ======  =================  ========================================================
-``0x0000``   ``BOARD_ID``        RO      ``0x5453461x``     bits 7:4 interface version (1), bits 3:0 ``board_id`` pins
-``0x0001``   ``BOOT``            RO      previous + 1       boot number, 1 after configuration
-``0x0002``   ``STATUS``          RO                         see below
-``0x0003``   ``CONTROL``         RW      0                  see below
-``0x0004``   ``CLOCK_PRESENT``   RO                         one bit per counted clock, in the order of ``0x0010``
-``0x0010``   ``RATE_REF``        RO      0                  ``ref_clk`` cycles per ms of ``clk_sys`` (40,000)
-``0x0011``   ``RATE_CORE``       RO      0                  ``clk_core`` cycles per ms (120,000)
-``0x0012+n`` ``RATE_LINK[n]``    RO      0                  ``link_in_clk[n]`` cycles per ms (240,000)
-``0x0018``   ``RATE_RX``         RO      0                  ``rgmii_rxc`` cycles per ms (125,000)
-``0x0020``   ``CORE_UNLOCKS``    RO      0                  core PLL lock losses
-``0x0021``   ``CORE_RESETS``     RO      0                  core resets of any cause
-``0x0022``   ``HOST_REJECTS``    RO      0                  requests answered with a rejection
-===========  ==================  ======  =================  ========================================================
+============  ==================  ======  =================  ========================================================
+Address       Name                Access  Reset              Contents
+============  ==================  ======  =================  ========================================================
+``0x0000``    ``BOARD_ID``        RO      ``0x5453461x``     bits 7:4 interface version (1), bits 3:0 ``board_id`` pins
+``0x0001``    ``BOOT``            RO      previous + 1       boot number, 1 after configuration
+``0x0002``    ``STATUS``          RO                         see below
+``0x0003``    ``CONTROL``         RW      0                  see below
+``0x0004``    ``CLOCK_PRESENT``   RO                         one bit per counted clock, in the order of ``0x0010``
+``0x0010``    ``RATE_REF``        RO      0                  ``ref_clk`` cycles per ms of ``clk_sys`` (40,000)
+``0x0011``    ``RATE_CORE``       RO      0                  ``clk_core`` cycles per ms (120,000)
+``0x0012+n``  ``RATE_LINK[n]``    RO      0                  ``link_in_clk[n]`` cycles per ms (240,000)
+``0x0018``    ``RATE_RX``         RO      0                  ``rgmii_rxc`` cycles per ms (125,000)
+``0x0020``    ``CORE_UNLOCKS``    RO      0                  core PLL lock losses
+``0x0021``    ``CORE_RESETS``     RO      0                  core resets of any cause
+``0x0022``    ``HOST_REJECTS``    RO      0                  requests answered with a rejection
+============  ==================  ======  =================  ========================================================
 
 A clock is present when its rate is within 1% of its nominal value. Rates are updated every millisecond.
 
