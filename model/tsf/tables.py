@@ -289,3 +289,35 @@ def write_sv_package(tables, path, command="python3 tools/gen_tables.py"):
     ]
     with open(path, "w") as handle:
         handle.write("\n".join(text))
+
+
+def read_sv_package(path):
+    """Tables from a generated package, so vectors use exactly the RTL reset values."""
+    import re
+    text = open(path).read()
+
+    def array(name):
+        match = re.search(rf"\b{name}\s*\[[^\]]*\]\s*=\s*'\{{(.*?)\}};", text, re.S)
+        if not match:
+            raise TableError(f"{name} missing from {path}")
+        return [int(item.split("'d")[-1].split("'h")[-1], 16 if "'h" in item else 10)
+                for item in re.split(r"\s*,\s*", match.group(1).strip())]
+
+    def scalar(name):
+        match = re.search(rf"\b{name}\s*=\s*\d+'d(\d+)", text)
+        if not match:
+            raise TableError(f"{name} missing from {path}")
+        return int(match.group(1))
+
+    count = int(re.search(r"NROAD\s*=\s*(\d+);", text).group(1))
+    enable_match = re.search(r"ROAD_ENABLE\s*=\s*\d+'h([0-9a-fA-F_]+);", text)
+    if not enable_match:
+        raise TableError(f"ROAD_ENABLE missing from {path}")
+    enable = int(enable_match.group(1).replace("_", ""), 16)
+    roads = list(zip(array("ROAD_A"), array("ROAD_B")))
+    if len(roads) != count:
+        raise TableError(f"{path} lists {len(roads)} roads, NROAD is {count}")
+    return Tables(sigma1=array("SIGMA1"), sigma3=array("SIGMA3"), rho1=array("RHO1"), rho3=array("RHO3"),
+                  W1=scalar("W1"), W3=scalar("W3"), M1=scalar("M1"), M3=scalar("M3"),
+                  roads=roads, enables=[(enable >> r) & 1 for r in range(count)],
+                  link_sectors=array("LINK_SECTORS"))
