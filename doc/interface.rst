@@ -8,24 +8,24 @@ Ports
 
 Pin numbers, banks and I/O standards are in the pin and bank plan. The top level has these ports.
 
-==================  =====  ======  ===============  ==============================================
-Port                Dir    Width   Standard         Function
-==================  =====  ======  ===============  ==============================================
-``ref_clk``         in     1       LVCMOS25         40 MHz timing reference
-``timing_mark``     in     1       LVCMOS25         event mark, launched by ``ref_clk``
-``link_in_clk``     in     6       LVDS             forwarded 240 MHz clock of input link ``n``
-``link_in_data``    in     18      LVDS             pair ``i`` of input link ``n`` at bit ``3n + i``
-``link_out_clk``    out    4       LVDS             forwarded 240 MHz clock of sector ``s``
-``link_out_data``   out    12      LVDS             pair ``i`` of sector ``s`` at bit ``3s + i``
-``osc_clk``         in     1       LVCMOS33         25 MHz local oscillator
-``sdram_*``         io     56      LVCMOS33         32-bit SDR SDRAM, clock, command, address, data
-``rgmii_*``         io     12      LVCMOS33         RGMII to the gigabit PHY
-``phy_mdc``         out    1       LVCMOS33         PHY management clock
-``phy_mdio``        io     1       LVCMOS33         PHY management data
-``phy_reset_n``     out    1       LVCMOS33         PHY reset, low active
-``led``             out    4       LVCMOS33         status lights
-``board_id``        in     4       LVCMOS33         board number strap, read in ``BOARD_ID``
-==================  =====  ======  ===============  ==============================================
+=================  ===  =====  ========  ================================================
+Port               Dir  Width  Standard  Function
+=================  ===  =====  ========  ================================================
+``ref_clk``        in   1      LVCMOS25  40 MHz timing reference
+``timing_mark``    in   1      LVCMOS25  event mark, launched by ``ref_clk``
+``link_in_clk``    in   6      LVDS      forwarded 240 MHz clock of input link ``n``
+``link_in_data``   in   18     LVDS      pair ``i`` of input link ``n`` at bit ``3n + i``
+``link_out_clk``   out  4      LVDS      forwarded 240 MHz clock of sector ``s``
+``link_out_data``  out  12     LVDS      pair ``i`` of sector ``s`` at bit ``3s + i``
+``osc_clk``        in   1      LVCMOS33  25 MHz local oscillator
+``sdram_*``        io   56     LVCMOS33  32-bit SDR SDRAM, clock, command, address, data
+``rgmii_*``        io   12     LVCMOS33  RGMII to the gigabit PHY
+``phy_mdc``        out  1      LVCMOS33  PHY management clock
+``phy_mdio``       io   1      LVCMOS33  PHY management data
+``phy_reset_n``    out  1      LVCMOS33  PHY reset, low active
+``led``            out  4      LVCMOS33  status lights
+``board_id``       in   4      LVCMOS33  board number strap, read in ``BOARD_ID``
+=================  ===  =====  ========  ================================================
 
 Until the SDRAM controller and the host port are built, the SDRAM pins are held idle (CKE low, CS# high, DQ released), the RGMII transmit pins are low and the PHY is held in reset.
 
@@ -66,22 +66,22 @@ Counters are 32 bits, count up, wrap at 2^32 and read atomically. Core-domain co
 System domain
 ~~~~~~~~~~~~~
 
-============  ==================  ======  =================  ========================================================
-Address       Name                Access  Reset              Contents
-============  ==================  ======  =================  ========================================================
-``0x0000``    ``BOARD_ID``        RO      ``0x5453461x``     bits 7:4 interface version (1), bits 3:0 ``board_id`` pins
-``0x0001``    ``BOOT``            RO      previous + 1       boot number, 1 after configuration
-``0x0002``    ``STATUS``          RO                         see below
-``0x0003``    ``CONTROL``         RW      0                  see below
-``0x0004``    ``CLOCK_PRESENT``   RO                         one bit per counted clock, in the order of ``0x0010``
-``0x0010``    ``RATE_REF``        RO      0                  ``ref_clk`` cycles per ms of ``clk_sys`` (40,000)
-``0x0011``    ``RATE_CORE``       RO      0                  ``clk_core`` cycles per ms (120,000)
-``0x0012+n``  ``RATE_LINK[n]``    RO      0                  ``link_in_clk[n]`` cycles per ms (240,000)
-``0x0018``    ``RATE_RX``         RO      0                  ``rgmii_rxc`` cycles per ms (125,000)
-``0x0020``    ``CORE_UNLOCKS``    RO      0                  core PLL lock losses
-``0x0021``    ``CORE_RESETS``     RO      0                  core resets of any cause
-``0x0022``    ``HOST_REJECTS``    RO      0                  requests answered with a rejection
-============  ==================  ======  =================  ========================================================
+============  =================  ======  ==============  ==========================================================
+Address       Name               Access  Reset           Contents
+============  =================  ======  ==============  ==========================================================
+``0x0000``    ``BOARD_ID``       RO      ``0x5453461x``  bits 7:4 interface version (1), bits 3:0 ``board_id`` pins
+``0x0001``    ``BOOT``           RO      previous + 1    boot number, 1 after configuration
+``0x0002``    ``STATUS``         RO      0               see below
+``0x0003``    ``CONTROL``        RW      0               see below
+``0x0004``    ``CLOCK_PRESENT``  RO      0               one bit per counted clock, in the order of ``0x0010``
+``0x0010``    ``RATE_REF``       RO      0               ``ref_clk`` cycles per ms of ``clk_sys`` (40,000)
+``0x0011``    ``RATE_CORE``      RO      0               ``clk_core`` cycles per ms (120,000)
+``0x0012+n``  ``RATE_LINK[n]``   RO      0               ``link_in_clk[n]`` cycles per ms (240,000)
+``0x0018``    ``RATE_RX``        RO      0               ``rgmii_rxc`` cycles per ms (125,000)
+``0x0020``    ``CORE_UNLOCKS``   RO      0               core PLL lock losses
+``0x0021``    ``CORE_RESETS``    RO      0               core resets of any cause
+``0x0022``    ``HOST_REJECTS``   RO      0               requests answered with a rejection
+============  =================  ======  ==============  ==========================================================
 
 A clock is present when its rate is within 1% of its nominal value. Rates are updated every millisecond.
 
@@ -92,50 +92,50 @@ A clock is present when its rate is within 1% of its nominal value. Rates are up
 Core domain
 ~~~~~~~~~~~
 
-==================  ========================  ======  =============================================
-Address             Name                      Access  Contents
-==================  ========================  ======  =============================================
-``0x0100``          ``EVENT_NUMBER``          RO      event number of the current slot
-``0x0101``          ``FLYWHEEL``              RO      bits 1:0 state (0 search, 1 candidate, 2 locked), bits 3:2 missing marks in a row
-``0x0102``          ``SLOTS``                 RO      slots run
-``0x0103``          ``MARKS_OUT_OF_SLOT``     RO      marks counted and ignored
-``0x0104``          ``MARKS_MISSING``         RO      slots run without a mark
-``0x0105``          ``SLOT_LOSSES``           RO      slots dropped after three missing marks
-``0x0106``          ``ACQUISITIONS``          RO      locks of the flywheel
-``0x0200+16n+0``    ``LINK_STATUS[n]``        RO      bit 0 up, bit 1 lanes aligned
-``0x0200+16n+1``    ``LINK_FRAMES[n]``        RO      frames received
-``0x0200+16n+2``    ``LINK_CRC_ERRORS[n]``    RO      frames with a CRC error
-``0x0200+16n+3``    ``LINK_FORMAT_ERRORS[n]`` RO      headers or trailers that did not parse
-``0x0200+16n+4``    ``LINK_MISMATCHES[n]``    RO      frames with a wrong event number
-``0x0200+16n+5``    ``LINK_LOSSES[n]``        RO      transitions from up to down
-``0x0200+16n+6``    ``LINK_RETRAINS[n]``      RO      delay trainings started
-``0x0280+16m+0``    ``LANE_LAYER_ERRORS[m]``  RO      hits whose layer differs from lane ``m``
-``0x0280+16m+1``    ``LANE_ABSENT[m]``        RO      hits from absent modules
-``0x0280+16m+2``    ``LANE_ROW_RANGE[m]``     RO      layer-1 or layer-3 hits outside rows 0 to 239
-``0x0300+32s+0``    ``RECORDS[s]``            RO      records sent
-``0x0300+32s+1``    ``EMPTY_RECORDS[s]``      RO      records flagged empty
-``0x0300+32s+2``    ``TRUNCATED[s]``          RO      records flagged truncated
-``0x0300+32s+3``    ``SEEDS[s]``              RO      seeds sent
-``0x0300+32s+4``    ``SEEDS_OVER[s]``         RO      seeds beyond 64
-``0x0300+32s+5``    ``L2_OVERFLOW[s]``        RO      layer-2 hits beyond 112
-``0x0300+32s+6``    ``L2_UNSEARCHED[s]``      RO      layer-2 hits left by the work budget
-``0x0300+32s+7``    ``ROW_OVERFLOW[s]``       RO      hits not listed in a full row list
-``0x0300+32s+8``    ``STORE_OVERFLOW1[s]``    RO      layer-1 hits beyond 256
-``0x0300+32s+9``    ``STORE_OVERFLOW3[s]``    RO      layer-3 hits beyond 256
-``0x0300+32s+10``   ``LATE1[s]``              RO      late layer-1 hits
-``0x0300+32s+11``   ``LATE2[s]``              RO      late layer-2 hits
-``0x0300+32s+12``   ``LATE3[s]``              RO      late layer-3 hits
-``0x0300+32s+13``   ``BAND_CLIP1[s]``         RO      layer-1 hits above the last copy
-``0x0300+32s+14``   ``BAND_CLIP3[s]``         RO      layer-3 hits above the last copy
-``0x1000-0x207F``   tables                    RW      addresses and contents of the formats note
-==================  ========================  ======  =============================================
+=================  ============================  ======================================  =================================================================================
+Address            Name                          Access                                  Contents
+=================  ============================  ======================================  =================================================================================
+``0x0100``         ``EVENT_NUMBER``              RO                                      event number of the current slot
+``0x0101``         ``FLYWHEEL``                  RO                                      bits 1:0 state (0 search, 1 candidate, 2 locked), bits 3:2 missing marks in a row
+``0x0102``         ``SLOTS``                     RO                                      slots run
+``0x0103``         ``MARKS_OUT_OF_SLOT``         RO                                      marks counted and ignored
+``0x0104``         ``MARKS_MISSING``             RO                                      slots run without a mark
+``0x0105``         ``SLOT_LOSSES``               RO                                      slots dropped after three missing marks
+``0x0106``         ``ACQUISITIONS``              RO                                      locks of the flywheel
+``0x0200+16n+0``   ``LINK_STATUS[n]``            RO                                      bit 0 up, bit 1 lanes aligned
+``0x0200+16n+1``   ``LINK_FRAMES[n]``            RO                                      frames received
+``0x0200+16n+2``   ``LINK_CRC_ERRORS[n]``        RO                                      frames with a CRC error
+``0x0200+16n+3``   ``LINK_FORMAT_ERRORS[n]`` RO  headers or trailers that did not parse
+``0x0200+16n+4``   ``LINK_MISMATCHES[n]``        RO                                      frames with a wrong event number
+``0x0200+16n+5``   ``LINK_LOSSES[n]``            RO                                      transitions from up to down
+``0x0200+16n+6``   ``LINK_RETRAINS[n]``          RO                                      delay trainings started
+``0x0280+16m+0``   ``LANE_LAYER_ERRORS[m]``      RO                                      hits whose layer differs from lane ``m``
+``0x0280+16m+1``   ``LANE_ABSENT[m]``            RO                                      hits from absent modules
+``0x0280+16m+2``   ``LANE_ROW_RANGE[m]``         RO                                      layer-1 or layer-3 hits outside rows 0 to 239
+``0x0300+32s+0``   ``RECORDS[s]``                RO                                      records sent
+``0x0300+32s+1``   ``EMPTY_RECORDS[s]``          RO                                      records flagged empty
+``0x0300+32s+2``   ``TRUNCATED[s]``              RO                                      records flagged truncated
+``0x0300+32s+3``   ``SEEDS[s]``                  RO                                      seeds sent
+``0x0300+32s+4``   ``SEEDS_OVER[s]``             RO                                      seeds beyond 64
+``0x0300+32s+5``   ``L2_OVERFLOW[s]``            RO                                      layer-2 hits beyond 112
+``0x0300+32s+6``   ``L2_UNSEARCHED[s]``          RO                                      layer-2 hits left by the work budget
+``0x0300+32s+7``   ``ROW_OVERFLOW[s]``           RO                                      hits not listed in a full row list
+``0x0300+32s+8``   ``STORE_OVERFLOW1[s]``        RO                                      layer-1 hits beyond 256
+``0x0300+32s+9``   ``STORE_OVERFLOW3[s]``        RO                                      layer-3 hits beyond 256
+``0x0300+32s+10``  ``LATE1[s]``                  RO                                      late layer-1 hits
+``0x0300+32s+11``  ``LATE2[s]``                  RO                                      late layer-2 hits
+``0x0300+32s+12``  ``LATE3[s]``                  RO                                      late layer-3 hits
+``0x0300+32s+13``  ``BAND_CLIP1[s]``             RO                                      layer-1 hits above the last copy
+``0x0300+32s+14``  ``BAND_CLIP3[s]``             RO                                      layer-3 hits above the last copy
+``0x1000-0x207F``  tables                        RW                                      addresses and contents of the formats note
+=================  ============================  ======================================  =================================================================================
 
 Spy and replay (system domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==========  ===================  ======  ============  ===================================================
+==========  ===================  ======  ============  ==========================================================
 Address     Name                 Access  Reset         Contents
-==========  ===================  ======  ============  ===================================================
+==========  ===================  ======  ============  ==========================================================
 ``0x0400``  ``SPY_CONTROL``      RW      0             bit 0 freeze request
 ``0x0401``  ``SPY_STATUS``       RO      0             bit 0 frozen, bit 1 freeze pending, bit 2 ring has wrapped
 ``0x0402``  ``SPY_OLDEST``       RO      0             SDRAM word address of the oldest complete spy record
@@ -149,7 +149,7 @@ Address     Name                 Access  Reset         Contents
 ``0x0413``  ``REPLAY_SPACING``   RW      4             slots from one replay event to the next, at least 4
 ``0x0414``  ``REPLAY_STATUS``    RO      0             bit 0 active, bits 31:16 index of the next event
 ``0x0415``  ``REPLAY_INJECTED``  RO      0             replay events injected
-==========  ===================  ======  ============  ===================================================
+==========  ===================  ======  ============  ==========================================================
 
 A value below 4 written to ``REPLAY_SPACING`` reads back as 4.
 
@@ -158,26 +158,26 @@ Host protocol
 
 The host talks to the board with UDP requests to port 50,000 of the board. The board answers every request that it can parse with one response to the sender's address and port. Words are 32 bits, most significant byte first.
 
-=======  ====================================  ====================================
-Word     Request                               Response
-=======  ====================================  ====================================
-0        ``{16'h7A5F, version 8'h01, op}``     same as the request
-1        boot number the host last saw         current boot number
-2        sequence number                       sequence number of the request
-3        address                               ``{status[7:0], 8'h00, count[15:0]}``
-4        ``{16'h0000, count[15:0]}``           data words (reads), or the last executed sequence number (rejections)
-5 on     data words (writes)
-=======  ====================================  ====================================
+====  =================================  =====================================================================
+Word  Request                            Response
+====  =================================  =====================================================================
+0     ``{16'h7A5F, version 8'h01, op}``  same as the request
+1     boot number the host last saw      current boot number
+2     sequence number                    sequence number of the request
+3     address                            ``{status[7:0], 8'h00, count[15:0]}``
+4     ``{16'h0000, count[15:0]}``        data words (reads), or the last executed sequence number (rejections)
+5 on  data words (writes)
+====  =================================  =====================================================================
 
-========  ==================  ===========================================================================
-Op        Name                Action
-========  ==================  ===========================================================================
-0         ``HELLO``           opens the session after a boot, executes nothing else
-1         ``READ``            reads ``count`` registers from ``address`` upwards
-2         ``WRITE``           writes ``count`` registers from ``address`` upwards
-3         ``SPY_READ``        reads ``count`` SDRAM words of the ring, only while it is frozen
-4         ``REPLAY_WRITE``    writes ``count`` SDRAM words of the replay area, only while replay is off
-========  ==================  ===========================================================================
+==  ================  =========================================================================
+Op  Name              Action
+==  ================  =========================================================================
+0   ``HELLO``         opens the session after a boot, executes nothing else
+1   ``READ``          reads ``count`` registers from ``address`` upwards
+2   ``WRITE``         writes ``count`` registers from ``address`` upwards
+3   ``SPY_READ``      reads ``count`` SDRAM words of the ring, only while it is frozen
+4   ``REPLAY_WRITE``  writes ``count`` SDRAM words of the replay area, only while replay is off
+==  ================  =========================================================================
 
 ``count`` is 1 to 256. Status values are 0 ``OK``, 1 ``STALE_BOOT``, 2 ``OLD_SEQUENCE``, 3 ``NO_SESSION``, 4 ``CORE_RESET``, 5 ``BAD_ADDRESS``, 6 ``NOT_FROZEN``, 7 ``BUSY`` and 8 ``BAD_REQUEST``.
 
@@ -206,14 +206,14 @@ Spy ring
 
 Every event whose number is a multiple of 8 is spied. Its six input frames and its four output records are written into the ring as one spy record behind a header.
 
-========  ==========================================================================
-Word      Contents
-========  ==========================================================================
-0         ``0x5B1D0001``
-1         ``{event[23:0], flags[7:0]}``, flags bit 0 truncated, bit 1 replay slot
-2         length of the spy record in words, header included
-3 on      ten blocks, links 0 to 5 then sectors 0 to 3
-========  ==========================================================================
+====  =======================================================================
+Word  Contents
+====  =======================================================================
+0     ``0x5B1D0001``
+1     ``{event[23:0], flags[7:0]}``, flags bit 0 truncated, bit 1 replay slot
+2     length of the spy record in words, header included
+3 on  ten blocks, links 0 to 5 then sectors 0 to 3
+====  =======================================================================
 
 Each block is a word ``{source[3:0], 12'h000, symbols[15:0]}`` followed by its symbols, packed eight to three words with the first symbol in bits 31:20. A link that sent no frame has zero symbols. A truncated block is padded with idle symbols to a multiple of eight. The ring fills the SDRAM from word 0 to word ``0x7BFFFF`` and wraps, overwriting the oldest records.
 
@@ -229,9 +229,9 @@ The switch takes effect at the next slot boundary and leaves one empty slot, as 
 Where requests meet
 -------------------
 
-======================================================  ==================================================================
+======================================================  ===================================================================
 Requests                                                Outcome
-======================================================  ==================================================================
+======================================================  ===================================================================
 Host table write and the core reading that table        applied in cycles 940 to 959, never inside a slot
 Host table read and an earlier write of the same entry  the read returns the written value
 Host access to a core register during a core reset      ``CORE_RESET`` at once, nothing changed
@@ -247,7 +247,7 @@ Core reset during replay                                the buffered replay even
 Counter clear and a count in the same cycle             order is free, the count may be kept or lost
 Mark in the first cycle after a core reset ends         starts a flywheel candidate
 Link return and a slot in progress                      the link rejoins at the next frame of a matching event number
-======================================================  ==================================================================
+======================================================  ===================================================================
 
 Build state
 -----------
