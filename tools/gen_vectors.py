@@ -86,12 +86,12 @@ def seeds_of(sector, layer_words, tables):
 
 
 # CASES
-def ci_short(tables, geometry):
-    case = Case("ci_short", "Four events of ten tracks per sector plus 10, 40, 70 and 102 random hits per "
+def ci(tables, geometry):
+    case = Case("ci", "Six events of ten tracks per sector plus 10, 30, 50, 70, 90 and 102 random hits per "
                 "layer per sector, vertices displaced by up to 2 mm, links drifting by up to 100 ppm.", 11)
     generator = EventGenerator(geometry, case.seed)
     case.link_ppm = [100, -100, 50, -50, 20, -20]
-    for count in (10, 40, 70, 102):
+    for count in (10, 30, 50, 70, 90, 102):
         case.add(generator.event(count).link_hits, note=f"10 tracks and {count} random hits per layer per sector")
     return case
 
@@ -227,7 +227,7 @@ def marks(tables, geometry):
     return case
 
 
-CASES = {"ci_short": ci_short, "decoy_row": decoy_row, "store_reuse": store_reuse,
+CASES = {"ci": ci, "decoy_row": decoy_row, "store_reuse": store_reuse,
          "dense_budget": dense_budget, "lost_link": lost_link, "marks": marks}
 
 

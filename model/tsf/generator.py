@@ -46,13 +46,14 @@ class EventGenerator:
         else:
             low, high = BOARD_LOW - OVERLAP[layer], BOARD_HIGH + OVERLAP[layer]
             spans = [(low, high, int(round(per_sector * (high - low) / SECTOR_WIDTH)))]
+        present = np.array([r is not None for r in self.geometry.radii[layer]])
         for low, high, count in spans:
             phi = rng.integers(low, high, count)
             z = rng.integers(0, 3840, count)
-            for p, zz in zip(phi, z):
-                module = self.geometry.module_at(layer, int(p))
-                if module is not None:
-                    words.append(make_hit(layer, module, int(p), int(zz)))
+            module = phi // self.geometry.module_phi_width
+            keep = present[np.clip(module, 0, 63)] & (module < 64)
+            packed = (layer << 30) | (module[keep] << 24) | (phi[keep] << 12) | z[keep]
+            words += [int(w) for w in packed]
         return words
 
     def tracks(self, per_sector):
