@@ -18,9 +18,11 @@ TB_VERILATOR := verilator --binary --timing -O2 -j $(TB_JOBS) --timescale 1ns/1p
 .PHONY: tb-top tb-ci tb-selftest tb-build
 
 $(TB_BUILD)/top/obj/tb_top: $(RTL_PACKAGES) $(RTL_SOURCES) $(SIM_MODELS) $(TB_SOURCES)
+	@mkdir -p $(@D)
 	$(TB_VERILATOR) -Mdir $(TB_BUILD)/top/obj -o tb_top $(SIM_MODELS) $(RTL_PACKAGES) $(RTL_SOURCES) tb/top/tb_top.sv
 
 $(TB_BUILD)/echo/obj/tb_echo: rtl/tsf_pkg.sv tb/top/echo_board.sv $(TB_SOURCES)
+	@mkdir -p $(@D)
 	$(TB_VERILATOR) +define+ECHO_BOARD -Mdir $(TB_BUILD)/echo/obj -o tb_echo rtl/tsf_pkg.sv tb/top/echo_board.sv tb/top/tb_top.sv
 
 tb-build: $(TB_BUILD)/top/obj/tb_top

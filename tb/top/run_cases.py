@@ -21,12 +21,15 @@ SELFTEST = [
 
 CI = [
     ("short_frames", "ci", "normal", []),
+    ("decoy_row", "decoy_row", "normal", []),
+    ("store_reuse", "store_reuse", "normal", []),
+    ("dense_budget", "dense_budget", "normal", []),
+    ("extra_and_missing_mark", "marks", "normal", []),
+    ("lost_link", "lost_link", "normal", []),
     ("crc_error", "directed", "crc_error", []),
-    ("link_loss", "directed", "link_loss", ["--link", "3"]),
+    ("link_loss_and_return", "directed", "link_loss", ["--link", "3"]),
     ("ref_loss_in_phase", "directed", "ref_loss", ["--phase", "0"]),
     ("ref_loss_half_period", "directed", "ref_loss", ["--phase", "12.5"]),
-    ("extra_mark", "directed", "extra_mark", []),
-    ("missing_mark", "directed", "missing_mark", []),
     ("mark_shift", "directed", "mark_shift", []),
 ]
 

@@ -7,6 +7,7 @@ import sys
 REF_PERIOD = 25.0
 SLOT = 320 * REF_PERIOD
 LEAD_IN_MARKS = 5
+START_DELAY = 20_000.0
 FRAME_DELAY = 400.0
 RECOVERY = 100_000.0
 SYMBOL = 1000.0 / 120.0
@@ -61,18 +62,61 @@ def load_case(case_dir):
 
 
 class Schedule:
-    def __init__(self, events, info):
+    def __init__(self, events, info, links):
         self.lines = []
         self.events = events
         self.ppm = list(info.get("link_ppm", DEFAULT_PPM))
         if len(self.ppm) != 6:
             raise ScheduleError("case.json link_ppm must have six entries")
-        first = (LEAD_IN_MARKS + 1) * SLOT
-        self.slot = {e: first + i * SLOT for i, e in enumerate(events)}
         self.alt = {}
-        self.marks = [k * SLOT for k in range(1, LEAD_IN_MARKS + 1)] + [self.slot[e] for e in events]
+        self.loss = []
         self.ref = [(0.0, 1.0e12, 0.0)]
-        self.end = self.slot[events[-1]] + 2 * SLOT
+        if "event_list" in info:
+            self.from_case(info, links)
+        else:
+            first = (LEAD_IN_MARKS + 1) * SLOT
+            self.slot = {e: first + i * SLOT for i, e in enumerate(events)}
+            self.frame = {e: t + FRAME_DELAY for e, t in self.slot.items()}
+            self.marks = [k * SLOT for k in range(1, LEAD_IN_MARKS + 1)] + [self.slot[e] for e in events]
+        self.end = max(self.slot.values()) + 2 * SLOT
+
+    # Case cycles count from the start of the run. They are moved later by START_DELAY and onto the
+    # reference grid, so the core PLL has locked before the candidate mark.
+    def from_case(self, info, links):
+        candidate = info.get("candidate_mark_cycle")
+        listed = [entry["event"] for entry in info["event_list"]]
+        if sorted(listed) != self.events:
+            raise ScheduleError("case.json event_list differs from the vector files")
+        anchor = candidate if candidate is not None else info["event_list"][0]["slot_cycle"]
+        offset = REF_PERIOD * -(-(START_DELAY + anchor * SYMBOL) // REF_PERIOD) - anchor * SYMBOL
+
+        def time_of(cycle, what):
+            if (cycle - anchor) % 3:
+                raise ScheduleError(f"{what} at core cycle {cycle} is not on a reference edge")
+            return offset + cycle * SYMBOL
+
+        self.marks = [] if candidate is None else [time_of(candidate, "candidate mark")]
+        self.slot, self.frame = {}, {}
+        lost_since = {}
+        previous_end = 0.0
+        for entry in info["event_list"]:
+            e = entry["event"]
+            self.slot[e] = time_of(entry["slot_cycle"], f"event {e} slot")
+            self.frame[e] = self.slot[e] + entry.get("frame_start", 0) * SYMBOL
+            if entry.get("mark_cycle") is not None:
+                self.marks.append(time_of(entry["mark_cycle"], f"event {e} mark"))
+            if entry.get("extra_mark_cycle") is not None:
+                self.marks.append(time_of(entry["extra_mark_cycle"], f"event {e} extra mark"))
+            lost = set(entry.get("lost_links", []))
+            for n in lost:
+                lost_since.setdefault(n, previous_end)
+            for n in list(lost_since):
+                if n not in lost:
+                    self.loss.append((n, lost_since.pop(n), self.slot[e] - 4000.0))
+            lengths = [len(links[n][e].split()) for n in range(6) if links[n][e] != "-"]
+            previous_end = self.frame[e] + (max(lengths, default=0) + 2) * SYMBOL
+        for n, start in lost_since.items():
+            self.loss.append((n, start, 1.0e12))
 
     def index_time(self, index):
         return self.slot[self.events[index]]
@@ -98,7 +142,9 @@ class Schedule:
             out.append(f"mark {t:.3f}")
         for e in self.events:
             slot = self.slot[e]
-            out.append(f"event {e} {slot:.3f} {slot + FRAME_DELAY:.3f} {self.alt.get(e, slot):.3f}")
+            out.append(f"event {e} {slot:.3f} {self.frame[e]:.3f} {self.alt.get(e, slot):.3f}")
+        for n, start, end in self.loss:
+            out.append(f"link_loss {n} {start:.3f} {end:.3f}")
         for n in range(6):
             out.append(f"ppm {n} {self.ppm[n]:.3f} {DEFAULT_SWING[n]:.3f} {40_000.0 + 7_000.0 * n:.1f}")
             skew = [DEFAULT_SKEW[(i + n) % 3] for i in range(3)]
@@ -121,15 +167,23 @@ def crc_error(schedule, args):
     schedule.relax(schedule.slot[event], schedule.slot[event] + SLOT)
 
 
+def link_sectors():
+    root = pathlib.Path(__file__).resolve().parent.parent.parent
+    sys.path.insert(0, str(root / "model"))
+    from tsf.tables import read_sv_package
+    return list(read_sv_package(root / "rtl" / "generated" / "tsf_tables_pkg.sv").link_sectors)
+
+
 def link_loss(schedule, args):
     schedule.need_events(20, "link_loss")
     link = args.link
     start = schedule.index_time(4) - 2000.0
     end = schedule.index_time(7) - 3000.0
     schedule.add(f"link_loss {link} {start:.3f} {end:.3f}")
+    sectors = args.sectors if args.sectors is not None else link_sectors()[link]
     for e in schedule.events[5:7]:
         for s in range(4):
-            if args.sectors >> s & 1:
+            if sectors >> s & 1:
                 schedule.add(f"flagged {s} {e} {FLAG_EMPTY | FLAG_LINK_LOST}")
     schedule.relax(start - SLOT, end + RECOVERY)
 
@@ -150,6 +204,7 @@ def ref_loss(schedule, args):
     for e in schedule.events:
         if schedule.slot[e] >= start:
             schedule.slot[e] += phase
+            schedule.frame[e] += phase
     schedule.relax(start - SLOT, end + RECOVERY)
 
 
@@ -164,6 +219,7 @@ def missing_mark(schedule, args):
     schedule.marks.remove(schedule.slot[event])
     for s in range(4):
         schedule.add(f"flagged {s} {event} {FLAG_EMPTY | FLAG_NO_MARK}")
+    schedule.relax(schedule.slot[event], schedule.slot[event] + SLOT)
 
 
 def mark_shift(schedule, args):
@@ -175,6 +231,7 @@ def mark_shift(schedule, args):
         if schedule.slot[e] >= start:
             schedule.alt[e] = schedule.slot[e]
             schedule.slot[e] += shift
+            schedule.frame[e] += shift
     for e in schedule.events[4:6]:
         for s in range(4):
             schedule.add(f"flagged {s} {e} {FLAG_EMPTY | FLAG_NO_MARK}")
@@ -197,8 +254,8 @@ def check_frames(schedule, links):
         for e, body in link.items():
             if body == "-" or e not in schedule.slot:
                 continue
-            length = (len(body.split()) + 16) * SYMBOL
-            if FRAME_DELAY + length > INPUT_ALLOWANCE:
+            length = len(body.split()) * SYMBOL
+            if schedule.frame[e] - schedule.slot[e] + length > INPUT_ALLOWANCE:
                 raise ScheduleError(f"link{n} event {e}: frame ends past the input allowance")
 
 
@@ -208,14 +265,14 @@ def main():
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--scenario", default="normal", choices=sorted(SCENARIOS))
     parser.add_argument("--link", type=int, default=3)
-    parser.add_argument("--sectors", type=lambda text: int(text, 0), default=0xF,
-                        help="sectors that the lost link feeds")
+    parser.add_argument("--sectors", type=lambda text: int(text, 0),
+                        help="sectors that the lost link feeds, by default from the generated tables")
     parser.add_argument("--phase", type=float, default=0.0,
                         help="reference phase after a loss, in ns")
     args = parser.parse_args()
     try:
         links, records, events, info = load_case(args.case_dir)
-        schedule = Schedule(events, info)
+        schedule = Schedule(events, info, links)
         check_frames(schedule, links)
         SCENARIOS[args.scenario](schedule, args)
         args.output.parent.mkdir(parents=True, exist_ok=True)

@@ -231,7 +231,7 @@ module tb_top;
       end
     end
 
-    // Frames are queued at their slot time, each behind 16 idle symbols
+    // Frames are queued at their start time, 16 idle symbols behind a frame still being sent
     initial begin : frames
       int symbols[$];
       #0.003;
@@ -246,7 +246,7 @@ module tb_top;
             automatic int last = symbols.size() - 1;
             symbols[last] ^= 1;
           end
-        repeat (16) queue.push_back(int'(IDLE_SYMBOL));
+        if (queue.size() > 0) repeat (16) queue.push_back(int'(IDLE_SYMBOL));
         foreach (symbols[k]) queue.push_back(symbols[k]);
       end
     end
