@@ -18,7 +18,7 @@ Port               Dir  Width  Standard  Function
 ``link_out_clk``   out  4      LVDS      forwarded 240 MHz clock of sector ``s``
 ``link_out_data``  out  12     LVDS      pair ``i`` of sector ``s`` at bit ``3s + i``
 ``osc_clk``        in   1      LVCMOS33  25 MHz local oscillator
-``sdram_*``        io   56     LVCMOS33  32-bit SDR SDRAM, clock, command, address, data
+``sdram_*``        io   57     LVCMOS33  32-bit SDR SDRAM, clock, command, address, data
 ``rgmii_*``        io   12     LVCMOS33  RGMII to the gigabit PHY
 ``phy_mdc``        out  1      LVCMOS33  PHY management clock
 ``phy_mdio``       io   1      LVCMOS33  PHY management data
