@@ -1,0 +1,174 @@
+// Output record builder: header, stored seeds and trailer at the fixed latency.
+module seed_record #(
+  parameter int SECTOR = 0
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  tsf_pkg::event_ctrl_t   ev,
+  input  logic                   sector_lost,
+  input  logic [7:0]             l2_overflow,
+  input  logic [7:0]             row_overflow,
+  input  logic [6:0]             seed_count,
+  input  logic [7:0]             seeds_over,
+  input  logic [7:0]             l2_unsearched,
+  input  logic                   truncated,
+  input  logic                   finished,
+
+  output logic                   start,
+  output logic                   active,
+  output logic                   read_enable,
+  output logic [5:0]             read_index,
+  input  logic [35:0]            word1,
+  input  logic [35:0]            word3,
+  input  logic [35:0]            list1,
+  input  logic [35:0]            list3,
+
+  output logic [11:0]            symbol
+);
+
+  import tsf_pkg::*;
+
+  typedef enum logic [1:0] {IDLE, HEADER, SEEDS, TRAILER} phase_t;
+
+  // Four-bit CRC step for the record's two symbols that straddle a CRC boundary
+  function automatic logic [31:0] crc32_nibble(input logic [31:0] crc, input logic [3:0] nibble);
+    logic [31:0] c;
+    c = crc;
+    for (int i = 3; i >= 0; i--)
+      c = (c[31] ^ nibble[i]) ? {c[30:0], 1'b0} ^ CRC_POLY : {c[30:0], 1'b0};
+    return c;
+  endfunction
+
+  phase_t      phase;
+  logic [3:0]  step;
+  logic [107:0] shift;
+  logic [31:0] crc;
+  logic [6:0]  count;
+  logic [5:0]  seed_number;
+  logic [31:0] counters;
+
+  // HEADER CONTENT
+  logic        empty;
+  logic [5:0]  flags;
+  logic [6:0]  count_now;
+  logic [95:0] header;
+
+  always_comb begin
+    empty     = sector_lost || ev.no_mark;
+    flags     = '0;
+    flags[FLAG_EMPTY]     = empty;
+    flags[FLAG_LINK_LOST] = sector_lost && !ev.no_mark;
+    flags[FLAG_NO_MARK]   = ev.no_mark;
+    flags[FLAG_TRUNCATED] = !empty && (truncated || !finished);
+    flags[FLAG_REPLAY]    = ev.replay;
+    flags[FLAG_RESYNC]    = ev.resync;
+    count_now = empty ? 7'd0 : seed_count;
+    header    = {SYNC_RECORD, ev.event_number, 2'(SECTOR), flags, 1'b0, count_now, 24'h000000};
+  end
+
+  assign start = ev.active && ev.cycle == 11'(LATENCY - 1) && !rst;
+
+  // SEED WORD FROM THE STORE
+  logic [119:0] seed_block;
+  logic [95:0]  trailer;
+
+  assign seed_block = {8'h00, word1[35:32], word3[35:32], list3[7:0], word1[31:0], list1[31:0], word3[31:0]};
+  assign trailer    = {END_RECORD, counters, 32'h0};
+
+  // SYMBOL SEQUENCE
+  logic [11:0] next_symbol;
+  logic [31:0] next_crc;
+  logic [31:0] tail_crc;
+
+  always_comb begin
+    next_symbol = IDLE_SYMBOL;
+    next_crc    = crc;
+    tail_crc    = crc32_nibble(crc, counters[3:0]);
+    case (phase)
+      IDLE:
+        if (start)
+          next_symbol = header[95:84];
+      HEADER: begin
+        next_symbol = shift[107:96];
+        if (step == 4'd2)
+          next_crc = crc32_nibble(32'hFFFFFFFF, next_symbol[3:0]);
+        else if (step > 4'd2)
+          next_crc = crc32_pkg::crc32_next(crc, next_symbol);
+      end
+      SEEDS: begin
+        next_symbol = (step == 4'd0) ? seed_block[119:108] : shift[107:96];
+        next_crc    = crc32_pkg::crc32_next(crc, next_symbol);
+      end
+      TRAILER: begin
+        case (step)
+          4'd0:    next_symbol = trailer[95:84];
+          4'd5:    next_symbol = {counters[3:0], tail_crc[31:24]};
+          4'd6:    next_symbol = crc[23:12];
+          4'd7:    next_symbol = crc[11:0];
+          default: next_symbol = shift[107:96];
+        endcase
+        if (step < 4'd5)
+          next_crc = crc32_pkg::crc32_next(crc, next_symbol);
+        else if (step == 4'd5)
+          next_crc = tail_crc;
+      end
+    endcase
+  end
+
+  // STORE READS
+  // Seed 0 is read at the start cycle and each later seed while the one before
+  // it sends its first symbol, so the store output is stable for ten cycles.
+  assign active      = start || phase != IDLE;
+  assign read_enable = start || (phase == SEEDS && step == 4'd0);
+  assign read_index  = start ? 6'd0 : seed_number + 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase  <= IDLE;
+      symbol <= IDLE_SYMBOL;
+    end else begin
+      symbol <= next_symbol;
+      crc    <= next_crc;
+      step   <= step + 4'd1;
+      shift  <= shift << 12;
+      case (phase)
+        IDLE:
+          if (start) begin
+            phase       <= HEADER;
+            step        <= 4'd1;
+            shift       <= {header[83:0], 24'h0};
+            count       <= count_now;
+            seed_number <= '0;
+            counters    <= empty ? 32'h0 : {seeds_over, l2_unsearched, row_overflow, l2_overflow};
+          end
+        HEADER:
+          if (step == 4'd7) begin
+            phase <= (count != 0) ? SEEDS : TRAILER;
+            step  <= 4'd0;
+          end
+        SEEDS:
+          if (step == 4'd0) begin
+            shift <= seed_block[107:0];
+          end else if (step == 4'd9) begin
+            step        <= 4'd0;
+            seed_number <= seed_number + 6'd1;
+            if (7'(seed_number) + 7'd1 == count)
+              phase <= TRAILER;
+          end
+        TRAILER:
+          if (step == 4'd0)
+            shift <= {trailer[83:0], 24'h0};
+          else if (step == 4'd7)
+            phase <= IDLE;
+      endcase
+    end
+  end
+
+`ifndef SYNTHESIS
+  // One record per slot, so a record must end before the next one starts
+  always_ff @(posedge clk)
+    if (!rst && start)
+      assert (phase == IDLE) else $error("seed_record: record start while the previous record runs");
+`endif
+
+endmodule

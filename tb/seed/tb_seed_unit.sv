@@ -1,0 +1,247 @@
+// Self-checking testbench of seed_unit against records from the model.
+module tb_seed_unit;
+
+  import tsf_pkg::*;
+
+  localparam int MAX_EVENTS = 64;
+  localparam int MAX_ITEMS  = 32768;
+  localparam int MATCH_BITS = $bits(match_t);
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #4 clk = ~clk;
+
+  event_ctrl_t ev;
+  logic        list_valid1, list_valid3;
+  list_hit_t   list_hit1, list_hit3;
+  logic        match_valid, match_ready;
+  match_t      match;
+  logic        search_done;
+  logic [7:0]  l2_overflow;
+  logic        sector_lost;
+  logic [11:0] symbol;
+
+  seed_unit #(.SECTOR(0)) dut (
+    .clk, .rst, .ev,
+    .list_valid1, .list_hit1, .list_valid3, .list_hit3,
+    .match_valid, .match, .match_ready, .search_done,
+    .l2_overflow, .sector_lost, .symbol);
+
+  // VECTORS
+  int          event_count;
+  int          event_number [MAX_EVENTS];
+  logic        no_mark [MAX_EVENTS];
+  logic        replay [MAX_EVENTS];
+  logic        resync [MAX_EVENTS];
+  logic        lost [MAX_EVENTS];
+  int          overflow [MAX_EVENTS];
+  int          hit1_first [MAX_EVENTS], hit1_count [MAX_EVENTS];
+  int          hit3_first [MAX_EVENTS], hit3_count [MAX_EVENTS];
+  int          token_first [MAX_EVENTS], token_count [MAX_EVENTS];
+  int          symbol_first [MAX_EVENTS], symbol_count [MAX_EVENTS];
+  list_hit_t   hits [MAX_ITEMS];
+  logic [MATCH_BITS-1:0] tokens [MAX_ITEMS];
+  logic [11:0] symbols [MAX_ITEMS];
+
+  task automatic read_vectors(input string path);
+    int file, n_hits, n_tokens, n_symbols, code;
+    logic [46:0] hit_word;
+    logic [11:0] value;
+    string keyword;
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open %s", path);
+    n_hits = 0;
+    n_tokens = 0;
+    n_symbols = 0;
+    event_count = 0;
+    forever begin
+      int e, nm, rp, rs, ls, ov, h1, h3, tk, sy;
+      code = $fscanf(file, "%s", keyword);
+      if (code != 1) $fatal(1, "vector file ends without its end line");
+      if (keyword == "end") break;
+      if (keyword != "event") $fatal(1, "unexpected word %s in the vector file", keyword);
+      code = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d", e, nm, rp, rs, ls, ov, h1, h3, tk, sy);
+      if (code != 10) $fatal(1, "bad event line in the vector file");
+      event_number[event_count] = e;
+      no_mark[event_count] = nm[0];
+      replay[event_count] = rp[0];
+      resync[event_count] = rs[0];
+      lost[event_count] = ls[0];
+      overflow[event_count] = ov;
+      hit1_first[event_count] = n_hits;
+      hit1_count[event_count] = h1;
+      for (int i = 0; i < h1; i++) begin
+        void'($fscanf(file, "%h", hit_word));
+        hits[n_hits++] = hit_word;
+      end
+      hit3_first[event_count] = n_hits;
+      hit3_count[event_count] = h3;
+      for (int i = 0; i < h3; i++) begin
+        void'($fscanf(file, "%h", hit_word));
+        hits[n_hits++] = hit_word;
+      end
+      token_first[event_count] = n_tokens;
+      token_count[event_count] = tk;
+      for (int i = 0; i < tk; i++)
+        void'($fscanf(file, "%h", tokens[n_tokens++]));
+      symbol_first[event_count] = n_symbols;
+      symbol_count[event_count] = sy;
+      for (int i = 0; i < sy; i++) begin
+        void'($fscanf(file, "%h", value));
+        symbols[n_symbols++] = value;
+      end
+      event_count++;
+    end
+    $fclose(file);
+  endtask
+
+  // SLOT DRIVER
+  // Inputs change one time unit after the rising edge. List hits come with
+  // random gaps before the search, tokens with at most 48 gap cycles, the
+  // extraction stall limit of the road finder.
+  int slot;
+  int stall_percent;
+
+  task automatic run_slot(input int index, input bit active);
+    int next1, next3, next_token, done_at, gaps;
+    gaps = 0;
+    next1 = 0;
+    next3 = 0;
+    next_token = 0;
+    done_at = -1;
+    for (int cycle = 0; cycle < EVENT_CYCLES; cycle++) begin
+      @(posedge clk);
+      #1;
+      ev.start <= active && cycle == 0;
+      ev.cycle <= 11'(cycle);
+      ev.event_number <= 24'(active ? event_number[index] : 0);
+      ev.epoch <= 2'(slot);
+      ev.no_mark <= active && no_mark[index];
+      ev.replay <= active && replay[index];
+      ev.resync <= active && resync[index];
+      ev.active <= active;
+      sector_lost <= active && cycle >= SEARCH_START && lost[index];
+      l2_overflow <= (active && cycle >= SEARCH_START) ? 8'(overflow[index]) : 8'h00;
+      search_done <= 1'b0;
+      list_valid1 <= 1'b0;
+      list_valid3 <= 1'b0;
+      match_valid <= 1'b0;
+      if (active && cycle >= 2 && cycle < INPUT_DEADLINE) begin
+        if (next1 < hit1_count[index] && $urandom_range(99) >= stall_percent) begin
+          list_valid1 <= 1'b1;
+          list_hit1 <= hits[hit1_first[index] + next1];
+          next1++;
+        end
+        if (next3 < hit3_count[index] && $urandom_range(99) >= stall_percent) begin
+          list_valid3 <= 1'b1;
+          list_hit3 <= hits[hit3_first[index] + next3];
+          next3++;
+        end
+      end
+      if (active && cycle >= SEARCH_START + 4 && next_token < token_count[index]
+          && (gaps >= 48 || $urandom_range(99) >= stall_percent)) begin
+        match_valid <= 1'b1;
+        match <= tokens[token_first[index] + next_token];
+        @(negedge clk);
+        if (match_ready) next_token++;
+      end else if (active && next_token == token_count[index] && done_at < 0 && cycle > SEARCH_START + 4) begin
+        search_done <= 1'b1;
+        done_at = cycle;
+      end else if (active && cycle >= SEARCH_START + 4 && next_token < token_count[index]) begin
+        gaps++;
+      end
+    end
+    if (active && (next1 != hit1_count[index] || next3 != hit3_count[index]))
+      $fatal(1, "event %0d: list hits did not fit the input allowance", index);
+    slot++;
+  endtask
+
+  // RECORD CHECKER
+  int checked;
+  int failures;
+  int event_failures [MAX_EVENTS];
+  int check_event;
+  int position;
+  logic checking;
+
+  always @(negedge clk) begin
+    if (rst) begin
+      checking = 1'b0;
+    end else if (ev.active && ev.cycle == 11'(LATENCY) && !checking) begin
+      checking = 1'b1;
+      position = 0;
+    end
+    if (checking) begin
+      if (position < symbol_count[check_event]) begin
+        if (symbol !== symbols[symbol_first[check_event] + position]) begin
+          failures++;
+          event_failures[check_event]++;
+          if (failures <= 10)
+            $display("event %0d symbol %0d: got %03x, expected %03x", check_event, position, symbol,
+                     symbols[symbol_first[check_event] + position]);
+        end
+        position++;
+      end else begin
+        if (symbol !== IDLE_SYMBOL) begin
+          failures++;
+          event_failures[check_event]++;
+          if (failures <= 10)
+            $display("event %0d: record runs past %0d symbols", check_event, position);
+        end
+        checking = 1'b0;
+        checked++;
+        check_event++;
+      end
+    end else if (!rst && symbol !== IDLE_SYMBOL) begin
+      failures++;
+      if (failures <= 10)
+        $display("symbol %03x outside a record", symbol);
+    end
+  end
+
+  // SEQUENCE
+  initial begin
+    string path;
+    if (!$value$plusargs("vectors=%s", path)) path = "cases.vec";
+    if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 30;
+    read_vectors(path);
+    ev = '0;
+    list_valid1 = 1'b0;
+    list_valid3 = 1'b0;
+    match_valid = 1'b0;
+    search_done = 1'b0;
+    sector_lost = 1'b0;
+    l2_overflow = '0;
+    list_hit1 = '0;
+    list_hit3 = '0;
+    match = '0;
+    slot = 0;
+    checked = 0;
+    failures = 0;
+    check_event = 0;
+    checking = 1'b0;
+    for (int index = 0; index < MAX_EVENTS; index++)
+      event_failures[index] = 0;
+
+    // The row lists need their 256-cycle sweep after reset
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (300) @(posedge clk);
+
+    for (int index = 0; index < event_count; index++)
+      run_slot(index, 1'b1);
+    run_slot(0, 1'b0);
+
+    if (checked != event_count)
+      $fatal(1, "FAIL: %0d of %0d records seen", checked, event_count);
+    for (int index = 0; index < event_count; index++)
+      if (event_failures[index] != 0)
+        $display("event %0d: %0d symbols wrong", event_number[index], event_failures[index]);
+    if (failures != 0)
+      $fatal(1, "FAIL: %0d symbol mismatches in %0d records", failures, checked);
+    $display("PASS: %0d records, %0d symbols, stall %0d%%", checked, symbol_first[event_count - 1]
+             + symbol_count[event_count - 1], stall_percent);
+    $finish;
+  end
+
+endmodule
