@@ -31,11 +31,13 @@ CI = [
     ("ref_loss_in_phase", "directed", "ref_loss", ["--phase", "0"]),
     ("ref_loss_half_period", "directed", "ref_loss", ["--phase", "12.5"]),
     ("mark_shift", "directed", "mark_shift", []),
+    ("system_reset_alone", "directed", "osc_loss", []),
+    ("rgmii_rx_reset_alone", "directed", "rxc_loss", []),
 ]
 
 NOT_RUN = [
-    ("reset_system_alone", "the top has no pin or hook that resets the system domain alone"),
-    ("reset_rgmii_rx_alone", "the top has no pin or hook that resets the RGMII receive domain alone"),
+    ("host_access_after_system_reset", "the host port is not built, so no access can be made in the first "
+     "cycle after a system-domain reset"),
 ]
 
 

@@ -238,7 +238,17 @@ def mark_shift(schedule, args):
     schedule.relax(start - SLOT, start + RECOVERY)
 
 
+def clock_loss(keyword):
+    def scenario(schedule, args):
+        schedule.need_events(8, keyword)
+        start = schedule.index_time(2) + 3000.0
+        schedule.add(f"{keyword} {start:.3f} {start + 10_000.0:.3f}")
+    return scenario
+
+
 SCENARIOS = {
+    "osc_loss": clock_loss("osc_loss"),
+    "rxc_loss": clock_loss("rxc_loss"),
     "normal": normal,
     "crc_error": crc_error,
     "link_loss": link_loss,

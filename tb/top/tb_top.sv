@@ -43,6 +43,8 @@ module tb_top;
   real        loss_start[6][$], loss_end[6][$];
   int         crc_flip[6][$];
   real        relaxed_start[$], relaxed_end[$];
+  real        osc_loss_start[$], osc_loss_end[$];
+  real        rxc_loss_start[$], rxc_loss_end[$];
   int         flagged_sector[$], flagged_event[$], flagged_mask[$];
   real        end_time = 200000.0;
   real        latency_min = 936.0 * CORE_PERIOD;
@@ -152,6 +154,10 @@ module tb_top;
         "link_loss": begin void'($sscanf(line, "%s %d %f %f", keyword, n, x, y));
                        loss_start[n].push_back(x); loss_end[n].push_back(y); end
         "crc_flip":  begin void'($sscanf(line, "%s %d %d", keyword, n, a)); crc_flip[n].push_back(a); end
+        "osc_loss":  begin void'($sscanf(line, "%s %f %f", keyword, x, y));
+                       osc_loss_start.push_back(x); osc_loss_end.push_back(y); end
+        "rxc_loss":  begin void'($sscanf(line, "%s %f %f", keyword, x, y));
+                       rxc_loss_start.push_back(x); rxc_loss_end.push_back(y); end
         "relaxed":   begin void'($sscanf(line, "%s %f %f", keyword, x, y));
                        relaxed_start.push_back(x); relaxed_end.push_back(y); end
         "flagged":   begin void'($sscanf(line, "%s %d %d %d", keyword, a, b, c));
@@ -205,9 +211,18 @@ module tb_top;
     end
   end
 
+  function automatic bit stopped(ref real start[$], ref real stop[$], input real t);
+    foreach (start[i])
+      if (t >= start[i] && t < stop[i]) return 1;
+    return 0;
+  endfunction
+
   initial begin : oscillator
     #3.1;
-    forever #(OSC_PERIOD / 2.0) osc_clk = ~osc_clk;
+    forever begin
+      #(OSC_PERIOD / 2.0);
+      osc_clk = stopped(osc_loss_start, osc_loss_end, $realtime) ? 1'b0 : ~osc_clk;
+    end
   end
 
   // TIMING MARK

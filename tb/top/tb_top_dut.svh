@@ -19,7 +19,10 @@
 
   initial begin
     #1.7;
-    forever #4.0 rgmii_rxc = ~rgmii_rxc;
+    forever begin
+      #4.0;
+      rgmii_rxc = stopped(rxc_loss_start, rxc_loss_end, $realtime) ? 1'b0 : ~rgmii_rxc;
+    end
   end
 
   `DUT dut (
