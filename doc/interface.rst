@@ -74,16 +74,16 @@ Address       Name               Access  Reset           Contents
 ``0x0002``    ``STATUS``         RO      0               see below
 ``0x0003``    ``CONTROL``        RW      0               see below
 ``0x0004``    ``CLOCK_PRESENT``  RO      0               one bit per counted clock, in the order of ``0x0010``
-``0x0010``    ``RATE_REF``       RO      0               ``ref_clk`` cycles per ms of ``clk_sys`` (40,000)
-``0x0011``    ``RATE_CORE``      RO      0               ``clk_core`` cycles per ms (120,000)
-``0x0012+n``  ``RATE_LINK[n]``   RO      0               ``link_in_clk[n]`` cycles per ms (240,000)
-``0x0018``    ``RATE_RX``        RO      0               ``rgmii_rxc`` cycles per ms (125,000)
+``0x0010``    ``RATE_REF``       RO      0               ``ref_clk`` rate, nominal 40.96
+``0x0011``    ``RATE_CORE``      RO      0               ``clk_core`` rate, nominal 122.88
+``0x0012+n``  ``RATE_LINK[n]``   RO      0               ``link_in_clk[n]`` rate, nominal 245.76
+``0x0018``    ``RATE_RX``        RO      0               ``rgmii_rxc`` rate, nominal 128
 ``0x0020``    ``CORE_UNLOCKS``   RO      0               core PLL lock losses
 ``0x0021``    ``CORE_RESETS``    RO      0               core resets of any cause
 ``0x0022``    ``HOST_REJECTS``   RO      0               requests answered with a rejection
 ============  =================  ======  ==============  ==========================================================
 
-A clock is present when its rate is within 1% of its nominal value. Rates are updated every millisecond.
+A rate is the number of 8-cycle periods of the clock counted in 1,024 cycles of ``clk_sys`` (8.2 us), updated at the end of each such window. A clock is present when its rate is within one sixteenth of nominal, plus two counts.
 
 ``STATUS`` bits: 0 core PLL locked, 1 core out of reset, 2 all pattern stores ready, 3 flywheel locked, 4 tables at their defaults since the last core reset, 5 spy ring frozen, 6 replay active, 13:8 link up per link, 19:16 sector sending flagged empty records because of a lost link.
 
