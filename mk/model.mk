@@ -5,7 +5,7 @@ MODEL_FRAME_EVENTS ?= 10000
 MODEL_SEED ?= 7
 FULL_EVENTS ?= 10000
 
-.PHONY: tables tables-check vectors vectors-check vectors-full model-stats model-stats-short
+.PHONY: tables tables-check vectors vectors-check vectors-full model-smoke model-stats model-stats-short
 
 tables:
 	$(PYTHON) tools/gen_tables.py
@@ -24,6 +24,9 @@ vectors-check:
 
 vectors-full:
 	$(PYTHON) tools/gen_vectors.py --full $(FULL_EVENTS) --out $(MODEL_BUILD)/vectors --quiet
+
+model-smoke:
+	$(PYTHON) model/smoke.py
 
 model-stats:
 	$(PYTHON) tools/model_stats.py --events $(MODEL_EVENTS) --frame-events $(MODEL_FRAME_EVENTS) \

@@ -34,8 +34,9 @@ class Event:
 
 
 class EventGenerator:
-    def __init__(self, geometry, seed=1):
+    def __init__(self, geometry, seed=1, z0_limit_mm=Z0_LIMIT_MM):
         self.geometry = geometry
+        self.z0_limit = z0_limit_mm
         self.rng = np.random.default_rng(seed)
 
     def random_hits(self, layer, per_sector):
@@ -62,7 +63,7 @@ class EventGenerator:
             return tracks
         for sector in range(4):
             low = BOARD_LOW + SECTOR_WIDTH * sector
-            sample = sample_tracks(self.rng, per_sector, low, low + SECTOR_WIDTH, self.geometry)
+            sample = sample_tracks(self.rng, per_sector, low, low + SECTOR_WIDTH, self.geometry, self.z0_limit)
             args = (sample["phi0"], sample["inverse_radius"], sample["d0"], sample["z0"], sample["cot_theta"])
             found = {layer: layer_hits(self.geometry, layer, *args) for layer in (1, 2, 3)}
             for n in range(per_sector):
@@ -71,7 +72,7 @@ class EventGenerator:
                     module, phi, z = (int(found[layer][i][n]) for i in range(3))
                     hits[layer] = make_hit(layer, module, phi, z) if module >= 0 else None
                 home = layer2_sector(int(found[2][1][n])) if hits[2] is not None else None
-                accepted = (home is not None and sample["pt"][n] > MIN_PT and abs(sample["z0"][n]) <= Z0_LIMIT_MM
+                accepted = (home is not None and sample["pt"][n] > MIN_PT and abs(sample["z0"][n]) <= self.z0_limit
                             and abs(sample["d0"][n]) <= D0_LIMIT_MM and all(hits.values()))
                 tracks.append(Track(pt=float(sample["pt"][n]), phi0=float(sample["phi0"][n]),
                                     z0=float(sample["z0"][n]), d0=float(sample["d0"][n]),

@@ -53,17 +53,22 @@ class PatternStore:
         self._modify(ebr, address, 1 << bit, self.epoch)
         self.logs[self.epoch].append((ebr, address))
 
-    def scrub(self, epoch, count=None):
-        """Scrub up to count logged words of an earlier event; returns the words zeroed."""
+    def scrub(self, epoch, count=None, conditional=True):
+        """Scrub up to count logged words of an earlier event; returns the words zeroed.
+
+        conditional=False zeroes without the tag compare, which is the faulty scrub
+        that erases a word the current event has already rewritten.
+        """
         log = self.logs[epoch]
         steps = len(log) if count is None else min(count, len(log))
         zeroed = 0
         for _ in range(steps):
             ebr, address = log.pop(0)
             for copy in range(self.copies):
-                if self.tag[copy, ebr, address] != epoch:
+                tag = self.tag[copy, ebr, address]
+                if conditional and tag != epoch:
                     continue
-                if epoch == self.epoch:
+                if tag == self.epoch and self.data[copy, ebr, address]:
                     self.current_epoch_zeroed += 1
                 self.data[copy, ebr, address] = 0
                 zeroed += 1

@@ -110,9 +110,9 @@ def check_widths(tables):
             raise TableError(f"road ({a}, {b}) lies outside the {WINDOW_BITS}-bit window")
 
 
-def training_sample(geometry, count, seed):
+def training_sample(geometry, count, seed, nz0=10):
     rng = np.random.default_rng(seed)
-    track = sample_tracks(rng, count, 512, 3072, geometry)
+    track = sample_tracks(rng, count, 512, 3072, geometry, z0_limit=10.0 * nz0)
     args = (track["phi0"], track["inverse_radius"], track["d0"], track["z0"], track["cot_theta"])
     hits = {layer: layer_hits(geometry, layer, *args) for layer in (1, 2, 3)}
     valid = np.ones(count, dtype=bool)
@@ -173,7 +173,7 @@ def road_box(a, b):
 
 def generate(geometry, nz0=10, nrow1=8, nrow3=10, training_events=200_000, seed=1):
     sigma1, sigma3, rho1, rho3 = module_ratios(geometry)
-    sample = training_sample(geometry, training_events, seed)
+    sample = training_sample(geometry, training_events, seed, nz0)
     if len(sample["phi2"]) == 0:
         raise TableError("no training track crosses all three layers")
 
@@ -195,8 +195,9 @@ def generate(geometry, nz0=10, nrow1=8, nrow3=10, training_events=200_000, seed=
         present = [r for r in rho if r]
         allowed = largest_margin(present, nz0, nrow)
         if allowed < 0:
-            worst = max(band_rows_needed(r, 0, nz0) for r in present)
-            raise TableError(f"a layer 2 module needs {worst} layer-{layer} band rows with no margin, "
+            worst = max(range(64), key=lambda m: band_rows_needed(rho[m], 0, nz0) if rho[m] else 0)
+            raise TableError(f"layer 2 module {worst} ({geometry.radii[2][worst]} mm) needs "
+                             f"{band_rows_needed(rho[worst], 0, nz0)} layer-{layer} band rows with no margin, "
                              f"but only {nrow} copies exist")
         wanted = int(needed_margin(sample, layer, sigma, rho, nz0).max())
         margin[layer] = min(wanted, allowed)

@@ -89,7 +89,7 @@ def layer_hits(geometry, layer, phi0, inverse_radius, d0, z0, cot_theta):
     return module, phi_units, z_units
 
 
-def sample_tracks(rng, count, phi_low, phi_high, geometry):
+def sample_tracks(rng, count, phi_low, phi_high, geometry, z0_limit=Z0_LIMIT_MM):
     """Helices whose layer-2 hit lands uniformly in board phi [phi_low, phi_high)."""
     inverse_pt = rng.uniform(0.0, 1.0 / MIN_PT, count)
     inverse_pt = np.maximum(inverse_pt, 1e-4)
@@ -97,7 +97,7 @@ def sample_tracks(rng, count, phi_low, phi_high, geometry):
     pt = 1.0 / inverse_pt
     inverse_radius = charge / geometry.curvature_radius_mm(pt)
     d0 = rng.uniform(-D0_LIMIT_MM, D0_LIMIT_MM, count)
-    z0 = rng.uniform(-Z0_LIMIT_MM, Z0_LIMIT_MM, count)
+    z0 = rng.uniform(-z0_limit, z0_limit, count)
     cot_theta = rng.uniform(-2.4, 2.4, count)
     target = rng.uniform(phi_low, phi_high, count)
 
