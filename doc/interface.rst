@@ -136,7 +136,7 @@ Spy and replay (system domain)
 ==========  ===================  ======  ============  ==========================================================
 Address     Name                 Access  Reset         Contents
 ==========  ===================  ======  ============  ==========================================================
-``0x0400``  ``SPY_CONTROL``      RW      0             bit 0 freeze request
+``0x0400``  ``SPY_CONTROL``      RW      0             bit 0 freeze, bit 1 release (both read as 0)
 ``0x0401``  ``SPY_STATUS``       RO      0             bit 0 frozen, bit 1 freeze pending, bit 2 ring has wrapped
 ``0x0402``  ``SPY_OLDEST``       RO      0             SDRAM word address of the oldest complete spy record
 ``0x0403``  ``SPY_NEXT``         RO      0             SDRAM word address of the next spy record
@@ -217,7 +217,7 @@ Word  Contents
 
 Each block is a word ``{source[3:0], 12'h000, symbols[15:0]}`` followed by its symbols, packed eight to three words with the first symbol in bits 31:20. A link that sent no frame has zero symbols. A truncated block is padded with idle symbols to a multiple of eight. The ring fills the SDRAM from word 0 to word ``0x7BFFFF`` and wraps, overwriting the oldest records.
 
-The host freezes the ring by setting ``SPY_CONTROL`` bit 0. The spy writer finishes the spy record in progress and then stops, and ``SPY_STATUS`` shows frozen once that record is complete in the SDRAM. If the core domain is reset or loses its clock while a record is open, the writer closes it at once as truncated, so a freeze never waits on the core. While frozen, spied events are skipped and counted, and ``SPY_READ`` returns ring words. Complete records lie between ``SPY_OLDEST`` and ``SPY_NEXT``, in event order. Clearing bit 0 releases the ring, and spying resumes with the next spied event.
+The host freezes the ring by writing 1 to ``SPY_CONTROL`` bit 0. The spy writer finishes the spy record in progress and then stops. ``SPY_STATUS`` shows frozen once that record is closed and every SDRAM write already issued has landed, so a read never overtakes a write. A spied event that starts while the freeze is pending is skipped whole. If the core domain is reset or loses its clock while a record is open, the writer closes it at once as truncated, so a freeze never waits on the core. While frozen, spied events are skipped and counted, and ``SPY_READ`` returns ring words. Complete records lie between ``SPY_OLDEST`` and ``SPY_NEXT``, in event order. Writing 1 to bit 1 releases a frozen ring, and spying resumes with the next spied event. A release before the ring shows frozen is ignored, so the host waits for frozen before it releases.
 
 Replay
 ~~~~~~
@@ -239,7 +239,7 @@ Host access in the first cycle after a core reset ends  handled normally, tables
 System reset and a request in flight                    the request is lost, its retry gets ``STALE_BOOT``
 Two requests from the host                              handled one at a time in arrival order
 Freeze request and a spy record being written           the record completes, or closes as truncated on a core reset
-Release while a freeze is pending                       the freeze is cancelled and spying continues
+Release while a freeze is pending                       the release is ignored, the freeze completes
 ``SPY_READ`` and spy writes                             cannot meet, reads need a frozen ring
 ``REPLAY_WRITE`` while replay is on                     ``BUSY``, nothing written
 Replay switch and a live slot                           at a slot boundary with one empty slot between
