@@ -1,0 +1,95 @@
+// Gray-pointer asynchronous FIFO whose two sides always reset together.
+module async_fifo #(
+  parameter int WIDTH      = 12,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst,
+  input  logic                  wr_en,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic                  wr_full,
+  output logic [DEPTH_LOG2:0]   wr_level,   // entries as seen from the write side, never low
+  output logic                  wr_ready,   // write side out of reset
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst,
+  input  logic                  rd_en,
+  output logic [WIDTH-1:0]      rd_data,    // first word fall-through
+  output logic                  rd_valid
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  // RESET HANDSHAKES
+  // Each side raises a request on its own reset and drops it only after the other side has seen it,
+  // so a reset is never lost while the other clock is stopped.
+  logic wr_req, rd_req;
+  logic wr_req_at_rd, wr_req_ack;
+  logic rd_req_at_wr, rd_req_ack;
+  logic wr_hold, rd_hold;
+
+  always_ff @(posedge wr_clk)
+    if (wr_rst)          wr_req <= 1'b1;
+    else if (wr_req_ack) wr_req <= 1'b0;
+
+  always_ff @(posedge rd_clk)
+    if (rd_rst)          rd_req <= 1'b1;
+    else if (rd_req_ack) rd_req <= 1'b0;
+
+  sync2 u_wr_req_at_rd (.clk(rd_clk), .rst(1'b0), .d(wr_req),       .q(wr_req_at_rd));
+  sync2 u_wr_req_ack   (.clk(wr_clk), .rst(1'b0), .d(wr_req_at_rd), .q(wr_req_ack));
+  sync2 u_rd_req_at_wr (.clk(wr_clk), .rst(1'b0), .d(rd_req),       .q(rd_req_at_wr));
+  sync2 u_rd_req_ack   (.clk(rd_clk), .rst(1'b0), .d(rd_req_at_wr), .q(rd_req_ack));
+
+  assign wr_hold = wr_rst | wr_req | wr_req_ack | rd_req_at_wr;
+  assign rd_hold = rd_rst | rd_req | rd_req_ack | wr_req_at_rd;
+
+  // STORAGE
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  // WRITE SIDE
+  logic [DEPTH_LOG2:0] wr_bin, wr_gray, rd_gray_at_wr, rd_bin_at_wr;
+
+  always_ff @(posedge wr_clk)
+    if (wr_en && !wr_full && !wr_hold)
+      mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk)
+    if (wr_hold) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_en && !wr_full) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= (wr_bin + 1'b1) ^ ((wr_bin + 1'b1) >> 1);
+    end
+
+  sync2 #(.WIDTH(DEPTH_LOG2 + 1)) u_rd_gray (.clk(wr_clk), .rst(wr_hold), .d(rd_gray), .q(rd_gray_at_wr));
+
+  always_comb begin
+    rd_bin_at_wr = '0;
+    for (int i = DEPTH_LOG2; i >= 0; i--)
+      rd_bin_at_wr[i] = (i == DEPTH_LOG2) ? rd_gray_at_wr[i] : rd_bin_at_wr[i+1] ^ rd_gray_at_wr[i];
+  end
+
+  assign wr_level = wr_bin - rd_bin_at_wr;
+  assign wr_full  = wr_hold || (wr_level == DEPTH[DEPTH_LOG2:0]);
+  assign wr_ready = !wr_hold;
+
+  // READ SIDE
+  logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_at_rd;
+
+  always_ff @(posedge rd_clk)
+    if (rd_hold) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (rd_en && rd_valid) begin
+      rd_bin  <= rd_bin + 1'b1;
+      rd_gray <= (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1);
+    end
+
+  sync2 #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_gray (.clk(rd_clk), .rst(rd_hold), .d(wr_gray), .q(wr_gray_at_rd));
+
+  assign rd_valid = !rd_hold && (rd_gray != wr_gray_at_rd);
+  assign rd_data  = mem[rd_bin[DEPTH_LOG2-1:0]];
+
+endmodule

@@ -1,0 +1,128 @@
+// One input link: capture and training on the forwarded clock, frame parsing and hit buffering on the core clock.
+module link_rx #(
+  parameter int LINK        = 0,
+  parameter int DWELL       = 16,
+  parameter int RETRY_LIMIT = 96,
+  parameter int MIN_EYE     = 16,
+  parameter int LOSS_CYCLES = 120,
+  parameter int HIT_DEPTH_LOG2 = 6
+) (
+  input  logic        clk_link,
+  input  logic        rst_link,
+  input  logic [2:0]  lane,
+
+  input  logic        clk_core,
+  input  logic        rst_core,
+  input  logic [23:0] expected_event,
+
+  output logic        hit_valid,
+  output logic [31:0] hit_word,
+  output logic        hit_start,      // entry is a frame start, hit_word = {event, link, flags}
+  output logic        hit_end,        // entry is a frame end, hit_word = {hit_count, 15'b0, crc_ok}
+  input  logic        hit_ready,
+
+  output logic        frame_start,
+  output logic [23:0] frame_event,
+  output logic        frame_end,
+  output logic        frame_crc_ok,
+  output logic        link_up,
+
+  output logic [15:0] crc_errors,
+  output logic [15:0] format_errors,
+  output logic [15:0] event_mismatches,
+  output logic [15:0] retrains,
+  output logic [15:0] overflows
+);
+
+  import tsf_pkg::*;
+
+  // LINK DOMAIN
+  logic        retrain_core, retrain_link;
+  logic        aligned_link, aligned_core;
+  logic        sweep_link, sweep_core, sweep_seen;
+  logic        symbol_valid_link;
+  logic [11:0] symbol_link;
+
+  sync2 u_retrain (.clk(clk_link), .rst(rst_link), .d(retrain_core), .q(retrain_link));
+
+  link_capture #(
+    .DWELL(DWELL), .RETRY_LIMIT(RETRY_LIMIT), .MIN_EYE(MIN_EYE)
+  ) u_capture (
+    .clk_link(clk_link), .rst_link(rst_link), .lane(lane), .retrain(retrain_link),
+    .symbol_valid(symbol_valid_link), .symbol(symbol_link),
+    .aligned(aligned_link), .sweep_toggle(sweep_link)
+  );
+
+  // SYMBOL FIFO
+  // Idle symbols are dropped while the FIFO is filling, which absorbs a link clock faster than the core clock.
+  localparam int SYMBOL_DEPTH_LOG2 = 4;
+  localparam int HIGH_WATER        = 10;
+
+  logic [SYMBOL_DEPTH_LOG2:0] symbol_level;
+  logic        symbol_valid_core;
+  logic [11:0] symbol_core;
+
+  async_fifo #(.WIDTH(12), .DEPTH_LOG2(SYMBOL_DEPTH_LOG2)) u_symbol_fifo (
+    .wr_clk(clk_link), .wr_rst(rst_link),
+    .wr_en(symbol_valid_link && (symbol_link != IDLE_SYMBOL || symbol_level < (SYMBOL_DEPTH_LOG2 + 1)'(HIGH_WATER))),
+    .wr_data(symbol_link), .wr_full(), .wr_level(symbol_level), .wr_ready(),
+    .rd_clk(clk_core), .rd_rst(rst_core), .rd_en(1'b1),
+    .rd_data(symbol_core), .rd_valid(symbol_valid_core)
+  );
+
+  // CORE DOMAIN
+  sync2 #(.WIDTH(2)) u_status (
+    .clk(clk_core), .rst(rst_core), .d({aligned_link, sweep_link}), .q({aligned_core, sweep_core})
+  );
+
+  logic        symbol_valid_q;
+  logic [11:0] symbol_q;
+
+  always_ff @(posedge clk_core) begin
+    symbol_valid_q <= symbol_valid_core && !rst_core;
+    symbol_q       <= symbol_core;
+  end
+
+  logic        push_valid;
+  logic [1:0]  push_kind;
+  logic [31:0] push_word;
+
+  link_parser #(.LINK(LINK), .LOSS_CYCLES(LOSS_CYCLES)) u_parser (
+    .clk_core(clk_core), .rst_core(rst_core),
+    .symbol_valid(symbol_valid_q), .symbol(symbol_q),
+    .aligned(aligned_core), .retrain(retrain_core), .expected_event(expected_event),
+    .push_valid(push_valid), .push_kind(push_kind), .push_word(push_word),
+    .frame_start(frame_start), .frame_event(frame_event),
+    .frame_end(frame_end), .frame_crc_ok(frame_crc_ok), .link_up(link_up),
+    .crc_errors(crc_errors), .format_errors(format_errors), .event_mismatches(event_mismatches)
+  );
+
+  // HIT FIFO
+  logic        hit_full;
+  logic [33:0] hit_entry;
+
+  sync_fifo #(.WIDTH(34), .DEPTH_LOG2(HIT_DEPTH_LOG2)) u_hit_fifo (
+    .clk(clk_core), .rst(rst_core),
+    .wr_en(push_valid), .wr_data({push_kind, push_word}), .full(hit_full),
+    .rd_en(hit_ready), .rd_data(hit_entry), .rd_valid(hit_valid)
+  );
+
+  assign hit_word  = hit_entry[31:0];
+  assign hit_start = hit_entry[33:32] == 2'd1;
+  assign hit_end   = hit_entry[33:32] == 2'd2;
+
+  // COUNTERS
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      sweep_seen <= 1'b0;
+      retrains   <= '0;
+      overflows  <= '0;
+    end else begin
+      sweep_seen <= sweep_core;
+      if (sweep_seen != sweep_core && retrains != 16'hFFFF)
+        retrains <= retrains + 1'b1;
+      if (push_valid && hit_full && overflows != 16'hFFFF)
+        overflows <= overflows + 1'b1;
+    end
+
+endmodule
