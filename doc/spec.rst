@@ -3,7 +3,7 @@ Seeding board design
 
 The board seeds track segments for four adjacent 10-degree sectors of a three-layer barrel and sends each sector's seeds to the fitters a fixed time after the event's timing mark. Six LVDS input links bring the hits of an event. Each sector has its own engine, which bins layer-1 and layer-3 hits into bit patterns and then searches the patterns once per layer-2 hit with the Tiny Triplet Finder method (see *The Tiny Triplet Finder as a Versatile Track Segment Seeding Engine for Trigger Systems*, sections I and II). Each engine drives one LVDS output link. A 256 Mbit SDRAM keeps a ring of spied events and a set of replay events, and a gigabit Ethernet port carries register, table and spy traffic for the host.
 
-Every format and every piece of integer arithmetic that the RTL and the Python model share is fixed in the "Data formats and arithmetic" note. This note gives the design around it and the reasons for its numbers. The derived sizes and margins are collected in "Sizes and margins", the timing in "Event timing and the mark flywheel", and the clocks and resets in "Clocks, crossings and resets".
+Every format and every piece of integer arithmetic that the RTL and the Python model share is fixed in the "Data formats and arithmetic" note.
 
 Geometry and acceptance
 -----------------------
@@ -37,7 +37,7 @@ A copy is two EBRs in 1K x 18 true dual-port mode, one for the even chunks of a 
 
 The binner writes each accepted hit into every copy of its layer by read-modify-write. Back-to-back hits to one word are forwarded through an address compare, so none is lost. Up to 256 hits per layer and sector are written per event, and later hits are dropped and counted. Each written word address goes into a write log, which the scrub uses later.
 
-The epoch tag clears the store between events in one cycle. The epoch steps once per event slot, and a word whose tag differs from the current epoch reads as zero. Because the tag has only four values, every word that event ``e`` wrote must be zeroed before event ``e + 4`` can write. The scrub walks the write log of ``e`` and zeroes each word through the binner's own read-modify-write path, only while the word's tag still equals ``e`` modulo 4. A word that a later event has already rewritten keeps its new hit. The scrub uses the store ports in the cycles that the binner and the road finder leave free.
+The epoch tag clears the store between events in one cycle. The epoch steps once per event slot, and a word whose tag differs from the current epoch reads as zero. Because the tag has only four values, every word that event ``e`` wrote must be zeroed before event ``e + 4`` can write. The scrub walks the write log of ``e`` and zeroes each word through the binner's own read-modify-write path, only while the word's tag still equals ``e`` modulo 4. A word that a later event has already rewritten keeps its new hit. The scrub shares the binner's pipeline, one read-modify-write per cycle, in the cycles that hit writes and the search leave free. A slot leaves at least 500 such cycles (720 input cycles less at most 256 hit writes, plus the cycles after the search), and an event logs at most 256 words, so the scrub of one event ends within the next slot, two slots before its epoch returns.
 
 After any core reset every word is zeroed with tag 0. The clear uses both ports of every EBR and takes 480 cycles for the 960 words. The engine's ``ready`` stays low until the clear is done, and no event is accepted before.
 
