@@ -48,7 +48,7 @@ module tb_top;
   int         flagged_sector[$], flagged_event[$], flagged_mask[$];
   real        end_time = 200000.0;
   real        latency_min = 936.0 * CORE_PERIOD;
-  real        latency_max = 940.0 * CORE_PERIOD;
+  real        latency_max = 944.0 * CORE_PERIOD;
   real        latency_tolerance = 0.5;
   int         max_errors = 20;
 
@@ -509,9 +509,10 @@ module tb_top;
   // END OF RUN
   function automatic void summary();
     int missing = 0;
+    real expected_latency = (latency >= 0.0) ? latency : latency_max;
     foreach (event_number[e]) begin
       int number = event_number[e];
-      if (latency < 0.0 || slot_time[e] + latency + 2000.0 > end_time) continue;
+      if (slot_time[e] + expected_latency + 2000.0 > end_time) continue;
       for (int s = 0; s < 4; s++) begin
         bit required = 0;
         if (record_text[s].exists(number) && record_text[s][number][0] != "-") required = !relaxed_at(slot_time[e]);

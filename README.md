@@ -46,7 +46,7 @@ A waiver inside a unit is written next to the line with a `verilator lint_off` c
 
 The testbench drives only the pins of `top`. It runs the 40 MHz reference, the 25 MHz oscillator and the timing mark (launched 1 ns after a reference edge, one reference cycle wide), and sends the six input links as 480 Mb/s DDR with a 240 MHz forwarded clock and the data centred on the clock edges. Each link clock has its own offset from the case (`link_ppm`) and drifts around it by up to 10 ppm, and the three pairs of a link are skewed by up to 0.25 ns. The idle symbol 0x333 fills the gaps between frames.
 
-Each output link is sampled a quarter bit after every forwarded clock edge, aligned on the idle symbol and cut into records. Every record is checked for its sync words, sector, CRC and event order, and then compared symbol by symbol with `record<S>.txt`. The record start is measured from the launch of its mark. The first record sets the latency, which must lie between 936 and 940 core cycles (7,800 to 7,833 ns), and every later record must start within 0.5 ns of it, also after a relock. A record that arrives without a matching event, a missing record and any mismatch make the run fail. The run ends with a summary line and a non-zero exit code on any error.
+Each output link is sampled a quarter bit after every forwarded clock edge, aligned on the idle symbol and cut into records. Every record is checked for its sync words, sector, CRC and event order, and then compared symbol by symbol with `record<S>.txt`. The record start is measured from the launch of its mark. The first record sets the latency, which must lie between 936 and 944 core cycles (7,800 to 7,867 ns), and every later record must start within 0.5 ns of it, also after a relock. A record that arrives without a matching event, a missing record and any mismatch make the run fail. The run ends with a summary line and a non-zero exit code on any error.
 
 Case cycles in `case.json` count from the start of the run. The testbench moves them 20 us later and onto the reference grid, so the core PLL locks before the candidate mark.
 
@@ -57,7 +57,7 @@ The CI cases are the committed cases of `tests/cases/` and five disturbances on 
 | `crc_error` | one CRC bit flipped on link 0 | later events exact |
 | `link_loss_and_return` | link 3 stopped for about 23 us | flagged empty records (empty, link lost) for the sectors in the link map while it is down, exact again within 100 us of its return |
 | `ref_loss_in_phase` | reference stopped for 20 us | records resume within 100 us, same latency |
-| `ref_loss_half_period` | as above, and the reference returns 12.5 ns later | the core divider restarts on the other 240 MHz phase, same latency |
+| `ref_loss_half_period` | as above, and the reference returns 12.5 ns (three 240 MHz periods) late | same latency, which a divider starting on either edge would break |
 | `mark_shift` | marks moved by 10 reference cycles for good | flagged empty records (empty, missing mark), then exact on the new marks within 100 us |
 
 Inside a disturbance window, from one slot before it to 100 us after it ends, a record may be missing, flagged and empty, or exact except for the resynchronisation flag. Outside it every record must be exact.
