@@ -25,7 +25,7 @@ The record header holds the seed count, so every seed must exist before the firs
 
 A 64-seed record ends at cycle 1,592, which is 92 cycles before the next slot's search can write a seed and 304 cycles before the next record. One seed buffer per sector is therefore enough. The 24 cycles between ``L`` and the 8 us limit are the only slack in the latency.
 
-The budget of 176 units is one unit for each of the 112 layer-2 hits that a sector can list plus 64 units for further matches and seeds. A layer-2 hit with matches costs one unit per seed instead of one for the hit, so an event of 112 layer-2 hits and up to 64 extra seeds is never truncated.
+The budget of 176 units is one unit for each of the 112 layer-2 hits that a sector can list plus 64 units for further matches and seeds. A hit with one match of one seed costs the same single unit as a hit without a match, so a full event is truncated only when its matches and seeds beyond one per hit need more than 64 units.
 
 Input allowance
 ---------------
@@ -58,7 +58,7 @@ While the flywheel is locked:
 * a slot without its mark still runs, with the missing-mark flag set, and every sector sends a flagged empty record for it,
 * at the third missing mark in a row the flywheel drops the slot, sends no record for it, counts a slot loss and goes to search.
 
-Two missing marks in a row therefore cost two flagged empty records, and the third costs the slot. A mark that moves permanently, for example by 10 reference cycles, is out of slot from then on. The flywheel sends two flagged empty records, drops the slot at the third, starts a candidate on the next moved mark and locks on the one after. The first slot on the new timing starts about 4 slots (32 us) after the move.
+Two missing marks in a row therefore cost two flagged empty records, and the third costs the slot. A mark that moves permanently, for example by 10 reference cycles, is out of slot from then on. The flywheel sends two flagged empty records, drops the slot at the third, starts a candidate on the next moved mark and locks on the one after. The first slot on the new timing starts 2,910 cycles (24.3 us) after the first mark was missed, and its records follow ``L`` later, 32 us after the move.
 
 Event numbers
 -------------
