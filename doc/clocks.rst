@@ -37,7 +37,8 @@ Spy data, 4 EBRs                     core, ``clk_sys``             gray FIFO    
 Replay hits, 3 EBRs                  ``clk_sys``, core             gray FIFO       pointer bits 8.0 ns
 MAC receive                          ``rgmii_rxc``, ``clk_sys``    gray FIFO       pointer bits 8.0 ns
 PLL locks, link up, clock present    any, ``clk_sys`` or core      two flops       quasi-static, held 3 cycles or more
-Mode bits (replay, spy period)       ``clk_sys``, core             two flops       quasi-static, applied at a slot boundary
+Replay mode bit                      ``clk_sys``, core             two flops       quasi-static, applied at a slot boundary
+Clock monitor toggles                watched clock, ``clk_sys``    two flops       each level held 8 watched cycles
 Reset release, each domain           asynchronous, own clock       two flops       release only, assertion asynchronous
 Timing mark                          ``ref_clk``, core             synchronous     setup and hold at the I/O register
 ===================================  ============================  ==============  ==================================
