@@ -28,13 +28,13 @@ The ten z0 bins span 20 cm. On layer ``L`` they project onto a band of height ``
 * At ``r2 = 384 mm`` the layer-1 band is 20 cm x (1 - 250/384) = 6.98 cm. Eight copies hold it only with ``M_1 = 0``.
 * At ``r2 = 362 mm`` the layer-3 band is 20 cm x (525/362 - 1) = 9.0 cm, in fact 9.006 cm. With ``rho3 = 95045`` and ``z2 = -74.8 cm`` (``z2c = -1197``) the intervals run from row 6 to row 16, which is 11 rows, with no margin at all. Row 16 belongs to z0 bin 0 only, and copy 9 is the last.
 
-This is why the table generator checks every module against the copies, and why a module table that would clip the band is rejected. We evaluated the formats-note arithmetic over every ``z2c`` with the band inside the barrel, which gives the largest margins (in 1/16 cm) that 8 and 10 copies allow:
+This is why the table generator checks every module against the copies, and why a module table that would clip the band is rejected. Its band check, applied to one layer-2 radius at a time, gives the largest margins (in 1/16 cm) that 8 and 10 copies allow:
 
 =============  =====  =====  =====  =====  =====  =====  =====
 ``r2`` (mm)    362    364    366    370    375    380    384
 =============  =====  =====  =====  =====  =====  =====  =====
 Largest M_1    6      5      5      4      2      1      0
-Largest M_3    none   1      2      4      8      10     11
+Largest M_3    none   1      2      4      8      10     13
 =============  =====  =====  =====  =====  =====  =====  =====
 
 No pair of margins serves the whole range of 362 to 384 mm. The default geometry of the model therefore keeps the layer-2 modules between 364 and 382 mm, and the default tables have ``M_1 = 0`` and ``M_3 = 1``. With 9 and 11 copies at ten z0 bins the whole range would take margins up to ``M_1 = 8`` and ``M_3 = 7``, at 16 more EBRs. The design review lists this as an open finding.
