@@ -49,7 +49,7 @@ The upstream must meet these rules:
 
 A frame that breaks a rule is handled as follows. Hits that reach the binners after cycle 720 are dropped and counted as late. A frame with a wrong event number is dropped whole and counted, and the sectors that its link feeds send flagged empty records for the slot. A CRC error is counted and nothing is dropped. A header or trailer that does not parse is counted as a format error, and the frame's remaining hits are dropped.
 
-A link is up when its lanes are aligned on the idle pattern and it has seen idle or frames within the last 1 us. When it goes down, every sector in its entry of the link-to-sector map (table address ``0x1110 + n``) sends flagged empty records. The default map sends every link to all four sectors, because every link carries hits of every sector when hits are dealt.
+A link comes up when its lanes are aligned on the idle pattern and it has seen 16 idle symbols in a row. It goes down after 1 us (120 core cycles) without a valid symbol, when its alignment is lost, or after three frames in a row with a format error, which also starts a retraining. When it goes down, every sector in its entry of the link-to-sector map (table address ``0x1110 + n``) sends flagged empty records. The default map sends every link to all four sectors, because every link carries hits of every sector when hits are dealt.
 
 Output links
 ------------
