@@ -1,0 +1,46 @@
+# Seeding efficiency and the default tables
+
+The default tables come from `python3 tools/gen_tables.py` (200,000 training tracks, seed 1) on the default geometry. Layer 2 is built of 2-degree staves at 364, 376, 370 and 382 mm in turn, layer 1 alternates 248 and 252 mm and layer 3 alternates 522 and 528 mm. Slots 32 to 63 of every layer are absent. The generator gives 330 roads, `W1 = W3 = 192`, `M1 = 0` and `M3 = 1`.
+
+The full-occupancy run (`make model-stats`, seed 7, record `full_occupancy.md`) seeds 99.35% of 18,533 tracks in acceptance over 2,000 sector events, against the target of 98%. No record was truncated and the seed limit was reached in one sector event.
+
+## Stave hit assignment
+
+The first efficiency check gave 98.6% and half of the misses had their layer-1 and layer-3 rows in disjoint z0 bins, some by two bins. The cause was in the event generator, not the model. A helix that crossed a stave edge was placed at the radius of one stave and labelled with the neighbouring module, so its hit was referred to the wrong radius. The generator now tries the module under the nominal crossing and both neighbours, and the hit goes to the innermost module whose own phi range holds the crossing at that module's radius.
+
+| Check | Tracks in acceptance | Seeded | Efficiency |
+|---|---|---|---|
+| Before the fix, 60 board events, generator seed 5 | 2,262 | 2,231 | 98.6% |
+| After the fix, same command | 2,212 | 2,199 | 99.4% |
+| `make model-stats`, 500 board events, seed 7 | 18,533 | 18,413 | 99.35% |
+
+The first two rows come from an ad hoc script that is not committed. The generator of the first row is the one in commit 5f44c59, and the track count differs because the fix changes which tracks have all three hits.
+
+## Band copies limit the margins
+
+The z0 interval margins are held far below what the training tracks ask for, because the 8 and 10 band copies leave almost no room. A band spans ``16 * NROW - 16`` units at most for every alignment of the layer-2 z, so the largest margin is half of what is left after the spread of the projected z0 edges.
+
+| Layer-2 radius (mm) | Layer-1 spread | Largest M1 | Layer-3 spread | Largest M3 |
+|---|---|---|---|---|
+| 362 | 100 | 6 | 145 | none |
+| 364 | 101 | 5 | 142 | 1 |
+| 370 | 104 | 4 | 135 | 4 |
+| 375 | 107 | 2 | 128 | 8 |
+| 382 | 111 | 0 | 120 | 12 |
+| 384 | 112 | 0 | 118 | 13 |
+
+Spreads are in 1/16 cm over every layer-2 z, for ten z0 bins. The training tracks want `M1 = 2` and `M3 = 4`, and the default geometry allows 0 and 1. The cost is small, because a hit is accepted anywhere in its 1 cm row, and the run above loses 0.08% of tracks to z0 rows.
+
+Note that a layer-2 module at 362 mm needs 11 layer-3 copies even with no margin, so the generator rejects it. The copies therefore do not cover the whole 362 to 384 mm range, and the default geometry stays inside 364 to 382 mm. With eleven z0 bins (9 and 11 copies) the generator accepts the default geometry with `M1 = M3 = 2`.
+
+## Remaining losses
+
+* Row lists hold four hits, and a track hit that arrives fifth in its row is not found (0.55% of tracks). This is the largest loss.
+* Tracks generated at a sector edge can push a sector to 113 layer-2 hits, and the last one in lane order is dropped (0.02%).
+* One track in the run fell outside the road box. Training on 1,000,000 tracks gives 342 roads instead of 330, and we kept 330.
+
+## Not checked
+
+* Efficiency below full occupancy and with eleven z0 bins was not measured.
+* The fake rate (24.3 fake seeds per sector event on average) has no target to meet.
+* Frame lengths are exact for the generator, which places exactly 102 random hits per layer per sector, so they show no Poisson spread.
