@@ -66,6 +66,8 @@ module tb_top;
   int         realigns = 0;
   real        latency = -1.0;
   int         last_event[4] = '{-1, -1, -1, -1};
+  int         clock_edges[4] = '{0, 0, 0, 0};
+  int         idle_symbols[4] = '{0, 0, 0, 0};
   bit         seen[4][int];
 
   function automatic void fail(string message);
@@ -196,6 +198,11 @@ module tb_top;
     read_schedule();
   end
 
+  // Delays are computed from absolute times, and a time already passed must not wrap around
+  task automatic wait_until(real t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
   // REFERENCE AND OSCILLATOR
   initial begin : reference
     real t;
@@ -204,7 +211,8 @@ module tb_top;
       t = segment_phase[i];
       while (t < segment_start[i]) t += REF_PERIOD;
       while (t + REF_PERIOD <= segment_end[i]) begin
-        #(t - $realtime) ref_clk = 1'b1;
+        wait_until(t);
+        ref_clk = 1'b1;
         #(REF_PERIOD / 2.0) ref_clk = 1'b0;
         t += REF_PERIOD;
       end
@@ -229,7 +237,8 @@ module tb_top;
   initial begin : marks
     #0.002;
     foreach (mark_time[i]) begin
-      #(mark_time[i] + MARK_DELAY - $realtime) mark = 1'b1;
+      wait_until(mark_time[i] + MARK_DELAY);
+      mark = 1'b1;
       #(REF_PERIOD) mark = 1'b0;
     end
   end
@@ -252,7 +261,7 @@ module tb_top;
       #0.003;
       foreach (event_number[e]) begin
         automatic int number = event_number[e];
-        #(frame_time[e] - $realtime);
+        wait_until(frame_time[e]);
         if (link_lost_at(n, $realtime) || !frame_text[n].exists(number)) continue;
         if (frame_text[n][number][0] == "-") continue;
         parse_symbols(frame_text[n][number], symbols);
@@ -283,9 +292,10 @@ module tb_top;
         symbol = (queue.size() > 0) ? 12'(queue.pop_front()) : IDLE_SYMBOL;
         bit_time = BIT_PERIOD / (1.0 + link_ppm(n, t) * 1.0e-6);
         for (int b = 0; b < 4; b++) begin
-          #(t - bit_time / 2.0 - $realtime);
+          wait_until(t - bit_time / 2.0);
           for (int i = 0; i < 3; i++) lane_bit[i] = symbol[4 * i + 3 - b];
-          #(t - $realtime) link_clk[n] = (b % 2 == 0);
+          wait_until(t);
+          link_clk[n] = (b % 2 == 0);
           t += bit_time;
         end
         if (t > end_time + 1000.0) break;
@@ -312,6 +322,7 @@ module tb_top;
         @(out_clk[s]);
         edge_time = $realtime;
         level = out_clk[s];
+        clock_edges[s]++;
         if (edge_time - last_edge > CLOCK_GAP) begin
           if (record.size() > 0) broken_record(s, record_start, "forwarded clock stopped in a record");
           record.delete();
@@ -341,6 +352,7 @@ module tb_top;
 
         if (record.size() == 0) begin
           if (symbol == IDLE_SYMBOL) begin
+            idle_symbols[s]++;
             wrong_phase = 0;
             continue;
           end
@@ -528,13 +540,15 @@ module tb_top;
       errors++;
       $display("ERROR no record received at all");
     end
+    for (int s = 0; s < 4; s++)
+      $display("tb_top: out%0d saw %0d clock edges and %0d idle symbols", s, clock_edges[s], idle_symbols[s]);
     $display("tb_top: %s: %0d exact, %0d tolerated, %0d lead-in, %0d broken, %0d missing records, latency %0.3f ns",
              case_name, records_exact, records_tolerated, records_lead_in, records_broken, missing, latency);
   endfunction
 
   initial begin : finish
     #0.005;
-    #(end_time - $realtime);
+    wait_until(end_time);
     summary();
     if (errors > 0) $fatal(1, "tb_top: %s FAILED with %0d errors", case_name, errors);
     $display("tb_top: %s PASSED", case_name);
