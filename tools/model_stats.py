@@ -20,19 +20,20 @@ from tsf.generator import EventGenerator  # noqa: E402
 from tsf.geometry import default_geometry  # noqa: E402
 from tsf.hits import local_bin, unpack_hit  # noqa: E402
 from tsf.merge import merge_lanes  # noqa: E402
-from tsf.tables import read_sv_package  # noqa: E402
+from tsf.tables import generate, read_sv_package  # noqa: E402
 
 PACKAGE = ROOT / "rtl" / "generated" / "tsf_tables_pkg.sv"
 KEY_MASK = (1 << 96) - 1
 INPUT_ALLOWANCE = 720
 PIN_ALLOWANCE = 696
+COPIES = {10: (8, 10), 11: (9, 11)}
 
 
 def triplet(track):
     return (track.hits[1] << 64) | (track.hits[2] << 32) | track.hits[3]
 
 
-def miss_cause(track, result, lanes, tables):
+def miss_cause(track, result, lanes, tables, nz0, nrow1, nrow3):
     """First reason found for a track in acceptance that did not seed."""
     if result.flags & (1 << 3):
         return "work budget"
@@ -47,12 +48,15 @@ def miss_cause(track, result, lanes, tables):
     b = local_bin(words[3][2], sector) - arith.window_start(phi2, tables.W3, sector)
     if (a, b) not in set(tables.roads):
         return "road box"
+    for layer, sigma in ((1, tables.sigma1), (3, tables.sigma3)):
+        if not 0 <= arith.layer_row(words[layer][3], sigma[words[layer][1]]) < 240:
+            return "referred z outside the rows"
     bins = []
-    for layer, nrow, sigma, rho, margin in ((1, 8, tables.sigma1, tables.rho1, tables.M1),
-                                            (3, 10, tables.sigma3, tables.rho3, tables.M3)):
-        base, rowsets, _ = arith.band(z2 - 1920, rho[module2], margin, 10, nrow)
+    for layer, nrow, sigma, rho, margin in ((1, nrow1, tables.sigma1, tables.rho1, tables.M1),
+                                            (3, nrow3, tables.sigma3, tables.rho3, tables.M3)):
+        base, rowsets, _ = arith.band(z2 - 1920, rho[module2], margin, nz0, nrow)
         copy = arith.layer_row(words[layer][3], sigma[words[layer][1]]) - base
-        bins.append({k for k in range(10) if 0 <= copy < nrow and (rowsets[k] >> copy) & 1})
+        bins.append({k for k in range(nz0) if 0 <= copy < nrow and (rowsets[k] >> copy) & 1})
     if not bins[0] & bins[1]:
         return "z0 rows"
     counters = new_counters()
@@ -65,15 +69,16 @@ def miss_cause(track, result, lanes, tables):
     return "other"
 
 
-def seeding_run(tables, events, occupancy, seed):
-    generator = EventGenerator(default_geometry(), seed)
+def seeding_run(tables, events, occupancy, seed, nz0=10):
+    nrow1, nrow3 = COPIES[nz0]
+    generator = EventGenerator(default_geometry(), seed, z0_limit_mm=10.0 * nz0)
     stats = {"accepted": 0, "seeded": 0, "causes": Counter(), "fakes": [], "seeds": [], "matches": [],
              "stalls": [], "work": [], "truncated": 0, "row_overflow": [], "l2_overflow": [], "seeds_over": [],
              "layer2": []}
     for number in range(events):
         event = generator.event(occupancy)
         results = {}
-        run_event(number, event.link_hits, tables, results=results)
+        run_event(number, event.link_hits, tables, nz0=nz0, nrow1=nrow1, nrow3=nrow3, results=results)
         truth = {triplet(t) for t in event.tracks if all(t.hits.values())}
         sent = {sector: {s & KEY_MASK for s in r.seeds} for sector, r in results.items()}
         for sector, result in results.items():
@@ -96,7 +101,7 @@ def seeding_run(tables, events, occupancy, seed):
                 stats["seeded"] += 1
             else:
                 lanes = lanes or merge_lanes(event.link_hits)
-                stats["causes"][miss_cause(track, results[track.sector], lanes, tables)] += 1
+                stats["causes"][miss_cause(track, results[track.sector], lanes, tables, nz0, nrow1, nrow3)] += 1
     return stats
 
 
@@ -138,22 +143,29 @@ def main():
     parser.add_argument("--name", default="model_stats")
     parser.add_argument("--out", default=str(ROOT / "runs" / "model"))
     parser.add_argument("--target", type=float, default=0.98)
+    parser.add_argument("--nz0", type=int, default=10, choices=sorted(COPIES),
+                        help="11 generates tables for 9 and 11 copies instead of reading the package")
     args = parser.parse_args()
 
     command = "python3 tools/model_stats.py " + " ".join(sys.argv[1:])
-    tables = read_sv_package(PACKAGE)
+    if args.nz0 == 10:
+        tables = read_sv_package(PACKAGE)
+        source = "the generated defaults"
+    else:
+        tables = generate(default_geometry(), args.nz0, *COPIES[args.nz0])
+        source = f"generated for {args.nz0} z0 bins"
     begin = time.time()
-    stats = seeding_run(tables, args.events, args.occupancy, args.seed)
+    stats = seeding_run(tables, args.events, args.occupancy, args.seed, args.nz0)
     hits, symbols, last_hit = frame_run(args.frame_events, args.seed + 1000) if args.frame_events else (None,) * 3
     elapsed = time.time() - begin
 
     efficiency = stats["seeded"] / max(stats["accepted"], 1)
     sector_events = len(stats["seeds"])
     lines = [
-        f"# Model statistics, {args.occupancy} random hits per layer per sector",
+        f"# Model statistics, {args.occupancy} random hits per layer per sector, {args.nz0} z0 bins",
         "",
         f"Command `{command.strip()}` on commit {git_commit()}, seed {args.seed}, "
-        f"{datetime.date.today().isoformat()}, {elapsed:.0f} s. Tables are the generated defaults "
+        f"{datetime.date.today().isoformat()}, {elapsed:.0f} s, {args.nz0} z0 bins. Tables are {source} "
         f"({len(tables.roads)} roads, W1 {tables.W1}, W3 {tables.W3}, M1 {tables.M1}, M3 {tables.M3}).",
         "",
         "## Seeding",
