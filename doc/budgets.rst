@@ -56,7 +56,26 @@ Layer      Hits per link   Frame (symbols)    Symbols to the last hit word
 
 A frame is 16 symbols of header and trailer plus 8 symbols for every three hits. With the frame starting at the pins in the mark's cycle and a receive path of 24 cycles, a link delivers up to 258 hits before the binner deadline at cycle 720.
 
-The sliver hits vary from event to event. On layer 3 each neighbouring sector contributes a binomial number of hits, with 112 trials at 0.258, so a layer has ``448 + Bin(224, 0.258)`` hits. The busier link exceeds 258 hits when the layer has 517 or more, which happens in 5.3% of full-occupancy events. Its last block of three hits is then dropped as late and counted. A sliver of 2.92 degrees, which the layer-2 modules at 362 mm would need, raises that to 33%. The model's frame-length statistics over 10,000 events are the measurement that decides. Until they are recorded, we take the upstream to send the requirement's slivers.
+The full-occupancy model run (model statistics with seed 7, 10,000 events for the frames) gives at most 251 hits and 680 symbols to the last hit on any link, and no frame past cycle 696. Its generator places exactly 102 random hits per layer and sector, however, so the sliver counts have no spread.
+
+The sliver hits do vary from event to event in the detector. On layer 3 each neighbouring sector contributes a binomial number of hits, with 112 trials at 0.258, so a layer has ``448 + Bin(224, 0.258)`` hits. The busier link exceeds 258 hits when the layer has 517 or more, which happens in 5.3% of full-occupancy events. Its last block of three hits is then dropped as late and counted. A sliver of 2.92 degrees, which the layer-2 modules at 362 mm would need, raises that to 33%. A model run with a binomial sliver count is still needed to confirm this. Until then we take the upstream to send the requirement's slivers.
+
+Search load
+-----------
+
+The same model run measures the search against its budgets over 2,000 sector events at full occupancy. It seeds 99.35% of 18,533 tracks in acceptance, against the specification's 98%, and no record is truncated.
+
+===========================  ======  ================  =====  ======
+Per sector event             Mean    99th percentile   Max    Limit
+===========================  ======  ================  =====  ======
+Layer-2 hits listed          111.95  112               112    112
+Work units                   121.02  134               142    176
+Extraction stalls            8.30    20                29     48
+Seeds sent                   33.56   53                64     64
+Row-list overflow            0.47    3                 5
+===========================  ======  ================  =====  ======
+
+The largest loss is the row list of four hits, which misses 0.55% of tracks. The fake seeds (24.3 per sector event on average) have no target in the specification and are reported only.
 
 Output record
 -------------
