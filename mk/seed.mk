@@ -9,14 +9,34 @@ $(SEED_BUILD)/obj/Vtb_seed_unit: $(SEED_RTL) tb/seed/tb_seed_unit.sv
 	mkdir -p $(SEED_BUILD)
 	$(SEED_VERILATOR) --Mdir $(SEED_BUILD)/obj --top-module tb_seed_unit $^
 
-# The second run flips one expected symbol and must fail, which shows the check can fail.
+# Both stall settings run to the end and report every wrong record. The run on
+# a copy with one flipped expected symbol must fail, which shows that the check can fail.
 tb-seed: $(SEED_BUILD)/obj/Vtb_seed_unit
 	$(PYTHON) tb/seed/seed_cases.py --out $(SEED_BUILD)/cases.vec
-	$(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/cases.vec +stall=30
-	$(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/cases.vec +stall=0
-	$(PYTHON) tb/seed/seed_cases.py --out $(SEED_BUILD)/corrupt.vec --corrupt 5 > /dev/null
-	! $(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/corrupt.vec +stall=30 > $(SEED_BUILD)/corrupt.log 2>&1
-	grep -q "FAIL" $(SEED_BUILD)/corrupt.log
+	$(PYTHON) tb/seed/seed_cases.py --out $(SEED_BUILD)/corrupt.vec --corrupt 3 > /dev/null
+	status=0; \
+	for stall in 30 0; do \
+		$(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/cases.vec +stall=$$stall \
+			+verilator+error+limit+1000 > $(SEED_BUILD)/tb_stall$$stall.log 2>&1 || status=1; \
+		grep -h "PASS\|FAIL\|wrong\|Assertion" $(SEED_BUILD)/tb_stall$$stall.log; \
+	done; \
+	if $(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/corrupt.vec +stall=30 \
+		+verilator+error+limit+1000 > $(SEED_BUILD)/tb_corrupt.log 2>&1; then \
+		echo "corrupted vectors passed"; status=1; \
+	elif ! grep -q "^event 3: 1 symbols wrong" $(SEED_BUILD)/tb_corrupt.log; then \
+		echo "corrupted vectors failed without naming event 3"; status=1; \
+	fi; \
+	exit $$status
 
 lint-seed:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module seed_unit $(SEED_RTL)
+
+# Out-of-context timing of one seed unit, 160 MHz against the 120 MHz core clock
+$(SEED_BUILD)/seed_unit.json: $(SEED_RTL)
+	mkdir -p $(SEED_BUILD)
+	yosys -q -l $(SEED_BUILD)/synth.log -p "read_slang -D SYNTHESIS $(SEED_RTL) --top seed_unit; \
+		synth_ecp5 -top seed_unit -json $@; tee -o $(SEED_BUILD)/synth_stat.txt stat"
+
+ooc-seed: $(SEED_BUILD)/seed_unit.json
+	nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --freq 160 --seed 1 \
+		--json $< --report $(SEED_BUILD)/ooc_report.json --log $(SEED_BUILD)/ooc.log

@@ -69,6 +69,19 @@ module seed_builder (
   logic advance;
   logic stopped;
 
+  // Written without a subtraction, so it maps to a LUT tree instead of a carry chain
+  function automatic logic several(input logic [15:0] bits);
+    logic seen;
+    logic more;
+    seen = 1'b0;
+    more = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      more |= seen && bits[i];
+      seen |= bits[i];
+    end
+    return more;
+  endfunction
+
   // TOKEN STAGE
   // After the budget stop, tokens are counted at the port and go no further,
   // because the remaining layer-2 hits must be counted before the record starts.
@@ -137,7 +150,7 @@ module seed_builder (
 
   always_comb begin
     p_col     = p_col_left & -p_col_left;
-    p_last    = p_skip || ((p_col_left & (p_col_left - 1'b1)) == '0 && p_row_left == '0);
+    p_last    = p_skip || (!several(16'(p_col_left)) && p_row_left == '0);
     next_row  = p_row_left & -p_row_left;
     load_row  = t_rows & -t_rows;
     next_cols = '0;
@@ -164,7 +177,7 @@ module seed_builder (
           p_row_left <= t_rows & ~load_row;
           p_col_left <= load_cols;
         end
-      end else if ((p_col_left & (p_col_left - 1'b1)) != '0) begin
+      end else if (several(16'(p_col_left))) begin
         p_col_left <= p_col_left & (p_col_left - 1'b1);
       end else begin
         p_row      <= next_row;
@@ -212,17 +225,26 @@ module seed_builder (
   assign list_row1 = f_item.row1;
   assign list_row3 = f_item.row3;
 
-  // COMPARE STAGE
+  // READ AND COMPARE STAGES
+  // The list RAMs have two read registers, both enabled by `advance`, so the
+  // words stay lined up with stage C through a stall.
+  logic  r_valid;
+  item_t r_item;
   logic  c_valid;
   item_t c_item;
 
   always_ff @(posedge clk) begin
-    if (rst || event_start)
+    if (rst || event_start) begin
+      r_valid <= 1'b0;
       c_valid <= 1'b0;
-    else if (advance)
-      c_valid <= f_valid;
-    if (advance)
-      c_item <= f_item;
+    end else if (advance) begin
+      r_valid <= f_valid;
+      c_valid <= r_valid;
+    end
+    if (advance) begin
+      r_item <= f_item;
+      c_item <= r_item;
+    end
   end
 
   logic [3:0] c_lanes1;
@@ -249,6 +271,7 @@ module seed_builder (
   logic [3:0]  e_left1;
   logic [3:0]  e_left3;
   logic [7:0]  used;
+  logic        budget_spent;
   logic        match_has_seed;
   logic [6:0]  kept;
 
@@ -265,9 +288,9 @@ module seed_builder (
     e_lane1      = e_left1 & -e_left1;
     e_lane3      = e_left3 & -e_left3;
     e_has_seed   = !e_item.skip && e_left1 != '0 && e_left3 != '0;
-    e_last_seed  = (e_left1 & (e_left1 - 1'b1)) == '0 && (e_left3 & (e_left3 - 1'b1)) == '0;
+    e_last_seed  = !several(16'(e_left1)) && !several(16'(e_left3));
     e_needs_unit = e_item.skip || e_has_seed || (e_item.match_last && !match_has_seed);
-    e_stop       = e_valid && !stopped && e_needs_unit && used == 8'(WORK_BUDGET);
+    e_stop       = e_valid && !stopped && e_needs_unit && budget_spent;
     e_spend      = e_valid && !stopped && e_needs_unit && !e_stop;
     e_done       = stopped || e_stop || !e_has_seed || e_last_seed;
   end
@@ -278,6 +301,7 @@ module seed_builder (
     if (rst || event_start) begin
       e_valid        <= 1'b0;
       used           <= '0;
+      budget_spent   <= 1'b0;
       stopped        <= 1'b0;
       truncated      <= 1'b0;
       match_has_seed <= 1'b0;
@@ -291,7 +315,7 @@ module seed_builder (
         e_left3  <= c_lanes3;
         e_lanes3 <= c_lanes3;
       end else if (e_has_seed) begin
-        if ((e_left3 & (e_left3 - 1'b1)) == '0) begin
+        if (!several(16'(e_left3))) begin
           e_left1 <= e_left1 & ~e_lane1;
           e_left3 <= e_lanes3;
         end else begin
@@ -299,8 +323,10 @@ module seed_builder (
         end
       end
 
-      if (e_spend)
-        used <= used + 8'd1;
+      if (e_spend) begin
+        used         <= used + 8'd1;
+        budget_spent <= used == 8'(WORK_BUDGET - 1);
+      end
       if (e_stop || freeze) begin
         stopped   <= 1'b1;
         truncated <= 1'b1;
@@ -316,13 +342,18 @@ module seed_builder (
 
   // SEED STORE
   // Seed words are read from the word lists one cycle after the seed leaves
-  // stage E and written to the store one cycle later.
+  // stage E and written to the store two cycles later.
   logic        s_valid;
   logic        s_keep;
   logic [5:0]  s_index;
   logic [3:0]  s_bin;
   logic [11:0] s_road;
   logic [31:0] s_l2_word;
+  logic        q_valid;
+  logic [5:0]  q_index;
+  logic [3:0]  q_bin;
+  logic [11:0] q_road;
+  logic [31:0] q_l2_word;
   logic        w_valid;
   logic [5:0]  w_index;
   logic [3:0]  w_bin;
@@ -344,12 +375,14 @@ module seed_builder (
   always_ff @(posedge clk) begin
     if (rst || event_start) begin
       s_valid    <= 1'b0;
+      q_valid    <= 1'b0;
       w_valid    <= 1'b0;
       kept       <= '0;
       seeds_over <= '0;
     end else begin
       s_valid <= e_spend && e_has_seed;
-      w_valid <= s_valid && s_keep;
+      q_valid <= s_valid && s_keep;
+      w_valid <= q_valid;
       if (e_spend && e_has_seed) begin
         if (kept != 7'(MAX_SEEDS))
           kept <= kept + 7'd1;
@@ -366,10 +399,14 @@ module seed_builder (
       word_address1 <= {e_item.row1, lane1_index};
       word_address3 <= {e_item.row3, lane3_index};
     end
-    w_index   <= s_index;
-    w_bin     <= s_bin;
-    w_road    <= s_road;
-    w_l2_word <= s_l2_word;
+    q_index   <= s_index;
+    q_bin     <= s_bin;
+    q_road    <= s_road;
+    q_l2_word <= s_l2_word;
+    w_index   <= q_index;
+    w_bin     <= q_bin;
+    w_road    <= q_road;
+    w_l2_word <= q_l2_word;
   end
 
   assign store_write = w_valid;
@@ -390,7 +427,7 @@ module seed_builder (
   end
 
   assign seed_count = kept;
-  assign finished   = done_seen && !match_valid && !t_valid && !p_valid && !f_valid && !c_valid
-                      && !e_valid && !s_valid && !w_valid;
+  assign finished   = done_seen && !match_valid && !t_valid && !p_valid && !f_valid && !r_valid
+                      && !c_valid && !e_valid && !s_valid && !q_valid && !w_valid;
 
 endmodule

@@ -29,6 +29,7 @@ module seed_lists (
     logic [2:0] count;
   } row_state_t;
 
+  (* ram_style = "distributed" *)
   row_state_t row_state [256];
   logic [2:0] stamp;
   logic [7:0] refresh_row;
@@ -42,23 +43,46 @@ module seed_lists (
     hit_q       <= hit;
   end
 
+  // Stage A reads the row state and decodes its count, stage B updates it and
+  // writes the lists. A row written by B is forwarded to A in the same cycle,
+  // so hits of one row can come back to back. The stamp compare sits in stage
+  // A on purpose: a plain register after the read would be merged into the
+  // RAM as a synchronous read port and the read would move into stage B.
   logic [7:0] state_row;
   row_state_t state_read;
-  logic [2:0] count;
+  logic       forward;
+  logic       b_valid;
+  logic       b_refresh;
+  logic [7:0] b_row;
+  logic [2:0] b_count;
+  logic       b_stale;
+  tsf_pkg::list_hit_t b_hit;
   logic       listed;
+  logic       state_write;
+  row_state_t state_new;
 
   assign state_row  = hit_q_valid ? hit_q.row : refresh_row;
   assign state_read = row_state[state_row];
-  assign count      = (state_read.stamp == stamp) ? state_read.count : 3'd0;
-  assign listed     = hit_q_valid && count < 3'(DEPTH);
+
+  always_comb begin
+    listed      = b_valid && b_count < 3'(DEPTH);
+    state_write = listed || (b_refresh && (sweep || b_stale));
+    state_new   = '{stamp: stamp, count: listed ? b_count + 3'd1 : 3'd0};
+    forward     = state_write && b_row == state_row;
+  end
 
   always_ff @(posedge clk) begin
-    if (hit_q_valid) begin
-      if (listed)
-        row_state[state_row] <= '{stamp: stamp, count: count + 3'd1};
-    end else if (sweep || state_read.stamp != stamp) begin
-      row_state[state_row] <= '{stamp: stamp, count: 3'd0};
-    end
+    b_valid   <= hit_q_valid;
+    b_refresh <= !hit_q_valid && !rst;
+    b_row     <= state_row;
+    b_hit     <= hit_q;
+    b_stale   <= !forward && state_read.stamp != stamp;
+    if (forward)
+      b_count <= state_new.count;
+    else
+      b_count <= (state_read.stamp == stamp) ? state_read.count : 3'd0;
+    if (state_write)
+      row_state[b_row] <= state_new;
   end
 
   always_ff @(posedge clk) begin
@@ -81,22 +105,22 @@ module seed_lists (
   // so a row written in this event never shows an older event's lanes.
   always_comb begin
     lane_write   = listed;
-    lane_row     = hit_q.row;
-    lane_enable  = 4'b1111 << count[1:0];
+    lane_row     = b_row;
+    lane_enable  = 4'b1111 << b_count[1:0];
     lane_data    = '0;
     for (int lane = 0; lane < DEPTH; lane++)
-      if (lane == int'(count))
-        lane_data[lane*9 +: 9] = {1'b0, 1'b1, hit_q.bin};
+      if (lane == int'(b_count))
+        lane_data[lane*9 +: 9] = {1'b0, 1'b1, b_hit.bin};
     word_write   = listed;
-    word_address = {hit_q.row, count[1:0]};
-    word_data    = hit_q.word;
+    word_address = {b_row, b_count[1:0]};
+    word_data    = b_hit.word;
   end
 
   // OVERFLOW COUNT
   always_ff @(posedge clk) begin
     if (rst || event_start)
       row_overflow <= '0;
-    else if (hit_q_valid && !listed && row_overflow != 8'hFF)
+    else if (b_valid && !listed && row_overflow != 8'hFF)
       row_overflow <= row_overflow + 8'd1;
   end
 

@@ -1,4 +1,4 @@
-// Simple dual-port block RAM with byte lanes and a registered read port.
+// Simple dual-port block RAM with byte lanes and a two-register read port.
 module seed_ram #(
   parameter int DEPTH      = 512,
   parameter int LANES      = 4,
@@ -12,18 +12,23 @@ module seed_ram #(
   input  logic [AW-1:0]    write_address,
   input  logic [DW-1:0]    write_data,
   input  logic             read_enable,
+  input  logic             output_enable,
   input  logic [AW-1:0]    read_address,
   output logic [DW-1:0]    read_data
 );
 
+  (* no_rw_check *)
   logic [DW-1:0] memory [DEPTH];
+  logic [DW-1:0] read_word;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++)
       if (write_enable && lane_enable[lane])
         memory[write_address][lane*LANE_WIDTH +: LANE_WIDTH] <= write_data[lane*LANE_WIDTH +: LANE_WIDTH];
     if (read_enable)
-      read_data <= memory[read_address];
+      read_word <= memory[read_address];
+    if (output_enable)
+      read_data <= read_word;
   end
 
 endmodule

@@ -70,9 +70,17 @@ module seed_record #(
 
   // SEED WORD FROM THE STORE
   logic [119:0] seed_block;
+  logic [119:0] seed_next;
+  logic [1:0]   read_pending;
   logic [95:0]  trailer;
 
   assign seed_block = {8'h00, word1[35:32], word3[35:32], list3[7:0], word1[31:0], list1[31:0], word3[31:0]};
+
+  always_ff @(posedge clk) begin
+    read_pending <= {read_pending[0], read_enable && !rst};
+    if (read_pending[1])
+      seed_next <= seed_block;
+  end
   assign trailer    = {END_RECORD, counters, 32'h0};
 
   // SYMBOL SEQUENCE
@@ -96,7 +104,7 @@ module seed_record #(
           next_crc = crc32_pkg::crc32_next(crc, next_symbol);
       end
       SEEDS: begin
-        next_symbol = (step == 4'd0) ? seed_block[119:108] : shift[107:96];
+        next_symbol = (step == 4'd0) ? seed_next[119:108] : shift[107:96];
         next_crc    = crc32_pkg::crc32_next(crc, next_symbol);
       end
       TRAILER: begin
@@ -117,7 +125,7 @@ module seed_record #(
 
   // STORE READS
   // Seed 0 is read at the start cycle and each later seed while the one before
-  // it sends its first symbol, so the store output is stable for ten cycles.
+  // it sends its first symbol. The word arrives three cycles later in seed_next.
   assign active      = start || phase != IDLE;
   assign read_enable = start || (phase == SEEDS && step == 4'd0);
   assign read_index  = start ? 6'd0 : seed_number + 6'd1;
@@ -148,7 +156,7 @@ module seed_record #(
           end
         SEEDS:
           if (step == 4'd0) begin
-            shift <= seed_block[107:0];
+            shift <= seed_next[107:0];
           end else if (step == 4'd9) begin
             step        <= 4'd0;
             seed_number <= seed_number + 6'd1;

@@ -98,6 +98,7 @@ module seed_unit #(
     .write_address(lane_write1 ? {1'b0, lane_row1} : {STORE_LANE_BASE, store_index}),
     .write_data(lane_write1 ? lane_data1 : store_list1),
     .read_enable(record_active ? record_read : list_read),
+    .output_enable(record_active || list_read),
     .read_address(record_active ? {STORE_LANE_BASE, record_index} : {1'b0, list_row1}),
     .read_data(lane_q1));
 
@@ -108,6 +109,7 @@ module seed_unit #(
     .write_address(lane_write3 ? {1'b0, lane_row3} : {STORE_LANE_BASE, store_index}),
     .write_data(lane_write3 ? lane_data3 : store_list3),
     .read_enable(record_active ? record_read : list_read),
+    .output_enable(record_active || list_read),
     .read_address(record_active ? {STORE_LANE_BASE, record_index} : {1'b0, list_row3}),
     .read_data(lane_q3));
 
@@ -119,6 +121,7 @@ module seed_unit #(
     .write_address(word_write1 ? word_write_address1 : {STORE_WORD_BASE, store_index}),
     .write_data(word_write1 ? {4'h0, word_write_data1} : store_word1),
     .read_enable(record_active ? record_read : 1'b1),
+    .output_enable(1'b1),
     .read_address(record_active ? {STORE_WORD_BASE, record_index} : word_read_address1),
     .read_data(word_q1));
 
@@ -129,6 +132,7 @@ module seed_unit #(
     .write_address(word_write3 ? word_write_address3 : {STORE_WORD_BASE, store_index}),
     .write_data(word_write3 ? {4'h0, word_write_data3} : store_word3),
     .read_enable(record_active ? record_read : 1'b1),
+    .output_enable(1'b1),
     .read_address(record_active ? {STORE_WORD_BASE, record_index} : word_read_address3),
     .read_data(word_q3));
 
@@ -140,7 +144,7 @@ module seed_unit #(
     if (!rst) begin
       assert (!(store_write && (lane_write1 || lane_write3 || word_write1 || word_write3)))
         else $error("seed_unit: seed store write meets a list write");
-      assert (!(record_active && (store_write || !builder.advance || builder.s_valid)))
+      assert (!(record_active && (store_write || !builder.advance || builder.s_valid || builder.q_valid)))
         else $error("seed_unit: record reads while the builder still works");
       assert (!(record_start && !finished))
         else $error("seed_unit: search not finished at the record start");
