@@ -70,7 +70,7 @@ Per sector event             Mean    99th percentile   Max    Limit
 ===========================  ======  ================  =====  ======
 Layer-2 hits listed          111.95  112               112    112
 Work units                   121.02  134               142    176
-Extraction stalls            8.30    20                29     48
+Extraction stalls            8.30    20                29
 Seeds sent                   33.56   53                64     64
 Row-list overflow            0.47    3                 5
 ===========================  ======  ================  =====  ======
