@@ -222,9 +222,11 @@ The host freezes the ring by writing 1 to ``SPY_CONTROL`` bit 0. The spy writer 
 Replay
 ~~~~~~
 
-A replay event has the spy record format with the six link blocks only. The host writes replay events into the replay area (words ``0x7C0000`` to ``0x7FFFFF``) with ``REPLAY_WRITE`` while replay is off, sets the list in ``REPLAY_FIRST`` and ``REPLAY_COUNT`` and the rate in ``REPLAY_SPACING``, and then sets ``REPLAY_CONTROL`` bit 0.
+A replay event has the spy record format with the six link blocks only. The host writes replay events into the replay area (words ``0x7C0000`` to ``0x7FFFFF``) with ``REPLAY_WRITE``, sets the list in ``REPLAY_FIRST`` and ``REPLAY_COUNT`` and the rate in ``REPLAY_SPACING``, and then sets ``REPLAY_CONTROL`` bit 0.
 
-The switch takes effect at the next slot boundary and leaves one empty slot, as described in "Event timing and the mark flywheel". The engine then injects one replay event every ``REPLAY_SPACING`` slots, in place of the link frames, and the records of that slot carry the replay flag. Without the loop bit, replay ends after the last event of the list and the board returns to live with one empty slot. Clearing bit 0 or a system-domain reset also returns it to live.
+A ``REPLAY_WRITE`` is answered with ``BUSY`` while replay is enabled and also after it is disabled, until the replay engine has finished the event that it is filling or injecting (``REPLAY_STATUS`` bit 0 low). The engine therefore never reads an event that the host is rewriting.
+
+The switch takes effect at the next slot boundary and leaves one empty slot, as described in "Event timing and the mark flywheel". The engine then injects one replay event every ``REPLAY_SPACING`` slots, in place of the link frames, and the records of that slot carry the replay flag. Without the loop bit, replay ends after the last event of the list and the board returns to live with one empty slot. Clearing bit 0 or a system-domain reset also returns it to live. An injection under way always ends inside its own slot, so a switch never cuts a replayed event. A core reset drops the buffered replay event and starts the core in live mode. If replay is still enabled when the flywheel locks again, the switch to replay follows with its empty slot.
 
 Where requests meet
 -------------------
@@ -241,7 +243,7 @@ Two requests from the host                              handled one at a time in
 Freeze request and a spy record being written           the record completes, or closes as truncated on a core reset
 Release while a freeze is pending                       the release is ignored, the freeze completes
 ``SPY_READ`` and spy writes                             cannot meet, reads need a frozen ring
-``REPLAY_WRITE`` while replay is on                     ``BUSY``, nothing written
+``REPLAY_WRITE`` while replay is on or still busy      ``BUSY``, nothing written
 Replay switch and a live slot                           at a slot boundary with one empty slot between
 Core reset during replay                                the buffered replay event is dropped, replay resumes after the lock
 Counter clear and a count in the same cycle             order is free, the count may be kept or lost
