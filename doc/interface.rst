@@ -243,7 +243,7 @@ Two requests from the host                              handled one at a time in
 Freeze request and a spy record being written           the record completes, or closes as truncated on a core reset
 Release while a freeze is pending                       the release is ignored, the freeze completes
 ``SPY_READ`` and spy writes                             cannot meet, reads need a frozen ring
-``REPLAY_WRITE`` while replay is on or still busy      ``BUSY``, nothing written
+``REPLAY_WRITE`` while replay is on or still busy       ``BUSY``, nothing written
 Replay switch and a live slot                           at a slot boundary with one empty slot between
 Core reset during replay                                the buffered replay event is dropped, replay resumes after the lock
 Counter clear and a count in the same cycle             order is free, the count may be kept or lost
