@@ -26,6 +26,10 @@ FIRST_MARK = 2000
 SLOT = 960
 FLAG_RESYNC = 1 << 5
 FLAG_NO_MARK = 1 << 2
+# Committed cases stay clear of the input deadline (258 hits per link frame), so no hit
+# depends on the receive path latency
+MAX_LINK_HITS = 250
+HITS_IN_TIME = 258
 
 
 class Case:
@@ -185,14 +189,14 @@ def store_reuse(tables, geometry):
 
 
 def dense_budget(tables, geometry):
-    case = Case("dense_budget", "Full occupancy with a jet in sector 2. Event index 0 has 20 tracks spread over "
-                "1.6 degrees and reaches the seed limit and the work budget. Event index 1 has 40 tracks in "
-                "one degree with nearly equal slopes plus 300 extra layer-1 hits, and overflows the row "
-                "lists, the layer-1 write limit and the work budget. Both overflow the layer-2 list.", 14)
+    case = Case("dense_budget", "A jet in sector 2. Event index 0 has 20 tracks spread over 1.6 degrees on "
+                "90 random hits per layer per sector and reaches the seed limit and the work budget. Event "
+                "index 1 has 40 tracks in one degree with nearly equal slopes and 300 extra layer-1 hits on "
+                "20 random hits, and overflows the row lists, the layer-1 write limit and the work budget.", 14)
     rng = np.random.default_rng(case.seed)
     generator = EventGenerator(geometry, case.seed)
-    for count, width, slopes, extra in ((20, 100, (0.2, 0.5), 0), (40, 60, (0.30, 0.34), 300)):
-        event = generator.event(102)
+    for count, width, slopes, extra, background in ((20, 100, (0.2, 0.5), 0, 90), (40, 60, (0.30, 0.34), 300, 20)):
+        event = generator.event(background)
         words = {layer: list(event.layer_hits[layer]) for layer in (1, 2, 3)}
         sample = sample_tracks(rng, count, 1800, 1800 + width, geometry)
         sample["cot_theta"] = rng.uniform(*slopes, count)
@@ -236,7 +240,12 @@ def symbol_line(event_number, symbols):
     return f"{event_number} " + " ".join(f"{s:03x}" for s in symbols) + "\n"
 
 
-def write_case(case, tables, directory, table_name="default"):
+def write_case(case, tables, directory, table_name="default", link_limit=MAX_LINK_HITS):
+    for index, event in enumerate(case.events):
+        longest = max(len(hits) for hits in event["link_hits"])
+        if link_limit is not None and longest > link_limit:
+            raise SystemExit(f"gen_vectors: {case.name} event index {index} has {longest} hits on one link, "
+                             f"above {link_limit}")
     directory.mkdir(parents=True, exist_ok=True)
     link_files = [open(directory / f"link{n}.txt", "w") for n in range(6)]
     record_files = [open(directory / f"record{s}.txt", "w") for s in range(4)]
@@ -255,7 +264,7 @@ def write_case(case, tables, directory, table_name="default"):
                 link_files[link].write(symbol_line(number, input_frame(number, link, event["link_hits"][link])))
         results = {}
         records = run_event(number, event["link_hits"], tables, lost_links=set(event["lost_links"]),
-                            flags=flags, results=results)
+                            flags=flags, results=results, hits_in_time=HITS_IN_TIME)
         for sector in range(4):
             record_files[sector].write(symbol_line(number, records[sector]))
             parsed = parse_output_record(records[sector])
@@ -288,6 +297,7 @@ def write_case(case, tables, directory, table_name="default"):
         "slot_cycles": SLOT,
         "candidate_mark_cycle": FIRST_MARK,
         "link_ppm": case.link_ppm,
+        "hits_in_time": HITS_IN_TIME,
         "event_list": events,
         "conventions": [
             "Cycles are core cycles from the start of the run. The candidate mark locks nothing by itself; "
@@ -296,6 +306,8 @@ def write_case(case, tables, directory, table_name="default"):
             "is at the pins.",
             "A link line '-' means the link sends no frame for that event; for lost_links it also stops "
             "its clock and data from the end of the previous event's frame.",
+            "hits_in_time is the number of hits of a frame that start at frame_start 0 and reach the "
+            "binners by cycle 720; the records drop later hits as late.",
         ],
     }
     with open(directory / "case.json", "w") as handle:
@@ -352,7 +364,8 @@ def check_case(directory, tables):
         if set(entry["lost_links"]) != lost:
             problems.append(f"event {number}: silent links {sorted(lost)} differ from case.json")
         flags = (FLAG_RESYNC if entry["index"] == 0 else 0) | (FLAG_NO_MARK if "missing_mark" in entry["flags"] else 0)
-        expected = run_event(number, link_hits, tables, lost_links=lost, flags=flags)
+        expected = run_event(number, link_hits, tables, lost_links=lost, flags=flags,
+                             hits_in_time=meta.get("hits_in_time"))
         for sector in range(4):
             if records[sector].get(number) != expected[sector]:
                 problems.append(f"event {number} sector {sector}: record differs from the model")
@@ -393,7 +406,7 @@ def main():
     else:
         cases = [CASES[name](tables, geometry) for name in (args.case or CASES)]
     for case in cases:
-        summary = write_case(case, tables, out / case.name)
+        summary = write_case(case, tables, out / case.name, link_limit=None if args.full else MAX_LINK_HITS)
         write_tables(tables, out / case.name / "tables.txt")
         if not args.quiet:
             seeds = sum(s[2] for s in summary)

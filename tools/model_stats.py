@@ -26,6 +26,7 @@ PACKAGE = ROOT / "rtl" / "generated" / "tsf_tables_pkg.sv"
 KEY_MASK = (1 << 96) - 1
 INPUT_ALLOWANCE = 720
 PIN_ALLOWANCE = 696
+HITS_IN_TIME = 258
 COPIES = {10: (8, 10), 11: (9, 11)}
 
 
@@ -39,6 +40,8 @@ def miss_cause(track, result, lanes, tables, nz0, nrow1, nrow3):
         return "work budget"
     if result.counters["seeds_over"]:
         return "seed limit"
+    if any(track.hits[layer] not in lanes[layer - 1] for layer in (1, 2, 3)):
+        return "late hit"
     if track.hits[2] not in result.layer2:
         return "layer-2 list"
     sector = track.sector
@@ -78,7 +81,8 @@ def seeding_run(tables, events, occupancy, seed, nz0=10):
     for number in range(events):
         event = generator.event(occupancy)
         results = {}
-        run_event(number, event.link_hits, tables, nz0=nz0, nrow1=nrow1, nrow3=nrow3, results=results)
+        run_event(number, event.link_hits, tables, nz0=nz0, nrow1=nrow1, nrow3=nrow3, results=results,
+                  hits_in_time=HITS_IN_TIME)
         truth = {triplet(t) for t in event.tracks if all(t.hits.values())}
         sent = {sector: {s & KEY_MASK for s in r.seeds} for sector, r in results.items()}
         for sector, result in results.items():
@@ -100,7 +104,7 @@ def seeding_run(tables, events, occupancy, seed, nz0=10):
             if triplet(track) in sent[track.sector]:
                 stats["seeded"] += 1
             else:
-                lanes = lanes or merge_lanes(event.link_hits)
+                lanes = lanes or merge_lanes([hits[:HITS_IN_TIME] for hits in event.link_hits])
                 stats["causes"][miss_cause(track, results[track.sector], lanes, tables, nz0, nrow1, nrow3)] += 1
     return stats
 
@@ -116,6 +120,12 @@ def frame_run(events, seed):
             symbols.append(len(input_frame(number, link, words)) if number < 20 else 16 + 8 * ((count + 2) // 3))
             last_hit.append(8 + 8 * ((count + 2) // 3))
     return np.array(hits), np.array(symbols), np.array(last_hit)
+
+
+def late_events(hits):
+    per_event = hits.reshape(-1, 6)
+    late = np.maximum(per_event - HITS_IN_TIME, 0)
+    return int((late.sum(axis=1) > 0).sum()), int(late.sum())
 
 
 def spread(values):
@@ -201,6 +211,7 @@ def main():
     ]
     if hits is not None:
         late = int((last_hit > PIN_ALLOWANCE).sum())
+        events_late, hits_late = late_events(hits)
         lines += [
             "",
             "## Input frames",
@@ -213,7 +224,9 @@ def main():
             f"| Symbols to the last hit | %s | %s | %s | {PIN_ALLOWANCE} |" % spread(last_hit),
             f"| Symbols with the trailer | %s | %s | %s | {INPUT_ALLOWANCE} |" % spread(symbols),
             "",
-            f"Frames whose last hit reaches the pins after cycle {PIN_ALLOWANCE}: {late}.",
+            f"Frames whose last hit reaches the pins after cycle {PIN_ALLOWANCE}: {late} of {len(hits)}. "
+            f"Events with at least one late hit: {events_late} of {args.frame_events} "
+            f"({100 * events_late / args.frame_events:.2f}%), {hits_late} hits late in all.",
         ]
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

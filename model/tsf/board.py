@@ -15,8 +15,14 @@ def affected_sectors(lost_links, tables):
 
 
 def run_event(event_number, link_hits, tables, lost_links=frozenset(), flags=0, nz0=10, nrow1=8, nrow3=10,
-              results=None):
-    """Records of the four sectors; results, when given, collects each sector's SectorResult."""
+              results=None, hits_in_time=None):
+    """Records of the four sectors; results, when given, collects each sector's SectorResult.
+
+    hits_in_time, when given, is the number of hits per link frame that reach the
+    binners by the input deadline, and later hits are dropped as late.
+    """
+    if hits_in_time is not None:
+        link_hits = [hits[:hits_in_time] for hits in link_hits]
     lanes = merge_lanes(link_hits, set(lost_links))
     lost_mask = affected_sectors(lost_links, tables)
     records = {}

@@ -39,14 +39,16 @@ class EventGenerator:
         self.z0_limit = z0_limit_mm
         self.rng = np.random.default_rng(seed)
 
-    def random_hits(self, layer, per_sector):
+    def random_hits(self, layer, per_sector, tracks_per_sector=10):
         words = []
         rng = self.rng
-        if layer == 2:
-            spans = [(BOARD_LOW + SECTOR_WIDTH * s, BOARD_LOW + SECTOR_WIDTH * (s + 1), per_sector) for s in range(4)]
-        else:
-            low, high = BOARD_LOW - OVERLAP[layer], BOARD_HIGH + OVERLAP[layer]
-            spans = [(low, high, int(round(per_sector * (high - low) / SECTOR_WIDTH)))]
+        spans = [(BOARD_LOW + SECTOR_WIDTH * s, BOARD_LOW + SECTOR_WIDTH * (s + 1), per_sector) for s in range(4)]
+
+        # The neighbouring sectors' hits that fall in the layer-1/3 overlap vary from event to event
+        if OVERLAP[layer]:
+            for low in (BOARD_LOW - OVERLAP[layer], BOARD_HIGH):
+                count = int(rng.binomial(per_sector + tracks_per_sector, OVERLAP[layer] / SECTOR_WIDTH))
+                spans.append((low, low + OVERLAP[layer], count))
         present = np.array([r is not None for r in self.geometry.radii[layer]])
         for low, high, count in spans:
             phi = rng.integers(low, high, count)
@@ -96,6 +98,6 @@ class EventGenerator:
         layer_words = {}
         for layer in (1, 2, 3):
             words = [t.hits[layer] for t in tracks if t.hits[layer] is not None]
-            words += self.random_hits(layer, n_random_per_layer)
+            words += self.random_hits(layer, n_random_per_layer, n_tracks)
             layer_words[layer] = words
         return Event(link_hits=self.deal(layer_words), tracks=tracks, layer_hits=layer_words)
