@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
+import os
 import pathlib
 import subprocess
 import sys
@@ -41,7 +43,16 @@ NOT_RUN = [
 ]
 
 
+MADE = {}
+
+
 def case_dir(name, build):
+    if name not in MADE:
+        MADE[name] = make_case(name, build)
+    return MADE[name]
+
+
+def make_case(name, build):
     if name == "standin":
         path = build / "cases" / "standin"
         if not path.exists():
@@ -63,7 +74,7 @@ def case_dir(name, build):
 def run_one(name, case, scenario, options, simulator, build, extra):
     folder = build / name
     folder.mkdir(parents=True, exist_ok=True)
-    cases = case_dir(case, build)
+    cases = case
     schedule = folder / "schedule.txt"
     command = [sys.executable, str(HERE / "schedule.py"), str(cases), str(schedule), "--scenario", scenario]
     result = subprocess.run(command + options, capture_output=True, text=True)
@@ -85,6 +96,7 @@ def main():
     parser.add_argument("--case", default="ci")
     parser.add_argument("--scenario", default="normal")
     parser.add_argument("--option", action="append", default=[])
+    parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
     args = parser.parse_args()
 
     if args.suite == "selftest":
@@ -95,23 +107,45 @@ def main():
         options = [word for option in args.option for word in option.split()]
         runs = [(f"{args.case}-{args.scenario}", args.case, args.scenario, options, "pass", "")]
 
-    passed, failed = [], []
-    for name, case, scenario, options, expected, fault in runs:
-        started = time.monotonic()
-
+    def extra_for(fault):
         def extra(cases):
             if args.suite != "selftest":
                 return []
             return [f"+echo_dir={cases}", f"+echo_first_mark={LEAD_IN_MARKS}", f"+echo_fault={fault or 'none'}"]
+        return extra
 
+    # Generated cases are made once, before the runs start in parallel
+    for case in sorted({run[1] for run in runs}):
         try:
-            code, lines = run_one(name, case, scenario, options, args.simulator, args.build, extra)
+            case_dir(case, args.build)
         except (RuntimeError, OSError, subprocess.SubprocessError) as error:
+            MADE[case] = error
+
+    def prepared(case):
+        made = MADE[case]
+        if isinstance(made, Exception):
+            raise RuntimeError(str(made))
+        return made
+
+    def execute(run):
+        name, case, scenario, options, expected, fault = run
+        started = time.monotonic()
+        try:
+            code, lines = run_one(name, prepared(case), scenario, options, args.simulator, args.build,
+                                  extra_for(fault))
+        except (RuntimeError, OSError, subprocess.SubprocessError) as error:
+            return name, None, [], f"not run: {error}", 0.0
+        return name, "pass" if code == 0 else "fail", lines, "", time.monotonic() - started
+
+    passed, failed = [], []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(execute, runs))
+    for (name, outcome, lines, problem, seconds), run in zip(results, runs):
+        expected = run[4]
+        if outcome is None:
             failed.append(name)
-            print(f"FAIL {name}: not run: {error}")
+            print(f"FAIL {name}: {problem}")
             continue
-        outcome = "pass" if code == 0 else "fail"
-        seconds = time.monotonic() - started
         for line in lines[:8]:
             print(f"  {line}")
         if outcome == expected:

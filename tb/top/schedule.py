@@ -11,7 +11,6 @@ START_DELAY = 20_000.0
 FRAME_DELAY = 400.0
 RECOVERY = 100_000.0
 SYMBOL = 1000.0 / 120.0
-INPUT_ALLOWANCE = 720 * SYMBOL
 
 DEFAULT_PPM = [35.0, -20.0, 48.0, -41.0, 12.0, -30.0]
 DEFAULT_SWING = [6.0, 9.0, 4.0, 7.0, 10.0, 5.0]
@@ -259,14 +258,16 @@ SCENARIOS = {
 }
 
 
+# A frame may run past the input allowance on purpose, but it must end before the next one starts
 def check_frames(schedule, links):
+    order = sorted(schedule.events, key=lambda e: schedule.frame[e])
     for n, link in enumerate(links):
-        for e, body in link.items():
-            if body == "-" or e not in schedule.slot:
+        for e, following in zip(order, order[1:]):
+            if link[e] == "-":
                 continue
-            length = len(body.split()) * SYMBOL
-            if schedule.frame[e] - schedule.slot[e] + length > INPUT_ALLOWANCE:
-                raise ScheduleError(f"link{n} event {e}: frame ends past the input allowance")
+            end = schedule.frame[e] + (len(link[e].split()) + 16) * SYMBOL
+            if end > schedule.frame[following]:
+                raise ScheduleError(f"link{n} event {e}: frame runs into the frame of event {following}")
 
 
 def main():

@@ -190,6 +190,12 @@ module tb_top;
     return 0;
   endfunction
 
+  function automatic real link_return(int link, real t);
+    foreach (loss_start[link][i])
+      if (t >= loss_start[link][i] && t < loss_end[link][i]) return loss_end[link][i];
+    return t;
+  endfunction
+
   function automatic real link_ppm(int link, real t);
     return ppm_base[link] + ppm_swing[link] * $sin(6.283185307179586 * t / ppm_cycle[link]);
   endfunction
@@ -286,7 +292,8 @@ module tb_top;
           link_clk[n] = 1'b0;
           lane_bit = '0;
           queue.delete();
-          while (link_lost_at(n, t)) t += 100.0;
+          while (link_lost_at(n, t)) t = link_return(n, t);
+          if (t > end_time) break;
           continue;
         end
         symbol = (queue.size() > 0) ? 12'(queue.pop_front()) : IDLE_SYMBOL;
