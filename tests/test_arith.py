@@ -6,16 +6,6 @@ from conftest import band_mask, edge_projection
 from tsf.arith import band, project, ratio, window_start, zref
 
 
-def mask_list(rowsets):
-    masks = []
-    for rowset in rowsets:
-        if isinstance(rowset, int):
-            masks.append(rowset)
-        else:
-            masks.append(sum(1 << i for i in rowset))
-    return masks
-
-
 # MODULE RATIOS
 @pytest.mark.parametrize("radius_nominal, radius, expected", [
     (250, 375, 43691),
@@ -95,7 +85,7 @@ BAND_CASES = [
 def test_band_known_answers(z2c, rho, margin, nz0, nrow, base, rowsets, clipped):
     got_base, got_rowsets, got_clipped = band(z2c, rho, margin, nz0, nrow)
     assert got_base == base
-    assert mask_list(got_rowsets) == rowsets
+    assert list(got_rowsets) == rowsets
     assert bool(got_clipped) == clipped
 
 
@@ -109,7 +99,7 @@ def test_band_matches_the_formula_at_random():
         z2c = generator.randrange(-1920, 1920)
         margin = generator.randrange(0, 16)
         base, rowsets, clipped = band(z2c, rho, margin, nz0, nrow)
-        assert (base, mask_list(rowsets), bool(clipped)) == band_mask(z2c, rho, margin, nz0, nrow)
+        assert (base, list(rowsets), bool(clipped)) == band_mask(z2c, rho, margin, nz0, nrow)
 
 
 def test_known_answers_agree_with_the_reference():

@@ -18,7 +18,7 @@ def seed(layer1, layer2, layer3, z0_bin=TRACK_BIN, road=0):
 
 
 def seed_words(result):
-    return [item if isinstance(item, int) else item.word for item in result.seeds]
+    return list(result.seeds)
 
 
 def counters(result):
@@ -68,13 +68,17 @@ def test_two_hits_in_one_row_seed_in_list_order():
 
 
 # DECOY IN ANOTHER BAND ROW
-@pytest.mark.parametrize("decoy_z", [1896, 2004])  # rows 118 and 125, copies 0 and 7
+@pytest.mark.parametrize("decoy_z, decoy_copy", [(1896, 0), (2004, 7)])
 @pytest.mark.parametrize("decoy_first", [True, False])
-def test_decoy_in_another_band_row_is_not_seeded(decoy_z, decoy_first):
+def test_decoy_in_another_band_row_is_not_seeded(decoy_z, decoy_copy, decoy_first):
     decoy = make_hit(1, 0, TRACK_PHI + 3, decoy_z)
     layer1 = [decoy, LAYER1] if decoy_first else [LAYER1, decoy]
     result = run(layer1, [LAYER2], [LAYER3])
     assert seed_words(result) == [seed(LAYER1, LAYER2, LAYER3)]
+
+    # The match still carries the decoy's copy, so only the builder keeps it out
+    (match,) = result.matches
+    assert (match.fired, match.rows1, match.rows3) == (0b110000, (1 << 4) | (1 << decoy_copy), 1 << 5)
 
 
 def test_decoy_alone_gives_no_seed():

@@ -141,8 +141,7 @@ def test_counters_saturate_at_255():
 def test_parse_output_record_round_trip():
     seeds = [sample_seed(i) for i in range(5)]
     record = list(output_record(0x00F00D, 1, 0x09, seeds, COUNTERS))
-    parsed = parse_output_record(record)
-    values = parsed if isinstance(parsed, dict) else vars(parsed)
+    values = parse_output_record(record)
     assert values["event"] == 0x00F00D
     assert values["sector"] == 1
     assert values["flags"] == 0x09

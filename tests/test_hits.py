@@ -3,15 +3,6 @@ import pytest
 from tsf.hits import make_hit, unpack_hit
 
 
-def fields(word):
-    unpacked = unpack_hit(word)
-    if isinstance(unpacked, dict):
-        return tuple(unpacked[name] for name in ("layer", "module", "phi", "z"))
-    if hasattr(unpacked, "layer"):
-        return (unpacked.layer, unpacked.module, unpacked.phi, unpacked.z)
-    return tuple(unpacked)
-
-
 @pytest.mark.parametrize("layer, module, phi, z, word", [
     (2, 5, 0x123, 0x456, 0x85123456),
     (1, 0, 512, 1920, 0x40200780),
@@ -21,7 +12,7 @@ def fields(word):
 ])
 def test_pack_known_answers(layer, module, phi, z, word):
     assert make_hit(layer, module, phi, z) == word
-    assert fields(word) == (layer, module, phi, z)
+    assert tuple(unpack_hit(word)) == (layer, module, phi, z)
 
 
 def test_fields_do_not_overlap():

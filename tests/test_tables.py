@@ -89,7 +89,7 @@ def test_ratio_over_18_bits_is_rejected():
         generate(geometry_with(1, 0, 60.0), **TRAINING)
 
 
-def test_window_over_192_is_rejected():
+def test_layer3_too_far_out_for_the_window_is_rejected():
     geometry = copy.deepcopy(default_geometry())
     geometry.radii[3] = [None if radius is None else 700.0 for radius in geometry.radii[3]]
     with pytest.raises(TableError):
