@@ -1,6 +1,8 @@
 # LINT
 LINT_BUILD := $(BUILD)/lint
 LINT_SOURCES = $(SIM_MODELS) $(RTL_PACKAGES) $(RTL_SOURCES)
+# Unit owners keep their own waivers, each with its reason, next to their unit testbench or RTL
+UNIT_WAIVERS = $(sort $(wildcard tb/*/lint.vlt) $(shell find rtl -name '*.vlt'))
 
 # Every -Wall warning fails the run except these waivers:
 #   MULTITOP       every unit is linted, also those that the top does not instantiate yet
@@ -28,7 +30,7 @@ $(LINT_BUILD)/waivers.vlt: mk/lint.mk
 
 lint: $(LINT_BUILD)/waivers.vlt
 	@test -n "$(RTL_SOURCES)" || { echo "lint: no RTL found"; exit 1; }
-	verilator $(LINT_FLAGS) $< $(LINT_SOURCES)
+	verilator $(LINT_FLAGS) $< $(UNIT_WAIVERS) $(LINT_SOURCES)
 	@echo "lint: $(words $(RTL_PACKAGES) $(RTL_SOURCES)) RTL files clean"
 
 # A half-driven output must fail with the same flags and waivers

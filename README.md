@@ -40,7 +40,7 @@ Lint runs `verilator --lint-only -Wall` over all of `rtl/` with the primitive mo
 * `PINCONNECTEMPTY`, because an empty named connection is how an unused output is left open.
 * Everything in `sim/ecp5/`, because the behavioural primitive models use delays and several drivers on purpose and are never synthesized.
 
-A waiver inside a unit is written next to the line with a `verilator lint_off` comment and its reason.
+A waiver for one signal is kept by the owner of the unit, either next to the line as a `verilator lint_off` comment or in a `lint.vlt` file beside the unit testbench (`tb/<unit>/lint.vlt`), and always with its reason. Lint reads every such file.
 
 ### Top-level testbench
 
