@@ -30,6 +30,7 @@ CI = [
     ("lost_link", "lost_link", "normal", []),
     ("crc_error", "directed", "crc_error", []),
     ("link_loss_and_return", "directed", "link_loss", ["--link", "3"]),
+    ("frame_at_link_return", "directed", "link_loss", ["--link", "0", "--gap", "20"]),
     ("ref_loss_in_phase", "directed", "ref_loss", ["--phase", "0"]),
     ("ref_loss_half_period", "directed", "ref_loss", ["--phase", "12.5"]),
     ("mark_shift", "directed", "mark_shift", []),

@@ -177,7 +177,7 @@ def link_loss(schedule, args):
     schedule.need_events(20, "link_loss")
     link = args.link
     start = schedule.index_time(4) - 2000.0
-    end = schedule.index_time(7) - 3000.0
+    end = schedule.frame[schedule.events[7]] - args.gap
     schedule.add(f"link_loss {link} {start:.3f} {end:.3f}")
     sectors = args.sectors if args.sectors is not None else link_sectors()[link]
     for e in schedule.events[5:7]:
@@ -278,6 +278,8 @@ def main():
     parser.add_argument("--link", type=int, default=3)
     parser.add_argument("--sectors", type=lambda text: int(text, 0),
                         help="sectors that the lost link feeds, by default from the generated tables")
+    parser.add_argument("--gap", type=float, default=3000.0,
+                        help="time from a link's return to its next frame, in ns")
     parser.add_argument("--phase", type=float, default=0.0,
                         help="reference phase after a loss, in ns")
     args = parser.parse_args()

@@ -56,6 +56,7 @@ The CI cases are the committed cases of `tests/cases/` and five disturbances on 
 |---|---|---|
 | `crc_error` | one CRC bit flipped on link 0 | later events exact |
 | `link_loss_and_return` | link 3 stopped for about 23 us | flagged empty records (empty, link lost) for the sectors in the link map while it is down, exact again within 100 us of its return |
+| `frame_at_link_return` | link 0 stopped, and its next frame starts 20 ns after its clock returns | as above, the frame in training may be lost |
 | `ref_loss_in_phase` | reference stopped for 20 us | records resume within 100 us, same latency |
 | `ref_loss_half_period` | as above, and the reference returns 12.5 ns (three 240 MHz periods) late | same latency, which a divider starting on either edge would break |
 | `mark_shift` | marks moved by 10 reference cycles for good | flagged empty records (empty, missing mark), then exact on the new marks within 100 us |
