@@ -137,7 +137,8 @@ def git_commit():
     try:
         text = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"],
                               capture_output=True, text=True, check=True).stdout.strip()
-        dirty = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--", "model", "tools", "rtl/generated"],
+        dirty = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--untracked-files=no",
+                                "--", "model", "tools", "rtl/generated"],
                                capture_output=True, text=True, check=True).stdout.strip()
         return text + (" with uncommitted model changes" if dirty else "")
     except (OSError, subprocess.CalledProcessError):
