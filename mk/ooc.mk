@@ -1,0 +1,54 @@
+# OUT-OF-CONTEXT TIMING
+# The sector engine's search side and its binner, each placed and routed alone at
+# 160 MHz, a third above the 120 MHz core clock, which the full device takes back.
+# nextpnr uses one core, so run the units side by side with make -j.
+OOC_BUILD := $(BUILD)/ooc
+OOC_FREQ ?= 160
+OOC_SEED ?= 1
+OOC_UNITS := search_core binner
+
+ENGINE_RTL := rtl/tsf_pkg.sv rtl/generated/tsf_tables_pkg.sv rtl/engine/engine_pkg.sv \
+	rtl/engine/store_ebr.sv rtl/engine/pattern_store.sv rtl/engine/layer2_list.sv \
+	rtl/engine/projection.sv rtl/engine/road_finder.sv rtl/engine/search_core.sv rtl/engine/binner.sv
+
+.PHONY: ooc $(addprefix ooc-,$(OOC_UNITS))
+
+ooc: $(addprefix ooc-,$(OOC_UNITS))
+
+$(OOC_BUILD)/%/netlist.json: $(ENGINE_RTL) mk/ooc.mk
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_slang -D SYNTHESIS $(ENGINE_RTL) --top $*; \
+		synth_ecp5 -top $* -nowidelut -json $@; tee -q -o $(@D)/synth_stat.txt stat"
+
+# The run fails when the clock misses the target, so allow-fail only keeps the report.
+$(addprefix ooc-,$(OOC_UNITS)): ooc-%: $(OOC_BUILD)/%/netlist.json
+	nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --freq $(OOC_FREQ) \
+		--seed $(OOC_SEED) --placer static --timing-allow-fail --json $< \
+		--report $(OOC_BUILD)/$*/report.json --log $(OOC_BUILD)/$*/pnr.log
+	$(PYTHON) -c "import json, sys; r = json.load(open('$(OOC_BUILD)/$*/report.json')); \
+		f = r['fmax']['clk']; print('$*: %.1f MHz for %.1f MHz' % (f['achieved'], f['constraint'])); \
+		sys.exit(f['achieved'] < f['constraint'])"
+
+# ENGINE UNIT TESTBENCHES
+ENGINE_TB_BUILD := $(BUILD)/engine/tb
+ENGINE_VERILATOR := verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --assert
+
+.PHONY: tb-engine tb-engine-store
+
+$(ENGINE_TB_BUILD)/store/Vtb_store: $(ENGINE_RTL) tb/engine/tb_store.sv
+	mkdir -p $(@D)
+	$(ENGINE_VERILATOR) --Mdir $(@D) --top-module tb_store rtl/tsf_pkg.sv rtl/engine/store_ebr.sv \
+		rtl/engine/pattern_store.sv rtl/engine/binner.sv tb/engine/tb_store.sv
+
+# The run with one expected bit flipped in event 3 must fail and name that event.
+tb-engine-store: $(ENGINE_TB_BUILD)/store/Vtb_store
+	$< +verilator+error+limit+1000 > $(ENGINE_TB_BUILD)/store.log 2>&1; status=$$?; \
+	grep -h "PASS\|FAIL\|scrub\|Error" $(ENGINE_TB_BUILD)/store.log | head -20; \
+	if $< +corrupt=3 +verilator+error+limit+1000 > $(ENGINE_TB_BUILD)/store_corrupt.log 2>&1; then \
+		echo "tb-engine-store: the corrupted expectation passed"; status=1; \
+	elif ! grep -q "event 3 copy 0 row 57" $(ENGINE_TB_BUILD)/store_corrupt.log; then \
+		echo "tb-engine-store: the corrupted run failed without naming event 3"; status=1; \
+	else echo "tb-engine-store: the corrupted expectation failed as it should"; fi; \
+	exit $$status
+
+tb-engine: tb-engine-store

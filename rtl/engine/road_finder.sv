@@ -1,0 +1,700 @@
+// Road search of one sector, one layer-2 hit per cycle, with match extraction.
+module road_finder #(
+  parameter int SECTOR = 0
+) (
+  input  logic                                  clk,
+  input  logic                                  rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  tsf_pkg::event_ctrl_t                  ev,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                                  armed,
+
+  // LAYER-2 LIST
+  input  logic [7:0]                            l2_count,
+  output logic                                  list_read,
+  output logic [6:0]                            list_index,
+  input  engine_pkg::l2_entry_t                 list_data,
+
+  // TABLES
+  input  logic [7:0]                            half_width1,
+  input  logic [7:0]                            half_width3,
+  input  logic [7:0]                            margin1,
+  input  logic [7:0]                            margin3,
+  input  logic [tsf_tables_pkg::NROAD-1:0]      road_enable,
+
+  // STORES
+  output logic                                  searching,
+  output logic [tsf_pkg::NROW1-1:0]             read_en1,
+  output logic [9:0]                            read_addr1 [tsf_pkg::NROW1][4],
+  input  logic [17:0]                           read_data1 [tsf_pkg::NROW1][4],
+  output logic [tsf_pkg::NROW3-1:0]             read_en3,
+  output logic [9:0]                            read_addr3 [tsf_pkg::NROW3][4],
+  input  logic [17:0]                           read_data3 [tsf_pkg::NROW3][4],
+
+  // MATCHES
+  output logic                                  match_valid,
+  output tsf_pkg::match_t                       match,
+  input  logic                                  match_ready,
+  output logic                                  search_done,
+  output logic [7:0]                            clip_count
+);
+
+  import tsf_pkg::*;
+  import engine_pkg::*;
+
+  localparam int NROAD = tsf_tables_pkg::NROAD;
+  localparam int NG    = (NROAD + GROUP - 1) / GROUP;
+  localparam int NPAD  = NG * GROUP;
+  localparam int NPART = (NG + 3) / 4;
+  localparam int ISSUE_CYCLE = INPUT_DEADLINE + 1;
+
+  // ROAD BOX, PADDED TO WHOLE GROUPS
+  typedef logic [5:0] bit_index_t;
+
+  function automatic bit_index_t road_a(int r);
+    return r < NROAD ? tsf_tables_pkg::ROAD_A[r] : '0;
+  endfunction
+
+  function automatic bit_index_t road_b(int r);
+    return r < NROAD ? tsf_tables_pkg::ROAD_B[r] : '0;
+  endfunction
+
+  // CONTROL
+  typedef enum logic [1:0] {IDLE, RUN, DRAIN} state_t;
+
+  state_t      state;
+  logic        adv, stop, go, emit, load, closing_pending, closing_emit;
+  logic [7:0]  closing_index;
+  logic        issuing;
+  logic [6:0]  issue_index;
+  logic [7:0]  hit_total, finished, token_count;
+  logic        vec_valid, cur_valid, cur_last;
+  logic        x_busy;
+
+  // FRONT-END PAYLOAD
+  typedef struct packed {
+    logic        valid;
+    logic [6:0]  index;
+    logic [31:0] word;
+  } payload_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [6:0]  index;
+  } hit_tag_t;
+
+  // ISSUE
+  payload_t l0;
+
+  assign list_read  = adv;
+  assign list_index = issue_index;
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      l0.valid <= 1'b0;
+    end else if (adv) begin
+      l0.valid <= issuing && 8'(issue_index) < hit_total;
+      l0.index <= issue_index;
+    end
+
+  assign l0.word = list_data.word;
+
+  // PROJECTION
+  payload_t q [PROJ_DEPTH];
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      for (int s = 0; s < PROJ_DEPTH; s++) q[s].valid <= 1'b0;
+    end else if (adv) begin
+      q[0] <= l0;
+      for (int s = 1; s < PROJ_DEPTH; s++) q[s] <= q[s-1];
+    end
+
+  logic signed [12:0] p_base1, p_base3;
+  logic [7:0]         p_row1 [NROW1];
+  logic [7:0]         p_row3 [NROW3];
+  logic [NROW1-1:0]   p_row_ok1;
+  logic [NROW3-1:0]   p_row_ok3;
+  logic [NROW1-1:0]   p_rowset1 [NZ0];
+  logic [NROW3-1:0]   p_rowset3 [NZ0];
+  window_t            p_window1, p_window3;
+  logic               p_clip1, p_clip3;
+
+  projection #(.SECTOR(SECTOR), .NROW(NROW1)) u_projection1 (
+    .clk, .ce(adv),
+    .z(list_data.word[11:0]), .phi(list_data.word[23:12]), .rho(list_data.rho1),
+    .half_width(half_width1), .margin(margin1),
+    .base(p_base1), .row_addr(p_row1), .row_ok(p_row_ok1), .rowset(p_rowset1),
+    .window(p_window1), .clip(p_clip1)
+  );
+
+  projection #(.SECTOR(SECTOR), .NROW(NROW3)) u_projection3 (
+    .clk, .ce(adv),
+    .z(list_data.word[11:0]), .phi(list_data.word[23:12]), .rho(list_data.rho3),
+    .half_width(half_width3), .margin(margin3),
+    .base(p_base3), .row_addr(p_row3), .row_ok(p_row_ok3), .rowset(p_rowset3),
+    .window(p_window3), .clip(p_clip3)
+  );
+
+  payload_t p;
+  assign p = q[PROJ_DEPTH-1];
+
+  always_ff @(posedge clk)
+    if (rst || ev.start) clip_count <= '0;
+    else if (adv && p.valid && (p_clip1 || p_clip3) && clip_count != 8'hFF) clip_count <= clip_count + 8'd1;
+
+  // STORE READ ADDRESSES
+  for (genvar i = 0; i < NROW1; i++) begin : g_address1
+    assign read_addr1[i][0] = {p_row1[i], p_window1.even_word};
+    assign read_addr1[i][1] = {p_row1[i], p_window1.even_word + 2'd1};
+    assign read_addr1[i][2] = {p_row1[i], p_window1.odd_word};
+    assign read_addr1[i][3] = {p_row1[i], p_window1.odd_word + 2'd1};
+  end
+
+  for (genvar i = 0; i < NROW3; i++) begin : g_address3
+    assign read_addr3[i][0] = {p_row3[i], p_window3.even_word};
+    assign read_addr3[i][1] = {p_row3[i], p_window3.even_word + 2'd1};
+    assign read_addr3[i][2] = {p_row3[i], p_window3.odd_word};
+    assign read_addr3[i][3] = {p_row3[i], p_window3.odd_word + 2'd1};
+  end
+
+  assign read_en1 = {NROW1{adv}};
+  assign read_en3 = {NROW3{adv}};
+
+  // Side data of one hit through the store stages
+  typedef struct packed {
+    payload_t                 payload;
+    logic signed [12:0]       base1;
+    logic signed [12:0]       base3;
+    window_t                  window1;
+    window_t                  window3;
+    logic [NZ0*NROW1-1:0]     rowset1;
+    logic [NZ0*NROW3-1:0]     rowset3;
+  } side_t;
+
+  side_t p_side;
+
+  always_comb begin
+    p_side.payload = p;
+    p_side.base1   = p_base1;
+    p_side.base3   = p_base3;
+    p_side.window1 = p_window1;
+    p_side.window3 = p_window3;
+    for (int k = 0; k < NZ0; k++) begin
+      p_side.rowset1[k*NROW1 +: NROW1] = p_rowset1[k];
+      p_side.rowset3[k*NROW3 +: NROW3] = p_rowset3[k];
+    end
+  end
+
+  // STORE DATA
+  side_t            a_side;
+  logic [NROW1-1:0] a_row_ok1;
+  logic [NROW3-1:0] a_row_ok3;
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      a_side.payload.valid <= 1'b0;
+    end else if (adv) begin
+      a_side    <= p_side;
+      a_row_ok1 <= p_row_ok1;
+      a_row_ok3 <= p_row_ok3;
+    end
+
+  // Chunks in window order, with stale tags, absent rows and chunks beyond
+  // the sector window read as zero
+  function automatic logic [63:0] chunks(logic [17:0] data [4], logic row_ok, logic [3:0] port_ok,
+                                         logic odd_first, logic [1:0] epoch);
+    logic [15:0] port [4];
+    for (int n = 0; n < 4; n++)
+      port[n] = row_ok && port_ok[n] && data[n][17:16] == epoch ? data[n][15:0] : 16'h0000;
+    return odd_first ? {port[1], port[3], port[0], port[2]}
+                     : {port[3], port[1], port[2], port[0]};
+  endfunction
+
+  side_t       b_side;
+  logic [63:0] b_raw1 [NROW1];
+  logic [63:0] b_raw3 [NROW3];
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      b_side.payload.valid <= 1'b0;
+    end else if (adv) begin
+      b_side <= a_side;
+      for (int i = 0; i < NROW1; i++) b_raw1[i] <= chunks(read_data1[i], a_row_ok1[i], a_side.window1.port_ok, a_side.window1.odd_first, ev.epoch);
+      for (int i = 0; i < NROW3; i++) b_raw3[i] <= chunks(read_data3[i], a_row_ok3[i], a_side.window3.port_ok, a_side.window3.odd_first, ev.epoch);
+    end
+
+  // RESIDUAL SHIFT
+  side_t       c_side;
+  logic [51:0] c_part1 [NROW1];
+  logic [51:0] c_part3 [NROW3];
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      c_side.payload.valid <= 1'b0;
+    end else if (adv) begin
+      c_side <= b_side;
+      for (int i = 0; i < NROW1; i++) c_part1[i] <= 52'(b_raw1[i] >> {b_side.window1.shift[3:2], 2'b00});
+      for (int i = 0; i < NROW3; i++) c_part3[i] <= 52'(b_raw3[i] >> {b_side.window3.shift[3:2], 2'b00});
+    end
+
+  side_t              d_side;
+  logic [WINDOW-1:0]  d_window1 [NROW1];
+  logic [WINDOW-1:0]  d_window3 [NROW3];
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      d_side.payload.valid <= 1'b0;
+    end else if (adv) begin
+      d_side <= c_side;
+      for (int i = 0; i < NROW1; i++) d_window1[i] <= WINDOW'(c_part1[i] >> c_side.window1.shift[1:0]);
+      for (int i = 0; i < NROW3; i++) d_window3[i] <= WINDOW'(c_part3[i] >> c_side.window3.shift[1:0]);
+    end
+
+  // HIT SLOTS
+  // Windows and hit data wait in a 16-entry LUT RAM indexed by the low bits
+  // of the hit index until extraction; fewer than 16 hits are ever between
+  // the write here and the last read.
+  typedef struct packed {
+    logic [31:0]           word;
+    logic signed [8:0]     base1;
+    logic signed [8:0]     base3;
+    logic [7:0]            start1;
+    logic [7:0]            start3;
+    logic [NZ0*NROW1-1:0]  rowset1;
+    logic [NZ0*NROW3-1:0]  rowset3;
+  } info_t;
+
+  typedef logic [NROW1*WINDOW-1:0] windows1_t;
+  typedef logic [NROW3*WINDOW-1:0] windows3_t;
+
+  info_t     info_ram [16];
+  windows1_t windows1_ram [16];
+  windows3_t windows3_ram [16];
+
+  always_ff @(posedge clk)
+    if (adv && d_side.payload.valid) begin
+      info_ram[d_side.payload.index[3:0]] <= '{
+        word:    d_side.payload.word,
+        base1:   9'(d_side.base1),
+        base3:   9'(d_side.base3),
+        start1:  d_side.window1.start[7:0],
+        start3:  d_side.window3.start[7:0],
+        rowset1: d_side.rowset1,
+        rowset3: d_side.rowset3
+      };
+      for (int i = 0; i < NROW1; i++) windows1_ram[d_side.payload.index[3:0]][i*WINDOW +: WINDOW] <= d_window1[i];
+      for (int i = 0; i < NROW3; i++) windows3_ram[d_side.payload.index[3:0]][i*WINDOW +: WINDOW] <= d_window3[i];
+    end
+
+  // PAIR WINDOWS
+  // A road matches when some bin has its layer-1 bit in one of its layer-1
+  // copies and its layer-3 bit in one of its layer-3 copies. The bins are
+  // folded into a copy pair mask first, so the wide logic below is the same
+  // for any number of z0 bins.
+  logic [NROW3-1:0] c_pairs [NROW1];
+
+  always_ff @(posedge clk)
+    if (adv)
+      for (int i = 0; i < NROW1; i++)
+        for (int j = 0; j < NROW3; j++) begin
+          logic any;
+          any = 1'b0;
+          for (int k = 0; k < NZ0; k++)
+            any = any | (b_side.rowset1[k*NROW1 + i] & b_side.rowset3[k*NROW3 + j]);
+          c_pairs[i][j] <= any;
+        end
+
+  logic [NROW3-1:0] d_pairs [NROW1];
+
+  always_ff @(posedge clk)
+    if (adv) d_pairs <= c_pairs;
+
+  hit_tag_t          e_payload;
+  logic [WINDOW-1:0] e_window1 [NROW1];
+  logic [WINDOW-1:0] e_partner [NROW1];    // layer-3 bits that pair with copy i
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      e_payload.valid <= 1'b0;
+    end else if (adv) begin
+      e_payload <= '{valid: d_side.payload.valid, index: d_side.payload.index};
+      e_window1 <= d_window1;
+      for (int i = 0; i < NROW1; i++) begin
+        logic [WINDOW-1:0] partner;
+        partner = '0;
+        for (int j = 0; j < NROW3; j++) if (d_pairs[i][j]) partner = partner | d_window3[j];
+        e_partner[i] <= partner;
+      end
+    end
+
+  // ROAD MATCHES
+  hit_tag_t        f_payload;
+  logic [NPAD-1:0] f_match;
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      f_payload.valid <= 1'b0;
+    end else if (adv) begin
+      f_payload <= e_payload;
+      for (int r = 0; r < NPAD; r++) begin
+        logic any;
+        any = 1'b0;
+        for (int i = 0; i < NROW1; i++) any = any | (e_window1[i][road_a(r)] & e_partner[i][road_b(r)]);
+        f_match[r] <= r < NROAD && road_enable[r < NROAD ? r : 0] && any;
+      end
+    end
+
+  // MATCH COUNT
+  hit_tag_t        g_payload;
+  logic [NPAD-1:0] g_match;
+  logic [NG-1:0]   g_groups;
+  logic [4:0]      g_count [NG];
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      g_payload.valid <= 1'b0;
+    end else if (adv) begin
+      g_payload <= f_payload;
+      g_match   <= f_match;
+      for (int g = 0; g < NG; g++) begin
+        logic [4:0] n;
+        n = '0;
+        for (int j = 0; j < GROUP; j++) n = n + 5'(f_match[g*GROUP + j]);
+        g_count[g]  <= n;
+        g_groups[g] <= |f_match[g*GROUP +: GROUP];
+      end
+    end
+
+  hit_tag_t        h_payload;
+  logic [NPAD-1:0] h_match;
+  logic [NG-1:0]   h_groups;
+  logic [6:0]      h_count [NPART];
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      h_payload.valid <= 1'b0;
+    end else if (adv) begin
+      h_payload <= g_payload;
+      h_match   <= g_match;
+      h_groups  <= g_groups;
+      for (int n = 0; n < NPART; n++) begin
+        logic [6:0] sum;
+        sum = '0;
+        for (int g = 4 * n; g < 4 * n + 4 && g < NG; g++) sum = sum + 7'(g_count[g]);
+        h_count[n] <= sum;
+      end
+    end
+
+  logic [6:0]      vec_index;
+  logic [NPAD-1:0] vec_match;
+  logic [NG-1:0]   vec_groups;
+  logic [8:0]      vec_count;
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      vec_valid <= 1'b0;
+    end else if (adv) begin
+      logic [8:0] sum;
+      sum = '0;
+      for (int n = 0; n < NPART; n++) sum = sum + 9'(h_count[n]);
+      vec_valid   <= h_payload.valid;
+      vec_index   <= h_payload.index;
+      vec_match   <= h_match;
+      vec_groups  <= h_groups;
+      vec_count   <= sum;
+    end
+
+
+  // EXTRACTION
+  // Matches leave one per cycle in ascending road index: the lowest group
+  // with matches left, then its lowest road.
+  logic [NPAD-1:0] remain;
+  logic [NG-1:0]   group_left, group_pick;
+  logic [GROUP-1:0] lowest [NG];
+  logic [NG-1:0]   single;
+  logic [8:0]      cur_count;
+  logic            cur_nomatch;
+  logic [6:0]      cur_index;
+
+  always_comb begin
+    group_pick = group_left & (~group_left + NG'(1));
+    for (int g = 0; g < NG; g++) begin
+      lowest[g] = remain[g*GROUP +: GROUP] & (~remain[g*GROUP +: GROUP] + GROUP'(1));
+      single[g] = lowest[g] == remain[g*GROUP +: GROUP];
+    end
+  end
+
+  assign emit = go && cur_valid && !stop;
+  assign load = vec_valid && (!cur_valid || (emit && cur_last));
+  assign adv  = !vec_valid || load;
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      cur_valid <= 1'b0;
+    end else if (load) begin
+      remain      <= vec_match;
+      group_left  <= vec_groups;
+      cur_valid   <= 1'b1;
+      cur_count   <= vec_count == 0 ? 9'd1 : vec_count;
+      cur_last    <= vec_count <= 1;
+      cur_nomatch <= vec_count == 0;
+      cur_index   <= vec_index;
+    end else if (emit) begin
+      if (cur_last) cur_valid <= 1'b0;
+      cur_count <= cur_count - 9'd1;
+      cur_last  <= cur_count == 9'd2;
+      for (int g = 0; g < NG; g++)
+        if (group_pick[g]) begin
+          remain[g*GROUP +: GROUP] <= remain[g*GROUP +: GROUP] & ~lowest[g];
+          if (single[g]) group_left[g] <= 1'b0;
+        end
+    end
+
+  // TOKEN PIPELINE
+  // Every stage below moves only when the output can take a token (go).
+  typedef struct packed {
+    logic       valid;
+    logic       nomatch;
+    logic       last;
+    logic       closing;
+    logic [6:0] index;
+  } token_t;
+
+  token_t      x1, x2, x3, x4;
+  logic        x5_valid;
+  logic [NG-1:0] x1_pick;
+  logic [3:0]  x1_code [NG];
+  bit_index_t  x1_a [NG];
+  bit_index_t  x1_b [NG];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      x1.valid <= 1'b0;
+    end else if (go) begin
+      x1.valid   <= emit || closing_emit;
+      x1.nomatch <= cur_nomatch || closing_emit;
+      x1.last    <= cur_last || closing_emit;
+      x1.closing <= closing_emit;
+      x1.index   <= closing_emit ? closing_index[6:0] : cur_index;
+      x1_pick    <= group_pick;
+      for (int g = 0; g < NG; g++) begin
+        logic [3:0] code;
+        bit_index_t a, b;
+        code = '0;
+        a    = '0;
+        b    = '0;
+        for (int j = 0; j < GROUP; j++)
+          if (lowest[g][j]) begin
+            code = code | 4'(j);
+            a    = a | road_a(g * GROUP + j);
+            b    = b | road_b(g * GROUP + j);
+          end
+        x1_code[g] <= code;
+        x1_a[g]    <= a;
+        x1_b[g]    <= b;
+      end
+    end
+
+  logic [11:0] x2_road;
+  bit_index_t  x2_a, x2_b;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      x2.valid <= 1'b0;
+    end else if (go) begin
+      logic [11:0] road;
+      bit_index_t  a, b;
+      road = '0;
+      a    = '0;
+      b    = '0;
+      for (int g = 0; g < NG; g++)
+        if (x1_pick[g]) begin
+          road = road | 12'(g * GROUP) | 12'(x1_code[g]);
+          a    = a | x1_a[g];
+          b    = b | x1_b[g];
+        end
+      x2      <= x1;
+      x2_road <= road;
+      x2_a    <= a;
+      x2_b    <= b;
+    end
+
+  // WINDOW BITS OF THE ROAD
+  info_t      x3_info;
+  windows1_t  x2_windows1;
+  windows3_t  x2_windows3;
+  logic [6:0] x3_part1 [NROW1];
+  logic [6:0] x3_part3 [NROW3];
+  logic [11:0] x3_road;
+  bit_index_t x3_a, x3_b;
+
+  assign x2_windows1 = windows1_ram[x2.index[3:0]];
+  assign x2_windows3 = windows3_ram[x2.index[3:0]];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      x3.valid <= 1'b0;
+    end else if (go) begin
+      x3      <= x2;
+      x3_info <= info_ram[x2.index[3:0]];
+      x3_road <= x2_road;
+      x3_a    <= x2_a;
+      x3_b    <= x2_b;
+      for (int i = 0; i < NROW1; i++)
+        for (int n = 0; n < 7; n++)
+          x3_part1[i][n] <= 8 * n + int'(x2_a[2:0]) < WINDOW ? x2_windows1[i*WINDOW + 8*n + int'(x2_a[2:0])] : 1'b0;
+      for (int i = 0; i < NROW3; i++)
+        for (int n = 0; n < 7; n++)
+          x3_part3[i][n] <= 8 * n + int'(x2_b[2:0]) < WINDOW ? x2_windows3[i*WINDOW + 8*n + int'(x2_b[2:0])] : 1'b0;
+    end
+
+  info_t            x4_info;
+  logic [NROW1-1:0] x4_rows1;
+  logic [NROW3-1:0] x4_rows3;
+  logic [11:0]      x4_road;
+  bit_index_t       x4_a, x4_b;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      x4.valid <= 1'b0;
+    end else if (go) begin
+      x4      <= x3;
+      x4_info <= x3_info;
+      x4_road <= x3_road;
+      x4_a    <= x3_a;
+      x4_b    <= x3_b;
+      for (int i = 0; i < NROW1; i++) x4_rows1[i] <= x3_part1[i][x3_a[5:3]];
+      for (int i = 0; i < NROW3; i++) x4_rows3[i] <= x3_part3[i][x3_b[5:3]];
+    end
+
+  // TOKEN
+  match_t x5_match;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      x5_valid <= 1'b0;
+    end else if (go) begin
+      x5_valid <= x4.valid;
+      x5_match.match    <= !x4.nomatch;
+      x5_match.last     <= x4.last;
+      x5_match.l2_index <= x4.index;
+      x5_match.l2_word  <= x4.closing ? 32'h0 : x4_info.word;
+      x5_match.road     <= x4.nomatch ? 12'h0 : x4_road;
+      x5_match.a        <= x4.nomatch ? 6'h0 : x4_a;
+      x5_match.b        <= x4.nomatch ? 6'h0 : x4_b;
+      x5_match.rows1    <= x4.nomatch ? '0 : x4_rows1;
+      x5_match.rows3    <= x4.nomatch ? '0 : x4_rows3;
+      for (int k = 0; k < NZ0; k++)
+        x5_match.fired[k] <= !x4.nomatch
+                             && |(x4_info.rowset1[k*NROW1 +: NROW1] & x4_rows1)
+                             && |(x4_info.rowset3[k*NROW3 +: NROW3] & x4_rows3);
+      x5_match.rowset1  <= x4_info.rowset1;
+      x5_match.rowset3  <= x4_info.rowset3;
+      x5_match.base1    <= x4_info.base1;
+      x5_match.base3    <= x4_info.base3;
+      x5_match.start1   <= x4_info.start1;
+      x5_match.start3   <= x4_info.start3;
+    end
+
+  // OUTPUT SKID
+  logic   spare_valid;
+  match_t spare;
+
+  assign go = !spare_valid;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      match_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (match_valid && match_ready) begin
+        match_valid <= spare_valid;
+        match       <= spare;
+        spare_valid <= 1'b0;
+      end
+      if (go && x5_valid) begin
+        if (!match_valid || match_ready) begin
+          match_valid <= 1'b1;
+          match       <= x5_match;
+        end else begin
+          spare_valid <= 1'b1;
+          spare       <= x5_match;
+        end
+      end
+    end
+
+  // SEARCH SEQUENCE
+  // Every token costs the seed side at least one unit of the work budget, so
+  // the budget is spent after WORK_BUDGET tokens. The search then stops and
+  // each layer-2 hit not yet finished gets one closing token, which the seed
+  // side counts as unsearched. The same stop is forced at the record start.
+  // The layer-2 list is complete one cycle after the input deadline, so the
+  // projection starts there; the store reads begin only after the binner
+  // pipelines have drained at SEARCH_START.
+  assign x_busy = x1.valid || x2.valid || x3.valid || x4.valid || x5_valid || match_valid || spare_valid;
+  assign closing_emit = go && closing_pending;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state           <= IDLE;
+      issuing         <= 1'b0;
+      issue_index     <= '0;
+      hit_total       <= '0;
+      finished        <= '0;
+      token_count     <= '0;
+      stop            <= 1'b0;
+      closing_pending <= 1'b0;
+      closing_index   <= '0;
+      searching       <= 1'b0;
+      search_done     <= 1'b0;
+    end else begin
+      search_done <= 1'b0;
+      if (ev.cycle == 11'(SEARCH_START) && state == RUN) searching <= 1'b1;
+      if (emit) token_count <= token_count + 8'd1;
+      if (emit && cur_last) finished <= finished + 8'd1;
+      if (adv && issuing) begin
+        if (8'(issue_index) < hit_total) issue_index <= issue_index + 7'd1;
+        else issuing <= 1'b0;
+      end
+      if (closing_emit) begin
+        closing_index <= closing_index + 8'd1;
+        if (closing_index + 8'd1 == hit_total) closing_pending <= 1'b0;
+      end
+
+      case (state)
+        IDLE:
+          if (armed && ev.cycle == 11'(ISSUE_CYCLE) && !ev.start) begin
+            state       <= RUN;
+            issuing     <= 1'b1;
+            issue_index <= '0;
+            hit_total   <= l2_count;
+            finished    <= '0;
+            token_count <= '0;
+            stop        <= 1'b0;
+          end
+        RUN: begin
+          if (!stop && (ev.start || ev.cycle >= 11'(LATENCY)
+                        || (emit && token_count == 8'(WORK_BUDGET - 1)))) begin
+            stop    <= 1'b1;
+            issuing <= 1'b0;
+            closing_pending <= finished + 8'(emit && cur_last) < hit_total;
+            closing_index   <= finished + 8'(emit && cur_last);
+          end
+          if ((finished + 8'(emit && cur_last) == hit_total) || (stop && !closing_pending)) begin
+            state     <= DRAIN;
+            issuing   <= 1'b0;
+            searching <= 1'b0;
+          end
+        end
+        DRAIN:
+          if (!x_busy && !closing_pending) begin
+            state       <= IDLE;
+            stop        <= 1'b0;
+            search_done <= 1'b1;
+          end
+        default: state <= IDLE;
+      endcase
+    end
+
+endmodule
