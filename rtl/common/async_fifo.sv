@@ -41,14 +41,22 @@ module async_fifo #(
   sync2 u_rd_req_at_wr (.clk(wr_clk), .rst(1'b0), .d(rd_req),       .q(rd_req_at_wr));
   sync2 u_rd_req_ack   (.clk(rd_clk), .rst(1'b0), .d(rd_req_at_wr), .q(rd_req_ack));
 
-  assign wr_hold = wr_rst | wr_req | wr_req_ack | rd_req_at_wr;
-  assign rd_hold = rd_rst | rd_req | rd_req_ack | wr_req_at_rd;
+  logic wr_hold_q, rd_hold_q;
+
+  always_ff @(posedge wr_clk) wr_hold_q <= wr_rst | wr_req | wr_req_ack | rd_req_at_wr;
+  always_ff @(posedge rd_clk) rd_hold_q <= rd_rst | rd_req | rd_req_ack | wr_req_at_rd;
+
+  assign wr_hold = wr_rst | wr_hold_q;
+  assign rd_hold = rd_rst | rd_hold_q;
+
+  // POINTERS
+  logic [DEPTH_LOG2:0] wr_bin, wr_gray, rd_gray_at_wr, rd_bin_at_wr;
+  logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_at_rd;
 
   // STORAGE
   logic [WIDTH-1:0] mem [DEPTH];
 
   // WRITE SIDE
-  logic [DEPTH_LOG2:0] wr_bin, wr_gray, rd_gray_at_wr, rd_bin_at_wr;
 
   always_ff @(posedge wr_clk)
     if (wr_en && !wr_full && !wr_hold)
@@ -65,18 +73,33 @@ module async_fifo #(
 
   sync2 #(.WIDTH(DEPTH_LOG2 + 1)) u_rd_gray (.clk(wr_clk), .rst(wr_hold), .d(rd_gray), .q(rd_gray_at_wr));
 
+  // The level is registered from pointers one cycle old and the full flag from that level, so
+  // full is raised two entries early and no write in the two cycles before it shows can
+  // overflow. The read pointer seen here only lags, so both flags err on the full side.
+  logic [DEPTH_LOG2:0] rd_bin_at_wr_q;
+  logic                wr_full_q;
+
   always_comb begin
     rd_bin_at_wr = '0;
     for (int i = DEPTH_LOG2; i >= 0; i--)
       rd_bin_at_wr[i] = (i == DEPTH_LOG2) ? rd_gray_at_wr[i] : rd_bin_at_wr[i+1] ^ rd_gray_at_wr[i];
   end
 
-  assign wr_level = wr_bin - rd_bin_at_wr;
-  assign wr_full  = wr_hold || (wr_level == DEPTH[DEPTH_LOG2:0]);
+  always_ff @(posedge wr_clk)
+    if (wr_hold) begin
+      rd_bin_at_wr_q <= '0;
+      wr_level       <= '0;
+      wr_full_q      <= 1'b0;
+    end else begin
+      rd_bin_at_wr_q <= rd_bin_at_wr;
+      wr_level       <= wr_bin - rd_bin_at_wr_q;
+      wr_full_q      <= wr_level >= (DEPTH_LOG2 + 1)'(DEPTH - 2);
+    end
+
+  assign wr_full  = wr_hold || wr_full_q;
   assign wr_ready = !wr_hold;
 
   // READ SIDE
-  logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_at_rd;
 
   always_ff @(posedge rd_clk)
     if (rd_hold) begin

@@ -1,29 +1,37 @@
-// Input link capture: lane delays, bit alignment and symbol gearing on the forwarded clock.
+// Input link capture on the forwarded clock: lane delays, pattern checks and symbol gearing.
 module link_capture #(
-  parameter int DWELL       = 16,   // link cycles per measurement window
-  parameter int RETRY_LIMIT = 96,   // windows before a tap counts as bad, longer than one frame
-  parameter int MIN_EYE     = 16,   // taps
-  parameter int SETTLE      = 6
+  parameter int DWELL  = 16,  // link cycles per measurement window
+  parameter int SETTLE = 6    // link cycles skipped at the start of a window
 ) (
   input  logic        clk_link,
   input  logic        rst_link,
   input  logic [2:0]  lane,
-  input  logic        retrain,      // level, already in this domain
+
+  // delay controls, driven from the core domain because DELAYF has no clock
+  input  logic [2:0]  delay_loadn,
+  input  logic [2:0]  delay_move,
+
+  // requests are toggles, results hold still from one done toggle to the next request
+  input  logic        measure_request,
+  output logic        measure_done,
+  output logic [2:0]  measure_clean,
+  output logic [5:0]  measure_signature,   // lane i at [2*i +: 2]
+  input  logic        align_request,
+  output logic        align_done,
+  output logic        align_pass,
+  input  logic        run,
 
   output logic        symbol_valid,
-  output logic [11:0] symbol,
-  output logic        aligned,
-  output logic        sweep_toggle  // flips at the start of every delay sweep
+  output logic [11:0] symbol
 );
 
-  localparam int NTAP = 128;
+  import tsf_pkg::*;
 
   // I/O PRIMITIVES
-  logic [2:0] delay_loadn, delay_move, delayed;
-  logic [2:0] rise, fall;
+  logic [2:0] delayed, rise, fall;
 
   for (genvar i = 0; i < 3; i++) begin : g_lane
-    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) u_delay (
+    DELAYF u_delay (
       .A(lane[i]), .LOADN(delay_loadn[i]), .MOVE(delay_move[i]), .DIRECTION(1'b0),
       .Z(delayed[i]), .CFLAG()
     );
@@ -46,44 +54,62 @@ module link_capture #(
     phase <= rst_link ? 1'b0 : ~phase;
   end
 
-  // IDLE PATTERN CHECK
   // Every rotation of 0011 and nothing else gives a pair that is the complement of the one before.
   logic [2:0] pair_clean;
 
-  always_comb
+  always_ff @(posedge clk_link)
     for (int i = 0; i < 3; i++)
-      pair_clean[i] = pair[i] == ~pair_prev[i];
+      pair_clean[i] <= pair[i] == ~pair_prev[i];
 
-  // TRAINING STATE
-  typedef enum logic [2:0] {
-    T_START, T_SETTLE, T_MEASURE, T_STEP, T_LOAD, T_MOVE, T_ALIGN, T_RUN
-  } train_state_t;
+  // REQUEST SYNCHRONIZERS
+  logic measure_request_sync, align_request_sync, run_sync;
+  logic measure_seen, align_seen;
 
-  train_state_t state;
-  logic [6:0]   tap;
-  logic [7:0]   timer;
-  logic [6:0]   retries;
-  logic         first_tap;
-  logic         align_pass;
+  sync2 #(.WIDTH(3)) u_requests (
+    .clk(clk_link), .rst(rst_link),
+    .d({measure_request, align_request, run}), .q({measure_request_sync, align_request_sync, run_sync})
+  );
 
-  logic [2:0]   window_clean;
-  logic [2:0]   got;
-  logic [1:0]   signature [3];
-  logic [1:0]   tap_signature [3];
-  logic [1:0]   last_signature [3];
-  logic [2:0]   last_good;
-  logic [6:0]   run_start [3];
-  logic [7:0]   run_length [3];
-  logic [6:0]   best_start [3];
-  logic [7:0]   best_length [3];
-  logic [6:0]   target [3];
+  // MEASUREMENT WINDOW
+  logic [5:0] window_timer;
+  logic       measuring, window_open, window_close;
 
-  logic [3:0]   offset [3];
+  always_ff @(posedge clk_link)
+    if (rst_link) begin
+      measure_seen      <= 1'b0;
+      measure_done      <= 1'b0;
+      measuring         <= 1'b0;
+      window_open       <= 1'b0;
+      window_close      <= 1'b0;
+      window_timer      <= '0;
+      measure_clean     <= '0;
+      measure_signature <= '0;
+    end else begin
+      measure_seen <= measure_request_sync;
+      window_timer <= measuring ? window_timer + 1'b1 : '0;
+      window_close <= measuring && window_timer == 6'(SETTLE + DWELL - 1);
 
-  logic window_end;
-  assign window_end = timer == 8'(DWELL - 1);
+      if (measure_seen != measure_request_sync)
+        measuring <= 1'b1;
+      else if (window_close)
+        measuring <= 1'b0;
 
-  // Lane 0 takes the alignment in offsets 2 to 5 and the others the nearest one from offset-2 to offset+1.
+      if (measuring && window_timer == 6'(SETTLE)) begin
+        window_open   <= 1'b1;
+        measure_clean <= '1;
+      end else if (window_close) begin
+        window_open  <= 1'b0;
+        measure_done <= ~measure_done;
+      end else if (window_open)
+        measure_clean <= measure_clean & pair_clean;
+
+      if (window_open && phase == 1'b0)
+        measure_signature <= {pair[2], pair[1], pair[0]};
+    end
+
+  // BIT ALIGNMENT
+  // Lane 0 takes its alignment from offsets 2 to 5 and the others the nearest one from two bits
+  // before to one bit after, which covers a lane skew of about one bit besides the trained delays.
   function automatic logic [3:0] lead_offset(input logic [9:0] bits);
     lead_offset = 4'd2;
     for (int p = 5; p >= 2; p--)
@@ -91,181 +117,81 @@ module link_capture #(
         lead_offset = 4'(p);
   endfunction
 
-  function automatic logic [3:0] follow_offset(input logic [9:0] bits, input logic [3:0] lead);
-    follow_offset = lead;
-    for (int d = 1; d >= -2; d--)
-      if (bits[(int'(lead) + d) +: 4] == 4'b0011)
-        follow_offset = 4'(int'(lead) + d);
+  function automatic logic [3:0] follow_offset(input logic [9:0] bits, input int lead);
+    follow_offset = 4'(lead);
+    for (int p = lead + 1; p >= lead - 2; p--)
+      if (bits[p +: 4] == 4'b0011)
+        follow_offset = 4'(p);
   endfunction
+
+  // The steps are single flags rather than an encoded state, to keep the enables shallow at 240 MHz.
+  logic       snapshot_wait, lead_step, follow_step, checking;
+  logic [9:0] snapshot [3];
+  logic [3:0] candidate [3][4];   // offset of lanes 1 and 2 for each lead offset from 2 to 5
+  logic [3:0] offset [3];
+  logic [5:0] align_timer;
+  logic       offsets_valid;
 
   always_ff @(posedge clk_link)
     if (rst_link) begin
-      state        <= T_START;
-      timer        <= '0;
-      tap          <= '0;
-      retries      <= '0;
-      delay_loadn  <= '0;
-      delay_move   <= '0;
-      sweep_toggle <= 1'b0;
-      aligned      <= 1'b0;
+      align_seen    <= 1'b0;
+      snapshot_wait <= 1'b0;
+      lead_step     <= 1'b0;
+      follow_step   <= 1'b0;
+      checking      <= 1'b0;
+      align_done    <= 1'b0;
+      align_pass    <= 1'b0;
+      offsets_valid <= 1'b0;
     end else begin
-      delay_move <= '0;
-      timer      <= timer + 1'b1;
+      align_seen  <= align_request_sync;
+      lead_step   <= snapshot_wait && phase == 1'b0;
+      follow_step <= lead_step;
 
-      case (state)
-        // SWEEP START
-        T_START: begin
-          delay_loadn  <= '0;
-          aligned      <= 1'b0;
-          sweep_toggle <= ~sweep_toggle;
-          tap          <= '0;
-          first_tap    <= 1'b1;
-          retries      <= '0;
-          got          <= '0;
-          timer        <= '0;
-          for (int i = 0; i < 3; i++) begin
-            best_length[i] <= '0;
-            best_start[i]  <= '0;
-            run_length[i]  <= '0;
-            run_start[i]   <= '0;
-            last_good[i]   <= 1'b0;
-          end
-          state <= T_SETTLE;
+      if (align_seen != align_request_sync) begin
+        snapshot_wait <= 1'b1;
+        offsets_valid <= 1'b0;
+      end else if (phase == 1'b0)
+        snapshot_wait <= 1'b0;
+
+      if (follow_step) begin
+        checking   <= 1'b1;
+        align_pass <= 1'b1;
+      end else if (checking) begin
+        // The gearing register below holds the nibbles taken on the last even phase
+        if (align_timer > 6'd2 && phase == 1'b1 && symbol != IDLE_SYMBOL)
+          align_pass <= 1'b0;
+        if (align_timer == 6'(2 * DWELL + 3)) begin
+          checking      <= 1'b0;
+          offsets_valid <= align_pass;
+          align_done    <= ~align_done;
         end
-
-        T_SETTLE: begin
-          delay_loadn <= '1;
-          if (timer == 8'(SETTLE)) begin
-            timer        <= '0;
-            window_clean <= '1;
-            state        <= T_MEASURE;
-          end
-        end
-
-        // TAP MEASUREMENT
-        T_MEASURE: begin
-          window_clean <= window_clean & pair_clean;
-          if (phase == 1'b0)
-            for (int i = 0; i < 3; i++)
-              signature[i] <= pair[i];
-
-          if (window_end) begin
-            timer        <= '0;
-            window_clean <= '1;
-            for (int i = 0; i < 3; i++)
-              if (window_clean[i] && pair_clean[i] && !got[i]) begin
-                got[i]           <= 1'b1;
-                tap_signature[i] <= phase == 1'b0 ? pair[i] : signature[i];
-              end
-            retries <= retries + 1'b1;
-            if (&(got | (window_clean & pair_clean)) || retries == 7'(RETRY_LIMIT - 1))
-              state <= T_STEP;
-          end
-        end
-
-        // RUN TRACKING
-        T_STEP: begin
-          for (int i = 0; i < 3; i++) begin
-            last_good[i]      <= got[i];
-            last_signature[i] <= tap_signature[i];
-            if (got[i] && last_good[i] && !first_tap && tap_signature[i] == last_signature[i]) begin
-              run_length[i] <= run_length[i] + 1'b1;
-              if (run_length[i] + 1'b1 > best_length[i]) begin
-                best_length[i] <= run_length[i] + 1'b1;
-                best_start[i]  <= run_start[i];
-              end
-            end else if (got[i]) begin
-              run_length[i] <= 8'd1;
-              run_start[i]  <= tap;
-              if (best_length[i] == 0) begin
-                best_length[i] <= 8'd1;
-                best_start[i]  <= tap;
-              end
-            end else
-              run_length[i] <= '0;
-          end
-          first_tap <= 1'b0;
-          got       <= '0;
-          retries   <= '0;
-          timer     <= '0;
-          if (tap == 7'(NTAP - 1))
-            state <= T_LOAD;
-          else begin
-            tap        <= tap + 1'b1;
-            delay_move <= '1;
-            state      <= T_SETTLE;
-          end
-        end
-
-        // CENTRE EACH LANE
-        T_LOAD: begin
-          for (int i = 0; i < 3; i++)
-            target[i] <= best_start[i] + 7'((best_length[i] - 1'b1) >> 1);
-          delay_loadn <= '0;
-          tap         <= '0;
-          timer       <= '0;
-          if (best_length[0] < 8'(MIN_EYE) || best_length[1] < 8'(MIN_EYE) || best_length[2] < 8'(MIN_EYE))
-            state <= T_START;
-          else
-            state <= T_MOVE;
-        end
-
-        T_MOVE: begin
-          delay_loadn <= '1;
-          if (timer[0]) begin
-            for (int i = 0; i < 3; i++)
-              delay_move[i] <= target[i] > tap;
-            tap <= tap + 1'b1;
-            if (tap == 7'(NTAP - 1)) begin
-              timer   <= '0;
-              retries <= '0;
-              state   <= T_ALIGN;
-            end
-          end
-        end
-
-        // BIT ALIGNMENT
-        T_ALIGN: begin
-          if (timer == 8'(SETTLE)) begin
-            if (phase == 1'b0) begin
-              offset[0]  <= lead_offset(history[0]);
-              offset[1]  <= follow_offset(history[1], lead_offset(history[0]));
-              offset[2]  <= follow_offset(history[2], lead_offset(history[0]));
-              align_pass <= 1'b1;
-            end else
-              timer <= timer;
-          end else if (timer > 8'(SETTLE) && timer < 8'(SETTLE + 2 * DWELL)) begin
-            if (phase == 1'b0 && align_pass)
-              for (int i = 0; i < 3; i++)
-                if (history[i][offset[i] +: 4] != 4'b0011)
-                  align_pass <= 1'b0;
-          end else if (timer == 8'(SETTLE + 2 * DWELL)) begin
-            if (align_pass)
-              state <= T_RUN;
-            else if (retries == 7'(RETRY_LIMIT - 1))
-              state <= T_START;
-            else begin
-              retries <= retries + 1'b1;
-              timer   <= 8'(SETTLE - 1);
-            end
-          end
-        end
-
-        T_RUN: begin
-          aligned <= 1'b1;
-          timer   <= '0;
-          if (retrain)
-            state <= T_START;
-        end
-
-        default: state <= T_START;
-      endcase
+      end
     end
 
-  // SYMBOL GEARING
-  // The alignment step only picks offsets on even phases, so a symbol is taken on every even phase.
   always_ff @(posedge clk_link) begin
-    symbol_valid <= state == T_RUN && phase == 1'b0;
+    align_timer <= follow_step ? '0 : align_timer + 1'b1;
+
+    if (snapshot_wait && phase == 1'b0)
+      for (int i = 0; i < 3; i++)
+        snapshot[i] <= history[i];
+
+    if (lead_step) begin
+      offset[0] <= lead_offset(snapshot[0]);
+      for (int i = 1; i < 3; i++)
+        for (int l = 0; l < 4; l++)
+          candidate[i][l] <= follow_offset(snapshot[i], l + 2);
+    end
+
+    if (follow_step) begin
+      offset[1] <= candidate[1][offset[0][1:0] - 2'd2];
+      offset[2] <= candidate[2][offset[0][1:0] - 2'd2];
+    end
+  end
+
+  // SYMBOL GEARING
+  // The snapshot is taken on an even phase, so a symbol is taken on every even phase.
+  always_ff @(posedge clk_link) begin
+    symbol_valid <= run_sync && offsets_valid && phase == 1'b0 && !rst_link;
     symbol       <= {history[2][offset[2] +: 4], history[1][offset[1] +: 4], history[0][offset[0] +: 4]};
   end
 

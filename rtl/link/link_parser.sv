@@ -54,13 +54,14 @@ module link_parser #(
   logic [83:0]  block_head;
   logic [31:0]  crc;
   logic [15:0]  hit_count;
-  logic [16:0]  words_done;
+  logic [15:0]  remaining;      // hit words of the frame not yet received
   logic         mismatch;
   logic         frame_open;     // a start entry went out without its end entry
   logic [1:0]   bad_frames;
   logic [7:0]   idle_run;
   logic [7:0]   quiet;
   logic         lost;
+  logic         halt;           // registered, so the link monitor stays off the symbol path
 
   logic [95:0]  block;
   logic [31:0]  word0, word1, word2;
@@ -68,6 +69,9 @@ module link_parser #(
   assign word0 = block[95:64];
   assign word1 = block[63:32];
   assign word2 = block[31:0];
+
+  logic [1:0] hits_in_block;
+  assign hits_in_block = remaining > 16'd2 ? 2'd3 : remaining[1:0];
 
   logic block_done;
   assign block_done = state == P_FRAME && symbol_valid && index == 3'd7;
@@ -83,6 +87,10 @@ module link_parser #(
   logic [1:0]  queue_kind [3];
   logic [31:0] queue_word [3];
   logic        abort_pending;
+  logic        load_valid, load_ok;
+  block_kind_t load_kind;
+  logic [95:0] load_block;
+  logic [1:0]  load_count;
 
   assign lost = quiet == 8'(LOSS_CYCLES);
 
@@ -95,10 +103,12 @@ module link_parser #(
       bad_frames       <= '0;
       idle_run         <= '0;
       quiet            <= '0;
+      halt             <= 1'b1;
       retrain          <= 1'b0;
       link_up          <= 1'b0;
       queue_count      <= '0;
       abort_pending    <= 1'b0;
+      load_valid       <= 1'b0;
       frame_start      <= 1'b0;
       frame_end        <= 1'b0;
       frame_crc_ok     <= 1'b0;
@@ -120,13 +130,15 @@ module link_parser #(
       else if (lost || bad_frames == 2'(BAD_FRAMES))
         retrain <= 1'b1;
 
+      halt <= !aligned || retrain || lost;
+
       if (!aligned || retrain || lost)
         link_up <= 1'b0;
       else if (idle_run == 8'(UP_IDLES))
         link_up <= 1'b1;
 
       // SYMBOLS
-      if (!aligned || retrain || lost) begin
+      if (halt) begin
         state    <= P_HUNT;
         idle_run <= '0;
         if (!aligned) begin
@@ -188,7 +200,7 @@ module link_parser #(
                 B_HEADER:
                   if (header_ok) begin
                     hit_count   <= word2[31:16];
-                    words_done  <= '0;
+                    remaining   <= word2[31:16];
                     mismatch    <= word1[31:8] != expected_event;
                     frame_open  <= 1'b1;
                     frame_start <= 1'b1;
@@ -203,8 +215,8 @@ module link_parser #(
                   end
 
                 B_HITS: begin
-                  words_done <= words_done + 17'd3;
-                  if (words_done + 17'd3 >= {1'b0, hit_count})
+                  remaining <= remaining - 16'(hits_in_block);
+                  if (remaining < 16'd4)
                     block_kind <= B_TRAILER;
                 end
 
@@ -249,33 +261,33 @@ module link_parser #(
         abort_pending <= 1'b0;
       end
 
-      if (block_done && aligned && !retrain && !lost)
-        case (block_kind)
+      // The block is loaded into the queue a cycle after it completes, from registers only
+      load_valid <= block_done && !halt;
+      load_kind  <= block_kind;
+      load_block <= block;
+      load_ok    <= block_kind == B_HEADER ? header_ok : trailer_format_ok && trailer_crc_ok;
+      load_count <= mismatch ? 2'd0 : hits_in_block;
+
+      if (load_valid)
+        case (load_kind)
           B_HEADER:
-            if (header_ok) begin
+            if (load_ok) begin
               queue_kind[0] <= KIND_START;
-              queue_word[0] <= word1;
+              queue_word[0] <= load_block[63:32];
               queue_count   <= 2'd1;
             end
           B_HITS: begin
             queue_kind[0] <= KIND_HIT;
             queue_kind[1] <= KIND_HIT;
             queue_kind[2] <= KIND_HIT;
-            queue_word[0] <= word0;
-            queue_word[1] <= word1;
-            queue_word[2] <= word2;
-            if (mismatch)
-              queue_count <= 2'd0;
-            else if (words_done + 17'd1 >= {1'b0, hit_count})
-              queue_count <= 2'd1;
-            else if (words_done + 17'd2 >= {1'b0, hit_count})
-              queue_count <= 2'd2;
-            else
-              queue_count <= 2'd3;
+            queue_word[0] <= load_block[95:64];
+            queue_word[1] <= load_block[63:32];
+            queue_word[2] <= load_block[31:0];
+            queue_count   <= load_count;
           end
           default: begin
             queue_kind[0] <= KIND_END;
-            queue_word[0] <= {hit_count, 15'h0, trailer_format_ok && trailer_crc_ok};
+            queue_word[0] <= {hit_count, 15'h0, load_ok};
             queue_count   <= 2'd1;
           end
         endcase

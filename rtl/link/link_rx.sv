@@ -36,21 +36,40 @@ module link_rx #(
 
   import tsf_pkg::*;
 
-  // LINK DOMAIN
-  logic        retrain_core, retrain_link;
-  logic        aligned_link, aligned_core;
-  logic        sweep_link, sweep_core, sweep_seen;
+  // TRAINING, CORE DOMAIN
+  logic [2:0]  delay_loadn, delay_move;
+  logic        measure_request, measure_done_link, measure_done;
+  logic [2:0]  measure_clean;
+  logic [5:0]  measure_signature;
+  logic        align_request, align_done_link, align_done, align_pass;
+  logic        run, aligned, retrain, lost_alignment;
+
+  // The clean and signature bits and align_pass hold still from their done toggle to the next
+  // request, so they are read without synchronizers once the toggle has crossed.
+  sync2 #(.WIDTH(2)) u_done (
+    .clk(clk_core), .rst(rst_core), .d({measure_done_link, align_done_link}), .q({measure_done, align_done})
+  );
+
+  link_train #(.RETRY_LIMIT(RETRY_LIMIT), .MIN_EYE(MIN_EYE)) u_train (
+    .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain),
+    .delay_loadn(delay_loadn), .delay_move(delay_move),
+    .measure_request(measure_request), .measure_done(measure_done),
+    .measure_clean(measure_clean), .measure_signature(measure_signature),
+    .align_request(align_request), .align_done(align_done), .align_pass(align_pass),
+    .run(run), .aligned(aligned), .lost_alignment(lost_alignment)
+  );
+
+  // CAPTURE, LINK DOMAIN
   logic        symbol_valid_link;
   logic [11:0] symbol_link;
 
-  sync2 u_retrain (.clk(clk_link), .rst(rst_link), .d(retrain_core), .q(retrain_link));
-
-  link_capture #(
-    .DWELL(DWELL), .RETRY_LIMIT(RETRY_LIMIT), .MIN_EYE(MIN_EYE)
-  ) u_capture (
-    .clk_link(clk_link), .rst_link(rst_link), .lane(lane), .retrain(retrain_link),
-    .symbol_valid(symbol_valid_link), .symbol(symbol_link),
-    .aligned(aligned_link), .sweep_toggle(sweep_link)
+  link_capture #(.DWELL(DWELL)) u_capture (
+    .clk_link(clk_link), .rst_link(rst_link), .lane(lane),
+    .delay_loadn(delay_loadn), .delay_move(delay_move),
+    .measure_request(measure_request), .measure_done(measure_done_link),
+    .measure_clean(measure_clean), .measure_signature(measure_signature),
+    .align_request(align_request), .align_done(align_done_link), .align_pass(align_pass),
+    .run(run), .symbol_valid(symbol_valid_link), .symbol(symbol_link)
   );
 
   // SYMBOL FIFO
@@ -62,19 +81,25 @@ module link_rx #(
   logic        symbol_valid_core;
   logic [11:0] symbol_core;
 
+  logic        write_valid, write_idle, write_room;
+  logic [11:0] write_symbol;
+
+  always_ff @(posedge clk_link) begin
+    write_valid  <= symbol_valid_link;
+    write_idle   <= symbol_link == IDLE_SYMBOL;
+    write_symbol <= symbol_link;
+    write_room   <= symbol_level < (SYMBOL_DEPTH_LOG2 + 1)'(HIGH_WATER);
+  end
+
   async_fifo #(.WIDTH(12), .DEPTH_LOG2(SYMBOL_DEPTH_LOG2)) u_symbol_fifo (
     .wr_clk(clk_link), .wr_rst(rst_link),
-    .wr_en(symbol_valid_link && (symbol_link != IDLE_SYMBOL || symbol_level < (SYMBOL_DEPTH_LOG2 + 1)'(HIGH_WATER))),
-    .wr_data(symbol_link), .wr_full(), .wr_level(symbol_level), .wr_ready(),
+    .wr_en(write_valid && (!write_idle || write_room)),
+    .wr_data(write_symbol), .wr_full(), .wr_level(symbol_level), .wr_ready(),
     .rd_clk(clk_core), .rd_rst(rst_core), .rd_en(1'b1),
     .rd_data(symbol_core), .rd_valid(symbol_valid_core)
   );
 
-  // CORE DOMAIN
-  sync2 #(.WIDTH(2)) u_status (
-    .clk(clk_core), .rst(rst_core), .d({aligned_link, sweep_link}), .q({aligned_core, sweep_core})
-  );
-
+  // PARSER
   logic        symbol_valid_q;
   logic [11:0] symbol_q;
 
@@ -90,7 +115,7 @@ module link_rx #(
   link_parser #(.LINK(LINK), .LOSS_CYCLES(LOSS_CYCLES)) u_parser (
     .clk_core(clk_core), .rst_core(rst_core),
     .symbol_valid(symbol_valid_q), .symbol(symbol_q),
-    .aligned(aligned_core), .retrain(retrain_core), .expected_event(expected_event),
+    .aligned(aligned), .retrain(retrain), .expected_event(expected_event),
     .push_valid(push_valid), .push_kind(push_kind), .push_word(push_word),
     .frame_start(frame_start), .frame_event(frame_event),
     .frame_end(frame_end), .frame_crc_ok(frame_crc_ok), .link_up(link_up),
@@ -114,12 +139,10 @@ module link_rx #(
   // COUNTERS
   always_ff @(posedge clk_core)
     if (rst_core) begin
-      sweep_seen <= 1'b0;
-      retrains   <= '0;
-      overflows  <= '0;
+      retrains  <= '0;
+      overflows <= '0;
     end else begin
-      sweep_seen <= sweep_core;
-      if (sweep_seen != sweep_core && retrains != 16'hFFFF)
+      if (lost_alignment && retrains != 16'hFFFF)
         retrains <= retrains + 1'b1;
       if (push_valid && hit_full && overflows != 16'hFFFF)
         overflows <= overflows + 1'b1;

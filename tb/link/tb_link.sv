@@ -387,8 +387,8 @@ module tb_link;
     if (trace)
       for (int i = 0; i < 3; i++)
         $display("link 0 lane %0d target %0d eye %0d offset %0d, link 1 lane %0d target %0d eye %0d offset %0d", i,
-                 g_rx[0].u_rx.u_capture.target[i], g_rx[0].u_rx.u_capture.best_length[i], g_rx[0].u_rx.u_capture.offset[i],
-                 i, g_rx[1].u_rx.u_capture.target[i], g_rx[1].u_rx.u_capture.best_length[i], g_rx[1].u_rx.u_capture.offset[i]);
+                 g_rx[0].u_rx.u_train.target[i], g_rx[0].u_rx.u_train.best_length[i], g_rx[0].u_rx.u_capture.offset[i],
+                 i, g_rx[1].u_rx.u_train.target[i], g_rx[1].u_rx.u_train.best_length[i], g_rx[1].u_rx.u_capture.offset[i]);
     $display("links up after %0d ns, retrains %0d %0d", link_up_time / 1000, retrains[0], retrains[1]);
     check(link_up_time < 100us, "links up within 100 us of power up");
 
@@ -546,6 +546,7 @@ module tb_link;
     check(layer2_valid && layer2_hit.rho3 == 18'd99999, "write in the first cycle after reset lands");
 
     phase("Wrong link number is a format error");
+    wait (link_up[0]);
     format_before = format_errors[0];
     begin
       word_queue_t hits0;

@@ -1,0 +1,50 @@
+// Timing wrapper of one input link, with the core-side ports behind a scan chain so the unit fits a few pins.
+module link_rx_timing (
+  input  logic       clk_link,
+  input  logic       rst_link,
+  input  logic [2:0] lane,
+  input  logic       clk_core,
+  input  logic       rst_core,
+  input  logic       scan_in,
+  output logic       scan_out
+);
+
+  // INPUT CHAIN
+  logic [25:0] inputs;
+
+  always_ff @(posedge clk_core)
+    inputs <= {inputs[24:0], scan_in};
+
+  // UNIT
+  logic        hit_valid, hit_start, hit_end;
+  logic [31:0] hit_word;
+  logic        frame_start, frame_end, frame_crc_ok, link_up;
+  logic [23:0] frame_event;
+  logic [15:0] crc_errors, format_errors, event_mismatches, retrains, overflows;
+
+  link_rx #(.LINK(0)) u_rx (
+    .clk_link(clk_link), .rst_link(rst_link), .lane(lane),
+    .clk_core(clk_core), .rst_core(rst_core), .expected_event(inputs[23:0]),
+    .hit_valid(hit_valid), .hit_word(hit_word), .hit_start(hit_start), .hit_end(hit_end),
+    .hit_ready(inputs[24]),
+    .frame_start(frame_start), .frame_event(frame_event), .frame_end(frame_end),
+    .frame_crc_ok(frame_crc_ok), .link_up(link_up),
+    .crc_errors(crc_errors), .format_errors(format_errors), .event_mismatches(event_mismatches),
+    .retrains(retrains), .overflows(overflows)
+  );
+
+  // OUTPUT CHAIN
+  localparam int WIDTH = 35 + 28 + 80;
+  logic [WIDTH-1:0] outputs;
+
+  always_ff @(posedge clk_core)
+    if (inputs[25])
+      outputs <= {hit_valid, hit_start, hit_end, hit_word,
+                  frame_start, frame_end, frame_crc_ok, link_up, frame_event,
+                  crc_errors, format_errors, event_mismatches, retrains, overflows};
+    else
+      outputs <= {outputs[WIDTH-2:0], 1'b0};
+
+  assign scan_out = outputs[WIDTH-1];
+
+endmodule
