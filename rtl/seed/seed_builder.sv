@@ -38,6 +38,7 @@ module seed_builder (
 
   localparam int N1 = NROW1;
   localparam int N3 = NROW3;
+  localparam int QUEUE_DEPTH = 8;
 
   typedef struct packed {
     logic                 match;
@@ -49,6 +50,7 @@ module seed_builder (
     logic signed [8:0]    base1;
     logic signed [8:0]    base3;
     logic [NZ0-1:0]       fired;
+    logic [N3-1:0]        rows3;
     logic [NZ0*N1-1:0]    rowset1;
     logic [NZ0*N3-1:0]    rowset3;
   } token_t;
@@ -66,7 +68,19 @@ module seed_builder (
     logic [NZ0-1:0]       shared;      // fired z0 bins that hold both copies
   } item_t;
 
-  logic advance;
+  typedef struct packed {
+    logic                 skip;
+    logic                 match_last;
+    logic                 hit_last;
+    logic [7:0]           row1;
+    logic [7:0]           row3;
+    logic [11:0]          road;
+    logic [31:0]          l2_word;
+    logic [3:0]           bin;
+    logic [3:0]           lanes1;
+    logic [3:0]           lanes3;
+  } entry_t;
+
   logic stopped;
 
   // Written without a subtraction, so it maps to a LUT tree instead of a carry chain
@@ -82,17 +96,39 @@ module seed_builder (
     return more;
   endfunction
 
+  function automatic logic [15:0] lowest(input logic [15:0] bits);
+    logic seen;
+    lowest = '0;
+    seen = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      lowest[i] = bits[i] && !seen;
+      seen |= bits[i];
+    end
+  endfunction
+
+  // Layer-3 copies that pair with one layer-1 copy (one-hot) through a fired bin
+  function automatic logic [N3-1:0] columns(input token_t token, input logic [N1-1:0] row);
+    logic [NZ0-1:0] reach;
+    for (int k = 0; k < NZ0; k++)
+      reach[k] = token.fired[k] && |(token.rowset1[k*N1 +: N1] & row);
+    for (int j = 0; j < N3; j++) begin
+      columns[j] = 1'b0;
+      for (int k = 0; k < NZ0; k++)
+        columns[j] |= reach[k] && token.rowset3[k*N3 + j];
+      columns[j] &= token.rows3[j];
+    end
+  endfunction
+
   // TOKEN STAGE
   // After the budget stop, tokens are counted at the port and go no further,
   // because the remaining layer-2 hits must be counted before the record starts.
   logic              t_valid;
   token_t            t_token;
   logic [N1-1:0]     t_rows;
-  logic [N3-1:0]     t_pairs [N1];
+  logic [N1-1:0]     t_first;
   logic              t_take;
 
   logic [N1-1:0]     in_rows;
-  logic [N3-1:0]     in_pairs [N1];
 
   always_comb begin
     logic [NZ0-1:0] reach3;
@@ -103,12 +139,6 @@ module seed_builder (
       for (int k = 0; k < NZ0; k++)
         in_rows[i] |= reach3[k] && match.rowset1[k*N1 + i];
       in_rows[i] &= match.rows1[i];
-      for (int j = 0; j < N3; j++) begin
-        in_pairs[i][j] = 1'b0;
-        for (int k = 0; k < NZ0; k++)
-          in_pairs[i][j] |= match.fired[k] && match.rowset1[k*N1 + i] && match.rowset3[k*N3 + j];
-        in_pairs[i][j] &= match.rows1[i] && match.rows3[j];
-      end
     end
   end
 
@@ -122,76 +152,77 @@ module seed_builder (
       if (match_valid) begin
         t_token <= '{match: match.match, last: match.last, road: match.road, l2_word: match.l2_word,
                      bin1: match.start1 + 8'(match.a), bin3: match.start3 + 8'(match.b),
-                     base1: match.base1, base3: match.base3, fired: match.fired,
+                     base1: match.base1, base3: match.base3, fired: match.fired, rows3: match.rows3,
                      rowset1: match.rowset1, rowset3: match.rowset3};
         t_rows  <= in_rows;
-        t_pairs <= in_pairs;
+        t_first <= N1'(lowest(16'(in_rows)));
       end
     end
   end
 
   // PAIR GENERATOR
-  // Pairs leave in copy order, layer-1 copy first. The rows of the next layer-1
-  // copy are selected one-hot, so a new copy costs no extra cycle.
+  // Pairs leave in copy order, layer-1 copy first, one per cycle while the
+  // queue has room. The next layer-1 copy is kept one-hot, so its columns are
+  // ready when the current copy runs out.
   logic              p_valid;
   token_t            p_token;
   logic              p_skip;
-  logic [N3-1:0]     p_pairs [N1];
-  logic [N1-1:0]     p_row_left;
   logic [N1-1:0]     p_row;
-  logic [N3-1:0]     p_col_left;
+  logic [N3-1:0]     p_cols;
+  logic [N1-1:0]     p_next_row;
+  logic [N1-1:0]     p_rows_left;
 
   logic [N3-1:0]     p_col;
   logic              p_last;
-  logic [N1-1:0]     next_row;
-  logic [N3-1:0]     next_cols;
-  logic [N1-1:0]     load_row;
-  logic [N3-1:0]     load_cols;
+  logic              issue;
+  logic              p_load;
+  logic [3:0]        pending;
+
+  logic [N1-1:0]     load_second;
+  logic [N1-1:0]     step_next;
 
   always_comb begin
-    p_col     = p_col_left & -p_col_left;
-    p_last    = p_skip || (!several(16'(p_col_left)) && p_row_left == '0);
-    next_row  = p_row_left & -p_row_left;
-    load_row  = t_rows & -t_rows;
-    next_cols = '0;
-    load_cols = '0;
-    for (int i = 0; i < N1; i++) begin
-      if (next_row[i]) next_cols |= p_pairs[i];
-      if (load_row[i]) load_cols |= t_pairs[i];
-    end
+    p_col       = N3'(lowest(16'(p_cols)));
+    p_last      = p_skip || (!several(16'(p_cols)) && p_next_row == '0);
+    issue       = p_valid && pending != 4'(QUEUE_DEPTH);
+    p_load      = !p_valid || (issue && p_last);
+    load_second = N1'(lowest(16'(N1'(t_rows & ~t_first))));
+    step_next   = N1'(lowest(16'(p_rows_left)));
   end
 
-  assign t_take = advance && t_valid && (!p_valid || p_last);
+  assign t_take = p_load && t_valid;
 
   always_ff @(posedge clk) begin
     if (rst || event_start) begin
       p_valid <= 1'b0;
-    end else if (advance) begin
-      if (!p_valid || p_last) begin
-        p_valid <= t_valid;
-        if (t_valid) begin
-          p_token    <= t_token;
-          p_skip     <= !t_token.match || t_rows == '0 || stopped;
-          p_pairs    <= t_pairs;
-          p_row      <= load_row;
-          p_row_left <= t_rows & ~load_row;
-          p_col_left <= load_cols;
-        end
-      end else if (several(16'(p_col_left))) begin
-        p_col_left <= p_col_left & (p_col_left - 1'b1);
+    end else if (p_load) begin
+      p_valid <= t_valid;
+      if (t_valid) begin
+        p_token     <= t_token;
+        p_skip      <= !t_token.match || t_rows == '0 || stopped;
+        p_row       <= t_first;
+        p_cols      <= columns(t_token, t_first);
+        p_next_row  <= load_second;
+        p_rows_left <= t_rows & ~t_first & ~load_second;
+      end
+    end else if (issue) begin
+      if (several(16'(p_cols))) begin
+        p_cols <= p_cols & ~p_col;
       end else begin
-        p_row      <= next_row;
-        p_row_left <= p_row_left & ~next_row;
-        p_col_left <= next_cols;
+        p_row       <= p_next_row;
+        p_cols      <= columns(p_token, p_next_row);
+        p_next_row  <= step_next;
+        p_rows_left <= p_rows_left & ~step_next;
       end
     end
   end
 
-  // FETCH STAGE
-  // The item here addresses the row lists; their words come back with stage C.
-  logic  f_valid;
-  item_t f_item;
+  // FETCH, READ AND COMPARE STAGES
+  // These stages never stall. The item in F addresses the list RAMs and their
+  // words come back, through two read registers, with the item in C.
   item_t p_item;
+  logic  f_valid, r_valid, c_valid;
+  item_t f_item, r_item, c_item;
 
   always_comb begin
     logic [2:0] row_index;
@@ -213,67 +244,79 @@ module seed_builder (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || event_start)
-      f_valid <= 1'b0;
-    else if (advance)
-      f_valid <= p_valid;
-    if (advance)
-      f_item <= p_item;
-  end
-
-  assign list_read = advance;
-  assign list_row1 = f_item.row1;
-  assign list_row3 = f_item.row3;
-
-  // READ AND COMPARE STAGES
-  // The list RAMs have two read registers, both enabled by `advance`, so the
-  // words stay lined up with stage C through a stall.
-  logic  r_valid;
-  item_t r_item;
-  logic  c_valid;
-  item_t c_item;
-
-  always_ff @(posedge clk) begin
     if (rst || event_start) begin
+      f_valid <= 1'b0;
       r_valid <= 1'b0;
       c_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
+      f_valid <= issue;
       r_valid <= f_valid;
       c_valid <= r_valid;
     end
-    if (advance) begin
-      r_item <= f_item;
-      c_item <= r_item;
-    end
+    f_item <= p_item;
+    r_item <= f_item;
+    c_item <= r_item;
   end
 
-  logic [3:0] c_lanes1;
-  logic [3:0] c_lanes3;
-  logic [3:0] c_bin;
+  assign list_read = 1'b1;
+  assign list_row1 = f_item.row1;
+  assign list_row3 = f_item.row3;
+
+  entry_t c_entry;
 
   always_comb begin
+    c_entry = '{skip: c_item.skip, match_last: c_item.match_last, hit_last: c_item.hit_last,
+                row1: c_item.row1, row3: c_item.row3, road: c_item.road, l2_word: c_item.l2_word,
+                bin: '0, lanes1: '0, lanes3: '0};
     for (int lane = 0; lane < 4; lane++) begin
-      c_lanes1[lane] = list_data1[lane*9 + 7] && {1'b0, list_data1[lane*9 +: 7]} == c_item.bin1;
-      c_lanes3[lane] = list_data3[lane*9 + 7] && {1'b0, list_data3[lane*9 +: 7]} == c_item.bin3;
+      c_entry.lanes1[lane] = list_data1[lane*9 + 7] && {1'b0, list_data1[lane*9 +: 7]} == c_item.bin1;
+      c_entry.lanes3[lane] = list_data3[lane*9 + 7] && {1'b0, list_data3[lane*9 +: 7]} == c_item.bin3;
     end
-    c_bin = '0;
     for (int k = NZ0 - 1; k >= 0; k--)
-      if (c_item.shared[k]) c_bin = 4'(k);
+      if (c_item.shared[k]) c_entry.bin = 4'(k);
+  end
+
+  // ITEM QUEUE
+  // `pending` counts every item issued and not yet taken by stage E, those in
+  // flight through F, R and C included, so the queue can never overflow.
+  (* ram_style = "distributed" *)
+  entry_t      queue [QUEUE_DEPTH];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  entry_t      head;
+  logic        pop;
+
+  assign head = queue[queue_read];
+
+  always_ff @(posedge clk) begin
+    if (c_valid)
+      queue[queue_write] <= c_entry;
+    if (rst || event_start) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      pending     <= '0;
+    end else begin
+      if (c_valid)
+        queue_write <= queue_write + 3'd1;
+      if (pop)
+        queue_read <= queue_read + 3'd1;
+      pending <= pending + 4'(issue) - 4'(pop);
+    end
   end
 
   // EMIT STAGE
   // One seed or one unit per cycle. A pair whose lists hold no hit at its bin
   // can only come from a full row, and it takes a cycle without a unit.
   logic        e_valid;
-  item_t       e_item;
-  logic [3:0]  e_bin;
-  logic [3:0]  e_lanes3;
+  entry_t      e_entry;
   logic [3:0]  e_left1;
   logic [3:0]  e_left3;
   logic [7:0]  used;
   logic        budget_spent;
   logic        match_has_seed;
   logic [6:0]  kept;
+  logic [6:0]  dropped_queued;        // layer-2 hits left after the stop, counted in stage E
+  logic [6:0]  dropped_at_port;       // and counted at the token port
 
   logic        e_has_seed;
   logic        e_last_seed;
@@ -284,43 +327,61 @@ module seed_builder (
   logic [3:0]  e_lane1;
   logic [3:0]  e_lane3;
 
+  // The flags of the item in E are registered with it, so the queue pop that
+  // they decide stays a few gates from the registers.
+  logic        next_has_seed;
+  logic        next_match_has_seed;
+  logic [3:0]  step_left1;
+  logic [3:0]  step_left3;
+
   always_comb begin
-    e_lane1      = e_left1 & -e_left1;
-    e_lane3      = e_left3 & -e_left3;
-    e_has_seed   = !e_item.skip && e_left1 != '0 && e_left3 != '0;
-    e_last_seed  = !several(16'(e_left1)) && !several(16'(e_left3));
-    e_needs_unit = e_item.skip || e_has_seed || (e_item.match_last && !match_has_seed);
+    e_lane1      = 4'(lowest(16'(e_left1)));
+    e_lane3      = 4'(lowest(16'(e_left3)));
     e_stop       = e_valid && !stopped && e_needs_unit && budget_spent;
     e_spend      = e_valid && !stopped && e_needs_unit && !e_stop;
     e_done       = stopped || e_stop || !e_has_seed || e_last_seed;
-  end
+    pop          = queue_write != queue_read && (!e_valid || e_done);
 
-  assign advance = !e_valid || e_done;
+    next_has_seed       = !head.skip && head.lanes1 != '0 && head.lanes3 != '0;
+    next_match_has_seed = (e_valid && e_done && e_entry.match_last) ? 1'b0
+                        : (e_spend && e_has_seed) ? 1'b1 : match_has_seed;
+    if (!several(16'(e_left3))) begin
+      step_left1 = e_left1 & ~e_lane1;
+      step_left3 = e_entry.lanes3;
+    end else begin
+      step_left1 = e_left1;
+      step_left3 = e_left3 & ~e_lane3;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || event_start) begin
       e_valid        <= 1'b0;
+      e_has_seed     <= 1'b0;
+      e_last_seed    <= 1'b0;
+      e_needs_unit   <= 1'b0;
       used           <= '0;
       budget_spent   <= 1'b0;
       stopped        <= 1'b0;
       truncated      <= 1'b0;
       match_has_seed <= 1'b0;
-      l2_unsearched  <= '0;
+      dropped_queued <= '0;
+      dropped_at_port <= '0;
     end else begin
-      if (advance) begin
-        e_valid  <= c_valid;
-        e_item   <= c_item;
-        e_bin    <= c_bin;
-        e_left1  <= c_lanes1;
-        e_left3  <= c_lanes3;
-        e_lanes3 <= c_lanes3;
-      end else if (e_has_seed) begin
-        if (!several(16'(e_left3))) begin
-          e_left1 <= e_left1 & ~e_lane1;
-          e_left3 <= e_lanes3;
-        end else begin
-          e_left3 <= e_left3 & ~e_lane3;
-        end
+      if (pop) begin
+        e_valid      <= 1'b1;
+        e_entry      <= head;
+        e_left1      <= head.lanes1;
+        e_left3      <= head.lanes3;
+        e_has_seed   <= next_has_seed;
+        e_last_seed  <= !several(16'(head.lanes1)) && !several(16'(head.lanes3));
+        e_needs_unit <= head.skip || next_has_seed || (head.match_last && !next_match_has_seed);
+      end else if (e_done) begin
+        e_valid <= 1'b0;
+      end else begin
+        e_left1     <= step_left1;
+        e_left3     <= step_left3;
+        e_last_seed <= !several(16'(step_left1)) && !several(16'(step_left3));
       end
 
       if (e_spend) begin
@@ -331,12 +392,11 @@ module seed_builder (
         stopped   <= 1'b1;
         truncated <= 1'b1;
       end
-      l2_unsearched <= l2_unsearched + 8'(e_valid && (stopped || e_stop) && e_item.hit_last)
-                                     + 8'(stopped && match_valid && match.last);
-      if (e_valid && e_done && e_item.match_last)
-        match_has_seed <= 1'b0;
-      else if (e_spend && e_has_seed)
-        match_has_seed <= 1'b1;
+      if (e_valid && (stopped || e_stop) && e_entry.hit_last)
+        dropped_queued <= dropped_queued + 7'd1;
+      if (stopped && match_valid && match.last)
+        dropped_at_port <= dropped_at_port + 7'd1;
+      match_has_seed <= next_match_has_seed;
     end
   end
 
@@ -393,11 +453,11 @@ module seed_builder (
     if (e_spend && e_has_seed) begin
       s_keep        <= kept != 7'(MAX_SEEDS);
       s_index       <= kept[5:0];
-      s_bin         <= e_bin;
-      s_road        <= e_item.road;
-      s_l2_word     <= e_item.l2_word;
-      word_address1 <= {e_item.row1, lane1_index};
-      word_address3 <= {e_item.row3, lane3_index};
+      s_bin         <= e_entry.bin;
+      s_road        <= e_entry.road;
+      s_l2_word     <= e_entry.l2_word;
+      word_address1 <= {e_entry.row1, lane1_index};
+      word_address3 <= {e_entry.row3, lane3_index};
     end
     q_index   <= s_index;
     q_bin     <= s_bin;
@@ -426,8 +486,9 @@ module seed_builder (
       done_seen <= 1'b1;
   end
 
-  assign seed_count = kept;
-  assign finished   = done_seen && !match_valid && !t_valid && !p_valid && !f_valid && !r_valid
-                      && !c_valid && !e_valid && !s_valid && !q_valid && !w_valid;
+  assign seed_count    = kept;
+  assign l2_unsearched = 8'(dropped_queued) + 8'(dropped_at_port);
+  assign finished   = done_seen && !match_valid && !t_valid && !p_valid && pending == '0
+                      && !e_valid && !s_valid && !q_valid && !w_valid;
 
 endmodule

@@ -37,10 +37,12 @@ module seed_lists (
 
   logic               hit_q_valid;
   tsf_pkg::list_hit_t hit_q;
+  logic [7:0]         state_row;
 
   always_ff @(posedge clk) begin
     hit_q_valid <= hit_valid && !rst;
     hit_q       <= hit;
+    state_row   <= hit_valid ? hit.row : refresh_row;
   end
 
   // Stage A reads the row state and decodes its count, stage B updates it and
@@ -48,7 +50,6 @@ module seed_lists (
   // so hits of one row can come back to back. The stamp compare sits in stage
   // A on purpose: a plain register after the read would be merged into the
   // RAM as a synchronous read port and the read would move into stage B.
-  logic [7:0] state_row;
   row_state_t state_read;
   logic       forward;
   logic       b_valid;
@@ -61,7 +62,6 @@ module seed_lists (
   logic       state_write;
   row_state_t state_new;
 
-  assign state_row  = hit_q_valid ? hit_q.row : refresh_row;
   assign state_read = row_state[state_row];
 
   always_comb begin
@@ -91,11 +91,11 @@ module seed_lists (
       refresh_row <= '0;
       sweep       <= 1'b1;
     end else begin
-      if (!hit_q_valid && refresh_row == 8'hFF)
+      if (!hit_valid && refresh_row == 8'hFF)
         sweep <= 1'b0;
       if (event_start)
         stamp <= stamp + 3'd1;
-      if (!hit_q_valid)
+      if (!hit_valid)
         refresh_row <= refresh_row + 8'd1;
     end
   end

@@ -66,7 +66,8 @@ module seed_record #(
     header    = {SYNC_RECORD, ev.event_number, 2'(SECTOR), flags, 1'b0, count_now, 24'h000000};
   end
 
-  assign start = ev.active && ev.cycle == 11'(LATENCY - 1) && !rst;
+  // The record starts two cycles early: one for `early`, one for `symbol`
+  assign start = ev.active && ev.cycle == 11'(LATENCY - 2) && !rst;
 
   // SEED WORD FROM THE STORE
   logic [119:0] seed_block;
@@ -84,14 +85,19 @@ module seed_record #(
   assign trailer    = {END_RECORD, counters, 32'h0};
 
   // SYMBOL SEQUENCE
+  // Symbols are made one cycle ahead in `early`, and the output stage folds
+  // each into the CRC. The three symbols that carry the CRC are filled in by
+  // the output stage, because only it holds the CRC up to the symbol before.
+  typedef enum logic [2:0] {PLAIN, CRC_START, CRC_STEP, CRC_TAIL, CRC_MIDDLE, CRC_LOW} mode_t;
+
+  logic [11:0] early_symbol;
+  mode_t       early_mode;
   logic [11:0] next_symbol;
-  logic [31:0] next_crc;
-  logic [31:0] tail_crc;
+  mode_t       next_mode;
 
   always_comb begin
     next_symbol = IDLE_SYMBOL;
-    next_crc    = crc;
-    tail_crc    = crc32_nibble(crc, counters[3:0]);
+    next_mode   = PLAIN;
     case (phase)
       IDLE:
         if (start)
@@ -99,28 +105,55 @@ module seed_record #(
       HEADER: begin
         next_symbol = shift[107:96];
         if (step == 4'd2)
-          next_crc = crc32_nibble(32'hFFFFFFFF, next_symbol[3:0]);
+          next_mode = CRC_START;
         else if (step > 4'd2)
-          next_crc = crc32_pkg::crc32_next(crc, next_symbol);
+          next_mode = CRC_STEP;
       end
       SEEDS: begin
         next_symbol = (step == 4'd0) ? seed_next[119:108] : shift[107:96];
-        next_crc    = crc32_pkg::crc32_next(crc, next_symbol);
+        next_mode   = CRC_STEP;
       end
       TRAILER: begin
+        next_symbol = (step == 4'd0) ? trailer[95:84] : shift[107:96];
         case (step)
-          4'd0:    next_symbol = trailer[95:84];
-          4'd5:    next_symbol = {counters[3:0], tail_crc[31:24]};
-          4'd6:    next_symbol = crc[23:12];
-          4'd7:    next_symbol = crc[11:0];
-          default: next_symbol = shift[107:96];
+          4'd5:    next_mode = CRC_TAIL;
+          4'd6:    next_mode = CRC_MIDDLE;
+          4'd7:    next_mode = CRC_LOW;
+          default: next_mode = CRC_STEP;
         endcase
-        if (step < 4'd5)
-          next_crc = crc32_pkg::crc32_next(crc, next_symbol);
-        else if (step == 4'd5)
-          next_crc = tail_crc;
       end
     endcase
+  end
+
+  logic [31:0] tail_crc;
+  assign tail_crc = crc32_nibble(crc, early_symbol[11:8]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_symbol <= IDLE_SYMBOL;
+      early_mode   <= PLAIN;
+      symbol       <= IDLE_SYMBOL;
+    end else begin
+      early_symbol <= next_symbol;
+      early_mode   <= next_mode;
+      case (early_mode)
+        CRC_START: begin
+          symbol <= early_symbol;
+          crc    <= crc32_nibble(32'hFFFFFFFF, early_symbol[3:0]);
+        end
+        CRC_STEP: begin
+          symbol <= early_symbol;
+          crc    <= crc32_pkg::crc32_next(crc, early_symbol);
+        end
+        CRC_TAIL: begin
+          symbol <= {early_symbol[11:8], tail_crc[31:24]};
+          crc    <= tail_crc;
+        end
+        CRC_MIDDLE: symbol <= crc[23:12];
+        CRC_LOW:    symbol <= crc[11:0];
+        default:    symbol <= early_symbol;
+      endcase
+    end
   end
 
   // STORE READS
@@ -132,12 +165,9 @@ module seed_record #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase  <= IDLE;
-      symbol <= IDLE_SYMBOL;
+      phase <= IDLE;
     end else begin
-      symbol <= next_symbol;
-      crc    <= next_crc;
-      step   <= step + 4'd1;
+      step  <= step + 4'd1;
       shift  <= shift << 12;
       case (phase)
         IDLE:

@@ -144,7 +144,7 @@ module seed_unit #(
     if (!rst) begin
       assert (!(store_write && (lane_write1 || lane_write3 || word_write1 || word_write3)))
         else $error("seed_unit: seed store write meets a list write");
-      assert (!(record_active && (store_write || !builder.advance || builder.s_valid || builder.q_valid)))
+      assert (!(record_active && (store_write || builder.e_valid || builder.s_valid || builder.q_valid)))
         else $error("seed_unit: record reads while the builder still works");
       assert (!(record_start && !finished))
         else $error("seed_unit: search not finished at the record start");
