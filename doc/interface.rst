@@ -169,30 +169,30 @@ Word  Request                            Response
 5 on  data words (writes)
 ====  =================================  =====================================================================
 
-==  ================  =========================================================================
+==  ================  ==========================================================================
 Op  Name              Action
-==  ================  =========================================================================
+==  ================  ==========================================================================
 0   ``HELLO``         opens the session after a boot, executes nothing else
 1   ``READ``          reads ``count`` registers from ``address`` upwards
 2   ``WRITE``         writes ``count`` registers from ``address`` upwards
 3   ``SPY_READ``      reads ``count`` SDRAM words of the ring, only while it is frozen
-4   ``REPLAY_WRITE``  writes ``count`` SDRAM words of the replay area, only while replay is off
-==  ================  =========================================================================
+4   ``REPLAY_WRITE``  writes ``count`` SDRAM words of the replay area, only while replay is idle
+==  ================  ==========================================================================
 
 ``count`` is 1 to 256. Status values are 0 ``OK``, 1 ``STALE_BOOT``, 2 ``OLD_SEQUENCE``, 3 ``NO_SESSION``, 4 ``CORE_RESET``, 5 ``BAD_ADDRESS``, 6 ``NOT_FROZEN``, 7 ``BUSY`` and 8 ``BAD_REQUEST``.
 
-The board keeps its boot number, the sequence number of the last executed request and that request's response. The boot number changes on every system-domain reset, and a session is closed by every boot. A request is handled by these rules, in this order:
+The board keeps its boot number, the sequence number of the last executed request, that request's op, address and count, and its response. The boot number changes on every system-domain reset, and a session is closed by every boot. A request is handled by these rules, in this order:
 
 1. A request that does not parse is answered with ``BAD_REQUEST`` and not executed.
 2. While no session is open, a ``HELLO`` opens one and its sequence number becomes the last executed one. Any other request is answered with ``NO_SESSION``.
 3. A request whose boot number differs from the current one is answered with ``STALE_BOOT``.
-4. A request with the last executed sequence number is a retry. The stored response is sent again and nothing is executed.
+4. A request with the last executed sequence number and the stored op, address and count is a retry. The stored response is sent again and nothing is executed.
 5. A request with the last executed sequence number plus one (modulo 2^32) is executed, and its response is stored.
-6. Any other sequence number is answered with ``OLD_SEQUENCE``.
+6. Any other request is answered with ``OLD_SEQUENCE``. This includes a request with the last executed sequence number but another op, address or count.
 
-Rejections carry the current boot number and the last executed sequence number, and they are not stored. An executed request counts as executed even when its status is an error, so its retry gets the same error. A request that fails part way, for example when the core enters reset, stops at the failing word and reports the words done in ``count``.
+Rejections carry the current boot number and, while a session is open, the last executed sequence number. They are not stored. An executed request counts as executed even when its status is an error, so its retry gets the same error. A request that fails part way, for example when the core enters reset, stops at the failing word and reports the words done in ``count``.
 
-The host keeps one request outstanding and retries with the same words when no response comes. A retry is therefore answered again but never executed twice. A system-domain reset between a request and its retry changes the boot number, so the retry is rejected. The host then cannot tell whether the first copy was executed, and it must read back the state that the request would have changed before it goes on. A board that is configured again starts at boot 1 with no session, so a retry from before the configuration is rejected as well.
+The host keeps one request outstanding and retries with the same words when no response comes. A retry is therefore answered again but never executed twice. The host takes a response as the answer to its request only when boot number, op and sequence number all match, because sequence numbers start again with every session and a late response from an earlier boot can carry the current number. After any rejection the host sends a ``HELLO``, with the rejection's last executed sequence number plus one when it carries one. A system-domain reset between a request and its retry changes the boot number, so the retry is rejected. The host then cannot tell whether the first copy was executed, and it must read back the state that the request would have changed before it goes on. A board that is configured again starts at boot 1 with no session, so a retry from before the configuration is rejected as well.
 
 Table load
 ~~~~~~~~~~
@@ -217,7 +217,7 @@ Word  Contents
 
 Each block is a word ``{source[3:0], 12'h000, symbols[15:0]}`` followed by its symbols, packed eight to three words with the first symbol in bits 31:20. A link that sent no frame has zero symbols. A truncated block is padded with idle symbols to a multiple of eight. The ring fills the SDRAM from word 0 to word ``0x7BFFFF`` and wraps, overwriting the oldest records.
 
-The host freezes the ring by writing 1 to ``SPY_CONTROL`` bit 0. The spy writer finishes the spy record in progress and then stops. ``SPY_STATUS`` shows frozen once that record is closed and every SDRAM write already issued has landed, so a read never overtakes a write. A spied event that starts while the freeze is pending is skipped whole. If the core domain is reset or loses its clock while a record is open, the writer closes it at once as truncated, so a freeze never waits on the core. While frozen, spied events are skipped and counted, and ``SPY_READ`` returns ring words. Complete records lie between ``SPY_OLDEST`` and ``SPY_NEXT``, in event order. Writing 1 to bit 1 releases a frozen ring, and spying resumes with the next spied event. A release before the ring shows frozen is ignored, so the host waits for frozen before it releases.
+The host freezes the ring by writing 1 to ``SPY_CONTROL`` bit 0. The spy writer finishes the spy record in progress and then stops. ``SPY_STATUS`` shows frozen once that record is closed and every SDRAM write already issued has landed, so a read never overtakes a write. A spied event that starts while the freeze is pending is skipped whole. If the core domain is reset or loses its clock while a record is open, the writer closes it at once as truncated, so a freeze never waits on the core. The ring writer handles the reset of the spy FIFO before any further FIFO word, and the core leaves reset only after that close. The length word of a spy header is written when the record closes, so a truncated record carries the length actually written. While frozen, spied events are skipped and counted, and ``SPY_READ`` returns ring words. Complete records lie between ``SPY_OLDEST`` and ``SPY_NEXT``, in event order. Writing 1 to bit 1 releases the ring. A release while the freeze is still pending cancels it. After a release, the writer skips the rest of any spied event that it was skipping, and spying resumes at the start of the next spied event.
 
 Replay
 ~~~~~~
@@ -241,7 +241,7 @@ Host access in the first cycle after a core reset ends  handled normally, tables
 System reset and a request in flight                    the request is lost, its retry gets ``STALE_BOOT``
 Two requests from the host                              handled one at a time in arrival order
 Freeze request and a spy record being written           the record completes, or closes as truncated on a core reset
-Release while a freeze is pending                       the release is ignored, the freeze completes
+Release while a freeze is pending                       the freeze is cancelled, spying resumes at the next spied event
 ``SPY_READ`` and spy writes                             cannot meet, reads need a frozen ring
 ``REPLAY_WRITE`` while replay is on or still busy       ``BUSY``, nothing written
 Replay switch and a live slot                           at a slot boundary with one empty slot between
