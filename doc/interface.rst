@@ -251,6 +251,32 @@ Mark in the first cycle after a core reset ends         starts a flywheel candid
 Link return and a slot in progress                      the link rejoins at the next frame of a matching event number
 ======================================================  ===================================================================
 
+Protocol models
+---------------
+
+The spy ring, the spy writer pipeline, the host protocol and replay were model-checked in Murphi before their RTL, at the smallest sizes at which requests collide. The figures are those of the runs kept in the protocol model results.
+
+========  ====================================================================  =========  ======
+Model     Size                                                                  States     Time
+========  ====================================================================  =========  ======
+spy       2 ring slots, FIFO of 2, 3 records, 2 core resets, 1 reference loss   89,884     0.12 s
+spy_pipe  writer cycle by cycle, 2 slots, 3 records, 1 reset, 1 reference loss  13,212     0.12 s
+host      2 writes, 2 packets each way, 2 system resets, sequence 0 to 7        2,670,122  9.6 s
+replay    2 loads of the replay area, 1 core reset                              520        0.01 s
+========  ====================================================================  =========  ======
+
+They check that no spy record is read while open, a frozen ring is never written, records are read in order and complete or flagged truncated, a freeze always completes, no host request runs twice, a retry gets the stored response, no replay event is torn, and live and replay slots always have an empty slot between them. The protocol model results also record that every fault planted in a copy of a model was caught.
+
+Two faults of the first version of the host rules were found this way and are fixed above. A late response from an earlier boot could answer a new request with the same sequence number, so the host now matches the boot number too. A delayed request with the last sequence number but another op was answered as a retry, and the host never got its own answer, so a retry now needs the same op, address and count. The models also showed that the core must be reset after every reference loss, without a limit on the count.
+
+The models leave out:
+
+* SDRAM timing, refresh and the read path, records longer than two words and the word-level wrap of the ring,
+* event-number resynchronisation, the spy counters and the replay flag of spy records,
+* host reads, ``SPY_READ`` and ``REPLAY_WRITE`` requests, ``BAD_REQUEST``, ``CORE_RESET`` and partial-count responses, and the wrap of sequence numbers,
+* the receive clock domain, whose FIFO reset appears only as packet loss,
+* replay spacing, lists and the loop bit, and the fill time against the slot.
+
 Build state
 -----------
 
