@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the specification before design work started, each time by readers who had no part in it. Each finding was shown with a worked failing case. Findings 1 to 10 come from the first review and 11 to 16 from the second. Findings 17 to 19 came up while the specification was written, and the arithmetic behind them is in "Sizes and margins". A test named with its unit in brackets is not written yet.
+The plan was reviewed twice against the specification before design work started, each time by readers who had no part in it. Each finding was shown with a worked failing case. Findings 1 to 10 come from the first review and 11 to 16 from the second. Findings 17 to 19 came up while the specification was written, and the arithmetic behind them is in "Sizes and margins". Findings 20 and 21 are faults of the first host rules that the protocol models found. A test named with its unit in brackets is not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The plan was reviewed twice against the specification before design work started
      - The reference is lost 6 us after a spied mark. The open spy record never completes, so a freeze never takes effect, and the core reset moves only the write side of the spy FIFO, so the reader copies stale words.
      - serious
      - A core reset closes the open spy record as truncated, the spy FIFO is reset on both sides, and a freeze never waits on the core domain.
-     - Murphi model of the spy ring. [top-level case, with the spy unit]
+     - Murphi spy and spy_pipe models, which catch a one-sided FIFO reset and an unclosed record. [top-level case: reference lost 6 us after a spied mark, then freeze, with the spy unit]
    * - 6
      - With the links split by phi, a layer-3 link also carries its share of the neighbour's sliver, binomial with 112 trials at 0.258. Forty-one or more sliver hits, in 0.75% of events per link, push the frame past the input allowance.
      - serious
@@ -61,7 +61,7 @@ The plan was reviewed twice against the specification before design work started
      - A block write is executed, the system domain is reset before the response leaves, and the cleared sequence memory takes the retry as new. The block is written twice.
      - moderate
      - Every response carries a boot number that changes on each system-domain reset. A stale boot or old sequence number is rejected, a boot closes the session, and crossing FIFOs reset on both sides.
-     - [Murphi model of the host protocol] [top-level case ``reset_system_alone``, listed as not run because the top has no way to reset the system domain alone]
+     - Murphi host model, which catches a missing boot check, a missing sequence check, a re-executed retry and a boot number cleared by the reset. [top-level case ``reset_system_alone``, listed as not run because the top has no way to reset the system domain alone]
    * - 11
      - The marks move for good by 10 reference cycles. Every new mark is out of slot and ignored, every slot runs without a mark, and the board sends flagged empty records for ever.
      - serious
@@ -107,3 +107,13 @@ The plan was reviewed twice against the specification before design work started
      - minor
      - None in the design. Few hits are lost, and they are counted. Counting the allowance at the pins instead (deadline 744, ``L = 956``) would remove it within the 8 us.
      - [model frame-length statistics with a binomial sliver count]. The full-occupancy model run has no spread in its sliver counts and shows no late frame.
+   * - 20
+     - The host writes with sequence 2 and its response is delayed. A system reset follows, the host opens a new session and its next write again has sequence 2. The late response of the old write is taken as the answer to the new one, whose outcome the host never learns.
+     - moderate
+     - The host matches a response on boot number, op and sequence number.
+     - Murphi host model. [host port testbench: a response from the previous boot with the current sequence number is ignored]
+   * - 21
+     - A delayed ``HELLO`` with sequence 2 is executed after the host has restarted at sequence 1. The host's write with sequence 2 then gets the stored ``HELLO`` response on every retry and never completes.
+     - moderate
+     - A retry must match the stored op, address and count, and any other request with that sequence number gets ``OLD_SEQUENCE``.
+     - Murphi host model. [host port testbench: a request with the last sequence number and another op gets ``OLD_SEQUENCE``]
