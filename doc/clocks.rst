@@ -69,7 +69,7 @@ System         system PLL unlocked, power-up        Register bus, SDRAM controll
 MAC receive    ``rgmii_rxc`` absent                 Receive FIFO reset on both sides, the frame in flight is dropped.
 =============  ===================================  ==================================================================
 
-The system domain never depends on the reference or on any link, so register access and spy readout stay up through the loss of either.
+The system domain never depends on the reference or on any link, so register access and spy readout stay up through the loss of either. Supervision resets the core after every loss of the reference, with no limit on the count. The core leaves reset only after the spy ring writer has closed the record that the reset cut, which it does without waiting on the core clock.
 
 The tables return to their defaults on a core reset, as the "Data formats and arithmetic" note requires. After a loss of the reference the board therefore resumes seeding on the default tables, and the host must reload its own tables. The status register shows when the tables are at their defaults. This is listed as an open finding in the design review.
 
