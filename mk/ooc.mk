@@ -52,3 +52,29 @@ tb-engine-store: $(ENGINE_TB_BUILD)/store/Vtb_store
 	exit $$status
 
 tb-engine: tb-engine-store
+
+$(ENGINE_TB_BUILD)/search/Vtb_search: $(ENGINE_RTL) tb/engine/tb_search.sv
+	mkdir -p $(@D)
+	$(ENGINE_VERILATOR) --Mdir $(@D) --top-module tb_search $(ENGINE_RTL) tb/engine/tb_search.sv
+
+# Matches of eight sector-1 events from the model, one of them dense enough to
+# stop on the work budget, run without and with output stalls. The copy with
+# one wrong road in event 2 must fail and name that event.
+tb-engine-search: $(ENGINE_TB_BUILD)/search/Vtb_search
+	$(PYTHON) tb/engine/search_cases.py --out $(ENGINE_TB_BUILD)/search.vec --events 8
+	$(PYTHON) tb/engine/search_cases.py --out $(ENGINE_TB_BUILD)/search_corrupt.vec --events 3 --corrupt 2 > /dev/null
+	status=0; \
+	for stall in 0 20; do \
+		$< +vectors=$(ENGINE_TB_BUILD)/search.vec +stall=$$stall +verilator+error+limit+1000 \
+			> $(ENGINE_TB_BUILD)/search_stall$$stall.log 2>&1 || status=1; \
+		grep -h "^event\|PASS\|FAIL\|Error" $(ENGINE_TB_BUILD)/search_stall$$stall.log | head -20; \
+	done; \
+	if $< +vectors=$(ENGINE_TB_BUILD)/search_corrupt.vec +verilator+error+limit+1000 \
+		> $(ENGINE_TB_BUILD)/search_corrupt.log 2>&1; then \
+		echo "tb-engine-search: the corrupted expectation passed"; status=1; \
+	elif ! grep -q "event 2 match 2" $(ENGINE_TB_BUILD)/search_corrupt.log; then \
+		echo "tb-engine-search: the corrupted run failed without naming event 2"; status=1; \
+	else echo "tb-engine-search: the corrupted expectation failed as it should"; fi; \
+	exit $$status
+
+tb-engine: tb-engine-search

@@ -462,6 +462,7 @@ module road_finder #(
   } token_t;
 
   token_t      x1, x2, x3, x4;
+  logic [6:0]  x1_left, x2_left, x3_left, x4_left;   // hits a closing token stands for
   logic        x5_valid;
   logic [NG-1:0] x1_pick;
   logic [3:0]  x1_code [NG];
@@ -477,6 +478,7 @@ module road_finder #(
       x1.last    <= cur_last || closing_emit;
       x1.closing <= closing_emit;
       x1.index   <= closing_emit ? closing_index[6:0] : cur_index;
+      x1_left    <= 7'(hit_total - closing_index);
       x1_pick    <= group_pick;
       for (int g = 0; g < NG; g++) begin
         logic [3:0] code;
@@ -515,6 +517,7 @@ module road_finder #(
           b    = b | x1_b[g];
         end
       x2      <= x1;
+      x2_left <= x1_left;
       x2_road <= road;
       x2_a    <= a;
       x2_b    <= b;
@@ -537,6 +540,7 @@ module road_finder #(
       x3.valid <= 1'b0;
     end else if (go) begin
       x3      <= x2;
+      x3_left <= x2_left;
       x3_info <= info_ram[x2.index[3:0]];
       x3_road <= x2_road;
       x3_a    <= x2_a;
@@ -560,6 +564,7 @@ module road_finder #(
       x4.valid <= 1'b0;
     end else if (go) begin
       x4      <= x3;
+      x4_left <= x3_left;
       x4_info <= x3_info;
       x4_road <= x3_road;
       x4_a    <= x3_a;
@@ -580,7 +585,7 @@ module road_finder #(
       x5_match.last     <= x4.last;
       x5_match.l2_index <= x4.index;
       x5_match.l2_word  <= x4.closing ? 32'h0 : x4_info.word;
-      x5_match.road     <= x4.nomatch ? 12'h0 : x4_road;
+      x5_match.road     <= x4.closing ? 12'(x4_left) : x4.nomatch ? 12'h0 : x4_road;
       x5_match.a        <= x4.nomatch ? 6'h0 : x4_a;
       x5_match.b        <= x4.nomatch ? 6'h0 : x4_b;
       x5_match.rows1    <= x4.nomatch ? '0 : x4_rows1;
@@ -626,9 +631,11 @@ module road_finder #(
 
   // SEARCH SEQUENCE
   // Every token costs the seed side at least one unit of the work budget, so
-  // the budget is spent after WORK_BUDGET tokens. The search then stops and
-  // each layer-2 hit not yet finished gets one closing token, which the seed
-  // side counts as unsearched. The same stop is forced at the record start.
+  // the budget is spent after WORK_BUDGET tokens. The search then stops with
+  // one closing token for the layer-2 hits not yet finished: no match, last
+  // set, the first of them in l2_index and their number in road. The same
+  // stop is forced at the record start, so the search never runs into the
+  // next slot.
   // The layer-2 list is complete one cycle after the input deadline, so the
   // projection starts there; the store reads begin only after the binner
   // pipelines have drained at SEARCH_START.
@@ -657,10 +664,7 @@ module road_finder #(
         if (8'(issue_index) < hit_total) issue_index <= issue_index + 7'd1;
         else issuing <= 1'b0;
       end
-      if (closing_emit) begin
-        closing_index <= closing_index + 8'd1;
-        if (closing_index + 8'd1 == hit_total) closing_pending <= 1'b0;
-      end
+      if (closing_emit) closing_pending <= 1'b0;
 
       case (state)
         IDLE:
