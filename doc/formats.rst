@@ -154,12 +154,12 @@ The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, 
 Event timing
 ------------
 
-Cycle 0 is the core cycle that samples the event's mark. Hits accepted by the binners up to cycle 720 belong to the event and later ones are dropped and counted as late. The search starts at cycle 724. The record's first symbol leaves the core at cycle ``L = 936``, and a 656-symbol record ends at cycle 1,592, before the next record at 1,896.
+Cycle 0 is the core cycle that samples the event's mark. The upstream must deliver a frame's last symbol at the pins by cycle 720, the specification's 6 us. Capture, the clock-crossing FIFO, parsing, the merge and the conversion take at most 24 cycles, so hits accepted by the binners up to cycle 744 belong to the event, and later ones are dropped and counted as late. The search starts at cycle 748. The record's first symbol leaves the core at cycle ``L = 956`` (7.97 us), and a 656-symbol record ends at cycle 1,612, before the next record at 1,916.
 
 Table registers
 ---------------
 
-The tables sit on the 32-bit register bus at word addresses. Every table resets to the default set that the table generator writes into ``rtl/generated/``, so the board seeds without a host load.
+The tables sit on the 32-bit register bus at word addresses. Every table holds the default set that the table generator writes into ``rtl/generated/`` from configuration on, so the board seeds without a host load. A core reset leaves the tables as the host last wrote them.
 
 ==============================  ==========================================================
 Address                         Contents

@@ -17,9 +17,9 @@ package tsf_pkg;
 
   // EVENT TIMING, CORE CYCLES AFTER THE SAMPLED MARK
   localparam int EVENT_CYCLES   = 960;
-  localparam int INPUT_DEADLINE = 720;
-  localparam int SEARCH_START   = 724;
-  localparam int LATENCY        = 936;
+  localparam int INPUT_DEADLINE = 744;
+  localparam int SEARCH_START   = 748;
+  localparam int LATENCY        = 956;
   localparam int WORK_BUDGET    = 176;
 
   // SYMBOLS AND SYNC WORDS
