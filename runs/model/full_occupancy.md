@@ -1,6 +1,6 @@
-# Model statistics, 102 random hits per layer per sector
+# Model statistics, 102 random hits per layer per sector, 10 z0 bins
 
-Command `python3 tools/model_stats.py --events 500 --frame-events 10000 --seed 7 --name full_occupancy` on commit 136ddf7, seed 7, 2026-12-20, 149 s. Tables are the generated defaults (330 roads, W1 192, W3 192, M1 0, M3 1).
+Command `python3 tools/model_stats.py --events 500 --frame-events 10000 --seed 7 --name full_occupancy` on commit 684494e, seed 7, 2026-12-20, 196 s, 10 z0 bins. Tables are the generated defaults (330 roads, W1 192, W3 192, M1 0, M3 1).
 
 ## Seeding
 
@@ -8,27 +8,29 @@ Command `python3 tools/model_stats.py --events 500 --frame-events 10000 --seed 7
 
 | Figure | Value | Target |
 |---|---|---|
-| Tracks in acceptance | 18533 | |
-| Seeded | 18413 | |
-| Efficiency | 99.35% | at least 98% |
-| Missed, row list | 102 (0.55%) | |
-| Missed, z0 rows | 14 (0.08%) | |
-| Missed, layer-2 list | 3 (0.02%) | |
+| Tracks in acceptance | 18481 | |
+| Seeded | 18341 | |
+| Efficiency | 99.24% | at least 98% |
+| Missed, row list | 68 (0.37%) | |
+| Missed, referred z outside the rows | 49 (0.27%) | |
+| Missed, z0 rows | 11 (0.06%) | |
+| Missed, layer-2 list | 6 (0.03%) | |
+| Missed, late hit | 5 (0.03%) | |
 | Missed, road box | 1 (0.01%) | |
 
 | Per sector event | Mean | 99th percentile | Max | Limit |
 |---|---|---|---|---|
-| Layer-2 hits listed | 111.95 | 112 | 112 | 112 |
-| Seeds sent | 33.56 | 53 | 64 | 64 |
-| Fake seeds | 24.34 | 43 | 56 | |
-| Matches | 32.91 | 51 | 66 | |
-| Extraction stalls | 8.30 | 20 | 29 | 48 |
-| Work units | 121.02 | 134 | 142 | 176 |
-| Row-list overflow | 0.47 | 3 | 5 | |
-| Layer-2 overflow | 0.03 | 1 | 2 | |
-| Seed-limit overflow | 0.00 | 0 | 3 | |
+| Layer-2 hits listed | 111.94 | 112 | 112 | 112 |
+| Seeds sent | 33.64 | 51 | 56 | 64 |
+| Fake seeds | 24.46 | 41 | 48 | |
+| Matches | 32.97 | 49 | 55 | |
+| Extraction stalls | 8.24 | 19 | 24 | 48 |
+| Work units | 120.97 | 132 | 139 | 176 |
+| Row-list overflow | 0.52 | 3 | 5 | |
+| Layer-2 overflow | 0.04 | 1 | 2 | |
+| Seed-limit overflow | 0.00 | 0 | 0 | |
 
-Records flagged truncated: 0 of 2000. Sector events with row-list overflow: 699, with layer-2 overflow: 64, with seed-limit overflow: 1.
+Records flagged truncated: 0 of 2000. Sector events with row-list overflow: 734, with layer-2 overflow: 75, with seed-limit overflow: 0.
 
 ## Input frames
 
@@ -36,8 +38,8 @@ Records flagged truncated: 0 of 2000. Sector events with row-list overflow: 699,
 
 | Per link frame | Mean | 99th percentile | Max | Limit |
 |---|---|---|---|---|
-| Hits | 239.67 | 251 | 251 | 258 |
-| Symbols to the last hit | 649.01 | 680 | 680 | 696 |
-| Symbols with the trailer | 657.01 | 688 | 688 | 720 |
+| Hits | 241.16 | 258 | 265 | 258 |
+| Symbols to the last hit | 653.76 | 696 | 720 | 696 |
+| Symbols with the trailer | 661.76 | 704 | 728 | 720 |
 
-Frames whose last hit reaches the pins after cycle 696: 0.
+Frames whose last hit reaches the pins after cycle 696: 397 of 60000. Events with at least one late hit: 235 of 10000 (2.35%), 706 hits late in all.
