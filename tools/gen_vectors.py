@@ -26,10 +26,10 @@ FIRST_MARK = 2000
 SLOT = 960
 FLAG_RESYNC = 1 << 5
 FLAG_NO_MARK = 1 << 2
-# Committed cases stay clear of the input deadline (258 hits per link frame), so no hit
+# Committed cases stay clear of the input allowance (264 hits per link frame), so no hit
 # depends on the receive path latency
 MAX_LINK_HITS = 250
-HITS_IN_TIME = 258
+HITS_IN_TIME = 267
 
 
 class Case:
@@ -306,8 +306,8 @@ def write_case(case, tables, directory, table_name="default", link_limit=MAX_LIN
             "is at the pins.",
             "A link line '-' means the link sends no frame for that event; for lost_links it also stops "
             "its clock and data from the end of the previous event's frame.",
-            "hits_in_time is the number of hits of a frame that start at frame_start 0 and reach the "
-            "binners by cycle 720; the records drop later hits as late.",
+            "hits_in_time is the number of hits of a frame starting at frame_start 0 whose block ends at "
+            "the pins by cycle 720, so they reach the binners by cycle 744; the records drop later hits.",
         ],
     }
     with open(directory / "case.json", "w") as handle:

@@ -25,8 +25,8 @@ from tsf.tables import generate, read_sv_package  # noqa: E402
 PACKAGE = ROOT / "rtl" / "generated" / "tsf_tables_pkg.sv"
 KEY_MASK = (1 << 96) - 1
 INPUT_ALLOWANCE = 720
-PIN_ALLOWANCE = 696
-HITS_IN_TIME = 258
+# Hits whose block ends at the pins by cycle 720 reach the binners by cycle 744
+HITS_IN_TIME = 267
 COPIES = {10: (8, 10), 11: (9, 11)}
 
 
@@ -211,7 +211,8 @@ def main():
         f"with seed-limit overflow: {sum(1 for v in stats['seeds_over'] if v)}.",
     ]
     if hits is not None:
-        late = int((last_hit > PIN_ALLOWANCE).sum())
+        long_frames = int((symbols > INPUT_ALLOWANCE).sum())
+        events_long = int((symbols.reshape(-1, 6) > INPUT_ALLOWANCE).any(axis=1).sum())
         events_late, hits_late = late_events(hits)
         lines += [
             "",
@@ -221,13 +222,14 @@ def main():
             "",
             "| Per link frame | Mean | 99th percentile | Max | Limit |",
             "|---|---|---|---|---|",
-            "| Hits | %s | %s | %s | 258 |" % spread(hits),
-            f"| Symbols to the last hit | %s | %s | %s | {PIN_ALLOWANCE} |" % spread(last_hit),
+            "| Hits | %s | %s | %s | 264 |" % spread(hits),
+            "| Symbols to the last hit | %s | %s | %s | |" % spread(last_hit),
             f"| Symbols with the trailer | %s | %s | %s | {INPUT_ALLOWANCE} |" % spread(symbols),
             "",
-            f"Frames whose last hit reaches the pins after cycle {PIN_ALLOWANCE}: {late} of {len(hits)}. "
-            f"Events with at least one late hit: {events_late} of {args.frame_events} "
-            f"({100 * events_late / args.frame_events:.2f}%), {hits_late} hits late in all.",
+            f"Frames longer than the input allowance of {INPUT_ALLOWANCE} symbols: {long_frames} of {len(hits)}, "
+            f"in {events_long} of {args.frame_events} events ({100 * events_long / args.frame_events:.2f}%). "
+            f"Events with a hit past the first {HITS_IN_TIME} of a frame, which the binners drop as late: "
+            f"{events_late}, with {hits_late} late hits in all.",
         ]
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
