@@ -49,10 +49,8 @@ module seed_builder (
     logic [7:0]           bin3;
     logic signed [8:0]    base1;
     logic signed [8:0]    base3;
-    logic [NZ0-1:0]       fired;
-    logic [N3-1:0]        rows3;
-    logic [NZ0*N1-1:0]    rowset1;
-    logic [NZ0*N3-1:0]    rowset3;
+    logic [NZ0*N1-1:0]    reach1;      // row set of each fired bin
+    logic [NZ0*N3-1:0]    reach3;      // row set of each bin, only copies in rows3
   } token_t;
 
   typedef struct packed {
@@ -110,12 +108,11 @@ module seed_builder (
   function automatic logic [N3-1:0] columns(input token_t token, input logic [N1-1:0] row);
     logic [NZ0-1:0] reach;
     for (int k = 0; k < NZ0; k++)
-      reach[k] = token.fired[k] && |(token.rowset1[k*N1 +: N1] & row);
+      reach[k] = |(token.reach1[k*N1 +: N1] & row);
     for (int j = 0; j < N3; j++) begin
       columns[j] = 1'b0;
       for (int k = 0; k < NZ0; k++)
-        columns[j] |= reach[k] && token.rowset3[k*N3 + j];
-      columns[j] &= token.rows3[j];
+        columns[j] |= reach[k] && token.reach3[k*N3 + j];
     end
   endfunction
 
@@ -129,9 +126,15 @@ module seed_builder (
   logic              t_take;
 
   logic [N1-1:0]     in_rows;
+  logic [NZ0*N1-1:0] in_reach1;
+  logic [NZ0*N3-1:0] in_reach3;
 
   always_comb begin
     logic [NZ0-1:0] reach3;
+    for (int k = 0; k < NZ0; k++) begin
+      in_reach1[k*N1 +: N1] = match.fired[k] ? match.rowset1[k*N1 +: N1] : '0;
+      in_reach3[k*N3 +: N3] = match.rowset3[k*N3 +: N3] & match.rows3;
+    end
     for (int k = 0; k < NZ0; k++)
       reach3[k] = match.fired[k] && |(match.rowset3[k*N3 +: N3] & match.rows3);
     for (int i = 0; i < N1; i++) begin
@@ -152,8 +155,7 @@ module seed_builder (
       if (match_valid) begin
         t_token <= '{match: match.match, last: match.last, road: match.road, l2_word: match.l2_word,
                      bin1: match.start1 + 8'(match.a), bin3: match.start3 + 8'(match.b),
-                     base1: match.base1, base3: match.base3, fired: match.fired, rows3: match.rows3,
-                     rowset1: match.rowset1, rowset3: match.rowset3};
+                     base1: match.base1, base3: match.base3, reach1: in_reach1, reach3: in_reach3};
         t_rows  <= in_rows;
         t_first <= N1'(lowest(16'(in_rows)));
       end
@@ -235,8 +237,7 @@ module seed_builder (
     for (int j = 0; j < N3; j++)
       if (p_col[j]) col_index = 4'(j);
     for (int k = 0; k < NZ0; k++)
-      shared[k] = p_token.fired[k] && |(p_token.rowset1[k*N1 +: N1] & p_row)
-                                   && |(p_token.rowset3[k*N3 +: N3] & p_col);
+      shared[k] = |(p_token.reach1[k*N1 +: N1] & p_row) && |(p_token.reach3[k*N3 +: N3] & p_col);
     p_item = '{skip: p_skip, match_last: p_last, hit_last: p_last && p_token.last,
                row1: 8'(p_token.base1 + 9'(row_index)), row3: 8'(p_token.base3 + 9'(col_index)),
                bin1: p_token.bin1, bin3: p_token.bin3, road: p_token.road,

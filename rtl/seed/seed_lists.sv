@@ -45,44 +45,61 @@ module seed_lists (
     state_row   <= hit_valid ? hit.row : refresh_row;
   end
 
-  // Stage A reads the row state and decodes its count, stage B updates it and
-  // writes the lists. A row written by B is forwarded to A in the same cycle,
-  // so hits of one row can come back to back. The stamp compare sits in stage
-  // A on purpose: a plain register after the read would be merged into the
-  // RAM as a synchronous read port and the read would move into stage B.
-  row_state_t state_read;
-  logic       forward;
+  // Stage A reads the row state into a register, stage B decodes and updates
+  // it, and stage C writes the lists. The row that B wrote in the cycle before
+  // is forwarded, because A read it one cycle too early to see the write.
+  row_state_t b_state;
   logic       b_valid;
   logic       b_refresh;
+  logic       b_same_row;
   logic [7:0] b_row;
-  logic [2:0] b_count;
-  logic       b_stale;
   tsf_pkg::list_hit_t b_hit;
+  logic       wrote;
+  row_state_t written;
+  logic [2:0] count;
+  logic       stale;
   logic       listed;
   logic       state_write;
   row_state_t state_new;
 
-  assign state_read = row_state[state_row];
-
   always_comb begin
-    listed      = b_valid && b_count < 3'(DEPTH);
-    state_write = listed || (b_refresh && (sweep || b_stale));
-    state_new   = '{stamp: stamp, count: listed ? b_count + 3'd1 : 3'd0};
-    forward     = state_write && b_row == state_row;
+    if (wrote && b_same_row) begin
+      count = written.count;
+      stale = 1'b0;
+    end else begin
+      count = (b_state.stamp == stamp) ? b_state.count : 3'd0;
+      stale = b_state.stamp != stamp;
+    end
+    listed      = b_valid && count < 3'(DEPTH);
+    state_write = listed || (b_refresh && (sweep || stale));
+    state_new   = '{stamp: stamp, count: listed ? count + 3'd1 : 3'd0};
   end
 
   always_ff @(posedge clk) begin
-    b_valid   <= hit_q_valid;
-    b_refresh <= !hit_q_valid && !rst;
-    b_row     <= state_row;
-    b_hit     <= hit_q;
-    b_stale   <= !forward && state_read.stamp != stamp;
-    if (forward)
-      b_count <= state_new.count;
-    else
-      b_count <= (state_read.stamp == stamp) ? state_read.count : 3'd0;
+    b_state    <= row_state[state_row];
+    b_valid    <= hit_q_valid;
+    b_refresh  <= !hit_q_valid && !rst;
+    b_same_row <= state_row == b_row;
+    b_row      <= state_row;
+    b_hit      <= hit_q;
+    wrote      <= state_write;
+    written    <= state_new;
     if (state_write)
       row_state[b_row] <= state_new;
+  end
+
+  logic       c_listed;
+  logic       c_overflow;
+  logic [1:0] c_lane;
+  logic [7:0] c_row;
+  tsf_pkg::list_hit_t c_hit;
+
+  always_ff @(posedge clk) begin
+    c_listed   <= listed && !rst;
+    c_overflow <= b_valid && !listed && !rst;
+    c_lane     <= count[1:0];
+    c_row      <= b_row;
+    c_hit      <= b_hit;
   end
 
   always_ff @(posedge clk) begin
@@ -101,26 +118,26 @@ module seed_lists (
   end
 
   // LIST WRITES
-  // The new hit goes into lane `count` and every later lane is marked empty,
-  // so a row written in this event never shows an older event's lanes.
+  // The new hit goes into its lane and every later lane is marked empty, so
+  // a row written in this event never shows an older event's lanes.
   always_comb begin
-    lane_write   = listed;
-    lane_row     = b_row;
-    lane_enable  = 4'b1111 << b_count[1:0];
+    lane_write   = c_listed;
+    lane_row     = c_row;
+    lane_enable  = 4'b1111 << c_lane;
     lane_data    = '0;
     for (int lane = 0; lane < DEPTH; lane++)
-      if (lane == int'(b_count))
-        lane_data[lane*9 +: 9] = {1'b0, 1'b1, b_hit.bin};
-    word_write   = listed;
-    word_address = {b_row, b_count[1:0]};
-    word_data    = b_hit.word;
+      if (lane == int'(c_lane))
+        lane_data[lane*9 +: 9] = {1'b0, 1'b1, c_hit.bin};
+    word_write   = c_listed;
+    word_address = {c_row, c_lane};
+    word_data    = c_hit.word;
   end
 
   // OVERFLOW COUNT
   always_ff @(posedge clk) begin
     if (rst || event_start)
       row_overflow <= '0;
-    else if (b_valid && !listed && row_overflow != 8'hFF)
+    else if (c_overflow && row_overflow != 8'hFF)
       row_overflow <= row_overflow + 8'd1;
   end
 
