@@ -37,9 +37,19 @@ Largest M_1    6      5      5      4      2      1      0
 Largest M_3    none   1      2      4      8      10     13
 =============  =====  =====  =====  =====  =====  =====  =====
 
-No pair of margins serves the whole range of 362 to 384 mm. The default geometry of the model therefore keeps the layer-2 modules between 364 and 382 mm, and the default tables have ``M_1 = 0`` and ``M_3 = 1``. With 9 and 11 copies at ten z0 bins the whole range would take margins up to ``M_1 = 8`` and ``M_3 = 7``, at 16 more EBRs. The design review lists this as an open finding.
+No pair of margins serves the whole range of 362 to 384 mm. The default geometry therefore keeps the layer-2 modules between 364 and 382 mm, the default tables have ``M_1 = 0`` and ``M_3 = 1``, and the table generator rejects any module table whose band needs more rows than the copies. The design review keeps the full range as an open finding.
 
-After the change to eleven z0 bins the span is 22 cm and the copies become 9 and 11. The generator then accepts the default geometry with ``M_1 = M_3 = 2``, and the eleven-bin model run (seed 8, 1,000 sector events at full occupancy) seeds 99.46% of tracks in acceptance with at most 147 work units.
+After the change to eleven z0 bins the span is 22 cm and the copies become 9 and 11. The generator then accepts the default geometry with ``M_1 = M_3 = 2``, and the eleven-bin model run (seed 8, 1,000 sector events at full occupancy) seeds 99.46% of tracks in acceptance with at most 147 work units. The same band check at eleven bins gives:
+
+=============================  =====  =====  =====  =====  =====  =====  =====
+``r2`` (mm)                    362    364    366    370    375    380    384
+=============================  =====  =====  =====  =====  =====  =====  =====
+Largest M_1, 9 copies          9      8      8      6      5      3      2
+Largest M_3, 11 copies         0      2      3      6      9      12     15
+Largest M_3, 12 copies         8      10     11     14     17     20     23
+=============================  =====  =====  =====  =====  =====  =====  =====
+
+Nine and eleven copies take the whole range only with ``M_3 = 0``, which leaves no room for the stagger of the layer-3 modules. With the default margin of 2 the module at 362 mm needs 12 layer-3 copies. Stores of 9 and 12 copies take 4 x (9 + 12) x 2 = 168 EBRs, and with the binner logs, the seed side and the spy, replay and MAC buffers of "Device resources" the board needs 210 EBRs, more than the 208 of the device. The whole range at eleven bins therefore needs a smaller seed side or smaller buffers first.
 
 Link load
 ---------
@@ -54,33 +64,33 @@ Layer      Hits per link   Frame (symbols)    Symbols to the last hit word
 3          253             696                688
 =========  ==============  =================  ==============================
 
-A frame is 16 symbols of header and trailer plus 8 symbols for every three hits. With the frame starting at the pins in the mark's cycle and a receive path of 24 cycles, a link delivers up to 258 hits before the binner deadline at cycle 720.
+A frame is 16 symbols of header and trailer plus 8 symbols for every three hits. The upstream must end every frame at the pins by cycle 720, which allows 264 hits on a link. The receive path then has 24 cycles to the binner deadline at cycle 744, so a hit is late only when its own word reaches the pins after cycle 720, which takes 268 hits or more on one link.
 
-The full-occupancy model run (model statistics with seed 7, 10,000 events for the frames) gives at most 251 hits and 680 symbols to the last hit on any link, and no frame past cycle 696. Its generator places exactly 102 random hits per layer and sector, however, so the sliver counts have no spread.
+The sliver hits vary from event to event. On layer 3 each neighbouring sector contributes a binomial number of hits, with 112 trials at 0.258, so a layer has ``448 + Bin(224, 0.258)`` hits and the busier link half of them, rounded up. The busier link exceeds 264 hits, so that its trailer passes cycle 720, when the layer has 529 or more (0.04% of full-occupancy events). It loses hits only at 535 or more (0.001%). Layer 1, with 0.216 per trial, passes 264 hits in fewer than one event in a million.
 
-The sliver hits do vary from event to event in the detector. On layer 3 each neighbouring sector contributes a binomial number of hits, with 112 trials at 0.258, so a layer has ``448 + Bin(224, 0.258)`` hits. The busier link exceeds 258 hits when the layer has 517 or more, which happens in 5.3% of full-occupancy events. Its last block of three hits is then dropped as late and counted. A sliver of 2.92 degrees, which the layer-2 modules at 362 mm would need, raises that to 33%. A model run with a binomial sliver count is still needed to confirm this. Until then we take the upstream to send the requirement's slivers.
+The full-occupancy model run (model statistics with seed 7, frames of 10,000 events with binomial sliver counts) gives a mean of 241.16 hits per link frame and a longest frame of 265 hits, whose hit words end at symbol 720 and whose trailer ends at 728. That run counted late hits against the earlier deadline of cycle 696 at the pins (397 of 60,000 frames, 2.35% of events). Under the deadline of cycle 720 none of its hits is late, but the run has not been repeated with the current cut.
 
 Search load
 -----------
 
-The same model run measures the search against its budgets over 2,000 sector events at full occupancy. It seeds 99.35% of 18,533 tracks in acceptance, against the specification's 98%, and no record is truncated.
+The same model run measures the search against its budgets over 2,000 sector events at full occupancy. It seeds 99.24% of 18,481 tracks in acceptance, against the specification's 98%, and no record is truncated.
 
 ===========================  ======  ================  =====  ======
 Per sector event             Mean    99th percentile   Max    Limit
 ===========================  ======  ================  =====  ======
-Layer-2 hits listed          111.95  112               112    112
-Work units                   121.02  134               142    176
-Extraction stalls            8.30    20                29
-Seeds sent                   33.56   53                64     64
-Row-list overflow            0.47    3                 5
+Layer-2 hits listed          111.94  112               112    112
+Work units                   120.97  132               139    176
+Extraction stalls            8.24    19                24
+Seeds sent                   33.64   51                56     64
+Row-list overflow            0.52    3                 5
 ===========================  ======  ================  =====  ======
 
-The largest loss is the row list of four hits, which misses 0.55% of tracks. The fake seeds (24.3 per sector event on average) have no target in the specification and are reported only.
+The largest loss is the row list of four hits, which misses 0.37% of tracks. Hits referred beyond row 0 or 239 cost another 0.27%. The fake seeds (24.46 per sector event on average) have no target in the specification and are reported only.
 
 Output record
 -------------
 
-A seed is 112 bits and is sent as ten 12-bit symbols with eight zero bits in front, so that every seed starts on a symbol boundary. A record of 64 seeds is 8 + 640 + 8 = 656 symbols. The plan packed seeds without padding and counted 604 cycles. We keep the padded record of the formats note because it still ends at cycle 1,592 of its slot, before the next slot's search at 1,684 and the next record at 1,896. An output link is busy for at most 656 of every 960 cycles.
+A seed is 112 bits and is sent as ten 12-bit symbols with eight zero bits in front, so that every seed starts on a symbol boundary. A record of 64 seeds is 8 + 640 + 8 = 656 symbols. The plan packed seeds without padding and counted 604 cycles. We keep the padded record of the formats note because it still ends at cycle 1,612 of its slot, before the next slot's search at 1,708 and the next record at 1,916. An output link is busy for at most 656 of every 960 cycles.
 
 SDRAM
 -----
@@ -99,7 +109,7 @@ Replay event, full occupancy           47,808           every fourth slot at mos
 
 Spy writes and replay together need 2.73 Gb/s against 2.8 Gb/s. Readout happens only while the ring is frozen, when no spy writes take place, so readout and replay need at most 1.0 + 1.49 = 2.49 Gb/s. The specification gives 75 kbit per spied event with the plan's shorter records, and our padded records raise the worst case to 79.3 kbit. Both round to the specification's 1.2 Gb/s.
 
-The spy buffer of 4 EBRs (73,728 bits) takes the input burst of 8.64 Gb/s. With replay running, the spy drain is 2.8 - 1.49 = 1.31 Gb/s. An event at the input allowance then leaves 51,840 - 7,860 = 43,980 bits in the buffer at cycle 720, and 65,900 bits when its last record ends, which is 89% of the buffer. The buffer empties long before the next spied event eight slots later.
+The spy buffer of 4 EBRs (73,728 bits) takes the input burst of 8.64 Gb/s. With replay running, the spy drain is 2.8 - 1.49 = 1.31 Gb/s. An event at the input allowance then leaves 51,840 - 7,860 = 43,980 bits in the buffer at cycle 720, and 65,700 bits when its last record ends at cycle 1,612, which is 89% of the buffer. The buffer empties long before the next spied event eight slots later.
 
 The ring takes 31 MiB (260,046,848 bits) of the 32 MiB device, which holds 3,467 spied events of 75 kbit, or 3,279 of our worst-case full-occupancy events. The last 1 MiB holds the replay events, 175 at full occupancy. The replay buffer of 3 EBRs (55,296 bits) holds one replay event up to the input allowance (51,840 bits).
 

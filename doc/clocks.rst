@@ -56,7 +56,7 @@ Each clock is its own reset domain. A reset is asserted asynchronously and relea
 Domain         Reset by                             What the reset does
 =============  ===================================  ==================================================================
 Core           core PLL unlocked, host command      Flywheel to search, event counters cleared, stores cleared (480
-                                                    cycles, ``ready`` low), tables back to their defaults, link frame
+                                                    cycles, ``ready`` low), tables kept as last written, link frame
                                                     parsers and lane merges cleared, seed units emptied. Output links
                                                     send idle symbols. Core register accesses return an error at once.
                                                     Link and spy FIFOs are reset on both sides, and the spy writer
@@ -71,7 +71,7 @@ MAC receive    ``rgmii_rxc`` absent                 Receive FIFO reset on both s
 
 The system domain never depends on the reference or on any link, so register access and spy readout stay up through the loss of either. Supervision resets the core after every loss of the reference, with no limit on the count. The core leaves reset only after the spy ring writer has closed the record that the reset cut, which it does without waiting on the core clock.
 
-The tables return to their defaults on a core reset, as the "Data formats and arithmetic" note requires. After a loss of the reference the board therefore resumes seeding on the default tables, and the host must reload its own tables. The status register shows when the tables are at their defaults. This is listed as an open finding in the design review.
+The tables are loaded with the generated defaults at configuration and keep the host's contents through every core reset. After a loss of the reference the board therefore resumes seeding on the tables that the host last wrote, with no reload. In the RTL the table registers take the defaults as initial values and are left out of the core reset.
 
 Loss and recovery
 -----------------
@@ -88,7 +88,7 @@ Step after the relock                              Budget      Note
 Core reset release after lock                      under 1 us  synchronizer and reset sequencing
 Store clear                                        4 us        480 cycles, runs while the flywheel searches
 Flywheel acquisition, two marks 960 cycles apart   16 us       at most two slot periods
-First record after the locking mark                7.8 us      ``L``
+First record after the locking mark                7.97 us     ``L``
 Total                                              25 us       against 100 us
 =================================================  ==========  =========================================
 

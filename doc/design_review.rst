@@ -41,7 +41,7 @@ The plan was reviewed twice against the specification before design work started
      - With the links split by phi, a layer-3 link also carries its share of the neighbour's sliver, binomial with 112 trials at 0.258. Forty-one or more sliver hits, in 0.75% of events per link, push the frame past the input allowance.
      - serious
      - The upstream deals each layer's hits alternately onto its two links, and the router ignores which link a hit came on.
-     - Full-occupancy model run, 10,000 events: no frame past cycle 696. [full-length run without late hits]
+     - Full-occupancy model run, frames of 10,000 events with binomial slivers: longest link frame 265 hits, hit words ending at symbol 720. [full-length run without late hits]
    * - 7
      - At ``r2 = 372 mm`` the layer-3 band is 8.23 cm and touches 10 rows. A track with ``z0 = -9.8 cm`` has its layer-3 hit in the tenth row, which no copy of a 9-copy store reads.
      - moderate
@@ -88,25 +88,25 @@ The plan was reviewed twice against the specification before design work started
      - The core PLL feedback is taken from the 120 MHz core clock, so only one core phase exists.
      - Top-level cases ``ref_loss_in_phase`` and ``ref_loss_half_period``.
    * - 16
-     - The seed builder has no cycle limit. One match with four listed hits in each of two layer-1 and two layer-3 copies gives 64 seeds, and a few such hits push seed building past cycle 936.
+     - The seed builder has no cycle limit. One match with four listed hits in each of two layer-1 and two layer-3 copies gives 64 seeds, and a few such hits push seed building past cycle 956.
      - serious
      - Search and seed building share one budget of 176 units. What is left is dropped and counted, and the record is flagged as truncated.
      - Model tests ``test_budget_stops_after_88_hits_of_two_seeds`` and ``test_budget_stops_inside_a_hit``. Vector case ``dense_budget``. [seed unit testbench]
    * - 17
      - The copies do not cover layer-2 radii of 362 to 384 mm with any margin. At 362 mm the layer-3 band is 9.006 cm, and with ``z2c = -1197`` it spans rows 6 to 16, 11 rows against 10 copies, with no margin at all. At 384 mm eight layer-1 copies allow only ``M_1 = 0``.
      - moderate
-     - Open. The default geometry keeps layer-2 modules between 364 and 382 mm with ``M_1 = 0`` and ``M_3 = 1``. The whole range needs 9 and 11 copies (16 more EBRs, 202 in all), which leaves no room for the change to eleven bins (218 EBRs).
+     - Open. The default geometry keeps layer-2 modules between 364 and 382 mm with ``M_1 = 0`` and ``M_3 = 1``, and the table generator rejects a module table that needs more rows (the fix of finding 7). At ten bins the whole range needs 9 and 11 copies, 202 EBRs. At eleven bins 9 and 11 copies cover it only with ``M_3 = 0``. The default ``M_3 = 2`` needs 12 layer-3 copies at 362 mm, and 210 EBRs are more than the device has.
      - Model test ``test_accepted_tables_never_clip_a_band``. [generator test that rejects a module at 362 mm]
    * - 18
      - The host disables a noisy road and the reference then drops for 1 ms. The core reset on relock restores the default tables, and the board sends unflagged records with the road enabled until the host reloads.
      - moderate
-     - Open. ``STATUS`` bit 4 shows tables at their defaults. Keeping the tables through a core reset would need a change of the formats note.
-     - [top-level reference loss case that reads ``STATUS``, with the register bus]
+     - The tables get the generated defaults at configuration and keep the host's contents through a core reset. ``STATUS`` bit 4 stays, and now shows only that no table has been written since configuration.
+     - [top-level reference loss case that disables a road, drops the reference for 1 ms and checks that the road stays disabled, with the register bus]
    * - 19
      - The sliver hits vary. At full occupancy 5.3% of events put 259 or more hits on a layer-3 link. A frame that starts at the mark then reaches the binner with its last block at cycle 728, and three hits are dropped as late.
      - minor
-     - None in the design. Few hits are lost, and they are counted. Counting the allowance at the pins instead (deadline 744, ``L = 956``) would remove it within the 8 us.
-     - [model frame-length statistics with a binomial sliver count]. The full-occupancy model run has no spread in its sliver counts and shows no late frame.
+     - The 720-cycle allowance is counted at the pins, and the receive path to the binner is allowed 24 cycles. The binner deadline moves to cycle 744, the search starts at 748 and ``L`` becomes 956 (7.97 us). A layer-3 link then loses hits only above 267 hits, in 0.001% of events.
+     - Full-occupancy model run with binomial slivers, made with the earlier cut: 2.35% of events had late hits, and its longest frame has no late hit under the new one. [top-level testbench case with every link frame ending at cycle 720 at the pins, no hit counted late]
    * - 20
      - The host writes with sequence 2 and its response is delayed. A system reset follows, the host opens a new session and its next write again has sequence 2. The late response of the old write is taken as the answer to the new one, whose outcome the host never learns.
      - moderate

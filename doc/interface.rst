@@ -43,18 +43,18 @@ The upstream must meet these rules:
 
 * links 0 and 1 carry layer 1, links 2 and 3 layer 2, links 4 and 5 layer 3, each layer's hits dealt alternately onto its two links,
 * one frame per link and event, carrying the event number of its slot, with the link number in the header,
-* the frame starts at the board pins in the cycle of the sampled mark or later, and its last hit word reaches the pins by cycle 696,
+* the frame starts at the board pins in the cycle of the sampled mark or later, and its last symbol reaches the pins by cycle 720,
 * at least 16 idle symbols between frames, and idle symbols whenever no frame is sent,
 * layer-1 and layer-3 hits are sent for board phi from 320 to 3263 (the union of the sector windows), layer-2 hits for 512 to 3071.
 
-A frame that breaks a rule is handled as follows. Hits that reach the binners after cycle 720 are dropped and counted as late. A frame with a wrong event number is dropped whole and counted, and the sectors that its link feeds send flagged empty records for the slot. A CRC error is counted and nothing is dropped. A header or trailer that does not parse is counted as a format error, and the frame's remaining hits are dropped.
+A frame that breaks a rule is handled as follows. Hits that reach the binners after cycle 744, which is a hit word at the pins after cycle 720, are dropped and counted as late. A frame whose trailer alone is late loses no hit. A frame with a wrong event number is dropped whole and counted, and the sectors that its link feeds send flagged empty records for the slot. A CRC error is counted and nothing is dropped. A header or trailer that does not parse is counted as a format error, and the frame's remaining hits are dropped.
 
 A link comes up when its lanes are aligned on the idle pattern and it has seen 16 idle symbols in a row. It goes down after 1 us (120 core cycles) without a valid symbol, when its alignment is lost, or after three frames in a row with a format error, which also starts a retraining. When it goes down, every sector in its entry of the link-to-sector map (table address ``0x1110 + n``) sends flagged empty records. The default map sends every link to all four sectors, because every link carries hits of every sector when hits are dealt.
 
 Output links
 ------------
 
-An output link has the same electrical form as an input link. Each sector sends exactly one record per slot while the flywheel is locked. The first symbol of the header block leaves the core at cycle ``L = 936`` of the slot and reaches the pins a fixed number of cycles later, the same for every slot and after every lock. Between records the link sends the idle symbol. While the flywheel searches or the core is in reset, the link sends idle only.
+An output link has the same electrical form as an input link. Each sector sends exactly one record per slot while the flywheel is locked. The first symbol of the header block leaves the core at cycle ``L = 956`` of the slot and reaches the pins a fixed number of cycles later, the same for every slot and after every lock. Between records the link sends the idle symbol. While the flywheel searches or the core is in reset, the link sends idle only.
 
 Register bus
 ------------
@@ -85,7 +85,7 @@ Address       Name               Access  Reset           Contents
 
 A rate is the number of 8-cycle periods of the clock counted in 1,024 cycles of ``clk_sys`` (8.2 us), updated at the end of each such window. A clock is present when its rate is within one sixteenth of nominal, plus two counts.
 
-``STATUS`` bits: 0 core PLL locked, 1 core out of reset, 2 all pattern stores ready, 3 flywheel locked, 4 tables at their defaults since the last core reset, 5 spy ring frozen, 6 replay active, 13:8 link up per link, 19:16 sector sending flagged empty records because of a lost link.
+``STATUS`` bits: 0 core PLL locked, 1 core out of reset, 2 all pattern stores ready, 3 flywheel locked, 4 tables at the generated defaults (no table written since configuration), 5 spy ring frozen, 6 replay active, 13:8 link up per link, 19:16 sector sending flagged empty records because of a lost link.
 
 ``CONTROL`` bits: 0 hold the core in reset while set, 1 clear the core-domain counters at the next slot boundary (reads 0), 13:8 retrain link ``n`` (reads 0).
 
@@ -197,9 +197,9 @@ The host keeps one request outstanding and retries with the same words when no r
 Table load
 ~~~~~~~~~~
 
-The host loads tables with ``WRITE`` requests at the addresses of the formats note. The tables start from the defaults written by the table generator and return to them on every core reset.
+The host loads tables with ``WRITE`` requests at the addresses of the formats note. The tables hold the defaults written by the table generator from configuration on and keep the host's contents through every core reset. A system-domain reset changes the boot number but leaves the tables alone, so ``STATUS`` bit 4 is the host's way to see that a configuration has brought the defaults back.
 
-While the flywheel is locked, a table write is applied only in cycles 940 to 959 of a slot, when no unit reads the tables. One entry therefore never changes inside a slot, and the first slot that starts after the write is applied uses the new value throughout. The entries of one request may be applied in different slots. A read waits behind the earlier writes of its request, so a read-back returns the value written. While the flywheel is not locked, writes are applied at once.
+While the flywheel is locked, a table write is applied only in cycles 957 to 959 of a slot, after the record start and before the next slot's first hit, when no unit reads the tables. One entry therefore never changes inside a slot, and the first slot that starts after the write is applied uses the new value throughout. The entries of one request may be applied in different slots. A read waits behind the earlier writes of its request, so a read-back returns the value written. While the flywheel is not locked, writes are applied at once. Because at most three entries are applied per slot, a load of the whole module table (256 entries) takes 86 slots, or 0.7 ms.
 
 Spy ring
 ~~~~~~~~
@@ -234,10 +234,10 @@ Where requests meet
 ======================================================  ===================================================================
 Requests                                                Outcome
 ======================================================  ===================================================================
-Host table write and the core reading that table        applied in cycles 940 to 959, never inside a slot
+Host table write and the core reading that table        applied in cycles 957 to 959, never inside a slot
 Host table read and an earlier write of the same entry  the read returns the written value
 Host access to a core register during a core reset      ``CORE_RESET`` at once, nothing changed
-Host access in the first cycle after a core reset ends  handled normally, tables at their defaults
+Host access in the first cycle after a core reset ends  handled normally, tables as the host last wrote them
 System reset and a request in flight                    the request is lost, its retry gets ``STALE_BOOT``
 Two requests from the host                              handled one at a time in arrival order
 Freeze request and a spy record being written           the record completes, or closes as truncated on a core reset

@@ -37,7 +37,7 @@ A copy is two EBRs in 1K x 18 true dual-port mode, one for the even chunks of a 
 
 The binner writes each accepted hit into every copy of its layer by read-modify-write. Back-to-back hits to one word are forwarded through an address compare, so none is lost. Up to 256 hits per layer and sector are written per event, and later hits are dropped and counted. Each written word address goes into a write log, which the scrub uses later.
 
-The epoch tag clears the store between events in one cycle. The epoch steps once per event slot, and a word whose tag differs from the current epoch reads as zero. Because the tag has only four values, every word that event ``e`` wrote must be zeroed before event ``e + 4`` can write. The scrub walks the write log of ``e`` and zeroes each word through the binner's own read-modify-write path, only while the word's tag still equals ``e`` modulo 4. A word that a later event has already rewritten keeps its new hit. The scrub shares the binner's pipeline, one read-modify-write per cycle, in the cycles that hit writes and the search leave free. A slot leaves at least 500 such cycles (720 input cycles less at most 256 hit writes, plus the cycles after the search), and an event logs at most 256 words, so the scrub of one event ends within the next slot, two slots before its epoch returns.
+The epoch tag clears the store between events in one cycle. The epoch steps once per event slot, and a word whose tag differs from the current epoch reads as zero. Because the tag has only four values, every word that event ``e`` wrote must be zeroed before event ``e + 4`` can write. The scrub walks the write log of ``e`` and zeroes each word through the binner's own read-modify-write path, only while the word's tag still equals ``e`` modulo 4. A word that a later event has already rewritten keeps its new hit. The scrub shares the binner's pipeline, one read-modify-write per cycle, in the cycles that hit writes and the search leave free. The input phase alone leaves at least 488 such cycles (744 cycles less at most 256 hit writes), and an event logs at most 256 words, so the scrub of one event ends within the next slot, two slots before its epoch returns.
 
 After any core reset every word is zeroed with tag 0. The clear uses both ports of every EBR and takes 480 cycles for the 960 words. The engine's ``ready`` stays low until the clear is done, and no event is accepted before.
 
@@ -69,7 +69,7 @@ A record holds at most 64 seeds. The search and the seed builder share one work 
 Output records
 --------------
 
-Every sector sends exactly one record per event slot, starting exactly ``L = 936`` core cycles after the slot's mark. The record holds a header block, the seeds at ten symbols each, and a trailer block with four per-event counters and a CRC. A record is flagged empty when its sector has lost a link in the link-to-sector map, when the slot ran without a mark, and in the empty slot of a mode switch. An empty record still has its header, trailer and CRC, so the fitters count every event.
+Every sector sends exactly one record per event slot, starting exactly ``L = 956`` core cycles after the slot's mark. The record holds a header block, the seeds at ten symbols each, and a trailer block with four per-event counters and a CRC. A record is flagged empty when its sector has lost a link in the link-to-sector map, when the slot ran without a mark, and in the empty slot of a mode switch. An empty record still has its header, trailer and CRC, so the fitters count every event.
 
 Limits and counters
 -------------------
@@ -81,7 +81,7 @@ Limit                       What is dropped                                     
 ==========================  ======================================================  ====================
 Layer-2 list, 112 hits      layer-2 hits beyond 112 per sector                      trailer ``l2_overflow``
 Store, 256 hits             layer-1 or layer-3 hits beyond 256 per sector           register
-Input deadline, cycle 720   hits reaching a binner or the layer-2 list later        register
+Input deadline, cycle 744   hits reaching a binner or the layer-2 list later        register
 Row list, 4 hits            list entries beyond 4 per row (bit still stored)        trailer ``row_overflow``
 Work budget, 176 units      layer-2 hits not finished, record flagged truncated     trailer ``l2_unsearched``
 Record, 64 seeds            seeds beyond 64                                         trailer ``seeds_over``

@@ -1,7 +1,7 @@
 Event timing and the mark flywheel
 ==================================
 
-Events come at 125 kHz, so the 120 MHz core has 960 cycles per event. Cycle 0 of an event slot is the core cycle that samples its timing mark. The fitters run in lockstep, so every sector's record must start at one fixed latency ``L`` after the mark, at most 8 us (960 cycles), whatever the occupancy. We fix ``L = 936`` cycles (7.8 us).
+Events come at 125 kHz, so the 120 MHz core has 960 cycles per event. Cycle 0 of an event slot is the core cycle that samples its timing mark. The fitters run in lockstep, so every sector's record must start at one fixed latency ``L`` after the mark, at most 8 us (960 cycles), whatever the occupancy. We fix ``L = 956`` cycles (7.97 us).
 
 Latency
 -------
@@ -12,27 +12,28 @@ The slot is divided into an input phase, a search phase and the record. Each bou
 Step                                  Cycle      Derivation
 ====================================  =========  =================================================
 Mark sampled                          0
-Last hit accepted by a binner         720        input allowance of 6.0 us
-Search starts                         724        4 cycles for the last binner write to land
-Search and seed building end          900        724 + 176 budget units, one unit per cycle
-Record header leaves the core         936        36 cycles for the road finder and builder pipelines
-Last symbol of a 64-seed record       1,591      936 + 656 symbols
-Next slot's search starts             1,684      960 + 724
-Next record starts                    1,896      960 + 936
+Last frame symbol at the pins         720        input allowance of 6.0 us
+Last hit accepted by a binner         744        24 cycles of receive path
+Search starts                         748        4 cycles for the last binner write to land
+Search and seed building end          924        748 + 176 budget units, one unit per cycle
+Record header leaves the core         956        32 cycles for the road finder and builder pipelines
+Last symbol of a 64-seed record       1,611      956 + 656 symbols, ending at 1,612
+Next slot's search starts             1,708      960 + 748
+Next record starts                    1,916      960 + 956
 ====================================  =========  =================================================
 
-The record header holds the seed count, so every seed must exist before the first symbol leaves. The budget therefore ends the search at cycle 900 at the latest, and the pipelines behind it must finish within the 36 cycles that follow. The engine and seed unit time their own pipelines against this figure.
+The record header holds the seed count, so every seed must exist before the first symbol leaves. The budget therefore ends the search at cycle 924 at the latest, and the pipelines behind it must finish within the 32 cycles that follow. The engine and seed unit time their own pipelines against this figure.
 
-A 64-seed record ends at cycle 1,592, which is 92 cycles before the next slot's search can write a seed and 304 cycles before the next record. One seed buffer per sector is therefore enough. The 24 cycles between ``L`` and the 8 us limit are the only slack in the latency.
+A 64-seed record ends at cycle 1,612, which is 96 cycles before the next slot's search can write a seed and 304 cycles before the next record. One seed buffer per sector is therefore enough. The 4 cycles between ``L`` and the 8 us limit are the only slack in the latency.
 
 The budget of 176 units is one unit for each of the 112 layer-2 hits that a sector can list plus 64 units for further matches and seeds. A hit with one match of one seed costs the same single unit as a hit without a match, so a full event is truncated only when its matches and seeds beyond one per hit need more than 64 units.
 
 Input allowance
 ---------------
 
-The allowance of 720 cycles is counted at the binner, after the receiver, the symbol FIFO, the frame parser, the lane merge and the hit converter. A link frame that starts at the pins in the cycle of the mark reaches the binner late by that receive path. The receive path is budgeted at 24 cycles, which leaves the link 696 cycles at the pins for its header and hits. A frame needs ``8 + 8 * ceil(n / 3)`` symbols up to its last hit, so a link can deliver up to 258 hits in time. "Sizes and margins" compares this with the load at full occupancy.
+The specification's allowance of 6 us (720 cycles) is counted at the board pins. The upstream must deliver the last symbol of every frame, trailer included, by cycle 720. The receive path behind the pins (capture, the symbol FIFO, the frame parser, the lane merge and the hit converter) is allowed 24 cycles, so a hit word at the pins by cycle 720 reaches its binner or the layer-2 list by cycle 744. A frame of ``n`` hits is ``16 + 8 * ceil(n / 3)`` symbols long, so a frame that starts at the mark carries up to 264 hits within the allowance. "Sizes and margins" compares this with the load at full occupancy.
 
-Hits that reach the binners or the layer-2 list after cycle 720 are dropped and counted as late. The engine does not wait for the trailer of a frame.
+Hits that reach the binners or the layer-2 list after cycle 744 are dropped and counted as late. The engine does not wait for the trailer of a frame, so a frame that overruns the allowance by its trailer alone loses no hit.
 
 Mark flywheel
 -------------
@@ -58,7 +59,7 @@ While the flywheel is locked:
 * a slot without its mark still runs, with the missing-mark flag set, and every sector sends a flagged empty record for it,
 * at the third missing mark in a row the flywheel drops the slot, sends no record for it, counts a slot loss and goes to search.
 
-Two missing marks in a row therefore cost two flagged empty records, and the third costs the slot. A mark that moves permanently, for example by 10 reference cycles, is out of slot from then on. The flywheel sends two flagged empty records, drops the slot at the third, starts a candidate on the next moved mark and locks on the one after. The first slot on the new timing starts 2,910 cycles (24.3 us) after the first mark was missed, and its records follow ``L`` later, 32 us after the move.
+Two missing marks in a row therefore cost two flagged empty records, and the third costs the slot. A mark that moves permanently, for example by 10 reference cycles, is out of slot from then on. The flywheel sends two flagged empty records, drops the slot at the third, starts a candidate on the next moved mark and locks on the one after. The first slot on the new timing starts 2,910 cycles (24.3 us) after the first mark was missed, and its records follow ``L`` later, 32.2 us after the move.
 
 Event numbers
 -------------
