@@ -34,11 +34,14 @@ tb-link-mutant: $(LINK_BUILD)/obj/Vtb_link
 	  echo "order check missed a swapped hit"; exit 1; \
 	else grep -m1 "FAIL" tb_link_mutant.log; echo "order check caught the swapped hit"; fi
 
-# Placed and routed timing of one input link at a third above the 120 and 240 MHz clocks.
+# Placed and routed timing at a third above the 120 and 240 MHz clocks. The input link is
+# placed with its pins because DELAYF and IDDRX1F must sit at a pad, the core-side units run
+# out of context. Every unit must keep its I/O primitives and multipliers as cells.
 LINK_SEED ?= 1
 LINK_RX_RTL := rtl/tsf_pkg.sv rtl/common/crc32_pkg.sv rtl/common/sync2.sv rtl/common/async_fifo.sv \
 	rtl/common/sync_fifo.sv rtl/link/link_capture.sv rtl/link/link_train.sv rtl/link/link_parser.sv \
 	rtl/link/link_rx.sv tb/link/link_rx_timing.sv
+LINK_CORE_UNITS := lane_merge hit_convert_1 hit_convert_2
 
 $(LINK_BUILD)/link_rx_timing.json: $(LINK_RX_RTL)
 	mkdir -p $(LINK_BUILD)
@@ -46,9 +49,38 @@ $(LINK_BUILD)/link_rx_timing.json: $(LINK_RX_RTL)
 	  read_slang --top link_rx_timing $(LINK_RX_RTL); \
 	  synth_ecp5 -top link_rx_timing -json $@; \
 	  select -assert-count 3 t:DELAYF; select -assert-count 3 t:IDDRX1F; \
-	  tee -o $(LINK_BUILD)/link_rx_stat.txt stat"
+	  tee -q -o $(LINK_BUILD)/link_rx_stat.txt stat"
 
-ooc-link: $(LINK_BUILD)/link_rx_timing.json tb/link/link_rx_timing.lpf
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf tb/link/link_rx_timing.lpf \
-	  --seed $(LINK_SEED) --report $(LINK_BUILD)/link_rx_timing_report.json > $(LINK_BUILD)/link_rx_pnr.log 2>&1; \
-	  status=$$?; grep -E "Max frequency|ERROR" $(LINK_BUILD)/link_rx_pnr.log; exit $$status
+$(LINK_BUILD)/lane_merge.json: rtl/tsf_pkg.sv rtl/link/lane_merge.sv
+	mkdir -p $(LINK_BUILD)
+	yosys -q -l $(LINK_BUILD)/synth_lane_merge.log -p "read_slang --top lane_merge $^; \
+	  synth_ecp5 -top lane_merge -json $@; tee -q -o $(LINK_BUILD)/lane_merge_stat.txt stat"
+
+$(LINK_BUILD)/hit_convert_%.json: rtl/tsf_pkg.sv $(LINK_TABLES) rtl/link/hit_convert.sv
+	mkdir -p $(LINK_BUILD)
+	yosys -q -l $(LINK_BUILD)/synth_hit_convert_$*.log -p "read_slang -G LAYER=$* --top hit_convert $^; \
+	  synth_ecp5 -top hit_convert -json $@; select -assert-count $(if $(filter 2,$*),0,1) t:MULT18X18D; \
+	  tee -q -o $(LINK_BUILD)/hit_convert_$*_stat.txt stat"
+
+$(LINK_BUILD)/output_link.json: rtl/tsf_pkg.sv rtl/link/output_link.sv
+	mkdir -p $(LINK_BUILD)
+	yosys -q -l $(LINK_BUILD)/synth_output_link.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	  read_slang --top output_link $^; synth_ecp5 -top output_link -json $@; \
+	  select -assert-count 4 t:ODDRX2F"
+
+$(LINK_BUILD)/core_clock.py:
+	mkdir -p $(LINK_BUILD)
+	echo 'ctx.addClock("clk_core", 160)' > $@
+
+ooc-link: $(LINK_BUILD)/link_rx_timing.json $(LINK_BUILD)/output_link.json \
+	  $(LINK_CORE_UNITS:%=$(LINK_BUILD)/%.json) $(LINK_BUILD)/core_clock.py
+	status=0; \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(LINK_BUILD)/link_rx_timing.json \
+	  --lpf tb/link/link_rx_timing.lpf --seed $(LINK_SEED) > $(LINK_BUILD)/link_rx_pnr.log 2>&1 || status=1; \
+	echo "link_rx:"; grep -E "Max frequency" $(LINK_BUILD)/link_rx_pnr.log | tail -2; \
+	for unit in $(LINK_CORE_UNITS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(LINK_BUILD)/$$unit.json --out-of-context \
+	    --pre-pack $(LINK_BUILD)/core_clock.py --seed $(LINK_SEED) > $(LINK_BUILD)/$${unit}_pnr.log 2>&1 || status=1; \
+	  echo "$$unit:"; grep -E "Max frequency" $(LINK_BUILD)/$${unit}_pnr.log | tail -1; \
+	done; \
+	exit $$status

@@ -83,7 +83,6 @@ module hit_convert #(
 
   // STAGE 2, MULTIPLIER INPUTS
   // The product is formed on the magnitude of zc, so one unsigned 18 x 18 multiplier holds it.
-  // Rounding a negative product up before the negation gives the same floor as an arithmetic shift.
   logic               valid2, absent2, negative2;
   logic [31:0]        word2;
   logic [17:0]        first2, second2;
@@ -118,16 +117,44 @@ module hit_convert #(
     product3  <= magnitude2 * first2;
   end
 
-  // STAGE 4, ROW AND CHECKS
-  logic [14:0]        scaled;
-  logic signed [15:0] zref;
-  logic signed [11:0] row_full;
-  logic               in_range;
+  // STAGE 4, SCALED MAGNITUDE
+  // A negative product is rounded up before the negation, which gives the floor of the arithmetic shift.
+  logic        valid4, absent4, negative4;
+  logic [31:0] word4;
+  logic [17:0] first4, second4;
+  logic [14:0] scaled4;
 
-  assign scaled   = negative3 ? 15'((product3 + 30'hFFFF) >> 16) : 15'(product3 >> 16);
-  assign zref     = negative3 ? -$signed({1'b0, scaled}) : $signed({1'b0, scaled});
-  assign row_full = 12'((zref + 16'sd1920) >>> 4);
-  assign in_range = row_full >= 0 && row_full < 12'sd240;
+  always_ff @(posedge clk_core) begin
+    valid4    <= valid3 && !rst_core;
+    word4     <= word3;
+    absent4   <= absent3;
+    negative4 <= negative3;
+    first4    <= first3;
+    second4   <= second3;
+    scaled4   <= 15'(product3[29:16]) + 15'(negative3 && product3[15:0] != 16'h0);
+  end
+
+  // STAGE 5, ROW
+  logic               valid5, absent5;
+  logic [31:0]        word5;
+  logic [17:0]        first5, second5;
+  logic signed [11:0] row5;
+  logic signed [15:0] shifted4;
+
+  assign shifted4 = negative4 ? 16'sd1920 - $signed({1'b0, scaled4}) : 16'sd1920 + $signed({1'b0, scaled4});
+
+  always_ff @(posedge clk_core) begin
+    valid5  <= valid4 && !rst_core;
+    word5   <= word4;
+    absent5 <= absent4;
+    first5  <= first4;
+    second5 <= second4;
+    row5    <= 12'(shifted4 >>> 4);
+  end
+
+  // STAGE 6, CHECKS
+  logic in_range;
+  assign in_range = row5 >= 0 && row5 < 12'sd240;
 
   always_ff @(posedge clk_core)
     if (rst_core) begin
@@ -137,13 +164,13 @@ module hit_convert #(
       absent_errors  <= '0;
     end else begin
       lane_valid    <= 1'b0;
-      lane_hit.word <= word3;
-      lane_hit.row  <= IS_LAYER2 ? 8'h0 : row_full[7:0];
-      lane_hit.rho1 <= IS_LAYER2 ? first3  : 18'h0;
-      lane_hit.rho3 <= IS_LAYER2 ? second3 : 18'h0;
+      lane_hit.word <= word5;
+      lane_hit.row  <= IS_LAYER2 ? 8'h0 : row5[7:0];
+      lane_hit.rho1 <= IS_LAYER2 ? first5  : 18'h0;
+      lane_hit.rho3 <= IS_LAYER2 ? second5 : 18'h0;
 
-      if (valid3) begin
-        if (absent3) begin
+      if (valid5) begin
+        if (absent5) begin
           if (absent_errors != 16'hFFFF)
             absent_errors <= absent_errors + 1'b1;
         end else if (!IS_LAYER2 && !in_range) begin

@@ -117,19 +117,22 @@ module link_capture #(
         lead_offset = 4'(p);
   endfunction
 
-  function automatic logic [3:0] follow_offset(input logic [9:0] bits, input int lead);
+  function automatic logic [3:0] follow_offset(input logic [6:0] hits, input int lead);
     follow_offset = 4'(lead);
     for (int p = lead + 1; p >= lead - 2; p--)
-      if (bits[p +: 4] == 4'b0011)
+      if (hits[p])
         follow_offset = 4'(p);
   endfunction
 
   // The steps are single flags rather than an encoded state, to keep the enables shallow at 240 MHz.
-  logic       snapshot_wait, lead_step, follow_step, checking;
+  logic       snapshot_wait, lead_step, candidate_step, follow_step, checking;
   logic [9:0] snapshot [3];
+  logic [6:0] pattern_hits [3];   // bit p set when the nibble at offset p is 0011
   logic [3:0] candidate [3][4];   // offset of lanes 1 and 2 for each lead offset from 2 to 5
   logic [3:0] offset [3];
   logic [5:0] align_timer;
+  logic       symbol_idle;
+  logic       check_armed, check_last;
   logic       offsets_valid;
 
   always_ff @(posedge clk_link)
@@ -137,6 +140,7 @@ module link_capture #(
       align_seen    <= 1'b0;
       snapshot_wait <= 1'b0;
       lead_step     <= 1'b0;
+      candidate_step <= 1'b0;
       follow_step   <= 1'b0;
       checking      <= 1'b0;
       align_done    <= 1'b0;
@@ -144,8 +148,9 @@ module link_capture #(
       offsets_valid <= 1'b0;
     end else begin
       align_seen  <= align_request_sync;
-      lead_step   <= snapshot_wait && phase == 1'b0;
-      follow_step <= lead_step;
+      lead_step      <= snapshot_wait && phase == 1'b0;
+      candidate_step <= lead_step;
+      follow_step    <= candidate_step;
 
       if (align_seen != align_request_sync) begin
         snapshot_wait <= 1'b1;
@@ -157,10 +162,10 @@ module link_capture #(
         checking   <= 1'b1;
         align_pass <= 1'b1;
       end else if (checking) begin
-        // The gearing register below holds the nibbles taken on the last even phase
-        if (align_timer > 6'd2 && phase == 1'b1 && symbol != IDLE_SYMBOL)
+        // symbol_idle below holds the check of the nibbles taken two cycles ago, on an even phase
+        if (check_armed && phase == 1'b0 && !symbol_idle)
           align_pass <= 1'b0;
-        if (align_timer == 6'(2 * DWELL + 3)) begin
+        if (check_last) begin
           checking      <= 1'b0;
           offsets_valid <= align_pass;
           align_done    <= ~align_done;
@@ -170,17 +175,23 @@ module link_capture #(
 
   always_ff @(posedge clk_link) begin
     align_timer <= follow_step ? '0 : align_timer + 1'b1;
+    check_armed <= follow_step ? 1'b0 : check_armed || align_timer == 6'd3;
+    check_last  <= checking && align_timer == 6'(2 * DWELL + 2);
 
     if (snapshot_wait && phase == 1'b0)
       for (int i = 0; i < 3; i++)
         snapshot[i] <= history[i];
 
-    if (lead_step) begin
-      offset[0] <= lead_offset(snapshot[0]);
-      for (int i = 1; i < 3; i++)
-        for (int l = 0; l < 4; l++)
-          candidate[i][l] <= follow_offset(snapshot[i], l + 2);
+    // The pattern hits and candidates follow the snapshot freely and settle before they are used
+    for (int i = 1; i < 3; i++) begin
+      for (int p = 0; p < 7; p++)
+        pattern_hits[i][p] <= snapshot[i][p +: 4] == 4'b0011;
+      for (int l = 0; l < 4; l++)
+        candidate[i][l] <= follow_offset(pattern_hits[i], l + 2);
     end
+
+    if (lead_step)
+      offset[0] <= lead_offset(snapshot[0]);
 
     if (follow_step) begin
       offset[1] <= candidate[1][offset[0][1:0] - 2'd2];
@@ -193,6 +204,7 @@ module link_capture #(
   always_ff @(posedge clk_link) begin
     symbol_valid <= run_sync && offsets_valid && phase == 1'b0 && !rst_link;
     symbol       <= {history[2][offset[2] +: 4], history[1][offset[1] +: 4], history[0][offset[0] +: 4]};
+    symbol_idle  <= symbol == IDLE_SYMBOL;
   end
 
 endmodule
