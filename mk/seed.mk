@@ -9,16 +9,18 @@ $(SEED_BUILD)/obj/Vtb_seed_unit: $(SEED_RTL) tb/seed/tb_seed_unit.sv
 	mkdir -p $(SEED_BUILD)
 	$(SEED_VERILATOR) --Mdir $(SEED_BUILD)/obj --top-module tb_seed_unit $^
 
-# Both stall settings run to the end and report every wrong record. The run on
+# Every run goes to the end and reports each wrong record. The run on
 # a copy with one flipped expected symbol must fail, which shows that the check can fail.
 tb-seed: $(SEED_BUILD)/obj/Vtb_seed_unit
 	$(PYTHON) tb/seed/seed_cases.py --out $(SEED_BUILD)/cases.vec
 	$(PYTHON) tb/seed/seed_cases.py --out $(SEED_BUILD)/corrupt.vec --corrupt 3 > /dev/null
 	status=0; \
-	for stall in 30 0; do \
-		$(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/cases.vec +stall=$$stall \
-			+verilator+error+limit+1000 > $(SEED_BUILD)/tb_stall$$stall.log 2>&1 || status=1; \
-		grep -h "PASS\|FAIL\|wrong\|Assertion" $(SEED_BUILD)/tb_stall$$stall.log; \
+	for run in "stall=30" "stall=0" "stall=30 +reset_slot=5"; do \
+		log=$(SEED_BUILD)/tb_$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
+		echo "run +$$run"; \
+		$(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/cases.vec +$$run \
+			+verilator+error+limit+1000 > $$log 2>&1 || status=1; \
+		grep -h "PASS\|FAIL\|wrong\|Assertion" $$log; \
 	done; \
 	if $(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/corrupt.vec +stall=30 \
 		+verilator+error+limit+1000 > $(SEED_BUILD)/tb_corrupt.log 2>&1; then \

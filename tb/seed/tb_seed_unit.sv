@@ -101,6 +101,9 @@ module tb_seed_unit;
   // extraction stall limit of the road finder.
   int slot;
   int stall_percent;
+  int reset_slot;             // core reset in this slot, in the middle of the record before it
+  int current_index;
+  int skipped;
 
   task automatic run_slot(input int index, input bit active);
     int next1, next3, next_token, done_at, gaps;
@@ -112,6 +115,13 @@ module tb_seed_unit;
     for (int cycle = 0; cycle < EVENT_CYCLES; cycle++) begin
       @(posedge clk);
       #1;
+      if (cycle == 0) current_index = index;
+      if (active && index == reset_slot && cycle == 50) begin
+        core_reset();
+        skipped++;
+        slot++;
+        return;
+      end
       ev.start <= active && cycle == 0;
       ev.cycle <= 11'(cycle);
       ev.event_number <= 24'(active ? event_number[index] : 0);
@@ -156,8 +166,36 @@ module tb_seed_unit;
     slot++;
   endtask
 
+  // The record of the slot before is cut, and this slot's event is lost.
+  // No hit or token comes during the 256-cycle list sweep that follows.
+  task automatic core_reset();
+    ev <= '0;
+    list_valid1 <= 1'b0;
+    list_valid3 <= 1'b0;
+    match_valid <= 1'b0;
+    search_done <= 1'b0;
+    sector_lost <= 1'b0;
+    l2_overflow <= '0;
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    #1;
+    rst <= 1'b0;
+    repeat (300) @(posedge clk);
+  endtask
+
+  // FINISH TIME
+  // The cycle in which the builder has taken every token and written every
+  // seed, against the record start two cycles before LATENCY.
+  int finish_cycle [MAX_EVENTS];
+
+  always @(negedge clk)
+    if (!rst && ev.active && ev.cycle >= 11'(SEARCH_START) && finish_cycle[current_index] < 0
+        && dut.finished)
+      finish_cycle[current_index] = int'(ev.cycle);
+
   // RECORD CHECKER
   int checked;
+  int aborted;
   int failures;
   int event_failures [MAX_EVENTS];
   int check_event;
@@ -166,10 +204,12 @@ module tb_seed_unit;
 
   always @(negedge clk) begin
     if (rst) begin
+      if (checking) aborted++;
       checking = 1'b0;
     end else if (ev.active && ev.cycle == 11'(LATENCY) && !checking) begin
       checking = 1'b1;
       position = 0;
+      check_event = current_index;
     end
     if (checking) begin
       if (position < symbol_count[check_event]) begin
@@ -190,7 +230,6 @@ module tb_seed_unit;
         end
         checking = 1'b0;
         checked++;
-        check_event++;
       end
     end else if (!rst && symbol !== IDLE_SYMBOL) begin
       failures++;
@@ -204,6 +243,7 @@ module tb_seed_unit;
     string path;
     if (!$value$plusargs("vectors=%s", path)) path = "cases.vec";
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 30;
+    if (!$value$plusargs("reset_slot=%d", reset_slot)) reset_slot = -1;
     read_vectors(path);
     ev = '0;
     list_valid1 = 1'b0;
@@ -217,11 +257,15 @@ module tb_seed_unit;
     match = '0;
     slot = 0;
     checked = 0;
+    aborted = 0;
+    skipped = 0;
     failures = 0;
     check_event = 0;
     checking = 1'b0;
-    for (int index = 0; index < MAX_EVENTS; index++)
+    for (int index = 0; index < MAX_EVENTS; index++) begin
       event_failures[index] = 0;
+      finish_cycle[index] = -1;
+    end
 
     // The row lists need their 256-cycle sweep after reset
     repeat (4) @(posedge clk);
@@ -232,15 +276,18 @@ module tb_seed_unit;
       run_slot(index, 1'b1);
     run_slot(0, 1'b0);
 
-    if (checked != event_count)
-      $fatal(1, "FAIL: %0d of %0d records seen", checked, event_count);
+    if (reset_slot >= 0 && aborted != 1)
+      $fatal(1, "FAIL: the reset cut %0d records, expected one", aborted);
+    if (checked + aborted + skipped != event_count)
+      $fatal(1, "FAIL: %0d of %0d records seen", checked, event_count - aborted - skipped);
+    for (int index = 0; index < event_count; index++)
+      $display("event %0d: search finished at cycle %0d", event_number[index], finish_cycle[index]);
     for (int index = 0; index < event_count; index++)
       if (event_failures[index] != 0)
         $display("event %0d: %0d symbols wrong", event_number[index], event_failures[index]);
     if (failures != 0)
       $fatal(1, "FAIL: %0d symbol mismatches in %0d records", failures, checked);
-    $display("PASS: %0d records, %0d symbols, stall %0d%%", checked, symbol_first[event_count - 1]
-             + symbol_count[event_count - 1], stall_percent);
+    $display("PASS: %0d records, %0d cut by a reset, stall %0d%%", checked, aborted, stall_percent);
     $finish;
   end
 
