@@ -2,7 +2,7 @@
 
 The default tables come from `python3 tools/gen_tables.py` (200,000 training tracks, seed 1) on the default geometry. Layer 2 is built of 2-degree staves at 364, 376, 370 and 382 mm in turn, layer 1 alternates 248 and 252 mm and layer 3 alternates 522 and 528 mm. Slots 32 to 63 of every layer are absent. The generator gives 330 roads, `W1 = W3 = 192`, `M1 = 0` and `M3 = 1`.
 
-The full-occupancy run (`make model-stats`, seed 7, record `full_occupancy.md`) seeds 99.24% of 18,481 tracks in acceptance over 2,000 sector events, against the target of 98%. No record was truncated and no sector reached the seed limit. The same method seeds 99.64% at 50 random hits per layer per sector (`half_occupancy.md`) and 99.46% with eleven z0 bins and 9 and 11 copies (`eleven_bins.md`).
+The full-occupancy run (`make model-stats`, seed 7, record `full_occupancy.md`) seeds 99.27% of 18,481 tracks in acceptance over 2,000 sector events, against the target of 98%. No record was truncated and no sector reached the seed limit. The same method seeds 99.64% at 50 random hits per layer per sector (`half_occupancy.md`) and 99.48% with eleven z0 bins and 9 and 11 copies (`eleven_bins.md`).
 
 ## Stave hit assignment
 
@@ -13,7 +13,7 @@ The first efficiency check gave 98.6% and half of the misses had their layer-1 a
 | Before the fix, 60 board events, generator seed 5 | 2,262 | 2,231 | 98.6% |
 | After the fix, same command | 2,212 | 2,199 | 99.4% |
 | `make model-stats`, 500 board events, seed 7, fixed slivers | 18,533 | 18,413 | 99.35% |
-| `make model-stats`, 500 board events, seed 7, binomial slivers and late hits | 18,481 | 18,341 | 99.24% |
+| `make model-stats`, 500 board events, seed 7, binomial slivers | 18,481 | 18,347 | 99.27% |
 
 The first two rows come from an ad hoc script that is not committed. The generator of the first row is the one in commit 5f44c59, and the track count differs because the fix changes which tracks have all three hits. The third row is the generator of commit 46664a8, which placed a fixed number of hits in the layer-1 and layer-3 overlap.
 
@@ -36,11 +36,14 @@ Note that a layer-2 module at 362 mm needs 11 layer-3 copies even with no margin
 
 ## Input frames
 
-The first generator placed a fixed number of random hits over the board and its overlap, so every frame had the same length and none was late. The hits that the neighbouring sectors send into the overlap vary from event to event, so the generator now draws them as binomial counts (112 trials at 138/640 on layer 1 and 165/640 on layer 3, per side). Over 10,000 full-occupancy events the longest link frame then holds 265 hits, and 2.35% of events have at least one hit past the 258 that reach the binners in time (706 late hits in all). The model drops them as late, and they cost 0.03% of tracks. The specification's input allowance of 720 cycles is therefore missed in the tail, and this stays a listed miss.
+The first generator placed a fixed number of random hits over the board and its overlap, so every frame had the same length. The hits that the neighbouring sectors send into the overlap vary from event to event, so the generator now draws them as binomial counts (112 trials at 138/640 on layer 1 and 165/640 on layer 3, per side). The input allowance of 720 cycles now counts at the pins, so a frame holds at most 264 hits, and hits whose block ends by cycle 720 reach the binners by cycle 744.
+
+Over 10,000 full-occupancy events the longest link frame holds 265 hits and is 728 symbols long. It is the one frame of 60,000 over the allowance, and none of its hits is late. With the earlier count of the allowance at the binner (258 hits in time) the same run had 235 events with late hits.
 
 ```
-| Hits | 241.16 | 258 | 265 | 258 |
-Frames whose last hit reaches the pins after cycle 696: 397 of 60000.
+| Hits | 241.16 | 258 | 265 | 264 |
+| Symbols with the trailer | 661.76 | 704 | 728 | 720 |
+Frames longer than the input allowance of 720 symbols: 1 of 60000, in 1 of 10000 events (0.01%).
 ```
 
 ## Remaining losses
@@ -48,6 +51,7 @@ Frames whose last hit reaches the pins after cycle 696: 397 of 60000.
 * Row lists hold four hits, and a track hit that arrives fifth in its row is not found (0.37% of tracks at full occupancy).
 * Layer-1 and layer-3 modules inside the nominal radius scale z outwards, so a hit near either end of the barrel can be referred beyond row 0 or 239 and is dropped as a z-range error (0.27%).
 * Tracks generated at a sector edge can push a sector to 113 layer-2 hits, and the last one in lane order is dropped (0.03%).
+* One frame in 10,000 events is longer than the input allowance. This is a listed miss of the specification's 6 us input time, small but not zero.
 * One track in the run fell outside the road box. Training on 1,000,000 tracks gives 342 roads instead of 330, and we kept 330.
 
 ## Not checked
@@ -55,4 +59,4 @@ Frames whose last hit reaches the pins after cycle 696: 397 of 60000.
 * Efficiency at 10 to 40 random hits per layer per sector was not measured.
 * The fake rate (24.5 fake seeds per sector event on average) has no target to meet.
 * The board sees exactly 102 random hits per layer in each of its own sectors, so only the overlap varies. A Poisson spread inside the sectors was not simulated.
-* The late-hit cut assumes a frame that starts at the mark and a receive path of exactly 24 cycles.
+* The late-hit cut assumes a frame that starts at the mark and a receive path of at most 24 cycles.

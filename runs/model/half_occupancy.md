@@ -1,6 +1,6 @@
 # Model statistics, 50 random hits per layer per sector, 10 z0 bins
 
-Command `python3 tools/model_stats.py --events 250 --frame-events 0 --occupancy 50 --seed 9 --name half_occupancy` on commit 484993e, seed 9, 2026-12-20, 17 s, 10 z0 bins. Tables are the generated defaults (330 roads, W1 192, W3 192, M1 0, M3 1).
+Command `python3 tools/model_stats.py --events 250 --frame-events 0 --occupancy 50 --seed 9 --name half_occupancy` on commit 1cfebce, seed 9, 2026-12-20, 18 s, 10 z0 bins. Tables are the generated defaults (330 roads, W1 192, W3 192, M1 0, M3 1).
 
 ## Seeding
 
