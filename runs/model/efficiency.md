@@ -13,7 +13,7 @@ The first efficiency check gave 98.6% and half of the misses had their layer-1 a
 | Before the fix, 60 board events, generator seed 5 | 2,262 | 2,231 | 98.6% |
 | After the fix, same command | 2,212 | 2,199 | 99.4% |
 | `make model-stats`, 500 board events, seed 7, fixed slivers | 18,533 | 18,413 | 99.35% |
-| `make model-stats`, 500 board events, seed 7, binomial slivers | 18,481 | 18,347 | 99.27% |
+| `make model-stats`, 500 board events, seed 7, binomial slivers | 18,481 | 18,346 | 99.27% |
 
 The first two rows come from an ad hoc script that is not committed. The generator of the first row is the one in commit 5f44c59, and the track count differs because the fix changes which tracks have all three hits. The third row is the generator of commit 46664a8, which placed a fixed number of hits in the layer-1 and layer-3 overlap.
 
