@@ -1,0 +1,63 @@
+# Seed unit out of context, 2026-12-20
+
+One `seed_unit` (sector 0) was synthesized alone and placed and routed with a 160 MHz constraint, one third above the 120 MHz core clock. The unit does not meet 160 MHz. It meets 120 MHz on all three placer seeds that were run, with 17% to 27% margin.
+
+```
+make ooc-seed
+yosys 0.69: read_slang -D SYNTHESIS, synth_ecp5 -top seed_unit
+nextpnr-ecp5 0.11.1 --out-of-context --85k --package CABGA554 --speed 8 --freq 160 --seed 1
+```
+
+## Result
+
+| Placer seed | Max frequency | Target |
+|---|---|---|
+| 1 | 151.88 MHz | 160 MHz, failed |
+| 2 | 149.75 MHz | 160 MHz, failed |
+| 3 | 140.98 MHz | 160 MHz, failed |
+
+Seeds 2 and 3 were run by hand with the same netlist and `--seed 2` and `--seed 3`.
+
+| Resource | Used | Plan per sector |
+|---|---|---|
+| DP16KD | 6 | about 6 |
+| TRELLIS_COMB | 2,639 | 900 (seed builder and output link) |
+| TRELLIS_FF | 1,987 | |
+| TRELLIS_RAMW | 83 | |
+
+The six EBRs are two 512 x 36 lane RAMs (four list lanes of {valid, bin} per row) and two 1024 x 36 word RAMs (the listed hit words, two EBRs each). The seed store for 64 seeds sits in their spare words, so it takes no EBR of its own. The LUTs are about three times the plan's share for this unit, which puts about 7,000 more LUTs on the four sectors than the resource table assumes.
+
+## Cause and fix
+
+The first netlist ran at 100.69 MHz. Its worst paths started at EBR outputs without an output register (4.26 ns clock to output) and ran through the seed-word multiplexer into the record CRC, and through the lane compare into the emit stage. We added a second read register to every RAM, enabled together with the first, so the words stay aligned with their items.
+
+The next limits were the row-state read of the list writer (a 256 x 6 LUT RAM read, the stamp compare and the forward multiplexer in one cycle) and a global stall signal. The stall came from the emit stage and enabled about 700 flip-flops in five stages. We split the list writer into read, update and write stages, and replaced the global stall by a credit-counted queue of eight items in front of the emit stage, so the fetch and compare stages never stall. The emit flags are registered with their item, and the record builder now makes each symbol one cycle before the stage that folds it into the CRC.
+
+The pair matrix that the token stage built for every match (8 x 10 copy pairs through ten z0 bins) cost about 870 LUTs. The pair generator now finds the layer-3 copies of one layer-1 copy at a time from row sets that are masked when the token is taken.
+
+| Commit step | Max frequency (seed 1) | LUT4 |
+|---|---|---|
+| First netlist | 100.69 MHz | 3,065 |
+| Two read registers, pipelined row state | 141.76 MHz | 3,106 |
+| Row-serial pair generator, item queue, CRC stage | 137.97 MHz | 1,868 |
+| Three-stage list writer, masked row sets | 151.88 MHz | 1,945 |
+
+## Remaining path
+
+Every seed now fails on the same structure: the test whether the current pair is the last of its token (`p_last`, from the remaining layer-3 copies and the next layer-1 copy) decides the load of the next token, and that enable goes to about 300 token flip-flops and back to `match_ready`.
+
+```
+Info:   clk-to-q  0.40  0.40 Source builder.p_cols_TRELLIS_FF_Q_2.Q
+Info:      logic  0.18  3.47 Source builder.p_last_LUT4_Z.F
+Info:      logic  0.18  4.00 Source builder.p_load_LUT4_Z.F
+Info:      logic  0.18  4.88 Source match_ready_LUT4_Z.F
+Info:      setup  0.29  7.09 Source builder.t_token_TRELLIS_FF_Q_211.LSR
+Info: 2.25 ns logic, 4.84 ns routing
+```
+
+A registered `p_last` needs the layer-3 copies of the next layer-1 copy one cycle earlier, which means either the full pair matrix again or a second token stage. We have not tried either.
+
+## Not checked
+
+* Only the unit was timed. Its inputs and outputs are not constrained out of context, so the path from the engine's token register into `in_rows` (about four LUT levels) is not covered.
+* The `ifndef SYNTHESIS` port assertions in `seed_unit` are checked in simulation only.
