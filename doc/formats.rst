@@ -53,7 +53,7 @@ The interval of z0 bin k on layer L is widened by a host-loaded margin ``M_L`` (
     hi(L, k) = max(zp(L, k), zp(L, k+1)) + M_L
     rlo(L, k) = (lo + 1920) >>> 4,   rhi(L, k) = (hi + 1920) >>> 4
 
-The band base row is ``base_L = min over k of rlo(L, k)``, a signed 9-bit value. Copy ``i`` of layer L (0 to ``NROW_L - 1``) is read at absolute row ``base_L + i``, and a row outside 0 to 239 reads as all zeros. The row set of bin k is the mask of copies ``i`` with ``rlo <= base_L + i <= rhi``. A row above the last copy is lost. The hit then counts once as a band clip, which the table generator makes impossible for any table that it accepts.
+The band base row is ``base_L = min over k of rlo(L, k)``, a signed 9-bit value. Copy ``i`` of layer L (0 to ``NROW_L - 1``) is read at absolute row ``base_L + i``, and a row outside 0 to 239 reads as all zeros. The row set of bin k is the mask of copies ``i`` with ``rlo <= base_L + i <= rhi``. A row above the last copy is lost. The layer-2 hit then counts once as a band clip, however many rows it lost, and the table generator makes this impossible for any table that it accepts.
 
 Copies: ``NROW1 = 8`` and ``NROW3 = 10`` for ten z0 bins, and 9 and 11 for eleven.
 
@@ -68,6 +68,8 @@ Each copy holds 240 rows of 8 chunks of 16 bits. Chunk ``c`` of row ``r`` holds 
 * After a core reset every word is zeroed with tag 0 before the first event is accepted, and the first event after the clear uses epoch 1.
 
 At most 256 hits per layer per sector are written per event. Later hits are dropped and counted, which bounds the scrub log.
+
+A layer-1 or layer-3 hit goes through these checks in order, and the first that fails decides its counter: a layer field that differs from its lane (format error), an absent module, a local bin outside the sector window (not counted, because the hit belongs to other sectors), a row outside 0 to 239 (z-range error), and the 256-hit limit. Only then is it written and listed.
 
 Windows
 -------
@@ -111,7 +113,7 @@ Order and budget
 
 Layer-2 hits are searched in hit list order, which is the merge order below. Up to 112 layer-2 hits per sector are listed and the rest are dropped and counted. Matches of one hit are taken in ascending road index, and seeds in the order above.
 
-The search is limited by a work budget of ``B = 176`` units, counted as follows. A layer-2 hit with no match costs one unit. A match costs one unit, or one per seed when it gives more than one. When the next unit would exceed the budget, the search stops. Whatever is left is not searched, the record is flagged as truncated, and the layer-2 hits that were not finished are counted. A record holds at most 64 seeds. Seeds beyond that are counted and not sent, but they still spend budget. The RTL must never be slower than this count, so its seeds do not depend on its pipeline.
+The search is limited by a work budget of ``B = 176`` units, counted as follows. A layer-2 hit with no match costs one unit. A match costs one unit, or one per seed when it gives more than one. When the next unit would exceed the budget, the search stops, which can cut a match part-way through its seeds. The layer-2 hit being worked on then counts as not searched. Whatever is left is not searched, the record is flagged as truncated, and the layer-2 hits that were not finished are counted. A record holds at most 64 seeds. Seeds beyond that are counted and not sent, but they still spend budget. The RTL must never be slower than this count, so its seeds do not depend on its pipeline.
 
 Merge order
 -----------
@@ -131,7 +133,7 @@ Input frame:
 Block      Words
 =========  ======================================================================
 header     ``0xB0C1A5E5``; event number (23:0) with link number (7:4) and flags (3:0) below it, as ``{event[23:0], link[3:0], flags[3:0]}``; ``{hit_count[15:0], 16'h0000}``
-hits       ``ceil(hit_count / 3)`` blocks of three hit words, padded with zero words
+hits       ``ceil(hit_count / 3)`` blocks of three hit words, padded with zero words. A frame holds at most 264 hits, so that it ends within the 720-cycle allowance.
 trailer    ``0xE0F0A5E5``; ``{hit_count[15:0], 16'h0000}``; CRC
 =========  ======================================================================
 
