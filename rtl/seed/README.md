@@ -1,0 +1,58 @@
+# Seed unit
+
+The seed unit is the back end of one sector engine. It keeps the hit lists of the layer-1 and layer-3 rows while the binner works, turns the road finder's match tokens into seeds under the work budget, and sends the sector's output record at the fixed latency. The data formats, the budget rule and the record layout are those of the data formats note. This note covers what the unit adds to them.
+
+## Ports
+
+| Port | Direction | Meaning |
+|---|---|---|
+| `ev` | in | event slot state from the flywheel |
+| `list_valid1`, `list_hit1` | in | accepted layer-1 hits in arrival order, at most one per cycle |
+| `list_valid3`, `list_hit3` | in | the same for layer 3 |
+| `match_valid`, `match`, `match_ready` | in, in, out | match tokens, in search order |
+| `search_done` | in | one pulse after the event's last token |
+| `l2_overflow` | in | layer-2 hits beyond 112, stable from `SEARCH_START` |
+| `sector_lost` | in | valid from `SEARCH_START` to the record start |
+| `symbol` | out | record symbols, `IDLE_SYMBOL` between records |
+
+## Memories
+
+The unit uses six EBRs and no other block RAM.
+
+| Memory | Size | Words | Contents |
+|---|---|---|---|
+| lane RAM, per layer | 512 x 36 | 0 to 239 | four lanes of 9 bits per row, each {0, valid, local bin} |
+| | | 256 to 319 | seed store: layer-2 word (layer 1), road bits 7:0 (layer 3) |
+| word RAM, per layer | 1024 x 36 | row*4 + lane | listed hit word |
+| | | 960 to 1023 | seed store: {z0 bin, layer-1 word} and {road bits 11:8, layer-3 word} |
+| row state, per layer | 256 x 6 LUT RAM | row | {stamp, count} |
+
+A row is empty in this event when its stamp differs from the event's stamp. The stamp steps at every slot start, so the lists clear in one cycle. Every cycle without a list hit rewrites one row whose stamp is old, so all 256 rows are refreshed within an event and a 3-bit stamp cannot come round. When a hit is listed in lane n, lanes n+1 to 3 are written empty in the same write. A row that was written in this event therefore never shows lanes of an older event. The builder only reads rows whose pattern-store bit is set, and those rows were all written in this event.
+
+## Seed building
+
+Tokens are taken into a token stage, and a pair generator issues one (layer-1 copy, layer-3 copy) pair per cycle in the order of the data formats note. Each pair reads both lane words, compares the four lanes with the pair's bins and goes into a queue of eight. The emit stage takes one unit of the budget per cycle: a seed, a token without a match, or a match that gave no seed. A pair without a seed can only come from a full row, and it takes one cycle without a unit.
+
+The budget stop and the 64-seed limit follow the data formats note. After the stop, tokens are no longer searched. The unit keeps `match_ready` high and counts the layer-2 hits that are left from the `last` bits of the tokens that still come.
+
+Seed words are read from the word RAMs and written to the seed store two cycles after their seed leaves the emit stage.
+
+## Record
+
+The record builder starts two cycles before `LATENCY` and its first symbol is on `symbol` at `ev.cycle == LATENCY`. It reads the store one seed ahead. The CRC starts with the low four bits of the third header symbol and ends with the high four bits of the sixth trailer symbol, because the words after the header sync word do not start on a symbol boundary.
+
+| Case | Flags | Seeds and counters |
+|---|---|---|
+| searched event | truncated, replay, resync | as built |
+| `ev.no_mark` | empty, missing mark, replay, resync | none, counters zero |
+| `sector_lost` | empty, link lost, replay, resync | none, counters zero |
+
+## Rules for the engine
+
+* All list hits of an event must arrive before its first match token, because the seed store shares the RAM write ports with the lists.
+* All tokens of an event must arrive before the next slot starts. The unit drops the rest of the search at the record start and clears its state at `ev.start`.
+* No list hit or token may come in the 256 cycles after a core reset, while the row states are swept.
+
+## Known gap
+
+After a budget stop the number of layer-2 hits left is counted from the tokens that still arrive, at most one per cycle. When the stop leaves more hits than there are cycles before the record start, `l2_unsearched` in the record is too small. The testbench case `budget_inside_hit`, which stops with 54 layer-2 hits left, shows it. An input with the number of listed layer-2 hits, stable from `SEARCH_START`, would let the unit compute the count at the stop.

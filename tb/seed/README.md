@@ -1,0 +1,34 @@
+# Seed unit testbench
+
+The testbench drives one `seed_unit` with list hits and match tokens and compares every record symbol with the record that the model builds for the same event. The stimulus comes from the model as well. `seed_cases.py` runs the sector model twice per event: once with the work budget, for the expected record, and once without it, for the tokens of every layer-2 hit, because the road finder sends them all. The list hits are the hits that the model puts into its row lists, in the same order.
+
+```
+make tb-seed
+```
+
+## Cases
+
+| Case | What it shows |
+|---|---|
+| `single_track` | one seed from the nominal track |
+| `decoy_row_118`, `decoy_row_125` | a layer-1 hit in the same bin in another band row gives no seed |
+| `two_in_one_row` | two listed hits in one row give two seeds in list order |
+| `seeds_over` | the 65th seed is counted and not sent |
+| `budget_two_seeds` | the budget stops between layer-2 hits, 24 hits left |
+| `budget_inside_hit` | the budget stops inside a layer-2 hit, 54 hits left |
+| `no_match_units` | 112 tokens without a match cost one unit each |
+| `fifth_in_row` | the fifth hit of a row sets its bit, is not listed and is counted |
+| `first_four_listed` | the first four hits of a row stay listed |
+| `many_roads` | several roads of one layer-2 hit, in road order |
+| `link_lost`, `no_mark` | flagged empty records |
+| `replay_resync` | replay and resync flags are passed on |
+| `empty_event` | a searched event without hits |
+| `random_*` | ten tracks and 10 to 102 random hits per layer, default geometry |
+
+The generator stops with an error when a case does not show what its name says, for example when `seeds_over` has no extra seed.
+
+Each event takes one 960-cycle slot. List hits come before `INPUT_DEADLINE` with random gaps, and tokens start four cycles after `SEARCH_START` with at most 48 gap cycles, the road finder's stall limit. The target runs the vectors three times: with 30% gaps, without gaps, and with a core reset in the middle of a 64-seed record. It then flips one expected symbol and requires the testbench to fail on that event.
+
+## Results
+
+On the run of `make tb-seed` of 2026-12-20, 22 of 23 records match in all three runs. `budget_inside_hit` fails with four wrong symbols (the `l2_unsearched` byte and the CRC) and the assertion that the search was not finished at the record start. This is the known gap described with the seed unit. The latest finish among the other events is cycle 951 for `budget_two_seeds`, three cycles before the record starts. The full-occupancy random event finishes at cycle 918 with gaps and 881 without.
