@@ -282,25 +282,25 @@ module seed_builder (
   // flight through F, R and C included, so the queue can never overflow.
   (* ram_style = "distributed" *)
   entry_t      queue [QUEUE_DEPTH];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
+  logic [3:0]  queue_write;   // one bit more than the index, so a full queue is not empty
+  logic [3:0]  queue_read;
   entry_t      head;
   logic        pop;
 
-  assign head = queue[queue_read];
+  assign head = queue[queue_read[2:0]];
 
   always_ff @(posedge clk) begin
     if (c_valid)
-      queue[queue_write] <= c_entry;
+      queue[queue_write[2:0]] <= c_entry;
     if (rst || event_start) begin
       queue_write <= '0;
       queue_read  <= '0;
       pending     <= '0;
     end else begin
       if (c_valid)
-        queue_write <= queue_write + 3'd1;
+        queue_write <= queue_write + 4'd1;
       if (pop)
-        queue_read <= queue_read + 3'd1;
+        queue_read <= queue_read + 4'd1;
       pending <= pending + 4'(issue) - 4'(pop);
     end
   end
@@ -491,5 +491,12 @@ module seed_builder (
   assign l2_unsearched = 8'(dropped_queued) + 8'(dropped_at_port);
   assign finished   = done_seen && !match_valid && !t_valid && !p_valid && pending == '0
                       && !e_valid && !s_valid && !q_valid && !w_valid;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (4'(queue_write - queue_read) <= 4'(QUEUE_DEPTH) && pending <= 4'(QUEUE_DEPTH))
+        else $error("seed_builder: item queue overflow");
+`endif
 
 endmodule

@@ -19,6 +19,7 @@ make tb-seed
 | `no_match_units` | 112 tokens without a match cost one unit each |
 | `fifth_in_row` | the fifth hit of a row sets its bit, is not listed and is counted |
 | `first_four_listed` | the first four hits of a row stay listed |
+| `sixteen_per_pair` | 16 seeds per pair keep the emit stage busy while the item queue fills, 176 units without a stop |
 | `many_roads` | several roads of one layer-2 hit, in road order |
 | `link_lost`, `no_mark` | flagged empty records |
 | `replay_resync` | replay and resync flags are passed on |
@@ -31,4 +32,6 @@ Each event takes one 960-cycle slot. List hits come before `INPUT_DEADLINE` with
 
 ## Results
 
-On the run of `make tb-seed` of 2026-12-20, 22 of 23 records match in all three runs. `budget_inside_hit` fails with four wrong symbols (the `l2_unsearched` byte and the CRC) and the assertion that the search was not finished at the record start. This is the known gap described with the seed unit. The latest finish among the other events is cycle 951 for `budget_two_seeds`, three cycles before the record starts. The full-occupancy random event finishes at cycle 918 with gaps and 881 without.
+On the run of `make tb-seed` of 2026-12-20, 23 of 24 records match in the runs with and without gaps, and 21 of 22 in the run with the reset, which cuts one record and loses one event. `budget_inside_hit` fails with four wrong symbols (the `l2_unsearched` byte and the CRC) and the assertion that the search was not finished at the record start. This is the known gap described with the seed unit. The latest finish among the other events is cycle 951 for `budget_two_seeds`, three cycles before the record starts. The full-occupancy random event finishes at cycle 916 with gaps and 881 without.
+
+The case `sixteen_per_pair` was added when we found that the item queue read as empty when it was full. Before the fix the builder stopped in that case and 489 symbols of its record were wrong.
