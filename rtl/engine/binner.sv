@@ -12,17 +12,16 @@ module binner #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // STORE
-  output logic                  clear,
-  output logic [8:0]            clear_addr,
+  output logic                  a_en,           // read copy 0, or clear every copy
+  output logic                  a_we,
+  output logic [9:0]            a_addr,
+  input  logic [17:0]           a_even,
+  input  logic [17:0]           a_odd,
+  output logic                  b_even,         // write every copy
+  output logic                  b_odd,
+  output logic [9:0]            b_addr,
+  output logic [17:0]           b_data,
   output logic                  clear_done,
-  output logic                  rmw_read,
-  output logic [9:0]            rmw_read_addr,
-  input  logic [17:0]           rmw_even,
-  input  logic [17:0]           rmw_odd,
-  output logic                  rmw_write_even,
-  output logic                  rmw_write_odd,
-  output logic [9:0]            rmw_write_addr,
-  output logic [17:0]           rmw_write_data,
   output logic                  busy,           // an operation is in the pipeline
 
   // ROW LISTS
@@ -57,6 +56,7 @@ module binner #(
   } write_t;
 
   // RESET CLEAR
+  logic       clear;
   logic [8:0] clear_count;
 
   always_ff @(posedge clk)
@@ -72,7 +72,6 @@ module binner #(
       end
     end
 
-  assign clear_addr = clear_count;
 
   // HIT ACCEPTANCE
   logic signed [9:0] local_bin;
@@ -188,8 +187,6 @@ module binner #(
       end
     end
 
-  assign rmw_read      = s0.valid;
-  assign rmw_read_addr = s0.addr;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -198,7 +195,7 @@ module binner #(
     end else begin
       s1      <= s0;
       s2      <= s1;
-      s2_word <= s1.odd ? rmw_odd : rmw_even;
+      s2_word <= s1.odd ? a_odd : a_even;
     end
 
   // MERGE WITH BYPASS
@@ -241,10 +238,15 @@ module binner #(
       written2 <= written1;
     end
 
-  assign rmw_write_even = s3.valid && !s3.odd;
-  assign rmw_write_odd  = s3.valid && s3.odd;
-  assign rmw_write_addr = s3.addr;
-  assign rmw_write_data = s3.data;
+  // STORE PORTS
+  // The clear writes words n and n + 480 of every copy through both ports.
+  assign a_en   = clear || s0.valid;
+  assign a_we   = clear;
+  assign a_addr = clear ? {1'b0, clear_count} : s0.addr;
+  assign b_even = clear || (s3.valid && !s3.odd);
+  assign b_odd  = clear || (s3.valid && s3.odd);
+  assign b_addr = clear ? {1'b0, clear_count} + 10'd480 : s3.addr;
+  assign b_data = clear ? 18'h0 : s3.data;
 
   assign busy = s0.valid || s1.valid || s2.valid || s3.valid;
 

@@ -48,6 +48,10 @@ module road_finder #(
   localparam int NPART = (NG + 3) / 4;
   localparam int ISSUE_CYCLE = INPUT_DEADLINE + 1;
 
+  // Forced stop: the record start, but early enough that the last tokens and
+  // the closing token leave before the next slot begins
+  localparam int STOP_CYCLE = LATENCY < EVENT_CYCLES - 16 ? LATENCY : EVENT_CYCLES - 16;
+
   // ROAD BOX, PADDED TO WHOLE GROUPS
   typedef logic [5:0] bit_index_t;
 
@@ -70,6 +74,7 @@ module road_finder #(
   logic [7:0]  hit_total, finished, token_count;
   logic        vec_valid, cur_valid, cur_last;
   logic        x_busy;
+  logic        x5_valid, spare_valid;
 
   // FRONT-END PAYLOAD
   typedef struct packed {
@@ -211,6 +216,24 @@ module road_finder #(
                      : {port[3], port[1], port[2], port[0]};
   endfunction
 
+  // The block RAM output is slow (over 4 ns), so it is registered before any logic.
+  side_t            k_side;
+  logic [NROW1-1:0] k_row_ok1;
+  logic [NROW3-1:0] k_row_ok3;
+  logic [17:0]      k_data1 [NROW1][4];
+  logic [17:0]      k_data3 [NROW3][4];
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      k_side.payload.valid <= 1'b0;
+    end else if (adv) begin
+      k_side    <= a_side;
+      k_row_ok1 <= a_row_ok1;
+      k_row_ok3 <= a_row_ok3;
+      k_data1   <= read_data1;
+      k_data3   <= read_data3;
+    end
+
   side_t       b_side;
   logic [63:0] b_raw1 [NROW1];
   logic [63:0] b_raw3 [NROW3];
@@ -219,9 +242,9 @@ module road_finder #(
     if (rst || stop) begin
       b_side.payload.valid <= 1'b0;
     end else if (adv) begin
-      b_side <= a_side;
-      for (int i = 0; i < NROW1; i++) b_raw1[i] <= chunks(read_data1[i], a_row_ok1[i], a_side.window1.port_ok, a_side.window1.odd_first, ev.epoch);
-      for (int i = 0; i < NROW3; i++) b_raw3[i] <= chunks(read_data3[i], a_row_ok3[i], a_side.window3.port_ok, a_side.window3.odd_first, ev.epoch);
+      b_side <= k_side;
+      for (int i = 0; i < NROW1; i++) b_raw1[i] <= chunks(k_data1[i], k_row_ok1[i], k_side.window1.port_ok, k_side.window1.odd_first, ev.epoch);
+      for (int i = 0; i < NROW3; i++) b_raw3[i] <= chunks(k_data3[i], k_row_ok3[i], k_side.window3.port_ok, k_side.window3.odd_first, ev.epoch);
     end
 
   // RESIDUAL SHIFT
@@ -425,9 +448,34 @@ module road_finder #(
     end
   end
 
+  // FRONT-END ADVANCE
+  // adv enables every front-end register and block RAM read, so it comes
+  // straight from a register, computed a cycle ahead from the next states.
+  // It ignores the stop, which flushes the front end anyway.
+  logic adv_q, adv_next, spare_valid_next, vec_valid_next, cur_valid_next, cur_last_next;
+
   assign emit = go && cur_valid && !stop;
-  assign load = vec_valid && (!cur_valid || (emit && cur_last));
-  assign adv  = !vec_valid || load;
+  assign load = vec_valid && adv;
+  assign adv  = adv_q;
+
+  always_comb begin
+    vec_valid_next   = rst || stop ? 1'b0 : adv ? h_payload.valid : vec_valid;
+    cur_valid_next   = rst || stop ? 1'b0 : load ? 1'b1 : emit && cur_last ? 1'b0 : cur_valid;
+    cur_last_next    = load ? vec_count <= 1 : emit ? cur_count == 9'd2 : cur_last;
+    spare_valid_next = rst ? 1'b0
+                     : go && x5_valid && match_valid && !match_ready ? 1'b1
+                     : match_valid && match_ready ? 1'b0 : spare_valid;
+    adv_next         = !vec_valid_next || !cur_valid_next || (!spare_valid_next && cur_last_next);
+  end
+
+  always_ff @(posedge clk) adv_q <= rst || adv_next;
+
+`ifndef SYNTHESIS
+  // The registered advance must equal the one computed from the current state.
+  always_ff @(posedge clk)
+    if (!rst && !stop && adv != (!vec_valid || !cur_valid || (go && cur_last)))
+      $error("road finder advance out of step");
+`endif
 
   always_ff @(posedge clk)
     if (rst || stop) begin
@@ -463,11 +511,8 @@ module road_finder #(
 
   token_t      x1, x2, x3, x4;
   logic [6:0]  x1_left, x2_left, x3_left, x4_left;   // hits a closing token stands for
-  logic        x5_valid;
   logic [NG-1:0] x1_pick;
   logic [3:0]  x1_code [NG];
-  bit_index_t  x1_a [NG];
-  bit_index_t  x1_b [NG];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -482,19 +527,10 @@ module road_finder #(
       x1_pick    <= group_pick;
       for (int g = 0; g < NG; g++) begin
         logic [3:0] code;
-        bit_index_t a, b;
         code = '0;
-        a    = '0;
-        b    = '0;
         for (int j = 0; j < GROUP; j++)
-          if (lowest[g][j]) begin
-            code = code | 4'(j);
-            a    = a | road_a(g * GROUP + j);
-            b    = b | road_b(g * GROUP + j);
-          end
+          if (lowest[g][j]) code = code | 4'(j);
         x1_code[g] <= code;
-        x1_a[g]    <= a;
-        x1_b[g]    <= b;
       end
     end
 
@@ -513,8 +549,8 @@ module road_finder #(
       for (int g = 0; g < NG; g++)
         if (x1_pick[g]) begin
           road = road | 12'(g * GROUP) | 12'(x1_code[g]);
-          a    = a | x1_a[g];
-          b    = b | x1_b[g];
+          a    = a | road_a(g * GROUP + int'(x1_code[g]));
+          b    = b | road_b(g * GROUP + int'(x1_code[g]));
         end
       x2      <= x1;
       x2_left <= x1_left;
@@ -603,7 +639,6 @@ module road_finder #(
     end
 
   // OUTPUT SKID
-  logic   spare_valid;
   match_t spare;
 
   assign go = !spare_valid;
@@ -634,8 +669,8 @@ module road_finder #(
   // the budget is spent after WORK_BUDGET tokens. The search then stops with
   // one closing token for the layer-2 hits not yet finished: no match, last
   // set, the first of them in l2_index and their number in road. The same
-  // stop is forced at the record start, so the search never runs into the
-  // next slot.
+  // stop is forced at STOP_CYCLE, so the search never runs into the next
+  // slot.
   // The layer-2 list is complete one cycle after the input deadline, so the
   // projection starts there; the store reads begin only after the binner
   // pipelines have drained at SEARCH_START.
@@ -678,7 +713,7 @@ module road_finder #(
             stop        <= 1'b0;
           end
         RUN: begin
-          if (!stop && (ev.start || ev.cycle >= 11'(LATENCY)
+          if (!stop && (ev.start || ev.cycle >= 11'(STOP_CYCLE)
                         || (emit && token_count == 8'(WORK_BUDGET - 1)))) begin
             stop    <= 1'b1;
             issuing <= 1'b0;

@@ -19,28 +19,26 @@ module search_core #(
   input  logic [tsf_tables_pkg::NROAD-1:0]  road_enable,
 
   // LAYER-1 STORE ACCESS FROM THE BINNER
-  input  logic                              clear1,
-  input  logic [8:0]                        clear_addr1,
-  input  logic                              rmw_read1,
-  input  logic [9:0]                        rmw_read_addr1,
-  output logic [17:0]                       rmw_even1,
-  output logic [17:0]                       rmw_odd1,
-  input  logic                              rmw_write_even1,
-  input  logic                              rmw_write_odd1,
-  input  logic [9:0]                        rmw_write_addr1,
-  input  logic [17:0]                       rmw_write_data1,
+  input  logic                              a_en1,
+  input  logic                              a_we1,
+  input  logic [9:0]                        a_addr1,
+  output logic [17:0]                       a_even1,
+  output logic [17:0]                       a_odd1,
+  input  logic                              b_even1,
+  input  logic                              b_odd1,
+  input  logic [9:0]                        b_addr1,
+  input  logic [17:0]                       b_data1,
 
   // LAYER-3 STORE ACCESS FROM THE BINNER
-  input  logic                              clear3,
-  input  logic [8:0]                        clear_addr3,
-  input  logic                              rmw_read3,
-  input  logic [9:0]                        rmw_read_addr3,
-  output logic [17:0]                       rmw_even3,
-  output logic [17:0]                       rmw_odd3,
-  input  logic                              rmw_write_even3,
-  input  logic                              rmw_write_odd3,
-  input  logic [9:0]                        rmw_write_addr3,
-  input  logic [17:0]                       rmw_write_data3,
+  input  logic                              a_en3,
+  input  logic                              a_we3,
+  input  logic [9:0]                        a_addr3,
+  output logic [17:0]                       a_even3,
+  output logic [17:0]                       a_odd3,
+  input  logic                              b_even3,
+  input  logic                              b_odd3,
+  input  logic [9:0]                        b_addr3,
+  input  logic [17:0]                       b_data3,
 
   // SEARCH RESULTS
   output logic                              searching,
@@ -66,21 +64,15 @@ module search_core #(
   pattern_store #(.NCOPY(NROW1)) u_store1 (
     .clk, .search(searching),
     .read_en(read_en1), .read_addr(read_addr1), .read_data(read_data1),
-    .rmw_read(rmw_read1), .rmw_read_addr(rmw_read_addr1),
-    .rmw_even(rmw_even1), .rmw_odd(rmw_odd1),
-    .rmw_write_even(rmw_write_even1), .rmw_write_odd(rmw_write_odd1),
-    .rmw_write_addr(rmw_write_addr1), .rmw_write_data(rmw_write_data1),
-    .clear(clear1), .clear_addr(clear_addr1)
+    .a_en(a_en1), .a_we(a_we1), .a_addr(a_addr1), .a_even(a_even1), .a_odd(a_odd1),
+    .b_even(b_even1), .b_odd(b_odd1), .b_addr(b_addr1), .b_data(b_data1)
   );
 
   pattern_store #(.NCOPY(NROW3)) u_store3 (
     .clk, .search(searching),
     .read_en(read_en3), .read_addr(read_addr3), .read_data(read_data3),
-    .rmw_read(rmw_read3), .rmw_read_addr(rmw_read_addr3),
-    .rmw_even(rmw_even3), .rmw_odd(rmw_odd3),
-    .rmw_write_even(rmw_write_even3), .rmw_write_odd(rmw_write_odd3),
-    .rmw_write_addr(rmw_write_addr3), .rmw_write_data(rmw_write_data3),
-    .clear(clear3), .clear_addr(clear_addr3)
+    .a_en(a_en3), .a_we(a_we3), .a_addr(a_addr3), .a_even(a_even3), .a_odd(a_odd3),
+    .b_even(b_even3), .b_odd(b_odd3), .b_addr(b_addr3), .b_data(b_data3)
   );
 
   // LAYER-2 LIST

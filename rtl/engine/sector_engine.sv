@@ -18,17 +18,21 @@ module sector_engine #(parameter int SECTOR = 0) (
   localparam int NROAD = tsf_tables_pkg::NROAD;
 
   // TABLE REGISTERS
+  // The tables start from the generated defaults at configuration and keep
+  // the host's values through a core reset.
   logic [7:0]       half_width1, half_width3, margin1, margin3;
   logic [NROAD-1:0] road_enable;
 
+  initial begin
+    half_width1 = tsf_tables_pkg::W1;
+    half_width3 = tsf_tables_pkg::W3;
+    margin1     = tsf_tables_pkg::M1;
+    margin3     = tsf_tables_pkg::M3;
+    road_enable = tsf_tables_pkg::ROAD_ENABLE;
+  end
+
   always_ff @(posedge clk)
-    if (rst) begin
-      half_width1 <= tsf_tables_pkg::W1;
-      half_width3 <= tsf_tables_pkg::W3;
-      margin1     <= tsf_tables_pkg::M1;
-      margin3     <= tsf_tables_pkg::M3;
-      road_enable <= tsf_tables_pkg::ROAD_ENABLE;
-    end else if (tbl_we) begin
+    if (tbl_we) begin
       case (tbl_addr)
         16'h1100: half_width1 <= tbl_data[7:0];
         16'h1101: half_width3 <= tbl_data[7:0];
@@ -56,10 +60,9 @@ module sector_engine #(parameter int SECTOR = 0) (
   logic               list_valid1, list_valid3;
   list_hit_t          list_hit1, list_hit3;
 
-  logic               clear1, rmw_read1, rmw_write_even1, rmw_write_odd1, busy1;
-  logic [8:0]         clear_addr1;
-  logic [9:0]         rmw_read_addr1, rmw_write_addr1;
-  logic [17:0]        rmw_even1, rmw_odd1, rmw_write_data1;
+  logic               a_en1, a_we1, b_even1, b_odd1, busy1;
+  logic [9:0]         a_addr1, b_addr1;
+  logic [17:0]        a_even1, a_odd1, b_data1;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]         late1, overflow1;       // no status register takes these yet
   logic               scrub_overrun1;
@@ -68,20 +71,16 @@ module sector_engine #(parameter int SECTOR = 0) (
   binner #(.SECTOR(SECTOR)) u_binner1 (
     .clk, .rst, .ev, .armed,
     .hit_valid(lane_valid[0]), .hit(lane_hit[0]),
-    .clear(clear1), .clear_addr(clear_addr1), .clear_done(clear_done1),
-    .rmw_read(rmw_read1), .rmw_read_addr(rmw_read_addr1),
-    .rmw_even(rmw_even1), .rmw_odd(rmw_odd1),
-    .rmw_write_even(rmw_write_even1), .rmw_write_odd(rmw_write_odd1),
-    .rmw_write_addr(rmw_write_addr1), .rmw_write_data(rmw_write_data1),
-    .busy(busy1),
+    .a_en(a_en1), .a_we(a_we1), .a_addr(a_addr1), .a_even(a_even1), .a_odd(a_odd1),
+    .b_even(b_even1), .b_odd(b_odd1), .b_addr(b_addr1), .b_data(b_data1),
+    .clear_done(clear_done1), .busy(busy1),
     .list_valid(list_valid1), .list_hit(list_hit1),
     .late_count(late1), .overflow_count(overflow1), .scrub_overrun(scrub_overrun1)
   );
 
-  logic               clear3, rmw_read3, rmw_write_even3, rmw_write_odd3, busy3;
-  logic [8:0]         clear_addr3;
-  logic [9:0]         rmw_read_addr3, rmw_write_addr3;
-  logic [17:0]        rmw_even3, rmw_odd3, rmw_write_data3;
+  logic               a_en3, a_we3, b_even3, b_odd3, busy3;
+  logic [9:0]         a_addr3, b_addr3;
+  logic [17:0]        a_even3, a_odd3, b_data3;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]         late3, overflow3;
   logic               scrub_overrun3;
@@ -90,12 +89,9 @@ module sector_engine #(parameter int SECTOR = 0) (
   binner #(.SECTOR(SECTOR)) u_binner3 (
     .clk, .rst, .ev, .armed,
     .hit_valid(lane_valid[2]), .hit(lane_hit[2]),
-    .clear(clear3), .clear_addr(clear_addr3), .clear_done(clear_done3),
-    .rmw_read(rmw_read3), .rmw_read_addr(rmw_read_addr3),
-    .rmw_even(rmw_even3), .rmw_odd(rmw_odd3),
-    .rmw_write_even(rmw_write_even3), .rmw_write_odd(rmw_write_odd3),
-    .rmw_write_addr(rmw_write_addr3), .rmw_write_data(rmw_write_data3),
-    .busy(busy3),
+    .a_en(a_en3), .a_we(a_we3), .a_addr(a_addr3), .a_even(a_even3), .a_odd(a_odd3),
+    .b_even(b_even3), .b_odd(b_odd3), .b_addr(b_addr3), .b_data(b_data3),
+    .clear_done(clear_done3), .busy(busy3),
     .list_valid(list_valid3), .list_hit(list_hit3),
     .late_count(late3), .overflow_count(overflow3), .scrub_overrun(scrub_overrun3)
   );
@@ -112,10 +108,8 @@ module sector_engine #(parameter int SECTOR = 0) (
     .clk, .rst, .ev, .armed,
     .l2_valid(lane_valid[1]), .l2_hit(lane_hit[1]),
     .half_width1, .half_width3, .margin1, .margin3, .road_enable,
-    .clear1, .clear_addr1, .rmw_read1, .rmw_read_addr1, .rmw_even1, .rmw_odd1,
-    .rmw_write_even1, .rmw_write_odd1, .rmw_write_addr1, .rmw_write_data1,
-    .clear3, .clear_addr3, .rmw_read3, .rmw_read_addr3, .rmw_even3, .rmw_odd3,
-    .rmw_write_even3, .rmw_write_odd3, .rmw_write_addr3, .rmw_write_data3,
+    .a_en1, .a_we1, .a_addr1, .a_even1, .a_odd1, .b_even1, .b_odd1, .b_addr1, .b_data1,
+    .a_en3, .a_we3, .a_addr3, .a_even3, .a_odd3, .b_even3, .b_odd3, .b_addr3, .b_data3,
     .searching, .match_valid, .match, .match_ready, .search_done,
     .l2_overflow, .l2_late, .clip_count
   );

@@ -21,10 +21,9 @@ module tb_store;
   lane_hit_t     hit;
 
   // DUT
-  logic               clear, clear_done, rmw_read, rmw_write_even, rmw_write_odd, busy;
-  logic [8:0]         clear_addr;
-  logic [9:0]         rmw_read_addr, rmw_write_addr;
-  logic [17:0]        rmw_even, rmw_odd, rmw_write_data;
+  logic               a_en, a_we, b_even, b_odd, clear_done, busy;
+  logic [9:0]         a_addr, b_addr;
+  logic [17:0]        a_even, a_odd, b_data;
   logic               list_valid;
   list_hit_t          list_hit;
   logic [7:0]         late_count, overflow_count;
@@ -36,17 +35,14 @@ module tb_store;
 
   binner #(.SECTOR(SECTOR)) u_binner (
     .clk, .rst, .ev, .armed, .hit_valid, .hit,
-    .clear, .clear_addr, .clear_done,
-    .rmw_read, .rmw_read_addr, .rmw_even, .rmw_odd,
-    .rmw_write_even, .rmw_write_odd, .rmw_write_addr, .rmw_write_data, .busy,
+    .a_en, .a_we, .a_addr, .a_even, .a_odd, .b_even, .b_odd, .b_addr, .b_data,
+    .clear_done, .busy,
     .list_valid, .list_hit, .late_count, .overflow_count, .scrub_overrun
   );
 
   pattern_store #(.NCOPY(NROW1)) u_store (
     .clk, .search, .read_en, .read_addr, .read_data,
-    .rmw_read, .rmw_read_addr, .rmw_even, .rmw_odd,
-    .rmw_write_even, .rmw_write_odd, .rmw_write_addr, .rmw_write_data,
-    .clear, .clear_addr
+    .a_en, .a_we, .a_addr, .a_even, .a_odd, .b_even, .b_odd, .b_addr, .b_data
   );
 
   assign ready = clear_done;
@@ -66,13 +62,13 @@ module tb_store;
   // carries the current epoch must keep its tag and every bit it holds.
   for (genvar p = 0; p < 2; p++) begin : g_watch
     always_ff @(posedge clk)
-      if (!rst && !clear && !search && (p == 0 ? rmw_write_even : rmw_write_odd)) begin
+      if (!rst && !a_we && !search && (p == 0 ? b_even : b_odd)) begin
         logic [17:0] previous;
-        previous = u_store.g_copy[0].g_half[p].u_ebr.mem[rmw_write_addr];
+        previous = u_store.g_copy[0].g_half[p].u_ebr.mem[b_addr];
         if (previous[17:16] == ev.epoch
-            && (rmw_write_data[17:16] != ev.epoch || (rmw_write_data[15:0] & previous[15:0]) != previous[15:0])) begin
+            && (b_data[17:16] != ev.epoch || (b_data[15:0] & previous[15:0]) != previous[15:0])) begin
           $error("word %0d.%0d of epoch %0d zeroed or lost bits: %05h -> %05h",
-                 rmw_write_addr, p, ev.epoch, previous, rmw_write_data);
+                 b_addr, p, ev.epoch, previous, b_data);
           errors++;
         end
       end
