@@ -1,6 +1,6 @@
 # Seed unit out of context, 2026-12-20
 
-One `seed_unit` (sector 0) was synthesized alone and placed and routed with a 160 MHz constraint, one third above the 120 MHz core clock. The unit does not meet 160 MHz. It meets 120 MHz on all three placer seeds that were run, with 17% to 27% margin.
+One `seed_unit` (sector 0) was synthesized alone and placed and routed with a 160 MHz constraint, one third above the 120 MHz core clock. The unit does not meet 160 MHz. It meets 120 MHz on all three placer seeds that were run, with 21% to 23% margin.
 
 ```
 make ooc-seed
@@ -12,17 +12,17 @@ nextpnr-ecp5 0.11.1 --out-of-context --85k --package CABGA554 --speed 8 --freq 1
 
 | Placer seed | Max frequency | Target |
 |---|---|---|
-| 1 | 151.88 MHz | 160 MHz, failed |
-| 2 | 149.75 MHz | 160 MHz, failed |
-| 3 | 140.98 MHz | 160 MHz, failed |
+| 1 | 145.16 MHz | 160 MHz, failed |
+| 2 | 148.15 MHz | 160 MHz, failed |
+| 3 | 147.08 MHz | 160 MHz, failed |
 
 Seeds 2 and 3 were run by hand with the same netlist and `--seed 2` and `--seed 3`.
 
 | Resource | Used | Plan per sector |
 |---|---|---|
 | DP16KD | 6 | about 6 |
-| TRELLIS_COMB | 2,639 | 900 (seed builder and output link) |
-| TRELLIS_FF | 1,987 | |
+| TRELLIS_COMB | 2,645 | 900 (seed builder and output link) |
+| TRELLIS_FF | 1,989 | |
 | TRELLIS_RAMW | 83 | |
 
 The six EBRs are two 512 x 36 lane RAMs (four list lanes of {valid, bin} per row) and two 1024 x 36 word RAMs (the listed hit words, two EBRs each). The seed store for 64 seeds sits in their spare words, so it takes no EBR of its own. The LUTs are about three times the plan's share for this unit, which puts about 7,000 more LUTs on the four sectors than the resource table assumes.
@@ -41,18 +41,16 @@ The pair matrix that the token stage built for every match (8 x 10 copy pairs th
 | Two read registers, pipelined row state | 141.76 MHz | 3,106 |
 | Row-serial pair generator, item queue, CRC stage | 137.97 MHz | 1,868 |
 | Three-stage list writer, masked row sets | 151.88 MHz | 1,945 |
+| Queue pointers one bit wider (correctness fix) | 145.16 MHz | 1,951 |
 
 ## Remaining path
 
-Every seed now fails on the same structure: the test whether the current pair is the last of its token (`p_last`, from the remaining layer-3 copies and the next layer-1 copy) decides the load of the next token, and that enable goes to about 300 token flip-flops and back to `match_ready`.
+All three seeds fail on the same structure: the test whether the current pair is the last of its token (`p_last`, from the remaining layer-3 copies and the next layer-1 copy) decides the load of the next token, and that enable goes to about 300 token flip-flops and back through `match_ready` to the token stage.
 
 ```
-Info:   clk-to-q  0.40  0.40 Source builder.p_cols_TRELLIS_FF_Q_2.Q
-Info:      logic  0.18  3.47 Source builder.p_last_LUT4_Z.F
-Info:      logic  0.18  4.00 Source builder.p_load_LUT4_Z.F
-Info:      logic  0.18  4.88 Source match_ready_LUT4_Z.F
-Info:      setup  0.29  7.09 Source builder.t_token_TRELLIS_FF_Q_211.LSR
-Info: 2.25 ns logic, 4.84 ns routing
+Info:   clk-to-q  0.40  0.40 Source builder.p_cols_TRELLIS_FF_Q.Q
+Info:      setup  0.29  6.89 Source builder.t_token_TRELLIS_FF_Q_27.LSR
+Info: 2.08 ns logic, 4.81 ns routing
 ```
 
 A registered `p_last` needs the layer-3 copies of the next layer-1 copy one cycle earlier, which means either the full pair matrix again or a second token stage. We have not tried either.
