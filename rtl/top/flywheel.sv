@@ -1,0 +1,173 @@
+// Mark flywheel: keeps the 960-cycle event slots locked to the timing mark.
+module flywheel
+  import tsf_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core,
+
+  input  logic        ready,             // engines have cleared their stores
+  input  logic        mark,              // level from the input register of the mark pin
+  input  logic        replay_mode,       // quasi-static, taken at slot starts
+  input  logic        header_valid,      // frame header of the lowest link that is up
+  input  logic [23:0] header_event,
+
+  output event_ctrl_t ctrl,
+  output logic [15:0] out_of_slot_marks,
+  output logic [15:0] missing_marks,
+  output logic [15:0] slot_losses,
+  output logic        slot_locked
+);
+
+  localparam int LAST_CYCLE = EVENT_CYCLES - 1;
+  localparam int MAX_MISSING = 3;
+
+  typedef enum logic [1:0] {SEARCH, CANDIDATE, LOCKED} state_t;
+
+  // MARK EDGE
+  logic mark_last;
+  logic mark_edge;
+
+  always_ff @(posedge clk_core)
+    if (rst_core) mark_last <= 1'b1;
+    else          mark_last <= mark;
+
+  // A mark held high through the reset is not taken as an edge.
+  assign mark_edge = mark && !mark_last;
+
+  // SLOT TIMING
+  state_t      state;
+  logic [10:0] cycle;
+  logic [1:0]  missing;
+  logic        slot_due;
+  logic        lose_slot;
+  logic        candidate_hit;
+
+  assign slot_due      = state == LOCKED && cycle == 11'(LAST_CYCLE);
+  assign lose_slot     = slot_due && !mark_edge && missing == 2'(MAX_MISSING - 1);
+  assign candidate_hit = state == CANDIDATE && mark_edge && cycle == 11'(LAST_CYCLE);
+
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      state   <= SEARCH;
+      cycle   <= '0;
+      missing <= '0;
+    end else begin
+      case (state)
+        SEARCH:
+          if (mark_edge && ready) begin
+            state <= CANDIDATE;
+            cycle <= '0;
+          end
+
+        CANDIDATE: begin
+          if (candidate_hit) begin
+            state   <= LOCKED;
+            missing <= '0;
+          end
+          if (mark_edge)
+            cycle <= '0;
+          else if (cycle != '1)
+            cycle <= cycle + 1'b1;
+        end
+
+        LOCKED:
+          if (slot_due) begin
+            cycle <= '0;
+            if (mark_edge)
+              missing <= '0;
+            else if (lose_slot)
+              state <= SEARCH;
+            else
+              missing <= missing + 1'b1;
+          end else
+            cycle <= cycle + 1'b1;
+
+        default: state <= SEARCH;
+      endcase
+    end
+
+  // CANDIDATE EVENT NUMBER
+  // The frame of the candidate's event arrives before the locking mark, so its number plus one
+  // is known when the first slot starts and the links check that slot's frames against it.
+  logic        candidate_number_valid;
+  logic [23:0] candidate_number;
+
+  always_ff @(posedge clk_core)
+    if (rst_core)
+      candidate_number_valid <= 1'b0;
+    else if (mark_edge && (state == CANDIDATE || ready))
+      candidate_number_valid <= 1'b0;
+    else if (state == CANDIDATE && header_valid && !candidate_number_valid) begin
+      candidate_number_valid <= 1'b1;
+      candidate_number       <= header_event;
+    end
+
+  // SLOT OUTPUTS
+  // A slot starts on the cycle in which the locking mark or the slot's own mark is seen, or in
+  // the cycle where a missing mark was due.
+  logic slot_start;
+  logic first_slot;
+  logic number_taken;
+
+  assign slot_start = candidate_hit || (slot_due && !lose_slot);
+
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      ctrl         <= '0;
+      first_slot   <= 1'b0;
+      number_taken <= 1'b0;
+    end else begin
+      ctrl.start <= slot_start;
+
+      if (slot_start) begin
+        ctrl.cycle   <= '0;
+        ctrl.epoch   <= ctrl.epoch + 1'b1;
+        ctrl.no_mark <= !mark_edge;
+        ctrl.replay  <= replay_mode;
+        ctrl.active  <= 1'b1;
+        first_slot   <= candidate_hit;
+        if (candidate_hit && candidate_number_valid) begin
+          ctrl.event_number <= candidate_number + 1'b1;
+          ctrl.resync       <= 1'b1;
+          number_taken      <= 1'b1;
+        end else begin
+          ctrl.event_number <= ctrl.event_number + 1'b1;
+          ctrl.resync       <= 1'b0;
+          number_taken      <= 1'b0;
+        end
+      end else begin
+        if (ctrl.cycle != '1)
+          ctrl.cycle <= ctrl.cycle + 1'b1;
+        if (lose_slot || state == SEARCH || state == CANDIDATE)
+          ctrl.active <= 1'b0;
+
+        // Without a frame before the lock, the first header of the first slot sets the number
+        if (first_slot && !number_taken && header_valid && ctrl.cycle < 11'(INPUT_DEADLINE)) begin
+          ctrl.event_number <= header_event;
+          ctrl.resync       <= 1'b1;
+          number_taken      <= 1'b1;
+        end
+      end
+    end
+
+  assign slot_locked = state == LOCKED;
+
+  // COUNTERS
+  logic out_of_slot;
+  assign out_of_slot = mark_edge && state == LOCKED && !slot_due;
+
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      out_of_slot_marks <= '0;
+      missing_marks     <= '0;
+      slot_losses       <= '0;
+    end else begin
+      if (out_of_slot && out_of_slot_marks != '1)
+        out_of_slot_marks <= out_of_slot_marks + 1'b1;
+      if (slot_due && !mark_edge && missing_marks != '1)
+        missing_marks <= missing_marks + 1'b1;
+      if (lose_slot && slot_losses != '1)
+        slot_losses <= slot_losses + 1'b1;
+    end
+
+endmodule

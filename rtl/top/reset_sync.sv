@@ -1,0 +1,21 @@
+// Reset bridge: asserted at once, released on the third edge of its own clock.
+module reset_sync #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic rst_in,    // asynchronous, active high
+  output logic rst_out
+);
+
+  // The power-up value holds the reset before the first edge of rst_in is seen.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or posedge rst_in)
+    if (rst_in) chain <= '1;
+    else        chain <= {chain[STAGES-2:0], 1'b0};
+
+  assign rst_out = chain[STAGES-1];
+
+endmodule

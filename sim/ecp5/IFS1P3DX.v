@@ -1,0 +1,17 @@
+// Behavioral model of the ECP5 input register with clock enable and asynchronous clear.
+`timescale 1ps/1ps
+module IFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input      D,
+  input      SP,
+  input      SCLK,
+  input      CD,
+  output reg Q = 1'b0
+);
+
+  always @(posedge SCLK or posedge CD)
+    if (CD)      Q <= 1'b0;
+    else if (SP) Q <= D;
+
+endmodule
