@@ -12,8 +12,7 @@ module binner #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // STORE
-  output logic                  a_en,           // read copy 0, or clear every copy
-  output logic                  a_we,
+  output logic                  a_we,           // clear every copy, else read copy 0
   output logic [9:0]            a_addr,
   input  logic [17:0]           a_even,
   input  logic [17:0]           a_odd,
@@ -240,7 +239,6 @@ module binner #(
 
   // STORE PORTS
   // The clear writes words n and n + 480 of every copy through both ports.
-  assign a_en   = clear || s0.valid;
   assign a_we   = clear;
   assign a_addr = clear ? {1'b0, clear_count} : s0.addr;
   assign b_even = clear || (s3.valid && !s3.odd);

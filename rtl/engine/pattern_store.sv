@@ -6,14 +6,13 @@ module pattern_store #(
   input  logic              search,                  // road finder owns every port
 
   // SEARCH READS
-  input  logic [NCOPY-1:0]  read_en,
+  input  logic [NCOPY-1:0]  read_en,                 // block RAM enables, high outside the search
   input  logic [9:0]        read_addr [NCOPY][4],    // even A, even B, odd A, odd B
   output logic [17:0]       read_data [NCOPY][4],
 
   // BINNER ACCESS
   // Port A reads copy 0 for the read-modify-write and writes every copy
   // during the reset clear; port B writes every copy.
-  input  logic              a_en,
   input  logic              a_we,
   input  logic [9:0]        a_addr,
   output logic [17:0]       a_even,
@@ -29,10 +28,13 @@ module pattern_store #(
       logic        en_a, we_a, en_b, we_b;
       logic [9:0]  addr_a, addr_b;
 
-      assign en_a   = search ? read_en[i] : a_en && (i == 0 || a_we);
+      // The enables come straight from the road finder's advance register,
+      // which is high whenever the binner owns the ports, so every read is
+      // free-running outside the search and no enable needs logic.
+      assign en_a   = read_en[i];
       assign we_a   = !search && a_we;
       assign addr_a = search ? read_addr[i][2*p] : a_addr;
-      assign en_b   = search ? read_en[i] : (p == 0 ? b_even : b_odd);
+      assign en_b   = read_en[i];
       assign we_b   = !search && (p == 0 ? b_even : b_odd);
       assign addr_b = search ? read_addr[i][2*p+1] : b_addr;
 

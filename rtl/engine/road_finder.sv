@@ -94,26 +94,26 @@ module road_finder #(
   assign list_read  = adv;
   assign list_index = issue_index;
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      l0.valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       l0.valid <= issuing && 8'(issue_index) < hit_total;
       l0.index <= issue_index;
     end
+    if (rst || stop) l0.valid <= 1'b0;
+  end
 
   assign l0.word = list_data.word;
 
   // PROJECTION
   payload_t q [PROJ_DEPTH];
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      for (int s = 0; s < PROJ_DEPTH; s++) q[s].valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       q[0] <= l0;
       for (int s = 1; s < PROJ_DEPTH; s++) q[s] <= q[s-1];
     end
+    if (rst || stop) for (int s = 0; s < PROJ_DEPTH; s++) q[s].valid <= 1'b0;
+  end
 
   logic signed [12:0] p_base1, p_base3;
   logic [7:0]         p_row1 [NROW1];
@@ -196,14 +196,14 @@ module road_finder #(
   logic [NROW1-1:0] a_row_ok1;
   logic [NROW3-1:0] a_row_ok3;
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      a_side.payload.valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       a_side    <= p_side;
       a_row_ok1 <= p_row_ok1;
       a_row_ok3 <= p_row_ok3;
     end
+    if (rst || stop) a_side.payload.valid <= 1'b0;
+  end
 
   // Chunks in window order, with stale tags, absent rows and chunks beyond
   // the sector window read as zero
@@ -223,56 +223,56 @@ module road_finder #(
   logic [17:0]      k_data1 [NROW1][4];
   logic [17:0]      k_data3 [NROW3][4];
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      k_side.payload.valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       k_side    <= a_side;
       k_row_ok1 <= a_row_ok1;
       k_row_ok3 <= a_row_ok3;
       k_data1   <= read_data1;
       k_data3   <= read_data3;
     end
+    if (rst || stop) k_side.payload.valid <= 1'b0;
+  end
 
   side_t       b_side;
   logic [63:0] b_raw1 [NROW1];
   logic [63:0] b_raw3 [NROW3];
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      b_side.payload.valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       b_side <= k_side;
       for (int i = 0; i < NROW1; i++) b_raw1[i] <= chunks(k_data1[i], k_row_ok1[i], k_side.window1.port_ok, k_side.window1.odd_first, ev.epoch);
       for (int i = 0; i < NROW3; i++) b_raw3[i] <= chunks(k_data3[i], k_row_ok3[i], k_side.window3.port_ok, k_side.window3.odd_first, ev.epoch);
     end
+    if (rst || stop) b_side.payload.valid <= 1'b0;
+  end
 
   // RESIDUAL SHIFT
   side_t       c_side;
   logic [51:0] c_part1 [NROW1];
   logic [51:0] c_part3 [NROW3];
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      c_side.payload.valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       c_side <= b_side;
       for (int i = 0; i < NROW1; i++) c_part1[i] <= 52'(b_raw1[i] >> {b_side.window1.shift[3:2], 2'b00});
       for (int i = 0; i < NROW3; i++) c_part3[i] <= 52'(b_raw3[i] >> {b_side.window3.shift[3:2], 2'b00});
     end
+    if (rst || stop) c_side.payload.valid <= 1'b0;
+  end
 
   side_t              d_side;
   logic [WINDOW-1:0]  d_window1 [NROW1];
   logic [WINDOW-1:0]  d_window3 [NROW3];
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      d_side.payload.valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       d_side <= c_side;
       for (int i = 0; i < NROW1; i++) d_window1[i] <= WINDOW'(c_part1[i] >> c_side.window1.shift[1:0]);
       for (int i = 0; i < NROW3; i++) d_window3[i] <= WINDOW'(c_part3[i] >> c_side.window3.shift[1:0]);
     end
+    if (rst || stop) d_side.payload.valid <= 1'b0;
+  end
 
   // HIT SLOTS
   // Windows and hit data wait in a 16-entry LUT RAM indexed by the low bits
@@ -337,10 +337,8 @@ module road_finder #(
   logic [WINDOW-1:0] e_window1 [NROW1];
   logic [WINDOW-1:0] e_partner [NROW1];    // layer-3 bits that pair with copy i
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      e_payload.valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       e_payload <= '{valid: d_side.payload.valid, index: d_side.payload.index};
       e_window1 <= d_window1;
       for (int i = 0; i < NROW1; i++) begin
@@ -350,15 +348,15 @@ module road_finder #(
         e_partner[i] <= partner;
       end
     end
+    if (rst || stop) e_payload.valid <= 1'b0;
+  end
 
   // ROAD MATCHES
   hit_tag_t        f_payload;
   logic [NPAD-1:0] f_match;
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      f_payload.valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       f_payload <= e_payload;
       for (int r = 0; r < NPAD; r++) begin
         logic any;
@@ -367,6 +365,8 @@ module road_finder #(
         f_match[r] <= r < NROAD && road_enable[r < NROAD ? r : 0] && any;
       end
     end
+    if (rst || stop) f_payload.valid <= 1'b0;
+  end
 
   // MATCH COUNT
   hit_tag_t        g_payload;
@@ -374,10 +374,8 @@ module road_finder #(
   logic [NG-1:0]   g_groups;
   logic [4:0]      g_count [NG];
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      g_payload.valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       g_payload <= f_payload;
       g_match   <= f_match;
       for (int g = 0; g < NG; g++) begin
@@ -388,16 +386,16 @@ module road_finder #(
         g_groups[g] <= |f_match[g*GROUP +: GROUP];
       end
     end
+    if (rst || stop) g_payload.valid <= 1'b0;
+  end
 
   hit_tag_t        h_payload;
   logic [NPAD-1:0] h_match;
   logic [NG-1:0]   h_groups;
   logic [6:0]      h_count [NPART];
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      h_payload.valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       h_payload <= g_payload;
       h_match   <= g_match;
       h_groups  <= g_groups;
@@ -408,16 +406,16 @@ module road_finder #(
         h_count[n] <= sum;
       end
     end
+    if (rst || stop) h_payload.valid <= 1'b0;
+  end
 
   logic [6:0]      vec_index;
   logic [NPAD-1:0] vec_match;
   logic [NG-1:0]   vec_groups;
   logic [8:0]      vec_count;
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      vec_valid <= 1'b0;
-    end else if (adv) begin
+  always_ff @(posedge clk) begin
+    if (adv) begin
       logic [8:0] sum;
       sum = '0;
       for (int n = 0; n < NPART; n++) sum = sum + 9'(h_count[n]);
@@ -427,6 +425,8 @@ module road_finder #(
       vec_groups  <= h_groups;
       vec_count   <= sum;
     end
+    if (rst || stop) vec_valid <= 1'b0;
+  end
 
 
   // EXTRACTION
@@ -475,6 +475,11 @@ module road_finder #(
   always_ff @(posedge clk)
     if (!rst && !stop && adv != (!vec_valid || !cur_valid || (go && cur_last)))
       $error("road finder advance out of step");
+
+  // The store enables are the advance, so it must be high while the binner
+  // owns the store.
+  always_ff @(posedge clk)
+    if (!rst && !searching && !adv) $error("road finder stalled outside the search");
 `endif
 
   always_ff @(posedge clk)

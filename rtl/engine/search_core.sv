@@ -19,7 +19,6 @@ module search_core #(
   input  logic [tsf_tables_pkg::NROAD-1:0]  road_enable,
 
   // LAYER-1 STORE ACCESS FROM THE BINNER
-  input  logic                              a_en1,
   input  logic                              a_we1,
   input  logic [9:0]                        a_addr1,
   output logic [17:0]                       a_even1,
@@ -30,7 +29,6 @@ module search_core #(
   input  logic [17:0]                       b_data1,
 
   // LAYER-3 STORE ACCESS FROM THE BINNER
-  input  logic                              a_en3,
   input  logic                              a_we3,
   input  logic [9:0]                        a_addr3,
   output logic [17:0]                       a_even3,
@@ -64,14 +62,14 @@ module search_core #(
   pattern_store #(.NCOPY(NROW1)) u_store1 (
     .clk, .search(searching),
     .read_en(read_en1), .read_addr(read_addr1), .read_data(read_data1),
-    .a_en(a_en1), .a_we(a_we1), .a_addr(a_addr1), .a_even(a_even1), .a_odd(a_odd1),
+    .a_we(a_we1), .a_addr(a_addr1), .a_even(a_even1), .a_odd(a_odd1),
     .b_even(b_even1), .b_odd(b_odd1), .b_addr(b_addr1), .b_data(b_data1)
   );
 
   pattern_store #(.NCOPY(NROW3)) u_store3 (
     .clk, .search(searching),
     .read_en(read_en3), .read_addr(read_addr3), .read_data(read_data3),
-    .a_en(a_en3), .a_we(a_we3), .a_addr(a_addr3), .a_even(a_even3), .a_odd(a_odd3),
+    .a_we(a_we3), .a_addr(a_addr3), .a_even(a_even3), .a_odd(a_odd3),
     .b_even(b_even3), .b_odd(b_odd3), .b_addr(b_addr3), .b_data(b_data3)
   );
 

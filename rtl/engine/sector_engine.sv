@@ -60,7 +60,7 @@ module sector_engine #(parameter int SECTOR = 0) (
   logic               list_valid1, list_valid3;
   list_hit_t          list_hit1, list_hit3;
 
-  logic               a_en1, a_we1, b_even1, b_odd1, busy1;
+  logic               a_we1, b_even1, b_odd1, busy1;
   logic [9:0]         a_addr1, b_addr1;
   logic [17:0]        a_even1, a_odd1, b_data1;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -71,14 +71,14 @@ module sector_engine #(parameter int SECTOR = 0) (
   binner #(.SECTOR(SECTOR)) u_binner1 (
     .clk, .rst, .ev, .armed,
     .hit_valid(lane_valid[0]), .hit(lane_hit[0]),
-    .a_en(a_en1), .a_we(a_we1), .a_addr(a_addr1), .a_even(a_even1), .a_odd(a_odd1),
+    .a_we(a_we1), .a_addr(a_addr1), .a_even(a_even1), .a_odd(a_odd1),
     .b_even(b_even1), .b_odd(b_odd1), .b_addr(b_addr1), .b_data(b_data1),
     .clear_done(clear_done1), .busy(busy1),
     .list_valid(list_valid1), .list_hit(list_hit1),
     .late_count(late1), .overflow_count(overflow1), .scrub_overrun(scrub_overrun1)
   );
 
-  logic               a_en3, a_we3, b_even3, b_odd3, busy3;
+  logic               a_we3, b_even3, b_odd3, busy3;
   logic [9:0]         a_addr3, b_addr3;
   logic [17:0]        a_even3, a_odd3, b_data3;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -89,7 +89,7 @@ module sector_engine #(parameter int SECTOR = 0) (
   binner #(.SECTOR(SECTOR)) u_binner3 (
     .clk, .rst, .ev, .armed,
     .hit_valid(lane_valid[2]), .hit(lane_hit[2]),
-    .a_en(a_en3), .a_we(a_we3), .a_addr(a_addr3), .a_even(a_even3), .a_odd(a_odd3),
+    .a_we(a_we3), .a_addr(a_addr3), .a_even(a_even3), .a_odd(a_odd3),
     .b_even(b_even3), .b_odd(b_odd3), .b_addr(b_addr3), .b_data(b_data3),
     .clear_done(clear_done3), .busy(busy3),
     .list_valid(list_valid3), .list_hit(list_hit3),
@@ -108,8 +108,8 @@ module sector_engine #(parameter int SECTOR = 0) (
     .clk, .rst, .ev, .armed,
     .l2_valid(lane_valid[1]), .l2_hit(lane_hit[1]),
     .half_width1, .half_width3, .margin1, .margin3, .road_enable,
-    .a_en1, .a_we1, .a_addr1, .a_even1, .a_odd1, .b_even1, .b_odd1, .b_addr1, .b_data1,
-    .a_en3, .a_we3, .a_addr3, .a_even3, .a_odd3, .b_even3, .b_odd3, .b_addr3, .b_data3,
+    .a_we1, .a_addr1, .a_even1, .a_odd1, .b_even1, .b_odd1, .b_addr1, .b_data1,
+    .a_we3, .a_addr3, .a_even3, .a_odd3, .b_even3, .b_odd3, .b_addr3, .b_data3,
     .searching, .match_valid, .match, .match_ready, .search_done,
     .l2_overflow, .l2_late, .clip_count
   );

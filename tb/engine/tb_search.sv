@@ -17,10 +17,10 @@ module tb_search;
   lane_hit_t     lane_hit [3];
 
   // DUT
-  logic        a_en1, a_we1, b_even1, b_odd1, clear_done1;
+  logic        a_we1, b_even1, b_odd1, clear_done1;
   logic [9:0]  a_addr1, b_addr1;
   logic [17:0] a_even1, a_odd1, b_data1;
-  logic        a_en3, a_we3, b_even3, b_odd3, clear_done3;
+  logic        a_we3, b_even3, b_odd3, clear_done3;
   logic [9:0]  a_addr3, b_addr3;
   logic [17:0] a_even3, a_odd3, b_data3;
   logic        busy1, busy3, list_valid1, list_valid3, overrun1, overrun3;
@@ -29,7 +29,7 @@ module tb_search;
 
   binner #(.SECTOR(SECTOR)) u_binner1 (
     .clk, .rst, .ev, .armed, .hit_valid(lane_valid[0]), .hit(lane_hit[0]),
-    .a_en(a_en1), .a_we(a_we1), .a_addr(a_addr1), .a_even(a_even1), .a_odd(a_odd1),
+    .a_we(a_we1), .a_addr(a_addr1), .a_even(a_even1), .a_odd(a_odd1),
     .b_even(b_even1), .b_odd(b_odd1), .b_addr(b_addr1), .b_data(b_data1),
     .clear_done(clear_done1), .busy(busy1),
     .list_valid(list_valid1), .list_hit(list_hit1),
@@ -38,7 +38,7 @@ module tb_search;
 
   binner #(.SECTOR(SECTOR)) u_binner3 (
     .clk, .rst, .ev, .armed, .hit_valid(lane_valid[2]), .hit(lane_hit[2]),
-    .a_en(a_en3), .a_we(a_we3), .a_addr(a_addr3), .a_even(a_even3), .a_odd(a_odd3),
+    .a_we(a_we3), .a_addr(a_addr3), .a_even(a_even3), .a_odd(a_odd3),
     .b_even(b_even3), .b_odd(b_odd3), .b_addr(b_addr3), .b_data(b_data3),
     .clear_done(clear_done3), .busy(busy3),
     .list_valid(list_valid3), .list_hit(list_hit3),
@@ -55,8 +55,8 @@ module tb_search;
     .half_width1(tsf_tables_pkg::W1), .half_width3(tsf_tables_pkg::W3),
     .margin1(tsf_tables_pkg::M1), .margin3(tsf_tables_pkg::M3),
     .road_enable(tsf_tables_pkg::ROAD_ENABLE),
-    .a_en1, .a_we1, .a_addr1, .a_even1, .a_odd1, .b_even1, .b_odd1, .b_addr1, .b_data1,
-    .a_en3, .a_we3, .a_addr3, .a_even3, .a_odd3, .b_even3, .b_odd3, .b_addr3, .b_data3,
+    .a_we1, .a_addr1, .a_even1, .a_odd1, .b_even1, .b_odd1, .b_addr1, .b_data1,
+    .a_we3, .a_addr3, .a_even3, .a_odd3, .b_even3, .b_odd3, .b_addr3, .b_data3,
     .searching, .match_valid, .match, .match_ready, .search_done,
     .l2_overflow, .l2_late, .clip_count
   );

@@ -21,7 +21,7 @@ module tb_store;
   lane_hit_t     hit;
 
   // DUT
-  logic               a_en, a_we, b_even, b_odd, clear_done, busy;
+  logic               a_we, b_even, b_odd, clear_done, busy;
   logic [9:0]         a_addr, b_addr;
   logic [17:0]        a_even, a_odd, b_data;
   logic               list_valid;
@@ -35,14 +35,14 @@ module tb_store;
 
   binner #(.SECTOR(SECTOR)) u_binner (
     .clk, .rst, .ev, .armed, .hit_valid, .hit,
-    .a_en, .a_we, .a_addr, .a_even, .a_odd, .b_even, .b_odd, .b_addr, .b_data,
+    .a_we, .a_addr, .a_even, .a_odd, .b_even, .b_odd, .b_addr, .b_data,
     .clear_done, .busy,
     .list_valid, .list_hit, .late_count, .overflow_count, .scrub_overrun
   );
 
   pattern_store #(.NCOPY(NROW1)) u_store (
     .clk, .search, .read_en, .read_addr, .read_data,
-    .a_en, .a_we, .a_addr, .a_even, .a_odd, .b_even, .b_odd, .b_addr, .b_data
+    .a_we, .a_addr, .a_even, .a_odd, .b_even, .b_odd, .b_addr, .b_data
   );
 
   assign ready = clear_done;
@@ -155,9 +155,7 @@ module tb_store;
         read_addr[i][2] <= 10'(w);
         read_addr[i][3] <= 10'(w + 1);
       end
-      read_en <= '1;
       @(posedge clk);
-      read_en <= '0;
       @(posedge clk);
       for (int i = 0; i < NROW1; i++)
         for (int n = 0; n < 4; n++) begin
@@ -189,7 +187,7 @@ module tb_store;
     hit_valid = 1'b0;
     hit = '0;
     search = 1'b0;
-    read_en = '0;
+    read_en = '1;     // the road finder's advance, high outside the search
     for (int i = 0; i < NROW1; i++) for (int n = 0; n < 4; n++) read_addr[i][n] = '0;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
