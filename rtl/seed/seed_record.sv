@@ -41,17 +41,17 @@ module seed_record #(
 
   phase_t      phase;
   logic [3:0]  step;
-  logic [107:0] shift;
   logic [31:0] crc;
   logic [6:0]  count;
   logic [5:0]  seed_number;
   logic [31:0] counters;
+  logic [23:0] event_number;
+  logic [5:0]  record_flags;
 
   // HEADER CONTENT
   logic        empty;
   logic [5:0]  flags;
   logic [6:0]  count_now;
-  logic [95:0] header;
 
   always_comb begin
     empty     = sector_lost || ev.no_mark;
@@ -63,11 +63,13 @@ module seed_record #(
     flags[FLAG_REPLAY]    = ev.replay;
     flags[FLAG_RESYNC]    = ev.resync;
     count_now = empty ? 7'd0 : seed_count;
-    header    = {SYNC_RECORD, ev.event_number, 2'(SECTOR), flags, 1'b0, count_now, 24'h000000};
   end
 
   // The record starts two cycles early: one for `early`, one for `symbol`
   assign start = ev.active && ev.cycle == 11'(LATENCY - 2) && !rst;
+
+  logic [95:0] header_block;
+  assign header_block = {SYNC_RECORD, event_number, 2'(SECTOR), record_flags, 1'b0, count, 24'h000000};
 
   // SEED WORD FROM THE STORE
   logic [119:0] seed_block;
@@ -82,7 +84,7 @@ module seed_record #(
     if (read_pending[1])
       seed_next <= seed_block;
   end
-  assign trailer    = {END_RECORD, counters, 32'h0};
+  assign trailer = {END_RECORD, counters, 32'h0};
 
   // SYMBOL SEQUENCE
   // Symbols are made one cycle ahead in `early`, and the output stage folds
@@ -95,26 +97,42 @@ module seed_record #(
   logic [11:0] next_symbol;
   mode_t       next_mode;
 
+  // Symbol `index` of a block, written as a case so that it maps to a multiplexer
+  function automatic logic [11:0] pick(input logic [119:0] bits, input logic [3:0] index);
+    case (index)
+      4'd0:    return bits[119:108];
+      4'd1:    return bits[107:96];
+      4'd2:    return bits[95:84];
+      4'd3:    return bits[83:72];
+      4'd4:    return bits[71:60];
+      4'd5:    return bits[59:48];
+      4'd6:    return bits[47:36];
+      4'd7:    return bits[35:24];
+      4'd8:    return bits[23:12];
+      default: return bits[11:0];
+    endcase
+  endfunction
+
   always_comb begin
     next_symbol = IDLE_SYMBOL;
     next_mode   = PLAIN;
     case (phase)
       IDLE:
         if (start)
-          next_symbol = header[95:84];
+          next_symbol = SYNC_RECORD[31:20];
       HEADER: begin
-        next_symbol = shift[107:96];
+        next_symbol = pick({header_block, 24'h0}, step);
         if (step == 4'd2)
           next_mode = CRC_START;
         else if (step > 4'd2)
           next_mode = CRC_STEP;
       end
       SEEDS: begin
-        next_symbol = (step == 4'd0) ? seed_next[119:108] : shift[107:96];
+        next_symbol = pick(seed_next, step);
         next_mode   = CRC_STEP;
       end
       TRAILER: begin
-        next_symbol = (step == 4'd0) ? trailer[95:84] : shift[107:96];
+        next_symbol = pick({trailer, 24'h0}, step);
         case (step)
           4'd5:    next_mode = CRC_TAIL;
           4'd6:    next_mode = CRC_MIDDLE;
@@ -157,10 +175,11 @@ module seed_record #(
   end
 
   // STORE READS
-  // Seed 0 is read at the start cycle and each later seed while the one before
-  // it sends its first symbol. The word arrives three cycles later in seed_next.
+  // Seed 0 is read at the start cycle and each later seed at step 7 of the one
+  // before. The word reaches seed_next three cycles later, just after the last
+  // symbol of the seed before has been taken from it.
   assign active      = start || phase != IDLE;
-  assign read_enable = start || (phase == SEEDS && step == 4'd0);
+  assign read_enable = start || (phase == SEEDS && step == 4'd7);
   assign read_index  = start ? 6'd0 : seed_number + 6'd1;
 
   always_ff @(posedge clk) begin
@@ -168,14 +187,14 @@ module seed_record #(
       phase <= IDLE;
     end else begin
       step  <= step + 4'd1;
-      shift  <= shift << 12;
       case (phase)
         IDLE:
           if (start) begin
             phase       <= HEADER;
-            step        <= 4'd1;
-            shift       <= {header[83:0], 24'h0};
-            count       <= count_now;
+            step         <= 4'd1;
+            count        <= count_now;
+            event_number <= ev.event_number;
+            record_flags <= flags;
             seed_number <= '0;
             counters    <= empty ? 32'h0 : {seeds_over, l2_unsearched, row_overflow, l2_overflow};
           end
@@ -185,18 +204,14 @@ module seed_record #(
             step  <= 4'd0;
           end
         SEEDS:
-          if (step == 4'd0) begin
-            shift <= seed_next[107:0];
-          end else if (step == 4'd9) begin
+          if (step == 4'd9) begin
             step        <= 4'd0;
             seed_number <= seed_number + 6'd1;
             if (7'(seed_number) + 7'd1 == count)
               phase <= TRAILER;
           end
         TRAILER:
-          if (step == 4'd0)
-            shift <= {trailer[83:0], 24'h0};
-          else if (step == 4'd7)
+          if (step == 4'd7)
             phase <= IDLE;
       endcase
     end

@@ -1,6 +1,6 @@
 # Seed unit out of context, 2026-12-20
 
-One `seed_unit` (sector 0) was synthesized alone and placed and routed with a 160 MHz constraint, one third above the 120 MHz core clock. The unit does not meet 160 MHz. It meets 120 MHz on all three placer seeds that were run, with 21% to 23% margin.
+One `seed_unit` (sector 0) was synthesized alone and placed and routed with a 160 MHz constraint, one third above the 120 MHz core clock. The unit does not meet 160 MHz. It meets 120 MHz on all three placer seeds that were run, with 26% to 28% margin.
 
 ```
 make ooc-seed
@@ -12,17 +12,17 @@ nextpnr-ecp5 0.11.1 --out-of-context --85k --package CABGA554 --speed 8 --freq 1
 
 | Placer seed | Max frequency | Target |
 |---|---|---|
-| 1 | 145.16 MHz | 160 MHz, failed |
-| 2 | 148.15 MHz | 160 MHz, failed |
-| 3 | 147.08 MHz | 160 MHz, failed |
+| 1 | 151.81 MHz | 160 MHz, failed |
+| 2 | 153.56 MHz | 160 MHz, failed |
+| 3 | 152.18 MHz | 160 MHz, failed |
 
 Seeds 2 and 3 were run by hand with the same netlist and `--seed 2` and `--seed 3`.
 
 | Resource | Used | Plan per sector |
 |---|---|---|
 | DP16KD | 6 | about 6 |
-| TRELLIS_COMB | 2,645 | 900 (seed builder and output link) |
-| TRELLIS_FF | 1,989 | |
+| TRELLIS_COMB | 2,574 | 900 (seed builder and output link) |
+| TRELLIS_FF | 1,911 | |
 | TRELLIS_RAMW | 83 | |
 
 The six EBRs are two 512 x 36 lane RAMs (four list lanes of {valid, bin} per row) and two 1024 x 36 word RAMs (the listed hit words, two EBRs each). The seed store for 64 seeds sits in their spare words, so it takes no EBR of its own. The LUTs are about three times the plan's share for this unit, which puts about 7,000 more LUTs on the four sectors than the resource table assumes.
@@ -33,6 +33,8 @@ The first netlist ran at 100.69 MHz. Its worst paths started at EBR outputs with
 
 The next limits were the row-state read of the list writer (a 256 x 6 LUT RAM read, the stamp compare and the forward multiplexer in one cycle) and a global stall signal. The stall came from the emit stage and enabled about 700 flip-flops in five stages. We split the list writer into read, update and write stages, and replaced the global stall by a credit-counted queue of eight items in front of the emit stage, so the fetch and compare stages never stall. The emit flags are registered with their item, and the record builder now makes each symbol one cycle before the stage that folds it into the CRC.
 
+The record builder shifted a 108-bit register with three load sources. It now picks each symbol from the header, seed or trailer block by its step, and reads the next seed late enough that one 120-bit register holds it.
+
 The pair matrix that the token stage built for every match (8 x 10 copy pairs through ten z0 bins) cost about 870 LUTs. The pair generator now finds the layer-3 copies of one layer-1 copy at a time from row sets that are masked when the token is taken.
 
 | Commit step | Max frequency (seed 1) | LUT4 |
@@ -42,15 +44,16 @@ The pair matrix that the token stage built for every match (8 x 10 copy pairs th
 | Row-serial pair generator, item queue, CRC stage | 137.97 MHz | 1,868 |
 | Three-stage list writer, masked row sets | 151.88 MHz | 1,945 |
 | Queue pointers one bit wider (correctness fix) | 145.16 MHz | 1,951 |
+| Record symbols picked by step instead of shifted | 151.81 MHz | 1,880 |
 
 ## Remaining path
 
-All three seeds fail on the same structure: the test whether the current pair is the last of its token (`p_last`, from the remaining layer-3 copies and the next layer-1 copy) decides the load of the next token, and that enable goes to about 300 token flip-flops and back through `match_ready` to the token stage.
+Seeds 1 and 3 fail on the same structure, and seed 2 on the CRC step of the record builder (6.51 ns from `early_symbol` to `crc`): the test whether the current pair is the last of its token (`p_last`, from the remaining layer-3 copies and the next layer-1 copy) decides the load of the next token, and that enable goes to about 300 token flip-flops and back through `match_ready` to the token stage.
 
 ```
 Info:   clk-to-q  0.40  0.40 Source builder.p_cols_TRELLIS_FF_Q.Q
-Info:      setup  0.29  6.89 Source builder.t_token_TRELLIS_FF_Q_27.LSR
-Info: 2.08 ns logic, 4.81 ns routing
+Info:      setup  0.29  6.59 Source builder.t_token_TRELLIS_FF_Q_240.LSR
+Info: 2.15 ns logic, 4.44 ns routing
 ```
 
 A registered `p_last` needs the layer-3 copies of the next layer-1 copy one cycle earlier, which means either the full pair matrix again or a second token stage. We have not tried either.
