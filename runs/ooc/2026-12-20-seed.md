@@ -25,7 +25,7 @@ Seeds 2 and 3 were run by hand with the same netlist and `--seed 2` and `--seed 
 | TRELLIS_FF | 1,911 | |
 | TRELLIS_RAMW | 83 | |
 
-The six EBRs are two 512 x 36 lane RAMs (four list lanes of {valid, bin} per row) and two 1024 x 36 word RAMs (the listed hit words, two EBRs each). The seed store for 64 seeds sits in their spare words, so it takes no EBR of its own. The LUTs are about three times the plan's share for this unit, which puts about 7,000 more LUTs on the four sectors than the resource table assumes.
+The six EBRs are two 512 x 36 lane RAMs (four list lanes of {valid, bin} per row) and two 1024 x 36 word RAMs (the listed hit words, two EBRs each). The seed store for 64 seeds sits in their spare words, so it takes no EBR of its own. The LUTs are about three times the plan's share for this unit, which puts about 6,700 more LUTs on the four sectors than the resource table assumes.
 
 ## Cause and fix
 
