@@ -192,7 +192,7 @@ def write_vectors(cases, path, sector, corrupt):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--random", type=int, default=8, help="random events per sector-0 run")
+    parser.add_argument("--random", type=int, default=40, help="random events after the directed cases")
     parser.add_argument("--seed", type=int, default=3)
     parser.add_argument("--corrupt", type=int, default=0, help="flip one expected symbol of this event")
     args = parser.parse_args()

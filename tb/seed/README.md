@@ -24,7 +24,7 @@ make tb-seed
 | `link_lost`, `no_mark` | flagged empty records |
 | `replay_resync` | replay and resync flags are passed on |
 | `empty_event` | a searched event without hits |
-| `random_*` | ten tracks and 10 to 102 random hits per layer, default geometry |
+| `random_*` | 40 events of ten tracks and 10 to 102 random hits per layer, default geometry |
 
 The generator stops with an error when a case does not show what its name says, for example when `seeds_over` has no extra seed.
 
@@ -32,6 +32,6 @@ Each event takes one 960-cycle slot. List hits come before `INPUT_DEADLINE` with
 
 ## Results
 
-On the run of `make tb-seed` of 2026-12-20, 23 of 24 records match in the runs with and without gaps, and 21 of 22 in the run with the reset, which cuts one record and loses one event. `budget_inside_hit` fails with four wrong symbols (the `l2_unsearched` byte and the CRC) and the assertion that the search was not finished at the record start. This is the known gap described with the seed unit. The latest finish among the other events is cycle 951 for `budget_two_seeds`, three cycles before the record starts. The full-occupancy random event finishes at cycle 916 with gaps and 881 without.
+On the run of `make tb-seed` of 2026-12-20, 55 of 56 records match in the runs with and without gaps, and 53 of 54 in the run with the reset, which cuts one record and loses one event. `budget_inside_hit` fails with four wrong symbols (the `l2_unsearched` byte and the CRC) and the assertion that the search was not finished at the record start. This is the known gap described with the seed unit. The latest finish among the other events is cycle 951 for `budget_two_seeds`, three cycles before the record starts. The latest random event finishes at cycle 926 with gaps and 880 without.
 
 The case `sixteen_per_pair` was added when we found that the item queue read as empty when it was full. Before the fix the builder stopped in that case and 489 symbols of its record were wrong.
