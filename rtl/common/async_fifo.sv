@@ -46,7 +46,9 @@ module async_fifo #(
   always_ff @(posedge wr_clk) wr_hold_q <= wr_rst | wr_req | wr_req_ack | rd_req_at_wr;
   always_ff @(posedge rd_clk) rd_hold_q <= rd_rst | rd_req | rd_req_ack | wr_req_at_rd;
 
-  assign wr_hold = wr_rst | wr_hold_q;
+  // The write side takes its reset a cycle late to keep the 240 MHz enables shallow. A word
+  // written in that cycle is dropped with the pointers, and the read side is held by then.
+  assign wr_hold = wr_hold_q;
   assign rd_hold = rd_rst | rd_hold_q;
 
   // POINTERS

@@ -64,11 +64,11 @@ module link_parser #(
   logic         halt;           // registered, so the link monitor stays off the symbol path
 
   logic [95:0]  block;
-  logic [31:0]  word0, word1, word2;
-  assign block = {block_head, symbol};
-  assign word0 = block[95:64];
-  assign word1 = block[63:32];
-  assign word2 = block[31:0];
+  logic [23:0]  header_event;
+  logic [15:0]  header_count;
+  assign block        = {block_head, symbol};
+  assign header_event = block[63:40];
+  assign header_count = block[31:16];
 
   logic [1:0] hits_in_block;
   assign hits_in_block = remaining > 16'd2 ? 2'd3 : remaining[1:0];
@@ -76,10 +76,26 @@ module link_parser #(
   logic block_done;
   assign block_done = state == P_FRAME && symbol_valid && index == 3'd7;
 
-  logic header_ok, trailer_format_ok, trailer_crc_ok;
-  assign header_ok         = word0 == SYNC_FRAME && word1[7:4] == 4'(LINK) && word2[15:0] == 16'h0000;
-  assign trailer_format_ok = word0 == END_FRAME && word1 == {hit_count, 16'h0000};
-  assign trailer_crc_ok    = word2 == crc;
+  // BLOCK CHECKS
+  // Everything but the last symbol is compared when symbol 6 arrives, so the block end only
+  // adds a 12-bit compare. In block_six, symbol k sits at [83 - 12*k -: 12].
+  logic [83:0] block_six;
+  logic        header_early_ok, trailer_early_ok, crc_early_ok, event_differs;
+  logic        header_ok, trailer_format_ok, trailer_crc_ok;
+
+  assign block_six = {block_head[71:0], symbol};
+
+  always_ff @(posedge clk_core)
+    if (state == P_FRAME && symbol_valid && index == 3'd6) begin
+      header_early_ok  <= block_six[83:52] == SYNC_FRAME && block_six[27:24] == 4'(LINK) && block_six[3:0] == 4'h0;
+      trailer_early_ok <= block_six[83:52] == END_FRAME && block_six[51:20] == {hit_count, 16'h0000};
+      crc_early_ok     <= block_six[19:0] == crc[31:12];
+      event_differs    <= block_six[51:28] != expected_event;
+    end
+
+  assign header_ok         = header_early_ok && symbol == 12'h000;
+  assign trailer_format_ok = trailer_early_ok;
+  assign trailer_crc_ok    = crc_early_ok && symbol == crc[11:0];
 
   // PUSH QUEUE
   // A block yields at most three entries and blocks are eight symbols apart, so the queue is empty at every block end.
@@ -199,14 +215,14 @@ module link_parser #(
               case (block_kind)
                 B_HEADER:
                   if (header_ok) begin
-                    hit_count   <= word2[31:16];
-                    remaining   <= word2[31:16];
-                    mismatch    <= word1[31:8] != expected_event;
+                    hit_count   <= header_count;
+                    remaining   <= header_count;
+                    mismatch    <= event_differs;
                     frame_open  <= 1'b1;
                     frame_start <= 1'b1;
-                    frame_event <= word1[31:8];
-                    block_kind  <= word2[31:16] == 16'h0 ? B_TRAILER : B_HITS;
-                    if (word1[31:8] != expected_event)
+                    frame_event <= header_event;
+                    block_kind  <= header_count == 16'h0 ? B_TRAILER : B_HITS;
+                    if (event_differs)
                       event_mismatches <= event_mismatches + {15'h0, ~&event_mismatches};
                   end else begin
                     state         <= P_HUNT;

@@ -27,7 +27,7 @@ module link_train #(
   localparam int NTAP = 128;
 
   typedef enum logic [3:0] {
-    T_START, T_SETTLE, T_MEASURE, T_WAIT, T_TRACK, T_BEST, T_STEP, T_LOAD, T_MOVE, T_ALIGN, T_RUN
+    T_START, T_SETTLE, T_MEASURE, T_WAIT, T_TRACK, T_COMPARE, T_BEST, T_STEP, T_LOAD, T_MOVE, T_ALIGN, T_RUN
   } train_state_t;
 
   train_state_t state;
@@ -47,6 +47,7 @@ module link_train #(
   logic [7:0]   best_length [3];
   logic [6:0]   target [3];
   logic         eye_small;      // registered, best_length has settled long before T_LOAD
+  logic [2:0]   longer;         // registered, run_length has settled by T_BEST
 
   logic         answer;
   assign answer = state == T_ALIGN ? done_seen != align_done : done_seen != measure_done;
@@ -69,6 +70,8 @@ module link_train #(
       delay_move     <= '0;
       lost_alignment <= 1'b0;
       eye_small      <= best_length[0] < 8'(MIN_EYE) || best_length[1] < 8'(MIN_EYE) || best_length[2] < 8'(MIN_EYE);
+      for (int i = 0; i < 3; i++)
+        longer[i] <= run_length[i] > best_length[i];
       timer          <= timer + 1'b1;
 
       case (state)
@@ -135,12 +138,15 @@ module link_train #(
             end else
               run_length[i] <= '0;
           end
-          state <= T_BEST;
+          state <= T_COMPARE;
         end
+
+        T_COMPARE:
+          state <= T_BEST;
 
         T_BEST: begin
           for (int i = 0; i < 3; i++)
-            if (run_length[i] > best_length[i]) begin
+            if (longer[i]) begin
               best_length[i] <= run_length[i];
               best_start[i]  <= run_start[i];
             end
