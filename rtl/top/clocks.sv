@@ -2,7 +2,7 @@
 module clocks #(
   parameter int LOCK_SETTLE   = 1024,        // system cycles of steady core lock before the core runs
   parameter int RELOCK_CYCLES = 2_500_000,   // system cycles unlocked with a reference before a PLL restart
-  parameter int WINDOW_LOG2   = 10           // clock monitor window, system cycles
+  parameter int WINDOW_LOG2   = 8            // clock monitor window, system cycles
 ) (
   // SOURCES
   input  logic             ref_clk,
