@@ -72,7 +72,7 @@ module link_capture #(
 
   // MEASUREMENT WINDOW
   logic [5:0] window_timer;
-  logic       measuring, window_open, window_close;
+  logic       measuring, window_open, window_start, window_close;
 
   always_ff @(posedge clk_link)
     if (rst_link) begin
@@ -80,6 +80,7 @@ module link_capture #(
       measure_done      <= 1'b0;
       measuring         <= 1'b0;
       window_open       <= 1'b0;
+      window_start      <= 1'b0;
       window_close      <= 1'b0;
       window_timer      <= '0;
       measure_clean     <= '0;
@@ -87,6 +88,7 @@ module link_capture #(
     end else begin
       measure_seen <= measure_request_sync;
       window_timer <= measuring ? window_timer + 1'b1 : '0;
+      window_start <= measuring && window_timer == 6'(SETTLE - 1);
       window_close <= measuring && window_timer == 6'(SETTLE + DWELL - 1);
 
       if (measure_seen != measure_request_sync)
@@ -94,7 +96,7 @@ module link_capture #(
       else if (window_close)
         measuring <= 1'b0;
 
-      if (measuring && window_timer == 6'(SETTLE)) begin
+      if (window_start) begin
         window_open   <= 1'b1;
         measure_clean <= '1;
       end else if (window_close) begin
@@ -200,10 +202,23 @@ module link_capture #(
   end
 
   // SYMBOL GEARING
+  // The offsets are turned into one-hot selects, which makes the nibble pick an AND-OR of two levels.
+  logic [6:0] select [3];
+
+  function automatic logic [3:0] pick(input logic [9:0] bits, input logic [6:0] one_hot);
+    pick = '0;
+    for (int p = 0; p < 7; p++)
+      pick |= bits[p +: 4] & {4{one_hot[p]}};
+  endfunction
+
+  always_ff @(posedge clk_link)
+    for (int i = 0; i < 3; i++)
+      select[i] <= 7'b1 << offset[i];
+
   // The snapshot is taken on an even phase, so a symbol is taken on every even phase.
   always_ff @(posedge clk_link) begin
     symbol_valid <= run_sync && offsets_valid && phase == 1'b0 && !rst_link;
-    symbol       <= {history[2][offset[2] +: 4], history[1][offset[1] +: 4], history[0][offset[0] +: 4]};
+    symbol       <= {pick(history[2], select[2]), pick(history[1], select[1]), pick(history[0], select[0])};
     symbol_idle  <= symbol == IDLE_SYMBOL;
   end
 

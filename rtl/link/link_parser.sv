@@ -85,6 +85,11 @@ module link_parser #(
 
   assign block_six = {block_head[71:0], symbol};
 
+  // The last seven symbols are kept whatever the state, which keeps control off these 84 flops
+  always_ff @(posedge clk_core)
+    if (symbol_valid)
+      block_head <= block[83:0];
+
   always_ff @(posedge clk_core)
     if (state == P_FRAME && symbol_valid && index == 3'd6) begin
       header_early_ok  <= block_six[83:52] == SYNC_FRAME && block_six[27:24] == 4'(LINK) && block_six[3:0] == 4'h0;
@@ -184,7 +189,6 @@ module link_parser #(
               quiet      <= '0;
               block_kind <= B_HEADER;
               index      <= 3'd1;
-              block_head <= {72'h0, symbol};
               crc        <= crc32_pkg::CRC_INIT;
             end else begin
               state         <= P_HUNT;
@@ -194,7 +198,6 @@ module link_parser #(
           P_FRAME: begin
             quiet      <= '0;
             index      <= index + 1'b1;
-            block_head <= block[83:0];
 
             case (block_kind)
               B_HEADER:
