@@ -40,31 +40,15 @@ module projection #(
       q0_phi <= phi;
     end
 
-  // DISTANCE TO EACH EDGE, WINDOW
+  // DISTANCE TO EACH EDGE, WINDOW START
   logic signed [13:0] q1_x [NEDGE];
   logic [16:0]        q1_rho_low;
   logic               q1_rho_top;
   logic               q1_rising;
-  window_t            window_next, q1_window;
+  logic signed [10:0] q1_start;
   logic signed [12:0] phi_low;
-  logic signed [6:0]  first_chunk, even_chunk, odd_chunk;
 
-  always_comb begin
-    phi_low                 = $signed({1'b0, q0_phi}) - $signed({5'b0, half_width});
-    window_next             = '0;
-    window_next.start       = 11'(phi_low >>> 3) - 11'(WINDOW_BIN);
-    window_next.shift       = window_next.start[3:0];
-    first_chunk             = 7'(window_next.start >>> 4);
-    window_next.odd_first   = first_chunk[0];
-    even_chunk              = first_chunk + 7'(first_chunk[0]);
-    odd_chunk               = first_chunk + 7'(!first_chunk[0]);
-    window_next.even_word   = even_chunk[2:1];
-    window_next.odd_word    = odd_chunk[2:1];
-    window_next.port_ok[0]  = even_chunk >= 0 && even_chunk <= 7;
-    window_next.port_ok[1]  = even_chunk + 2 >= 0 && even_chunk + 2 <= 7;
-    window_next.port_ok[2]  = odd_chunk >= 0 && odd_chunk <= 7;
-    window_next.port_ok[3]  = odd_chunk + 2 >= 0 && odd_chunk + 2 <= 7;
-  end
+  assign phi_low = $signed({1'b0, q0_phi}) - $signed({5'b0, half_width});
 
   always_ff @(posedge clk)
     if (ce) begin
@@ -72,8 +56,32 @@ module projection #(
       q1_rho_low <= q0_rho[16:0];
       q1_rho_top <= q0_rho[17];
       q1_rising  <= q0_rho <= 18'd65536;
-      q1_window  <= window_next;
+      q1_start   <= 11'(phi_low >>> 3) - 11'(WINDOW_BIN);
     end
+
+  // WINDOW CHUNKS
+  window_t            window_next;
+  logic signed [6:0]  first_chunk, even_chunk, odd_chunk;
+
+  function automatic logic in_row(logic signed [6:0] chunk);
+    return chunk >= 0 && chunk <= 7;
+  endfunction
+
+  always_comb begin
+    window_next            = '0;
+    window_next.start      = q1_start;
+    window_next.shift      = q1_start[3:0];
+    first_chunk            = 7'(q1_start >>> 4);
+    window_next.odd_first  = first_chunk[0];
+    even_chunk             = first_chunk + 7'(first_chunk[0]);
+    odd_chunk              = first_chunk + 7'(!first_chunk[0]);
+    window_next.even_word  = even_chunk[2:1];
+    window_next.odd_word   = odd_chunk[2:1];
+    window_next.port_ok[0] = in_row(even_chunk);
+    window_next.port_ok[1] = in_row(even_chunk + 7'sd2);
+    window_next.port_ok[2] = in_row(odd_chunk);
+    window_next.port_ok[3] = in_row(odd_chunk + 7'sd2);
+  end
 
   // PRODUCTS
   // Bit 17 of the ratio is added as 2x after the shift, which keeps every
@@ -90,7 +98,7 @@ module projection #(
         q2_top[k]     <= q1_rho_top ? 15'(q1_x[k]) <<< 1 : 15'sd0;
       end
       q2_rising <= q1_rising;
-      q2_window <= q1_window;
+      q2_window <= window_next;
     end
 
   // ROWS OF THE WIDENED EDGES

@@ -113,7 +113,7 @@ module tb_search;
   endfunction
 
   // TOKEN CHECK
-  int matches_seen, lasts_seen, tokens_seen, dones_seen, closing_seen;
+  int matches_seen, lasts_seen, tokens_seen, dones_seen, closing_seen, first_cycle, done_cycle;
 
   // The seed side stalls only while it spends budget, which ends before
   // the search is stopped, so the stalls stop there.
@@ -204,8 +204,14 @@ module tb_search;
                                          rho1: 18'(hits[n].rho1), rho3: 18'(hits[n].rho3)};
           end
         @(posedge clk);
-        if (match_valid && match_ready) check_token(match, number);
-        if (search_done) dones_seen++;
+        if (match_valid && match_ready) begin
+          if (tokens_seen == 0) first_cycle = cycle;
+          check_token(match, number);
+        end
+        if (search_done) begin
+          dones_seen++;
+          done_cycle = cycle;
+        end
       end
 
       if (dones_seen != 1) begin
@@ -231,9 +237,9 @@ module tb_search;
         $error("event %0d: stopped without a budget stop in the model", number);
         errors++;
       end
-      $display("event %0d: %0d layer-2 hits, %0d tokens, %0d matches (model %0d)%s%s", number, listed,
-               tokens_seen, matches_seen, expected.size(), stopped ? ", budget stop" : "",
-               closing_seen != 0 ? ", closing token" : "");
+      $display("event %0d: %0d layer-2 hits, %0d tokens from cycle %0d, done at %0d, %0d matches (model %0d)%s%s",
+               number, listed, tokens_seen, first_cycle, done_cycle, matches_seen, expected.size(),
+               stopped ? ", budget stop" : "", closing_seen != 0 ? ", closing token" : "");
       total_events++;
     end
 
