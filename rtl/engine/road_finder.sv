@@ -47,6 +47,7 @@ module road_finder #(
   localparam int NPAD  = NG * GROUP;
   localparam int NPART = (NG + 3) / 4;
   localparam int ISSUE_CYCLE = INPUT_DEADLINE + 1;
+  localparam int NADV = 24;
 
   // Forced stop: the record start, but early enough that the last tokens and
   // the closing token leave before the next slot begins
@@ -75,6 +76,7 @@ module road_finder #(
   logic        vec_valid, cur_valid, cur_last;
   logic        x_busy;
   logic        x5_valid, spare_valid;
+  logic [NADV-1:0] adv_copy;           // copies of adv for the wide registers
 
   // FRONT-END PAYLOAD
   typedef struct packed {
@@ -91,7 +93,7 @@ module road_finder #(
   // ISSUE
   payload_t l0;
 
-  assign list_read  = adv;
+  assign list_read  = adv_copy[0];
   assign list_index = issue_index;
 
   always_ff @(posedge clk) begin
@@ -126,7 +128,7 @@ module road_finder #(
   logic               p_clip1, p_clip3;
 
   projection #(.SECTOR(SECTOR), .NROW(NROW1)) u_projection1 (
-    .clk, .ce(adv),
+    .clk, .ce(adv_copy[1]),
     .z(list_data.word[11:0]), .phi(list_data.word[23:12]), .rho(list_data.rho1),
     .half_width(half_width1), .margin(margin1),
     .base(p_base1), .row_addr(p_row1), .row_ok(p_row_ok1), .rowset(p_rowset1),
@@ -134,7 +136,7 @@ module road_finder #(
   );
 
   projection #(.SECTOR(SECTOR), .NROW(NROW3)) u_projection3 (
-    .clk, .ce(adv),
+    .clk, .ce(adv_copy[2]),
     .z(list_data.word[11:0]), .phi(list_data.word[23:12]), .rho(list_data.rho3),
     .half_width(half_width3), .margin(margin3),
     .base(p_base3), .row_addr(p_row3), .row_ok(p_row_ok3), .rowset(p_rowset3),
@@ -163,8 +165,8 @@ module road_finder #(
     assign read_addr3[i][3] = {p_row3[i], p_window3.odd_word + 2'd1};
   end
 
-  assign read_en1 = {NROW1{adv}};
-  assign read_en3 = {NROW3{adv}};
+  assign read_en1 = {NROW1{adv_copy[3]}};
+  assign read_en3 = {NROW3{adv_copy[4]}};
 
   // Side data of one hit through the store stages
   typedef struct packed {
@@ -197,7 +199,7 @@ module road_finder #(
   logic [NROW3-1:0] a_row_ok3;
 
   always_ff @(posedge clk) begin
-    if (adv) begin
+    if (adv_copy[5]) begin
       a_side    <= p_side;
       a_row_ok1 <= p_row_ok1;
       a_row_ok3 <= p_row_ok3;
@@ -224,13 +226,13 @@ module road_finder #(
   logic [17:0]      k_data3 [NROW3][4];
 
   always_ff @(posedge clk) begin
-    if (adv) begin
+    if (adv_copy[5]) begin
       k_side    <= a_side;
       k_row_ok1 <= a_row_ok1;
       k_row_ok3 <= a_row_ok3;
-      k_data1   <= read_data1;
-      k_data3   <= read_data3;
     end
+    for (int i = 0; i < NROW1; i++) if (adv_copy[6 + i % 2]) k_data1[i] <= read_data1[i];
+    for (int i = 0; i < NROW3; i++) if (adv_copy[8 + i % 2]) k_data3[i] <= read_data3[i];
     if (rst || stop) k_side.payload.valid <= 1'b0;
   end
 
@@ -239,11 +241,13 @@ module road_finder #(
   logic [63:0] b_raw3 [NROW3];
 
   always_ff @(posedge clk) begin
-    if (adv) begin
-      b_side <= k_side;
-      for (int i = 0; i < NROW1; i++) b_raw1[i] <= chunks(k_data1[i], k_row_ok1[i], k_side.window1.port_ok, k_side.window1.odd_first, ev.epoch);
-      for (int i = 0; i < NROW3; i++) b_raw3[i] <= chunks(k_data3[i], k_row_ok3[i], k_side.window3.port_ok, k_side.window3.odd_first, ev.epoch);
-    end
+    if (adv_copy[14]) b_side <= k_side;
+    for (int i = 0; i < NROW1; i++)
+      if (adv_copy[10 + i % 2])
+        b_raw1[i] <= chunks(k_data1[i], k_row_ok1[i], k_side.window1.port_ok, k_side.window1.odd_first, ev.epoch);
+    for (int i = 0; i < NROW3; i++)
+      if (adv_copy[12 + i % 2])
+        b_raw3[i] <= chunks(k_data3[i], k_row_ok3[i], k_side.window3.port_ok, k_side.window3.odd_first, ev.epoch);
     if (rst || stop) b_side.payload.valid <= 1'b0;
   end
 
@@ -253,11 +257,11 @@ module road_finder #(
   logic [51:0] c_part3 [NROW3];
 
   always_ff @(posedge clk) begin
-    if (adv) begin
-      c_side <= b_side;
+    if (adv_copy[14]) c_side <= b_side;
+    if (adv_copy[15])
       for (int i = 0; i < NROW1; i++) c_part1[i] <= 52'(b_raw1[i] >> {b_side.window1.shift[3:2], 2'b00});
+    if (adv_copy[16])
       for (int i = 0; i < NROW3; i++) c_part3[i] <= 52'(b_raw3[i] >> {b_side.window3.shift[3:2], 2'b00});
-    end
     if (rst || stop) c_side.payload.valid <= 1'b0;
   end
 
@@ -266,11 +270,11 @@ module road_finder #(
   logic [WINDOW-1:0]  d_window3 [NROW3];
 
   always_ff @(posedge clk) begin
-    if (adv) begin
-      d_side <= c_side;
+    if (adv_copy[14]) d_side <= c_side;
+    if (adv_copy[17])
       for (int i = 0; i < NROW1; i++) d_window1[i] <= WINDOW'(c_part1[i] >> c_side.window1.shift[1:0]);
+    if (adv_copy[18])
       for (int i = 0; i < NROW3; i++) d_window3[i] <= WINDOW'(c_part3[i] >> c_side.window3.shift[1:0]);
-    end
     if (rst || stop) d_side.payload.valid <= 1'b0;
   end
 
@@ -318,7 +322,7 @@ module road_finder #(
   logic [NROW3-1:0] c_pairs [NROW1];
 
   always_ff @(posedge clk)
-    if (adv)
+    if (adv_copy[14])
       for (int i = 0; i < NROW1; i++)
         for (int j = 0; j < NROW3; j++) begin
           logic any;
@@ -331,14 +335,14 @@ module road_finder #(
   logic [NROW3-1:0] d_pairs [NROW1];
 
   always_ff @(posedge clk)
-    if (adv) d_pairs <= c_pairs;
+    if (adv_copy[14]) d_pairs <= c_pairs;
 
   hit_tag_t          e_payload;
   logic [WINDOW-1:0] e_window1 [NROW1];
   logic [WINDOW-1:0] e_partner [NROW1];    // layer-3 bits that pair with copy i
 
   always_ff @(posedge clk) begin
-    if (adv) begin
+    if (adv_copy[19]) begin
       e_payload <= '{valid: d_side.payload.valid, index: d_side.payload.index};
       e_window1 <= d_window1;
       for (int i = 0; i < NROW1; i++) begin
@@ -356,7 +360,7 @@ module road_finder #(
   logic [NPAD-1:0] f_match;
 
   always_ff @(posedge clk) begin
-    if (adv) begin
+    if (adv_copy[21]) begin
       f_payload <= e_payload;
       for (int r = 0; r < NPAD; r++) begin
         logic any;
@@ -375,7 +379,7 @@ module road_finder #(
   logic [4:0]      g_count [NG];
 
   always_ff @(posedge clk) begin
-    if (adv) begin
+    if (adv_copy[22]) begin
       g_payload <= f_payload;
       g_match   <= f_match;
       for (int g = 0; g < NG; g++) begin
@@ -395,7 +399,7 @@ module road_finder #(
   logic [6:0]      h_count [NPART];
 
   always_ff @(posedge clk) begin
-    if (adv) begin
+    if (adv_copy[23]) begin
       h_payload <= g_payload;
       h_match   <= g_match;
       h_groups  <= g_groups;
@@ -415,7 +419,7 @@ module road_finder #(
   logic [8:0]      vec_count;
 
   always_ff @(posedge clk) begin
-    if (adv) begin
+    if (adv_copy[20]) begin
       logic [8:0] sum;
       sum = '0;
       for (int n = 0; n < NPART; n++) sum = sum + 9'(h_count[n]);
@@ -469,6 +473,12 @@ module road_finder #(
   end
 
   always_ff @(posedge clk) adv_q <= rst || adv_next;
+
+  // Copies of the advance, one for each group of a few hundred enables,
+  // kept apart by the keep attribute so that synthesis does not merge them
+  for (genvar j = 0; j < NADV; j++) begin : g_advance
+    (* keep *) always_ff @(posedge clk) adv_copy[j] <= rst || adv_next;
+  end
 
 `ifndef SYNTHESIS
   // The registered advance must equal the one computed from the current state.
