@@ -7,7 +7,7 @@ LINK_RTL := rtl/tsf_pkg.sv rtl/common/crc32_pkg.sv $(LINK_TABLES) \
 LINK_MODELS := sim/ecp5/DELAYF.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX2F.v
 LINK_LINT_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET
 
-.PHONY: tb-link tb-link-mutant lint-link synth-link ooc-link
+.PHONY: tb-link tb-link-mutant tb-link-models lint-link ooc-link
 
 $(LINK_BUILD)/tsf_tables_pkg.sv: tb/link/standin_tables.py
 	mkdir -p $(LINK_BUILD)
@@ -33,6 +33,18 @@ tb-link-mutant: $(LINK_BUILD)/obj/Vtb_link
 	cd $(LINK_BUILD) && if ./obj/Vtb_link +break_order > tb_link_mutant.log 2>&1; then \
 	  echo "order check missed a swapped hit"; exit 1; \
 	else grep -m1 "FAIL" tb_link_mutant.log; echo "order check caught the swapped hit"; fi
+
+# The I/O models must round-trip a lane in both simulators and fail with swapped bits.
+tb-link-models: tb/link/tb_models.v $(LINK_MODELS)
+	mkdir -p $(LINK_BUILD)
+	iverilog -g2012 -o $(LINK_BUILD)/tb_models.vvp $^
+	vvp -n $(LINK_BUILD)/tb_models.vvp | tee $(LINK_BUILD)/tb_models_icarus.log | grep -q "^1 passed, 0 failed"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_models \
+	  -Mdir $(LINK_BUILD)/obj_models $^ > $(LINK_BUILD)/verilate_models.log 2>&1
+	$(LINK_BUILD)/obj_models/Vtb_models | tee $(LINK_BUILD)/tb_models_verilator.log | grep -q "^1 passed, 0 failed"
+	if vvp -n $(LINK_BUILD)/tb_models.vvp +break_order | grep -q "^1 passed"; then \
+	  echo "model check missed swapped bits"; exit 1; fi
+	echo "1 passed, 0 failed"
 
 # Placed and routed timing at a third above the 120 and 240 MHz clocks. The input link is
 # placed with its pins because DELAYF and IDDRX1F must sit at a pad, the core-side units run

@@ -14,6 +14,7 @@ module link_rx #(
   input  logic        clk_core,
   input  logic        rst_core,
   input  logic [23:0] expected_event,
+  input  logic        retrain_request,   // one cycle, from the host
 
   output logic        hit_valid,
   output logic [31:0] hit_word,
@@ -43,6 +44,7 @@ module link_rx #(
   logic [5:0]  measure_signature;
   logic        align_request, align_done_link, align_done, align_pass;
   logic        run, aligned, retrain, lost_alignment;
+  logic        parser_retrain;
 
   // The clean and signature bits and align_pass hold still from their done toggle to the next
   // request, so they are read without synchronizers once the toggle has crossed.
@@ -58,6 +60,8 @@ module link_rx #(
     .align_request(align_request), .align_done(align_done), .align_pass(align_pass),
     .run(run), .aligned(aligned), .lost_alignment(lost_alignment)
   );
+
+  assign retrain = parser_retrain || retrain_request;
 
   // CAPTURE, LINK DOMAIN
   logic        symbol_valid_link;
@@ -115,7 +119,7 @@ module link_rx #(
   link_parser #(.LINK(LINK), .LOSS_CYCLES(LOSS_CYCLES)) u_parser (
     .clk_core(clk_core), .rst_core(rst_core),
     .symbol_valid(symbol_valid_q), .symbol(symbol_q),
-    .aligned(aligned), .retrain(retrain), .expected_event(expected_event),
+    .aligned(aligned), .retrain(parser_retrain), .expected_event(expected_event),
     .push_valid(push_valid), .push_kind(push_kind), .push_word(push_word),
     .frame_start(frame_start), .frame_event(frame_event),
     .frame_end(frame_end), .frame_crc_ok(frame_crc_ok), .link_up(link_up),

@@ -94,6 +94,7 @@ module tb_link;
   end
 
   // RECEIVERS
+  logic [1:0]  retrain_request = '0;
   logic [1:0]  hit_valid, hit_start, hit_end, hit_ready;
   logic [31:0] hit_word [2];
   logic [1:0]  frame_start, frame_end, frame_crc_ok, link_up;
@@ -104,6 +105,7 @@ module tb_link;
     link_rx #(.LINK(n)) u_rx (
       .clk_link(clk_link[n]), .rst_link(rst_link[n]), .lane(rx_lane[n]),
       .clk_core(clk_core), .rst_core(rst_core), .expected_event(event_ctrl.event_number),
+      .retrain_request(retrain_request[n]),
       .hit_valid(hit_valid[n]), .hit_word(hit_word[n]), .hit_start(hit_start[n]), .hit_end(hit_end[n]),
       .hit_ready(hit_ready[n]),
       .frame_start(frame_start[n]), .frame_event(frame_event[n]), .frame_end(frame_end[n]),
@@ -363,7 +365,7 @@ module tb_link;
 
   // MAIN SEQUENCE
   time link_up_time;
-  int  crc_before, mismatch_before, format_before, layer_before;
+  int  crc_before, mismatch_before, format_before, layer_before, retrain_before;
 
   initial begin
     if ($test$plusargs("break_order")) break_order = 1'b1;
@@ -494,6 +496,27 @@ module tb_link;
       drain_event();
     end
 
+    phase("Host retrain of link 1");
+    retrain_before = retrains[1];
+    checking = 1'b0;
+    @(posedge clk_core);
+    retrain_request[1] <= 1'b1;
+    @(posedge clk_core);
+    retrain_request[1] <= 1'b0;
+    core_cycles(4);
+    check(!link_up[1], "link_up falls on a host retrain");
+    link_up_time = $time;
+    wait (link_up[1]);
+    $display("link 1 back after %0d ns", ($time - link_up_time) / 1000);
+    check($time - link_up_time < 100us, "link 1 back within 100 us of a host retrain");
+    check(retrains[1] == 16'(retrain_before + 1), "host retrain counted");
+    wait_slot_start();
+    expected_merge.delete();
+    expected_convert.delete();
+    checking = 1'b1;
+    run_event(20, 20, 50, -1, 0, -1, 1, 1);
+    drain_event();
+
     phase("Layer-2 tables: defaults, a host write in the first cycle after a core reset, an absent module");
     @(posedge clk_core);
     layer2_in_valid <= 1'b1;
@@ -524,8 +547,10 @@ module tb_link;
     $display("retrains %0d %0d, CRC errors %0d %0d, mismatches %0d %0d, format errors %0d %0d",
              retrains[0], retrains[1], crc_errors[0], crc_errors[1], event_mismatches[0], event_mismatches[1],
              format_errors[0], format_errors[1]);
-    slots_on = 1'b0;
-    @(posedge clk_core);
+    // The core reset lands in the middle of a frame on both links
+    run_event(40, 40, 0, -1, 0, -1, 1, 1);
+    core_cycles(60);
+    checking = 1'b0;
     rst_core <= 1'b1;
     core_cycles(4);
     rst_core <= 1'b0;
@@ -544,6 +569,20 @@ module tb_link;
     check(layer2_hit.rho1 == RHO1[5] && layer2_hit.rho3 == RHO3[5], "core reset restores default ratios");
     @(posedge clk_core);
     check(layer2_valid && layer2_hit.rho3 == 18'd99999, "write in the first cycle after reset lands");
+
+    phase("Traffic after the core reset");
+    link_up_time = $time;
+    wait (link_up[0] && link_up[1]);
+    $display("links back after %0d ns from the core reset", ($time - link_up_time) / 1000);
+    check($time - link_up_time < 100us, "links back within 100 us of a core reset");
+    wait_slot_start();
+    expected_merge.delete();
+    expected_convert.delete();
+    checking = 1'b1;
+    for (int e = 0; e < 2; e++) begin
+      run_event($urandom_range(3, 40), $urandom_range(3, 40), $urandom_range(0, 200), -1, 0, -1, 1, 1);
+      drain_event();
+    end
 
     phase("Wrong link number is a format error");
     wait (link_up[0]);
