@@ -62,6 +62,20 @@ module clocks #(
 
   assign sys_locked = !rst_sys;
 
+  // SUPERVISION RESET
+  // Supervision is reset once at power-up and runs through later system resets, so that a
+  // system reset alone never resets the core or a link.
+  logic supervision_reset;
+
+  /* verilator lint_off PROCASSINIT */
+  logic sys_started = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_sys)
+    if (!rst_sys) sys_started <= 1'b1;
+
+  assign supervision_reset = !sys_started;
+
   // CORE PLL
   // 40 MHz in, VCO 480 MHz, CLKOP 240 MHz. The feedback is clk_core after CLKDIVF, so the loop
   // aligns the divided clock to the reference and only one core phase can exist after a lock.
@@ -108,7 +122,7 @@ module clocks #(
 
   for (genvar i = 0; i < 9; i++) begin : g_monitor
     clock_monitor #(.MHZ(nominal_mhz(i)), .WINDOW_LOG2(WINDOW_LOG2)) u_monitor (
-      .clk_watched(watched[i]), .clk_sys(clk_sys), .rst_sys(rst_sys),
+      .clk_watched(watched[i]), .clk_sys(clk_sys), .rst_sys(supervision_reset),
       .present(present[i]), .toggles(clock_toggles[i])
     );
   end
@@ -127,10 +141,10 @@ module clocks #(
   logic [15:0] settle_timer;
   logic        core_release;
 
-  sync2 u_core_lock (.clk(clk_sys), .rst(rst_sys), .d(core_lock_raw), .q(core_lock_sys));
+  sync2 u_core_lock (.clk(clk_sys), .rst(supervision_reset), .d(core_lock_raw), .q(core_lock_sys));
 
   always_ff @(posedge clk_sys)
-    if (rst_sys) begin
+    if (supervision_reset) begin
       ref_present_last  <= 1'b0;
       unlocked_timer    <= '0;
       restart_timer     <= '0;
@@ -157,7 +171,7 @@ module clocks #(
   // CORE RESET
   // Lock loss asserts the core reset at once. Release waits for LOCK_SETTLE cycles of steady lock.
   always_ff @(posedge clk_sys)
-    if (rst_sys) begin
+    if (supervision_reset) begin
       settle_timer <= '0;
       core_release <= 1'b0;
     end else if (!core_lock_sys || core_pll_reset || core_reset_request) begin
@@ -170,15 +184,15 @@ module clocks #(
 
   reset_sync u_rst_core (.clk(clk_core), .rst_in(!core_lock_raw || !core_release), .rst_out(rst_core));
 
-  sync2 u_core_up (.clk(clk_sys), .rst(rst_sys), .d(!rst_core), .q(core_up));
+  sync2 u_core_up (.clk(clk_sys), .rst(supervision_reset), .d(!rst_core), .q(core_up));
 
   assign core_locked = core_lock_sys;
 
   // LINK AND RECEIVE RESETS
   for (genvar n = 0; n < 6; n++) begin : g_link_reset
-    reset_sync u_rst_link (.clk(link_clk[n]), .rst_in(rst_sys || !link_present[n]), .rst_out(rst_link[n]));
+    reset_sync u_rst_link (.clk(link_clk[n]), .rst_in(!link_present[n]), .rst_out(rst_link[n]));
   end
 
-  reset_sync u_rst_rx (.clk(rx_clk), .rst_in(rst_sys || !rx_present), .rst_out(rst_rx));
+  reset_sync u_rst_rx (.clk(rx_clk), .rst_in(!rx_present), .rst_out(rst_rx));
 
 endmodule

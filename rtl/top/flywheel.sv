@@ -106,16 +106,16 @@ module flywheel
   // A slot starts on the cycle in which the locking mark or the slot's own mark is seen, or in
   // the cycle where a missing mark was due.
   logic slot_start;
-  logic first_slot;
-  logic number_taken;
+  logic number_pending;   // no frame number taken since the reset or the last lock
+  logic number_known;     // a frame number was taken since the reset
 
   assign slot_start = candidate_hit || (slot_due && !lose_slot);
 
   always_ff @(posedge clk_core)
     if (rst_core) begin
-      ctrl         <= '0;
-      first_slot   <= 1'b0;
-      number_taken <= 1'b0;
+      ctrl           <= '0;
+      number_pending <= 1'b1;
+      number_known   <= 1'b0;
     end else begin
       ctrl.start <= slot_start;
 
@@ -125,15 +125,15 @@ module flywheel
         ctrl.no_mark <= !mark_edge;
         ctrl.replay  <= replay_mode;
         ctrl.active  <= 1'b1;
-        first_slot   <= candidate_hit;
         if (candidate_hit && candidate_number_valid) begin
           ctrl.event_number <= candidate_number + 1'b1;
           ctrl.resync       <= 1'b1;
-          number_taken      <= 1'b1;
+          number_pending    <= 1'b0;
+          number_known      <= 1'b1;
         end else begin
           ctrl.event_number <= ctrl.event_number + 1'b1;
           ctrl.resync       <= 1'b0;
-          number_taken      <= 1'b0;
+          number_pending    <= number_pending || candidate_hit;
         end
       end else begin
         if (ctrl.cycle != '1)
@@ -141,12 +141,18 @@ module flywheel
         if (lose_slot || state == SEARCH || state == CANDIDATE)
           ctrl.active <= 1'b0;
 
-        // Without a frame before the lock, the first header of the first slot sets the number
-        if (first_slot && !number_taken && header_valid && ctrl.cycle < 11'(INPUT_DEADLINE)) begin
+        // Without a frame before the lock, the first header of a later slot sets the number
+        if (number_pending && ctrl.active && header_valid && ctrl.cycle < 11'(INPUT_DEADLINE)) begin
           ctrl.event_number <= header_event;
           ctrl.resync       <= 1'b1;
-          number_taken      <= 1'b1;
+          number_pending    <= 1'b0;
+          number_known      <= 1'b1;
         end
+
+        // A slot that still has no number at the input deadline after a reset sends no record,
+        // because a counted number would not match the fitters' count.
+        if (!number_known && ctrl.cycle == 11'(INPUT_DEADLINE))
+          ctrl.active <= 1'b0;
       end
     end
 
