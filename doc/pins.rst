@@ -6,7 +6,116 @@ The image is built for the LFE5U-85F, speed grade 8, in the CABGA554 package. Ev
 Banks
 -----
 
-=====  ======  =====  ==============================================================  ======================================================  ======================================
+=====  ======  =====  ==============================================================  ===========
+Bank   Side    VCCIO  Contents                                                        Pins used
+=====  ======  =====  ==============================================================  ===========
+0      top     3.3 V  25 MHz oscillator, SDRAM DQ[15:0], DQM[1:0], A[11:0]            31 of 32
+1      top     3.3 V  RGMII, SDRAM DQ[31:16], DQM[3:2], A[12], BA, commands, clock    39 of 40
+2      right   2.5 V  output links of sectors 0 and 1                                 16 of 32
+3      right   2.5 V  output links of sectors 2 and 3, timing reference, timing mark  18 of 48
+4      bottom  3.3 V  MDC, MDIO, PHY reset, LEDs, board ID                            11 of 14
+6      left    2.5 V  input links 3 to 5                                              24 of 48
+7      left    2.5 V  input links 0 to 2                                              24 of 32
+8      bottom  3.3 V  configuration                                                   0 of 13
+=====  ======  =====  ==============================================================  ===========
+
+That is 163 of the 259 I/O. An LVDS pair takes both pins of its pair, and the LPF names only the true pin (A or C). The spare pins of banks 0 and 1 are A3, the complement of the oscillator input, kept free so that no output toggles next to it, and A25.
+
+Input links
+-----------
+
+Each input link has three data pairs and a forwarded 240 MHz clock, all LVDS with the on-chip 100 ohm termination. The forwarded clocks use the four PCLK pairs and two of the GR_PCLK pairs of the left side, so each one reaches a primary clock without fabric routing. Port bit ``3*n + i`` of ``link_in_data`` is pair ``i`` of link ``n``.
+
+====  ==================  ====================  ================
+Link  Clock pin           Data pins, pair 0-2   Bank
+====  ==================  ====================  ================
+0     K5 (GR_PCLK7_1)     M6, J6, H4            7
+1     K4 (PCLKT7_1)       F5, F2, E4            7
+2     N6 (PCLKT7_0)       D2, E3, D4            7
+3     H3 (PCLKT6_1)       K3, L2, K1            6
+4     H2 (PCLKT6_0)       N3, P4, P6            6
+5     K2 (GR_PCLK6_0)     R4, R6, V4            6
+====  ==================  ====================  ================
+
+Output links
+------------
+
+An LVDS output must sit on an A/B pair of banks 2 or 3, which is the only place with true LVDS drivers. The four links use 16 of the 20 such pairs. Port bit ``3*s + i`` of ``link_out_data`` is pair ``i`` of sector ``s``.
+
+======  ==========  ====================  ====
+Sector  Clock pin   Data pins, pair 0-2   Bank
+======  ==========  ====================  ====
+0       F25         C25, D23, D25         2
+1       K23         F22, J21, K22         2
+2       N26         H24, K25, L25         3
+3       W23         P23, R23, V23         3
+======  ==========  ====================  ====
+
+The complement of N26 is N25, which is also the VREF pin of bank 3. Bank 3 has no referenced input standard, so the pin is free for the pair.
+
+Timing and system pins
+----------------------
+
+==================  ====================================  ==========================================================
+Port                Pins                                  Standard
+==================  ====================================  ==========================================================
+``ref_clk``         W25 (LRC_GPLL0T_IN, bank 3)           LVCMOS25, no pull
+``timing_mark``     U26 (bank 3)                          LVCMOS25, pull-down so that a missing cable gives no mark
+``osc_clk``         A2 (ULC_GPLL1T_IN, bank 0)            LVCMOS33, no pull
+``rgmii_rxc``       D13 (PCLKT1_0, bank 1)                LVCMOS33
+``rgmii_rx_ctl``    E13                                   LVCMOS33
+``rgmii_rxd[3:0]``  E14, D14, C13, C14                    LVCMOS33
+``rgmii_txc``       B13                                   LVCMOS33, 8 mA, fast
+``rgmii_tx_ctl``    B14                                   LVCMOS33, 8 mA, fast
+``rgmii_txd[3:0]``  A14, A15, D16, E16                    LVCMOS33, 8 mA, fast
+``sdram_*``         banks 0 and 1, listed in the LPF      LVCMOS33, 8 mA, fast (clock 12 mA), DQ with pull-down
+``phy_mdc``         AA22                                  LVCMOS33, 4 mA, slow
+``phy_mdio``        AA23                                  LVCMOS33, 4 mA, slow, pull-up
+``phy_reset_n``     AB24                                  LVCMOS33, 4 mA, slow
+``led[3:0]``        AA24, AB25, AA25, AE25                LVCMOS33, 8 mA, slow
+``board_id[3:0]``   AD25, AF25, AE26, AD26                LVCMOS33, pull-up
+==================  ====================================  ==========================================================
+
+The oscillator pin is in bank 0, which runs at 3.3 V, so the oscillator is a 3.3 V part. The SDRAM pins are listed one by one in the LPF, grouped so that each byte lane and its DQM share a bank.
+
+Clocks
+------
+
+The clock table of "Clocks, crossings and resets" names every clock. Here we give how each one is built.
+
+==========  ================  ===================================================================
+PLL         Site              Settings
+==========  ================  ===================================================================
+core        EHXPLL_LR         CLKI 40 MHz from W25, CLKI_DIV 1, CLKFB_DIV 3, VCO 480 MHz,
+                              CLKOP_DIV 2 (240 MHz), FEEDBK_PATH USERCLOCK with CLKFB = ``clk_core``
+system      EHXPLL_UL         CLKI 25 MHz from A2, CLKI_DIV 1, CLKFB_DIV 5, VCO 625 MHz, CLKOP,
+                              CLKOS and CLKOS2 divided by 5 (125 MHz), CLKOS at 180 and CLKOS2 at
+                              90 degrees, CLKOP feedback
+==========  ================  ===================================================================
+
+The core PLL output goes through ECLKBRIDGECS to one ECLKSYNCB, whose output ``clk_edge`` is the edge clock of both bank 2 and bank 3. CLKDIVF divides it by two into ``clk_core`` on a primary clock. The PLL is fed back from ``clk_core``, so it aligns the rising edges of ``clk_core`` with those of the reference, and there is only one core phase after any lock. For the same reason ECLKSYNCB is never stopped and CLKDIVF is never reset: either would open the loop. nextpnr cannot derive the output frequencies of a PLL with user feedback, so the LPF gives ``clk_core`` (120 MHz) and ``clk_edge`` (240 MHz) as net frequencies.
+
+The phases of the system PLL follow the convention of ``ecppll`` (CLKOP_CPHASE 2, CLKOS 4 and 4, CLKOS2 3 and 2, in VCO periods and eighths). The 180 degree SDRAM clock is an assumed starting point. The SDRAM timing budget sets the final phase once the controller exists. ``clk_sdram`` and ``clk_tx90`` drive their pins through fabric routing.
+
+Mark capture
+------------
+
+The mark is the one synchronous input. It is captured in the IOLOGIC input register of U26 (IFS1P3DX) by ``clk_core``, and the flywheel sees it one core cycle later. A slot starts (``event_ctrl.start``) in the core cycle that begins at the second core edge after the reference edge that launched the mark, and the latency of every record is counted from there.
+
+The figures of the timing system are not known yet. We assume these, all marked as assumptions:
+
+* the mark is launched by the rising reference edge and is valid at our pin 1.0 ns to 5.0 ns after that edge at the ``ref_clk`` pin,
+* the static phase error of the core PLL and the difference between the clock tree branch that feeds CLKFB and the branch that reaches the U26 register are within plus or minus 1.5 ns together,
+* the setup and hold times of the input register are 0.3 ns each.
+
+The mark changes between -0.5 ns and 6.5 ns around the launching edge. The core edge 8.33 ns after it captures the mark with 1.5 ns of setup slack. The core edge that coincides with the launching edge must not see the new mark, which needs 1.0 - 1.5 - 0.3 = -0.8 ns of hold slack, so with these figures it is not met. A core edge that sometimes catches the mark moves the slot by one core cycle. The fix is a fixed input delay of about 1.15 ns on U26, which centres the 7 ns window between two core edges and leaves about 0.35 ns on each side. It is not built yet, because the delay element and the input register in one IOLOGIC have not been tried with nextpnr. The real figures of the timing system decide whether it is needed.
+
+Resets
+------
+
+Each clock is its own reset domain. A reset bridge (``reset_sync``) asserts its reset at once and releases it on the third edge of its own clock. The bridges take these sources:
+
+===============  ======================================================  ======================================
 Domain reset     Asserted by                                             Released
 ===============  ======================================================  ======================================
 ``rst_sys``      system PLL unlocked                                     3 ``clk_sys`` edges after lock
