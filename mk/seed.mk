@@ -36,6 +36,7 @@ lint-seed:
 # Out-of-context timing of one seed unit, 160 MHz against the 120 MHz core clock
 $(SEED_BUILD)/seed_unit.json: $(SEED_RTL)
 	mkdir -p $(SEED_BUILD)
+	rm -f $@
 	yosys -q -l $(SEED_BUILD)/synth.log -p "read_slang -D SYNTHESIS $(SEED_RTL) --top seed_unit; \
 		synth_ecp5 -top seed_unit -json $@; tee -o $(SEED_BUILD)/synth_stat.txt stat"
 

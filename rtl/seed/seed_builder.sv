@@ -49,8 +49,10 @@ module seed_builder (
     logic [7:0]           bin3;
     logic signed [8:0]    base1;
     logic signed [8:0]    base3;
-    logic [NZ0*N1-1:0]    reach1;      // row set of each fired bin
-    logic [NZ0*N3-1:0]    reach3;      // row set of each bin, only copies in rows3
+    logic [NZ0-1:0]       fired;
+    logic [N3-1:0]        rows3;
+    logic [NZ0*N1-1:0]    rowset1;
+    logic [NZ0*N3-1:0]    rowset3;
   } token_t;
 
   typedef struct packed {
@@ -108,17 +110,19 @@ module seed_builder (
   function automatic logic [N3-1:0] columns(input token_t token, input logic [N1-1:0] row);
     logic [NZ0-1:0] reach;
     for (int k = 0; k < NZ0; k++)
-      reach[k] = |(token.reach1[k*N1 +: N1] & row);
+      reach[k] = token.fired[k] && |(token.rowset1[k*N1 +: N1] & row);
     for (int j = 0; j < N3; j++) begin
       columns[j] = 1'b0;
       for (int k = 0; k < NZ0; k++)
-        columns[j] |= reach[k] && token.reach3[k*N3 + j];
+        columns[j] |= reach[k] && token.rowset3[k*N3 + j];
+      columns[j] &= token.rows3[j];
     end
   endfunction
 
   // TOKEN STAGE
   // After the budget stop, tokens are counted at the port and go no further,
   // because the remaining layer-2 hits must be counted before the record starts.
+  // The closing token is counted there too, whether the stop was ours or not.
   logic              t_valid;
   token_t            t_token;
   logic [N1-1:0]     t_rows;
@@ -126,15 +130,11 @@ module seed_builder (
   logic              t_take;
 
   logic [N1-1:0]     in_rows;
-  logic [NZ0*N1-1:0] in_reach1;
-  logic [NZ0*N3-1:0] in_reach3;
 
+  // The row sets are kept unmasked: a masked copy would be mapped onto the
+  // registers' synchronous reset, which then hangs off the load enable.
   always_comb begin
     logic [NZ0-1:0] reach3;
-    for (int k = 0; k < NZ0; k++) begin
-      in_reach1[k*N1 +: N1] = match.fired[k] ? match.rowset1[k*N1 +: N1] : '0;
-      in_reach3[k*N3 +: N3] = match.rowset3[k*N3 +: N3] & match.rows3;
-    end
     for (int k = 0; k < NZ0; k++)
       reach3[k] = match.fired[k] && |(match.rowset3[k*N3 +: N3] & match.rows3);
     for (int i = 0; i < N1; i++) begin
@@ -145,20 +145,33 @@ module seed_builder (
     end
   end
 
-  assign match_ready = !t_valid || t_take;
+  // CLOSING TOKEN
+  // The road finder ends a stopped search with one token without a match
+  // whose road field holds the number of layer-2 hits not yet finished.
+  // It is taken at once, because it can come a few cycles before the record.
+  logic closing_token;
+  logic closed;
+  logic t_free;
+  assign closing_token = !match.match && match.road != '0;
+  assign t_free        = !t_valid || t_take;
+
+  assign match_ready = t_free || closing_token;
+
+  // The token registers load whenever the stage is free, valid or not, so
+  // their enable is the free signal alone.
 
   always_ff @(posedge clk) begin
-    if (rst || event_start) begin
+    if (rst || event_start)
       t_valid <= 1'b0;
-    end else if (match_ready) begin
-      t_valid <= match_valid && !stopped;
-      if (match_valid) begin
-        t_token <= '{match: match.match, last: match.last, road: match.road, l2_word: match.l2_word,
-                     bin1: match.start1 + 8'(match.a), bin3: match.start3 + 8'(match.b),
-                     base1: match.base1, base3: match.base3, reach1: in_reach1, reach3: in_reach3};
-        t_rows  <= in_rows;
-        t_first <= N1'(lowest(16'(in_rows)));
-      end
+    else if (t_free)
+      t_valid <= match_valid && !closing_token && !stopped;
+    if (t_free) begin
+      t_token <= '{match: match.match, last: match.last, road: match.road, l2_word: match.l2_word,
+                   bin1: match.start1 + 8'(match.a), bin3: match.start3 + 8'(match.b),
+                   base1: match.base1, base3: match.base3, fired: match.fired, rows3: match.rows3,
+                   rowset1: match.rowset1, rowset3: match.rowset3};
+      t_rows  <= in_rows;
+      t_first <= N1'(lowest(16'(in_rows)));
     end
   end
 
@@ -237,7 +250,8 @@ module seed_builder (
     for (int j = 0; j < N3; j++)
       if (p_col[j]) col_index = 4'(j);
     for (int k = 0; k < NZ0; k++)
-      shared[k] = |(p_token.reach1[k*N1 +: N1] & p_row) && |(p_token.reach3[k*N3 +: N3] & p_col);
+      shared[k] = p_token.fired[k] && |(p_token.rowset1[k*N1 +: N1] & p_row)
+                                   && |(p_token.rowset3[k*N3 +: N3] & p_col);
     p_item = '{skip: p_skip, match_last: p_last, hit_last: p_last && p_token.last,
                row1: 8'(p_token.base1 + 9'(row_index)), row3: 8'(p_token.base3 + 9'(col_index)),
                bin1: p_token.bin1, bin3: p_token.bin3, road: p_token.road,
@@ -314,6 +328,7 @@ module seed_builder (
   logic [3:0]  e_left3;
   logic [7:0]  used;
   logic        budget_spent;
+  logic        budget_cut;      // the budget stopped the search
   logic        match_has_seed;
   logic [6:0]  kept;
   logic [6:0]  dropped_queued;        // layer-2 hits left after the stop, counted in stage E
@@ -364,10 +379,11 @@ module seed_builder (
       used           <= '0;
       budget_spent   <= 1'b0;
       stopped        <= 1'b0;
-      truncated      <= 1'b0;
+      budget_cut     <= 1'b0;
       match_has_seed <= 1'b0;
       dropped_queued <= '0;
       dropped_at_port <= '0;
+      closed         <= 1'b0;
     end else begin
       if (pop) begin
         e_valid      <= 1'b1;
@@ -389,14 +405,18 @@ module seed_builder (
         used         <= used + 8'd1;
         budget_spent <= used == 8'(WORK_BUDGET - 1);
       end
-      if (e_stop || freeze) begin
-        stopped   <= 1'b1;
-        truncated <= 1'b1;
-      end
+      if (e_stop || freeze)
+        stopped <= 1'b1;
+      if (e_stop)
+        budget_cut <= 1'b1;
       if (e_valid && (stopped || e_stop) && e_entry.hit_last)
         dropped_queued <= dropped_queued + 7'd1;
-      if (stopped && match_valid && match.last)
+      if (match_valid && closing_token)
+        dropped_at_port <= dropped_at_port + match.road[6:0];
+      else if (match_valid && stopped && match.last)
         dropped_at_port <= dropped_at_port + 7'd1;
+      if (match_valid && closing_token)
+        closed <= 1'b1;
       match_has_seed <= next_match_has_seed;
     end
   end
@@ -489,6 +509,7 @@ module seed_builder (
 
   assign seed_count    = kept;
   assign l2_unsearched = 8'(dropped_queued) + 8'(dropped_at_port);
+  assign truncated     = budget_cut || closed;
   assign finished   = done_seen && !match_valid && !t_valid && !p_valid && pending == '0
                       && !e_valid && !s_valid && !q_valid && !w_valid;
 

@@ -98,16 +98,30 @@ module tb_seed_unit;
   // SLOT DRIVER
   // Inputs change one time unit after the rising edge. List hits come with
   // random gaps before the search, tokens with at most 48 gap cycles, the
-  // extraction stall limit of the road finder.
+  // extraction stall limit of the road finder. Like the road finder, the
+  // driver stops after WORK_BUDGET tokens or at its forced stop cycle and then
+  // sends one closing token for the layer-2 hits not yet finished.
   int slot;
   int stall_percent;
   int reset_slot;             // core reset in this slot, in the middle of the record before it
   int current_index;
   int skipped;
 
+  localparam int STOP_CYCLE = LATENCY < EVENT_CYCLES - 16 ? LATENCY : EVENT_CYCLES - 16;
+
   task automatic run_slot(input int index, input bit active);
-    int next1, next3, next_token, done_at, gaps;
+    int next1, next3, next_token, done_at, gaps, hits_total, hits_done;
+    bit closing, closed;
+    match_t token;
     gaps = 0;
+    hits_total = 0;
+    hits_done = 0;
+    closed = 1'b0;
+    if (active)
+      for (int i = 0; i < token_count[index]; i++) begin
+        token = match_t'(tokens[token_first[index] + i]);
+        hits_total += int'(token.last);
+      end
     next1 = 0;
     next3 = 0;
     next_token = 0;
@@ -148,16 +162,32 @@ module tb_seed_unit;
           next3++;
         end
       end
-      if (active && cycle >= SEARCH_START + 4 && next_token < token_count[index]
-          && (gaps >= 48 || $urandom_range(99) >= stall_percent)) begin
+      closing = active && !closed && next_token < token_count[index]
+                && (next_token == WORK_BUDGET || cycle >= STOP_CYCLE);
+      if (closing) begin
+        token = '0;
+        token.last = 1'b1;
+        token.l2_index = 7'(hits_done);
+        token.road = 12'(hits_total - hits_done);
         match_valid <= 1'b1;
-        match <= tokens[token_first[index] + next_token];
+        match <= token;
         @(negedge clk);
-        if (match_ready) next_token++;
-      end else if (active && next_token == token_count[index] && done_at < 0 && cycle > SEARCH_START + 4) begin
+        if (match_ready) closed = 1'b1;
+      end else if (active && !closed && cycle >= SEARCH_START + 4 && next_token < token_count[index]
+          && (gaps >= 48 || $urandom_range(99) >= stall_percent)) begin
+        token = match_t'(tokens[token_first[index] + next_token]);
+        match_valid <= 1'b1;
+        match <= token;
+        @(negedge clk);
+        if (match_ready) begin
+          next_token++;
+          hits_done += int'(token.last);
+        end
+      end else if (active && (next_token == token_count[index] || closed) && done_at < 0
+                   && cycle > SEARCH_START + 4) begin
         search_done <= 1'b1;
         done_at = cycle;
-      end else if (active && cycle >= SEARCH_START + 4 && next_token < token_count[index]) begin
+      end else if (active && !closed && cycle >= SEARCH_START + 4 && next_token < token_count[index]) begin
         gaps++;
       end
     end
