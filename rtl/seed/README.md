@@ -9,7 +9,7 @@ The seed unit is the back end of one sector engine. It keeps the hit lists of th
 | `ev` | in | event slot state from the flywheel |
 | `list_valid1`, `list_hit1` | in | accepted layer-1 hits in arrival order, at most one per cycle |
 | `list_valid3`, `list_hit3` | in | the same for layer 3 |
-| `match_valid`, `match`, `match_ready` | in, in, out | match tokens, in search order |
+| `match_valid`, `match`, `match_ready` | in, in, out | match tokens, in search order; `match_ready` is high for a closing token in any state |
 | `search_done` | in | one pulse after the event's last token |
 | `l2_overflow` | in | layer-2 hits beyond 112, stable from `SEARCH_START` |
 | `sector_lost` | in | valid from `SEARCH_START` to the record start |
@@ -35,6 +35,8 @@ Tokens are taken into a token stage, and a pair generator issues one (layer-1 co
 
 The budget stop and the 64-seed limit follow the data formats note. After the stop, tokens are no longer searched. The unit keeps `match_ready` high and counts the layer-2 hits that are left from the `last` bits of the tokens that still come.
 
+The road finder stops after `WORK_BUDGET` tokens, or at its forced stop cycle, and then sends one closing token: no match, `last` set, and the number of layer-2 hits not yet finished in the `road` field. A token without a match and with a non-zero `road` field is taken as closing. It is taken at the port in the cycle it arrives, its count is added to `l2_unsearched`, and the record is flagged truncated. Tokens ahead of it in the unit are still finished, because they belong to earlier layer-2 hits.
+
 Seed words are read from the word RAMs and written to the seed store two cycles after their seed leaves the emit stage.
 
 ## Record
@@ -50,9 +52,11 @@ The record builder starts two cycles before `LATENCY` and its first symbol is on
 ## Rules for the engine
 
 * All list hits of an event must arrive before its first match token, because the seed store shares the RAM write ports with the lists.
-* All tokens of an event must arrive before the next slot starts. The unit drops the rest of the search at the record start and clears its state at `ev.start`.
+* All tokens of an event, the closing token included, must arrive by cycle `LATENCY - 3`. The unit drops the rest of the search at the record start and clears its state at `ev.start`.
 * No list hit or token may come in the 256 cycles after a core reset, while the row states are swept.
 
-## Known gap
+## Timing limits
 
-After a budget stop the number of layer-2 hits left is counted from the tokens that still arrive, at most one per cycle. When the stop leaves more hits than there are cycles before the record start, `l2_unsearched` in the record is too small. The testbench case `budget_inside_hit`, which stops with 54 layer-2 hits left, shows it. An input with the number of listed layer-2 hits, stable from `SEARCH_START`, would let the unit compute the count at the stop.
+The emit stage spends one unit per cycle, so a search that uses the whole budget needs 176 cycles after its first token plus about seven cycles of pipeline. The record starts at `LATENCY - 2` (cycle 954), which leaves 30 cycles between `SEARCH_START` and the last unit for the road finder's latency and gaps. When the budget stops the search, the tokens that still come are counted at one per cycle until the road finder's own stop and its closing token. The testbench case `budget_inside_hit` finishes at cycle 946 this way.
+
+A forced stop of the road finder while the unit still has budget left is taken as a truncation. The model has no such stop, so that record would differ from the model. No testbench case covers it.

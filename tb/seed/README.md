@@ -28,10 +28,12 @@ make tb-seed
 
 The generator stops with an error when a case does not show what its name says, for example when `seeds_over` has no extra seed.
 
-Each event takes one 960-cycle slot. List hits come before `INPUT_DEADLINE` with random gaps, and tokens start four cycles after `SEARCH_START` with at most 48 gap cycles, the road finder's stall limit. The target runs the vectors three times: with 30% gaps, without gaps, and with a core reset in the middle of a 64-seed record. It then flips one expected symbol and requires the testbench to fail on that event.
+Each event takes one 960-cycle slot. List hits come before `INPUT_DEADLINE` with random gaps, and tokens start four cycles after `SEARCH_START` with at most 48 gap cycles, the road finder's stall limit. Like the road finder, the driver stops after `WORK_BUDGET` tokens or at cycle 944 and then sends a closing token with the number of layer-2 hits not yet finished. The target runs the vectors three times: with 30% gaps, without gaps, and with a core reset in the middle of a 64-seed record. It then flips one expected symbol and requires the testbench to fail on that event.
 
 ## Results
 
-On the run of `make tb-seed` of 2026-12-20, 55 of 56 records match in the runs with and without gaps, and 53 of 54 in the run with the reset, which cuts one record and loses one event. `budget_inside_hit` fails with four wrong symbols (the `l2_unsearched` byte and the CRC) and the assertion that the search was not finished at the record start. This is the known gap described with the seed unit. The latest finish among the other events is cycle 951 for `budget_two_seeds`, three cycles before the record starts. The latest random event finishes at cycle 926 with gaps and 880 without.
+On the run of `make tb-seed` of 2026-12-20, all 56 records match in the runs with and without gaps, and all 54 in the run with the reset, which cuts one record and loses one event. The latest finish is cycle 947 for `budget_two_seeds` and 946 for `budget_inside_hit`, both after the closing token, against the record start at cycle 954. The latest random event finishes at cycle 926 with gaps and 880 without.
+
+Before the unit took the closing token, `budget_inside_hit` failed with four wrong symbols (the `l2_unsearched` byte and the CRC), because the 54 layer-2 hits left could not be counted one token per cycle before the record.
 
 The case `sixteen_per_pair` was added when we found that the item queue read as empty when it was full. Before the fix the builder stopped in that case and 489 symbols of its record were wrong.
