@@ -131,8 +131,6 @@ module seed_builder (
 
   logic [N1-1:0]     in_rows;
 
-  // The row sets are kept unmasked: a masked copy would be mapped onto the
-  // registers' synchronous reset, which then hangs off the load enable.
   always_comb begin
     logic [NZ0-1:0] reach3;
     for (int k = 0; k < NZ0; k++)
@@ -158,8 +156,9 @@ module seed_builder (
   assign match_ready = t_free || closing_token;
 
   // The token registers load whenever the stage is free, valid or not, so
-  // their enable is the free signal alone.
-
+  // their enable is the free signal alone. The row sets are kept unmasked,
+  // because yosys maps a masked copy onto the registers' synchronous reset
+  // and that reset then hangs off the load enable.
   always_ff @(posedge clk) begin
     if (rst || event_start)
       t_valid <= 1'b0;
@@ -331,8 +330,8 @@ module seed_builder (
   logic        budget_cut;      // the budget stopped the search
   logic        match_has_seed;
   logic [6:0]  kept;
-  logic [6:0]  dropped_queued;        // layer-2 hits left after the stop, counted in stage E
-  logic [6:0]  dropped_at_port;       // and counted at the token port
+  logic [6:0]  dropped_queued;    // layer-2 hits left after the stop, counted in stage E
+  logic [6:0]  dropped_at_port;   // and counted at the token port
 
   logic        e_has_seed;
   logic        e_last_seed;
@@ -381,9 +380,9 @@ module seed_builder (
       stopped        <= 1'b0;
       budget_cut     <= 1'b0;
       match_has_seed <= 1'b0;
-      dropped_queued <= '0;
+      dropped_queued  <= '0;
       dropped_at_port <= '0;
-      closed         <= 1'b0;
+      closed          <= 1'b0;
     end else begin
       if (pop) begin
         e_valid      <= 1'b1;
