@@ -58,7 +58,9 @@ package tsf_pkg;
     logic        active;    // slots are running
   } event_ctrl_t;
 
-  // Search result handed to the seed builder, one per cycle
+  // Search result handed to the seed builder, one per cycle. When the search
+  // stops with hits left, a closing token follows: match low, last high,
+  // l2_index the first unfinished hit and road the number of unfinished hits.
   typedef struct packed {
     logic                   match;      // zero for a layer-2 hit without any match
     logic                   last;       // last token of its layer-2 hit
