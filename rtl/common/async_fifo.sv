@@ -81,11 +81,10 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] rd_bin_at_wr_q;
   logic                wr_full_q;
 
-  always_comb begin
-    rd_bin_at_wr = '0;
-    for (int i = DEPTH_LOG2; i >= 0; i--)
-      rd_bin_at_wr[i] = (i == DEPTH_LOG2) ? rd_gray_at_wr[i] : rd_bin_at_wr[i+1] ^ rd_gray_at_wr[i];
-  end
+  // Each binary bit is the parity of the gray bits above it, written out flat to avoid an XOR chain
+  always_comb
+    for (int i = 0; i <= DEPTH_LOG2; i++)
+      rd_bin_at_wr[i] = ^(rd_gray_at_wr >> i);
 
   always_ff @(posedge wr_clk)
     if (wr_hold) begin

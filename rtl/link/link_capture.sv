@@ -7,9 +7,9 @@ module link_capture #(
   input  logic        rst_link,
   input  logic [2:0]  lane,
 
-  // delay controls, driven from the core domain because DELAYF has no clock
+  // delay controls from the core domain, a level and one toggle per tap step
   input  logic [2:0]  delay_loadn,
-  input  logic [2:0]  delay_move,
+  input  logic [2:0]  delay_step,
 
   // requests are toggles, results hold still from one done toggle to the next request
   input  logic        measure_request,
@@ -27,12 +27,33 @@ module link_capture #(
 
   import tsf_pkg::*;
 
+  // DELAY CONTROLS
+  // The IOLOGIC samples LOADN and MOVE on the link clock, so both are re-timed here and a step
+  // becomes exactly one MOVE cycle.
+  logic [2:0] loadn_sync, step_sync, step_seen;
+  logic [2:0] delay_loadn_q, delay_move;
+
+  sync2 #(.WIDTH(6)) u_delay_controls (
+    .clk(clk_link), .rst(rst_link), .d({delay_loadn, delay_step}), .q({loadn_sync, step_sync})
+  );
+
+  always_ff @(posedge clk_link)
+    if (rst_link) begin
+      step_seen     <= '0;
+      delay_loadn_q <= '0;
+      delay_move    <= '0;
+    end else begin
+      step_seen     <= step_sync;
+      delay_loadn_q <= loadn_sync;
+      delay_move    <= step_sync ^ step_seen;
+    end
+
   // I/O PRIMITIVES
   logic [2:0] delayed, rise, fall;
 
   for (genvar i = 0; i < 3; i++) begin : g_lane
     DELAYF u_delay (
-      .A(lane[i]), .LOADN(delay_loadn[i]), .MOVE(delay_move[i]), .DIRECTION(1'b0),
+      .A(lane[i]), .LOADN(delay_loadn_q[i]), .MOVE(delay_move[i]), .DIRECTION(1'b0),
       .Z(delayed[i]), .CFLAG()
     );
     IDDRX1F u_iddr (.D(delayed[i]), .SCLK(clk_link), .RST(rst_link), .Q0(rise[i]), .Q1(fall[i]));
@@ -164,8 +185,8 @@ module link_capture #(
         checking   <= 1'b1;
         align_pass <= 1'b1;
       end else if (checking) begin
-        // symbol_idle below holds the check of the nibbles taken two cycles ago, on an even phase
-        if (check_armed && phase == 1'b0 && !symbol_idle)
+        // symbol_idle below holds the check of the nibbles taken three cycles ago, on an even phase
+        if (check_armed && phase == 1'b1 && !symbol_idle)
           align_pass <= 1'b0;
         if (check_last) begin
           checking      <= 1'b0;
@@ -202,23 +223,32 @@ module link_capture #(
   end
 
   // SYMBOL GEARING
-  // The offsets are turned into one-hot selects, which makes the nibble pick an AND-OR of two levels.
+  // The offsets are turned into one-hot selects and the nibble pick is split over two cycles,
+  // offsets 0 to 3 and 4 to 6 first and their OR after, to keep each cycle at two LUT levels.
   logic [6:0] select [3];
+  logic [3:0] pick_low [3];
+  logic [3:0] pick_high [3];
+  logic       take;
 
-  function automatic logic [3:0] pick(input logic [9:0] bits, input logic [6:0] one_hot);
+  function automatic logic [3:0] pick(input logic [9:0] bits, input logic [6:0] one_hot, input int first, input int last);
     pick = '0;
-    for (int p = 0; p < 7; p++)
+    for (int p = first; p <= last; p++)
       pick |= bits[p +: 4] & {4{one_hot[p]}};
   endfunction
 
-  always_ff @(posedge clk_link)
-    for (int i = 0; i < 3; i++)
-      select[i] <= 7'b1 << offset[i];
-
-  // The snapshot is taken on an even phase, so a symbol is taken on every even phase.
   always_ff @(posedge clk_link) begin
-    symbol_valid <= run_sync && offsets_valid && phase == 1'b0 && !rst_link;
-    symbol       <= {pick(history[2], select[2]), pick(history[1], select[1]), pick(history[0], select[0])};
+    take <= run_sync && offsets_valid && phase == 1'b0 && !rst_link;
+    for (int i = 0; i < 3; i++) begin
+      select[i]    <= 7'b1 << offset[i];
+      pick_low[i]  <= pick(history[i], select[i], 0, 3);
+      pick_high[i] <= pick(history[i], select[i], 4, 6);
+    end
+  end
+
+  // Symbols are taken on even phases, the phase on which the offsets were found
+  always_ff @(posedge clk_link) begin
+    symbol_valid <= take && !rst_link;
+    symbol       <= {pick_low[2] | pick_high[2], pick_low[1] | pick_high[1], pick_low[0] | pick_high[0]};
     symbol_idle  <= symbol == IDLE_SYMBOL;
   end
 

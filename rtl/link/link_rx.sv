@@ -38,7 +38,7 @@ module link_rx #(
   import tsf_pkg::*;
 
   // TRAINING, CORE DOMAIN
-  logic [2:0]  delay_loadn, delay_move;
+  logic [2:0]  delay_loadn, delay_step;
   logic        measure_request, measure_done_link, measure_done;
   logic [2:0]  measure_clean;
   logic [5:0]  measure_signature;
@@ -54,7 +54,7 @@ module link_rx #(
 
   link_train #(.RETRY_LIMIT(RETRY_LIMIT), .MIN_EYE(MIN_EYE)) u_train (
     .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain),
-    .delay_loadn(delay_loadn), .delay_move(delay_move),
+    .delay_loadn(delay_loadn), .delay_step(delay_step),
     .measure_request(measure_request), .measure_done(measure_done),
     .measure_clean(measure_clean), .measure_signature(measure_signature),
     .align_request(align_request), .align_done(align_done), .align_pass(align_pass),
@@ -69,7 +69,7 @@ module link_rx #(
 
   link_capture #(.DWELL(DWELL)) u_capture (
     .clk_link(clk_link), .rst_link(rst_link), .lane(lane),
-    .delay_loadn(delay_loadn), .delay_move(delay_move),
+    .delay_loadn(delay_loadn), .delay_step(delay_step),
     .measure_request(measure_request), .measure_done(measure_done_link),
     .measure_clean(measure_clean), .measure_signature(measure_signature),
     .align_request(align_request), .align_done(align_done_link), .align_pass(align_pass),

@@ -9,7 +9,7 @@ module link_train #(
   input  logic       retrain,
 
   output logic [2:0] delay_loadn,
-  output logic [2:0] delay_move,
+  output logic [2:0] delay_step,       // toggles, one per tap
 
   output logic       measure_request,
   input  logic       measure_done,     // synchronized
@@ -59,7 +59,7 @@ module link_train #(
       tap             <= '0;
       retries         <= '0;
       delay_loadn     <= '0;
-      delay_move      <= '0;
+      delay_step      <= '0;
       measure_request <= 1'b0;
       align_request   <= 1'b0;
       run             <= 1'b0;
@@ -67,7 +67,6 @@ module link_train #(
       lost_alignment  <= 1'b0;
       done_seen       <= 1'b0;
     end else begin
-      delay_move     <= '0;
       lost_alignment <= 1'b0;
       eye_small      <= best_length[0] < 8'(MIN_EYE) || best_length[1] < 8'(MIN_EYE) || best_length[2] < 8'(MIN_EYE);
       for (int i = 0; i < 3; i++)
@@ -162,7 +161,7 @@ module link_train #(
             state <= T_LOAD;
           else begin
             tap        <= tap + 1'b1;
-            delay_move <= '1;
+            delay_step <= ~delay_step;
             state      <= T_SETTLE;
           end
         end
@@ -184,7 +183,7 @@ module link_train #(
           delay_loadn <= '1;
           if (timer[0]) begin
             for (int i = 0; i < 3; i++)
-              delay_move[i] <= target[i] > tap;
+              delay_step[i] <= delay_step[i] ^ (target[i] > tap);
             tap <= tap + 1'b1;
             if (tap == 7'(NTAP - 1)) begin
               retries       <= '0;
