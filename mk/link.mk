@@ -25,11 +25,16 @@ $(LINK_BUILD)/obj/Vtb_link: $(LINK_TABLES) $(LINK_RTL) $(LINK_MODELS) tb/link/tb
 	  --top-module tb_link -Mdir $(LINK_BUILD)/obj $(LINK_RTL) $(LINK_MODELS) tb/link/tb_link.sv \
 	  > $(LINK_BUILD)/verilate.log 2>&1 || (tail -40 $(LINK_BUILD)/verilate.log; exit 1)
 
-tb-link: $(LINK_BUILD)/obj/Vtb_link
+# Layer-1 frames of the ci case with the model's merge order and rows
+$(LINK_BUILD)/model_vectors.txt: tb/link/model_vectors.py $(LINK_TABLES) tests/cases/ci/link0.txt tests/cases/ci/link1.txt
+	mkdir -p $(LINK_BUILD)
+	PYTHONPATH=model $(PYTHON) tb/link/model_vectors.py tests/cases/ci $(LINK_TABLES) $@
+
+tb-link: $(LINK_BUILD)/obj/Vtb_link $(LINK_BUILD)/model_vectors.txt
 	cd $(LINK_BUILD) && ./obj/Vtb_link +verilator+seed+1 | tee tb_link.log
 
 # The testbench must fail when one expected hit is moved out of merge order.
-tb-link-mutant: $(LINK_BUILD)/obj/Vtb_link
+tb-link-mutant: $(LINK_BUILD)/obj/Vtb_link $(LINK_BUILD)/model_vectors.txt
 	cd $(LINK_BUILD) && if ./obj/Vtb_link +break_order > tb_link_mutant.log 2>&1; then \
 	  echo "order check missed a swapped hit"; exit 1; \
 	else grep -m1 "FAIL" tb_link_mutant.log; echo "order check caught the swapped hit"; fi

@@ -76,8 +76,13 @@ module tb_link;
   logic [23:0] slot_event = 24'h000100;
   logic        slots_on = 1'b0;
 
+  logic        event_load = 1'b0;
+  logic [23:0] event_load_value = '0;
+
   always @(posedge clk_core)
-    if (rst_core || !slots_on) begin
+    if (event_load)
+      slot_event <= event_load_value;
+    else if (rst_core || !slots_on) begin
       slot_cycle <= '0;
     end else begin
       slot_cycle <= slot_cycle == 11'(EVENT_CYCLES - 1) ? '0 : slot_cycle + 1'b1;
@@ -245,6 +250,7 @@ module tb_link;
   // EXPECTED LANE
   logic [31:0] expected_merge [$];
   logic [31:0] expected_convert [$];
+  int          expected_row [$];
   int          merge_seen, convert_seen;
   bit          checking = 1'b1;
 
@@ -263,7 +269,10 @@ module tb_link;
         if (sigma_table[word[29:24]] != 0 &&
             reference_row(word[11:0], sigma_table[word[29:24]]) >= 0 &&
             reference_row(word[11:0], sigma_table[word[29:24]]) < 240)
+        begin
           expected_convert.push_back(word);
+          expected_row.push_back(int'(reference_row(word[11:0], sigma_table[word[29:24]])));
+        end
       end
   endfunction
 
@@ -284,11 +293,12 @@ module tb_link;
         check(1'b0, $sformatf("converter gave %08x with nothing expected", converted.word));
       else begin
         logic [31:0] want;
-        want = expected_convert.pop_front();
+        int want_row;
+        want     = expected_convert.pop_front();
+        want_row = expected_row.pop_front();
         check(converted.word == want, $sformatf("converter word: got %08x, expected %08x", converted.word, want));
-        check(longint'(converted.row) == reference_row(want[11:0], sigma_table[want[29:24]]),
-              $sformatf("row of %08x: got %0d, expected %0d", want, converted.row,
-                        reference_row(want[11:0], sigma_table[want[29:24]])));
+        check(int'(converted.row) == want_row,
+              $sformatf("row of %08x: got %0d, expected %0d", want, converted.row, want_row));
       end
     end
   end
@@ -361,11 +371,13 @@ module tb_link;
     end
     expected_merge.delete();
     expected_convert.delete();
+    expected_row.delete();
   endtask
 
   // MAIN SEQUENCE
   time link_up_time;
   int  crc_before, mismatch_before, format_before, layer_before, retrain_before;
+  int  model_file, model_event, model_count0, model_count1, model_lanes, model_events;
 
   initial begin
     if ($test$plusargs("break_order")) break_order = 1'b1;
@@ -452,6 +464,7 @@ module tb_link;
     wait_slot_start();
     expected_merge.delete();
     expected_convert.delete();
+    expected_row.delete();
     checking = 1'b1;
     run_event(0, 14, 0, -1, 0, -1, 0, 1);
     core_cycles(EVENT_CYCLES - 20);
@@ -471,6 +484,7 @@ module tb_link;
     wait_slot_start();
     expected_merge.delete();
     expected_convert.delete();
+    expected_row.delete();
     checking = 1'b1;
 
     for (int e = 0; e < 3; e++) begin
@@ -490,6 +504,7 @@ module tb_link;
     wait_slot_start();
     expected_merge.delete();
     expected_convert.delete();
+    expected_row.delete();
     checking = 1'b1;
     for (int e = 0; e < 2; e++) begin
       run_event($urandom_range(3, 40), $urandom_range(3, 40), $urandom_range(0, 200), -1, 0, -1, 1, 1);
@@ -513,6 +528,7 @@ module tb_link;
     wait_slot_start();
     expected_merge.delete();
     expected_convert.delete();
+    expected_row.delete();
     checking = 1'b1;
     run_event(20, 20, 50, -1, 0, -1, 1, 1);
     drain_event();
@@ -570,6 +586,8 @@ module tb_link;
     @(posedge clk_core);
     check(layer2_valid && layer2_hit.rho3 == 18'd99999, "write in the first cycle after reset lands");
 
+    sigma_table[62] = SIGMA1[62];
+
     phase("Traffic after the core reset");
     link_up_time = $time;
     wait (link_up[0] && link_up[1]);
@@ -578,10 +596,65 @@ module tb_link;
     wait_slot_start();
     expected_merge.delete();
     expected_convert.delete();
+    expected_row.delete();
     checking = 1'b1;
     for (int e = 0; e < 2; e++) begin
       run_event($urandom_range(3, 40), $urandom_range(3, 40), $urandom_range(0, 200), -1, 0, -1, 1, 1);
       drain_event();
+    end
+
+    phase("Model frames of the ci case, layer-1 links");
+    model_file = $fopen("model_vectors.txt", "r");
+    check(model_file != 0, "model vectors present");
+    if (model_file != 0) begin
+      checking = 1'b0;
+      void'($fscanf(model_file, "%d %d %d %d", model_event, model_count0, model_count1, model_lanes));
+      @(posedge clk_core iff slot_cycle == 11'd100);
+      event_load_value <= 24'(model_event - 1);
+      event_load       <= 1'b1;
+      @(posedge clk_core);
+      event_load       <= 1'b0;
+      wait_slot_start();
+      check(event_ctrl.event_number == 24'(model_event), "slot numbering follows the case");
+      expected_merge.delete();
+      expected_convert.delete();
+      expected_row.delete();
+      checking = 1'b1;
+      model_events = 0;
+      while (model_count0 + model_count1 > 0) begin
+        logic [11:0] symbols0 [$];
+        logic [11:0] symbols1 [$];
+        logic [11:0] symbol;
+        logic [31:0] word;
+        int          row, kept;
+        symbols0.delete();
+        symbols1.delete();
+        for (int i = 0; i < model_count0 + model_count1; i++) begin
+          void'($fscanf(model_file, "%h", symbol));
+          if (i < model_count0) symbols0.push_back(symbol);
+          else                  symbols1.push_back(symbol);
+        end
+        for (int i = 0; i < model_lanes; i++) begin
+          void'($fscanf(model_file, "%h %d %d", word, row, kept));
+          expected_merge.push_back(word);
+          if (kept != 0) begin
+            expected_convert.push_back(word);
+            expected_row.push_back(row);
+          end
+        end
+        core_cycles(8);
+        foreach (symbols0[i]) tx_queue_0.push_back(symbols0[i]);
+        core_cycles(20);
+        foreach (symbols1[i]) tx_queue_1.push_back(symbols1[i]);
+        drain_event();
+        model_events++;
+        model_count0 = 0;
+        model_count1 = 0;
+        void'($fscanf(model_file, "%d %d %d %d", model_event, model_count0, model_count1, model_lanes));
+      end
+      $fclose(model_file);
+      $display("%0d model events sent", model_events);
+      check(model_events == 6, "all six events of the case sent");
     end
 
     phase("Wrong link number is a format error");
