@@ -435,20 +435,35 @@ module road_finder #(
 
   // EXTRACTION
   // Matches leave one per cycle in ascending road index: the lowest group
-  // with matches left, then its lowest road.
-  logic [NPAD-1:0] remain;
-  logic [NG-1:0]   group_left, group_pick;
+  // with matches left, then its lowest road. Each group keeps its lowest road
+  // and whether it is the only one in registers, and the next of both is
+  // prepared from the registers, so the group pick only selects.
+  logic [NPAD-1:0]  remain;
   logic [GROUP-1:0] lowest [NG];
-  logic [NG-1:0]   single;
-  logic [8:0]      cur_count;
-  logic            cur_nomatch;
-  logic [6:0]      cur_index;
+  logic [NG-1:0]    single;
+  logic [NG-1:0]    group_left, group_pick;
+  logic [GROUP-1:0] next_lowest [NG];
+  logic [NG-1:0]    next_single;
+  logic [GROUP-1:0] load_lowest [NG];
+  logic [NG-1:0]    load_single;
+  logic [8:0]       cur_count;
+  logic             cur_nomatch;
+  logic [6:0]       cur_index;
+
+  function automatic logic [GROUP-1:0] lowest_bit(logic [GROUP-1:0] roads);
+    return roads & (~roads + GROUP'(1));
+  endfunction
 
   always_comb begin
     group_pick = group_left & (~group_left + NG'(1));
     for (int g = 0; g < NG; g++) begin
-      lowest[g] = remain[g*GROUP +: GROUP] & (~remain[g*GROUP +: GROUP] + GROUP'(1));
-      single[g] = lowest[g] == remain[g*GROUP +: GROUP];
+      logic [GROUP-1:0] rest, loaded;
+      rest           = remain[g*GROUP +: GROUP] & ~lowest[g];
+      next_lowest[g] = lowest_bit(rest);
+      next_single[g] = (rest & ~next_lowest[g]) == '0;
+      loaded         = vec_match[g*GROUP +: GROUP];
+      load_lowest[g] = lowest_bit(loaded);
+      load_single[g] = (loaded & ~load_lowest[g]) == '0;
     end
   end
 
@@ -492,11 +507,11 @@ module road_finder #(
     if (!rst && !searching && !adv) $error("road finder stalled outside the search");
 `endif
 
-  always_ff @(posedge clk)
-    if (rst || stop) begin
-      cur_valid <= 1'b0;
-    end else if (load) begin
+  always_ff @(posedge clk) begin
+    if (load) begin
       remain      <= vec_match;
+      lowest      <= load_lowest;
+      single      <= load_single;
       group_left  <= vec_groups;
       cur_valid   <= 1'b1;
       cur_count   <= vec_count == 0 ? 9'd1 : vec_count;
@@ -510,9 +525,13 @@ module road_finder #(
       for (int g = 0; g < NG; g++)
         if (group_pick[g]) begin
           remain[g*GROUP +: GROUP] <= remain[g*GROUP +: GROUP] & ~lowest[g];
+          lowest[g]                <= next_lowest[g];
+          single[g]                <= next_single[g];
           if (single[g]) group_left[g] <= 1'b0;
         end
     end
+    if (rst || stop) cur_valid <= 1'b0;
+  end
 
   // TOKEN PIPELINE
   // Every stage below moves only when the output can take a token (go).

@@ -1,0 +1,41 @@
+# Search core out of context, 160 MHz
+
+The search core holds one sector's two pattern stores (8 and 10 copies), the layer-2 list, both projections and the road finder with its extraction, which is the part of the engine that the requirements name as the hard path. Every run uses `make ooc-search_core` with its own `OOC_BUILD` folder: Yosys 0.69 `read_slang` and `synth_ecp5 -nowidelut`, then nextpnr-ecp5 0.11.1 `--out-of-context --85k --package CABGA554 --speed 8 --freq 160 --seed 1 --placer static`. The road box is the generated default of 330 roads. Only seed 1 was run.
+
+| Run | Commit | Fmax (MHz) | Logic cells | FF | EBR | MULT18 | LUT RAM | Critical path |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 4736152 | 104.6 | 23,776 | 12,008 | 38 | 22 | 283 | advance net into the store enables |
+| 2 | ef7145d | 110.6 | 23,385 | 13,428 | 38 | 22 | 283 | window start and chunk decode |
+| 3 | 94072d4 | 111.2 | 23,354 | 13,402 | 38 | 22 | 283 | window start and chunk decode |
+
+Logic cells are nextpnr's `TRELLIS_COMB`, which counts a LUT4 or one half of a carry cell.
+
+## Run 1: the advance net
+
+The front-end advance was a LUT of the extraction state and fanned out to every front-end register, the list and store block RAM enables and the multiplier registers, about 12,000 loads. Its path ran through two more LUTs that synthesis had shared between store copies:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_road_finder.cur_last_TRELLIS_FF_Q.Q
+Info:    routing  2.47  3.73 Net u_road_finder.cur_last_LUT4_C_Z[2] (93,63) -> (64,52)
+Info:    routing  3.19  7.11 Net list_read (64,52) -> (30,21)
+Info:    routing  1.45  9.31 Net u_store3.g_copy[0].g_half[1].en_b (30,21) -> (55,22)
+Info:      setup  0.26  9.56 Source u_store3.g_copy[3].g_half[1].u_ebr.mem.0.0.CEB
+Info: 1.37 ns logic, 8.19 ns routing
+```
+
+Run 2 computes the advance a cycle ahead from the next state and registers it, with a simulation assertion that it equals the advance of the current state. The store read data is registered before the tag check, because the block RAM output takes 4.26 ns. Run 3 gave every wide register a bare enable (the flush of the valid bits was part of the enable before) and ran the store reads free outside the search, so no logic sits on the enable path. The endpoints within 0.25 ns of failing fell from about 2,200 in run 2 to about 600 in run 3.
+
+## Runs 2 and 3: the window decode
+
+The window start (`phi - W`, shift, sector offset), its chunk index and the chunk range checks formed one chain of six carry cells in one stage:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_road_finder.u_projection3.q0_phi_TRELLIS_FF_Q_3.Q
+Info:      logic  0.33  2.00 Source u_road_finder.u_projection3.window_next_CCU2C_S1_A1_CCU2C_S1$CCU2_COMB0.F
+Info:      logic  0.33  3.46 Source u_road_finder.u_projection3.odd_chunk_CCU2C_S1$CCU2_COMB0.F
+Info:      logic  0.33  8.18 Source $nextpnr_CCU2C_17$CCU2_COMB0.F
+Info:      setup  0.00  9.04 Source u_road_finder.u_projection3.q1_window_TRELLIS_FF_Q_3.DI
+Info: 4.16 ns logic, 4.88 ns routing
+```
+
+The start is now registered before the chunk decode. The projection has stages to spare, so the latency does not change.
