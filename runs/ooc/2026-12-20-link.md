@@ -1,0 +1,55 @@
+# Input link receiver placed and routed, 320 and 160 MHz
+
+One `link_rx` was synthesized inside a small timing wrapper and placed and routed with its pins, a third above its clocks: 320 MHz on the forwarded link clock and 160 MHz on the core clock. The receiver cannot run out of context because nextpnr places DELAYF and IDDRX1F only at a pad. The wrapper therefore gives the unit its three lanes and forwarded clock on left-bank pins (LVDS) and puts the 60 core-side inputs and outputs behind a scan chain of core-clock flops. The lane merge and both hit converter variants were run out of context at 160 MHz.
+
+```
+make ooc-link LINK_SEED=<n>
+yosys 0.69: read_verilog -lib +/ecp5/cells_bb.v, read_slang, synth_ecp5
+nextpnr-ecp5 0.11.1 --85k --package CABGA554 --speed 8 --lpf tb/link/link_rx_timing.lpf --seed <n>
+nextpnr-ecp5 0.11.1 ... --out-of-context --pre-pack (clk_core at 160 MHz), for the core-side units
+```
+
+## Result
+
+The first placed run had the delay training in the 240 MHz domain and reached 113.6 MHz there. We moved the training state machine to the core clock, which leaves only the sample history, two measurement engines and the symbol gearing on the link clock, and then took the remaining paths down to two LUT levels. The final netlist is commit c8a37bc (rtl unchanged since).
+
+| Run | Commit | clk_link (MHz) | clk_core (MHz) | Seed |
+|---|---|---|---|---|
+| Training on the link clock | 25161c9 | 113.56 | 152.72 | 1 |
+| Training on the core clock | 1b88d96 | 177.90 | 161.11 | 1 |
+| Pipelined FIFO flags and parser | 0b14bae | 299 to 319 | 145 to 165 | 1 to 4 |
+| Delay controls re-timed, nibble pick split | c8a37bc | 370.78 | 167.87 | 1 |
+| | | 314.56 (fail) | 171.73 | 2 |
+| | | 351.00 | 176.27 | 3 |
+| | | 342.82 | 167.17 | 4 |
+
+The final netlist meets both clocks on seeds 1, 3 and 4 and misses the link clock by 1.7% on seed 2. The worst remaining paths are the symbol FIFO write pointer on the link clock and the parser's hit count in the core clock:
+
+```
+Info: Max frequency for clock '$glbnet$clk_link$TRELLIS_IO_IN': 370.78 MHz (PASS at 320.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_core$TRELLIS_IO_IN': 167.87 MHz (PASS at 160.00 MHz)
+clk-to-q  0.40  0.40 Source u_rx.u_parser.remaining_TRELLIS_FF_Q_4.Q
+...       2.65 ns logic, 3.31 ns routing
+```
+
+| Core-side unit (seed 1 to 4) | Fmax (MHz) | LUT4 + CCU2C | FF | Other |
+|---|---|---|---|---|
+| `lane_merge` | 168.4 to 177.8 | 223 + 44 | 105 | |
+| `hit_convert`, layer 1 | 173.9 to 182.9 | 303 + 50 | 414 | 1 MULT18X18D, 20 DPR16X4 |
+| `hit_convert`, layer 2 | 182.1 to 191.2 | 468 + 8 | 562 | 40 DPR16X4 |
+
+## Cause and fix
+
+The training kept a run length, best run and target per lane and compared them in one state machine on the 240 MHz clock. Its enables went through up to eight LUT levels. DELAYF has no clock of its own in the primitive list, but nextpnr times LOADN and MOVE against the IOLOGIC clock, so the controls are now driven from the core domain as a level and a toggle per step, re-timed by two flops on the link clock and turned into one MOVE cycle. The link domain only measures a window when asked and reports clean and signature bits, which the core reads after a synchronized done toggle.
+
+The other fixes were routine: registered FIFO level and full flags (full is raised two entries early), a flat gray-to-binary conversion, one-hot nibble selects with the pick split over two cycles, frame block checks made one symbol early, and a two-register output buffer behind the hit FIFO block RAM, whose 4.26 ns clock-to-out had left too little of the period.
+
+## Resources
+
+`link_rx` alone (without the wrapper) takes 1,039 LUT4, 167 CCU2C, 1,119 FF, 3 DPR16X4 and 1 DP16KD. Counting a CCU2C as two LUTs that is about 1,370 LUTs a link, against the plan's 900 for a link receiver with its share of the conversion. Six links and three converters come to about 9,400 LUTs against 5,400 in the plan. The largest items are the 96-bit block and queue registers of the parser and the delay training.
+
+## Not checked
+
+- Only the receiver was placed with pins. The clock and pin plan of the full image (PCLK pins, CLKDIVF, edge clocks) was not part of this run.
+- Cross-domain paths are reported by nextpnr but not constrained. The quasi-static measurement results and the gray pointers are the only data crossing, and their delays (2.9 ns worst) were read from the log, not checked against a bound.
+- The DELAYF step of 25 ps and its 128 taps are the simulation model's assumptions. They were not checked against the device data sheet, so the training time and eye width in the testbench are only as good as that figure.
