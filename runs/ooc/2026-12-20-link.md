@@ -15,7 +15,7 @@ The first placed run had the delay training in the 240 MHz domain and reached 11
 
 | Run | Commit | clk_link (MHz) | clk_core (MHz) | Seed |
 |---|---|---|---|---|
-| Training on the link clock | 25161c9 | 113.56 | 152.72 | 1 |
+| Training on the link clock | 25161c9 (with the FIFO declaration order fixed) | 113.56 | 152.72 | 1 |
 | Training on the core clock | 1b88d96 | 177.90 | 161.11 | 1 |
 | Pipelined FIFO flags and parser | 0b14bae | 299 to 319 | 145 to 165 | 1 to 4 |
 | Delay controls re-timed, nibble pick split | c8a37bc | 370.78 | 167.87 | 1 |
