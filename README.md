@@ -48,7 +48,7 @@ The testbench drives only the pins of `top`. It runs the 40 MHz reference, the 2
 
 Each output link is sampled a quarter bit after every forwarded clock edge, aligned on the idle symbol and cut into records. Every record is checked for its sync words, sector, CRC and event order, and then compared symbol by symbol with `record<S>.txt`. The record start is measured from the launch of its mark. The first record sets the latency, which must lie between 936 and 944 core cycles (7,800 to 7,867 ns), and every later record must start within 0.5 ns of it, also after a relock. A record that arrives without a matching event, a missing record and any mismatch make the run fail. The run ends with a summary line and a non-zero exit code on any error.
 
-Case cycles in `case.json` count from the start of the run. The testbench moves them 20 us later and onto the reference grid, so the core PLL locks before the candidate mark.
+Case cycles in `case.json` count from the start of the run. The testbench moves them 80 us later and onto the reference grid, so the core PLL has locked and every link has trained before the candidate mark. Links 50 and 100 ppm fast were seen to need about 56 us to come up after reset.
 
 The CI cases are the committed cases of `tests/cases/` and five disturbances on a 24-event base case that `tb/top/directed_case.py` generates with the model:
 
