@@ -19,7 +19,8 @@ module core
   input  logic         mark,             // from the input register of the mark pin
   input  logic         replay_mode,      // already in this domain
 
-  // TABLE BUS
+  // HOST CONTROL
+  input  logic [5:0]   link_retrain,     // one-cycle requests
   input  logic         tbl_we,
   input  logic [15:0]  tbl_addr,
   input  logic [31:0]  tbl_data,
@@ -58,6 +59,7 @@ module core
     link_rx #(.LINK(n)) u_link (
       .clk_link(clk_link[n]), .rst_link(rst_link[n]), .lane(link_lane[3*n +: 3]),
       .clk_core(clk_core), .rst_core(rst_core), .expected_event(event_ctrl.event_number),
+      .retrain_request(link_retrain[n]),
       .hit_valid(hit_valid[n]), .hit_word(hit_word[n]), .hit_start(hit_start[n]), .hit_end(hit_end[n]),
       .hit_ready(hit_ready[n]),
       .frame_start(frame_start[n]), .frame_event(frame_event[n]), .frame_end(), .frame_crc_ok(),

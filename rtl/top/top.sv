@@ -82,7 +82,7 @@ module top (
     .clk_link(link_in_clk), .rst_link(rst_link), .link_lane(link_in_data),
     .out_clock(link_out_clk), .out_lane(link_out_data),
     .mark(mark_sampled), .replay_mode(1'b0),
-    .tbl_we(1'b0), .tbl_addr(16'h0000), .tbl_data(32'h0000_0000),
+    .link_retrain(6'b000000), .tbl_we(1'b0), .tbl_addr(16'h0000), .tbl_data(32'h0000_0000),
     .event_ctrl(), .slot_locked(slot_locked), .link_up(link_up), .sector_lost(sector_lost),
     .out_of_slot_marks(out_of_slot_marks), .missing_marks(missing_marks), .slot_losses(slot_losses)
   );
