@@ -28,18 +28,18 @@ module lane_merge #(
   typedef enum logic [1:0] {L_WAIT, L_OPEN, L_ENDED} link_state_t;
 
   link_state_t state [2];
-  logic [15:0] count [2];       // hits of the frame taken so far, dropped ones too
+  logic        even_ahead;      // link 0 has taken one hit more than link 1, dropped ones included
 
   // SELECTION
-  // Link 0 goes when it is not ahead of link 1, link 1 when it is behind link 0, and either alone once the other ended.
+  // Link 0 goes when it is not ahead of link 1, link 1 when it is behind, and either alone once the other ended.
   logic [1:0] is_hit, turn, take, discard;
 
   always_comb begin
     for (int i = 0; i < 2; i++)
       is_hit[i] = hit_valid[i] && !hit_start[i] && !hit_end[i];
 
-    turn[0] = state[1] == L_ENDED || count[0] == count[1];
-    turn[1] = state[0] == L_ENDED || count[1] <  count[0];
+    turn[0] = state[1] == L_ENDED || !even_ahead;
+    turn[1] = state[0] == L_ENDED || even_ahead;
 
     for (int i = 0; i < 2; i++) begin
       take[i]    = is_hit[i] && state[i] == L_OPEN && turn[i] && event_ctrl.active && !event_ctrl.start;
@@ -57,10 +57,9 @@ module lane_merge #(
 
   always_ff @(posedge clk_core)
     if (rst_core) begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 2; i++)
         state[i] <= L_ENDED;
-        count[i] <= '0;
-      end
+      even_ahead     <= 1'b0;
       lane_valid     <= 1'b0;
       lane_word      <= '0;
       slot_missing   <= '0;
@@ -83,20 +82,22 @@ module lane_merge #(
         stale_hits <= stale_hits + 1'b1;
 
       // PER-LINK STATE
+      if (event_ctrl.start)
+        even_ahead <= 1'b0;
+      else if (take[0])
+        even_ahead <= 1'b1;
+      else if (take[1])
+        even_ahead <= 1'b0;
+
       for (int i = 0; i < 2; i++) begin
         if (event_ctrl.start) begin
           state[i]          <= L_WAIT;
-          count[i]          <= '0;
           slot_missing[i]   <= 1'b0;
           slot_crc_error[i] <= 1'b0;
         end else if (!event_ctrl.active)
           state[i] <= L_ENDED;
         else begin
-          if (take[i])
-            count[i] <= count[i] + 1'b1;
-
           if (hit_valid[i] && hit_start[i]) begin
-            count[i] <= '0;
             if (hit_word[i][31:8] == event_ctrl.event_number && state[i] != L_ENDED)
               state[i] <= L_OPEN;
             else

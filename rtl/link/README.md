@@ -16,7 +16,7 @@ LOADN and the tap steps come from the core domain as a level and a toggle per st
 
 The parser (`link_parser`) takes a frame from the symbol `0xB0C` in idle. It checks the sync word, the link number against the `LINK` parameter and the zero low half of the count word in the header, and the end word, the repeated hit count and the CRC in the trailer. Hits are passed on before the trailer arrives. A frame whose event number differs from `expected_event` is parsed and counted, but its hits are not passed on. A header that does not parse sends the parser to hunt for the next idle symbol.
 
-The parser feeds a 64-entry FIFO of 34-bit entries, held in one DP16KD with a two-register output. Besides the hits it carries a start entry for every frame and an end entry with `crc_ok` for every trailer. When a link goes down inside a frame, an end entry with `crc_ok` low closes the frame. The link never waits on this FIFO; a full FIFO drops the entry and counts an overflow.
+The parser feeds a 64-entry FIFO of 34-bit entries, held in one DP16KD with a two-register output. Besides the hits it carries a start entry for every frame and an end entry with `crc_ok` for every trailer. When a link goes down inside a frame, an end entry with `crc_ok` low closes the frame. The link never waits on this FIFO. A full FIFO drops the entry and counts an overflow.
 
 `link_up` rises after 16 idle symbols in a row once the link is trained. It falls, and a retraining starts, after 1 us (120 core cycles) without a symbol that fits the parser state, after three frames in a row with a format error, or on `retrain_request`. A clock that stops counts as 1 us without symbols. In the testbench the links come up 27 us after reset and come back 48 us after a cut link returns while frames of 250 hits keep arriving.
 
