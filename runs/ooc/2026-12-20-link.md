@@ -34,7 +34,7 @@ clk-to-q  0.40  0.40 Source u_rx.u_parser.remaining_TRELLIS_FF_Q_4.Q
 
 | Core-side unit (seed 1 to 4) | Fmax (MHz) | LUT4 + CCU2C | FF | Other |
 |---|---|---|---|---|
-| `lane_merge` (one flag in place of two hit counts, commit after ea7b5cc) | 182.7 to 204.0 | 193 + 20 | 74 | |
+| `lane_merge` (one flag in place of two hit counts, 6c18f8e) | 182.7 to 204.0 | 193 + 20 | 74 | |
 | `hit_convert`, layer 1 | 173.9 to 182.9 | 303 + 50 | 414 | 1 MULT18X18D, 20 DPR16X4 |
 | `hit_convert`, layer 2 | 182.1 to 191.2 | 468 + 8 | 562 | 40 DPR16X4 |
 
