@@ -224,7 +224,10 @@ module link_parser #(
                     frame_open  <= 1'b1;
                     frame_start <= 1'b1;
                     frame_event <= header_event;
-                    block_kind  <= header_count == 16'h0 ? B_TRAILER : B_HITS;
+                    if (header_count == 16'h0)
+                      block_kind <= B_TRAILER;
+                    else
+                      block_kind <= B_HITS;
                     if (event_differs)
                       event_mismatches <= event_mismatches + {15'h0, ~&event_mismatches};
                   end else begin
