@@ -547,6 +547,8 @@ module road_finder #(
   logic [6:0]  x1_left, x2_left, x3_left, x4_left;   // hits a closing token stands for
   logic [NG-1:0] x1_pick;
   logic [3:0]  x1_code [NG];
+  bit_index_t  x1_a [NG];
+  bit_index_t  x1_b [NG];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -565,11 +567,16 @@ module road_finder #(
         for (int j = 0; j < GROUP; j++)
           if (lowest[g][j]) code = code | 4'(j);
         x1_code[g] <= code;
+        x1_a[g]    <= road_a(g * GROUP + int'(code));
+        x1_b[g]    <= road_b(g * GROUP + int'(code));
       end
     end
 
   logic [11:0] x2_road;
   bit_index_t  x2_a, x2_b;
+  info_t       x2_info;
+  windows1_t   x2_windows1;
+  windows3_t   x2_windows3;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -583,10 +590,13 @@ module road_finder #(
       for (int g = 0; g < NG; g++)
         if (x1_pick[g]) begin
           road = road | 12'(g * GROUP) | 12'(x1_code[g]);
-          a    = a | road_a(g * GROUP + int'(x1_code[g]));
-          b    = b | road_b(g * GROUP + int'(x1_code[g]));
+          a    = a | x1_a[g];
+          b    = b | x1_b[g];
         end
-      x2      <= x1;
+      x2          <= x1;
+      x2_info     <= info_ram[x1.index[3:0]];
+      x2_windows1 <= windows1_ram[x1.index[3:0]];
+      x2_windows3 <= windows3_ram[x1.index[3:0]];
       x2_left <= x1_left;
       x2_road <= road;
       x2_a    <= a;
@@ -595,15 +605,10 @@ module road_finder #(
 
   // WINDOW BITS OF THE ROAD
   info_t      x3_info;
-  windows1_t  x2_windows1;
-  windows3_t  x2_windows3;
   logic [6:0] x3_part1 [NROW1];
   logic [6:0] x3_part3 [NROW3];
   logic [11:0] x3_road;
   bit_index_t x3_a, x3_b;
-
-  assign x2_windows1 = windows1_ram[x2.index[3:0]];
-  assign x2_windows3 = windows3_ram[x2.index[3:0]];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -611,7 +616,7 @@ module road_finder #(
     end else if (go) begin
       x3      <= x2;
       x3_left <= x2_left;
-      x3_info <= info_ram[x2.index[3:0]];
+      x3_info <= x2_info;
       x3_road <= x2_road;
       x3_a    <= x2_a;
       x3_b    <= x2_b;

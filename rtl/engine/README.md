@@ -37,11 +37,13 @@ The store block RAM enables are the road finder's advance register. It is high w
 
 ## Search and extraction
 
-Rows sets are intervals of copies, and the projections are monotonic in the edge index, rising when the ratio is at most 1.0. The band base and every bin range are therefore taken at the ends, with no minimum tree.
+Row sets are intervals of copies, and the projections are monotonic in the edge index, rising when the ratio is at most 1.0. The band base and every bin range are therefore taken at the ends, with no minimum tree.
 
 The z0 bins are folded into a mask of compatible (layer-1 copy, layer-3 copy) pairs before the wide logic. For each layer-1 copy the layer-3 windows of its partners are ORed, and a road matches when some copy has its `a` bit and its partner window its `b` bit. This is the formats' OR over bins rewritten, and it makes the wide logic independent of the number of bins.
 
-Matches leave in ascending road index from 16-road groups: the lowest group with matches left, then its lowest road. The match count is summed in the front end, so the extraction knows the last token of a hit a cycle ahead, and the front-end advance is a register computed from the next state. The per-copy windows and the hit data wait in 16-entry LUT RAMs, indexed by the low bits of the hit index, until the token stages read them.
+Matches leave in ascending road index from 16-road groups: the lowest group with matches left, then its lowest road. Each group keeps its lowest road and a flag for a single road left in registers, so the group pick only selects. The match count is summed in the front end, so the extraction knows the last token of a hit a cycle ahead.
+
+The front-end advance enables about 13,000 registers and every store read. It is computed a cycle ahead from the next state and held in 24 copies of one register, each marked `keep` so that synthesis does not merge them, and each copy enables a few hundred registers with no logic in between. A simulation assertion checks it against the advance of the current state. The per-copy windows and the hit data wait in 16-entry LUT RAMs, indexed by the low bits of the hit index, until the token stages read them.
 
 ## Tokens
 
