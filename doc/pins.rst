@@ -126,7 +126,7 @@ Domain reset     Asserted by                                             Release
 
 The clock monitors, the core PLL supervision and the release flag run on ``clk_sys`` but are reset only once, at power-up. A later system reset therefore leaves the core and the links running, and a clock that was present stays present. The release flag rises after 1,024 ``clk_sys`` cycles (8.2 us) of steady core lock. It falls at once when the synchronized lock falls, when the core PLL is being restarted and on a host core reset request (not wired until the register bus exists). The core PLL is restarted with a 31-cycle pulse on its RST input when the reference comes back while the PLL is unlocked, and after 2,500,000 ``clk_sys`` cycles (20 ms) without lock while the reference is present. The restarts are counted for the status registers.
 
-Supervision counts every clock against ``clk_sys``. A four-bit counter in the watched domain, which has a power-up value instead of a reset, gives a level that changes every eight watched cycles. The system domain counts those changes over 256 cycles (2.05 us). A clock is present when its count is within 1/16 of the nominal value plus 2 (10 for the reference, 30 for ``clk_core``, 61 for a link clock, 32 for ``rgmii_rxc``). A lost clock is therefore seen within two windows, 4.1 us, and a returning clock after one full window. The short window keeps the link resets from holding back link training after power-up. The reference is watched through the REFCLK output of the core PLL, so the reference pin feeds nothing but the PLL.
+Supervision counts every clock against ``clk_sys``. A four-bit counter in the watched domain, which has a power-up value instead of a reset, gives a level that changes every eight watched cycles. The system domain counts those changes over 256 cycles (2.05 us). A clock is present when its count is within 1/16 of the nominal value plus 2 (10 for the reference, 30 for ``clk_core``, 61 for a link clock, 32 for ``rgmii_rxc``). A lost clock is therefore seen within two windows, 4.1 us, and a returning clock after one full window. The short window keeps the link resets from holding back link training after power-up. The reference monitor is clocked from the reference pin through fabric routing, because nextpnr finds no route from the REFCLK output of the PLL.
 
 Idle system pins
 ----------------

@@ -84,7 +84,6 @@ module clocks #(
   logic core_pll_reset;
   logic pll_edge;
   logic bridged_edge;
-  logic ref_copy;
 
   (* FREQUENCY_PIN_CLKI = "40", FREQUENCY_PIN_CLKOP = "240" *)
   EHXPLLL #(
@@ -97,7 +96,7 @@ module clocks #(
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .CLKOP(pll_edge), .CLKOS(), .CLKOS2(), .CLKOS3(),
-    .LOCK(core_lock_raw), .INTLOCK(), .REFCLK(ref_copy), .CLKINTFB()
+    .LOCK(core_lock_raw), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
   // One synchronizer drives the edge clocks of banks 2 and 3 through the bridge.
@@ -109,7 +108,9 @@ module clocks #(
   logic [8:0] watched;
   logic [8:0] present;
 
-  assign watched = {rx_clk, link_clk, clk_core, ref_copy};
+  // The reference monitor is clocked from the pin through fabric routing, because nextpnr finds
+  // no route from the REFCLK output of the PLL.
+  assign watched = {rx_clk, link_clk, clk_core, ref_clk};
 
   function automatic int nominal_mhz(input int index);
     case (index)
