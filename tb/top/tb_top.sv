@@ -69,6 +69,7 @@ module tb_top;
   int         clock_edges[4] = '{0, 0, 0, 0};
   int         idle_symbols[4] = '{0, 0, 0, 0};
   bit         seen[4][int];
+  bit         exact[4][int];
 
   function automatic void fail(string message);
     errors++;
@@ -493,6 +494,7 @@ module tb_top;
     end
     if (expected == symbols) begin
       records_exact++;
+      exact[s][number] = 1;
       return;
     end
     if (relaxed && (flags != 0) && seeds == 0) begin
@@ -525,6 +527,23 @@ module tb_top;
     return word == 32'h20;
   endfunction
 
+  // Recovery is the first slot of a disturbance window from which every sector is exact to the end
+  function automatic void report_recovery(int w);
+    real recovered = -1.0;
+    foreach (event_number[e]) begin
+      bit all_exact = 1;
+      if (slot_time[e] < relaxed_start[w]) continue;
+      for (int s = 0; s < 4; s++) all_exact &= exact[s].exists(event_number[e]);
+      if (!all_exact) recovered = -1.0;
+      else if (recovered < 0.0) recovered = slot_time[e];
+    end
+    if (recovered < 0.0)
+      $display("tb_top: window %0.0f to %0.0f ns: records never exact again", relaxed_start[w], relaxed_end[w]);
+    else
+      $display("tb_top: window %0.0f to %0.0f ns: exact in every sector from the slot at %0.0f ns",
+               relaxed_start[w], relaxed_end[w], recovered);
+  endfunction
+
   // END OF RUN
   function automatic void summary();
     int missing = 0;
@@ -549,6 +568,7 @@ module tb_top;
     end
     for (int s = 0; s < 4; s++)
       $display("tb_top: out%0d saw %0d clock edges and %0d idle symbols", s, clock_edges[s], idle_symbols[s]);
+    foreach (relaxed_start[w]) report_recovery(w);
     $display("tb_top: %s: %0d exact, %0d tolerated, %0d lead-in, %0d broken, %0d missing records, latency %0.3f ns",
              case_name, records_exact, records_tolerated, records_lead_in, records_broken, missing, latency);
   endfunction
