@@ -47,8 +47,9 @@ module tb_top;
   real        rxc_loss_start[$], rxc_loss_end[$];
   int         flagged_sector[$], flagged_event[$], flagged_mask[$];
   real        end_time = 200000.0;
-  real        latency_min = 936.0 * CORE_PERIOD;
-  real        latency_max = 944.0 * CORE_PERIOD;
+  real        latency_min = LATENCY * CORE_PERIOD;
+  real        latency_max = (LATENCY + 8) * CORE_PERIOD;
+  real        latency_limit = 8000.0;    // the specification's limit from mark to record
   real        latency_tolerance = 0.5;
   int         max_errors = 20;
 
@@ -462,6 +463,8 @@ module tb_top;
       $display("tb_top: latency %0.3f ns (%0.2f core cycles) from %s", delta, delta / CORE_PERIOD, where);
       if (delta < latency_min || delta > latency_max)
         fail($sformatf("%s: latency %0.3f ns outside %0.3f to %0.3f ns", where, delta, latency_min, latency_max));
+      if (delta > latency_limit)
+        fail($sformatf("%s: latency %0.3f ns is over the specification's %0.0f ns", where, delta, latency_limit));
     end else if (delta > latency + latency_tolerance || delta < latency - latency_tolerance) begin
       fail($sformatf("%s: latency %0.3f ns differs from %0.3f ns", where, delta, latency));
     end

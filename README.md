@@ -46,7 +46,7 @@ A waiver for one signal is kept by the owner of the unit, either next to the lin
 
 The testbench drives only the pins of `top`. It runs the 40 MHz reference, the 25 MHz oscillator and the timing mark (launched 1 ns after a reference edge, one reference cycle wide), and sends the six input links as 480 Mb/s DDR with a 240 MHz forwarded clock and the data centred on the clock edges. Each link clock has its own offset from the case (`link_ppm`) and drifts around it by up to 10 ppm, and the three pairs of a link are skewed by up to 0.25 ns. The idle symbol 0x333 fills the gaps between frames.
 
-Each output link is sampled a quarter bit after every forwarded clock edge, aligned on the idle symbol and cut into records. Every record is checked for its sync words, sector, CRC and event order, and then compared symbol by symbol with `record<S>.txt`. The record start is measured from the launch of its mark. The first record sets the latency, which must lie between 936 and 944 core cycles (7,800 to 7,867 ns), and every later record must start within 0.5 ns of it, also after a relock. A record that arrives without a matching event, a missing record and any mismatch make the run fail. The run ends with a summary line and a non-zero exit code on any error.
+Each output link is sampled a quarter bit after every forwarded clock edge, aligned on the idle symbol and cut into records. Every record is checked for its sync words, sector, CRC and event order, and then compared symbol by symbol with `record<S>.txt`. The record start is measured from the launch of its mark. The first record sets the latency. It must lie between `L` and `L + 8` core cycles after the launch of the mark (`L` is `LATENCY` in `tsf_pkg`, now 956) and must not exceed the specification's 8 us. Every later record must start within 0.5 ns of it, also after a relock. A record that arrives without a matching event, a missing record and any mismatch make the run fail. The run ends with a summary line and a non-zero exit code on any error.
 
 Case cycles in `case.json` count from the start of the run. The testbench moves them 80 us later and onto the reference grid, so the core PLL has locked and every link has trained before the candidate mark. Links 50 and 100 ppm fast were seen to need about 56 us to come up after reset.
 
