@@ -435,13 +435,14 @@ module road_finder #(
 
   // EXTRACTION
   // Matches leave one per cycle in ascending road index: the lowest group
-  // with matches left, then its lowest road. Each group keeps its lowest road
-  // and whether it is the only one in registers, and the next of both is
-  // prepared from the registers, so the group pick only selects.
+  // with matches left, then its lowest road. The group pick, each group's
+  // lowest road and whether it is the only one are all registers, and their
+  // next values are prepared from registers, so no priority chain lies
+  // between two of them.
   logic [NPAD-1:0]  remain;
   logic [GROUP-1:0] lowest [NG];
   logic [NG-1:0]    single;
-  logic [NG-1:0]    group_left, group_pick;
+  logic [NG-1:0]    group_left, group_pick, group_left_next;
   logic [GROUP-1:0] next_lowest [NG];
   logic [NG-1:0]    next_single;
   logic [GROUP-1:0] load_lowest [NG];
@@ -455,7 +456,7 @@ module road_finder #(
   endfunction
 
   always_comb begin
-    group_pick = group_left & (~group_left + NG'(1));
+    group_left_next = load ? vec_groups : emit ? group_left & ~(group_pick & single) : group_left;
     for (int g = 0; g < NG; g++) begin
       logic [GROUP-1:0] rest, loaded;
       rest           = remain[g*GROUP +: GROUP] & ~lowest[g];
@@ -512,7 +513,6 @@ module road_finder #(
       remain      <= vec_match;
       lowest      <= load_lowest;
       single      <= load_single;
-      group_left  <= vec_groups;
       cur_valid   <= 1'b1;
       cur_count   <= vec_count == 0 ? 9'd1 : vec_count;
       cur_last    <= vec_count <= 1;
@@ -527,9 +527,10 @@ module road_finder #(
           remain[g*GROUP +: GROUP] <= remain[g*GROUP +: GROUP] & ~lowest[g];
           lowest[g]                <= next_lowest[g];
           single[g]                <= next_single[g];
-          if (single[g]) group_left[g] <= 1'b0;
         end
     end
+    group_left <= group_left_next;
+    group_pick <= group_left_next & (~group_left_next + NG'(1));
     if (rst || stop) cur_valid <= 1'b0;
   end
 
