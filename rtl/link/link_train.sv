@@ -1,6 +1,7 @@
 // Delay and bit alignment training of one input link, run from the core clock.
 module link_train #(
-  parameter int RETRY_LIMIT = 96,    // windows before a tap counts as bad, longer than one frame
+  parameter int RETRY_LIMIT = 96,    // windows waited out per tap, longer than one frame
+  parameter int SWEEP_WAITS = 384,   // windows waited out per sweep, about four frames
   parameter int MIN_EYE     = 16,    // taps
   parameter int TIMEOUT     = 1023   // core cycles without an answer from the link domain
 ) (
@@ -34,6 +35,7 @@ module link_train #(
   logic [6:0]   tap;
   logic [9:0]   timer;
   logic [6:0]   retries;
+  logic [8:0]   frame_waits;    // windows waited out in this sweep
   logic         first_tap;
   logic         done_seen;
 
@@ -82,6 +84,7 @@ module link_train #(
           tap         <= '0;
           first_tap   <= 1'b1;
           retries     <= '0;
+          frame_waits <= '0;
           got         <= '0;
           timer       <= '0;
           for (int i = 0; i < 3; i++) begin
@@ -94,11 +97,9 @@ module link_train #(
           state <= T_SETTLE;
         end
 
-        T_SETTLE: begin
-          delay_loadn <= '1;
+        T_SETTLE:
           if (timer == 10'd2)
             state <= T_MEASURE;
-        end
 
         // TAP MEASUREMENT
         T_MEASURE: begin
@@ -108,19 +109,24 @@ module link_train #(
           state           <= T_WAIT;
         end
 
+        // A window unclean on all three lanes is taken for a passing frame and measured again,
+        // within the tap and sweep budgets. The first other window decides every lane at once,
+        // so a lane near an eye edge never gets a second chance to look clean.
+        // LOADN is released only once the tap 0 window has come back, which proves that the link
+        // clock ran while LOADN was low. A LOADN pulse sent while the clock is stopped is lost.
         T_WAIT:
           if (answer) begin
-            done_seen <= measure_done;
+            done_seen   <= measure_done;
+            delay_loadn <= '1;
+            got       <= measure_clean;
             for (int i = 0; i < 3; i++)
-              if (measure_clean[i] && !got[i]) begin
-                got[i]       <= 1'b1;
-                signature[i] <= measure_signature[2*i +: 2];
-              end
-            retries <= retries + 1'b1;
-            if (&(got | measure_clean) || retries == 7'(RETRY_LIMIT - 1))
+              signature[i] <= measure_signature[2*i +: 2];
+            if (measure_clean == 3'b000 && retries != 7'(RETRY_LIMIT - 1) && frame_waits != 9'(SWEEP_WAITS - 1)) begin
+              retries     <= retries + 1'b1;
+              frame_waits <= frame_waits + 1'b1;
+              state       <= T_MEASURE;
+            end else
               state <= T_TRACK;
-            else
-              state <= T_MEASURE;
           end else if (timer == 10'(TIMEOUT))
             state <= T_START;
 
@@ -149,9 +155,9 @@ module link_train #(
               best_length[i] <= run_length[i];
               best_start[i]  <= run_start[i];
             end
-          first_tap <= 1'b0;
-          got       <= '0;
-          retries   <= '0;
+          first_tap   <= 1'b0;
+          got         <= '0;
+          retries     <= '0;
           state     <= T_STEP;
         end
 

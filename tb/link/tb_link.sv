@@ -47,12 +47,26 @@ module tb_link;
   logic [2:0] rx_lane [2];
   logic [1:0] clk_link;
 
-  assign #(0)   rx_lane_delayed[0][0] = tx_lane[0][0];
-  assign #(350) rx_lane_delayed[0][1] = tx_lane[0][1];
-  assign #(700) rx_lane_delayed[0][2] = tx_lane[0][2];
-  assign #(900) rx_lane_delayed[1][0] = tx_lane[1][0];
-  assign #(200) rx_lane_delayed[1][1] = tx_lane[1][1];
-  assign #(500) rx_lane_delayed[1][2] = tx_lane[1][2];
+  // Each lane edge gets its skew plus a uniform jitter of up to jitter_ps either way (+jitter_ps=N)
+  int lane_skew [2][3] = '{'{0, 350, 700}, '{900, 200, 500}};
+  int jitter_ps = 0;
+
+  task automatic lane_transport(input int n, input int i, input logic value, input int delay);
+    #(delay) rx_lane_delayed[n][i] = value;
+  endtask
+
+  for (genvar n = 0; n < 2; n++) begin : g_wire
+    for (genvar i = 0; i < 3; i++) begin : g_lane
+      initial forever begin
+        @(tx_lane[n][i]);
+        fork
+          lane_transport(n, i, tx_lane[n][i],
+                         lane_skew[n][i] + jitter_ps + int'($urandom_range(0, 2 * jitter_ps)) - jitter_ps);
+        join_none
+      end
+    end
+  end
+
   assign #(600) rx_clock_delayed[0]   = tx_clock[0];
   assign #(1500) rx_clock_delayed[1]  = tx_clock[1];
 
@@ -314,6 +328,12 @@ module tb_link;
       end
 
   always @(cut or link_up) if (trace) $display("%0t cut %b link_up %b", $time, cut, link_up);
+  always @(posedge clk_core)
+    if (trace && g_rx[0].u_rx.u_train.state == 4'd8)
+      $display("%0t link 0 eyes %0d %0d %0d at %0d %0d %0d, frame waits %0d", $time,
+               g_rx[0].u_rx.u_train.best_length[0], g_rx[0].u_rx.u_train.best_length[1], g_rx[0].u_rx.u_train.best_length[2],
+               g_rx[0].u_rx.u_train.best_start[0], g_rx[0].u_rx.u_train.best_start[1], g_rx[0].u_rx.u_train.best_start[2],
+               g_rx[0].u_rx.u_train.frame_waits);
 
   // STIMULUS HELPERS
   task automatic phase(input string name);
@@ -382,6 +402,9 @@ module tb_link;
   initial begin
     if ($test$plusargs("break_order")) break_order = 1'b1;
     if ($test$plusargs("trace")) trace = 1'b1;
+    void'($value$plusargs("jitter_ps=%d", jitter_ps));
+    if ($test$plusargs("equal_skew"))
+      lane_skew = '{'{300, 300, 300}, '{300, 300, 300}};
     for (int m = 0; m < 64; m++) sigma_table[m] = SIGMA1[m];
 
     phase("Power up");
