@@ -8,7 +8,7 @@ A lane goes through a DELAYF into an IDDRX1F on the forwarded 240 MHz clock, whi
 
 Training runs on the core clock (`link_train`). The link side (`link_capture`) only measures on request and reports back through a toggle.
 
-- Sweep. All three delays start at tap 0 and step through the 128 taps. At each tap the link side watches a window of 16 link cycles. A lane is clean when every bit pair is the complement of the one before, which holds for the four rotations of the idle nibble `0011` and nothing else. Its signature is the pair seen on even cycles. A window that is not clean on every lane is repeated up to 96 times, so a frame passing over the link does not count as a bad tap.
+- Sweep. All three delays start at tap 0 and step through the 128 taps. At each tap the link side watches a window of 16 link cycles. A lane is clean when every bit pair is the complement of the one before, which holds for the four rotations of the idle nibble `0011` and nothing else. Its signature is the pair seen on even cycles. A window that is unclean on all three lanes is taken for a passing frame and repeated, up to 96 times a tap and 384 times a sweep. The first other window decides every lane, so a lane near an edge gets no second chance to look clean. LOADN stays low until the tap 0 window has come back, which proves that the link clock saw it.
 - Eye. For each lane the longest run of clean taps with one signature is the eye, and the delay is set to its centre. The signature changes at every bit boundary, so the edges are found even without jitter. An eye shorter than 16 taps restarts the sweep.
 - Alignment. On an even cycle lane 0 takes the offset from 2 to 5 at which it reads `0011`, and lanes 1 and 2 take the nearest such offset from two bits before to one bit after that of lane 0. This tolerates a lane skew of about one bit on top of the trained delays. The choice must then read idle on every lane for 32 link cycles.
 
@@ -18,7 +18,7 @@ The parser (`link_parser`) takes a frame from the symbol `0xB0C` in idle. It che
 
 The parser feeds a 64-entry FIFO of 34-bit entries, held in one DP16KD with a two-register output. Besides the hits it carries a start entry for every frame and an end entry with `crc_ok` for every trailer. When a link goes down inside a frame, an end entry with `crc_ok` low closes the frame. The link never waits on this FIFO. A full FIFO drops the entry and counts an overflow.
 
-`link_up` rises after 16 idle symbols in a row once the link is trained. It falls, and a retraining starts, after 1 us (120 core cycles) without a symbol that fits the parser state, after three frames in a row with a format error, or on `retrain_request`. A clock that stops counts as 1 us without symbols. In the testbench the links come up 27 us after reset and come back 48 us after a cut link returns while frames of 250 hits keep arriving.
+`link_up` rises after 16 idle symbols in a row once the link is trained. It falls, and a retraining starts, after 1 us (120 core cycles) without a symbol that fits the parser state, after three frames in a row with a format error, or on `retrain_request`. A clock that stops counts as 1 us without symbols. In the testbench the links come up 27 us after reset and come back 48 us after a cut link returns while frames of 250 hits keep arriving, with or without 200 ps of peak-to-peak jitter on every lane edge. When the three lanes of a link have the same skew, their edges fall on the same taps and look like a frame, so jitter makes training wait out its sweep budget. That case took 70 to 80 us.
 
 | Port | Dir | Width | Clock | Meaning |
 |---|---|---|---|---|
@@ -94,6 +94,6 @@ The symbol is registered on the core clock and sent by three ODDRX2F on the 240 
 
 ## Verification
 
-`make tb-link` runs the unit testbench in Verilator. Two `output_link` transmitters with their own clocks (250 ppm fast and 230 ppm slow against the core) drive two receivers through lane skews of up to 900 ps, and the lane goes through `lane_merge` and `hit_convert`. The run covers training, merge order with one link ahead, a flipped bit, a wrong event number, a wrong layer, a cut link and its return under traffic, a link reset, a host retrain, a core reset in mid-frame with a table write in the first cycle after it, layer-2 tables, a wrong link number, and the layer-1 frames of the `ci` case against the model's merge order and rows. The last run passed 7,384 checks with 0 failures. `make tb-link-mutant` moves one hit out of order in the expectation and must fail. `make tb-link-models` checks the I/O models alone in Icarus and Verilator. Timing is in the input link run record of 2026-12-20.
+`make tb-link` runs the unit testbench in Verilator. `+jitter_ps=N` adds up to 2N ps of uniform jitter to every lane edge and `+equal_skew` gives all lanes a skew of 300 ps. Two `output_link` transmitters with their own clocks (250 ppm fast and 230 ppm slow against the core) drive two receivers through lane skews of up to 900 ps, and the lane goes through `lane_merge` and `hit_convert`. The run covers training, merge order with one link ahead, a flipped bit, a wrong event number, a wrong layer, a cut link and its return under traffic, a link reset, a host retrain, a core reset in mid-frame with a table write in the first cycle after it, layer-2 tables, a wrong link number, and the layer-1 frames of the `ci` case against the model's merge order and rows. The last run passed 7,446 checks with 0 failures, and the runs with `+jitter_ps=100`, with `+equal_skew`, and with both also passed every check. `make tb-link-mutant` moves one hit out of order in the expectation and must fail. `make tb-link-models` checks the I/O models alone in Icarus and Verilator. Timing is in the input link run record of 2026-12-20.
 
 The testbench does not check the layer-3 or layer-2 lanes through a merge, the output link on its own pins, jitter on the lanes, or a FIFO overflow.

@@ -11,26 +11,25 @@ nextpnr-ecp5 0.11.1 ... --out-of-context --pre-pack (clk_core at 160 MHz), for t
 
 ## Result
 
-The first placed run had the delay training in the 240 MHz domain and reached 113.6 MHz there. We moved the training state machine to the core clock, which leaves only the sample history, two measurement engines and the symbol gearing on the link clock, and then took the remaining paths down to two LUT levels. The final netlist is commit c8a37bc (rtl unchanged since).
+The first placed run had the delay training in the 240 MHz domain and reached 113.6 MHz there. We moved the training state machine to the core clock, which leaves only the sample history, two measurement engines and the symbol gearing on the link clock, and then took the remaining paths down to two LUT levels. The last row is commit 5f6ed6e, which also changed the training rules (see below) and meets both clocks on all four seeds.
 
 | Run | Commit | clk_link (MHz) | clk_core (MHz) | Seed |
 |---|---|---|---|---|
 | Training on the link clock | 25161c9 (with the FIFO declaration order fixed) | 113.56 | 152.72 | 1 |
 | Training on the core clock | 1b88d96 | 177.90 | 161.11 | 1 |
 | Pipelined FIFO flags and parser | 0b14bae | 299 to 319 | 145 to 165 | 1 to 4 |
-| Delay controls re-timed, nibble pick split | c8a37bc | 370.78 | 167.87 | 1 |
-| | | 314.56 (fail) | 171.73 | 2 |
-| | | 351.00 | 176.27 | 3 |
-| | | 342.82 | 167.17 | 4 |
-
-The final netlist meets both clocks on seeds 1, 3 and 4 and misses the link clock by 1.7% on seed 2. The worst remaining paths are the symbol FIFO write pointer on the link clock and the parser's hit count in the core clock:
+| Delay controls re-timed, nibble pick split | c8a37bc | 314.56 to 370.78 | 167.17 to 176.27 | 1 to 4, seed 2 failed the link clock |
+| Frame-aware tap decisions | 5f6ed6e | 346.02 | 167.70 | 1 |
+| | | 351.99 | 174.13 | 2 |
+| | | 356.89 | 170.04 | 3 |
+| | | 327.55 | 172.09 | 4 |
 
 ```
-Info: Max frequency for clock '$glbnet$clk_link$TRELLIS_IO_IN': 370.78 MHz (PASS at 320.00 MHz)
-Info: Max frequency for clock '$glbnet$clk_core$TRELLIS_IO_IN': 167.87 MHz (PASS at 160.00 MHz)
-clk-to-q  0.40  0.40 Source u_rx.u_parser.remaining_TRELLIS_FF_Q_4.Q
-...       2.65 ns logic, 3.31 ns routing
+Info: Max frequency for clock '$glbnet$clk_link$TRELLIS_IO_IN': 346.02 MHz (PASS at 320.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_core$TRELLIS_IO_IN': 167.70 MHz (PASS at 160.00 MHz)
 ```
+
+At c8a37bc the worst core path ran from the parser's remaining hit count through its block counter (2.65 ns logic, 3.31 ns routing), and the worst link path was the symbol FIFO write pointer.
 
 | Core-side unit (seed 1 to 4) | Fmax (MHz) | LUT4 + CCU2C | FF | Other |
 |---|---|---|---|---|
@@ -42,11 +41,13 @@ clk-to-q  0.40  0.40 Source u_rx.u_parser.remaining_TRELLIS_FF_Q_4.Q
 
 The training kept a run length, best run and target per lane and compared them in one state machine on the 240 MHz clock. Its enables went through up to eight LUT levels. DELAYF has no clock of its own in the primitive list, but nextpnr times LOADN and MOVE against the IOLOGIC clock, so the controls are now driven from the core domain as a level and a toggle per step, re-timed by two flops on the link clock and turned into one MOVE cycle. The link domain only measures a window when asked and reports clean and signature bits, which the core reads after a synchronized done toggle.
 
+A second fault showed once the testbench added lane jitter. A lane near an eye edge was measured again while a frame passed on the other lanes and sooner or later looked clean, which widened its eye. Every lane is now decided on the first window that is not unclean on all three lanes. LOADN is also held until the tap 0 window has come back, because a LOADN pulse sent while the link clock was stopped was lost and the sweep then ran on a delay that was already near the top of its range. These changes are in the last row of the table.
+
 The other fixes were routine: registered FIFO level and full flags (full is raised two entries early), a flat gray-to-binary conversion, one-hot nibble selects with the pick split over two cycles, frame block checks made one symbol early, and a two-register output buffer behind the hit FIFO block RAM, whose 4.26 ns clock-to-out had left too little of the period.
 
 ## Resources
 
-`link_rx` alone (without the wrapper) takes 1,039 LUT4, 167 CCU2C, 1,119 FF, 3 DPR16X4 and 1 DP16KD. Counting a CCU2C as two LUTs that is about 1,370 LUTs a link, against the plan's 900 for a link receiver with its share of the conversion. Six links and three converters come to about 9,400 LUTs against 5,400 in the plan. The largest items are the 96-bit block and queue registers of the parser and the delay training.
+`link_rx` alone (without the wrapper) takes 1,037 LUT4, 171 CCU2C, 1,128 FF, 3 DPR16X4 and 1 DP16KD. Counting a CCU2C as two LUTs that is about 1,370 LUTs a link, against the plan's 900 for a link receiver with its share of the conversion. Six links and three converters come to about 9,400 LUTs against 5,400 in the plan. The largest items are the 96-bit block and queue registers of the parser and the delay training.
 
 ## Not checked
 
