@@ -37,14 +37,21 @@ module flywheel
   // SLOT TIMING
   state_t      state;
   logic [10:0] cycle;
+  logic        at_last;     // cycle is LAST_CYCLE
   logic [1:0]  missing;
   logic        slot_due;
   logic        lose_slot;
   logic        candidate_hit;
 
-  assign slot_due      = state == LOCKED && cycle == 11'(LAST_CYCLE);
+  // The mark comes from an I/O register at the edge of the device, so the cycle compare is kept
+  // off its path in the at_last register.
+  assign slot_due      = state == LOCKED && at_last;
   assign lose_slot     = slot_due && !mark_edge && missing == 2'(MAX_MISSING - 1);
-  assign candidate_hit = state == CANDIDATE && mark_edge && cycle == 11'(LAST_CYCLE);
+  assign candidate_hit = state == CANDIDATE && at_last && mark_edge;
+
+  always_ff @(posedge clk_core)
+    if (rst_core) at_last <= 1'b0;
+    else          at_last <= cycle == 11'(LAST_CYCLE - 1) && !(mark_edge && state != LOCKED);
 
   always_ff @(posedge clk_core)
     if (rst_core) begin
