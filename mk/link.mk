@@ -31,7 +31,8 @@ $(LINK_BUILD)/model_vectors.txt: tb/link/model_vectors.py $(LINK_TABLES) tests/c
 	PYTHONPATH=model $(PYTHON) tb/link/model_vectors.py tests/cases/ci $(LINK_TABLES) $@
 
 tb-link: $(LINK_BUILD)/obj/Vtb_link $(LINK_BUILD)/model_vectors.txt
-	cd $(LINK_BUILD) && ./obj/Vtb_link +verilator+seed+1 | tee tb_link.log
+	cd $(LINK_BUILD) && status=0 && ./obj/Vtb_link +verilator+seed+1 $(LINK_TB_ARGS) > tb_link.log 2>&1 || status=$$?; \
+	  cat tb_link.log; grep -q "^[0-9]* passed, 0 failed" tb_link.log && exit $$status; exit 1
 
 # The testbench must fail when one expected hit is moved out of merge order.
 tb-link-mutant: $(LINK_BUILD)/obj/Vtb_link $(LINK_BUILD)/model_vectors.txt
