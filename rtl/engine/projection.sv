@@ -42,7 +42,7 @@ module projection #(
 
   // DISTANCE TO EACH EDGE, WINDOW START
   logic signed [13:0] q1_x [NEDGE];
-  logic [16:0]        q1_rho_low;
+  logic [16:0]        q1_rho_low [NEDGE];   // one copy beside each multiplier
   logic               q1_rho_top;
   logic               q1_rising;
   logic signed [10:0] q1_start;
@@ -53,7 +53,6 @@ module projection #(
   always_ff @(posedge clk)
     if (ce) begin
       for (int k = 0; k < NEDGE; k++) q1_x[k] <= 14'(q0_zc) - edge_z(k);
-      q1_rho_low <= q0_rho[16:0];
       q1_rho_top <= q0_rho[17];
       q1_rising  <= q0_rho <= 18'd65536;
       q1_start   <= 11'(phi_low >>> 3) - 11'(WINDOW_BIN);
@@ -83,6 +82,12 @@ module projection #(
     window_next.port_ok[3] = in_row(odd_chunk + 7'sd2);
   end
 
+  // The ratio feeds all eleven multipliers, which sit apart in the
+  // multiplier row, so each gets its own kept copy of the register.
+  for (genvar k = 0; k < NEDGE; k++) begin : g_ratio
+    (* keep *) always_ff @(posedge clk) if (ce) q1_rho_low[k] <= q0_rho[16:0];
+  end
+
   // PRODUCTS
   // Bit 17 of the ratio is added as 2x after the shift, which keeps every
   // product inside one 18 x 18 multiplier and is exact for any table value.
@@ -94,7 +99,7 @@ module projection #(
   always_ff @(posedge clk)
     if (ce) begin
       for (int k = 0; k < NEDGE; k++) begin
-        q2_product[k] <= q1_x[k] * $signed({1'b0, q1_rho_low});
+        q2_product[k] <= q1_x[k] * $signed({1'b0, q1_rho_low[k]});
         q2_top[k]     <= q1_rho_top ? 15'(q1_x[k]) <<< 1 : 15'sd0;
       end
       q2_rising <= q1_rising;

@@ -7,6 +7,9 @@ The search core holds one sector's two pattern stores (8 and 10 copies), the lay
 | 1 | 4736152 | 104.6 | 23,776 | 12,008 | 38 | 22 | 283 | advance net into the store enables |
 | 2 | ef7145d | 110.6 | 23,385 | 13,428 | 38 | 22 | 283 | window start and chunk decode |
 | 3 | 94072d4 | 111.2 | 23,354 | 13,402 | 38 | 22 | 283 | window start and chunk decode |
+| 4 | 488038e | 122.4 | 23,323 | 13,392 | 38 | 22 | 283 | extraction: lowest road, single flag, group mask |
+| 5 | a08aa5e | 118.6 | 23,453 | 13,563 | 38 | 22 | 283 | extraction: group pick into the road masks |
+| 6 | c086be0 | 123.9 | 24,874 | 13,920 | 38 | 22 | 283 | extraction: group pick into the group mask |
 
 Logic cells are nextpnr's `TRELLIS_COMB`, which counts a LUT4 or one half of a carry cell.
 
@@ -39,3 +42,18 @@ Info: 4.16 ns logic, 4.88 ns routing
 ```
 
 The start is now registered before the chunk decode. The projection has stages to spare, so the latency does not change.
+
+## Runs 4 to 6: the extraction loop
+
+With the window decode split, the extraction became the worst path. In run 4 a group's remaining roads went through its lowest-road chain, the single-road compare and the group mask update in one cycle (8.17 ns). Run 5 added 24 kept copies of the advance register, each enabling a few hundred registers. Its Fmax is lower than run 4, but its critical path is again in the extraction, so the difference is placement. Run 6 keeps each group's lowest road and single flag in registers and prepares their next values from registers. The group pick itself, a 21-bit priority chain, was then still in the loop:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_road_finder.group_left_TRELLIS_FF_Q_6.Q
+Info:      logic  0.33  2.82 Source u_road_finder.group_pick_LUT4_Z_13_D_CCU2C_S1$CCU2_COMB0.F
+Info:    routing  1.26  5.43 Net u_road_finder.cur_count_TRELLIS_FF_Q_CE_LUT4_D_1_C[0] (91,23) -> (112,21)
+Info:    routing  1.26  6.87 Net u_road_finder.cur_count_TRELLIS_FF_Q_CE_LUT4_D_1_Z[2] (112,21) -> (92,23)
+Info:      setup  0.29  8.07 Source u_road_finder.group_left_TRELLIS_FF_Q_11.LSR
+Info: 2.50 ns logic, 5.57 ns routing
+```
+
+Below that path the slack histogram of run 6 has a few endpoints between -0.7 and -0.35 ns and about 140 between -0.35 and 0 ns.
