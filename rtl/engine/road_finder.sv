@@ -417,6 +417,7 @@ module road_finder #(
   logic [NPAD-1:0] vec_match;
   logic [NG-1:0]   vec_groups;
   logic [8:0]      vec_count;
+  logic            vec_zero, vec_one_or_less, vec_two;    // decoded count
 
   always_ff @(posedge clk) begin
     if (adv_copy[20]) begin
@@ -428,6 +429,9 @@ module road_finder #(
       vec_match   <= h_match;
       vec_groups  <= h_groups;
       vec_count   <= sum;
+      vec_zero        <= sum == 9'd0;
+      vec_one_or_less <= sum <= 9'd1;
+      vec_two         <= sum == 9'd2;
     end
     if (rst || stop) vec_valid <= 1'b0;
   end
@@ -448,6 +452,7 @@ module road_finder #(
   logic [GROUP-1:0] load_lowest [NG];
   logic [NG-1:0]    load_single;
   logic [8:0]       cur_count;
+  logic             cur_two;           // two tokens left
   logic             cur_nomatch;
   logic [6:0]       cur_index;
 
@@ -481,7 +486,7 @@ module road_finder #(
   always_comb begin
     vec_valid_next   = rst || stop ? 1'b0 : adv ? h_payload.valid : vec_valid;
     cur_valid_next   = rst || stop ? 1'b0 : load ? 1'b1 : emit && cur_last ? 1'b0 : cur_valid;
-    cur_last_next    = load ? vec_count <= 1 : emit ? cur_count == 9'd2 : cur_last;
+    cur_last_next    = load ? vec_one_or_less : emit ? cur_two : cur_last;
     spare_valid_next = rst ? 1'b0
                      : go && x5_valid && match_valid && !match_ready ? 1'b1
                      : match_valid && match_ready ? 1'b0 : spare_valid;
@@ -514,14 +519,16 @@ module road_finder #(
       lowest      <= load_lowest;
       single      <= load_single;
       cur_valid   <= 1'b1;
-      cur_count   <= vec_count == 0 ? 9'd1 : vec_count;
-      cur_last    <= vec_count <= 1;
-      cur_nomatch <= vec_count == 0;
+      cur_count   <= vec_zero ? 9'd1 : vec_count;
+      cur_last    <= vec_one_or_less;
+      cur_two     <= vec_two;
+      cur_nomatch <= vec_zero;
       cur_index   <= vec_index;
     end else if (emit) begin
       if (cur_last) cur_valid <= 1'b0;
       cur_count <= cur_count - 9'd1;
-      cur_last  <= cur_count == 9'd2;
+      cur_last  <= cur_two;
+      cur_two   <= cur_count == 9'd3;
       for (int g = 0; g < NG; g++)
         if (group_pick[g]) begin
           remain[g*GROUP +: GROUP] <= remain[g*GROUP +: GROUP] & ~lowest[g];

@@ -6,10 +6,11 @@ The layer-1/3 binner (read-modify-write pipeline, bypass, write log and scrub qu
 |---|---|---|---|---|---|---|
 | 1 | 4736152 | 166.3 | 238 + 33 | 336 | 1 | 3 |
 | 2 | ef7145d | 167.9 | 290 + 37 | 336 | 1 | 3 |
+| 3 | 323c6e8 | 166.0 | 283 + 37 | 336 | 1 | 3 |
 
 Run 2 moved the store clear onto the binner's own port signals, which adds the clear address mux here and removes one mux from every store block RAM.
 
-Both runs meet 160 MHz. The critical path runs from the write-log block RAM through one LUT into the scrub queue:
+Run 3 drops the port A enable, which the store now takes from the road finder. All three runs meet 160 MHz. The critical path runs from the write-log block RAM through one LUT into the scrub queue:
 
 ```
 Info:   clk-to-q  4.26  4.26 Source log_mem.0.0.DOB1
