@@ -100,7 +100,7 @@ The phases of the system PLL follow the convention of ``ecppll`` (CLKOP_CPHASE 2
 Mark capture
 ------------
 
-The mark is the one synchronous input. It is captured in the IOLOGIC input register of U26 (IFS1P3DX) by ``clk_core``, and the flywheel sees it one core cycle later. A slot starts (``event_ctrl.start``) in the core cycle that begins at the second core edge after the reference edge that launched the mark, and the latency of every record is counted from there.
+The mark is the one synchronous input. It is captured in the IOLOGIC input register of U26 (IFS1P3DX) by ``clk_core`` and registered once more in the fabric, because the route from that register into the fabric alone took 3.6 ns in a routed stand-in image. A slot starts (``event_ctrl.start``) in the core cycle that begins at the third core edge after the reference edge that launched the mark, and the latency of every record is counted from there.
 
 The figures of the timing system are not known yet. We assume these, all marked as assumptions:
 

@@ -24,15 +24,22 @@ module flywheel
   typedef enum logic [1:0] {SEARCH, CANDIDATE, LOCKED} state_t;
 
   // MARK EDGE
+  // The mark is registered once more in the fabric, because the route from the I/O register at the
+  // edge of the device alone takes about 3.6 ns. A mark held high through the reset is not an edge.
+  logic mark_fabric;
   logic mark_last;
   logic mark_edge;
 
   always_ff @(posedge clk_core)
-    if (rst_core) mark_last <= 1'b1;
-    else          mark_last <= mark;
+    if (rst_core) begin
+      mark_fabric <= 1'b1;
+      mark_last   <= 1'b1;
+    end else begin
+      mark_fabric <= mark;
+      mark_last   <= mark_fabric;
+    end
 
-  // A mark held high through the reset is not taken as an edge.
-  assign mark_edge = mark && !mark_last;
+  assign mark_edge = mark_fabric && !mark_last;
 
   // SLOT TIMING
   state_t      state;
@@ -43,8 +50,7 @@ module flywheel
   logic        lose_slot;
   logic        candidate_hit;
 
-  // The mark comes from an I/O register at the edge of the device, so the cycle compare is kept
-  // off its path in the at_last register.
+  // The cycle compare is kept off the mark path in the at_last register.
   assign slot_due      = state == LOCKED && at_last;
   assign lose_slot     = slot_due && !mark_edge && missing == 2'(MAX_MISSING - 1);
   assign candidate_hit = state == CANDIDATE && at_last && mark_edge;
