@@ -446,7 +446,7 @@ module road_finder #(
   logic [NPAD-1:0]  remain;
   logic [GROUP-1:0] lowest [NG];
   logic [NG-1:0]    single;
-  logic [NG-1:0]    group_left, group_pick, group_left_next;
+  logic [NG-1:0]    group_left, group_pick, group_left_next, group_rest;
   logic [GROUP-1:0] next_lowest [NG];
   logic [NG-1:0]    next_single;
   logic [GROUP-1:0] load_lowest [NG];
@@ -461,7 +461,8 @@ module road_finder #(
   endfunction
 
   always_comb begin
-    group_left_next = load ? vec_groups : emit ? group_left & ~(group_pick & single) : group_left;
+    group_rest      = group_left & ~(group_pick & single);
+    group_left_next = load ? vec_groups : emit ? group_rest : group_left;
     for (int g = 0; g < NG; g++) begin
       logic [GROUP-1:0] rest, loaded;
       rest           = remain[g*GROUP +: GROUP] & ~lowest[g];
@@ -537,7 +538,8 @@ module road_finder #(
         end
     end
     group_left <= group_left_next;
-    group_pick <= group_left_next & (~group_left_next + NG'(1));
+    if (load) group_pick <= vec_groups & (~vec_groups + NG'(1));
+    else if (emit) group_pick <= group_rest & (~group_rest + NG'(1));
     if (rst || stop) cur_valid <= 1'b0;
   end
 
