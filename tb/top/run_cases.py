@@ -11,7 +11,7 @@ HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 LEAD_IN_MARKS = 5
 
-# name, case, scenario, schedule options, expected outcome
+# name, case, scenario, schedule options, expected outcome, fault of the stand-in
 SELFTEST = [
     ("echo_clean", "standin", "normal", [], "pass", ""),
     ("echo_crc_error", "standin", "crc_error", [], "pass", ""),

@@ -80,7 +80,7 @@ class Schedule:
         self.end = max(self.slot.values()) + 2 * SLOT
 
     # Case cycles count from the start of the run. They are moved later by START_DELAY and onto the
-    # reference grid, so the core PLL has locked before the candidate mark.
+    # reference grid, so the core PLL has locked and the links have trained before the candidate mark.
     def from_case(self, info, links):
         candidate = info.get("candidate_mark_cycle")
         listed = [entry["event"] for entry in info["event_list"]]
