@@ -51,3 +51,42 @@ def band(z2c, rho, margin, nz0, nrow):
 
 def window_start(phi2, half_width, sector):
     return ((phi2 - half_width) >> 3) - (40 + 80 * sector)
+
+
+# ROW SET ENVELOPE
+# The road finder only wires the copies that a z0 bin can ever use. The envelope is the union of
+# the row sets of every layer-2 radius from 362 to 384 mm and every margin up to 3, over the whole
+# z range, leaving out positions whose band needs more copies than exist.
+ENVELOPE_RADII = (362.0, 384.0)
+ENVELOPE_MARGIN = 3
+
+
+def row_envelope(nz0, nrow, radius_nominal):
+    import numpy as np
+
+    z2c = np.arange(-1920, 1920, dtype=np.int64)
+    edge = np.array(edges(nz0), dtype=np.int64)
+    envelope = [0] * nz0
+    radius = ENVELOPE_RADII[0]
+    while radius <= ENVELOPE_RADII[1]:
+        rho = ratio(radius_nominal, radius)
+        projected = (z2c[:, None] * rho + edge[None, :] * (Q16 - rho)) >> 16
+        for margin in range(ENVELOPE_MARGIN + 1):
+            low = (np.minimum(projected[:, :-1], projected[:, 1:]) - margin + 1920) >> 4
+            high = (np.maximum(projected[:, :-1], projected[:, 1:]) + margin + 1920) >> 4
+            base = low.min(axis=1, keepdims=True)
+            fits = (high.max(axis=1) - base[:, 0]) <= nrow - 1
+            first, last = (low - base)[fits], (high - base)[fits]
+            for k in range(nz0):
+                for i in range(nrow):
+                    if np.any((first[:, k] <= i) & (i <= last[:, k])):
+                        envelope[k] |= 1 << i
+        radius += 0.25
+    return envelope
+
+
+def masked_band(z2c, rho, margin, nz0, nrow, envelope):
+    """band() with each row set cut to the copies wired for its z0 bin; a cut counts as a clip."""
+    base, rowsets, clipped = band(z2c, rho, margin, nz0, nrow)
+    cut = [rowsets[k] & envelope[k] for k in range(nz0)]
+    return base, cut, clipped or cut != rowsets

@@ -30,12 +30,17 @@ class Tables:
     enables: list
     link_sectors: list
     notes: dict = field(default_factory=dict)
+    envelope1: list = None      # copies wired for each z0 bin, None wires every copy
+    envelope3: list = None
 
     def half_width(self, layer):
         return self.W1 if layer == 1 else self.W3
 
     def margin(self, layer):
         return self.M1 if layer == 1 else self.M3
+
+    def envelope(self, layer):
+        return self.envelope1 if layer == 1 else self.envelope3
 
 
 def ratio(radius_nominal, radius):
@@ -85,8 +90,26 @@ def largest_margin(rhos, nz0, nrow):
     return best
 
 
+def rows_outside_envelope(rho, margin, nz0, envelope):
+    """Row-set bits of any layer-2 z that fall outside the wired copies, OR-ed per z0 bin."""
+    z2c = np.arange(-1920, 1920, dtype=np.int64)
+    edge = np.array(arith.edges(nz0), dtype=np.int64)
+    projected = (z2c[:, None] * rho + edge[None, :] * (65536 - rho)) >> 16
+    low = (np.minimum(projected[:, :-1], projected[:, 1:]) - margin + 1920) >> 4
+    high = (np.maximum(projected[:, :-1], projected[:, 1:]) + margin + 1920) >> 4
+    base = low.min(axis=1, keepdims=True)
+    first, last = low - base, high - base
+    outside = 0
+    for k in range(nz0):
+        for i in range(32):
+            if not (envelope[k] >> i) & 1 and np.any((first[:, k] <= i) & (i <= last[:, k])):
+                outside |= 1 << (k * 32 + i)
+    return outside
+
+
 def check_bands(tables, nz0, nrow1, nrow3):
     for layer, rhos, margin, nrow in ((1, tables.rho1, tables.M1, nrow1), (3, tables.rho3, tables.M3, nrow3)):
+        envelope = tables.envelope(layer)
         for module, rho in enumerate(rhos):
             if rho == 0:
                 continue
@@ -95,6 +118,10 @@ def check_bands(tables, nz0, nrow1, nrow3):
                 raise TableError(
                     f"layer 2 module {module} needs {needed} layer-{layer} band rows with margin {margin}, "
                     f"but only {nrow} copies exist")
+            if envelope is not None and rows_outside_envelope(rho, margin, nz0, envelope):
+                raise TableError(
+                    f"layer 2 module {module} with margin {margin} puts layer-{layer} rows outside the "
+                    f"copies wired for their z0 bins")
 
 
 def check_widths(tables):
@@ -206,7 +233,9 @@ def generate(geometry, nz0=10, nrow1=8, nrow3=10, training_events=200_000, seed=
 
     tables = Tables(sigma1=sigma1, sigma3=sigma3, rho1=rho1, rho3=rho3,
                     W1=half_width[1], W3=half_width[3], M1=margin[1], M3=margin[3],
-                    roads=roads, enables=[1] * len(roads), link_sectors=[0xF] * 6, notes=notes)
+                    roads=roads, enables=[1] * len(roads), link_sectors=[0xF] * 6, notes=notes,
+                    envelope1=arith.row_envelope(nz0, nrow1, NOMINAL_RADIUS[1]),
+                    envelope3=arith.row_envelope(nz0, nrow3, NOMINAL_RADIUS[3]))
     validate(tables, nz0, nrow1, nrow3)
     return tables
 
@@ -285,6 +314,13 @@ def write_sv_package(tables, path, command="python3 tools/gen_tables.py"):
         "  // SECTORS FED BY EACH LINK",
         f"  localparam logic [3:0] LINK_SECTORS [6] = '{{{link_masks}}};",
         "",
+        "  // COPIES WIRED FOR EACH Z0 BIN",
+        f"  localparam int ENVELOPE_BINS = {len(tables.envelope1)};",
+        f"  localparam logic [{max(tables.envelope1).bit_length() - 1}:0] ENVELOPE1 [ENVELOPE_BINS] = "
+        f"{sv_list(tables.envelope1, max(tables.envelope1).bit_length(), 11)};",
+        f"  localparam logic [{max(tables.envelope3).bit_length() - 1}:0] ENVELOPE3 [ENVELOPE_BINS] = "
+        f"{sv_list(tables.envelope3, max(tables.envelope3).bit_length(), 11)};",
+        "",
         "endpackage",
         "",
     ]
@@ -321,4 +357,5 @@ def read_sv_package(path):
     return Tables(sigma1=array("SIGMA1"), sigma3=array("SIGMA3"), rho1=array("RHO1"), rho3=array("RHO3"),
                   W1=scalar("W1"), W3=scalar("W3"), M1=scalar("M1"), M3=scalar("M3"),
                   roads=roads, enables=[(enable >> r) & 1 for r in range(count)],
-                  link_sectors=array("LINK_SECTORS"))
+                  link_sectors=array("LINK_SECTORS"),
+                  envelope1=array("ENVELOPE1"), envelope3=array("ENVELOPE3"))

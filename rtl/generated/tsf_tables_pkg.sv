@@ -100,4 +100,13 @@ package tsf_tables_pkg;
   // SECTORS FED BY EACH LINK
   localparam logic [3:0] LINK_SECTORS [6] = '{4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'hf};
 
+  // COPIES WIRED FOR EACH Z0 BIN
+  localparam int ENVELOPE_BINS = 10;
+  localparam logic [7:0] ENVELOPE1 [ENVELOPE_BINS] = '{
+      8'd7, 8'd7, 8'd14, 8'd30, 8'd28, 8'd56, 8'd120, 8'd112, 8'd240, 8'd224
+    };
+  localparam logic [9:0] ENVELOPE3 [ENVELOPE_BINS] = '{
+      10'd960, 10'd992, 10'd480, 10'd240, 10'd120, 10'd60, 10'd28, 10'd14, 10'd15, 10'd7
+    };
+
 endpackage
