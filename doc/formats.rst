@@ -113,7 +113,7 @@ Order and budget
 
 Layer-2 hits are searched in hit list order, which is the merge order below. Up to 112 layer-2 hits per sector are listed and the rest are dropped and counted. Matches of one hit are taken in ascending road index, and seeds in the order above.
 
-The search is limited by a work budget of ``B = 176`` units, counted as follows. A layer-2 hit with no match costs one unit. A match costs one unit, or one per seed when it gives more than one. When the next unit would exceed the budget, the search stops, which can cut a match part-way through its seeds. The layer-2 hit being worked on then counts as not searched. Whatever is left is not searched, the record is flagged as truncated, and the layer-2 hits that were not finished are counted. A record holds at most 64 seeds. Seeds beyond that are counted and not sent, but they still spend budget. The RTL must never be slower than this count, so its seeds do not depend on its pipeline.
+The search is limited by a work budget of ``B = 170`` units, counted as follows. A layer-2 hit with no match costs one unit. A match costs one unit, or one per seed when it gives more than one. When the next unit would exceed the budget, the search stops, which can cut a match part-way through its seeds. The layer-2 hit being worked on then counts as not searched. Whatever is left is not searched, the record is flagged as truncated, and the layer-2 hits that were not finished are counted. A record holds at most 64 seeds. Seeds beyond that are counted and not sent, but they still spend budget. The RTL must never be slower than this count, so its seeds do not depend on its pipeline.
 
 Merge order
 -----------
@@ -156,7 +156,7 @@ The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, 
 Event timing
 ------------
 
-Cycle 0 is the core cycle that samples the event's mark. The upstream must deliver a frame's last symbol at the pins by cycle 720, the specification's 6 us. Capture, the clock-crossing FIFO, parsing, the merge and the conversion take at most 24 cycles, so hits accepted by the binners up to cycle 744 belong to the event, and later ones are dropped and counted as late. The search starts at cycle 748. The record's first symbol leaves the core at cycle ``L = 956`` (7.97 us), and a 656-symbol record ends at cycle 1,612, before the next record at 1,916.
+Cycle 0 is the core cycle that samples the event's mark. The upstream must deliver a frame's last symbol at the pins by cycle 720, the specification's 6 us. Capture, the clock-crossing FIFO, parsing, the merge and the conversion take at most 24 cycles, so hits accepted by the binners up to cycle 744 belong to the event, and later ones are dropped and counted as late. The search starts at cycle 748. The record's first symbol leaves the core at cycle ``L = 950``. The mark's input register and the output serializer add about five cycles, so the record leaves the pins about 7.96 us after the mark reaches them, within the 8 us limit. A 656-symbol record ends at cycle 1,606, before the next record at 1,910.
 
 Table registers
 ---------------

@@ -19,8 +19,8 @@ package tsf_pkg;
   localparam int EVENT_CYCLES   = 960;
   localparam int INPUT_DEADLINE = 744;
   localparam int SEARCH_START   = 748;
-  localparam int LATENCY        = 956;
-  localparam int WORK_BUDGET    = 176;
+  localparam int LATENCY        = 950;
+  localparam int WORK_BUDGET    = 170;
 
   // SYMBOLS AND SYNC WORDS
   localparam logic [11:0] IDLE_SYMBOL  = 12'h333;
