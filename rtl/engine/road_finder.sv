@@ -73,6 +73,8 @@ module road_finder #(
   logic        issuing;
   logic [6:0]  issue_index;
   logic [7:0]  hit_total, finished, token_count;
+  logic [7:0]  finished_after;     // finished hits after this cycle
+  logic        hit_done, all_done_now, all_done_next, budget_spent;
   logic        vec_valid, cur_valid, cur_last;
   logic        x_busy;
   logic        x5_valid, spare_valid;
@@ -713,6 +715,14 @@ module road_finder #(
       end
     end
 
+  // The sums and compares below use registers only, and the emit decision
+  // just selects between them.
+  assign hit_done       = emit && cur_last;
+  assign all_done_now   = finished == hit_total;
+  assign all_done_next  = finished + 8'd1 == hit_total;
+  assign finished_after = hit_done ? finished + 8'd1 : finished;
+  assign budget_spent   = token_count == 8'(WORK_BUDGET - 1);
+
   // SEARCH SEQUENCE
   // Every token costs the seed side at least one unit of the work budget, so
   // the budget is spent after WORK_BUDGET tokens. The search then stops with
@@ -743,7 +753,7 @@ module road_finder #(
       search_done <= 1'b0;
       if (ev.cycle == 11'(SEARCH_START) && state == RUN) searching <= 1'b1;
       if (emit) token_count <= token_count + 8'd1;
-      if (emit && cur_last) finished <= finished + 8'd1;
+      finished <= finished_after;
       if (adv && issuing) begin
         if (8'(issue_index) < hit_total) issue_index <= issue_index + 7'd1;
         else issuing <= 1'b0;
@@ -763,13 +773,13 @@ module road_finder #(
           end
         RUN: begin
           if (!stop && (ev.start || ev.cycle >= 11'(STOP_CYCLE)
-                        || (emit && token_count == 8'(WORK_BUDGET - 1)))) begin
+                        || (emit && budget_spent))) begin
             stop    <= 1'b1;
             issuing <= 1'b0;
-            closing_pending <= finished + 8'(emit && cur_last) < hit_total;
-            closing_index   <= finished + 8'(emit && cur_last);
+            closing_pending <= !(hit_done ? all_done_next : all_done_now);
+            closing_index   <= finished_after;
           end
-          if ((finished + 8'(emit && cur_last) == hit_total) || (stop && !closing_pending)) begin
+          if ((hit_done ? all_done_next : all_done_now) || (stop && !closing_pending)) begin
             state     <= DRAIN;
             issuing   <= 1'b0;
             searching <= 1'b0;

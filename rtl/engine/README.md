@@ -67,4 +67,6 @@ Every token costs the seed unit at least one budget unit, so the budget is spent
 
 * The seed unit counts one unsearched hit per `last` token after the stop. It must count `road` for a closing token, or `l2_unsearched` is too small after a budget stop.
 * The late and overflow counts of the binners and the list, the scrub overrun and the band clip count have no port, because the sector's ports are fixed. Only `l2_overflow` reaches the record.
-* One search core takes about 24,000 LUTs out of context (`runs/ooc/2026-12-20-search_core.md`), so four sectors need more than the device holds.
+* The search core misses the 160 MHz out-of-context target. The best run so far reaches 129.8 MHz, which is above the 120 MHz core clock but without the third of margin. The run record lists each limit and fix.
+* One search core takes about 24,900 logic cells and 15,200 FFs out of context, so four sectors need more than the device's 83,640. The residual shifters (about 3,800 LUTs), the partner windows (2,700), the chunk tag checks (1,900), the road array (1,800) and the two projections (about 3,400 including carries) are the largest parts.
+* The first token leaves 25 cycles after issue. At one budget unit per cycle the 176th token reaches the seed unit at cycle 945, which leaves the seed unit about ten cycles before its record starts.

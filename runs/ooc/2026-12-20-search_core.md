@@ -10,6 +10,9 @@ The search core holds one sector's two pattern stores (8 and 10 copies), the lay
 | 4 | 488038e | 122.4 | 23,323 | 13,392 | 38 | 22 | 283 | extraction: lowest road, single flag, group mask |
 | 5 | a08aa5e | 118.6 | 23,453 | 13,563 | 38 | 22 | 283 | extraction: group pick into the road masks |
 | 6 | c086be0 | 123.9 | 24,874 | 13,920 | 38 | 22 | 283 | extraction: group pick into the group mask |
+| 7 | fa946e0 | 111.8 | 24,914 | 15,181 | 38 | 22 | 283 | ratio register to a far multiplier |
+| 8 | 6a87c5d | 117.2 | 24,930 | 15,202 | 38 | 22 | 283 | count compare into the advance copies |
+| 9 | 323c6e8 | 129.8 | 24,908 | 15,202 | 38 | 22 | 283 | stop and emit into the group pick chain |
 
 Logic cells are nextpnr's `TRELLIS_COMB`, which counts a LUT4 or one half of a carry cell.
 
@@ -57,3 +60,18 @@ Info: 2.50 ns logic, 5.57 ns routing
 ```
 
 Below that path the slack histogram of run 6 has a few endpoints between -0.7 and -0.35 ns and about 140 between -0.35 and 0 ns.
+
+## Runs 7 to 9: multipliers, advance copies and the pick again
+
+Run 7 also took each group's road bits from its lowest road in the first token stage and read the slot RAMs a stage earlier. It failed on a multiplier input instead. One ratio register fed all eleven multipliers of a layer, and the placer put some of them far from it:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_road_finder.u_projection3.q1_rho_low_TRELLIS_FF_Q_10.Q
+Info:    routing  3.53  3.92 Net u_road_finder.u_projection3.q1_rho_low[10] (85,71) -> (27,58)
+Info:      logic  3.07  6.99 Source u_road_finder.u_projection3.q1_x[5]_MULT18X18D_B9.P23
+Info:    routing  1.96  8.94 Net u_road_finder.u_projection3.q1_x[5]_MULT18X18D_B9_P9[23] (27,58) -> (27,83)
+```
+
+Run 8 registered the group pick (computed from the next group mask), and its worst path became the match count compare (`cur_count == 2`, four LUTs) in front of the advance copies, which sit all over the core (2.15 ns for the last hop). Run 9 gave each multiplier its own kept copy of the ratio register and reached 129.8 MHz, where the worst path ran from the stop register through the emit decision into the pick chain (7.7 ns, 3.7 ns of it routing). In run 9 about 200 endpoints fail by 0.05 to 0.4 ns and a few by up to 0.75 ns, so the next limit after the extraction is near 142 MHz.
+
+The count is now decoded into last and two-left flags a stage early (run 10), and both candidates of the next group pick are prepared from registers and selected by load or emit (run 11).
