@@ -77,7 +77,8 @@ module road_finder #(
   logic        hit_done, all_done_now, all_done_next, budget_spent;
   logic        vec_valid, cur_valid, cur_last;
   logic        x_busy;
-  logic        x5_valid, spare_valid;
+  logic        x5_valid, go_next;
+  logic [2:0]  queue_count;
   logic [NADV-1:0] adv_copy;           // copies of adv for the wide registers
 
   // FRONT-END PAYLOAD
@@ -480,7 +481,7 @@ module road_finder #(
   // adv enables every front-end register and block RAM read, so it comes
   // straight from a register, computed a cycle ahead from the next states.
   // It ignores the stop, which flushes the front end anyway.
-  logic adv_q, adv_next, spare_valid_next, vec_valid_next, cur_valid_next, cur_last_next;
+  logic adv_q, adv_next, vec_valid_next, cur_valid_next, cur_last_next;
 
   assign emit = go && cur_valid && !stop;
   assign load = vec_valid && adv;
@@ -490,10 +491,7 @@ module road_finder #(
     vec_valid_next   = rst || stop ? 1'b0 : adv ? h_payload.valid : vec_valid;
     cur_valid_next   = rst || stop ? 1'b0 : load ? 1'b1 : emit && cur_last ? 1'b0 : cur_valid;
     cur_last_next    = load ? vec_one_or_less : emit ? cur_two : cur_last;
-    spare_valid_next = rst ? 1'b0
-                     : go && x5_valid && match_valid && !match_ready ? 1'b1
-                     : match_valid && match_ready ? 1'b0 : spare_valid;
-    adv_next         = !vec_valid_next || !cur_valid_next || (!spare_valid_next && cur_last_next);
+    adv_next         = !vec_valid_next || !cur_valid_next || (go_next && cur_last_next);
   end
 
   always_ff @(posedge clk) adv_q <= rst || adv_next;
@@ -689,31 +687,35 @@ module road_finder #(
       x5_match.start3   <= x4_info.start3;
     end
 
-  // OUTPUT SKID
-  match_t spare;
+  // OUTPUT QUEUE
+  // Four tokens deep, so that go is decided a cycle ahead without the seed
+  // unit's ready: the next push is allowed while at most two tokens would wait
+  // if none left. With a token leaving every cycle that holds at one waiting
+  // token, and a push decided on a stale go still finds the fourth entry.
+  match_t     queue [4];
+  logic [1:0] queue_head, queue_tail;
+  logic       push, pop, go_q;
 
-  assign go = !spare_valid;
+  assign push        = go && x5_valid;
+  assign pop         = match_valid && match_ready;
+  assign match_valid = queue_count != 0;
+  assign match       = queue[queue_head];
+  assign go          = go_q;
+  assign go_next     = rst || queue_count + 3'(push) <= 3'd2;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    if (push) queue[queue_tail] <= x5_match;
     if (rst) begin
-      match_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
     end else begin
-      if (match_valid && match_ready) begin
-        match_valid <= spare_valid;
-        match       <= spare;
-        spare_valid <= 1'b0;
-      end
-      if (go && x5_valid) begin
-        if (!match_valid || match_ready) begin
-          match_valid <= 1'b1;
-          match       <= x5_match;
-        end else begin
-          spare_valid <= 1'b1;
-          spare       <= x5_match;
-        end
-      end
+      if (push) queue_tail <= queue_tail + 2'd1;
+      if (pop) queue_head <= queue_head + 2'd1;
+      queue_count <= queue_count + 3'(push) - 3'(pop);
     end
+    go_q <= go_next;
+  end
 
   // The sums and compares below use registers only, and the emit decision
   // just selects between them.
@@ -733,7 +735,7 @@ module road_finder #(
   // The layer-2 list is complete one cycle after the input deadline, so the
   // projection starts there; the store reads begin only after the binner
   // pipelines have drained at SEARCH_START.
-  assign x_busy = x1.valid || x2.valid || x3.valid || x4.valid || x5_valid || match_valid || spare_valid;
+  assign x_busy = x1.valid || x2.valid || x3.valid || x4.valid || x5_valid || match_valid;
   assign closing_emit = go && closing_pending;
 
   always_ff @(posedge clk)
