@@ -149,10 +149,6 @@ module road_finder #(
   payload_t p;
   assign p = q[PROJ_DEPTH-1];
 
-  always_ff @(posedge clk)
-    if (rst || ev.start) clip_count <= '0;
-    else if (adv && p.valid && (p_clip1 || p_clip3) && clip_count != 8'hFF) clip_count <= clip_count + 8'd1;
-
   // STORE READ ADDRESSES
   for (genvar i = 0; i < NROW1; i++) begin : g_address1
     assign read_addr1[i][0] = {p_row1[i], p_window1.even_word};
@@ -182,7 +178,22 @@ module road_finder #(
     logic [NZ0*NROW3-1:0]     rowset3;
   } side_t;
 
+  // Row sets are cut to the copies that each bin can ever use (the generated
+  // envelope), so the copy pairs that no bin shares need no logic. A cut
+  // counts as a band clip.
   side_t p_side;
+  logic  p_cut;
+
+  always_comb begin
+    p_cut = 1'b0;
+    for (int k = 0; k < NZ0; k++)
+      p_cut = p_cut || (p_rowset1[k] & ~tsf_tables_pkg::ENVELOPE1[k]) != '0
+                    || (p_rowset3[k] & ~tsf_tables_pkg::ENVELOPE3[k]) != '0;
+  end
+
+  always_ff @(posedge clk)
+    if (rst || ev.start) clip_count <= '0;
+    else if (adv && p.valid && (p_clip1 || p_clip3 || p_cut) && clip_count != 8'hFF) clip_count <= clip_count + 8'd1;
 
   always_comb begin
     p_side.payload = p;
@@ -191,8 +202,8 @@ module road_finder #(
     p_side.window1 = p_window1;
     p_side.window3 = p_window3;
     for (int k = 0; k < NZ0; k++) begin
-      p_side.rowset1[k*NROW1 +: NROW1] = p_rowset1[k];
-      p_side.rowset3[k*NROW3 +: NROW3] = p_rowset3[k];
+      p_side.rowset1[k*NROW1 +: NROW1] = p_rowset1[k] & tsf_tables_pkg::ENVELOPE1[k];
+      p_side.rowset3[k*NROW3 +: NROW3] = p_rowset3[k] & tsf_tables_pkg::ENVELOPE3[k];
     end
   end
 
