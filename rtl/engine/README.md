@@ -20,7 +20,7 @@ The sector engine takes the converted hits of its three lanes, stores the layer-
 | up to 744 | hits accepted by the binners and the layer-2 list, later ones counted as late |
 | 745 | the list is complete and the search issues hit 0 into the projection |
 | 748 | the road finder owns the store ports, the binner pipelines having drained |
-| 770 | first token at the seed unit, then one per cycle unless the seed unit holds `match_ready` low |
+| 770 | first token at the seed unit, then one per cycle unless the seed unit holds `match_ready` low; tokens wait in a four-entry queue |
 | 944 at the latest | the search stops, closes and pulses `search_done` |
 
 An event is accepted only from the first slot start after the reset clear (`ready`), and the clear takes 480 cycles. The 25 cycles from issue to the first token are 1 list read, 7 projection stages, 11 store, shift, match and count stages, 1 extraction stage and 5 token stages.
@@ -39,7 +39,7 @@ The store block RAM enables are the road finder's advance register. It is high w
 
 Row sets are intervals of copies, and the projections are monotonic in the edge index, rising when the ratio is at most 1.0. The band base and every bin range are therefore taken at the ends, with no minimum tree.
 
-The z0 bins are folded into a mask of compatible (layer-1 copy, layer-3 copy) pairs before the wide logic. For each layer-1 copy the layer-3 windows of its partners are ORed, and a road matches when some copy has its `a` bit and its partner window its `b` bit. This is the formats' OR over bins rewritten, and it makes the wide logic independent of the number of bins.
+Each row set is cut to the copies that its bin can ever use, from the generated envelope (`ENVELOPE1`, `ENVELOPE3`), as the model does, and a cut counts as a band clip. The z0 bins are then folded into a mask of compatible (layer-1 copy, layer-3 copy) pairs before the wide logic. For each layer-1 copy the layer-3 windows of its partners are ORed, and a road matches when some copy has its `a` bit and its partner window its `b` bit. This is the formats' OR over bins rewritten, and it makes the wide logic independent of the number of bins.
 
 Matches leave in ascending road index from 16-road groups: the lowest group with matches left, then its lowest road. Each group keeps its lowest road and a flag for a single road left in registers, so the group pick only selects. The match count is summed in the front end, so the extraction knows the last token of a hit a cycle ahead.
 
@@ -53,7 +53,7 @@ The front-end advance enables about 13,000 registers and every store read. It is
 | hit without a match | 0 | 1 | 0 | `l2_index`, `l2_word` and the hit's geometry |
 | closing | 0 | 1 | number of hits it stands for | `l2_index` of the first unfinished hit, word zero |
 
-Every token costs the seed unit at least one budget unit, so the budget is spent after 176 tokens. The road finder then stops and sends one closing token for the layer-2 hits not yet finished. The same stop is forced when the extraction reaches cycle 944 (`min(LATENCY, EVENT_CYCLES - 16)`), so the last tokens and `search_done` always leave before the next slot. With the seed unit taking every token, the stop at 944 never cuts work that the budget allows.
+Every token costs the seed unit at least one budget unit, so the budget is spent after `WORK_BUDGET` (170) tokens. The road finder then stops and sends one closing token for the layer-2 hits not yet finished. The same stop is forced when the extraction reaches cycle 944 (`min(LATENCY, EVENT_CYCLES - 16)`), so the last tokens and `search_done` always leave before the next slot. With the seed unit taking a token every cycle, the budget is spent by cycle 934, so the stop at 944 does not cut work that the budget allows.
 
 ## Decisions not in the formats note
 
@@ -65,8 +65,7 @@ Every token costs the seed unit at least one budget unit, so the budget is spent
 
 ## Known issues
 
-* The seed unit counts one unsearched hit per `last` token after the stop. It must count `road` for a closing token, or `l2_unsearched` is too small after a budget stop.
 * The late and overflow counts of the binners and the list, the scrub overrun and the band clip count have no port, because the sector's ports are fixed. Only `l2_overflow` reaches the record.
 * The search core misses the 160 MHz out-of-context target. The best run so far reaches 129.8 MHz, which is above the 120 MHz core clock but without the third of margin. The run record lists each limit and fix.
 * One search core takes about 24,900 logic cells and 15,200 FFs out of context, so four sectors need more than the device's 83,640. The residual shifters (about 3,800 LUTs), the partner windows (2,700), the chunk tag checks (1,900), the road array (1,800) and the two projections (about 3,400 including carries) are the largest parts.
-* The first token leaves 25 cycles after issue. At one budget unit per cycle the 176th token reaches the seed unit at cycle 945, which leaves the seed unit about ten cycles before its record starts.
+* The first token leaves 25 cycles after issue. At one budget unit per cycle the 170th token reaches the seed unit at cycle 939, eleven cycles before the record starts at 950.

@@ -15,7 +15,7 @@ A core reset is applied at cycle 300 of event 7, with a hit in the first cycle a
 
 | Run | Result |
 |---|---|
-| `tb_store` | 12 events pass, 179 scrub operations through the bypass, 215 skipped on a newer tag |
+| `tb_store` | 12 events pass, 179 scrub operations through the bypass, 218 skipped on a newer tag |
 | `tb_store +corrupt=3` | fails on event 3, copy 0, row 57, as it should |
 | binner with the bypass removed (not committed) | the current-epoch check fires at the first race |
 
@@ -25,7 +25,7 @@ Both binners and the search core of sector 1 run eight 960-cycle events made by 
 
 | Run | Result |
 |---|---|
-| no stalls | 8 events pass, 168 matches in seven events plus 176 in the dense event, first token at cycle 770 |
+| no stalls | 8 events pass, 168 matches in seven events, and in the dense event 170 match tokens whose first 169 are the model's matches before its budget stop, first token at cycle 770 |
 | 20% stalls | 8 events pass, the dense event stops at the forced stop with a closing token |
 | road of match 2 flipped in event 2 | fails on event 2 match 2, as it should |
 
