@@ -10,11 +10,16 @@ IMPL_SLANG_FLAGS ?=
 
 .PHONY: synth pack pnr pnr-seeds bit check-pins FORCE
 
+IMPL_SYNTH_SCRIPT = read_verilog -lib +/ecp5/cells_sim.v; \
+  read_slang $(IMPL_PACKAGES) $(IMPL_SOURCES) --libfile $(IMPL_CELLS)/cells_bb.v $(IMPL_SLANG_FLAGS) --top top; \
+  synth_ecp5 -top top -json $(IMPL_BUILD)/top.json.new; \
+  tee -o $(IMPL_BUILD)/synth_stat.txt stat
+
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates.
 $(IMPL_BUILD)/rtl.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo $(IMPL_PACKAGES) $(IMPL_SOURCES) $(IMPL_SLANG_FLAGS); cat $(IMPL_PACKAGES) $(IMPL_SOURCES) mk/impl.mk; } | sha256sum > $@.new
+	@{ echo "$(IMPL_SYNTH_SCRIPT)"; cat $(IMPL_PACKAGES) $(IMPL_SOURCES); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(IMPL_BUILD)/lpf.sha: FORCE
@@ -29,10 +34,7 @@ $(IMPL_BUILD)/seeds.sha: FORCE
 
 # SYNTHESIS
 $(IMPL_BUILD)/top.json: $(IMPL_BUILD)/rtl.sha
-	yosys -q -l $(IMPL_BUILD)/synth.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
-	  read_slang $(IMPL_PACKAGES) $(IMPL_SOURCES) --libfile $(IMPL_CELLS)/cells_bb.v $(IMPL_SLANG_FLAGS) --top top; \
-	  synth_ecp5 -top top -json $@.new; \
-	  tee -o $(IMPL_BUILD)/synth_stat.txt stat"
+	yosys -q -l $(IMPL_BUILD)/synth.log -p "$(IMPL_SYNTH_SCRIPT)"
 	mv $@.new $@
 
 synth: $(IMPL_BUILD)/top.json
@@ -59,13 +61,39 @@ $(IMPL_BUILD)/pack.ok: $(IMPL_BUILD)/top.json $(IMPL_BUILD)/pins.ok
 pack: $(IMPL_BUILD)/pack.ok
 
 # PLACE AND ROUTE
+# ImageMagick needs many minutes for the 350,000 rectangles of the placement picture, so a short
+# script draws the filled ones straight into a PNG.
+define IMPL_PNG_SCRIPT
+import re, struct, sys, zlib
+text = open(sys.argv[1]).read()
+view = [float(v) for v in re.search(r'viewBox="([^"]+)"', text).group(1).split()]
+scale = 640.0 / max(view[2], view[3])
+width, height = int(view[2] * scale) + 1, int(view[3] * scale) + 1
+pixels = bytearray(b"\xff" * (3 * width * height))
+for x, y, w, h, fill in re.findall(r'<rect x="([-.0-9]+)" y="([-.0-9]+)" width="([.0-9]+)" height="([.0-9]+)"[^>]*fill="(#[0-9a-fA-F]{6})"', text):
+    if fill.lower() == "#ffffff":
+        continue
+    colour = bytes.fromhex(fill[1:])
+    x0, y0 = int(float(x) * scale), int(float(y) * scale)
+    x1, y1 = max(x0 + 1, int((float(x) + float(w)) * scale)), max(y0 + 1, int((float(y) + float(h)) * scale))
+    for row in range(max(y0, 0), min(y1, height)):
+        start = 3 * (row * width + max(x0, 0))
+        pixels[start:start + 3 * (min(x1, width) - max(x0, 0))] = colour * (min(x1, width) - max(x0, 0))
+rows = b"".join(b"\x00" + bytes(pixels[3 * width * r:3 * width * (r + 1)]) for r in range(height))
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+open(sys.argv[2], "wb").write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                              + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
+endef
+export IMPL_PNG_SCRIPT
+
 # The first line of the seeds file is the release seed, the other three are the alternatives.
 define IMPL_PNR
 	mkdir -p $(1)
 	nextpnr-ecp5 $(IMPL_DEVICE) --lpf $(IMPL_LPF) --json $(IMPL_BUILD)/top.json --placer static --seed $(2) \
 	  --textcfg $(1)/top.config.new --report $(1)/report.json --detailed-timing-report \
 	  --placed-svg $(1)/placed.svg --log $(1)/pnr.log > /dev/null
-	convert -background white -density 20 $(1)/placed.svg -resize 640x640 $(1)/placed.png
+	$(PYTHON) -c "$$IMPL_PNG_SCRIPT" $(1)/placed.svg $(1)/placed.png
 	mv $(1)/top.config.new $(1)/top.config
 endef
 
