@@ -13,6 +13,10 @@ The search core holds one sector's two pattern stores (8 and 10 copies), the lay
 | 7 | fa946e0 | 111.8 | 24,914 | 15,181 | 38 | 22 | 283 | ratio register to a far multiplier |
 | 8 | 6a87c5d | 117.2 | 24,930 | 15,202 | 38 | 22 | 283 | count compare into the advance copies |
 | 9 | 323c6e8 | 129.8 | 24,908 | 15,202 | 38 | 22 | 283 | stop and emit into the group pick chain |
+| 10 | 7de36c2 | 116.1 | 24,928 | 15,206 | 38 | 22 | 283 | output skid and emit into the finished-hit compare |
+| 11 | 89f03d4 | 125.1 | 25,010 | 15,206 | 38 | 22 | 283 | seed unit ready into the advance copies |
+| 12 | 66b4db6 | 123.7 | 24,994 | 15,206 | 38 | 22 | 283 | road bit select to the far window RAM |
+| 13 | f085c58 | 121.8 | 24,856 | 14,603 | 38 | 22 | 360 | token queue go into the advance copies |
 
 Logic cells are nextpnr's `TRELLIS_COMB`, which counts a LUT4 or one half of a carry cell.
 
@@ -74,4 +78,43 @@ Info:    routing  1.96  8.94 Net u_road_finder.u_projection3.q1_x[5]_MULT18X18D_
 
 Run 8 registered the group pick (computed from the next group mask), and its worst path became the match count compare (`cur_count == 2`, four LUTs) in front of the advance copies, which sit all over the core (2.15 ns for the last hop). Run 9 gave each multiplier its own kept copy of the ratio register and reached 129.8 MHz, where the worst path ran from the stop register through the emit decision into the pick chain (7.7 ns, 3.7 ns of it routing). In run 9 about 200 endpoints fail by 0.05 to 0.4 ns and a few by up to 0.75 ns, so the next limit after the extraction is near 142 MHz.
 
-The count is now decoded into last and two-left flags a stage early (run 10), and both candidates of the next group pick are prepared from registers and selected by load or emit (run 11).
+## Runs 10 to 12: control paths and placement
+
+Run 10 decoded the match count into last and two-left flags a stage early. Its worst path then ran from the output skid through the emit decision into the sum and compare that end the search (`finished + 1 == hit_total`). Run 11 prepared both candidates of the next group pick from registers, and its worst path came from `match_ready`, an input in this run, through the skid's next state into the advance copies:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_road_finder.match_valid_TRELLIS_FF_Q.Q
+Info:    routing  2.26  2.65 Net match_valid (80,32) -> (51,50)
+Info:    routing  2.24  5.07 Net match_ready_LUT4_C_Z[2] (51,50) -> (82,32)
+Info:    routing  2.24  8.00 Net u_road_finder.cur_last_next_LUT4_D_Z (83,32) -> (73,59)
+Info: 0.94 ns logic, 7.06 ns routing
+```
+
+In the full core `match_ready` comes from the seed unit's own logic, so this path crosses two units. Run 12 takes the end-of-search sums and compares from registers only. Its worst path is a placement one, the road bit select of the token stages routed 4.48 ns to the window RAM of the other end of the core:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_road_finder.x2_b_TRELLIS_FF_Q_1.Q
+Info:    routing  4.48  4.87 Net u_road_finder.x2_b[1] (110,55) -> (28,69)
+Info:      setup  0.00  8.09 Source u_road_finder.x3_part3[9]_TRELLIS_FF_Q_2.DI
+Info: 1.29 ns logic, 6.79 ns routing
+```
+
+From run 9 on, every worst path is mostly routing (5 to 7 ns of 8), between control registers that the placer spreads over a core of 25,000 cells. The slack histograms of runs 10 to 12 have about 100 to 200 endpoints within 0.4 ns of the worst.
+
+## Run 13: token queue
+
+Run 13 replaces the output skid by a four-token queue whose `go` is decided without `match_ready`, which removes the path between the two units. The queue sits in LUT RAM (77 more RAM cells, 600 fewer FFs). The worst path is again routing between the queue's write enable and the advance copies:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_road_finder.go_q_TRELLIS_FF_Q.Q
+Info:    routing  2.19  2.59 Net u_road_finder.go (98,51) -> (64,61)
+Info:    routing  2.38  5.15 Net u_road_finder.push (64,61) -> (98,51)
+Info:    routing  1.17  8.21 Net u_road_finder.go_next_LUT4_D_Z (84,50) -> (68,50)
+Info: 1.12 ns logic, 7.10 ns routing
+```
+
+## Result
+
+The search core does not meet 160 MHz. From run 4 on it reaches 116 to 130 MHz, so the 120 MHz core clock itself is met in most runs but without margin, and the best run is run 9 (323c6e8, 129.8 MHz). The remaining worst paths are short in logic and long in routing, between the extraction, advance and token-queue registers. The next steps would be local copies of `go`, `push` and the stop flag for each cluster of their loads, a floorplan region for the extraction and token stages, and seeds other than 1, none of which were tried.
+
+The core also takes about 25,000 logic cells and 15,000 FFs, so four sectors need more than the device's 83,640 cells. This holds for every run above.
