@@ -17,8 +17,8 @@ module seed_builder (
   input  logic [35:0]          list_data3,
   output logic [9:0]           word_address1,
   output logic [9:0]           word_address3,
-  input  logic [35:0]          word_data1,
-  input  logic [35:0]          word_data3,
+  input  logic [31:0]          word_data1,
+  input  logic [31:0]          word_data3,
 
   output logic                 store_write,
   output logic [5:0]           store_index,
@@ -41,7 +41,6 @@ module seed_builder (
   localparam int QUEUE_DEPTH = 8;
 
   typedef struct packed {
-    logic                 match;
     logic                 last;
     logic [11:0]          road;
     logic [31:0]          l2_word;
@@ -81,6 +80,17 @@ module seed_builder (
     logic [3:0]           lanes3;
   } entry_t;
 
+  typedef struct packed {
+    logic                 match_last;
+    logic                 hit_last;
+    logic [7:0]           row1;
+    logic [7:0]           row3;
+    logic [11:0]          road;
+    logic [31:0]          l2_word;
+    logic [3:0]           bin;
+    logic [3:0]           lanes3;
+  } emit_t;
+
   logic stopped;
 
   // Written without a subtraction, so it maps to a LUT tree instead of a carry chain
@@ -107,15 +117,17 @@ module seed_builder (
   endfunction
 
   // Layer-3 copies that pair with one layer-1 copy (one-hot) through a fired bin
-  function automatic logic [N3-1:0] columns(input token_t token, input logic [N1-1:0] row);
+  function automatic logic [N3-1:0] columns(input logic [NZ0-1:0] fired, input logic [N3-1:0] rows3,
+                                            input logic [NZ0*N1-1:0] rowset1, input logic [NZ0*N3-1:0] rowset3,
+                                            input logic [N1-1:0] row);
     logic [NZ0-1:0] reach;
     for (int k = 0; k < NZ0; k++)
-      reach[k] = token.fired[k] && |(token.rowset1[k*N1 +: N1] & row);
+      reach[k] = fired[k] && |(rowset1[k*N1 +: N1] & row);
     for (int j = 0; j < N3; j++) begin
       columns[j] = 1'b0;
       for (int k = 0; k < NZ0; k++)
-        columns[j] |= reach[k] && token.rowset3[k*N3 + j];
-      columns[j] &= token.rows3[j];
+        columns[j] |= reach[k] && rowset3[k*N3 + j];
+      columns[j] &= rows3[j];
     end
   endfunction
 
@@ -124,6 +136,7 @@ module seed_builder (
   // because the remaining layer-2 hits must be counted before the record starts.
   // The closing token is counted there too, whether the stop was ours or not.
   logic              t_valid;
+  logic              t_match;
   token_t            t_token;
   logic [N1-1:0]     t_rows;
   logic [N1-1:0]     t_first;
@@ -165,7 +178,8 @@ module seed_builder (
     else if (t_free)
       t_valid <= match_valid && !closing_token && !stopped;
     if (t_free) begin
-      t_token <= '{match: match.match, last: match.last, road: match.road, l2_word: match.l2_word,
+      t_match <= match.match;
+      t_token <= '{last: match.last, road: match.road, l2_word: match.l2_word,
                    bin1: match.start1 + 8'(match.a), bin3: match.start3 + 8'(match.b),
                    base1: match.base1, base3: match.base3, fired: match.fired, rows3: match.rows3,
                    rowset1: match.rowset1, rowset3: match.rowset3};
@@ -213,9 +227,9 @@ module seed_builder (
       p_valid <= t_valid;
       if (t_valid) begin
         p_token     <= t_token;
-        p_skip      <= !t_token.match || t_rows == '0 || stopped;
+        p_skip      <= !t_match || t_rows == '0 || stopped;
         p_row       <= t_first;
-        p_cols      <= columns(t_token, t_first);
+        p_cols      <= columns(t_token.fired, t_token.rows3, t_token.rowset1, t_token.rowset3, t_first);
         p_next_row  <= load_second;
         p_rows_left <= t_rows & ~t_first & ~load_second;
       end
@@ -224,7 +238,7 @@ module seed_builder (
         p_cols <= p_cols & ~p_col;
       end else begin
         p_row       <= p_next_row;
-        p_cols      <= columns(p_token, p_next_row);
+        p_cols      <= columns(p_token.fired, p_token.rows3, p_token.rowset1, p_token.rowset3, p_next_row);
         p_next_row  <= step_next;
         p_rows_left <= p_rows_left & ~step_next;
       end
@@ -322,7 +336,7 @@ module seed_builder (
   // One seed or one unit per cycle. A pair whose lists hold no hit at its bin
   // can only come from a full row, and it takes a cycle without a unit.
   logic        e_valid;
-  entry_t      e_entry;
+  emit_t       e_entry;
   logic [3:0]  e_left1;
   logic [3:0]  e_left3;
   logic [7:0]  used;
@@ -386,7 +400,9 @@ module seed_builder (
     end else begin
       if (pop) begin
         e_valid      <= 1'b1;
-        e_entry      <= head;
+        e_entry      <= '{match_last: head.match_last, hit_last: head.hit_last, row1: head.row1,
+                          row3: head.row3, road: head.road, l2_word: head.l2_word, bin: head.bin,
+                          lanes3: head.lanes3};
         e_left1      <= head.lanes1;
         e_left3      <= head.lanes3;
         e_has_seed   <= next_has_seed;

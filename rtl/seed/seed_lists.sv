@@ -35,36 +35,39 @@ module seed_lists (
   logic [7:0] refresh_row;
   logic       sweep;        // first pass after reset writes every row
 
-  logic               hit_q_valid;
-  tsf_pkg::list_hit_t hit_q;
-  logic [7:0]         state_row;
+  logic        hit_q_valid;
+  logic [6:0]  hit_q_bin;
+  logic [31:0] hit_q_word;
+  logic [7:0]  state_row;
 
   always_ff @(posedge clk) begin
     hit_q_valid <= hit_valid && !rst;
-    hit_q       <= hit;
+    hit_q_bin   <= hit.bin;
+    hit_q_word  <= hit.word;
     state_row   <= hit_valid ? hit.row : refresh_row;
   end
 
   // Stage A reads the row state into a register, stage B decodes and updates
   // it, and stage C writes the lists. The row that B wrote in the cycle before
   // is forwarded, because A read it one cycle too early to see the write.
-  row_state_t b_state;
-  logic       b_valid;
-  logic       b_refresh;
-  logic       b_same_row;
-  logic [7:0] b_row;
-  tsf_pkg::list_hit_t b_hit;
-  logic       wrote;
-  row_state_t written;
-  logic [2:0] count;
-  logic       stale;
-  logic       listed;
-  logic       state_write;
-  row_state_t state_new;
+  row_state_t  b_state;
+  logic        b_valid;
+  logic        b_refresh;
+  logic        b_same_row;
+  logic [7:0]  b_row;
+  logic [6:0]  b_bin;
+  logic [31:0] b_word;
+  logic        wrote;
+  logic [2:0]  written_count;
+  logic [2:0]  count;
+  logic        stale;
+  logic        listed;
+  logic        state_write;
+  row_state_t  state_new;
 
   always_comb begin
     if (wrote && b_same_row) begin
-      count = written.count;
+      count = written_count;
       stale = 1'b0;
     end else begin
       count = (b_state.stamp == stamp) ? b_state.count : 3'd0;
@@ -76,30 +79,33 @@ module seed_lists (
   end
 
   always_ff @(posedge clk) begin
-    b_state    <= row_state[state_row];
-    b_valid    <= hit_q_valid;
-    b_refresh  <= !hit_q_valid && !rst;
-    b_same_row <= state_row == b_row;
-    b_row      <= state_row;
-    b_hit      <= hit_q;
-    wrote      <= state_write;
-    written    <= state_new;
+    b_state       <= row_state[state_row];
+    b_valid       <= hit_q_valid;
+    b_refresh     <= !hit_q_valid && !rst;
+    b_same_row    <= state_row == b_row;
+    b_row         <= state_row;
+    b_bin         <= hit_q_bin;
+    b_word        <= hit_q_word;
+    wrote         <= state_write;
+    written_count <= state_new.count;
     if (state_write)
       row_state[b_row] <= state_new;
   end
 
-  logic       c_listed;
-  logic       c_overflow;
-  logic [1:0] c_lane;
-  logic [7:0] c_row;
-  tsf_pkg::list_hit_t c_hit;
+  logic        c_listed;
+  logic        c_overflow;
+  logic [1:0]  c_lane;
+  logic [7:0]  c_row;
+  logic [6:0]  c_bin;
+  logic [31:0] c_word;
 
   always_ff @(posedge clk) begin
     c_listed   <= listed && !rst;
     c_overflow <= b_valid && !listed && !rst;
     c_lane     <= count[1:0];
     c_row      <= b_row;
-    c_hit      <= b_hit;
+    c_bin      <= b_bin;
+    c_word     <= b_word;
   end
 
   always_ff @(posedge clk) begin
@@ -127,10 +133,10 @@ module seed_lists (
     lane_data    = '0;
     for (int lane = 0; lane < DEPTH; lane++)
       if (lane == int'(c_lane))
-        lane_data[lane*9 +: 9] = {1'b0, 1'b1, c_hit.bin};
+        lane_data[lane*9 +: 9] = {1'b0, 1'b1, c_bin};
     word_write   = c_listed;
     word_address = {c_row, c_lane};
-    word_data    = c_hit.word;
+    word_data    = c_word;
   end
 
   // OVERFLOW COUNT

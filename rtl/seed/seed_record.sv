@@ -4,7 +4,12 @@ module seed_record #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
-  input  tsf_pkg::event_ctrl_t   ev,
+  input  logic                   slot_active,
+  input  logic [10:0]            slot_cycle,
+  input  logic [23:0]            slot_event,
+  input  logic                   no_mark,
+  input  logic                   replay,
+  input  logic                   resync,
   input  logic                   sector_lost,
   input  logic [7:0]             l2_overflow,
   input  logic [7:0]             row_overflow,
@@ -20,8 +25,8 @@ module seed_record #(
   output logic [5:0]             read_index,
   input  logic [35:0]            word1,
   input  logic [35:0]            word3,
-  input  logic [35:0]            list1,
-  input  logic [35:0]            list3,
+  input  logic [31:0]            list1,
+  input  logic [7:0]             list3,
 
   output logic [11:0]            symbol
 );
@@ -54,19 +59,19 @@ module seed_record #(
   logic [6:0]  count_now;
 
   always_comb begin
-    empty     = sector_lost || ev.no_mark;
+    empty     = sector_lost || no_mark;
     flags     = '0;
     flags[FLAG_EMPTY]     = empty;
-    flags[FLAG_LINK_LOST] = sector_lost && !ev.no_mark;
-    flags[FLAG_NO_MARK]   = ev.no_mark;
+    flags[FLAG_LINK_LOST] = sector_lost && !no_mark;
+    flags[FLAG_NO_MARK]   = no_mark;
     flags[FLAG_TRUNCATED] = !empty && (truncated || !finished);
-    flags[FLAG_REPLAY]    = ev.replay;
-    flags[FLAG_RESYNC]    = ev.resync;
+    flags[FLAG_REPLAY]    = replay;
+    flags[FLAG_RESYNC]    = resync;
     count_now = empty ? 7'd0 : seed_count;
   end
 
   // The record starts two cycles early: one for `early`, one for `symbol`
-  assign start = ev.active && ev.cycle == 11'(LATENCY - 2) && !rst;
+  assign start = slot_active && slot_cycle == 11'(LATENCY - 2) && !rst;
 
   logic [95:0] header_block;
   assign header_block = {SYNC_RECORD, event_number, 2'(SECTOR), record_flags, 1'b0, count, 24'h000000};
@@ -77,7 +82,7 @@ module seed_record #(
   logic [1:0]   read_pending;
   logic [95:0]  trailer;
 
-  assign seed_block = {8'h00, word1[35:32], word3[35:32], list3[7:0], word1[31:0], list1[31:0], word3[31:0]};
+  assign seed_block = {8'h00, word1[35:32], word3[35:32], list3, word1[31:0], list1, word3[31:0]};
 
   always_ff @(posedge clk) begin
     read_pending <= {read_pending[0], read_enable && !rst};
@@ -193,7 +198,7 @@ module seed_record #(
             phase       <= HEADER;
             step         <= 4'd1;
             count        <= count_now;
-            event_number <= ev.event_number;
+            event_number <= slot_event;
             record_flags <= flags;
             seed_number <= '0;
             counters    <= empty ? 32'h0 : {seeds_over, l2_unsearched, row_overflow, l2_overflow};

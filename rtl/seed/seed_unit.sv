@@ -78,16 +78,17 @@ module seed_unit #(
     .match_valid, .match, .match_ready, .search_done,
     .list_read, .list_row1, .list_row3, .list_data1(lane_q1), .list_data3(lane_q3),
     .word_address1(word_read_address1), .word_address3(word_read_address3),
-    .word_data1(word_q1), .word_data3(word_q3),
+    .word_data1(word_q1[31:0]), .word_data3(word_q3[31:0]),
     .store_write, .store_index, .store_word1, .store_word3, .store_list1, .store_list3,
     .seed_count, .seeds_over, .l2_unsearched, .truncated, .finished);
 
   // RECORD
   seed_record #(.SECTOR(SECTOR)) record (
-    .clk, .rst, .ev, .sector_lost, .l2_overflow, .row_overflow,
+    .clk, .rst, .slot_active(ev.active), .slot_cycle(ev.cycle), .slot_event(ev.event_number),
+    .no_mark(ev.no_mark), .replay(ev.replay), .resync(ev.resync), .sector_lost, .l2_overflow, .row_overflow,
     .seed_count, .seeds_over, .l2_unsearched, .truncated, .finished,
     .start(record_start), .active(record_active), .read_enable(record_read), .read_index(record_index),
-    .word1(word_q1), .word3(word_q3), .list1(lane_q1), .list3(lane_q3),
+    .word1(word_q1), .word3(word_q3), .list1(lane_q1[31:0]), .list3(lane_q3[7:0]),
     .symbol);
 
   // LANE RAMS
