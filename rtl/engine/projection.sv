@@ -29,13 +29,13 @@ module projection #(
   endfunction
 
   // INPUT
-  logic signed [12:0] q0_zc;
+  logic [11:0]        q0_z;
   logic [17:0]        q0_rho;
   logic [11:0]        q0_phi;
 
   always_ff @(posedge clk)
     if (ce) begin
-      q0_zc  <= $signed({1'b0, z}) - 13'sd1920;
+      q0_z   <= z;
       q0_rho <= rho;
       q0_phi <= phi;
     end
@@ -52,7 +52,7 @@ module projection #(
 
   always_ff @(posedge clk)
     if (ce) begin
-      for (int k = 0; k < NEDGE; k++) q1_x[k] <= 14'(q0_zc) - edge_z(k);
+      for (int k = 0; k < NEDGE; k++) q1_x[k] <= $signed({2'b0, q0_z}) - (14'sd1920 + edge_z(k));
       q1_rho_top <= q0_rho[17];
       q1_rising  <= q0_rho <= 18'd65536;
       q1_start   <= 11'(phi_low >>> 3) - 11'(WINDOW_BIN);
