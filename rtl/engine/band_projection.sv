@@ -1,0 +1,157 @@
+// Band base, row sets and window of one layer for one layer-2 hit.
+module band_projection #(
+  parameter int SECTOR = 0,
+  parameter int NROW   = 8,
+  parameter int LAYER  = 1
+) (
+  input  logic                          clk,
+  input  logic                          ce,
+  input  logic [11:0]                   z,          // layer-2 hit, raw
+  input  logic [11:0]                   phi,
+  input  logic [17:0]                   rho,
+  input  logic [7:0]                    half_width, // W_L
+  input  logic [7:0]                    margin,     // M_L
+  output logic signed [10:0]            base,
+  output logic [7:0]                    row_addr [NROW],
+  output logic [NROW-1:0]               row_ok,
+  output logic [NROW-1:0]               rowset [tsf_pkg::NZ0],
+  output engine_pkg::window_t           window,
+  output logic                          clip
+);
+
+  import tsf_pkg::*;
+  import engine_pkg::*;
+
+  localparam int NEDGE      = NZ0 + 1;
+  localparam int WINDOW_BIN = 40 + 80 * SECTOR;
+
+  // Copies wired for each z0 bin
+  function automatic logic [NROW-1:0] envelope(int k);
+    if (LAYER == 1) return NROW'(tsf_tables_pkg::ENVELOPE1[k]);
+    return NROW'(tsf_tables_pkg::ENVELOPE3[k]);
+  endfunction
+
+  // INPUT
+  // The ratio is taken less one, so that zp = zc + (x * (rho - 1)) >>> 16
+  // with x = zc - e, and the edge offsets drop out of the row arithmetic.
+  // rho - 65536 fits the 18-bit signed multiplier input for every ratio
+  // below 3.0, which covers every table that the generator accepts.
+  logic signed [13:0] q0_y;                 // x of edge 0, zc - e_0
+  logic signed [17:0] q0_ratio;
+  logic signed [12:0] q0_low, q0_high;      // z - M, z + M
+  logic signed [12:0] q0_phi;
+  logic               q0_rising;
+
+  always_ff @(posedge clk)
+    if (ce) begin
+      q0_y      <= $signed({2'b0, z}) - 14'(1920 - 16 * NZ0);
+      q0_ratio  <= $signed({rho[17:16] - 2'd1, rho[15:0]});
+      q0_low    <= $signed({1'b0, z}) - $signed({5'b0, margin});
+      q0_high   <= $signed({1'b0, z}) + $signed({5'b0, margin});
+      q0_phi    <= $signed({1'b0, phi}) - $signed({5'b0, half_width});
+      q0_rising <= rho <= 18'd65536;
+    end
+
+  // PRODUCTS
+  logic signed [13:0] q1_product [NEDGE];
+  logic signed [12:0] q1_low, q1_high;
+  logic signed [10:0] q1_start;
+  logic               q1_rising;
+
+  always_ff @(posedge clk)
+    if (ce) begin
+      for (int e = 0; e < NEDGE; e++) begin
+        logic signed [13:0] x;
+        logic signed [31:0] product;
+        x             = q0_y - 14'(32 * e);
+        product       = x * q0_ratio;
+        q1_product[e] <= 14'(product >>> 16);
+      end
+      q1_low    <= q0_low;
+      q1_high   <= q0_high;
+      q1_start  <= 11'(q0_phi >>> 3) - 11'(WINDOW_BIN);
+      q1_rising <= q0_rising;
+    end
+
+  // EDGE ROWS AND WINDOW CHUNKS
+  logic signed [10:0] q2_row_low [NEDGE];
+  logic signed [10:0] q2_row_high [NEDGE];
+  logic               q2_rising;
+  window_t            q2_window;
+
+  function automatic logic in_row(logic signed [6:0] chunk);
+    return chunk >= 0 && chunk <= 7;
+  endfunction
+
+  always_ff @(posedge clk)
+    if (ce) begin
+      logic signed [6:0] first_chunk, even_chunk, odd_chunk;
+      for (int e = 0; e < NEDGE; e++) begin
+        q2_row_low[e]  <= 11'((15'(q1_product[e]) + 15'(q1_low)) >>> 4);
+        q2_row_high[e] <= 11'((15'(q1_product[e]) + 15'(q1_high)) >>> 4);
+      end
+      q2_rising <= q1_rising;
+
+      first_chunk          = 7'(q1_start >>> 4);
+      even_chunk           = first_chunk + 7'(first_chunk[0]);
+      odd_chunk            = first_chunk + 7'(!first_chunk[0]);
+      q2_window.start      <= q1_start;
+      q2_window.shift      <= q1_start[3:0];
+      q2_window.odd_first  <= first_chunk[0];
+      q2_window.even_word  <= even_chunk[2:1];
+      q2_window.odd_word   <= odd_chunk[2:1];
+      q2_window.port_ok[0] <= in_row(even_chunk);
+      q2_window.port_ok[1] <= in_row(even_chunk + 7'sd2);
+      q2_window.port_ok[2] <= in_row(odd_chunk);
+      q2_window.port_ok[3] <= in_row(odd_chunk + 7'sd2);
+    end
+
+  // BASE, ROW SETS AND COPY ROWS
+  // Rows are monotonic in the edge index, rising when the ratio is at most
+  // 1.0, so the base and every bin range come from one end. Offsets from
+  // the base are at most about 80 rows, so they are taken modulo 256.
+  logic signed [10:0] band_base;
+  logic [7:0]         first [NZ0];
+  logic [7:0]         last [NZ0];
+  logic [7:0]         top;
+
+  always_comb begin
+    band_base = q2_rising ? q2_row_low[0] : q2_row_low[NZ0];
+    top = 8'(q2_rising ? q2_row_high[NZ0] : q2_row_high[0]) - 8'(band_base);
+    for (int k = 0; k < NZ0; k++) begin
+      first[k] = 8'(q2_rising ? q2_row_low[k] : q2_row_low[k+1]) - 8'(band_base);
+      last[k]  = 8'(q2_rising ? q2_row_high[k+1] : q2_row_high[k]) - 8'(band_base);
+    end
+  end
+
+  // Interval masks as shifted constants, which map to LUTs, not carry chains
+  function automatic logic [NROW-1:0] from_mask(logic [7:0] offset);
+    return offset[7:4] != 4'h0 ? '0 : NROW'(16'hFFFF << offset[3:0]);
+  endfunction
+
+  function automatic logic [NROW-1:0] to_mask(logic [7:0] offset);
+    return offset[7:4] != 4'h0 ? '1 : NROW'(~(16'hFFFE << offset[3:0]));
+  endfunction
+
+  always_ff @(posedge clk)
+    if (ce) begin
+      logic cut;
+      cut = 1'b0;
+      for (int k = 0; k < NZ0; k++) begin
+        logic [NROW-1:0] full;
+        full       = from_mask(first[k]) & to_mask(last[k]);
+        rowset[k] <= full & envelope(k);
+        cut        = cut | |(full & ~envelope(k));
+      end
+      for (int i = 0; i < NROW; i++) begin
+        logic signed [10:0] row;
+        row         = band_base + 11'(i);
+        row_addr[i] <= row[7:0];
+        row_ok[i]   <= row >= 0 && row <= 11'sd239;
+      end
+      base   <= band_base;
+      clip   <= top > 8'(NROW - 1) || cut;
+      window <= q2_window;
+    end
+
+endmodule
