@@ -9,13 +9,14 @@ $(SEED_BUILD)/obj/Vtb_seed_unit: $(SEED_RTL) tb/seed/tb_seed_unit.sv
 	mkdir -p $(SEED_BUILD)
 	$(SEED_VERILATOR) --Mdir $(SEED_BUILD)/obj --top-module tb_seed_unit $^
 
-# Every run goes to the end and reports each wrong record. The run on
-# a copy with one flipped expected symbol must fail, which shows that the check can fail.
+# Every run goes to the end and reports each wrong record. The last run starts
+# the tokens at cycle 771, as the engine sends them. The run on a copy with one
+# flipped expected symbol must fail, which shows that the check can fail.
 tb-seed: $(SEED_BUILD)/obj/Vtb_seed_unit
 	$(PYTHON) tb/seed/seed_cases.py --out $(SEED_BUILD)/cases.vec
 	$(PYTHON) tb/seed/seed_cases.py --out $(SEED_BUILD)/corrupt.vec --corrupt 3 > /dev/null
 	status=0; \
-	for run in "stall=30" "stall=0" "stall=30 +reset_slot=5"; do \
+	for run in "stall=30" "stall=0" "stall=30 +reset_slot=5" "stall=0 +token_delay=23"; do \
 		log=$(SEED_BUILD)/tb_$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
 		echo "run +$$run"; \
 		$(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/cases.vec +$$run \

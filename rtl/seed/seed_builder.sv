@@ -10,7 +10,6 @@ module seed_builder (
   output logic                 match_ready,
   input  logic                 search_done,
 
-  output logic                 list_read,
   output logic [7:0]           list_row1,
   output logic [7:0]           list_row3,
   input  logic [35:0]          list_data1,
@@ -132,9 +131,9 @@ module seed_builder (
   endfunction
 
   // TOKEN STAGE
-  // After the budget stop, tokens are counted at the port and go no further,
-  // because the remaining layer-2 hits must be counted before the record starts.
-  // The closing token is counted there too, whether the stop was ours or not.
+  // After the stop, tokens are counted at the port and go no further. The
+  // stop also empties every stage before E at once, because draining their
+  // pairs one per cycle could run past the record start.
   logic              t_valid;
   logic              t_match;
   token_t            t_token;
@@ -172,8 +171,11 @@ module seed_builder (
   // their enable is the free signal alone. The row sets are kept unmasked,
   // because yosys maps a masked copy onto the registers' synchronous reset
   // and that reset then hangs off the load enable.
+  logic flush;
+  assign flush = rst || event_start || stopped;
+
   always_ff @(posedge clk) begin
-    if (rst || event_start)
+    if (flush)
       t_valid <= 1'b0;
     else if (t_free)
       t_valid <= match_valid && !closing_token && !stopped;
@@ -221,7 +223,7 @@ module seed_builder (
   assign t_take = p_load && t_valid;
 
   always_ff @(posedge clk) begin
-    if (rst || event_start) begin
+    if (flush) begin
       p_valid <= 1'b0;
     end else if (p_load) begin
       p_valid <= t_valid;
@@ -272,7 +274,7 @@ module seed_builder (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || event_start) begin
+    if (flush) begin
       f_valid <= 1'b0;
       r_valid <= 1'b0;
       c_valid <= 1'b0;
@@ -286,7 +288,6 @@ module seed_builder (
     c_item <= r_item;
   end
 
-  assign list_read = 1'b1;
   assign list_row1 = f_item.row1;
   assign list_row3 = f_item.row3;
 
@@ -305,8 +306,15 @@ module seed_builder (
   end
 
   // ITEM QUEUE
-  // `pending` counts every item issued and not yet taken by stage E, those in
-  // flight through F, R and C included, so the queue can never overflow.
+  // `pending` counts every item issued and not yet taken by stage E or
+  // dropped, those in flight through F, R and C included, so the queue can
+  // never overflow. A pair without a seed that does not end its match is
+  // dropped here, because in E it would take a cycle without a unit.
+  logic        c_drop;
+  logic        c_push;
+  assign c_drop = c_valid && !c_item.skip && !c_item.match_last && (c_entry.lanes1 == '0 || c_entry.lanes3 == '0);
+  assign c_push = c_valid && !c_drop;
+
   (* ram_style = "distributed" *)
   entry_t      queue [QUEUE_DEPTH];
   logic [3:0]  queue_write;   // one bit more than the index, so a full queue is not empty
@@ -317,18 +325,18 @@ module seed_builder (
   assign head = queue[queue_read[2:0]];
 
   always_ff @(posedge clk) begin
-    if (c_valid)
+    if (c_push)
       queue[queue_write[2:0]] <= c_entry;
-    if (rst || event_start) begin
+    if (flush) begin
       queue_write <= '0;
       queue_read  <= '0;
       pending     <= '0;
     end else begin
-      if (c_valid)
+      if (c_push)
         queue_write <= queue_write + 4'd1;
       if (pop)
         queue_read <= queue_read + 4'd1;
-      pending <= pending + 4'(issue) - 4'(pop);
+      pending <= pending + 4'(issue) - 4'(pop) - 4'(c_drop);
     end
   end
 
@@ -344,8 +352,7 @@ module seed_builder (
   logic        budget_cut;      // the budget stopped the search
   logic        match_has_seed;
   logic [6:0]  kept;
-  logic [6:0]  dropped_queued;    // layer-2 hits left after the stop, counted in stage E
-  logic [6:0]  dropped_at_port;   // and counted at the token port
+  logic [6:0]  unfinished;      // layer-2 hits taken or closed and not yet finished in E
 
   logic        e_has_seed;
   logic        e_last_seed;
@@ -355,6 +362,21 @@ module seed_builder (
   logic        e_done;
   logic [3:0]  e_lane1;
   logic [3:0]  e_lane3;
+
+  // A layer-2 hit is finished when its last item leaves E without the stop.
+  // Whatever is taken and not finished is unsearched, so the stop needs no drain.
+  logic [6:0]  hit_taken;
+  logic        hit_finished;
+
+  always_comb begin
+    if (!match_valid || !match_ready)
+      hit_taken = '0;
+    else if (closing_token)
+      hit_taken = match.road[6:0];
+    else
+      hit_taken = 7'(match.last);
+    hit_finished = e_valid && !stopped && !e_stop && e_done && e_entry.hit_last;
+  end
 
   // The flags of the item in E are registered with it, so the queue pop that
   // they decide stays a few gates from the registers.
@@ -369,7 +391,7 @@ module seed_builder (
     e_stop       = e_valid && !stopped && e_needs_unit && budget_spent;
     e_spend      = e_valid && !stopped && e_needs_unit && !e_stop;
     e_done       = stopped || e_stop || !e_has_seed || e_last_seed;
-    pop          = queue_write != queue_read && (!e_valid || e_done);
+    pop          = queue_write != queue_read && (!e_valid || e_done) && !stopped;
 
     next_has_seed       = !head.skip && head.lanes1 != '0 && head.lanes3 != '0;
     next_match_has_seed = (e_valid && e_done && e_entry.match_last) ? 1'b0
@@ -394,9 +416,8 @@ module seed_builder (
       stopped        <= 1'b0;
       budget_cut     <= 1'b0;
       match_has_seed <= 1'b0;
-      dropped_queued  <= '0;
-      dropped_at_port <= '0;
-      closed          <= 1'b0;
+      unfinished     <= '0;
+      closed         <= 1'b0;
     end else begin
       if (pop) begin
         e_valid      <= 1'b1;
@@ -424,12 +445,7 @@ module seed_builder (
         stopped <= 1'b1;
       if (e_stop)
         budget_cut <= 1'b1;
-      if (e_valid && (stopped || e_stop) && e_entry.hit_last)
-        dropped_queued <= dropped_queued + 7'd1;
-      if (match_valid && closing_token)
-        dropped_at_port <= dropped_at_port + match.road[6:0];
-      else if (match_valid && stopped && match.last)
-        dropped_at_port <= dropped_at_port + 7'd1;
+      unfinished <= unfinished + hit_taken - 7'(hit_finished);
       if (match_valid && closing_token)
         closed <= 1'b1;
       match_has_seed <= next_match_has_seed;
@@ -523,10 +539,13 @@ module seed_builder (
   end
 
   assign seed_count    = kept;
-  assign l2_unsearched = 8'(dropped_queued) + 8'(dropped_at_port);
+  assign l2_unsearched = 8'(unfinished);
   assign truncated     = budget_cut || closed;
-  assign finished   = done_seen && !match_valid && !t_valid && !p_valid && pending == '0
-                      && !e_valid && !s_valid && !q_valid && !w_valid;
+  // After the budget stop no unit is spent, even while the flush runs. The
+  // store writes of the last seeds may also still run, because the record
+  // reads its first seed four cycles after the freeze.
+  assign finished      = done_seen && !match_valid
+                         && (budget_cut || (!t_valid && !p_valid && pending == '0 && !e_valid));
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)

@@ -11,8 +11,6 @@ module seed_ram #(
   input  logic [LANES-1:0] lane_enable,
   input  logic [AW-1:0]    write_address,
   input  logic [DW-1:0]    write_data,
-  input  logic             read_enable,
-  input  logic             output_enable,
   input  logic [AW-1:0]    read_address,
   output logic [DW-1:0]    read_data
 );
@@ -25,10 +23,8 @@ module seed_ram #(
     for (int lane = 0; lane < LANES; lane++)
       if (write_enable && lane_enable[lane])
         memory[write_address][lane*LANE_WIDTH +: LANE_WIDTH] <= write_data[lane*LANE_WIDTH +: LANE_WIDTH];
-    if (read_enable)
-      read_word <= memory[read_address];
-    if (output_enable)
-      read_data <= read_word;
+    read_word <= memory[read_address];
+    read_data <= read_word;
   end
 
 endmodule

@@ -19,9 +19,8 @@ module seed_record #(
   input  logic                   truncated,
   input  logic                   finished,
 
-  output logic                   start,
-  output logic                   active,
-  output logic                   read_enable,
+  output logic                   freeze,
+  output logic                   store_read,
   output logic [5:0]             read_index,
   input  logic [35:0]            word1,
   input  logic [35:0]            word3,
@@ -52,44 +51,45 @@ module seed_record #(
   logic [31:0] counters;
   logic [23:0] event_number;
   logic [5:0]  record_flags;
+  logic        record_empty;
+  logic        record_lost;
 
   // HEADER CONTENT
-  logic        empty;
+  // The builder is frozen at header step 2 and its result taken at step 3, in
+  // time for symbol 5 that carries the seed count. Its last seed reaches the
+  // store at step 5, and the record takes the store read ports at step 6.
+  logic        start;
+  logic        take;
   logic [5:0]  flags;
-  logic [6:0]  count_now;
 
   always_comb begin
-    empty     = sector_lost || no_mark;
     flags     = '0;
-    flags[FLAG_EMPTY]     = empty;
-    flags[FLAG_LINK_LOST] = sector_lost && !no_mark;
+    flags[FLAG_EMPTY]     = record_empty;
+    flags[FLAG_LINK_LOST] = record_lost;
     flags[FLAG_NO_MARK]   = no_mark;
-    flags[FLAG_TRUNCATED] = !empty && (truncated || !finished);
+    flags[FLAG_TRUNCATED] = !record_empty && (truncated || !finished);
     flags[FLAG_REPLAY]    = replay;
     flags[FLAG_RESYNC]    = resync;
-    count_now = empty ? 7'd0 : seed_count;
   end
 
   // The record starts two cycles early: one for `early`, one for `symbol`
-  assign start = slot_active && slot_cycle == 11'(LATENCY - 2) && !rst;
+  assign start  = slot_active && slot_cycle == 11'(LATENCY - 2) && !rst;
+  assign freeze = phase == HEADER && step == 4'd2;
+  assign take   = phase == HEADER && step == 4'd3;
 
   logic [95:0] header_block;
   assign header_block = {SYNC_RECORD, event_number, 2'(SECTOR), record_flags, 1'b0, count, 24'h000000};
 
   // SEED WORD FROM THE STORE
+  // Symbols are picked straight from the RAM read registers. The address of
+  // the next seed is set at step 8, so the registers still hold the current
+  // seed at step 9 and the next one from step 0.
   logic [119:0] seed_block;
-  logic [119:0] seed_next;
-  logic [1:0]   read_pending;
   logic [95:0]  trailer;
 
   assign seed_block = {8'h00, word1[35:32], word3[35:32], list3, word1[31:0], list1, word3[31:0]};
-
-  always_ff @(posedge clk) begin
-    read_pending <= {read_pending[0], read_enable && !rst};
-    if (read_pending[1])
-      seed_next <= seed_block;
-  end
-  assign trailer = {END_RECORD, counters, 32'h0};
+  assign trailer    = {END_RECORD, counters, 32'h0};
+  assign store_read = (phase == HEADER && step >= 4'd6) || phase == SEEDS;
 
   // SYMBOL SEQUENCE
   // Symbols are made one cycle ahead in `early`, and the output stage folds
@@ -133,7 +133,7 @@ module seed_record #(
           next_mode = CRC_STEP;
       end
       SEEDS: begin
-        next_symbol = pick(seed_next, step);
+        next_symbol = pick(seed_block, step);
         next_mode   = CRC_STEP;
       end
       TRAILER: begin
@@ -179,14 +179,6 @@ module seed_record #(
     end
   end
 
-  // STORE READS
-  // Seed 0 is read at the start cycle and each later seed at step 7 of the one
-  // before. The word reaches seed_next three cycles later, just after the last
-  // symbol of the seed before has been taken from it.
-  assign active      = start || phase != IDLE;
-  assign read_enable = start || (phase == SEEDS && step == 4'd7);
-  assign read_index  = start ? 6'd0 : seed_number + 6'd1;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= IDLE;
@@ -195,26 +187,35 @@ module seed_record #(
       case (phase)
         IDLE:
           if (start) begin
-            phase       <= HEADER;
+            phase        <= HEADER;
             step         <= 4'd1;
-            count        <= count_now;
             event_number <= slot_event;
-            record_flags <= flags;
-            seed_number <= '0;
-            counters    <= empty ? 32'h0 : {seeds_over, l2_unsearched, row_overflow, l2_overflow};
+            record_empty <= sector_lost || no_mark;
+            record_lost  <= sector_lost && !no_mark;
+            seed_number  <= '0;
+            read_index   <= '0;
           end
-        HEADER:
+        HEADER: begin
+          if (take) begin
+            count        <= record_empty ? 7'd0 : seed_count;
+            record_flags <= flags;
+            counters     <= record_empty ? 32'h0 : {seeds_over, l2_unsearched, row_overflow, l2_overflow};
+          end
           if (step == 4'd7) begin
             phase <= (count != 0) ? SEEDS : TRAILER;
             step  <= 4'd0;
           end
-        SEEDS:
+        end
+        SEEDS: begin
+          if (step == 4'd7)
+            read_index <= read_index + 6'd1;
           if (step == 4'd9) begin
             step        <= 4'd0;
             seed_number <= seed_number + 6'd1;
             if (7'(seed_number) + 7'd1 == count)
               phase <= TRAILER;
           end
+        end
         TRAILER:
           if (step == 4'd7)
             phase <= IDLE;

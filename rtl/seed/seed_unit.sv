@@ -59,7 +59,6 @@ module seed_unit #(
   assign row_overflow     = row_overflow_sum[8] ? 8'hFF : row_overflow_sum[7:0];
 
   // SEED BUILDER
-  logic        list_read;
   logic [7:0]  list_row1, list_row3;
   logic [35:0] lane_q1, lane_q3;
   logic [9:0]  word_read_address1, word_read_address3;
@@ -70,13 +69,13 @@ module seed_unit #(
   logic [6:0]  seed_count;
   logic [7:0]  seeds_over, l2_unsearched;
   logic        truncated, finished;
-  logic        record_start, record_active, record_read;
+  logic        record_freeze, record_owns;
   logic [5:0]  record_index;
 
   seed_builder builder (
-    .clk, .rst, .event_start, .freeze(record_start),
+    .clk, .rst, .event_start, .freeze(record_freeze),
     .match_valid, .match, .match_ready, .search_done,
-    .list_read, .list_row1, .list_row3, .list_data1(lane_q1), .list_data3(lane_q3),
+    .list_row1, .list_row3, .list_data1(lane_q1), .list_data3(lane_q3),
     .word_address1(word_read_address1), .word_address3(word_read_address3),
     .word_data1(word_q1[31:0]), .word_data3(word_q3[31:0]),
     .store_write, .store_index, .store_word1, .store_word3, .store_list1, .store_list3,
@@ -87,7 +86,7 @@ module seed_unit #(
     .clk, .rst, .slot_active(ev.active), .slot_cycle(ev.cycle), .slot_event(ev.event_number),
     .no_mark(ev.no_mark), .replay(ev.replay), .resync(ev.resync), .sector_lost, .l2_overflow, .row_overflow,
     .seed_count, .seeds_over, .l2_unsearched, .truncated, .finished,
-    .start(record_start), .active(record_active), .read_enable(record_read), .read_index(record_index),
+    .freeze(record_freeze), .store_read(record_owns), .read_index(record_index),
     .word1(word_q1), .word3(word_q3), .list1(lane_q1[31:0]), .list3(lane_q3[7:0]),
     .symbol);
 
@@ -98,9 +97,7 @@ module seed_unit #(
     .lane_enable(lane_write1 ? lane_enable1 : 4'b1111),
     .write_address(lane_write1 ? {1'b0, lane_row1} : {STORE_LANE_BASE, store_index}),
     .write_data(lane_write1 ? lane_data1 : store_list1),
-    .read_enable(record_active ? record_read : list_read),
-    .output_enable(record_active || list_read),
-    .read_address(record_active ? {STORE_LANE_BASE, record_index} : {1'b0, list_row1}),
+    .read_address(record_owns ? {STORE_LANE_BASE, record_index} : {1'b0, list_row1}),
     .read_data(lane_q1));
 
   seed_ram #(.DEPTH(512), .LANES(4), .LANE_WIDTH(9)) lane_ram3 (
@@ -109,9 +106,7 @@ module seed_unit #(
     .lane_enable(lane_write3 ? lane_enable3 : 4'b1111),
     .write_address(lane_write3 ? {1'b0, lane_row3} : {STORE_LANE_BASE, store_index}),
     .write_data(lane_write3 ? lane_data3 : store_list3),
-    .read_enable(record_active ? record_read : list_read),
-    .output_enable(record_active || list_read),
-    .read_address(record_active ? {STORE_LANE_BASE, record_index} : {1'b0, list_row3}),
+    .read_address(record_owns ? {STORE_LANE_BASE, record_index} : {1'b0, list_row3}),
     .read_data(lane_q3));
 
   // WORD RAMS
@@ -121,9 +116,7 @@ module seed_unit #(
     .lane_enable(1'b1),
     .write_address(word_write1 ? word_write_address1 : {STORE_WORD_BASE, store_index}),
     .write_data(word_write1 ? {4'h0, word_write_data1} : store_word1),
-    .read_enable(record_active ? record_read : 1'b1),
-    .output_enable(1'b1),
-    .read_address(record_active ? {STORE_WORD_BASE, record_index} : word_read_address1),
+    .read_address(record_owns ? {STORE_WORD_BASE, record_index} : word_read_address1),
     .read_data(word_q1));
 
   seed_ram #(.DEPTH(1024), .LANES(1), .LANE_WIDTH(36)) word_ram3 (
@@ -132,9 +125,7 @@ module seed_unit #(
     .lane_enable(1'b1),
     .write_address(word_write3 ? word_write_address3 : {STORE_WORD_BASE, store_index}),
     .write_data(word_write3 ? {4'h0, word_write_data3} : store_word3),
-    .read_enable(record_active ? record_read : 1'b1),
-    .output_enable(1'b1),
-    .read_address(record_active ? {STORE_WORD_BASE, record_index} : word_read_address3),
+    .read_address(record_owns ? {STORE_WORD_BASE, record_index} : word_read_address3),
     .read_data(word_q3));
 
 `ifndef SYNTHESIS
@@ -145,10 +136,10 @@ module seed_unit #(
     if (!rst) begin
       assert (!(store_write && (lane_write1 || lane_write3 || word_write1 || word_write3)))
         else $error("seed_unit: seed store write meets a list write");
-      assert (!(record_active && (store_write || builder.e_valid || builder.s_valid || builder.q_valid)))
+      assert (!(record_owns && (store_write || builder.e_valid || builder.s_valid || builder.q_valid)))
         else $error("seed_unit: record reads while the builder still works");
-      assert (!(record_start && !finished))
-        else $error("seed_unit: search not finished at the record start");
+      assert (!(record_freeze && !finished))
+        else $error("seed_unit: search not finished at the record freeze");
     end
   end
 `endif

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the seed_unit testbench vectors from the bit-exact model."""
 import argparse
+import json
 import pathlib
 import sys
 
@@ -8,12 +9,12 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from tsf import engine  # noqa: E402
-from tsf.framing import output_record  # noqa: E402
+from tsf.framing import output_record, parse_input_frame  # noqa: E402
 from tsf.generator import EventGenerator  # noqa: E402
 from tsf.geometry import default_geometry  # noqa: E402
 from tsf.hits import make_hit  # noqa: E402
 from tsf.merge import merge_lanes  # noqa: E402
-from tsf.tables import Tables, generate  # noqa: E402
+from tsf.tables import Tables, generate, read_sv_package  # noqa: E402
 
 FLAG_EMPTY, FLAG_LINK_LOST, FLAG_NO_MARK, FLAG_REPLAY, FLAG_RESYNC = 0, 1, 2, 4, 5
 NZ0, NROW1, NROW3 = 10, 8, 10
@@ -140,6 +141,29 @@ def directed_cases():
     ]
 
 
+# Events of a written top-level case, one sector of each, fed to the sector-0 unit
+def written_cases(name, sector):
+    directory = ROOT / "tests" / "cases" / name
+    meta = json.loads((directory / "case.json").read_text())
+    tables = read_sv_package(ROOT / "rtl" / "generated" / "tsf_tables_pkg.sv")
+    frames = []
+    for link in range(6):
+        lines = (line.split() for line in (directory / f"link{link}.txt").read_text().splitlines() if line.strip())
+        frames.append({int(fields[0]): fields[1:] for fields in lines})
+    cases = []
+    for entry in meta["event_list"]:
+        number = entry["event"]
+        if entry["lost_links"] or entry["flags"]:
+            sys.exit(f"seed_cases: event {number} of {name} needs lost links or flags, which are not modelled here")
+        link_hits = [parse_input_frame([int(x, 16) for x in frames[link][number]])["hits"][:meta["hits_in_time"]]
+                     for link in range(6)]
+        # The first event of a written case is sent as the first after a resynchronisation
+        flags = (1 << FLAG_RESYNC) if entry["index"] == 0 else 0
+        cases.append(dict(name=f"{name}_{number}", lanes=merge_lanes(link_hits, set()), tables=tables, sector=0,
+                          source=sector, flags=flags, lost=False, check=lambda r: r.flags & 8))
+    return cases
+
+
 def random_cases(count, seed):
     geometry = default_geometry()
     tables = generate(geometry, training_events=20000, seed=seed)
@@ -161,7 +185,7 @@ def write_vectors(cases, path, sector, corrupt):
     for number, case in enumerate(cases):
         if case["sector"] != sector:
             continue
-        hits1, hits3, tokens, result = sector_stimulus(sector, case["lanes"], case["tables"])
+        hits1, hits3, tokens, result = sector_stimulus(case.get("source", sector), case["lanes"], case["tables"])
         empty = case["lost"] or case["flags"] & (1 << FLAG_NO_MARK)
         if case["check"] and not case["check"](result):
             sys.exit(f"seed_cases: case {case['name']} does not show what it is meant to test")
@@ -196,7 +220,8 @@ def main():
     parser.add_argument("--seed", type=int, default=3)
     parser.add_argument("--corrupt", type=int, default=0, help="flip one expected symbol of this event")
     args = parser.parse_args()
-    cases = directed_cases() + [dict(c, sector=0) for c in random_cases(args.random, args.seed)]
+    cases = directed_cases() + written_cases("dense_budget", 2)
+    cases += [dict(c, sector=0) for c in random_cases(args.random, args.seed)]
     write_vectors(cases, args.out, 0, args.corrupt)
 
 

@@ -104,6 +104,7 @@ module tb_seed_unit;
   int slot;
   int stall_percent;
   int reset_slot;             // core reset in this slot, in the middle of the record before it
+  int token_delay;            // first token this many cycles after SEARCH_START
   int current_index;
   int skipped;
 
@@ -173,7 +174,7 @@ module tb_seed_unit;
         match <= token;
         @(negedge clk);
         if (match_ready) closed = 1'b1;
-      end else if (active && !closed && cycle >= SEARCH_START + 4 && next_token < token_count[index]
+      end else if (active && !closed && cycle >= SEARCH_START + token_delay && next_token < token_count[index]
           && (gaps >= 48 || $urandom_range(99) >= stall_percent)) begin
         token = match_t'(tokens[token_first[index] + next_token]);
         match_valid <= 1'b1;
@@ -184,10 +185,10 @@ module tb_seed_unit;
           hits_done += int'(token.last);
         end
       end else if (active && (next_token == token_count[index] || closed) && done_at < 0
-                   && cycle > SEARCH_START + 4) begin
+                   && cycle > SEARCH_START + token_delay) begin
         search_done <= 1'b1;
         done_at = cycle;
-      end else if (active && !closed && cycle >= SEARCH_START + 4 && next_token < token_count[index]) begin
+      end else if (active && !closed && cycle >= SEARCH_START + token_delay && next_token < token_count[index]) begin
         gaps++;
       end
     end
@@ -274,6 +275,7 @@ module tb_seed_unit;
     if (!$value$plusargs("vectors=%s", path)) path = "cases.vec";
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 30;
     if (!$value$plusargs("reset_slot=%d", reset_slot)) reset_slot = -1;
+    if (!$value$plusargs("token_delay=%d", token_delay)) token_delay = 4;
     read_vectors(path);
     ev = '0;
     list_valid1 = 1'b0;
@@ -317,7 +319,8 @@ module tb_seed_unit;
         $display("event %0d: %0d symbols wrong", event_number[index], event_failures[index]);
     if (failures != 0)
       $fatal(1, "FAIL: %0d symbol mismatches in %0d records", failures, checked);
-    $display("PASS: %0d records, %0d cut by a reset, stall %0d%%", checked, aborted, stall_percent);
+    $display("PASS: %0d records, %0d cut by a reset, stall %0d%%, first token at %0d", checked, aborted,
+             stall_percent, SEARCH_START + token_delay);
     $finish;
   end
 

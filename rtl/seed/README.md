@@ -31,17 +31,26 @@ A row is empty in this event when its stamp differs from the event's stamp. The 
 
 ## Seed building
 
-Tokens are taken into a token stage, and a pair generator issues one (layer-1 copy, layer-3 copy) pair per cycle in the order of the data formats note. Each pair reads both lane words, compares the four lanes with the pair's bins and goes into a queue of eight. The emit stage takes one unit of the budget per cycle: a seed, a token without a match, or a match that gave no seed. A pair without a seed can only come from a full row, and it takes one cycle without a unit.
+Tokens are taken into a token stage, and a pair generator issues one (layer-1 copy, layer-3 copy) pair per cycle in the order of the data formats note. Each pair reads both lane words, compares the four lanes with the pair's bins and goes into a queue of eight. The emit stage takes one unit of the budget per cycle: a seed, a token without a match, or a match that gave no seed. A pair without a seed can only come from a full row. When it does not end its match it is dropped before the queue, so it takes no emit cycle.
 
-The budget stop and the 64-seed limit follow the data formats note. After the stop, tokens are no longer searched. The unit keeps `match_ready` high and counts the layer-2 hits that are left from the `last` bits of the tokens that still come.
+The budget stop and the 64-seed limit follow the data formats note. The stop clears the token stage, the pair generator, the read stages and the queue in one cycle. `l2_unsearched` is the number of layer-2 hits taken at the port, or stood for by a closing token, less those whose last item has left the emit stage before the stop, so nothing has to drain. After the stop the unit keeps `match_ready` high and counts the tokens that still come.
 
 The road finder stops after `WORK_BUDGET` tokens, or at its forced stop cycle, and then sends one closing token: no match, `last` set, and the number of layer-2 hits not yet finished in the `road` field. A token without a match and with a non-zero `road` field is taken as closing. It is taken at the port in the cycle it arrives, its count is added to `l2_unsearched`, and the record is flagged truncated. Tokens ahead of it in the unit are still finished, because they belong to earlier layer-2 hits.
 
-Seed words are read from the word RAMs and written to the seed store two cycles after their seed leaves the emit stage.
+Seed words are read from the word RAMs and written to the seed store three cycles after their seed leaves the emit stage.
 
 ## Record
 
-The record builder starts two cycles before `LATENCY` and its first symbol is on `symbol` at `ev.cycle == LATENCY`. It reads the store one seed ahead. The CRC starts with the low four bits of the third header symbol and ends with the high four bits of the sixth trailer symbol, because the words after the header sync word do not start on a symbol boundary.
+The record builder starts two cycles before `LATENCY` and its first symbol is on `symbol` at `ev.cycle == LATENCY`. Header steps 0 to 7 fall on cycles `LATENCY - 2` to `LATENCY + 5`.
+
+| Header step | Cycle | Action |
+|---|---|---|
+| 0 | 948 | event number, empty and link lost flags taken |
+| 2 | 950 | builder frozen, so its last unit is spent in this cycle |
+| 3 | 951 | seed count, flags and counters taken |
+| 6 | 954 | store read ports taken from the builder, seed 0 addressed |
+
+The last seed reaches the store at step 5. Symbols are picked straight from the RAM read registers, and the address of the next seed is set at step 8 of the current one. The CRC starts with the low four bits of the third header symbol and ends with the high four bits of the sixth trailer symbol, because the words after the header sync word do not start on a symbol boundary.
 
 | Case | Flags | Seeds and counters |
 |---|---|---|
@@ -49,14 +58,18 @@ The record builder starts two cycles before `LATENCY` and its first symbol is on
 | `ev.no_mark` | empty, missing mark, replay, resync | none, counters zero |
 | `sector_lost` | empty, link lost, replay, resync | none, counters zero |
 
+A search that has not finished at the freeze is flagged truncated. Its seeds and counters are those reached by then.
+
 ## Rules for the engine
 
 * All list hits of an event must arrive before its first match token, because the seed store shares the RAM write ports with the lists.
-* All tokens of an event, the closing token included, must arrive by cycle `LATENCY - 3`. The unit drops the rest of the search at the record start and clears its state at `ev.start`.
+* Budget units are spent up to cycle `LATENCY` (950). Tokens, the closing token included, are counted until cycle `LATENCY + 1` (951). The unit clears its state at `ev.start`.
 * No list hit or token may come in the 256 cycles after a core reset, while the row states are swept.
 
 ## Timing limits
 
-The emit stage spends one unit per cycle, so a search that uses the whole budget needs 176 cycles after its first token plus about seven cycles of pipeline. The record starts at `LATENCY - 2` (cycle 954), which leaves 30 cycles between `SEARCH_START` and the last unit for the road finder's latency and gaps. When the budget stops the search, the tokens that still come are counted at one per cycle until the road finder's own stop and its closing token. The testbench case `budget_inside_hit` finishes at cycle 946 this way.
+The first emit cycle comes seven cycles after the first token. From the engine's first token at cycle 771 the emit stage has cycles 778 to 950, which is 173 cycles for the 170 units of the budget. Any cycle in which the emit stage waits eats into these three cycles of slack. The emit stage waits when the road finder leaves a gap, and when the pair generator issues pairs without a seed, because each pair takes one generator cycle whether it gives a seed or not. Such pairs come from rows with more than four hits and cost no budget unit.
 
-A forced stop of the road finder while the unit still has budget left is taken as a truncation. The model has no such stop, so that record would differ from the model. No testbench case covers it.
+The second event of the `dense_budget` case (300 extra layer-1 hits) has 41 pairs without a seed among the first 170 units. With the engine's token timing the unit has spent 168 units at the freeze, and the record differs from the model (see the testbench notes). A budget rule that charges one unit for a pair without a seed would bound the generator cycles by the budget and close this gap.
+
+A forced stop of the road finder while the unit still has budget left is taken as a truncation. The model has no such stop, so that record would differ from the model.
