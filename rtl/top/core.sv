@@ -118,10 +118,12 @@ module core
     else if (tbl_we && tbl_addr[15:4] == 12'h111 && tbl_addr[3:0] < 4'(NLINK))
       link_sectors[tbl_addr[2:0]] <= tbl_data[3:0];
 
+  // A link that goes down after its trailer still delivered the slot's frame, so only slot_missing
+  // flags its sectors.
   always_comb begin
     lost_next = '0;
     for (int n = 0; n < NLINK; n++)
-      if (slot_missing[n] || !link_up[n])
+      if (slot_missing[n])
         lost_next |= link_sectors[n];
   end
 
