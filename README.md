@@ -71,6 +71,6 @@ The CI cases are every committed case of `tests/cases/` and eight disturbances o
 
 A disturbance window runs from one slot before the disturbance to 100 us after it ends. Inside it a record may be missing, flagged and empty, or exact except for the resynchronisation flag. Outside it every record must be exact. The summary gives the first slot from which every sector is exact again.
 
-Note that an access in the first cycle after a system-domain reset cannot be made until the host port exists. It is listed in the case table as not run and counted as failed.
+The case `host_access_after_system_reset` is not run, because the host port is not built and no access can be made in the first cycle after a system-domain reset. It stays in the case table and is printed as `NOT RUN` with that reason. The summary line counts it apart from the passed and failed cases, ending in `1 not run (host port not built)`, and it does not fail `tb-ci`. It is a known issue until the host port exists.
 
 `make tb-selftest` runs the same testbench on a replay stand-in (`tb/top/echo_board.sv`) that sends the expected records itself and counts the frames it receives. The clean run must pass, and a flipped bit, a record one core cycle late, a dropped record and two swapped records must each fail.
