@@ -30,7 +30,7 @@ ci-model-tests:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/
 
 ci-tb:
-	@$(MAKE) --no-print-directory -k tb-selftest tb-ci
+	@$(MAKE) --no-print-directory -k tb-selftest tb-ci tb-clocks
 
 ci-synth:
 	@$(MAKE) --no-print-directory synth

@@ -38,3 +38,32 @@ tb-selftest: $(TB_BUILD)/echo/obj/tb_echo
 tb-ci:
 	@$(MAKE) --no-print-directory $(TB_BUILD)/top/obj/tb_top || echo "tb-ci: testbench build failed"
 	$(PYTHON) tb/top/run_cases.py ci --simulator $(TB_BUILD)/top/obj/tb_top --build $(TB_BUILD)/runs
+
+# CLOCK AND FLYWHEEL UNIT TESTBENCHES
+CLOCKS_BUILD := $(TB_BUILD)/clocks
+CLOCKS_IVERILOG := iverilog -g2012 -Wno-timescale
+
+.PHONY: tb-clocks
+
+$(CLOCKS_BUILD)/tb_clocks.vvp: $(SIM_MODELS) rtl/common/sync2.sv rtl/top/reset_sync.sv rtl/top/clock_monitor.sv \
+		rtl/top/clocks.sv tb/clocks/tb_clocks.sv
+	@mkdir -p $(@D)
+	$(CLOCKS_IVERILOG) -s tb_clocks -o $@ $^
+
+$(CLOCKS_BUILD)/tb_flywheel.vvp: rtl/tsf_pkg.sv rtl/top/flywheel.sv tb/clocks/tb_flywheel.sv
+	@mkdir -p $(@D)
+	$(CLOCKS_IVERILOG) -s tb_flywheel -o $@ $^
+
+# Each testbench must pass on the design and fail with its planted fault
+tb-clocks: $(CLOCKS_BUILD)/tb_clocks.vvp $(CLOCKS_BUILD)/tb_flywheel.vvp
+	@failed=0; \
+	for run in "clocks none" "clocks link_stays_down" "flywheel none" "flywheel late_mark"; do \
+		set -- $$run; \
+		log=$(CLOCKS_BUILD)/$$1-$$2.log; \
+		if [ $$2 = none ]; then expected=PASSED; else expected=FAILED; fi; \
+		vvp -n $(CLOCKS_BUILD)/tb_$$1.vvp +fault=$$2 > $$log 2>&1; \
+		if grep -q "^tb_$$1: $$expected" $$log; then echo "ok   tb_$$1, fault $$2: $$expected as expected"; \
+		else echo "FAIL tb_$$1, fault $$2: expected $$expected, log $$log"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "tb-clocks: $$failed of 4 runs failed"; \
+	test $$failed -eq 0

@@ -18,7 +18,7 @@ A clean-checkout run of commit 5dc8446 took 17 min 49 s: lint 9 s, model tests 6
 |---|---|---|
 | lint | `make lint lint-selftest` | Verilator lint of every RTL file with the primitive models, and a check that a bad unit fails it |
 | model-tests | `python3 -m pytest tests/` | model tests against the data formats note |
-| tb | `make tb-selftest tb-ci` | top-level testbench on the CI cases |
+| tb | `make tb-selftest tb-ci tb-clocks` | top-level testbench on the CI cases, clock and flywheel unit testbenches |
 | synth | `make synth` | `synth_ecp5` of the whole design |
 | pack | `make pack` | nextpnr-ecp5 packing for the LFE5U-85F, CABGA554, grade 8 |
 
@@ -74,3 +74,12 @@ A disturbance window runs from one slot before the disturbance to 100 us after i
 The case `host_access_after_system_reset` is not run, because the host port is not built and no access can be made in the first cycle after a system-domain reset. It stays in the case table and is printed as `NOT RUN` with that reason. The summary line counts it apart from the passed and failed cases, ending in `1 not run (host port not built)`, and it does not fail `tb-ci`. It is a known issue until the host port exists.
 
 `make tb-selftest` runs the same testbench on a replay stand-in (`tb/top/echo_board.sv`) that sends the expected records itself and counts the frames it receives. The clean run must pass, and a flipped bit, a record one core cycle late, a dropped record and two swapped records must each fail.
+
+### Clock and flywheel testbenches
+
+`make tb-clocks` runs two unit testbenches of `tb/clocks/` in Icarus Verilog, which take about 4 s together:
+
+* `tb_clocks` checks the clock unit with the primitive models. The core clock must run at 120 MHz with an edge on every reference edge, after the first lock and after a relock. A link loss must reset only its own domain, an oscillator stop only the system domain, and a reference stop the core domain at once, which must come back within 100 us.
+* `tb_flywheel` checks the slot starts, the missing-mark flags, out-of-slot marks, slot losses and the event number of the mark flywheel over three locks. The number comes from a header in the candidate slot in the first two and from the first header of the first slot in the third.
+
+Each testbench also runs once with a planted fault (link 0 never returns, or one mark one cycle late) and must fail it.
