@@ -221,7 +221,8 @@ module road_search #(
       for (int j = 0; j < NROW3; j++) begin
         logic any;
         any = 1'b0;
-        for (int k = 0; k < NZ0; k++) any = any | (p_rowset1[k][i] & p_rowset3[k][j]);
+        for (int k = 0; k < NZ0; k++)
+          any = any | (tsf_tables_pkg::ENVELOPE1[k][i] & tsf_tables_pkg::ENVELOPE3[k][j] & p_rowset1[k][i] & p_rowset3[k][j]);
         p_pairs[i][j] = pair_wired(i, j) && any;
       end
 
@@ -461,19 +462,20 @@ module road_search #(
   end
 
   // EXTRACTION
-  // Matches leave one per cycle in ascending road index: the lowest group
-  // with matches left, then its lowest road. The group pick, each group's
-  // lowest road and whether it is the only one are all registers, and their
-  // next values are prepared from registers, so no priority chain lies
-  // between two of them.
+  // Matches leave one per cycle in ascending road index. The hit's match
+  // vector stays as loaded, and only the group being emitted is worked on:
+  // its remaining roads, the next group with matches and the groups after
+  // that are registers, so each step is one lowest-bit pick over 16 or 21
+  // bits. The first group and the one after it are picked from vec when the
+  // hit is loaded.
   logic [NPAD-1:0]  remain;
-  logic [GROUP-1:0] lowest [NG];
-  logic [NG-1:0]    single;
-  logic [NG-1:0]    group_left, group_pick, group_left_next, group_rest;
-  logic [GROUP-1:0] next_lowest [NG];
-  logic [NG-1:0]    next_single;
-  logic [GROUP-1:0] load_lowest [NG];
-  logic [NG-1:0]    load_single;
+  logic [GROUP-1:0] work, work_low;
+  logic             work_single;       // work holds one road
+  logic [NG-1:0]    group_pick, group_next, group_rest, rest_low;
+  logic [NG-1:0]    load_first, load_second;
+  logic [GROUP-1:0] load_work, next_work;
+  logic             load_single, next_single;
+  logic [NG-1:0]    vec_one, remain_one;
   logic [8:0]       cur_count;
   logic             cur_two;           // two tokens left
   logic             cur_nomatch;
@@ -483,18 +485,37 @@ module road_search #(
     return roads & (~roads + GROUP'(1));
   endfunction
 
+  function automatic logic [NG-1:0] lowest_group(logic [NG-1:0] groups);
+    return groups & (~groups + NG'(1));
+  endfunction
+
+  function automatic logic one_bit(logic [GROUP-1:0] roads);
+    return roads != '0 && (roads & (roads - GROUP'(1))) == '0;
+  endfunction
+
   always_comb begin
-    group_rest      = group_left & ~(group_pick & single);
-    group_left_next = load ? vec_groups : emit ? group_rest : group_left;
     for (int g = 0; g < NG; g++) begin
-      logic [GROUP-1:0] rest, loaded;
-      rest           = remain[g*GROUP +: GROUP] & ~lowest[g];
-      next_lowest[g] = lowest_bit(rest);
-      next_single[g] = (rest & ~next_lowest[g]) == '0;
-      loaded         = vec_match[g*GROUP +: GROUP];
-      load_lowest[g] = lowest_bit(loaded);
-      load_single[g] = (loaded & ~load_lowest[g]) == '0;
+      vec_one[g]    = one_bit(vec_match[g*GROUP +: GROUP]);
+      remain_one[g] = one_bit(remain[g*GROUP +: GROUP]);
     end
+    load_first  = lowest_group(vec_groups);
+    load_second = lowest_group(vec_groups & ~load_first);
+    load_work   = '0;
+    load_single = 1'b0;
+    next_work   = '0;
+    next_single = 1'b0;
+    for (int g = 0; g < NG; g++) begin
+      if (load_first[g]) begin
+        load_work   = load_work | vec_match[g*GROUP +: GROUP];
+        load_single = load_single | vec_one[g];
+      end
+      if (group_next[g]) begin
+        next_work   = next_work | remain[g*GROUP +: GROUP];
+        next_single = next_single | remain_one[g];
+      end
+    end
+    work_low = lowest_bit(work);
+    rest_low = lowest_group(group_rest);
   end
 
   // FRONT-END ADVANCE
@@ -532,13 +553,22 @@ module road_search #(
   // owns the store.
   always_ff @(posedge clk)
     if (!rst && !searching && !adv) $error("road search stalled outside the search");
+
+  // The count decides the last token and the work registers the road, so
+  // they must agree on when a hit runs out of matches.
+  always_ff @(posedge clk)
+    if (!rst && emit && !cur_nomatch && cur_last != (work_single && group_next == '0))
+      $error("road search match count and extraction disagree");
 `endif
 
   always_ff @(posedge clk) begin
     if (load) begin
       remain      <= vec_match;
-      lowest      <= load_lowest;
-      single      <= load_single;
+      work        <= load_work;
+      work_single <= load_single;
+      group_pick  <= load_first;
+      group_next  <= load_second;
+      group_rest  <= vec_groups & ~load_first & ~load_second;
       cur_valid   <= 1'b1;
       cur_count   <= vec_zero ? 9'd1 : vec_count;
       cur_last    <= vec_one_or_less;
@@ -550,16 +580,17 @@ module road_search #(
       cur_count <= cur_count - 9'd1;
       cur_last  <= cur_two;
       cur_two   <= cur_count == 9'd3;
-      for (int g = 0; g < NG; g++)
-        if (group_pick[g]) begin
-          remain[g*GROUP +: GROUP] <= remain[g*GROUP +: GROUP] & ~lowest[g];
-          lowest[g]                <= next_lowest[g];
-          single[g]                <= next_single[g];
-        end
+      if (work_single) begin
+        work        <= next_work;
+        work_single <= next_single;
+        group_pick  <= group_next;
+        group_next  <= rest_low;
+        group_rest  <= group_rest & ~rest_low;
+      end else begin
+        work        <= work & ~work_low;
+        work_single <= one_bit(work & ~work_low);
+      end
     end
-    group_left <= group_left_next;
-    if (load) group_pick <= vec_groups & (~vec_groups + NG'(1));
-    else if (emit) group_pick <= group_rest & (~group_rest + NG'(1));
     if (rst || stop) cur_valid <= 1'b0;
   end
 
@@ -573,109 +604,93 @@ module road_search #(
     logic [6:0] index;
   } token_t;
 
-  token_t      x1, x2, x3, x4;
-  logic [6:0]  x1_left, x2_left, x3_left, x4_left;   // hits a closing token stands for
-  logic [NG-1:0] x1_pick;
-  logic [3:0]  x1_code [NG];
-  bit_index_t  x1_a [NG];
-  bit_index_t  x1_b [NG];
+  token_t      x1, x2, x3;
+  logic [6:0]  x1_left, x2_left, x3_left;   // hits a closing token stands for
+  logic [8:0]  x1_road, x2_road, x3_road;
 
   always_ff @(posedge clk)
     if (rst) begin
       x1.valid <= 1'b0;
     end else if (go) begin
+      logic [4:0] group;
+      logic [3:0] code;
+      group = '0;
+      code  = '0;
+      for (int g = 0; g < NG; g++)
+        if (group_pick[g]) group = group | 5'(g);
+      for (int j = 0; j < GROUP; j++)
+        if (work_low[j]) code = code | 4'(j);
       x1.valid   <= emit || closing_emit;
       x1.nomatch <= cur_nomatch || closing_emit;
       x1.last    <= cur_last || closing_emit;
       x1.closing <= closing_emit;
       x1.index   <= closing_emit ? closing_index[6:0] : cur_index;
       x1_left    <= 7'(hit_total - closing_index);
-      x1_pick    <= group_pick;
-      for (int g = 0; g < NG; g++) begin
-        logic [3:0] code;
-        code = '0;
-        for (int j = 0; j < GROUP; j++)
-          if (lowest[g][j]) code = code | 4'(j);
-        x1_code[g] <= code;
-        x1_a[g]    <= road_a(g * GROUP + int'(code));
-        x1_b[g]    <= road_b(g * GROUP + int'(code));
-      end
+      x1_road    <= {group, code};
     end
 
-  logic [11:0] x2_road;
-  bit_index_t  x2_a, x2_b;
-  info_t       x2_info;
-  windows1_t   x2_windows1;
-  windows3_t   x2_windows3;
+  // ROAD BITS AND HIT INFORMATION
+  bit_index_t x2_a, x2_b;
+  info_t      x2_info;
 
   always_ff @(posedge clk)
     if (rst) begin
       x2.valid <= 1'b0;
     end else if (go) begin
-      logic [11:0] road;
-      bit_index_t  a, b;
-      road = '0;
-      a    = '0;
-      b    = '0;
-      for (int g = 0; g < NG; g++)
-        if (x1_pick[g]) begin
-          road = road | 12'(g * GROUP) | 12'(x1_code[g]);
-          a    = a | x1_a[g];
-          b    = b | x1_b[g];
-        end
-      x2          <= x1;
-      x2_info     <= info_ram[x1.index[3:0]];
-      x2_windows1 <= windows1_ram[x1.index[3:0]];
-      x2_windows3 <= windows3_ram[x1.index[3:0]];
+      x2      <= x1;
       x2_left <= x1_left;
-      x2_road <= road;
-      x2_a    <= a;
-      x2_b    <= b;
+      x2_road <= x1_road;
+      x2_a    <= road_a(int'(x1_road));
+      x2_b    <= road_b(int'(x1_road));
+      x2_info <= info_ram[x1.index[3:0]];
     end
 
-  // WINDOW BITS OF THE ROAD
-  info_t      x3_info;
-  logic [6:0] x3_part1 [NROW1];
-  logic [6:0] x3_part3 [NROW3];
-  logic [11:0] x3_road;
-  bit_index_t x3_a, x3_b;
+  // COPIES THAT HOLD THE ROAD BITS
+  // Window bits that no road uses are left out of the multiplexers, so
+  // synthesis drops them from the window RAMs too.
+  function automatic logic a_used(int n);
+    for (int r = 0; r < NROAD; r++) if (int'(tsf_tables_pkg::ROAD_A[r]) == n) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic b_used(int n);
+    for (int r = 0; r < NROAD; r++) if (int'(tsf_tables_pkg::ROAD_B[r]) == n) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  info_t            x3_info;
+  logic [NROW1-1:0] x3_rows1;
+  logic [NROW3-1:0] x3_rows3;
+  bit_index_t       x3_a, x3_b;
 
   always_ff @(posedge clk)
     if (rst) begin
       x3.valid <= 1'b0;
     end else if (go) begin
+      windows1_t w1;
+      windows3_t w3;
+      w1 = windows1_ram[x2.index[3:0]];
+      w3 = windows3_ram[x2.index[3:0]];
       x3      <= x2;
       x3_left <= x2_left;
       x3_info <= x2_info;
       x3_road <= x2_road;
       x3_a    <= x2_a;
       x3_b    <= x2_b;
-      for (int i = 0; i < NROW1; i++)
-        for (int n = 0; n < 7; n++)
-          x3_part1[i][n] <= 8 * n + int'(x2_a[2:0]) < WINDOW ? x2_windows1[i*WINDOW + 8*n + int'(x2_a[2:0])] : 1'b0;
-      for (int i = 0; i < NROW3; i++)
-        for (int n = 0; n < 7; n++)
-          x3_part3[i][n] <= 8 * n + int'(x2_b[2:0]) < WINDOW ? x2_windows3[i*WINDOW + 8*n + int'(x2_b[2:0])] : 1'b0;
-    end
-
-  info_t            x4_info;
-  logic [NROW1-1:0] x4_rows1;
-  logic [NROW3-1:0] x4_rows3;
-  logic [11:0]      x4_road;
-  bit_index_t       x4_a, x4_b;
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      x4.valid <= 1'b0;
-    end else if (go) begin
-      x4      <= x3;
-      x4_left <= x3_left;
-      x4_info <= x3_info;
-      x4_road <= x3_road;
-      x4_a    <= x3_a;
-      x4_b    <= x3_b;
-      for (int i = 0; i < NROW1; i++) x4_rows1[i] <= x3_part1[i][x3_a[5:3]];
-      for (int i = 0; i < NROW3; i++) x4_rows3[i] <= x3_part3[i][x3_b[5:3]];
+      for (int i = 0; i < NROW1; i++) begin
+        logic bit1;
+        bit1 = 1'b0;
+        for (int n = 0; n < WINDOW; n++)
+          if (a_used(n) && x2_a == 6'(n)) bit1 = w1[i*WINDOW + n];
+        x3_rows1[i] <= bit1;
+      end
+      for (int j = 0; j < NROW3; j++) begin
+        logic bit3;
+        bit3 = 1'b0;
+        for (int n = 0; n < WINDOW; n++)
+          if (b_used(n) && x2_b == 6'(n)) bit3 = w3[j*WINDOW + n];
+        x3_rows3[j] <= bit3;
+      end
     end
 
   // TOKEN
@@ -685,26 +700,26 @@ module road_search #(
     if (rst) begin
       x5_valid <= 1'b0;
     end else if (go) begin
-      x5_valid <= x4.valid;
-      x5_match.match    <= !x4.nomatch;
-      x5_match.last     <= x4.last;
-      x5_match.l2_index <= x4.index;
-      x5_match.l2_word  <= x4.closing ? 32'h0 : x4_info.word;
-      x5_match.road     <= x4.closing ? 12'(x4_left) : x4.nomatch ? 12'h0 : x4_road;
-      x5_match.a        <= x4.nomatch ? 6'h0 : x4_a;
-      x5_match.b        <= x4.nomatch ? 6'h0 : x4_b;
-      x5_match.rows1    <= x4.nomatch ? '0 : x4_rows1;
-      x5_match.rows3    <= x4.nomatch ? '0 : x4_rows3;
+      x5_valid <= x3.valid;
+      x5_match.match    <= !x3.nomatch;
+      x5_match.last     <= x3.last;
+      x5_match.l2_index <= x3.index;
+      x5_match.l2_word  <= x3.closing ? 32'h0 : x3_info.word;
+      x5_match.road     <= x3.closing ? 12'(x3_left) : x3.nomatch ? 12'h0 : 12'(x3_road);
+      x5_match.a        <= x3.nomatch ? 6'h0 : x3_a;
+      x5_match.b        <= x3.nomatch ? 6'h0 : x3_b;
+      x5_match.rows1    <= x3.nomatch ? '0 : x3_rows1;
+      x5_match.rows3    <= x3.nomatch ? '0 : x3_rows3;
       for (int k = 0; k < NZ0; k++)
-        x5_match.fired[k] <= !x4.nomatch
-                             && |(x4_info.rowset1[k*NROW1 +: NROW1] & x4_rows1)
-                             && |(x4_info.rowset3[k*NROW3 +: NROW3] & x4_rows3);
-      x5_match.rowset1  <= x4_info.rowset1;
-      x5_match.rowset3  <= x4_info.rowset3;
-      x5_match.base1    <= x4_info.base1;
-      x5_match.base3    <= x4_info.base3;
-      x5_match.start1   <= x4_info.start1;
-      x5_match.start3   <= x4_info.start3;
+        x5_match.fired[k] <= !x3.nomatch
+                             && |(x3_info.rowset1[k*NROW1 +: NROW1] & x3_rows1)
+                             && |(x3_info.rowset3[k*NROW3 +: NROW3] & x3_rows3);
+      x5_match.rowset1  <= x3_info.rowset1;
+      x5_match.rowset3  <= x3_info.rowset3;
+      x5_match.base1    <= x3_info.base1;
+      x5_match.base3    <= x3_info.base3;
+      x5_match.start1   <= x3_info.start1;
+      x5_match.start3   <= x3_info.start3;
     end
 
   // OUTPUT QUEUE
@@ -755,7 +770,7 @@ module road_search #(
   // The layer-2 list is complete one cycle after the input deadline, so the
   // projection starts there; the store reads begin only after the binner
   // pipelines have drained at SEARCH_START.
-  assign x_busy = x1.valid || x2.valid || x3.valid || x4.valid || x5_valid || match_valid;
+  assign x_busy = x1.valid || x2.valid || x3.valid || x5_valid || match_valid;
   assign closing_emit = go && closing_pending;
 
   always_ff @(posedge clk)
