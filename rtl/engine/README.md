@@ -66,6 +66,6 @@ Every token costs the seed unit at least one budget unit, so the budget is spent
 ## Known issues
 
 * The late and overflow counts of the binners and the list, the scrub overrun and the band clip count have no port, because the sector's ports are fixed. Only `l2_overflow` reaches the record.
-* The search core misses the 160 MHz out-of-context target. Its runs reach 116 to 130 MHz, which is about the 120 MHz core clock but without the third of margin. The run record lists each limit and fix.
+* The search core misses the 160 MHz out-of-context target. Its runs reach 116 to 131 MHz (131.3 MHz in the last run), which is about the 120 MHz core clock but without the third of margin. The run record lists each limit and fix.
 * One search core takes about 23,000 logic cells and 13,600 FFs out of context, so four sectors need more than the device's 83,640. The residual shifters (about 3,800 LUTs), the chunk tag checks (1,900), the road array (1,800), the partner windows and the two projections (about 3,400 including carries) are the largest parts.
 * The first token leaves 25 cycles after issue. At one budget unit per cycle the 170th token reaches the seed unit at cycle 939, eleven cycles before the record starts at 950.

@@ -18,6 +18,7 @@ The search core holds one sector's two pattern stores (8 and 10 copies), the lay
 | 12 | 66b4db6 | 123.7 | 24,994 | 15,206 | 38 | 22 | 283 | road bit select to the far window RAM |
 | 13 | f085c58 | 121.8 | 24,856 | 14,603 | 38 | 22 | 360 | token queue go into the advance copies |
 | 14 | 9276fc2 | 126.9 | 22,996 | 13,558 | 38 | 22 | 333 | layer-2 list RAM into the centred z |
+| 15 | 08f5a7f | 131.3 | 22,944 | 13,508 | 38 | 22 | 333 | road bit select to the far window RAM |
 
 Logic cells are nextpnr's `TRELLIS_COMB`, which counts a LUT4 or one half of a carry cell.
 
@@ -124,10 +125,10 @@ Info:    routing  2.57  6.67 Net list_data[46] (75,22) -> (75,60)
 Info:      setup  0.00  7.88 Source u_road_finder.u_projection3.q0_zc_TRELLIS_FF_Q_12.M
 ```
 
-The projection now registers the raw z and subtracts 1920 together with each edge in the next stage.
+Run 15 registers the raw z and subtracts 1920 together with each edge in the next stage. It reaches 131.3 MHz, and its worst path is the road bit select of the token stages again (3.38 ns of routing to the window select, 7.62 ns in all).
 
 ## Result
 
-The search core does not meet 160 MHz. From run 4 on it reaches 116 to 130 MHz, so the 120 MHz core clock itself is met in most runs but without margin, and the best run is run 9 (323c6e8, 129.8 MHz). The remaining worst paths are short in logic and long in routing, between the extraction, advance and token-queue registers. The next steps would be local copies of `go`, `push` and the stop flag for each cluster of their loads, a floorplan region for the extraction and token stages, and seeds other than 1, none of which were tried.
+The search core does not meet 160 MHz. From run 4 on it reaches 116 to 131 MHz, so the 120 MHz core clock itself is met in most runs but without margin. The last run (15, commit 08f5a7f) is also the best at 131.3 MHz. The remaining worst paths are short in logic and long in routing, between the extraction, advance and token-queue registers. The next steps would be local copies of `go`, `push` and the stop flag for each cluster of their loads, a floorplan region for the extraction and token stages, and seeds other than 1, none of which were tried.
 
-The core also takes 23,000 to 25,000 logic cells and 13,500 to 15,000 FFs, so four sectors need more than the device's 83,640 cells. This holds for every run above.
+The core takes 23,000 to 25,000 logic cells and 13,500 to 15,000 FFs, so four sectors need more than the device's 83,640 cells. This holds for every run above.
