@@ -32,52 +32,64 @@ module band_projection #(
   endfunction
 
   // INPUT
+  // The list RAM output is slow, so it is registered before any logic.
+  logic [11:0] q0_z, q0_phi;
+  logic [17:0] q0_rho;
+
+  always_ff @(posedge clk)
+    if (ce) begin
+      q0_z   <= z;
+      q0_phi <= phi;
+      q0_rho <= rho;
+    end
+
+  // DISTANCE TO EACH EDGE
   // The ratio is taken less one, so that zp = zc + (x * (rho - 1)) >>> 16
   // with x = zc - e, and the edge offsets drop out of the row arithmetic.
   // rho - 65536 fits the 18-bit signed multiplier input for every ratio
   // below 3.0, which covers every table that the generator accepts.
-  logic signed [13:0] q0_y;                 // x of edge 0, zc - e_0
-  logic signed [17:0] q0_ratio;
-  logic signed [12:0] q0_low, q0_high;      // z - M, z + M
-  logic signed [12:0] q0_phi;
-  logic               q0_rising;
-
-  always_ff @(posedge clk)
-    if (ce) begin
-      q0_y      <= $signed({2'b0, z}) - 14'(1920 - 16 * NZ0);
-      q0_ratio  <= $signed({rho[17:16] - 2'd1, rho[15:0]});
-      q0_low    <= $signed({1'b0, z}) - $signed({5'b0, margin});
-      q0_high   <= $signed({1'b0, z}) + $signed({5'b0, margin});
-      q0_phi    <= $signed({1'b0, phi}) - $signed({5'b0, half_width});
-      q0_rising <= rho <= 18'd65536;
-    end
-
-  // PRODUCTS
-  logic signed [13:0] q1_product [NEDGE];
-  logic signed [12:0] q1_low, q1_high;
+  logic signed [13:0] q1_x [NEDGE];
+  logic signed [17:0] q1_ratio;
+  logic signed [12:0] q1_low, q1_high;      // z - M, z + M
   logic signed [10:0] q1_start;
   logic               q1_rising;
 
   always_ff @(posedge clk)
     if (ce) begin
+      logic signed [12:0] phi_low;
+      for (int e = 0; e < NEDGE; e++) q1_x[e] <= $signed({2'b0, q0_z}) - 14'(1920 - 16 * NZ0 + 32 * e);
+      q1_ratio  <= $signed({q0_rho[17:16] - 2'd1, q0_rho[15:0]});
+      q1_low    <= $signed({1'b0, q0_z}) - $signed({5'b0, margin});
+      q1_high   <= $signed({1'b0, q0_z}) + $signed({5'b0, margin});
+      phi_low    = $signed({1'b0, q0_phi}) - $signed({5'b0, half_width});
+      q1_start  <= 11'(phi_low >>> 3) - 11'(WINDOW_BIN);
+      q1_rising <= q0_rho <= 18'd65536;
+    end
+
+  // PRODUCTS
+  logic signed [13:0] q2_product [NEDGE];
+  logic signed [12:0] q2_low, q2_high;
+  logic signed [10:0] q2_start;
+  logic               q2_rising;
+
+  always_ff @(posedge clk)
+    if (ce) begin
       for (int e = 0; e < NEDGE; e++) begin
-        logic signed [13:0] x;
         logic signed [31:0] product;
-        x             = q0_y - 14'(32 * e);
-        product       = x * q0_ratio;
-        q1_product[e] <= 14'(product >>> 16);
+        product       = q1_x[e] * q1_ratio;
+        q2_product[e] <= 14'(product >>> 16);
       end
-      q1_low    <= q0_low;
-      q1_high   <= q0_high;
-      q1_start  <= 11'(q0_phi >>> 3) - 11'(WINDOW_BIN);
-      q1_rising <= q0_rising;
+      q2_low    <= q1_low;
+      q2_high   <= q1_high;
+      q2_start  <= q1_start;
+      q2_rising <= q1_rising;
     end
 
   // EDGE ROWS AND WINDOW CHUNKS
-  logic signed [10:0] q2_row_low [NEDGE];
-  logic signed [10:0] q2_row_high [NEDGE];
-  logic               q2_rising;
-  window_t            q2_window;
+  logic signed [10:0] q3_row_low [NEDGE];
+  logic signed [10:0] q3_row_high [NEDGE];
+  logic               q3_rising;
+  window_t            q3_window;
 
   function automatic logic in_row(logic signed [6:0] chunk);
     return chunk >= 0 && chunk <= 7;
@@ -87,23 +99,23 @@ module band_projection #(
     if (ce) begin
       logic signed [6:0] first_chunk, even_chunk, odd_chunk;
       for (int e = 0; e < NEDGE; e++) begin
-        q2_row_low[e]  <= 11'((15'(q1_product[e]) + 15'(q1_low)) >>> 4);
-        q2_row_high[e] <= 11'((15'(q1_product[e]) + 15'(q1_high)) >>> 4);
+        q3_row_low[e]  <= 11'((15'(q2_product[e]) + 15'(q2_low)) >>> 4);
+        q3_row_high[e] <= 11'((15'(q2_product[e]) + 15'(q2_high)) >>> 4);
       end
-      q2_rising <= q1_rising;
+      q3_rising <= q2_rising;
 
-      first_chunk          = 7'(q1_start >>> 4);
+      first_chunk          = 7'(q2_start >>> 4);
       even_chunk           = first_chunk + 7'(first_chunk[0]);
       odd_chunk            = first_chunk + 7'(!first_chunk[0]);
-      q2_window.start      <= q1_start;
-      q2_window.shift      <= q1_start[3:0];
-      q2_window.odd_first  <= first_chunk[0];
-      q2_window.even_word  <= even_chunk[2:1];
-      q2_window.odd_word   <= odd_chunk[2:1];
-      q2_window.port_ok[0] <= in_row(even_chunk);
-      q2_window.port_ok[1] <= in_row(even_chunk + 7'sd2);
-      q2_window.port_ok[2] <= in_row(odd_chunk);
-      q2_window.port_ok[3] <= in_row(odd_chunk + 7'sd2);
+      q3_window.start      <= q2_start;
+      q3_window.shift      <= q2_start[3:0];
+      q3_window.odd_first  <= first_chunk[0];
+      q3_window.even_word  <= even_chunk[2:1];
+      q3_window.odd_word   <= odd_chunk[2:1];
+      q3_window.port_ok[0] <= in_row(even_chunk);
+      q3_window.port_ok[1] <= in_row(even_chunk + 7'sd2);
+      q3_window.port_ok[2] <= in_row(odd_chunk);
+      q3_window.port_ok[3] <= in_row(odd_chunk + 7'sd2);
     end
 
   // BASE, ROW SETS AND COPY ROWS
@@ -116,11 +128,11 @@ module band_projection #(
   logic [7:0]         top;
 
   always_comb begin
-    band_base = q2_rising ? q2_row_low[0] : q2_row_low[NZ0];
-    top = 8'(q2_rising ? q2_row_high[NZ0] : q2_row_high[0]) - 8'(band_base);
+    band_base = q3_rising ? q3_row_low[0] : q3_row_low[NZ0];
+    top = 8'(q3_rising ? q3_row_high[NZ0] : q3_row_high[0]) - 8'(band_base);
     for (int k = 0; k < NZ0; k++) begin
-      first[k] = 8'(q2_rising ? q2_row_low[k] : q2_row_low[k+1]) - 8'(band_base);
-      last[k]  = 8'(q2_rising ? q2_row_high[k+1] : q2_row_high[k]) - 8'(band_base);
+      first[k] = 8'(q3_rising ? q3_row_low[k] : q3_row_low[k+1]) - 8'(band_base);
+      last[k]  = 8'(q3_rising ? q3_row_high[k+1] : q3_row_high[k]) - 8'(band_base);
     end
   end
 
@@ -147,11 +159,11 @@ module band_projection #(
         logic signed [10:0] row;
         row         = band_base + 11'(i);
         row_addr[i] <= row[7:0];
-        row_ok[i]   <= row >= 0 && row <= 11'sd239;
+        row_ok[i]   <= row[10:8] == 3'b000 && row[7:4] != 4'hF;    // 0 to 239
       end
       base   <= band_base;
       clip   <= top > 8'(NROW - 1) || cut;
-      window <= q2_window;
+      window <= q3_window;
     end
 
 endmodule

@@ -48,7 +48,7 @@ module road_search #(
   localparam int NPART = (NG + 3) / 4;
   localparam int ISSUE_CYCLE = INPUT_DEADLINE + 1;
   localparam int NADV = 24;
-  localparam int PROJECTION_DEPTH = 4;     // registers in band_projection
+  localparam int PROJECTION_DEPTH = 5;     // registers in band_projection
 
   // Forced stop: the record start, but early enough that the last tokens and
   // the closing token leave before the next slot begins
@@ -648,15 +648,15 @@ module road_search #(
   // COPIES THAT HOLD THE ROAD BITS
   // Window bits that no road uses are left out of the multiplexers, so
   // synthesis drops them from the window RAMs too.
-  function automatic logic a_used(int n);
-    for (int r = 0; r < NROAD; r++) if (int'(tsf_tables_pkg::ROAD_A[r]) == n) return 1'b1;
-    return 1'b0;
+  function automatic logic [63:0] bits_used(logic layer3);
+    logic [63:0] used;
+    used = '0;
+    for (int r = 0; r < NROAD; r++) used[layer3 ? tsf_tables_pkg::ROAD_B[r] : tsf_tables_pkg::ROAD_A[r]] = 1'b1;
+    return used;
   endfunction
 
-  function automatic logic b_used(int n);
-    for (int r = 0; r < NROAD; r++) if (int'(tsf_tables_pkg::ROAD_B[r]) == n) return 1'b1;
-    return 1'b0;
-  endfunction
+  localparam logic [63:0] A_USED = bits_used(1'b0);
+  localparam logic [63:0] B_USED = bits_used(1'b1);
 
   info_t            x3_info;
   logic [NROW1-1:0] x3_rows1;
@@ -681,14 +681,14 @@ module road_search #(
         logic bit1;
         bit1 = 1'b0;
         for (int n = 0; n < WINDOW; n++)
-          if (a_used(n) && x2_a == 6'(n)) bit1 = w1[i*WINDOW + n];
+          if (A_USED[n] && x2_a == 6'(n)) bit1 = w1[i*WINDOW + n];
         x3_rows1[i] <= bit1;
       end
       for (int j = 0; j < NROW3; j++) begin
         logic bit3;
         bit3 = 1'b0;
         for (int n = 0; n < WINDOW; n++)
-          if (b_used(n) && x2_b == 6'(n)) bit3 = w3[j*WINDOW + n];
+          if (B_USED[n] && x2_b == 6'(n)) bit3 = w3[j*WINDOW + n];
         x3_rows3[j] <= bit3;
       end
     end
