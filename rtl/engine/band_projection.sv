@@ -11,7 +11,7 @@ module band_projection #(
   input  logic [17:0]                   rho,
   input  logic [7:0]                    half_width, // W_L
   input  logic [7:0]                    margin,     // M_L
-  output logic signed [10:0]            base,
+  output logic signed [8:0]             base,       // low 9 bits of the band base
   output logic [7:0]                    row_addr [NROW],
   output logic [NROW-1:0]               row_ok,
   output logic [NROW-1:0]               rowset [tsf_pkg::NZ0],
@@ -26,7 +26,7 @@ module band_projection #(
   localparam int WINDOW_BIN = 40 + 80 * SECTOR;
 
   // Copies wired for each z0 bin
-  function automatic logic [NROW-1:0] envelope(int k);
+  function automatic logic [NROW-1:0] envelope(logic [3:0] k);
     if (LAYER == 1) return NROW'(tsf_tables_pkg::ENVELOPE1[k]);
     return NROW'(tsf_tables_pkg::ENVELOPE3[k]);
   endfunction
@@ -152,8 +152,8 @@ module band_projection #(
       for (int k = 0; k < NZ0; k++) begin
         logic [NROW-1:0] full;
         full       = from_mask(first[k]) & to_mask(last[k]);
-        rowset[k] <= full & envelope(k);
-        cut        = cut | |(full & ~envelope(k));
+        rowset[k] <= full & envelope(4'(k));
+        cut        = cut | |(full & ~envelope(4'(k)));
       end
       for (int i = 0; i < NROW; i++) begin
         logic signed [10:0] row;
@@ -161,7 +161,7 @@ module band_projection #(
         row_addr[i] <= row[7:0];
         row_ok[i]   <= row[10:8] == 3'b000 && row[7:4] != 4'hF;    // 0 to 239
       end
-      base   <= band_base;
+      base   <= 9'(band_base);
       clip   <= top > 8'(NROW - 1) || cut;
       window <= q3_window;
     end

@@ -65,13 +65,6 @@ module road_search #(
     return r < NROAD ? tsf_tables_pkg::ROAD_B[r] : '0;
   endfunction
 
-  // Copy pairs that some z0 bin can wire; the others are constant zero
-  function automatic logic pair_wired(int i, int j);
-    for (int k = 0; k < NZ0; k++)
-      if (tsf_tables_pkg::ENVELOPE1[k][i] && tsf_tables_pkg::ENVELOPE3[k][j]) return 1'b1;
-    return 1'b0;
-  endfunction
-
   // CONTROL
   typedef enum logic [1:0] {IDLE, RUN, DRAIN} state_t;
 
@@ -127,7 +120,7 @@ module road_search #(
     if (rst || stop) for (int s = 0; s < PROJECTION_DEPTH; s++) q[s].valid <= 1'b0;
   end
 
-  logic signed [10:0] p_base1, p_base3;
+  logic signed [8:0]  p_base1, p_base3;
   logic [7:0]         p_row1 [NROW1];
   logic [7:0]         p_row3 [NROW3];
   logic [NROW1-1:0]   p_row_ok1;
@@ -198,8 +191,8 @@ module road_search #(
     if (adv && p.valid) begin
       info_t info;
       info.word   = p.word;
-      info.base1  = 9'(p_base1);
-      info.base3  = 9'(p_base3);
+      info.base1  = p_base1;
+      info.base3  = p_base3;
       info.start1 = p_window1.start[7:0];
       info.start3 = p_window3.start[7:0];
       for (int k = 0; k < NZ0; k++) begin
@@ -223,7 +216,7 @@ module road_search #(
         any = 1'b0;
         for (int k = 0; k < NZ0; k++)
           any = any | (tsf_tables_pkg::ENVELOPE1[k][i] & tsf_tables_pkg::ENVELOPE3[k][j] & p_rowset1[k][i] & p_rowset3[k][j]);
-        p_pairs[i][j] = pair_wired(i, j) && any;
+        p_pairs[i][j] = any;
       end
 
   // Side data of one hit through the store stages
@@ -280,8 +273,9 @@ module road_search #(
   // Chunk m of the window comes from port order_port(m) of the copy. A chunk
   // with a stale tag, an absent row or a port outside the row is zeroed by
   // the synchronous reset of its register, so the data path has no gates.
-  function automatic int order_port(int m, logic odd_first);
-    return odd_first ? (m == 0 ? 2 : m == 1 ? 0 : m == 2 ? 3 : 1) : (m == 0 ? 0 : m == 1 ? 2 : m == 2 ? 1 : 3);
+  function automatic logic [1:0] order_port(int m, logic odd_first);
+    return odd_first ? (m == 0 ? 2'd2 : m == 1 ? 2'd0 : m == 2 ? 2'd3 : 2'd1)
+                     : (m == 0 ? 2'd0 : m == 1 ? 2'd2 : m == 2 ? 2'd1 : 2'd3);
   endfunction
 
   side_t            b_side;
@@ -294,14 +288,14 @@ module road_search #(
   always_comb begin
     for (int i = 0; i < NROW1; i++)
       for (int m = 0; m < 4; m++) begin
-        int n;
+        logic [1:0] n;
         n = order_port(m, k_chunk.odd_first1);
         clear1[i][m] = adv_copy[10 + i % 2]
                        && !(k_chunk.row_ok1[i] && k_chunk.port_ok1[n] && k_data1[i][n][17:16] == ev.epoch);
       end
     for (int i = 0; i < NROW3; i++)
       for (int m = 0; m < 4; m++) begin
-        int n;
+        logic [1:0] n;
         n = order_port(m, k_chunk.odd_first3);
         clear3[i][m] = adv_copy[12 + i % 2]
                        && !(k_chunk.row_ok3[i] && k_chunk.port_ok3[n] && k_data3[i][n][17:16] == ev.epoch);
