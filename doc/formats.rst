@@ -123,7 +123,7 @@ Links are paired by layer: links 0 and 1 carry layer 1, links 2 and 3 layer 2, a
 Link symbols and framing
 ------------------------
 
-A link carries one 12-bit symbol per core cycle: three data pairs at 480 Mb/s, each sending 4 bits per 120 MHz cycle, plus a 240 MHz forwarded clock. Pair ``i`` carries symbol bits ``4*i+3`` down to ``4*i``, most significant first in time. Between frames the link sends the idle symbol ``0x333``, which is also the training pattern for bit alignment (nibble ``0011`` on every pair). At least 16 idle symbols separate two frames.
+A link carries one 12-bit symbol per core cycle: three data pairs at 480 Mb/s, each sending 4 bits per 120 MHz cycle, plus a 240 MHz forwarded clock. Pair ``i`` carries symbol bits ``4*i+3`` down to ``4*i``, most significant first in time. Between frames the link sends the idle symbol ``0x333``, which is also the training pattern for bit alignment (nibble ``0011`` on every pair). At least 16 idle symbols separate two frames. A frame counts as delivered once the 16 idle symbols after its trailer have been sent, because the receiver's capture path holds the last symbols until the forwarded clock moves them on. A link that stops within that gap may lose its trailer, and its sectors are then flagged.
 
 Frames are built of blocks of eight symbols, which carry 96 bits or three 32-bit words. Word 0 is sent first and symbol 0 of a block carries its bits 95:84.
 

@@ -5,6 +5,7 @@ import pathlib
 import sys
 
 REF_PERIOD = 25.0
+IDLE_GAP = 16
 SLOT = 320 * REF_PERIOD
 LEAD_IN_MARKS = 5
 START_DELAY = 80_000.0
@@ -113,7 +114,8 @@ class Schedule:
                 if n not in lost:
                     self.loss.append((n, lost_since.pop(n), self.slot[e] - 4000.0))
             lengths = [len(links[n][e].split()) for n in range(6) if links[n][e] != "-"]
-            previous_end = self.frame[e] + (max(lengths, default=0) + 2) * SYMBOL
+            # A lost link stops after the idle gap that follows its last trailer
+            previous_end = self.frame[e] + (max(lengths, default=0) + IDLE_GAP) * SYMBOL
         for n, start in lost_since.items():
             self.loss.append((n, start, 1.0e12))
 
