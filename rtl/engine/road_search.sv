@@ -185,7 +185,7 @@ module road_search #(
     logic [NZ0*NROW3-1:0]  rowset3;
   } info_t;
 
-  info_t info_ram [16];
+  (* ram_style = "distributed" *) info_t info_ram [16];
 
   always_ff @(posedge clk)
     if (adv && p.valid) begin
@@ -319,25 +319,7 @@ module road_search #(
   end
 
   // RESIDUAL SHIFT
-  side_t            c_side;
-  logic [NROW3-1:0] c_pairs [NROW1];
-  logic [51:0]      c_part1 [NROW1];
-  logic [51:0]      c_part3 [NROW3];
-
-  always_ff @(posedge clk) begin
-    if (adv_copy[14]) begin
-      c_side  <= b_side;
-      c_pairs <= b_pairs;
-    end
-    if (adv_copy[15])
-      for (int i = 0; i < NROW1; i++)
-        c_part1[i] <= 52'({b_chunk1[i][3], b_chunk1[i][2], b_chunk1[i][1], b_chunk1[i][0]} >> {b_side.shift1[3:2], 2'b00});
-    if (adv_copy[16])
-      for (int i = 0; i < NROW3; i++)
-        c_part3[i] <= 52'({b_chunk3[i][3], b_chunk3[i][2], b_chunk3[i][1], b_chunk3[i][0]} >> {b_side.shift3[3:2], 2'b00});
-    if (rst || stop) c_side.tag.valid <= 1'b0;
-  end
-
+  // Both steps of the shift (by fours, then by 0 to 3) sit in one stage.
   hit_tag_t           d_tag;
   logic [NROW3-1:0]   d_pairs [NROW1];
   logic [WINDOW-1:0]  d_window1 [NROW1];
@@ -345,13 +327,21 @@ module road_search #(
 
   always_ff @(posedge clk) begin
     if (adv_copy[14]) begin
-      d_tag   <= c_side.tag;
-      d_pairs <= c_pairs;
+      d_tag   <= b_side.tag;
+      d_pairs <= b_pairs;
     end
     if (adv_copy[17])
-      for (int i = 0; i < NROW1; i++) d_window1[i] <= WINDOW'(c_part1[i] >> c_side.shift1[1:0]);
+      for (int i = 0; i < NROW1; i++) begin
+        logic [51:0] part;
+        part         = 52'({b_chunk1[i][3], b_chunk1[i][2], b_chunk1[i][1], b_chunk1[i][0]} >> {b_side.shift1[3:2], 2'b00});
+        d_window1[i] <= WINDOW'(part >> b_side.shift1[1:0]);
+      end
     if (adv_copy[18])
-      for (int i = 0; i < NROW3; i++) d_window3[i] <= WINDOW'(c_part3[i] >> c_side.shift3[1:0]);
+      for (int i = 0; i < NROW3; i++) begin
+        logic [51:0] part;
+        part         = 52'({b_chunk3[i][3], b_chunk3[i][2], b_chunk3[i][1], b_chunk3[i][0]} >> {b_side.shift3[3:2], 2'b00});
+        d_window3[i] <= WINDOW'(part >> b_side.shift3[1:0]);
+      end
     if (rst || stop) d_tag.valid <= 1'b0;
   end
 
@@ -360,8 +350,8 @@ module road_search #(
   typedef logic [NROW1*WINDOW-1:0] windows1_t;
   typedef logic [NROW3*WINDOW-1:0] windows3_t;
 
-  windows1_t windows1_ram [16];
-  windows3_t windows3_ram [16];
+  (* ram_style = "distributed" *) windows1_t windows1_ram [16];
+  (* ram_style = "distributed" *) windows3_t windows3_ram [16];
 
   always_ff @(posedge clk)
     if (adv && d_tag.valid) begin
@@ -483,8 +473,20 @@ module road_search #(
     return groups & (~groups + NG'(1));
   endfunction
 
+  // Exactly one bit set, from nibble flags, which maps to a few LUTs per
+  // group where a subtraction would take a carry chain
   function automatic logic one_bit(logic [GROUP-1:0] roads);
-    return roads != '0 && (roads & (roads - GROUP'(1))) == '0;
+    logic any, many;
+    any  = 1'b0;
+    many = 1'b0;
+    for (int n = 0; n < GROUP / 4; n++) begin
+      logic [3:0] nibble;
+      nibble = roads[4*n +: 4];
+      many   = many | (any && nibble != '0) | (nibble[0] && nibble[1]) | (nibble[0] && nibble[2])
+               | (nibble[0] && nibble[3]) | (nibble[1] && nibble[2]) | (nibble[1] && nibble[3]) | (nibble[2] && nibble[3]);
+      any    = any | nibble != '0;
+    end
+    return any && !many;
   endfunction
 
   always_comb begin
