@@ -13,6 +13,7 @@ module link_parser #(
   input  logic        aligned,        // synchronized from the link domain
   output logic        retrain,        // level to the link domain
   input  logic [23:0] expected_event,
+  input  logic        expected_valid,
 
   output logic        push_valid,
   output logic [1:0]  push_kind,
@@ -95,7 +96,7 @@ module link_parser #(
       header_early_ok  <= block_six[83:52] == SYNC_FRAME && block_six[27:24] == 4'(LINK) && block_six[3:0] == 4'h0;
       trailer_early_ok <= block_six[83:52] == END_FRAME && block_six[51:20] == {hit_count, 16'h0000};
       crc_early_ok     <= block_six[19:0] == crc[31:12];
-      event_differs    <= block_six[51:28] != expected_event;
+      event_differs    <= expected_valid && block_six[51:28] != expected_event;
     end
 
   assign header_ok         = header_early_ok && symbol == 12'h000;

@@ -14,6 +14,7 @@ module link_rx #(
   input  logic        clk_core,
   input  logic        rst_core,
   input  logic [23:0] expected_event,
+  input  logic        expected_valid,    // expected_event is known, else no frame is a mismatch
   input  logic        retrain_request,   // one cycle, from the host
 
   output logic        hit_valid,
@@ -119,7 +120,8 @@ module link_rx #(
   link_parser #(.LINK(LINK), .LOSS_CYCLES(LOSS_CYCLES)) u_parser (
     .clk_core(clk_core), .rst_core(rst_core),
     .symbol_valid(symbol_valid_q), .symbol(symbol_q),
-    .aligned(aligned), .retrain(parser_retrain), .expected_event(expected_event),
+    .aligned(aligned), .retrain(parser_retrain),
+    .expected_event(expected_event), .expected_valid(expected_valid),
     .push_valid(push_valid), .push_kind(push_kind), .push_word(push_word),
     .frame_start(frame_start), .frame_event(frame_event),
     .frame_end(frame_end), .frame_crc_ok(frame_crc_ok), .link_up(link_up),

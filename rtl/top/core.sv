@@ -39,12 +39,13 @@ module core
   logic        header_valid;
   logic [23:0] header_event;
   logic [3:0]  engine_ready;
+  logic        number_valid;
 
   flywheel u_flywheel (
     .clk_core(clk_core), .rst_core(rst_core), .ready(&engine_ready),
     .mark(mark), .replay_mode(replay_mode),
     .header_valid(header_valid), .header_event(header_event),
-    .ctrl(event_ctrl),
+    .ctrl(event_ctrl), .number_valid(number_valid),
     .out_of_slot_marks(out_of_slot_marks), .missing_marks(missing_marks), .slot_losses(slot_losses),
     .slot_locked(slot_locked)
   );
@@ -58,7 +59,8 @@ module core
   for (genvar n = 0; n < NLINK; n++) begin : g_link
     link_rx #(.LINK(n)) u_link (
       .clk_link(clk_link[n]), .rst_link(rst_link[n]), .lane(link_lane[3*n +: 3]),
-      .clk_core(clk_core), .rst_core(rst_core), .expected_event(event_ctrl.event_number),
+      .clk_core(clk_core), .rst_core(rst_core),
+      .expected_event(event_ctrl.event_number), .expected_valid(number_valid),
       .retrain_request(link_retrain[n]),
       .hit_valid(hit_valid[n]), .hit_word(hit_word[n]), .hit_start(hit_start[n]), .hit_end(hit_end[n]),
       .hit_ready(hit_ready[n]),

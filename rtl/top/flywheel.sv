@@ -12,6 +12,7 @@ module flywheel
   input  logic [23:0] header_event,
 
   output event_ctrl_t ctrl,
+  output logic        number_valid,      // ctrl.event_number is known
   output logic [15:0] out_of_slot_marks,
   output logic [15:0] missing_marks,
   output logic [15:0] slot_losses,
@@ -169,7 +170,8 @@ module flywheel
       end
     end
 
-  assign slot_locked = state == LOCKED;
+  assign slot_locked  = state == LOCKED;
+  assign number_valid = !number_pending;
 
   // COUNTERS
   logic out_of_slot;

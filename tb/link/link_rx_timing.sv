@@ -10,10 +10,10 @@ module link_rx_timing (
 );
 
   // INPUT CHAIN
-  logic [26:0] inputs;
+  logic [27:0] inputs;
 
   always_ff @(posedge clk_core)
-    inputs <= {inputs[25:0], scan_in};
+    inputs <= {inputs[26:0], scan_in};
 
   // UNIT
   logic        hit_valid, hit_start, hit_end;
@@ -25,7 +25,7 @@ module link_rx_timing (
   link_rx #(.LINK(0)) u_rx (
     .clk_link(clk_link), .rst_link(rst_link), .lane(lane),
     .clk_core(clk_core), .rst_core(rst_core), .expected_event(inputs[23:0]),
-    .retrain_request(inputs[26]),
+    .expected_valid(inputs[27]), .retrain_request(inputs[26]),
     .hit_valid(hit_valid), .hit_word(hit_word), .hit_start(hit_start), .hit_end(hit_end),
     .hit_ready(inputs[24]),
     .frame_start(frame_start), .frame_event(frame_event), .frame_end(frame_end),

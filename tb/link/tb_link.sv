@@ -114,6 +114,7 @@ module tb_link;
 
   // RECEIVERS
   logic [1:0]  retrain_request = '0;
+  logic        expected_valid = 1'b1;
   logic [1:0]  hit_valid, hit_start, hit_end, hit_ready;
   logic [31:0] hit_word [2];
   logic [1:0]  frame_start, frame_end, frame_crc_ok, link_up;
@@ -123,7 +124,8 @@ module tb_link;
   for (genvar n = 0; n < 2; n++) begin : g_rx
     link_rx #(.LINK(n)) u_rx (
       .clk_link(clk_link[n]), .rst_link(rst_link[n]), .lane(rx_lane[n]),
-      .clk_core(clk_core), .rst_core(rst_core), .expected_event(event_ctrl.event_number),
+      .clk_core(clk_core), .rst_core(rst_core),
+      .expected_event(event_ctrl.event_number), .expected_valid(expected_valid),
       .retrain_request(retrain_request[n]),
       .hit_valid(hit_valid[n]), .hit_word(hit_word[n]), .hit_start(hit_start[n]), .hit_end(hit_end[n]),
       .hit_ready(hit_ready[n]),

@@ -14,7 +14,7 @@ Training runs on the core clock (`link_train`). The link side (`link_capture`) o
 
 LOADN and the tap steps come from the core domain as a level and a toggle per step. The link side re-times them and turns each step into one MOVE cycle, because the IOLOGIC samples these pins on the link clock.
 
-The parser (`link_parser`) takes a frame from the symbol `0xB0C` in idle. It checks the sync word, the link number against the `LINK` parameter and the zero low half of the count word in the header, and the end word, the repeated hit count and the CRC in the trailer. Hits are passed on before the trailer arrives. A frame whose event number differs from `expected_event` is parsed and counted, but its hits are not passed on. A header that does not parse sends the parser to hunt for the next idle symbol.
+The parser (`link_parser`) takes a frame from the symbol `0xB0C` in idle. It checks the sync word, the link number against the `LINK` parameter and the zero low half of the count word in the header, and the end word, the repeated hit count and the CRC in the trailer. Hits are passed on before the trailer arrives. While `expected_valid` is high, a frame whose event number differs from `expected_event` is parsed and counted, but its hits are not passed on. The flywheel holds `expected_valid` low from a lock until the first header has set the event number, because that header arrives after the parser has compared it. The lane merge still checks every start entry against the slot. A header that does not parse sends the parser to hunt for the next idle symbol.
 
 The parser feeds a 64-entry FIFO of 34-bit entries, held in one DP16KD with a two-register output. Besides the hits it carries a start entry for every frame and an end entry with `crc_ok` for every trailer. When a link goes down inside a frame, an end entry with `crc_ok` low closes the frame. The link never waits on this FIFO. A full FIFO drops the entry and counts an overflow.
 
@@ -27,6 +27,7 @@ The parser feeds a 64-entry FIFO of 34-bit entries, held in one DP16KD with a tw
 | `lane` | in | 3 | | P side of the data pairs, straight from the pins |
 | `clk_core`, `rst_core` | in | 1 | core | core clock and its synchronous reset |
 | `expected_event` | in | 24 | core | event number of the current slot |
+| `expected_valid` | in | 1 | core | `expected_event` is known, else no frame is a mismatch |
 | `retrain_request` | in | 1 | core | one cycle starts a retraining |
 | `hit_valid` | out | 1 | core | FIFO entry present |
 | `hit_word` | out | 32 | core | hit, or start or end entry data |
