@@ -34,7 +34,8 @@ tb-seed: $(SEED_BUILD)/obj/Vtb_seed_unit
 lint-seed:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module seed_unit $(SEED_RTL)
 
-# Out-of-context timing of one seed unit, 160 MHz against the 120 MHz core clock
+# Out-of-context timing of one seed unit, 140 MHz against the 120 MHz core clock.
+# The margin is kept small because the image is short of logic cells.
 $(SEED_BUILD)/seed_unit.json: $(SEED_RTL)
 	mkdir -p $(SEED_BUILD)
 	rm -f $@
@@ -42,5 +43,5 @@ $(SEED_BUILD)/seed_unit.json: $(SEED_RTL)
 		synth_ecp5 -top seed_unit -json $@; tee -o $(SEED_BUILD)/synth_stat.txt stat"
 
 ooc-seed: $(SEED_BUILD)/seed_unit.json
-	nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --freq 160 --seed 1 \
+	nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --freq 140 --seed 1 \
 		--json $< --report $(SEED_BUILD)/ooc_report.json --log $(SEED_BUILD)/ooc.log

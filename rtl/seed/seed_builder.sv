@@ -115,17 +115,20 @@ module seed_builder (
     end
   endfunction
 
-  // Layer-3 copies that pair with one layer-1 copy (one-hot) through a fired bin
-  function automatic logic [N3-1:0] columns(input logic [NZ0-1:0] fired, input logic [N3-1:0] rows3,
-                                            input logic [NZ0*N1-1:0] rowset1, input logic [NZ0*N3-1:0] rowset3,
-                                            input logic [N1-1:0] row);
-    logic [NZ0-1:0] reach;
+  // Fired bins whose row set holds one layer-1 copy (one-hot)
+  function automatic logic [NZ0-1:0] reach(input logic [NZ0-1:0] fired, input logic [NZ0*N1-1:0] rowset1,
+                                          input logic [N1-1:0] row);
     for (int k = 0; k < NZ0; k++)
       reach[k] = fired[k] && |(rowset1[k*N1 +: N1] & row);
+  endfunction
+
+  // Layer-3 copies that pair with that copy through one of those bins
+  function automatic logic [N3-1:0] columns(input logic [NZ0-1:0] reached, input logic [N3-1:0] rows3,
+                                            input logic [NZ0*N3-1:0] rowset3);
     for (int j = 0; j < N3; j++) begin
       columns[j] = 1'b0;
       for (int k = 0; k < NZ0; k++)
-        columns[j] |= reach[k] && rowset3[k*N3 + j];
+        columns[j] |= reached[k] && rowset3[k*N3 + j];
       columns[j] &= rows3[j];
     end
   endfunction
@@ -198,6 +201,7 @@ module seed_builder (
   token_t            p_token;
   logic              p_skip;
   logic [N1-1:0]     p_row;
+  logic [NZ0-1:0]    p_reach;     // fired bins of the current layer-1 copy
   logic [N3-1:0]     p_cols;
   logic [N1-1:0]     p_next_row;
   logic [N1-1:0]     p_rows_left;
@@ -210,6 +214,8 @@ module seed_builder (
 
   logic [N1-1:0]     load_second;
   logic [N1-1:0]     step_next;
+  logic [NZ0-1:0]    load_reach;
+  logic [NZ0-1:0]    step_reach;
 
   always_comb begin
     p_col       = N3'(lowest(16'(p_cols)));
@@ -218,6 +224,8 @@ module seed_builder (
     p_load      = !p_valid || (issue && p_last);
     load_second = N1'(lowest(16'(N1'(t_rows & ~t_first))));
     step_next   = N1'(lowest(16'(p_rows_left)));
+    load_reach  = reach(t_token.fired, t_token.rowset1, t_first);
+    step_reach  = reach(p_token.fired, p_token.rowset1, p_next_row);
   end
 
   assign t_take = p_load && t_valid;
@@ -231,7 +239,8 @@ module seed_builder (
         p_token     <= t_token;
         p_skip      <= !t_match || t_rows == '0 || stopped;
         p_row       <= t_first;
-        p_cols      <= columns(t_token.fired, t_token.rows3, t_token.rowset1, t_token.rowset3, t_first);
+        p_reach     <= load_reach;
+        p_cols      <= columns(load_reach, t_token.rows3, t_token.rowset3);
         p_next_row  <= load_second;
         p_rows_left <= t_rows & ~t_first & ~load_second;
       end
@@ -240,7 +249,8 @@ module seed_builder (
         p_cols <= p_cols & ~p_col;
       end else begin
         p_row       <= p_next_row;
-        p_cols      <= columns(p_token.fired, p_token.rows3, p_token.rowset1, p_token.rowset3, p_next_row);
+        p_reach     <= step_reach;
+        p_cols      <= columns(step_reach, p_token.rows3, p_token.rowset3);
         p_next_row  <= step_next;
         p_rows_left <= p_rows_left & ~step_next;
       end
@@ -265,8 +275,7 @@ module seed_builder (
     for (int j = 0; j < N3; j++)
       if (p_col[j]) col_index = 4'(j);
     for (int k = 0; k < NZ0; k++)
-      shared[k] = p_token.fired[k] && |(p_token.rowset1[k*N1 +: N1] & p_row)
-                                   && |(p_token.rowset3[k*N3 +: N3] & p_col);
+      shared[k] = p_reach[k] && |(p_token.rowset3[k*N3 +: N3] & p_col);
     p_item = '{skip: p_skip, match_last: p_last, hit_last: p_last && p_token.last,
                row1: 8'(p_token.base1 + 9'(row_index)), row3: 8'(p_token.base3 + 9'(col_index)),
                bin1: p_token.bin1, bin3: p_token.bin3, road: p_token.road,

@@ -21,17 +21,19 @@ module seed_lists (
   // ROW STATE
   // Each row keeps the stamp of the event that last touched it and its hit count.
   // A row whose stamp is not the current one holds no hit of this event. Idle
-  // cycles refresh every row to the current stamp, so an old stamp can never
-  // come round again before the row is refreshed. The sweep after reset takes
-  // 256 cycles and ends well inside the store's own reset clear.
+  // cycles refresh every row to the current stamp. Slots start at least 960
+  // cycles apart and at most 256 of those cycles carry a hit, so every row is
+  // refreshed between two slot starts and a one-bit stamp is enough. The state
+  // then fits 4-bit LUT RAM, half of what a wider stamp needs. The sweep after
+  // reset takes 256 cycles and ends well inside the store's own reset clear.
   typedef struct packed {
-    logic [2:0] stamp;
+    logic       stamp;
     logic [2:0] count;
   } row_state_t;
 
   (* ram_style = "distributed" *)
   row_state_t row_state [256];
-  logic [2:0] stamp;
+  logic       stamp;
   logic [7:0] refresh_row;
   logic       sweep;        // first pass after reset writes every row
 
@@ -117,27 +119,42 @@ module seed_lists (
       if (!hit_valid && refresh_row == 8'hFF)
         sweep <= 1'b0;
       if (event_start)
-        stamp <= stamp + 3'd1;
+        stamp <= !stamp;
       if (!hit_valid)
         refresh_row <= refresh_row + 8'd1;
     end
   end
 
   // LIST WRITES
-  // The new hit goes into its lane and every later lane is marked empty, so
-  // a row written in this event never shows an older event's lanes.
+  // The new hit goes into its lane and every later lane is written with the
+  // same bin and its valid bit clear, so a row written in this event never
+  // shows an older event's lanes. Writing the bin to every lane saves the
+  // per-lane zeroing of the bin bits.
   always_comb begin
     lane_write   = c_listed;
     lane_row     = c_row;
     lane_enable  = 4'b1111 << c_lane;
-    lane_data    = '0;
     for (int lane = 0; lane < DEPTH; lane++)
-      if (lane == int'(c_lane))
-        lane_data[lane*9 +: 9] = {1'b0, 1'b1, c_bin};
+      lane_data[lane*9 +: 9] = {1'b0, lane == int'(c_lane), c_bin};
     word_write   = c_listed;
     word_address = {c_row, c_lane};
     word_data    = c_word;
   end
+
+`ifndef SYNTHESIS
+  // Every row must be refreshed between two slot starts
+  int refreshed;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      refreshed <= 0;
+    end else if (event_start) begin
+      assert (sweep || refreshed >= 256) else $error("seed_lists: slot start before every row was refreshed");
+      refreshed <= 0;
+    end else if (!hit_valid) begin
+      refreshed <= refreshed + 1;
+    end
+`endif
 
   // OVERFLOW COUNT
   always_ff @(posedge clk) begin

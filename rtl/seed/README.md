@@ -25,9 +25,9 @@ The unit uses six EBRs and no other block RAM.
 | | | 256 to 319 | seed store: layer-2 word (layer 1), road bits 7:0 (layer 3) |
 | word RAM, per layer | 1024 x 36 | row*4 + lane | listed hit word |
 | | | 960 to 1023 | seed store: {z0 bin, layer-1 word} and {road bits 11:8, layer-3 word} |
-| row state, per layer | 256 x 6 LUT RAM | row | {stamp, count} |
+| row state, per layer | 256 x 4 LUT RAM | row | {stamp, count} |
 
-A row is empty in this event when its stamp differs from the event's stamp. The stamp steps at every slot start, so the lists clear in one cycle. Every cycle without a list hit rewrites one row whose stamp is old, so all 256 rows are refreshed within an event and a 3-bit stamp cannot come round. When a hit is listed in lane n, lanes n+1 to 3 are written empty in the same write. A row that was written in this event therefore never shows lanes of an older event. The builder only reads rows whose pattern-store bit is set, and those rows were all written in this event.
+A row is empty in this event when its one-bit stamp differs from the event's stamp. The stamp flips at every slot start, so the lists clear in one cycle. Every cycle without a list hit rewrites one row whose stamp is old. The flywheel starts slots at least 960 cycles apart, and at most 256 of those cycles carry a list hit, so every row is refreshed between two slot starts and the stamp of an event two slots back is never seen. A simulation assertion in `seed_lists` checks that a full refresh pass lies between any two slot starts after the reset sweep. When a hit is listed in lane n, lanes n+1 to 3 are written with their valid bit clear in the same write. A row that was written in this event therefore never shows lanes of an older event. The builder only reads rows whose pattern-store bit is set, and those rows were all written in this event.
 
 ## Seed building
 
