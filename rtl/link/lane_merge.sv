@@ -12,12 +12,13 @@ module lane_merge #(
   input  logic [1:0]           hit_start,
   input  logic [1:0]           hit_end,
   output logic [1:0]           hit_ready,
+  input  logic [1:0]           frame_end,        // trailer parsed, ahead of its FIFO entry
 
   output logic                 lane_valid,
   output logic [31:0]          lane_word,
 
   output logic [1:0]           slot_ended,       // per link, in the current slot
-  output logic [1:0]           slot_missing,     // lost, or no frame of this event by the input deadline
+  output logic [1:0]           slot_missing,     // lost, wrong event, or no trailer by the input deadline
   output logic [1:0]           slot_crc_error,
   output logic [15:0]          layer_errors,
   output logic [15:0]          stale_hits
@@ -28,6 +29,7 @@ module lane_merge #(
   typedef enum logic [1:0] {L_WAIT, L_OPEN, L_ENDED} link_state_t;
 
   link_state_t state [2];
+  logic [1:0]  trailer_seen;
   logic        even_ahead;      // link 0 has taken one hit more than link 1, dropped ones included
 
   // SELECTION
@@ -55,10 +57,15 @@ module lane_merge #(
   logic deadline;
   assign deadline = event_ctrl.cycle >= 11'(INPUT_DEADLINE);
 
+  // A link that goes down after its trailer still drains the hits that the merge held back
+  logic [1:0] delivered;
+  assign delivered = trailer_seen | frame_end;
+
   always_ff @(posedge clk_core)
     if (rst_core) begin
       for (int i = 0; i < 2; i++)
         state[i] <= L_ENDED;
+      trailer_seen   <= '0;
       even_ahead     <= 1'b0;
       lane_valid     <= 1'b0;
       lane_word      <= '0;
@@ -89,29 +96,41 @@ module lane_merge #(
       else if (take[1])
         even_ahead <= 1'b0;
 
+      // A frame counts as delivered once its trailer is parsed. Hits that the merge held back can
+      // still be in the FIFO at the deadline, and the binners judge those as late or not.
       for (int i = 0; i < 2; i++) begin
         if (event_ctrl.start) begin
           state[i]          <= L_WAIT;
+          trailer_seen[i]   <= 1'b0;
           slot_missing[i]   <= 1'b0;
           slot_crc_error[i] <= 1'b0;
         end else if (!event_ctrl.active)
           state[i] <= L_ENDED;
         else begin
+          if (frame_end[i] && state[i] == L_OPEN)
+            trailer_seen[i] <= 1'b1;
+
           if (hit_valid[i] && hit_start[i]) begin
             if (hit_word[i][31:8] == event_ctrl.event_number && state[i] != L_ENDED)
               state[i] <= L_OPEN;
-            else
+            else begin
               state[i] <= L_ENDED;
+              if (state[i] == L_WAIT)
+                slot_missing[i] <= 1'b1;
+            end
           end else if (hit_valid[i] && hit_end[i] && state[i] == L_OPEN) begin
             state[i] <= L_ENDED;
             if (!hit_word[i][0])
               slot_crc_error[i] <= 1'b1;
           end
 
-          if (!link_up[i] && state[i] != L_ENDED) begin
+          if (!link_up[i] && state[i] != L_ENDED && !delivered[i]) begin
             state[i]        <= L_ENDED;
             slot_missing[i] <= 1'b1;
           end else if (deadline && state[i] == L_WAIT && !(hit_valid[i] && hit_start[i])) begin
+            state[i]        <= L_ENDED;
+            slot_missing[i] <= 1'b1;
+          end else if (deadline && state[i] == L_OPEN && !delivered[i]) begin
             state[i]        <= L_ENDED;
             slot_missing[i] <= 1'b1;
           end

@@ -53,7 +53,7 @@ module core
   // INPUT LINKS
   logic [5:0]  hit_valid, hit_start, hit_end, hit_ready;
   logic [31:0] hit_word [6];
-  logic [5:0]  frame_start;
+  logic [5:0]  frame_start, frame_end;
   logic [23:0] frame_event [6];
 
   for (genvar n = 0; n < NLINK; n++) begin : g_link
@@ -64,7 +64,7 @@ module core
       .retrain_request(link_retrain[n]),
       .hit_valid(hit_valid[n]), .hit_word(hit_word[n]), .hit_start(hit_start[n]), .hit_end(hit_end[n]),
       .hit_ready(hit_ready[n]),
-      .frame_start(frame_start[n]), .frame_event(frame_event[n]), .frame_end(), .frame_crc_ok(),
+      .frame_start(frame_start[n]), .frame_event(frame_event[n]), .frame_end(frame_end[n]), .frame_crc_ok(),
       .link_up(link_up[n]),
       .crc_errors(), .format_errors(), .event_mismatches(), .retrains(), .overflows()
     );
@@ -95,6 +95,7 @@ module core
       .link_up(link_up[2*l +: 2]),
       .hit_valid(hit_valid[2*l +: 2]), .hit_word(hit_word[2*l +: 2]),
       .hit_start(hit_start[2*l +: 2]), .hit_end(hit_end[2*l +: 2]), .hit_ready(hit_ready[2*l +: 2]),
+      .frame_end(frame_end[2*l +: 2]),
       .lane_valid(merged_valid), .lane_word(merged_word),
       .slot_ended(), .slot_missing(slot_missing[2*l +: 2]), .slot_crc_error(),
       .layer_errors(), .stale_hits()

@@ -145,7 +145,7 @@ module tb_link;
   lane_merge #(.LAYER(1)) u_merge (
     .clk_core(clk_core), .rst_core(rst_core), .event_ctrl(event_ctrl),
     .link_up(link_up), .hit_valid(hit_valid), .hit_word(hit_word), .hit_start(hit_start),
-    .hit_end(hit_end), .hit_ready(hit_ready),
+    .hit_end(hit_end), .hit_ready(hit_ready), .frame_end(frame_end),
     .lane_valid(lane_valid), .lane_word(lane_word),
     .slot_ended(slot_ended), .slot_missing(slot_missing), .slot_crc_error(slot_crc_error),
     .layer_errors(layer_errors), .stale_hits(stale_hits)

@@ -44,7 +44,15 @@ The parser feeds a 64-entry FIFO of 34-bit entries, held in one DP16KD with a tw
 
 ## Lane merge
 
-Each link of a lane is in one of three states per event slot: waiting for its frame, open, or ended. All states return to waiting at `event_ctrl.start`. A start entry opens the link when its event number is that of the slot and ends it otherwise. An end entry ends an open link. A link also ends when `link_up` is low, and a link still waiting at cycle 720 of the slot ends as well. The last two cases set its `slot_missing` bit.
+Each link of a lane is in one of three states per event slot: waiting for its frame, open, or ended. All states return to waiting at `event_ctrl.start`. A start entry opens a waiting link when its event number is that of the slot. An end entry ends an open link. The frame counts as delivered once its receiver has parsed the trailer (`frame_end`), which is usually some cycles before its end entry leaves the FIFO.
+
+A link also ends, and sets its `slot_missing` bit, in these cases:
+
+- its first start entry of the slot carries another event number,
+- `link_up` falls before the frame was delivered,
+- at the input deadline (cycle 744) it is still waiting or its frame has not been delivered.
+
+A link that goes down after its trailer was parsed stays open and drains the hits that the merge held back. Those hits and the end entry are then taken as usual, and any that reach the binners after cycle 744 are theirs to drop as late.
 
 Hits of an open link are taken in the order hit index, then link number: link 0 goes when it has taken as many hits as link 1, and link 1 when it has taken fewer than link 0. Once one link has ended the other goes alone. A hit whose layer field differs from `LAYER` keeps its place in the count but is dropped and counted in `layer_errors`. Hits that arrive while their link is not open are dropped and counted in `stale_hits`. At most one hit a cycle leaves, one cycle after it is taken.
 
@@ -54,9 +62,10 @@ Hits of an open link are taken in the order hit index, then link number: link 0 
 | `link_up` | in | 2 | from the two receivers |
 | `hit_valid`, `hit_word [2]`, `hit_start`, `hit_end` | in | 2, 2 x 32, 2, 2 | FIFO outputs of the two receivers |
 | `hit_ready` | out | 2 | FIFO pops |
+| `frame_end` | in | 2 | trailer parsed, from the two receivers |
 | `lane_valid`, `lane_word` | out | 1, 32 | merged hits |
 | `slot_ended` | out | 2 | link ended in this slot |
-| `slot_missing` | out | 2 | link lost, or no frame by cycle 720, in this slot |
+| `slot_missing` | out | 2 | link lost, wrong event number, or frame not delivered by cycle 744, in this slot |
 | `slot_crc_error` | out | 2 | trailer of this slot failed its check |
 | `layer_errors`, `stale_hits` | out | 16 each | saturating counters |
 
