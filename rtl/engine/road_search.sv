@@ -603,6 +603,7 @@ module road_search #(
   token_t      x1, x2, x3;
   logic [6:0]  x1_left, x2_left, x3_left;   // hits a closing token stands for
   logic [8:0]  x1_road, x2_road, x3_road;
+  logic [NG-1:0] x1_pick;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -623,9 +624,12 @@ module road_search #(
       x1.index   <= closing_emit ? closing_index[6:0] : cur_index;
       x1_left    <= 7'(hit_total - closing_index);
       x1_road    <= {group, code};
+      x1_pick    <= group_pick;
     end
 
   // ROAD BITS AND HIT INFORMATION
+  // The road box is looked up per group and selected by the one-hot group,
+  // which keeps it in LUTs; one 330-entry table would go to block RAMs.
   bit_index_t x2_a, x2_b;
   info_t      x2_info;
 
@@ -633,11 +637,19 @@ module road_search #(
     if (rst) begin
       x2.valid <= 1'b0;
     end else if (go) begin
+      bit_index_t a, b;
+      a = '0;
+      b = '0;
+      for (int g = 0; g < NG; g++)
+        if (x1_pick[g]) begin
+          a = a | road_a(g * GROUP + int'(x1_road[3:0]));
+          b = b | road_b(g * GROUP + int'(x1_road[3:0]));
+        end
       x2      <= x1;
       x2_left <= x1_left;
       x2_road <= x1_road;
-      x2_a    <= road_a(int'(x1_road));
-      x2_b    <= road_b(int'(x1_road));
+      x2_a    <= a;
+      x2_b    <= b;
       x2_info <= info_ram[x1.index[3:0]];
     end
 
