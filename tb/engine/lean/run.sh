@@ -36,4 +36,21 @@ elif ! grep -q "event 2 match 2" "$BUILD/search_corrupt.log"; then
 else
   echo "lean tb: the corrupted expectation failed as it should"
 fi
+# The extraction check must catch a work register that never runs out.
+sed 's/work_single <= one_bit(work \& ~work_low);/work_single <= 1'"'"'b0;/' rtl/engine/road_search.sv > "$BUILD/road_search_mutant.sv"
+if cmp -s rtl/engine/road_search.sv "$BUILD/road_search_mutant.sv"; then
+  echo "lean tb: the extraction mutant did not apply"; status=1
+else
+  verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --assert --Mdir "$BUILD/mutant" --top-module tb_search \
+    rtl/tsf_pkg.sv rtl/generated/tsf_tables_pkg.sv rtl/engine/engine_pkg.sv rtl/engine/store_ebr.sv \
+    rtl/engine/pattern_store.sv rtl/engine/layer2_list.sv rtl/engine/binner.sv rtl/engine/band_projection.sv \
+    "$BUILD/road_search_mutant.sv" "$BUILD/search_core.sv" tb/engine/lean/tb_search.sv > "$BUILD/verilator_mutant.log" 2>&1 \
+    || { tail -20 "$BUILD/verilator_mutant.log"; exit 1; }
+  "$BUILD/mutant/Vtb_search" +vectors="$BUILD/search_corrupt.vec" +verilator+error+limit+1000 > "$BUILD/search_mutant.log" 2>&1
+  if grep -q "match count and extraction disagree" "$BUILD/search_mutant.log"; then
+    echo "lean tb: the extraction mutant was caught"
+  else
+    echo "lean tb: the extraction mutant was not caught"; status=1
+  fi
+fi
 exit $status
