@@ -61,7 +61,41 @@ Info: 1.87 ns logic, 4.50 ns routing
 
 We tried to register the last-pair test with the copy state. The flag needs the count of the next copy's columns in the same cycle, and the unit fell to 128 MHz on all three seeds, so that change was taken back. A per-copy column table for each token would remove the path, at about 870 LUTs.
 
+## Area pass at 140 MHz
+
+With `LATENCY` at 950 and the image at 134% of the device's logic cells, the unit is now timed against 140 MHz and sized for area. We ran `make ooc-seed` (now `--freq 140`) and the same netlist with `--seed 2` and `--seed 3` on each commit below. The first row is the seed RTL as it stood at commit 1a431df.
+
+| Commit | Change | LUT4 after synthesis | DPR16X4 | TRELLIS_COMB | TRELLIS_FF | Max frequency, placer seeds 1, 2, 3 |
+|---|---|---|---|---|---|---|
+| 1a431df | starting point | 1,845 | 83 | 2,551 | 1,953 | 147.56, 149.03, 151.52 MHz |
+| 91c6b45 | lint fixes, budget stop without a drain, record freeze at `LATENCY` | 1,848 | 83 | 2,528 | 1,841 | 151.93, 146.28, 145.75 MHz |
+| a23b23c | one-bit row stamps, bin in every lane, fired bins kept per copy | 1,699 | 51 | 2,197 | 1,832 | 141.14, 140.19, 141.46 MHz |
+
+The unit stays at six DP16KD. The saving is 354 logic cells per sector, or 1,416 on the image.
+
+Every DPR16X4 costs six logic cells after packing (four RAM LUTs and two RAMW LUTs), so the two 256 x 6 row-state RAMs were the largest single item, with 64 of the 83. The slot starts from the flywheel are at least 960 cycles apart, and at most 256 of those cycles carry a list hit, so the idle-cycle refresh reaches every row between two starts. One stamp bit is then enough, and the row state fits 256 x 4 (16 DPR16X4 per layer). A simulation assertion checks the full refresh pass at every slot start. It was seen to fire in a run with an extra slot start 200 cycles into a slot.
+
+The list writer zeroed the bin bits of every lane after the new one. It now writes the bin into all four lanes and clears only their valid bits, which takes 64 LUT4 out of the write-data logic. The pair generator now keeps the fired bins of the current layer-1 copy in a register (`p_reach`) when it loads or steps a copy, and the z0 bin of each pair is found from it, instead of from the row sets through the one-hot copy for every pair (53 LUT4).
+
+The worst path is still in the pair generator, now from `p_cols` through the last-pair test and the load signal into the synchronous reset that yosys made for `p_rows_left`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source builder.p_cols_TRELLIS_FF_Q_9.Q
+Info:      setup  0.29  7.09 Source builder.p_rows_left_TRELLIS_FF_Q.LSR
+Info: 2.32 ns logic, 4.77 ns routing
+```
+
+We tried three more changes and did not keep them:
+
+* The record's CRC step written as a masked XOR took about 290 LUT4 off the record synthesized alone, but nothing off the flattened unit, where ABC reaches the same logic from `crc32_next`.
+* Write data of the shared RAMs with the unused store bits taken from one source gave no saving (1,703 against 1,699 LUT4).
+* A 16-entry item queue fits the same LUT RAM, but did not change the `dense_budget_1001` result with the engine's token timing.
+
+The remaining logic cells sit mostly in the seed builder (about 900 LUT4 synthesized alone, of which the two `columns` evaluations take about 105 each and the pair bins about 120), the record builder (symbol selection and CRC) and the shared RAM port multiplexers in `seed_unit`. The 19 DPR16X4 of the item queue hold 75-bit entries, of which the layer-2 word and road are 44 bits.
+
 ## Not checked
 
+* The whole image was not synthesized again after the area pass, so the saving on the image is the unit figure times four.
+* The 140 MHz runs pass with 0.2 to 1.5 MHz to spare. A placer seed that misses it by a little would still meet the 120 MHz core clock.
 * Only the unit was timed. Its inputs and outputs are not constrained out of context, so the path from the engine's token register into `in_rows` (about four LUT levels) is not covered.
 * The `ifndef SYNTHESIS` port assertions in `seed_unit` are checked in simulation only.
