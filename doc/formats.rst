@@ -113,7 +113,7 @@ Order and budget
 
 Layer-2 hits are searched in hit list order, which is the merge order below. Up to 112 layer-2 hits per sector are listed and the rest are dropped and counted. Matches of one hit are taken in ascending road index, and seeds in the order above.
 
-The search is limited by a work budget of ``B = 170`` units, counted as follows. A layer-2 hit with no match costs one unit. A match costs one unit, or one per seed when it gives more than one. When the next unit would exceed the budget, the search stops, which can cut a match part-way through its seeds. The layer-2 hit being worked on then counts as not searched. Whatever is left is not searched, the record is flagged as truncated, and the layer-2 hits that were not finished are counted. A record holds at most 64 seeds. Seeds beyond that are counted and not sent, but they still spend budget. The RTL must never be slower than this count, so its seeds do not depend on its pipeline.
+The search is limited by a work budget of ``B = 160`` units, counted as follows. A layer-2 hit with no match costs one unit. A match costs one unit for each of its copy pairs, or one per seed for a pair that gives more than one, so a pair without a seed (its rows' lists full) still costs one. When the next unit would exceed the budget, the search stops, which can cut a match part-way through its seeds. The layer-2 hit being worked on then counts as not searched. Whatever is left is not searched, the record is flagged as truncated, and the layer-2 hits that were not finished are counted. A record holds at most 64 seeds. Seeds beyond that are counted and not sent, but they still spend budget. The RTL must never be slower than this count, so its seeds do not depend on its pipeline.
 
 Merge order
 -----------

@@ -20,7 +20,7 @@ package tsf_pkg;
   localparam int INPUT_DEADLINE = 744;
   localparam int SEARCH_START   = 748;
   localparam int LATENCY        = 950;
-  localparam int WORK_BUDGET    = 170;
+  localparam int WORK_BUDGET    = 160;
 
   // SYMBOLS AND SYNC WORDS
   localparam logic [11:0] IDLE_SYMBOL  = 12'h333;

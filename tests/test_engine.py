@@ -116,25 +116,25 @@ def test_65th_seed_is_counted_and_not_sent():
 
 
 # WORK BUDGET
-def test_budget_stops_after_85_hits_of_two_seeds():
+def test_budget_stops_after_80_hits_of_two_seeds():
     layer1 = [LAYER1, make_hit(1, 0, TRACK_PHI + 1, TRACK_Z1)]
     layer2 = layer2_hits(112)
     result = run(layer1, layer2, [LAYER3])
     expected = [seed(hit1, hit2, LAYER3) for hit2 in layer2[:32] for hit1 in layer1]
     assert seed_words(result) == expected
-    assert counters(result) == quiet(seeds_over=170 - 64, l2_unsearched=112 - 85)
+    assert counters(result) == quiet(seeds_over=160 - 64, l2_unsearched=112 - 80)
     assert result.flags & TRUNCATED
-    assert result.work == 170
+    assert result.work == 160
 
 
 def test_budget_stops_inside_a_hit():
-    # 56 hits of three seeds spend 168 units, the 57th gets two of its three
+    # 53 hits of three seeds spend 159 units, the 54th gets one of its three
     layer1 = [make_hit(1, 0, TRACK_PHI + offset, TRACK_Z1) for offset in range(3)]
     result = run(layer1, layer2_hits(112), [LAYER3])
     assert len(seed_words(result)) == 64
-    assert counters(result) == quiet(seeds_over=170 - 64, l2_unsearched=112 - 56)
+    assert counters(result) == quiet(seeds_over=160 - 64, l2_unsearched=112 - 53)
     assert result.flags & TRUNCATED
-    assert result.work == 170
+    assert result.work == 160
 
 
 def test_hits_without_match_cost_one_unit_each():

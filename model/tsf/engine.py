@@ -12,7 +12,7 @@ MAX_L2 = 112
 MAX_SEEDS = 64
 MAX_LAYER_HITS = 256
 ROW_LIST_DEPTH = 4
-WORK_BUDGET = 170
+WORK_BUDGET = 160
 FLAG_TRUNCATED = 3
 
 
@@ -194,23 +194,21 @@ def run_sector(sector, lane_hits, tables, nz0=10, nrow1=8, nrow3=10):
             match = Match(l2_index=index, l2_word=word, road=road, a=a, b=b, fired=fired,
                           rows1=rows1, rows3=rows3, rowsets1=rowsets1, rowsets3=rowsets3,
                           base1=base1, base3=base3, start1=start1, start3=start3)
-            seeds = build_seeds(match, stores, nz0, nrow1, nrow3)
+            pairs = build_seeds(match, stores, nz0, nrow1, nrow3)
+            seeds = [seed for pair in pairs for seed in pair]
             match.seeds = len(seeds)
             result.matches.append(match)
 
-            # One unit per match, or one per seed when there are several
-            if len(seeds) <= 1:
-                if used + 1 > WORK_BUDGET:
+            # One unit per copy pair, or one per seed when the pair gives several
+            emit = []
+            for pair in pairs:
+                units = pair if pair else [None]
+                room = WORK_BUDGET - used
+                used += min(room, len(units))
+                emit += [seed for seed in units[:room] if seed is not None]
+                if len(units) > room:
                     stopped = True
                     break
-                used += 1
-                emit = seeds
-            else:
-                room = WORK_BUDGET - used
-                emit = seeds[:room]
-                used += len(emit)
-                if len(emit) < len(seeds):
-                    stopped = True
             for seed in emit:
                 if len(result.seeds) < MAX_SEEDS:
                     result.seeds.append(seed)
@@ -229,7 +227,8 @@ def run_sector(sector, lane_hits, tables, nz0=10, nrow1=8, nrow3=10):
 
 
 def build_seeds(match, stores, nz0, nrow1, nrow3):
-    seeds = []
+    """Seeds of one match, as one list per copy pair in pair order."""
+    pairs = []
     for i in range(nrow1):
         if not (match.rows1 >> i) & 1:
             continue
@@ -242,7 +241,6 @@ def build_seeds(match, stores, nz0, nrow1, nrow3):
                 continue
             hits1 = stores[1].listed(match.base1 + i, match.start1 + match.a)
             hits3 = stores[3].listed(match.base3 + j, match.start3 + match.b)
-            for word1 in hits1:
-                for word3 in hits3:
-                    seeds.append((bins[0] << 108) | (match.road << 96) | (word1 << 64) | (match.l2_word << 32) | word3)
-    return seeds
+            pairs.append([(bins[0] << 108) | (match.road << 96) | (word1 << 64) | (match.l2_word << 32) | word3
+                          for word1 in hits1 for word3 in hits3])
+    return pairs
