@@ -93,6 +93,15 @@ module tb_link;
   logic        event_load = 1'b0;
   logic [23:0] event_load_value = '0;
 
+  // Like the flywheel after a lock without a number, the first header of link 0 sets the number
+  // while adopt_number is high, and the receivers compare no header until then.
+  logic compare_on = 1'b1;
+  logic adopt_number = 1'b0;
+  logic number_taken = 1'b0;
+  logic expected_valid;
+
+  assign expected_valid = compare_on && (!adopt_number || number_taken);
+
   always @(posedge clk_core)
     if (event_load)
       slot_event <= event_load_value;
@@ -102,7 +111,12 @@ module tb_link;
       slot_cycle <= slot_cycle == 11'(EVENT_CYCLES - 1) ? '0 : slot_cycle + 1'b1;
       if (slot_cycle == 11'(EVENT_CYCLES - 1))
         slot_event <= slot_event + 1'b1;
+      else if (adopt_number && !number_taken && frame_start[0])
+        slot_event <= frame_event[0];
     end
+
+  always @(posedge clk_core)
+    number_taken <= adopt_number && (number_taken || frame_start[0]);
 
   always_comb begin
     event_ctrl              = '0;
@@ -114,7 +128,6 @@ module tb_link;
 
   // RECEIVERS
   logic [1:0]  retrain_request = '0;
-  logic        expected_valid = 1'b1;
   logic [1:0]  hit_valid, hit_start, hit_end, hit_ready;
   logic [31:0] hit_word [2];
   logic [1:0]  frame_start, frame_end, frame_crc_ok, link_up;
@@ -384,6 +397,10 @@ module tb_link;
     send_frame(1, words1);
   endtask
 
+  task automatic near_slot_end();
+    @(posedge clk_core iff slot_cycle == 11'(EVENT_CYCLES - 4));
+  endtask
+
   task automatic drain_event();
     wait_slot_start();
     core_cycles(2);
@@ -398,7 +415,7 @@ module tb_link;
 
   // MAIN SEQUENCE
   time link_up_time;
-  int  crc_before, mismatch_before, format_before, layer_before, retrain_before;
+  int  crc_before, mismatch_before, format_before, layer_before, retrain_before, stale_before;
   int  model_file, model_event, model_count0, model_count1, model_lanes, model_events;
 
   initial begin
@@ -443,6 +460,8 @@ module tb_link;
       drain_event();
       run_event($urandom_range(3, 40), $urandom_range(3, 40), $urandom_range(0, 200), -1, 0, -1, 1, 1);
     end
+    near_slot_end();
+    check(slot_missing == 2'b00, "no link flagged on clean frames");
     drain_event();
     check(crc_errors[0] == 0 && crc_errors[1] == 0, "no CRC errors on clean frames");
     check(format_errors[0] == 0 && format_errors[1] == 0, "no format errors on clean frames");
@@ -458,9 +477,72 @@ module tb_link;
 
     phase("Wrong event number on link 0, its hits dropped");
     mismatch_before = event_mismatches[0];
+    stale_before    = stale_hits;
     run_event(10, 15, 0, -1, 5, -1, 1, 1);
+    near_slot_end();
+    check(slot_missing == 2'b01, "wrong event number flags its link alone");
     drain_event();
     check(event_mismatches[0] == 16'(mismatch_before + 1), "event mismatch counted");
+    check(stale_hits == stale_before, "mismatched hits dropped by the parser");
+
+    phase("Wrong event number on link 0 before the number is known");
+    mismatch_before = event_mismatches[0];
+    stale_before    = stale_hits;
+    wait_slot_start();
+    compare_on <= 1'b0;
+    run_event(10, 15, 0, -1, 5, -1, 1, 1);
+    near_slot_end();
+    check(slot_missing == 2'b01, "lane merge flags the wrong event number on its own");
+    drain_event();
+    check(event_mismatches[0] == mismatch_before, "no mismatch counted without a number");
+    check(stale_hits == 16'(stale_before + 10), "hits passed on and dropped by the lane merge");
+    compare_on <= 1'b1;
+
+    phase("First slot after a lock, its number set by the first header");
+    wait_slot_start();
+    adopt_number <= 1'b1;
+    begin
+      word_queue_t hits0, hits1;
+      logic [23:0] event_number;
+      event_number = event_ctrl.event_number + 24'd7;
+      hits0 = random_hits(21, -1);
+      hits1 = random_hits(19, -1);
+      expect_event(hits0, hits1, 1, 1);
+      core_cycles(8);
+      send_frame(0, frame_words(event_number, 0, hits0, -1));
+      core_cycles(40);
+      send_frame(1, frame_words(event_number, 1, hits1, -1));
+      near_slot_end();
+      check(event_ctrl.event_number == event_number, "first header sets the slot number");
+      check(slot_missing == 2'b00, "no link flagged in the first slot");
+    end
+    drain_event();
+    adopt_number <= 1'b0;
+
+    phase("Link 1 trailer after the input deadline");
+    checking = 1'b0;
+    wait_slot_start();
+    begin
+      word_queue_t hits0, hits1;
+      hits0 = random_hits(12, -1);
+      hits1 = random_hits(30, -1);
+      core_cycles(8);
+      send_frame(0, frame_words(event_ctrl.event_number, 0, hits0, -1));
+      @(posedge clk_core iff slot_cycle == 11'(INPUT_DEADLINE - 60));
+      send_frame(1, frame_words(event_ctrl.event_number, 1, hits1, -1));
+      near_slot_end();
+      check(slot_missing == 2'b10, "frame open at the deadline flags its link alone");
+      check(link_up == 2'b11, "late link stays up");
+    end
+    wait_slot_start();
+    expected_merge.delete();
+    expected_convert.delete();
+    expected_row.delete();
+    checking = 1'b1;
+    run_event(15, 15, 20, -1, 0, -1, 1, 1);
+    near_slot_end();
+    check(slot_missing == 2'b00, "no link flagged after the late frame");
+    drain_event();
 
     phase("Wrong layer in link 0");
     layer_before = layer_errors;
