@@ -78,7 +78,7 @@ module road_search #(
   logic        hit_done, all_done_now, all_done_next, budget_spent;
   logic        vec_valid, cur_valid, cur_last;
   logic        x_busy;
-  logic        x5_valid, go_next;
+  logic        go_next;
   logic [2:0]  queue_count;
   logic [NADV-1:0] adv_copy;           // copies of adv for the wide registers
 
@@ -459,7 +459,7 @@ module road_search #(
   logic [NG-1:0]    load_first, load_second;
   logic [GROUP-1:0] load_work, next_work;
   logic             load_single, next_single;
-  logic [NG-1:0]    vec_one, remain_one;
+  logic [NG-1:0]    vec_one, group_one;   // groups with exactly one match
   logic [8:0]       cur_count;
   logic             cur_two;           // two tokens left
   logic             cur_nomatch;
@@ -491,8 +491,7 @@ module road_search #(
 
   always_comb begin
     for (int g = 0; g < NG; g++) begin
-      vec_one[g]    = one_bit(vec_match[g*GROUP +: GROUP]);
-      remain_one[g] = one_bit(remain[g*GROUP +: GROUP]);
+      vec_one[g] = one_bit(vec_match[g*GROUP +: GROUP]);
     end
     load_first  = lowest_group(vec_groups);
     load_second = lowest_group(vec_groups & ~load_first);
@@ -507,7 +506,7 @@ module road_search #(
       end
       if (group_next[g]) begin
         next_work   = next_work | remain[g*GROUP +: GROUP];
-        next_single = next_single | remain_one[g];
+        next_single = next_single | group_one[g];
       end
     end
     work_low = lowest_bit(work);
@@ -560,6 +559,7 @@ module road_search #(
   always_ff @(posedge clk) begin
     if (load) begin
       remain      <= vec_match;
+      group_one   <= vec_one;
       work        <= load_work;
       work_single <= load_single;
       group_pick  <= load_first;
@@ -631,7 +631,6 @@ module road_search #(
   // The road box is looked up per group and selected by the one-hot group,
   // which keeps it in LUTs; one 330-entry table would go to block RAMs.
   bit_index_t x2_a, x2_b;
-  info_t      x2_info;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -650,7 +649,6 @@ module road_search #(
       x2_road <= x1_road;
       x2_a    <= a;
       x2_b    <= b;
-      x2_info <= info_ram[x1.index[3:0]];
     end
 
   // COPIES THAT HOLD THE ROAD BITS
@@ -666,7 +664,6 @@ module road_search #(
   localparam logic [63:0] A_USED = bits_used(1'b0);
   localparam logic [63:0] B_USED = bits_used(1'b1);
 
-  info_t            x3_info;
   logic [NROW1-1:0] x3_rows1;
   logic [NROW3-1:0] x3_rows3;
   bit_index_t       x3_a, x3_b;
@@ -681,7 +678,6 @@ module road_search #(
       w3 = windows3_ram[x2.index[3:0]];
       x3      <= x2;
       x3_left <= x2_left;
-      x3_info <= x2_info;
       x3_road <= x2_road;
       x3_a    <= x2_a;
       x3_b    <= x2_b;
@@ -702,33 +698,32 @@ module road_search #(
     end
 
   // TOKEN
-  match_t x5_match;
+  // The hit information is read straight into the output queue.
+  match_t token;
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      x5_valid <= 1'b0;
-    end else if (go) begin
-      x5_valid <= x3.valid;
-      x5_match.match    <= !x3.nomatch;
-      x5_match.last     <= x3.last;
-      x5_match.l2_index <= x3.index;
-      x5_match.l2_word  <= x3.closing ? 32'h0 : x3_info.word;
-      x5_match.road     <= x3.closing ? 12'(x3_left) : x3.nomatch ? 12'h0 : 12'(x3_road);
-      x5_match.a        <= x3.nomatch ? 6'h0 : x3_a;
-      x5_match.b        <= x3.nomatch ? 6'h0 : x3_b;
-      x5_match.rows1    <= x3.nomatch ? '0 : x3_rows1;
-      x5_match.rows3    <= x3.nomatch ? '0 : x3_rows3;
-      for (int k = 0; k < NZ0; k++)
-        x5_match.fired[k] <= !x3.nomatch
-                             && |(x3_info.rowset1[k*NROW1 +: NROW1] & x3_rows1)
-                             && |(x3_info.rowset3[k*NROW3 +: NROW3] & x3_rows3);
-      x5_match.rowset1  <= x3_info.rowset1;
-      x5_match.rowset3  <= x3_info.rowset3;
-      x5_match.base1    <= x3_info.base1;
-      x5_match.base3    <= x3_info.base3;
-      x5_match.start1   <= x3_info.start1;
-      x5_match.start3   <= x3_info.start3;
-    end
+  always_comb begin
+    info_t info;
+    info = info_ram[x3.index[3:0]];
+    token.match    = !x3.nomatch;
+    token.last     = x3.last;
+    token.l2_index = x3.index;
+    token.l2_word  = x3.closing ? 32'h0 : info.word;
+    token.road     = x3.closing ? 12'(x3_left) : x3.nomatch ? 12'h0 : 12'(x3_road);
+    token.a        = x3.nomatch ? 6'h0 : x3_a;
+    token.b        = x3.nomatch ? 6'h0 : x3_b;
+    token.rows1    = x3.nomatch ? '0 : x3_rows1;
+    token.rows3    = x3.nomatch ? '0 : x3_rows3;
+    for (int k = 0; k < NZ0; k++)
+      token.fired[k] = !x3.nomatch
+                       && |(info.rowset1[k*NROW1 +: NROW1] & x3_rows1)
+                       && |(info.rowset3[k*NROW3 +: NROW3] & x3_rows3);
+    token.rowset1  = info.rowset1;
+    token.rowset3  = info.rowset3;
+    token.base1    = info.base1;
+    token.base3    = info.base3;
+    token.start1   = info.start1;
+    token.start3   = info.start3;
+  end
 
   // OUTPUT QUEUE
   // Four tokens deep, so that go is decided a cycle ahead without the seed
@@ -739,7 +734,7 @@ module road_search #(
   logic [1:0] queue_head, queue_tail;
   logic       push, pop, go_q;
 
-  assign push        = go && x5_valid;
+  assign push        = go && x3.valid;
   assign pop         = match_valid && match_ready;
   assign match_valid = queue_count != 0;
   assign match       = queue[queue_head];
@@ -747,7 +742,7 @@ module road_search #(
   assign go_next     = rst || queue_count + 3'(push) <= 3'd2;
 
   always_ff @(posedge clk) begin
-    if (push) queue[queue_tail] <= x5_match;
+    if (push) queue[queue_tail] <= token;
     if (rst) begin
       queue_head  <= '0;
       queue_tail  <= '0;
@@ -778,7 +773,7 @@ module road_search #(
   // The layer-2 list is complete one cycle after the input deadline, so the
   // projection starts there; the store reads begin only after the binner
   // pipelines have drained at SEARCH_START.
-  assign x_busy = x1.valid || x2.valid || x3.valid || x5_valid || match_valid;
+  assign x_busy = x1.valid || x2.valid || x3.valid || match_valid;
   assign closing_emit = go && closing_pending;
 
   always_ff @(posedge clk)
