@@ -55,7 +55,6 @@ module seed_builder (
 
   typedef struct packed {
     logic                 skip;        // costs one unit and has no pairs
-    logic                 match_last;  // last item of its token
     logic                 hit_last;    // last item of its layer-2 hit
     logic [7:0]           row1;
     logic [7:0]           row3;
@@ -68,7 +67,6 @@ module seed_builder (
 
   typedef struct packed {
     logic                 skip;
-    logic                 match_last;
     logic                 hit_last;
     logic [7:0]           row1;
     logic [7:0]           row3;
@@ -80,7 +78,6 @@ module seed_builder (
   } entry_t;
 
   typedef struct packed {
-    logic                 match_last;
     logic                 hit_last;
     logic [7:0]           row1;
     logic [7:0]           row3;
@@ -276,7 +273,7 @@ module seed_builder (
       if (p_col[j]) col_index = 4'(j);
     for (int k = 0; k < NZ0; k++)
       shared[k] = p_reach[k] && |(p_token.rowset3[k*N3 +: N3] & p_col);
-    p_item = '{skip: p_skip, match_last: p_last, hit_last: p_last && p_token.last,
+    p_item = '{skip: p_skip, hit_last: p_last && p_token.last,
                row1: 8'(p_token.base1 + 9'(row_index)), row3: 8'(p_token.base3 + 9'(col_index)),
                bin1: p_token.bin1, bin3: p_token.bin3, road: p_token.road,
                l2_word: p_token.l2_word, shared: shared};
@@ -303,9 +300,8 @@ module seed_builder (
   entry_t c_entry;
 
   always_comb begin
-    c_entry = '{skip: c_item.skip, match_last: c_item.match_last, hit_last: c_item.hit_last,
-                row1: c_item.row1, row3: c_item.row3, road: c_item.road, l2_word: c_item.l2_word,
-                bin: '0, lanes1: '0, lanes3: '0};
+    c_entry = '{skip: c_item.skip, hit_last: c_item.hit_last, row1: c_item.row1, row3: c_item.row3,
+                road: c_item.road, l2_word: c_item.l2_word, bin: '0, lanes1: '0, lanes3: '0};
     for (int lane = 0; lane < 4; lane++) begin
       c_entry.lanes1[lane] = list_data1[lane*9 + 7] && {1'b0, list_data1[lane*9 +: 7]} == c_item.bin1;
       c_entry.lanes3[lane] = list_data3[lane*9 + 7] && {1'b0, list_data3[lane*9 +: 7]} == c_item.bin3;
@@ -315,15 +311,8 @@ module seed_builder (
   end
 
   // ITEM QUEUE
-  // `pending` counts every item issued and not yet taken by stage E or
-  // dropped, those in flight through F, R and C included, so the queue can
-  // never overflow. A pair without a seed that does not end its match is
-  // dropped here, because in E it would take a cycle without a unit.
-  logic        c_drop;
-  logic        c_push;
-  assign c_drop = c_valid && !c_item.skip && !c_item.match_last && (c_entry.lanes1 == '0 || c_entry.lanes3 == '0);
-  assign c_push = c_valid && !c_drop;
-
+  // `pending` counts every item issued and not yet taken by stage E, those
+  // in flight through F, R and C included, so the queue can never overflow.
   (* ram_style = "distributed" *)
   entry_t      queue [QUEUE_DEPTH];
   logic [3:0]  queue_write;   // one bit more than the index, so a full queue is not empty
@@ -334,24 +323,24 @@ module seed_builder (
   assign head = queue[queue_read[2:0]];
 
   always_ff @(posedge clk) begin
-    if (c_push)
+    if (c_valid)
       queue[queue_write[2:0]] <= c_entry;
     if (flush) begin
       queue_write <= '0;
       queue_read  <= '0;
       pending     <= '0;
     end else begin
-      if (c_push)
+      if (c_valid)
         queue_write <= queue_write + 4'd1;
       if (pop)
         queue_read <= queue_read + 4'd1;
-      pending <= pending + 4'(issue) - 4'(pop) - 4'(c_drop);
+      pending <= pending + 4'(issue) - 4'(pop);
     end
   end
 
   // EMIT STAGE
-  // One seed or one unit per cycle. A pair whose lists hold no hit at its bin
-  // can only come from a full row, and it takes a cycle without a unit.
+  // One unit per cycle: a seed, a token without a match, or a pair whose
+  // lists hold no hit at its bin, which can only come from a full row.
   logic        e_valid;
   emit_t       e_entry;
   logic [3:0]  e_left1;
@@ -359,13 +348,11 @@ module seed_builder (
   logic [7:0]  used;
   logic        budget_spent;
   logic        budget_cut;      // the budget stopped the search
-  logic        match_has_seed;
   logic [6:0]  kept;
   logic [6:0]  unfinished;      // layer-2 hits taken or closed and not yet finished in E
 
   logic        e_has_seed;
   logic        e_last_seed;
-  logic        e_needs_unit;
   logic        e_spend;
   logic        e_stop;
   logic        e_done;
@@ -390,21 +377,18 @@ module seed_builder (
   // The flags of the item in E are registered with it, so the queue pop that
   // they decide stays a few gates from the registers.
   logic        next_has_seed;
-  logic        next_match_has_seed;
   logic [3:0]  step_left1;
   logic [3:0]  step_left3;
 
   always_comb begin
     e_lane1      = 4'(lowest(16'(e_left1)));
     e_lane3      = 4'(lowest(16'(e_left3)));
-    e_stop       = e_valid && !stopped && e_needs_unit && budget_spent;
-    e_spend      = e_valid && !stopped && e_needs_unit && !e_stop;
+    e_stop       = e_valid && !stopped && budget_spent;
+    e_spend      = e_valid && !stopped && !budget_spent;
     e_done       = stopped || e_stop || !e_has_seed || e_last_seed;
     pop          = queue_write != queue_read && (!e_valid || e_done) && !stopped;
 
-    next_has_seed       = !head.skip && head.lanes1 != '0 && head.lanes3 != '0;
-    next_match_has_seed = (e_valid && e_done && e_entry.match_last) ? 1'b0
-                        : (e_spend && e_has_seed) ? 1'b1 : match_has_seed;
+    next_has_seed = !head.skip && head.lanes1 != '0 && head.lanes3 != '0;
     if (!several(16'(e_left3))) begin
       step_left1 = e_left1 & ~e_lane1;
       step_left3 = e_entry.lanes3;
@@ -416,28 +400,24 @@ module seed_builder (
 
   always_ff @(posedge clk) begin
     if (rst || event_start) begin
-      e_valid        <= 1'b0;
-      e_has_seed     <= 1'b0;
-      e_last_seed    <= 1'b0;
-      e_needs_unit   <= 1'b0;
-      used           <= '0;
-      budget_spent   <= 1'b0;
-      stopped        <= 1'b0;
-      budget_cut     <= 1'b0;
-      match_has_seed <= 1'b0;
-      unfinished     <= '0;
-      closed         <= 1'b0;
+      e_valid      <= 1'b0;
+      e_has_seed   <= 1'b0;
+      e_last_seed  <= 1'b0;
+      used         <= '0;
+      budget_spent <= 1'b0;
+      stopped      <= 1'b0;
+      budget_cut   <= 1'b0;
+      unfinished   <= '0;
+      closed       <= 1'b0;
     end else begin
       if (pop) begin
         e_valid      <= 1'b1;
-        e_entry      <= '{match_last: head.match_last, hit_last: head.hit_last, row1: head.row1,
-                          row3: head.row3, road: head.road, l2_word: head.l2_word, bin: head.bin,
-                          lanes3: head.lanes3};
+        e_entry      <= '{hit_last: head.hit_last, row1: head.row1, row3: head.row3, road: head.road,
+                          l2_word: head.l2_word, bin: head.bin, lanes3: head.lanes3};
         e_left1      <= head.lanes1;
         e_left3      <= head.lanes3;
         e_has_seed   <= next_has_seed;
         e_last_seed  <= !several(16'(head.lanes1)) && !several(16'(head.lanes3));
-        e_needs_unit <= head.skip || next_has_seed || (head.match_last && !next_match_has_seed);
       end else if (e_done) begin
         e_valid <= 1'b0;
       end else begin
@@ -457,7 +437,6 @@ module seed_builder (
       unfinished <= unfinished + hit_taken - 7'(hit_finished);
       if (match_valid && closing_token)
         closed <= 1'b1;
-      match_has_seed <= next_match_has_seed;
     end
   end
 

@@ -31,7 +31,7 @@ A row is empty in this event when its one-bit stamp differs from the event's sta
 
 ## Seed building
 
-Tokens are taken into a token stage, and a pair generator issues one (layer-1 copy, layer-3 copy) pair per cycle in the order of the data formats note. Each pair reads both lane words, compares the four lanes with the pair's bins and goes into a queue of eight. The emit stage takes one unit of the budget per cycle: a seed, a token without a match, or a match that gave no seed. A pair without a seed can only come from a full row. When it does not end its match it is dropped before the queue, so it takes no emit cycle.
+Tokens are taken into a token stage, and a pair generator issues one (layer-1 copy, layer-3 copy) pair per cycle in the order of the data formats note. Each pair reads both lane words, compares the four lanes with the pair's bins and goes into a queue of eight. The emit stage takes one unit of the budget per cycle: a seed, a token without a match, or a pair without a seed. A pair without a seed can only come from a full row, and it is charged like any other pair.
 
 The budget stop and the 64-seed limit follow the data formats note. The stop clears the token stage, the pair generator, the read stages and the queue in one cycle. `l2_unsearched` is the number of layer-2 hits taken at the port, or stood for by a closing token, less those whose last item has left the emit stage before the stop, so nothing has to drain. After the stop the unit keeps `match_ready` high and counts the tokens that still come.
 
@@ -68,8 +68,8 @@ A search that has not finished at the freeze is flagged truncated. Its seeds and
 
 ## Timing limits
 
-The first emit cycle comes seven cycles after the first token. From the engine's first token at cycle 771 the emit stage has cycles 778 to 950, which is 173 cycles for the 170 units of the budget. Any cycle in which the emit stage waits eats into these three cycles of slack. The emit stage waits when the road finder leaves a gap, and when the pair generator issues pairs without a seed, because each pair takes one generator cycle whether it gives a seed or not. Such pairs come from rows with more than four hits and cost no budget unit.
+The first emit cycle comes seven cycles after the first token. From then on the emit stage spends one unit in every cycle in which it holds an item. Every item costs at least one unit, and the pair generator issues at most one item per cycle, so the generator never falls behind the emit stage. The emit stage only waits for tokens that have not come yet.
 
-The second event of the `dense_budget` case (300 extra layer-1 hits) has 41 pairs without a seed among the first 170 units. With the engine's token timing the unit has spent 168 units at the freeze, and the record differs from the model (see the testbench notes). A budget rule that charges one unit for a pair without a seed would bound the generator cycles by the budget and close this gap.
+From the engine's first token at cycle 771 the emit stage has cycles 778 to 950, which is 173 cycles for the 160 units of the budget. The 13 spare cycles cover gaps in the token stream. The road finder sends one token per cycle while `match_ready` is high, so the engine does not use them. In the testbench run with this timing every event stopped by the budget spends its 160th unit at cycle 937.
 
 A forced stop of the road finder while the unit still has budget left is taken as a truncation. The model has no such stop, so that record would differ from the model.
