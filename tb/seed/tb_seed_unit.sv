@@ -97,11 +97,14 @@ module tb_seed_unit;
 
   // SLOT DRIVER
   // Inputs change one time unit after the rising edge. List hits come with
-  // random gaps before the search, tokens with at most 48 gap cycles, the
-  // extraction stall limit of the road finder. Like the road finder, the
-  // driver stops after WORK_BUDGET tokens or at its forced stop cycle and then
-  // sends one closing token for the layer-2 hits not yet finished.
+  // random gaps before the search. The road finder sends its first token at
+  // ENGINE_FIRST_TOKEN and then one per cycle while match_ready is high, so
+  // the driver idles only while token n can still come by cycle
+  // ENGINE_FIRST_TOKEN + n. Like the road finder, the driver stops after
+  // WORK_BUDGET tokens or at its forced stop cycle and then sends one closing
+  // token for the layer-2 hits not yet finished.
   int slot;
+  int idle_cycles [MAX_EVENTS];   // token cycles left idle by the driver
   int stall_percent;
   int reset_slot;             // core reset in this slot, in the middle of the record before it
   int token_delay;            // first token this many cycles after SEARCH_START
@@ -109,12 +112,12 @@ module tb_seed_unit;
   int skipped;
 
   localparam int STOP_CYCLE = LATENCY < EVENT_CYCLES - 16 ? LATENCY : EVENT_CYCLES - 16;
+  localparam int ENGINE_FIRST_TOKEN = SEARCH_START + 23;
 
   task automatic run_slot(input int index, input bit active);
-    int next1, next3, next_token, done_at, gaps, hits_total, hits_done;
+    int next1, next3, next_token, done_at, hits_total, hits_done;
     bit closing, closed;
     match_t token;
-    gaps = 0;
     hits_total = 0;
     hits_done = 0;
     closed = 1'b0;
@@ -175,7 +178,7 @@ module tb_seed_unit;
         @(negedge clk);
         if (match_ready) closed = 1'b1;
       end else if (active && !closed && cycle >= SEARCH_START + token_delay && next_token < token_count[index]
-          && (gaps >= 48 || $urandom_range(99) >= stall_percent)) begin
+          && (cycle >= ENGINE_FIRST_TOKEN + next_token || $urandom_range(99) >= stall_percent)) begin
         token = match_t'(tokens[token_first[index] + next_token]);
         match_valid <= 1'b1;
         match <= token;
@@ -189,7 +192,7 @@ module tb_seed_unit;
         search_done <= 1'b1;
         done_at = cycle;
       end else if (active && !closed && cycle >= SEARCH_START + token_delay && next_token < token_count[index]) begin
-        gaps++;
+        idle_cycles[index]++;
       end
     end
     if (active && (next1 != hit1_count[index] || next3 != hit3_count[index]))
@@ -219,10 +222,18 @@ module tb_seed_unit;
   // seed, against the record start two cycles before LATENCY.
   int finish_cycle [MAX_EVENTS];
 
-  always @(negedge clk)
+  int units_spent [MAX_EVENTS];
+  int last_unit_cycle [MAX_EVENTS];
+
+  always @(negedge clk) begin
     if (!rst && ev.active && ev.cycle >= 11'(SEARCH_START) && finish_cycle[current_index] < 0
         && dut.finished)
       finish_cycle[current_index] = int'(ev.cycle);
+    if (!rst && ev.active && dut.builder.e_spend) begin
+      units_spent[current_index]++;
+      last_unit_cycle[current_index] = int'(ev.cycle);
+    end
+  end
 
   // RECORD CHECKER
   int checked;
@@ -297,6 +308,9 @@ module tb_seed_unit;
     for (int index = 0; index < MAX_EVENTS; index++) begin
       event_failures[index] = 0;
       finish_cycle[index] = -1;
+      idle_cycles[index] = 0;
+      units_spent[index] = 0;
+      last_unit_cycle[index] = -1;
     end
 
     // The row lists need their 256-cycle sweep after reset
@@ -313,7 +327,9 @@ module tb_seed_unit;
     if (checked + aborted + skipped != event_count)
       $fatal(1, "FAIL: %0d of %0d records seen", checked, event_count - aborted - skipped);
     for (int index = 0; index < event_count; index++)
-      $display("event %0d: search finished at cycle %0d", event_number[index], finish_cycle[index]);
+      $display("event %0d: search finished at cycle %0d, %0d units, last at cycle %0d, %0d idle token cycles",
+               event_number[index], finish_cycle[index], units_spent[index], last_unit_cycle[index],
+               idle_cycles[index]);
     for (int index = 0; index < event_count; index++)
       if (event_failures[index] != 0)
         $display("event %0d: %0d symbols wrong", event_number[index], event_failures[index]);
