@@ -36,14 +36,17 @@ module link_parser #(
   localparam logic [1:0] KIND_START = 2'd1;
   localparam logic [1:0] KIND_END   = 2'd2;
 
-  // Four-bit CRC step for the symbols that a word boundary splits.
-  function automatic logic [31:0] crc32_nibble(input logic [31:0] crc, input logic [3:0] bits);
+  // The register is preset to the state that reaches CRC_INIT after the last 20 bits of the sync
+  // word, so it steps by whole symbols from the symbol after 0xB0C.
+  function automatic logic [31:0] crc32_rewind(input logic [31:0] crc, input logic [19:0] bits);
     logic [31:0] c;
     c = crc;
-    for (int i = 3; i >= 0; i--)
-      c = (c[31] ^ bits[i]) ? ({c[30:0], 1'b0} ^ CRC_POLY) : {c[30:0], 1'b0};
+    for (int i = 0; i < 20; i++)
+      c = {c[0] ^ bits[i], c[31:1] ^ (c[0] ? CRC_POLY[31:1] : 31'h0)};
     return c;
   endfunction
+
+  localparam logic [31:0] CRC_PRESET = crc32_rewind(crc32_pkg::CRC_INIT, SYNC_FRAME[19:0]);
 
   // PARSER STATE
   typedef enum logic [1:0] {P_IDLE, P_HUNT, P_FRAME} parse_state_t;
@@ -52,11 +55,12 @@ module link_parser #(
   parse_state_t state;
   block_kind_t  block_kind;
   logic [2:0]   index;
-  logic [83:0]  block_head;
+  logic [71:0]  block_head;
   logic [31:0]  crc;
   logic [15:0]  hit_count;
   logic [15:0]  remaining;      // hit words of the frame not yet received
   logic         mismatch;
+  logic [1:0]   block_words;    // hit words in the current block, one cycle behind remaining
   logic         frame_open;     // a start entry went out without its end entry
   logic [1:0]   bad_frames;
   logic [7:0]   idle_run;
@@ -64,7 +68,7 @@ module link_parser #(
   logic         lost;
   logic         halt;           // registered, so the link monitor stays off the symbol path
 
-  logic [95:0]  block;
+  logic [83:0]  block;           // symbol k of the block at [83 - 12*k -: 12] when symbol 6 arrives
   logic [23:0]  header_event;
   logic [15:0]  header_count;
   assign block        = {block_head, symbol};
@@ -74,45 +78,31 @@ module link_parser #(
   logic [1:0] hits_in_block;
   assign hits_in_block = remaining > 16'd2 ? 2'd3 : remaining[1:0];
 
-  logic block_done;
-  assign block_done = state == P_FRAME && symbol_valid && index == 3'd7;
-
   // BLOCK CHECKS
   // Everything but the last symbol is compared when symbol 6 arrives, so the block end only
-  // adds a 12-bit compare. In block_six, symbol k sits at [83 - 12*k -: 12].
-  logic [83:0] block_six;
-  logic        header_early_ok, trailer_early_ok, crc_early_ok, event_differs;
-  logic        header_ok, trailer_format_ok, trailer_crc_ok;
+  // adds a 12-bit compare.
+  logic header_early_ok, trailer_early_ok, event_differs;
+  logic header_ok, trailer_format_ok, trailer_crc_ok;
 
-  assign block_six = {block_head[71:0], symbol};
-
-  // The last seven symbols are kept whatever the state, which keeps control off these 84 flops
+  // The last six symbols are kept whatever the state, which keeps control off these 72 flops
   always_ff @(posedge clk_core)
     if (symbol_valid)
-      block_head <= block[83:0];
+      block_head <= block[71:0];
 
   always_ff @(posedge clk_core)
     if (state == P_FRAME && symbol_valid && index == 3'd6) begin
-      header_early_ok  <= block_six[83:52] == SYNC_FRAME && block_six[27:24] == 4'(LINK) && block_six[3:0] == 4'h0;
-      trailer_early_ok <= block_six[83:52] == END_FRAME && block_six[51:20] == {hit_count, 16'h0000};
-      crc_early_ok     <= block_six[19:0] == crc[31:12];
-      event_differs    <= expected_valid && block_six[51:28] != expected_event;
+      header_early_ok  <= block[83:52] == SYNC_FRAME && block[27:24] == 4'(LINK) && block[3:0] == 4'h0;
+      trailer_early_ok <= block[83:52] == END_FRAME && block[51:20] == {hit_count, 16'h0000};
+      event_differs    <= expected_valid && block[51:28] != expected_event;
     end
 
   assign header_ok         = header_early_ok && symbol == 12'h000;
   assign trailer_format_ok = trailer_early_ok;
-  assign trailer_crc_ok    = crc_early_ok && symbol == crc[11:0];
 
-  // PUSH QUEUE
-  // A block yields at most three entries and blocks are eight symbols apart, so the queue is empty at every block end.
-  logic [1:0]  queue_count;
-  logic [1:0]  queue_kind [3];
-  logic [31:0] queue_word [3];
-  logic        abort_pending;
-  logic        load_valid, load_ok;
-  block_kind_t load_kind;
-  logic [95:0] load_block;
-  logic [1:0]  load_count;
+  // With the CRC word stepped in as well, a good frame leaves a register of zero. At the last
+  // symbol the register holds 20 of those bits, so its low 20 bits are zero and its top 12 bits
+  // are the symbol still to come.
+  assign trailer_crc_ok    = crc[19:0] == 20'h0 && symbol == crc[31:20];
 
   assign lost = quiet == 8'(LOSS_CYCLES);
 
@@ -128,9 +118,6 @@ module link_parser #(
       halt             <= 1'b1;
       retrain          <= 1'b0;
       link_up          <= 1'b0;
-      queue_count      <= '0;
-      abort_pending    <= 1'b0;
-      load_valid       <= 1'b0;
       frame_start      <= 1'b0;
       frame_end        <= 1'b0;
       frame_crc_ok     <= 1'b0;
@@ -142,6 +129,7 @@ module link_parser #(
     end else begin
       frame_start <= 1'b0;
       frame_end   <= 1'b0;
+      push_valid  <= 1'b0;
 
       // LINK MONITOR
       if (!lost)
@@ -168,8 +156,10 @@ module link_parser #(
           bad_frames <= '0;
         end
         if (frame_open) begin
-          frame_open    <= 1'b0;
-          abort_pending <= 1'b1;
+          frame_open <= 1'b0;
+          push_valid <= 1'b1;
+          push_kind  <= KIND_END;
+          push_word  <= {hit_count, 16'h0000};
         end
       end else if (symbol_valid) begin
         case (state)
@@ -190,35 +180,45 @@ module link_parser #(
               quiet      <= '0;
               block_kind <= B_HEADER;
               index      <= 3'd1;
-              crc        <= crc32_pkg::CRC_INIT;
+              crc        <= CRC_PRESET;
             end else begin
               state         <= P_HUNT;
               format_errors <= format_errors + {15'h0, ~&format_errors};
             end
 
           P_FRAME: begin
-            quiet      <= '0;
-            index      <= index + 1'b1;
+            quiet <= '0;
+            index <= index + 1'b1;
+            crc   <= crc32_pkg::crc32_next(crc, symbol);
 
-            case (block_kind)
-              B_HEADER:
-                if (index == 3'd2)
-                  crc <= crc32_nibble(crc, symbol[3:0]);
-                else if (index > 3'd2)
-                  crc <= crc32_pkg::crc32_next(crc, symbol);
-              B_HITS:
-                crc <= crc32_pkg::crc32_next(crc, symbol);
-              default:
-                if (index < 3'd5)
-                  crc <= crc32_pkg::crc32_next(crc, symbol);
-                else if (index == 3'd5)
-                  crc <= crc32_nibble(crc, symbol[11:8]);
-            endcase
+            // Hit words go out as soon as their last symbol is in (symbols 2, 5 and 7)
+            if (block_kind == B_HITS && !mismatch)
+              case (index)
+                3'd2: begin
+                  push_valid <= 1'b1;
+                  push_kind  <= KIND_HIT;
+                  push_word  <= block[35:4];
+                end
+                3'd5: begin
+                  push_valid <= block_words > 2'd1;
+                  push_kind  <= KIND_HIT;
+                  push_word  <= block[39:8];
+                end
+                3'd7: begin
+                  push_valid <= block_words > 2'd2;
+                  push_kind  <= KIND_HIT;
+                  push_word  <= block[31:0];
+                end
+                default: ;
+              endcase
 
             if (index == 3'd7) begin
               case (block_kind)
                 B_HEADER:
                   if (header_ok) begin
+                    push_valid  <= 1'b1;
+                    push_kind   <= KIND_START;
+                    push_word   <= block[63:32];
                     hit_count   <= header_count;
                     remaining   <= header_count;
                     mismatch    <= event_differs;
@@ -249,6 +249,9 @@ module link_parser #(
                   frame_open   <= 1'b0;
                   frame_end    <= 1'b1;
                   frame_crc_ok <= trailer_format_ok && trailer_crc_ok;
+                  push_valid   <= 1'b1;
+                  push_kind    <= KIND_END;
+                  push_word    <= {hit_count, 15'h0, trailer_format_ok && trailer_crc_ok};
                   if (!trailer_crc_ok)
                     crc_errors <= crc_errors + {15'h0, ~&crc_errors};
                   if (!trailer_format_ok)
@@ -266,54 +269,7 @@ module link_parser #(
         endcase
       end
 
-      // QUEUE LOAD AND PUSH
-      push_valid <= 1'b0;
-      if (queue_count != 2'd0) begin
-        push_valid    <= 1'b1;
-        push_kind     <= queue_kind[0];
-        push_word     <= queue_word[0];
-        queue_kind[0] <= queue_kind[1];
-        queue_word[0] <= queue_word[1];
-        queue_kind[1] <= queue_kind[2];
-        queue_word[1] <= queue_word[2];
-        queue_count   <= queue_count - 1'b1;
-      end else if (abort_pending) begin
-        push_valid    <= 1'b1;
-        push_kind     <= KIND_END;
-        push_word     <= {hit_count, 16'h0000};
-        abort_pending <= 1'b0;
-      end
-
-      // The block is loaded into the queue a cycle after it completes, from registers only
-      load_valid <= block_done && !halt;
-      load_kind  <= block_kind;
-      load_block <= block;
-      load_ok    <= block_kind == B_HEADER ? header_ok : trailer_format_ok && trailer_crc_ok;
-      load_count <= mismatch ? 2'd0 : hits_in_block;
-
-      if (load_valid)
-        case (load_kind)
-          B_HEADER:
-            if (load_ok) begin
-              queue_kind[0] <= KIND_START;
-              queue_word[0] <= load_block[63:32];
-              queue_count   <= 2'd1;
-            end
-          B_HITS: begin
-            queue_kind[0] <= KIND_HIT;
-            queue_kind[1] <= KIND_HIT;
-            queue_kind[2] <= KIND_HIT;
-            queue_word[0] <= load_block[95:64];
-            queue_word[1] <= load_block[63:32];
-            queue_word[2] <= load_block[31:0];
-            queue_count   <= load_count;
-          end
-          default: begin
-            queue_kind[0] <= KIND_END;
-            queue_word[0] <= {hit_count, 15'h0, load_ok};
-            queue_count   <= 2'd1;
-          end
-        endcase
+      block_words <= hits_in_block;
     end
 
 endmodule
