@@ -42,10 +42,16 @@ module hit_convert #(
   endfunction
 
   // MODULE TABLE
-  // An entry reads its generated default until the host writes it, so a core reset restores every default at once.
+  // The tables hold the generated defaults from configuration on and keep what the host wrote
+  // through a core reset, so they have no reset.
   logic [17:0] first_ram  [64];
   logic [17:0] second_ram [64];
-  logic [63:0] first_written, second_written;
+
+  initial
+    for (int m = 0; m < 64; m++) begin
+      first_ram[m]  = default_first(6'(m));
+      second_ram[m] = default_second(6'(m));
+    end
 
   logic write_first, write_second;
   assign write_first  = tbl_we && tbl_addr[15:6] == PAGE_FIRST;
@@ -58,17 +64,6 @@ module hit_convert #(
       second_ram[tbl_addr[5:0]] <= tbl_data[17:0];
   end
 
-  always_ff @(posedge clk_core)
-    if (rst_core) begin
-      first_written  <= '0;
-      second_written <= '0;
-    end else begin
-      if (write_first)
-        first_written[tbl_addr[5:0]] <= 1'b1;
-      if (write_second)
-        second_written[tbl_addr[5:0]] <= 1'b1;
-    end
-
   // STAGE 1, TABLE READ
   logic        valid1;
   logic [31:0] word1;
@@ -77,8 +72,8 @@ module hit_convert #(
   always_ff @(posedge clk_core) begin
     valid1  <= in_valid && !rst_core;
     word1   <= in_word;
-    first1  <= first_written[in_word[29:24]]  ? first_ram[in_word[29:24]]  : default_first(in_word[29:24]);
-    second1 <= second_written[in_word[29:24]] ? second_ram[in_word[29:24]] : default_second(in_word[29:24]);
+    first1  <= first_ram[in_word[29:24]];
+    second1 <= second_ram[in_word[29:24]];
   end
 
   // STAGE 2, MULTIPLIER INPUTS

@@ -640,7 +640,7 @@ module tb_link;
     run_event(20, 20, 50, -1, 0, -1, 1, 1);
     drain_event();
 
-    phase("Layer-2 tables: defaults, a host write in the first cycle after a core reset, an absent module");
+    phase("Layer-2 tables: defaults, host writes kept through a core reset, a write in the first cycle after it");
     @(posedge clk_core);
     layer2_in_valid <= 1'b1;
     layer2_in_word  <= {2'd2, 6'd5, 12'd1000, 12'd2000};
@@ -689,10 +689,12 @@ module tb_link;
     @(posedge clk_core);
     layer2_in_valid <= 1'b0;
     @(posedge clk_core iff layer2_valid);
-    check(layer2_hit.rho1 == RHO1[5] && layer2_hit.rho3 == RHO3[5], "core reset restores default ratios");
+    check(layer2_hit.rho1 == 18'd77777 && layer2_hit.rho3 == 18'd88888, "core reset keeps the written ratios");
     @(posedge clk_core);
     check(layer2_valid && layer2_hit.rho3 == 18'd99999, "write in the first cycle after reset lands");
 
+    // Module 62 stays absent through the core reset until the host writes it back
+    table_write(16'h1000 + 16'd62, 32'(SIGMA1[62]));
     sigma_table[62] = SIGMA1[62];
 
     phase("Traffic after the core reset");

@@ -71,7 +71,7 @@ Hits of an open link are taken in the order hit index, then link number: link 0 
 
 ## Hit conversion
 
-`hit_convert` holds the module table of its layer: sigma for layers 1 and 3, rho1 and rho3 for layer 2, 64 entries of 18 bits each in LUT RAM. An entry reads its default from `tsf_tables_pkg` until the host writes it, and `rst_core` returns every entry to its default at once. A write on the table bus in the first cycle after reset therefore lands. The product `|zc| * sigma` uses one MULT18X18D, and a negative product is rounded up before its sign is restored, which gives the floor of the arithmetic shift. A hit from an absent module (an entry of zero, or either ratio of zero on layer 2) is counted in `absent_errors`, and a layer-1 or layer-3 hit whose row falls outside 0 to 239 is counted in `z_range_errors`. Both are dropped. The latency is six core cycles. A table write and a lookup of the same entry in one cycle may return either value.
+`hit_convert` holds the module table of its layer: sigma for layers 1 and 3, rho1 and rho3 for layer 2, 64 entries of 18 bits each in LUT RAM. Each table starts from its default in `tsf_tables_pkg` at configuration and keeps what the host wrote through every core reset, as the interface specification requires. The tables have no reset, so a write on the table bus in the first cycle after a core reset lands. The product `|zc| * sigma` uses one MULT18X18D, and a negative product is rounded up before its sign is restored, which gives the floor of the arithmetic shift. A hit from an absent module (an entry of zero, or either ratio of zero on layer 2) is counted in `absent_errors`, and a layer-1 or layer-3 hit whose row falls outside 0 to 239 is counted in `z_range_errors`. Both are dropped. The latency is six core cycles. A table write and a lookup of the same entry in one cycle may return either value.
 
 | Port | Dir | Width | Meaning |
 |---|---|---|---|
@@ -104,6 +104,6 @@ The symbol is registered on the core clock and sent by three ODDRX2F on the 240 
 
 ## Verification
 
-`make tb-link` runs the unit testbench in Verilator. `+jitter_ps=N` adds up to 2N ps of uniform jitter to every lane edge and `+equal_skew` gives all lanes a skew of 300 ps. Both are passed in `LINK_TB_ARGS`. Two `output_link` transmitters with their own clocks (250 ppm fast and 230 ppm slow against the core) drive two receivers through lane skews of up to 900 ps, and the lane goes through `lane_merge` and `hit_convert`. The run covers training, merge order with one link ahead, a flipped bit, a wrong event number with the compare on and off, a first slot whose number is set by its first header, a trailer after the input deadline, a wrong layer, a cut link and its return under traffic, a link reset, a host retrain, a core reset in mid-frame with a table write in the first cycle after it, layer-2 tables, a wrong link number, and the layer-1 frames of the `ci` case against the model's merge order and rows. The last run passed 7,777 checks with 0 failures, and the runs with `+jitter_ps=100`, with `+equal_skew`, and with both also passed every check. `make tb-link-mutant` moves one hit out of order in the expectation and must fail. `make tb-link-models` checks the I/O models alone in Icarus and Verilator. Timing is in the input link run record of 2026-12-20.
+`make tb-link` runs the unit testbench in Verilator. `+jitter_ps=N` adds up to 2N ps of uniform jitter to every lane edge and `+equal_skew` gives all lanes a skew of 300 ps. Both are passed in `LINK_TB_ARGS`. Two `output_link` transmitters with their own clocks (250 ppm fast and 230 ppm slow against the core) drive two receivers through lane skews of up to 900 ps, and the lane goes through `lane_merge` and `hit_convert`. The run covers training, merge order with one link ahead, a flipped bit, a wrong event number with the compare on and off, a first slot whose number is set by its first header, a trailer after the input deadline, a wrong layer, a cut link and its return under traffic, a link reset, a host retrain, a core reset in mid-frame that keeps the written tables, with a table write in the first cycle after it, layer-2 tables, a wrong link number, and the layer-1 frames of the `ci` case against the model's merge order and rows. The last run passed 7,777 checks with 0 failures, and the runs with `+jitter_ps=100`, with `+equal_skew`, and with both also passed every check. `make tb-link-mutant` moves one hit out of order in the expectation and must fail. `make tb-link-models` checks the I/O models alone in Icarus and Verilator. Timing is in the input link run record of 2026-12-20.
 
 The testbench does not check the layer-3 or layer-2 lanes through a merge, the output link on its own pins, jitter on the lanes, or a FIFO overflow.
