@@ -208,6 +208,7 @@ module road_search #(
   // folded into a copy pair mask here, so the wide logic does not depend on
   // the number of bins, and pairs outside the envelope are never wired.
   logic [NROW3-1:0] p_pairs [NROW1];
+  (* ram_style = "distributed" *) logic [NROW1*NROW3-1:0] pairs_ram [16];
 
   always_comb
     for (int i = 0; i < NROW1; i++)
@@ -218,6 +219,11 @@ module road_search #(
           any = any | (tsf_tables_pkg::ENVELOPE1[k][i] & tsf_tables_pkg::ENVELOPE3[k][j] & p_rowset1[k][i] & p_rowset3[k][j]);
         p_pairs[i][j] = any;
       end
+
+  // The pair mask waits in the same kind of LUT RAM until the road logic.
+  always_ff @(posedge clk)
+    if (adv && p.valid)
+      for (int i = 0; i < NROW1; i++) pairs_ram[p.index[3:0]][i*NROW3 +: NROW3] <= p_pairs[i];
 
   // Side data of one hit through the store stages
   typedef struct packed {
@@ -238,7 +244,6 @@ module road_search #(
   // STORE DATA
   side_t            a_side;
   chunk_side_t      a_chunk;
-  logic [NROW3-1:0] a_pairs [NROW1];
 
   always_ff @(posedge clk) begin
     if (adv_copy[5]) begin
@@ -246,7 +251,6 @@ module road_search #(
       a_chunk <= '{row_ok1: p_row_ok1, row_ok3: p_row_ok3,
                    port_ok1: p_window1.port_ok, port_ok3: p_window3.port_ok,
                    odd_first1: p_window1.odd_first, odd_first3: p_window3.odd_first};
-      a_pairs <= p_pairs;
     end
     if (rst || stop) a_side.tag.valid <= 1'b0;
   end
@@ -254,7 +258,6 @@ module road_search #(
   // The block RAM output is slow (over 4 ns), so it is registered before any logic.
   side_t            k_side;
   chunk_side_t      k_chunk;
-  logic [NROW3-1:0] k_pairs [NROW1];
   logic [17:0]      k_data1 [NROW1][4];
   logic [17:0]      k_data3 [NROW3][4];
 
@@ -262,7 +265,6 @@ module road_search #(
     if (adv_copy[5]) begin
       k_side  <= a_side;
       k_chunk <= a_chunk;
-      k_pairs <= a_pairs;
     end
     for (int i = 0; i < NROW1; i++) if (adv_copy[6 + i % 2]) k_data1[i] <= read_data1[i];
     for (int i = 0; i < NROW3; i++) if (adv_copy[8 + i % 2]) k_data3[i] <= read_data3[i];
@@ -279,7 +281,6 @@ module road_search #(
   endfunction
 
   side_t            b_side;
-  logic [NROW3-1:0] b_pairs [NROW1];
   logic [15:0]      b_chunk1 [NROW1][4];
   logic [15:0]      b_chunk3 [NROW3][4];
   logic [3:0]       clear1 [NROW1];
@@ -305,7 +306,6 @@ module road_search #(
   always_ff @(posedge clk) begin
     if (adv_copy[14]) begin
       b_side  <= k_side;
-      b_pairs <= k_pairs;
     end
     for (int i = 0; i < NROW1; i++)
       for (int m = 0; m < 4; m++)
@@ -328,7 +328,7 @@ module road_search #(
   always_ff @(posedge clk) begin
     if (adv_copy[14]) begin
       d_tag   <= b_side.tag;
-      d_pairs <= b_pairs;
+      for (int i = 0; i < NROW1; i++) d_pairs[i] <= pairs_ram[b_side.tag.index[3:0]][i*NROW3 +: NROW3];
     end
     if (adv_copy[17])
       for (int i = 0; i < NROW1; i++) begin
@@ -404,7 +404,7 @@ module road_search #(
 
   hit_tag_t        h_payload;
   logic [NPAD-1:0] h_match;
-  logic [NG-1:0]   h_groups;
+  logic [NG-1:0]   h_groups, h_one;      // groups with a match, with exactly one
   logic [6:0]      h_count [NPART];
 
   always_ff @(posedge clk) begin
@@ -412,6 +412,7 @@ module road_search #(
       h_payload <= g_payload;
       h_match   <= g_match;
       h_groups  <= g_groups;
+      for (int g = 0; g < NG; g++) h_one[g] <= g_count[g] == 5'd1;
       for (int n = 0; n < NPART; n++) begin
         logic [6:0] sum;
         sum = '0;
@@ -424,7 +425,7 @@ module road_search #(
 
   logic [6:0]      vec_index;
   logic [NPAD-1:0] vec_match;
-  logic [NG-1:0]   vec_groups;
+  logic [NG-1:0]   vec_groups, vec_one;
   logic [8:0]      vec_count;
   logic            vec_zero, vec_one_or_less, vec_two;    // decoded count
 
@@ -437,6 +438,7 @@ module road_search #(
       vec_index   <= h_payload.index;
       vec_match   <= h_match;
       vec_groups  <= h_groups;
+      vec_one     <= h_one;
       vec_count   <= sum;
       vec_zero        <= sum == 9'd0;
       vec_one_or_less <= sum <= 9'd1;
@@ -459,7 +461,7 @@ module road_search #(
   logic [NG-1:0]    load_first, load_second;
   logic [GROUP-1:0] load_work, next_work;
   logic             load_single, next_single;
-  logic [NG-1:0]    vec_one, group_one;   // groups with exactly one match
+  logic [NG-1:0]    group_one;            // groups with exactly one match
   logic [8:0]       cur_count;
   logic             cur_two;           // two tokens left
   logic             cur_nomatch;
@@ -490,9 +492,6 @@ module road_search #(
   endfunction
 
   always_comb begin
-    for (int g = 0; g < NG; g++) begin
-      vec_one[g] = one_bit(vec_match[g*GROUP +: GROUP]);
-    end
     load_first  = lowest_group(vec_groups);
     load_second = lowest_group(vec_groups & ~load_first);
     load_work   = '0;
