@@ -93,6 +93,17 @@ We tried three more changes and did not keep them:
 
 The remaining logic cells sit mostly in the seed builder (about 900 LUT4 synthesized alone, of which the two `columns` evaluations take about 105 each and the pair bins about 120), the record builder (symbol selection and CRC) and the shared RAM port multiplexers in `seed_unit`. The 19 DPR16X4 of the item queue hold 75-bit entries, of which the layer-2 word and road are 44 bits.
 
+## Per-pair budget charge
+
+The seed builder now charges every copy pair, so the drop of pairs without a seed before the queue and the match-level seed flag were taken out. We ran `make ooc-seed` on commit fe2d7fa and the same netlist with `--seed 2` and `--seed 3`.
+
+| Commit | LUT4 after synthesis | DPR16X4 | TRELLIS_COMB | TRELLIS_FF | Max frequency, placer seeds 1, 2, 3 |
+|---|---|---|---|---|---|
+| a23b23c | 1,699 | 51 | 2,197 | 1,832 | 141.14, 140.19, 141.46 MHz |
+| fe2d7fa | 1,734 | 51 | 2,222 | 1,826 | 134.70, 154.08, 150.11 MHz |
+
+Seed 1 misses the 140 MHz target. Its worst path runs from `p_next_row` through the pair item into `p_cols` (1.87 ns logic, 5.55 ns routing), which is the pair generator path of the earlier runs with a worse placement. It still meets the 120 MHz core clock. The 35 extra LUT4 come from synthesis of the smaller builder and were not traced.
+
 ## Not checked
 
 * The whole image was not synthesized again after the area pass, so the saving on the image is the unit figure times four.
