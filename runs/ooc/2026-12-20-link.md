@@ -47,10 +47,48 @@ The other fixes were routine: registered FIFO level and full flags (full is rais
 
 ## Resources
 
-`link_rx` alone (without the wrapper) takes 1,037 LUT4, 171 CCU2C, 1,128 FF, 3 DPR16X4 and 1 DP16KD. Counting a CCU2C as two LUTs that is about 1,370 LUTs a link, against the plan's 900 for a link receiver with its share of the conversion. Six links and three converters come to about 9,400 LUTs against 5,400 in the plan. The largest items are the 96-bit block and queue registers of the parser and the delay training.
+At b26089e, `link_rx` alone (without the wrapper) took 1,016 LUT4, 172 CCU2C, 1,128 FF, 3 DPR16X4 and 1 DP16KD. Counting a CCU2C as two LUTs that is about 1,360 LUTs a link, against the plan's 900 for a link receiver with its share of the conversion. Six links and three converters came to about 9,450 LUTs against 5,400 in the plan, and the whole image does not fit the device.
+
+## Area cut
+
+Two items took most of the space that did no work.
+
+- The parser loaded each finished block into a three-entry queue from a registered 96-bit copy of the block, and stepped its CRC three ways (whole symbol, the low nibble after the sync word, the high nibble before the CRC word). Hit words now go to the hit FIFO as soon as their last symbol is in (symbols 2, 5 and 7 of a block), and the start and end entries at the block end. The CRC register is preset to the state that reaches `0xFFFFFFFF` after the last 20 bits of the sync word, steps by whole symbols over the CRC word as well, and a good frame leaves a zero residue. At the last symbol the check is a 20-bit zero test and a 12-bit compare. The FIFO entries and their order are unchanged, and they arrive up to three cycles earlier.
+- Each hit converter kept its module table in LUT RAM behind 64 written flags and a default ROM of 18 bits by 64 per table, so a core reset could bring the defaults back. The interface specification asks for the opposite (the tables keep the host's contents through every core reset). The LUT RAMs now start from the generated defaults at configuration and have no reset, which removes the ROMs and flags.
+
+The training state machine, counter widths and FIFO depths were looked at and left alone. The training counters are sized by its tap and window budgets, the counters are 16 bits at the ports, and the FIFOs are one DP16KD and three DPR16X4.
+
+Synthesis with `synth_ecp5`, the unit alone:
+
+| Unit | Before (b26089e) | After (037416e) |
+|---|---|---|
+| `link_rx` | 1,016 LUT4, 172 CCU2C, 1,128 FF | 939 LUT4, 172 CCU2C, 910 FF |
+| `hit_convert`, layer 1 | 303 LUT4, 50 CCU2C, 414 FF | 125 LUT4, 50 CCU2C, 350 FF |
+| `hit_convert`, layer 2 | 468 LUT4, 8 CCU2C, 562 FF | 153 LUT4, 8 CCU2C, 434 FF |
+| Six links and three converters, CCU2C as two LUTs | about 9,450 LUTs | about 8,320 LUTs |
+
+Placed and routed timing, seeds 1 to 4, with the constraints of the table above (320 and 160 MHz):
+
+| Unit | Before (b26089e) | After (037416e) |
+|---|---|---|
+| `link_rx`, `clk_link` (MHz) | 327.55, 329.71, 331.35, 313.28 | 300.57, 347.10, 302.76, 354.23 |
+| `link_rx`, `clk_core` (MHz) | 174.13, 172.65, 165.92, 170.82 | 171.82, 174.06, 176.43, 170.94 |
+| `hit_convert`, layer 1 (MHz) | 179.31 (seed 1) | 187.16, 179.34, 178.95, 184.84 |
+| `hit_convert`, layer 2 (MHz) | 191.17 (seed 1) | 306.75, 300.57, 309.89, 302.94 |
+
+```
+Info: Max frequency for clock '$glbnet$clk_core$TRELLIS_IO_IN': 171.82 MHz (PASS at 160.00 MHz)
+ERROR: Max frequency for clock '$glbnet$clk_link$TRELLIS_IO_IN': 300.57 MHz (FAIL at 320.00 MHz)
+```
+
+The link clock misses 320 MHz on seeds 1 and 3 after the cut, and it missed it on seed 4 before. The worst link path is the same in both trees, the gray-to-binary conversion of the read pointer in the symbol FIFO (1.12 ns logic, 2.21 ns routing on seed 1), which the cut did not touch. Yosys builds it as a chain of four LUTs. Every seed stays above 280 MHz on the link clock and 135 MHz on the core clock, which are the floors for this change, but `make ooc-link` fails on those seeds because it keeps the 320 MHz constraint.
+
+`make tb-link` passed 7,797 checks after the cut. Its core reset check now expects the written layer-2 ratios to survive the reset.
 
 ## Not checked
 
 - Only the receiver was placed with pins. The clock and pin plan of the full image (PCLK pins, CLKDIVF, edge clocks) was not part of this run.
 - Cross-domain paths are reported by nextpnr but not constrained. The quasi-static measurement results and the gray pointers are the only data crossing, and their delays (2.9 ns worst) were read from the log, not checked against a bound.
 - The DELAYF step of 25 ps and its 128 taps are the simulation model's assumptions. They were not checked against the device data sheet, so the training time and eye width in the testbench are only as good as that figure.
+- The DPR16X4 cells of the converters carry the default tables as INITVAL in the synthesized netlist. That nextpnr and ecppack carry them into the bitstream was not checked.
+- The `link_rx` figures before the cut were taken again at b26089e on this tool version. They differ from the rows of 5f6ed6e above, which came from an earlier tree.
