@@ -111,14 +111,15 @@ module core
   end
 
   // LINK-TO-SECTOR MAP
-  // Register 0x1110 + n holds the sectors that link n feeds, reset to the generated defaults.
-  logic [3:0] link_sectors [6];
+  // Register 0x1110 + n holds the sectors that link n feeds. It starts from the generated defaults
+  // at configuration and keeps the host's value through a core reset, like every table.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] link_sectors [6] = tsf_tables_pkg::LINK_SECTORS;
+  /* verilator lint_on PROCASSINIT */
   logic [3:0] lost_next;
 
   always_ff @(posedge clk_core)
-    if (rst_core)
-      link_sectors <= tsf_tables_pkg::LINK_SECTORS;
-    else if (tbl_we && tbl_addr[15:4] == 12'h111 && tbl_addr[3:0] < 4'(NLINK))
+    if (tbl_we && tbl_addr[15:4] == 12'h111 && tbl_addr[3:0] < 4'(NLINK))
       link_sectors[tbl_addr[2:0]] <= tbl_data[3:0];
 
   // A link that goes down after its trailer still delivered the slot's frame, so only slot_missing
