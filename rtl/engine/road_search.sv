@@ -65,6 +65,10 @@ module road_search #(
     return r < NROAD ? tsf_tables_pkg::ROAD_B[r] : '0;
   endfunction
 
+  function automatic logic [NG-1:0] lowest_group(logic [NG-1:0] groups);
+    return groups & (~groups + NG'(1));
+  endfunction
+
   // CONTROL
   typedef enum logic [1:0] {IDLE, RUN, DRAIN} state_t;
 
@@ -425,7 +429,7 @@ module road_search #(
 
   logic [6:0]      vec_index;
   logic [NPAD-1:0] vec_match;
-  logic [NG-1:0]   vec_groups, vec_one;
+  logic [NG-1:0]   vec_groups, vec_one, vec_first, vec_second;   // first two groups with a match
   logic [8:0]      vec_count;
   logic            vec_zero, vec_one_or_less, vec_two;    // decoded count
 
@@ -439,6 +443,8 @@ module road_search #(
       vec_match   <= h_match;
       vec_groups  <= h_groups;
       vec_one     <= h_one;
+      vec_first   <= lowest_group(h_groups);
+      vec_second  <= lowest_group(h_groups & ~lowest_group(h_groups));
       vec_count   <= sum;
       vec_zero        <= sum == 9'd0;
       vec_one_or_less <= sum <= 9'd1;
@@ -452,13 +458,11 @@ module road_search #(
   // vector stays as loaded, and only the group being emitted is worked on:
   // its remaining roads, the next group with matches and the groups after
   // that are registers, so each step is one lowest-bit pick over 16 or 21
-  // bits. The first group and the one after it are picked from vec when the
-  // hit is loaded.
+  // bits. The first two groups of a hit are picked a stage ahead, in vec.
   logic [NPAD-1:0]  remain;
   logic [GROUP-1:0] work, work_low;
   logic             work_single;       // work holds one road
   logic [NG-1:0]    group_pick, group_next, group_rest, rest_low;
-  logic [NG-1:0]    load_first, load_second;
   logic [GROUP-1:0] load_work, next_work;
   logic             load_single, next_single;
   logic [NG-1:0]    group_one;            // groups with exactly one match
@@ -469,10 +473,6 @@ module road_search #(
 
   function automatic logic [GROUP-1:0] lowest_bit(logic [GROUP-1:0] roads);
     return roads & (~roads + GROUP'(1));
-  endfunction
-
-  function automatic logic [NG-1:0] lowest_group(logic [NG-1:0] groups);
-    return groups & (~groups + NG'(1));
   endfunction
 
   // Exactly one bit set, from nibble flags, which maps to a few LUTs per
@@ -492,14 +492,12 @@ module road_search #(
   endfunction
 
   always_comb begin
-    load_first  = lowest_group(vec_groups);
-    load_second = lowest_group(vec_groups & ~load_first);
     load_work   = '0;
     load_single = 1'b0;
     next_work   = '0;
     next_single = 1'b0;
     for (int g = 0; g < NG; g++) begin
-      if (load_first[g]) begin
+      if (vec_first[g]) begin
         load_work   = load_work | vec_match[g*GROUP +: GROUP];
         load_single = load_single | vec_one[g];
       end
@@ -561,9 +559,9 @@ module road_search #(
       group_one   <= vec_one;
       work        <= load_work;
       work_single <= load_single;
-      group_pick  <= load_first;
-      group_next  <= load_second;
-      group_rest  <= vec_groups & ~load_first & ~load_second;
+      group_pick  <= vec_first;
+      group_next  <= vec_second;
+      group_rest  <= vec_groups & ~vec_first & ~vec_second;
       cur_valid   <= 1'b1;
       cur_count   <= vec_zero ? 9'd1 : vec_count;
       cur_last    <= vec_one_or_less;
