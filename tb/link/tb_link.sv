@@ -462,6 +462,7 @@ module tb_link;
     end
     near_slot_end();
     check(slot_missing == 2'b00, "no link flagged on clean frames");
+    check(slot_crc_error == 2'b00, "no slot CRC error on clean frames");
     drain_event();
     check(crc_errors[0] == 0 && crc_errors[1] == 0, "no CRC errors on clean frames");
     check(format_errors[0] == 0 && format_errors[1] == 0, "no format errors on clean frames");
@@ -472,6 +473,8 @@ module tb_link;
     run_event(12, 12, 20, 4, 0, -1, 1, 1);
     @(posedge clk_core iff frame_end[1]);
     check(!frame_crc_ok[1], "flipped bit gives frame_crc_ok low");
+    near_slot_end();
+    check(slot_crc_error == 2'b10, "flipped bit flags the slot CRC error of its link alone");
     drain_event();
     check(crc_errors[1] == 16'(crc_before + 1), "flipped bit counted as a CRC error");
 
