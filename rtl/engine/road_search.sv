@@ -661,9 +661,12 @@ module road_search #(
   localparam logic [63:0] A_USED = bits_used(1'b0);
   localparam logic [63:0] B_USED = bits_used(1'b1);
 
-  logic [NROW1-1:0] x3_rows1;
-  logic [NROW3-1:0] x3_rows3;
-  bit_index_t       x3_a, x3_b;
+  // The window RAMs are read and split into eight-bit parts by the low bits
+  // of a and b here, and the part is picked by the high bits in the next
+  // stage, after the one-stage multiplexer ran 8.7 ns from x2_b.
+  logic [7:0]  x3_part1 [NROW1];
+  logic [7:0]  x3_part3 [NROW3];
+  bit_index_t  x3_a, x3_b;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -678,20 +681,42 @@ module road_search #(
       x3_road <= x2_road;
       x3_a    <= x2_a;
       x3_b    <= x2_b;
-      for (int i = 0; i < NROW1; i++) begin
-        logic bit1;
-        bit1 = 1'b0;
-        for (int n = 0; n < WINDOW; n++)
-          if (A_USED[n] && x2_a == 6'(n)) bit1 = w1[i*WINDOW + n];
-        x3_rows1[i] <= bit1;
-      end
-      for (int j = 0; j < NROW3; j++) begin
-        logic bit3;
-        bit3 = 1'b0;
-        for (int n = 0; n < WINDOW; n++)
-          if (B_USED[n] && x2_b == 6'(n)) bit3 = w3[j*WINDOW + n];
-        x3_rows3[j] <= bit3;
-      end
+      for (int i = 0; i < NROW1; i++)
+        for (int m = 0; m < 8; m++) begin
+          logic bit1;
+          bit1 = 1'b0;
+          for (int n = 8 * m; n < 8 * m + 8 && n < WINDOW; n++)
+            if (A_USED[n] && x2_a[2:0] == 3'(n)) bit1 = w1[i*WINDOW + n];
+          x3_part1[i][m] <= bit1;
+        end
+      for (int j = 0; j < NROW3; j++)
+        for (int m = 0; m < 8; m++) begin
+          logic bit3;
+          bit3 = 1'b0;
+          for (int n = 8 * m; n < 8 * m + 8 && n < WINDOW; n++)
+            if (B_USED[n] && x2_b[2:0] == 3'(n)) bit3 = w3[j*WINDOW + n];
+          x3_part3[j][m] <= bit3;
+        end
+    end
+
+  token_t           x4;
+  logic [6:0]       x4_left;
+  logic [8:0]       x4_road;
+  bit_index_t       x4_a, x4_b;
+  logic [NROW1-1:0] x4_rows1;
+  logic [NROW3-1:0] x4_rows3;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      x4.valid <= 1'b0;
+    end else if (go) begin
+      x4      <= x3;
+      x4_left <= x3_left;
+      x4_road <= x3_road;
+      x4_a    <= x3_a;
+      x4_b    <= x3_b;
+      for (int i = 0; i < NROW1; i++) x4_rows1[i] <= x3_part1[i][x3_a[5:3]];
+      for (int j = 0; j < NROW3; j++) x4_rows3[j] <= x3_part3[j][x3_b[5:3]];
     end
 
   // TOKEN
@@ -700,20 +725,20 @@ module road_search #(
 
   always_comb begin
     info_t info;
-    info = info_ram[x3.index[3:0]];
-    token.match    = !x3.nomatch;
-    token.last     = x3.last;
-    token.l2_index = x3.index;
-    token.l2_word  = x3.closing ? 32'h0 : info.word;
-    token.road     = x3.closing ? 12'(x3_left) : x3.nomatch ? 12'h0 : 12'(x3_road);
-    token.a        = x3.nomatch ? 6'h0 : x3_a;
-    token.b        = x3.nomatch ? 6'h0 : x3_b;
-    token.rows1    = x3.nomatch ? '0 : x3_rows1;
-    token.rows3    = x3.nomatch ? '0 : x3_rows3;
+    info = info_ram[x4.index[3:0]];
+    token.match    = !x4.nomatch;
+    token.last     = x4.last;
+    token.l2_index = x4.index;
+    token.l2_word  = x4.closing ? 32'h0 : info.word;
+    token.road     = x4.closing ? 12'(x4_left) : x4.nomatch ? 12'h0 : 12'(x4_road);
+    token.a        = x4.nomatch ? 6'h0 : x4_a;
+    token.b        = x4.nomatch ? 6'h0 : x4_b;
+    token.rows1    = x4.nomatch ? '0 : x4_rows1;
+    token.rows3    = x4.nomatch ? '0 : x4_rows3;
     for (int k = 0; k < NZ0; k++)
-      token.fired[k] = !x3.nomatch
-                       && |(info.rowset1[k*NROW1 +: NROW1] & x3_rows1)
-                       && |(info.rowset3[k*NROW3 +: NROW3] & x3_rows3);
+      token.fired[k] = !x4.nomatch
+                       && |(info.rowset1[k*NROW1 +: NROW1] & x4_rows1)
+                       && |(info.rowset3[k*NROW3 +: NROW3] & x4_rows3);
     token.rowset1  = info.rowset1;
     token.rowset3  = info.rowset3;
     token.base1    = info.base1;
@@ -731,7 +756,7 @@ module road_search #(
   logic [1:0] queue_head, queue_tail;
   logic       push, pop, go_q;
 
-  assign push        = go && x3.valid;
+  assign push        = go && x4.valid;
   assign pop         = match_valid && match_ready;
   assign match_valid = queue_count != 0;
   assign match       = queue[queue_head];
@@ -770,7 +795,7 @@ module road_search #(
   // The layer-2 list is complete one cycle after the input deadline, so the
   // projection starts there; the store reads begin only after the binner
   // pipelines have drained at SEARCH_START.
-  assign x_busy = x1.valid || x2.valid || x3.valid || match_valid;
+  assign x_busy = x1.valid || x2.valid || x3.valid || x4.valid || match_valid;
   assign closing_emit = go && closing_pending;
 
   always_ff @(posedge clk)
