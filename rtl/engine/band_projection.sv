@@ -16,7 +16,7 @@ module band_projection #(
   output logic [NROW-1:0]               row_ok,
   output logic [NROW-1:0]               rowset [tsf_pkg::NZ0],
   output engine_pkg::window_t           window,
-  output logic                          clip
+  output logic                          clip        // one cycle after the other outputs
 );
 
   import tsf_pkg::*;
@@ -145,16 +145,19 @@ module band_projection #(
     return offset[7:4] != 4'h0 ? '1 : NROW'(~(16'hFFFE << offset[3:0]));
   endfunction
 
+  // The band clip is gathered from per-bin flags a cycle later, because
+  // the OR over all bins made the slowest path of the projection.
+  logic [NZ0:0] clip_part;
+
   always_ff @(posedge clk)
     if (ce) begin
-      logic cut;
-      cut = 1'b0;
       for (int k = 0; k < NZ0; k++) begin
         logic [NROW-1:0] full;
-        full       = from_mask(first[k]) & to_mask(last[k]);
-        rowset[k] <= full & envelope(4'(k));
-        cut        = cut | |(full & ~envelope(4'(k)));
+        full          = from_mask(first[k]) & to_mask(last[k]);
+        rowset[k]    <= full & envelope(4'(k));
+        clip_part[k] <= |(full & ~envelope(4'(k)));
       end
+      clip_part[NZ0] <= top > 8'(NROW - 1);
       for (int i = 0; i < NROW; i++) begin
         logic signed [10:0] row;
         row         = band_base + 11'(i);
@@ -162,8 +165,8 @@ module band_projection #(
         row_ok[i]   <= row[10:8] == 3'b000 && row[7:4] != 4'hF;    // 0 to 239
       end
       base   <= 9'(band_base);
-      clip   <= top > 8'(NROW - 1) || cut;
       window <= q3_window;
+      clip   <= |clip_part;
     end
 
 endmodule

@@ -155,7 +155,7 @@ module road_search #(
 
   always_ff @(posedge clk)
     if (rst || ev.start) clip_count <= '0;
-    else if (adv && p.valid && (p_clip1 || p_clip3) && clip_count != 8'hFF) clip_count <= clip_count + 8'd1;
+    else if (adv && a_side.tag.valid && (p_clip1 || p_clip3) && clip_count != 8'hFF) clip_count <= clip_count + 8'd1;
 
   // STORE READ ADDRESSES
   for (genvar i = 0; i < NROW1; i++) begin : g_address1
