@@ -153,10 +153,6 @@ module road_search #(
   payload_t p;
   assign p = q[PROJECTION_DEPTH-1];
 
-  always_ff @(posedge clk)
-    if (rst || ev.start) clip_count <= '0;
-    else if (adv && a_side.tag.valid && (p_clip1 || p_clip3) && clip_count != 8'hFF) clip_count <= clip_count + 8'd1;
-
   // STORE READ ADDRESSES
   for (genvar i = 0; i < NROW1; i++) begin : g_address1
     assign read_addr1[i][0] = {p_row1[i], p_window1.even_word};
@@ -258,6 +254,11 @@ module road_search #(
     end
     if (rst || stop) a_side.tag.valid <= 1'b0;
   end
+
+  // The projections flag a band clip one stage late, with the hit in a.
+  always_ff @(posedge clk)
+    if (rst || ev.start) clip_count <= '0;
+    else if (adv && a_side.tag.valid && (p_clip1 || p_clip3) && clip_count != 8'hFF) clip_count <= clip_count + 8'd1;
 
   // The block RAM output is slow (over 4 ns), so it is registered before any logic.
   side_t            k_side;
