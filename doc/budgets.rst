@@ -39,7 +39,7 @@ Largest M_3    none   1      2      4      8      10     13
 
 No pair of margins serves the whole range of 362 to 384 mm. The default geometry therefore keeps the layer-2 modules between 364 and 382 mm, the default tables have ``M_1 = 0`` and ``M_3 = 1``, and the table generator rejects any module table whose band needs more rows than the copies. The design review keeps the full range as an open finding.
 
-After the change to eleven z0 bins the span is 22 cm and the copies become 9 and 11. The generator then accepts the default geometry with ``M_1 = M_3 = 2``, and the eleven-bin model run (seed 8, 1,000 sector events at full occupancy) seeds 99.46% of tracks in acceptance with at most 147 work units. The same band check at eleven bins gives:
+After the change to eleven z0 bins the span is 22 cm and the copies become 9 and 11. The generator then accepts the default geometry with ``M_1 = M_3 = 2``, and the eleven-bin model run (seed 8, 1,000 sector events at full occupancy, commit 1cfebce) seeds 99.48% of tracks in acceptance with at most 147 work units. That run counted one unit per match or per seed, against the budget of 176 units of the time. The same band check at eleven bins gives:
 
 =============================  =====  =====  =====  =====  =====  =====  =====
 ``r2`` (mm)                    362    364    366    370    375    380    384
@@ -49,7 +49,7 @@ Largest M_3, 11 copies         0      2      3      6      9      12     15
 Largest M_3, 12 copies         8      10     11     14     17     20     23
 =============================  =====  =====  =====  =====  =====  =====  =====
 
-Nine and eleven copies take the whole range only with ``M_3 = 0``, which leaves no room for the stagger of the layer-3 modules. With the default margin of 2 the module at 362 mm needs 12 layer-3 copies. Stores of 9 and 12 copies take 4 x (9 + 12) x 2 = 168 EBRs, and with the binner logs, the seed side and the spy, replay and MAC buffers of "Device resources" the board needs 210 EBRs, more than the 208 of the device. The whole range at eleven bins therefore needs a smaller seed side or smaller buffers first.
+Nine and eleven copies take the whole range only with ``M_3 = 0``, which leaves no room for the stagger of the layer-3 modules. With the default margin of 2 the module at 362 mm needs 12 layer-3 copies. Stores of 9 and 12 copies take 4 x (9 + 12) x 2 = 168 EBRs, and with the other block RAMs of "Device resources" the board needs 224 EBRs, more than the 208 of the device. Even 9 and 11 copies need 216. The change to eleven bins therefore needs some of the other block RAMs moved to distributed RAM first.
 
 Link load
 ---------
@@ -66,31 +66,33 @@ Layer      Hits per link   Frame (symbols)    Symbols to the last hit word
 
 A frame is 16 symbols of header and trailer plus 8 symbols for every three hits. The upstream must end every frame at the pins by cycle 720, which allows 264 hits on a link. The receive path then has 24 cycles to the binner deadline at cycle 744, so a hit is late only when its own word reaches the pins after cycle 720, which takes 268 hits or more on one link.
 
-The sliver hits vary from event to event. On layer 3 each neighbouring sector contributes a binomial number of hits, with 112 trials at 0.258, so a layer has ``448 + Bin(224, 0.258)`` hits and the busier link half of them, rounded up. The busier link exceeds 264 hits, so that its trailer passes cycle 720, when the layer has 529 or more (0.04% of full-occupancy events). It loses hits only at 535 or more (0.001%). Layer 1, with 0.216 per trial, passes 264 hits in fewer than one event in a million.
+The sliver hits vary from event to event. On layer 3 each neighbouring sector contributes a binomial number of hits, with 112 trials at 0.258, so a layer has ``448 + Bin(224, 0.258)`` hits and the busier link half of them, rounded up. The busier link exceeds 264 hits, so that its trailer passes cycle 720, when the layer has 529 or more (0.04% of full-occupancy events). Its trailer is then not parsed by cycle 744, and every sector that the link feeds sends a flagged empty record for the event, which with the default map is all four. Hits are lost only at 535 or more (0.001%). Layer 1, with 0.216 per trial, passes 264 hits in fewer than one event in a million.
 
-The full-occupancy model run (model statistics with seed 7, frames of 10,000 events with binomial sliver counts) gives a mean of 241.16 hits per link frame and a longest frame of 265 hits, whose hit words end at symbol 720 and whose trailer ends at 728. That run counted late hits against the earlier deadline of cycle 696 at the pins (397 of 60,000 frames, 2.35% of events). Under the deadline of cycle 720 none of its hits is late, but the run has not been repeated with the current cut.
+The full-occupancy model run (model statistics at commit 714cc7e, seed 7, frames of 10,000 events with binomial sliver counts) gives a mean of 241.16 hits per link frame and a longest frame of 265 hits, whose hit words end at symbol 720 and whose trailer ends at 728. None of its hits is late. That frame is the one of 60,000 over the allowance, so one event in 10,000 at full occupancy is sent as flagged empty records. The model run does not apply this flag, so its efficiency below leaves that loss out.
 
 Search load
 -----------
 
-The same model run measures the search against its budgets over 2,000 sector events at full occupancy. It seeds 99.24% of 18,481 tracks in acceptance, against the specification's 98%, and no record is truncated.
+The same model run measures the search against its budgets over 2,000 sector events at full occupancy. It seeds 99.27% of 18,481 tracks in acceptance, against the specification's 98%, and no record is truncated. The run was made before the budget became 160 units charged per copy pair, and it counted one unit per match, or one per seed, against 176 units.
 
 ===========================  ======  ================  =====  ======
 Per sector event             Mean    99th percentile   Max    Limit
 ===========================  ======  ================  =====  ======
 Layer-2 hits listed          111.94  112               112    112
 Work units                   120.97  132               139    176
-Extraction stalls            8.24    19                24
+Extraction stalls            8.25    19                24
 Seeds sent                   33.64   51                56     64
 Row-list overflow            0.52    3                 5
 ===========================  ======  ================  =====  ======
 
-The largest loss is the row list of four hits, which misses 0.37% of tracks. Hits referred beyond row 0 or 239 cost another 0.27%. The fake seeds (24.46 per sector event on average) have no target in the specification and are reported only.
+Its largest event took 139 units, which is also under the present 160. Under the present count every match costs at least as much, so the work units above are lower bounds until the run is repeated.
+
+The largest loss is the row list of four hits, which misses 0.37% of tracks. Hits referred beyond row 0 or 239 cost another 0.27%. The fake seeds (24.47 per sector event on average) have no target in the specification and are reported only.
 
 Output record
 -------------
 
-A seed is 112 bits and is sent as ten 12-bit symbols with eight zero bits in front, so that every seed starts on a symbol boundary. A record of 64 seeds is 8 + 640 + 8 = 656 symbols. The plan packed seeds without padding and counted 604 cycles. We keep the padded record of the formats note because it still ends at cycle 1,612 of its slot, before the next slot's search at 1,708 and the next record at 1,916. An output link is busy for at most 656 of every 960 cycles.
+A seed is 112 bits and is sent as ten 12-bit symbols with eight zero bits in front, so that every seed starts on a symbol boundary. A record of 64 seeds is 8 + 640 + 8 = 656 symbols. The plan packed seeds without padding and counted 604 cycles. We keep the padded record of the formats note because it still ends at cycle 1,606 of its slot, before the next slot's search at 1,708 and the next record at 1,910. An output link is busy for at most 656 of every 960 cycles.
 
 SDRAM
 -----
@@ -109,7 +111,7 @@ Replay event, full occupancy           47,808           every fourth slot at mos
 
 Spy writes and replay together need 2.73 Gb/s against 2.8 Gb/s. Readout happens only while the ring is frozen, when no spy writes take place, so readout and replay need at most 1.0 + 1.49 = 2.49 Gb/s. The specification gives 75 kbit per spied event with the plan's shorter records, and our padded records raise the worst case to 79.3 kbit. Both round to the specification's 1.2 Gb/s.
 
-The spy buffer of 4 EBRs (73,728 bits) takes the input burst of 8.64 Gb/s. With replay running, the spy drain is 2.8 - 1.49 = 1.31 Gb/s. An event at the input allowance then leaves 51,840 - 7,860 = 43,980 bits in the buffer at cycle 720, and 65,700 bits when its last record ends at cycle 1,612, which is 89% of the buffer. The buffer empties long before the next spied event eight slots later.
+The spy buffer of 4 EBRs (73,728 bits) takes the input burst of 8.64 Gb/s. With replay running, the spy drain is 2.8 - 1.49 = 1.31 Gb/s. An event at the input allowance then leaves 51,840 - 7,860 = 43,980 bits in the buffer at cycle 720, and 65,800 bits when its last record ends at cycle 1,606, which is 89% of the buffer. The buffer empties long before the next spied event eight slots later.
 
 The ring takes 31 MiB (260,046,848 bits) of the 32 MiB device, which holds 3,467 spied events of 75 kbit, or 3,279 of our worst-case full-occupancy events. The last 1 MiB holds the replay events, 175 at full occupancy. The replay buffer of 3 EBRs (55,296 bits) holds one replay event up to the input allowance (51,840 bits).
 
@@ -118,22 +120,30 @@ Device resources
 
 The pattern stores are the largest block. A search of one layer-2 hit per cycle reads 18 copies of 4 chunks, which is 72 reads of 18 bits per cycle per sector. An EBR gives two, so each sector needs 36 EBRs and the board 144.
 
-========================================  ===========  ==================  ===============
-Unit                                      EBRs         EBRs, eleven bins   Multipliers
-========================================  ===========  ==================  ===============
-Pattern stores, 4 x (8 + 10) x 2          144          160                 0
-Binner write logs, 8                      8            8                   0
-Row lists and seed buffers, 4 sectors     24 at most   24 at most          0
-Hit converters, layers 1 and 3            0            0                   2
-Projection, 4 sectors                     0            0                   8 to 88
-Spy buffer                                4            4                   0
-Replay buffer                             3            3                   0
-MAC buffers                               3            3                   0
-Total                                     186          202                 10 to 90
-========================================  ===========  ==================  ===============
+======================================  ========  ==================  ===========  ===============
+Unit                                    EBRs      EBRs, eleven bins   Multipliers  State
+======================================  ========  ==================  ===========  ===============
+Pattern stores, 4 x (8 + 10) x 2        144       160                 0            built
+Layer-2 lists, 4 x 2                    8         8                   0            built
+Binner write logs, 8                    8         8                   0            built
+Seed units (row lists, seed stores)     24        24                  0            built
+Link hit FIFOs, 6                       6         6                   0            built
+Hit converters, layers 1 and 3          0         0                   2            built
+Projections, 4 x 2 x 11                 0         0                   88           built
+Spy buffer                              4         4                   0            not built
+Replay buffer                           3         3                   0            not built
+MAC buffers                             3         3                   0            not built
+Total                                   200       216                 90
+======================================  ========  ==================  ===========  ===============
 
-The EBR budget uses 89% of the device now and 97% after the change to eleven bins. The multiplier count depends on whether the projection forms the constant edge term with adders (2 multipliers per sector) or with one multiplier per edge (22 per sector), which the formats note allows either way. Link symbol FIFOs, module tables and road enables sit in distributed RAM and registers.
+The built units take 190 EBRs and 90 multipliers, which is what the first pack of the whole image used (commit 612458b). With the spy, replay and MAC buffers the board needs 200 of the 208 EBRs (96%). After the change to eleven bins it would need 216, so that change must first move the layer-2 lists or the link FIFOs into distributed RAM. Every projection uses one multiplier per edge. Link symbol FIFOs, module tables and road enables sit in distributed RAM and registers.
 
-The plan estimates 60,000 LUTs (72% of the device), dominated by the road finder's residual shifters and road arrays. Synthesis figures will replace this estimate once a synthesis run of the whole image is recorded.
+Logic is the limit that the design does not meet yet. The plan estimated 60,000 LUTs (72% of the device). The first synthesis and pack of the whole image, at commit 612458b, needed 112,661 logic cells (``TRELLIS_COMB``) of the 83,640, which is 134%, with 68,353 flip-flops (81%), and ``make pack`` fails on it. One search core alone took 23,000 to 25,000 logic cells out of context, so four of them exceed the device. Since that run the units have been cut:
+
+* the copy envelope took about 1,900 logic cells off each search core (search core run 14, commit 9276fc2),
+* the seed unit went from 2,551 to 2,222 logic cells per sector (seed unit runs, commits a23b23c and fe2d7fa),
+* the input links and hit converters went from about 9,450 to about 8,320 LUTs (link run record, commit 037416e).
+
+Together these are roughly 10,000 cells, each measured on its unit against its own starting point, so the image is still roughly 19,000 cells over the device. The whole image has not been synthesized again since the first pack, and no place and route of it exists.
 
 The specification's own estimate is 53,000 LUTs, 140 RAMs and 96 multipliers. The pattern stores alone need 144 EBRs, more than that estimate's total, because one layer-2 hit per cycle needs 18 window reads per cycle per sector. The specification names its LUT and RAM figures as estimates, so we keep the device's capacity as the limit and record the difference here.

@@ -43,7 +43,7 @@ Reset release, each domain           asynchronous, own clock       two flops    
 Timing mark                          ``ref_clk``, core             synchronous     setup and hold at the I/O register
 ===================================  ============================  ==============  ==================================
 
-The pointer bound is one period of the faster clock of the pair, so that at most one pointer bit can be in flight at a sampling edge. The mark is the only synchronous input. It is launched by the reference and captured in the I/O register of its pin by ``clk_core``, which the PLL locks to the reference. Its setup and hold budget, with the figures assumed for the timing system marked as such, is part of the pin and bank plan.
+The pointer bound is one period of the faster clock of the pair, so that at most one pointer bit can be in flight at a sampling edge. The mark is the only synchronous input. It is launched by the reference and captured in the I/O register of its pin by ``clk_core``, which the PLL locks to the reference, and then registered once more in the fabric. Its setup and hold budget, with the figures assumed for the timing system marked as such, is part of the pin and bank plan.
 
 The link symbol FIFO is elastic. The link clocks may differ from the core clock by a few hundred ppm, and the FIFO drops idle symbols when it runs full, never frame symbols. At least 16 idle symbols separate two frames, which leaves room for the correction.
 
@@ -55,12 +55,14 @@ Each clock is its own reset domain. A reset is asserted asynchronously and relea
 =============  ===================================  ==================================================================
 Domain         Reset by                             What the reset does
 =============  ===================================  ==================================================================
-Core           core PLL unlocked, host command      Flywheel to search, event counters cleared, stores cleared (480
-                                                    cycles, ``ready`` low), tables kept as last written, link frame
-                                                    parsers and lane merges cleared, seed units emptied. Output links
-                                                    send idle symbols. Core register accesses return an error at once.
-                                                    Link and spy FIFOs are reset on both sides, and the spy writer
-                                                    closes its open record as truncated.
+Core           core PLL unlocked, host command      Flywheel to search, event number unknown, counters cleared,
+                                                    stores cleared (480 cycles, ``ready`` low), seed unit row states
+                                                    swept (256 cycles), link frame parsers and lane merges cleared,
+                                                    link training restarted. Module tables, windows, margins, road
+                                                    enables and the link-to-sector map are kept as last written.
+                                                    Output links send idle symbols. Core register accesses return an
+                                                    error at once. Link and spy FIFOs are reset on both sides, and the
+                                                    spy writer closes its open record as truncated.
 Link ``n``     its clock absent, retraining         Capture logic and delay training restart, the link symbol FIFO is
                                                     reset on both sides, and the link is down until it is aligned again.
 System         system PLL unlocked, power-up        Register bus, SDRAM controller, spy and replay state, MAC transmit.
@@ -78,18 +80,23 @@ Loss and recovery
 
 The datapath must resume within 100 us of a link's return or of the core PLL relocking, with no host action.
 
-When a link is lost (no symbols or no alignment for about 1 us) its ``link up`` falls. From the next slot on, every sector that the link feeds in the link-to-sector map sends flagged empty records, and the other sectors run on. When the clock and data return, the link retrains on the idle pattern, aligns its words in the core domain and rejoins at the next frame whose event number matches its slot.
+A link goes down after 1 us (120 core cycles) without a symbol that fits its parser, when its alignment is lost, after three frames in a row with a format error, or when its clock stops. Every sector that the link feeds in the link-to-sector map then sends a flagged empty record for each slot in which the link does not deliver its frame, and the other sectors run on. When the clock and data return, the link retrains on the idle pattern, comes up after 16 idle symbols and rejoins at the next frame whose event number matches its slot.
 
-When the reference is lost, the core PLL unlocks and the core domain is held in reset. The output links send idle symbols, so no record is sent for slots that the board could not time. When the PLL relocks, the core reset is released, the stores are cleared and the flywheel acquires the mark again with the event number from the links.
+When the reference is lost, the core PLL unlocks and the core domain is held in reset. The output links send idle symbols, so no record is sent for slots that the board could not time. When the PLL relocks, the core reset is released, the stores are cleared, the links train again and the flywheel acquires the mark. The event number comes from the first frame header after that, so the first record needs a link that is up.
 
-=================================================  ==========  =========================================
-Step after the relock                              Budget      Note
-=================================================  ==========  =========================================
-Core reset release after lock                      under 1 us  synchronizer and reset sequencing
-Store clear                                        4 us        480 cycles, runs while the flywheel searches
-Flywheel acquisition, two marks 960 cycles apart   16 us       at most two slot periods
-First record after the locking mark                7.97 us     ``L``
-Total                                              25 us       against 100 us
-=================================================  ==========  =========================================
+=================================================  ===========  ===============================================
+Step after the relock                              Budget       Note
+=================================================  ===========  ===============================================
+Core reset release after lock                      under 1 us   synchronizer and reset sequencing
+Store clear                                        4 us         480 cycles, while the links train
+Link training                                      27 to 56 us  unit and top-level testbenches, 70 to 80 us
+                                                                with equal lane skew and jitter
+Flywheel acquisition, two marks 960 cycles apart   16 us        at most two slot periods, while the links train
+First slot with a frame header                     8 us         one slot period
+First record after that slot's mark                7.92 us      ``L``
+Total                                              43 to 72 us  against 100 us, up to 97 us with slow training
+=================================================  ===========  ===============================================
 
-For a returning link, the same 100 us must cover training, word alignment and the wait for the next frame (8 us), which leaves 92 us for training and alignment.
+A returning link needs the same steps except the store clear and the acquisition, so its budget is the training time plus 16 us.
+
+The top-level testbench measures both (``make tb-ci`` at commit b50e770, links without jitter). With the reference stopped for 20 us, every sector was exact again from the slot whose mark came 58 us after the reference returned, for either phase of the returning reference. With link 3 stopped for 23 us, every sector was exact again from the slot 35 us after its return, and 40 us when link 0 sent its next frame 20 ns after its clock returned. The slow training case of the link testbench was not run at the top level, and its budget leaves only 3 to 4 us.

@@ -1,11 +1,36 @@
 Design review
 =============
 
-The plan was reviewed twice against the specification before design work started, each time by readers who had no part in it. Each finding was shown with a worked failing case. Findings 1 to 10 come from the first review and 11 to 16 from the second. Findings 17 to 19 came up while the specification was written, and the arithmetic behind them is in "Sizes and margins". Findings 20 and 21 are faults of the first host rules that the protocol models found. A test named with its unit in brackets is not written yet.
+The plan was reviewed twice against the specification before design work started, and each finding was shown with a worked failing case. Findings 1 to 10 come from the first review and 11 to 16 from the second. Findings 17 to 19 came up while the specification was written, and the arithmetic behind them is in "Sizes and margins". Findings 20 and 21 are faults of the first host rules that the protocol models found. Findings 22 to 26 come from the run records and test runs of the design.
+
+Checks
+------
+
+The last column of the table names the checks that cover each finding. We ran them on a clean export of commit b50e770, except the protocol models, whose figures are those of the protocol model results.
+
+==============================  ==========================  =====================================================================
+Check                           Command                     Result at commit b50e770
+==============================  ==========================  =====================================================================
+Model tests                     ``pytest tests``            115 passed
+Top-level cases                 ``make tb-ci``              13 passed, ``dense_budget`` failed, ``host_access_after_system_reset``
+                                                            not run (host port not built)
+Link unit                       ``make tb-link``            7,799 checks passed, none failed
+Seed unit                       ``make tb-seed``            all four runs pass, the copy with one flipped symbol fails
+Engine units                    ``make tb-engine``          ``tb_store`` 12 events and ``tb_search`` 8 events, with and without
+                                                            stalls, pass, and both corrupted expectations fail
+Clock and flywheel units        ``make tb-clocks``          both pass, and both planted faults fail
+Protocol models                 ``make model``              not run here. The protocol model results record every property
+                                                            holding and every planted fault caught
+==============================  ==========================  =====================================================================
+
+A test in brackets is not written yet and is named with the unit that will hold it.
+
+Findings
+--------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 28 26
+   :widths: 4 32 8 28 28
 
    * - No.
      - Failing case
@@ -16,97 +41,97 @@ The plan was reviewed twice against the specification before design work started
      - A track with z0 on a bin edge fires one road in two z0 bins. A random layer-1 hit in the same phi bin sits in another band row, under a bin whose layer-3 rows are empty. Once the bins are ORed, a builder that scans the band picks the random hit, and about one track in twenty gets a wrong seed.
      - serious
      - A match carries its fired bins and the copies that hold its bits. The builder takes only copy pairs that share a fired bin.
-     - Model tests ``test_decoy_in_another_band_row_is_not_seeded`` and ``test_decoy_alone_gives_no_seed``. Vector case ``decoy_row``. [seed unit testbench]
+     - Model tests ``test_decoy_in_another_band_row_is_not_seeded`` and ``test_decoy_alone_gives_no_seed`` (pass). ``make tb-seed`` cases ``decoy_row_118`` and ``decoy_row_125`` (pass). ``make tb-ci`` case ``decoy_row`` (passes).
    * - 2
      - Event ``e`` sets a layer-3 word at epoch 1, and event ``e+1`` sets a track hit in the same word at epoch 2. The scrub of ``e`` then zeroes the word during the input of ``e+1``, and the track is lost.
      - serious
      - The scrub runs through the binner's read-modify-write path with its address compare and zeroes a word only while its tag still names the scrubbed event. No event is accepted before the clear after a reset.
-     - Model tests ``test_scrub_keeps_a_word_rewritten_by_the_next_event`` and ``test_scrub_interleaved_with_consecutive_events``. Vector case ``store_reuse``. [engine unit testbench, with the assertion that no word of the current epoch is zeroed]
+     - Model tests ``test_scrub_keeps_a_word_rewritten_by_the_next_event`` and ``test_scrub_interleaved_with_consecutive_events`` (pass). ``make tb-engine``, ``tb_store``, which forces the race in every event and checks that no word of the current epoch loses a bit (passes, 179 scrub operations through the bypass). ``make tb-ci`` case ``store_reuse`` (passes).
    * - 3
      - The mark reaches the core through the system clock, which slips one cycle against the reference about every 20 events. After a relock the divided core clock can also sit 4.17 ns from its earlier phase. Either moves the record start.
      - serious
-     - The mark is captured by the core clock in its I/O register as a synchronous input, and the core PLL is fed back from the core clock (finding 15).
-     - Top-level cases ``ref_loss_in_phase`` and ``ref_loss_half_period``, which check that record start minus mark is one constant in reference time.
+     - The mark is captured by the core clock in its I/O register as a synchronous input and registered once more in the fabric. The core PLL is fed back from the core clock (finding 15).
+     - ``make tb-ci`` cases ``ref_loss_in_phase`` and ``ref_loss_half_period`` (pass). Every record of every passing case started 7,966.7 ns after its mark. ``make tb-clocks``, ``tb_clocks``, which requires a core edge on every reference edge after each lock (passes).
    * - 4
      - A glitch mark 360 cycles after mark N starts a second record at cycle 1,296 while record N is still being sent, and its search overlaps the writes of event N+1. A board that numbers records by counting marks is then off by one for good.
      - serious
      - The flywheel ignores and counts out-of-slot marks, runs a slot without its mark as a flagged empty record, numbers events itself and switches replay only at slot boundaries with one empty slot.
-     - Top-level cases ``extra_mark`` and ``missing_mark``. Vector case ``marks``. [top-level replay switch cases, with the replay engine]
+     - ``make tb-ci`` case ``extra_and_missing_mark`` (passes). ``make tb-clocks``, ``tb_flywheel`` (passes). Murphi replay model for the empty slot. [replay switch case in the top-level testbench, with the replay engine]
    * - 5
      - The reference is lost 6 us after a spied mark. The open spy record never completes, so a freeze never takes effect, and the core reset moves only the write side of the spy FIFO, so the reader copies stale words.
      - serious
      - A core reset closes the open spy record as truncated, the spy FIFO is reset on both sides, and a freeze never waits on the core domain.
-     - Murphi spy and spy_pipe models, which catch a one-sided FIFO reset and an unclosed record. [top-level case: reference lost 6 us after a spied mark, then freeze, with the spy unit]
+     - Murphi spy and spy_pipe models, which catch a one-sided FIFO reset and an unclosed record. [spy unit testbench: reference lost 6 us after a spied mark, then freeze]
    * - 6
      - With the links split by phi, a layer-3 link also carries its share of the neighbour's sliver, binomial with 112 trials at 0.258. Forty-one or more sliver hits, in 0.75% of events per link, push the frame past the input allowance.
      - serious
      - The upstream deals each layer's hits alternately onto its two links, and the router ignores which link a hit came on.
-     - Full-occupancy model run, frames of 10,000 events with binomial slivers: longest link frame 265 hits, hit words ending at symbol 720. [full-length run without late hits]
+     - Full-occupancy model run (commit 714cc7e), frames of 10,000 events with binomial slivers: longest link frame 265 hits, no hit late. Model tests of the merge (pass). [top-level case with frames of 264 hits on every link]
    * - 7
      - At ``r2 = 372 mm`` the layer-3 band is 8.23 cm and touches 10 rows. A track with ``z0 = -9.8 cm`` has its layer-3 hit in the tenth row, which no copy of a 9-copy store reads.
      - moderate
      - The stores have 8 and 10 copies, and the table generator rejects a module table whose band needs more.
-     - Model tests ``test_layer2_module_out_of_band_range_is_rejected``, ``test_band_overrun_at_340_mm_is_real`` and ``test_accepted_tables_never_clip_a_band``. See also finding 17.
+     - Model tests ``test_layer2_module_out_of_band_range_is_rejected``, ``test_band_overrun_at_340_mm_is_real`` and ``test_accepted_tables_never_clip_a_band`` (pass). See also finding 17.
    * - 8
      - Losing the upper layer-3 link removes about 29 layer-3 hits from sector 1, whose window crosses 20 degrees, while a fixed map flags only sectors 2 and 3. Sector 1 then sends an unflagged record that misses tracks.
      - moderate
-     - The link-to-sector map is a host-loaded table. With dealt links its default sends every link to all four sectors.
-     - Top-level case ``link_loss`` (link 3). Vector case ``lost_link``. [top-level loss of each of the other five links]
+     - The link-to-sector map is a host-loaded table, kept through a core reset. With dealt links its default sends every link to all four sectors.
+     - ``make tb-ci`` cases ``lost_link`` (link 4), ``link_loss_and_return`` (link 3) and ``frame_at_link_return`` (link 0) (pass). Model tests ``test_lost_link_flags_the_sectors_of_its_map_entry`` and ``test_default_map_flags_every_sector`` (pass). [top-level case with a host-loaded map, with the register bus]
    * - 9
      - A fixed spy slot of 76,800 bits overflows. A full-occupancy event with 64 seeds per sector needs 79,296 bits with our records, and an event at the input allowance 83,328.
      - moderate
      - Spy records have their real length behind a header with the length and event number.
-     - [top-level spy case at the input allowance with 64 seeds per sector, with the spy unit]
+     - [spy unit testbench: event at the input allowance with 64 seeds per sector]
    * - 10
      - A block write is executed, the system domain is reset before the response leaves, and the cleared sequence memory takes the retry as new. The block is written twice.
      - moderate
      - Every response carries a boot number that changes on each system-domain reset. A stale boot or old sequence number is rejected, a boot closes the session, and crossing FIFOs reset on both sides.
-     - Murphi host model, which catches a missing boot check, a missing sequence check, a re-executed retry and a boot number cleared by the reset. [top-level case ``reset_system_alone``, listed as not run because the top has no way to reset the system domain alone]
+     - Murphi host model, which catches a missing boot check, a missing sequence check, a re-executed retry and a boot number cleared by the reset. ``make tb-ci`` case ``host_access_after_system_reset`` is listed as not run, because the host port is not built. ``system_reset_alone`` passes, which shows only that the records run on through a system reset.
    * - 11
      - The marks move for good by 10 reference cycles. Every new mark is out of slot and ignored, every slot runs without a mark, and the board sends flagged empty records for ever.
      - serious
      - The flywheel drops its slot at the third missing mark in a row and locks again on two marks exactly 960 cycles apart.
-     - Top-level case ``mark_shift``.
+     - ``make tb-ci`` case ``mark_shift`` (passes, flagged empty records and then exact records on the new marks within 100 us). ``make tb-clocks``, ``tb_flywheel``, with slot losses over three locks (passes).
    * - 12
      - Windows and roads sized at 375 mm miss tracks on offset layer-2 modules. At 362 mm a 2 GeV/c track from a vertex displaced by 2 mm bends 187 units to layer 3, and a window sized at 375 mm reaches 172.
      - serious
-     - Windows and roads are the union over all module radii, and ``W_L`` is at most 192, which a 49-bit window covers.
-     - Model test ``test_windows_and_roads_fit``. Full-occupancy model run over staggered radii: 99.35% of tracks in acceptance seeded.
+     - Windows and roads are the union over all module radii, and ``W_L`` is at most 192, which a 49-bit window covers. The copy envelope is derived over the whole range of 362 to 384 mm.
+     - Model test ``test_windows_and_roads_fit`` (passes). Full-occupancy model run over staggered radii (commit 714cc7e): 99.27% of tracks in acceptance seeded.
    * - 13
      - The r-z projection ignores the layer-1 and layer-3 module radii. A layer-3 hit on a module at 528 mm, from a track at ``dz/dr = 2``, sits 0.6 cm away from its z at 525 mm, more than half a row.
      - serious
      - The module table refers layer-1 and layer-3 z to the nominal radius (``sigma``), and the z0 intervals are widened by ``M_L``.
-     - Model tests ``test_zref_known_answers`` and ``test_module_entries_follow_the_radii``.
+     - Model tests ``test_zref_known_answers`` and ``test_module_entries_follow_the_radii`` (pass). ``make tb-link`` compares the converted rows of the ``ci`` case's layer-1 frames with the model (passes).
    * - 14
      - The two links of a layer arrive with a skew of a few hits. The lane order, the row lists and the seed order then depend on cable length, and the record differs from the model.
      - moderate
      - The lanes merge in the order of hit index, then link number, holding back the link that is ahead.
-     - Model tests ``test_order_is_hit_index_then_link`` and ``test_link_ahead_is_held_back``. Link unit testbench merge case. Top-level cases with drifting link clocks.
+     - Model tests ``test_order_is_hit_index_then_link`` and ``test_link_ahead_is_held_back`` (pass). ``make tb-link`` merge with one link ahead and the ``ci`` layer-1 frames against the model's order (passes). Every ``make tb-ci`` case runs each link at its own clock offset (13 pass). See finding 24.
    * - 15
      - A check of the divider phase against a toggle derived from the reference samples the same values for both divider phases, so it cannot tell them apart.
      - serious
      - The core PLL feedback is taken from the 120 MHz core clock, so only one core phase exists.
-     - Top-level cases ``ref_loss_in_phase`` and ``ref_loss_half_period``.
+     - ``make tb-ci`` case ``ref_loss_half_period`` (passes, same latency as before the loss). ``make tb-clocks`` (passes).
    * - 16
-     - The seed builder has no cycle limit. One match with four listed hits in each of two layer-1 and two layer-3 copies gives 64 seeds, and a few such hits push seed building past cycle 956.
+     - The seed builder has no cycle limit. One match with four listed hits in each of two layer-1 and two layer-3 copies gives 64 seeds, and a few such hits push seed building past the record start at cycle 950.
      - serious
-     - Search and seed building share one budget of 176 units. What is left is dropped and counted, and the record is flagged as truncated.
-     - Model tests ``test_budget_stops_after_88_hits_of_two_seeds`` and ``test_budget_stops_inside_a_hit``. Vector case ``dense_budget``. [seed unit testbench]
+     - Search and seed building share one budget of 160 units, charged per copy pair or per seed. The road finder stops after 160 tokens or at cycle 944 and sends a closing token. What is left is dropped and counted, and the record is flagged as truncated.
+     - Model tests ``test_budget_stops_after_80_hits_of_two_seeds``, ``test_budget_stops_inside_a_hit`` and ``test_hits_without_match_cost_one_unit_each`` (pass). ``make tb-seed`` budget cases and both ``dense_budget`` events, also with the engine's token timing (pass, 160th unit at cycle 937). ``make tb-engine`` dense event (passes). ``make tb-ci`` case ``dense_budget`` fails (finding 23).
    * - 17
      - The copies do not cover layer-2 radii of 362 to 384 mm with any margin. At 362 mm the layer-3 band is 9.006 cm, and with ``z2c = -1197`` it spans rows 6 to 16, 11 rows against 10 copies, with no margin at all. At 384 mm eight layer-1 copies allow only ``M_1 = 0``.
      - moderate
-     - Open. The default geometry keeps layer-2 modules between 364 and 382 mm with ``M_1 = 0`` and ``M_3 = 1``, and the table generator rejects a module table that needs more rows (the fix of finding 7). At ten bins the whole range needs 9 and 11 copies, 202 EBRs. At eleven bins 9 and 11 copies cover it only with ``M_3 = 0``. The default ``M_3 = 2`` needs 12 layer-3 copies at 362 mm, and 210 EBRs are more than the device has.
-     - Model test ``test_accepted_tables_never_clip_a_band``. [generator test that rejects a module at 362 mm]
+     - Open. The default geometry keeps layer-2 modules between 364 and 382 mm with ``M_1 = 0`` and ``M_3 = 1``, and the table generator rejects a module table that needs more rows (the fix of finding 7). Eleven bins with 9 and 11 copies cover the range only with ``M_3 = 0``, and the default ``M_3 = 2`` needs 12 layer-3 copies at 362 mm, which is 224 EBRs of the 208.
+     - Model tests ``test_accepted_tables_never_clip_a_band`` and ``test_layer2_module_out_of_band_range_is_rejected`` (pass). [model test that rejects a module at 362 mm]
    * - 18
      - The host disables a noisy road and the reference then drops for 1 ms. The core reset on relock restores the default tables, and the board sends unflagged records with the road enabled until the host reloads.
      - moderate
-     - The tables get the generated defaults at configuration and keep the host's contents through a core reset. ``STATUS`` bit 4 stays, and now shows only that no table has been written since configuration.
-     - [top-level reference loss case that disables a road, drops the reference for 1 ms and checks that the road stays disabled, with the register bus]
+     - Every table and the link-to-sector map start from the generated defaults at configuration and keep the host's contents through a core reset. ``STATUS`` bit 4 now shows only that no table has been written since configuration.
+     - ``make tb-link``: a core reset in mid-frame keeps the written module tables, and a table write in the first cycle after the reset lands (passes). [top-level case that disables a road, drops the reference for 1 ms and checks that the road stays disabled, with the register bus]
    * - 19
      - The sliver hits vary. At full occupancy 5.3% of events put 259 or more hits on a layer-3 link. A frame that starts at the mark then reaches the binner with its last block at cycle 728, and three hits are dropped as late.
      - minor
-     - The 720-cycle allowance is counted at the pins, and the receive path to the binner is allowed 24 cycles. The binner deadline moves to cycle 744, the search starts at 748 and ``L`` becomes 956 (7.97 us). A layer-3 link then loses hits only above 267 hits, in 0.001% of events.
-     - Full-occupancy model run with binomial slivers, made with the earlier cut: 2.35% of events had late hits, and its longest frame has no late hit under the new one. [top-level testbench case with every link frame ending at cycle 720 at the pins, no hit counted late]
+     - The 720-cycle allowance is counted at the pins, and the receive path to the binner is allowed 24 cycles. The binner deadline moves to cycle 744 and the search starts at 748. The record starts at ``L = 950`` and leaves the pins 7,966.7 ns after the mark. A layer-3 link then loses hits only above 267 hits, in 0.001% of events.
+     - Full-occupancy model run (commit 714cc7e): no hit late in 60,000 frames. Latency in every passing ``make tb-ci`` case. [top-level case with every link frame ending at cycle 720 at the pins, no hit counted late]
    * - 20
      - The host writes with sequence 2 and its response is delayed. A system reset follows, the host opens a new session and its next write again has sequence 2. The late response of the old write is taken as the answer to the new one, whose outcome the host never learns.
      - moderate
@@ -117,3 +142,28 @@ The plan was reviewed twice against the specification before design work started
      - moderate
      - A retry must match the stored op, address and count, and any other request with that sequence number gets ``OLD_SEQUENCE``.
      - Murphi host model. [host port testbench: a request with the last sequence number and another op gets ``OLD_SEQUENCE``]
+   * - 22
+     - The whole image does not fit the device. ``make pack`` at commit 612458b reports 112,661 logic cells of 83,640 (134%), and one search core alone takes 23,000 to 25,000 out of context.
+     - serious
+     - Open. The copy envelope, the seed unit and link area passes have taken roughly 10,000 cells off since, which leaves roughly 19,000 too many. A smaller road finder (``road_search``) passes the search testbench copy but is not wired into the core.
+     - ``make pack``, which fails on any resource above 100%. Not run on the whole image since commit 612458b.
+   * - 23
+     - In ``make tb-ci`` case ``dense_budget``, event 1000, the seed unit of sector 2 has not finished its search when the builder freezes at cycle 950 (assertion "search not finished at the record freeze"). The record would be flagged truncated and differ from the model. The same event passes ``make tb-seed`` with the engine's token timing. In the ``make tb-engine`` run with 20% output stalls the dense event ends (``search_done``) at cycle 953.
+     - serious
+     - Open, cause not traced.
+     - ``make tb-ci`` case ``dense_budget`` (fails at commit b50e770).
+   * - 24
+     - A lane gets 2n + 1 hits, n + 1 on link 4 and n on link 5. Link 5 runs behind, and its last hit word reaches the pins at cycle 720. Link 4's last hit was at the pins long before, but it is held until link 5's last hit has been taken and leaves the merge a cycle after it. When link 5's hit uses the whole 24-cycle receive path, link 4's hit reaches the binner at cycle 745 and is dropped as late, while the model counts a hit late only by its own place in its frame.
+     - minor
+     - None yet. The receive path must be measured with the merge included and shown to leave a cycle, or the allowance must count the hold-back.
+     - Untested. [link unit testbench: the two links of a lane skewed, the later frame's last hit at the pins at cycle 720]
+   * - 25
+     - The longest frame of the full-occupancy model run (commit 714cc7e) holds 265 hits. Its hit words end at cycle 720 at the pins and its trailer at 728, so the trailer is parsed after cycle 744 and the link counts as missing. With the default map all four sectors send flagged empty records for that event and lose about 40 tracks in acceptance. This happens in one event of 10,000 at full occupancy, and the model's efficiency does not include it.
+     - minor
+     - None in the board. The frame limit of 264 hits belongs to the specification's 6 us input allowance, which the upstream must meet. We list it as a miss of that allowance.
+     - ``make tb-link`` case of a trailer after the input deadline, which must flag that link alone (passes).
+   * - 26
+     - The built units take 190 EBRs (the first pack used the same), and the spy, replay and MAC buffers add 10, which is 200 of 208. The change to eleven z0 bins adds 16 store EBRs, which makes 216.
+     - moderate
+     - None yet. The eleven-bin change must first move the layer-2 lists or the link hit FIFOs to distributed RAM.
+     - Arithmetic in "Sizes and margins". [pack of an eleven-bin image]

@@ -45,16 +45,17 @@ The upstream must meet these rules:
 * one frame per link and event, carrying the event number of its slot, with the link number in the header,
 * the frame starts at the board pins in the cycle of the sampled mark or later, and its last symbol reaches the pins by cycle 720,
 * at least 16 idle symbols between frames, and idle symbols whenever no frame is sent,
+* the link and its forwarded clock keep running for at least the 16 idle symbols after a trailer, because the frame counts as delivered only then,
 * layer-1 and layer-3 hits are sent for board phi from 320 to 3263 (the union of the sector windows), layer-2 hits for 512 to 3071.
 
-A frame that breaks a rule is handled as follows. Hits that reach the binners after cycle 744, which is a hit word at the pins after cycle 720, are dropped and counted as late. A frame whose trailer alone is late loses no hit. A frame with a wrong event number is dropped whole and counted, and the sectors that its link feeds send flagged empty records for the slot. A CRC error is counted and nothing is dropped. A header or trailer that does not parse is counted as a format error, and the frame's remaining hits are dropped.
+A frame that breaks a rule is handled as follows. Hits that reach the binners after cycle 744, which is a hit word at the pins after cycle 720, are dropped and counted as late. A frame whose trailer has not been parsed by cycle 744 has not been delivered, and the sectors that its link feeds send flagged empty records for the slot, even when every hit was in time. A frame with a wrong event number is dropped whole and counted, and its sectors are flagged in the same way. The event number is compared only once the flywheel knows it, so no frame is a mismatch in the first slot after a lock or reset until a header has set the number. A CRC error is counted and nothing is dropped. A header or trailer that does not parse is counted as a format error, and the frame's remaining hits are dropped. A link that stops after its frame has been delivered does not flag that slot.
 
-A link comes up when its lanes are aligned on the idle pattern and it has seen 16 idle symbols in a row. It goes down after 1 us (120 core cycles) without a valid symbol, when its alignment is lost, or after three frames in a row with a format error, which also starts a retraining. When it goes down, every sector in its entry of the link-to-sector map (table address ``0x1110 + n``) sends flagged empty records. The default map sends every link to all four sectors, because every link carries hits of every sector when hits are dealt.
+A link comes up when its lanes are aligned on the idle pattern and it has seen 16 idle symbols in a row. It goes down after 1 us (120 core cycles) without a valid symbol, when its alignment is lost, or after three frames in a row with a format error, which also starts a retraining. While it is down, every sector in its entry of the link-to-sector map (table address ``0x1110 + n``) sends flagged empty records, because the link delivers no frame. The default map sends every link to all four sectors, because every link carries hits of every sector when hits are dealt.
 
 Output links
 ------------
 
-An output link has the same electrical form as an input link. Each sector sends exactly one record per slot while the flywheel is locked. The first symbol of the header block leaves the core at cycle ``L = 956`` of the slot and reaches the pins a fixed number of cycles later, the same for every slot and after every lock. Between records the link sends the idle symbol. While the flywheel searches or the core is in reset, the link sends idle only.
+An output link has the same electrical form as an input link. Each sector sends exactly one record per slot while the flywheel is locked. The first symbol of the header block leaves the core at cycle ``L = 950`` of the slot and reaches the pins a fixed time later, the same for every slot and after every lock. The top-level testbench measures 7,966.7 ns (956 core cycles) from the launch of the mark to the first record symbol at the pins ("Event timing and the mark flywheel"). Between records the link sends the idle symbol. The link sends idle only while the flywheel searches, while the core is in reset, and in a slot after a core reset whose event number is still unknown at cycle 744.
 
 Register bus
 ------------
@@ -105,13 +106,15 @@ Address            Name                          Access                         
 ``0x0200+16n+0``   ``LINK_STATUS[n]``            RO                                      bit 0 up, bit 1 lanes aligned
 ``0x0200+16n+1``   ``LINK_FRAMES[n]``            RO                                      frames received
 ``0x0200+16n+2``   ``LINK_CRC_ERRORS[n]``        RO                                      frames with a CRC error
-``0x0200+16n+3``   ``LINK_FORMAT_ERRORS[n]`` RO  headers or trailers that did not parse
+``0x0200+16n+3``   ``LINK_FORMAT_ERRORS[n]``     RO                                      headers or trailers that did not parse
 ``0x0200+16n+4``   ``LINK_MISMATCHES[n]``        RO                                      frames with a wrong event number
 ``0x0200+16n+5``   ``LINK_LOSSES[n]``            RO                                      transitions from up to down
 ``0x0200+16n+6``   ``LINK_RETRAINS[n]``          RO                                      delay trainings started
+``0x0200+16n+7``   ``LINK_OVERFLOWS[n]``         RO                                      entries dropped by a full hit FIFO
 ``0x0280+16m+0``   ``LANE_LAYER_ERRORS[m]``      RO                                      hits whose layer differs from lane ``m``
 ``0x0280+16m+1``   ``LANE_ABSENT[m]``            RO                                      hits from absent modules
 ``0x0280+16m+2``   ``LANE_ROW_RANGE[m]``         RO                                      layer-1 or layer-3 hits outside rows 0 to 239
+``0x0280+16m+3``   ``LANE_STALE_HITS[m]``        RO                                      hits that arrived while their link was not open
 ``0x0300+32s+0``   ``RECORDS[s]``                RO                                      records sent
 ``0x0300+32s+1``   ``EMPTY_RECORDS[s]``          RO                                      records flagged empty
 ``0x0300+32s+2``   ``TRUNCATED[s]``              RO                                      records flagged truncated
@@ -125,8 +128,8 @@ Address            Name                          Access                         
 ``0x0300+32s+10``  ``LATE1[s]``                  RO                                      late layer-1 hits
 ``0x0300+32s+11``  ``LATE2[s]``                  RO                                      late layer-2 hits
 ``0x0300+32s+12``  ``LATE3[s]``                  RO                                      late layer-3 hits
-``0x0300+32s+13``  ``BAND_CLIP1[s]``             RO                                      layer-1 hits above the last copy
-``0x0300+32s+14``  ``BAND_CLIP3[s]``             RO                                      layer-3 hits above the last copy
+``0x0300+32s+13``  ``BAND_CLIP1[s]``             RO                                      layer-2 hits with a layer-1 row set clipped or cut to the envelope
+``0x0300+32s+14``  ``BAND_CLIP3[s]``             RO                                      layer-2 hits with a layer-3 row set clipped or cut to the envelope
 ``0x1000-0x207F``  tables                        RW                                      addresses and contents of the formats note
 =================  ============================  ======================================  =================================================================================
 
@@ -197,7 +200,7 @@ The host keeps one request outstanding and retries with the same words when no r
 Table load
 ~~~~~~~~~~
 
-The host loads tables with ``WRITE`` requests at the addresses of the formats note. The tables hold the defaults written by the table generator from configuration on and keep the host's contents through every core reset. A system-domain reset changes the boot number but leaves the tables alone, so ``STATUS`` bit 4 is the host's way to see that a configuration has brought the defaults back.
+The host loads tables with ``WRITE`` requests at the addresses of the formats note. The tables hold the defaults written by the table generator from configuration on and keep the host's contents through every core reset. A system-domain reset changes the boot number but leaves the tables alone, so ``STATUS`` bit 4 is the host's way to see that a configuration has brought the defaults back. The board applies any module table and margins that it is given. A table that the generator would reject, for example one that puts rows outside the copy envelope, gives band clips, which ``BAND_CLIP1`` and ``BAND_CLIP3`` count.
 
 While the flywheel is locked, a table write is applied only in cycles 957 to 959 of a slot, after the record start and before the next slot's first hit, when no unit reads the tables. One entry therefore never changes inside a slot, and the first slot that starts after the write is applied uses the new value throughout. The entries of one request may be applied in different slots. A read waits behind the earlier writes of its request, so a read-back returns the value written. While the flywheel is not locked, writes are applied at once. Because at most three entries are applied per slot, a load of the whole module table (256 entries) takes 86 slots, or 0.7 ms.
 
@@ -249,6 +252,8 @@ Core reset during replay                                the buffered replay even
 Counter clear and a count in the same cycle             order is free, the count may be kept or lost
 Mark in the first cycle after a core reset ends         starts a flywheel candidate
 Link return and a slot in progress                      the link rejoins at the next frame of a matching event number
+Link stop after its frame was delivered                 the slot is not flagged, held-back hits are still merged
+First header after a lock and the parser's compare      no compare until the header has set the number
 ======================================================  ===================================================================
 
 Protocol models

@@ -24,7 +24,7 @@ Seeding efficiency is counted over these tracks only. The bend of such a track b
 Input and hit conversion
 ------------------------
 
-Links 0 and 1 carry layer 1, links 2 and 3 layer 2, and links 4 and 5 layer 3. The upstream deals the hits of a layer alternately onto its two links, so each link carries half of its layer. Each pair of links is merged into one lane in the merge order of the formats note (hit index, then link number). The merger holds back the link that is ahead, so the lane order and therefore every record depend only on the frame contents, never on the arrival times of the two links.
+Links 0 and 1 carry layer 1, links 2 and 3 layer 2, and links 4 and 5 layer 3. The upstream deals the hits of a layer alternately onto its two links, so each link carries half of its layer. Each pair of links is merged into one lane in the merge order of the formats note (hit index, then link number). The merger holds back the link that is ahead, so the lane order and therefore every record depend only on the frame contents, never on the arrival times of the two links. This holds while every hit reaches its binner by cycle 744. A held hit leaves only after the other link's hit of the same index, so a large skew between the two links can make it late (see the design review).
 
 After the merge, the hit converter looks up the hit's module. Layer-1 and layer-3 hits get a row referred to the nominal radius through the module ratio ``sigma``. Layer-2 hits keep their raw phi and z and carry ``rho1`` and ``rho3`` of their own module to the projection. A hit from an absent module, a hit whose row falls outside the barrel and a hit whose layer field does not match its lane are dropped and counted.
 
@@ -50,6 +50,8 @@ The window of each layer starts ``W_L`` below the layer-2 phi and is 49 bins wid
 
 The band must fit in the copies for every layer-2 module and every z2. The table generator checks each module against the copies and rejects a table that would clip the band. "Sizes and margins" shows why this check is needed at the ends of the layer-2 radius range.
 
+Not every copy can serve every z0 bin. The table generator derives, for each bin, the copies that its row set can cover for any layer-2 radius from 362 to 384 mm (in steps of 0.25 mm), any margin from 0 to 3 and any z2, leaving out the positions whose band does not fit the copies. It writes this copy envelope into the generated table package (``ENVELOPE1``, ``ENVELOPE3``). The road finder wires only the copies inside it, which leaves 48 of the 80 (layer-1 copy, layer-3 copy) pairs, and the model cuts its row sets in the same way. A row-set bit outside the envelope is dropped and counts as a band clip. The generator rejects a module table or margin that would put a row outside the envelope, so only a host table that the generator would refuse can cause such a cut.
+
 Roads and extraction
 --------------------
 
@@ -64,12 +66,14 @@ The seed builder keeps, for every row of layers 1 and 3, a list of the first fou
 
 For a match, the builder visits the pairs of copies (layer-1 copy ``i``, layer-3 copy ``j``) that hold the match's bits and share a fired bin. Within a pair it takes every listed layer-1 hit of the road's bin, and for each of those every listed layer-3 hit of the road's bin. Each combination is one seed of 112 bits. The order of pairs and hits is fixed by the formats note. A (road, pair) is visited once per layer-2 hit, so a triplet cannot be sent twice and no separate de-duplication is needed.
 
-A record holds at most 64 seeds. The search and the seed builder share one work budget of 176 units per event. A layer-2 hit without a match costs one unit, and a match costs one unit per seed, at least one. When the next unit would exceed the budget, the search stops, the record is flagged as truncated and the unfinished layer-2 hits are counted. Seeds beyond 64 still spend budget, so the contents of a record never depend on the pipeline.
+A record holds at most 64 seeds. The search and the seed builder share one work budget of 160 units per event. A layer-2 hit without a match costs one unit. A match costs one unit for each of its copy pairs, or one per seed for a pair that gives several, so a pair whose lists give no seed still costs one. When the next unit would exceed the budget, the search stops, the record is flagged as truncated and the unfinished layer-2 hits are counted. Seeds beyond 64 still spend budget, so the contents of a record never depend on the pipeline.
+
+Every token that the road finder sends costs the builder at least one unit. The road finder therefore stops after 160 tokens, or at its forced stop in cycle 944, and then sends one closing token for the layer-2 hits that it has not finished. The closing token has ``match`` low and ``last`` high, its ``l2_index`` is the first unfinished hit and its ``road`` field holds the number of unfinished hits. The seed unit adds that number to ``l2_unsearched`` and flags the record truncated. A forced stop while budget is left also truncates the record. The model has no such stop, so such a record would differ from the model.
 
 Output records
 --------------
 
-Every sector sends exactly one record per event slot, starting exactly ``L = 956`` core cycles after the slot's mark. The record holds a header block, the seeds at ten symbols each, and a trailer block with four per-event counters and a CRC. A record is flagged empty when its sector has lost a link in the link-to-sector map, when the slot ran without a mark, and in the empty slot of a mode switch. An empty record still has its header, trailer and CRC, so the fitters count every event.
+Every sector sends exactly one record per event slot, starting exactly ``L = 950`` core cycles after the slot starts on its mark. The only slots without records are those of a flywheel that is not locked and those after a core reset whose event number is still unknown at cycle 744. The record holds a header block, the seeds at ten symbols each, and a trailer block with four per-event counters and a CRC. A record is flagged empty when a link in the sector's entry of the link-to-sector map has not delivered its frame of the slot (the rules are in "Event timing and the mark flywheel"), when the slot ran without a mark, and in the empty slot of a mode switch. An empty record still has its header, trailer and CRC, so the fitters count every event.
 
 Limits and counters
 -------------------
@@ -83,21 +87,24 @@ Layer-2 list, 112 hits      layer-2 hits beyond 112 per sector                  
 Store, 256 hits             layer-1 or layer-3 hits beyond 256 per sector           register
 Input deadline, cycle 744   hits reaching a binner or the layer-2 list later        register
 Row list, 4 hits            list entries beyond 4 per row (bit still stored)        trailer ``row_overflow``
-Work budget, 176 units      layer-2 hits not finished, record flagged truncated     trailer ``l2_unsearched``
+Work budget, 160 units      layer-2 hits not finished, record flagged truncated     trailer ``l2_unsearched``
 Record, 64 seeds            seeds beyond 64                                         trailer ``seeds_over``
-Band clip                   layer-1 or layer-3 hit above the last copy              register
+Band clip                   rows above the last copy or outside the envelope        register
 Module table                hits of an absent module                                register
 Row range                   layer-1 or layer-3 hits outside rows 0 to 239           register
 Lane layer                  hits whose layer field differs from their lane          register
 Frame CRC                   nothing dropped, frame counted                          register
 Frame event number          all hits of a frame with the wrong event number         register
+Link hit FIFO, 64 entries   entries that arrive while the FIFO is full              register
 ==========================  ======================================================  ====================
 
-Trailer counters saturate at 255. The band clip cannot happen with a table that the generator accepts, so a non-zero count means a table was loaded that the generator would have rejected.
+Trailer counters saturate at 255. The band clip, including a cut to the copy envelope, cannot happen with a table that the generator accepts, so a non-zero count means a table was loaded that the generator would have rejected.
 
-A CRC error does not drop hits, because the hits of a frame reach the binners before its trailer. The error is counted, and the record is sent as usual.
+A CRC error does not drop hits, because the hits of a frame reach the binners before its trailer. The error is counted, and the record is sent as usual. A frame with a wrong event number, and a frame not delivered by cycle 744, flag the sectors of their link instead.
 
 Build state
 -----------
 
 The SDRAM controller with the spy ring and replay, the Ethernet host port and the register bus are specified here and in the interface note but not built. Until they are, the tables keep their default values and the SDRAM and PHY pins are held idle.
+
+The core units exist, but the whole image does not fit the device yet. Its first synthesis and pack (commit 612458b) needed 112,661 logic cells of the 83,640, and "Sizes and margins" follows the area work since then.

@@ -1,44 +1,50 @@
 Event timing and the mark flywheel
 ==================================
 
-Events come at 125 kHz, so the 120 MHz core has 960 cycles per event. Cycle 0 of an event slot is the core cycle that samples its timing mark. The fitters run in lockstep, so every sector's record must start at one fixed latency ``L`` after the mark, at most 8 us (960 cycles), whatever the occupancy. We fix ``L = 956`` cycles (7.97 us).
+Events come at 125 kHz, so the 120 MHz core has 960 cycles per event. Cycle 0 of an event slot is the core cycle in which the flywheel starts the slot on its mark. The fitters run in lockstep, so every sector's record must start at one fixed latency after the mark, at most 8 us (960 cycles) at the pins, whatever the occupancy. The record's first symbol leaves the core at cycle ``L = 950``.
 
 Latency
 -------
 
 The slot is divided into an input phase, a search phase and the record. Each boundary is a fixed cycle, so no phase waits for data.
 
-====================================  =========  =================================================
+====================================  =========  =====================================================
 Step                                  Cycle      Derivation
-====================================  =========  =================================================
-Mark sampled                          0
+====================================  =========  =====================================================
+Mark launched at the pins             -3         captured, registered in the fabric, then the slot starts
+Slot starts                           0
 Last frame symbol at the pins         720        input allowance of 6.0 us
 Last hit accepted by a binner         744        24 cycles of receive path
 Search starts                         748        4 cycles for the last binner write to land
-Search and seed building end          924        748 + 176 budget units, one unit per cycle
-Record header leaves the core         956        32 cycles for the road finder and builder pipelines
-Last symbol of a 64-seed record       1,611      956 + 656 symbols, ending at 1,612
+First token from the road finder      770        hit 0 issued at 745, 25 pipeline cycles
+Last budget unit spent                937        first emit at 778, one unit per cycle, 160 units
+Forced stop of the road finder        944        ``min(L, 960 - 16)``
+Builder frozen, record header         950        ``L``
+Record start at the pins              953        output register and gearbox
+Last symbol of a 64-seed record       1,605      950 + 656 symbols, ending at 1,606
 Next slot's search starts             1,708      960 + 748
-Next record starts                    1,916      960 + 956
-====================================  =========  =================================================
+Next record starts                    1,910      960 + 950
+====================================  =========  =====================================================
 
-The record header holds the seed count, so every seed must exist before the first symbol leaves. The budget therefore ends the search at cycle 924 at the latest, and the pipelines behind it must finish within the 32 cycles that follow. The engine and seed unit time their own pipelines against this figure.
+The mark is captured in the input register of its pin and registered once more in the fabric, because the route from the I/O register into the fabric took 3.6 ns in a routed stand-in image. The slot therefore starts in the cycle that begins at the third core edge after the reference edge that launched the mark (the pin and bank plan gives the capture budget). The output register and the gearbox add about three more cycles. In the ``make tb-ci`` run at commit b50e770 every record left the pins 7,966.7 ns (956.00 core cycles) after the launch of its mark, and no later record moved from that by more than the 0.5 ns that the testbench allows. This leaves 4 cycles (33 ns) below the 8 us limit, which is the only slack in the latency.
 
-A 64-seed record ends at cycle 1,612, which is 96 cycles before the next slot's search can write a seed and 304 cycles before the next record. One seed buffer per sector is therefore enough. The 4 cycles between ``L`` and the 8 us limit are the only slack in the latency.
+The record header holds the seed count, so every seed must exist before the first symbol leaves. The seed unit freezes its builder at cycle 950, and a search that has not finished by then is sent as it stands, flagged truncated. The seed unit takes the first token by cycle 771, spends its first unit seven cycles later, and from then on one unit per cycle. The 160 units are therefore spent by cycle 937, which leaves 13 cycles for gaps in the token stream. The seed unit testbench with this token timing spends the 160th unit at cycle 937 in every event that uses the whole budget.
 
-The budget of 176 units is one unit for each of the 112 layer-2 hits that a sector can list plus 64 units for further matches and seeds. A hit with one match of one seed costs the same single unit as a hit without a match, so a full event is truncated only when its matches and seeds beyond one per hit need more than 64 units.
+The budget of 160 units is one unit for each of the 112 layer-2 hits that a sector can list plus 48 units for further copy pairs and seeds. A hit whose match has one copy pair with one seed costs the same single unit as a hit without a match, so a full event is truncated only when its extra pairs and seeds need more than 48 units. The full-occupancy model run was made at commit 714cc7e, before the change to 160 units, and it counted one unit per match or one per seed. Its largest event took 139 units, 21 fewer than the budget. The count per copy pair can only be higher, because a match has at least one pair, and that run has not been repeated with it.
+
+A 64-seed record ends at cycle 1,606, which is 102 cycles before the next slot's search starts and 304 cycles before the next record. One seed store per sector is therefore enough.
 
 Input allowance
 ---------------
 
 The specification's allowance of 6 us (720 cycles) is counted at the board pins. The upstream must deliver the last symbol of every frame, trailer included, by cycle 720. The receive path behind the pins (capture, the symbol FIFO, the frame parser, the lane merge and the hit converter) is allowed 24 cycles, so a hit word at the pins by cycle 720 reaches its binner or the layer-2 list by cycle 744. A frame of ``n`` hits is ``16 + 8 * ceil(n / 3)`` symbols long, so a frame that starts at the mark carries up to 264 hits within the allowance. "Sizes and margins" compares this with the load at full occupancy.
 
-Hits that reach the binners or the layer-2 list after cycle 744 are dropped and counted as late. The engine does not wait for the trailer of a frame, so a frame that overruns the allowance by its trailer alone loses no hit.
+Hits that reach the binners or the layer-2 list after cycle 744 are dropped and counted as late. A frame counts as delivered once its trailer has been parsed, and a link whose frame is not delivered by cycle 744 flags its sectors for the event (see "Lost links" below). A frame whose trailer alone overruns the allowance therefore loses no hit, but its sectors send flagged empty records. The receiver's capture path holds the last symbols of a frame until the forwarded clock moves them on, so the upstream must send the 16 idle symbols behind every trailer before it stops a link.
 
 Mark flywheel
 -------------
 
-The timing mark is launched by the 40 MHz reference every 320 reference cycles, which is exactly 960 core cycles. It is captured by the core clock in the input register of its pin, as the one synchronous input of the board. The core PLL is fed back from the core clock itself, so the core clock has one phase against the reference after every lock, and the mark is sampled in the same core cycle every time.
+The timing mark is launched by the 40 MHz reference every 320 reference cycles, which is exactly 960 core cycles. It is captured by the core clock in the input register of its pin, as the one synchronous input of the board, and registered once more in the fabric. The core PLL is fed back from the core clock itself, so the core clock has one phase against the reference after every lock, and the mark is sampled in the same core cycle every time.
 
 The flywheel holds the slot timing. It has three states.
 
@@ -66,9 +72,26 @@ Event numbers
 
 Records are numbered by the flywheel. Each slot takes the previous slot's number plus one, so the numbers stay aligned with the fitters through missing marks and empty slots.
 
-On every lock the flywheel takes the event number from the first frame header received in the first slot, from the lowest-numbered link that is up. That slot and its records carry the resynchronisation flag. If no link is up, the count simply continues, and the next lock with a link up sets the flag again.
+The flywheel takes the event number from frame headers, always from the lowest-numbered link that is up:
 
-A frame whose event number differs from its slot's number is dropped and counted as a mismatch on its link. The sectors fed by that link then get flagged empty records for the slot, as for a lost link.
+* a header received while the flywheel is a candidate gives the number of the candidate's event, so the first slot after the lock takes that number plus one,
+* without such a header, the first header received in a slot before cycle 744 sets the number of that slot,
+* until one of these has happened, the count simply continues from its last value.
+
+The slot whose number was set from a header, and its records, carry the resynchronisation flag. After a core reset the count has no value to continue from, so a slot whose number is still unknown at cycle 744 sends no record.
+
+The link parsers compare each header with the slot's number only while the number is known. The header that sets the number arrives after the parser has compared it, so the hits of the first slot after a lock would otherwise be dropped. A frame whose event number differs from its slot's known number is dropped and counted as a mismatch on its link, and the sectors fed by that link get flagged empty records for the slot.
+
+Lost links
+----------
+
+Every sector in a link's entry of the link-to-sector map sends a flagged empty record (empty, link lost) for a slot in which that link did not deliver its frame. A link has not delivered when, in that slot:
+
+* its first frame carries another event number,
+* it goes down before its trailer has been parsed,
+* at cycle 744 it has not sent a frame, or its frame is still open.
+
+A link that goes down after its trailer has been parsed does not flag the event. The lane merge still takes the hits that it had held back for the other link, and any of them that reach a binner after cycle 744 are dropped as late.
 
 Replay slots and mode switches
 ------------------------------
