@@ -57,6 +57,8 @@ The band base row is ``base_L = min over k of rlo(L, k)``, a signed 9-bit value.
 
 Copies: ``NROW1 = 8`` and ``NROW3 = 10`` for ten z0 bins, and 9 and 11 for eleven.
 
+Only some copies can ever belong to a given z0 bin, because the bins step along the band in order. The table generator derives, for each bin, the envelope of copies that any layer-2 radius from 362 to 384 mm and any margin up to 3 can give, writes it into the RTL package (``ENVELOPE1``, ``ENVELOPE3``), and rejects a table whose row sets leave it. The row set of bin k is cut to its envelope, and a cut counts as a band clip. The road finder wires only the copy pairs that some bin's envelopes share.
+
 Pattern store
 -------------
 
