@@ -17,8 +17,8 @@ Two runs must fail, and the script fails if either passes:
 
 | Run | Result |
 |---|---|
-| no stalls | 48 events pass; the dense event stops on the budget after 170 matches with its closing token, first token at cycle 765, `search_done` at 937 |
-| 20% stalls | 48 events pass; the dense event is cut at the forced stop after 146 matches |
+| no stalls | 48 events pass; the dense event stops after 160 tokens with its closing token, first token at cycle 765, `search_done` at 927 |
+| 20% stalls | 48 events pass; the dense event is cut at the forced stop after 146 matches, `search_done` at 952 |
 | road of match 2 flipped in event 2 | fails on event 2 match 2 |
 | extraction mutant | caught by the extraction check |
 

@@ -1,0 +1,85 @@
+# Road search out of context, 2026-12-20
+
+`road_search` replaces `road_finder` with the same ports, parameters, token order and interface timing. We timed and sized it inside `search_core`, as the road finder is timed, on a copy of `search_core.sv` in which the instance is swapped. It is smaller by a quarter in logic cells and by almost half in flip-flops, but it misses both area targets, and it misses the 135 MHz out-of-context target.
+
+```
+sed 's/road_finder/road_search/g' rtl/engine/search_core.sv > build/lean/search_core.sv
+yosys 0.69: read_slang -D SYNTHESIS <engine RTL> --top search_core --keep-hierarchy
+            synth_ecp5 -top search_core -nowidelut -noflatten; stat
+nextpnr-ecp5 0.11.1 --out-of-context --85k --package CABGA554 --speed 8 --freq 135 --seed 1
+            --placer static --timing-allow-fail
+```
+
+`--timing-allow-fail` only keeps the report, and a run below 135 MHz counts as failed. The "before" runs use the same commands on `road_finder` and `projection` as of f085c58. Logic cells below are Yosys' LUT4 + 2 x CCU2C + 2 x TRELLIS_DPR16X4 of the road search and its two projections. The nextpnr `TRELLIS_COMB` column counts the whole search core, stores and layer-2 list included.
+
+## Result
+
+| Run | Commit | Logic cells | FF | LUT4 | CCU2C | DPR16X4 | EBR in unit | MULT18 | TRELLIS_COMB | Fmax (MHz) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| road_finder | f085c58 | 19,856 | 13,604 | 15,358 | 1,916 | 333 | 0 | 22 | 23,559 | 140.9 |
+| road_search, run 1 | 000ee66 | 18,340 | 10,810 | 14,980 | 1,320 | 360 | 0 | 22 | not run | not run |
+| road_search, run 2 | cd83cca | 15,361 | 7,400 | 12,955 | 854 | 349 | 0 | 22 | 18,380 | 113.2 |
+| road_search, run 3 | 8564f76 | 14,939 | 7,344 | 12,509 | 854 | 361 | 0 | 22 | 18,006 | 115.0 |
+| road_search, run 4 | b50e770 | 14,854 | 7,501 | 12,424 | 854 | 361 | 0 | 22 | 17,921 | 115.7 (seed 2: 116.0) |
+| road_search, run 5 | a1bf34f | 14,903 | 7,523 | 12,473 | 854 | 361 | 0 | 22 | 17,970 | 130.3 (seed 2: 128.2) |
+
+The targets were 10,500 logic cells, 6,500 flip-flops and about 135 MHz.
+
+Run 4 splits as follows (Yosys cells, each LUT counted once in the fan-in cone of the first register that needs it):
+
+| Part | Cells |
+|---|---|
+| partner windows and road matches | 3,704 |
+| residual shift, 18 copies | 3,656 |
+| two band projections | 2,192 |
+| chunk order and zeroing | 1,480 |
+| match count (group counts and sums) | about 860 |
+| extraction | about 850 |
+| token stages (road box, road bits) and control | about 940 |
+| window, information, pair and queue LUT RAMs | 722 |
+
+## What changed
+
+The band projection multiplies by the ratio less 1.0, so that each projected edge is `zc + (x * (rho - 65536)) >>> 16` and the edge offsets drop out. Each edge row is then one add of `z - M` or `z + M` and a shift, and the row-set bounds are 8-bit offsets from the base decoded by shifted constants. It keeps the 11 multipliers per layer and takes about 1,100 cells instead of 2,000.
+
+The store words are registered once and the chunks are put in window order into a register whose synchronous reset zeroes a chunk with a stale tag, an absent row or a port outside the row. Yosys does not absorb a register behind the DP16KD output (its ECP5 block RAM map has no output register option), so the first register stays in the fabric. The reset maps to the flip-flops' own LSR input (1,342 flip-flops with `LSR_OVER_CE` in run 1). The chunk reorder itself still costs one LUT per bit.
+
+The copy pairs are folded per z0 bin with the constant envelopes, so only the 48 wired pairs of the 80 reach the partner windows. The partner windows and the road matches sit in one stage, without the road finder's partner register.
+
+The extraction keeps the loaded match vector unchanged and works on a 16-road copy of the current group, with the next group and the rest as one-hot registers. It replaces the 21 per-group lowest-road and single-road registers with their next and load values (about 3,000 cells in run 1). Tokens read the road box per group, the window RAMs and the hit information at the last stage, so the token stages hold no hit data.
+
+## Timing
+
+Run 2 failed on the load path into the work register, from `vec_groups` through the group priority chain and the 21-to-1 group select (8.83 ns). Run 3 picks the first two groups in the vec stage, and then failed on the road-bit select from the window RAMs:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_road_search.x2_b_TRELLIS_FF_Q_2.Q
+Info:    routing  2.12  2.51 Net u_road_search.x2_b[2] (59,56) -> (55,27)
+Info:    routing  2.06  5.62 Net u_road_search.windows3_ram.0.104_DO[3] (55,27) -> (32,19)
+Info:      setup  0.00  8.70 Source u_road_search.x3_rows3_TRELLIS_FF_Q_8.DI
+```
+
+Run 4 splits that select over two token stages, and then failed in the band projection, where the OR of the band clip over all bins followed the row-set decode (8.64 ns). Run 5 registers a clip flag per bin and gathers them a cycle later, so `clip` now leaves the projection one cycle after its other outputs and the clip count takes it with the hit in the next stage. Run 5 reaches 130.3 MHz with seed 1 and 128.2 MHz with seed 2. The slowest path of seed 1 is the road logic, from a layer-3 window bit through the partner OR and the road AND-OR into the match register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_road_search.d_window3[0]_TRELLIS_FF_Q_23.Q
+Info:    routing  2.26  2.66 Net u_road_search.d_window3[0][23] (32,24) -> (49,15)
+Info:    routing  1.98  6.38 Net u_road_search.f_match_TRELLIS_FF_Q_187_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D[3]
+Info:      setup  0.00  7.68 Source u_road_search.f_match_TRELLIS_FF_Q_187.DI
+Info: 1.48 ns logic, 6.20 ns routing
+```
+
+Seed 2 ends on the match count, from the partial sums through the total into `vec_two` (7.80 ns). A partner register between the windows and the roads, as in the road finder, would remove it for about 720 flip-flops (the partner windows and a copy of the layer-1 windows). We did not add it, because area counts more than margin now and both seeds are at least 6% above the 120 MHz core clock.
+
+## Why the area targets are not met
+
+Keeping the match vector and the 18 copy windows only in the last stage, and stalling the front end there, cannot give one token per cycle across layer-2 hits: the first road of a hit must be known, with its `a` and `b`, in the cycle after the hit is loaded, and the count of its matches one cycle earlier for the registered advance. Both need the match vector registered at least two stages before the extraction, while the windows are needed for the road bits after it. We therefore kept the road finder's count stages (three copies of the match vector plus the extraction copy) and a 16-entry window RAM indexed by the hit, about 410 cells. A bubble per hit with matches would cost about 30 cycles at full occupancy, and the dense event could no longer reach its budget before the forced stop.
+
+The three datapath parts are already about 8,840 cells (road logic 3,704, shift 3,656, chunks 1,480), and the two projections 2,192. These are close to the LUT4 floor of their logic: two 4-to-1 multiplexers per shifted bit, and 17 inputs per road. So 10,500 cells cannot be reached in this structure. Fewer or narrower copies, or a shift shared by the two layers when W1 equals W3, would be needed.
+
+## Not checked
+
+* Runs 4 and 5 were placed with seeds 1 and 2, the others with seed 1 only. Hold was not looked at.
+* The full image was not built with `road_search`.
+* The projection is exact for ratios below 3.0 (rho below 196,608). A larger table value wraps in the multiplier input, and the band clip count does not flag it.
+* `clip_count` is not compared with the model, because the search core has no port for it.
