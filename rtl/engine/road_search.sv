@@ -279,7 +279,7 @@ module road_search #(
   // CHUNKS IN WINDOW ORDER
   // Chunk m of the window comes from port order_port(m) of the copy. A chunk
   // with a stale tag, an absent row or a port outside the row is zeroed by
-  // the synchronous reset of its register, so the data path has no gates.
+  // the synchronous reset of its register, so the data path needs no AND gates.
   function automatic logic [1:0] order_port(int m, logic odd_first);
     return odd_first ? (m == 0 ? 2'd2 : m == 1 ? 2'd0 : m == 2 ? 2'd3 : 2'd1)
                      : (m == 0 ? 2'd0 : m == 1 ? 2'd2 : m == 2 ? 2'd1 : 2'd3);
