@@ -9,7 +9,7 @@ OOC_UNITS := search_core binner
 
 ENGINE_RTL := rtl/tsf_pkg.sv rtl/generated/tsf_tables_pkg.sv rtl/engine/engine_pkg.sv \
 	rtl/engine/store_ebr.sv rtl/engine/pattern_store.sv rtl/engine/layer2_list.sv \
-	rtl/engine/projection.sv rtl/engine/road_finder.sv rtl/engine/search_core.sv rtl/engine/binner.sv
+	rtl/engine/band_projection.sv rtl/engine/road_search.sv rtl/engine/search_core.sv rtl/engine/binner.sv
 
 .PHONY: ooc $(addprefix ooc-,$(OOC_UNITS))
 
@@ -58,10 +58,10 @@ $(ENGINE_TB_BUILD)/search/Vtb_search: $(ENGINE_RTL) tb/engine/tb_search.sv
 	$(ENGINE_VERILATOR) --Mdir $(@D) --top-module tb_search $(ENGINE_RTL) tb/engine/tb_search.sv
 
 # Matches of eight sector-1 events from the model, one of them dense enough to
-# stop on the work budget, run without and with output stalls. The copy with
-# one wrong road in event 2 must fail and name that event.
+# stop on the work budget, and 40 at full occupancy, run without and with output
+# stalls. The copy with one wrong road in event 2 must fail and name that event.
 tb-engine-search: $(ENGINE_TB_BUILD)/search/Vtb_search
-	$(PYTHON) tb/engine/search_cases.py --out $(ENGINE_TB_BUILD)/search.vec --events 8
+	$(PYTHON) tb/engine/search_cases.py --out $(ENGINE_TB_BUILD)/search.vec --events 8 --full 40
 	$(PYTHON) tb/engine/search_cases.py --out $(ENGINE_TB_BUILD)/search_corrupt.vec --events 3 --corrupt 2 > /dev/null
 	status=0; \
 	for stall in 0 20; do \
@@ -77,4 +77,21 @@ tb-engine-search: $(ENGINE_TB_BUILD)/search/Vtb_search
 	else echo "tb-engine-search: the corrupted expectation failed as it should"; fi; \
 	exit $$status
 
-tb-engine: tb-engine-search
+# A work register that never runs out must trip the check that the match count
+# and the extraction agree on a hit's last token.
+$(ENGINE_TB_BUILD)/extraction/Vtb_search: $(ENGINE_RTL) tb/engine/tb_search.sv
+	mkdir -p $(@D)
+	sed 's/work_single <= one_bit(work & ~work_low);/work_single <= 1'"'"'b0;/' rtl/engine/road_search.sv \
+		> $(@D)/road_search.sv
+	! cmp -s rtl/engine/road_search.sv $(@D)/road_search.sv
+	$(ENGINE_VERILATOR) --Mdir $(@D) --top-module tb_search $(filter-out rtl/engine/road_search.sv,$(ENGINE_RTL)) \
+		$(@D)/road_search.sv tb/engine/tb_search.sv
+
+tb-engine-extraction: $(ENGINE_TB_BUILD)/extraction/Vtb_search tb-engine-search
+	$< +vectors=$(ENGINE_TB_BUILD)/search_corrupt.vec +verilator+error+limit+1000 \
+		> $(ENGINE_TB_BUILD)/search_extraction.log 2>&1; \
+	if grep -q "match count and extraction disagree" $(ENGINE_TB_BUILD)/search_extraction.log; then \
+		echo "tb-engine-extraction: the extraction fault was caught"; \
+	else echo "tb-engine-extraction: the extraction fault was not caught"; exit 1; fi
+
+tb-engine: tb-engine-search tb-engine-extraction

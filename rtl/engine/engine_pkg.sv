@@ -22,6 +22,5 @@ package engine_pkg;
 
   // Search stage counts
   localparam int GROUP      = 16;                       // roads per extraction group
-  localparam int PROJ_DEPTH = 7;                        // projection registers
 
 endpackage

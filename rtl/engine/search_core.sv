@@ -87,7 +87,7 @@ module search_core #(
   );
 
   // ROAD FINDER
-  road_finder #(.SECTOR(SECTOR)) u_road_finder (
+  road_search #(.SECTOR(SECTOR)) u_road_search (
     .clk, .rst, .ev, .armed,
     .l2_count, .list_read, .list_index, .list_data,
     .half_width1, .half_width3, .margin1, .margin3, .road_enable,

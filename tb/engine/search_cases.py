@@ -7,7 +7,7 @@ import sys
 
 import numpy as np
 
-ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
+ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from tsf import arith  # noqa: E402
@@ -41,7 +41,7 @@ def read_package(path):
     return Tables(sigma1=array("SIGMA1"), sigma3=array("SIGMA3"), rho1=array("RHO1"), rho3=array("RHO3"),
                   W1=scalar("W1"), W3=scalar("W3"), M1=scalar("M1"), M3=scalar("M3"),
                   roads=list(zip(road_a, road_b)), enables=[(enable >> r) & 1 for r in range(count)],
-                  link_sectors=[0xF] * 6)
+                  link_sectors=[0xF] * 6, envelope1=array("ENVELOPE1"), envelope3=array("ENVELOPE3"))
 
 
 def converted(word, tables):
@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--events", type=int, default=8)
     parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--corrupt", type=int, default=-1, help="flip the road of match 2 in this event")
+    parser.add_argument("--full", type=int, default=0, help="full-occupancy events after the mixed ones")
     args = parser.parse_args()
 
     tables = read_package(PACKAGE)
@@ -122,6 +123,10 @@ def main():
                 layer_words = generator.event(count).layer_hits
             listed, matches, stopped = write_event(handle, number, args.sector, layer_words, tables, rng,
                                                    corrupt=number == args.corrupt)
+            print(f"event {number}: {listed} layer-2 hits, {matches} matches{', budget stop' if stopped else ''}")
+        for number in range(args.events, args.events + args.full):
+            layer_words = generator.event(102).layer_hits
+            listed, matches, stopped = write_event(handle, number, args.sector, layer_words, tables, rng)
             print(f"event {number}: {listed} layer-2 hits, {matches} matches{', budget stop' if stopped else ''}")
 
 

@@ -1,4 +1,4 @@
-// Search testbench: binners, stores and road finder against the model's matches.
+// Search testbench: binners, stores and road search against the model's matches.
 `timescale 1ns/1ps
 module tb_search;
 
@@ -118,7 +118,7 @@ module tb_search;
   // The seed side stalls only while it spends budget, which ends before
   // the search is stopped, so the stalls stop there.
   always_ff @(posedge clk)
-    match_ready <= $urandom_range(0, 99) >= stall_percent || ev.cycle >= 11'(u_search.u_road_finder.STOP_CYCLE);
+    match_ready <= $urandom_range(0, 99) >= stall_percent || ev.cycle >= 11'(u_search.u_road_search.STOP_CYCLE);
 
   task automatic check_token(input match_t t, input int number);
     tokens_seen++;
