@@ -9,7 +9,8 @@ $(SEED_BUILD)/obj/Vtb_seed_unit: $(SEED_RTL) tb/seed/tb_seed_unit.sv
 	mkdir -p $(SEED_BUILD)
 	$(SEED_VERILATOR) --Mdir $(SEED_BUILD)/obj --top-module tb_seed_unit $^
 
-# Every run goes to the end and reports each wrong record. The last run starts
+# Every run goes to the end and reports each wrong record, and a run with a
+# failed assertion fails even when its records match. The last run starts
 # the tokens at cycle 771, as the engine sends them. The run on a copy with one
 # flipped expected symbol must fail, which shows that the check can fail.
 tb-seed: $(SEED_BUILD)/obj/Vtb_seed_unit
@@ -22,6 +23,7 @@ tb-seed: $(SEED_BUILD)/obj/Vtb_seed_unit
 		$(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/cases.vec +$$run \
 			+verilator+error+limit+1000 > $$log 2>&1 || status=1; \
 		grep -h "PASS\|FAIL\|wrong\|Assertion" $$log; \
+		if grep -q "%Error" $$log; then echo "run +$$run: assertion failed"; status=1; fi; \
 	done; \
 	if $(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/corrupt.vec +stall=30 \
 		+verilator+error+limit+1000 > $(SEED_BUILD)/tb_corrupt.log 2>&1; then \

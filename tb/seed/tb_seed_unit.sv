@@ -102,7 +102,10 @@ module tb_seed_unit;
   // the driver idles only while token n can still come by cycle
   // ENGINE_FIRST_TOKEN + n. Like the road finder, the driver stops after
   // WORK_BUDGET tokens or at its forced stop cycle and then sends one closing
-  // token for the layer-2 hits not yet finished.
+  // token for the layer-2 hits not yet finished, followed by search_done.
+  // After a forced stop the tokens already in the road finder's pipeline
+  // still come, so its closing token comes ENGINE_DRAIN cycles after the
+  // stop, and search_done two cycles after the closing token.
   int slot;
   int idle_cycles [MAX_EVENTS];   // token cycles left idle by the driver
   int stall_percent;
@@ -113,9 +116,10 @@ module tb_seed_unit;
 
   localparam int STOP_CYCLE = LATENCY < EVENT_CYCLES - 16 ? LATENCY : EVENT_CYCLES - 16;
   localparam int ENGINE_FIRST_TOKEN = SEARCH_START + 23;
+  localparam int ENGINE_DRAIN = 6;
 
   task automatic run_slot(input int index, input bit active);
-    int next1, next3, next_token, done_at, hits_total, hits_done;
+    int next1, next3, next_token, done_at, hits_total, hits_done, stop_at, end_at;
     bit closing, closed;
     match_t token;
     hits_total = 0;
@@ -130,6 +134,8 @@ module tb_seed_unit;
     next3 = 0;
     next_token = 0;
     done_at = -1;
+    stop_at = -1;
+    end_at = (active && token_count[index] == 0) ? SEARCH_START + token_delay - 1 : -1;
     for (int cycle = 0; cycle < EVENT_CYCLES; cycle++) begin
       @(posedge clk);
       #1;
@@ -166,8 +172,9 @@ module tb_seed_unit;
           next3++;
         end
       end
+      if (active && stop_at < 0 && cycle >= STOP_CYCLE) stop_at = cycle;
       closing = active && !closed && next_token < token_count[index]
-                && (next_token == WORK_BUDGET || cycle >= STOP_CYCLE);
+                && (next_token == WORK_BUDGET || (stop_at >= 0 && cycle >= stop_at + ENGINE_DRAIN));
       if (closing) begin
         token = '0;
         token.last = 1'b1;
@@ -176,7 +183,10 @@ module tb_seed_unit;
         match_valid <= 1'b1;
         match <= token;
         @(negedge clk);
-        if (match_ready) closed = 1'b1;
+        if (match_ready) begin
+          closed = 1'b1;
+          end_at = cycle;
+        end
       end else if (active && !closed && cycle >= SEARCH_START + token_delay && next_token < token_count[index]
           && (cycle >= ENGINE_FIRST_TOKEN + next_token || $urandom_range(99) >= stall_percent)) begin
         token = match_t'(tokens[token_first[index] + next_token]);
@@ -186,9 +196,9 @@ module tb_seed_unit;
         if (match_ready) begin
           next_token++;
           hits_done += int'(token.last);
+          if (next_token == token_count[index]) end_at = cycle;
         end
-      end else if (active && (next_token == token_count[index] || closed) && done_at < 0
-                   && cycle > SEARCH_START + token_delay) begin
+      end else if (active && end_at >= 0 && done_at < 0 && cycle >= end_at + 2) begin
         search_done <= 1'b1;
         done_at = cycle;
       end else if (active && !closed && cycle >= SEARCH_START + token_delay && next_token < token_count[index]) begin
