@@ -1,6 +1,6 @@
 # Model statistics, 102 random hits per layer per sector, 10 z0 bins
 
-Command `python3 tools/model_stats.py --events 500 --frame-events 10000 --seed 7 --name full_occupancy` on commit 714cc7e, seed 7, 2026-12-20, 182 s, 10 z0 bins. Tables are the generated defaults (330 roads, W1 192, W3 192, M1 0, M3 1).
+Command `python3 tools/model_stats.py --events 500 --frame-events 10000 --seed 7 --name full_occupancy` on commit cfe2d87, seed 7, 2026-12-20, 199 s, 10 z0 bins. Tables are the generated defaults (330 roads, W1 192, W3 192, M1 0, M3 1).
 
 ## Seeding
 
@@ -24,7 +24,7 @@ Command `python3 tools/model_stats.py --events 500 --frame-events 10000 --seed 7
 | Fake seeds | 24.47 | 41 | 48 | |
 | Matches | 32.98 | 49 | 55 | |
 | Extraction stalls | 8.25 | 19 | 24 | 48 |
-| Work units | 120.97 | 132 | 139 | 176 |
+| Work units | 120.97 | 132 | 139 | 160 |
 | Row-list overflow | 0.52 | 3 | 5 | |
 | Layer-2 overflow | 0.04 | 1 | 2 | |
 | Seed-limit overflow | 0.00 | 0 | 0 | |
