@@ -172,9 +172,10 @@ module road_search #(
   assign read_en3 = {NROW3{adv_copy[4]}};
 
   // HIT INFORMATION
-  // Word and band geometry wait in a 16-entry LUT RAM indexed by the low
-  // bits of the hit index until the token stages read them; fewer than 16
-  // hits are ever between the write here and the last read.
+  // Word and band geometry wait in block RAM indexed by the whole hit index,
+  // so an entry is never overwritten before its last token has left. Row set
+  // bits outside the envelope are cut here, which leaves 137 bits. The read
+  // is at least eight hits behind the write, so no collision logic is built.
   typedef struct packed {
     logic [31:0]           word;
     logic signed [8:0]     base1;
@@ -185,7 +186,7 @@ module road_search #(
     logic [NZ0*NROW3-1:0]  rowset3;
   } info_t;
 
-  (* ram_style = "distributed" *) info_t info_ram [16];
+  (* ram_style = "block", no_rw_check *) info_t info_ram [128];
 
   always_ff @(posedge clk)
     if (adv && p.valid) begin
@@ -196,10 +197,10 @@ module road_search #(
       info.start1 = p_window1.start[7:0];
       info.start3 = p_window3.start[7:0];
       for (int k = 0; k < NZ0; k++) begin
-        info.rowset1[k*NROW1 +: NROW1] = p_rowset1[k];
-        info.rowset3[k*NROW3 +: NROW3] = p_rowset3[k];
+        info.rowset1[k*NROW1 +: NROW1] = p_rowset1[k] & tsf_tables_pkg::ENVELOPE1[k];
+        info.rowset3[k*NROW3 +: NROW3] = p_rowset3[k] & tsf_tables_pkg::ENVELOPE3[k];
       end
-      info_ram[p.index[3:0]] <= info;
+      info_ram[p.index] <= info;
     end
 
   // COPY PAIRS
@@ -351,7 +352,8 @@ module road_search #(
   end
 
   // HIT WINDOWS
-  // The per-copy windows wait in a 16-entry LUT RAM like the hit information.
+  // The per-copy windows wait in a 16-entry LUT RAM until the token stages;
+  // fewer than 16 hits are ever between the write here and the last read.
   typedef logic [NROW1*WINDOW-1:0] windows1_t;
   typedef logic [NROW3*WINDOW-1:0] windows3_t;
 
@@ -700,6 +702,15 @@ module road_search #(
         end
     end
 
+  // The block RAM output is registered once more before the fired bits.
+  info_t x3_info, x4_info;
+
+  always_ff @(posedge clk)
+    if (go) begin
+      x3_info <= info_ram[x2.index];
+      x4_info <= x3_info;
+    end
+
   token_t           x4;
   logic [6:0]       x4_left;
   logic [8:0]       x4_road;
@@ -721,12 +732,11 @@ module road_search #(
     end
 
   // TOKEN
-  // The hit information is read straight into the output queue.
   match_t token;
 
   always_comb begin
     info_t info;
-    info = info_ram[x4.index[3:0]];
+    info = x4_info;
     token.match    = !x4.nomatch;
     token.last     = x4.last;
     token.l2_index = x4.index;
@@ -736,12 +746,13 @@ module road_search #(
     token.b        = x4.nomatch ? 6'h0 : x4_b;
     token.rows1    = x4.nomatch ? '0 : x4_rows1;
     token.rows3    = x4.nomatch ? '0 : x4_rows3;
-    for (int k = 0; k < NZ0; k++)
+    for (int k = 0; k < NZ0; k++) begin
+      token.rowset1[k*NROW1 +: NROW1] = info.rowset1[k*NROW1 +: NROW1] & tsf_tables_pkg::ENVELOPE1[k];
+      token.rowset3[k*NROW3 +: NROW3] = info.rowset3[k*NROW3 +: NROW3] & tsf_tables_pkg::ENVELOPE3[k];
       token.fired[k] = !x4.nomatch
                        && |(info.rowset1[k*NROW1 +: NROW1] & x4_rows1)
                        && |(info.rowset3[k*NROW3 +: NROW3] & x4_rows3);
-    token.rowset1  = info.rowset1;
-    token.rowset3  = info.rowset3;
+    end
     token.base1    = info.base1;
     token.base3    = info.base3;
     token.start1   = info.start1;
