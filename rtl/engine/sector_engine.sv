@@ -121,6 +121,7 @@ module sector_engine #(parameter int SECTOR = 0) (
     .list_valid3, .list_hit3,
     .match_valid, .match, .match_ready,
     .search_done,
+    .budget_stop(),     // for search_core once the road search takes a budget stop input
     .l2_overflow,
     .sector_lost,
     .symbol

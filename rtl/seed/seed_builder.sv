@@ -30,7 +30,8 @@ module seed_builder (
   output logic [7:0]           seeds_over,
   output logic [7:0]           l2_unsearched,
   output logic                 truncated,
-  output logic                 finished
+  output logic                 finished,
+  output logic                 budget_stop
 );
 
   import tsf_pkg::*;
@@ -88,6 +89,7 @@ module seed_builder (
   } emit_t;
 
   logic stopped;
+  logic e_stop;        // the budget stops the builder in this cycle
 
   // Written without a subtraction, so it maps to a LUT tree instead of a carry chain
   function automatic logic several(input logic [15:0] bits);
@@ -165,7 +167,9 @@ module seed_builder (
   assign closing_token = !match.match && match.road != '0;
   assign t_free        = !t_valid || t_take;
 
-  assign match_ready = t_free || closing_token;
+  // From the cycle of the budget stop on, every token is taken and dropped
+  // at the port, also while the flush still holds the token stage.
+  assign match_ready = t_free || closing_token || e_stop || stopped;
 
   // The token registers load whenever the stage is free, valid or not, so
   // their enable is the free signal alone. The row sets are kept unmasked,
@@ -354,7 +358,6 @@ module seed_builder (
   logic        e_has_seed;
   logic        e_last_seed;
   logic        e_spend;
-  logic        e_stop;
   logic        e_done;
   logic [3:0]  e_lane1;
   logic [3:0]  e_lane3;
@@ -529,6 +532,7 @@ module seed_builder (
   assign seed_count    = kept;
   assign l2_unsearched = 8'(unfinished);
   assign truncated     = budget_cut || closed;
+  assign budget_stop   = budget_cut;
   // After the budget stop no unit is spent, even while the flush runs. The
   // store writes of the last seeds may also still run, because the record
   // reads its first seed four cycles after the freeze.

@@ -13,6 +13,7 @@ module seed_unit #(
   input  tsf_pkg::match_t       match,
   output logic                  match_ready,
   input  logic                  search_done,
+  output logic                  budget_stop,
   input  logic [7:0]            l2_overflow,
   input  logic                  sector_lost,
   output logic [11:0]           symbol
@@ -79,7 +80,7 @@ module seed_unit #(
     .word_address1(word_read_address1), .word_address3(word_read_address3),
     .word_data1(word_q1[31:0]), .word_data3(word_q3[31:0]),
     .store_write, .store_index, .store_word1, .store_word3, .store_list1, .store_list3,
-    .seed_count, .seeds_over, .l2_unsearched, .truncated, .finished);
+    .seed_count, .seeds_over, .l2_unsearched, .truncated, .finished, .budget_stop);
 
   // RECORD
   seed_record #(.SECTOR(SECTOR)) record (

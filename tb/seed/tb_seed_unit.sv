@@ -17,6 +17,7 @@ module tb_seed_unit;
   logic        match_valid, match_ready;
   match_t      match;
   logic        search_done;
+  logic        budget_stop;
   logic [7:0]  l2_overflow;
   logic        sector_lost;
   logic [11:0] symbol;
@@ -24,7 +25,7 @@ module tb_seed_unit;
   seed_unit #(.SECTOR(0)) dut (
     .clk, .rst, .ev,
     .list_valid1, .list_hit1, .list_valid3, .list_hit3,
-    .match_valid, .match, .match_ready, .search_done,
+    .match_valid, .match, .match_ready, .search_done, .budget_stop,
     .l2_overflow, .sector_lost, .symbol);
 
   // VECTORS
@@ -101,11 +102,11 @@ module tb_seed_unit;
   // ENGINE_FIRST_TOKEN and then one per cycle while match_ready is high, so
   // the driver idles only while token n can still come by cycle
   // ENGINE_FIRST_TOKEN + n. Like the road finder, the driver stops after
-  // WORK_BUDGET tokens or at its forced stop cycle and then sends one closing
-  // token for the layer-2 hits not yet finished, followed by search_done.
-  // After a forced stop the tokens already in the road finder's pipeline
-  // still come, so its closing token comes ENGINE_DRAIN cycles after the
-  // stop, and search_done two cycles after the closing token.
+  // WORK_BUDGET tokens, at its forced stop cycle or at the unit's budget_stop,
+  // and then sends one closing token for the layer-2 hits not yet finished,
+  // followed by search_done. After a stop the tokens already in the road
+  // finder's pipeline still come, so its closing token comes ENGINE_DRAIN
+  // cycles after the stop, and search_done two cycles after the closing token.
   int slot;
   int idle_cycles [MAX_EVENTS];   // token cycles left idle by the driver
   int stall_percent;
@@ -172,7 +173,7 @@ module tb_seed_unit;
           next3++;
         end
       end
-      if (active && stop_at < 0 && cycle >= STOP_CYCLE) stop_at = cycle;
+      if (active && stop_at < 0 && (cycle >= STOP_CYCLE || (cycle >= SEARCH_START && budget_stop))) stop_at = cycle;
       closing = active && !closed && next_token < token_count[index]
                 && (next_token == WORK_BUDGET || (stop_at >= 0 && cycle >= stop_at + ENGINE_DRAIN));
       if (closing) begin
@@ -244,6 +245,11 @@ module tb_seed_unit;
       last_unit_cycle[current_index] = int'(ev.cycle);
     end
   end
+
+  // TOKENS AFTER THE BUDGET STOP
+  always @(negedge clk)
+    if (!rst && ev.active && budget_stop && !match_ready)
+      $error("event %0d: match_ready low after the budget stop", current_index);
 
   // RECORD CHECKER
   int checked;

@@ -29,22 +29,24 @@ make tb-seed
 
 The generator stops with an error when a case does not show what its name says, for example when `seeds_over` has no extra seed.
 
-Each event takes one 960-cycle slot. List hits come before `INPUT_DEADLINE` with random gaps, and tokens start four cycles after `SEARCH_START`. The driver may leave a token cycle idle only while token n can still arrive by cycle 771 + n, which is when the road finder would send it. This allows at most 19 idle token cycles per event with the first token at 752, and none with the first token at 771. Like the road finder, the driver stops after `WORK_BUDGET` tokens or at cycle 944 and then sends a closing token with the number of layer-2 hits not yet finished. The target runs the vectors four times: with 30% gaps, without gaps, with a core reset in the middle of a 64-seed record, and without gaps but with the first token at cycle 771 (`+token_delay=23`), which is when the engine sends it. It then flips one expected symbol and requires the testbench to fail on that event.
+Each event takes one 960-cycle slot. List hits come before `INPUT_DEADLINE` with random gaps, and tokens start four cycles after `SEARCH_START`. The driver may leave a token cycle idle only while token n can still arrive by cycle 771 + n, which is when the road finder would send it. This allows at most 19 idle token cycles per event with the first token at 752, and none with the first token at 771. Like the road finder, the driver stops after `WORK_BUDGET` tokens, at cycle 944, or in the first cycle of the unit's `budget_stop`, and then sends a closing token with the number of layer-2 hits not yet finished. After a stop at cycle 944 or at `budget_stop` the driver still sends tokens for six cycles, which stand for those already in the road finder's pipeline, and the closing token follows. `search_done` comes two cycles after the last or closing token. These are the road search's delays in the top-level case `dense_budget`. The target runs the vectors four times: with 30% gaps, without gaps, with a core reset in the middle of a 64-seed record, and without gaps but with the first token at cycle 771 (`+token_delay=23`), which is when the engine sends it. A run fails on a wrong record and also on any failed assertion, for example "search not finished at the record freeze". The testbench also checks that `match_ready` stays high while `budget_stop` is high. Finally the target flips one expected symbol and requires the testbench to fail on that event.
 
 The `dense_budget` events are fed to the sector-0 unit. The unit does not use its sector number except in the record header, so the expected record is the model's sector-2 result with sector 0 in the header.
 
 ## Results
 
-The run of `make tb-seed` of 2026-12-20 passes. Every record matches in all four runs, and the copy with one flipped symbol fails on event 3 as it should.
+The run of `make tb-seed` of 2026-12-20 passes. Every record matches in all four runs, no assertion fails, and the copy with one flipped symbol fails on event 3 as it should.
 
-| Run | First token | Idle token cycles per event | Records | Latest 160th unit |
-|---|---|---|---|---|
-| 30% gaps | 752 | 0 to 19 | 58 match | 935 |
-| no gaps | 752 | 0 | 58 match | 918 |
-| 30% gaps, reset in slot 5 | 752 | 0 to 19 | 56 match, 1 cut by the reset | 935 |
-| no gaps, engine timing | 771 | 0 | 58 match | 937 |
+| Run | First token | Idle token cycles per event | Records | Latest 160th unit | Latest finish |
+|---|---|---|---|---|---|
+| 30% gaps | 752 | 0 to 19 | 58 match | 935 | 945 |
+| no gaps | 752 | 0 | 58 match | 918 | 929 |
+| 30% gaps, reset in slot 5 | 752 | 0 to 19 | 56 match, 1 cut by the reset | 935 | 945 |
+| no gaps, engine timing | 771 | 0 | 58 match | 937 | 948 |
 
-The last column is the cycle in which the builder spends the 160th unit in the five events that use the whole budget (`budget_two_seeds`, `budget_inside_hit`, `sixteen_per_pair` and both `dense_budget` events). With the engine's timing all five spend it at cycle 937, one unit per cycle from 778, so pairs without a seed no longer cost the builder extra cycles.
+The last column is the cycle in which the builder spends the 160th unit in the five events that use the whole budget (`budget_two_seeds`, `budget_inside_hit`, `sixteen_per_pair` and both `dense_budget` events). With the engine's timing all five spend it at cycle 937, one unit per cycle from 778, so pairs without a seed no longer cost the builder extra cycles. The last column is the cycle in which `finished` is first high in those events, against the freeze at 950.
+
+Before the unit had `budget_stop`, the driver stopped only after 160 tokens or at cycle 944. With the six-cycle pipeline delay of that stop, `budget_inside_hit` and `dense_budget_1001` finished at cycle 953 in every run, and `budget_two_seeds` did so with the engine's timing. They failed the freeze assertion although their records matched. `dense_budget_1000` finished at cycle 947 at the latest and passed.
 
 The idle allowance follows the road finder. We ran a copy of the engine's search testbench on its eight sector-1 events with a log of every cycle without a token. Without output stalls it sends one token per cycle from its first token to its last or closing token. With 20% and 50% stalls every cycle without a token before the event's last token is one in which `match_ready` was low. The driver used to leave up to 48 idle cycles in a row, which the road finder never does. With that allowance and the per-pair charge, both `dense_budget` events still missed in the two 30% runs (4 symbols each, after the assertion "search not finished at the record freeze"), because their tokens came after the cycles in which the engine sends them.
 
