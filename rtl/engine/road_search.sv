@@ -208,8 +208,7 @@ module road_search #(
   // copies and its layer-3 bit in one of its layer-3 copies. The bins are
   // folded into a copy pair mask here, so the wide logic does not depend on
   // the number of bins, and pairs outside the envelope are never wired.
-  logic [NROW3-1:0] p_pairs [NROW1];
-  (* ram_style = "distributed" *) logic [NROW1*NROW3-1:0] pairs_ram [16];
+  logic [NROW1*NROW3-1:0] p_pairs;
 
   always_comb
     for (int i = 0; i < NROW1; i++)
@@ -218,19 +217,15 @@ module road_search #(
         any = 1'b0;
         for (int k = 0; k < NZ0; k++)
           any = any | (tsf_tables_pkg::ENVELOPE1[k][i] & tsf_tables_pkg::ENVELOPE3[k][j] & p_rowset1[k][i] & p_rowset3[k][j]);
-        p_pairs[i][j] = any;
+        p_pairs[i*NROW3 + j] = any;
       end
-
-  // The pair mask waits in the same kind of LUT RAM until the road logic.
-  always_ff @(posedge clk)
-    if (adv && p.valid)
-      for (int i = 0; i < NROW1; i++) pairs_ram[p.index[3:0]][i*NROW3 +: NROW3] <= p_pairs[i];
 
   // Side data of one hit through the store stages
   typedef struct packed {
-    hit_tag_t          tag;
-    logic [3:0]        shift1;
-    logic [3:0]        shift3;
+    hit_tag_t               tag;
+    logic [3:0]             shift1;
+    logic [3:0]             shift3;
+    logic [NROW1*NROW3-1:0] pairs;      // only the wired pairs remain
   } side_t;
 
   typedef struct packed {
@@ -248,7 +243,8 @@ module road_search #(
 
   always_ff @(posedge clk) begin
     if (adv_copy[5]) begin
-      a_side  <= '{tag: '{valid: p.valid, index: p.index}, shift1: p_window1.shift, shift3: p_window3.shift};
+      a_side  <= '{tag: '{valid: p.valid, index: p.index}, shift1: p_window1.shift, shift3: p_window3.shift,
+                   pairs: p_pairs};
       a_chunk <= '{row_ok1: p_row_ok1, row_ok3: p_row_ok3,
                    port_ok1: p_window1.port_ok, port_ok3: p_window3.port_ok,
                    odd_first1: p_window1.odd_first, odd_first3: p_window3.odd_first};
@@ -334,7 +330,7 @@ module road_search #(
   always_ff @(posedge clk) begin
     if (adv_copy[14]) begin
       d_tag   <= b_side.tag;
-      for (int i = 0; i < NROW1; i++) d_pairs[i] <= pairs_ram[b_side.tag.index[3:0]][i*NROW3 +: NROW3];
+      for (int i = 0; i < NROW1; i++) d_pairs[i] <= b_side.pairs[i*NROW3 +: NROW3];
     end
     if (adv_copy[17])
       for (int i = 0; i < NROW1; i++) begin
