@@ -45,7 +45,6 @@ module road_search #(
   localparam int NROAD = tsf_tables_pkg::NROAD;
   localparam int NG    = (NROAD + GROUP - 1) / GROUP;
   localparam int NPAD  = NG * GROUP;
-  localparam int NPART = (NG + 3) / 4;
   localparam int ISSUE_CYCLE = INPUT_DEADLINE + 1;
   localparam int NADV = 24;
   localparam int PROJECTION_DEPTH = 5;     // registers in band_projection
@@ -67,6 +66,37 @@ module road_search #(
 
   function automatic logic [NG-1:0] lowest_group(logic [NG-1:0] groups);
     return groups & (~groups + NG'(1));
+  endfunction
+
+  // Match counts saturate at three per group and over the hit, and at four
+  // in the work register, which is all the last-token logic needs.
+  function automatic logic [1:0] add3(logic [1:0] x, logic [1:0] y);
+    return 3'(x) + 3'(y) > 3'd3 ? 2'd3 : x + y;
+  endfunction
+
+  function automatic logic [1:0] group_count(logic [GROUP-1:0] roads);
+    logic [1:0] part [GROUP];
+    for (int n = 0; n < GROUP; n++) part[n] = {1'b0, roads[n]};
+    for (int width = GROUP / 2; width >= 1; width /= 2)
+      for (int n = 0; n < width; n++) part[n] = add3(part[2*n], part[2*n + 1]);
+    return part[0];
+  endfunction
+
+  function automatic logic [1:0] hit_count(logic [1:0] counts [NG]);
+    logic [1:0] part [32];
+    for (int n = 0; n < 32; n++) part[n] = n < NG ? counts[n] : 2'd0;
+    for (int width = 16; width >= 1; width /= 2)
+      for (int n = 0; n < width; n++) part[n] = add3(part[2*n], part[2*n + 1]);
+    return part[0];
+  endfunction
+
+  function automatic logic [2:0] work_count(logic [GROUP-1:0] roads);
+    logic [2:0] part [GROUP];
+    for (int n = 0; n < GROUP; n++) part[n] = {2'b0, roads[n]};
+    for (int width = GROUP / 2; width >= 1; width /= 2)
+      for (int n = 0; n < width; n++)
+        part[n] = 4'(part[2*n]) + 4'(part[2*n + 1]) > 4'd4 ? 3'd4 : part[2*n] + part[2*n + 1];
+    return part[0];
   endfunction
 
   // CONTROL
@@ -388,17 +418,14 @@ module road_search #(
   hit_tag_t        g_payload;
   logic [NPAD-1:0] g_match;
   logic [NG-1:0]   g_groups;
-  logic [4:0]      g_count [NG];
+  logic [1:0]      g_count [NG];
 
   always_ff @(posedge clk) begin
     if (adv_copy[22]) begin
       g_payload <= f_payload;
       g_match   <= f_match;
       for (int g = 0; g < NG; g++) begin
-        logic [4:0] n;
-        n = '0;
-        for (int j = 0; j < GROUP; j++) n = n + 5'(f_match[g*GROUP + j]);
-        g_count[g]  <= n;
+        g_count[g]  <= group_count(f_match[g*GROUP +: GROUP]);
         g_groups[g] <= |f_match[g*GROUP +: GROUP];
       end
     end
@@ -407,47 +434,41 @@ module road_search #(
 
   hit_tag_t        h_payload;
   logic [NPAD-1:0] h_match;
-  logic [NG-1:0]   h_groups, h_one;      // groups with a match, with exactly one
-  logic [6:0]      h_count [NPART];
+  logic [NG-1:0]   h_groups, h_one, h_double;   // groups with a match, with exactly one, with exactly two
+  logic [1:0]      h_count;
 
   always_ff @(posedge clk) begin
     if (adv_copy[23]) begin
       h_payload <= g_payload;
       h_match   <= g_match;
       h_groups  <= g_groups;
-      for (int g = 0; g < NG; g++) h_one[g] <= g_count[g] == 5'd1;
-      for (int n = 0; n < NPART; n++) begin
-        logic [6:0] sum;
-        sum = '0;
-        for (int g = 4 * n; g < 4 * n + 4 && g < NG; g++) sum = sum + 7'(g_count[g]);
-        h_count[n] <= sum;
+      for (int g = 0; g < NG; g++) begin
+        h_one[g]    <= g_count[g] == 2'd1;
+        h_double[g] <= g_count[g] == 2'd2;
       end
+      h_count <= hit_count(g_count);
     end
     if (rst || stop) h_payload.valid <= 1'b0;
   end
 
   logic [6:0]      vec_index;
   logic [NPAD-1:0] vec_match;
-  logic [NG-1:0]   vec_groups, vec_one, vec_first, vec_second;   // first two groups with a match
-  logic [8:0]      vec_count;
+  logic [NG-1:0]   vec_groups, vec_one, vec_double, vec_first, vec_second;   // first two groups with a match
   logic            vec_zero, vec_one_or_less, vec_two;    // decoded count
 
   always_ff @(posedge clk) begin
     if (adv_copy[20]) begin
-      logic [8:0] sum;
-      sum = '0;
-      for (int n = 0; n < NPART; n++) sum = sum + 9'(h_count[n]);
       vec_valid   <= h_payload.valid;
       vec_index   <= h_payload.index;
       vec_match   <= h_match;
       vec_groups  <= h_groups;
       vec_one     <= h_one;
+      vec_double  <= h_double;
       vec_first   <= lowest_group(h_groups);
       vec_second  <= lowest_group(h_groups & ~lowest_group(h_groups));
-      vec_count   <= sum;
-      vec_zero        <= sum == 9'd0;
-      vec_one_or_less <= sum <= 9'd1;
-      vec_two         <= sum == 9'd2;
+      vec_zero        <= h_count == 2'd0;
+      vec_one_or_less <= h_count <= 2'd1;
+      vec_two         <= h_count == 2'd2;
     end
     if (rst || stop) vec_valid <= 1'b0;
   end
@@ -464,8 +485,8 @@ module road_search #(
   logic [NG-1:0]    group_pick, group_next, group_rest, rest_low;
   logic [GROUP-1:0] load_work, next_work;
   logic             load_single, next_single;
-  logic [NG-1:0]    group_one;            // groups with exactly one match
-  logic [8:0]       cur_count;
+  logic [NG-1:0]    group_one, group_double;   // groups with exactly one or two matches
+  logic             three_left;
   logic             cur_two;           // two tokens left
   logic             cur_nomatch;
   logic [6:0]       cur_index;
@@ -507,6 +528,22 @@ module road_search #(
     end
     work_low = lowest_bit(work);
     rest_low = lowest_group(group_rest);
+  end
+
+  // Two tokens are left after this one. It is taken from the work register
+  // itself, not from work_single, so that the check below sees an extraction
+  // fault.
+  always_comb begin
+    logic [2:0] in_work;
+    logic       next_one, next_two, rest_empty, rest_one;
+    in_work    = work_count(work);
+    next_one   = |(group_next & group_one);
+    next_two   = |(group_next & group_double);
+    rest_empty = group_rest == '0;
+    rest_one   = !rest_empty && (group_rest & ~rest_low) == '0 && |(group_rest & group_one);
+    three_left = (in_work == 3'd3 && group_next == '0)
+                 || (in_work == 3'd2 && next_one && rest_empty)
+                 || (in_work == 3'd1 && ((next_two && rest_empty) || (next_one && rest_one)));
   end
 
   // FRONT-END ADVANCE
@@ -556,22 +593,21 @@ module road_search #(
     if (load) begin
       remain      <= vec_match;
       group_one   <= vec_one;
+      group_double <= vec_double;
       work        <= load_work;
       work_single <= load_single;
       group_pick  <= vec_first;
       group_next  <= vec_second;
       group_rest  <= vec_groups & ~vec_first & ~vec_second;
       cur_valid   <= 1'b1;
-      cur_count   <= vec_zero ? 9'd1 : vec_count;
       cur_last    <= vec_one_or_less;
       cur_two     <= vec_two;
       cur_nomatch <= vec_zero;
       cur_index   <= vec_index;
     end else if (emit) begin
       if (cur_last) cur_valid <= 1'b0;
-      cur_count <= cur_count - 9'd1;
       cur_last  <= cur_two;
-      cur_two   <= cur_count == 9'd3;
+      cur_two   <= three_left;
       if (work_single) begin
         work        <= next_work;
         work_single <= next_single;
