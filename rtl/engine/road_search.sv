@@ -303,59 +303,55 @@ module road_search #(
     if (rst || stop) k_side.tag.valid <= 1'b0;
   end
 
-  // CHUNKS IN WINDOW ORDER
-  // Chunk m of the window comes from port order_port(m) of the copy. A chunk
-  // with a stale tag, an absent row or a port outside the row is zeroed by
+  // STORE PORTS
+  // A port with a stale tag, an absent row or outside the row is zeroed by
   // the synchronous reset of its register, so the data path needs no AND gates.
-  function automatic logic [1:0] order_port(int m, logic odd_first);
-    return odd_first ? (m == 0 ? 2'd2 : m == 1 ? 2'd0 : m == 2 ? 2'd3 : 2'd1)
-                     : (m == 0 ? 2'd0 : m == 1 ? 2'd2 : m == 2 ? 2'd1 : 2'd3);
-  endfunction
-
   side_t            b_side;
-  logic [15:0]      b_chunk1 [NROW1][4];
-  logic [15:0]      b_chunk3 [NROW3][4];
+  logic             b_odd1, b_odd3;
+  logic [15:0]      b_port1 [NROW1][4];
+  logic [15:0]      b_port3 [NROW3][4];
   logic [3:0]       clear1 [NROW1];
   logic [3:0]       clear3 [NROW3];
 
   always_comb begin
     for (int i = 0; i < NROW1; i++)
-      for (int m = 0; m < 4; m++) begin
-        logic [1:0] n;
-        n = order_port(m, k_chunk.odd_first1);
-        clear1[i][m] = adv_copy[10 + i % 2]
+      for (int n = 0; n < 4; n++)
+        clear1[i][n] = adv_copy[10 + i % 2]
                        && !(k_chunk.row_ok1[i] && k_chunk.port_ok1[n] && k_data1[i][n][17:16] == ev.epoch);
-      end
     for (int i = 0; i < NROW3; i++)
-      for (int m = 0; m < 4; m++) begin
-        logic [1:0] n;
-        n = order_port(m, k_chunk.odd_first3);
-        clear3[i][m] = adv_copy[12 + i % 2]
+      for (int n = 0; n < 4; n++)
+        clear3[i][n] = adv_copy[12 + i % 2]
                        && !(k_chunk.row_ok3[i] && k_chunk.port_ok3[n] && k_data3[i][n][17:16] == ev.epoch);
-      end
   end
 
   always_ff @(posedge clk) begin
     if (adv_copy[14]) begin
-      b_side  <= k_side;
+      b_side <= k_side;
+      b_odd1 <= k_chunk.odd_first1;
+      b_odd3 <= k_chunk.odd_first3;
     end
     for (int i = 0; i < NROW1; i++)
-      for (int m = 0; m < 4; m++)
-        if (clear1[i][m]) b_chunk1[i][m] <= '0;
-        else if (adv_copy[10 + i % 2]) b_chunk1[i][m] <= k_data1[i][order_port(m, k_chunk.odd_first1)][15:0];
+      for (int n = 0; n < 4; n++)
+        if (clear1[i][n]) b_port1[i][n] <= '0;
+        else if (adv_copy[10 + i % 2]) b_port1[i][n] <= k_data1[i][n][15:0];
     for (int i = 0; i < NROW3; i++)
-      for (int m = 0; m < 4; m++)
-        if (clear3[i][m]) b_chunk3[i][m] <= '0;
-        else if (adv_copy[12 + i % 2]) b_chunk3[i][m] <= k_data3[i][order_port(m, k_chunk.odd_first3)][15:0];
+      for (int n = 0; n < 4; n++)
+        if (clear3[i][n]) b_port3[i][n] <= '0;
+        else if (adv_copy[12 + i % 2]) b_port3[i][n] <= k_data3[i][n][15:0];
     if (rst || stop) b_side.tag.valid <= 1'b0;
   end
 
   // RESIDUAL SHIFT
-  // Both steps of the shift (by fours, then by 0 to 3) sit in one stage.
+  // The ports are put in window order inside the shift by fours, which makes
+  // the first step one eight-to-one selection per bit.
   hit_tag_t           d_tag;
   logic [NROW3-1:0]   d_pairs [NROW1];
   logic [WINDOW-1:0]  d_window1 [NROW1];
   logic [WINDOW-1:0]  d_window3 [NROW3];
+
+  function automatic logic [63:0] window_order(logic [15:0] port [4], logic odd_first);
+    return odd_first ? {port[1], port[3], port[0], port[2]} : {port[3], port[1], port[2], port[0]};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (adv_copy[14]) begin
@@ -365,13 +361,13 @@ module road_search #(
     if (adv_copy[17])
       for (int i = 0; i < NROW1; i++) begin
         logic [51:0] part;
-        part         = 52'({b_chunk1[i][3], b_chunk1[i][2], b_chunk1[i][1], b_chunk1[i][0]} >> {b_side.shift1[3:2], 2'b00});
+        part         = 52'(window_order(b_port1[i], b_odd1) >> {b_side.shift1[3:2], 2'b00});
         d_window1[i] <= WINDOW'(part >> b_side.shift1[1:0]);
       end
     if (adv_copy[18])
       for (int i = 0; i < NROW3; i++) begin
         logic [51:0] part;
-        part         = 52'({b_chunk3[i][3], b_chunk3[i][2], b_chunk3[i][1], b_chunk3[i][0]} >> {b_side.shift3[3:2], 2'b00});
+        part         = 52'(window_order(b_port3[i], b_odd3) >> {b_side.shift3[3:2], 2'b00});
         d_window3[i] <= WINDOW'(part >> b_side.shift3[1:0]);
       end
     if (rst || stop) d_tag.valid <= 1'b0;
