@@ -413,17 +413,13 @@ module road_search #(
   // MATCH COUNT
   hit_tag_t        g_payload;
   logic [NPAD-1:0] g_match;
-  logic [NG-1:0]   g_groups;
   logic [1:0]      g_count [NG];
 
   always_ff @(posedge clk) begin
     if (adv_copy[22]) begin
       g_payload <= f_payload;
       g_match   <= f_match;
-      for (int g = 0; g < NG; g++) begin
-        g_count[g]  <= group_count(f_match[g*GROUP +: GROUP]);
-        g_groups[g] <= |f_match[g*GROUP +: GROUP];
-      end
+      for (int g = 0; g < NG; g++) g_count[g] <= group_count(f_match[g*GROUP +: GROUP]);
     end
     if (rst || stop) g_payload.valid <= 1'b0;
   end
@@ -437,8 +433,8 @@ module road_search #(
     if (adv_copy[23]) begin
       h_payload <= g_payload;
       h_match   <= g_match;
-      h_groups  <= g_groups;
       for (int g = 0; g < NG; g++) begin
+        h_groups[g] <= g_count[g] != 2'd0;
         h_one[g]    <= g_count[g] == 2'd1;
         h_double[g] <= g_count[g] == 2'd2;
       end
