@@ -82,10 +82,12 @@ module road_search #(
     return part[0];
   endfunction
 
+  localparam int NG_TREE = 1 << $clog2(NG);
+
   function automatic logic [1:0] hit_count(logic [1:0] counts [NG]);
-    logic [1:0] part [32];
-    for (int n = 0; n < 32; n++) part[n] = n < NG ? counts[n] : 2'd0;
-    for (int width = 16; width >= 1; width /= 2)
+    logic [1:0] part [NG_TREE];
+    for (int n = 0; n < NG_TREE; n++) part[n] = n < NG ? counts[n] : 2'd0;
+    for (int width = NG_TREE / 2; width >= 1; width /= 2)
       for (int n = 0; n < width; n++) part[n] = add3(part[2*n], part[2*n + 1]);
     return part[0];
   endfunction
@@ -204,8 +206,8 @@ module road_search #(
   // HIT INFORMATION
   // Word and band geometry wait in block RAM indexed by the whole hit index,
   // so an entry is never overwritten before its last token has left. Row set
-  // bits outside the envelope are cut here, which leaves 137 bits. The read
-  // is at least eight hits behind the write, so no collision logic is built.
+  // bits outside the envelope are cut here, which leaves 137 bits. The write
+  // and the read never address the same hit, so no collision logic is built.
   typedef struct packed {
     logic [31:0]           word;
     logic signed [8:0]     base1;
