@@ -86,7 +86,7 @@ The three datapath parts are already about 8,840 cells (road logic 3,704, shift 
 
 ## Second pass with wide LUTs
 
-The full image (road search in four sectors) did not fit: 86,557 `TRELLIS_COMB` against 83,640. A large share of that was LUT RAM, because nextpnr places each `TRELLIS_DPR16X4` in four RAM LUTs and takes a `TRELLIS_RAMW` slot beside them. We cut the LUT RAMs first and then the count and chunk logic. Every step was measured as the full flow synthesizes, without `-nowidelut`, and with nextpnr at 125 MHz:
+The full image with the road search in four sectors did not fit the device's logic cells. A large share of the road search was LUT RAM, because nextpnr places each `TRELLIS_DPR16X4` in four RAM LUTs and uses two more LUT positions of a third slice for its write port (`TRELLIS_RAMW`). We cut the LUT RAMs first and then the count and chunk logic. Every step was measured as the full flow synthesizes, without `-nowidelut`, and with nextpnr at 125 MHz:
 
 ```
 yosys 0.69: read_slang -D SYNTHESIS <engine RTL> --top search_core --keep-hierarchy
@@ -103,23 +103,25 @@ Logic cells below are LUT4 + 2 x CCU2C + 4 x DPR16X4 of the road search and its 
 | hit information in block RAM | 3d77936 | 15,180 | 11,497 | 166 | 272 | 7,656 | 4 | not run | not run | not run |
 | copy pairs in registers | 22282f1 | 15,129 | 11,494 | 166 | 260 | 7,796 | 4 | not run | not run | not run |
 | saturated match counts | b26a4d2 | 14,769 | 11,326 | 70 | 260 | 7,740 | 4 | 16,812 | 260 | 136.0 |
-| window order inside the shift | c876a67 | 14,589 | 11,146 | 70 | 260 | 7,782 | 4 | 16,632 | 260 | 132.2 |
+| window order inside the shift | c876a67 | 14,589 | 11,146 | 70 | 260 | 7,782 | 4 | 16,632 | 260 | 132.2 (seed 2: 137.9) |
+| group flags from the counts | eef576a | 14,498 | 11,055 | 70 | 260 | 7,761 | 4 | 16,541 | 260 | 132.9 (seed 2: 140.1) |
 
-LUT4, CCU2C, DPR16X4 and FF are those of `road_search` alone, with 1,400 projection flip-flops added in the FF column. Over four sectors the cut is about 5,350 `TRELLIS_COMB` and 400 `TRELLIS_RAMW`, less than half of the 12,000 that the image needs.
+LUT4, CCU2C, DPR16X4 and FF are those of `road_search` alone, with 1,400 projection flip-flops added in the FF column. Over four sectors the cut is about 5,700 `TRELLIS_COMB` and 400 `TRELLIS_RAMW`, less than half of the 12,000 we aimed for. The last commit, 88a3a16, changes only a comment and the declared size of the hit count tree, and gives the same netlist size.
 
 ### What changed
 
-* The hit information (word, bases, starts and row sets) is held in block RAM, indexed by the whole 7-bit hit index, so no entry can be overwritten while a token of its hit is still queued. The row set bits outside the copy envelope are cut before the write, which leaves 137 bits and fits four `DP16KD` at 36 bits. The read is made at x2 and registered once more at x4, because the block RAM output is slow. The memory carries `no_rw_check`, since the write is always eight or more hits ahead of the read. Without it Yosys built a bypass of 280 flip-flops.
-* The token row sets are ANDed with the envelope again, so the constant bits also leave the output queue (76 to 48 DPR16X4).
-* The 48 wired copy pairs travel with the hit through the store stages instead of waiting in a 12-entry LUT RAM.
-* The match count saturates at three per group and over the hit. The two-tokens-left flag is taken from a count of the work register that saturates at four, together with the one-match and two-match flags of the next groups. The group counts, partial sums, the 9-bit total and the token counter are gone (CCU2C 166 to 70). The flag is deliberately not derived from `work_single`, so that the extraction fault check in the testbench still fails on that fault.
+* The hit information (word, bases, starts and row sets) is held in block RAM, indexed by the whole 7-bit hit index, so no entry can be overwritten while a token of its hit is still queued. The row set bits outside the copy envelope are cut before the write, which leaves 137 bits and fits four `DP16KD` at 36 bits. The read is made at x2 and registered once more at x4, because the block RAM output is slow. The memory carries `no_rw_check`, because the write and the read never address the same hit. Without it Yosys built a bypass of 280 flip-flops.
+* The token row sets are ANDed with the envelope again, so the constant bits also leave the output queue (76 to 49 DPR16X4).
+* The 48 wired copy pairs travel with the hit through the store stages instead of waiting in a 16-entry LUT RAM (12 DPR16X4).
+* The match count saturates at three per group and over the hit. The two-tokens-left flag is taken from a count of the work register that saturates at four, together with the one-match and two-match flags of the next groups. The 5-bit group counts, the partial sums, the 9-bit total and the count of tokens left are gone (CCU2C 166 to 70). The flag is deliberately not derived from `work_single`, so that the extraction fault check in the testbench still fails on that fault.
 * The store ports are registered in port order. They are put in window order inside the shift by fours, which synthesis maps as one eight-to-one selection per bit. Each port now has its own clear term, so the order multiplexer before the chunk registers is gone (LUT4 11,326 to 11,146).
+* The groups with a match are taken from the saturated group counts a stage later, instead of a separate OR of each group (LUT4 11,146 to 11,055).
 
 Two further trials made the unit larger and were not kept. A synchronous reset that holds disabled roads at zero added 63 LUT4, because Yosys put an inverter before each reset input. A single 16-way shift instead of the two steps added 364 LUT4.
 
 ### Timing
 
-All three runs meet 125 MHz on seed 1. The slowest path of c876a67 is the road logic, as before:
+Every run meets 125 MHz. The slowest path of c876a67 on seed 1 is the road logic, as before:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source u_road_search.d_window3[8]_TRELLIS_FF_Q_12.Q
@@ -128,15 +130,15 @@ Info:      setup  0.00  7.57 Source u_road_search.f_match_TRELLIS_FF_Q_229.DI
 Info: 1.68 ns logic, 5.88 ns routing
 ```
 
-At b26a4d2 the slowest path was the new two-tokens-left flag, from `group_rest` through the lowest-group carry chain into `cur_two` (7.35 ns).
+At b26a4d2 the slowest path was the new two-tokens-left flag, from `group_rest` through the lowest-group carry chain into `cur_two` (7.35 ns). At eef576a it runs from `work` through the lowest road into the synchronous reset of `x1_road` (7.53 ns).
 
 ### What is left
 
-The layer-1 and layer-3 window RAMs are 211 of the 260 DPR16X4 (about 1,270 LUT sites with their write slots). They cannot move to block RAM, because the windows of one hit are 842 bits written in one cycle, and four `DP16KD` take 144 bits. Holding them in registers until the token stages read them would take about 5,900 flip-flops per sector (seven stages from the road logic to x2). The road logic (about 4,060 LUT4), the shift of 18 copies (about 5,000) and the 48-entry-wide output queue are close to the LUT4 floor of this structure.
+The layer-1 and layer-3 window RAMs are 211 of the 260 DPR16X4 (about 1,270 LUT sites with their write slots). They cannot move to block RAM, because the windows of one hit are 842 bits written in one cycle, and four `DP16KD` take 144 bits. Holding them in registers until the token stages read them would take about 5,900 flip-flops per sector (seven stages from the road logic to x2). The road logic (about 4,060 LUT4), the shift of 18 copies (about 5,000 LUT4) and the 196-bit output queue (49 DPR16X4) are close to the floor of this structure.
 
 ### Not checked
 
-* Only seed 1 was placed for these runs. Hold was not looked at.
+* c876a67 and eef576a were placed with seeds 1 and 2, the other steps with seed 1 only. Hold was not looked at.
 * The full image was not rebuilt.
-* The testbench runs with every road enabled, so `road_enable` is never exercised.
+* The search testbench runs with every road enabled. We ran it once by hand against a copy of the table package and the case generator with every third road disabled (road index 1 modulo 3). All 48 events matched the model without and with output stalls, with fewer matches (35 to 22 in event 2). This run is not part of `make tb-engine`.
 * The block RAM read is checked only in simulation of the RTL. The RAM model of the netlist was not simulated.
