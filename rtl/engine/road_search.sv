@@ -8,6 +8,7 @@ module road_search #(
   input  tsf_pkg::event_ctrl_t                  ev,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                                  armed,
+  input  logic                                  budget_stop,   // seed side has spent the work budget
 
   // LAYER-2 LIST
   input  logic [7:0]                            l2_count,
@@ -49,9 +50,9 @@ module road_search #(
   localparam int NADV = 24;
   localparam int PROJECTION_DEPTH = 5;     // registers in band_projection
 
-  // Forced stop: the record start, but early enough that the last tokens and
-  // the closing token leave before the next slot begins
-  localparam int STOP_CYCLE = LATENCY < EVENT_CYCLES - 16 ? LATENCY : EVENT_CYCLES - 16;
+  // Forced stop nine cycles before the record freeze, because the closing token
+  // needs the output queue and the seed unit's flush to arrive before it
+  localparam int STOP_CYCLE = LATENCY - 9;
 
   // ROAD BOX, PADDED TO WHOLE GROUPS
   typedef logic [5:0] bit_index_t;
@@ -873,7 +874,7 @@ module road_search #(
           end
         RUN: begin
           if (!stop && (ev.start || ev.cycle >= 11'(STOP_CYCLE)
-                        || (emit && budget_spent))) begin
+                        || (emit && budget_spent) || budget_stop)) begin
             stop    <= 1'b1;
             issuing <= 1'b0;
             closing_pending <= !(hit_done ? all_done_next : all_done_now);

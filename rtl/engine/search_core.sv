@@ -6,6 +6,7 @@ module search_core #(
   input  logic                              rst,
   input  tsf_pkg::event_ctrl_t              ev,
   input  logic                              armed,
+  input  logic                              budget_stop,
 
   // LAYER-2 LANE
   input  logic                              l2_valid,
@@ -88,7 +89,7 @@ module search_core #(
 
   // ROAD FINDER
   road_search #(.SECTOR(SECTOR)) u_road_search (
-    .clk, .rst, .ev, .armed,
+    .clk, .rst, .ev, .armed, .budget_stop,
     .l2_count, .list_read, .list_index, .list_data,
     .half_width1, .half_width3, .margin1, .margin3, .road_enable,
     .searching,

@@ -97,7 +97,7 @@ module sector_engine #(parameter int SECTOR = 0) (
   );
 
   // STORES, LAYER-2 LIST, ROAD FINDER
-  logic       match_valid, match_ready, search_done;
+  logic       match_valid, match_ready, search_done, budget_stop;
   match_t     match;
   logic [7:0] l2_overflow;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -105,7 +105,7 @@ module sector_engine #(parameter int SECTOR = 0) (
   /* verilator lint_on UNUSEDSIGNAL */
 
   search_core #(.SECTOR(SECTOR)) u_search (
-    .clk, .rst, .ev, .armed,
+    .clk, .rst, .ev, .armed, .budget_stop,
     .l2_valid(lane_valid[1]), .l2_hit(lane_hit[1]),
     .half_width1, .half_width3, .margin1, .margin3, .road_enable,
     .a_we1, .a_addr1, .a_even1, .a_odd1, .b_even1, .b_odd1, .b_addr1, .b_data1,
@@ -121,7 +121,7 @@ module sector_engine #(parameter int SECTOR = 0) (
     .list_valid3, .list_hit3,
     .match_valid, .match, .match_ready,
     .search_done,
-    .budget_stop(),     // for search_core once the road search takes a budget stop input
+    .budget_stop,
     .l2_overflow,
     .sector_lost,
     .symbol

@@ -50,7 +50,7 @@ module tb_search;
   logic [7:0]  l2_overflow, l2_late, clip_count;
 
   search_core #(.SECTOR(SECTOR)) u_search (
-    .clk, .rst, .ev, .armed,
+    .clk, .rst, .ev, .armed, .budget_stop(1'b0),
     .l2_valid(lane_valid[1]), .l2_hit(lane_hit[1]),
     .half_width1(tsf_tables_pkg::W1), .half_width3(tsf_tables_pkg::W3),
     .margin1(tsf_tables_pkg::M1), .margin3(tsf_tables_pkg::M3),
