@@ -49,7 +49,7 @@ Largest M_3, 11 copies         0      2      3      6      9      12     15
 Largest M_3, 12 copies         8      10     11     14     17     20     23
 =============================  =====  =====  =====  =====  =====  =====  =====
 
-Nine and eleven copies take the whole range only with ``M_3 = 0``, which leaves no room for the stagger of the layer-3 modules. With the default margin of 2 the module at 362 mm needs 12 layer-3 copies. Stores of 9 and 12 copies take 4 x (9 + 12) x 2 = 168 EBRs, and with the other block RAMs of "Device resources" the board needs 224 EBRs, more than the 208 of the device. Even 9 and 11 copies need 216. The change to eleven bins therefore needs some of the other block RAMs moved to distributed RAM first.
+Nine and eleven copies take the whole range only with ``M_3 = 0``, which leaves no room for the stagger of the layer-3 modules. With the default margin of 2 the module at 362 mm needs 12 layer-3 copies. Stores of 9 and 12 copies take 4 x (9 + 12) x 2 = 168 EBRs, and with the other block RAMs of "Device resources" the board needs 240 EBRs, more than the 208 of the device. Even 9 and 11 copies need 232. The change to eleven bins therefore needs some of the other block RAMs moved to distributed RAM first.
 
 Link load
 ---------
@@ -125,6 +125,7 @@ Unit                                    EBRs      EBRs, eleven bins   Multiplier
 ======================================  ========  ==================  ===========  ===============
 Pattern stores, 4 x (8 + 10) x 2        144       160                 0            built
 Layer-2 lists, 4 x 2                    8         8                   0            built
+Road search hit information, 4 x 4      16        16                  0            built
 Binner write logs, 8                    8         8                   0            built
 Seed units (row lists, seed stores)     24        24                  0            built
 Link hit FIFOs, 6                       6         6                   0            built
@@ -133,10 +134,10 @@ Projections, 4 x 2 x 11                 0         0                   88        
 Spy buffer                              4         4                   0            not built
 Replay buffer                           3         3                   0            not built
 MAC buffers                             3         3                   0            not built
-Total                                   200       216                 90
+Total                                   216       232                 90
 ======================================  ========  ==================  ===========  ===============
 
-The built units take 190 EBRs and 90 multipliers, which is what the first pack of the whole image used (commit 612458b). With the spy, replay and MAC buffers the board needs 200 of the 208 EBRs (96%). After the change to eleven bins it would need 216, so that change must first move the layer-2 lists or the link FIFOs into distributed RAM. Every projection uses one multiplier per edge. Link symbol FIFOs, module tables and road enables sit in distributed RAM and registers.
+The packs of the whole image at commits 612458b and cfe2d87 used 190 EBRs and 90 multipliers. Commit 3d77936 then moved the hit information of the road search into four block RAMs per sector, so the built units now take 206 of the 208 EBRs. This count is arithmetic and has not been seen in a pack yet. The spy, replay and MAC buffers would bring the board to 216, which is 8 more than the device has, and the change to eleven bins to 232. The buffers need 8 EBRs moved to distributed RAM, for example the layer-2 lists. The eleven-bin change needs 24, more than the layer-2 lists and the link hit FIFOs hold together (14). Every projection uses one multiplier per edge. Link symbol FIFOs, module tables and road enables sit in distributed RAM and registers.
 
 Logic is the limit that the design does not meet yet. The plan estimated 60,000 LUTs (72% of the device). The first synthesis and pack of the whole image, at commit 612458b, needed 112,661 logic cells (``TRELLIS_COMB``) of the 83,640, which is 134%, with 68,353 flip-flops (81%), and ``make pack`` fails on it. One search core alone took 23,000 to 25,000 logic cells out of context, so four of them exceed the device. Since that run the units have been cut:
 
@@ -144,6 +145,6 @@ Logic is the limit that the design does not meet yet. The plan estimated 60,000 
 * the seed unit went from 2,551 to 2,222 logic cells per sector (seed unit runs, commits a23b23c and fe2d7fa),
 * the input links and hit converters went from about 9,450 to about 8,320 LUTs (link run record, commit 037416e).
 
-Together these are roughly 10,000 cells, each measured on its unit against its own starting point, so the image is still roughly 19,000 cells over the device. The whole image has not been synthesized again since the first pack, and no place and route of it exists.
+With these cuts and the smaller road search and band projection in place, the pack of the whole image at commit cfe2d87 needed 86,395 logic cells of the 83,640 (103%), with 44,620 flip-flops (53%), and ``make pack`` still fails on it. Later commits took about 1,430 more ``TRELLIS_COMB`` off each search core out of context (17,970 at cfe2d87, 16,541 at eef576a), about 5,700 over four sectors. The whole image has not been synthesized since cfe2d87, so these cuts are not yet measured on it. No placement of the whole image has succeeded.
 
 The specification's own estimate is 53,000 LUTs, 140 RAMs and 96 multipliers. The pattern stores alone need 144 EBRs, more than that estimate's total, because one layer-2 hit per cycle needs 18 window reads per cycle per sector. The specification names its LUT and RAM figures as estimates, so we keep the device's capacity as the limit and record the difference here.

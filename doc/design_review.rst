@@ -6,22 +6,24 @@ The plan was reviewed twice against the specification before design work started
 Checks
 ------
 
-The last column of the table names the checks that cover each finding. We ran them on a clean export of commit b50e770, except the protocol models, whose figures are those of the protocol model results.
+The last column of the table names the checks that cover each finding. The top-level cases, the seed unit, the engine units and lint were run at commit 2934755. The other checks were run on a clean export of commit b50e770, except the protocol models, whose figures are those of the protocol model results.
 
-==============================  ==========================  =====================================================================
-Check                           Command                     Result at commit b50e770
-==============================  ==========================  =====================================================================
-Model tests                     ``pytest tests``            115 passed
-Top-level cases                 ``make tb-ci``              13 passed, ``dense_budget`` failed, ``host_access_after_system_reset``
-                                                            not run (host port not built)
-Link unit                       ``make tb-link``            7,799 checks passed, none failed
-Seed unit                       ``make tb-seed``            all four runs pass, the copy with one flipped symbol fails
-Engine units                    ``make tb-engine``          ``tb_store`` 12 events and ``tb_search`` 8 events, with and without
-                                                            stalls, pass, and both corrupted expectations fail
-Clock and flywheel units        ``make tb-clocks``          both pass, and both planted faults fail
-Protocol models                 ``make model``              not run here. The protocol model results record every property
-                                                            holding and every planted fault caught
-==============================  ==========================  =====================================================================
+==============================  ==========================  ==========  =========================================================
+Check                           Command                     Commit      Result
+==============================  ==========================  ==========  =========================================================
+Model tests                     ``pytest tests``            b50e770     115 passed
+Top-level cases                 ``make tb-ci``              2934755     14 passed, none failed, ``host_access_after_system_reset``
+                                                                        not run (host port not built)
+Link unit                       ``make tb-link``            b50e770     7,799 checks passed, none failed
+Seed unit                       ``make tb-seed``            2934755     passes
+Engine units                    ``make tb-engine``          2934755     ``tb_store`` 12 events and ``tb_search`` 48 events, with
+                                                                        and without stalls, pass, both corrupted expectations
+                                                                        fail and the extraction fault is caught
+Lint                            ``make lint``               2934755     passes
+Clock and flywheel units        ``make tb-clocks``          b50e770     both pass, and both planted faults fail
+Protocol models                 ``make model``              not run     the protocol model results record every property
+                                                                        holding and every planted fault caught
+==============================  ==========================  ==========  =========================================================
 
 A test in brackets is not written yet and is named with the unit that will hold it.
 
@@ -51,7 +53,7 @@ Findings
      - The mark reaches the core through the system clock, which slips one cycle against the reference about every 20 events. After a relock the divided core clock can also sit 4.17 ns from its earlier phase. Either moves the record start.
      - serious
      - The mark is captured by the core clock in its I/O register as a synchronous input and registered once more in the fabric. The core PLL is fed back from the core clock (finding 15).
-     - ``make tb-ci`` cases ``ref_loss_in_phase`` and ``ref_loss_half_period`` (pass). Every record of every passing case started 7,966.7 ns after its mark. ``make tb-clocks``, ``tb_clocks``, which requires a core edge on every reference edge after each lock (passes).
+     - ``make tb-ci`` cases ``ref_loss_in_phase`` and ``ref_loss_half_period`` (pass). Every record of every passing case started 7,966.7 ns after its mark (run at commit b50e770). ``make tb-clocks``, ``tb_clocks``, which requires a core edge on every reference edge after each lock (passes).
    * - 4
      - A glitch mark 360 cycles after mark N starts a second record at cycle 1,296 while record N is still being sent, and its search overlaps the writes of event N+1. A board that numbers records by counting marks is then off by one for good.
      - serious
@@ -106,7 +108,7 @@ Findings
      - The two links of a layer arrive with a skew of a few hits. The lane order, the row lists and the seed order then depend on cable length, and the record differs from the model.
      - moderate
      - The lanes merge in the order of hit index, then link number, holding back the link that is ahead.
-     - Model tests ``test_order_is_hit_index_then_link`` and ``test_link_ahead_is_held_back`` (pass). ``make tb-link`` merge with one link ahead and the ``ci`` layer-1 frames against the model's order (passes). Every ``make tb-ci`` case runs each link at its own clock offset (13 pass). See finding 24.
+     - Model tests ``test_order_is_hit_index_then_link`` and ``test_link_ahead_is_held_back`` (pass). ``make tb-link`` merge with one link ahead and the ``ci`` layer-1 frames against the model's order (passes). Every ``make tb-ci`` case runs each link at its own clock offset (14 pass at commit 2934755). See finding 24.
    * - 15
      - A check of the divider phase against a toggle derived from the reference samples the same values for both divider phases, so it cannot tell them apart.
      - serious
@@ -115,12 +117,12 @@ Findings
    * - 16
      - The seed builder has no cycle limit. One match with four listed hits in each of two layer-1 and two layer-3 copies gives 64 seeds, and a few such hits push seed building past the record start at cycle 950.
      - serious
-     - Search and seed building share one budget of 160 units, charged per copy pair or per seed. The road finder stops after 160 tokens or at cycle 944 and sends a closing token. What is left is dropped and counted, and the record is flagged as truncated.
-     - Model tests ``test_budget_stops_after_80_hits_of_two_seeds``, ``test_budget_stops_inside_a_hit`` and ``test_hits_without_match_cost_one_unit_each`` (pass). ``make tb-seed`` budget cases and both ``dense_budget`` events, also with the engine's token timing (pass, 160th unit at cycle 937). ``make tb-engine`` dense event (passes). ``make tb-ci`` case ``dense_budget`` fails (finding 23).
+     - Search and seed building share one budget of 160 units, charged per copy pair or per seed. The road search stops when the seed unit raises ``budget_stop``, after 160 tokens or at cycle 941, and sends a closing token. What is left is dropped and counted, and the record is flagged as truncated.
+     - Model tests ``test_budget_stops_after_80_hits_of_two_seeds``, ``test_budget_stops_inside_a_hit`` and ``test_hits_without_match_cost_one_unit_each`` (pass). ``make tb-seed`` budget cases and both ``dense_budget`` events, also with the engine's token timing (pass, 160th unit at cycle 937). ``make tb-engine`` dense event (passes). ``make tb-ci`` case ``dense_budget`` (passes at commit 2934755, see finding 23).
    * - 17
      - The copies do not cover layer-2 radii of 362 to 384 mm with any margin. At 362 mm the layer-3 band is 9.006 cm, and with ``z2c = -1197`` it spans rows 6 to 16, 11 rows against 10 copies, with no margin at all. At 384 mm eight layer-1 copies allow only ``M_1 = 0``.
      - moderate
-     - Open. The default geometry keeps layer-2 modules between 364 and 382 mm with ``M_1 = 0`` and ``M_3 = 1``, and the table generator rejects a module table that needs more rows (the fix of finding 7). Eleven bins with 9 and 11 copies cover the range only with ``M_3 = 0``, and the default ``M_3 = 2`` needs 12 layer-3 copies at 362 mm, which is 224 EBRs of the 208.
+     - Open. The default geometry keeps layer-2 modules between 364 and 382 mm with ``M_1 = 0`` and ``M_3 = 1``, and the table generator rejects a module table that needs more rows (the fix of finding 7). Eleven bins with 9 and 11 copies cover the range only with ``M_3 = 0``, and the default ``M_3 = 2`` needs 12 layer-3 copies at 362 mm, which is 240 EBRs of the 208.
      - Model tests ``test_accepted_tables_never_clip_a_band`` and ``test_layer2_module_out_of_band_range_is_rejected`` (pass). [model test that rejects a module at 362 mm]
    * - 18
      - The host disables a noisy road and the reference then drops for 1 ms. The core reset on relock restores the default tables, and the board sends unflagged records with the road enabled until the host reloads.
@@ -145,13 +147,13 @@ Findings
    * - 22
      - The whole image does not fit the device. ``make pack`` at commit 612458b reports 112,661 logic cells of 83,640 (134%), and one search core alone takes 23,000 to 25,000 out of context.
      - serious
-     - Open. The copy envelope, the seed unit and link area passes have taken roughly 10,000 cells off since, which leaves roughly 19,000 too many. A smaller road finder (``road_search``) passes the search testbench copy but is not wired into the core.
-     - ``make pack``, which fails on any resource above 100%. Not run on the whole image since commit 612458b.
+     - Open. With the area passes and the smaller road search, ``make pack`` at commit cfe2d87 reports 86,395 logic cells (103%). Later commits took about 1,430 more off each search core out of context (16,541 ``TRELLIS_COMB`` at commit eef576a), which is not yet measured on the whole image.
+     - ``make pack``, which fails on any resource above 100% (fails at commit cfe2d87). Not run on the whole image since.
    * - 23
-     - In ``make tb-ci`` case ``dense_budget``, event 1000, the seed unit of sector 2 has not finished its search when the builder freezes at cycle 950 (assertion "search not finished at the record freeze"). The record would be flagged truncated and differ from the model. The same event passes ``make tb-seed`` with the engine's token timing. In the ``make tb-engine`` run with 20% output stalls the dense event ends (``search_done``) at cycle 953.
+     - At commit b50e770, in ``make tb-ci`` case ``dense_budget``, event 1000, the seed unit of sector 2 has not finished its search when the builder freezes at cycle 950 (assertion "search not finished at the record freeze"). The record would be flagged truncated and differ from the model. The same event passes ``make tb-seed`` with the engine's token timing. In the ``make tb-engine`` run with 20% output stalls the dense event ends (``search_done``) at cycle 953.
      - serious
-     - Open, cause not traced.
-     - ``make tb-ci`` case ``dense_budget`` (fails at commit b50e770).
+     - Fixed. The seed unit spent its budget at cycle 933 after 137 tokens, because a match can cost several units, and the road search ran on to its forced stop at cycle 944. The seed unit now raises ``budget_stop`` one cycle after its last unit and the road search ends its search on it. The forced stop moved to cycle 941 (``L - 9``), so the closing token and ``search_done`` arrive before the freeze also when the budget is not spent.
+     - ``make tb-ci`` case ``dense_budget`` (failed at commit b50e770, passes at 2934755). ``make tb-seed`` with both ``dense_budget`` events (passes).
    * - 24
      - A lane gets 2n + 1 hits, n + 1 on link 4 and n on link 5. Link 5 runs behind, and its last hit word reaches the pins at cycle 720. Link 4's last hit was at the pins long before, but it is held until link 5's last hit has been taken and leaves the merge a cycle after it. When link 5's hit uses the whole 24-cycle receive path, link 4's hit reaches the binner at cycle 745 and is dropped as late, while the model counts a hit late only by its own place in its frame.
      - minor
@@ -163,7 +165,7 @@ Findings
      - None in the board. The frame limit of 264 hits belongs to the specification's 6 us input allowance, which the upstream must meet. We list it as a miss of that allowance.
      - ``make tb-link`` case of a trailer after the input deadline, which must flag that link alone (passes).
    * - 26
-     - The built units take 190 EBRs (the first pack used the same), and the spy, replay and MAC buffers add 10, which is 200 of 208. The change to eleven z0 bins adds 16 store EBRs, which makes 216.
+     - The packs at commits 612458b and cfe2d87 used 190 EBRs, and the road search hit information adds 16 (commit 3d77936), which is 206 of 208. The spy, replay and MAC buffers add 10, which makes 216. The change to eleven z0 bins adds 16 store EBRs, which makes 232.
      - moderate
-     - None yet. The eleven-bin change must first move the layer-2 lists or the link hit FIFOs to distributed RAM.
+     - None yet. The buffers need 8 EBRs moved to distributed RAM, for example the layer-2 lists. The eleven-bin change needs 24, more than the layer-2 lists and the link hit FIFOs hold together (14).
      - Arithmetic in "Sizes and margins". [pack of an eleven-bin image]

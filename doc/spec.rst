@@ -50,7 +50,7 @@ The window of each layer starts ``W_L`` below the layer-2 phi and is 49 bins wid
 
 The band must fit in the copies for every layer-2 module and every z2. The table generator checks each module against the copies and rejects a table that would clip the band. "Sizes and margins" shows why this check is needed at the ends of the layer-2 radius range.
 
-Not every copy can serve every z0 bin. The table generator derives, for each bin, the copies that its row set can cover for any layer-2 radius from 362 to 384 mm (in steps of 0.25 mm), any margin from 0 to 3 and any z2, leaving out the positions whose band does not fit the copies. It writes this copy envelope into the generated table package (``ENVELOPE1``, ``ENVELOPE3``). The road finder wires only the copies inside it, which leaves 48 of the 80 (layer-1 copy, layer-3 copy) pairs, and the model cuts its row sets in the same way. A row-set bit outside the envelope is dropped and counts as a band clip. The generator rejects a module table or margin that would put a row outside the envelope, so only a host table that the generator would refuse can cause such a cut.
+Not every copy can serve every z0 bin. The table generator derives, for each bin, the copies that its row set can cover for any layer-2 radius from 362 to 384 mm (in steps of 0.25 mm), any margin from 0 to 3 and any z2, leaving out the positions whose band does not fit the copies. It writes this copy envelope into the generated table package (``ENVELOPE1``, ``ENVELOPE3``). The road search wires only the copies inside it, which leaves 48 of the 80 (layer-1 copy, layer-3 copy) pairs, and the model cuts its row sets in the same way. A row-set bit outside the envelope is dropped and counts as a band clip. The generator rejects a module table or margin that would put a row outside the envelope, so only a host table that the generator would refuse can cause such a cut.
 
 Roads and extraction
 --------------------
@@ -68,7 +68,7 @@ For a match, the builder visits the pairs of copies (layer-1 copy ``i``, layer-3
 
 A record holds at most 64 seeds. The search and the seed builder share one work budget of 160 units per event. A layer-2 hit without a match costs one unit. A match costs one unit for each of its copy pairs, or one per seed for a pair that gives several, so a pair whose lists give no seed still costs one. When the next unit would exceed the budget, the search stops, the record is flagged as truncated and the unfinished layer-2 hits are counted. Seeds beyond 64 still spend budget, so the contents of a record never depend on the pipeline.
 
-Every token that the road finder sends costs the builder at least one unit. The road finder therefore stops after 160 tokens, or at its forced stop in cycle 944, and then sends one closing token for the layer-2 hits that it has not finished. The closing token has ``match`` low and ``last`` high, its ``l2_index`` is the first unfinished hit and its ``road`` field holds the number of unfinished hits. The seed unit adds that number to ``l2_unsearched`` and flags the record truncated. A forced stop while budget is left also truncates the record. The model has no such stop, so such a record would differ from the model.
+Every token that the road search sends costs the builder at least one unit, and a match with several pairs or seeds costs more. The road search therefore stops when the seed unit signals that the budget is spent (``budget_stop``), after 160 tokens, or at its forced stop in cycle 941, and then sends one closing token for the layer-2 hits that it has not finished. The closing token has ``match`` low and ``last`` high, its ``l2_index`` is the first unfinished hit and its ``road`` field holds the number of unfinished hits. The seed unit adds that number to ``l2_unsearched`` and flags the record truncated. A forced stop while budget is left also truncates the record. The model has no such stop, so such a record would differ from the model.
 
 Output records
 --------------

@@ -8,27 +8,34 @@ Latency
 
 The slot is divided into an input phase, a search phase and the record. Each boundary is a fixed cycle, so no phase waits for data.
 
-====================================  =========  =====================================================
-Step                                  Cycle      Derivation
-====================================  =========  =====================================================
-Mark launched at the pins             -3         captured, registered in the fabric, then the slot starts
-Slot starts                           0
-Last frame symbol at the pins         720        input allowance of 6.0 us
-Last hit accepted by a binner         744        24 cycles of receive path
-Search starts                         748        4 cycles for the last binner write to land
-First token from the road finder      770        hit 0 issued at 745, 25 pipeline cycles
-Last budget unit spent                937        first emit at 778, one unit per cycle, 160 units
-Forced stop of the road finder        944        ``min(L, 960 - 16)``
-Builder frozen, record header         950        ``L``
-Record start at the pins              953        output register and gearbox
-Last symbol of a 64-seed record       1,605      950 + 656 symbols, ending at 1,606
-Next slot's search starts             1,708      960 + 748
-Next record starts                    1,910      960 + 950
-====================================  =========  =====================================================
+======================================  =========  =====================================================
+Step                                    Cycle      Derivation
+======================================  =========  =====================================================
+Mark launched at the pins               -3         captured, registered in the fabric, then the slot starts
+Slot starts                             0
+Last frame symbol at the pins           720        input allowance of 6.0 us
+Last hit accepted by a binner           744        24 cycles of receive path
+Search starts                           748        4 cycles for the last binner write to land
+First token from the road search        765        hit 0 issued at 745, 20 pipeline cycles
+Last budget unit spent, at the latest   937        first emit by 778, one unit per cycle, 160 units
+``budget_stop`` at the road search      938        one cycle after the last unit
+Forced stop of the road search          941        ``STOP_CYCLE = L - 9``
+Closing token, at the latest            947        six cycles after the stop
+``search_done``, at the latest          949        two cycles after the closing token
+Builder frozen, record header           950        ``L``
+Record start at the pins                953        output register and gearbox
+Last symbol of a 64-seed record         1,605      950 + 656 symbols, ending at 1,606
+Next slot's search starts               1,708      960 + 748
+Next record starts                      1,910      960 + 950
+======================================  =========  =====================================================
 
 The mark is captured in the input register of its pin and registered once more in the fabric, because the route from the I/O register into the fabric took 3.6 ns in a routed stand-in image. The slot therefore starts in the cycle that begins at the third core edge after the reference edge that launched the mark (the pin and bank plan gives the capture budget). The output register and the gearbox add about three more cycles. In the ``make tb-ci`` run at commit b50e770 every record left the pins 7,966.7 ns (956.00 core cycles) after the launch of its mark, and no later record moved from that by more than the 0.5 ns that the testbench allows. This leaves 4 cycles (33 ns) below the 8 us limit, which is the only slack in the latency.
 
-The record header holds the seed count, so every seed must exist before the first symbol leaves. The seed unit freezes its builder at cycle 950, and a search that has not finished by then is sent as it stands, flagged truncated. The seed unit takes the first token by cycle 771, spends its first unit seven cycles later, and from then on one unit per cycle. The 160 units are therefore spent by cycle 937, which leaves 13 cycles for gaps in the token stream. The seed unit testbench with this token timing spends the 160th unit at cycle 937 in every event that uses the whole budget.
+The record header holds the seed count, so every seed must exist before the first symbol leaves. The seed unit freezes its builder at cycle 950, and a search that has not finished by then is sent as it stands, flagged truncated. The seed unit takes the first token by cycle 771, spends its first unit seven cycles later, and from then on one unit per cycle. The 160 units are therefore spent by cycle 937, which leaves 13 cycles for gaps in the token stream. The seed unit testbench with this token timing spends the 160th unit at cycle 937 in every event that uses the whole budget. The road search sends its first token earlier, at cycle 765 in the engine testbench, so these cycles are upper bounds.
+
+The road search stops in the first of three ways: the seed unit raises ``budget_stop`` one cycle after its last unit, the road search has sent 160 tokens, or the extraction reaches the forced stop at cycle 941. It then sends one closing token six cycles later and pulses ``search_done`` two cycles after that, and the seed unit sees the search finished one cycle later still. The forced stop is placed nine cycles before ``L`` to cover this delay. A budget spent at cycle 937 thus finishes at 947, and a forced stop at 950.
+
+The forced stop was at cycle 944 before commit 2934755, and the road search did not take ``budget_stop``. A match can cost several units, so the seed unit often spends its budget many tokens before the 160th token. In the ``dense_budget`` case of the top-level testbench the seed unit of sector 2 spent its budget at cycle 933 after 137 tokens, the road search ran on to its forced stop, and the search finished at cycle 953, after the freeze. At commit 2934755 ``make tb-ci`` ends with 14 cases passed, none failed and ``host_access_after_system_reset`` not run, because the host port is not built.
 
 The budget of 160 units is one unit for each of the 112 layer-2 hits that a sector can list plus 48 units for further copy pairs and seeds. A hit whose match has one copy pair with one seed costs the same single unit as a hit without a match, so a full event is truncated only when its extra pairs and seeds need more than 48 units. The full-occupancy model run was made at commit 714cc7e, before the change to 160 units, and it counted one unit per match or one per seed. Its largest event took 139 units, 21 fewer than the budget. The count per copy pair can only be higher, because a match has at least one pair, and that run has not been repeated with it.
 

@@ -8,9 +8,9 @@ The sector engine takes the converted hits of its three lanes, stores the layer-
 | `binner.sv` | layer-1 or layer-3 binner, reset clear, write log, scrub |
 | `pattern_store.sv`, `store_ebr.sv` | one layer's copies, two 1K x 18 true dual-port block RAMs each |
 | `layer2_list.sv` | layer-2 list, 128 x 68 in two block RAMs |
-| `projection.sv` | band base, row sets and window of one layer, 11 multipliers |
-| `road_finder.sv` | store reads, residual shift, road match, extraction, token output |
-| `search_core.sv` | stores, list and road finder, the unit timed out of context |
+| `band_projection.sv` | band base, row sets and window of one layer, 11 multipliers |
+| `road_search.sv` | store reads, residual shift, road match, extraction, token output |
+| `search_core.sv` | stores, list and road search, the unit timed out of context |
 
 ## Event sequence
 
@@ -19,11 +19,13 @@ The sector engine takes the converted hits of its three lanes, stores the layer-
 | 0 | slot start: the epoch steps, the counts clear, the scrub of the previous event starts |
 | up to 744 | hits accepted by the binners and the layer-2 list, later ones counted as late |
 | 745 | the list is complete and the search issues hit 0 into the projection |
-| 748 | the road finder owns the store ports, the binner pipelines having drained |
-| 770 | first token at the seed unit, then one per cycle unless the seed unit holds `match_ready` low; tokens wait in a four-entry queue |
-| 944 at the latest | the search stops, closes and pulses `search_done` |
+| 748 | the road search owns the store ports, the binner pipelines having drained |
+| 765 | first token at the seed unit, then one per cycle unless the seed unit holds `match_ready` low; tokens wait in a four-entry queue |
+| 941 at the latest | the search stops, on `budget_stop`, after `WORK_BUDGET` tokens or at `STOP_CYCLE` |
+| 947 at the latest | closing token, six cycles after the stop |
+| 949 at the latest | `search_done`, two cycles after the last or closing token |
 
-An event is accepted only from the first slot start after the reset clear (`ready`), and the clear takes 480 cycles. The 25 cycles from issue to the first token are 1 list read, 7 projection stages, 11 store, shift, match and count stages, 1 extraction stage and 5 token stages.
+An event is accepted only from the first slot start after the reset clear (`ready`), and the clear takes 480 cycles. The first token leaves 20 cycles after hit 0 is issued, at cycle 765 in every event of the `make tb-engine` run without stalls.
 
 ## Binner and store
 
@@ -33,17 +35,19 @@ The scrub of event e runs in slot e+1, cycles 1 to 743, in the cycles that no hi
 
 The reset clear writes words n and n + 480 of every block RAM in cycle n through both ports.
 
-The store block RAM enables are the road finder's advance register. It is high whenever the road finder is idle, so reads run free outside the search and the enables need no logic.
+The store block RAM enables are the road search's advance register. It is high whenever the road search is idle, so reads run free outside the search and the enables need no logic.
 
 ## Search and extraction
 
 Row sets are intervals of copies, and the projections are monotonic in the edge index, rising when the ratio is at most 1.0. The band base and every bin range are therefore taken at the ends, with no minimum tree.
 
-Each row set is cut to the copies that its bin can ever use, from the generated envelope (`ENVELOPE1`, `ENVELOPE3`), as the model does, and a cut counts as a band clip. The z0 bins are then folded into a mask of compatible (layer-1 copy, layer-3 copy) pairs before the wide logic. For each layer-1 copy the layer-3 windows of its partners are ORed, and a road matches when some copy has its `a` bit and its partner window its `b` bit. This is the formats' OR over bins rewritten, and it makes the wide logic independent of the number of bins.
+Each row set is cut to the copies that its bin can ever use, from the generated envelope (`ENVELOPE1`, `ENVELOPE3`), as the model does, and a cut counts as a band clip. The z0 bins are then folded into a mask of compatible (layer-1 copy, layer-3 copy) pairs before the wide logic. Only the 48 pairs inside the envelope are wired. For each layer-1 copy the layer-3 windows of its partners are ORed, and a road matches when some copy has its `a` bit and its partner window its `b` bit. This is the formats' OR over bins rewritten, and it makes the wide logic independent of the number of bins.
 
-Matches leave in ascending road index from 16-road groups: the lowest group with matches left, then its lowest road. Each group keeps its lowest road and a flag for a single road left in registers, so the group pick only selects. The match count is summed in the front end, so the extraction knows the last token of a hit a cycle ahead.
+Matches leave in ascending road index from 16-road groups: the lowest group with matches left, then its lowest road. The loaded match vector is kept unchanged, and the extraction works on a 16-road copy of the current group with the next group and the rest as one-hot registers. The match counts saturate at three per group and over the hit, which is enough for the extraction to know the last token of a hit a cycle ahead. A simulation assertion checks that the count and the extraction agree on that last token, and `make tb-engine` runs a copy with a faulty work register that must trip it.
 
-The front-end advance enables about 13,000 registers and every store read. It is computed a cycle ahead from the next state and held in 24 copies of one register, each marked `keep` so that synthesis does not merge them, and each copy enables a few hundred registers with no logic in between. A simulation assertion checks it against the advance of the current state. The per-copy windows and the hit data wait in 16-entry LUT RAMs, indexed by the low bits of the hit index, until the token stages read them.
+The front-end advance enables the wide registers and every store read. It is computed a cycle ahead from the next state and held in 24 copies of one register (`adv_copy`), each marked `keep` so that synthesis does not merge them, and each copy enables one group of registers with no logic in between. A simulation assertion checks it against the advance of the current state.
+
+The hit information (word, bases, starts and row sets cut to the envelope, 137 bits) is held in four block RAMs, indexed by the whole 7-bit hit index, so no entry is overwritten while a token of its hit is still queued. The memory carries `no_rw_check` because a write and a read never address the same hit, and without it Yosys builds a bypass of about 280 flip-flops. The per-copy windows wait in 16-entry LUT RAMs, indexed by the low bits of the hit index, until the token stages read them. The 48 wired copy pairs travel with the hit through the store stages.
 
 ## Tokens
 
@@ -53,7 +57,9 @@ The front-end advance enables about 13,000 registers and every store read. It is
 | hit without a match | 0 | 1 | 0 | `l2_index`, `l2_word` and the hit's geometry |
 | closing | 0 | 1 | number of hits it stands for | `l2_index` of the first unfinished hit, word zero |
 
-Every token costs the seed unit at least one budget unit, so the budget is spent after `WORK_BUDGET` (170) tokens. The road finder then stops and sends one closing token for the layer-2 hits not yet finished. The same stop is forced when the extraction reaches cycle 944 (`min(LATENCY, EVENT_CYCLES - 16)`), so the last tokens and `search_done` always leave before the next slot. With the seed unit taking a token every cycle, the budget is spent by cycle 934, so the stop at 944 does not cut work that the budget allows.
+Every token costs the seed unit at least one budget unit, so the budget is spent after `WORK_BUDGET` (160) tokens at the latest. A match with several copy pairs or seeds costs more, and the seed unit then raises `budget_stop` in the cycle after its last unit. The road search stops on whichever comes first and sends one closing token for the layer-2 hits not yet finished.
+
+The same stop is forced at `STOP_CYCLE` (`LATENCY - 9`, cycle 941). The closing token leaves six cycles after the stop and `search_done` two cycles after it, and the seed unit reports `finished` one cycle later, so a forced stop still finishes by the freeze at 950. With the seed unit taking a token every cycle the budget is spent by cycle 937, so the forced stop does not cut work that the budget allows. A forced stop while budget is left flags the record truncated, as the seed unit note describes.
 
 ## Decisions not in the formats note
 
@@ -66,6 +72,7 @@ Every token costs the seed unit at least one budget unit, so the budget is spent
 ## Known issues
 
 * The late and overflow counts of the binners and the list, the scrub overrun and the band clip count have no port, because the sector's ports are fixed. Only `l2_overflow` reaches the record.
-* The search core misses the 160 MHz out-of-context target. Its runs reach 116 to 131 MHz (131.3 MHz in the last run), which is about the 120 MHz core clock but without the third of margin. The run record lists each limit and fix.
-* One search core takes about 23,000 logic cells and 13,600 FFs out of context, so four sectors need more than the device's 83,640. The residual shifters (about 3,800 LUTs), the chunk tag checks (1,900), the road array (1,800), the partner windows and the two projections (about 3,400 including carries) are the largest parts.
-* The first token leaves 25 cycles after issue. At one budget unit per cycle the 170th token reaches the seed unit at cycle 939, eleven cycles before the record starts at 950.
+* The search core out of context, with the road search at commit eef576a, reaches 132.9 MHz on placer seed 1 and 140.1 MHz on seed 2 against a 125 MHz constraint. Hold was not looked at. The road search run record lists each limit and fix.
+* At the same commit the road search and its two projections take 14,498 logic cells and 7,761 FFs, and the whole search core 16,541 `TRELLIS_COMB`. The whole image at commit cfe2d87 packed to 86,395 of the device's 83,640 logic cells (103%), and it has not been synthesized again since the later cuts. The layer-1 and layer-3 window LUT RAMs (211 of 260 DPR16X4), the road logic (about 4,060 LUT4) and the shift of 18 copies (about 5,000 LUT4) are the largest parts.
+* The four hit information RAMs per sector bring the image to 206 of the 208 EBRs, which leaves no room for the spy, replay and MAC buffers (see the device resources in the sizes and margins note).
+* `make tb-engine` ties `budget_stop` low, so the stop on it is exercised only by the top-level testbench.

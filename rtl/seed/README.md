@@ -1,6 +1,6 @@
 # Seed unit
 
-The seed unit is the back end of one sector engine. It keeps the hit lists of the layer-1 and layer-3 rows while the binner works, turns the road finder's match tokens into seeds under the work budget, and sends the sector's output record at the fixed latency. The data formats, the budget rule and the record layout are those of the data formats note. This note covers what the unit adds to them.
+The seed unit is the back end of one sector engine. It keeps the hit lists of the layer-1 and layer-3 rows while the binner works, turns the road search's match tokens into seeds under the work budget, and sends the sector's output record at the fixed latency. The data formats, the budget rule and the record layout are those of the data formats note. This note covers what the unit adds to them.
 
 ## Ports
 
@@ -36,7 +36,7 @@ Tokens are taken into a token stage, and a pair generator issues one (layer-1 co
 
 The budget stop and the 64-seed limit follow the data formats note. The stop clears the token stage, the pair generator, the read stages and the queue in one cycle. `l2_unsearched` is the number of layer-2 hits taken at the port, or stood for by a closing token, less those whose last item has left the emit stage before the stop, so nothing has to drain. From the stop cycle on, the unit keeps `match_ready` high and counts the tokens that still come. It also raises `budget_stop` in the next cycle, so the road search can end its own search at once instead of running on to its token limit.
 
-The road finder stops after `WORK_BUDGET` tokens, at `budget_stop`, or at its forced stop cycle, and then sends one closing token: no match, `last` set, and the number of layer-2 hits not yet finished in the `road` field. A token without a match and with a non-zero `road` field is taken as closing. It is taken at the port in the cycle it arrives, its count is added to `l2_unsearched`, and the record is flagged truncated. Tokens ahead of it in the unit are still finished, because they belong to earlier layer-2 hits.
+The road search stops after `WORK_BUDGET` tokens, at `budget_stop`, or at its forced stop cycle (941), and then sends one closing token: no match, `last` set, and the number of layer-2 hits not yet finished in the `road` field. A token without a match and with a non-zero `road` field is taken as closing. It is taken at the port in the cycle it arrives, its count is added to `l2_unsearched`, and the record is flagged truncated. Tokens ahead of it in the unit are still finished, because they belong to earlier layer-2 hits.
 
 Seed words are read from the word RAMs and written to the seed store three cycles after their seed leaves the emit stage.
 
@@ -72,10 +72,10 @@ A search that has not finished at the freeze is flagged truncated. Its seeds and
 
 The first emit cycle comes seven cycles after the first token. From then on the emit stage spends one unit in every cycle in which it holds an item. Every item costs at least one unit, and the pair generator issues at most one item per cycle, so the generator never falls behind the emit stage. The emit stage only waits for tokens that have not come yet.
 
-From the engine's first token at cycle 771 the emit stage has cycles 778 to 950, which is 173 cycles for the 160 units of the budget. The 13 spare cycles cover gaps in the token stream. The road finder sends one token per cycle while `match_ready` is high, so the engine does not use them. In the testbench run with this timing every event stopped by the budget spends its 160th unit at cycle 937.
+From the engine's first token at cycle 771 the emit stage has cycles 778 to 950, which is 173 cycles for the 160 units of the budget. The 13 spare cycles cover gaps in the token stream. The road search sends one token per cycle while `match_ready` is high, so the engine does not use them. In the engine testbench its first token comes at cycle 765, so 771 is a late bound. In the testbench run with this timing every event stopped by the budget spends its 160th unit at cycle 937.
 
 The road search sends its closing token six cycles after it decides to stop and `search_done` two cycles later, and `finished` follows one cycle after that. A stop decided at cycle 941 is therefore the latest that finishes before the freeze at 950. With the last unit at cycle 937, `budget_stop` is high at 938 and the search is finished at 947.
 
-Without `budget_stop` the road search stops at its forced stop in cycle 944, and the search then finishes at 953, after the freeze. In the `dense_budget` case of the top-level testbench, sector 2 of the slot that failed spent its budget at cycle 933 after 137 tokens, and the road search sent about ten more tokens before its forced stop.
+Before commit 2934755 the road search did not take `budget_stop` and its forced stop was at cycle 944, so a search cut there finished at 953, after the freeze. In the `dense_budget` case of the top-level testbench, sector 2 of the slot that failed spent its budget at cycle 933 after 137 tokens, and the road search sent about ten more tokens before its forced stop. At 2934755 the case passes.
 
-A forced stop of the road finder while the unit still has budget left is taken as a truncation. The model has no such stop, so that record would differ from the model.
+A forced stop of the road search while the unit still has budget left is taken as a truncation. The model has no such stop, so that record would differ from the model.

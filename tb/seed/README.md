@@ -1,6 +1,6 @@
 # Seed unit testbench
 
-The testbench drives one `seed_unit` with list hits and match tokens and compares every record symbol with the record that the model builds for the same event. The stimulus comes from the model as well. `seed_cases.py` runs the sector model twice per event: once with the work budget, for the expected record, and once without it, for the tokens of every layer-2 hit, because the road finder sends them all. The list hits are the hits that the model puts into its row lists, in the same order.
+The testbench drives one `seed_unit` with list hits and match tokens and compares every record symbol with the record that the model builds for the same event. The stimulus comes from the model as well. `seed_cases.py` runs the sector model twice per event: once with the work budget, for the expected record, and once without it, for the tokens of every layer-2 hit, because the road search sends them all unless it is stopped. The list hits are the hits that the model puts into its row lists, in the same order.
 
 ```
 make tb-seed
@@ -29,13 +29,13 @@ make tb-seed
 
 The generator stops with an error when a case does not show what its name says, for example when `seeds_over` has no extra seed.
 
-Each event takes one 960-cycle slot. List hits come before `INPUT_DEADLINE` with random gaps, and tokens start four cycles after `SEARCH_START`. The driver may leave a token cycle idle only while token n can still arrive by cycle 771 + n, which is when the road finder would send it. This allows at most 19 idle token cycles per event with the first token at 752, and none with the first token at 771. Like the road finder, the driver stops after `WORK_BUDGET` tokens, at cycle 944, or in the first cycle of the unit's `budget_stop`, and then sends a closing token with the number of layer-2 hits not yet finished. After a stop at cycle 944 or at `budget_stop` the driver still sends tokens for six cycles, which stand for those already in the road finder's pipeline, and the closing token follows. `search_done` comes two cycles after the last or closing token. These are the road search's delays in the top-level case `dense_budget`. The target runs the vectors four times: with 30% gaps, without gaps, with a core reset in the middle of a 64-seed record, and without gaps but with the first token at cycle 771 (`+token_delay=23`), which is when the engine sends it. A run fails on a wrong record and also on any failed assertion, for example "search not finished at the record freeze". The testbench also checks that `match_ready` stays high while `budget_stop` is high. Finally the target flips one expected symbol and requires the testbench to fail on that event.
+Each event takes one 960-cycle slot. List hits come before `INPUT_DEADLINE` with random gaps, and tokens start four cycles after `SEARCH_START`. The driver may leave a token cycle idle only while token n can still arrive by cycle 771 + n, which is when the road finder, which the road search replaced, sent it. This allows at most 19 idle token cycles per event with the first token at 752, and none with the first token at 771. Like the road search, the driver stops after `WORK_BUDGET` tokens, at a forced stop cycle, or in the first cycle of the unit's `budget_stop`, and then sends a closing token with the number of layer-2 hits not yet finished. After a forced stop or a stop at `budget_stop` the driver still sends tokens for six cycles, which stand for those already in the road search's pipeline, and the closing token follows. The driver's forced stop is still at cycle 944, while the road search stops at 941 since commit 2934755. In the runs below every budget-stopped event finishes by cycle 948, nine cycles after a stop at 939 at the latest, so the difference does not show there. `search_done` comes two cycles after the last or closing token. These are the road search's delays in the top-level case `dense_budget`. The target runs the vectors four times: with 30% gaps, without gaps, with a core reset in the middle of a 64-seed record, and without gaps but with the first token at cycle 771 (`+token_delay=23`), which is when the road finder sent it. The road search sends its first token at cycle 765 in the engine testbench. A run fails on a wrong record and also on any failed assertion, for example "search not finished at the record freeze". The testbench also checks that `match_ready` stays high while `budget_stop` is high. Finally the target flips one expected symbol and requires the testbench to fail on that event.
 
 The `dense_budget` events are fed to the sector-0 unit. The unit does not use its sector number except in the record header, so the expected record is the model's sector-2 result with sector 0 in the header.
 
 ## Results
 
-The run of `make tb-seed` of 2026-12-20 passes. Every record matches in all four runs, no assertion fails, and the copy with one flipped symbol fails on event 3 as it should.
+The table below is from the run at commit cb51ae1, where `budget_stop` was added. Every record matches in all four runs, no assertion fails, and the copy with one flipped symbol fails on event 3 as it should. `make tb-seed` also passes at commit 2934755, with the seed unit and the testbench unchanged since cb51ae1.
 
 | Run | First token | Idle token cycles per event | Records | Latest 160th unit | Latest finish |
 |---|---|---|---|---|---|
@@ -48,6 +48,6 @@ The last column is the cycle in which the builder spends the 160th unit in the f
 
 Before the unit had `budget_stop`, the driver stopped only after 160 tokens or at cycle 944. With the six-cycle pipeline delay of that stop, `budget_inside_hit` and `dense_budget_1001` finished at cycle 953 in every run, and `budget_two_seeds` did so with the engine's timing. They failed the freeze assertion although their records matched. `dense_budget_1000` finished at cycle 947 at the latest and passed.
 
-The idle allowance follows the road finder. We ran a copy of the engine's search testbench on its eight sector-1 events with a log of every cycle without a token. Without output stalls it sends one token per cycle from its first token to its last or closing token. With 20% and 50% stalls every cycle without a token before the event's last token is one in which `match_ready` was low. The driver used to leave up to 48 idle cycles in a row, which the road finder never does. With that allowance and the per-pair charge, both `dense_budget` events still missed in the two 30% runs (4 symbols each, after the assertion "search not finished at the record freeze"), because their tokens came after the cycles in which the engine sends them.
+The idle allowance follows the engine. We ran a copy of the engine's search testbench, then still with the road finder that the road search replaced, on its eight sector-1 events with a log of every cycle without a token. Without output stalls it sends one token per cycle from its first token to its last or closing token. With 20% and 50% stalls every cycle without a token before the event's last token is one in which `match_ready` was low. The driver used to leave up to 48 idle cycles in a row, which the road finder never did. With that allowance and the per-pair charge, both `dense_budget` events still missed in the two 30% runs (4 symbols each, after the assertion "search not finished at the record freeze"), because their tokens came after the cycles in which the engine sends them.
 
 The case `sixteen_per_pair` was added when we found that the item queue read as empty when it was full. Before the fix the builder stopped in that case and 489 symbols of its record were wrong.
