@@ -115,7 +115,7 @@ module tb_seed_unit;
   int current_index;
   int skipped;
 
-  localparam int STOP_CYCLE = LATENCY < EVENT_CYCLES - 16 ? LATENCY : EVENT_CYCLES - 16;
+  localparam int STOP_CYCLE = LATENCY - 9;            // the road search's forced stop
   localparam int ENGINE_FIRST_TOKEN = SEARCH_START + 23;
   localparam int ENGINE_DRAIN = 6;
 
