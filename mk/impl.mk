@@ -102,11 +102,17 @@ $(IMPL_BUILD)/top.config: $(IMPL_BUILD)/pack.ok $(IMPL_BUILD)/seeds.sha
 
 pnr: $(IMPL_BUILD)/top.config
 
-# Every seed is run and reported. The release seed and at least one other must meet timing.
+# Every seed is run and reported. nextpnr uses one core, so the seeds run side by side
+# in one make, which also evaluates the content stamps only once. The release seed
+# and at least one other must meet timing.
+IMPL_SEED_LIST = $(shell cat $(IMPL_SEEDS))
+
 pnr-seeds: $(IMPL_BUILD)/pack.ok
+	-@$(MAKE) --no-print-directory -k -j $(words $(IMPL_SEED_LIST)) \
+	  $(foreach seed,$(IMPL_SEED_LIST),$(IMPL_BUILD)/seed-$(seed)/top.config)
 	@passed=0; first=$$(head -n 1 $(IMPL_SEEDS)); first_ok=0; \
-	for seed in $$(cat $(IMPL_SEEDS)); do \
-	  if $(MAKE) --no-print-directory $(IMPL_BUILD)/seed-$$seed/top.config; then \
+	for seed in $(IMPL_SEED_LIST); do \
+	  if test -f $(IMPL_BUILD)/seed-$$seed/top.config; then \
 	    echo "seed $$seed: passed"; passed=$$((passed + 1)); test $$seed = $$first && first_ok=1; \
 	  else echo "seed $$seed: FAILED"; fi; \
 	  grep -h "Max frequency" $(IMPL_BUILD)/seed-$$seed/pnr.log | tail -n 12; \
