@@ -91,7 +91,7 @@ export IMPL_PNG_SCRIPT
 define IMPL_PNR
 	mkdir -p $(1)
 	nextpnr-ecp5 $(IMPL_DEVICE) --lpf $(IMPL_LPF) --json $(IMPL_BUILD)/top.json --placer static --seed $(2) \
-	  --textcfg $(1)/top.config.new --report $(1)/report.json --detailed-timing-report \
+	  --parallel-refine --router router2 --textcfg $(1)/top.config.new --report $(1)/report.json --detailed-timing-report \
 	  --placed-svg $(1)/placed.svg --log $(1)/pnr.log > /dev/null
 	$(PYTHON) -c "$$IMPL_PNG_SCRIPT" $(1)/placed.svg $(1)/placed.png
 	mv $(1)/top.config.new $(1)/top.config
