@@ -145,6 +145,6 @@ Logic is the limit that the design does not meet yet. The plan estimated 60,000 
 * the seed unit went from 2,551 to 2,222 logic cells per sector (seed unit runs, commits a23b23c and fe2d7fa),
 * the input links and hit converters went from about 9,450 to about 8,320 LUTs (link run record, commit 037416e).
 
-With these cuts and the smaller road search and band projection in place, the pack of the whole image at commit cfe2d87 needed 86,395 logic cells of the 83,640 (103%), with 44,620 flip-flops (53%), and ``make pack`` still fails on it. Later commits took about 1,430 more ``TRELLIS_COMB`` off each search core out of context (17,970 at cfe2d87, 16,541 at eef576a), about 5,700 over four sectors. The whole image has not been synthesized since cfe2d87, so these cuts are not yet measured on it. No placement of the whole image has succeeded.
+With these cuts and the smaller road search and band projection in place, the pack of the whole image at commit cfe2d87 needed 86,395 logic cells of the 83,640 (103%), with 44,620 flip-flops (53%), and ``make pack`` still fails on it. Later commits took about 1,430 more ``TRELLIS_COMB`` off each search core out of context (17,970 at cfe2d87, 16,541 at eef576a), about 5,700 over four sectors. With them and the budget stop, the pack of the whole image at commit 2934755 needs 80,364 logic cells (96%), 44,776 flip-flops (53%) and 206 of the 208 EBRs, and ``make pack`` passes. The placement on four seeds then finished, but at this density nextpnr estimates the core clock at 57 to 65 MHz against 120 MHz, so the logic must come down to about 80% of the device and the engines must be floorplanned.
 
 The specification's own estimate is 53,000 LUTs, 140 RAMs and 96 multipliers. The pattern stores alone need 144 EBRs, more than that estimate's total, because one layer-2 hit per cycle needs 18 window reads per cycle per sector. The specification names its LUT and RAM figures as estimates, so we keep the device's capacity as the limit and record the difference here.

@@ -147,8 +147,8 @@ Findings
    * - 22
      - The whole image does not fit the device. ``make pack`` at commit 612458b reports 112,661 logic cells of 83,640 (134%), and one search core alone takes 23,000 to 25,000 out of context.
      - serious
-     - Open. With the area passes and the smaller road search, ``make pack`` at commit cfe2d87 reports 86,395 logic cells (103%). Later commits took about 1,430 more off each search core out of context (16,541 ``TRELLIS_COMB`` at commit eef576a), which is not yet measured on the whole image.
-     - ``make pack``, which fails on any resource above 100% (fails at commit cfe2d87). Not run on the whole image since.
+     - Partly fixed. With the area passes, the smaller road search and its budget stop, ``make pack`` at commit 2934755 reports 80,364 logic cells (96%) and passes. At that density every clock misses its constraint by about half in the post-placement estimate, so the image still has to shrink and be floorplanned.
+     - ``make pack`` (passes at commit 2934755). Place and route on four seeds, run record of the whole image at 2934755 (placement done, every clock fails).
    * - 23
      - At commit b50e770, in ``make tb-ci`` case ``dense_budget``, event 1000, the seed unit of sector 2 has not finished its search when the builder freezes at cycle 950 (assertion "search not finished at the record freeze"). The record would be flagged truncated and differ from the model. The same event passes ``make tb-seed`` with the engine's token timing. In the ``make tb-engine`` run with 20% output stalls the dense event ends (``search_done``) at cycle 953.
      - serious
