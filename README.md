@@ -1,5 +1,75 @@
 # quail-tsf
 
+The production image of a four-sector track-segment seeding board for a first-level trigger, on an LFE5U-85F (grade 8, CABGA554), closed with Yosys and nextpnr-ecp5. Six LVDS input links bring the hits of each event, one engine per 10-degree sector finds (layer-1, layer-2, layer-3) triplets with a pattern store, an r-z projection and a shared road set, and each sector sends its seeds on its own LVDS output link at a fixed latency from the event's timing mark. The repository holds the SystemVerilog RTL, the bit-exact Python model with its event and table generators, the testbenches, the constraints, the flow and its run records.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/spec.rst` | the design, geometry, datapath and every counter |
+| `doc/formats.rst` | the data formats and the fixed-point arithmetic that the RTL and the model share |
+| `doc/timing.rst`, `doc/clocks.rst` | event timing, flywheel, latency, clocks, crossings and resets |
+| `doc/budgets.rst` | sizes and margins derived from the geometry and the rates |
+| `doc/interface.rst` | ports, registers, host protocol, table load, spy and replay |
+| `doc/pins.rst` | pin and bank plan, clock and reset plan, floorplan intent |
+| `doc/design_review.rst` | findings of the plan reviews and the test or run that covers each |
+
+## Status
+
+Every figure names the run record and the commit that produced it.
+
+| Target | Figure | Source | State |
+|---|---|---|---|
+| Seeding efficiency at full occupancy, at least 98% | 99.27% of 18,481 tracks in acceptance, 2,000 sector events | `runs/model/full_occupancy.md`, commit cfe2d87 | met |
+| Fakes per sector at full occupancy | 24.5 mean, 48 at most | same | reported |
+| Work budget of 160 units | 121 mean, 139 at most | same | met |
+| Input frame within the 720-cycle allowance | longest 728 symbols, 1 of 60,000 frames over | same | missed (1 in 10,000 events) |
+| Eleven z0 bins, efficiency | 99.48% with 9 and 11 copies | `runs/model/eleven_bins.md`, commit 1cfebce | model only |
+| Latency from mark to record at the pins, at most 8 us and constant | 7,966.7 ns (956 core cycles), every record within 0.5 ns, also after a relock | `runs/impl/2026-12-20-tb-ci.md`, `make tb-ci` at commit 2934755 | met in simulation |
+| RTL records equal to the model, bit for bit | 14 of 14 runnable cases exact, with drifting link clocks, link and reference loss, moved and missing marks and single-domain resets. One case is not run because the host port is not built | same | met in simulation |
+| Recovery within 100 us without a host reset | reference loss, link loss and moved marks recover inside the 100 us window | same | met in simulation |
+| Whole image fits the device | 80,364 of 83,640 logic cells (96%), 206 of 208 block RAMs, 90 of 156 multipliers after packing | `runs/impl/2026-12-20-whole-image-pnr.md`, commit 2934755 | met |
+| Every clock meets timing after routing, hold too, on the release seed and one other | placed on four seeds; post-placement estimate of `clk_core` 57 to 65 MHz against 120, link clocks 91 to 201 MHz against 240, `clk_sys` 89 to 117 MHz against 125; routing had not converged on any seed when recorded | `runs/impl/2026-12-20-whole-image-pnr.md`, commit 2934755 | missed |
+| Protocol models (spy ring, host requests, replay) | four models pass, 14 planted faults caught | `formal/murphi/results.md` | met |
+
+Out-of-context timing of single units, each against a target about a third above its clock:
+
+| Unit | Fmax | Record |
+|---|---|---|
+| road search with its projections, one sector | 130.3 and 128.2 MHz (two placer seeds) | `runs/ooc/2026-12-20-road_search.md` |
+| binner | 166 to 168 MHz | `runs/ooc/2026-12-20-binner.md` |
+| seed unit | 134.7, 154.1 and 150.1 MHz | `runs/ooc/2026-12-20-seed.md` |
+| link receiver, core and link clocks | 171 to 176 MHz, 301 to 354 MHz | `runs/ooc/2026-12-20-link.md` |
+
+## Known issues
+
+* Every clock of the whole image misses its constraint. At 96% of the logic cells the placer spreads every unit over the die, and nextpnr estimates the core clock at 57 to 65 MHz after placement against 120 MHz, although the units alone reach 128 to 176 MHz out of context. Routing had not converged on any seed when the run was recorded, so no routed timing or hold figure exists. The logic must come down to about 80% of the device and the engines must be floorplanned as bands, which is not done yet.
+* The seed unit, the link receivers and the road search are two to three times the plan's LUT estimate for their units.
+* One input frame in 60,000 at full occupancy is longer than the 720-cycle allowance (265 hits against 264), and its sectors are then flagged empty.
+* Eight and ten band copies cover layer-2 radii of 364 to 382 mm, not the whole 362 to 384 mm range. The table generator rejects a module table that needs more rows.
+* Eleven z0 bins are modelled but not built. With 9 and 11 copies the block RAMs would exceed the device.
+* Not built yet: the SDRAM spy and replay, the Ethernet host port and the register bus. Their pins are held at safe idle levels, tables run from the generated defaults, and the engine counters have no register to reach. The testbench case for an access in the first cycle after a system-domain reset is listed as not run for this reason.
+* The mark capture misses hold by 0.8 ns with the assumed timing-system figures (`doc/pins.rst`). No input delay has been tried.
+* When the two links of a lane are skewed, hits held back by the merge can reach the binners after cycle 744 and are dropped as late, while the model keeps them. No case covers this.
+* The band projection is exact only for module ratios below 3.0. The table generator never writes a larger one, but a host value above it would differ from the model without a flag.
+* A budget-stopped event finishes at cycle 947 against the record freeze at 950 (`rtl/seed/README.md`), which leaves three cycles.
+* The block RAMs are at 206 of 208, so the spy, replay and MAC buffers must move some tables to distributed RAM before those units can be built.
+* Release checks not run yet: the full-length 10,000-event run of the RTL at 125 kHz, line coverage of the testbenches, the smoke test on the synthesized netlist, the four-state Icarus run after reset, and the routed bounds of the clock crossings.
+
+## Repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `top/` board top, clocks, flywheel and core; `link/` link receivers, lane merge, hit conversion, output links; `engine/` binners, pattern stores, road search; `seed/` row lists, seed builder, records; `generated/` default tables written by the table generator |
+| `model/tsf/` | bit-exact Python model, event generator and table generator |
+| `tools/` | table, vector and statistics scripts, the pin checker and the fault planter |
+| `tests/` | model tests, pin tests, test vectors (`tests/cases/`) and the planted-fault table |
+| `tb/` | unit and top-level testbenches |
+| `formal/murphi/` | protocol models |
+| `constraints/` | board LPF |
+| `runs/` | model, out-of-context and implementation run records |
+| `mk/` | make fragments, one per area |
+
 ## Build and test
 
 The flow needs Yosys with its built-in `read_slang`, nextpnr-ecp5 with the Trellis database for the LFE5U-85F, ecppack, Verilator 5, Icarus Verilog and Python 3 with pytest and numpy. Every output goes below `build/`.
@@ -10,17 +80,21 @@ The whole CI run is one command from a clean checkout:
 .ci/run
 ```
 
-It installs the Debian packages that are missing (pytest, numpy, make, g++), stops with a clear message when an EDA tool is missing, and then calls `make ci`. That runs five stages in order and goes on after a failure, so one run shows every miss. Each stage prints its time, and the last line gives the count of stages passed and failed.
+It installs pytest and numpy for the `python3` on the path (with its own pip, or as Debian packages), stops with a clear message when an EDA tool is missing, and then calls `make ci`. That runs seven stages in order and goes on after a failure, so one run shows every miss. Each stage prints its time, and the last line gives the count of stages passed and failed. A stage listed in `CI_KNOWN_MISSES` (`mk/ci.mk`) counts as a known miss when it fails and fails the run when it passes. The list is empty now.
 
-A clean-checkout run of commit 5dc8446 took 17 min 49 s: lint 9 s, model tests 6 s, testbench 120 s, synthesis 913 s and packing 20 s. Synthesis alone takes most of the 20-minute aim.
+A clean-clone run of commit 84d2075 with an empty home folder took 16 min 57 s and passed every stage: lint 7 s, model tests 14 s, unit testbenches 106 s, top-level testbench 100 s, planted faults 42 s, synthesis 735 s and packing 12 s.
 
 | Stage | Command | Contents |
 |---|---|---|
 | lint | `make lint lint-selftest` | Verilator lint of every RTL file with the primitive models, and a check that a bad unit fails it |
-| model-tests | `python3 -m pytest tests/` | model tests against the data formats note |
-| tb | `make tb-selftest tb-ci tb-clocks` | top-level testbench on the CI cases, clock and flywheel unit testbenches |
+| model-tests | `python3 -m pytest tests/` | model tests against the data formats note, and the pin checker's tests |
+| units | `make tb-link tb-link-models tb-seed tb-engine tb-clocks` | unit testbenches against the model, each also run on a corrupted expectation or a planted fault that must fail |
+| tb | `make tb-selftest tb-ci` | top-level testbench on the CI cases |
+| mutants | `python3 tools/mutate.py run` | the faults of `tests/mutations.csv` planted in copies of the design, each of which its check must catch |
 | synth | `make synth` | `synth_ecp5` of the whole design |
-| pack | `make pack` | nextpnr-ecp5 packing for the LFE5U-85F, CABGA554, grade 8 |
+| pack | `make pack` | nextpnr-ecp5 packing for the LFE5U-85F, CABGA554, grade 8, failing above 100% of any resource |
+
+The planted faults are drawn by `python3 tools/mutate.py draw --glob <files> --seed <n>`, which picks a line and one operator from a fixed list and appends a row to the table. The table is committed before a run. A row leaves it only when its copy does not build or its line is gone, and a fault shown to be equivalent stays listed with a note. The current rows hit the seed unit, the lane merge and the board LPF.
 
 Other targets:
 
@@ -29,6 +103,7 @@ Other targets:
 | `make tb-top CASE=ci` | one testbench run on `tests/cases/<case>` |
 | `make tb-top CASE=directed SCENARIO=ref_loss OPTIONS="--phase 12.5"` | one disturbance run on the generated base case |
 | `make pnr` | full place and route with the committed seed, and its timing report |
+| `make pnr-seeds` | place and route on the four seeds of `runs/impl/seeds`, side by side |
 | `make ooc` | out-of-context timing of single units |
 | `make model` | Murphi protocol models, outside CI |
 | `make vectors`, `make tables` | regenerate the test vectors and the default tables from the model |

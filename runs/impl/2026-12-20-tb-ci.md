@@ -47,7 +47,29 @@ The host access case is now counted as not run, because the host port is not bui
 
 In every case of both trees the first record started 7,966.667 ns (956.00 core cycles) after its mark at the pins, and no later record moved from that by more than 0.5 ns. That is within `LATENCY` (950) to `LATENCY + 8` cycles and under the specification's 8 us. The testbench takes both limits from `tsf_pkg`, and the testbench build depends on the package file.
 
+## Run at 2934755
+
+The first slot's numbering (commit 5f06f79), the lane-merge flags (44a3a2f), the 16-symbol idle gap after a lost link's last trailer, and the road search's budget stop (2934755) closed both failures. `make tb-ci` on the committed tree at 2934755:
+
+```
+tb-ci: 14 passed, 0 failed, 1 not run (host port not built)
+```
+
+| Case | Result | Exact in every sector again from |
+|---|---|---|
+| short_frames, decoy_row, store_reuse, dense_budget, extra_and_missing_mark, lost_link | pass | |
+| crc_error | pass | the slot at 128,675 ns |
+| link_loss_and_return | pass | the slot at 192,675 ns |
+| frame_at_link_return | pass | the slot at 200,675 ns |
+| ref_loss_in_phase | pass | the slot at 216,675 ns |
+| ref_loss_half_period | pass | the slot at 216,688 ns |
+| mark_shift | pass | the slot at 168,925 ns |
+| system_reset_alone, rgmii_rx_reset_alone | pass | |
+| host_access_after_system_reset | not run, host port not built | |
+
+Every record left the pins 7,966.667 ns (956.00 core cycles) after its mark, and no later record moved by more than 0.5 ns, also after the relocks. Each disturbance case passes only if every record outside its window, which ends 100 us after the disturbance, is exact.
+
 ## Not checked
 
 * The parser input was only tried in simulation. Its timing and its effect on the link testbench were not checked.
-* A frame whose number differs from the slot, and a frame still open at the input deadline on a link that stays up, end their link without `slot_missing` in the lane merge, so their sectors are not flagged. No case covers either.
+* A frame whose number differs from the slot, and a frame still open at the input deadline on a link that stays up, ended their link without `slot_missing` in the lane merge at 81c8cda. Commit 44a3a2f flags both, and `make tb-link` covers them since b26089e.
