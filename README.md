@@ -29,7 +29,7 @@ Every figure names the run record and the commit that produced it.
 | RTL records equal to the model, bit for bit | 14 of 14 runnable cases exact, with drifting link clocks, link and reference loss, moved and missing marks and single-domain resets. One case is not run because the host port is not built | same | met in simulation |
 | Recovery within 100 us without a host reset | reference loss, link loss and moved marks recover inside the 100 us window | same | met in simulation |
 | Whole image fits the device | 80,364 of 83,640 logic cells (96%), 206 of 208 block RAMs, 90 of 156 multipliers after packing | `runs/impl/2026-12-20-whole-image-pnr.md`, commit 2934755 | met |
-| Every clock meets timing after routing, hold too, on the release seed and one other | placed on four seeds; post-placement estimate of `clk_core` 57 to 65 MHz against 120, link clocks 91 to 201 MHz against 240, `clk_sys` 89 to 117 MHz against 125; routing had not converged on any seed when recorded | `runs/impl/2026-12-20-whole-image-pnr.md`, commit 2934755 | missed |
+| Every clock meets timing after routing, hold too, on the release seed and one other | placed on four seeds; post-placement estimate of `clk_core` 57 to 65 MHz against 120, link clocks 91 to 201 MHz against 240, `clk_sys` 89 to 117 MHz against 125; routing did not converge, with the overused wires growing on every seed | `runs/impl/2026-12-20-whole-image-pnr.md`, commit 2934755 | missed |
 | Protocol models (spy ring, host requests, replay) | four models pass, 14 planted faults caught | `formal/murphi/results.md` | met |
 
 Out-of-context timing of single units, each against a target about a third above its clock:
@@ -43,7 +43,7 @@ Out-of-context timing of single units, each against a target about a third above
 
 ## Known issues
 
-* Every clock of the whole image misses its constraint. At 96% of the logic cells the placer spreads every unit over the die, and nextpnr estimates the core clock at 57 to 65 MHz after placement against 120 MHz, although the units alone reach 128 to 176 MHz out of context. Routing had not converged on any seed when the run was recorded, so no routed timing or hold figure exists. The logic must come down to about 80% of the device and the engines must be floorplanned as bands, which is not done yet.
+* Every clock of the whole image misses its constraint. At 96% of the logic cells the placer spreads every unit over the die, and nextpnr estimates the core clock at 57 to 65 MHz after placement against 120 MHz, although the units alone reach 128 to 176 MHz out of context. Routing did not converge on any seed (the overused wires grew from one router iteration to the next), so no routed timing or hold figure exists. The logic must come down to about 80% of the device and the engines must be floorplanned as bands, which is not done yet.
 * The seed unit, the link receivers and the road search are two to three times the plan's LUT estimate for their units.
 * One input frame in 60,000 at full occupancy is longer than the 720-cycle allowance (265 hits against 264), and its sectors are then flagged empty.
 * Eight and ten band copies cover layer-2 radii of 364 to 382 mm, not the whole 362 to 384 mm range. The table generator rejects a module table that needs more rows.
@@ -82,7 +82,7 @@ The whole CI run is one command from a clean checkout:
 
 It installs pytest and numpy for the `python3` on the path (with its own pip, or as Debian packages), stops with a clear message when an EDA tool is missing, and then calls `make ci`. That runs seven stages in order and goes on after a failure, so one run shows every miss. Each stage prints its time, and the last line gives the count of stages passed and failed. A stage listed in `CI_KNOWN_MISSES` (`mk/ci.mk`) counts as a known miss when it fails and fails the run when it passes. The list is empty now.
 
-A clean-clone run of commit 84d2075 with an empty home folder took 16 min 57 s and passed every stage: lint 7 s, model tests 14 s, unit testbenches 106 s, top-level testbench 100 s, planted faults 42 s, synthesis 735 s and packing 12 s.
+A clean-clone run of commit 65f3464 with an empty home folder took 16 min 42 s and passed every stage: lint 8 s, model tests 13 s, unit testbenches 95 s, top-level testbench 88 s, planted faults 35 s, synthesis 748 s and packing 13 s.
 
 | Stage | Command | Contents |
 |---|---|---|

@@ -33,10 +33,13 @@ Maximum frequency estimated by nextpnr after placement, before routing (MHz):
 
 | Seed | Placement (analytic and refinement) | Routing |
 |---|---|---|
-| 1, earlier settings | 1,101 s of refinement | router1, about 90,000 of 370,844 arcs routed after 25 minutes, still running |
-| 2 | 830 s of refinement | router2 iteration 7, 74,596 wires overused, still running |
-| 3 | 694 s of refinement | router2 iteration 9, 77,261 wires overused, still running |
-| 4 | 796 s of refinement | router2 iteration 7, 84,398 wires overused, still running |
+| 1, earlier settings | 1,101 s of refinement | router1, 192,094 arcs still unrouted after 45 minutes |
+| 1, committed settings | finished | router2 iteration 3, 82,167 wires overused |
+| 2 | 830 s of refinement | router2, overused wires 74,596 at iteration 7 and 95,319 at iteration 11 |
+| 3 | 694 s of refinement | router2, overused wires 77,261 at iteration 9 and 98,467 at iteration 13 |
+| 4 | 796 s of refinement | router2, overused wires 84,398 at iteration 7 and 106,556 at iteration 10 |
+
+The overuse grows from one router2 iteration to the next on every seed, so these runs were not going to converge at this density. They were still running when this record was written and were ended with the session.
 
 The placement picture of seed 2 is `2026-12-20-whole-image-seed2.png`. The device is filled almost evenly, with no band structure.
 
