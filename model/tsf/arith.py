@@ -61,26 +61,37 @@ ENVELOPE_RADII = (362.0, 384.0)
 ENVELOPE_MARGIN = 3
 
 
-def row_envelope(nz0, nrow, radius_nominal):
+def band_offsets(rho, margin, nz0):
+    """First and last copy of every z0 bin for every layer-2 z, as arrays of shape (3840, nz0)."""
     import numpy as np
 
     z2c = np.arange(-1920, 1920, dtype=np.int64)
     edge = np.array(edges(nz0), dtype=np.int64)
+    projected = (z2c[:, None] * rho + edge[None, :] * (Q16 - rho)) >> 16
+    low = (np.minimum(projected[:, :-1], projected[:, 1:]) - margin + 1920) >> 4
+    high = (np.maximum(projected[:, :-1], projected[:, 1:]) + margin + 1920) >> 4
+    base = low.min(axis=1, keepdims=True)
+    return low - base, high - base
+
+
+def rows_used(first, last, width):
+    """Per z0 bin, the mask of copies below width that any row of first..last covers."""
+    import numpy as np
+
+    return [sum(1 << i for i in range(width) if np.any((first[:, k] <= i) & (i <= last[:, k])))
+            for k in range(first.shape[1])]
+
+
+def row_envelope(nz0, nrow, radius_nominal):
     envelope = [0] * nz0
     radius = ENVELOPE_RADII[0]
     while radius <= ENVELOPE_RADII[1]:
         rho = ratio(radius_nominal, radius)
-        projected = (z2c[:, None] * rho + edge[None, :] * (Q16 - rho)) >> 16
         for margin in range(ENVELOPE_MARGIN + 1):
-            low = (np.minimum(projected[:, :-1], projected[:, 1:]) - margin + 1920) >> 4
-            high = (np.maximum(projected[:, :-1], projected[:, 1:]) + margin + 1920) >> 4
-            base = low.min(axis=1, keepdims=True)
-            fits = (high.max(axis=1) - base[:, 0]) <= nrow - 1
-            first, last = (low - base)[fits], (high - base)[fits]
-            for k in range(nz0):
-                for i in range(nrow):
-                    if np.any((first[:, k] <= i) & (i <= last[:, k])):
-                        envelope[k] |= 1 << i
+            first, last = band_offsets(rho, margin, nz0)
+            fits = last.max(axis=1) <= nrow - 1
+            for k, mask in enumerate(rows_used(first[fits], last[fits], nrow)):
+                envelope[k] |= mask
         radius += 0.25
     return envelope
 

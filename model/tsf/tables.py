@@ -92,18 +92,10 @@ def largest_margin(rhos, nz0, nrow):
 
 def rows_outside_envelope(rho, margin, nz0, envelope):
     """Row-set bits of any layer-2 z that fall outside the wired copies, OR-ed per z0 bin."""
-    z2c = np.arange(-1920, 1920, dtype=np.int64)
-    edge = np.array(arith.edges(nz0), dtype=np.int64)
-    projected = (z2c[:, None] * rho + edge[None, :] * (65536 - rho)) >> 16
-    low = (np.minimum(projected[:, :-1], projected[:, 1:]) - margin + 1920) >> 4
-    high = (np.maximum(projected[:, :-1], projected[:, 1:]) + margin + 1920) >> 4
-    base = low.min(axis=1, keepdims=True)
-    first, last = low - base, high - base
+    first, last = arith.band_offsets(rho, margin, nz0)
     outside = 0
-    for k in range(nz0):
-        for i in range(32):
-            if not (envelope[k] >> i) & 1 and np.any((first[:, k] <= i) & (i <= last[:, k])):
-                outside |= 1 << (k * 32 + i)
+    for k, mask in enumerate(arith.rows_used(first, last, 32)):
+        outside |= (mask & ~envelope[k]) << (k * 32)
     return outside
 
 
