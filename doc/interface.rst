@@ -128,7 +128,7 @@ Address            Name                        Access  Contents                 
 ``0x0101``         ``FLYWHEEL``                RO      bits 1:0 state (0 search, 1 candidate, 2 locked), bits 3:2 missing marks in a row                            served
 ``0x0102``         ``SLOTS``                   RO      slots run                                                                                                    served
 ``0x0103``         ``MARKS_OUT_OF_SLOT``       RO      marks counted and ignored, 16 bits saturating                                                                served
-``0x0104``         ``MARKS_MISSING``           RO      slots run without a mark, 16 bits saturating                                                                 served
+``0x0104``         ``MARKS_MISSING``           RO      marks missed while locked, including the one at which the slot is dropped, 16 bits saturating                served
 ``0x0105``         ``SLOT_LOSSES``             RO      slots dropped after three missing marks, 16 bits saturating                                                  served
 ``0x0106``         ``ACQUISITIONS``            RO      locks of the flywheel                                                                                        served
 ``0x0200+16n+0``   ``LINK_STATUS[n]``          RO      bit 0 up                                                                                                     served
