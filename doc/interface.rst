@@ -105,7 +105,7 @@ Address       Name                      Access  Reset           Contents
 ``0x0030``    ``MAC_RX_FRAMES``         RO      0               frames received with a good FCS and length, for any address
 ``0x0031``    ``MAC_RX_FCS_ERRORS``     RO      0               frames received with a bad FCS
 ``0x0032``    ``MAC_RX_LENGTH_ERRORS``  RO      0               frames shorter than 64 or longer than 1,522 bytes, with a receive error, or cut by a full receive FIFO
-``0x0033``    ``MAC_RX_DROPPED``        RO      0               good requests or ARP requests for the board that arrived while the previous one was still in hand
+``0x0033``    ``MAC_RX_DROPPED``        RO      0               good requests and ARP requests for the board that were dropped because the board was busy (see "Host protocol")
 ``0x0034``    ``MAC_TX_RESPONSES``      RO      0               UDP responses sent
 ``0x0035``    ``ARP_REPLIES``           RO      0               ARP replies sent
 ============  ========================  ======  ==============  ==========================================================
@@ -233,7 +233,7 @@ Rejections carry the current boot number and, while a session is open, the last 
 
 A ``SPY_READ`` that reaches beyond the ring (words 0 to ``0x7BFFFF``) and a ``REPLAY_WRITE`` outside the replay area fail with ``BAD_ADDRESS`` before the SDRAM is touched. ``NOT_FROZEN`` and ``BUSY`` come from the spy and replay unit, and a transfer that it accepts always moves all ``count`` words.
 
-The board holds one request at a time. A request or ARP request that arrives while the previous one is still being executed or answered is dropped and counted in ``MAC_RX_DROPPED``, and the host's retry brings it again.
+The board holds one request at a time. A request that arrives while the previous request is still being executed or answered is dropped and counted in ``MAC_RX_DROPPED``, and the host's retry brings it again. ARP requests are answered at any time, also while a request runs. An ARP request is dropped and counted only while the reply to the previous ARP request is still waiting to be sent.
 
 The host keeps one request outstanding and retries with the same words when no response comes. A retry is therefore answered again but never executed twice. The host takes a response as the answer to its request only when boot number, op and sequence number all match, because sequence numbers start again with every session and a late response from an earlier boot can carry the current number. After any rejection the host sends a ``HELLO``, with the rejection's last executed sequence number plus one when it carries one. A system-domain reset between a request and its retry changes the boot number, so the retry is rejected. The host then cannot tell whether the first copy was executed, and it must read back the state that the request would have changed before it goes on. A board that is configured again starts at boot 1 with no session, so a retry from before the configuration is rejected as well.
 
