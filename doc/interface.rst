@@ -306,7 +306,7 @@ Host table read and an earlier write of the same entry  the read returns the wri
 Host table read after a write that a reset cut          the read returns the value that the core applies, old or new
 Host access to a core register during a core reset      ``CORE_RESET`` at once, nothing changed
 Host access in the first cycle after a core reset ends  handled normally, tables as the host last wrote them
-System reset and a request in flight                    the request is lost, its retry gets ``STALE_BOOT``
+System reset and a request in flight                    the request is lost, its retry gets ``NO_SESSION``, or ``STALE_BOOT`` once the host has opened a new session
 Two requests from the host                              one at a time, a request arriving while another is in hand is dropped
 Freeze request and a spy record being written           the record completes, or closes as truncated on a core reset
 Release while a freeze is pending                       the freeze is cancelled, spying resumes at the next spied event
