@@ -132,7 +132,7 @@ Address            Name                        Access  Contents                 
 ``0x0105``         ``SLOT_LOSSES``             RO      slots dropped after three missing marks, 16 bits saturating                                                  served
 ``0x0106``         ``ACQUISITIONS``            RO      locks of the flywheel                                                                                        served
 ``0x0200+16n+0``   ``LINK_STATUS[n]``          RO      bit 0 up                                                                                                     served
-``0x0200+16n+1``   ``LINK_FRAMES[n]``          RO      frame headers parsed                                                                                         served
+``0x0200+16n+1``   ``LINK_FRAMES[n]``          RO      frame headers that parse                                                                                     served
 ``0x0200+16n+2``   ``LINK_CRC_ERRORS[n]``      RO      frames with a CRC error                                                                                      served
 ``0x0200+16n+3``   ``LINK_FORMAT_ERRORS[n]``   RO      headers or trailers that did not parse, or trailer counts that differ from the header                        served
 ``0x0200+16n+4``   ``LINK_MISMATCHES[n]``      RO      frames with a wrong event number                                                                             served
