@@ -159,7 +159,7 @@ Address            Name                        Access  Contents                 
 ``0x1000-0x207F``  tables                      RW      addresses and contents of the formats note                                                                   writes only
 =================  ==========================  ======  ===========================================================================================================  ==============================
 
-The core answers on its status port one cycle after the address. Its counters are 16 bits and wrap, except the three mark counters of the flywheel, which saturate and are cleared only by a core reset. ``L2_OVERFLOW``, ``LATE1``, ``LATE3`` and ``BAND_CLIP`` count the running slot. They are cleared at every slot start and saturate at 255, so a read after cycle 936 gives the count of that slot's record. ``LINK_STATUS`` has no lane alignment bit.
+The core answers on its status port one cycle after the address. Its counters are 16 bits and wrap, except the three mark counters of the flywheel, which saturate and are cleared only by a core reset. ``L2_OVERFLOW``, ``LATE1``, ``LATE3`` and ``BAND_CLIP`` count the running slot. They are cleared at every slot start and saturate at 255, so a read after cycle 936 gives the count of that slot's record. A clipped layer-2 hit is counted in ``BAND_CLIP`` when it is projected, which runs ahead of the work budget, so the count can include hits that the budget or the forced stop then leaves unsearched. ``LINK_STATUS`` has no lane alignment bit.
 
 The status port column gives the state of the built design. A register that is not served reads as zero. Addresses 8, 9 and 14 of each sector and the addresses ``0x0280`` to ``0x02AF`` are passed and read as zero, because the earlier design's store overflow, second band clip and lane counters no longer exist. The status port takes table writes only, and table reads are answered in the system domain.
 
