@@ -267,7 +267,7 @@ Word   Contents
 16 on  chunks
 =====  ===========================================================================
 
-Sources 0 to 5 are links 0 to 5, and their count is in words. A link's words are the frame entries that the link side took in the slot, from the first start entry to the end entry or to cycle 744: the start entry ``{event, link, flags}``, the hit words, and the end entry ``{hit_count, 15'b0, crc_ok}``. Sources 6 to 9 are sectors 0 to 3, and their count is in symbols. A sector's words are the record symbols from the first header symbol after cycle 744, 16 + 10 x seed count of them, packed eight to three words with the first symbol in bits 31:20 and the last block padded with idle symbols. A sector whose record does not start before cycle 1,024 of the slot has zero symbols.
+Sources 0 to 5 are links 0 to 5, and their count is in words. A link's words are the frame entries that the link side took in the slot, from the first start entry to the end entry or to cycle 744: the start entry ``{event, link, flags}``, the hit words, and the end entry ``{hit_count, 15'b0, crc_ok}``. ``hit_count`` is ``n13 + n2`` of the header. ``crc_ok`` is high when the trailer parses, its counts equal the header's and its CRC is right. It is low otherwise, also when the link went down inside the frame and the parser closed the frame with an end entry of its own. Sources 6 to 9 are sectors 0 to 3, and their count is in symbols. A sector's words are the record symbols from the first header symbol after cycle 744, 16 + 10 x seed count of them, packed eight to three words with the first symbol in bits 31:20 and the last block padded with idle symbols. A sector whose record does not start before cycle 1,024 of the slot has zero symbols.
 
 The chunks come in groups of up to 32, each followed by one directory chunk. Word k of a directory chunk holds the sources of chunks 8k to 8k + 7 of its group, chunk j in bits 4j + 3 to 4j, and an unused place holds ``4'hF``. Only the last chunk of a source can be partly filled, and it is padded with zero words, so the count tells how many of its words are real. The length, the counts and the flags are written when the record closes.
 
