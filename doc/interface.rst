@@ -288,7 +288,7 @@ Replay
 
 A replay event is a header of three words, ``0x5B1D0003``, a reserved zero word and the event's length in words, followed by six link blocks. A block is a word ``{link[3:0], 12'h000, entries[15:0]}`` and its frame entries in the form of a spy record: the start entry, the hit words and the end entry. The events of a list follow each other in the replay area, each starting on a four-word boundary. The length counts the three header words and the link blocks, without the padding to the next boundary. At most 340 entries of a link are injected, and the 340th is sent as the frame's end entry, so a longer block gives at most 338 hit words.
 
-The host writes replay events into the replay area (words ``0x7C0000`` to ``0x7FFFFF``) with ``REPLAY_WRITE``, sets the list in ``REPLAY_FIRST`` and ``REPLAY_COUNT`` and the rate in ``REPLAY_SPACING``, and then sets ``REPLAY_CONTROL`` bit 0. The switch takes effect at the next slot boundary and leaves one empty slot, as described in "Event timing and the mark flywheel". The engine then injects one replay event every ``REPLAY_SPACING`` slots, in place of the link frames, and the records of that slot carry the replay flag. A slot in which an event is due but not yet buffered stays empty, and the event goes into the first slot after it that finds it buffered. The start entry of every injected frame carries the event number of its slot. In every slot that is not live the link parsers' entries are taken and dropped.
+The host writes replay events into the replay area (words ``0x7C0000`` to ``0x7FFFFF``) with ``REPLAY_WRITE``, sets the list in ``REPLAY_FIRST`` and ``REPLAY_COUNT`` and the rate in ``REPLAY_SPACING``, and then sets ``REPLAY_CONTROL`` bit 0. The switch takes effect at the next slot boundary and leaves one empty slot, as described in "Event timing and the mark flywheel". The engine then injects one replay event every ``REPLAY_SPACING`` slots, in place of the link frames, and the records of that slot carry the replay flag. A slot in which an event is due but not yet buffered stays empty, and the event goes into the first slot after it that finds it buffered. The start entry of every injected frame carries the event number of its slot. In every slot that is not live the link parsers' entries are taken and dropped. In a replay slot the counters of the link hit path (``LINK_OVERFLOWS``, ``LINK_SECTION_ERRORS``, ``LINK_ABSENT``, ``LINK_ROW_RANGE`` and ``LINK_STALE_HITS``) count the injected entries, and ``LINK_FRAMES``, ``LINK_CRC_ERRORS``, ``LINK_FORMAT_ERRORS`` and ``LINK_MISMATCHES`` count the frames that the parsers take.
 
 * A ``REPLAY_WRITE`` is answered with ``BUSY`` while replay is enabled and, after it is disabled, until the replay engine is idle (no fill under way, no event buffered or injected). The engine therefore never reads an event that the host is rewriting. A buffered event that was not injected when the board returns to live is dropped.
 * Without the loop bit, replay ends after the last event of the list, ``REPLAY_CONTROL`` bit 0 clears, and the board returns to live with one empty slot. Clearing bit 0 or a system-domain reset also returns it to live.
