@@ -9,7 +9,7 @@ IMPL_DEVICE := --85k --package CABGA554 --speed 8
 IMPL_CELLS := $(shell yosys-config --datdir)/ecp5
 IMPL_SLANG_FLAGS ?=
 
-.PHONY: synth pack pnr pnr-seeds bit check-pins FORCE
+.PHONY: synth pack pnr pnr-seeds pnr-seeds-selftest bit check-pins FORCE
 
 IMPL_SYNTH_SCRIPT = read_verilog -lib +/ecp5/cells_sim.v; \
   read_slang $(IMPL_PACKAGES) $(IMPL_SOURCES) --libfile $(IMPL_CELLS)/cells_bb.v $(IMPL_SLANG_FLAGS) --top top; \
@@ -95,10 +95,11 @@ export IMPL_PNG_SCRIPT
 
 # The first line of the seeds file is the release seed, the other three are the alternatives.
 # The picture and the summary of routed figures are made whether or not timing is met, and the
-# run fails when nextpnr fails or the summary finds a clock or hold miss.
+# run fails when nextpnr fails or the summary finds a clock or hold miss. Every result of the
+# previous run is removed first, so a top.config present afterwards always comes from this run.
 define IMPL_PNR
 	mkdir -p $(1)
-	rm -f $(1)/placed.svg $(1)/report.json $(1)/summary.txt
+	rm -f $(1)/top.config $(1)/top.config.new $(1)/placed.svg $(1)/placed.png $(1)/report.json $(1)/summary.txt $(1)/pnr.log
 	status=0; nextpnr-ecp5 $(IMPL_DEVICE) --lpf $(IMPL_LPF) --json $(IMPL_BUILD)/top.json --placer static --seed $(2) \
 	  --pre-place $(IMPL_FLOORPLAN) \
 	  --parallel-refine --router router2 --textcfg $(1)/top.config.new --report $(1)/report.json --detailed-timing-report \
@@ -116,7 +117,8 @@ pnr: $(IMPL_BUILD)/top.config
 
 # Every seed is run and reported. nextpnr uses one core, so the seeds run side by side
 # in one make, which also evaluates the content stamps only once. The release seed
-# and at least one other must meet timing.
+# and at least one other must meet timing. The sub-make goes on past a failed seed, and
+# each seed is then judged by what its own latest run left: a top.config and a summary.
 IMPL_SEED_LIST = $(shell cat $(IMPL_SEEDS))
 
 pnr-seeds: $(IMPL_BUILD)/pack.ok
@@ -124,10 +126,10 @@ pnr-seeds: $(IMPL_BUILD)/pack.ok
 	  $(foreach seed,$(IMPL_SEED_LIST),$(IMPL_BUILD)/seed-$(seed)/top.config)
 	@passed=0; first=$$(head -n 1 $(IMPL_SEEDS)); first_ok=0; \
 	for seed in $(IMPL_SEED_LIST); do \
-	  if test -f $(IMPL_BUILD)/seed-$$seed/top.config; then \
+	  if test -f $(IMPL_BUILD)/seed-$$seed/top.config && test -f $(IMPL_BUILD)/seed-$$seed/summary.txt; then \
 	    echo "seed $$seed: passed"; passed=$$((passed + 1)); test $$seed = $$first && first_ok=1; \
 	  else echo "seed $$seed: FAILED"; fi; \
-	  cat $(IMPL_BUILD)/seed-$$seed/summary.txt 2> /dev/null; \
+	  cat $(IMPL_BUILD)/seed-$$seed/summary.txt 2> /dev/null || echo "seed $$seed: no summary of routed figures"; \
 	done; \
 	test $$first_ok = 1 && test $$passed -ge 2
 
@@ -140,3 +142,27 @@ $(IMPL_BUILD)/top.bit: $(IMPL_BUILD)/top.config
 	mv $@.new $@
 
 bit: $(IMPL_BUILD)/top.bit
+
+# SEED JUDGEMENT SELF-TEST
+# Stand-ins for yosys and nextpnr-ecp5 replay the case of a build tree closed once: a first netlist
+# on which every seed meets timing, then a second on which seeds 1 and 2 miss. The second netlist
+# comes from a changed synthesis flag, which changes the synthesis stamp.
+IMPL_SELFTEST := $(BUILD)/impl-selftest
+IMPL_STAND_INS := $(CURDIR)/tests/cases/pnr_seeds
+
+pnr-seeds-selftest:
+	@rm -rf $(IMPL_SELFTEST)
+	@mkdir -p $(IMPL_SELFTEST)
+	@PATH=$(IMPL_STAND_INS):$$PATH $(MAKE) --no-print-directory IMPL_BUILD=$(IMPL_SELFTEST)/impl \
+	  pnr-seeds > $(IMPL_SELFTEST)/first.log 2>&1 \
+	  || { cat $(IMPL_SELFTEST)/first.log; echo "pnr-seeds-selftest: failed on a netlist that meets timing on every seed"; exit 1; }
+	@test $$(grep -c '^seed [1-4]: passed' $(IMPL_SELFTEST)/first.log) = 4 \
+	  || { cat $(IMPL_SELFTEST)/first.log; echo "pnr-seeds-selftest: not every seed passed on the first netlist"; exit 1; }
+	@if PATH=$(IMPL_STAND_INS):$$PATH PNR_STUB_MISS="1 2" $(MAKE) --no-print-directory IMPL_BUILD=$(IMPL_SELFTEST)/impl \
+	  IMPL_SLANG_FLAGS=-DSECOND_NETLIST pnr-seeds > $(IMPL_SELFTEST)/second.log 2>&1; then \
+	  cat $(IMPL_SELFTEST)/second.log; echo "pnr-seeds-selftest: passed although the release seed and seed 2 miss timing"; exit 1; \
+	fi
+	@grep -q '^seed 1: FAILED' $(IMPL_SELFTEST)/second.log && grep -q '^seed 2: FAILED' $(IMPL_SELFTEST)/second.log \
+	  && test $$(grep -c '^seed [34]: passed' $(IMPL_SELFTEST)/second.log) = 2 \
+	  || { cat $(IMPL_SELFTEST)/second.log; echo "pnr-seeds-selftest: the seeds were not judged by their own runs"; exit 1; }
+	@echo "pnr-seeds-selftest: seeds 1 and 2 failed on the second netlist, seeds 3 and 4 passed"
