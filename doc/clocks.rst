@@ -107,16 +107,18 @@ When the reference is lost, the core PLL unlocks and the core domain is held in 
 =================================================  ===========  ===============================================
 Step after the relock                              Budget       Note
 =================================================  ===========  ===============================================
-Core reset release after lock                      under 1 us   synchronizer and reset sequencing
+Core reset release after lock                      8.2 us       1,024 ``clk_sys`` cycles of steady lock
 Store clear                                        4.3 us       512 cycles, while the links train
 Link training                                      27 to 56 us  unit and top-level testbenches, 70 to 80 us
                                                                 with equal lane skew and jitter
 Flywheel acquisition, two marks 960 cycles apart   16 us        at most two slot periods, while the links train
 First slot with a frame header                     8 us         one slot period
 First record after that slot's mark                7.80 us      ``L``
-Total                                              43 to 72 us  against 100 us, up to 97 us with slow training
+Total                                              51 to 80 us  against 100 us, about 104 us with slow training
 =================================================  ===========  ===============================================
 
-A returning link needs the same steps except the store clear and the acquisition, so its budget is the training time plus 16 us.
+The store clear and the acquisition run while the links train, so the total is the release, the training, one slot period and ``L``.
 
-The top-level testbench measures both (``make tb-ci`` at commit b50e770, links without jitter). With the reference stopped for 20 us, every sector was exact again from the slot whose mark came 58 us after the reference returned, for either phase of the returning reference. With link 3 stopped for 23 us, every sector was exact again from the slot 35 us after its return, and 40 us when link 0 sent its next frame 20 ns after its clock returned. The slow training case of the link testbench was not run at the top level, and its budget leaves only 3 to 4 us.
+A returning link needs the same steps except the core reset release, the store clear and the acquisition, so its budget is the training time plus 16 us.
+
+The top-level testbench measures both (``make tb-ci`` at commit b50e770, links without jitter). With the reference stopped for 20 us, every sector was exact again from the slot whose mark came 58 us after the reference returned, for either phase of the returning reference. With link 3 stopped for 23 us, every sector was exact again from the slot 35 us after its return, and 40 us when link 0 sent its next frame 20 ns after its clock returned. The slow training case of the link testbench was not run at the top level. Its budget of about 104 us misses the specification's 100 us.
