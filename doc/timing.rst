@@ -158,7 +158,7 @@ The flywheel takes the event number from frame headers, always from the lowest-n
 
 The slot whose number was set from a header, and its records, carry the resynchronisation flag. After a core reset the count has no value to continue from, so a slot whose number is still unknown at cycle 744 sends no record.
 
-The link parsers compare each header with the slot's number only while the number is known. The header that sets the number arrives after the parser has compared it, so the hits of the first slot after a lock would otherwise be dropped. A frame whose event number differs from its slot's known number is dropped and counted as a mismatch on its link, and the sectors fed by that link get flagged empty records for the slot.
+The link parsers compare each header with the slot's number only while the number is known. The header that sets the number arrives after the parser has compared it, so the hits of the first slot after a lock would otherwise be dropped. A slot loss leaves the number known, so while the flywheel searches or holds a candidate the parsers compare every header with the number of the last slot that ran, and the frames that arrive before the next lock count as mismatches. A frame whose event number differs from its slot's known number is dropped and counted as a mismatch on its link, and the sectors fed by that link get flagged empty records for the slot.
 
 Lost links
 ----------
