@@ -88,7 +88,7 @@ where ``W_L`` (at most 192) is the host-loaded half-width in 1/64 degree. The wi
 Roads and matches
 -----------------
 
-The road box is a fixed list of (a, b) pairs, 0 <= a, b < 49, ordered by a then b, which the table generator writes into the RTL as a generated package. Each road has a host-loaded enable. For each z0 bin k the windows of the band rows in the row set are ORed, giving ``w1[k]`` and ``w3[k]``. Then::
+The road box is a fixed list of ``NROAD`` (365) pairs (a, b), 0 <= a, b < 49, ordered by a then b. The table generator publishes it as ``ROAD_A`` and ``ROAD_B`` in the generated table package, ``rtl/generated/tsf_tables_pkg.sv``, which the RTL compiles. The host cannot read the pairs back from the board. Each road has a host-loaded enable. For each z0 bin k the windows of the band rows in the row set are ORed, giving ``w1[k]`` and ``w3[k]``. Then::
 
     fired[r][k] = enable[r] & w1[k][a_r] & w3[k][b_r]
 
@@ -179,7 +179,7 @@ Cycle 0 is the core cycle that samples the event's mark. The event timing note d
 Table registers
 ---------------
 
-The tables sit on the 32-bit register bus at word addresses. Every table holds the default set that the table generator writes into ``rtl/generated/`` from configuration on, so the board seeds without a host load. A core reset leaves the tables as the host last wrote them.
+The tables sit on the 32-bit register bus at word addresses. Every table holds the default set from configuration on, so the board seeds without a host load. The table generator publishes the defaults in the generated table package beside the road list: ``SIGMA1``, ``SIGMA3``, ``RHO1``, ``RHO3``, ``W1``, ``W3``, ``M1``, ``M3``, ``LINK_SECTORS`` and ``ROAD_ENABLE``. A core reset leaves the tables as the host last wrote them.
 
 ==============================  ==========================================================
 Address                         Contents
