@@ -57,7 +57,7 @@ The band base row is ``base_L = min over k of rlo(L, k)``, a signed 9-bit value.
 
 Band rows: ``N_1 = NBANK1 = 9`` and ``N_3 = NBANK3 = 11`` for ten z0 bins, and 9 and 12 for eleven. Row sets, ``rows1`` and ``rows3`` are always in band-row order. Which bank holds a band row is internal to the engine.
 
-Only some band rows can ever belong to a given z0 bin, because the bins step along the band in order. The table generator derives, for each bin, the envelope of band rows that any layer-2 radius from 362 to 384 mm and any margin up to the larger of 3 and the generated margins can give, writes it into the RTL package (``ENVELOPE1``, ``ENVELOPE3``), and rejects a table whose row sets leave it. The row set of bin k is cut to its envelope, and a cut counts as a band clip. The road finder wires only the band-row pairs that some bin's envelopes share.
+Only some band rows can ever belong to a given z0 bin, because the bins step along the band in order. The table generator derives, for each bin, the envelope of band rows that any layer-2 radius from 362 to 384 mm and any margin up to one limit can give. Both layers take the same limit, which is the larger of 3 and the largest generated margin of either layer (4 with the defaults). The generator writes the envelope into the generated table package (``ENVELOPE1``, ``ENVELOPE3``) and rejects a table whose row sets leave it. The row set of bin k is cut to its envelope, and a cut counts as a band clip. The road finder wires only the band-row pairs that some bin's envelopes share.
 
 Pattern store
 -------------

@@ -50,7 +50,7 @@ The window of each layer starts ``W_L`` below the layer-2 phi and is 49 bins wid
 
 The band must fit in the band rows for every layer-2 module and every z2. The table generator checks each module against the band rows and rejects a table that would clip the band. "Sizes and margins" derives the number of band rows from the layer-2 radius range of 362 to 384 mm.
 
-Not every band row can serve every z0 bin. The table generator derives, for each bin, the band rows that its row set can cover for any layer-2 radius from 362 to 384 mm (in steps of 0.25 mm), any margin up to the larger of 3 and the generated margins, and any z2, leaving out the positions whose band does not fit. It writes this row envelope into the generated table package (``ENVELOPE1``, ``ENVELOPE3``). The road search wires only the band rows inside it, and the model cuts its row sets in the same way. A row-set bit outside the envelope is dropped and counts as a band clip. The generator rejects a module table or margin that would put a row outside the envelope, so only a host table that the generator would refuse can cause such a cut.
+Not every band row can serve every z0 bin. The table generator derives, for each bin, the band rows that its row set can cover for any layer-2 radius from 362 to 384 mm (in steps of 0.25 mm), any margin up to the larger of 3 and the largest generated margin of either layer (one limit for both layers), and any z2, leaving out the positions whose band does not fit. It writes this row envelope into the generated table package (``ENVELOPE1``, ``ENVELOPE3``). The road search wires only the band rows inside it, and the model cuts its row sets in the same way. A row-set bit outside the envelope is dropped and counts as a band clip. The generator rejects a module table or margin that would put a row outside the envelope, so only a host table that the generator would refuse can cause such a cut.
 
 Roads and extraction
 --------------------
