@@ -167,7 +167,7 @@ trailer    ``0xE0F05EED``; counters word; CRC
 
 The counters word is ``{seeds_over[7:0], l2_unsearched[7:0], row_overflow[7:0], l2_overflow[7:0]}``, each saturating at 255, for that sector and event.
 
-Record flags: bit 0 empty, bit 1 link lost, bit 2 missing mark, bit 3 truncated, bit 4 replay, bit 5 first event after a resynchronisation. The empty flag marks a record sent without a search (a lost link, a slot without a mark, the switch slot between live and replay, or a replay slot without a replay event). A searched event without seeds has seed count zero and the empty flag clear.
+Record flags: bit 0 empty, bit 1 link lost, bit 2 missing mark, bit 3 truncated, bit 4 replay, bit 5 first event after a resynchronisation. The empty flag marks a record sent without a search (a lost link, a slot without a mark, the switch slot between live and replay, or a replay slot without a replay event). A slot without a mark never sets the link lost flag, also when no frame arrives in it, so its records are flagged empty and missing mark. A searched event without seeds has seed count zero and the empty flag clear.
 
 The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion, over the bits of every word after the header's sync word and before the CRC word, most significant bit first. The trailer's end word and counters word are therefore covered. A 64-seed record is 8 + 640 + 8 = 656 symbols.
 
