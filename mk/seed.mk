@@ -18,13 +18,19 @@ $(SEED_BUILD)/corrupt.vec: tb/seed/seed_cases.py $(wildcard model/tsf/*.py)
 	mkdir -p $(SEED_BUILD)
 	$(PYTHON) tb/seed/seed_cases.py --out $@ --corrupt 3 > /dev/null
 
+$(SEED_BUILD)/corrupt_cut.vec: tb/seed/seed_cases.py $(wildcard model/tsf/*.py)
+	mkdir -p $(SEED_BUILD)
+	$(PYTHON) tb/seed/seed_cases.py --out $@ --corrupt-cut > /dev/null
+
 # Every run goes to the end and reports each wrong record, and a run with a
 # failed assertion fails even when its records match. The runs differ in
-# list-hit order, gaps, the first token and a core reset. The run on a copy
-# with one flipped expected symbol must fail, which shows that the check can fail.
+# list-hit order, gaps, the first token and a core reset. Every run must cut
+# the record of forced_stop_queue, so that case keeps reaching the forced stop.
+# The runs on copies with one flipped expected symbol must fail, which shows
+# that the exact check and the cut check can fail.
 SEED_RUNS := "stall=30" "stall=0 +reverse" "stall=30 +reverse +reset_slot=6" "stall=0 +token_start=618 +idle=0"
 
-tb-seed: $(SEED_BUILD)/obj/Vtb_seed_unit $(SEED_BUILD)/cases.vec $(SEED_BUILD)/corrupt.vec
+tb-seed: $(SEED_BUILD)/obj/Vtb_seed_unit $(SEED_BUILD)/cases.vec $(SEED_BUILD)/corrupt.vec $(SEED_BUILD)/corrupt_cut.vec
 	status=0; \
 	for run in $(SEED_RUNS); do \
 		log=$(SEED_BUILD)/tb_$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
@@ -33,12 +39,19 @@ tb-seed: $(SEED_BUILD)/obj/Vtb_seed_unit $(SEED_BUILD)/cases.vec $(SEED_BUILD)/c
 			+verilator+error+limit+1000 > $$log 2>&1 || status=1; \
 		grep -h "PASS\|FAIL\|wrong\|Assertion" $$log; \
 		if grep -q "%Error" $$log; then echo "run +$$run: assertion failed"; status=1; fi; \
+		if ! grep -q "cut record accepted" $$log; then echo "run +$$run: no record cut by the forced stop"; status=1; fi; \
 	done; \
 	if $(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/corrupt.vec +stall=30 \
 		+verilator+error+limit+1000 > $(SEED_BUILD)/tb_corrupt.log 2>&1; then \
 		echo "corrupted vectors passed"; status=1; \
 	elif ! grep -q "^event 3: 1 symbols wrong" $(SEED_BUILD)/tb_corrupt.log; then \
 		echo "corrupted vectors failed without naming event 3"; status=1; \
+	fi; \
+	if $(SEED_BUILD)/obj/Vtb_seed_unit +vectors=$(SEED_BUILD)/corrupt_cut.vec +stall=30 \
+		+verilator+error+limit+1000 > $(SEED_BUILD)/tb_corrupt_cut.log 2>&1; then \
+		echo "corrupted cut vectors passed"; status=1; \
+	elif ! grep -q "not a cut of the model's record: seed 0 differs" $(SEED_BUILD)/tb_corrupt_cut.log; then \
+		echo "corrupted cut vectors failed without the cut check"; status=1; \
 	fi; \
 	exit $$status
 

@@ -115,10 +115,16 @@ def pack(fields, values):
 
 
 # CASES
-def case_event(name, layer1, layer2, layer3, tables, flags=0, lost=False, check=None, arrival="shuffled"):
-    """One sector-0 event; arrival is "shuffled" or "given" for the layer-1/3 list hits."""
+def case_event(name, layer1, layer2, layer3, tables, flags=0, lost=False, check=None, arrival="shuffled",
+               first_token=0, cut=False):
+    """One sector-0 event; arrival is "shuffled" or "given" for the layer-1/3 list hits.
+
+    first_token holds back the event's search to that cycle, and cut lets its record be a cut of the
+    model's record by the forced stop.
+    """
     lanes = [list(layer1), list(layer2), list(layer3)]
-    return dict(name=name, lanes=lanes, tables=tables, flags=flags, lost=lost, check=check, arrival=arrival)
+    return dict(name=name, lanes=lanes, tables=tables, flags=flags, lost=lost, check=check, arrival=arrival,
+                first_token=first_token, cut=cut)
 
 
 def row_crowd(count, first_key, step, z=TRACK_Z1, module=0):
@@ -192,6 +198,10 @@ def directed_cases():
                                  for n in range(752)],
                    [LAYER2], [LAYER3], nominal, check=lambda r: r.counters["row_overflow"] == 21),
         case_event("after_every_row", [LAYER1], [LAYER2], [LAYER3], nominal, check=lambda r: len(r.seeds) == 1),
+        # Tokens from cycle 880 at 16 seeds a pair, so the forced stop finds the builder with a full
+        # queue and budget left, and the record is cut at the freeze
+        case_event("forced_stop_queue", dense1, layer2_hits(20), dense3, nominal, first_token=880, cut=True,
+                   check=lambda r: r.flags & 8 and r.counters["l2_unsearched"] == 10),
     ]
 
 
@@ -246,12 +256,25 @@ def random_cases(count, seed):
 
 
 # VECTOR FILE
+def seeds_after_each_hit(result):
+    """The model's seeds built (sent and over the limit) after each hit of the layer-2 list."""
+    built = len(result.seeds) + result.counters["seeds_over"]
+    per_hit = [0] * len(result.layer2)
+    for match in result.matches:
+        per_hit[match.l2_index] += match.seeds
+    counts, total = [0], 0
+    for count in per_hit:
+        total += count
+        counts.append(min(total, built))
+    return counts
+
+
 def hit_vector(hit):
     row, bin_, word, key = hit
     return f"{(key << 47) | (row << 39) | (bin_ << 32) | word:015x}"
 
 
-def write_vectors(cases, path, corrupt):
+def write_vectors(cases, path, corrupt, corrupt_cut):
     lines = []
     for number, case in enumerate(cases):
         hits1, hits3, tokens, result = sector_stimulus(0, case["lanes"], case["tables"])
@@ -271,13 +294,18 @@ def write_vectors(cases, path, corrupt):
             symbols = output_record(number, 0, case["flags"] | result.flags, result.seeds, result.counters)
         if corrupt and number == corrupt:
             symbols[len(symbols) // 2] ^= 0x001
+        if corrupt_cut and case["cut"]:
+            symbols[8] ^= 0x001
         flags = case["flags"]
         lines.append(f"event {number} {(flags >> FLAG_NO_MARK) & 1} {(flags >> FLAG_REPLAY) & 1} "
                      f"{(flags >> FLAG_RESYNC) & 1} {int(case['lost'])} {min(result.counters['l2_overflow'], 255)} "
-                     f"{len(hits1)} {len(hits3)} {len(tokens)} {len(symbols)}")
+                     f"{len(hits1)} {len(hits3)} {len(tokens)} {len(symbols)} {case['first_token']} "
+                     f"{len(result.layer2) if case['cut'] else -1}")
         lines += [hit_vector(hit) for hit in hits1 + hits3]
         lines += [f"{pack(MATCH_FIELDS, token):083x}" for token in tokens]
         lines.append(" ".join(f"{symbol:03x}" for symbol in symbols))
+        if case["cut"]:
+            lines.append(" ".join(str(count) for count in seeds_after_each_hit(result)))
         print(f"{number:3d} {case['name']:>24}: {len(hits1):3d}+{len(hits3):3d} hits, {len(tokens):3d} tokens, "
               f"{len(result.seeds):2d} seeds, work {result.work:3d}, flags {result.flags | flags:02x}"
               f"{', empty' if empty else ''}")
@@ -291,9 +319,11 @@ def main():
     parser.add_argument("--random", type=int, default=40, help="random events after the directed cases")
     parser.add_argument("--seed", type=int, default=3)
     parser.add_argument("--corrupt", type=int, default=0, help="flip one expected symbol of this event")
+    parser.add_argument("--corrupt-cut", action="store_true",
+                        help="flip the first seed symbol of every record that may be cut")
     args = parser.parse_args()
     cases = directed_cases() + written_cases("dense_budget", 2) + random_cases(args.random, args.seed)
-    write_vectors(cases, args.out, args.corrupt)
+    write_vectors(cases, args.out, args.corrupt, args.corrupt_cut)
 
 
 if __name__ == "__main__":

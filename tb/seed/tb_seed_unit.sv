@@ -40,12 +40,16 @@ module tb_seed_unit;
   int          hit3_first [MAX_EVENTS], hit3_count [MAX_EVENTS];
   int          token_first [MAX_EVENTS], token_count [MAX_EVENTS];
   int          symbol_first [MAX_EVENTS], symbol_count [MAX_EVENTS];
+  int          event_token_start [MAX_EVENTS];   // earliest first token of the event
+  int          cut_listed [MAX_EVENTS];          // layer-2 list length of a record that may be cut, else -1
+  int          cut_first [MAX_EVENTS];
+  int          cut_counts [MAX_ITEMS];           // the model's seeds built after each hit of the list
   list_hit_t   hits [MAX_ITEMS];
   logic [MATCH_BITS-1:0] tokens [MAX_ITEMS];
   logic [11:0] symbols [MAX_ITEMS];
 
   task automatic read_vectors(input string path);
-    int file, n_hits, n_tokens, n_symbols, code;
+    int file, n_hits, n_tokens, n_symbols, n_counts, code;
     logic [58:0] hit_word;
     logic [11:0] value;
     string keyword;
@@ -54,15 +58,16 @@ module tb_seed_unit;
     n_hits = 0;
     n_tokens = 0;
     n_symbols = 0;
+    n_counts = 0;
     event_count = 0;
     forever begin
-      int e, nm, rp, rs, ls, ov, h1, h3, tk, sy;
+      int e, nm, rp, rs, ls, ov, h1, h3, tk, sy, ft, cl;
       code = $fscanf(file, "%s", keyword);
       if (code != 1) $fatal(1, "vector file ends without its end line");
       if (keyword == "end") break;
       if (keyword != "event") $fatal(1, "unexpected word %s in the vector file", keyword);
-      code = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d", e, nm, rp, rs, ls, ov, h1, h3, tk, sy);
-      if (code != 10) $fatal(1, "bad event line in the vector file");
+      code = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d", e, nm, rp, rs, ls, ov, h1, h3, tk, sy, ft, cl);
+      if (code != 12) $fatal(1, "bad event line in the vector file");
       event_number[event_count] = e;
       no_mark[event_count] = nm[0];
       replay[event_count] = rp[0];
@@ -91,6 +96,11 @@ module tb_seed_unit;
         void'($fscanf(file, "%h", value));
         symbols[n_symbols++] = value;
       end
+      event_token_start[event_count] = ft;
+      cut_listed[event_count] = cl;
+      cut_first[event_count] = n_counts;
+      for (int i = 0; i <= cl; i++)
+        if ($fscanf(file, "%d", cut_counts[n_counts++]) != 1) $fatal(1, "bad cut counts in the vector file");
       event_count++;
     end
     $fclose(file);
@@ -100,7 +110,7 @@ module tb_seed_unit;
   // Inputs change one time unit after the rising edge. List hits come from
   // cycle 2 with random gaps, in the order of the vector file or reversed,
   // and the search starts four cycles after the last of them, or at
-  // +token_start if that is later. The search sends its first token then and
+  // +token_start or the event's own first token cycle if that is later. The search sends its first token then and
   // one per cycle while match_ready is high, so the driver idles only while
   // token n can still come by the first token's cycle + idle allowance + n.
   // Like the road search, the driver stops after WORK_BUDGET tokens, at its
@@ -190,7 +200,7 @@ module tb_seed_unit;
           last_list = cycle;
         end
         if (next1 == hit1_count[index] && next3 == hit3_count[index]
-            && cycle >= last_list + 4 && cycle >= token_start) begin
+            && cycle >= last_list + 4 && cycle >= token_start && cycle >= event_token_start[index]) begin
           begin_at = cycle;
           first_token[index] = cycle;
           if (token_count[index] == 0) end_at = cycle;
@@ -275,12 +285,21 @@ module tb_seed_unit;
       $error("event %0d: match_ready low after the budget stop", current_index);
 
   // RECORD CHECKER
+  // A record is collected whole, with the length that its header gives, and
+  // compared with the model's when it ends. An event with cut counts may send
+  // a record that the forced stop cut short.
+  localparam int HEADER_SYMBOLS = 8;
+  localparam int SEED_SYMBOLS   = 10;
+
   int checked;
   int aborted;
   int failures;
+  int records_cut;
   int event_failures [MAX_EVENTS];
   int check_event;
-  int position;
+  int record_length;
+  int received [$];
+  int expected [$];
   logic checking;
 
   always @(negedge clk) begin
@@ -289,26 +308,23 @@ module tb_seed_unit;
       checking = 1'b0;
     end else if (ev.active && ev.cycle == 11'(LATENCY) && !checking) begin
       checking = 1'b1;
-      position = 0;
+      received.delete();
+      record_length = symbol_count[current_index];
       check_event = current_index;
     end
     if (checking) begin
-      if (position < symbol_count[check_event]) begin
-        if (symbol !== symbols[symbol_first[check_event] + position]) begin
-          failures++;
-          event_failures[check_event]++;
-          if (failures <= 10)
-            $display("event %0d symbol %0d: got %03x, expected %03x", check_event, position, symbol,
-                     symbols[symbol_first[check_event] + position]);
-        end
-        position++;
+      if (received.size() < record_length) begin
+        received.push_back(int'(symbol));
+        if (received.size() == 6)
+          record_length = 2 * HEADER_SYMBOLS + SEED_SYMBOLS * ((symbol[7:0] > MAX_SEEDS) ? MAX_SEEDS : int'(symbol[7:0]));
       end else begin
         if (symbol !== IDLE_SYMBOL) begin
           failures++;
           event_failures[check_event]++;
           if (failures <= 10)
-            $display("event %0d: record runs past %0d symbols", check_event, position);
+            $display("event %0d: record runs past %0d symbols", check_event, record_length);
         end
+        check_record(check_event);
         checking = 1'b0;
         checked++;
       end
@@ -318,6 +334,123 @@ module tb_seed_unit;
         $display("symbol %03x outside a record", symbol);
     end
   end
+
+  function automatic void check_record(int index);
+    string reason;
+    int wrong = 0;
+    int length;
+    expected.delete();
+    for (int k = 0; k < symbol_count[index]; k++)
+      expected.push_back(int'(symbols[symbol_first[index] + k]));
+    if (received.size() == expected.size()) begin
+      bit same = 1'b1;
+      foreach (expected[k])
+        same &= received[k] == expected[k];
+      if (same)
+        return;
+    end
+    if (cut_listed[index] >= 0) begin
+      if (cut_of_model(index, reason)) begin
+        records_cut++;
+        $display("event %0d: cut record accepted: %s", index, reason);
+        return;
+      end
+      $display("event %0d: not a cut of the model's record: %s", index, reason);
+    end
+    length = (received.size() > expected.size()) ? received.size() : expected.size();
+    for (int k = 0; k < length; k++)
+      if (k >= received.size() || k >= expected.size() || received[k] != expected[k]) begin
+        wrong++;
+        if (failures + wrong <= 10)
+          $display("event %0d symbol %0d: got %03x, expected %03x", index, k,
+                   (k < received.size()) ? received[k] : 0, (k < expected.size()) ? expected[k] : 0);
+      end
+    if (wrong == 0)
+      wrong = 1;
+    failures += wrong;
+    event_failures[index] += wrong;
+  endfunction
+
+  function automatic logic [31:0] record_word(ref int record[$], input int offset);
+    logic [31:0] word = '0;
+    for (int g = offset; g < offset + 32; g++)
+      word = {word[30:0], record[g / 12][11 - g % 12]};
+    return word;
+  endfunction
+
+  // A record cut by the forced stop is accepted when, against the model's record:
+  //  - the header is the same but for the truncated flag, which must be set,
+  //  - row_overflow and l2_overflow are equal,
+  //  - l2_unsearched is at least the model's and at least 1, and at most the list length,
+  //  - the seeds built (sent plus seeds_over) lie between the model's count after the finished
+  //    hits and its count after the next hit, which the stop may have cut part-way,
+  //  - the sent seeds are the first seeds of the model's record, in order, seeds_over is what
+  //    the 64-seed limit leaves of the seeds built, and the CRC covers the record as sent.
+  function automatic bit cut_of_model(int index, output string reason);
+    int bits = 12 * received.size();
+    int listed = cut_listed[index];
+    int sent = int'(record_word(received, 64) >> 24);
+    int model_seeds = int'(record_word(expected, 64) >> 24);
+    logic [31:0] header = record_word(received, 32);
+    logic [31:0] model_header = record_word(expected, 32);
+    logic [31:0] counters = record_word(received, bits - 64);
+    logic [31:0] model_counters = record_word(expected, 12 * expected.size() - 64);
+    int unsearched = int'(counters[23:16]);
+    int finished, built;
+    logic [31:0] crc;
+
+    if (received.size() != 2 * HEADER_SYMBOLS + SEED_SYMBOLS * sent || sent > MAX_SEEDS) begin
+      reason = $sformatf("%0d symbols for %0d seeds", received.size(), sent);
+      return 0;
+    end
+    if (record_word(received, 0) != record_word(expected, 0)
+        || record_word(received, bits - 96) != record_word(expected, 12 * expected.size() - 96)) begin
+      reason = "sync or end word differs";
+      return 0;
+    end
+    if (header != (model_header | (32'd1 << FLAG_TRUNCATED))) begin
+      reason = $sformatf("header %08h, the model's with the truncated flag is %08h", header,
+                         model_header | (32'd1 << FLAG_TRUNCATED));
+      return 0;
+    end
+    if (counters[15:0] != model_counters[15:0]) begin
+      reason = $sformatf("row and layer-2 overflow %04h, the model's %04h", counters[15:0], model_counters[15:0]);
+      return 0;
+    end
+    if (unsearched < int'(model_counters[23:16]) || unsearched < 1 || unsearched > listed) begin
+      reason = $sformatf("l2_unsearched %0d with the model's %0d of %0d listed", unsearched,
+                         model_counters[23:16], listed);
+      return 0;
+    end
+    finished = listed - unsearched;
+    built = sent + int'(counters[31:24]);
+    if (built < cut_counts[cut_first[index] + finished] || built > cut_counts[cut_first[index] + finished + 1]) begin
+      reason = $sformatf("%0d seeds built after %0d finished hits, the model has %0d to %0d", built, finished,
+                         cut_counts[cut_first[index] + finished], cut_counts[cut_first[index] + finished + 1]);
+      return 0;
+    end
+    if (sent != ((built < MAX_SEEDS) ? built : MAX_SEEDS) || sent > model_seeds) begin
+      reason = $sformatf("%0d seeds sent of %0d built, the model sends %0d", sent, built, model_seeds);
+      return 0;
+    end
+    for (int k = HEADER_SYMBOLS; k < HEADER_SYMBOLS + SEED_SYMBOLS * sent; k++)
+      if (received[k] != expected[k]) begin
+        reason = $sformatf("seed %0d differs from the model's", (k - HEADER_SYMBOLS) / SEED_SYMBOLS);
+        return 0;
+      end
+
+    // CRC from the end of the sync word to the start of the CRC word, bit by bit
+    crc = crc32_pkg::CRC_INIT;
+    for (int g = 32; g < bits - 32; g++)
+      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ received[g / 12][11 - g % 12]) ? 32'h04C11DB7 : 32'h0);
+    if (crc != record_word(received, bits - 32)) begin
+      reason = $sformatf("CRC %08h, computed %08h", record_word(received, bits - 32), crc);
+      return 0;
+    end
+    reason = $sformatf("%0d of the model's %0d seeds, %0d of %0d listed hits finished", sent, model_seeds,
+                       finished, listed);
+    return 1;
+  endfunction
 
   // SEQUENCE
   initial begin
@@ -344,6 +477,7 @@ module tb_seed_unit;
     aborted = 0;
     skipped = 0;
     failures = 0;
+    records_cut = 0;
     check_event = 0;
     checking = 1'b0;
     for (int index = 0; index < MAX_EVENTS; index++) begin
@@ -377,8 +511,8 @@ module tb_seed_unit;
         $display("event %0d: %0d symbols wrong", event_number[index], event_failures[index]);
     if (failures != 0)
       $fatal(1, "FAIL: %0d symbol mismatches in %0d records", failures, checked);
-    $display("PASS: %0d records, %0d cut by a reset, stall %0d%%, first token from cycle %0d%s", checked, aborted,
-             stall_percent, token_start, reverse ? ", list hits reversed" : "");
+    $display("PASS: %0d records, %0d cut by a reset, %0d cut by the forced stop, stall %0d%%, first token from cycle %0d%s",
+             checked, aborted, records_cut, stall_percent, token_start, reverse ? ", list hits reversed" : "");
     $finish;
   end
 

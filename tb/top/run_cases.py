@@ -48,6 +48,7 @@ CI = [
     ("allowance", "allowance", "normal", []),
     ("binner_burst", "binner_burst", "normal", []),
     ("l2_last", "l2_last", "normal", ["--cut", "2"]),
+    ("forced_stop", "forced_stop", "normal", ["--cut", "3"]),
     ("skewed_links", "skewed_links", "normal", []),
     ("late_section", "late_section", "normal", []),
     ("band_ends", "band_ends", "normal", []),

@@ -30,12 +30,21 @@ make tb-seed-mutant
 | `replay_resync` | replay and resync flags are passed on |
 | `empty_event` | a searched event without hits |
 | `every_row`, `after_every_row` | 752 list hits on layer 1, three to six in every row, then one track in rows that held them |
+| `forced_stop_queue` | 20 layer-2 hits at 16 seeds a pair with the first token at cycle 880, so the forced stop comes with the item queue full and budget left, and the record is cut at the freeze |
 | `dense_budget_1000`, `dense_budget_1001` | sector 2 of the two events of the top-level case `dense_budget`, moved down by two sectors and fed to the sector-0 unit, both stopped by the budget |
 | `random_*` | 40 events of ten tracks and 10 to 102 random hits per layer, default geometry, keys from the model's frames |
 
 The generator stops with an error when a case does not show what its name says, for example when `seeds_over` has no extra seed.
 
-Each event takes one 960-cycle slot. List hits come from cycle 2 in the order of the vector file or reversed (`+reverse`), with random gaps only while the remaining hits, and eight cycles more, still fit before cycle 827 (`STOP_CYCLE - 100`). The search starts four cycles after the last list hit or at `+token_start`, whichever is later. The driver may leave a token cycle idle only while token n can still come by the first token's cycle plus the idle allowance (`+idle`, 19 by default) plus n. Like the road search, the driver stops after `WORK_BUDGET` tokens, at the engine's forced stop cycle or in the first cycle of the unit's `budget_stop`, and then sends a closing token with the number of layer-2 hits not yet finished. After a stop the driver still sends tokens for six cycles, and the closing token follows, with `search_done` two cycles after it. These delays are longer than those of the engine package, so the runs finish later than the engine would. A run fails on a wrong record and on any failed assertion, among them the reference checks of the row lists, "search not finished at the record freeze" and "list hit after the first token of the event". The testbench also checks that `match_ready` stays high while `budget_stop` is high.
+Each event takes one 960-cycle slot. List hits come from cycle 2 in the order of the vector file or reversed (`+reverse`), with random gaps only while the remaining hits, and eight cycles more, still fit before cycle 827 (`STOP_CYCLE - 100`). The search starts four cycles after the last list hit, at `+token_start` or at the event's own first token cycle from the vector file, whichever is latest. The driver may leave a token cycle idle only while token n can still come by the first token's cycle plus the idle allowance (`+idle`, 19 by default) plus n. Like the road search, the driver stops after `WORK_BUDGET` tokens, at the engine's forced stop cycle or in the first cycle of the unit's `budget_stop`, and then sends a closing token with the number of layer-2 hits not yet finished. After a stop the driver still sends tokens for six cycles, and the closing token follows, with `search_done` two cycles after it. These delays are longer than those of the engine package, so the runs finish later than the engine would. A run fails on a wrong record and on any failed assertion, among them the reference checks of the row lists, "search not finished at the record freeze" and "list hit after the first token of the event". The testbench also checks that `match_ready` stays high while `budget_stop` is high.
+
+The model has no forced stop, so a record that the stop cuts cannot be compared symbol for symbol. For such an event the vector file also gives the model's count of seeds built after each layer-2 hit, and a record that differs from the model's is accepted as a cut when all of the following hold:
+
+* the header is the model's with the truncated flag set,
+* `row_overflow` and `l2_overflow` are the model's,
+* `l2_unsearched` is at least 1, at least the model's and at most the list length,
+* the seeds built (sent plus `seeds_over`) lie between the model's count after the finished hits and its count after the next hit,
+* the sent seeds are the model's first seeds in order, `seeds_over` is what the 64-seed limit leaves, and the CRC is that of the record as sent.
 
 The target runs the vectors four times:
 
@@ -46,7 +55,15 @@ The target runs the vectors four times:
 | `+stall=30 +reverse +reset_slot=6` | reversed | 30% | after the list hits | core reset in the middle of a 64-seed record |
 | `+stall=0 +token_start=618 +idle=0` | shuffled | none | cycle 618 | the latest full-occupancy search start |
 
-It then flips one expected symbol of event 3 and requires the testbench to fail on that event. `make tb-seed-mutant` builds the testbench on a copy of `seed_lists.sv` whose forwarding of the hit two ahead is cut, and requires it to fail.
+Every run must accept the cut record of `forced_stop_queue`. The target then flips one expected symbol of event 3 and requires the testbench to fail on that event, and flips the first seed symbol of the record that may be cut and requires the cut check to reject it. `make tb-seed-mutant` builds the testbench on a copy of `seed_lists.sv` whose forwarding of the hit two ahead is cut, and requires it to fail.
+
+## Top-level case
+
+`forced_stop_case.py` writes the top-level case `forced_stop` in `tests/cases/`, which `make tb-ci` runs with sector 3's records checked as cuts. Every frame starts at cycle 32 with 168 layer-1/3 and about 75 layer-2 hits. Sector 3's layer-1 binner gets 327 to 331 hits, near the specification's 336, last in every layer-1/3 section, sector 3 comes last in every round of the layer-2 interleave, and it has a jet of 12 tracks. Its search then reaches the forced stop with tokens queued in the builder. The generator draws the events of a fixed seed in sequence and keeps those listed in `CHOSEN`. Its `--screen` option writes the first events of the sequence instead, for a run that finds such events.
+
+```
+python3 tb/seed/forced_stop_case.py
+```
 
 ## Results
 
