@@ -26,9 +26,11 @@ Last token of a full-occupancy search       917        worst case below
 Forced stop of the road search              927        ``STOP_CYCLE = L - 9``
 Closing token taken, at the latest          929        search flushed at 928, token taken a cycle later
 ``search_done``, at the latest              930        a cycle after the closing token
-Seed unit finished, at the latest           931        five cycles spare before ``L``
+Closing token counted, at the latest        931        two cycles after it is taken
 Record builder starts                       934        event number and empty flags taken
+Last token that the record counts           935        ``L - 1``, six cycles after the closing token
 Builder frozen                              936        ``L``, record's first symbol out of the core
+Record counters taken                       937        header step 3
 Record start at the pins                    939        output register and gearbox
 First seed symbol at the pins               947        after the 8 header symbols, 950 cycles after the launch
 Next slot's first hit word at the pins      976        960 + 16, header and first block
@@ -38,7 +40,9 @@ Next record starts                          1,896      960 + 936
 
 The mark passes a fixed input delay, is captured in the input register of its pin and is registered once more in the fabric, because the route from the I/O register into the fabric took 3.6 ns in a routed stand-in image. The slot therefore starts in the cycle that begins at the third core edge after the reference edge that launched the mark (the pin and bank plan gives the capture budget). The output register and the gearbox add about three more cycles. In ``make tb-ci`` at commit 834f433 every record left the pins 7,849.0 ns (941.88 core cycles) after the launch of its mark, which is ``L + 5.88``, and its first seed symbol, after the 8 symbols of the record header, 7,915.7 ns (949.88 cycles) after the launch. The 500-event full-length run at commit 652fc6c gave the same figures, every record within 0.5 ns. The bar of 960 cycles therefore needs ``L <= 946``, and ``L = 936`` keeps the first seed 84 ns below it.
 
-The record header holds the seed count, so every seed must exist before the first symbol leaves. The seed unit freezes its builder at cycle 936, and a search that has not finished by then is sent as it stands, flagged truncated. The road search stops in the first of three ways: the seed unit raises ``budget_stop`` one cycle after its last unit, the road search has sent 160 tokens, or the extraction reaches the forced stop at cycle 927. The next cycle flushes every hit and token in flight and loads the closing token, which the seed unit takes in the cycle after (929 after a forced stop). ``search_done`` follows a cycle later and the seed unit has finished the cycle after that. The forced stop is placed nine cycles before ``L`` to cover these four cycles with five to spare, and the engine testbench gives ``search_done`` at cycle 930 after a forced stop. The seed unit counts a token two cycles after taking it, so the last token that a record counts is taken at cycle 935, and the builder spends its last budget unit at 936.
+The record header holds the seed count, so every seed must exist before the first symbol leaves. The seed unit freezes its builder at cycle 936, and a search that has not finished by then is sent as it stands, flagged truncated. The road search stops in the first of three ways: the seed unit raises ``budget_stop`` one cycle after its last unit, the road search has sent 160 tokens, or the extraction reaches the forced stop at cycle 927. The next cycle flushes every hit and token in flight and loads the closing token, which the seed unit takes in the cycle after (929 after a forced stop). ``search_done`` follows a cycle later, and the engine testbench gives it at cycle 930 after a forced stop. The seed unit counts a token two cycles after taking it and the record takes its counters at 937, so the last token that a record counts is taken at cycle 935. The forced stop is placed nine cycles before ``L``, which leaves six cycles between the closing token and that limit.
+
+The closing token does not empty the seed builder. The tokens that it took before are still worked on, one budget unit a cycle, and a single item of the queue can cost 16 units. The builder can therefore still hold work at the freeze. It spends its last unit at 936, the seeds of that unit are in the store by 939, and the layer-2 hits that it has not finished are counted in ``l2_unsearched`` together with those of the closing token. Such a record is a cut of the model's record. The rule that the record needs is that the search has ended by cycle 935, so the seed unit's assertion "search not finished at the record freeze" fires when the freeze comes with the builder not finished and no closing token taken before it.
 
 A 64-seed record ends at cycle 1,592, which is 304 cycles before the next record. The builder is frozen at 936 and the next slot's first hit word reaches the pins at cycle 976 at the earliest, so the row lists are free before the next event writes them. The next slot's search can start before the record ends, as early as cycle 993 when the frames have no layer-1/3 hits, so the seed unit needs a seed store that the next event can write while the record is still being sent.
 

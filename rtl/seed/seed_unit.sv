@@ -149,16 +149,26 @@ module seed_unit #(
   // List hits and fetches share the list RAM read ports, so every list hit of
   // an event must come before its first token.
   logic tokens_seen;
+  logic search_closed;
 
+  // The record counts a token two cycles after it is taken, so the search
+  // must have ended by the cycle before the freeze. After a closing token the
+  // builder may still hold tokens taken before it, which the freeze cuts and
+  // counts as unsearched.
   always_ff @(posedge clk) begin
-    if (rst || event_start)
-      tokens_seen <= 1'b0;
-    else if (match_valid)
-      tokens_seen <= 1'b1;
+    if (rst || event_start) begin
+      tokens_seen   <= 1'b0;
+      search_closed <= 1'b0;
+    end else begin
+      if (match_valid)
+        tokens_seen <= 1'b1;
+      if (match_valid && match_ready && !match.match && match.road != '0)
+        search_closed <= 1'b1;
+    end
     if (!rst) begin
       assert (!(tokens_seen && (list_valid1 || list_valid3)))
         else $error("seed_unit: list hit after the first token of the event");
-      assert (!(record_freeze && !finished))
+      assert (!(record_freeze && !finished && !search_closed))
         else $error("seed_unit: search not finished at the record freeze");
     end
   end

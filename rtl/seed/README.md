@@ -48,7 +48,7 @@ Tokens are taken into a token stage, and a pair generator issues one (layer-1 ba
 
 The budget stop and the 64-seed limit follow the data formats note. The stop clears the token stage, the pair generator, the fetch stages and the queue in one cycle. `l2_unsearched` is the number of layer-2 hits taken at the port, or stood for by a closing token, less those whose last item has left the emit stage before the stop, so nothing has to drain. From the stop cycle on, the unit keeps `match_ready` high and counts the tokens that still come. It also raises `budget_stop` in the next cycle, so the road search can end its own search at once.
 
-The road search stops after `WORK_BUDGET` tokens, at `budget_stop` or at its forced stop cycle, and then sends one closing token: no match, `last` set, and the number of layer-2 hits not yet finished in the `road` field. A token without a match and with a non-zero `road` field is taken as closing. It is taken at the port in the cycle it arrives, its count is added to `l2_unsearched`, and the record is flagged truncated. Tokens ahead of it in the unit are still finished, because they belong to earlier layer-2 hits.
+The road search stops after `WORK_BUDGET` tokens, at `budget_stop` or at its forced stop cycle, and then sends one closing token: no match, `last` set, and the number of layer-2 hits not yet finished in the `road` field. A token without a match and with a non-zero `road` field is taken as closing. It is taken at the port in the cycle it arrives, its count is added to `l2_unsearched`, and the record is flagged truncated. Tokens ahead of it in the unit are still worked on up to the freeze, because they belong to earlier layer-2 hits.
 
 Each token taken gets an entry in a token table of 16, which holds its road, its layer-2 word and its two bins until its seeds are written to the store. Only the entry's tag goes on with the pairs, through the queue and the store pipeline, which saves about 450 flip-flops. At most 14 entries are in use at once: the token and pair stages, eight items between the generator and the emit stage (`pending` stops the generator at eight), the item in the emit stage and the three seeds behind it. An entry therefore comes round again only after its token has left the unit. A simulation assertion checks every table write against the tags held in every stage and in the queue, and it fires when the table is cut to four or to eight entries.
 
@@ -83,7 +83,7 @@ A seed goes from the store's read register into a shift register of five symbols
 | `ev.no_mark` | empty, missing mark, replay, resync | none, counters zero |
 | `sector_lost` | empty, link lost, replay, resync | none, counters zero |
 
-A search that has not finished at the freeze is flagged truncated. Its seeds and counters are those reached by then.
+A search that has not finished at the freeze is flagged truncated. Its seeds and counters are those reached by then, and the layer-2 hits whose last item has not left the emit stage are counted in `l2_unsearched`.
 
 ## Rules for the engine
 
@@ -98,4 +98,4 @@ A search that has not finished at the freeze is flagged truncated. Its seeds and
 
 The first unit is spent nine cycles after the first token. From then on the emit stage spends one unit in every cycle in which it holds an item. Every item costs at least one unit, and the pair generator issues at most one item per cycle, so the generator never falls behind the emit stage. The emit stage only waits for tokens that have not come yet. In the testbench run with the first token at cycle 618 and no idle cycles, which is the latest search start of a full-occupancy event in the timing note, every event that spends the whole budget spends its 160th unit at cycle 786 and has finished by cycle 797, 139 cycles before the freeze at 936.
 
-A forced stop of the road search while the unit still has budget left is taken as a truncation. The model has no such stop, so that record would differ from the model.
+A forced stop of the road search while the unit still has budget left is taken as a truncation. The closing token can come while the builder still holds tokens, and a single item can cost 16 units, so the builder can still be at work when it is frozen at cycle 936. The model has no such stop, and the record is then a cut of the model's record at the last unit spent. A simulation assertion fires when the freeze comes with the builder not finished and no closing token taken before it, because a token taken at the freeze or later would not be counted in the record.
