@@ -67,13 +67,13 @@ python3 tb/seed/forced_stop_case.py
 
 ## Results
 
-At commit b78b2bd every record matches in all four runs, no assertion fails, the copy with one flipped symbol fails on event 3, and the mutant fails with 48 failed list assertions and 719 wrong symbols in six records.
+At commit d403608 every record matches or, for `forced_stop_queue`, is accepted as a cut in all four runs, and no assertion fails. The copy with one flipped symbol fails on event 3, the copy with a flipped seed in the cut record fails the cut check ("seed 0 differs from the model's"), and the mutant fails with 63 failed list assertions and 1,227 wrong symbols in eleven records.
 
-| Run | Records | Latest 160th unit | Latest finish |
-|---|---|---|---|
-| 30% gaps, shuffled | 65 match | 736 | 747 |
-| no gaps, reversed | 65 match | 557 | 568 |
-| 30% gaps, reversed, reset in slot 6 | 63 match, 1 cut by the reset | 736 | 747 |
-| no gaps, first token at 618 | 65 match | 786 | 797 |
+| Run | Records | Latest 160th unit | Latest finish | `forced_stop_queue` |
+|---|---|---|---|---|
+| 30% gaps, shuffled | 65 match, 1 cut | 717 | 728 | 46 seeds, 2 of 20 hits finished |
+| no gaps, reversed | 65 match, 1 cut | 557 | 568 | 48 seeds, 3 of 20 hits finished |
+| 30% gaps, reversed, reset in slot 6 | 63 match, 1 cut, 1 cut by the reset | 717 | 728 | 46 seeds, 2 of 20 hits finished |
+| no gaps, first token at 618 | 65 match, 1 cut | 786 | 797 | 48 seeds, 3 of 20 hits finished |
 
-The last two columns are the cycles in which the builder spends the 160th unit, and in which `finished` is first high, in the six events that use the whole budget. In the last run every one of them spends it at cycle 786, one unit per cycle from 627. In `sixteen_per_pair_next` the first seeds are written about 20 cycles into the slot, while the 64-seed record of `sixteen_per_pair` is sent until cycle 632 of that slot, and both records match.
+The two middle columns are the cycles in which the builder spends the 160th unit, and in which `finished` is first high, in the events that use the whole budget (six, and five in the run whose reset drops event 6). In the last run every one of them spends it at cycle 786, one unit per cycle from 627. In `forced_stop_queue` the builder spends its last unit at cycle 936, the freeze, in every run. In `sixteen_per_pair_next` the first seeds are written about 20 cycles into the slot, while the 64-seed record of `sixteen_per_pair` is sent until cycle 632 of that slot, and both records match.
