@@ -91,7 +91,7 @@ System         system PLL unlocked, power-up        Register bus, host request e
 MAC receive    ``rgmii_rxc`` absent                 Receive FIFO reset on both sides, the frame in flight is dropped.
 =============  ===================================  ====================================================================
 
-The system domain never depends on the reference or on any link, so register access and spy readout stay up through the loss of either. Supervision resets the core after every loss of the reference, with no limit on the count. The core leaves reset only after the spy ring writer has closed the record that the reset cut, which it does without waiting on the core clock.
+The system domain never depends on the reference or on any link, so register access and spy readout stay up through the loss of either. Supervision resets the core after every loss of the reference, with no limit on the count. The core leaves reset after its settle time whatever the SDRAM controller is doing. The spy ring writer closes the record that the reset cut without the core clock, and takes no new spy entry before that close.
 
 The tables are loaded with the generated defaults at configuration and keep the host's contents through every core reset. After a loss of the reference the board therefore resumes seeding on the tables that the host last wrote, with no reload. In the RTL the table registers take the defaults as initial values and are left out of the core reset.
 

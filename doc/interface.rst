@@ -280,7 +280,7 @@ The host freezes the ring by writing 1 to ``SPY_CONTROL`` bit 0. These rules hol
 * A freeze takes effect at once while the writer is between records, and otherwise when the open record closes. ``SPY_STATUS`` shows frozen only once that record's header and every ring write before it have been taken by the SDRAM controller, so a read never overtakes a write.
 * A spied event that starts while the freeze is pending is skipped whole. While frozen, spied events are skipped and counted in ``SPY_SKIPPED``. ``SPY_READ`` returns ring words only while the ring is frozen, and ``NOT_FROZEN`` otherwise.
 * Writing 1 to bit 1 releases the ring. A release while the freeze is still pending cancels it. After a release the writer skips the rest of any spied event that it was skipping, and spying resumes at the start of the next spied event.
-* If the core domain is reset or loses its clock while a record is open, the writer closes the record at once as truncated, so a freeze never waits on the core. The words still in the spy FIFO are dropped, and the FIFO is reset on both sides. The writer handles the reset before any further FIFO word, and the core leaves reset only after that close. A truncated record carries the length actually written and zero sector counts.
+* If the core domain is reset or loses its clock while a record is open, the writer closes the record at once as truncated, so a freeze never waits on the core. The words still in the spy FIFO are dropped, and the FIFO is reset on both sides. The writer handles the reset before any further FIFO word. The core does not wait for the close, which lasts until the SDRAM controller has taken the record's last bursts, so a record that the core opens in the meantime waits in the spy FIFO. A truncated record carries the length actually written and zero sector counts.
 * A system-domain reset empties the ring (``SPY_OLDEST`` and ``SPY_NEXT`` go back to 0) and clears the spy counters.
 
 Replay

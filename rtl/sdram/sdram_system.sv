@@ -11,7 +11,6 @@ module sdram_system
   input  logic                     clk_sys,
   input  logic                     rst_sys,
   input  logic                     core_up,          // synchronized, low while the core is in reset
-  output logic                     core_hold,        // to the core reset request
 
   // REGISTER BUS
   input  logic                     reg_valid,
@@ -201,8 +200,7 @@ module sdram_system
     .rd_valid(rd_valid && rd_tag == TAG_RING), .rd_data(rd_data),
     .freeze(spy_freeze), .release_ring(spy_release), .frozen(spy_frozen),
     .freeze_pending(spy_freeze_pending), .wrapped(spy_wrapped), .oldest(spy_oldest), .next(spy_next),
-    .records(spy_records), .truncated_records(spy_truncated), .skipped(spy_skipped),
-    .core_hold(core_hold)
+    .records(spy_records), .truncated_records(spy_truncated), .skipped(spy_skipped)
   );
 
   // REPLAY, SYSTEM SIDE

@@ -35,8 +35,7 @@ module spy_ring
   output logic [22:0]  next,
   output logic [31:0]  records,
   output logic [31:0]  truncated_records,
-  output logic [31:0]  skipped,
-  output logic         core_hold        // keeps the core in reset until the cut record is closed
+  output logic [31:0]  skipped
 );
 
   // Pointers count bursts of four words, so records start on a burst
@@ -94,6 +93,7 @@ module spy_ring
   logic [127:0] entry_data;
   logic       entry_chunk, entry_close;
   logic       core_reset;        // registered
+  logic       reset_seen;        // a core reset not yet handled by the state machine
   logic       pop;
 
   always_ff @(posedge clk)
@@ -152,7 +152,7 @@ module spy_ring
       records           <= '0;
       truncated_records <= '0;
       skipped           <= '0;
-      core_hold         <= 1'b0;
+      reset_seen        <= 1'b0;
       claim_wait        <= 1'b0;
       landing           <= '1;
       length_done       <= 1'b0;
@@ -206,7 +206,7 @@ module spy_ring
 
       case (state)
         IDLE:
-          if (core_reset)
+          if (core_reset || reset_seen)
             state <= HALTED;
           else if (held)
             state <= TAKE;
@@ -217,7 +217,9 @@ module spy_ring
         TAKE: begin
           held  <= 1'b0;
           state <= IDLE;
-          if (entry_source == SOURCE_OPEN) begin
+          if (core_reset || reset_seen)
+            state <= HALTED;
+          else if (entry_source == SOURCE_OPEN) begin
             if (frozen || freeze_pending || freeze) begin
               state   <= SKIP;
               skipped <= skipped + 1'b1;
@@ -243,7 +245,7 @@ module spy_ring
 
         // A skipped event is dropped up to its close entry, also after a release
         SKIP:
-          if (core_reset)
+          if (core_reset || reset_seen)
             state <= HALTED;
           else if (held) begin
             held <= 1'b0;
@@ -293,11 +295,10 @@ module spy_ring
           end
 
         RECORD:
-          if (core_reset) begin
-            cut       <= 1'b1;
-            core_hold <= 1'b1;
-            closing   <= 1'b1;
-            state     <= DIRECTORY;
+          if (core_reset || reset_seen) begin
+            cut     <= 1'b1;
+            closing <= 1'b1;
+            state   <= DIRECTORY;
           end else if (held && !req_valid) begin
             held <= 1'b0;
             if (entry_chunk) begin
@@ -403,14 +404,25 @@ module spy_ring
 
         // After a core reset nothing is read until the core and the FIFO are out of reset
         HALTED:
-          if (!req_valid) begin
-            core_hold <= 1'b0;
-            if (!core_reset)
-              state <= IDLE;
+          if (!req_valid && !core_reset) begin
+            reset_seen <= 1'b0;
+            state      <= IDLE;
           end
 
         default: state <= IDLE;
       endcase
+
+      // CORE RESET
+      // The core does not wait for this writer. A reset is kept until the state machine reaches a
+      // state that handles it, and the entries already popped belong to the FIFO contents that the
+      // reset dropped, so they are dropped too.
+      if (core_reset) begin
+        reset_seen  <= 1'b1;
+        fifo_read   <= 1'b0;
+        entry_valid <= 1'b0;
+        entry_taken <= 1'b0;
+        held        <= 1'b0;
+      end
     end
 
 endmodule

@@ -109,7 +109,7 @@ module top
 
   // HOST PORT AND REGISTER BUS
   logic        phy_mdio_out, phy_mdio_oe;
-  logic        host_core_reset, spy_core_hold;
+  logic        host_core_reset;
   logic        spy_frozen, replay_active;
   logic        reg_valid, reg_write, reg_ready, reg_error;
   logic [15:0] reg_addr;
@@ -148,9 +148,7 @@ module top
 
   assign phy_mdio = phy_mdio_oe ? phy_mdio_out : 1'bz;
 
-  // The core is held in reset by the host's CONTROL bit and while the spy writer closes a record
-  // that a core reset cut.
-  assign core_reset_request = host_core_reset || spy_core_hold;
+  assign core_reset_request = host_core_reset;
 
   // SDRAM, SPY AND REPLAY
   logic                             sdram_cke_q, sdram_cs_n_q, sdram_ras_n_q, sdram_cas_n_q, sdram_we_n_q;
@@ -178,7 +176,7 @@ module top
   assign replay_valid = link_valid;
 
   sdram_system u_sdram (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .core_up(core_up), .core_hold(spy_core_hold),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .core_up(core_up),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ready(reg_ready), .reg_rdata(reg_rdata), .reg_error(reg_error),
     .bulk_cmd_valid(bulk_cmd_valid), .bulk_cmd_ready(bulk_cmd_ready), .bulk_cmd_write(bulk_cmd_write),

@@ -26,15 +26,15 @@ module tb_sdram_system;
   always @(clk_sys) clk_sdram <= #2.4 clk_sys;
   always #4.1667 clk_core = core_clock_on ? !clk_core : 1'b0;
 
-  // Core reset as the clock unit makes it: held while the reference is lost or the spy ring holds
-  // it, released 64 system cycles later on the core clock
+  // Core reset as the clock unit makes it: held while the reference is lost, released 64 system
+  // cycles later on the core clock
   bit   reference_lost = 0;
-  logic core_hold, rst_core, core_up;
+  logic rst_core, core_up;
   int   settle = 0;
   logic core_release = 0;
 
   always @(posedge clk_sys)
-    if (reference_lost || core_hold) begin
+    if (reference_lost) begin
       settle <= 0;
       core_release <= 0;
     end else if (settle == 64)
@@ -44,9 +44,6 @@ module tb_sdram_system;
 
   reset_sync u_rst_core (.clk(clk_core), .rst_in(!core_release), .rst_out(rst_core));
   sync2 u_core_up (.clk(clk_sys), .rst(1'b0), .d(!rst_core), .q(core_up));
-
-  bit hold_seen = 0;
-  always @(posedge clk_sys) if (core_hold) hold_seen = 1;
 
   // FLYWHEEL STAND-IN
   event_ctrl_t ev;
@@ -231,7 +228,7 @@ module tb_sdram_system;
   logic [31:0] dq_out, dq_in;
 
   sdram_system #(.INIT_WAIT(INIT), .RING_WORDS(RING)) u_dut (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .core_up(core_up), .core_hold(core_hold),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .core_up(core_up),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ready(reg_ready), .reg_rdata(reg_rdata), .reg_error(reg_error),
     .bulk_cmd_valid(bulk_cmd_valid), .bulk_cmd_ready(bulk_cmd_ready), .bulk_cmd_write(bulk_cmd_write),
@@ -414,11 +411,20 @@ module tb_sdram_system;
     checked_records++;
   endtask
 
+  // Events whose open entry the tap wrote, and those of the records found in the ring
+  logic [23:0] opened [$];
+  logic [23:0] ring_events [$];
+
+  always @(posedge clk_core)
+    if (u_dut.tap_write && u_dut.tap_entry.source == SOURCE_OPEN)
+      opened.push_back(u_dut.tap_entry.data[31:8]);
+
   // Walks the ring from SPY_OLDEST to SPY_NEXT. Records must carry consecutive spied events.
   task automatic check_ring();
     logic [31:0] oldest, next, value;
     int position, length, count;
     logic [23:0] last_event;
+    ring_events.delete();
     register_read(16'h0402, oldest);
     register_read(16'h0403, next);
     read_ring();
@@ -438,6 +444,7 @@ module tb_sdram_system;
       end
       if (count > 0 && number <= last_event) fail($sformatf("record of event %h after event %h", number, last_event));
       last_event = number;
+      ring_events.push_back(number);
       position = wrap(position + ((length + 3) / 4) * 4);
       count++;
     end
@@ -618,6 +625,7 @@ module tb_sdram_system;
     // Planted faults, each of which its scenario must catch
     if ($test$plusargs("plant_no_oldest")) force u_dut.u_ring.have_record = 1'b0;
     if ($test$plusargs("plant_no_close")) force u_dut.u_ring.core_reset = 1'b0;
+    if ($test$plusargs("plant_no_reset_seen")) force u_dut.u_ring.reset_seen = 1'b0;
     if ($test$plusargs("plant_no_empty")) force u_dut.u_inject.empty_slot = 1'b0;
     if ($test$plusargs("plant_busy_enable_only")) force u_dut.u_host.replay_busy = 1'b0;
     if ($test$plusargs("plant_refresh_after_bursts")) plant_refresh = 1;
@@ -673,12 +681,10 @@ module tb_sdram_system;
       while (!(ev.start && ev.event_number[2:0] == 0)) @(posedge clk_core);
       repeat (720) @(posedge clk_core);
       truncated_events.push_back(ev.event_number);
-      hold_seen = 0;
       reference_lost = 1;
       @(posedge clk_core);
       core_clock_on = 0;
       repeat (100) @(posedge clk_sys);
-      if (!hold_seen) fail("the cut record did not hold the core in reset");
       freeze_and_wait(2000, cycles);
       $display("frozen %0d cycles after the request with the core clock stopped", cycles);
       check_ring();
@@ -693,6 +699,54 @@ module tb_sdram_system;
       freeze_and_wait(100000, cycles);
       check_ring();
       if (checked_records < 4) fail("too few records after the core reset");
+    end
+
+    else if (scenario == "core_reset_busy") begin
+      // Reference lost while the writer waits for the controller inside a record. The core must
+      // leave reset without waiting for the SDRAM, and the record opened after its return must
+      // still reach the ring.
+      int first_after;
+      for (int n = 0; n < NLINK; n++) hits[n] = 40;
+      for (int s = 0; s < NSECTOR; s++) seeds[s] = 2;
+      // The arbiter stops taking requests in the cycle the writer enters a directory write with a
+      // chunk still to hand over, so the writer waits outside its record state.
+      wait_slots(3);
+      do @(negedge clk_sys);
+      while (!(u_dut.u_ring.state == u_dut.u_ring.DIRECTORY && u_dut.u_ring.req_valid));
+      force u_dut.take = 1'b0;
+      truncated_events.push_back(u_dut.u_ring.event_number);
+      repeat (50) @(posedge clk_sys);
+      reference_lost = 1;
+      @(posedge clk_core);
+      core_clock_on = 0;
+      repeat (1000) @(posedge clk_sys);
+      core_clock_on = 1;
+      reference_lost = 0;
+      cycles = 0;
+      while (rst_core && cycles < 1000) begin
+        @(posedge clk_sys);
+        cycles++;
+      end
+      if (rst_core) fail("core held in reset while the SDRAM controller was busy");
+      else $display("core out of reset %0d system cycles after the reference returned, controller still busy", cycles);
+      first_after = opened.size();
+      while (opened.size() == first_after) @(posedge clk_sys);
+      repeat (2000) @(posedge clk_sys);
+      if (u_dut.u_ring.state != u_dut.u_ring.DIRECTORY) fail("the writer left its directory write with the arbiter stopped");
+      @(negedge clk_sys);
+      release u_dut.take;
+      wait_slots(20);
+      freeze_and_wait(100000, cycles);
+      check_ring();
+      if (truncated_seen != 1) fail($sformatf("%0d truncated records seen", truncated_seen));
+      for (int i = first_after; i < opened.size(); i++)
+        if (ring_events.size() > 0 && opened[i] <= ring_events[ring_events.size() - 1]) begin
+          bit found;
+          found = 0;
+          foreach (ring_events[k]) if (ring_events[k] == opened[i]) found = 1;
+          if (!found) fail($sformatf("event %h, spied after the core reset, is not in the ring", opened[i]));
+        end
+      if (opened.size() - first_after < 2) fail("too few records after the core reset");
     end
 
     else if (scenario == "idle_loss") begin

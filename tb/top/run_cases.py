@@ -58,6 +58,7 @@ CI = [
     ("frame_at_link_return", "directed", "link_loss", ["--link", "0", "--gap", "20"]),
     ("ref_loss_in_phase", "directed", "ref_loss", ["--phase", "0"]),
     ("ref_loss_half_period", "directed", "ref_loss", ["--phase", "12.5"]),
+    ("ref_loss_spy_record_open", "directed", "ref_loss", ["--index", "8", "--offset", "5000", "--length", "5000"]),
     ("mark_shift", "directed", "mark_shift", []),
     ("system_reset_alone", "directed", "osc_loss", []),
     ("rgmii_rx_reset_alone", "directed", "rxc_loss", []),

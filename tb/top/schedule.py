@@ -233,8 +233,8 @@ def link_loss(schedule, args):
 
 def ref_loss(schedule, args):
     schedule.need_events(20, "ref_loss")
-    start = schedule.index_time(4) + 2000.0
-    end = start + 20_000.0
+    start = schedule.index_time(args.index) + args.offset
+    end = start + args.length
     phase = args.phase
     schedule.ref = [(0.0, start, 0.0), (end, 1.0e12, phase)]
     kept = []
@@ -326,6 +326,12 @@ def main():
                         help="time from a link's return to its next frame, in ns")
     parser.add_argument("--phase", type=float, default=0.0,
                         help="reference phase after a loss, in ns")
+    parser.add_argument("--index", type=int, default=4,
+                        help="event in whose slot the reference stops")
+    parser.add_argument("--offset", type=float, default=2000.0,
+                        help="time from that slot's start to the reference stop, in ns")
+    parser.add_argument("--length", type=float, default=20_000.0,
+                        help="time without the reference, in ns")
     parser.add_argument("--cut", type=int, action="append", default=[], metavar="SECTOR",
                         help="a sector whose records the forced stop may cut; also every record whose search "
                              "the model estimates past the stop cycle")

@@ -8,7 +8,6 @@ The unit owns the 32-bit SDR SDRAM. On the system clock it runs the controller, 
 |---|---|---|---|---|
 | `clk_sys`, `rst_sys` | in | 1 | | system clock and its synchronous reset |
 | `core_up` | in | 1 | sys | core out of reset, the `core_up` output of `clocks` |
-| `core_hold` | out | 1 | sys | keeps the core in reset until a cut spy record is closed |
 | `reg_valid`, `reg_write`, `reg_addr`, `reg_wdata` | in | 1, 1, 16, 32 | sys | register access, held until `reg_ready` |
 | `reg_ready`, `reg_rdata`, `reg_error` | out | 1, 32, 1 | sys | one-cycle acknowledge with data, error for an unmapped address or a read-only write |
 | `bulk_cmd_*` | in, out | see below | sys | `SPY_READ` and `REPLAY_WRITE` |
@@ -29,7 +28,7 @@ A frame entry is `{start, stop, word}` (`frame_entry_t`). The bulk port is the o
 ## Wiring in the top level
 
 * Replace `system_idle`'s SDRAM part by `sdram_pads`, and remove the `sdram_dq` assignment of `top`. The pads drive `sdram_dq` themselves.
-* `core_up` and `rst_sys` come from `clocks`. `core_hold` is ORed into `core_reset_request` of `clocks`, together with the host's `CONTROL` bit 0.
+* `core_up` and `rst_sys` come from `clocks`.
 * The six link entry streams are cut between each `link_rx` FIFO output and its consumer: `live_valid = hit_valid`, `live_entry = {hit_start, hit_end, hit_word}`, `hit_ready = live_ready`, `live_frame_end = frame_end`. The consumer takes `link_valid`, `link_entry`, `link_frame_end` and returns `link_ready`.
 * `record_symbol[s]` is the `symbol` output of sector engine `s`.
 * `replay_mode` goes to the flywheel's `replay_mode` input. `empty_slot` must make every sector send a flagged empty record for the slot, the way a lost link does, and the flywheel's `ctrl.replay` then carries the replay flag.
@@ -95,7 +94,7 @@ The data word of a gray FIFO is read only after its write pointer has crossed, s
 
 ## Resets
 
-A system reset restarts the controller with its power-up sequence, empties the ring (`SPY_NEXT` and `SPY_OLDEST` back to 0, the SDRAM contents are kept but no longer listed), clears the registers to their reset values, resets both sides of both FIFOs, and stops replay. The core runs on. A core reset resets the tap and the injector. Both FIFOs are then reset on both sides through their request and acknowledge pairs, the ring writer closes the open record as truncated and holds the core in reset until it has done so, and the fill engine drops the buffered event and fills it again once the core is back.
+A system reset restarts the controller with its power-up sequence, empties the ring (`SPY_NEXT` and `SPY_OLDEST` back to 0, the SDRAM contents are kept but no longer listed), clears the registers to their reset values, resets both sides of both FIFOs, and stops replay. The core runs on. A core reset resets the tap and the injector. Both FIFOs are then reset on both sides through their request and acknowledge pairs, the ring writer closes the open record as truncated without holding the core, and the fill engine drops the buffered event and fills it again once the core is back.
 
 ## Verification
 
@@ -105,7 +104,8 @@ A system reset restarts the controller with its power-up sequence, empties the r
 |---|---|
 | `tb_sdram_ctrl` | 200 us power-up, 3,128 single and random bursts over the whole device with every write mask and same-bank conflicts, 18,120 words read back, 32 refreshes with the longest gap 15.1 us, streams of 0.99 words a cycle each way and 0.66 alternating |
 | `spy` | ring of 16,384 words that wraps, full occupancy, an event at the input allowance with 64 seeds a sector, freeze while a record is open (frozen after it closes), spied events skipped while frozen, readout of every record between `SPY_OLDEST` and `SPY_NEXT` equal to what was spied, release, spying again |
-| `core_reset` | reference lost 6 us after a spied mark with words in the FIFO: `core_hold` raised, freeze completes with the core clock stopped, the record is flagged truncated, and after the core returns the following records are whole |
+| `core_reset` | reference lost 6 us after a spied mark with words in the FIFO: freeze completes with the core clock stopped, the record is flagged truncated, and after the core returns the following records are whole |
+| `core_reset_busy` | reference lost for 8 us while the writer waits for a held controller in a record's directory write: the core leaves reset with the controller still held, the record opened after its return waits in the FIFO and reaches the ring, the cut record is the only truncated one |
 | `idle_loss` | reference lost while the writer is idle: frozen 3 cycles after the request |
 | `skip_release` | release while a skipped event is still arriving: the next record begins at a record start |
 | `busy_freeze` | freeze in an open record with the controller held: frozen only after the closing header was written |
@@ -119,7 +119,7 @@ The link stand-in of `tb_sdram_system` sends what the parser hands on: the start
 
 Every counterexample of the protocol models is one of these cases: spy 1 and 2 `core_reset`, spy 3 and spy_pipe 1 `busy_freeze`, spy 4 `skip_release`, spy_pipe 2 `idle_loss`, replay 1 `replay_busy`, replay 2 `replay_switch` at spacing 5 and `replay_rate` at 4, replay 3 `replay_core_reset`, replay 4 `replay_switch`. The host model's cases belong to the host port.
 
-Each testbench fails on a planted fault, run by the same target: a part with a tRCD of 26 ns and one that needs 8,192 refreshes in 64 ms (`tb_sdram_ctrl`), no oldest-record tracking (`spy`), no close on a core reset (`core_reset`, the freeze never completes), frozen inside a record (`busy_freeze`), no empty switch slot (`replay_switch`), `BUSY` only while enabled (`replay_busy`) and bursts taken ahead of a due refresh (`bandwidth`, the model reports a refresh gap of 15,128 ns within 24 us).
+Each testbench fails on a planted fault, run by the same target: a part with a tRCD of 26 ns and one that needs 8,192 refreshes in 64 ms (`tb_sdram_ctrl`), no oldest-record tracking (`spy`), no close on a core reset (`core_reset`, the freeze never completes), a core reset that the writer forgets when it ends before the writer is back in its record (`core_reset_busy`, the next record is missing), frozen inside a record (`busy_freeze`), no empty switch slot (`replay_switch`), `BUSY` only while enabled (`replay_busy`) and bursts taken ahead of a due refresh (`bandwidth`, the model reports a refresh gap of 15,128 ns within 24 us).
 
 Not covered: a system reset in mid-record, a spy overrun on purpose (the bandwidth case caught one by accident in a slower version of the ring writer), replay events longer than 340 entries a link, and the pads with the vendor primitives in simulation, whose behavioural stand-in is used instead.
 
