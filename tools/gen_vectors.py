@@ -13,9 +13,10 @@ from tsf import arith, timing  # noqa: E402
 from tsf.board import run_event  # noqa: E402
 from tsf.engine import band_rows, run_sector  # noqa: E402
 from tsf.framing import default_n13, input_frame, parse_input_frame, parse_output_record  # noqa: E402
-from tsf.generator import EventGenerator, FrameOptions  # noqa: E402
+from tsf.generator import (BOARD_HIGH, BOARD_LOW, Event, EventGenerator, FrameOptions, in_window,  # noqa: E402
+                           interleave, word_sector)
 from tsf.geometry import default_geometry  # noqa: E402
-from tsf.hits import make_hit, unpack_hit  # noqa: E402
+from tsf.hits import make_hit, sector_window_origin, unpack_hit  # noqa: E402
 from tsf.merge import event_input  # noqa: E402
 from tsf.search_timing import sector_search  # noqa: E402
 from tsf.tables import read_sv_package  # noqa: E402
@@ -344,6 +345,74 @@ def late_section(tables, geometry):
     return case
 
 
+def tail_burst(tables, geometry):
+    case = Case("tail_burst", "Every frame starts at cycle 32 with 177 layer-1/3 and 60 layer-2 hits, so its last "
+                "layer-1/3 block reaches the pins at cycle 512, and the last 40 layer-1/3 hits of every frame "
+                "lie in one binner's window: sector 1 layer 1 (event index 0) and sector 2 layer 3 (event index "
+                "1). The six links bring that binner 2.25 hits a cycle against the two that its FIFO takes, so "
+                "the end of the burst waits at the links past cycle 536. No hit is late, and the records differ "
+                "when the last four hits of each burst are dropped.", 24)
+    generator = EventGenerator(geometry, case.seed)
+    start = timing.FRAME_START_WINDOW
+    section, layer2 = timing.largest_counts(start)[0], 60
+    burst_length = 40
+    for sector, layer in ((1, 1), (2, 3)):
+        tracks = generator.tracks(10)
+        track_words = {t.hits[n] for t in tracks for n in (1, 2, 3) if t.hits[n] is not None}
+        words = {n: [t.hits[n] for t in tracks if t.hits[n] is not None] + generator.random_hits(n, 80)
+                 for n in (1, 2, 3)}
+
+        # Layer-1/3 words split into the burst and the rest, each topped up or cut to its share
+        def in_burst(word):
+            return (word >> 30) == layer and in_window(word, sector)
+
+        low = 8 * sector_window_origin(sector)
+        burst = [w for w in words[1] + words[3] if in_burst(w)]
+        rest = [w for w in words[1] + words[3] if not in_burst(w)]
+        while len(burst) < 6 * burst_length:
+            burst += [w for w in generator.uniform_hits(layer, 1, low, low + 1024) if in_burst(w)]
+        rest += burst[6 * burst_length:]
+        burst = burst[:6 * burst_length]
+        while len(rest) < 6 * (section - burst_length):
+            rest += generator.uniform_hits(int(generator.rng.choice([1, 3])), 1, BOARD_LOW, BOARD_HIGH)
+        spare = [i for i, w in enumerate(rest) if w not in track_words]
+        cut = set(generator.rng.permutation(spare)[:len(rest) - 6 * (section - burst_length)].tolist())
+        rest = [w for i, w in enumerate(rest) if i not in cut]
+
+        # Layer-2 words to 60 a link
+        hits2 = words[2]
+        while len(hits2) < 6 * layer2:
+            hits2 += generator.uniform_hits(2, 1, BOARD_LOW, BOARD_HIGH)
+        spare = [i for i, w in enumerate(hits2) if w not in track_words]
+        cut = set(generator.rng.permutation(spare)[:len(hits2) - 6 * layer2].tolist())
+        hits2 = [w for i, w in enumerate(hits2) if i not in cut]
+
+        rest = [rest[i] for i in generator.rng.permutation(len(rest))]
+        burst = [burst[i] for i in generator.rng.permutation(len(burst))]
+        hits2 = [hits2[i] for i in generator.rng.permutation(len(hits2))]
+        link_hits = []
+        for link in range(6):
+            groups = [[] for _ in range(5)]
+            for word in hits2[link::6]:
+                groups[word_sector(word)].append(word)
+            shares = (section - burst_length, burst_length)
+            link_hits.append(rest[link * shares[0]:(link + 1) * shares[0]]
+                             + burst[link * shares[1]:(link + 1) * shares[1]] + interleave(groups))
+        event = Event(link_hits=link_hits, frame_starts=[start] * 6, n13=[section] * 6)
+
+        counters, links = input_counts(event)
+        require(case, not (counters["late13"] or counters["late2"] or links), "a hit or frame is late")
+        for link in range(6):
+            require(case, timing.section_end(start, event.n13[link]) == timing.SECTION_ALLOWANCE,
+                    f"link {link} does not end its section at the allowance")
+        shortened = [hits[:section - 4] + hits[section:] for hits in link_hits]
+        dropped = run_event(0, shortened, tables, frame_starts=event.frame_starts, n13=[section - 4] * 6)
+        kept = run_event(0, link_hits, tables, frame_starts=event.frame_starts, n13=event.n13)
+        require(case, dropped[sector] != kept[sector], "the records do not depend on the end of the burst")
+        case.add_event(event, note=f"sector {sector} layer {layer} last in every section")
+    return case
+
+
 def band_ends(tables, geometry):
     case = Case("band_ends", "Tracks whose layer-2 hit is on a module at 362 or 384 mm, the ends of the layer-2 "
                 "radius range, and whose layer-1 or layer-3 hit lies in the first or the top row of its band. "
@@ -398,7 +467,7 @@ def format_error(tables, geometry):
 CASES = {"ci": ci, "decoy_row": decoy_row, "store_reuse": store_reuse, "dense_budget": dense_budget,
          "lost_link": lost_link, "marks": marks, "late_start": late_start, "allowance": allowance,
          "binner_burst": binner_burst, "l2_last": l2_last, "skewed_links": skewed_links, "late_section": late_section,
-         "band_ends": band_ends,
+         "tail_burst": tail_burst, "band_ends": band_ends,
          "format_error": format_error}
 
 

@@ -51,6 +51,7 @@ CI = [
     ("forced_stop", "forced_stop", "normal", ["--cut", "3"]),
     ("skewed_links", "skewed_links", "normal", []),
     ("late_section", "late_section", "normal", []),
+    ("tail_burst", "tail_burst", "normal", []),
     ("band_ends", "band_ends", "normal", []),
     ("format_error", "format_error", "normal", []),
     ("crc_error", "directed", "crc_error", []),
