@@ -48,7 +48,7 @@ The upstream must meet these rules (cycles after the sampled mark, at the board 
 * the link and its forwarded clock keep running for at least the 16 idle symbols after a trailer, because the frame counts as delivered only then,
 * layer-1 and layer-3 hits are sent for board phi from 320 to 3263 (the union of the sector windows), layer-2 hits for 512 to 3071.
 
-A frame that breaks a rule is handled as follows. A layer-1/3 hit that reaches its binner FIFO after cycle 536, which is a hit word at the pins after cycle 512, and a layer-2 hit released by the merge after cycle 744, which is a hit word at the pins after cycle 720, are dropped and counted as late. A hit in the wrong section of its frame is dropped and counted as a section error. A frame whose trailer has not been parsed by cycle 744 has not been delivered, and the sectors that its link feeds send flagged empty records for the slot, even when every hit was in time. A frame with a wrong event number is dropped whole and counted, and its sectors are flagged in the same way. The event number is compared only once the flywheel knows it, so no frame is a mismatch in the first slot after a lock or reset until a header has set the number. A CRC error is counted and nothing is dropped. A header that does not parse is counted as a format error, and the frame's remaining hits are dropped. A trailer that does not parse, or whose section lengths differ from the header's, is also counted as a format error, but the frame is delivered and none of its hits is dropped for it. A link that stops after its frame has been delivered does not flag that slot.
+A frame that breaks a rule is handled as follows. A layer-1/3 hit word at the pins after cycle 512, which arrives after cycle 536 (``SECTION_DEADLINE``), and a layer-2 hit released by the merge after cycle 744, which is a hit word at the pins after cycle 720, are dropped and counted as late. A layer-1/3 hit at the pins by cycle 512 is kept, also when it reaches its binner FIFO after cycle 536 behind other hits for the same binner. A hit in the wrong section of its frame is dropped and counted as a section error. A frame whose trailer has not been parsed by cycle 744 has not been delivered, and the sectors that its link feeds send flagged empty records for the slot, even when every hit was in time. A frame with a wrong event number is dropped whole and counted, and its sectors are flagged in the same way. The event number is compared only once the flywheel knows it, so no frame is a mismatch in the first slot after a lock or reset until a header has set the number. A CRC error is counted and nothing is dropped. A header that does not parse is counted as a format error, and the frame's remaining hits are dropped. A trailer that does not parse, or whose section lengths differ from the header's, is also counted as a format error, but the frame is delivered and none of its hits is dropped for it. A link that stops after its frame has been delivered does not flag that slot.
 
 A record depends on the frame contents, including the position of every hit in its frame, but never on the arrival times of the links, as long as every hit is in time. The start window and the layer-2 interleave set only when a sector's search can end. Layer-2 hits that do not follow the interleave, for example all of one sector's hits last, can bring the search to its forced stop. The record is then sent at its usual time, flagged truncated, with the unfinished layer-2 hits counted in ``l2_unsearched``.
 

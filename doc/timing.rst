@@ -15,7 +15,7 @@ Mark launched at the pins                   -3         captured, registered in t
 Slot starts                                 0
 Frame start at the pins, latest             32         ``FRAME_START_WINDOW``
 Layer-1/3 section at the pins, latest       512        section allowance
-Last layer-1/3 hit into a binner FIFO       536        ``SECTION_DEADLINE``, 24 cycles of receive path
+Last layer-1/3 hit arrival                  536        ``SECTION_DEADLINE``, 24 cycles of receive path
 Whole frame at the pins, latest             720        frame allowance of 6.0 us
 Link frontiers taken for the cut            738        ``INPUT_DEADLINE - CUT_LEAD``, six cycles ahead
 Cut key known                               741        three cycles later
@@ -68,7 +68,7 @@ The frame allowance of 720 cycles leaves a frame of five standard deviations 32 
 
 A frame that meets all three carries at most 177 layer-1/3 hits and 252 hits in all when it starts at cycle 32, and up to 264 hits when it starts at the mark. A frame of full occupancy that starts at cycle 32 ends its layer-1/3 section at 488 and its frame at 696, 24 cycles inside both allowances. The plan allowed a start up to 59 cycles after the mark, which was reckoned from a full-occupancy frame of 661 cycles. With the padding to whole blocks that frame is 664 symbols, and a five-standard-deviation frame started at cycle 59 would end at cycle 747, past the specification's 6.0 us. We keep the 6.0 us and narrow the window.
 
-The receive path behind the pins (capture, the symbol FIFO, the frame parser, the hit converter and the router) is allowed 24 cycles. A layer-1/3 hit at the pins by cycle 512 therefore reaches its binner FIFO by cycle 536 (``SECTION_DEADLINE``), and a layer-2 hit at the pins by cycle 720 is released by the merge by cycle 744 (``INPUT_DEADLINE``). Later hits are dropped and counted as late. A layer-2 hit is released when the merge's hold-back lets it go, that is when every other link that is up has delivered all its hits with a lower key. The merge then hands the sector one hit per cycle, so a released hit may reach the layer-2 list after cycle 744 (up to cycle 776 when one sector's hits all come last) and is never dropped for it.
+The receive path behind the pins (capture, the symbol FIFO, the frame parser, the hit converter and the router) is allowed 24 cycles. A layer-1/3 hit at the pins by cycle 512 therefore arrives by cycle 536 (``SECTION_DEADLINE``), and a layer-2 hit at the pins by cycle 720 is released by the merge by cycle 744 (``INPUT_DEADLINE``). Later hits are dropped and counted as late. A layer-2 hit is released when the merge's hold-back lets it go, that is when every other link that is up has delivered all its hits with a lower key. The merge then hands the sector one hit per cycle, so a released hit may reach the layer-2 list after cycle 744 (up to cycle 776 when one sector's hits all come last) and is never dropped for it.
 
 The link side applies this deadline as a cut key. At cycle 738 it takes from each link the key of the first word position that has not reached its hit FIFO, and at 741 the lowest of the six is known. Every layer-2 hit below the cut has been released by 744 and is kept, and every hit at or above it is dropped at the merge output and counted in ``LATE2``. The merges keep passing hits while the cut is computed, because a hit chosen before it lies below every link's frontier. ``l2_done`` rises once no link can send a hit below the cut and the merge holds none, so the search waits for the kept hits. The hit FIFO runs 4 to 10 cycles ahead of the arrival that the model counts (link testbench), and ``CUT_LEAD`` is set to six, so a block that reaches the pins within about three cycles of cycle 720 can be kept by one and dropped by the other. The formats note gives the rule.
 
@@ -81,9 +81,13 @@ Binner backlog
 
 Six links deliver at most 2.25 hits a cycle, six in a cycle in three of every eight cycles. The binner FIFO of one sector and layer takes up to two of them a cycle, one from links 0 to 2 and one from links 3 to 5, and its binner writes one hit a cycle into the store. A hit that the FIFO does not take waits at the head of its link, with the rest of the frame in the link's hit FIFO. All of the hits that reach the layer-1/3 sections can be for one binner, because the order inside a section is free.
 
-The specification limits a layer to 112 hits in each 10-degree sector and says nothing of how they spread inside it. A binner's window is 16 degrees wide and overlaps its own sector and 3 degrees of each neighbour, so the largest load that the specification allows on one binner is 3 x 112 = 336 hits, all at one edge of the neighbours. Those hits arrive in 149 cycles. The binner then works for 336 cycles from the first of them, because the FIFO never runs empty while hits wait at the links, so after a last hit at the section deadline it needs at most 191 cycles more, and its last write lands four cycles after that, at cycle 731. Every search has therefore started by cycle 732, which ``SEARCH_START`` rounds up to the input deadline. Taking six hits a cycle, the FIFO would peak at 191 hits, so ``BINNER_FIFO_DEPTH`` is 256. At two a cycle the links hold part of the backlog, and the engine testbench's burst of 336 hits on six links filled the FIFO to 172 entries.
+The specification limits a layer to 112 hits in each 10-degree sector and says nothing of how they spread inside it. A binner's window is 16 degrees wide and overlaps its own sector and 3 degrees of each neighbour, so the largest load that the specification allows on one binner is 3 x 112 = 336 hits, all at one edge of the neighbours. Those hits arrive in 149 cycles. The binner then works for 336 cycles from the first of them, because the FIFO never runs empty while hits wait at the links, so after a last hit at the section deadline it needs at most 191 cycles more, and its last write lands four cycles after that, at cycle 731. Every search has therefore started by cycle 732, which ``SEARCH_START`` rounds up to the input deadline. Taking six hits a cycle, the FIFO would peak at 191 hits, so ``BINNER_FIFO_DEPTH`` is 256.
 
-The link side applies the section deadline as a cut on each link, as it does the layer-2 deadline. At cycle 530 (``SECTION_DEADLINE - CUT_LEAD``) each router notes how many hit words have their whole block in its hit FIFO, a layer-1/3 hit beyond that point is held until cycle 537 and dropped as late by the binner FIFO, and before cycle 530 a hit waits until its whole block has arrived. A block that reaches the pins within about three cycles of 512 can be decided differently by the board and the model. The FIFO also drops a hit that it takes after cycle 536, so a burst for one binner that ends a section at the allowance therefore has its last hits taken some cycles after they arrive, and a hit taken after cycle 536 is dropped as late, although the model, which counts the arrival, keeps it. Each half of the links brings such a burst at up to 1.125 hits a cycle against the one that its FIFO bank takes. No run has measured how many hits this costs at the allowance.
+At two a cycle the links hold part of the backlog. The FIFO takes the 336 hits in 168 cycles, so its last hit enters near cycle 555, after the section deadline. With the load shared evenly by the two halves of the links it holds at most 168 entries, 84 in each bank. The banks are read in turn, so a bank grows by at most half a hit a cycle, and only while the other bank also holds entries, which takes half a hit a cycle there as well. At most 224 of the 336 hits can therefore go into such growth, and a bank peaks at 112 entries, 16 below its 128. A full bank would only keep hits waiting at the links for longer. The engine testbench's burst of 336 hits on six links filled the FIFO to 172 entries.
+
+The link side applies the section deadline as a cut on each link, as it does the layer-2 deadline. At cycle 530 (``SECTION_DEADLINE - CUT_LEAD``) each router notes how many hit words have their whole block in its hit FIFO. Before the cut a layer-1/3 hit waits until its whole block has arrived. From the cut on, a hit within that count is on time and is kept however long it waits for its FIFO, and a hit beyond it goes to the binner FIFOs marked late, where it is dropped and counted at once. Lateness is therefore decided once, by arrival, and a burst for one binner that ends every section at the allowance loses no hit. A block that reaches the pins within about three cycles of 512 can be decided differently by the board and the model.
+
+Because on-time hits can still wait at a FIFO after cycle 536, the searches wait for ``section_done`` and not for the section deadline. It rises once every link has passed all of its on-time layer-1/3 hits to the binner FIFOs, and it is common to the four sectors because a hit for one sector can stand behind another sector's hits in a link. A silent link, or one whose remaining hits are all late, holds it back only until the cut. A hit that is still waiting at the FIFO intake at ``SEARCH_START`` is dropped and counted late as well, so every search starts by cycle 748 even when a binner's load is above the specification's. Within the specification's load no hit waits that long, because a binner has drained by cycle 731.
 
 At full occupancy a 16-degree window holds 1.6 x 112 = 180 hits on average. When they come last in every link's section, they arrive in 80 cycles, and with six taken a cycle the FIFO would peak at 106 hits, so the binner drains 105 cycles after the section ends. In a random order the backlog is small: over the 2,000 random orders of the sections that the check below draws, the FIFO peaks at 9 hits.
 
@@ -92,7 +96,7 @@ The page scrub takes no binner cycles, because it would otherwise add to the bac
 Search end
 ----------
 
-The search of a sector can start once every link that is up has passed its layer-1/3 section (``section_done``, or the section deadline), the sector's two binners have drained and both page scrubs have ended. The engine registers this condition a cycle later and issues its first layer-2 hit two cycles after that, so the first hit is issued three cycles after the condition holds. It then issues its layer-2 hits in list order, one every two cycles, never before the hit has reached the list. The extraction takes a hit's tokens two a pass, so a hit with ``k`` tokens takes ``2 * ceil(k / 2)`` cycles, which is at most ``k + 1``. The road search sends at most 160 tokens (``WORK_BUDGET``), so ``n`` layer-2 hits take at most ``n + 160`` cycles, 272 at ``n = 112``. The seed unit's ``match_ready`` holds a token that costs several units, and its units obey the same budget, so the bound also holds with those stalls. A hit's first token reaches the seed unit 26 cycles after the hit is issued (engine testbench).
+The search of a sector can start once every link has passed its on-time layer-1/3 hits to the binner FIFOs (``section_done``, or ``SEARCH_START``), the sector's two binners have drained and both page scrubs have ended. The engine registers this condition a cycle later and issues its first layer-2 hit two cycles after that, so the first hit is issued three cycles after the condition holds. A burst for one binner delays ``section_done``, and with it the other sectors' starts, by the cycles that its FIFO needs beyond the burst's arrival, about 10 for the 180 hits of a full-occupancy binner and 19 for 336 hits. The engine then issues its layer-2 hits in list order, one every two cycles, never before the hit has reached the list. The extraction takes a hit's tokens two a pass, so a hit with ``k`` tokens takes ``2 * ceil(k / 2)`` cycles, which is at most ``k + 1``. The road search sends at most 160 tokens (``WORK_BUDGET``), so ``n`` layer-2 hits take at most ``n + 160`` cycles, 272 at ``n = 112``. The seed unit's ``match_ready`` holds a token that costs several units, and its units obey the same budget, so the bound also holds with those stalls. A hit's first token reaches the seed unit 26 cycles after the hit is issued (engine testbench).
 
 The layer-2 hits of a sector are interleaved with those of the other three sectors, so they arrive at 2.25 / 4 = 0.56 a cycle, a little faster than the search takes them. Once the search has started behind the first layer-2 hits, its end is set by the start and the work, not by the last arrival.
 

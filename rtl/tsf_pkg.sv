@@ -18,7 +18,7 @@ package tsf_pkg;
   // EVENT TIMING, CORE CYCLES AFTER THE SAMPLED MARK
   localparam int EVENT_CYCLES   = 960;
   localparam int FRAME_START_WINDOW = 32;  // latest first frame symbol at the pins
-  localparam int SECTION_DEADLINE = 536;  // last layer-1 or layer-3 hit into a binner FIFO
+  localparam int SECTION_DEADLINE = 536;  // latest arrival of a layer-1 or layer-3 hit
   localparam int INPUT_DEADLINE = 744;    // last layer-2 hit released by the merge
   localparam int SEARCH_START   = 748;    // every search started, every hit accepted
   localparam int LATENCY        = 936;
@@ -59,6 +59,7 @@ package tsf_pkg;
 
   // Layer-1 or layer-3 hit routed to one sector's binner
   typedef struct packed {
+    logic        late;  // arrived after the section cut, dropped by the binner FIFO
     hit_key_t    key;
     logic [7:0]  row;   // referred to the nominal radius
     logic [6:0]  bin;   // local bin in the sector window

@@ -7,7 +7,9 @@ module binner #(
   input  logic                  slot_start,
   input  logic [1:0]            page,           // page of the running slot
   input  logic                  hit_valid,
-  input  tsf_pkg::bin_hit_t     hit,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  tsf_pkg::bin_hit_t     hit,            // never late behind the FIFO
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // STORE
   output logic [9:0]            binner_addr,

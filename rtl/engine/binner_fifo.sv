@@ -6,7 +6,7 @@ module binner_fifo #(
   input  logic                  rst,
   input  logic                  flush,                // slot start
   input  logic                  accept,               // stores ready and a slot running
-  input  logic                  on_time,              // cycle at or before the section deadline
+  input  logic                  intake_open,          // cycle before SEARCH_START
   input  logic [5:0]            in_valid,
   input  tsf_pkg::bin_hit_t     in_hit [6],
   output logic [5:0]            in_ready,
@@ -28,10 +28,17 @@ module binner_fifo #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][AW:0] count;          // entries, read by the engine testbench
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [5:0]    take, late_take;
+  logic [5:0]    take, late, drop, late_take;
 
   // LATE COUNT
-  assign late_take = accept && !on_time ? in_valid : 6'h0;
+  // The router marks a hit late by its arrival at the section cut. A hit that
+  // still waits here at SEARCH_START is dropped and counted as well, which
+  // only a binner load above the specification's can cause.
+  always_comb
+    for (int n = 0; n < 6; n++) late[n] = in_hit[n].late;
+
+  assign drop      = in_valid & (intake_open ? late : 6'h3F);
+  assign late_take = accept ? drop : 6'h0;
 
   always_ff @(posedge clk)
     if (rst || flush) late_count <= '0;
@@ -44,7 +51,7 @@ module binner_fifo #(
 
   // Hits before the first slot after the store clear, and late hits, are
   // taken and dropped, so no link waits on them.
-  assign in_ready = rst ? 6'h0 : !accept ? 6'h3F : !on_time ? in_valid : take;
+  assign in_ready = rst ? 6'h0 : !accept ? 6'h3F : drop | take;
 
   // BANKS
   // The pointers carry one bit above the address, so equal pointers mean an
@@ -75,8 +82,11 @@ module binner_fifo #(
     end
 
     // The data select takes the pick before the enable. With the enable in
-    // it, synthesis built every data bit from the whole enable cone.
-    assign take[3*b +: 3] = accept && on_time && !full[b] && !flush ? pick : 3'b000;
+    // it, synthesis built every data bit from the whole enable cone. A late
+    // candidate is picked like any other and only its write is stopped, which
+    // keeps the late marks off the write data. The bank loses that cycle,
+    // which can happen only after the section cut.
+    assign take[3*b +: 3] = accept && intake_open && !full[b] && !flush ? pick & ~late[3*b +: 3] : 3'b000;
     assign taken[b]       = take[3*b +: 3] != '0;
     assign stored[b]      = tail != head;
     assign full[b]        = (tail ^ head) == (AW+1)'(BANK_DEPTH);

@@ -65,19 +65,19 @@ module engine_core #(
     end
 
   // BINNER FIFOS
-  logic               on_time, fifo_valid1, fifo_valid3, fifo_empty1, fifo_empty3;
+  logic               intake_open, fifo_valid1, fifo_valid3, fifo_empty1, fifo_empty3;
   bin_hit_t           fifo_hit1, fifo_hit3;
 
-  assign on_time = ev.cycle <= 11'(SECTION_DEADLINE);
+  assign intake_open = ev.cycle < 11'(SEARCH_START);
 
   binner_fifo #(.DEPTH(BINNER_FIFO_DEPTH)) u_fifo1 (
-    .clk, .rst, .flush(ev.start), .accept(armed), .on_time,
+    .clk, .rst, .flush(ev.start), .accept(armed), .intake_open,
     .in_valid(bin_valid1), .in_hit(bin_hit1), .in_ready(bin_ready1),
     .out_valid(fifo_valid1), .out_hit(fifo_hit1), .empty(fifo_empty1), .late_count(status.late1)
   );
 
   binner_fifo #(.DEPTH(BINNER_FIFO_DEPTH)) u_fifo3 (
-    .clk, .rst, .flush(ev.start), .accept(armed), .on_time,
+    .clk, .rst, .flush(ev.start), .accept(armed), .intake_open,
     .in_valid(bin_valid3), .in_hit(bin_hit3), .in_ready(bin_ready3),
     .out_valid(fifo_valid3), .out_hit(fifo_hit3), .empty(fifo_empty3), .late_count(status.late3)
   );
@@ -149,13 +149,14 @@ module engine_core #(
   );
 
   // SEARCH START
-  // The search starts behind the layer-1/3 section of every link, or the
-  // section deadline, once both FIFOs and binners are empty and the next
-  // page has been scrubbed.
+  // The search starts once every link has passed its on-time layer-1/3 hits
+  // to the FIFOs, or at SEARCH_START, and both FIFOs and binners are empty
+  // and the next page has been scrubbed. The section deadline alone does not
+  // start it, because on-time hits can still wait at the FIFO intake then.
   logic start_ok;
 
   always_ff @(posedge clk)
-    start_ok <= !ev.start && (section_done || ev.cycle > 11'(SECTION_DEADLINE))
+    start_ok <= !ev.start && (section_done || !intake_open)
                 && fifo_empty1 && fifo_empty3 && !busy1 && !busy3 && scrub_done1 && scrub_done3;
 
   // ROAD SEARCH

@@ -160,18 +160,17 @@ module link_hits
         take[n][s] = take_sector[s][n];
 
   // SLOT PROGRESS
-  // Both flags hold until the next slot starts. Once the cut is known, a sector's layer-2 hits
-  // are done when no link can still send one below the cut and no waiting register or merge
-  // holds one for the sector, so l2_done follows the last kept hit.
-  logic section_deadline;
-  assign section_deadline = event_ctrl.cycle >= 11'(SECTION_DEADLINE);
-
+  // Both flags hold until the next slot starts. section_done waits for the on-time layer-1/3 hits
+  // and not for the section deadline, because a burst for one binner can keep them waiting at its
+  // FIFO beyond it. Once the cut is known, a sector's layer-2 hits are done when no link can still
+  // send one below the cut and no waiting register or merge holds one for the sector, so l2_done
+  // follows the last kept hit.
   always_ff @(posedge clk_core)
     if (rst_core || event_ctrl.start) begin
       section_done <= '0;
       l2_done      <= '0;
     end else if (event_ctrl.active) begin
-      if (&section_passed || section_deadline)
+      if (&section_passed)
         section_done <= '1;
       for (int s = 0; s < NSECTOR; s++) begin
         logic finished, drained;

@@ -192,43 +192,59 @@ module link_route #(
   // LAYER-1/3 SECTION CUT
   // A layer-1/3 hit is on time when its whole block has reached the hit FIFO by the cut cycle,
   // which leads the section deadline by the same CUT_LEAD as the layer-2 cut, so the board and the
-  // model count the same hits late. Until the cut a head waits for its block, and after it a late
-  // head is held until the deadline has passed, where its binner FIFOs drop and count it.
+  // model count the same hits late. Until the cut a head waits for its block. After it every head
+  // goes out at once, and a late one carries its mark to the binner FIFOs, which drop and count
+  // it. An on-time hit is kept however long it then waits for a FIFO.
   localparam int SECTION_CUT_CYCLE = SECTION_DEADLINE - CUT_LEAD;
 
-  logic [8:0] section_limit;          // heads below it go to the binners
+  logic [8:0] section_limit;          // heads below it are on time
   logic       section_cut;
-  logic       head_on_time;
+  logic       head_on_time, head_late;
 
   always_ff @(posedge clk_core)
     if (rst_core || event_ctrl.start) begin
       section_cut   <= 1'b0;
       section_limit <= '0;
-    end else if (event_ctrl.cycle >= 11'(SECTION_DEADLINE))
-      section_limit <= '1;
-    else if (!section_cut) begin
+    end else if (!section_cut) begin
       section_cut   <= event_ctrl.cycle == 11'(SECTION_CUT_CYCLE);
       section_limit <= arrival_state == A_DONE ? '1 : arrived_blocks;
     end
 
-  assign head_on_time = head_index < section_limit;
+  // The head's compare with the limit is registered, made for the head and the limit of the next
+  // cycle, so that it stays off the path from a binner's ready to the head.
+  logic [8:0] limit_next;
+
+  assign limit_next = section_cut ? section_limit : arrival_state == A_DONE ? '1 : arrived_blocks;
+
+  always_ff @(posedge clk_core)
+    if (rst_core || event_ctrl.start)
+      head_on_time <= 1'b0;
+    else
+      head_on_time <= shift ? index <= limit_next : head_index < limit_next;
+
+  assign head_late = section_cut && !head_on_time;
 
   // ROUTING
   // The binner requests are kept in registers (want1, want3) next to the head, so a binner's
   // ready is one gate from the decision to move the head on.
   logic [3:0] accepted, want1, want3;
 
+  logic head_out;
+
+  assign head_out = head_on_time || section_cut;
+
   always_comb
     for (int s = 0; s < NSECTOR; s++) begin
-      accepted[s]      = head_on_time && ((want1[s] && bin1_ready[s]) || (want3[s] && bin3_ready[s]));
+      accepted[s]      = head_out && ((want1[s] && bin1_ready[s]) || (want3[s] && bin3_ready[s]));
+      bin_hit[s].late  = head_late;
       bin_hit[s].key   = {head_index, 3'(LINK)};
       bin_hit[s].row   = head.row;
       bin_hit[s].bin   = {minus(head.word[21:18], (WINDOW_BASE + WINDOW_STEP * s) / 8), head.word[17:15]};
       bin_hit[s].word  = head.word;
     end
 
-  assign bin1_valid   = head_on_time ? want1 : 4'h0;
-  assign bin3_valid   = head_on_time ? want3 : 4'h0;
+  assign bin1_valid   = head_out ? want1 : 4'h0;
+  assign bin3_valid   = head_out ? want3 : 4'h0;
   // A layer-2 head moves into the waiting register of its sector, so a hit that waits for one
   // merge never holds back the hits of the other sectors behind it.
   logic [3:0] slot_free;
@@ -412,13 +428,24 @@ module link_route #(
     end
 
   // SECTION AND LAYER-2 PROGRESS
+  // The section has passed once no on-time layer-1/3 hit is left in the link. Before the cut that
+  // is the end of the section. After it the link has passed once every hit below the limit has
+  // gone, so a link whose later hits are late, or whose frame has not come, holds nobody back.
+  // A frame that is not yet counted may still hold hits below the limit.
+  logic head_l13, next_l13, pending;
+
+  assign head_l13 = head_valid && !head.layer2;
+  assign next_l13 = next_valid && !next.layer2;
+  assign pending  = head_l13 && head_on_time || next_l13 && index <= section_limit
+                    || (open ? in_section && index < section_limit : state != F_ENDED && section_limit != '0);
+
   always_ff @(posedge clk_core)
     if (rst_core || event_ctrl.start) begin
       section_passed <= 1'b0;
       l2_finished    <= '0;
     end else begin
-      section_passed <= state == F_ENDED || (open && !in_section && !(head_valid && !head.layer2)
-                                             && !(next_valid && !next.layer2));
+      section_passed <= (state == F_ENDED || open && !in_section) && !head_l13 && !next_l13
+                        || section_cut && !pending;
       for (int s = 0; s < NSECTOR; s++)
         l2_finished[s] <= state == F_ENDED && !(head_valid && head.layer2 && head.targets[s])
                           && !(next_valid && next.layer2 && next.targets[s]) && !offer.slot[s].valid;

@@ -69,19 +69,19 @@ module binner_units (
     end
 
   // BINNER FIFOS
-  logic     on_time, fifo_valid1, fifo_valid3, fifo_empty1, fifo_empty3;
+  logic     intake_open, fifo_valid1, fifo_valid3, fifo_empty1, fifo_empty3;
   bin_hit_t fifo_hit1, fifo_hit3;
 
-  assign on_time = ev.cycle <= 11'(SECTION_DEADLINE);
+  assign intake_open = ev.cycle < 11'(SEARCH_START);
 
   binner_fifo #(.DEPTH(BINNER_FIFO_DEPTH)) u_fifo1 (
-    .clk, .rst, .flush(ev.start), .accept(armed), .on_time,
+    .clk, .rst, .flush(ev.start), .accept(armed), .intake_open,
     .in_valid(bin_valid1), .in_hit(bin_hit1), .in_ready(bin_ready1),
     .out_valid(fifo_valid1), .out_hit(fifo_hit1), .empty(fifo_empty1), .late_count(status.late1)
   );
 
   binner_fifo #(.DEPTH(BINNER_FIFO_DEPTH)) u_fifo3 (
-    .clk, .rst, .flush(ev.start), .accept(armed), .on_time,
+    .clk, .rst, .flush(ev.start), .accept(armed), .intake_open,
     .in_valid(bin_valid3), .in_hit(bin_hit3), .in_ready(bin_ready3),
     .out_valid(fifo_valid3), .out_hit(fifo_hit3), .empty(fifo_empty3), .late_count(status.late3)
   );

@@ -330,9 +330,11 @@ module tb_engine;
         for (int n = 0; n < 6; n++) begin
           bin_valid1[n] = link_next[n] < link_end[n] && link_hits[link_next[n]].cycle <= cycle;
           bin_valid3[n] = link_next[6 + n] < link_end[6 + n] && link_hits[link_next[6 + n]].cycle <= cycle;
-          if (bin_valid1[n]) bin_hit1[n] = '{key: link_hits[link_next[n]].key, row: link_hits[link_next[n]].row,
+          if (bin_valid1[n]) bin_hit1[n] = '{late: link_hits[link_next[n]].cycle > SECTION_DEADLINE,
+                                             key: link_hits[link_next[n]].key, row: link_hits[link_next[n]].row,
                                              bin: link_hits[link_next[n]].bin, word: link_hits[link_next[n]].word};
-          if (bin_valid3[n]) bin_hit3[n] = '{key: link_hits[link_next[6 + n]].key, row: link_hits[link_next[6 + n]].row,
+          if (bin_valid3[n]) bin_hit3[n] = '{late: link_hits[link_next[6 + n]].cycle > SECTION_DEADLINE,
+                                             key: link_hits[link_next[6 + n]].key, row: link_hits[link_next[6 + n]].row,
                                              bin: link_hits[link_next[6 + n]].bin, word: link_hits[link_next[6 + n]].word};
         end
         l2_valid = layer2.size() != 0 && layer2[0].cycle <= cycle;

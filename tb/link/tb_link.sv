@@ -521,8 +521,9 @@ module tb_link;
     check(sector_lost == 4'(missing_want),
           $sformatf("event %06x: sector_lost %b, expected %b", number, sector_lost, 4'(missing_want)));
     check(section_done == 4'hF && l2_done == 4'hF, $sformatf("event %06x: slot flags set", number));
+    // With link 5 silent, section_done follows the layer-1/3 cut
     if (kind == SILENT_LINK5)
-      check(section_done_cycle == SECTION_DEADLINE + 1,
+      check(section_done_cycle == SECTION_DEADLINE - CUT_LEAD + 3,
             $sformatf("event %06x: section_done at %0d with link 5 silent", number, section_done_cycle));
     else
       check(section_done_cycle > 0 && section_done_cycle <= SECTION_DEADLINE,
@@ -590,9 +591,10 @@ module tb_link;
     events_run++;
   endtask
 
-  // Stop early checks: section_done may rise only after every layer-1/3 hit has reached the binners
+  // Stop early checks: section_done may rise only after every layer-1/3 hit has reached the binners,
+  // and only slots with frames are checked
   always @(posedge clk_core)
-    if (section_done[0] && section_done_cycle < 0 && slot_cycle <= 11'(SECTION_DEADLINE) && events_run >= 0)
+    if (in_event && section_done[0] && section_done_cycle < 0)
       for (int s = 0; s < 4; s++)
         for (int l = 0; l < 2; l++)
           if (got_bins[s][l].size() < want_bins[s][l].size() && want_bins[s][l].size() != 0)

@@ -24,7 +24,7 @@ The sector engine bins its sector's layer-1 and layer-3 hits into two row-banked
 | `bin_valid1`, `bin_hit1[6]`, `bin_ready1` | in, in, out | layer-1 candidate of each link; a candidate not taken is held |
 | `bin_valid3`, `bin_hit3[6]`, `bin_ready3` | in, in, out | the same for layer 3 |
 | `l2_valid`, `l2_hit`, `l2_ready` | in, in, out | layer-2 hits of the sector in merge order |
-| `section_done` | in | every link that is up has passed its layer-1/3 section in this slot |
+| `section_done` | in | every link has passed its on-time layer-1/3 hits to the binner FIFOs in this slot |
 | `l2_done` | in | every link has delivered its frame or is lost in this slot |
 | `sector_lost` | in | to the seed unit |
 | `tbl_we`, `tbl_addr`, `tbl_data` | in | half-widths, margins and road enables at the formats note's addresses |
@@ -32,11 +32,11 @@ The sector engine bins its sector's layer-1 and layer-3 hits into two row-banked
 | `status` | out | counts of the event (`engine_status_t`), cleared at the slot start |
 | `symbol` | out | record symbols from the seed unit |
 
-The `bin_ready` outputs depend on `bin_valid` in the same cycle. They are low in reset, high for every valid candidate before the first slot after the clear and after `SECTION_DEADLINE` (the hit is dropped, and counted as late after the deadline), and otherwise high for at most one link of links 0 to 2 and one of links 3 to 5, the first valid one from a start link that turns every cycle. `l2_ready` is low in reset and in the slot start cycle.
+The `bin_ready` outputs depend on `bin_valid` in the same cycle. They are low in reset and high for every valid candidate before the first slot after the clear, where the hit is dropped. A candidate with `late` set, and from `SEARCH_START` on every candidate, is taken at once, dropped and counted as late. Otherwise they are high for at most one link of links 0 to 2 and one of links 3 to 5, the first valid one from a start link that turns every cycle. When that one is late, no other candidate of its three links is taken in that cycle. `l2_ready` is low in reset and in the slot start cycle.
 
 | `status` field | Meaning |
 |---|---|
-| `late1`, `late3` | layer-1 and layer-3 hits offered after `SECTION_DEADLINE`, saturating at 255 |
+| `late1`, `late3` | layer-1 and layer-3 hits offered with `late` set or from `SEARCH_START` on, saturating at 255 |
 | `l2_overflow` | layer-2 hits beyond `MAX_L2`, also sent to the seed unit |
 | `band_clip` | layer-2 hits whose band needs more rows than the banks or leaves the row envelope |
 | `scrub_late` | sticky until reset: a slot started before the previous one had scrubbed its next page |
@@ -53,7 +53,7 @@ The token to the seed unit is `engine_pkg::search_token_t`, which the seed unit 
 
 ## Binner FIFO and binner
 
-A FIFO entry is the whole `bin_hit_t` (59 bits), so each of the two FIFO banks is two EBRs wide, four EBRs a binner. Bank 0 takes one candidate a cycle from links 0 to 2 and bank 1 from links 3 to 5, so a write needs a three-way select and the FIFO takes two hits a cycle when both halves of the links have one. One entry a cycle is read, from the banks in turn when both hold entries. The binner results do not depend on the order of the hits, so the banks keep no order between them. Each bank holds `BINNER_FIFO_DEPTH / 2` (128) entries. At two hits a cycle against the 2.25 a cycle of six busy links, a burst waits partly in the links' own hit FIFOs. The testbench's burst of 336 hits on six links fills the FIFO to 172 entries.
+A FIFO entry is the whole `bin_hit_t` (60 bits), so each of the two FIFO banks is two EBRs wide, four EBRs a binner. Bank 0 takes one candidate a cycle from links 0 to 2 and bank 1 from links 3 to 5, so a write needs a three-way select and the FIFO takes two hits a cycle when both halves of the links have one. One entry a cycle is read, from the banks in turn when both hold entries. The binner results do not depend on the order of the hits, so the banks keep no order between them. Each bank holds `BINNER_FIFO_DEPTH / 2` (128) entries. At two hits a cycle against the 2.25 a cycle of six busy links, a burst waits partly in the links' own hit FIFOs. The testbench's burst of 336 hits on six links fills the FIFO to 172 entries.
 
 A hit goes to the bank `row mod N` at address `{page, row div N, chunk}`, which the row split gives a cycle after the hit leaves the FIFO. The binner reads the word on port A of every bank at that address. The block RAM outputs leave time for one LUT before a register, so the banks are selected in pairs there and a pair that does not hold the hit's bank, or whose word is replaced by a bypass, is registered as zero. The merge ORs the pair words, the bypass word and the hit's bit, and the word is written through port B of the hit's bank three cycles after the read. The bypass takes the word from the write stage or from the two writes before it when bank and address match, because the block RAM read of a word that the other port writes in the same cycle is undefined. The address compares are made when the hit is in s0, against the three operations ahead of it, so that the pair selects and the bypass selects leave registers. In simulation such a read returns the inverted word, so a missing bypass fails the testbench.
 
@@ -65,7 +65,7 @@ Each hit that the binner takes is passed to the seed unit as a `list_hit_t` with
 
 ## Search pipeline
 
-The search starts when `section_done` is high or `SECTION_DEADLINE` has passed, both FIFOs and binners are empty and both scrubs have ended. It then takes the layer-2 hits in list order as they reach the list, one every two cycles. Every stage of the search front end works on a hit in two cycles, phase 0 and phase 1, and the shared units serve layer 1 in one phase and layer 3 in the other.
+The search starts when `section_done` is high or `SEARCH_START` has come, both FIFOs and binners are empty and both scrubs have ended. It then takes the layer-2 hits in list order as they reach the list, one every two cycles. Every stage of the search front end works on a hit in two cycles, phase 0 and phase 1, and the shared units serve layer 1 in one phase and layer 3 in the other.
 
 | Stage | Phase 1 | Phase 0 |
 |---|---|---|
@@ -95,7 +95,7 @@ The front end moves on exactly when the next pass will take a new hit, so it sto
 
 | Cycle | Step |
 |---|---|
-| s | `start_ok` registered: `section_done` (or the deadline), FIFOs and binners empty, scrubs ended |
+| s | `start_ok` registered: `section_done` (or `SEARCH_START`), FIFOs and binners empty, scrubs ended |
 | s + 2 | first hit in the issue register |
 | s + 28 | its first token at the seed unit, without stalls |
 

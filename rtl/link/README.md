@@ -83,7 +83,7 @@ A list that holds `l2_ready` low fills the waiting registers of its sector, and 
 
 ## Layer-1/3 cut
 
-The section deadline is applied the same way at each router. At `SECTION_DEADLINE - CUT_LEAD` (cycle 530) the router takes the count of layer-1/3 hit words whose whole block is in its hit FIFO (`arrived_blocks`). A layer-1/3 hit beyond that count is held until cycle 537, so that the binner FIFO drops it and counts it late, and before cycle 530 a hit is released only once its whole block has arrived, because the parser passes the first two words of a block early.
+The section deadline is applied the same way at each router. At `SECTION_DEADLINE - CUT_LEAD` (cycle 530) the router takes the count of layer-1/3 hit words whose whole block is in its hit FIFO (`arrived_blocks`). Before the cut a hit is released only once its whole block has arrived, because the parser passes the first two words of a block early. From the cut on every head is offered at once. A hit below the count is on time and goes on as usual, however long it then waits for a binner FIFO. A hit at or beyond it is offered with `late` set in `bin_hit_t`, and the binner FIFOs take it in the same cycle, drop it and count it late.
 
 ## Layer-2 cut
 
@@ -105,11 +105,11 @@ After the cut a floor at or above it is shown as none, a cycle after the registe
 
 | Signal | High from | Until |
 |---|---|---|
-| `section_done` | every link has ended, or has read past n13 with no layer-1 or layer-3 hit left in its head; or cycle `SECTION_DEADLINE` | the next slot start |
+| `section_done` | every link has ended, or has read past n13, with no layer-1 or layer-3 hit left in its head or next-hit register; or, from the layer-1/3 cut on, holds and can still read no hit below its count | the next slot start |
 | `l2_done[s]` | every link has ended with no layer-2 hit of sector s in its head, next-hit or waiting register, and merge s holds nothing; or, once the cut is known, no link can still send a hit below the cut and no waiting register or merge holds one for sector s | the next slot start |
 | `sector_lost[s]` | a link of sector s in the map is missing in this slot | the next slot start |
 
-`section_done` is the same for all four sectors. A link that is waiting keeps it low until the section deadline, and one that is down counts as ended.
+`section_done` is the same for all four sectors. A link that is waiting keeps it low until the layer-1/3 cut, and one that is down counts as ended. A link whose frame is open but not yet counted, or which waits for a frame that has begun to arrive, keeps it low until its router reads that far.
 
 ## Ports of link_side
 
@@ -185,7 +185,7 @@ The symbol is registered on the core clock and sent by three ODDRX2F on the 240 
 - a core reset between slots with a table write in the first cycle after it, the earlier write kept through the reset, and the links back within 100 us,
 - a counter clear at the end, after which every counter of the link side reads zero.
 
-Every accepted layer-2 hit is checked against the previous key of its sector and against the cut, `section_done` and `l2_done` against the hits received so far (`l2_done` also after the deadline), and each slot's `sector_lost`, slot flags, late counts and other counters against the vectors. The last run passed 3,473 checks. With every binner ready a layer-1/3 hit reached its binner at most 26 cycles after the last symbol of its block left the transmitter register. That symbol is complete at the receiver pins about three and a half cycles later (the transmitter's output register, the ODDRX2F input register and the four bit times), so the receive path is about 22.5 cycles against the 24 of the event timing.
+Every accepted layer-2 hit is checked against the previous key of its sector and against the cut, `section_done` and `l2_done` against the hits received so far (`l2_done` also after the deadline), and each slot's `sector_lost`, slot flags, late counts and other counters against the vectors. The last run passed 3,473 checks. With every binner ready a layer-1/3 hit reached its binner at most 27 cycles after the last symbol of its block left the transmitter register. That symbol is complete at the receiver pins about three and a half cycles later (the transmitter's output register, the ODDRX2F input register and the four bit times), so the receive path is about 23.5 cycles against the 24 of the event timing. With link 5 silent `section_done` must rise at cycle 533, three cycles after the layer-1/3 cut.
 
 `make tb-link-mutant` must fail three times: with one expected layer-2 hit moved out of order, with a copy of `link_hits` whose tie-break between equal indices is turned round, and with a copy of `l2_merge` that never drops a hit above the cut. `make tb-link-models` checks the I/O models alone in Icarus and Verilator.
 

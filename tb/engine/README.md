@@ -2,7 +2,7 @@
 
 `make tb-engine` builds `tb_engine.sv` around `engine_core` of sector 1 with Verilator and runs it on the events that `engine_cases.py` writes. The script places its hits directly in rows and bins, so it needs only the model's arithmetic (`tsf.arith`) and the generated tables, and it computes the expected tokens with the band, window and road rules of the data formats note over the nine and eleven band rows, row sets cut to the row envelope.
 
-The testbench drives six links per layer, each holding its candidate until `bin_ready` takes it, the layer-2 hits in list order, `section_done` and `l2_done`. It checks:
+The testbench drives six links per layer, the layer-2 hits in list order, `section_done` and `l2_done`. Each link holds its candidate until `bin_ready` takes it, and marks it `late` when its cycle is after `SECTION_DEADLINE`. It checks:
 
 * every token, field by field and in order, against the expected ones, and every closing token against the hits whose last token was taken;
 * every word of the slot's page in every bank, and every word of the next page, when the search takes the stores, against the bits of the hits accepted in the event;
