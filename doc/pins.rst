@@ -37,6 +37,44 @@ Link  Clock pin           Data pins, pair 0-2   Bank
 5     K2 (GR_PCLK6_0)     R4, R6, V4            6
 ====  ==================  ====================  ================
 
+Input link timing
+~~~~~~~~~~~~~~~~~
+
+Each forwarded clock reaches the IDDRX1F cells of its three data pairs over a primary clock, with no PLL, and every data pair passes a DELAYF of 128 taps on its way to its IDDRX1F. Training (``link_train``) steps each lane through all 128 taps, takes the longest run of clean taps with one signature as the eye, and sets the delay to its centre. A lane whose longest run is below 16 taps (``MIN_EYE``) sends the whole link back to the start of the sweep. The receiver therefore takes any static phase between a forwarded clock and its data, and the upstream must meet the eye, the skew between the pairs and the frequency offset below. nextpnr does not time the pins, so this budget is the only check of the link inputs.
+
+We found no tap step for the ECP5 delay cell in a document, so we take the range that the mark capture assumes, 18 to 32 ps. The eyes of a lane repeat every bit time ``B`` along the sweep. When an eye of ``E`` taps is cut by both ends of the 128 taps, its two parts add up to ``128 - B + E`` taps, and the longer one reaches 16 taps only when ``E >= B - 96``. At 18 ps this rule, and not the 16-tap limit, sets the smallest eye that training always accepts:
+
+============  =====================  ==========  ===========================
+Tap step      Bit time in taps       Sweep       Smallest eye accepted
+============  =====================  ==========  ===========================
+18 ps (A)     116                    2.30 ns     20 taps, 360 ps
+25 ps (A)     83                     3.20 ns     16 taps, 400 ps
+32 ps (A)     65                     4.10 ns     16 taps, 512 ps
+============  =====================  ==========  ===========================
+
+The budget of one bit at the IDDRX1F is as follows. Figures marked (A) are assumed, because the upstream transmitter and the cable are not chosen and we found no ECP5 figure for the receive path of a forwarded clock on a primary clock.
+
+=============================================================  =========  ==============================================
+Item                                                           ps         Source
+=============================================================  =========  ==============================================
+Bit time at 480 Mb/s                                           2,083
+Data edges around each clock edge at the upstream's pins       -320       160 each way, as our own output links (A)
+Data jitter against the forwarded clock at our pins, p-p       -300       upstream and cable, with the cable's ISI (A)
+Duty-cycle distortion of the forwarded clock at the IDDRX1F    -100       (A)
+Sampling window of the input buffer, DELAYF and IDDRX1F        -300       setup plus hold (A)
+Eye seen by training                                           1,063      accepted from 360 to 512 ps
+Centring error, half a tap at 32 ps                            -16
+Margin on each side after training                             515
+Drift of the clock path against the data path after training   -300       temperature and voltage, each way (A)
+Margin on each side in operation                               215
+=============================================================  =========  ==============================================
+
+The drift line matters because a link that stays up is never trained again. Its clock runs through the pin buffer and the primary clock tree, several nanoseconds that the DELAYF setting does not follow, and a drift beyond the margin shows as CRC and format errors until the link is retrained.
+
+* Skew between the pairs of a link. The bit alignment lets lanes 1 and 2 take their nibble from two bits before to one bit after that of lane 0. Each lane centres its own eye, and two lanes without skew can settle one bit time apart, so the alignment holds a skew of less than one bit time (2.08 ns) between the pairs at the pins. We allow 0.5 ns (A) for the upstream, the cable and the board together. The link unit testbench runs skews of up to 0.9 ns.
+* Clock to data. Any static skew between a forwarded clock and its pairs is trained out, because the sweep (2.30 ns at least) is longer than a bit time.
+* Frequency offset. The symbol FIFO of "Clocks, crossings and resets" carries a link clock 300 ppm fast against ``clk_core`` through about 18 frames with the minimum gaps, and drops the extra idle symbols in the wider gaps between slots. A slow link only leaves empty core cycles, which the parser skips. We require the upstream to stay within 300 ppm of 240 MHz either way.
+
 Output links
 ------------
 
@@ -52,6 +90,24 @@ Sector  Clock pin   Data pins, pair 0-2   Bank
 ======  ==========  ====================  ====
 
 The complement of N26 is N25, which is also the VREF pin of bank 3. Bank 3 has no referenced input standard, so the pin is free for the pair.
+
+Output link timing
+~~~~~~~~~~~~~~~~~~
+
+The three data pairs and the forwarded clock of a link leave through four ODDRX2F cells in the I/O logic of their pins, in one bank, all on ``clk_edge`` with ``clk_core`` as SCLK. The clock is the pattern ``1010``, so its edges leave with the data edges, and placement does not change the relation between them. The receiver must sample each bit about a quarter clock period (1.04 ns) after every edge of the forwarded clock, rising and falling, with a delay of its own on the clock or the data, or by training as our input links do.
+
+=============================================================  ==============  ==============================================
+Item                                                           ps              Source
+=============================================================  ==============  ==============================================
+Bit time at 480 Mb/s                                           2,083
+Data edge against the clock edge at our pins, each way         160             tDIB and tDIA of a GDDRX2 aligned transmitter
+                                                                               at 400 MHz, taken unchanged at 240 MHz (A)
+Data valid at our pins, after each clock edge                  160 to 1,923
+Board and cable skew between the clock pair and a data pair    100 each way    (A)
+Data valid at the receiver's pins, after each clock edge       260 to 1,823    1,563 ps wide, centred at 1,042 ps
+=============================================================  ==============  ==============================================
+
+The 160 ps is the transmit aligned example of the "ECP5 and ECP5-5G High-Speed I/O Interface" technical note, section "DDR Clock to Out Constraints for Transmit Interfaces", which refers to the family data sheet for the current figures. It bounds the skew between the four outputs of a link as seen against the clock, and it has to be confirmed for grade 8 at 240 MHz. The receiver's setup and hold, the spread of its own clock delay and its own jitter must fit within 260 to 1,823 ps after each clock edge. Jitter of the core PLL moves the clock and the data together. The links run at six times the reference, so their frequency offset is that of the reference.
 
 Timing and system pins
 ----------------------
