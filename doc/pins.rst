@@ -281,19 +281,37 @@ The four LEDs are driven high when on: core PLL locked, system PLL locked, all s
 Floorplan
 ---------
 
-With every input on the left and every output on the right, each engine sits between its two sides. The floorplan stacks the four engines as horizontal bands from the receivers on the left to the serializers on the right, with the pattern-store EBRs of each engine in the EBR row of its band. A pre-place script of the place and route step (``tools/floorplan.py``) constrains every cell of sector engine ``s`` to its band and the host port and SDRAM side to the top rows:
+With every input on the left and every output on the right, each engine sits between its two sides. The floorplan stacks the four engines as horizontal bands from the receivers on the left to the serializers on the right, with the block RAMs of each engine in the block RAM row of its band. A pre-place script of the place and route step (``tools/floorplan.py``) constrains every cell of sector engine ``s`` to its band and the host port and SDRAM side to the top rows. The link side and the core's shared logic are left free. They have columns 2 to 11 of rows 13 to 93 (6,000 LUT4 sites) and whatever room the bands leave.
 
-========  =========  ========  =======  ===============
-Region    Columns    Rows      EBR row  Multiplier row
-========  =========  ========  =======  ===============
-host      1 to 125   1 to 8
-sector 0  12 to 125  9 to 23   22       10
-sector 1  12 to 125  24 to 46  46       34
-sector 2  12 to 125  47 to 70  70       58
-sector 3  12 to 125  71 to 93  82       none, left free
-========  =========  ========  =======  ===============
+The bands are sized so that each is filled to the same fraction by the logic that it holds. The split by unit of the area pass (``tools/unit_split.py``, ``runs/impl/2026-12-21-area-pass.md``) puts the engines and seed units in the sector bands and the host port, register bus, SDRAM, spy and replay in the host band. We count what each band holds after packing, from the fill that the script prints on the netlist of abaaa07 (``runs/impl/2026-12-21-floorplan-bands.md``):
 
-The output pins of sectors 0 to 3 lie in rows 11 to 20, 35 to 44, 47 to 56 and 71 to 80 of the right edge, so each band reaches its own pins. The link side is left unconstrained, and its capture registers sit in the I/O cells of the left edge. The SDRAM controller and MAC sit along the top edge, next to banks 0 and 1. The core PLL is at the lower right (EHXPLL_LR, next to its dedicated input W25) and the system PLL at the upper left (EHXPLL_UL, fed from A2).
+* sectors 0 to 3 hold 17,156, 18,606, 17,199 and 17,086 logic cells, each with 13,471 to 13,785 flip-flops,
+* the host band holds 10,085 logic cells and 9,370 flip-flops.
+
+A band is sized by the larger of its two counts. A logic row holds 984 LUT4 sites across the die and 904 from column 12, and the device has 85 logic rows (rows 2 to 93 less the multiplier rows 10, 34 and 58 and the block RAM rows 22, 46, 70 and 82). Equal fill then needs 9.9 logic rows for the host band and 18.4, 19.9, 18.4 and 18.3 for sectors 0 to 3. We round to 10, 18, 20, 19 and 18, the rounding with the lowest largest fill in which every sector band keeps one block RAM row.
+
+========  ==========  ========  ==========  ==========  ======  =========  =======  ==============
+Region    Columns     Rows      LUT4 sites  Held        Fill    Fill at    EBR row  Multiplier row
+                                                                plan size
+========  ==========  ========  ==========  ==========  ======  =========  =======  ==============
+host      1 to 125    1 to 12   9,840       10,085      102%    61%        free     10
+sector 0  12 to 125   13 to 31  16,272      17,156      105%    62%        22       free
+sector 1  12 to 125   32 to 53  18,080      18,606      103%    56%        46       34
+sector 2  12 to 125   54 to 74  17,176      17,199      100%    59%        70       58
+sector 3  12 to 125   75 to 93  16,272      17,086      105%    62%        82       free
+========  ==========  ========  ==========  ==========  ======  =========  =======  ==============
+
+The plan's sizes are 10,100 LUTs a sector and 6,000 for the host side. With the four sectors taken as equal, as in the unit split, the rounding would be 10, 18, 19, 19 and 19 rows, but sector 1 packs 9% larger than the others.
+
+nextpnr places a carry chain, and a flip-flop with the LUT or adder that feeds it, as one cluster, and synthesis may name such a LUT or adder after the unit on the other side of a port. The script therefore gives every such group the region that most of its flip-flops name, which is why a band holds more logic cells than the units' own LUTs.
+
+A band without sites of a cell type leaves that type free, because a cell constrained to a region without a site for it can never be placed. The host side's 11 block RAMs therefore go to the free sites of the block RAM rows (8 a row, 32 in all, against 30 for the host side and the link hit path), and the multipliers of sectors 0 and 3 go to any free multiplier. A sector's 44 block RAMs fit the 48 sites of its band's row.
+
+The script prints the fill of every region and stops with the list of regions that hold more cells than sites of their type, because the placer would otherwise search at length before it fails. At today's size (114% of the logic cells) every band overflows, so no placement of the whole image exists yet.
+
+With too few cells to fill them, the bands place and route. A stand-in of four small engines and a host counter under the hierarchy names of the top (``tests/cases/floorplan``) goes through the flow's settings, static placer, parallel refinement and router2, and ``tests/cases/floorplan/inside.py`` finds every named flip-flop in its band.
+
+The output pins of sectors 0 to 3 lie in rows 11 to 20, 35 to 44, 47 to 56 and 71 to 80 of the right edge, and each band reaches its own pins (rows 13 to 20, 35 to 44, 54 to 56 and 75 to 80). The capture registers of the link side sit in the I/O cells of the left edge. The SDRAM controller and MAC sit along the top edge, next to banks 0 and 1. The core PLL is at the lower right (EHXPLL_LR, next to its dedicated input W25) and the system PLL at the upper left (EHXPLL_UL, fed from A2).
 
 The regions keep the placer from spreading an engine over the die, which it did at 96% of the logic cells in the first whole image.
 
