@@ -16,6 +16,7 @@ static: Info: Strict legalising 595 cells...   (no further line in 10 minutes, a
 The chain behind `$nextpnr_CCU2C_16` is named after sector 2 (`u_core.g_sector[2].u_engine.a_CCU2C_A1...`) but drives the `acc[0]` flip-flops of sector 3, because synthesis named the shared adder after a wire on the other side of the port. nextpnr packs those flip-flops into the chain's cluster, so one cluster had cells constrained to two bands and no legal site. Only sectors 2 and 3 constrained together failed, and each alone placed. The script now joins every carry chain, and every flip-flop with the LUT or adder on its D input, into one group, and gives the group the region that most of its flip-flops name. With that, both placers finish on the stand-in, and `tests/cases/floorplan/inside.py` (run as `--pre-route`) finds every named flip-flop in its band:
 
 ```
+yosys -q -p "synth_ecp5 -top top -json standin.json" tests/cases/floorplan/standin.v
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json standin.json --pre-place tools/floorplan.py \
   --pre-route tests/cases/floorplan/inside.py --placer static --seed 1 --parallel-refine --router router2
 inside: 592 named flip-flops in their region, 0 outside
