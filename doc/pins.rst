@@ -52,7 +52,7 @@ Tap step      Bit time in taps       Sweep       Smallest eye accepted
 32 ps (A)     65                     4.10 ns     16 taps, 512 ps
 ============  =====================  ==========  ===========================
 
-The budget of one bit at the IDDRX1F is as follows. Figures marked (A) are assumed, because the upstream transmitter and the cable are not chosen and we found no ECP5 figure for the receive path of a forwarded clock on a primary clock.
+The budget of one bit at the IDDRX1F is as follows. Figures marked (A) are assumed, because the upstream transmitter and the cable are not chosen and we found no ECP5 figure for the receive path of a forwarded clock on a primary clock. For the same reason we assume (A) that IDDRX1F is rated for a 240 MHz SCLK.
 
 =============================================================  =========  ==============================================
 Item                                                           ps         Source
