@@ -285,7 +285,7 @@ With every input on the left and every output on the right, each engine sits bet
 
 The bands are sized so that each is filled to the same fraction by the logic that it holds. The split by unit of the area pass (``tools/unit_split.py``, ``runs/impl/2026-12-21-area-pass.md``) puts the engines and seed units in the sector bands and the host port, register bus, SDRAM, spy and replay in the host band. We count what each band holds after packing, from the fill that the script prints on the netlist of abaaa07 (``runs/impl/2026-12-21-floorplan-bands.md``):
 
-* sectors 0 to 3 hold 17,156, 18,606, 17,199 and 17,086 logic cells, each with 13,471 to 13,785 flip-flops,
+* sectors 0 to 3 hold 17,157, 18,606, 17,199 and 17,086 logic cells, each with 13,471 to 13,785 flip-flops,
 * the host band holds 10,085 logic cells and 9,370 flip-flops.
 
 A band is sized by the larger of its two counts. A logic row holds 984 LUT4 sites across the die and 904 from column 12, and the device has 85 logic rows (rows 2 to 93 less the multiplier rows 10, 34 and 58 and the block RAM rows 22, 46, 70 and 82). Equal fill then needs 9.9 logic rows for the host band and 18.4, 19.9, 18.4 and 18.3 for sectors 0 to 3. We round to 10, 18, 20, 19 and 18, the rounding with the lowest largest fill in which every sector band keeps one block RAM row.
@@ -295,7 +295,7 @@ Region    Columns     Rows      LUT4 sites  Held        Fill    Fill at    EBR r
                                                                 plan size
 ========  ==========  ========  ==========  ==========  ======  =========  =======  ==============
 host      1 to 125    1 to 12   9,840       10,085      102%    61%        free     10
-sector 0  12 to 125   13 to 31  16,272      17,156      105%    62%        22       free
+sector 0  12 to 125   13 to 31  16,272      17,157      105%    62%        22       free
 sector 1  12 to 125   32 to 53  18,080      18,606      103%    56%        46       34
 sector 2  12 to 125   54 to 74  17,176      17,199      100%    59%        70       58
 sector 3  12 to 125   75 to 93  16,272      17,086      105%    62%        82       free

@@ -29,10 +29,11 @@ for name, x0, y0, x1, y1, _ in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 # CLUSTERS
-# The packer places a carry chain, and a flip-flop with the LUT or adder that feeds it, as one
-# cluster, while synthesis may name a shared LUT or adder after the unit on either side. Every
-# cell of such a group therefore takes one region, the one that most of its flip-flops name, or
-# the placer finds no legal site for the cluster and fails or never ends.
+# The packer places a carry chain, the LUTs of a wide multiplexer, and a flip-flop with the LUT or
+# adder that feeds it, each as one cluster, while synthesis may name a shared LUT or adder after
+# the unit on either side of a port. Every cell of such a group therefore takes one region, the
+# one that most of its flip-flops name, or the placer finds no legal site for the cluster and
+# fails or never ends.
 parent = {}
 
 def group_of(cell_name):
@@ -48,7 +49,9 @@ for net_name, net in ctx.nets:
     if driver.cell is None or driver.cell.type != "TRELLIS_COMB":
         continue
     for user in net.users:
-        if driver.port == "FCO" or (driver.port in ("F", "OFX") and user.cell.type == "TRELLIS_FF" and user.port == "DI"):
+        dedicated = driver.port == "FCO" or user.port in ("F1", "FXA", "FXB")
+        feeds_flip_flop = driver.port in ("F", "OFX") and user.cell.type == "TRELLIS_FF" and user.port == "DI"
+        if dedicated or feeds_flip_flop:
             parent[group_of(user.cell.name)] = group_of(driver.cell.name)
 
 # CONSTRAINTS

@@ -13,7 +13,7 @@ HeAP:   ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_16$CCU2_C
 static: Info: Strict legalising 595 cells...   (no further line in 10 minutes, and in 30 minutes on an earlier try)
 ```
 
-The chain behind `$nextpnr_CCU2C_16` is named after sector 2 (`u_core.g_sector[2].u_engine.a_CCU2C_A1...`) but drives the `acc[0]` flip-flops of sector 3, because synthesis named the shared adder after a wire on the other side of the port. nextpnr packs those flip-flops into the chain's cluster, so one cluster had cells constrained to two bands and no legal site. Only sectors 2 and 3 constrained together failed, and each alone placed. The script now joins every carry chain, and every flip-flop with the LUT or adder on its D input, into one group, and gives the group the region that most of its flip-flops name. With that, both placers finish on the stand-in, and `tests/cases/floorplan/inside.py` (run as `--pre-route`) finds every named flip-flop in its band:
+The chain behind `$nextpnr_CCU2C_16` is named after sector 2 (`u_core.g_sector[2].u_engine.a_CCU2C_A1...`) but drives the `acc[0]` flip-flops of sector 3, because synthesis named the shared adder after a wire on the other side of the port. nextpnr packs those flip-flops into the chain's cluster, so one cluster had cells constrained to two bands and no legal site. Only sectors 2 and 3 constrained together failed, and each alone placed. The script now joins every carry chain, the LUTs of every wide multiplexer (the dedicated F1, FXA and FXB inputs), and every flip-flop with the LUT or adder on its D input, into one group, and gives the group the region that most of its flip-flops name. With that, both placers finish on the stand-in, and `tests/cases/floorplan/inside.py` (run as `--pre-route`) finds every named flip-flop in its band:
 
 ```
 yosys -q -p "synth_ecp5 -top top -json standin.json" tests/cases/floorplan/standin.v
@@ -29,11 +29,11 @@ Without `--pre-place` the same check fails, as it must (`inside: 2 named flip-fl
 
 ```
 floorplan: host rows 1 to 12: TRELLIS_COMB 10085 of 9840 (102%), TRELLIS_FF 9370 of 9840 (95%), TRELLIS_RAMW 29 of 1230 (2%), MULT18X18D 4 of 52 (8%)
-floorplan: sector0 rows 13 to 31: TRELLIS_COMB 17156 of 16272 (105%), TRELLIS_FF 13785 of 16272 (85%), TRELLIS_RAMW 84 of 2034 (4%), DP16KD 44 of 48 (92%)
+floorplan: sector0 rows 13 to 31: TRELLIS_COMB 17157 of 16272 (105%), TRELLIS_FF 13785 of 16272 (85%), TRELLIS_RAMW 84 of 2034 (4%), DP16KD 44 of 48 (92%)
 floorplan: sector1 rows 32 to 53: TRELLIS_COMB 18606 of 18080 (103%), TRELLIS_FF 13490 of 18080 (75%), TRELLIS_RAMW 84 of 2260 (4%), DP16KD 44 of 48 (92%), MULT18X18D 11 of 48 (23%)
 floorplan: sector2 rows 54 to 74: TRELLIS_COMB 17199 of 17176 (100%), TRELLIS_FF 13471 of 17176 (78%), TRELLIS_RAMW 84 of 2147 (4%), DP16KD 44 of 48 (92%), MULT18X18D 11 of 48 (23%)
 floorplan: sector3 rows 75 to 93: TRELLIS_COMB 17086 of 16272 (105%), TRELLIS_FF 13537 of 16272 (83%), TRELLIS_RAMW 84 of 2034 (4%), DP16KD 44 of 48 (92%)
-floorplan: more cells than sites in host (TRELLIS_COMB 10085 of 9840), sector0 (TRELLIS_COMB 17156 of 16272), sector1 (TRELLIS_COMB 18606 of 18080), sector2 (TRELLIS_COMB 17199 of 17176), sector3 (TRELLIS_COMB 17086 of 16272)
+floorplan: more cells than sites in host (TRELLIS_COMB 10085 of 9840), sector0 (TRELLIS_COMB 17157 of 16272), sector1 (TRELLIS_COMB 18606 of 18080), sector2 (TRELLIS_COMB 17199 of 17176), sector3 (TRELLIS_COMB 17086 of 16272)
 Info: 	        TRELLIS_COMB:   96079/  83640   114%
 ```
 
@@ -53,5 +53,5 @@ The netlist packs to 114% of the logic cells, so every band overflows by 0 to 5%
 ## Not checked
 
 - No placement of the whole image exists, because the image does not fit the device. Whether the bands place at the plan's sizes, and what they do to the routed frequency, is unknown.
-- The groups cover carry chains and flip-flops fed straight from a LUT or adder. Another kind of cluster that joins cells of two bands (a wide multiplexer, distributed RAM) would still fail, and the stand-in has none.
+- The groups cover carry chains, wide multiplexers and flip-flops fed straight from a LUT or adder. Another kind of cluster that joins cells named after two bands would still fail. The stand-in has chains and 16 multiplexers but no distributed RAM.
 - The stand-in was placed without the board's LPF, so its pins went where the placer put them.
