@@ -97,16 +97,18 @@ export IMPL_PNG_SCRIPT
 # The picture and the summary of routed figures are made whether or not timing is met, and the
 # run fails when nextpnr fails or the summary finds a clock or hold miss. Every result of the
 # previous run is removed first, so a top.config present afterwards always comes from this run.
+# nextpnr logs to stderr and its file, so its stdout holds only the band fills of the floorplan.
 define IMPL_PNR
 	mkdir -p $(1)
-	rm -f $(1)/top.config $(1)/top.config.new $(1)/placed.svg $(1)/placed.png $(1)/report.json $(1)/summary.txt $(1)/pnr.log
+	rm -f $(1)/top.config $(1)/top.config.new $(1)/placed.svg $(1)/placed.png $(1)/report.json $(1)/summary.txt $(1)/pnr.log \
+	  $(1)/floorplan.txt
 	status=0; nextpnr-ecp5 $(IMPL_DEVICE) --lpf $(IMPL_LPF) --json $(IMPL_BUILD)/top.json --placer static --seed $(2) \
 	  --pre-place $(IMPL_FLOORPLAN) \
 	  --parallel-refine --router router2 --textcfg $(1)/top.config.new --report $(1)/report.json --detailed-timing-report \
-	  --placed-svg $(1)/placed.svg --log $(1)/pnr.log > /dev/null || status=$$?; \
+	  --placed-svg $(1)/placed.svg --log $(1)/pnr.log > $(1)/floorplan.txt || status=$$?; \
 	if test -f $(1)/placed.svg; then $(PYTHON) -c "$$IMPL_PNG_SCRIPT" $(1)/placed.svg $(1)/placed.png; fi; \
 	$(PYTHON) tools/pnr_summary.py $(1)/pnr.log $(1)/report.json > $(1)/summary.txt || status=1; \
-	cat $(1)/summary.txt; test $$status = 0
+	cat $(1)/floorplan.txt $(1)/summary.txt; test $$status = 0
 	mv $(1)/top.config.new $(1)/top.config
 endef
 
