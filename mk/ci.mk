@@ -43,7 +43,7 @@ ci:
 	test $$failed -eq 0
 
 ci-lint:
-	@$(MAKE) --no-print-directory -k lint lint-selftest
+	@$(MAKE) --no-print-directory -k lint lint-selftest pnr-seeds-selftest
 
 # Exit code 5 (no tests collected) is non-zero, so it fails the stage like any other
 ci-model-tests:
