@@ -58,7 +58,7 @@ Seeds 3 and 4 of the binner side were run with `OOC_SEEDS="3 4"`. Every binner s
 
 ## Not checked
 
-- The whole image was not synthesized, placed or routed, and the other host cases, the full-length run and the gate-level smoke test were not run.
+- The whole image was synthesized at a948302 (`make synth`, 11 min 22 s, 76,537 LUT4 and 206 DP16KD) but not packed, placed or routed, and the other host cases, the full-length run and the gate-level smoke test were not run.
 - The FIFO fill of `tail_burst` was not measured, and the bank bound of 112 entries is arithmetic only.
 - A late candidate now takes its bank's write for that cycle, so an on-time hit of the same three links can wait one cycle more. This happens only in a slot with late hits, and no run measured it.
 - The model's search timing (`search_end` in the cases) still starts every sector by the section deadline, so it does not see the later `section_done` that a burst causes, up to about 20 cycles for the other sectors. The records do not depend on it.
