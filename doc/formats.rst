@@ -174,7 +174,7 @@ The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, 
 Event timing
 ------------
 
-Cycle 0 is the core cycle that samples the event's mark. The event timing note derives the frame start window and both input allowances at the pins, and the package constants that follow from them: ``SECTION_DEADLINE`` for the last layer-1/3 hit into a binner FIFO, ``INPUT_DEADLINE`` for the last layer-2 hit released by the merge, and ``LATENCY`` (``L``) for the record's first symbol. A hit that misses its deadline is dropped and counted as late.
+Cycle 0 is the core cycle that samples the event's mark. The event timing note derives the frame start window and both input allowances at the pins, and the package constants that follow from them: ``SECTION_DEADLINE`` for the arrival of the last layer-1/3 hit at its router, ``INPUT_DEADLINE`` for the last layer-2 hit released by the merge, and ``LATENCY`` (``L``) for the record's first symbol. A hit that misses its deadline is dropped and counted as late.
 
 Table registers
 ---------------

@@ -57,7 +57,7 @@ Roads and extraction
 
 For each z0 bin the windows of the band rows in its row set are ORed into one layer-1 window and one layer-3 window. Each window pair is ANDed against one shared set of roads, a fixed box of (a, b) window-bit offsets written by the table generator, with a host-loaded enable per road. A road fires in bin ``k`` when it is enabled and both of its bits are set in bin ``k``. The OR over the bins gives the road's match.
 
-The search takes two cycles per layer-2 hit. The shifters and the projection multipliers serve layer 1 in one cycle and layer 3 in the other, and the road array takes half of the layer-1 banks in each cycle. A sector's search starts once every link that is up has passed its layer-1/3 section (or the section deadline has passed), the sector's binners have drained and both page scrubs have ended, and it takes the layer-2 hits in list order as they arrive. Matches of a hit are extracted in passes of two cycles, up to two a pass in ascending road index, so a hit with ``k`` matches takes ``2 * ceil(k / 2)`` cycles of the extraction and holds the search for whole passes. Each match carries its fired bins and the band rows that hold its layer-1 and layer-3 bits (``rows1``, ``rows3``). The same phi bin can be set in several rows of a band, and only this row information lets the seed builder find the right hits.
+The search takes two cycles per layer-2 hit. The shifters and the projection multipliers serve layer 1 in one cycle and layer 3 in the other, and the road array takes half of the layer-1 banks in each cycle. A sector's search starts once every link has passed its on-time layer-1/3 hits to the binner FIFOs (at cycle 748 at the latest), the sector's binners have drained and both page scrubs have ended, and it takes the layer-2 hits in list order as they arrive. Matches of a hit are extracted in passes of two cycles, up to two a pass in ascending road index, so a hit with ``k`` matches takes ``2 * ceil(k / 2)`` cycles of the extraction and holds the search for whole passes. Each match carries its fired bins and the band rows that hold its layer-1 and layer-3 bits (``rows1``, ``rows3``). The same phi bin can be set in several rows of a band, and only this row information lets the seed builder find the right hits.
 
 Seed building
 -------------
@@ -85,8 +85,8 @@ Limit                              What happens                                 
 =================================  ======================================================  ==============================
 Layer-2 list, 112 hits             layer-2 hits beyond 112 per sector are dropped          trailer ``l2_overflow``,
                                                                                            ``L2_OVERFLOW[s]``
-Section deadline, cycle 536        layer-1/3 hits reaching a binner FIFO later are         ``LATE1[s]``, ``LATE3[s]``
-                                   dropped
+Section deadline, cycle 536        layer-1/3 hits that arrive later (a hit word at the     ``LATE1[s]``, ``LATE3[s]``
+                                   pins after cycle 512) are dropped
 Input deadline, cycle 744          layer-2 hits that the merge has not released by then    ``LATE2[s]``
                                    are dropped
 Frame section                      a hit whose layer does not belong to its section is     ``LINK_SECTION_ERRORS[n]``
