@@ -43,12 +43,14 @@ module host_board (
   // SDRAM pin to FPGA pad
 
   // FPGA
+  // A case can gate the reference off at a moment that only the run itself can find
+  bit          ref_forced_stop = 0;
   logic        peer_rxc, peer_rx_ctl;
   logic [3:0]  peer_rxd;
   wire  [31:0] pin_dq;
 
   top u_top (
-    .ref_clk(ref_clk), .timing_mark(timing_mark), .link_in_clk(link_in_clk), .link_in_data(link_in_data),
+    .ref_clk(ref_clk && !ref_forced_stop), .timing_mark(timing_mark), .link_in_clk(link_in_clk), .link_in_data(link_in_data),
     .link_out_clk(link_out_clk), .link_out_data(link_out_data), .osc_clk(osc_clk),
     .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
     .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),

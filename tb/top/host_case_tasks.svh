@@ -659,3 +659,224 @@ task automatic host_case_bandwidth();
   host_write(SPY_CONTROL, 32'h2, peer.OK, "release");
   host_wait_until(host_at("done"));
 endtask
+
+// REFERENCE STOP DURING A CORE ACCESS
+// The reference is gated off in the board at the core edge that acknowledges the chosen word, so
+// the core clock stops within a reference period with the acknowledge still high.
+localparam real CUT_ANSWER_LIMIT = 5000.0;   // ns from the stop to the CORE_RESET answer
+localparam real SLOT_PERIOD = 8000.0;
+
+int  host_ack_count = 0;
+real host_ref_stop_at = -1.0;
+
+always @(posedge u_top.u_host.u_logic.u_bridge.ack) host_ack_count++;
+
+task automatic host_stop_at_ack(input int word);
+  int first = host_ack_count;
+  wait (host_ack_count >= first + word);
+  ref_forced_stop = 1;
+  host_ref_stop_at = $realtime;
+endtask
+
+task automatic host_reference_stop_trial(input string what, input bit [7:0] op, input int address,
+                                         input host_words_t data, input int count, input int stop_word);
+  host_words_t request, answer;
+  bit [31:0] value;
+  bit found;
+  int status, done, acknowledged, first_ack;
+  int expected = host_has_fault("cut_status") ? peer.OK : peer.CORE_RESET;
+  real deadline, delay;
+  real reach = real'(host_number("stop_reach"));
+
+  first_ack = host_ack_count;
+  request = peer.request_words(op, peer.sequence_number + 1, 32'(address), 16'(count), data);
+  host_ref_stop_at = -1.0;
+  fork
+    host_stop_at_ack(stop_word);
+  join_none
+  peer.send_words(request);
+  deadline = $realtime + reach;
+  while (host_ref_stop_at < 0.0 && $realtime < deadline) #(8.0);
+  if (host_ref_stop_at < 0.0) begin
+    host_fail($sformatf("%s: word %0d was not acknowledged within %0.0f us", what, stop_word, reach / 1000.0));
+    return;
+  end
+
+  // The answer of the cut access
+  peer.wait_answer(request[0], request[2], request[1], CUT_ANSWER_LIMIT, answer, found);
+  peer.sequence_number = request[2];
+  acknowledged = host_ack_count - first_ack;
+  if (!found) host_fail($sformatf("%s: no answer within %0.1f us after the reference stop", what, CUT_ANSWER_LIMIT / 1000.0));
+  else begin
+    status = int'(answer[3][31:24]);
+    done = int'(answer[3][15:0]);
+    delay = $realtime - host_ref_stop_at;
+    $display("host: %s answered status %0d with %0d of %0d words %0.2f us after the reference stop, %0d acknowledged by the core",
+             what, status, done, count, delay / 1000.0, acknowledged);
+    if (status != expected)
+      host_fail($sformatf("%s: answered %0d after the reference stop, expected %0d", what, status, expected));
+    if (done > acknowledged || acknowledged > done + 1)
+      host_fail($sformatf("%s: %0d words done after the reference stop, the core acknowledged %0d", what, done, acknowledged));
+  end
+
+  // System registers while the reference is away, each answered at the first attempt
+  peer.max_attempts = 1;
+  peer.response_timeout = CUT_ANSWER_LIMIT;
+  host_expect(BOARD_ID_ADDRESS, 32'h5453_4610, 32'hFFFF_FFF0, $sformatf("%s: BOARD_ID while the reference is away", what));
+  host_expect(STATUS, 32'h0, 32'h3, $sformatf("%s: STATUS while the reference is away", what));
+  host_expect_status(EVENT_NUMBER, peer.CORE_RESET, $sformatf("%s: EVENT_NUMBER while the reference is away", what));
+  peer.max_attempts = 4;
+  peer.response_timeout = 20_000.0;
+
+  // Reference back, then the core
+  host_wait_until(host_ref_stop_at + real'(host_number("away")));
+  ref_forced_stop = 0;
+  deadline = $realtime + 200_000.0;
+  host_core_seen = 0;
+  while (!host_core_seen && $realtime < deadline) begin
+    #(2000.0);
+    host_read(STATUS, value, status);
+    host_core_seen = status == peer.OK && value[1];
+  end
+  if (!host_core_seen) host_fail($sformatf("%s: the core was not out of reset 200 us after the reference returned", what));
+endtask
+
+task automatic host_case_reference_stop();
+  host_words_t enables = host_block["road_enables"];
+  host_words_t data;
+  int status;
+
+  host_wait_until(host_at("write_trial"));
+  host_reference_stop_trial("road enable write", peer.OP_WRITE, int'(host_block_address["road_enables"]), enables,
+                            enables.size(), 2);
+  host_wait_until(host_at("read_trial"));
+  host_reference_stop_trial("read of 16 sector counters", peer.OP_READ, 16'h0300, peer.no_data, 16, 5);
+
+  // Both trials leave the bridge in working order
+  peer.read(host_block_address["road_enables"], enables.size(), data, status);
+  if (status != peer.OK || data != enables) host_fail($sformatf("road enables read back with status %0d: %p", status, data));
+  host_expect_status(EVENT_NUMBER, peer.OK, "EVENT_NUMBER after both reference stops");
+  host_wait_until(host_at("done"));
+endtask
+
+// COUNTER CLEAR AND LINK RETRAIN ACROSS A SYSTEM RESET
+// The core keeps running through a system reset, so its counters count on and no request that the
+// host made before the reset reaches the core again.
+int host_clear_pulses = 0;
+int host_retrain_pulses[6] = '{default: 0};
+
+always @(posedge u_top.clk_core) begin
+  if (u_top.counter_clear) host_clear_pulses++;
+  for (int n = 0; n < 6; n++)
+    if (u_top.link_retrain[n]) host_retrain_pulses[n]++;
+end
+
+// A new boot after the oscillator stop, opened well after the slot start at which a repeated
+// clear would land
+task automatic host_reopen_after(input real osc_end);
+  int status;
+  host_wait_until(osc_end + 10_000.0);
+  peer.session = 0;
+  peer.hello(status);
+endtask
+
+task automatic host_read_set(input bit [15:0] addresses[$], output bit [31:0] values[$], output real taken[$]);
+  bit [31:0] value;
+  int status;
+  values.delete();
+  taken.delete();
+  foreach (addresses[i]) begin
+    taken.push_back($realtime);
+    host_read(addresses[i], value, status);
+    if (status != peer.OK) host_fail($sformatf("read of %04h answered %0d", addresses[i], status));
+    values.push_back(value);
+  end
+endtask
+
+// SLOTS, RECORDS[0] and LINK_FRAMES[0] each count one a slot
+task automatic host_case_reset_counters();
+  bit [15:0] addresses[$] = '{16'h0102, 16'h0300, 16'h0201};
+  bit [31:0] reading_before[$], reading_after[$];
+  real taken_before[$], taken_after[$];
+  int slots, rise;
+  int expected_clears = host_has_fault("clear_count") ? 2 : 1;
+
+  host_wait_until(host_at("clear"));
+  host_write(CONTROL, 32'h2, peer.OK, "counter clear");
+  host_wait_until(host_osc_start[0] - 8000.0);
+  host_read_set(addresses, reading_before, taken_before);
+  host_reopen_after(host_osc_end[0]);
+  host_read_set(addresses, reading_after, taken_after);
+
+  // A reading may fall either side of a slot start
+  foreach (addresses[i]) begin
+    slots = int'((taken_after[i] - taken_before[i]) / SLOT_PERIOD);
+    rise = int'(16'(reading_after[i] - reading_before[i]));
+    if (rise < slots - 1 || rise > slots + 1)
+      host_fail($sformatf("counter %04h went from %0d to %0d across the system reset, %0d slots ran", addresses[i],
+                          reading_before[i], reading_after[i], slots));
+  end
+  $display("host: SLOTS went from %0d to %0d across the system reset", reading_before[0], reading_after[0]);
+
+  host_wait_until(host_at("done"));
+  if (host_clear_pulses != expected_clears)
+    host_fail($sformatf("%0d counter clear pulses reached the core for one CONTROL write", host_clear_pulses));
+endtask
+
+task automatic host_case_reset_link();
+  int link = int'(host_number("link"));
+  bit [15:0] retrains = 16'(16'h0206 + 16 * link);
+  bit [31:0] reading_before, reading_after;
+  int status;
+  int expected_retrains = host_has_fault("retrain_count") ? 2 : 1;
+
+  // Two clears leave the clear toggle where it started, and one retrain of the link
+  host_write(CONTROL, 32'h2, peer.OK, "first counter clear");
+  host_write(CONTROL, 32'h2, peer.OK, "second counter clear");
+  host_wait_until(host_at("retrain"));
+  host_write(CONTROL, 32'h1 << (8 + link), peer.OK, "link retrain");
+
+  host_wait_until(host_osc_start[0] - 5000.0);
+  host_expect(16'h0200 + 16 * link, 32'h1, 32'h1, "LINK_STATUS before the system reset");
+  host_read(retrains, reading_before, status);
+  host_reopen_after(host_osc_end[0]);
+  host_expect(16'h0200 + 16 * link, 32'h1, 32'h1, "LINK_STATUS after the system reset");
+  host_read(retrains, reading_after, status);
+  if (reading_after != reading_before) host_fail($sformatf("LINK_RETRAINS[%0d] went from %0d to %0d across the system reset", link, reading_before, reading_after));
+
+  host_wait_until(host_at("done"));
+  host_expect(16'h0200 + 16 * link, 32'h1, 32'h1, "LINK_STATUS at the end");
+  for (int n = 0; n < 6; n++)
+    if (host_retrain_pulses[n] != ((n == link) ? expected_retrains : 0))
+      host_fail($sformatf("%0d retrain pulses reached link %0d", host_retrain_pulses[n], n));
+endtask
+
+// MDIO REGISTERS ACROSS A SYSTEM RESET
+localparam int MDIO_COMMAND = 16'h0006, MDIO_DATA = 16'h0007;
+
+task automatic host_mdio_wait(input string what);
+  bit [31:0] value;
+  int status;
+  real deadline = $realtime + 60_000.0;
+  do begin
+    #(4000.0);
+    host_read(MDIO_DATA, value, status);
+  end while ((status != peer.OK || value[31]) && $realtime < deadline);
+  if (status != peer.OK || value[31]) host_fail($sformatf("%s: MDIO still busy after 60 us", what));
+endtask
+
+task automatic host_case_mdio_reset();
+  bit kept = host_has_fault("mdio_kept");
+  host_wait_until(host_at("mdio"));
+  host_write(MDIO_COMMAND, 32'h0021_0000, peer.OK, "MDIO read");
+  host_mdio_wait("MDIO read");
+  host_expect(MDIO_DATA, 32'h0000_FFFF, '1, "MDIO_DATA after a read of an absent PHY");
+  host_write(MDIO_COMMAND, 32'h0465_BEEF, peer.OK, "MDIO write");
+  host_mdio_wait("MDIO write");
+  host_expect(MDIO_COMMAND, 32'h0465_BEEF, '1, "MDIO_COMMAND after the write");
+
+  host_reopen_after(host_osc_end[0]);
+  host_expect(MDIO_COMMAND, kept ? 32'h0465_BEEF : 32'h0, '1, "MDIO_COMMAND after the system reset");
+  host_expect(MDIO_DATA, kept ? 32'h0000_FFFF : 32'h0, '1, "MDIO_DATA after the system reset");
+  host_wait_until(host_at("done"));
+endtask

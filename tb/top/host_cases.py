@@ -369,6 +369,76 @@ def case_reset_access(folder, plan, tables):
     return schedule
 
 
+# CORE ACCESS CUT BY A REFERENCE STOP
+# The host stops the reference itself when the core acknowledges the chosen word of an access, and
+# starts it again REFERENCE_AWAY later. Each trial may reach its stop up to four slots after launch.
+REFERENCE_AWAY = 30_000.0
+STOP_REACH = 4 * SLOT
+
+
+def case_reference_stop_access(folder, plan, tables):
+    case, _ = generated_case("host_reference_stop_in_core_access", 57, [10] * 44)
+    write_case(case, tables, folder)
+    schedule, _, _ = load_schedule(folder)
+    enables = [data for address, data in write_register_list(tables) if address >= 0x2000][:4]
+    plan.add("words", "road_enables", 0x2000, words_text(enables))
+    plan.add("value", "away", int(REFERENCE_AWAY))
+    plan.add("value", "stop_reach", int(STOP_REACH))
+    for name, index in (("write_trial", 2), ("read_trial", 20)):
+        launch = schedule.slot[schedule.events[index]] + 1000.0
+        plan.add("phase", name, launch)
+        schedule.relax(launch - SLOT, launch + STOP_REACH + REFERENCE_AWAY + pins.RECOVERY)
+    plan.add("phase", "done", schedule.slot[schedule.events[-2]])
+    return schedule
+
+
+# COUNTER CLEAR AND LINK RETRAIN ACROSS A SYSTEM RESET
+RETRAIN_LINK = 2
+
+
+def case_system_reset_counters(folder, plan, tables):
+    case, _ = generated_case("host_system_reset_keeps_counters", 58, [10] * 16)
+    write_case(case, tables, folder)
+    schedule, _, _ = load_schedule(folder)
+    plan.add("phase", "clear", schedule.slot[schedule.events[1]] + 2000.0)
+    start = schedule.slot[schedule.events[8]] + 3000.0
+    schedule.add(f"osc_loss {start:.3f} {start + 10_000.0:.3f}")
+    plan.add("osc_loss", start, start + 10_000.0)
+    plan.add("phase", "done", schedule.slot[schedule.events[-2]])
+    return schedule
+
+
+def case_system_reset_link(folder, plan, tables):
+    case, _ = generated_case("host_system_reset_keeps_link", 59, [10] * 34)
+    write_case(case, tables, folder)
+    schedule, _, _ = load_schedule(folder)
+    retrain = schedule.slot[schedule.events[2]] + 2000.0
+    plan.add("phase", "retrain", retrain)
+    plan.add("value", "link", RETRAIN_LINK)
+    schedule.relax(retrain - SLOT, retrain + pins.RECOVERY)
+
+    # Two slots after the recovery window the oscillator stops, and every record after it is checked
+    start = retrain + pins.RECOVERY + 2 * SLOT + 1000.0
+    schedule.add(f"osc_loss {start:.3f} {start + 10_000.0:.3f}")
+    plan.add("osc_loss", start, start + 10_000.0)
+    plan.add("phase", "done", schedule.slot[schedule.events[-2]])
+    return schedule
+
+
+# MDIO REGISTERS ACROSS A SYSTEM RESET
+# A read of an absent PHY returns 0xFFFF through the board's pull-up, and a transaction takes 33 us
+def case_mdio_reset(folder, plan, tables):
+    case, _ = generated_case("host_mdio_registers_system_reset", 60, [10] * 24)
+    write_case(case, tables, folder)
+    schedule, _, _ = load_schedule(folder)
+    plan.add("phase", "mdio", schedule.slot[schedule.events[0]])
+    start = schedule.slot[schedule.events[0]] + 120_000.0
+    schedule.add(f"osc_loss {start:.3f} {start + 20_000.0:.3f}")
+    plan.add("osc_loss", start, start + 20_000.0)
+    plan.add("phase", "done", schedule.slot[schedule.events[-2]])
+    return schedule
+
+
 def case_retry(folder, plan, tables):
     case, _ = generated_case("host_retry_not_executed_twice", 42, [20] * 30)
     write_case(case, tables, folder)
@@ -879,6 +949,14 @@ def case_bandwidth(folder, plan, tables):
 CASES = [
     ("host_access_after_system_reset", case_reset_access, ["host"],
      "+host_fault=skip_release_wait", "first access after"),
+    ("host_reference_stop_in_core_access", case_reference_stop_access, ["host"],
+     "+host_fault=cut_status", "reference stop"),
+    ("host_system_reset_keeps_counters", case_system_reset_counters, ["host"],
+     "+host_fault=clear_count", "counter clear"),
+    ("host_system_reset_keeps_link", case_system_reset_link, ["host"],
+     "+host_fault=retrain_count", "retrain"),
+    ("host_mdio_registers_system_reset", case_mdio_reset, ["host"],
+     "+host_fault=mdio_kept", "MDIO"),
     ("host_retry_not_executed_twice", case_retry, ["host"],
      "+peer_fault_new_sequence_on_retry=1", "executed"),
     ("host_late_response_previous_boot", case_late_response, ["host"],

@@ -309,6 +309,10 @@ initial begin : host_program
   host_bring_up();
   case (host_case)
     "host_access_after_system_reset":            host_case_reset_access();
+    "host_reference_stop_in_core_access":        host_case_reference_stop();
+    "host_system_reset_keeps_counters":          host_case_reset_counters();
+    "host_system_reset_keeps_link":              host_case_reset_link();
+    "host_mdio_registers_system_reset":          host_case_mdio_reset();
     "host_retry_not_executed_twice":             host_case_retry();
     "host_late_response_previous_boot":          host_case_late_response();
     "host_old_sequence_other_op":                host_case_old_sequence();
