@@ -117,11 +117,13 @@ module core_bridge
             sys_state    <= WAIT_RELEASE;
           end
 
-        // The access is done only once the handshake is back at rest, so the next one can start
+        // The access is done once the handshake is back at rest, so the next one can start. Only a
+        // core clock edge lowers the acknowledge, and the core clock may stop with it high, so a core
+        // seen in reset ends the access too and START waits for the acknowledge to clear.
         default:
           if (drain != '0)
             drain <= drain - 1'b1;
-          else if (!ack_at_sys && !shadow_take) begin
+          else if ((!ack_at_sys || !core_up) && !shadow_take) begin
             access_done <= 1'b1;
             sys_state   <= IDLE;
           end
