@@ -87,7 +87,9 @@ System         system PLL unlocked, power-up        Register bus, host request e
                                                     (with its 200 us power-up sequence), spy ring and replay state.
                                                     The boot number changes, the ring is emptied, and the receive, spy
                                                     and fill FIFOs are reset on both sides. Replay stops, and the
-                                                    board returns to live with one empty slot. The core keeps running.
+                                                    board returns to live with one empty slot. The core keeps running,
+                                                    and the counter clear and link retrain toggles of the register
+                                                    bus keep their values, so no earlier request reaches it again.
 MAC receive    ``rgmii_rxc`` absent                 Receive FIFO reset on both sides, the frame in flight is dropped.
 =============  ===================================  ====================================================================
 

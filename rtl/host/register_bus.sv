@@ -242,6 +242,17 @@ module register_bus (
       arp_replies      <= arp_replies + 32'(count_arp);
     end
 
+  // CORE REQUEST TOGGLES
+  // The core takes every change of a toggle as a request and runs on through a system reset, so
+  // the toggles are left out of the system reset.
+  /* verilator lint_off PROCASSINIT */
+  logic       clear_parity = 1'b0;
+  logic [5:0] retrain_parity = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign clear_toggle   = clear_parity;
+  assign retrain_toggle = retrain_parity;
+
   // ACCESS
   typedef enum logic [2:0] { IDLE, DECODE, ACT, SLAVE, CORE } state_t;
 
@@ -260,8 +271,6 @@ module register_bus (
       core_valid       <= 1'b0;
       core_hold        <= 1'b0;
       phy_hold_request <= 1'b0;
-      clear_toggle     <= 1'b0;
-      retrain_toggle   <= '0;
       mdio_start       <= 1'b0;
     end else begin
       bus_done   <= 1'b0;
@@ -333,8 +342,8 @@ module register_bus (
             if (write && is_control) begin
               core_hold <= wdata[0];
               if (wdata[1])
-                clear_toggle <= !clear_toggle;
-              retrain_toggle <= retrain_toggle ^ wdata[13:8];
+                clear_parity <= !clear_parity;
+              retrain_parity <= retrain_parity ^ wdata[13:8];
             end
             if (write && is_phy_control)
               phy_hold_request <= wdata[0];
