@@ -47,11 +47,12 @@ module mdio_master #(
 
   always_ff @(posedge clk_sys)
     if (rst_sys) begin
-      busy     <= 1'b0;
-      mdc      <= 1'b0;
-      mdio_oe  <= 1'b0;
-      mdio_out <= 1'b1;
-      divider  <= '0;
+      busy      <= 1'b0;
+      mdc       <= 1'b0;
+      mdio_oe   <= 1'b0;
+      mdio_out  <= 1'b1;
+      divider   <= '0;
+      read_data <= '0;
     end else if (!busy) begin
       mdc     <= 1'b0;
       mdio_oe <= 1'b0;

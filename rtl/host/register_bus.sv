@@ -272,6 +272,7 @@ module register_bus (
       core_hold        <= 1'b0;
       phy_hold_request <= 1'b0;
       mdio_start       <= 1'b0;
+      mdio_command     <= '0;
     end else begin
       bus_done   <= 1'b0;
       mdio_start <= 1'b0;
