@@ -47,13 +47,12 @@ host: SLOTS went from 5 to 9 across the system reset
 tb_top: window 114675 to 222675 ns: exact in every sector from the slot at 160675 ns
 ```
 
-After a second rebase, onto a948302, the nine cases of `HOSTCASES_CI` passed in 124 s on two jobs, `make lint` was clean and `make tb-ci` passed 25 of 25 in 225 s. The commits after a948302 change no RTL or testbench.
+After a second rebase, onto a948302, the nine cases of `HOSTCASES_CI` passed in 124 s on two jobs, `make lint` was clean and `make tb-ci` passed 25 of 25 in 225 s. The commits after a948302 change no RTL or testbench. `spy_ring_wrap`, which needs the small-ring build, passed on 74fab6a in 83 s and was not run before the mends.
 
 The three failing host cases read the spy record of event 1000, which is not spied on this design, and fail in the same way before and after.
 
 ## Not checked
 
-- `spy_ring_wrap` needs the small-ring build and was not run.
 - The first run of the MDIO case stopped the oscillator 204.7 us into the run, when the SDRAM controller had just left its power-up wait. The SDRAM model then reported `WRITE to closed bank 1`, `burst interrupted` and `write word sampled while the controller does not drive dq` at the clock's return. The case now stops the oscillator 20 us later. The SDRAM side of a system reset inside a burst was not looked into further.
 - The replay fill waits on toggles from the core, and the fill FIFO's reset handshake needs a core clock edge to start, so a `REPLAY_WRITE` may stay `BUSY` for as long as the reference is away. This follows from reading the RTL and was not run.
 - The bridge change was not placed and routed. It adds one input to the end condition of `WAIT_RELEASE`.
