@@ -127,7 +127,7 @@ A system-domain reset steps the boot number, closes the session, drops any reque
 
 * Table writes are applied one entry per slot, so a `WRITE` of 256 table words takes 2.05 ms. The window of three cycles would take three entries a slot with a batch handshake, which is not built.
 * A table write cut by a core reset is answered with `CORE_RESET` even when the entry had already been applied. Its read-back returns the applied value.
-* A request or ARP request that arrives while the previous one is still in hand is dropped, not queued. The host's single outstanding request and its retries make this rare.
+* A request that arrives while the previous request is still in hand is dropped, not queued, and so is an ARP request while the previous ARP reply still waits to be sent. The host's single outstanding request and its retries make this rare.
 * The RGMII I/O cells are not in the out-of-context runs, and the RGMII timing budget rests on assumed PHY and device figures.
 * The table copy takes one more block RAM (3 DP16KD for `host_logic`), which the whole image has not been placed with.
 * `clk_sys` misses the out-of-context target of 167 MHz on placer seed 2 (164.3 MHz), on a frame receiver path.
