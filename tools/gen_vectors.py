@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from tsf import arith, timing  # noqa: E402
 from tsf.board import run_event  # noqa: E402
 from tsf.engine import band_rows, run_sector  # noqa: E402
-from tsf.framing import default_n13, input_frame, parse_input_frame, parse_output_record  # noqa: E402
+from tsf.framing import block, default_n13, input_frame, parse_input_frame, parse_output_record, words_of  # noqa: E402
 from tsf.generator import (BOARD_HIGH, BOARD_LOW, Event, EventGenerator, FrameOptions, in_window,  # noqa: E402
                            interleave, word_sector)
 from tsf.geometry import default_geometry  # noqa: E402
@@ -39,16 +39,45 @@ class Case:
         self.link_ppm = [0] * 6
 
     def add(self, link_hits, lost_links=(), missing_mark=False, extra_mark=None, note="", frame_starts=None,
-            n13=None):
-        """One event; frame_starts (default all 0) and n13 (default from the layers) are per link."""
+            n13=None, header_faults=None):
+        """One event; frame_starts (default all 0) and n13 (default from the layers) are per link.
+
+        header_faults maps a link to one of HEADER_FAULTS. That frame is sent whole with its header
+        broken, and the board drops it like a frame that never came.
+        """
         self.events.append({"link_hits": [list(h) for h in link_hits], "lost_links": sorted(lost_links),
                             "missing_mark": missing_mark, "extra_mark": extra_mark, "note": note,
                             "frame_starts": list(frame_starts or [0] * 6),
-                            "n13": list(n13) if n13 is not None else [default_n13(h) for h in link_hits]})
+                            "n13": list(n13) if n13 is not None else [default_n13(h) for h in link_hits],
+                            "header_faults": dict(header_faults or {})})
 
     def add_event(self, event, **keywords):
         """One generated event (generator.Event) with its frame starts and sections."""
         self.add(event.link_hits, frame_starts=event.frame_starts, n13=event.n13, **keywords)
+
+
+# HEADER FAULTS
+HEADER_FAULTS = ("sync_word", "link_number", "count_sum", "sync_symbol")
+
+
+def broken_frame(symbols, fault, link):
+    """A frame's symbols with one header fault: the sync word 0xB0C1A5E4, another link's number,
+    n13 + n2 of 270, or a first symbol of 0xB0D."""
+    symbols = list(symbols)
+    if fault == "sync_symbol":
+        symbols[0] ^= 0x001
+        return symbols
+    words = words_of(symbols[:8])
+    if fault == "sync_word":
+        words[0] ^= 0x1
+    elif fault == "link_number":
+        words[1] ^= ((link ^ 1) ^ link) << 4
+    elif fault == "count_sum":
+        n2 = words[2] & 0xFFFF
+        words[2] = ((timing.MAX_FRAME_HITS + 6 - n2) << 16) | n2
+    else:
+        raise SystemExit(f"gen_vectors: unknown header fault {fault}")
+    return block(words) + symbols[8:]
 
 
 def frames_of(generator, layer_words, options=None):
@@ -464,11 +493,29 @@ def format_error(tables, geometry):
     return case
 
 
+def bad_header(tables, geometry):
+    case = Case("bad_header", "One frame whose header does not parse among good frames: link 0 sends the sync "
+                "word 0xB0C1A5E4 (event index 2), link 2 the number of link 3 (event index 4), link 4 a count "
+                "word with n13 + n2 of 270 (event index 6) and link 1 a first symbol of 0xB0D (event index 8). "
+                "Each such frame is dropped and counted as a format error, the sectors of its link send "
+                "flagged empty records for that event, and the link stays up, so the next records are exact.", 24)
+    generator = EventGenerator(geometry, case.seed)
+    faults = {2: (0, "sync_word"), 4: (2, "link_number"), 6: (4, "count_sum"), 8: (1, "sync_symbol")}
+    for index in range(10):
+        link, fault = faults.get(index, (None, None))
+        event = generator.event(30)
+        if fault is None:
+            case.add_event(event)
+        else:
+            case.add_event(event, header_faults={link: fault}, note=f"link {link} header fault {fault}")
+    return case
+
+
 CASES = {"ci": ci, "decoy_row": decoy_row, "store_reuse": store_reuse, "dense_budget": dense_budget,
          "lost_link": lost_link, "marks": marks, "late_start": late_start, "allowance": allowance,
          "binner_burst": binner_burst, "l2_last": l2_last, "skewed_links": skewed_links, "late_section": late_section,
          "tail_burst": tail_burst, "band_ends": band_ends,
-         "format_error": format_error}
+         "format_error": format_error, "bad_header": bad_header}
 
 
 # WRITING
@@ -479,7 +526,8 @@ def symbol_line(event_number, symbols):
 def expected_records(number, event, tables, flags):
     """Records of one case event, with the model's board counts and search end per sector."""
     results, inputs, counters = {}, [], {}
-    records = run_event(number, event["link_hits"], tables, lost_links=set(event["lost_links"]), flags=flags,
+    dropped = set(event["lost_links"]) | set(event["header_faults"])
+    records = run_event(number, event["link_hits"], tables, lost_links=dropped, flags=flags,
                         results=results, frame_starts=event["frame_starts"], n13=event["n13"],
                         counters=counters, inputs=inputs)
     search_end = [sector_search(sector, inputs[0], event["frame_starts"], tables, results[sector]).end
@@ -510,6 +558,8 @@ def write_case(case, tables, directory, table_name="default"):
                 link_files[link].write(f"{number} -\n")
             else:
                 frame = input_frame(number, link, event["link_hits"][link], n13=event["n13"][link])
+                if link in event["header_faults"]:
+                    frame = broken_frame(frame, event["header_faults"][link], link)
                 link_files[link].write(symbol_line(number, frame))
         records, counters, search_end = expected_records(number, event, tables, flags)
         for sector in range(4):
@@ -528,8 +578,11 @@ def write_case(case, tables, directory, table_name="default"):
                  "slot_cycle": mark, "flags": event_flags, "lost_links": event["lost_links"],
                  "frame_start": min(event["frame_starts"]), "frame_starts": event["frame_starts"],
                  "hits_per_link": [len(h) for h in event["link_hits"]], "section_lengths": event["n13"],
-                 "late_hits": counters["late13"] + counters["late2"], "format_errors": counters["format_error"],
+                 "late_hits": counters["late13"] + counters["late2"],
+                 "format_errors": counters["format_error"] + len(event["header_faults"]),
                  "search_end": search_end}
+        if event["header_faults"]:
+            entry["header_faults"] = {str(link): fault for link, fault in sorted(event["header_faults"].items())}
         if event["extra_mark"] is not None:
             entry["extra_mark_cycle"] = mark + event["extra_mark"]
         if event["note"]:
@@ -570,6 +623,10 @@ def write_case(case, tables, directory, table_name="default"):
             "its clock and data from the end of the previous event's frame.",
         ],
     }
+    if any(event["header_faults"] for event in case.events):
+        meta["conventions"].append("header_faults names, per link, a frame that is sent whole with a header that "
+                                   "does not parse. Its records are those of an event in which the link "
+                                   "delivered no frame.")
     with open(directory / "case.json", "w") as handle:
         json.dump(meta, handle, indent=1)
         handle.write("\n")
@@ -610,10 +667,12 @@ def check_case(directory, tables):
     for entry in meta["event_list"]:
         number = entry["event"]
         link_hits, n13, lost = [], [], set()
+        faulted = {int(link) for link in entry.get("header_faults", {})}
         for link in range(6):
             symbols = links[link].get(number)
-            if symbols is None:
-                lost.add(link)
+            if symbols is None or link in faulted:
+                if symbols is None:
+                    lost.add(link)
                 link_hits.append([])
                 n13.append(0)
                 continue
@@ -622,12 +681,12 @@ def check_case(directory, tables):
                 problems.append(f"event {number} link {link}: header names event {frame['event']} link {frame['link']}")
             link_hits.append(frame["hits"])
             n13.append(frame["n13"])
-        if n13 != [0 if link in lost else length for link, length in enumerate(entry["section_lengths"])]:
+        if n13 != [0 if link in lost | faulted else length for link, length in enumerate(entry["section_lengths"])]:
             problems.append(f"event {number}: frame headers differ from section_lengths")
         if set(entry["lost_links"]) != lost:
             problems.append(f"event {number}: silent links {sorted(lost)} differ from case.json")
         flags = (FLAG_RESYNC if entry["index"] == 0 else 0) | (FLAG_NO_MARK if "missing_mark" in entry["flags"] else 0)
-        expected = run_event(number, link_hits, tables, lost_links=lost, flags=flags,
+        expected = run_event(number, link_hits, tables, lost_links=lost | faulted, flags=flags,
                              frame_starts=entry["frame_starts"], n13=n13)
         for sector in range(4):
             if records[sector].get(number) != expected[sector]:

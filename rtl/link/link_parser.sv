@@ -47,6 +47,8 @@ module link_parser #(
 
   localparam logic [31:0] CRC_PRESET = crc32_rewind(crc32_pkg::CRC_INIT, SYNC_FRAME[19:0]);
 
+  localparam int FRAME_SYMBOLS = 8 * (2 + (MAX_FRAME_HITS + 2) / 3);   // longest frame, 720
+
   // Bit j of the next register from the top 12 bits of the register folded with the symbol
   function automatic logic [11:0] crc_taps(input logic [4:0] j);
     logic [31:0] c;
@@ -87,6 +89,8 @@ module link_parser #(
   logic [BAD_FRAMES-1:0] bad_frames;   // one bit for each bad frame in a row
   logic [$clog2(UP_IDLES+1)-1:0]    idle_run;
   logic [$clog2(LOSS_CYCLES+1)-1:0] quiet;
+  logic [$clog2(FRAME_SYMBOLS+1)-1:0] skip;   // symbols of a dropped frame that may still follow
+  logic         stray;          // the last symbol was neither idle nor sync, between frames
   logic         lost;
   logic         halt;           // registered, so the link monitor stays off the symbol path
   logic         count_crc, count_format, count_mismatch;
@@ -176,6 +180,8 @@ module link_parser #(
       bad_frames       <= '0;
       idle_run         <= '0;
       quiet            <= '0;
+      skip             <= '0;
+      stray            <= 1'b0;
       halt             <= 1'b1;
       retrain          <= 1'b0;
       link_up          <= 1'b0;
@@ -219,6 +225,8 @@ module link_parser #(
       if (halt) begin
         state    <= P_HUNT;
         idle_run <= '0;
+        skip     <= '0;
+        stray    <= 1'b0;
         if (!aligned) begin
           quiet      <= '0;
           bad_frames <= '0;
@@ -229,13 +237,25 @@ module link_parser #(
           push_stop  <= 1'b1;
         end
       end else if (symbol_valid) begin
+        stray <= 1'b0;
+        if (skip != '0)
+          skip <= skip - 1'b1;
+
         case (state)
+          // A frame that was given up is skipped to its end, and its symbols count against the loss
+          // rule like those of a frame in progress. A stray symbol between frames starts such a
+          // frame only when the sync word's second symbol follows it, so a link whose alignment
+          // slipped still goes down after LOSS_CYCLES.
           P_HUNT:
             if (symbol == IDLE_SYMBOL) begin
               state    <= P_IDLE;
               quiet    <= '0;
               idle_run <= $bits(idle_run)'(1);
-            end
+            end else if (stray && symbol == SYNC_FRAME[19:8]) begin
+              quiet <= '0;
+              skip  <= $bits(skip)'(FRAME_SYMBOLS);
+            end else if (skip != '0)
+              quiet <= '0;
 
           P_IDLE:
             if (symbol == IDLE_SYMBOL) begin
@@ -245,10 +265,13 @@ module link_parser #(
             end else if (symbol == SYNC_FRAME[31:20]) begin
               state      <= P_FRAME;
               quiet      <= '0;
+              skip       <= '0;
               block_kind <= B_HEADER;
             end else begin
-              state         <= P_HUNT;
-              count_format <= 1'b1;
+              state <= P_HUNT;
+              stray <= 1'b1;
+              if (skip == '0)
+                count_format <= 1'b1;
             end
 
           P_FRAME: begin
@@ -274,6 +297,7 @@ module link_parser #(
                       block_kind <= B_HITS;
                   end else begin
                     state         <= P_HUNT;
+                    skip          <= $bits(skip)'(FRAME_SYMBOLS);
                     bad_frames    <= {bad_frames[BAD_FRAMES-2:0], 1'b1};
                     count_format <= 1'b1;
                   end
@@ -313,6 +337,7 @@ module link_parser #(
       if (commit && !halt) begin
         if (above(hit_count, 10'(MAX_FRAME_HITS))) begin
           state         <= P_HUNT;
+          skip          <= $bits(skip)'(FRAME_SYMBOLS);
           bad_frames    <= {bad_frames[BAD_FRAMES-2:0], 1'b1};
           count_format <= 1'b1;
         end else begin

@@ -48,8 +48,11 @@ module tb_link_rx;
   // Hit words of frame f. Every third word is the idle value. Every fourth frame is the longest
   // allowed and the frame after it follows 16 idles and starts with six idle words right behind the
   // header, while the FIFO is still above its high-water mark and the parser's state still lags.
-  // Frame 2 holds a run of 18, which is 48 idle symbols inside the frame.
+  // Frame 2 holds a run of 18, which is 48 idle symbols inside the frame. The frames after the
+  // first FRAMES carry no idle words, except the longest ones.
   function automatic logic [31:0] hit_word(input int f, input int n, input int k);
+    if (f >= FRAMES && f % 4 != 0)
+      return 32'h9E3779B9 * (f * 1000 + k + 1) ^ 32'(n << 28);
     if (k % 3 == 1 || (f % 4 == 1 && k < 6) || (f == 2 && k >= 30 && k < 48))
       return {IDLE_SYMBOL, IDLE_SYMBOL, IDLE_SYMBOL[11:4]};
     return 32'h9E3779B9 * (f * 1000 + k + 1) ^ 32'(n << 28);
@@ -69,6 +72,8 @@ module tb_link_rx;
   endfunction
 
   typedef logic [33:0] entry_t;   // {start, stop, word}
+
+  typedef enum {NO_FAULT, SYNC_WORD, LINK_NUMBER, COUNT_SUM, SYNC_SYMBOL} header_fault_t;
 
   // TRAINER
   logic [NLINKS-1:0][2:0] delay_loadn, delay_step, measure_clean;
@@ -169,21 +174,27 @@ module tb_link_rx;
     int     frames_good = 0;
     int     entries_wrong = 0;
 
-    task automatic send(input int f, input int gap);
+    // A frame with a header fault is sent whole and passes nothing on
+    task automatic send(input int f, input int gap, input header_fault_t fault = NO_FAULT);
       logic [31:0] words [$];
       logic [31:0] crc;
       int          n13, n2;
       logic [95:0] block;
-      n13 = hits13(f);
-      n2  = hits2(f);
-      words.push_back(SYNC_FRAME);
-      words.push_back({event_number(f, n), 4'(n), 4'h0});
-      words.push_back({16'(n13), 16'(n2)});
-      expected.push_back({2'b10, event_number(f, n), 4'(n), 4'h0});
-      expected.push_back({2'b11, 16'(n13), 16'(n2)});
+      bit          good;
+      n13  = hits13(f);
+      n2   = hits2(f);
+      good = fault == NO_FAULT;
+      words.push_back(fault == SYNC_WORD ? SYNC_FRAME ^ 32'h1 : SYNC_FRAME);
+      words.push_back({event_number(f, n), 4'(fault == LINK_NUMBER ? n ^ 1 : n), 4'h0});
+      words.push_back(fault == COUNT_SUM ? {16'(MAX_FRAME_HITS + 6 - n2), 16'(n2)} : {16'(n13), 16'(n2)});
+      if (good) begin
+        expected.push_back({2'b10, event_number(f, n), 4'(n), 4'h0});
+        expected.push_back({2'b11, 16'(n13), 16'(n2)});
+      end
       for (int k = 0; k < n13 + n2; k++) begin
         words.push_back(hit_word(f, n, k));
-        expected.push_back({2'b00, hit_word(f, n, k)});
+        if (good)
+          expected.push_back({2'b00, hit_word(f, n, k)});
       end
       while (words.size() % 3 != 0)
         words.push_back('0);
@@ -193,7 +204,8 @@ module tb_link_rx;
       for (int w = 1; w < words.size(); w++)
         crc = crc_word(crc, words[w]);
       words.push_back(crc);
-      expected.push_back({2'b01, 6'h0, 10'(n13 + n2), 15'h0, 1'b1});
+      if (good)
+        expected.push_back({2'b01, 6'h0, 10'(n13 + n2), 15'h0, 1'b1});
 
       repeat (gap) tx_queue.push_back(IDLE_SYMBOL);
       for (int w = 0; w < words.size(); w += 3) begin
@@ -201,7 +213,19 @@ module tb_link_rx;
         for (int s = 0; s < 8; s++)
           tx_queue.push_back(block[95 - 12 * s -: 12]);
       end
+      if (fault == SYNC_SYMBOL)
+        tx_queue[tx_queue.size() - 8 * words.size() / 3] = SYNC_FRAME[31:20] ^ 12'h1;
     endtask
+
+    // Falls of link_up after the links first came up
+    int downs = 0;
+    logic up_last = 1'b0;
+
+    always @(posedge clk_core) begin
+      up_last <= link_up;
+      if (up_last && !link_up)
+        downs++;
+    end
 
     always @(posedge clk_core)
       if (!rst_core) begin
@@ -239,6 +263,9 @@ module tb_link_rx;
       g_link[1].send(f, f % 4 == 1 ? 16 : 40);
     end
     wait (g_link[0].tx_queue.size() == 0 && g_link[1].tx_queue.size() == 0);
+
+    // Held at its mark, the slow link would drop every idle from here on and go quiet
+    release g_link[1].u_rx.write_room;
     repeat (200) @(posedge clk_core);
 
     for (int n = 0; n < NLINKS; n++) begin
@@ -256,6 +283,33 @@ module tb_link_rx;
     end
     check(g_link[0].dropped > 0, "fast link dropped idles at its high-water mark");
     check(g_link[1].dropped > 0, "slow link held at its mark dropped idles");
+
+    // HEADER FAULTS
+    // Each fault costs its own frame and a format error, and the link stays up for the good frame
+    // after it. Frames 24 and 28 are the longest and carry idle words, the others carry none.
+    for (int f = FRAMES; f < FRAMES + 8; f++) begin
+      automatic header_fault_t fault = f % 2 != 0 ? NO_FAULT : header_fault_t'((f - FRAMES) / 2 + 1);
+      g_link[0].send(f, 40, fault);
+      g_link[1].send(f, 40, fault);
+    end
+    wait (g_link[0].tx_queue.size() == 0 && g_link[1].tx_queue.size() == 0);
+    repeat (200) @(posedge clk_core);
+
+    for (int n = 0; n < NLINKS; n++) begin
+      automatic int good = n == 0 ? g_link[0].frames_good : g_link[1].frames_good;
+      automatic int wrong = n == 0 ? g_link[0].entries_wrong : g_link[1].entries_wrong;
+      automatic int left = n == 0 ? g_link[0].expected.size() : g_link[1].expected.size();
+      automatic int format = n == 0 ? g_link[0].format_errors : g_link[1].format_errors;
+      automatic int downs = n == 0 ? g_link[0].downs : g_link[1].downs;
+      automatic int retrains = n == 0 ? g_link[0].retrains : g_link[1].retrains;
+      $display("link %0d after the header faults: %0d frames good, %0d format errors, %0d losses, %0d retrains",
+               n, good, format, downs, retrains);
+      check(good == FRAMES + 4, $sformatf("link %0d: every good frame after a header fault received", n));
+      check(wrong == 0 && left == 0, $sformatf("link %0d: every entry of the good frames as sent (%0d wrong, %0d missing)",
+                                               n, wrong, left));
+      check(format == 4, $sformatf("link %0d: one format error for each header fault", n));
+      check(downs == 0 && retrains == 0, $sformatf("link %0d: link up through the header faults", n));
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -54,6 +54,7 @@ CI = [
     ("tail_burst", "tail_burst", "normal", []),
     ("band_ends", "band_ends", "normal", []),
     ("format_error", "format_error", "normal", []),
+    ("bad_header", "bad_header", "normal", []),
     ("crc_error", "directed", "crc_error", []),
     ("link_loss_and_return", "directed", "link_loss", ["--link", "3"]),
     ("frame_at_link_return", "directed", "link_loss", ["--link", "0", "--gap", "20"]),

@@ -14,7 +14,7 @@ Training runs on the core clock in one engine for all six links (`link_train`, i
 
 LOADN and the tap steps come from the core domain as a level and a toggle per step. The link side re-times them and turns each step into one MOVE cycle, because the IOLOGIC samples these pins on the link clock.
 
-The parser (`link_parser`) takes a frame from the symbol `0xB0C` in idle. In the header it checks the sync word, the link number against the `LINK` parameter and the count word `{n13, n2}`, and a cycle later that n13 + n2 is at most `MAX_FRAME_HITS`. In the trailer it checks the end word, a count word equal to the header's and the CRC. Hits are passed on before the trailer arrives. While `expected_valid` is high, a frame whose event number differs from `expected_event` is parsed and counted, and only its header and end entries are passed on. The flywheel holds `expected_valid` low from a lock until the first header has set the event number, because that header arrives after the parser has compared it. A header that does not parse sends the parser to hunt for the next idle symbol and passes nothing on. The CRC, format and event mismatch counters take each count a cycle after the parser decides it.
+The parser (`link_parser`) takes a frame from the symbol `0xB0C` in idle. In the header it checks the sync word, the link number against the `LINK` parameter and the count word `{n13, n2}`, and a cycle later that n13 + n2 is at most `MAX_FRAME_HITS`. In the trailer it checks the end word, a count word equal to the header's and the CRC. Hits are passed on before the trailer arrives. While `expected_valid` is high, a frame whose event number differs from `expected_event` is parsed and counted, and only its header and end entries are passed on. The flywheel holds `expected_valid` low from a lock until the first header has set the event number, because that header arrives after the parser has compared it. A frame whose header or count does not parse is dropped whole and passes nothing on. The parser then hunts for the next idle symbol, and the frame's remaining symbols, up to the 720 of the longest frame, count as symbols that fit. A symbol other than idle or `0xB0C` between frames is a format error, and it starts such a dropped frame when the next symbol is `0x1A5`, the second symbol of the sync word. The CRC, format and event mismatch counters take each count a cycle after the parser decides it.
 
 `link_up` rises after 16 idle symbols in a row once the link is trained. It falls, and a retraining starts, after 1 us (120 core cycles) without a symbol that fits the parser state, after three frames in a row with a format error, or on `retrain_request`. A clock that stops counts as 1 us without symbols. In the link side testbench the six links come up 33 us after reset, and a cut link comes back 33 us after it returns.
 
