@@ -320,6 +320,43 @@ task automatic host_expect_rejection(input host_words_t request, input bit [31:0
     host_fail($sformatf("%s: OLD_SEQUENCE without the last executed sequence number %0d", what, number));
 endtask
 
+// OUTPUT LINKS IN CORE RESET
+// While CONTROL bit 0 holds the core, every output link must go on sending its 1010 clock (480
+// edges a microsecond) and idle symbols (120 a microsecond), which the testbench's own receivers
+// count. The planted fault asks for twice the idle symbols that a link can send.
+localparam real HOLD_WATCH = 20_000.0;
+
+task automatic host_case_core_hold_links();
+  int edges [4], idles [4];
+  int edges_wanted, idles_wanted;
+  host_wait_until(host_at("hold"));
+  host_write(CONTROL, 32'h1, peer.OK, "core reset hold");
+  wait (u_top.rst_core === 1'b1);
+  #(1000.0);
+
+  for (int s = 0; s < 4; s++) begin
+    edges[s] = tb_top.clock_edges[s];
+    idles[s] = tb_top.idle_symbols[s];
+  end
+  #(HOLD_WATCH);
+  if (u_top.rst_core !== 1'b1) host_fail("the core left its reset while CONTROL bit 0 was set");
+
+  edges_wanted = int'(0.95 * HOLD_WATCH * 0.48);
+  idles_wanted = int'(0.95 * HOLD_WATCH * 0.12) * (host_has_fault("hold_idles") ? 2 : 1);
+  for (int s = 0; s < 4; s++) begin
+    edges[s] = tb_top.clock_edges[s] - edges[s];
+    idles[s] = tb_top.idle_symbols[s] - idles[s];
+    $display("host: output link %0d in core reset: %0d clock edges and %0d idle symbols in %0.0f ns", s, edges[s],
+             idles[s], HOLD_WATCH);
+    if (edges[s] < edges_wanted || idles[s] < idles_wanted)
+      host_fail($sformatf("output link %0d in core reset: expected at least %0d clock edges and %0d idle symbols",
+                          s, edges_wanted, idles_wanted));
+  end
+
+  host_write(CONTROL, 32'h0, peer.OK, "core reset release");
+  host_wait_until(host_at("done"));
+endtask
+
 // TABLES LOADED BY THE HOST
 task automatic host_case_link_map();
   int address = int'(host_number("map_address"));

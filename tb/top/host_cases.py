@@ -439,6 +439,18 @@ def case_mdio_reset(folder, plan, tables):
     return schedule
 
 
+# The hold's write is launched early in the slot, so the core reset lands between two records
+def case_core_hold_links(folder, plan, tables):
+    case, _ = generated_case("output_links_in_core_reset", 46, [10] * 40)
+    write_case(case, tables, folder)
+    schedule, _, _ = load_schedule(folder)
+    hold = schedule.slot[schedule.events[16]] + 2000.0
+    plan.add("phase", "hold", hold)
+    schedule.relax(hold - SLOT, hold + 40_000.0 + pins.RECOVERY)
+    plan.add("phase", "done", hold + 40_000.0 + pins.RECOVERY + 2 * SLOT)
+    return schedule
+
+
 def case_retry(folder, plan, tables):
     case, _ = generated_case("host_retry_not_executed_twice", 42, [20] * 30)
     write_case(case, tables, folder)
@@ -949,6 +961,8 @@ def case_bandwidth(folder, plan, tables):
 CASES = [
     ("host_access_after_system_reset", case_reset_access, ["host"],
      "+host_fault=skip_release_wait", "first access after"),
+    ("output_links_in_core_reset", case_core_hold_links, ["host"],
+     "+host_fault=hold_idles", "in core reset"),
     ("host_reference_stop_in_core_access", case_reference_stop_access, ["host"],
      "+host_fault=cut_status", "reference stop"),
     ("host_system_reset_keeps_counters", case_system_reset_counters, ["host"],

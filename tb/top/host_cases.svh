@@ -309,6 +309,7 @@ initial begin : host_program
   host_bring_up();
   case (host_case)
     "host_access_after_system_reset":            host_case_reset_access();
+    "output_links_in_core_reset":                host_case_core_hold_links();
     "host_reference_stop_in_core_access":        host_case_reference_stop();
     "host_system_reset_keeps_counters":          host_case_reset_counters();
     "host_system_reset_keeps_link":              host_case_reset_link();

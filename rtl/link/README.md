@@ -149,13 +149,13 @@ The flywheel's mark counters saturate, as they always have, and `counter_clear` 
 
 ## Output link
 
-The symbol is registered on the core clock and sent by three ODDRX2F on the 240 MHz edge clock, with `D0` carrying bit `4i+3`. A fourth ODDRX2F sends `1010` as the forwarded clock, so the clock edges are aligned with the data edges and the receiver centres its own sampling. During `rst_core` the link sends idle.
+The symbol is registered on the core clock and sent by three ODDRX2F on the 240 MHz edge clock, with `D0` carrying bit `4i+3`. A fourth ODDRX2F sends `1010` as the forwarded clock, so the clock edges are aligned with the data edges and the receiver centres its own sampling. The gearboxes are never reset, so during `rst_core` the link goes on sending its clock and idle symbols.
 
 | Port | Dir | Width | Meaning |
 |---|---|---|---|
 | `clk_core` | in | 1 | SCLK of the gearboxes |
 | `eclk` | in | 1 | 240 MHz edge clock, phase locked to `clk_core` |
-| `rst_core` | in | 1 | also drives the ODDRX2F resets |
+| `rst_core` | in | 1 | loads the idle symbol into the symbol register |
 | `symbol` | in | 12 | one symbol per core cycle |
 | `lane`, `lane_clock` | out | 3, 1 | P sides of the pairs |
 

@@ -20,6 +20,7 @@ A case needs parts of the design that are reached from `top`: the host port, the
 | Case | What the host does | Checked | Planted fault |
 |---|---|---|---|
 | `host_access_after_system_reset` | stops its PHY clock five times and starts a write 0 to 4 edges after the clock is seen again; five oscillator stops in mid-traffic, each with a request in flight and a request a few receive edges after the system PLL locks; holds the core in reset with `CONTROL` bit 0 and searches the launch time of a table read, and then of a table write, after the release to one system cycle | every frame that starts after a release is answered at once, the system reset gives `NO_SESSION` in the next boot and leaves tables and core alone, a refused core access is `CORE_RESET` and changes nothing, the first taken read returns the table as last written and the first taken write lands, and the accesses two system cycles either side of each boundary are refused and taken | the access after the boundary is sent before it |
+| `output_links_in_core_reset` | holds the core in reset with `CONTROL` bit 0 for about 25 us in mid-traffic, between two records | every output link sends its forwarded clock (at least 95% of 480 edges a microsecond) and idle symbols (95% of 120 a microsecond) for 20 us of the hold, records exact again after the release | twice the idle symbols asked for |
 | `host_reference_stop_in_core_access` | writes four road enable words and stops the reference at the core edge that applies the second, then reads 16 sector counters at `0x0300` and stops it at the fifth acknowledge, each time for 30 us | `CORE_RESET` within 5 us of the stop with no more words done than the core acknowledged and at most one fewer, `BOARD_ID` and `STATUS` answered at the first attempt and `EVENT_NUMBER` refused while the reference is away, the road enables read back after both stops | the cut access is expected to be answered `OK` |
 | `host_system_reset_keeps_counters` | clears the core counters once, lets six slots run and stops the oscillator for 10 us | `SLOTS`, `RECORDS[0]` and `LINK_FRAMES[0]` each rise by the slots run across the system reset, one counter clear reaches the core | two clears expected |
 | `host_system_reset_keeps_link` | clears the core counters twice, retrains link 2, and stops the oscillator for 10 us two slots after the retrain window | link 2 up and `LINK_RETRAINS[2]` unchanged across the system reset, one retrain reaches the core, every record after the stop equal to the model | two retrains expected |
