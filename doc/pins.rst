@@ -276,7 +276,7 @@ The write side wants a later clock and the read side an earlier one, and P = 2.4
 Status lights
 -------------
 
-The four LEDs are driven high when on: core PLL locked, system PLL locked, all six links up, flywheel locked. The core flags reach the system clock through two-flop synchronizers.
+The four LEDs are driven high when on: core PLL locked, system PLL locked, all six links up, flywheel locked. The core flags reach the system clock through two-flop synchronizers. The LED register is reset asynchronously with the system domain, so every LED is dark while the system PLL is unlocked, also when the oscillator has stopped.
 
 Floorplan
 ---------

@@ -214,8 +214,10 @@ module top
     .clk(clk_sys), .rst(rst_sys), .d({slot_locked, link_up}), .q(core_flags)
   );
 
-  always_ff @(posedge clk_sys)
-    if (rst_sys) led <= '0;
-    else         led <= {core_flags[6], &core_flags[5:0], sys_locked, core_locked};
+  // The LEDs are cleared asynchronously when sys_locked falls, because with the oscillator stopped
+  // no clk_sys edge would take a synchronous reset
+  always_ff @(posedge clk_sys or negedge sys_locked)
+    if (!sys_locked) led <= '0;
+    else             led <= {core_flags[6], &core_flags[5:0], sys_locked, core_locked};
 
 endmodule

@@ -338,6 +338,22 @@ module tb_top;
     end
   end
 
+`ifndef ECHO_BOARD
+  // SYSTEM PLL LED
+  // The model's PLL drops its lock two periods after the oscillator stops, so 1 us into a stop the
+  // system PLL LED must be dark.
+  initial begin : system_led
+    #0.005;
+    foreach (osc_loss_start[i])
+      if (osc_loss_end[i] - osc_loss_start[i] > 1000.0) begin
+        wait_until(osc_loss_start[i] + 1000.0);
+        if (led[1] !== 1'b0)
+          fail($sformatf("LED 1 (system PLL locked) is %b 1 us into the oscillator stop at %0.3f ns", led[1],
+                         osc_loss_start[i]));
+      end
+  end
+`endif
+
   // TIMING MARK
   initial begin : marks
     #0.002;
