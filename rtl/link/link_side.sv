@@ -129,7 +129,10 @@ module link_side
   end
 
   // HIT PATH
-  // A replay slot does not depend on the links, so they count as up in it.
+  // A replay slot does not depend on the links, so they count as up in it, and no sector is lost.
+  logic [3:0] slot_lost;
+  logic       replay_last;
+
   link_hits u_hits (
     .clk_core(clk_core), .rst_core(rst_core), .event_ctrl(event_ctrl), .counter_clear(counter_clear),
     .tbl_we(tbl_we), .tbl_addr(tbl_addr), .tbl_data(tbl_data),
@@ -137,8 +140,16 @@ module link_side
     .bin1_valid(bin1_valid), .bin3_valid(bin3_valid), .bin_hit(bin_hit),
     .bin1_ready(bin1_ready), .bin3_ready(bin3_ready),
     .l2_valid(l2_valid), .l2_hit(l2_hit), .l2_ready(l2_ready),
-    .section_done(section_done), .l2_done(l2_done), .sector_lost(sector_lost),
+    .section_done(section_done), .l2_done(l2_done), .sector_lost(slot_lost),
     .hit_counter(hit_counter), .late_hits(late_hits)
   );
+
+  // The lost flags of a replay slot clear a cycle after the next slot has started, so the mask is
+  // held for that cycle too.
+  always_ff @(posedge clk_core)
+    if (rst_core) replay_last <= 1'b0;
+    else          replay_last <= replay_active;
+
+  assign sector_lost = slot_lost & ~{4{replay_active || replay_last}};
 
 endmodule

@@ -624,10 +624,27 @@ task automatic host_replay_enable(input bit loop);
   if (status != peer.BUSY) host_fail($sformatf("replay write while replay is enabled answered %0d, expected BUSY", status));
 endtask
 
+// STATUS bits 19:16 are sampled where the register bus reads them, in every system cycle from the
+// switch slot to the first live slot, because no link is lost in a slot that is not live.
+task automatic host_watch_lost_sectors(input real start, input real stop);
+  host_wait_until(start);
+  while ($realtime < stop) begin
+    @(posedge u_top.clk_sys);
+    if (u_top.u_host.u_logic.u_registers.status_word[19:16] != 4'h0) begin
+      host_fail($sformatf("STATUS bits 19:16 are %h in a slot that is not live",
+                          u_top.u_host.u_logic.u_registers.status_word[19:16]));
+      break;
+    end
+  end
+endtask
+
 task automatic host_case_replay_switch();
   bit [31:0] value;
   int status;
-  host_replay_enable(0);
+  fork
+    host_replay_enable(0);
+    host_watch_lost_sectors(host_at("not_live"), host_at("live_again"));
+  join
   host_wait_until(host_at("done"));
   host_expect(REPLAY_STATUS, 32'h0, 32'h1, "replay inactive after the list");
   host_expect(REPLAY_INJECTED, 32'(host_number("replay_injections")), '1, "REPLAY_INJECTED");

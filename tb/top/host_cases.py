@@ -18,7 +18,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import gen_vectors  # noqa: E402
 import schedule as pins  # noqa: E402
 from tsf.board import run_event  # noqa: E402
-from tsf.framing import input_frame, parse_input_frame, parse_output_record  # noqa: E402
+from tsf.framing import input_frame, output_record, parse_input_frame, parse_output_record  # noqa: E402
 from tsf.generator import EventGenerator, FrameOptions  # noqa: E402
 from tsf.geometry import default_geometry  # noqa: E402
 from tsf.hits import hit_layer, in_sector_window, layer2_sector, unpack_hit  # noqa: E402
@@ -837,8 +837,13 @@ def replay_words(case_events, tables, first_number):
     return [replay_event(event, first_number + index) for index, event in enumerate(case_events)]
 
 
-def replay_case(name, seed, slots, replays, spacing, enable_index, disable_index, tables, folder, plan, hits=20):
-    """Live events with replay switched on at one slot and, with the loop bit, off at a later one."""
+def replay_case(name, seed, slots, replays, spacing, enable_index, disable_index, tables, folder, plan, hits=20,
+                empty_records=False):
+    """Live events with replay switched on at one slot and, with the loop bit, off at a later one.
+
+    With empty_records, every slot that is not live and gets no replay event expects empty records,
+    flagged replay as well except in the slot that returns to live.
+    """
     live, _ = generated_case(name, seed, [hits] * slots)
     generator = EventGenerator(default_geometry(), seed + 100)
     replay_events = []
@@ -861,8 +866,7 @@ def replay_case(name, seed, slots, replays, spacing, enable_index, disable_index
 
     # Slot plan: the switch takes effect at the next slot boundary and leaves one empty slot, then one
     # replay event every spacing slots. Leaving replay, at the end of the list or at the disable,
-    # takes effect at the next boundary with one more empty slot. The slots between injections are
-    # not specified by the interface note and are not checked.
+    # takes effect at the next boundary with one more empty slot.
     address = REPLAY_AREA
     for words in area:
         plan.add("replay", f"{address:06x}", words_text(words))
@@ -885,6 +889,9 @@ def replay_case(name, seed, slots, replays, spacing, enable_index, disable_index
             records = run_event(number, event["link_hits"], tables, flags=FLAG_REPLAY,
                                 frame_starts=[0] * 6, n13=event["n13"])
             replace_records(folder, number, records)
+        elif empty_records:
+            flags = FLAG_EMPTY if index == back - 1 else FLAG_EMPTY | FLAG_REPLAY
+            replace_records(folder, number, [output_record(number, sector, flags, [], {}) for sector in range(4)])
         else:
             replace_records(folder, number, None)
             slot_time = schedule.slot[number]
@@ -897,13 +904,17 @@ def replay_case(name, seed, slots, replays, spacing, enable_index, disable_index
     plan.add("value", "replay_spacing", spacing)
     plan.add("value", "replay_injections", len(injected))
     plan.add("phase", "enable", schedule.slot[numbers[enable_index]] + 2000.0)
+    if empty_records:
+        plan.add("phase", "not_live", schedule.slot[numbers[enable_index + 1]])
+        plan.add("phase", "live_again", schedule.slot[numbers[back]] + 1000.0)
     if loop:
         plan.add("phase", "disable", schedule.slot[numbers[disable_index]] + 2000.0)
     return schedule, injected, replay_events, area
 
 
 def case_replay_switch(folder, plan, tables):
-    schedule, _, _, _ = replay_case("replay_switch_empty_slot", 52, 30, 2, 4, 8, None, tables, folder, plan)
+    schedule, _, _, _ = replay_case("replay_switch_empty_slot", 52, 30, 2, 4, 8, None, tables, folder, plan,
+                                    empty_records=True)
     plan.add("phase", "done", schedule.slot[schedule.events[-2]])
     return schedule
 

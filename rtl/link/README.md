@@ -65,7 +65,7 @@ A hit goes through these checks in order, and the first that fails drops it and 
 
 A layer-1 or layer-3 hit is offered to the binner of its layer in each sector whose window holds it, at most two, as `bin_hit_t` with key `{index, link}`, the row and the local bin of that sector. The head moves on once every one of those binners has taken it, in the same cycle or in different ones. A layer-2 hit moves into the link's waiting register for the sector that owns its phi as soon as that register is free, and the merge of that sector takes it from there.
 
-A link also ends, and sets its `slot_missing` bit, when it goes down before its frame was delivered, or when at the input deadline it is still waiting. A frame that has not been delivered by the input deadline sets `slot_missing` but stays open and drains (see "Layer-2 cut"). A frame counts as delivered once its end entry has passed the parser, which is some cycles before the router reads it. A link that goes down after that stays open and drains its FIFO as usual. Every sector in a missing link's entry of the link-to-sector map gets `sector_lost` for the slot. The map sits at table address 0x1110 + n, starts from the generated defaults and keeps the host's values through a core reset.
+A link also ends, and sets its `slot_missing` bit, when it goes down before its frame was delivered, or when at the input deadline it is still waiting. A frame that has not been delivered by the input deadline sets `slot_missing` but stays open and drains (see "Layer-2 cut"). A frame counts as delivered once its end entry has passed the parser, which is some cycles before the router reads it. A link that goes down after that stays open and drains its FIFO as usual. Every sector in a missing link's entry of the link-to-sector map gets `sector_lost` for the slot. In a slot that is not live (`replay_active`) the links deliver nothing and `sector_lost` stays low. The map sits at table address 0x1110 + n, starts from the generated defaults and keeps the host's values through a core reset.
 
 ## Layer-2 merge
 
@@ -107,7 +107,7 @@ After the cut a floor at or above it is shown as none, a cycle after the registe
 |---|---|---|
 | `section_done` | every link has ended, or has read past n13, with no layer-1 or layer-3 hit left in its head or next-hit register; or, from the layer-1/3 cut on, holds and can still read no hit below its count | the next slot start |
 | `l2_done[s]` | every link has ended with no layer-2 hit of sector s in its head, next-hit or waiting register, and merge s holds nothing; or, once the cut is known, no link can still send a hit below the cut and no waiting register or merge holds one for sector s | the next slot start |
-| `sector_lost[s]` | a link of sector s in the map is missing in this slot | the next slot start |
+| `sector_lost[s]` | a link of sector s in the map is missing in this slot, and the slot is live | the next slot start |
 
 `section_done` is the same for all four sectors. A link that is waiting keeps it low until the layer-1/3 cut, and one that is down counts as ended. A link whose frame is open but not yet counted, or which waits for a frame that has begun to arrive, keeps it low until its router reads that far.
 
