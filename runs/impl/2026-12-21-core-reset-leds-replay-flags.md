@@ -49,7 +49,7 @@ before: ERROR out0 event 1009: symbol 5 of 16 is 300, expected 100 of 16 (header
 | `make tb-link`, `make tb-link-mutant` | | 3,473 passed, every planted fault caught |
 | `make lint` | | pass |
 
-The after runs are on the worktree with all four mends of this change (the parser skip of the header fault record included), on abaaa07.
+The after runs are on the worktree with all four mends of this change (the parser skip of the header fault record included), on abaaa07. After rebasing onto 74fab6a, which adds four host cases and removes the spy writer's hold on the core reset, the ten host cases of `make tb-host-ci` (run two at a time with `host_cases.py`) and `replay_switch_empty_slot` passed again, and `make tb-ci` passed 26 of 26.
 
 ## Not checked
 

@@ -31,7 +31,20 @@ The receiver testbench (`make tb-link-rx`, part of `make tb-link`) now sends the
 | `make tb-link` | not rerun | 3,473 passed, 0 failed, and the receiver testbench 16 of 16 |
 | `make tb-link-mutant` | not rerun | every planted fault caught (swapped hit, tie-break, hits above the cut, ratio half, both receiver faults) |
 
-The after runs are on the worktree with all four mends of this change (see the record of the output links, LEDs and replay flags), on abaaa07.
+The after runs are on the worktree with all four mends of this change (see the record of the output links, LEDs and replay flags), on abaaa07. After rebasing onto a948302, `make tb-link` passed again (3,473 and 16 of 16), and after rebasing onto 74fab6a `make tb-ci` passed 26 of 26 (`tail_burst` and `forced_stop` added on main).
+
+## Receiver timing
+
+`make ooc-link` places the receiver in its wrapper at a third above its clocks (320 MHz link clock, 160 MHz core clock). We ran it on 74fab6a with the change, and with the parser of abaaa07 in its place, placer seeds 1 and 2. The link clock domain is the same in both.
+
+| Parser | Seed | clk_link (MHz) | clk_core (MHz) | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| abaaa07 | 1 | 253.87 | 165.23 | 2,001 | 1,178 |
+| abaaa07 | 2 | 317.36 | 162.50 | 2,001 | 1,178 |
+| with the skip count | 1 | 313.58 | 170.68 | 2,191 | 1,189 |
+| with the skip count | 2 | 328.08 | 167.34 | 2,191 | 1,189 |
+
+The core clock meets 160 MHz in every run. The link clock misses 320 MHz in three of the four runs, the two without the change among them, so `make ooc-link` stops after the receiver and `link_hits` was not placed. The skip count costs 190 LUT4 and 11 flip-flops in this wrapper.
 
 The receiver testbench first also lost link 1 after its 24 good frames in both versions. Its FIFO is held at the high-water mark by the testbench, which then drops every idle, so the parser saw no symbol for more than 1 us. The hold is now released once the last good frame is sent.
 
@@ -39,4 +52,3 @@ The receiver testbench first also lost link 1 after its 24 good frames in both v
 
 - The case checks the records. It does not read `LINK_FORMAT_ERRORS`, `LINK_LOSSES` or `LINK_RETRAINS` at the top level, which the receiver testbench checks on the parser's own counters.
 - An idle-valued symbol followed by `0xB0C` inside a dropped frame is taken for a new header, which fails and counts one more format error and one more bad frame. The chance is about one in 2^24 for each pair of hit symbols, and no test exercises it.
-- The out-of-context timing of the receiver (`make ooc-link`) was not rerun after the skip count was added.
