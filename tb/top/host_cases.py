@@ -823,13 +823,13 @@ def case_spy_freeze(folder, plan, tables):
 
 
 def replay_event(event, number):
-    """A replay event: header, then per link a block word and the frame entries, padded to four words."""
+    """A replay event: header, then per link a block word and the frame entries; the length leaves out the padding."""
     words = [REPLAY_EVENT_SYNC, 0, 0]
     for link in range(6):
         entries = frame_entries(input_frame(number, link, event["link_hits"][link], n13=event["n13"][link]))
         words += [(link << 28) | len(entries)] + entries
-    words += [0] * (-len(words) % 4)
     words[2] = len(words)
+    words += [0] * (-len(words) % 4)
     return words
 
 

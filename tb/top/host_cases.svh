@@ -286,7 +286,9 @@ task automatic host_load_replay();
   host_wait_until(host_at("sdram_ready"));
   foreach (host_replay[k]) begin
     words = host_replay[k];
-    if (host_has_fault("replay_word") && k == 0) words[words.size() - 6] ^= 32'h0010_0000;
+    // every hit of link 0 moved, so that the fault reaches the seeds
+    if (host_has_fault("replay_word") && k == 0)
+      for (int i = 5; i < 3 + int'(words[3][15:0]); i++) words[i] ^= 32'h0010_0000;
     for (int done = 0; done < words.size(); done += 256) begin
       part.delete();
       for (int i = done; i < words.size() && i < done + 256; i++) part.push_back(words[i]);

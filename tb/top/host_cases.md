@@ -36,8 +36,8 @@ A case needs parts of the design that are reached from `top`: the host port, the
 | `spy_event_at_allowance` | spies an event at the input allowance with 64 seeds in every sector | the record equals the model, nothing truncated or skipped | one expected spy word changed |
 | `spy_ring_wrap` | spies events until the ring has wrapped more than twice, then freezes and reads it, on a build with a ring of 0x1000 words | the wrap bit, the records left are the newest spied events, complete, in order and equal to the model, the oldest ones are gone | one expected spy word changed |
 | `spy_freeze_readout_release` | freezes during live traffic, reads, releases, freezes again | records equal the model and in event order, the event spied while frozen skipped and counted | one expected spy word changed |
-| `replay_switch_empty_slot` | loads two replay events and replays them once at a spacing of 4 | empty records flagged replay (`0x11`) in the switch slot and the replay slots without an event, flagged empty alone (`0x01`) in the slot back to live, `STATUS` bits 19:16 low in every system cycle of those slots, replayed records equal the model's records of the replay events, `REPLAY_WRITE` refused with `BUSY`, `REPLAY_INJECTED` | one replay word changed |
-| `replay_30khz_with_spy` | loops four replay events at a spacing of 4 (31 kHz) for 40 slots with the spy running | replayed records equal the model, spy records of replay slots with the replay flag and equal to the model | one replay word changed |
+| `replay_switch_empty_slot` | loads two replay events and replays them once at a spacing of 4 | empty records flagged replay (`0x11`) in the switch slot and the replay slots without an event, flagged empty alone (`0x01`) in the slot back to live, `STATUS` bits 19:16 low in every system cycle of those slots, replayed records equal the model's records of the replay events, `REPLAY_WRITE` refused with `BUSY`, `REPLAY_INJECTED` | every hit word of link 0 in the first replay event changed |
+| `replay_30khz_with_spy` | loops four replay events at a spacing of 4 (31 kHz) for 40 slots with the spy running | replayed records equal the model, spy records of replay slots with the replay flag and equal to the model | every hit word of link 0 in the first replay event changed |
 | `sdram_bandwidth` | spies full-occupancy events, then adds replay at 31 kHz, then reads 4,096 words of the frozen ring as fast as the protocol allows | words at the SDRAM pins over each window and the readout rate; the spy alone above 1.0 Gb/s, spy with replay and replay with readout each within 2.8 Gb/s; records exact, nothing truncated | a bar of 1.0 Gb/s |
 
 ## Readings of the note
@@ -46,7 +46,7 @@ Where the interface note leaves a detail open, the cases take one reading. A cas
 
 * The chunk count in word 3 of a spy record counts the data chunks, without the directory chunks.
 * A link's end entry is `{n13 + n2, 15'b0, 1}` for a frame with a good CRC.
-* A replay event is padded with zero words to a multiple of four, and its length word includes the padding.
+* A replay event is padded with zero words to a multiple of four, and its length word leaves out the padding.
 * A replay switch takes effect at the slot boundary after the `REPLAY_CONTROL` write, that slot is empty with its records flagged empty, and the first replay event goes into the slot after it. In `replay_switch_empty_slot` the slot after the last injection is the one that returns to live. The other replay cases do not check the slots between injections, nor the slot after the last injection or the disable.
 * The counter case draws events without row-range or absent-module hits, and expects zero in `LINK_ROW_RANGE`, `LINK_ABSENT` and `LINK_STALE_HITS`. The trailer counters of the limits table are checked in the records themselves.
 * `L2_OVERFLOW`, `LATE1`, `LATE3` and `BAND_CLIP` hold the running slot's count and are cleared at its start, so the counter case reads each of them once, at the end of the slot where the model counts most for it, and never compares them over the case. The host aims each read at cycle 948 with the latency of a first read, and the core cycle at which the bridge takes the value (two cycles after the count it returns) is checked. A late layer-1 or layer-3 hit is counted in every sector whose window holds its phi, because it reaches the binner FIFO of each.
