@@ -253,7 +253,7 @@ A value that the model cannot reproduce is refused with ``BAD_VALUE`` and stops 
 Spy ring
 ~~~~~~~~
 
-Every active slot whose event number is a multiple of 8 is spied. The frame entries that the link side takes and the four output records of the slot are written into the SDRAM ring as one spy record. The sources arrive in parallel, so a record is a sequence of chunks, each one SDRAM burst of four words of one source, with a directory that names the source of every chunk. Nothing is copied inside the SDRAM.
+Every active slot whose event number is a multiple of 8 is spied. That includes the first slot after a lock without a candidate number, whose number is set by its first frame header after the slot has started. The frame entries that the link side takes and the four output records of the slot are written into the SDRAM ring as one spy record. The sources arrive in parallel, so a record is a sequence of chunks, each one SDRAM burst of four words of one source, with a directory that names the source of every chunk. Nothing is copied inside the SDRAM.
 
 =====  ===========================================================================
 Word   Contents
@@ -273,7 +273,7 @@ The chunks come in groups of up to 32, each followed by one directory chunk. Wor
 
 Records start on a four-word boundary. The ring fills the SDRAM from word 0 to word ``0x7BFFFF`` and wraps, and a record may cross its end and go on at word 0. Complete records lie between ``SPY_OLDEST`` and ``SPY_NEXT`` in event order. Before the writer overwrites the first burst of the oldest complete record, it reads that record's length and moves ``SPY_OLDEST`` past it. A record at full occupancy takes about 2,440 words and one with 64 seeds in every sector 2,560, so the ring holds about 3,330 full-occupancy events (3,170 with 64 seeds a sector). The chunk directory and the header cost 4% of that against records packed at their length.
 
-The spy path takes four words a cycle over all sources. A source whose words come faster than its chunks are taken loses words, and the record is then flagged truncated and words lost. A spied event that starts while the previous spy record is still being gathered in the core is not spied.
+The spy path takes four words a cycle over all sources. A source whose words come faster than its chunks are taken loses words, and the record is then flagged truncated and words lost. A source keeps its words up to the first one that it loses and none after it, so its count covers exactly the words that the record holds. A sector keeps or loses three words (eight symbols) at a time, and its count is the symbols of the words kept. Link words that have not reached the spy FIFO by cycle 928 of the slot, where the sectors' records are about to start, are lost in the same way. A spied event that starts while the previous spy record is still being gathered in the core is not spied.
 
 The host freezes the ring by writing 1 to ``SPY_CONTROL`` bit 0. These rules hold:
 

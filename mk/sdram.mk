@@ -49,10 +49,11 @@ tb-sdram: tb-sdram-ctrl
 # SPY AND REPLAY
 SDRAM_SYSTEM_SOURCES := rtl/tsf_pkg.sv rtl/sdram/sdram_pkg.sv tb/sdram/tb_sdram_system.sv tb/sdram/sdram_model.sv \
 	tb/sdram/sdram_memory.sv $(SDRAM_COMMON) rtl/top/reset_sync.sv $(filter-out rtl/sdram/sdram_pkg.sv,$(SDRAM_RTL))
-SDRAM_SCENARIOS := spy core_reset core_reset_busy idle_loss skip_release busy_freeze replay_switch replay_rate replay_busy replay_core_reset bandwidth
+SDRAM_SCENARIOS := spy core_reset core_reset_busy words_lost cut_after_sectors first_slot idle_loss skip_release busy_freeze replay_switch replay_rate replay_busy replay_core_reset bandwidth
 # scenario:planted fault:the failure it must give
 SDRAM_PLANTS := spy:plant_no_oldest:FAIL core_reset:plant_no_close:not.frozen \
-	core_reset_busy:plant_no_reset_seen:not.in.the.ring busy_freeze:plant_early_freeze:frozen.before \
+	core_reset_busy:plant_no_reset_seen:not.in.the.ring \
+	first_slot:plant_number_at_start:numbered.by.its.first.header busy_freeze:plant_early_freeze:frozen.before \
 	replay_switch:plant_no_empty:entries.injected replay_busy:plant_busy_enable_only:never.answered.BUSY \
 	bandwidth:plant_refresh_after_bursts:no.auto.refresh
 

@@ -6,7 +6,7 @@ module spy_fifo
 ) (
   input  logic       wr_clk,
   input  logic       wr_rst,
-  input  logic       wr_en,
+  input  logic       wr_en,        // may follow wr_full by a cycle
   input  spy_entry_t wr_data,
   output logic       wr_full,      // raised early, so the writes already decided still fit
   output logic       wr_ready,     // write side out of reset
@@ -55,16 +55,18 @@ module spy_fifo
   logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_at_rd;
 
   // WRITE SIDE
+  // A write is taken whenever the side is out of reset. The writer decides a cycle ahead on wr_full,
+  // and gating the write with wr_full again would drop the entry decided just before it rose.
 
   always_ff @(posedge wr_clk)
-    if (wr_en && !wr_full)
+    if (wr_en && !wr_hold)
       mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
 
   always_ff @(posedge wr_clk)
     if (wr_hold) begin
       wr_bin  <= '0;
       wr_gray <= '0;
-    end else if (wr_en && !wr_full) begin
+    end else if (wr_en) begin
       wr_bin  <= wr_bin + 1'b1;
       wr_gray <= (wr_bin + 1'b1) ^ ((wr_bin + 1'b1) >> 1);
     end
@@ -75,8 +77,8 @@ module spy_fifo
     for (int i = 0; i <= DEPTH_LOG2; i++)
       rd_bin_at_wr[i] = ^(rd_gray_at_wr >> i);
 
-  // The level comes from pointers one cycle old and the writer registers its writes, so full is
-  // raised with three entries to spare.
+  // The level is two cycles old and the writer registers its writes, so up to four writes follow
+  // a level below the mark and full is raised with four entries to spare.
   logic wr_full_q;
 
   always_ff @(posedge wr_clk)

@@ -306,7 +306,8 @@ module spy_ring
               directory      <= {entry_source, directory[127:4]};
               directory_used <= 1'b1;
               directory_tags <= directory_tags + 1'b1;
-              for (int i = 0; i < SPY_SOURCES; i++)
+              // Sector counts are symbols and come with the close entry only
+              for (int i = 0; i < LINK_SOURCES; i++)
                 if (entry_source == 4'(i))
                   source_count[i] <= source_count[i] + 16'(entry_words);
               chunks       <= chunks + 1'b1;

@@ -28,6 +28,7 @@ module spy_tap
 
   localparam int GROUPS = NLINK;
   localparam int RECORD_WAIT = EVENT_CYCLES + 64;   // slot cycles in which a record may start
+  localparam int DRAIN_END   = LATENCY - 8;         // link words still in the groups are dropped
   localparam int MAX_RECORD_SYMBOLS = 16 + 10 * 255;
 
   // RECORD STATE
@@ -38,10 +39,33 @@ module spy_tap
   logic        open_pending;
   logic [31:0] open_word;
   logic        overrun;
-  logic        spied_slot;
+  logic        holding;       // the slot's number is not known yet, nothing is written
+  logic        spied_number;
+  logic        discard;
 
-  assign spied_slot = ev.start && ev.active && ev.event_number[SPY_PERIOD_LOG2-1:0] == '0;
-  assign spying     = phase != IDLE;
+  assign spied_number = ev.active && ev.event_number[SPY_PERIOD_LOG2-1:0] == '0;
+  assign spying       = phase != IDLE;
+  assign discard      = phase == DRAIN && slot_cycle == 12'(DRAIN_END);
+
+  // EVENT NUMBER
+  // After a lock without a candidate number the flywheel counts a number at the slot start and
+  // replaces it one cycle after the first frame header, raising resync. A slot whose number is
+  // still open is gathered from its start, and the decision waits for resync or the deadline.
+  logic was_active, number_open, open_at_start;
+
+  assign open_at_start = !ev.resync && (!was_active || number_open);
+
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      was_active  <= 1'b0;
+      number_open <= 1'b1;
+    end else begin
+      was_active <= ev.active;
+      if (ev.resync)
+        number_open <= 1'b0;
+      else if (ev.start)
+        number_open <= open_at_start;
+    end
 
   // GROUPS
   // Each group gathers four words of one source. A full group waits in its ready register for the
@@ -62,20 +86,29 @@ module spy_tap
   logic [GROUPS-1:0]        granted;
   logic [GROUPS-1:0]        group_overrun;
   logic [GROUPS-1:0]        groups_empty;
+  logic [GROUPS-1:0]        lost;         // the source lost a word and keeps none after it
   logic [3:0]               group_source [GROUPS];
 
   // Words shift in from the top, so the first word of a group ends in bits 31:0. A flushed group
   // is padded with zero words to four before it moves, which needs no word select.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic ready_free, move, shift, pad;
+    logic ready_free, move, shift, pad, accept;
 
     // A group moves only into an empty ready register, which keeps the grant off the move path
+    assign accept           = word_valid[g] && !lost[g];
     assign ready_free       = !ready_valid[g];
     assign move             = ready_free && fill_slots[g] == 3'd4;
-    assign pad              = padding[g] && fill_slots[g] != 0 && fill_slots[g] != 3'd4 && !word_valid[g];
-    assign shift            = (word_valid[g] && (fill_slots[g] != 3'd4 || move)) || pad;
-    assign groups_empty[g]  = fill_slots[g] == 0 && !ready_valid[g] && !word_valid[g];
-    assign group_overrun[g] = word_valid[g] && fill_slots[g] == 3'd4 && !move;
+    assign pad              = padding[g] && fill_slots[g] != 0 && fill_slots[g] != 3'd4 && !accept;
+    assign shift            = (accept && (fill_slots[g] != 3'd4 || move)) || pad;
+    assign groups_empty[g]  = fill_slots[g] == 0 && !ready_valid[g] && !accept;
+    assign group_overrun[g] = accept && fill_slots[g] == 3'd4 && !move;
+
+    // Only the first words of a source are kept, so that its count tells which words are real
+    always_ff @(posedge clk_core)
+      if (rst_core || phase == IDLE || phase == DRAIN)
+        lost[g] <= 1'b0;
+      else if (group_overrun[g])
+        lost[g] <= 1'b1;
 
     // Four copies of the shift enable, one a word, to keep the fanout of each short
     (* keep *) logic [3:0] shift_word;
@@ -83,7 +116,7 @@ module spy_tap
 
     always_ff @(posedge clk_core)
       if (shift_word[3])
-        fill_data[g][127:96] <= word_valid[g] ? word_in[g] : 32'h0;
+        fill_data[g][127:96] <= accept ? word_in[g] : 32'h0;
 
     for (genvar w = 0; w < 3; w++) begin : g_word
       always_ff @(posedge clk_core)
@@ -92,7 +125,7 @@ module spy_tap
     end
 
     always_ff @(posedge clk_core)
-      if (rst_core || phase == IDLE) begin
+      if (rst_core || phase == IDLE || discard) begin
         fill_count[g]  <= '0;
         fill_slots[g]  <= '0;
         padding[g]     <= 1'b0;
@@ -110,10 +143,10 @@ module spy_tap
 
         if (move) begin
           fill_slots[g] <= 3'(shift);
-          fill_count[g] <= 3'(word_valid[g]);
+          fill_count[g] <= 3'(accept);
         end else if (shift) begin
           fill_slots[g] <= fill_slots[g] + 1'b1;
-          fill_count[g] <= fill_count[g] + 3'(word_valid[g]);
+          fill_count[g] <= fill_count[g] + 3'(accept);
         end
 
         if (flush_q[g])
@@ -169,6 +202,8 @@ module spy_tap
   logic [NSECTOR-1:0][31:0]    sector_word_data;
   logic [NSECTOR-1:0]          sector_flush;
   logic [NSECTOR-1:0][11:0]    sector_symbols;
+  logic [NSECTOR-1:0][11:0]    kept_symbols;   // symbols of the blocks that went into the group
+  logic [NSECTOR-1:0]          block_dropped;
 
   for (genvar s = 0; s < NSECTOR; s++) begin : g_sector
     logic [83:0] block;
@@ -177,10 +212,18 @@ module spy_tap
     logic [63:0] pending;           // words 1 and 2 of the last full block
     logic [1:0]  pending_words;
     logic        capturing, starting, last_symbol, pad_symbols;
+    logic        keep_block, sector_lost;
     logic [11:0] symbol;
 
-    assign starting    = phase == SECTORS && sector_state[s] == WAIT_START && record_symbol[s] == SYNC_RECORD[31:20];
+    assign starting    = phase == SECTORS && sector_state[s] == WAIT_START && slot_cycle < 12'(RECORD_WAIT)
+                         && record_symbol[s] == SYNC_RECORD[31:20];
     assign capturing   = phase == SECTORS && sector_state[s] == TAKING;
+
+    // A block of three words is kept whole or dropped whole, and after a dropped block the sector
+    // keeps nothing, so its symbol count covers exactly the words kept. A block is kept only when
+    // its group has room for all three words without a grant.
+    assign keep_block       = !sector_lost && (fill_slots[s] <= 3'd1 || !ready_valid[s]);
+    assign block_dropped[s] = capturing && last_symbol && !keep_block;
     // Padding starts after the last symbol of the record, kept in a register
     always_ff @(posedge clk_core)
       if (rst_core || phase == IDLE || phase == LINKS || phase == DRAIN)
@@ -202,6 +245,8 @@ module spy_tap
       if (rst_core || phase == IDLE || phase == LINKS || phase == DRAIN) begin
         sector_state[s]   <= WAIT_START;
         sector_symbols[s] <= '0;
+        kept_symbols[s]   <= '0;
+        sector_lost       <= 1'b0;
         block_symbols     <= '0;
         pending_words     <= '0;
         last_index        <= 12'(MAX_RECORD_SYMBOLS - 1);
@@ -210,7 +255,7 @@ module spy_tap
           sector_state[s]   <= TAKING;
           block_symbols     <= 3'd1;
           sector_symbols[s] <= 12'd1;
-        end else if (sector_state[s] == WAIT_START && phase == SECTORS && slot_cycle == 12'(RECORD_WAIT))
+        end else if (sector_state[s] == WAIT_START && phase == SECTORS && slot_cycle >= 12'(RECORD_WAIT))
           sector_state[s] <= DONE;
 
         if (capturing) begin
@@ -223,7 +268,12 @@ module spy_tap
             sector_state[s] <= DONE;
         end
 
-        if (capturing && last_symbol)
+        if (capturing && last_symbol && keep_block)
+          kept_symbols[s] <= sector_symbols[s] + 12'(!pad_symbols);
+        if (block_dropped[s])
+          sector_lost <= 1'b1;
+
+        if (capturing && last_symbol && keep_block)
           pending_words <= 2'd2;
         else if (pending_words != 0)
           pending_words <= pending_words - 1'b1;
@@ -233,7 +283,7 @@ module spy_tap
     always_comb begin
       sector_word[s]      = 1'b0;
       sector_word_data[s] = pending_words == 2'd2 ? pending[63:32] : pending[31:0];
-      if (capturing && last_symbol) begin
+      if (capturing && last_symbol && keep_block) begin
         sector_word[s]      = 1'b1;
         sector_word_data[s] = block[83:52];
       end else if (pending_words != 0)
@@ -317,14 +367,14 @@ module spy_tap
     granted     = '0;
     write_now   = 1'b0;
     write_entry = group_entry;
-    if (fifo_ready && !fifo_full) begin
+    if (fifo_ready && !fifo_full && !holding) begin
       if (open_pending) begin
         write_now   = 1'b1;
         write_entry = {SOURCE_OPEN, 3'd1, 96'h0, open_word};
       end else if (close_now) begin
         write_now   = 1'b1;
-        write_entry = {SOURCE_CLOSE, 3'd3, 32'h0, 4'h0, sector_symbols[3], 4'h0, sector_symbols[2],
-                       4'h0, sector_symbols[1], 4'h0, sector_symbols[0], 31'h0, overrun};
+        write_entry = {SOURCE_CLOSE, 3'd3, 32'h0, 4'h0, kept_symbols[3], 4'h0, kept_symbols[2],
+                       4'h0, kept_symbols[1], 4'h0, kept_symbols[0], 31'h0, overrun};
       end else if (grant_one != 0) begin
         granted   = grant_one;
         write_now = 1'b1;
@@ -343,6 +393,7 @@ module spy_tap
     if (rst_core) begin
       phase        <= IDLE;
       open_pending <= 1'b0;
+      holding      <= 1'b0;
       overrun      <= 1'b0;
       turn         <= '0;
       overruns     <= '0;
@@ -351,45 +402,57 @@ module spy_tap
       for (int g = 0; g < GROUPS; g++)
         if (granted[g])
           turn <= g == GROUPS - 1 ? 3'd0 : 3'(g + 1);
-      if (phase != IDLE && (|group_overrun))
+      if (phase != IDLE && ((|group_overrun) || (|block_dropped) || (discard && !(&groups_empty))))
         overrun <= 1'b1;
+      if (write_now && open_pending)
+        open_pending <= 1'b0;
+      if (slot_cycle != '1 && phase != IDLE && phase != CLOSING)
+        slot_cycle <= slot_cycle + 1'b1;
 
       if (phase != IDLE && !fifo_ready) begin
         phase        <= IDLE;
         open_pending <= 1'b0;
+        holding      <= 1'b0;
       end else
         case (phase)
           IDLE:
-            if (spied_slot && fifo_ready) begin
+            if (ev.start && ev.active && fifo_ready && (spied_number || open_at_start)) begin
               phase        <= LINKS;
               slot_cycle   <= '0;
-              open_pending <= 1'b1;
+              holding      <= open_at_start;
+              open_pending <= !open_at_start;
               open_word    <= {ev.event_number, 6'h00, ev.replay, 1'b0};
               overrun      <= 1'b0;
             end
+
+          // A held slot is kept if its number, once set or at the deadline, is spied
           LINKS: begin
-            slot_cycle <= slot_cycle + 1'b1;
-              if (write_now && open_pending)
-              open_pending <= 1'b0;
-            if (slot_cycle == 12'(INPUT_DEADLINE))
+            if (holding && (ev.resync || slot_cycle == 12'(INPUT_DEADLINE))) begin
+              holding      <= 1'b0;
+              open_pending <= spied_number;
+              open_word    <= {ev.event_number, 6'h00, ev.replay, 1'b0};
+              if (!spied_number)
+                phase <= IDLE;
+            end
+            if (slot_cycle == 12'(INPUT_DEADLINE) && !(holding && !spied_number))
               phase <= DRAIN;
           end
-          DRAIN: begin
-            slot_cycle <= slot_cycle + 1'b1;
-            if (&groups_empty)
+
+          DRAIN:
+            if (&groups_empty || discard)
               phase <= SECTORS;
-          end
-          SECTORS: begin
-            slot_cycle <= slot_cycle + 1'b1;
+
+          SECTORS:
             if (&sector_flush)
               phase <= CLOSING;
-          end
+
           CLOSING:
             if (close_now && write_now) begin
               phase <= IDLE;
               if ((overrun || (|group_overrun)) && overruns != '1)
                 overruns <= overruns + 1'b1;
             end
+
           default: phase <= IDLE;
         endcase
     end

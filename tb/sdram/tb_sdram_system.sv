@@ -46,30 +46,54 @@ module tb_sdram_system;
   sync2 u_core_up (.clk(clk_sys), .rst(1'b0), .d(!rst_core), .q(core_up));
 
   // FLYWHEEL STAND-IN
+  // The first slot after a reset carries a candidate number and resync. A relock leaves one slot
+  // without slots and then locks without a number: the first slot starts on the counted number, and
+  // the header of its frames sets header_number in cycle HEADER_CYCLE, as the flywheel does.
+  localparam int HEADER_CYCLE = 30;
   event_ctrl_t ev;
   logic        replay_mode, empty_slot, replay_slot;
   int          slot_timer = 0;
   logic [23:0] next_event = 24'h000100;
   int          slots = 0;
+  bit          relock = 0, relock_gap = 0, first_slot = 1, number_pending = 0;
+  logic [23:0] header_number;
 
   always @(posedge clk_core)
     if (rst_core) begin
       ev <= '0;
       slot_timer <= -300;
+      first_slot <= 1;
+      number_pending <= 0;
     end else begin
       ev.start <= 1'b0;
       if (slot_timer == EVENT_CYCLES - 1 || slot_timer == -1) begin
         slot_timer <= 0;
-        ev.start <= 1'b1;
         ev.cycle <= '0;
-        ev.active <= 1'b1;
-        ev.event_number <= next_event;
-        ev.replay <= replay_mode;
-        next_event <= next_event + 1'b1;
-        slots <= slots + 1;
+        if (relock) begin
+          relock <= 0;
+          relock_gap <= 1;
+          ev.active <= 1'b0;
+        end else begin
+          ev.start <= 1'b1;
+          ev.active <= 1'b1;
+          ev.event_number <= next_event;
+          ev.replay <= replay_mode;
+          ev.resync <= first_slot;
+          first_slot <= 0;
+          number_pending <= relock_gap;
+          relock_gap <= 0;
+          next_event <= next_event + 1'b1;
+          slots <= slots + 1;
+        end
       end else begin
         slot_timer <= slot_timer + 1;
         if (ev.cycle != '1) ev.cycle <= ev.cycle + 1'b1;
+        if (number_pending && ev.cycle == 11'(HEADER_CYCLE)) begin
+          ev.event_number <= header_number;
+          ev.resync <= 1'b1;
+          next_event <= header_number + 1'b1;
+          number_pending <= 0;
+        end
       end
     end
 
@@ -109,7 +133,7 @@ module tb_sdram_system;
             live_valid[n] <= 1'b1;
             sent[n] <= sent[n] + 1;
             if (sent[n] == 0)
-              live_entry[n] <= {1'b1, 1'b0, ev.event_number, 4'(n), 4'h0};
+              live_entry[n] <= {1'b1, 1'b0, number_pending ? header_number : ev.event_number, 4'(n), 4'h0};
             else if (sent[n] == 1)
               live_entry[n] <= {1'b1, 1'b1, 16'(hits[n] / 2), 16'(hits[n] - hits[n] / 2)};
             else if (sent[n] == hits[n] + 2) begin
@@ -180,26 +204,49 @@ module tb_sdram_system;
     end
 
   // EXPECTED LINK CONTENTS
-  // What the link side took in each spied slot, by event
+  // What the link side took in each slot up to the deadline, kept as a spied event's once the
+  // slot's number is final
+  logic [31:0] slot_words [NLINK][MAX_WORDS];
+  int          slot_taken_count [NLINK];
 
+  bit committed = 0;
+
+  task automatic commit_expectation();
+    spied_event = ev.event_number;
+    committed = 1;
+    for (int src = 0; src < SPY_SOURCES; src++) expect_count[spied_event[8:3]][src] = 0;
+    for (int n = 0; n < NLINK; n++) begin
+      for (int k = 0; k < slot_taken_count[n]; k++) expect_words[spied_event[8:3]][n][k] = slot_words[n][k];
+      expect_count[spied_event[8:3]][n] = slot_taken_count[n];
+    end
+  endtask
+
+  // A slot cut by a core reset keeps what was taken up to the reset
   always @(posedge clk_core)
-    if (!rst_core) begin
-      if (ev.start && ev.event_number[2:0] == 0) begin
-        spied_event = ev.event_number;
+    if (rst_core) begin
+      if (!committed && spied_cycle <= INPUT_DEADLINE && ev.active && ev.event_number[2:0] == 0)
+        commit_expectation();
+    end else begin
+      if (ev.start) begin
+        committed = 0;
         spied_cycle = 0;
-        for (int src = 0; src < SPY_SOURCES; src++) expect_count[spied_event[8:3]][src] = 0;
-        for (int n = 0; n < NLINK; n++) expect_open[n] = 0;
+        for (int n = 0; n < NLINK; n++) begin
+          slot_taken_count[n] = 0;
+          expect_open[n] = 0;
+        end
       end else
         spied_cycle++;
       for (int n = 0; n < NLINK; n++)
         if (link_valid[n] && link_ready[n] && spied_cycle <= INPUT_DEADLINE && !(link_entry[n].start && link_entry[n].stop)) begin
-          if (link_entry[n].start && expect_count[spied_event[8:3]][n] == 0) expect_open[n] = 1;
-          if (expect_open[n]) begin
-            expect_words[spied_event[8:3]][n][expect_count[spied_event[8:3]][n]] = link_entry[n].word;
-            expect_count[spied_event[8:3]][n]++;
+          if (link_entry[n].start && slot_taken_count[n] == 0) expect_open[n] = 1;
+          if (expect_open[n] && slot_taken_count[n] < MAX_WORDS) begin
+            slot_words[n][slot_taken_count[n]] = link_entry[n].word;
+            slot_taken_count[n]++;
             if (link_entry[n].stop) expect_open[n] = 0;
           end
         end
+      if (spied_cycle == INPUT_DEADLINE + 1 && ev.active && ev.event_number[2:0] == 0)
+        commit_expectation();
     end
 
   // DEVICE UNDER TEST
@@ -316,6 +363,8 @@ module tb_sdram_system;
   logic [31:0] ring [0:RING - 1];
   int          checked_records = 0;
   int          truncated_seen = 0;
+  int          lost_seen = 0;
+  bit          allow_lost = 0;          // records may lose words to a full spy FIFO
   longint      record_words = 0;
   int          records_measured = 0;
 
@@ -338,9 +387,10 @@ module tb_sdram_system;
   int          truncated_events [$];
 
   task automatic check_record(input int start, input bit expect_truncated, output int length);
-    int chunks, position, done, group, number, counts [SPY_SOURCES], words;
+    int chunks, position, done, group, number, counts [SPY_SOURCES], words, short_sources;
     logic [23:0] event_number;
     logic [7:0] flags;
+    bit lost, cut;
     length = 0;
     if (ring[wrap(start)] !== SPY_MAGIC) begin
       fail($sformatf("no spy header at %h: %h", start, ring[wrap(start)]));
@@ -374,40 +424,56 @@ module tb_sdram_system;
     end
     if (wrap(position) != wrap(start + length))
       fail($sformatf("record at %h: length %0d, chunks end at %0d", start, length, position - start));
-    if (flags[SPY_FLAG_TRUNCATED] != expect_truncated)
-      fail($sformatf("record of event %h: truncated flag %0d", event_number, flags[0]));
+    lost = flags[SPY_FLAG_OVERRUN];
+    cut = flags[SPY_FLAG_TRUNCATED] && !lost;
+    if (cut != expect_truncated)
+      fail($sformatf("record of event %h: flags %02h", event_number, flags));
+    if (lost && !flags[SPY_FLAG_TRUNCATED])
+      fail($sformatf("record of event %h: words lost without the truncated flag", event_number));
+    if (lost && !allow_lost)
+      fail($sformatf("record of event %h lost words", event_number));
     if (flags[SPY_FLAG_TRUNCATED]) truncated_seen++;
+    if (lost) lost_seen++;
     number = event_number[8:3];
-    // Links carry words, sectors symbols packed eight to three words
+    // Links carry words, sectors symbols packed eight to three words. A record that lost words
+    // keeps the first words of each source, and a cut record its link words written before the
+    // cut with zero sector counts.
+    short_sources = 0;
     for (int i = 0; i < SPY_SOURCES; i++) begin
       words = i < NLINK ? counts[i] : 3 * ((counts[i] + 7) / 8);
       if (got_count[i] < words) fail($sformatf("event %h source %0d: %0d words in chunks for count %0d", event_number, i, got_count[i], counts[i]));
-      for (int k = words; k < got_count[i]; k++)
-        if (got[i][k] !== 32'h0) begin
-          fail($sformatf("event %h source %0d: padding word %0d is %h", event_number, i, k, got[i][k]));
-          break;
-        end
-      if (!expect_truncated) begin
-        if (counts[i] != expect_count[number][i])
-          fail($sformatf("event %h source %0d: count %0d, spied %0d", event_number, i, counts[i], expect_count[number][i]));
-        for (int k = 0; k < counts[i] && k < expect_count[number][i]; k++) begin
-          logic [31:0] value;
-          if (i < NLINK) value = got[i][k];
-          else begin
-            logic [95:0] block;
-            block = {got[i][3 * (k / 8)], got[i][3 * (k / 8) + 1], got[i][3 * (k / 8) + 2]};
-            value = {20'h0, block[95 - 12 * (k % 8) -: 12]};
-          end
-          if (value !== expect_words[number][i][k]) begin
-            int found;
-            found = -1;
-            for (int j = 0; j < expect_count[number][i]; j++) if (expect_words[number][i][j] === value) found = j;
-            fail($sformatf("event %h source %0d word %0d: %h, spied %h (found at %0d)", event_number, i, k, value, expect_words[number][i][k], found));
+      if (!(cut && i >= NLINK))
+        for (int k = words; k < got_count[i]; k++)
+          if (got[i][k] !== 32'h0) begin
+            fail($sformatf("event %h source %0d: padding word %0d is %h", event_number, i, k, got[i][k]));
             break;
           end
+      if (cut && i >= NLINK && counts[i] != 0)
+        fail($sformatf("cut record of event %h: sector %0d count %0d", event_number, i - NLINK, counts[i]));
+      if (counts[i] < expect_count[number][i]) short_sources++;
+      if (!cut && !lost && counts[i] != expect_count[number][i])
+        fail($sformatf("event %h source %0d: count %0d, spied %0d", event_number, i, counts[i], expect_count[number][i]));
+      if ((cut || lost) && counts[i] > expect_count[number][i])
+        fail($sformatf("event %h source %0d: count %0d above the %0d spied", event_number, i, counts[i], expect_count[number][i]));
+      for (int k = 0; k < counts[i] && k < expect_count[number][i]; k++) begin
+        logic [31:0] value;
+        if (i < NLINK) value = got[i][k];
+        else begin
+          logic [95:0] block;
+          block = {got[i][3 * (k / 8)], got[i][3 * (k / 8) + 1], got[i][3 * (k / 8) + 2]};
+          value = {20'h0, block[95 - 12 * (k % 8) -: 12]};
+        end
+        if (value !== expect_words[number][i][k]) begin
+          int found;
+          found = -1;
+          for (int j = 0; j < expect_count[number][i]; j++) if (expect_words[number][i][j] === value) found = j;
+          fail($sformatf("event %h source %0d word %0d: %h, spied %h (found at %0d)", event_number, i, k, value, expect_words[number][i][k], found));
+          break;
         end
       end
     end
+    if (lost && short_sources == 0)
+      fail($sformatf("record of event %h: flagged words lost with every source whole", event_number));
     checked_records++;
   endtask
 
@@ -626,6 +692,7 @@ module tb_sdram_system;
     if ($test$plusargs("plant_no_oldest")) force u_dut.u_ring.have_record = 1'b0;
     if ($test$plusargs("plant_no_close")) force u_dut.u_ring.core_reset = 1'b0;
     if ($test$plusargs("plant_no_reset_seen")) force u_dut.u_ring.reset_seen = 1'b0;
+    if ($test$plusargs("plant_number_at_start")) force u_dut.u_tap.open_at_start = 1'b0;
     if ($test$plusargs("plant_no_empty")) force u_dut.u_inject.empty_slot = 1'b0;
     if ($test$plusargs("plant_busy_enable_only")) force u_dut.u_host.replay_busy = 1'b0;
     if ($test$plusargs("plant_refresh_after_bursts")) plant_refresh = 1;
@@ -747,6 +814,90 @@ module tb_sdram_system;
           if (!found) fail($sformatf("event %h, spied after the core reset, is not in the ring", opened[i]));
         end
       if (opened.size() - first_after < 2) fail("too few records after the core reset");
+    end
+
+    else if (scenario == "words_lost") begin
+      // Full occupancy while the arbiter takes no burst for 24 slots, as in the controller's
+      // power-up wait after a system reset. The spy FIFO fills, and the records of that time lose
+      // words.
+      allow_lost = 1;
+      for (int n = 0; n < NLINK; n++) hits[n] = 264;
+      for (int s = 0; s < NSECTOR; s++) seeds[s] = 40 + 8 * s;
+      wait_slots(2);
+      while (!(ev.start && ev.event_number[2:0] == 3'd6)) @(posedge clk_core);
+      @(negedge clk_sys);
+      force u_dut.take = 1'b0;
+      wait_slots(24);
+      @(negedge clk_sys);
+      release u_dut.take;
+      wait_slots(12);
+      freeze_and_wait(100000, cycles);
+      check_ring();
+      if (lost_seen == 0) fail("no record lost words");
+      $display("%0d records lost words, %0d spy overruns counted", lost_seen, spy_overruns);
+    end
+
+    else if (scenario == "cut_after_sectors") begin
+      // Light events, the reference lost 10 to 50 cycles after the last sector record symbol of a
+      // spied slot, while its record is still open in the writer
+      logic [23:0] number;
+      int delay;
+      for (int n = 0; n < NLINK; n++) hits[n] = 30;
+      for (int s = 0; s < NSECTOR; s++) seeds[s] = 8 - 2 * s;
+      wait_slots(3);
+      while (!(ev.start && ev.event_number[2:0] == 0)) @(posedge clk_core);
+      number = ev.event_number;
+      while (ev.cycle != 11'(LATENCY + 2)) @(posedge clk_core);
+      while (!(record_position[0] >= record_length[0] && record_position[1] >= record_length[1]
+               && record_position[2] >= record_length[2] && record_position[3] >= record_length[3])) @(posedge clk_core);
+      delay = 10 + $urandom % 41;
+      repeat (delay) @(posedge clk_core);
+      if (u_dut.u_ring.state == u_dut.u_ring.IDLE) fail("the record was closed before the reference stopped");
+      $display("reference stopped %0d cycles after the last record symbol of event %h", delay, number);
+      truncated_events.push_back(number);
+      reference_lost = 1;
+      @(posedge clk_core);
+      core_clock_on = 0;
+      repeat (2000) @(posedge clk_sys);
+      core_clock_on = 1;
+      reference_lost = 0;
+      wait_slots(20);
+      freeze_and_wait(100000, cycles);
+      check_ring();
+      if (truncated_seen != 1) fail($sformatf("%0d truncated records seen", truncated_seen));
+    end
+
+    else if (scenario == "first_slot") begin
+      // Two locks without a candidate number. The counted number of the first slot is replaced by
+      // the spied 000200 of its header, and later the spied counted number 000208 by 000281.
+      for (int n = 0; n < NLINK; n++) hits[n] = 60;
+      for (int s = 0; s < NSECTOR; s++) seeds[s] = 5;
+      wait_slots(3);
+      while (next_event[2:0] != 3'd3) @(posedge clk_core);
+      header_number = 24'h000200;
+      relock = 1;
+      while (next_event != 24'h000208) @(posedge clk_core);
+      @(posedge clk_core);
+      header_number = 24'h000281;
+      relock = 1;
+      while (next_event != 24'h00028A) @(posedge clk_core);
+      wait_slots(2);
+      freeze_and_wait(100000, cycles);
+      check_ring();
+      begin
+        bit seen_200, seen_208, seen_288;
+        seen_200 = 0;
+        seen_208 = 0;
+        seen_288 = 0;
+        foreach (ring_events[i]) begin
+          if (ring_events[i] == 24'h000200) seen_200 = 1;
+          if (ring_events[i] == 24'h000208) seen_208 = 1;
+          if (ring_events[i] == 24'h000288) seen_288 = 1;
+        end
+        if (!seen_200) fail("event 000200, numbered by its first header, not spied");
+        if (seen_208) fail("event 000281 spied under its counted number 000208");
+        if (!seen_288) fail("event 000288 not spied");
+      end
     end
 
     else if (scenario == "idle_loss") begin
@@ -930,7 +1081,7 @@ module tb_sdram_system;
     end
 
     if (u_memory.u_model.errors != 0) fail($sformatf("%0d SDRAM timing errors", u_memory.u_model.errors));
-    if (spy_overruns != 0) fail($sformatf("%0d spy overruns", spy_overruns));
+    if (spy_overruns != 0 && !allow_lost) fail($sformatf("%0d spy overruns", spy_overruns));
     if (failures == 0) $display("PASS tb_sdram_system %s: %0d records checked", scenario, checked_records);
     else               $display("FAIL tb_sdram_system %s: %0d failures", scenario, failures);
     $finish;

@@ -63,11 +63,11 @@ Every SDRAM pin is registered in its IOLOGIC (OFS1P3DX out, IFS1P3DX in, and an 
 
 ## Spy
 
-The core side (`spy_tap`) opens a spy record at the start of every active slot whose event number is a multiple of 8. Each link's entries are taken from its first start entry in the slot to its end entry or to the entry of cycle 744 (`INPUT_DEADLINE`). The header's count word, which the parser marks with both entry flags, is left out, so a link's words are the start entry, the hit words and the end entry. Each sector's record from its first header symbol after the deadline, for 16 + 10 x seed count symbols. Record symbols are packed eight to three words. Six groups of four words gather the words of one source each (sector s reuses the group of link s, because records start after every frame has ended), and a full group goes into the spy FIFO as one chunk of one SDRAM burst. A flushed group is padded with zero words. The FIFO takes four words a cycle, against 2.25 a cycle when all six links send at once.
+The core side (`spy_tap`) opens a spy record at the start of every active slot whose event number is a multiple of 8. After a lock without a candidate number the flywheel starts the first slot on a counted number and replaces it one cycle after the slot's first frame header, raising `resync`. The tap tracks this from the slot state alone (a start without `resync` after a cycle without active slots, or after such a slot that saw no header), gathers that slot from its start and holds every FIFO write until `resync` or the deadline. It then keeps the record under the new number if that is spied and drops it otherwise. Each link's entries are taken from its first start entry in the slot to its end entry or to the entry of cycle 744 (`INPUT_DEADLINE`). The header's count word, which the parser marks with both entry flags, is left out, so a link's words are the start entry, the hit words and the end entry. Each sector's record from its first header symbol after the deadline, for 16 + 10 x seed count symbols. Record symbols are packed eight to three words. Six groups of four words gather the words of one source each (sector s reuses the group of link s, because records start after every frame has ended), and a full group goes into the spy FIFO as one chunk of one SDRAM burst. A flushed group is padded with zero words. The FIFO takes four words a cycle, against 2.25 a cycle when all six links send at once.
 
-The spy FIFO (`spy_fifo`) is four block RAMs of 512 x 36, so it holds 2,048 words, less than one spied event at the input allowance, which is why the ring writer has the first claim on the SDRAM. A full group that finds its ready register still taken loses the next word of its source, and the record is then flagged. The tap writes an open entry before the first chunk and a close entry, with the four sector symbol counts, after the last.
+The spy FIFO (`spy_fifo`) is four block RAMs of 512 x 36, so it holds 2,048 words, less than one spied event at the input allowance, which is why the ring writer has the first claim on the SDRAM. Its full flag is raised four entries early, because the tap decides a write a cycle before it makes it, and the FIFO takes every write outside its reset. A full group that finds its ready register still taken loses the next word of its source and every later one, and the record is then flagged. A sector block goes into its group only when the group has room for its three words without a grant, and after a dropped block the sector keeps nothing. Link words still in the groups at cycle 928 (`LATENCY` - 8) are dropped, so the groups are free before the first record symbol. The tap writes an open entry before the first chunk and a close entry, with the symbols of the blocks that each sector kept, after the last. A sector record is taken only if it starts before cycle 1,024 of the slot.
 
-The ring writer (`spy_ring`) reserves four header bursts at the next burst of the ring, writes each chunk to the next burst, adds a directory chunk after every 32 chunks and after the last, and writes the header when the close entry arrives. Before it writes over the first burst of the oldest complete record, it reads that record's length and moves `SPY_OLDEST` past it. The rules for freeze, release, skipping and a core reset are those of the interface note.
+The ring writer (`spy_ring`) reserves four header bursts at the next burst of the ring, writes each chunk to the next burst, adds a directory chunk after every 32 chunks and after the last, and writes the header when the close entry arrives. It counts the words of the link chunks itself and takes the sector counts from the close entry, so a cut record has zero sector counts. Before it writes over the first burst of the oldest complete record, it reads that record's length and moves `SPY_OLDEST` past it. The rules for freeze, release, skipping and a core reset are those of the interface note.
 
 ## Replay
 
@@ -98,7 +98,7 @@ A system reset restarts the controller with its power-up sequence, empties the r
 
 ## Verification
 
-`make tb-sdram` runs every case in Icarus Verilog and takes about four minutes with two jobs. The SDRAM model (`tb/sdram/sdram_model.sv`) is written from the figures above. It checks tRCD, tRP, tRC, tRAS, tRRD, tRFC, tMRD, the write recovery, the refresh interval, the power-up sequence, commands to open or closed banks, bus contention, and setup and hold at its pins, and it drives read data from tAC to tOH. `sdram_memory` puts the board between the pads and the model: 4.5 ns from a register to the SDRAM pins, 1.7 ns back.
+`make tb-sdram` runs every case in Icarus Verilog and takes about five minutes with two jobs. The SDRAM model (`tb/sdram/sdram_model.sv`) is written from the figures above. It checks tRCD, tRP, tRC, tRAS, tRRD, tRFC, tMRD, the write recovery, the refresh interval, the power-up sequence, commands to open or closed banks, bus contention, and setup and hold at its pins, and it drives read data from tAC to tOH. `sdram_memory` puts the board between the pads and the model: 4.5 ns from a register to the SDRAM pins, 1.7 ns back.
 
 | Testbench, case | What it shows |
 |---|---|
@@ -106,6 +106,9 @@ A system reset restarts the controller with its power-up sequence, empties the r
 | `spy` | ring of 16,384 words that wraps, full occupancy, an event at the input allowance with 64 seeds a sector, freeze while a record is open (frozen after it closes), spied events skipped while frozen, readout of every record between `SPY_OLDEST` and `SPY_NEXT` equal to what was spied, release, spying again |
 | `core_reset` | reference lost 6 us after a spied mark with words in the FIFO: freeze completes with the core clock stopped, the record is flagged truncated, and after the core returns the following records are whole |
 | `core_reset_busy` | reference lost for 8 us while the writer waits for a held controller in a record's directory write: the core leaves reset with the controller still held, the record opened after its return waits in the FIFO and reaches the ring, the cut record is the only truncated one |
+| `words_lost` | full occupancy with the arbiter taking no burst for 24 slots, as in the controller's power-up wait: the FIFO fills, the records of that time are flagged truncated and words lost, every source holds the first words that it sent and the count of exactly those |
+| `cut_after_sectors` | light events, the reference lost 10 to 50 cycles after the last record symbol of a spied slot: the record is cut with zero sector counts and its link words as sent |
+| `first_slot` | two locks without a candidate number, whose headers set the numbers in cycle 30: 000200 replacing a counted number is spied, the spied counted 000208 replaced by 000281 is not |
 | `idle_loss` | reference lost while the writer is idle: frozen 3 cycles after the request |
 | `skip_release` | release while a skipped event is still arriving: the next record begins at a record start |
 | `busy_freeze` | freeze in an open record with the controller held: frozen only after the closing header was written |
@@ -113,15 +116,15 @@ A system reset restarts the controller with its power-up sequence, empties the r
 | `replay_rate` | replay at 31.25 kHz with the spy running |
 | `replay_busy` | enable cleared during a fill, `REPLAY_WRITE` at once: `BUSY` until the engine is idle |
 | `replay_core_reset` | core reset in an injection: injection resumes after the reset |
-| `bandwidth` | every spied event a replayed one at full occupancy with 64 seeds a sector, replay at 31.25 kHz, then the ring read back: 2.76 Gb/s moved, data bus busy 68.9%, controller occupied 79.5% (requests waiting or the controller not ready), no overrun, spy records of 2,560 words, 3,174 of them in the full ring, no gap between auto refreshes above 15,128 ns |
+| `bandwidth` | every spied event a replayed one at full occupancy with 64 seeds a sector, replay at 31.25 kHz, then the ring read back: 2.77 Gb/s moved, data bus busy 68.9%, controller occupied 79.5% (requests waiting or the controller not ready), no overrun, spy records of 2,560 words, 3,174 of them in the full ring, no gap between auto refreshes above 15,128 ns |
 
 The link stand-in of `tb_sdram_system` sends what the parser hands on: the start entry, the count word with both flags, the hit words (the first half layer 1 or 3, the rest layer 2) and the end entry. The expected spy words leave the count word out, and every injected frame must carry the count word that the injector rebuilt. In `tb_sdram_system` the SDRAM model reports any gap between auto refreshes above 1,891 cycles (15,128 ns) instead of the device's 15,625 ns, which is the controller's own bound.
 
 Every counterexample of the protocol models is one of these cases: spy 1 and 2 `core_reset`, spy 3 and spy_pipe 1 `busy_freeze`, spy 4 `skip_release`, spy_pipe 2 `idle_loss`, replay 1 `replay_busy`, replay 2 `replay_switch` at spacing 5 and `replay_rate` at 4, replay 3 `replay_core_reset`, replay 4 `replay_switch`. The host model's cases belong to the host port.
 
-Each testbench fails on a planted fault, run by the same target: a part with a tRCD of 26 ns and one that needs 8,192 refreshes in 64 ms (`tb_sdram_ctrl`), no oldest-record tracking (`spy`), no close on a core reset (`core_reset`, the freeze never completes), a core reset that the writer forgets when it ends before the writer is back in its record (`core_reset_busy`, the next record is missing), frozen inside a record (`busy_freeze`), no empty switch slot (`replay_switch`), `BUSY` only while enabled (`replay_busy`) and bursts taken ahead of a due refresh (`bandwidth`, the model reports a refresh gap of 15,128 ns within 24 us).
+Each testbench fails on a planted fault, run by the same target: a part with a tRCD of 26 ns and one that needs 8,192 refreshes in 64 ms (`tb_sdram_ctrl`), no oldest-record tracking (`spy`), no close on a core reset (`core_reset`, the freeze never completes), a core reset that the writer forgets when it ends before the writer is back in its record (`core_reset_busy`, the next record is missing), the tap deciding at the slot start (`first_slot`), frozen inside a record (`busy_freeze`), no empty switch slot (`replay_switch`), `BUSY` only while enabled (`replay_busy`) and bursts taken ahead of a due refresh (`bandwidth`, the model reports a refresh gap of 15,128 ns within 24 us).
 
-Not covered: a system reset in mid-record, a spy overrun on purpose (the bandwidth case caught one by accident in a slower version of the ring writer), replay events longer than 340 entries a link, and the pads with the vendor primitives in simulation, whose behavioural stand-in is used instead.
+Not covered: a system reset in mid-record, replay events longer than 340 entries a link, and the pads with the vendor primitives in simulation, whose behavioural stand-in is used instead.
 
 ## Resources and timing
 
@@ -143,7 +146,7 @@ Out of context (`make ooc-sdram`, run record of 2026-12-20 for the SDRAM unit), 
 * The system clock misses its out-of-context target of 167 MHz on both seeds (159.2 and 149.4 MHz at 9f6f9e9, 165.7 at best). The core clock meets its 160 MHz on both seeds in three of the last four runs and missed it on seed 2 of the last (157.6). The remaining paths are high-fanout enables with about 1.5 ns of logic and 4.7 to 5.4 ns of routing.
 * The spy record packs chunks with a directory, so the ring holds about 3,330 full-occupancy events (3,170 with 64 seeds a sector) instead of about 3,400 for records packed at their length.
 * The SDRAM interface budget leaves 0.4 ns on both setups, on assumed figures for the part, the IOLOGIC paths and the board.
-* `tb-sdram` is not part of CI. It takes 2 min 44 s with two jobs from a clean build folder.
-* The first slot after a lock is not spied even when its event number is a multiple of 8, because the flywheel sets that number from the first header, after the slot start at which the tap decides. A late open that held each link's start entry was tried and taken out: links whose frames started before the header lost their first hit words, and the longer readout kept `spy_event_at_allowance` from finishing in its run time.
+* `tb-sdram` is not part of CI. It takes 5 min 5 s with two jobs.
+* A slot whose number is still open holds the tap's writes, so a link whose frame starts more than about 20 cycles before the first header of the lowest link that is up fills its eight group words and loses the rest, and the record is flagged. In a first slot without any header the counted number decides at the deadline, after most words have been lost.
 * The count word of the replay injector and the changed deadline of the tap came after the out-of-context run above and have not been placed and routed.
 * The top level ties `link_ready` high, because its link side takes every entry at once, so the injector's back-pressure path is exercised only by this unit's testbench.
