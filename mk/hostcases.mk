@@ -72,7 +72,8 @@ tb-host-faults:
 HOSTCASES_CI := host_retry_not_executed_twice host_late_response_previous_boot host_old_sequence_other_op \
 	output_links_in_core_reset \
 	host_link_sector_map host_access_after_system_reset host_reference_stop_in_core_access \
-	host_system_reset_keeps_counters host_system_reset_keeps_link host_mdio_registers_system_reset
+	host_system_reset_keeps_counters host_system_reset_keeps_link host_mdio_registers_system_reset \
+	spy_first_slot_after_lock
 
 .PHONY: tb-host-ci
 

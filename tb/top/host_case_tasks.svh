@@ -589,6 +589,26 @@ task automatic host_case_spy_freeze();
   host_wait_until(host_at("done"));
 endtask
 
+// The first slot after the lock takes its number from its first header and is spied like the
+// later ones, so the ring starts with its record.
+task automatic host_case_spy_first_slot();
+  int numbers[$];
+  int flags_of[int];
+  int first = int'(host_number("first_spied"));
+  bit ok;
+  host_wait_until(host_at("freeze"));
+  host_freeze(ok);
+  if (ok) host_read_ring(numbers, flags_of, ok);
+  if (numbers.size() == 0 || numbers[0] != first)
+    host_fail($sformatf("the ring starts with event %0d, expected event %0d of the first slot", numbers.size() ? numbers[0] : -1, first));
+  foreach (host_spy[number])
+    if (!flags_of.exists(number)) host_fail($sformatf("spy record of event %0d missing", number));
+  foreach (flags_of[number])
+    if (!host_spy.exists(number)) host_fail($sformatf("event %0d is in the ring, not spied", number));
+  host_write(SPY_CONTROL, 32'h2, peer.OK, "release");
+  host_wait_until(host_at("done"));
+endtask
+
 // The ring of the small-ring build wraps more than twice. The records left between SPY_OLDEST and
 // SPY_NEXT must be the last spied events, complete, in order and equal to the model.
 task automatic host_case_spy_wrap();

@@ -968,6 +968,21 @@ def case_bandwidth(folder, plan, tables):
     return schedule
 
 
+def case_spy_first_slot(folder, plan, tables):
+    """No frame in the candidate slot, so the first slot's header sets event 1000, which is spied."""
+    case, _ = generated_case("spy_first_slot_after_lock", 57, [10] * 20)
+    write_case(case, tables, folder)
+    schedule, _, _ = load_schedule(folder)
+    delay_schedule(schedule, SDRAM_READY)
+    spied = spied_events(schedule, 3)
+    freeze = schedule.slot[spied[2]] + 12_000.0
+    expected_spy(plan, folder, spied)
+    plan.add("value", "first_spied", spied[0])
+    plan.add("phase", "freeze", freeze)
+    plan.add("phase", "done", freeze + readout_time(record_lengths(folder, spied)))
+    return schedule
+
+
 # name, builder, parts needed, planted fault (plusargs), text that the fault run must print
 CASES = [
     ("host_access_after_system_reset", case_reset_access, ["host"],
@@ -1003,6 +1018,8 @@ CASES = [
     ("spy_ring_wrap", case_spy_wrap, ["host", "sdram", "spy"],
      "+host_fault=spy_word", "spy record"),
     ("spy_freeze_readout_release", case_spy_freeze, ["host", "sdram", "spy"],
+     "+host_fault=spy_word", "spy record"),
+    ("spy_first_slot_after_lock", case_spy_first_slot, ["host", "sdram", "spy"],
      "+host_fault=spy_word", "spy record"),
     ("replay_switch_empty_slot", case_replay_switch, ["host", "sdram", "replay"],
      "+host_fault=replay_word", "out"),

@@ -326,6 +326,7 @@ initial begin : host_program
     "spy_reference_loss_after_mark":             host_case_spy_reference_loss();
     "spy_event_at_allowance":                    host_case_spy_allowance();
     "spy_freeze_readout_release":                host_case_spy_freeze();
+    "spy_first_slot_after_lock":                 host_case_spy_first_slot();
     "spy_ring_wrap":                             host_case_spy_wrap();
     "replay_switch_empty_slot":                  host_case_replay_switch();
     "replay_30khz_with_spy":                     host_case_replay_spy();

@@ -51,8 +51,10 @@ function automatic void host_check_spy(int number, ref host_words_t record);
     if (record[4 + i][31:16] != {4'(i), 12'h000}) host_fail($sformatf("%s: source word %0d is %08h", where, i, record[4 + i]));
   end
   if (record[14] != 0 || record[15] != 0) host_fail($sformatf("%s: words 14 and 15 are %08h %08h", where, record[14], record[15]));
+  // A cut record has zero sector counts, a record that lost words the counts of the words kept
   if (flags[0]) begin
-    for (int i = 6; i < 10; i++) if (counts[i] != 0) host_fail($sformatf("%s: truncated with %0d symbols of sector %0d", where, counts[i], i - 6));
+    if (!flags[2])
+      for (int i = 6; i < 10; i++) if (counts[i] != 0) host_fail($sformatf("%s: cut with %0d symbols of sector %0d", where, counts[i], i - 6));
     return;
   end
 

@@ -36,6 +36,7 @@ A case needs parts of the design that are reached from `top`: the host port, the
 | `spy_event_at_allowance` | spies an event at the input allowance with 64 seeds in every sector | the record equals the model, nothing truncated or skipped | one expected spy word changed |
 | `spy_ring_wrap` | spies events until the ring has wrapped more than twice, then freezes and reads it, on a build with a ring of 0x1000 words | the wrap bit, the records left are the newest spied events, complete, in order and equal to the model, the oldest ones are gone | one expected spy word changed |
 | `spy_freeze_readout_release` | freezes during live traffic, reads, releases, freezes again | records equal the model and in event order, the event spied while frozen skipped and counted | one expected spy word changed |
+| `spy_first_slot_after_lock` | no frame while the flywheel is a candidate, so the first slot's header sets event 1000, then a freeze after the third spied event and a readout | the ring holds events 1000, 1008 and 1016 and nothing else, each equal to the model | one expected spy word changed |
 | `replay_switch_empty_slot` | loads two replay events and replays them once at a spacing of 4 | empty records flagged replay (`0x11`) in the switch slot and the replay slots without an event, flagged empty alone (`0x01`) in the slot back to live, `STATUS` bits 19:16 low in every system cycle of those slots, replayed records equal the model's records of the replay events, `REPLAY_WRITE` refused with `BUSY`, `REPLAY_INJECTED` | every hit word of link 0 in the first replay event changed |
 | `replay_30khz_with_spy` | loops four replay events at a spacing of 4 (31 kHz) for 40 slots with the spy running | replayed records equal the model, spy records of replay slots with the replay flag and equal to the model | every hit word of link 0 in the first replay event changed |
 | `sdram_bandwidth` | spies full-occupancy events, then adds replay at 31 kHz, then reads 4,096 words of the frozen ring as fast as the protocol allows | words at the SDRAM pins over each window and the readout rate; the spy alone above 1.0 Gb/s, spy with replay and replay with readout each within 2.8 Gb/s; records exact, nothing truncated | a bar of 1.0 Gb/s |
