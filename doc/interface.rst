@@ -309,6 +309,7 @@ Host access in the first cycle after a core reset ends  handled normally, tables
 System reset and a request in flight                    the request is lost, its retry gets ``NO_SESSION``, or ``STALE_BOOT`` once the host has opened a new session
 Two requests from the host                              one at a time, a request arriving while another is in hand is dropped
 Freeze request and a spy record being written           the record completes, or closes as truncated on a core reset
+Core reset and a cut spy record waiting for the SDRAM   the core leaves reset on time, its next record waits in the spy FIFO
 Release while a freeze is pending                       the freeze is cancelled, spying resumes at the next spied event
 ``SPY_READ`` and spy writes                             cannot meet, reads need a frozen ring
 ``REPLAY_WRITE`` while replay is on or still busy       ``BUSY``, nothing written

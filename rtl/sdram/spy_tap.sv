@@ -224,6 +224,7 @@ module spy_tap
     // its group has room for all three words without a grant.
     assign keep_block       = !sector_lost && (fill_slots[s] <= 3'd1 || !ready_valid[s]);
     assign block_dropped[s] = capturing && last_symbol && !keep_block;
+
     // Padding starts after the last symbol of the record, kept in a register
     always_ff @(posedge clk_core)
       if (rst_core || phase == IDLE || phase == LINKS || phase == DRAIN)

@@ -63,7 +63,7 @@ Every SDRAM pin is registered in its IOLOGIC (OFS1P3DX out, IFS1P3DX in, and an 
 
 ## Spy
 
-The core side (`spy_tap`) opens a spy record at the start of every active slot whose event number is a multiple of 8. After a lock without a candidate number the flywheel starts the first slot on a counted number and replaces it one cycle after the slot's first frame header, raising `resync`. The tap tracks this from the slot state alone (a start without `resync` after a cycle without active slots, or after such a slot that saw no header), gathers that slot from its start and holds every FIFO write until `resync` or the deadline. It then keeps the record under the new number if that is spied and drops it otherwise. Each link's entries are taken from its first start entry in the slot to its end entry or to the entry of cycle 744 (`INPUT_DEADLINE`). The header's count word, which the parser marks with both entry flags, is left out, so a link's words are the start entry, the hit words and the end entry. Each sector's record from its first header symbol after the deadline, for 16 + 10 x seed count symbols. Record symbols are packed eight to three words. Six groups of four words gather the words of one source each (sector s reuses the group of link s, because records start after every frame has ended), and a full group goes into the spy FIFO as one chunk of one SDRAM burst. A flushed group is padded with zero words. The FIFO takes four words a cycle, against 2.25 a cycle when all six links send at once.
+The core side (`spy_tap`) opens a spy record at the start of every active slot whose event number is a multiple of 8. After a lock without a candidate number the flywheel starts the first slot on a counted number and replaces it one cycle after the slot's first frame header, raising `resync`. The tap tracks this from the slot state alone (a start without `resync` after a cycle without active slots, or after such a slot that saw no header), gathers that slot from its start and holds every FIFO write until `resync` or the deadline. It then keeps the record under the new number if that is spied and drops it otherwise. The first start entry of any link that is up sets the number, so only that link has sent words while the writes are held, and its group holds them. Each link's entries are taken from its first start entry in the slot to its end entry or to the entry of cycle 744 (`INPUT_DEADLINE`). The header's count word, which the parser marks with both entry flags, is left out, so a link's words are the start entry, the hit words and the end entry. Each sector's record from its first header symbol after the deadline, for 16 + 10 x seed count symbols. Record symbols are packed eight to three words. Six groups of four words gather the words of one source each (sector s reuses the group of link s, because records start after every frame has ended), and a full group goes into the spy FIFO as one chunk of one SDRAM burst. A flushed group is padded with zero words. The FIFO takes four words a cycle, against 2.25 a cycle when all six links send at once.
 
 The spy FIFO (`spy_fifo`) is four block RAMs of 512 x 36, so it holds 2,048 words, less than one spied event at the input allowance, which is why the ring writer has the first claim on the SDRAM. Its full flag is raised four entries early, because the tap decides a write a cycle before it makes it, and the FIFO takes every write outside its reset. A full group that finds its ready register still taken loses the next word of its source and every later one, and the record is then flagged. A sector block goes into its group only when the group has room for its three words without a grant, and after a dropped block the sector keeps nothing. Link words still in the groups at cycle 928 (`LATENCY` - 8) are dropped, so the groups are free before the first record symbol. The tap writes an open entry before the first chunk and a close entry, with the symbols of the blocks that each sector kept, after the last. A sector record is taken only if it starts before cycle 1,024 of the slot.
 
@@ -147,6 +147,5 @@ Out of context (`make ooc-sdram`, run record of 2026-12-20 for the SDRAM unit), 
 * The spy record packs chunks with a directory, so the ring holds about 3,330 full-occupancy events (3,170 with 64 seeds a sector) instead of about 3,400 for records packed at their length.
 * The SDRAM interface budget leaves 0.4 ns on both setups, on assumed figures for the part, the IOLOGIC paths and the board.
 * `tb-sdram` is not part of CI. It takes 5 min 5 s with two jobs.
-* A slot whose number is still open holds the tap's writes, so a link whose frame starts more than about 20 cycles before the first header of the lowest link that is up fills its eight group words and loses the rest, and the record is flagged. In a first slot without any header the counted number decides at the deadline, after most words have been lost.
 * The count word of the replay injector and the changed deadline of the tap came after the out-of-context run above and have not been placed and routed.
 * The top level ties `link_ready` high, because its link side takes every entry at once, so the injector's back-pressure path is exercised only by this unit's testbench.
