@@ -93,10 +93,12 @@ All runs used two cores. The core reset change was checked on abaaa07 and again 
 | `spy_first_slot_after_lock` | fail at 7a37cea | pass |
 | host cases | 11 of 15 at fa495f3 | the 15 of the board build on 7a37cea and on 9c8f489 (6 min 52 s, 6 min 7 s), all 20 of the board build on 5eef949 (7 min 2 s), `spy_ring_wrap` on the small-ring build on 7a37cea (86 s) |
 | `make lint` | clean | clean |
+| `tb-host-ci` cases on main at 317d99d, two jobs | | 11 of 11 (3 min 2 s) |
+| `make synth` on main at 317d99d | | passes (10 min 47 s), SDRAM, spy and replay at 5,682 LUT4 equivalents and 6,305 flip-flops against 5,703 and 6,260 at f9d47e7 |
 
 ## Not checked
 
 - The Murphi models `spy` and `spy_pipe` still let the core leave reset only once the writer has handled the cut (rule "core leaves reset"). The RTL no longer does, so the models do not cover a new record entering the spy FIFO while the writer still closes the cut one. They were not changed or run again.
-- The SDRAM unit was not synthesized, placed or routed again. The tap has 4 x 12 more flip-flops for the kept symbol counts, a lost flag per group, the block test in front of each sector's group and the held-number logic, and its group shift enables now also depend on the lost flag.
-- `make tb-host-faults` was run for the new case only. `make synth` and `make coverage` were not run. `make tb-sdram` was not run again on 5eef949, whose commits change no file that it compiles.
+- The SDRAM unit was not placed and routed again. The tap has 4 x 12 more flip-flops for the kept symbol counts, a lost flag per group, the block test in front of each sector's group and the held-number logic, and its group shift enables now also depend on the lost flag.
+- `make tb-host-faults` was run for the new case only. `make coverage` was not run. `make tb-sdram` was not run again on 5eef949, whose commits change no file that it compiles.
 - A first slot whose number no header sets before cycle 744 is decided at the deadline on the counted number. No case covers it.
