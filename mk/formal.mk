@@ -1,7 +1,7 @@
 # MURPHI PROTOCOL MODELS
 FORMAL_BUILD := $(BUILD)/formal
 MURPHI_MODELS := spy spy_pipe host replay
-MURPHI_MUTANTS := spy:1 spy:2 spy:3 spy:4 spy_pipe:1 spy_pipe:2 \
+MURPHI_MUTANTS := spy:1 spy:2 spy:3 spy:4 spy:5 spy_pipe:1 spy_pipe:2 spy_pipe:3 \
 	host:1 host:2 host:3 host:4 replay:1 replay:2 replay:3 replay:4
 
 .PHONY: model model-mutants

@@ -20,12 +20,14 @@ type
     kind: message_kind;
     id: record_id;
     index: word_index;
-    length: word_count;   -- checking only, the header gets the length at the finish
+    length: word_count;   -- checking only, the spied length of the record
+    lost: boolean;        -- finish only, the record lost words
+    kept: word_index;     -- finish only, the words kept
   end;
 
   core_state: enum { CORE_IDLE, CORE_RECORD, CORE_RESET };
-  writer_state: enum { WRITER_IDLE, WRITER_OPEN, WRITER_DROP };
-  slot_state: enum { SLOT_EMPTY, SLOT_OPEN, SLOT_COMPLETE, SLOT_TRUNCATED };
+  writer_state: enum { WRITER_IDLE, WRITER_OPEN, WRITER_DROP, WRITER_HALTED };
+  slot_state: enum { SLOT_EMPTY, SLOT_OPEN, SLOT_COMPLETE, SLOT_LOST, SLOT_TRUNCATED };
   host_state: enum { HOST_LIVE, HOST_FREEZING, HOST_FROZEN };
 
   ring_slot: record
@@ -33,6 +35,7 @@ type
     id: record_id;
     words: word_index;
     length: word_count;
+    count: word_index;    -- header count of a record that lost words
   end;
 
 var
@@ -41,6 +44,7 @@ var
   core_id: record_id;
   core_index: word_index;
   core_length: word_count;
+  core_lost: boolean;
   reference_ok: boolean;
   losses: 0..1;
   resets: 0..RESETS;
@@ -48,9 +52,12 @@ var
   -- SPY FIFO
   fifo: array [0..DEPTH-1] of message;
   fifo_count: 0..DEPTH;
-  fifo_reset: boolean;     -- FIFO was reset, ring writer has not closed yet
 
   -- RING WRITER
+  reset_seen: boolean;     -- core reset not yet handled by the writer
+  held: message;           -- entry popped from the FIFO, not yet handled
+  held_valid: boolean;
+  busy: boolean;           -- writer waits for the SDRAM controller
   writer: writer_state;
   writer_slot: slot_index;
   ring: array [slot_index] of ring_slot;
@@ -68,7 +75,8 @@ var
 
 -- FIFO
 
-procedure push(kind: message_kind; id: record_id; index: word_index; length: word_count);
+procedure push(kind: message_kind; id: record_id; index: word_index; length: word_count;
+               lost: boolean);
 begin
   assert fifo_count < DEPTH "push into a full spy FIFO";
   fifo[fifo_count].kind := kind;
@@ -76,6 +84,10 @@ begin
   fifo[fifo_count].length := length;
   if kind = MSG_DATA then
     fifo[fifo_count].index := index;
+  end;
+  if kind = MSG_FINISH then
+    fifo[fifo_count].lost := lost;
+    fifo[fifo_count].kept := index;
   end;
   fifo_count := fifo_count + 1;
 end;
@@ -122,6 +134,7 @@ begin
   ring[head].id := id;
   ring[head].words := 0;
   ring[head].length := length;
+  undefine ring[head].count;
   writer_slot := head;
   head := (head + 1) % SLOTS;
   stored := stored + 1;
@@ -138,11 +151,15 @@ begin
   core_id := 0;
   undefine core_index;
   undefine core_length;
+  undefine core_lost;
   reference_ok := true;
   losses := 0;
   resets := 0;
   clear_fifo();
-  fifo_reset := false;
+  reset_seen := false;
+  undefine held;
+  held_valid := false;
+  busy := false;
   writer := WRITER_IDLE;
   undefine writer_slot;
   for s: slot_index do
@@ -150,6 +167,7 @@ begin
     undefine ring[s].id;
     undefine ring[s].words;
     undefine ring[s].length;
+    undefine ring[s].count;
   end;
   head := 0;
   stored := 0;
@@ -169,30 +187,44 @@ ruleset length: word_count do
     reference_ok & core = CORE_IDLE & core_id < RECORDS & fifo_count < DEPTH
   ==>
   begin
-    push(MSG_START, core_id, 0, length);
+    push(MSG_START, core_id, 0, length, false);
     core := CORE_RECORD;
     core_index := 0;
     core_length := length;
+    core_lost := false;
   end;
 end;
 
 rule "record word"
-  reference_ok & core = CORE_RECORD & core_index < core_length & fifo_count < DEPTH
+  reference_ok & core = CORE_RECORD & !core_lost & core_index < core_length
+  & fifo_count < DEPTH
 ==>
 begin
-  push(MSG_DATA, core_id, core_index, core_length);
+  push(MSG_DATA, core_id, core_index, core_length, false);
   core_index := core_index + 1;
 end;
 
-rule "record finish"
-  reference_ok & core = CORE_RECORD & core_index = core_length & fifo_count < DEPTH
+-- Open and close entries wait for room in the FIFO, a data word that finds it
+-- full is lost. The source then keeps no later word of the record.
+rule "record word lost"
+  reference_ok & core = CORE_RECORD & !core_lost & core_index < core_length
+  & fifo_count = DEPTH
 ==>
 begin
-  push(MSG_FINISH, core_id, 0, core_length);
+  core_lost := true;
+end;
+
+rule "record finish"
+  reference_ok & core = CORE_RECORD & (core_index = core_length | core_lost)
+  & fifo_count < DEPTH
+==>
+begin
+  push(MSG_FINISH, core_id, core_index, core_length, core_lost);
   core_id := core_id + 1;
   core := CORE_IDLE;
   undefine core_index;
   undefine core_length;
+  undefine core_lost;
 end;
 
 -- REFERENCE AND CORE RESET
@@ -219,6 +251,7 @@ begin
   core := CORE_RESET;
   undefine core_index;
   undefine core_length;
+  undefine core_lost;
   if resets < RESETS then
     resets := resets + 1;
   end;
@@ -231,40 +264,77 @@ begin
   else
     clear_fifo();
   end;
-  fifo_reset := true;
+  held_valid := false;
+  undefine held;
+  reset_seen := true;
 end;
 
+-- The core does not wait for the ring writer, so a new record can enter the
+-- FIFO while the cut one is still being closed.
 rule "core leaves reset"
-  core = CORE_RESET & reference_ok & !fifo_reset
+  core = CORE_RESET & reference_ok
 ==>
 begin
   core := CORE_IDLE;
+  if FAULT = 5 then
+    -- the writer sees only the reset level and misses a reset that ended while it was busy
+    reset_seen := false;
+  end;
 end;
 
 -- RING WRITER
 
-rule "ring writer closes the record cut by a core reset"
-  fifo_reset
+rule "ring writer pops a FIFO word"
+  fifo_count > 0 & !held_valid & !reset_seen & writer != WRITER_HALTED
 ==>
 begin
-  if writer = WRITER_OPEN & FAULT != 2 then
-    assert !frozen "frozen ring written";
-    ring[writer_slot].state := SLOT_TRUNCATED;
-  end;
-  if writer != WRITER_OPEN | FAULT != 2 then
-    writer := WRITER_IDLE;
-    undefine writer_slot;
-  end;
-  fifo_reset := false;
+  held := fifo[0];
+  held_valid := true;
+  pop();
 end;
 
-rule "ring writer takes a FIFO word"
-  fifo_count > 0 & !fifo_reset
+-- Burst writes, claims, directory chunks and headers all wait here. The writer
+-- can hold one popped entry meanwhile.
+rule "SDRAM controller takes the writer's bursts"
+  busy
+==>
+begin
+  busy := false;
+end;
+
+rule "ring writer handles the core reset"
+  reset_seen & !busy & writer != WRITER_HALTED
+==>
+begin
+  if writer = WRITER_OPEN & FAULT = 2 then
+    reset_seen := false;
+  else
+    if writer = WRITER_OPEN then
+      assert !frozen "frozen ring written";
+      ring[writer_slot].state := SLOT_TRUNCATED;
+      undefine writer_slot;
+      busy := true;
+    end;
+    writer := WRITER_HALTED;
+  end;
+end;
+
+rule "ring writer leaves the halt"
+  writer = WRITER_HALTED & !busy & core != CORE_RESET
+==>
+begin
+  writer := WRITER_IDLE;
+  reset_seen := false;
+end;
+
+rule "ring writer takes the popped word"
+  held_valid & !busy & !reset_seen & writer != WRITER_HALTED
 ==>
 var word: message;
 begin
-  word := fifo[0];
-  pop();
+  word := held;
+  held_valid := false;
+  undefine held;
 
   if word.kind = MSG_START then
     if writer != WRITER_IDLE then
@@ -277,6 +347,7 @@ begin
       writer := WRITER_DROP;
     else
       open_slot(word.id, word.length);
+      busy := true;
     end;
 
   elsif word.kind = MSG_DATA then
@@ -287,6 +358,7 @@ begin
       assert ring[writer_slot].id = word.id & ring[writer_slot].words = word.index
         "data word out of place";
       ring[writer_slot].words := ring[writer_slot].words + 1;
+      busy := true;
     end;
 
   else
@@ -295,16 +367,24 @@ begin
     elsif writer = WRITER_OPEN then
       assert !frozen "frozen ring written";
       assert ring[writer_slot].id = word.id "finish of another record";
-      ring[writer_slot].state := SLOT_COMPLETE;
+      assert ring[writer_slot].words = word.kept "count differs from the words kept";
+      if word.lost then
+        ring[writer_slot].state := SLOT_LOST;
+        ring[writer_slot].count := word.kept;
+      else
+        ring[writer_slot].state := SLOT_COMPLETE;
+      end;
       undefine writer_slot;
+      busy := true;
     end;
     writer := WRITER_IDLE;
   end;
 end;
 
--- The freeze never waits for a START. Between records it takes effect at once.
+-- The freeze never waits for a START. Between records it takes effect once
+-- the writes already issued have been taken.
 rule "freeze takes effect between records"
-  freeze_request & !frozen & (writer != WRITER_OPEN | FAULT = 3)
+  freeze_request & !frozen & ((writer != WRITER_OPEN & !busy) | FAULT = 3)
 ==>
 begin
   take_freeze();
@@ -331,10 +411,15 @@ rule "host reads the oldest unread record"
   host = HOST_FROZEN & read_left > 0
 ==>
 begin
-  assert ring[read_next].state = SLOT_COMPLETE | ring[read_next].state = SLOT_TRUNCATED
+  assert ring[read_next].state = SLOT_COMPLETE | ring[read_next].state = SLOT_LOST
+    | ring[read_next].state = SLOT_TRUNCATED
     "record read while being written";
   if ring[read_next].state = SLOT_COMPLETE then
     assert ring[read_next].words = ring[read_next].length "complete record is short";
+  elsif ring[read_next].state = SLOT_LOST then
+    assert ring[read_next].words = ring[read_next].count
+      & ring[read_next].count < ring[read_next].length
+      "words lost record disagrees with its count";
   end;
   if !isundefined(last_read) then
     assert ring[read_next].id > last_read "records read out of order";
@@ -367,6 +452,9 @@ invariant "frozen only on request"
 
 invariant "no open record while frozen"
   frozen -> writer != WRITER_OPEN;
+
+invariant "no ring write pending while frozen"
+  frozen -> !busy;
 
 invariant "at most one open slot"
   forall s: slot_index do

@@ -30,7 +30,7 @@ type
   end;
 
   source_state: enum { SOURCE_IDLE, SOURCE_RECORD, SOURCE_RESET };
-  writer_state: enum { WRITER_IDLE, WRITER_OPEN, WRITER_DROP };
+  writer_state: enum { WRITER_IDLE, WRITER_OPEN, WRITER_DROP, WRITER_HALTED };
   slot_state: enum { SLOT_EMPTY, SLOT_OPEN, SLOT_COMPLETE, SLOT_TRUNCATED };
   host_command: enum { HOST_NONE, HOST_FREEZE, HOST_RELEASE, HOST_READ };
 
@@ -51,10 +51,11 @@ var
   fifo: fifo_word;
 
   -- DECIDE STAGE
+  held: fifo_word;             -- entry popped from the FIFO, not yet decided
+  reset_seen: boolean;         -- core reset not yet handled by the writer
   writer: writer_state;
   writer_slot: slot_index;
   writer_words: word_index;
-  cut_pending: boolean;
   head: slot_index;
   stored: slot_count;
 
@@ -91,11 +92,11 @@ begin
   end;
 end;
 
-procedure clear_fifo();
+procedure clear_word(var w: fifo_word);
 begin
-  fifo.valid := false;
-  undefine fifo.kind;
-  undefine fifo.index;
+  w.valid := false;
+  undefine w.kind;
+  undefine w.index;
 end;
 
 procedure land(t: token);
@@ -130,11 +131,12 @@ begin
   source_records := 0;
   reference_ok := true;
   resets := 0;
-  clear_fifo();
+  clear_word(fifo);
+  clear_word(held);
+  reset_seen := false;
   writer := WRITER_IDLE;
   undefine writer_slot;
   undefine writer_words;
-  cut_pending := false;
   head := 0;
   stored := 0;
   clear_token(queued);
@@ -173,12 +175,17 @@ begin
   if resets < RESETS then
     resets := resets + 1;
   end;
-  clear_fifo();
-  cut_pending := true;
+  clear_word(fifo);
+  if FAULT != 3 then
+    -- an entry popped before the reset belongs to the dropped contents
+    clear_word(held);
+  end;
+  reset_seen := true;
 end;
 
+-- The core does not wait for the writer to close the cut record
 rule "core leaves reset"
-  source = SOURCE_RESET & reference_ok & !cut_pending
+  source = SOURCE_RESET & reference_ok
 ==>
 begin
   source := SOURCE_IDLE;
@@ -204,27 +211,28 @@ ruleset offer: boolean; sdram_ready: boolean; command: host_command do
     end;
 
     -- decide, one action per cycle and only into a free command stage
-    taken := false;
     if !queued.valid then
-      if cut_pending then
+      if reset_seen & writer != WRITER_HALTED then
         if writer = WRITER_OPEN then
           issue(TOKEN_CUT, writer_slot, 0);
         end;
-        writer := WRITER_IDLE;
+        writer := WRITER_HALTED;
         undefine writer_slot;
         undefine writer_words;
-        cut_pending := false;
+
+      elsif writer = WRITER_HALTED & source != SOURCE_RESET then
+        writer := WRITER_IDLE;
+        reset_seen := false;
 
       elsif freeze_request & !freeze_point & writer != WRITER_OPEN
-            & (FAULT != 2 | fifo.valid) then
+            & (FAULT != 2 | fifo.valid | held.valid) then
         freeze_point := true;
         read_left := stored;
         read_next := (head + SLOTS - stored) % SLOTS;
 
-      elsif fifo.valid then
-        word := fifo;
-        clear_fifo();
-        taken := true;
+      elsif held.valid & writer != WRITER_HALTED then
+        word := held;
+        clear_word(held);
         if word.kind = WORD_START then
           if writer != WRITER_IDLE then
             error "record start inside a record";
@@ -262,11 +270,19 @@ ruleset offer: boolean; sdram_ready: boolean; command: host_command do
       end;
     end;
 
+    -- pop, also while a write waits for the controller
+    taken := false;
+    if !held.valid & fifo.valid & !reset_seen & writer != WRITER_HALTED then
+      held := fifo;
+      clear_word(fifo);
+      taken := true;
+    end;
+
     -- Readout is allowed only once the writes already decided have landed.
     if FAULT = 1 then
       frozen := freeze_point;
     else
-      frozen := freeze_point & !queued.valid & !bursting.valid & !cut_pending;
+      frozen := freeze_point & !queued.valid & !bursting.valid;
     end;
 
     -- host register writes and reads
