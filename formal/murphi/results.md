@@ -8,8 +8,8 @@ We model the spy ring, the spy writer pipeline, the host request protocol and re
 
 | Model | What it contains | Properties |
 |---|---|---|
-| spy | core spy writer, spy FIFO (2 entries), ring writer, ring of 2 records, host freeze, readout and release, reference loss, core resets | no record read while open, frozen ring never written, records read in order and complete or flagged truncated, a word outside its record is an error, freeze completes |
-| spy_pipe | the ring writer cycle by cycle: decide stage, SDRAM command queue (1 entry), write burst, the `SPY_STATUS` frozen bit and readout | no write pending or landing while frozen, no record read while open, header length matches the words written, freeze completes |
+| spy | core spy writer with words lost to a full FIFO, spy FIFO (2 entries), ring writer with one popped entry and its waits for the SDRAM controller, ring of 2 records, host freeze, readout and release, reference loss, core resets that the core leaves while the writer still closes the cut record | no record read while open, frozen ring never written, records read in order and complete or flagged (truncated, or words lost with a count equal to the words kept), a word outside its record is an error, freeze completes |
+| spy_pipe | the ring writer cycle by cycle: popped-entry register, decide stage, SDRAM command queue (1 entry), write burst, the halt after a core reset, the `SPY_STATUS` frozen bit and readout | no write pending or landing while frozen, no record read while open, header length matches the words written, freeze completes |
 | host | host client with HELLO and two writes, lossy network that reorders, board request rules, MAC transmit FIFO, system-domain resets | no write executed twice, a retry gets the stored response, a stale boot or old sequence number is rejected, the host gets through its writes |
 | replay | host loads of the replay area, `REPLAY_CONTROL` enable and its synchronizer, replay buffer fill and inject handshake, flywheel slot kinds, core reset | no torn replay event, the buffer is not refilled while injected, live and replay slots always have one empty slot between them, replay can always inject again |
 
@@ -17,13 +17,13 @@ The spy and spy_pipe models start twice, with and without the host cancelling a 
 
 ## Runs
 
-Figures are from `make model` and `make model-mutants` on the committed models (Rumur 2025.02.02). The host model uses its full thread count and the others finish in well under a second.
+Figures are from `make model` and `make model-mutants` on the models of commit d42acce (Rumur 2025.02.02). The host model uses its full thread count and the others finish in under a second.
 
 | Model | Sizes | States | Time |
 |---|---|---|---|
-| spy | 2 slots, FIFO 2, 3 records of 1 or 2 words, 2 resets, 1 reference loss | 89,884 | 0.12 s |
-| spy_pipe | 2 slots, 3 records of 2 words, 1 reset, 1 reference loss | 13,212 | 0.12 s |
-| host | 2 writes, 2 packets each way, 2 resets, sequence numbers 0 to 7 | 2,670,122 | 9.6 s |
+| spy | 2 slots, FIFO 2, 3 records of 1 or 2 words, 2 resets, 1 reference loss | 505,508 | 0.81 s |
+| spy_pipe | 2 slots, 3 records of 2 words, 1 reset, 1 reference loss | 21,852 | 0.20 s |
+| host | 2 writes, 2 packets each way, 2 resets, sequence numbers 0 to 7 | 2,670,122 | 7.7 s |
 | replay | 2 area loads, 1 reset | 520 | 0.01 s |
 
 ## Planted faults
@@ -32,12 +32,14 @@ Every fault below was caught. The trace of each is written by `make model-mutant
 
 | Model | Fault | Caught as | States |
 |---|---|---|---|
-| spy | 1: core reset clears only the write side of the spy FIFO | data word outside a record | 240 |
-| spy | 2: ring writer does not close the open record on a core reset | deadlock, with the reference lost mid-record and a freeze pending | 549 |
-| spy | 3: freeze takes effect while a record is open | no open record while frozen | 114 |
-| spy | 4: release during a skipped record resumes mid-record | data word outside a record | 445 |
-| spy_pipe | 1: frozen bit set without waiting for the SDRAM writes to land | no write pending in a frozen ring (with the invariant removed, a readout of an open record) | 274 |
-| spy_pipe | 2: freeze point taken only in a cycle with a FIFO word | deadlock, with the reference lost and the FIFO empty | 98 |
+| spy | 1: core reset clears only the write side of the spy FIFO | data word outside a record | 2,232 |
+| spy | 2: ring writer does not close the open record on a core reset | deadlock, with the reference lost mid-record and a freeze pending | 1,999 |
+| spy | 3: freeze takes effect while a record is open | no open record while frozen | 282 |
+| spy | 4: release during a skipped record resumes mid-record | data word outside a record | 1,658 |
+| spy | 5: ring writer forgets a core reset that ended while it waited for the controller | record start inside a record | 2,498 |
+| spy_pipe | 1: frozen bit set without waiting for the SDRAM writes to land | no write pending in a frozen ring | 630 |
+| spy_pipe | 2: freeze point taken only in a cycle with a FIFO word | deadlock, with the reference lost and the FIFO empty | 120 |
+| spy_pipe | 3: core reset leaves the popped entry in the writer | record start inside a record | 2,236 |
 | host | 1: no boot number check | request executed twice | 1,656 |
 | host | 2: no old sequence number check | request executed twice | 4,893 |
 | host | 3: a retry is executed again | request executed twice | 583 |
@@ -46,6 +48,8 @@ Every fault below was caught. The trace of each is written by `make model-mutant
 | replay | 2: next fill starts while the buffer is injected | injection only in replay mode | 159 |
 | replay | 3: core reset leaves the engine waiting for the injection to end | replay can always inject again (liveness) | 616 |
 | replay | 4: slot switch without the empty slot | live and replay slots without an empty slot between | 49 |
+
+Spy fault 5 is the hazard of a core that does not wait for the writer. A record opens and the writer waits for the controller with its first claim. The core is reset and leaves reset before the writer is back, and the next record's start enters the FIFO. A writer that looked only at the reset level would take that start inside the cut record. Spy_pipe fault 3 reaches the same error through an old start entry that was popped just before the reset and handled after it.
 
 Host fault 1 shows why the boot check is needed even though a reset closes the session. A HELLO from before the reset arrives first and opens a new session whose last sequence number is the HELLO's, so the delayed retry of the write that followed it is next in sequence and executes again.
 
@@ -56,11 +60,14 @@ Two faults of the host protocol as written in the board interface ("Host protoco
 - **Late response from the previous boot.** The host wrote with sequence 2, the response was delayed, and a reset followed. After a new HELLO the host's next write again had sequence 2, and the late response of the old write was taken as its answer. Sequence numbers restart with every session, so the host must match a write's response on its boot number as well as on op and sequence number.
 - **A retry with another op.** A delayed HELLO with sequence 2 executed after the host had restarted at sequence 1, so the host's write with sequence 2 got the stored HELLO response on every retry and never finished (a liveness failure, found at one reset in 261,537 states). We now treat a request as a retry only when its op matches the stored one, and answer anything else with that number as `OLD_SEQUENCE`. The RTL should compare the whole stored request header (op, address and count).
 
+When the spy models were brought up to the core reset that no longer waits for the ring writer, both passed without a change to the protocol. The RTL rule (the writer keeps the reset until a state that handles it and drops the entry already popped) holds at the models' sizes.
+
 A first version of the spy_pipe model deadlocked when its reset budget was spent before the reference was lost. Supervision must therefore reset the core after every reference loss, not only a bounded number of times, and the models now do so.
 
 ## Decisions
 
-- The ring writer handles a spy FIFO reset before any FIFO word. It closes the open record as truncated, and the core leaves reset only after that close.
+- The ring writer handles a spy FIFO reset before any further FIFO word and drops the entry that it had popped before the reset. It closes the open record as truncated and then reads nothing until the core is out of reset. The core does not wait for that close, so a record that it opens meanwhile waits in the spy FIFO.
+- A data word that finds the spy FIFO full is lost, and so is every later word of its source in that record. Open and close entries wait for room. The close entry carries the count of the words kept.
 - A freeze takes effect at once while the writer is between records, and otherwise when the open record ends. A record start seen with a freeze pending is skipped in the same cycle.
 - After a release during a skipped record, the writer keeps skipping up to that record's end.
 - `SPY_STATUS` shows frozen only once the SDRAM command queue and the write burst are empty. This is the only stall of the writer pipeline, and it has no bypass.
@@ -70,8 +77,9 @@ A first version of the spy_pipe model deadlocked when its reset budget was spent
 
 ## Left out
 
-- spy: SDRAM timing, records longer than two words, word-level wrap of the ring, event-number resynchronisation after a reset, the spy counters and the replay flag of spy records. Readout takes whole records.
-- spy_pipe: a deeper command queue, the SDRAM read path and refresh (both appear only as cycles when the SDRAM is not ready), data values beyond word counts.
+- spy: SDRAM timing, records longer than two words, word-level wrap of the ring, event-number resynchronisation after a reset, the spy counters and the replay flag of spy records. Readout takes whole records. The tap's phases, its drain limit at cycle 928 and the held first slot after a lock are not modelled, so a late record start looks like any other, and words are lost only after the open entry. The writer may pop an entry while it waits for the controller in any state, which the RTL does in its record state only.
+- spy_pipe: a deeper command queue, the SDRAM read path and refresh (both appear only as cycles when the SDRAM is not ready), data values beyond word counts, and words lost to a full FIFO.
+- Both spy models reset the core, both sides of the spy FIFO and the writer's view of the reset in one step. The synchronizers of `core_up` and of the FIFO reset handshake are not modelled.
 - host: reads, `SPY_READ` and `REPLAY_WRITE` requests, the `BAD_REQUEST`, `CORE_RESET` and partial-count responses, and the receive clock domain, whose FIFO reset is modelled as packet loss. Sequence numbers do not wrap.
 - replay: spacing, lists and the loop bit, fill latency against the slot (a late fill gives an idle replay slot here), and the spy of replay slots.
 
@@ -82,6 +90,7 @@ A first version of the spy_pipe model deadlocked when its reset budget was spent
 | spy 1, spy 2 | reference lost 6 us after a spied mark with words in the spy FIFO, then freeze: freeze completes, the record is flagged truncated and no later word of it is read |
 | spy 3, spy_pipe 1 | freeze during an open spied record with the SDRAM held busy: frozen stays low until the closing header has landed |
 | spy 4 | release while a skipped spied event is still arriving: the next record begins at a record start |
+| spy 5, spy_pipe 3 | reference lost while the writer waits for a held controller inside a record: the core leaves reset with the controller still held, the next record waits in the spy FIFO and reaches the ring whole, and the cut record is the only truncated one |
 | spy_pipe 2 | freeze with the reference lost while the writer is idle: frozen within a bounded number of system cycles |
 | host 1, host 4 | system-domain reset between a write and its retry, with a stale HELLO in flight: the retry gets `STALE_BOOT` and the block is written once |
 | host 2 | a duplicate of an earlier write delivered after a later write: `OLD_SEQUENCE` |
