@@ -79,7 +79,7 @@ A first version of the spy_pipe model deadlocked when its reset budget was spent
 
 - spy: SDRAM timing, records longer than two words, word-level wrap of the ring, event-number resynchronisation after a reset, the spy counters and the replay flag of spy records. Readout takes whole records. The tap's phases, its drain limit at cycle 928 and the held first slot after a lock are not modelled, so a late record start looks like any other, and words are lost only after the open entry. The writer may pop an entry while it waits for the controller in any state, which the RTL does in its record state only.
 - spy_pipe: a deeper command queue, the SDRAM read path and refresh (both appear only as cycles when the SDRAM is not ready), data values beyond word counts, and words lost to a full FIFO.
-- Both spy models reset the core, both sides of the spy FIFO and the writer's view of the reset in one step. The synchronizers of `core_up` and of the FIFO reset handshake are not modelled.
+- Both spy models reset the core, both sides of the spy FIFO and the writer's view of the reset in one step. The synchronizers of `core_up` and of the FIFO reset handshake are not modelled. This is sound only while the core stays in reset longer than the handshake takes. The write side requests the FIFO reset on the first core clock edge of the reset, and the core is released after at least 1,024 system cycles of steady lock (`LOCK_SETTLE`), so the read side is reset long before `core_up` rises.
 - host: reads, `SPY_READ` and `REPLAY_WRITE` requests, the `BAD_REQUEST`, `CORE_RESET` and partial-count responses, and the receive clock domain, whose FIFO reset is modelled as packet loss. Sequence numbers do not wrap.
 - replay: spacing, lists and the loop bit, fill latency against the slot (a late fill gives an idle replay slot here), and the spy of replay slots.
 
