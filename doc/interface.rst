@@ -330,9 +330,9 @@ The spy ring, the spy writer pipeline, the host protocol and replay were model-c
 ========  ====================================================================  =========  ======
 Model     Size                                                                  States     Time
 ========  ====================================================================  =========  ======
-spy       2 ring slots, FIFO of 2, 3 records, 2 core resets, 1 reference loss   89,884     0.12 s
-spy_pipe  writer cycle by cycle, 2 slots, 3 records, 1 reset, 1 reference loss  13,212     0.12 s
-host      2 writes, 2 packets each way, 2 system resets, sequence 0 to 7        2,670,122  9.6 s
+spy       2 ring slots, FIFO of 2, 3 records, 2 core resets, 1 reference loss   505,508    0.81 s
+spy_pipe  writer cycle by cycle, 2 slots, 3 records, 1 reset, 1 reference loss  21,852     0.20 s
+host      2 writes, 2 packets each way, 2 system resets, sequence 0 to 7        2,670,122  7.7 s
 replay    2 loads of the replay area, 1 core reset                              520        0.01 s
 ========  ====================================================================  =========  ======
 

@@ -120,7 +120,7 @@ A system reset restarts the controller with its power-up sequence, empties the r
 
 The link stand-in of `tb_sdram_system` sends what the parser hands on: the start entry, the count word with both flags, the hit words (the first half layer 1 or 3, the rest layer 2) and the end entry. The expected spy words leave the count word out, and every injected frame must carry the count word that the injector rebuilt. In `tb_sdram_system` the SDRAM model reports any gap between auto refreshes above 1,891 cycles (15,128 ns) instead of the device's 15,625 ns, which is the controller's own bound.
 
-Every counterexample of the protocol models is one of these cases: spy 1 and 2 `core_reset`, spy 3 and spy_pipe 1 `busy_freeze`, spy 4 `skip_release`, spy_pipe 2 `idle_loss`, replay 1 `replay_busy`, replay 2 `replay_switch` at spacing 5 and `replay_rate` at 4, replay 3 `replay_core_reset`, replay 4 `replay_switch`. The host model's cases belong to the host port.
+Every counterexample of the protocol models is one of these cases: spy 1 and 2 `core_reset`, spy 5 and spy_pipe 3 `core_reset_busy`, spy 3 and spy_pipe 1 `busy_freeze`, spy 4 `skip_release`, spy_pipe 2 `idle_loss`, replay 1 `replay_busy`, replay 2 `replay_switch` at spacing 5 and `replay_rate` at 4, replay 3 `replay_core_reset`, replay 4 `replay_switch`. The host model's cases belong to the host port.
 
 Each testbench fails on a planted fault, run by the same target: a part with a tRCD of 26 ns and one that needs 8,192 refreshes in 64 ms (`tb_sdram_ctrl`), no oldest-record tracking (`spy`), no close on a core reset (`core_reset`, the freeze never completes), a core reset that the writer forgets when it ends before the writer is back in its record (`core_reset_busy`, the next record is missing), the tap deciding at the slot start (`first_slot`), frozen inside a record (`busy_freeze`), no empty switch slot (`replay_switch`), `BUSY` only while enabled (`replay_busy`) and bursts taken ahead of a due refresh (`bandwidth`, the model reports a refresh gap of 15,128 ns within 24 us).
 

@@ -98,7 +98,7 @@ All runs used two cores. The core reset change was checked on abaaa07 and again 
 
 ## Not checked
 
-- The Murphi models `spy` and `spy_pipe` still let the core leave reset only once the writer has handled the cut (rule "core leaves reset"). The RTL no longer does, so the models do not cover a new record entering the spy FIFO while the writer still closes the cut one. They were not changed or run again.
+- The Murphi models `spy` and `spy_pipe` let the core leave reset only once the writer had handled the cut when these changes landed. They were brought up to this RTL afterwards, in d42acce, and pass with a planted fault for the new hazard caught in each (protocol model results).
 - The SDRAM unit was not placed and routed again. The tap has 4 x 12 more flip-flops for the kept symbol counts, a lost flag per group, the block test in front of each sector's group and the held-number logic, and its group shift enables now also depend on the lost flag.
 - The planted faults of the host cases were run for the five spy cases of the board build only, on main at 317d99d, and each was caught. `make coverage` was not run. `make tb-sdram` was not run again on 5eef949, whose commits change no file that it compiles.
 - A first slot whose number no header sets before cycle 744 is decided at the deadline on the counted number. No case covers it.
