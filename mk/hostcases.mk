@@ -73,7 +73,7 @@ HOSTCASES_CI := host_retry_not_executed_twice host_late_response_previous_boot h
 	output_links_in_core_reset \
 	host_link_sector_map host_access_after_system_reset host_reference_stop_in_core_access \
 	host_system_reset_keeps_counters host_system_reset_keeps_link host_mdio_registers_system_reset \
-	spy_first_slot_after_lock
+	spy_first_slot_after_lock replay_reference_stop
 
 .PHONY: tb-host-ci
 

@@ -954,3 +954,100 @@ task automatic host_case_mdio_reset();
   host_expect(MDIO_DATA, kept ? 32'h0000_FFFF : 32'h0, '1, "MDIO_DATA after the system reset");
   host_wait_until(host_at("done"));
 endtask
+
+// REPLAY THROUGH A REFERENCE STOP
+// The reference is gated off while the fill engine holds an event that the core has not taken.
+// Every request while it is away gets one attempt, so a late answer counts as none. A replay write
+// of 256 words takes 8.4 us on the wire, which sets the 20 us time-out of the peer.
+localparam logic [1:0] FILL_WAIT_CONSUMED = 2'd3;
+
+int host_injected_at_stop;
+
+task automatic host_replay_away_requests();
+  host_words_t one, part, header;
+  bit [31:0] oldest;
+  int status;
+  int expected = host_has_fault("replay_stop_busy") ? peer.BUSY : peer.OK;
+
+  peer.max_attempts = 1;
+  host_expect(STATUS, 32'h0, 32'h2, "STATUS during the reference stop");
+
+  // Replay on, then off
+  one.push_back(32'h0);
+  peer.replay_write(32'(host_number("replay_first")), one, status);
+  if (status != peer.BUSY)
+    host_fail($sformatf("replay write while enabled during the reference stop answered %0d, expected BUSY", status));
+  host_write(REPLAY_CONTROL, 32'h0, peer.OK, "replay disable during the reference stop");
+  host_expect(REPLAY_STATUS, 32'h0, 32'h1, "REPLAY_STATUS after the disable during the reference stop");
+
+  // The first event written again with its own words
+  for (int done = 0; done < host_replay[0].size(); done += 256) begin
+    part.delete();
+    for (int i = done; i < host_replay[0].size() && i < done + 256; i++) part.push_back(host_replay[0][i]);
+    peer.replay_write(host_replay_address[0] + 32'(done), part, status);
+    if (status != expected)
+      host_fail($sformatf("replay write at %06h after the disable during the reference stop answered %0d, expected %0d",
+                          host_replay_address[0] + done, status, expected));
+  end
+
+  // Spy freeze, a record header and the release
+  host_write(SPY_CONTROL, 32'h1, peer.OK, "freeze during the reference stop");
+  host_expect(SPY_STATUS, 32'h1, 32'h1, "SPY_STATUS during the reference stop");
+  host_read(SPY_OLDEST, oldest, status);
+  peer.spy_read(oldest, 3, header, status);
+  if (status != peer.OK || header.size() != 3 || header[0] != 32'h5B1D_0002)
+    host_fail($sformatf("SPY_READ at %06h during the reference stop answered %0d with %p", oldest, status, header));
+  host_write(SPY_CONTROL, 32'h2, peer.OK, "release during the reference stop");
+  host_expect(REPLAY_INJECTED, 32'(host_injected_at_stop), '1, "REPLAY_INJECTED during the reference stop");
+
+  peer.max_attempts = 4;
+endtask
+
+task automatic host_case_replay_reference_stop();
+  bit [31:0] value;
+  int status;
+  real deadline;
+
+  host_replay_enable(1);
+  host_wait_until(host_at("stop_after"));
+  wait (u_top.u_sdram.u_fill.injected >= 2 && 2'(u_top.u_sdram.u_fill.state) == FILL_WAIT_CONSUMED);
+  ref_forced_stop = 1;
+  host_ref_stop_at = $realtime;
+  host_injected_at_stop = int'(u_top.u_sdram.u_fill.injected);
+  $display("host: reference stopped with replay event %0d buffered, %0d injected", u_top.u_sdram.u_fill.index,
+           host_injected_at_stop);
+  #(2000.0);
+  host_replay_away_requests();
+  $display("host: requests during the reference stop ended %0.2f us after it", ($realtime - host_ref_stop_at) / 1000.0);
+
+  // Reference back, then the core
+  host_wait_until(host_ref_stop_at + real'(host_number("away")));
+  ref_forced_stop = 0;
+  deadline = $realtime + 200_000.0;
+  host_core_seen = 0;
+  while (!host_core_seen && $realtime < deadline) begin
+    #(2000.0);
+    host_read(STATUS, value, status);
+    host_core_seen = status == peer.OK && value[1];
+  end
+  if (!host_core_seen) host_fail("the core was not out of reset 200 us after the reference returned");
+
+  // The list once more, without the loop bit
+  if ($realtime > host_at("enable_again")) host_fail("the core came back after the planned replay enable");
+  host_wait_until(host_at("enable_again"));
+  host_write(REPLAY_CONTROL, 32'h1, peer.OK, "replay enable after the reference stop");
+  deadline = $realtime + 10 * SLOT_PERIOD;
+  do begin
+    #(4000.0);
+    host_read(REPLAY_CONTROL, value, status);
+  end while ((status != peer.OK || value[0]) && $realtime < deadline);
+  if (status != peer.OK || value[0]) host_fail("the replay list did not end within ten slots after the reference stop");
+  host_expect(REPLAY_INJECTED, 32'(host_injected_at_stop + 2), '1, "REPLAY_INJECTED after the reference stop");
+  deadline = $realtime + 3 * SLOT_PERIOD;
+  do begin
+    #(2000.0);
+    host_read(REPLAY_STATUS, value, status);
+  end while ((status != peer.OK || value[0]) && $realtime < deadline);
+  if (status != peer.OK || value[0]) host_fail($sformatf("REPLAY_STATUS %08h three slots after the list ended", value));
+  host_wait_until(host_at("done"));
+endtask

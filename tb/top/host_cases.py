@@ -943,6 +943,40 @@ def case_replay_spy(folder, plan, tables):
     return schedule
 
 
+# REPLAY THROUGH A REFERENCE STOP
+# The host stops the reference itself once the engine holds the event after the second injection,
+# and disables replay while it is away. The list runs once more, without the loop bit, from a slot
+# well after the recovery.
+REPLAY_AWAY = 40_000.0
+REPLAY_AGAIN = 32
+
+
+def case_replay_reference_stop(folder, plan, tables):
+    schedule, _, events, _ = replay_case("replay_reference_stop", 55, 60, 2, 4, 6, 13, tables, folder, plan)
+    numbers = schedule.events
+    stop_after = schedule.slot[numbers[12]]
+    plan.add("phase", "stop_after", stop_after)
+    plan.add("value", "away", int(REPLAY_AWAY))
+    schedule.relax(stop_after - SLOT, stop_after + SLOT + REPLAY_AWAY + pins.RECOVERY)
+
+    # One empty slot, the two events four slots apart, and one more empty slot before live
+    plan.add("phase", "enable_again", schedule.slot[numbers[REPLAY_AGAIN]] + 2000.0)
+    for index in range(REPLAY_AGAIN + 1, REPLAY_AGAIN + 8):
+        number = numbers[index]
+        step = index - REPLAY_AGAIN - 2
+        if step >= 0 and step % 4 == 0:
+            event = events[step // 4]
+            replace_records(folder, number, run_event(number, event["link_hits"], tables, flags=FLAG_REPLAY,
+                                                      frame_starts=[0] * 6, n13=event["n13"]))
+        else:
+            replace_records(folder, number, None)
+            schedule.relax(schedule.slot[number] - 1.0, schedule.slot[number] + SLOT - 1.0)
+    for sector in range(4):
+        schedule.add(f"flagged {sector} {numbers[REPLAY_AGAIN + 1]} {FLAG_EMPTY}")
+    plan.add("phase", "done", schedule.slot[numbers[-3]])
+    return schedule
+
+
 BANDWIDTH_READOUT = 4096       # words read from the frozen ring in one run of requests
 
 
@@ -1025,6 +1059,8 @@ CASES = [
      "+host_fault=replay_word", "out"),
     ("replay_30khz_with_spy", case_replay_spy, ["host", "sdram", "spy", "replay"],
      "+host_fault=replay_word", "out"),
+    ("replay_reference_stop", case_replay_reference_stop, ["host", "sdram", "spy", "replay"],
+     "+host_fault=replay_stop_busy", "reference stop"),
     ("sdram_bandwidth", case_bandwidth, ["host", "sdram", "spy", "replay"],
      "+host_fault=bandwidth", "bandwidth"),
 ]

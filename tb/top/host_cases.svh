@@ -330,6 +330,7 @@ initial begin : host_program
     "spy_ring_wrap":                             host_case_spy_wrap();
     "replay_switch_empty_slot":                  host_case_replay_switch();
     "replay_30khz_with_spy":                     host_case_replay_spy();
+    "replay_reference_stop":                     host_case_replay_reference_stop();
     "sdram_bandwidth":                           host_case_bandwidth();
     default: host_fail($sformatf("no host case %s", host_case));
   endcase
