@@ -41,6 +41,7 @@ module sdram_model #(
   int  activates = 0;
   int  reads = 0;
   int  writes = 0;
+  int  refresh_misses = 0;   // reports of a refresh interval run over, also counted in errors
   real max_refresh_gap = 0.0;
 
   bit        bank_open [4];
@@ -178,6 +179,7 @@ module sdram_model #(
 
       if (refresh_mark >= 0.0 && now - refresh_mark > refresh_limit) begin
         report($sformatf("no auto refresh for %0.1f ns, interval %0.1f", now - refresh_mark, refresh_limit));
+        refresh_misses++;
         refresh_mark = now;
       end
 

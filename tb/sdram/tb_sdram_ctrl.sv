@@ -42,6 +42,9 @@ module tb_sdram_ctrl;
 
   // SHADOW AND CHECKS
   bit [31:0] shadow [0:(1 << 23) - 1];
+  bit        cut_valid = 0;           // a cut burst, whose words may hold either value
+  bit [22:2] cut_address;
+  bit [127:0] cut_data;
   int        failures = 0;
   int        checked = 0;
 
@@ -60,7 +63,9 @@ module tb_sdram_ctrl;
         address = expect_address.pop_front();
         tag = expect_tag.pop_front();
         checked++;
-        if (rd_data !== shadow[address] || rd_tag !== tag) begin
+        if ((rd_data !== shadow[address] && !(cut_valid && address[22:2] == cut_address
+                                              && rd_data === cut_data[32*address[1:0] +: 32]))
+            || rd_tag !== tag) begin
           failures++;
           if (failures < 10)
             $display("FAIL: word %h read %h tag %0d, expected %h tag %0d", address, rd_data, rd_tag, shadow[address], tag);
@@ -99,6 +104,60 @@ module tb_sdram_ctrl;
     for (int i = 0; i < count; i++)
       burst(write, base + 21'(i), 4'hF, random_data());
     words_per_cycle = (count * 4.0) / (($realtime - t0) / 8.0);
+  endtask
+
+  // SYSTEM RESET INSIDE A WRITE BURST
+  // The reset rises with the write command at the controller outputs, so CKE falls at the SDRAM
+  // inside the burst and the burst goes on when the power-up wait starts. Every word of it must then
+  // read back as the old or the new value. The refresh stops until the power-up sequence ends, and
+  // the model's reports of that are counted apart.
+  int reinit_refresh_misses = 0;
+
+  task automatic reset_in_burst();
+    bit [22:2]  address = 21'h0C0000;
+    bit [127:0] new_data = random_data();
+    int         misses;
+
+    burst(1, address, 4'hF, random_data());
+    repeat (20) @(posedge clk);
+    misses = u_board.u_memory.u_model.refresh_misses;
+
+    req_valid   <= 1;
+    req_write   <= 1;
+    req_address <= address;
+    req_mask    <= 4'hF;
+    req_data    <= new_data;
+    @(posedge clk);
+    while (!req_ready) @(posedge clk);
+    req_valid <= 0;
+    cut_address = address;
+    cut_data    = new_data;
+    cut_valid   = 1;
+
+    do @(posedge clk); while (!u_board.u_ctrl.start_write);
+    rst <= 1;
+    repeat (20) @(posedge clk);
+    rst <= 0;
+
+    // The whole power-up sequence again, with its wait counted from the release
+    u_board.u_memory.u_model.start_time = $realtime;
+    @(posedge clk);
+    wait (ready);
+    if (u_board.u_memory.u_model.last_mrs < u_board.u_memory.u_model.start_time) begin
+      failures++;
+      $display("FAIL: no LOAD MODE after the reset inside a write burst");
+    end
+    reinit_refresh_misses = u_board.u_memory.u_model.refresh_misses - misses;
+    $display("reset inside a write burst: initialization done again at %0.1f us, %0d refresh reports meanwhile",
+             $realtime / 1000.0, reinit_refresh_misses);
+    @(posedge clk);
+
+    burst(0, address, 4'hF, '0);
+    for (int i = 0; i < 64; i++)
+      burst(1, 21'h0C0100 + 21'(i), 4'hF, random_data());
+    for (int i = 0; i < 64; i++)
+      burst(0, 21'h0C0100 + 21'(i), 4'hF, '0);
+    repeat (50) @(posedge clk);
   endtask
 
   initial begin : run
@@ -140,6 +199,8 @@ module tb_sdram_ctrl;
     burst(0, 21'h0, 4'hF, '0);
     repeat (50) @(posedge clk);
 
+    reset_in_burst();
+
     $display("stream words per cycle: write %0.3f, read %0.3f, alternating %0.3f", write_rate, read_rate, mixed_rate);
     $display("model: %0d activates, %0d reads, %0d writes, %0d refreshes, longest refresh gap %0.1f ns",
              u_board.u_memory.u_model.activates, u_board.u_memory.u_model.reads, u_board.u_memory.u_model.writes,
@@ -148,9 +209,9 @@ module tb_sdram_ctrl;
       failures++;
       $display("FAIL: %0d read words never returned", expect_address.size());
     end
-    if (u_board.u_memory.u_model.errors != 0) begin
+    if (u_board.u_memory.u_model.errors != reinit_refresh_misses) begin
       failures++;
-      $display("FAIL: %0d SDRAM timing errors", u_board.u_memory.u_model.errors);
+      $display("FAIL: %0d SDRAM timing errors", u_board.u_memory.u_model.errors - reinit_refresh_misses);
     end
     if (write_rate < 0.9 || read_rate < 0.9) begin
       failures++;
