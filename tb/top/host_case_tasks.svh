@@ -1019,6 +1019,8 @@ task automatic host_case_replay_reference_stop();
   #(2000.0);
   host_replay_away_requests();
   $display("host: requests during the reference stop ended %0.2f us after it", ($realtime - host_ref_stop_at) / 1000.0);
+  if ($realtime > host_ref_stop_at + real'(host_number("away")))
+    host_fail("the requests during the reference stop outlasted the planned stop");
 
   // Reference back, then the core
   host_wait_until(host_ref_stop_at + real'(host_number("away")));
@@ -1031,6 +1033,8 @@ task automatic host_case_replay_reference_stop();
     host_core_seen = status == peer.OK && value[1];
   end
   if (!host_core_seen) host_fail("the core was not out of reset 200 us after the reference returned");
+  else $display("host: reference away for %0.2f us, core seen out of reset %0.2f us after its return",
+                host_number("away") / 1000.0, ($realtime - host_ref_stop_at - real'(host_number("away"))) / 1000.0);
 
   // The list once more, without the loop bit
   if ($realtime > host_at("enable_again")) host_fail("the core came back after the planned replay enable");

@@ -947,8 +947,8 @@ def case_replay_spy(folder, plan, tables):
 # The host stops the reference itself once the engine holds the event after the second injection,
 # and disables replay while it is away. The list runs once more, without the loop bit, from a slot
 # well after the recovery.
-REPLAY_AWAY = 40_000.0
-REPLAY_AGAIN = 32
+REPLAY_AWAY = 60_000.0
+REPLAY_AGAIN = 36
 
 
 def case_replay_reference_stop(folder, plan, tables):
@@ -957,7 +957,7 @@ def case_replay_reference_stop(folder, plan, tables):
     stop_after = schedule.slot[numbers[12]]
     plan.add("phase", "stop_after", stop_after)
     plan.add("value", "away", int(REPLAY_AWAY))
-    schedule.relax(stop_after - SLOT, stop_after + SLOT + REPLAY_AWAY + pins.RECOVERY)
+    schedule.relax(stop_after - SLOT, stop_after + 2 * SLOT + REPLAY_AWAY + pins.RECOVERY)
 
     # One empty slot, the two events four slots apart, and one more empty slot before live
     plan.add("phase", "enable_again", schedule.slot[numbers[REPLAY_AGAIN]] + 2000.0)

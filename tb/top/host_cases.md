@@ -39,7 +39,7 @@ A case needs parts of the design that are reached from `top`: the host port, the
 | `spy_first_slot_after_lock` | no frame while the flywheel is a candidate, so the first slot's header sets event 1000, then a freeze after the third spied event and a readout | the ring holds events 1000, 1008 and 1016 and nothing else, each equal to the model | one expected spy word changed |
 | `replay_switch_empty_slot` | loads two replay events and replays them once at a spacing of 4 | empty records flagged replay (`0x11`) in the switch slot and the replay slots without an event, flagged empty alone (`0x01`) in the slot back to live, `STATUS` bits 19:16 low in every system cycle of those slots, replayed records equal the model's records of the replay events, `REPLAY_WRITE` refused with `BUSY`, `REPLAY_INJECTED` | every hit word of link 0 in the first replay event changed |
 | `replay_30khz_with_spy` | loops four replay events at a spacing of 4 (31 kHz) for 40 slots with the spy running | replayed records equal the model, spy records of replay slots with the replay flag and equal to the model | every hit word of link 0 in the first replay event changed |
-| `replay_reference_stop` | loops two replay events at a spacing of 4, stops the reference for 40 us once the engine holds the event after the second injection, disables replay and rewrites the first event while it is away, and runs the list once more from slot 32 | while the reference is away, each at the first attempt: `REPLAY_WRITE` refused with `BUSY` while replay is enabled, `REPLAY_STATUS` bit 0 low after the disable, the rewrite answered `OK`, a freeze, a `SPY_READ` of the oldest record's header and a release; after the return the list ends, `REPLAY_INJECTED` rises by two and the replayed records equal the model | the rewrite is expected to be refused with `BUSY` |
+| `replay_reference_stop` | loops two replay events at a spacing of 4, stops the reference for 60 us once the engine holds the event after the second injection, disables replay and rewrites the first event while it is away, and runs the list once more from slot 36 | while the reference is away, each at the first attempt: `REPLAY_WRITE` refused with `BUSY` while replay is enabled, `REPLAY_STATUS` bit 0 low after the disable, the rewrite answered `OK`, a freeze, a `SPY_READ` of the oldest record's header and a release; after the return the list ends, `REPLAY_INJECTED` rises by two and the replayed records equal the model | the rewrite is expected to be refused with `BUSY` |
 | `sdram_bandwidth` | spies full-occupancy events, then adds replay at 31 kHz, then reads 4,096 words of the frozen ring as fast as the protocol allows | words at the SDRAM pins over each window and the readout rate; the spy alone above 1.0 Gb/s, spy with replay and replay with readout each within 2.8 Gb/s; records exact, nothing truncated | a bar of 1.0 Gb/s |
 
 ## Readings of the note
