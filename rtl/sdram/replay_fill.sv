@@ -4,6 +4,7 @@ module replay_fill
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_up,         // synchronized, low while the core is in reset
 
   // HOST CONTROL
   input  logic         enable,
@@ -112,9 +113,12 @@ module replay_fill
         event_address <= first;
       end
 
-      if (!fill_ready) begin
-        // A core reset drops the buffered event, which is filled again after the reset
-        if (state != IDLE) state <= DRAIN;
+      if (!fill_ready || !core_up) begin
+        // A core reset drops the buffered event, which is filled again after the reset. The engine
+        // goes idle as soon as its reads are back, because a core that has lost its clock neither
+        // toggles nor starts the fill FIFO's reset until the clock returns.
+        if (state == DRAIN && in_flight == 0 && !req_valid) state <= IDLE;
+        else if (state != IDLE)                              state <= DRAIN;
         req_valid     <= 1'b0;
         consumed_seen <= consumed_toggle;
         dropped_seen  <= dropped_toggle;

@@ -215,7 +215,7 @@ module sdram_system
   logic        request_at_core, slot_at_sys;
 
   replay_fill u_fill (
-    .clk(clk_sys), .rst(rst_sys),
+    .clk(clk_sys), .rst(rst_sys), .core_up(core_up),
     .enable(replay_enable), .loop(replay_loop), .first(replay_first), .count(replay_count),
     .spacing(replay_spacing), .finished(replay_finished), .busy(replay_busy), .index(replay_index),
     .injected(replay_injected),
@@ -241,7 +241,8 @@ module sdram_system
   sync2 u_request  (.clk(clk_core), .rst(rst_core), .d(replay_enable), .q(request_at_core));
   sync2 u_slot     (.clk(clk_sys), .rst(rst_sys), .d(replay_slot), .q(slot_at_sys));
 
-  assign replay_active = slot_at_sys || replay_busy;
+  // The slot flag holds its last value while the core clock is stopped, and a core in reset is live
+  assign replay_active = (slot_at_sys && core_up) || replay_busy;
 
   // REPLAY, CORE SIDE
   replay_inject u_inject (
