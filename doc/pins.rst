@@ -273,6 +273,10 @@ Read hold, fast corner         (24 + 2.4 + 3.0 + 0.5 + 2.5 + 0.5    1.4 ns
 
 The write side wants a later clock and the read side an earlier one, and P = 2.4 ns (108 degrees, ``CLKOS_CPHASE 3`` and ``CLKOS_FPHASE 4`` against ``CLKOP_CPHASE 2``) leaves 0.4 ns on both setups. That is thin, and it rests on the assumed output delay spread of 2 ns. The real figures of the part and of the IOLOGIC paths decide the final phase, and a spread above 2.4 ns would need a CAS latency of 2 or an input delay on DQ. The controller testbench runs the board at the nominal delays (4.5 ns out, 1.7 ns back) and at both corners (5.5 and 2.0 ns, 3.5 and 1.3 ns), and its SDRAM model checks setup and hold at the SDRAM pins.
 
+After every system reset the controller runs the whole power-up sequence again: 200 us of NOP, PRECHARGE ALL, eight AUTO REFRESH and LOAD MODE. It holds CKE low in reset, and DQM high from the reset until the sequence ends. A write burst that a reset cuts is suspended at the SDRAM by CKE low and goes on when CKE rises at the start of the power-up wait, so its remaining words are masked and keep their old values. No refresh is issued from the reset to the end of the sequence.
+
+An oscillator stop resets the system domain once the system PLL has lost lock. The SDRAM gets no warning of a clock that stops inside a burst, so we take the state of the part as unknown from then on and the words of that burst as undefined. A burst that goes on when the clock returns ends within four cycles, long before the PRECHARGE ALL of the power-up sequence, which leaves every bank idle.
+
 Status lights
 -------------
 

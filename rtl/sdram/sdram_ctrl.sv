@@ -248,8 +248,9 @@ module sdram_ctrl
       start_read  <= pipe_valid[T_RCD-2] && !pipe_write[T_RCD-2];
     end
 
-  // DQM is high in reset, so a write burst that a system reset or a clock stop cuts writes
-  // nothing more, although the SDRAM goes on sampling the undriven bus.
+  // DQM is high in reset and stays high until the power-up sequence ends. A write burst that a
+  // system reset cuts is suspended by CKE low and goes on when CKE rises again at the start of the
+  // power-up wait, so its last words must still be masked then.
   always_ff @(posedge clk)
     if (rst) begin
       cke        <= 1'b0;
@@ -283,7 +284,7 @@ module sdram_ctrl
         write_enables <= {1'b0, write_enables[2:1]};
         write_left    <= write_left - 1'b1;
       end else begin
-        dqm   <= '0;
+        dqm   <= {4{state != RUN}};
         dq_oe <= 1'b0;
       end
     end
