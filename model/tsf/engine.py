@@ -54,6 +54,18 @@ class SectorResult:
     work: int = 0
     layer2: list = field(default_factory=list)
 
+    def seeds_after_each_hit(self):
+        """Seeds built (sent and over the limit) before the first hit of the layer-2 list and after each."""
+        built = len(self.seeds) + self.counters["seeds_over"]
+        per_hit = [0] * len(self.layer2)
+        for match in self.matches:
+            per_hit[match.l2_index] += match.seeds
+        counts, total = [0], 0
+        for count in per_hit:
+            total += count
+            counts.append(min(total, built))
+        return counts
+
 
 class LayerStore:
     """Bit pattern of one layer with the per-row hit lists.

@@ -256,19 +256,6 @@ def random_cases(count, seed):
 
 
 # VECTOR FILE
-def seeds_after_each_hit(result):
-    """The model's seeds built (sent and over the limit) after each hit of the layer-2 list."""
-    built = len(result.seeds) + result.counters["seeds_over"]
-    per_hit = [0] * len(result.layer2)
-    for match in result.matches:
-        per_hit[match.l2_index] += match.seeds
-    counts, total = [0], 0
-    for count in per_hit:
-        total += count
-        counts.append(min(total, built))
-    return counts
-
-
 def hit_vector(hit):
     row, bin_, word, key = hit
     return f"{(key << 47) | (row << 39) | (bin_ << 32) | word:015x}"
@@ -305,7 +292,7 @@ def write_vectors(cases, path, corrupt, corrupt_cut):
         lines += [f"{pack(MATCH_FIELDS, token):083x}" for token in tokens]
         lines.append(" ".join(f"{symbol:03x}" for symbol in symbols))
         if case["cut"]:
-            lines.append(" ".join(str(count) for count in seeds_after_each_hit(result)))
+            lines.append(" ".join(str(count) for count in result.seeds_after_each_hit()))
         print(f"{number:3d} {case['name']:>24}: {len(hits1):3d}+{len(hits3):3d} hits, {len(tokens):3d} tokens, "
               f"{len(result.seeds):2d} seeds, work {result.work:3d}, flags {result.flags | flags:02x}"
               f"{', empty' if empty else ''}")

@@ -16,20 +16,6 @@ class CutError(Exception):
     pass
 
 
-def seeds_after_each_hit(result):
-    """Seeds built by the model (sent and over the limit) after each hit of the layer-2 list."""
-    listed = len(result.layer2)
-    built = len(result.seeds) + result.counters["seeds_over"]
-    per_hit = [0] * listed
-    for match in result.matches:
-        per_hit[match.l2_index] += match.seeds
-    counts, total = [0], 0
-    for count in per_hit:
-        total += count
-        counts.append(min(total, built))
-    return listed, counts
-
-
 def cut_lines(case_dir, sectors=()):
     """Cut lines of the schedule for the records that the forced stop may cut.
 
@@ -73,6 +59,6 @@ def cut_lines(case_dir, sectors=()):
                                "the case's")
             if s not in results:
                 continue
-            listed, counts = seeds_after_each_hit(results[s])
-            lines.append(f"cut {s} {number} {listed} " + " ".join(str(c) for c in counts))
+            counts = results[s].seeds_after_each_hit()
+            lines.append(f"cut {s} {number} {len(results[s].layer2)} " + " ".join(str(c) for c in counts))
     return lines
