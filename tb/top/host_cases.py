@@ -118,6 +118,19 @@ def generated_case(name, seed, counts, options=None, ppm=None):
     return case, generator
 
 
+def case_schedule(name, seed, counts, tables, folder):
+    """A generated case written to its folder, and its pin schedule."""
+    case, _ = generated_case(name, seed, counts)
+    write_case(case, tables, folder)
+    schedule, _, _ = load_schedule(folder)
+    return schedule
+
+
+def stop_oscillator(schedule, plan, start, length):
+    schedule.add(f"osc_loss {start:.3f} {start + length:.3f}")
+    plan.add("osc_loss", start, start + length)
+
+
 def default_tables():
     return read_sv_package(gen_vectors.PACKAGE)
 
@@ -351,9 +364,7 @@ def late_hit_check(folder):
 # Each builder writes the case folder and the host plan, and returns the pin schedule. Times in
 # the plan are absolute simulation times in ns.
 def case_reset_access(folder, plan, tables):
-    case, _ = generated_case("host_access_after_system_reset", 41, [10] * 140)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("host_access_after_system_reset", 41, [10] * 140, tables, folder)
     first = schedule.slot[schedule.events[0]]
     rx_sweep = first + 20_000.0
     sys_sweep = rx_sweep + 110_000.0
@@ -361,8 +372,7 @@ def case_reset_access(folder, plan, tables):
     plan.add("phase", "rx_sweep", rx_sweep)
     for trial in range(5):
         start = sys_sweep + 30_000.0 * trial
-        schedule.add(f"osc_loss {start:.3f} {start + 10_000.0:.3f}")
-        plan.add("osc_loss", start, start + 10_000.0)
+        stop_oscillator(schedule, plan, start, 10_000.0)
     plan.add("phase", "core_sweep", core_sweep)
     schedule.relax(core_sweep - SLOT, core_sweep + 600_000.0 + pins.RECOVERY)
     plan.add("phase", "done", core_sweep + 600_000.0)
@@ -377,9 +387,7 @@ STOP_REACH = 4 * SLOT
 
 
 def case_reference_stop_access(folder, plan, tables):
-    case, _ = generated_case("host_reference_stop_in_core_access", 57, [10] * 44)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("host_reference_stop_in_core_access", 57, [10] * 44, tables, folder)
     enables = [data for address, data in write_register_list(tables) if address >= 0x2000][:4]
     plan.add("words", "road_enables", 0x2000, words_text(enables))
     plan.add("value", "away", int(REFERENCE_AWAY))
@@ -397,21 +405,16 @@ RETRAIN_LINK = 2
 
 
 def case_system_reset_counters(folder, plan, tables):
-    case, _ = generated_case("host_system_reset_keeps_counters", 58, [10] * 16)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("host_system_reset_keeps_counters", 58, [10] * 16, tables, folder)
     plan.add("phase", "clear", schedule.slot[schedule.events[1]] + 2000.0)
     start = schedule.slot[schedule.events[8]] + 3000.0
-    schedule.add(f"osc_loss {start:.3f} {start + 10_000.0:.3f}")
-    plan.add("osc_loss", start, start + 10_000.0)
+    stop_oscillator(schedule, plan, start, 10_000.0)
     plan.add("phase", "done", schedule.slot[schedule.events[-2]])
     return schedule
 
 
 def case_system_reset_link(folder, plan, tables):
-    case, _ = generated_case("host_system_reset_keeps_link", 59, [10] * 34)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("host_system_reset_keeps_link", 59, [10] * 34, tables, folder)
     retrain = schedule.slot[schedule.events[2]] + 2000.0
     plan.add("phase", "retrain", retrain)
     plan.add("value", "link", RETRAIN_LINK)
@@ -419,8 +422,7 @@ def case_system_reset_link(folder, plan, tables):
 
     # Two slots after the recovery window the oscillator stops, and every record after it is checked
     start = retrain + pins.RECOVERY + 2 * SLOT + 1000.0
-    schedule.add(f"osc_loss {start:.3f} {start + 10_000.0:.3f}")
-    plan.add("osc_loss", start, start + 10_000.0)
+    stop_oscillator(schedule, plan, start, 10_000.0)
     plan.add("phase", "done", schedule.slot[schedule.events[-2]])
     return schedule
 
@@ -428,22 +430,17 @@ def case_system_reset_link(folder, plan, tables):
 # MDIO REGISTERS ACROSS A SYSTEM RESET
 # A read of an absent PHY returns 0xFFFF through the board's pull-up, and a transaction takes 33 us
 def case_mdio_reset(folder, plan, tables):
-    case, _ = generated_case("host_mdio_registers_system_reset", 60, [10] * 24)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("host_mdio_registers_system_reset", 60, [10] * 24, tables, folder)
     plan.add("phase", "mdio", schedule.slot[schedule.events[0]])
     start = schedule.slot[schedule.events[0]] + 120_000.0
-    schedule.add(f"osc_loss {start:.3f} {start + 20_000.0:.3f}")
-    plan.add("osc_loss", start, start + 20_000.0)
+    stop_oscillator(schedule, plan, start, 20_000.0)
     plan.add("phase", "done", schedule.slot[schedule.events[-2]])
     return schedule
 
 
 # The hold's write is launched early in the slot, so the core reset lands between two records
 def case_core_hold_links(folder, plan, tables):
-    case, _ = generated_case("output_links_in_core_reset", 46, [10] * 40)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("output_links_in_core_reset", 46, [10] * 40, tables, folder)
     hold = schedule.slot[schedule.events[16]] + 2000.0
     plan.add("phase", "hold", hold)
     schedule.relax(hold - SLOT, hold + 40_000.0 + pins.RECOVERY)
@@ -452,9 +449,7 @@ def case_core_hold_links(folder, plan, tables):
 
 
 def case_retry(folder, plan, tables):
-    case, _ = generated_case("host_retry_not_executed_twice", 42, [20] * 30)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("host_retry_not_executed_twice", 42, [20] * 30, tables, folder)
     plan.add("value", "map_address", 0x1111)
     plan.add("value", "map_value", tables.link_sectors[1])
     enables = [data for address, data in write_register_list(tables) if address >= 0x2000]
@@ -465,20 +460,15 @@ def case_retry(folder, plan, tables):
 
 
 def case_late_response(folder, plan, tables):
-    case, _ = generated_case("host_late_response_previous_boot", 43, [10] * 10)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("host_late_response_previous_boot", 43, [10] * 10, tables, folder)
     start = schedule.slot[schedule.events[2]] + 3000.0
-    schedule.add(f"osc_loss {start:.3f} {start + 10_000.0:.3f}")
-    plan.add("osc_loss", start, start + 10_000.0)
+    stop_oscillator(schedule, plan, start, 10_000.0)
     plan.add("phase", "done", schedule.slot[schedule.events[-2]])
     return schedule
 
 
 def case_old_sequence(folder, plan, tables):
-    case, _ = generated_case("host_old_sequence_other_op", 44, [10] * 8)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("host_old_sequence_other_op", 44, [10] * 8, tables, folder)
     plan.add("value", "map_address", 0x1112)
     plan.add("value", "map_value", tables.link_sectors[2])
     plan.add("phase", "done", schedule.slot[schedule.events[-2]])
@@ -607,9 +597,7 @@ def plan_spy(plan, number, sources, flags):
 
 
 def case_access_during_losses(folder, plan, tables):
-    case, _ = generated_case("host_access_during_losses", 47, [10] * 52)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("host_access_during_losses", 47, [10] * 52, tables, folder)
     delay_schedule(schedule, SDRAM_READY)
     ref_start = schedule.slot[schedule.events[12]] + 2000.0
     ref_end = ref_start + 20_000.0
@@ -718,9 +706,7 @@ def case_counters(folder, plan, tables):
 
 
 def case_spy_reference_loss(folder, plan, tables):
-    case, _ = generated_case("spy_reference_loss_after_mark", 49, [30] * 36)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("spy_reference_loss_after_mark", 49, [30] * 36, tables, folder)
     delay_schedule(schedule, SDRAM_READY)
     spied = spied_events(schedule, 4)
     victim = spied[2]
@@ -783,9 +769,7 @@ def case_spy_wrap(folder, plan, tables):
     frames, records = case_symbols(folder)
     size = spy_size(spy_sources(frames[gen_vectors.FIRST_EVENT], records[gen_vectors.FIRST_EVENT]))
     count = 8 * (-(-int(2.5 * SMALL_RING) // size) + 1)
-    case, _ = generated_case("spy_ring_wrap", 55, [40] * count)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("spy_ring_wrap", 55, [40] * count, tables, folder)
     delay_schedule(schedule, SDRAM_READY)
     spied = spied_events(schedule, count)
     expected_spy(plan, folder, spied)
@@ -799,9 +783,7 @@ def case_spy_wrap(folder, plan, tables):
 
 
 def case_spy_freeze(folder, plan, tables):
-    case, _ = generated_case("spy_freeze_readout_release", 51, [20] * 44)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("spy_freeze_readout_release", 51, [20] * 44, tables, folder)
     delay_schedule(schedule, SDRAM_READY)
     spied = spied_events(schedule, 6)
     first_freeze = schedule.slot[spied[1]] + 4000.0
@@ -1004,9 +986,7 @@ def case_bandwidth(folder, plan, tables):
 
 def case_spy_first_slot(folder, plan, tables):
     """No frame in the candidate slot, so the first slot's header sets event 1000, which is spied."""
-    case, _ = generated_case("spy_first_slot_after_lock", 57, [10] * 20)
-    write_case(case, tables, folder)
-    schedule, _, _ = load_schedule(folder)
+    schedule = case_schedule("spy_first_slot_after_lock", 57, [10] * 20, tables, folder)
     delay_schedule(schedule, SDRAM_READY)
     spied = spied_events(schedule, 3)
     freeze = schedule.slot[spied[2]] + 12_000.0
