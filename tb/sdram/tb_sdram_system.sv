@@ -517,6 +517,18 @@ module tb_sdram_system;
     $display("ring from %h to %h: %0d records checked", oldest, next, count);
   endtask
 
+  // Reference loss and return
+  task automatic stop_reference();
+    reference_lost = 1;
+    @(posedge clk_core);
+    core_clock_on = 0;
+  endtask
+
+  task automatic restore_reference();
+    core_clock_on = 1;
+    reference_lost = 0;
+  endtask
+
   task automatic wait_slots(input int n);
     int target;
     target = slots + n;
@@ -748,9 +760,7 @@ module tb_sdram_system;
       while (!(ev.start && ev.event_number[2:0] == 0)) @(posedge clk_core);
       repeat (720) @(posedge clk_core);
       truncated_events.push_back(ev.event_number);
-      reference_lost = 1;
-      @(posedge clk_core);
-      core_clock_on = 0;
+      stop_reference();
       repeat (100) @(posedge clk_sys);
       freeze_and_wait(2000, cycles);
       $display("frozen %0d cycles after the request with the core clock stopped", cycles);
@@ -760,8 +770,7 @@ module tb_sdram_system;
       if (value != 1) fail($sformatf("SPY_TRUNCATED %0d", value));
       // The core returns, spying goes on with whole records
       register_write(16'h0400, 32'h2);
-      core_clock_on = 1;
-      reference_lost = 0;
+      restore_reference();
       wait_slots(26);
       freeze_and_wait(100000, cycles);
       check_ring();
@@ -783,12 +792,9 @@ module tb_sdram_system;
       force u_dut.take = 1'b0;
       truncated_events.push_back(u_dut.u_ring.event_number);
       repeat (50) @(posedge clk_sys);
-      reference_lost = 1;
-      @(posedge clk_core);
-      core_clock_on = 0;
+      stop_reference();
       repeat (1000) @(posedge clk_sys);
-      core_clock_on = 1;
-      reference_lost = 0;
+      restore_reference();
       cycles = 0;
       while (rst_core && cycles < 1000) begin
         @(posedge clk_sys);
@@ -855,12 +861,9 @@ module tb_sdram_system;
       if (u_dut.u_ring.state == u_dut.u_ring.IDLE) fail("the record was closed before the reference stopped");
       $display("reference stopped %0d cycles after the last record symbol of event %h", delay, number);
       truncated_events.push_back(number);
-      reference_lost = 1;
-      @(posedge clk_core);
-      core_clock_on = 0;
+      stop_reference();
       repeat (2000) @(posedge clk_sys);
-      core_clock_on = 1;
-      reference_lost = 0;
+      restore_reference();
       wait_slots(20);
       freeze_and_wait(100000, cycles);
       check_ring();
@@ -904,9 +907,7 @@ module tb_sdram_system;
       // Reference lost while the writer is between records, then freeze
       wait_slots(10);
       while (!(u_dut.u_ring.state == u_dut.u_ring.IDLE && !u_dut.ring_available && u_dut.u_tap.phase == 0)) @(posedge clk_sys);
-      reference_lost = 1;
-      @(posedge clk_core);
-      core_clock_on = 0;
+      stop_reference();
       repeat (50) @(posedge clk_sys);
       freeze_and_wait(200, cycles);
       $display("frozen %0d cycles after the request with the core clock stopped", cycles);
@@ -1014,13 +1015,10 @@ module tb_sdram_system;
       enable_replay(4, 1'b1);
       while (!u_dut.u_inject.injecting) @(posedge clk_core);
       repeat (100) @(posedge clk_core);
-      reference_lost = 1;
-      @(posedge clk_core);
-      core_clock_on = 0;
+      stop_reference();
       repeat (2000) @(posedge clk_sys);
       injected_before = u_dut.u_fill.injected;
-      core_clock_on = 1;
-      reference_lost = 0;
+      restore_reference();
       wait_slots(16);
       if (u_dut.u_fill.injected <= injected_before + 1) fail("replay did not inject again after the core reset");
       $display("%0d events injected before the reset, %0d after", injected_before, u_dut.u_fill.injected);
