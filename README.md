@@ -27,15 +27,16 @@ Every figure names the run record and the commit that produced it. The board is 
 | Frame within the 720-cycle and section within the 512-cycle allowance | longest frame 248 hits over 10,000 events, ends by cycle 712, sections by 504 | same | met |
 | Eleven z0 bins, efficiency | 99.29% with 9 and 12 row banks | `runs/model/eleven_bins.md`, commit 73615e3 | model only |
 | First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-21-full-length.md`, commit 3a6716c | met in simulation |
-| RTL records equal to the model, bit for bit, CI cases | 22 of 22 cases of `make tb-ci` since fcc5c24 (21 of 21 before), with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts, skewed links, band ends, link and reference loss, moved marks and single-domain resets | `runs/impl/2026-12-20-tb-ci-layer-ordered.md`, commits 3f6f9da and 5cd605f, and the clean-clone CI run at f9d47e7 | met in simulation |
+| RTL records equal to the model, bit for bit, CI cases | 26 of 26 cases of `make tb-ci` at 55fed26, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing), moved marks and single-domain resets | `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26, with the cases' own records (`runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
 | Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record) | `runs/impl/2026-12-21-full-length.md`, commit 3a6716c | met in simulation |
-| Recovery within 100 us without a host reset | reference loss, link loss and moved marks recover inside the 100 us window | `make tb-ci`, commit 3f6f9da | met in simulation |
+| Recovery within 100 us without a host reset | reference loss, link loss and moved marks recover inside the 100 us window; with a spy record open and the SDRAM controller in its power-up wait, records are exact 62 us after the reference returns (`ref_loss_spy_record_open`, 110 us before 7a37cea); a link is up 39.6 to 45.5 us after its clock returns. The clocks note's budget is 51 to 80 us, and about 104 us with the slow link training that it quotes, which no top-level case has | `runs/impl/2026-12-21-defect-reruns.md`, `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-link-return-up.md`, commit 55fed26 | met in the cases run, budget above 100 us with slow training |
 | Host port: protocol, retries, boot numbers, bridge, MAC | four unit testbenches pass, each fails on its planted fault | `rtl/host/README.md`, `runs/ooc/2026-12-20-host.md` | met in simulation |
-| SDRAM: spy, freeze and readout, replay with the empty slot, bandwidth | every `tb-sdram` case passes; at the top level 1.36 Gb/s spying live events, 2.60 Gb/s spying and replaying at 30 kHz and 1.89 Gb/s replaying during a readout, against 2.8 Gb/s; ring of about 3,330 full-occupancy events | `runs/impl/2026-12-21-host-cases-first-slot-counters.md`, `rtl/sdram/README.md` | met in simulation, ring below about 3,400 |
-| Host cases at the top level, through an RGMII peer written from the interface note | 11 of 15 pass: the retry, boot number and sequence cases, the host-loaded link map, a road disabled through a reference loss, the access after each reset, the spy event at the allowance, the spy ring wrap, the replay switch, replay at 30 kHz with spy, and the bandwidth case; 4 fail (see the known issues) | `runs/impl/2026-12-21-host-cases-first-slot-counters.md`, commit fa495f3 | missed |
+| SDRAM: spy, freeze and readout, replay with the empty slot, bandwidth | every `tb-sdram` scenario passes with its planted faults, also lost words, a cut after the sector records, the first slot after a lock, a core reset while the controller is busy and a write burst cut by a system reset; at the top level 1.36 Gb/s spying live events, 2.60 Gb/s spying and replaying at 30 kHz and 1.89 Gb/s replaying during a readout, against 2.8 Gb/s; ring of about 3,330 full-occupancy events | `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-replay-reference-stop.md`, `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation, ring below about 3,400 |
+| Host cases at the top level, through an RGMII peer written from the interface note | 22 of 22 pass and each fails on its planted fault: the retry, boot number and sequence cases, the host-loaded link map, a road disabled through a reference loss, the access after each reset, a reference stop inside a core access, counters, retrain requests and MDIO registers across a system reset, register access and spy readout during losses, the counters against the model, the output links in a core reset, the spy cases (reference loss after a spied mark, event at the allowance, ring wrap, freeze and release, first slot after a lock), the replay cases (replay and spy requests during a reference stop among them) and the bandwidth case | `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation |
 | Whole image fits the device | 95,828 of 83,640 logic cells (114%), 74,431 flip-flops (89%), 206 of 208 block RAMs, 54 of 156 multipliers after packing | `runs/impl/2026-12-21-area-pass.md`, commit f9d47e7 (143% at c3327ab) | missed |
 | Every clock meets timing after routing, hold too, on the release seed and one other | not run, the image does not fit | `runs/impl/2026-12-21-area-pass.md` | missed |
-| Protocol models (spy ring, host requests, replay) | four models pass, 14 planted faults caught | `formal/murphi/results.md` | met |
+| Protocol models (spy ring, host requests, replay) | four models pass, 16 planted faults caught; the spy models let the core leave reset while the ring writer still closes a cut record, as the RTL does | `formal/murphi/results.md`, commit d42acce | met |
+| `make pnr-seeds` judges every seed by its own run | a netlist that misses timing on seeds 1 and 2 after one that met it fails the target (`make pnr-seeds-selftest`, in CI) | commit 209bce5 | met |
 
 Out-of-context timing of single units, each against a target about a third above its clock:
 
@@ -43,32 +44,39 @@ Out-of-context timing of single units, each against a target about a third above
 |---|---|---|---|---|
 | one sector engine with its seed unit | 160 MHz | 96.4 MHz on seed 1 at 37929cf (seed 2 not run), 92.1 and 96.7 MHz at 6ff07a8 | 17,269 | `runs/ooc/2026-12-21-road-array.md`, commit 37929cf, and `runs/ooc/2026-12-21-search-front.md` |
 | match extraction, registered wrapper | 160 MHz | 104.3 and 100.6 MHz | 3,342 | `runs/ooc/2026-12-21-extraction.md`, commit a8eeed5 |
-| binner FIFOs, binners and layer-2 list of one sector, with the stores | 160 MHz | 163.8 and 149.8 MHz | 1,576 | `runs/ooc/2026-12-21-binner-area.md`, commit ef3bd23 |
+| binner FIFOs, binners and layer-2 list of one sector, with the stores | 160 MHz | 155.5 and 156.1 MHz (155.4 to 156.7 on four seeds) | 2,022 | `runs/impl/2026-12-21-tail-burst.md`, commit 898fd06 (163.8 and 149.8 MHz, 1,970 cells at abaaa07) |
 | seed unit | 160 MHz | 142.2 and 143.5 MHz | 2,115 | `runs/ooc/2026-12-21-seed-area.md`, commit b78b2bd |
-| link receiver with the shared trainer, core and link clocks | 160 and 320 MHz | 165.2 and 162.5, 253.9 and 317.4 MHz (seeds 3 and 4: 174.5 and 167.3, 326.9 and 336.1) | 2,001 with the six-link trainer | `runs/ooc/2026-12-21-link-parser.md`, commit f73e56d (339.8 and 330.9 MHz at 493f2d7) |
-| link hit path of six links | 160 MHz | 149.5 and 150.3 MHz | 7,470 | `runs/ooc/2026-12-21-link-hits.md`, commit 2908f63 |
+| link receiver with the shared trainer, core and link clocks | 160 and 320 MHz | 170.7 and 167.3 MHz; link clock 253.9 to 328.1 MHz over four runs, below 320 in three, as with the parser before | 2,001 with the six-link trainer at f73e56d, 190 LUT4 more since dc43b31 | `runs/impl/2026-12-21-header-fault.md`, commit 97bab25, and `runs/ooc/2026-12-21-link-parser.md` |
+| link hit path of six links | 160 MHz | 141.3 and 148.3 MHz (118.8 and 127.2 at abaaa07) | 8,148 | `runs/impl/2026-12-21-tail-burst.md`, commit 898fd06 |
 | host port, `clk_sys` | 167 MHz | 175.5 and 178.9 MHz | 3,846 | `runs/ooc/2026-12-20-host.md`, commit 05e3784 |
 | SDRAM, spy and replay, core and system clocks | 160 and 167 MHz | 167.4 and 157.6, 159.2 and 149.4 MHz | 6,553 | `runs/ooc/2026-12-20-sdram.md`, commit 9f6f9e9 |
 
 ## Known issues
 
-* The whole image does not fit the device: 114% of the logic cells and 89% of the flip-flops after packing at f9d47e7, down from 143% and 103% at c3327ab (`runs/impl/2026-12-21-area-pass.md`). The four sectors with their seed units alone come to 66,638 LUT4 equivalents, 80% of the device's LUTs, and the road array and residual shifters of the two-cycle search are most of the plan's share for the whole road finder, so the savings that the unit records still name cannot reach the 80% aim; the engine's structure has to change, with a review of the change before its RTL. The pack stage of CI is listed in `CI_KNOWN_MISSES` for this reason. No place and route was run, so no routed frequency, hold slack, critical path or placement picture exists for this design, and the floorplan bands of `tools/floorplan.py` have only been checked on a stand-in (a design without sector cells makes the script fail nextpnr). The block RAMs are at 206 of 208, so the eleven-bin image, whose stores take four more, does not fit them either.
+* The whole image does not fit the device: 114% of the logic cells and 89% of the flip-flops after packing at f9d47e7, down from 143% and 103% at c3327ab (`runs/impl/2026-12-21-area-pass.md`). The four sectors with their seed units alone come to 66,638 LUT4 equivalents, 80% of the device's LUTs, and the road array and residual shifters of the two-cycle search are most of the plan's share for the whole road finder, so the savings that the unit records still name cannot reach the 80% aim; the engine's structure has to change, with a review of the change before its RTL. The pack stage of CI is listed in `CI_KNOWN_MISSES` for this reason. No place and route was run, so no routed frequency, hold slack, critical path or placement picture exists for this design. The block RAMs are at 206 of 208, so the eleven-bin image, whose stores take four more, does not fit them either.
+* The floorplan bands of `tools/floorplan.py` are sized from the packed logic of abaaa07. On that netlist every band is 100 to 105% full and the script stops before placement, naming the bands. The bands have been placed and routed only on a small stand-in, and any cluster other than a carry chain, a wide multiplexer or a flip-flop with its logic that spans two bands would still fail to place (`runs/impl/2026-12-21-floorplan-bands.md`, commits d4cf61a and 1b8edce).
 * One sector engine reaches 92.1 and 96.7 MHz out of context at 6ff07a8, which misses the 120 MHz core clock itself. Its worst path runs from the extraction's pass decision (`take_after`) into the front end's strobe copies, mostly routing; the extraction alone reaches about 100 MHz, limited by the second cycle's 23-way group read and its counts. The front end's own paths reach 146 to 158 MHz out of context with a registered stand-in for the extraction (`runs/ooc/2026-12-21-search-front.md`). Hold was not checked.
-* The link hit path reaches 149.5 and 150.3 MHz out of context against 160 at 2908f63, limited by each layer-2 merge's choice (4.6 of 6.5 ns in routing), with 7,470 logic cells against 10,072 before (`runs/ooc/2026-12-21-link-hits.md`). The link side is still about twice the plan's 7,000 cells. Since 493f2d7 one trainer serves the six links, which come up 32.9 us after a reset and 32.6 us after a link's return, inside the 100 us recovery (`runs/ooc/2026-12-21-link-receivers.md`); the six receivers with their parsers are 5,574 logic cells in synthesis at f73e56d against 8,226 before, and 5,000 is the plan's share (`runs/ooc/2026-12-21-link-parser.md`). The receiver's link clock misses 320 MHz on placer seeds 1 and 2 at f73e56d (253.9 and 317.4 MHz) on paths that the parser change did not touch, a capture flop placed far from its pad and the idle guard's carry, and the netlist before it missed on seed 4 (317.0 MHz), because nothing holds the link-clock logic next to its pins out of context.
-* The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) and the SDRAM side (6,553 cells, `clk_sys` 149 to 159 MHz against 167 at 9f6f9e9, not run again after the count-word change of 122cae3) miss their shares and targets. The binner side of a sector misses 160 MHz on one placer seed (149.8 MHz, the FIFO's select behind its block RAM).
-* The receiver dropped an idle-valued symbol inside a frame when its symbol FIFO stood at the high-water mark of a fast link, which lost one symbol in 14 of the 10,000 events of the run at 834f433. Since 44d344a an idle is dropped only between frames and behind 32 written idles; the first 2,100 events of the same run (events 1183 and 2043 among them) give 8,400 of 8,400 records exact at e69b3b3 and at 4bb9324 (`runs/impl/2026-12-21-symbol-slip.md`). The whole 10,000-event run at 3a6716c then gave 40,000 of 40,000 records exact (`runs/impl/2026-12-21-full-length.md`). A 16-idle gap, the least that the formats note allows, now drops nothing, so back-to-back frames at minimum gaps rely on the slot timing's 208 idles between slots.
-* The layer-2 cut of the link side follows the model except for blocks that reach the pins within about three cycles of the deadline, which the RTL and the model can decide differently.
-* The binner FIFO takes two hits a cycle, one from each half of the links, where six links can deliver 2.25. A burst for one binner that ends at the section allowance can then leave hits that are taken after cycle 536 and dropped as late, where the model keeps them. No run has measured this.
+* The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. One trainer serves the six links; in the link side testbench a link comes up 32.9 us after its own reset and 32.6 us after its return (`runs/ooc/2026-12-21-link-receivers.md`), and at the board pins a link was up 39.6 to 45.5 us after its clock returned in four top-level runs, every sector exact again 42.7 to 47.9 us after the return (`runs/impl/2026-12-21-link-return-up.md`, commit 829815b). The receiver's link clock misses 320 MHz out of context in three of four runs at 97bab25 (253.9 to 328.1 MHz), as it did with the parser before, on a capture flop placed far from its pad and the idle guard's carry, because nothing holds the link-clock logic next to its pins out of context (`runs/impl/2026-12-21-header-fault.md`).
+* The binner side of a sector misses 160 MHz out of context on every seed by 3 to 5 MHz since 898fd06 (155.4 to 156.7 MHz, on the FIFO's pointers into its write control and a binner compare). The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) and the SDRAM side (6,553 cells, `clk_sys` 149 to 159 MHz against 167 at 9f6f9e9) miss their shares and targets. The SDRAM side has not been placed out of context since the spy tap changes of b9dd02f; it synthesizes to 5,682 LUT4 equivalents and 6,305 flip-flops at 317d99d (`runs/impl/2026-12-21-spy-defects.md`).
+* After a reference loss the core leaves reset 1,024 `clk_sys` cycles (8.2 us) after the core PLL relocks, so the clocks note's recovery budget is 51 to 80 us, and about 104 us with the slow link training (70 to 80 us) that the note quotes, above the 100 us of the requirements. No top-level case has the slow training, so this stays open until a run shows it met.
+* The receiver dropped an idle-valued symbol inside a frame when its symbol FIFO stood at the high-water mark of a fast link, which lost one symbol in 14 of the 10,000 events of the run at 834f433. Since 44d344a an idle is dropped only between frames and behind 32 written idles, and the whole 10,000-event run at 3a6716c gave 40,000 of 40,000 records exact (`runs/impl/2026-12-21-full-length.md`). A 16-idle gap, the least that the formats note allows, now drops nothing, so back-to-back frames at minimum gaps rely on the slot timing's 208 idles between slots. The full-length run has not been repeated since 3a6716c.
+* After a header that does not parse, the parser skips the rest of the frame, up to 720 symbols, and counts them as valid symbols, so the link stays up (`bad_header`, dc43b31). A link whose alignment slips during such a skip goes down up to about 7 us later instead of 1 us, and an idle symbol followed by `0xB0C` inside a skipped frame is taken for a new header (about one symbol pair in 2^24), which counts one more format error. `bad_header` checks the records only; the parser's counters are checked in the receiver testbench (`runs/impl/2026-12-21-header-fault.md`).
+* The output links' ODDRX2F cells are no longer reset, so they run through a core reset (3f6a9f7). Whether their gearboxes line up without a reset after a relock cannot be shown with the simulation models; the design relies on the clock plan's single core phase. The output links in the microseconds after power-up, before the core is first released, are not covered by a case.
+* The layer-2 cut of the link side follows the model except for blocks that reach the pins within about three cycles of the deadline, which the RTL and the model can decide differently, and the same holds for layer-1/3 blocks within about three cycles of cycle 512 at the routers' section cut (`runs/impl/2026-12-21-late-section-cut.md`).
+* The binner FIFO takes two hits a cycle where six links can bring 2.25, so the end of a burst for one binner waits at the links past cycle 536. Since 898fd06 the routers' section cut marks late hits and the FIFO keeps every other hit however late it takes it, so no hit at the pins by cycle 512 is dropped; `tail_burst` failed on four records before and passes (`runs/impl/2026-12-21-tail-burst.md`). `section_done`, and with it every sector's search start, waits for the last on-time hit, about 10 cycles after cycle 536 at full occupancy and 19 at the specification's 336 hits, which the model's search-end estimate does not include (up to about 20 cycles optimistic in such bursts; the records do not depend on it). A late candidate takes its FIFO bank's write for its cycle, and the FIFO fill of 112 entries a bank in such a burst is arithmetic only; no run measured either.
 * A hit with an odd number of tokens (three or more) takes one extra engine cycle, and a token leaves 26 cycles after its hit is issued. The timing note's search-end bound includes both, with 10 cycles left before the forced stop in the full-occupancy worst case, and `tools/event_budget.py` recomputes it with these figures since 1123a06.
-* The first slot after the flywheel locks is never spied, because the slot's event number is set from the first frame header after the spy tap has decided at the slot start; `spy_freeze_readout_release`, `spy_reference_loss_after_mark` and `host_access_during_losses` fail on it at fa495f3. A tap that holds the slot's writes until the number is known (0f09d7f, not on main) passes those three cases and a new unit scenario, but makes `ref_loss_in_phase` and `ref_loss_half_period` of `make tb-ci` fail (records flagged link lost from event 1020, exact only from 288,675 ns instead of 216,675 ns), because the spy ring writer's `core_hold`, which `top.sv` adds to the core reset request, held the core in reset after the loss until the SDRAM controller, still in its 200 us power-up wait, took the burst that closes the cut record. A version that keeps `core_hold` out of the core reset and holds only the spy FIFO's write side passes all 21 `tb-ci` cases and the three host cases but fails the `core_reset` scenario of `make tb-sdram` (a truncated record written again and again), so it is not on main either (`runs/impl/2026-12-21-host-cases-first-slot-counters.md`). The stale first word of every `SPY_READ` and the empty replay slots came from the testbench's SDRAM board under Verilator and are fixed since 7bd7dbe, the spy records leave out the header count word and replayed frames get it back since 122cae3, and the refresh overruns were the model's reports during the controller's power-up wait after an oscillator stop, not spy load (`runs/impl/2026-12-21-host-cases-spy-replay.md`).
-* On main the spy ring writer still holds the core in reset through `core_hold` while it closes a record cut by a core reset, and that close waits for the SDRAM. When the controller is busy or still initializing, as after a system reset, the core's return after a reference loss is delayed by as long (41 us in the traced case), which eats into the 100 us recovery. No CI case has the ring busy at a reference loss.
-* Layer-1/3 hits that reach the pins within about three cycles of cycle 512 can be kept by the board and dropped by the model, or the other way round, as for the layer-2 cut. Until fcc5c24 the board judged the section deadline where the binner FIFO took a hit, and kept hits of a link 150 cycles behind that the model drops (`host_counters_against_model` failed on them at fa495f3); since fcc5c24 each router applies the deadline as a cut on arrived blocks, the new `late_section` case of `make tb-ci` fails on the old rule and passes, and the counter case passes when run alone (`runs/impl/2026-12-21-late-section-cut.md`). The extra compare sits on the hit path's worst path, which has not been timed again.
+* The seed unit's assertion at the record freeze requires the search to have taken its closing token by cycle 935, not the builder to be empty, because at a forced stop the builder may still work on tokens that it took before (d403608, `runs/impl/2026-12-21-forced-stop-freeze.md`). It therefore no longer catches a search closed after 160 tokens with the builder still busy at the freeze; only the record comparison would.
+* `BAND_CLIP` counts the clipped layer-2 hits of the projection, which runs ahead of the work budget, so after a truncated search the register can read more than the model's count, which stops at the hits that its search reaches. The records are not affected, and no case compares the register after a truncated search.
+* The spy tap decides a first slot after a lock whose number no header sets before cycle 744 at the deadline, on the counted number, and no case covers it. It works out from the slot state whether the number is still open, so a change of the flywheel's numbering rules must change the tap too. A sector's three-word block is dropped when its group might lack room even where a grant would have come in time; the bandwidth case reported no loss. The drain limit at cycle 928 assumes that records never start before cycle 936 (`runs/impl/2026-12-21-spy-defects.md`).
+* The SDRAM command pins are registered in the pads without an asynchronous reset, so after an oscillator stop they hold the last command until `clk_sys` runs again. The PLL simulation model restarts its outputs from the reference phase, so the forwarded SDRAM clock can rise before `clk_sys`, and the SDRAM model then sees that command a second time (`WRITE to closed bank`, `burst interrupted`); in a sweep of 200 stop times 1 ns apart this happened at 104. Whether the device's PLL can restart its outputs in that order has not been looked up, and no case stops the oscillator on an SDRAM command. Since 800d10c the controller holds DQM high through its power-up sequence, so a burst cut by a system reset writes nothing when CKE rises again (`runs/impl/2026-12-21-replay-reference-stop.md`).
+* The replay engine's return to idle at a reference stop (15687c9) is run only with an event buffered; a stop during a fill takes the same path but no case has it.
 * The spy ring holds about 3,330 full-occupancy events (3,170 with 64 seeds per sector) against the requirement's about 3,400, because the chunked spy record spends 4% on its directories.
 * Core-domain counters are 16 bits and wrap, where the interface note's register table gives 32 bits.
+* A system reset clears `CONTROL` bit 0, as the interface note's reset value gives, so a core that the host holds in reset is released by it.
 * The fakes per sector rose from 24.5 to 32.7 with the wider layer-2 radius range (362 to 384 mm) and the 365 roads that it needs.
-* The RGMII, SDRAM and mark capture budgets rest on assumed figures, each marked in the pin and bank plan. nextpnr does not time the I/O paths.
+* The RGMII, SDRAM, mark capture and LVDS link budgets rest on assumed figures, each marked in the pin and bank plan. Among them are the 18 to 32 ps tap step of the delay cells, the upstream's skew and jitter, 300 ps of drift of the link clock path after training (a link that stays up is never retrained), and the 160 ps output skew taken from a 400 MHz example. nextpnr does not time the I/O paths (commit c228d2f).
 * Eleven z0 bins are modelled (9 and 12 row banks) but not built.
-* Release checks not run yet: the smoke test on the synthesized netlist (`make gate-smoke`), a four-state run of the whole top level after reset (`make xstate`, on the netlist because Icarus cannot parse the RTL's struct patterns and type parameters; the host port has its own), and the routed bounds of the clock crossings. Both targets exist with tested models of DP16KD, MULT18X18D and TRELLIS_IO, but neither simulator finished building the whole netlist in the time given (Verilator wrote 1.1 GB of C++, Icarus was still elaborating after 39 min, `runs/impl/2026-12-21-gate-checks.md`), so neither check has a result or has been seen to fail on its planted fault. Line coverage (`make coverage`, the CI cases and the host cases) was 95.0% of 4,614 RTL lines at f9d47e7 (91.2% at 1123a06); it has to be run again on the release commit.
+* Release checks not run yet: the smoke test on the synthesized netlist (`make gate-smoke`), a four-state run of the whole top level after reset (`make xstate`, on the netlist because Icarus cannot parse the RTL's struct patterns and type parameters; the host port has its own), and the routed bounds of the clock crossings. Both targets exist with tested models of DP16KD, MULT18X18D and TRELLIS_IO, but neither simulator finished building the whole netlist in the time given (Verilator wrote 1.1 GB of C++, Icarus was still elaborating after 39 min, `runs/impl/2026-12-21-gate-checks.md`), so neither check has a result or has been seen to fail on its planted fault. Line coverage (`make coverage`, the CI cases and the host cases) was 95.0% of 4,614 RTL lines at f9d47e7; it has not been run since and has to be run again on the release commit.
 
 ## Repository
 
@@ -164,7 +172,7 @@ A record that the forced stop may cut is compared with the model's record cut sh
 * the seeds built (those sent plus `seeds_over`) are at least the model's count after the finished hits and at most its count after the next hit, which the stop may have cut part-way,
 * the seeds sent are the model's first seeds in the same order, and their number is the seeds built up to the 64-seed limit.
 
-The CI cases are every committed case of `tests/cases/` and eight disturbances of a 24-event base case, which `tb/top/directed_case.py` writes with the model's vectors writer at run time, with frame starts drawn over the start window.
+The CI cases are every committed case of `tests/cases/` and nine disturbances of a 24-event base case, which `tb/top/directed_case.py` writes with the model's vectors writer at run time, with frame starts drawn over the start window.
 
 | Run | Case | Pass condition |
 |---|---|---|
@@ -175,13 +183,18 @@ The CI cases are every committed case of `tests/cases/` and eight disturbances o
 | `allowance` | every frame filled to its section and frame allowances | every record exact |
 | `binner_burst` | one sector's layer-1 hits first, another's layer-3 hits last, frames at cycle 32 | every record exact |
 | `l2_last` | sector 2's layer-2 hits last in every frame | latency held, sector 2 exact or a cut as above, others exact |
+| `forced_stop` | a jet in sector 3 with its layer-1 binner near 336 hits and its layer-2 hits last in each round of the interleave, so that the search reaches the forced stop with tokens queued in the seed builder | sector 3 exact or a cut as above, others exact, no assertion |
 | `skewed_links` | link 5 started 32, 180 and 260 cycles after link 0 | every record exact, late hits dropped and flagged empty records as the model has them |
+| `late_section` | link 5 150 cycles behind the others, so the last block of its layer-1/3 section reaches the pins at cycle 518 | its hits dropped and counted late as the model has them, every record exact |
+| `tail_burst` | frames at cycle 32 with 177 layer-1/3 hits, the last 40 of each in one binner's window (sector 1 layer 1, sector 2 layer 3) | every record exact, no hit at the pins by cycle 512 dropped |
 | `band_ends` | tracks at both ends of the bands of the 362 and 384 mm modules | every record exact |
+| `bad_header` | one frame with a header that does not parse on links 0, 2, 4 and 1 (sync word `0xB0C1A5E4`, another link's number, `n13 + n2` of 270, first symbol `0xB0D`) | flagged empty records (empty, link lost) for that event's sectors of the link, the link up and the next records exact |
 | `crc_error` | one CRC bit flipped on link 0 | later events exact |
 | `link_loss_and_return` | link 3 stopped for 23 us | flagged empty records (empty, link lost) for the sectors of the link map, exact within 100 us of the return |
 | `frame_at_link_return` | link 0 stopped, its next frame 20 ns after the clock returns | as above |
 | `ref_loss_in_phase` | reference stopped for 20 us | records resume within 100 us at the same latency |
 | `ref_loss_half_period` | as above, the reference returning 12.5 ns late | as above, which a core divider starting on either 240 MHz edge would break |
+| `ref_loss_spy_record_open` | reference stopped for 5 us, 5 us into the slot of spied event 1008, while its spy record is open and the SDRAM controller is in its power-up wait | as above, exact within 100 us of the return |
 | `mark_shift` | marks moved by 10 reference cycles for good | flagged empty records (empty, missing mark), then exact on the new marks within 100 us |
 | `system_reset_alone` | oscillator stopped for 10 us | every record exact |
 | `rgmii_rx_reset_alone` | RGMII receive clock stopped for 10 us | every record exact |
