@@ -30,6 +30,22 @@ Latency is unchanged: record start 7,849.000 ns and first seed symbol 7,915.667 
 
 The bandwidth case printed 1.358 Gb/s at the SDRAM pins spying live events and 2.601 Gb/s spying and replaying at 30 kHz. Its planted-fault run, whose bar is lowered to 1.0 Gb/s, printed 1.892 Gb/s for replay during a readout; the clean run checks that figure against 2.8 Gb/s without printing it.
 
+## Clean-clone CI
+
+`.ci/run` on a clean clone of f42927a with an empty home folder took 12 min 6 s and passed six stages, with packing as the listed known miss:
+
+```
+lint            14 s  passed
+model-tests     21 s  passed
+units          325 s  passed
+tb             698 s  passed
+mutants        176 s  passed
+synth          710 s  passed
+pack            15 s  known miss
+```
+
+Packing reported 97,028 of 83,640 `TRELLIS_COMB` (116%), 74,664 `TRELLIS_FF` (89%), 206 of 208 DP16KD and 54 of 156 MULT18X18D, against 95,828, 74,431, 206 and 54 at f9d47e7.
+
 ## Not run
 
-The full-length run of 10,000 events, line coverage, the gate-level checks, synthesis and packing of the whole image and any place and route were not run on these commits. Synthesis of the whole image passed at 317d99d (`2026-12-21-spy-defects.md`).
+Line coverage, the gate-level checks and any place and route were not run on these commits.
