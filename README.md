@@ -49,7 +49,7 @@ Out-of-context timing of single units, each against a target about a third above
 | link receiver with the shared trainer, core and link clocks | 160 and 320 MHz | 170.7 and 167.3 MHz; link clock 253.9 to 328.1 MHz over four runs, below 320 in three, as with the parser before | 2,001 with the six-link trainer at f73e56d, 190 LUT4 more since dc43b31 | `runs/impl/2026-12-21-header-fault.md`, commit 97bab25, and `runs/ooc/2026-12-21-link-parser.md` |
 | link hit path of six links | 160 MHz | 141.3 and 148.3 MHz (118.8 and 127.2 at abaaa07) | 8,148 | `runs/impl/2026-12-21-tail-burst.md`, commit 898fd06 |
 | host port, `clk_sys` | 167 MHz | 175.5 and 178.9 MHz | 3,846 | `runs/ooc/2026-12-20-host.md`, commit 05e3784 |
-| SDRAM, spy and replay, core and system clocks | 160 and 167 MHz | 167.4 and 157.6, 159.2 and 149.4 MHz | 6,553 | `runs/ooc/2026-12-20-sdram.md`, commit 9f6f9e9 |
+| SDRAM, spy and replay, core and system clocks | 160 and 167 MHz | 143.9 and 158.8, 158.7 and 140.7 MHz | 6,663 | `runs/impl/2026-12-21-defect-reruns.md`, RTL of 55fed26 (167.4 and 157.6, 159.2 and 149.4 MHz with 6,553 cells at 9f6f9e9, `runs/ooc/2026-12-20-sdram.md`) |
 
 ## Known issues
 
@@ -57,7 +57,7 @@ Out-of-context timing of single units, each against a target about a third above
 * The floorplan bands of `tools/floorplan.py` are sized from the packed logic of abaaa07. On that netlist every band is 100 to 105% full and the script stops before placement, naming the bands. The bands have been placed and routed only on a small stand-in, and any cluster other than a carry chain, a wide multiplexer or a flip-flop with its logic that spans two bands would still fail to place (`runs/impl/2026-12-21-floorplan-bands.md`, commits d4cf61a and 1b8edce).
 * One sector engine reaches 92.1 and 96.7 MHz out of context at 6ff07a8, which misses the 120 MHz core clock itself. Its worst path runs from the extraction's pass decision (`take_after`) into the front end's strobe copies, mostly routing; the extraction alone reaches about 100 MHz, limited by the second cycle's 23-way group read and its counts. The front end's own paths reach 146 to 158 MHz out of context with a registered stand-in for the extraction (`runs/ooc/2026-12-21-search-front.md`). Hold was not checked.
 * The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. One trainer serves the six links; in the link side testbench a link comes up 32.9 us after its own reset and 32.6 us after its return (`runs/ooc/2026-12-21-link-receivers.md`), and at the board pins a link was up 39.6 to 45.5 us after its clock returned in four top-level runs, every sector exact again 42.7 to 47.9 us after the return (`runs/impl/2026-12-21-link-return-up.md`, commit 829815b). The receiver's link clock misses 320 MHz out of context in three of four runs at 97bab25 (253.9 to 328.1 MHz), as it did with the parser before, on a capture flop placed far from its pad and the idle guard's carry, because nothing holds the link-clock logic next to its pins out of context (`runs/impl/2026-12-21-header-fault.md`).
-* The binner side of a sector misses 160 MHz out of context on every seed by 3 to 5 MHz since 898fd06 (155.4 to 156.7 MHz, on the FIFO's pointers into its write control and a binner compare). The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) and the SDRAM side (6,553 cells, `clk_sys` 149 to 159 MHz against 167 at 9f6f9e9) miss their shares and targets. The SDRAM side has not been placed out of context since the spy tap changes of b9dd02f; it synthesizes to 5,682 LUT4 equivalents and 6,305 flip-flops at 317d99d (`runs/impl/2026-12-21-spy-defects.md`).
+* The binner side of a sector misses 160 MHz out of context on every seed by 3 to 5 MHz since 898fd06 (155.4 to 156.7 MHz, on the FIFO's pointers into its write control and a binner compare). The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) and the SDRAM side (6,663 cells, `clk_core` 143.9 and 158.8 MHz and `clk_sys` 158.7 and 140.7 MHz against 167 on the RTL of 55fed26, limited by the replay injector's fill count into its bank RAM and by the ring writer's core reset into its burst address, `runs/impl/2026-12-21-defect-reruns.md`) miss their shares and targets.
 * After a reference loss the core leaves reset 1,024 `clk_sys` cycles (8.2 us) after the core PLL relocks, so the clocks note's recovery budget is 51 to 80 us, and about 104 us with the slow link training (70 to 80 us) that the note quotes, above the 100 us of the requirements. No top-level case has the slow training, so this stays open until a run shows it met.
 * The receiver dropped an idle-valued symbol inside a frame when its symbol FIFO stood at the high-water mark of a fast link, which lost one symbol in 14 of the 10,000 events of the run at 834f433. Since 44d344a an idle is dropped only between frames and behind 32 written idles, and the whole 10,000-event run at 3a6716c gave 40,000 of 40,000 records exact (`runs/impl/2026-12-21-full-length.md`). A 16-idle gap, the least that the formats note allows, now drops nothing, so back-to-back frames at minimum gaps rely on the slot timing's 208 idles between slots. The full-length run has not been repeated since 3a6716c.
 * After a header that does not parse, the parser skips the rest of the frame, up to 720 symbols, and counts them as valid symbols, so the link stays up (`bad_header`, dc43b31). A link whose alignment slips during such a skip goes down up to about 7 us later instead of 1 us, and an idle symbol followed by `0xB0C` inside a skipped frame is taken for a new header (about one symbol pair in 2^24), which counts one more format error. `bad_header` checks the records only; the parser's counters are checked in the receiver testbench (`runs/impl/2026-12-21-header-fault.md`).

@@ -46,6 +46,25 @@ pack            15 s  known miss
 
 Packing reported 97,028 of 83,640 `TRELLIS_COMB` (116%), 74,664 `TRELLIS_FF` (89%), 206 of 208 DP16KD and 54 of 156 MULT18X18D, against 95,828, 74,431, 206 and 54 at f9d47e7.
 
+## SDRAM side out of context
+
+`make ooc-sdram` on the RTL of 55fed26 (static placer, seeds 1 and 2, 167 MHz on both clocks), after the spy tap, ring writer, replay engine and controller changes:
+
+```
+seed 1 clk_core: 143.9 MHz for 167.0 MHz
+seed 1 clk_sys: 158.7 MHz for 167.0 MHz
+seed 2 clk_core: 158.8 MHz for 167.0 MHz
+seed 2 clk_sys: 140.7 MHz for 167.0 MHz
+```
+
+| | 9f6f9e9 | 55fed26 |
+|---|---|---|
+| `clk_core`, seeds 1 and 2 | 167.4 and 157.6 MHz | 143.9 and 158.8 MHz |
+| `clk_sys`, seeds 1 and 2 | 159.2 and 149.4 MHz | 158.7 and 140.7 MHz |
+| TRELLIS_COMB, TRELLIS_FF, DP16KD | 6,553 logic cells | 6,663, 6,202, 8 |
+
+The worst `clk_core` path on both seeds runs from the replay injector's fill count into its bank RAM (15 elements). The worst `clk_sys` path of seed 2 starts at the ring writer's registered core reset and ends at its burst address, the path that the writer's kept reset (`reset_seen`) feeds; seed 1's starts at the bulk port's return word and ends in its buffer. No change was made for them.
+
 ## Not run
 
 Line coverage, the gate-level checks and any place and route were not run on these commits.
