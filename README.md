@@ -76,7 +76,7 @@ Out-of-context timing of single units, each against a target about a third above
 * The fakes per sector rose from 24.5 to 32.7 with the wider layer-2 radius range (362 to 384 mm) and the 365 roads that it needs.
 * The RGMII, SDRAM, mark capture and LVDS link budgets rest on assumed figures, each marked in the pin and bank plan. Among them are the 18 to 32 ps tap step of the delay cells, the upstream's skew and jitter, 300 ps of drift of the link clock path after training (a link that stays up is never retrained), and the 160 ps output skew taken from a 400 MHz example. nextpnr does not time the I/O paths (commit c228d2f).
 * Eleven z0 bins are modelled (9 and 12 row banks) but not built.
-* Release checks not run yet: the smoke test on the synthesized netlist (`make gate-smoke`), a four-state run of the whole top level after reset (`make xstate`, on the netlist because Icarus cannot parse the RTL's struct patterns and type parameters; the host port has its own), and the routed bounds of the clock crossings. Both targets exist with tested models of DP16KD, MULT18X18D and TRELLIS_IO, but neither simulator finished building the whole netlist in the time given (Verilator wrote 1.1 GB of C++, Icarus was still elaborating after 39 min, `runs/impl/2026-12-21-gate-checks.md`), so neither check has a result or has been seen to fail on its planted fault. Line coverage (`make coverage`, the CI cases and the host cases) was 95.0% of 4,614 RTL lines at f9d47e7; it has not been run since and has to be run again on the release commit.
+* Release checks not run yet: the smoke test on the synthesized netlist (`make gate-smoke`), a four-state run of the whole top level after reset (`make xstate`, on the netlist because Icarus cannot parse the RTL's struct patterns and type parameters; the host port has its own), and the routed bounds of the clock crossings. Both targets exist with tested models of DP16KD, MULT18X18D and TRELLIS_IO, but neither simulator finished building the whole netlist in the time given (Verilator wrote 1.1 GB of C++, Icarus was still elaborating after 39 min, `runs/impl/2026-12-21-gate-checks.md`), so neither check has a result or has been seen to fail on its planted fault. Line coverage (`make coverage`, the CI cases and the host cases) is 96.4% of 4,694 RTL lines on the RTL of 55fed26 (95.0% of 4,614 at f9d47e7, `runs/impl/2026-12-21-defect-reruns.md`); the coverage target builds no small-ring testbench, so `spy_ring_wrap` is reported failed there and its lines are not counted. It has to be run again on the release commit.
 
 ## Repository
 

@@ -65,6 +65,20 @@ seed 2 clk_sys: 140.7 MHz for 167.0 MHz
 
 The worst `clk_core` path on both seeds runs from the replay injector's fill count into its bank RAM (15 elements). The worst `clk_sys` path of seed 2 starts at the ring writer's registered core reset and ends at its burst address, the path that the writer's kept reset (`reset_seen`) feeds; seed 1's starts at the bulk port's return word and ends in its buffer. No change was made for them.
 
+## Line coverage
+
+`make TB_JOBS=6 HOSTCASES_JOBS=6 coverage` on the RTL of 55fed26 ran the 26 CI cases (all passed) and the host cases on testbenches built with line coverage:
+
+```
+tb-ci: 26 passed, 0 failed, 1 in make tb-host-cases
+  the simulator None was not built
+FAIL spy_ring_wrap fails (0 s)
+tb-host-cases: 21 passed, 1 failed, 0 not run
+total                                      4525 of   4694   96.4%
+```
+
+The target builds no small-ring testbench, so `spy_ring_wrap` cannot run there and is counted as failed. The figure leaves its lines out. At f9d47e7 it was 95.0% of 4,614 lines.
+
 ## Not run
 
-Line coverage, the gate-level checks and any place and route were not run on these commits.
+The gate-level checks and any place and route were not run on these commits.
