@@ -26,9 +26,9 @@ Every figure names the run record and the commit that produced it. The board is 
 | Search end within the forced stop (cycle 927) at full occupancy | model: 759 mean, 780 at most; no event reaches the stop | same | met in the model |
 | Frame within the 720-cycle and section within the 512-cycle allowance | longest frame 248 hits over 10,000 events, ends by cycle 712, sections by 504 | same | met |
 | Eleven z0 bins, efficiency | 99.29% with 9 and 12 row banks | `runs/model/eleven_bins.md`, commit 73615e3 | model only |
-| First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-21-full-length.md`, commit 3a6716c | met in simulation |
+| First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-21-defect-reruns.md`, RTL of 55fed26, and `runs/impl/2026-12-21-full-length.md`, commit 3a6716c | met in simulation |
 | RTL records equal to the model, bit for bit, CI cases | 26 of 26 cases of `make tb-ci` at 55fed26, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing), moved marks and single-domain resets | `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26, with the cases' own records (`runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
-| Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record) | `runs/impl/2026-12-21-full-length.md`, commit 3a6716c | met in simulation |
+| Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record), 3,886 s of wall time | `runs/impl/2026-12-21-defect-reruns.md`, RTL of 55fed26 (the same at 3a6716c, `runs/impl/2026-12-21-full-length.md`) | met in simulation |
 | Recovery within 100 us without a host reset | reference loss, link loss and moved marks recover inside the 100 us window; with a spy record open and the SDRAM controller in its power-up wait, records are exact 62 us after the reference returns (`ref_loss_spy_record_open`, 110 us before 7a37cea); a link is up 39.6 to 45.5 us after its clock returns. The clocks note's budget is 51 to 80 us, and about 104 us with the slow link training that it quotes, which no top-level case has | `runs/impl/2026-12-21-defect-reruns.md`, `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-link-return-up.md`, commit 55fed26 | met in the cases run, budget above 100 us with slow training |
 | Host port: protocol, retries, boot numbers, bridge, MAC | four unit testbenches pass, each fails on its planted fault | `rtl/host/README.md`, `runs/ooc/2026-12-20-host.md` | met in simulation |
 | SDRAM: spy, freeze and readout, replay with the empty slot, bandwidth | every `tb-sdram` scenario passes with its planted faults, also lost words, a cut after the sector records, the first slot after a lock, a core reset while the controller is busy and a write burst cut by a system reset; at the top level 1.36 Gb/s spying live events, 2.60 Gb/s spying and replaying at 30 kHz and 1.89 Gb/s replaying during a readout, against 2.8 Gb/s; ring of about 3,330 full-occupancy events | `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-replay-reference-stop.md`, `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation, ring below about 3,400 |
@@ -59,7 +59,7 @@ Out-of-context timing of single units, each against a target about a third above
 * The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. One trainer serves the six links; in the link side testbench a link comes up 32.9 us after its own reset and 32.6 us after its return (`runs/ooc/2026-12-21-link-receivers.md`), and at the board pins a link was up 39.6 to 45.5 us after its clock returned in four top-level runs, every sector exact again 42.7 to 47.9 us after the return (`runs/impl/2026-12-21-link-return-up.md`, commit 829815b). The receiver's link clock misses 320 MHz out of context in three of four runs at 97bab25 (253.9 to 328.1 MHz), as it did with the parser before, on a capture flop placed far from its pad and the idle guard's carry, because nothing holds the link-clock logic next to its pins out of context (`runs/impl/2026-12-21-header-fault.md`).
 * The binner side of a sector misses 160 MHz out of context on every seed by 3 to 5 MHz since 898fd06 (155.4 to 156.7 MHz, on the FIFO's pointers into its write control and a binner compare). The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) and the SDRAM side (6,663 cells, `clk_core` 143.9 and 158.8 MHz and `clk_sys` 158.7 and 140.7 MHz against 167 on the RTL of 55fed26, limited by the replay injector's fill count into its bank RAM and by the ring writer's core reset into its burst address, `runs/impl/2026-12-21-defect-reruns.md`) miss their shares and targets.
 * After a reference loss the core leaves reset 1,024 `clk_sys` cycles (8.2 us) after the core PLL relocks, so the clocks note's recovery budget is 51 to 80 us, and about 104 us with the slow link training (70 to 80 us) that the note quotes, above the 100 us of the requirements. No top-level case has the slow training, so this stays open until a run shows it met.
-* The receiver dropped an idle-valued symbol inside a frame when its symbol FIFO stood at the high-water mark of a fast link, which lost one symbol in 14 of the 10,000 events of the run at 834f433. Since 44d344a an idle is dropped only between frames and behind 32 written idles, and the whole 10,000-event run at 3a6716c gave 40,000 of 40,000 records exact (`runs/impl/2026-12-21-full-length.md`). A 16-idle gap, the least that the formats note allows, now drops nothing, so back-to-back frames at minimum gaps rely on the slot timing's 208 idles between slots. The full-length run has not been repeated since 3a6716c.
+* The receiver dropped an idle-valued symbol inside a frame when its symbol FIFO stood at the high-water mark of a fast link, which lost one symbol in 14 of the 10,000 events of the run at 834f433. Since 44d344a an idle is dropped only between frames and behind 32 written idles, and the whole 10,000-event run at 3a6716c gave 40,000 of 40,000 records exact (`runs/impl/2026-12-21-full-length.md`). A 16-idle gap, the least that the formats note allows, now drops nothing, so back-to-back frames at minimum gaps rely on the slot timing's 208 idles between slots. The full-length run on the RTL of 55fed26 gave 40,000 of 40,000 records exact as well (`runs/impl/2026-12-21-defect-reruns.md`).
 * After a header that does not parse, the parser skips the rest of the frame, up to 720 symbols, and counts them as valid symbols, so the link stays up (`bad_header`, dc43b31). A link whose alignment slips during such a skip goes down up to about 7 us later instead of 1 us, and an idle symbol followed by `0xB0C` inside a skipped frame is taken for a new header (about one symbol pair in 2^24), which counts one more format error. `bad_header` checks the records only; the parser's counters are checked in the receiver testbench (`runs/impl/2026-12-21-header-fault.md`).
 * The output links' ODDRX2F cells are no longer reset, so they run through a core reset (3f6a9f7). Whether their gearboxes line up without a reset after a relock cannot be shown with the simulation models; the design relies on the clock plan's single core phase. The output links in the microseconds after power-up, before the core is first released, are not covered by a case.
 * The layer-2 cut of the link side follows the model except for blocks that reach the pins within about three cycles of the deadline, which the RTL and the model can decide differently, and the same holds for layer-1/3 blocks within about three cycles of cycle 512 at the routers' section cut (`runs/impl/2026-12-21-late-section-cut.md`).

@@ -30,6 +30,18 @@ Latency is unchanged: record start 7,849.000 ns and first seed symbol 7,915.667 
 
 The bandwidth case printed 1.358 Gb/s at the SDRAM pins spying live events and 2.601 Gb/s spying and replaying at 30 kHz. Its planted-fault run, whose bar is lowered to 1.0 Gb/s, printed 1.892 Gb/s for replay during a readout; the clean run checks that figure against 2.8 Gb/s without printing it.
 
+## Full-length run
+
+`make TB_JOBS=4 full-run` (10,000 full-occupancy events at 125 kHz, seed 41, every record compared with the model) on the RTL of 55fed26:
+
+```
+tb_top: 0 records flagged, 0 of them truncated, 0 cut records accepted
+tb_top: full_run: 40000 exact, 0 cut, 0 tolerated, 0 lead-in, 4 after the last mark, 0 broken, 0 missing records, record start 7849.000 ns, first seed 7915.667 ns
+full-run: 10000 events, 200 of 200 chunks read, 3886 s (0.39 s an event), model records 40000, flagged 0, truncated 0: PASSED
+```
+
+The run at 3a6716c gave the same records and latencies in 5,943 s.
+
 ## Clean-clone CI
 
 `.ci/run` on a clean clone of f42927a with an empty home folder took 12 min 6 s and passed six stages, with packing as the listed known miss:
