@@ -53,7 +53,7 @@ The after runs are on the worktree with all four mends of this change (the parse
 
 ## Not checked
 
-- The planted fault of `replay_switch_empty_slot` flips bit 20 of the sixth word from the end of the first replay event, a layer-2 hit of link 5 that makes no seed, so the case passes with it. It passed with the earlier expectations too (the case definition of abaaa07 on the same build shows no record error), and we left it as it is.
+- The planted fault of `replay_switch_empty_slot` flips bit 20 of the sixth word from the end of the first replay event, a layer-2 hit of link 5 that makes no seed, so the case passes with it. It passed with the earlier expectations too (the case definition of abaaa07 on the same build shows no record error). Since 576221c the fault moves every hit of link 0 in that event, and the case fails on it with the records of event 1010 differing from symbol 5 on (`replay_30khz_with_spy` likewise on event 1024); that commit's message gives event 1024 for both cases, which is right for the second only.
 - The output links in the microseconds after power-up, before the core is first released, were not checked. The same change covers them.
 - The ODDRX2F model of `sim/ecp5` takes its load phase from SCLK and has no gearbox alignment of its own, so the simulation cannot show whether the silicon gearboxes line up without a reset after a relock. We rely on the clock plan's single phase of `clk_core` against `clk_edge`, and this needs a check on a board.
 - The other host cases, `spy_ring_wrap` and `make tb-host-faults` as a whole were not run.
