@@ -71,7 +71,7 @@ def broken_frame(symbols, fault, link):
     if fault == "sync_word":
         words[0] ^= 0x1
     elif fault == "link_number":
-        words[1] ^= ((link ^ 1) ^ link) << 4
+        words[1] ^= 1 << 4   # link number field, now link ^ 1
     elif fault == "count_sum":
         n2 = words[2] & 0xFFFF
         words[2] = ((timing.MAX_FRAME_HITS + 6 - n2) << 16) | n2
