@@ -37,6 +37,14 @@ SELFTEST = [
      r"not a cut of the model's record: 1 seeds built after 3 finished hits"),
 ]
 
+# Lane jitter cases. The first marks come 40 us later than in the other cases, so that a power-up training
+# as slow as the one after a return still ends before the first slot. Each stop length puts the deadline 100 us after the
+# return between a slot's mark and the stopped link's frame of that slot (the mark is 99.95 us after the
+# link's return, and 99.6 us after the core PLL lock that LED 0 shows after the reference returns), so
+# the first slot that must be exact is the last one that starts within the 100 us.
+LANE_JITTER = ["--start-delay", "120000", "--jitter", "300", "--skew", "0", "0", "0"]
+JITTER_LINES = r"(?s)(?=.*tb_top: lane jitter 300 ps peak to peak)(?=.*window [^\n]* after the disturbance ended)"
+
 CI = [
     ("short_frames", "ci", "normal", []),
     ("decoy_row", "decoy_row", "normal", []),
@@ -64,6 +72,10 @@ CI = [
     ("mark_shift", "directed", "mark_shift", []),
     ("system_reset_alone", "directed", "osc_loss", []),
     ("rgmii_rx_reset_alone", "directed", "rxc_loss", []),
+    ("ref_stop_lane_jitter", "directed", "ref_loss", LANE_JITTER + ["--length", "24500", "--jitter-seed", "1"],
+     JITTER_LINES),
+    ("link_stop_lane_jitter", "directed", "link_stop",
+     LANE_JITTER + ["--link", "0", "--after-frame", "20", "--length", "18450", "--jitter-seed", "2"], JITTER_LINES),
 ]
 
 # Cases that need the host and run with the host cases, listed so the summary names where they are
@@ -116,7 +128,7 @@ def run_one(name, case, scenario, options, simulator, build, extra):
     text = (folder / "sim.log").read_text()
     lines = [line for line in text.splitlines()
              if "ERROR" in line or " NOTE " in line or "%Error" in line or line.startswith("tb_top: window")
-             or " PASSED" in line]
+             or " PASSED" in line or line.startswith("tb_top: lane jitter")]
     return result.returncode, lines, text
 
 
@@ -146,7 +158,7 @@ def main():
     if args.suite == "selftest":
         runs = list(SELFTEST)
     elif args.suite == "ci":
-        runs = [(n, c, s, o, "pass", [], None) for n, c, s, o in CI]
+        runs = [(n, c, s, o, "pass", [], p[0] if p else None) for n, c, s, o, *p in CI]
     else:
         options = [word for option in args.option for word in option.split()]
         runs = [(f"{pathlib.Path(args.case).name}-{args.scenario}", args.case, args.scenario, options, "pass", [], None)]
@@ -195,7 +207,7 @@ def main():
             failed.append(name)
             print(f"FAIL {name}: {problem}")
             continue
-        for line in lines[:8]:
+        for line in lines[:8] + [line for line in lines[8:] if line.startswith(("tb_top: ", "ERROR window"))]:
             print(f"  {line}")
         if outcome == expected:
             passed.append(name)

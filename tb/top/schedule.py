@@ -20,6 +20,7 @@ CYCLE_ZERO = 3
 DEFAULT_PPM = [35.0, -20.0, 48.0, -41.0, 12.0, -30.0]
 DEFAULT_SWING = [6.0, 9.0, 4.0, 7.0, 10.0, 5.0]
 DEFAULT_SKEW = [0.00, 0.12, 0.25]
+JITTER_LIMIT = 800.0
 
 FLAG_EMPTY = 0x01
 FLAG_LINK_LOST = 0x02
@@ -101,8 +102,13 @@ def read_cuts(case_dir, events):
 
 
 class Schedule:
-    def __init__(self, events, info, links):
+    def __init__(self, events, info, links, start_delay=START_DELAY):
         self.lines = []
+        self.links = links
+        self.start_delay = start_delay
+        self.skew = None
+        self.jitter = 0.0
+        self.jitter_seed = 1
         for s, event, listed, counts in info.get("cuts", []):
             self.add(f"cut {s} {event} {listed} " + " ".join(str(c) for c in counts))
         self.events = events
@@ -114,6 +120,8 @@ class Schedule:
         self.ref = [(0.0, 1.0e12, 0.0)]
         if "event_list" in info:
             self.from_case(info, links)
+        elif start_delay != START_DELAY:
+            raise ScheduleError("a start delay needs a case with an event list")
         else:
             first = (LEAD_IN_MARKS + 1) * SLOT
             self.slot = {e: first + i * SLOT for i, e in enumerate(events)}
@@ -129,7 +137,7 @@ class Schedule:
         if sorted(listed) != self.events:
             raise ScheduleError("case.json event_list differs from the vector files")
         anchor = candidate if candidate is not None else info["event_list"][0]["slot_cycle"]
-        offset = REF_PERIOD * -(-(START_DELAY + anchor * SYMBOL) // REF_PERIOD) - anchor * SYMBOL
+        offset = REF_PERIOD * -(-(self.start_delay + anchor * SYMBOL) // REF_PERIOD) - anchor * SYMBOL
 
         def time_of(cycle, what):
             if (cycle - anchor) % 3:
@@ -170,11 +178,16 @@ class Schedule:
     def add(self, text):
         self.lines.append(text)
 
-    def relax(self, start, end):
+    # A window that gives the end of its disturbance must also recover from a slot that starts within
+    # the window's allowance of that end
+    def relax(self, start, end, ended=None):
         self.need_events(0, "relaxed window")
         if end > self.end - SLOT:
             raise ScheduleError(f"recovery deadline {end:.0f} ns is past the last checked event")
-        self.add(f"relaxed {start:.3f} {end:.3f}")
+        if ended is None:
+            self.add(f"relaxed {start:.3f} {end:.3f}")
+        else:
+            self.add(f"relaxed {start:.3f} {end:.3f} {ended:.3f}")
 
     def write(self, case_dir, path):
         out = [f"case_dir {case_dir}"]
@@ -190,8 +203,10 @@ class Schedule:
             out.append(f"link_loss {n} {start:.3f} {end:.3f}")
         for n in range(6):
             out.append(f"ppm {n} {self.ppm[n]:.3f} {DEFAULT_SWING[n]:.3f} {40_000.0 + 7_000.0 * n:.1f}")
-            skew = [DEFAULT_SKEW[(i + n) % 3] for i in range(3)]
+            skew = self.skew or [DEFAULT_SKEW[(i + n) % 3] for i in range(3)]
             out.append(f"skew {n} {skew[0]:.3f} {skew[1]:.3f} {skew[2]:.3f}")
+        if self.jitter > 0.0:
+            out.append(f"jitter {self.jitter / 1000.0:.3f} {self.jitter_seed}")
         out += self.lines
         out.append(f"end {self.end:.3f}")
         path.write_text("\n".join(out) + "\n")
@@ -228,7 +243,25 @@ def link_loss(schedule, args):
         for s in range(4):
             if sectors >> s & 1:
                 schedule.add(f"flagged {s} {e} {FLAG_EMPTY | FLAG_LINK_LOST}")
-    schedule.relax(start - SLOT, end + RECOVERY)
+    schedule.relax(start - SLOT, end + RECOVERY, end)
+
+
+# The link stops a number of core cycles into the idle gap that follows its frame of one event
+def link_stop(schedule, args):
+    schedule.need_events(20, "link_stop")
+    link = args.link
+    event = schedule.events[args.index]
+    symbols = len(schedule.links[link][event].split())
+    start = schedule.frame[event][link] + (symbols + IDLE_GAP + args.after_frame) * SYMBOL
+    end = start + args.length
+    schedule.add(f"link_loss {link} {start:.3f} {end:.3f}")
+    sectors = args.sectors if args.sectors is not None else link_sectors()[link]
+    for e in schedule.events:
+        if start <= schedule.frame[e][link] < end:
+            for s in range(4):
+                if sectors >> s & 1:
+                    schedule.add(f"flagged {s} {e} {FLAG_EMPTY | FLAG_LINK_LOST}")
+    schedule.relax(start - SLOT, end + RECOVERY, end)
 
 
 def ref_loss(schedule, args):
@@ -248,7 +281,7 @@ def ref_loss(schedule, args):
         if schedule.slot[e] >= start:
             schedule.slot[e] += phase
             schedule.frame[e] = [t + phase for t in schedule.frame[e]]
-    schedule.relax(start - SLOT, end + RECOVERY)
+    schedule.relax(start - SLOT, end + RECOVERY, end)
 
 
 def extra_mark(schedule, args):
@@ -278,7 +311,7 @@ def mark_shift(schedule, args):
     for e in schedule.events[4:6]:
         for s in range(4):
             schedule.add(f"flagged {s} {e} {FLAG_EMPTY | FLAG_NO_MARK}")
-    schedule.relax(start - SLOT, start + RECOVERY)
+    schedule.relax(start - SLOT, start + RECOVERY, start)
 
 
 def clock_loss(keyword):
@@ -295,6 +328,7 @@ SCENARIOS = {
     "normal": normal,
     "crc_error": crc_error,
     "link_loss": link_loss,
+    "link_stop": link_stop,
     "ref_loss": ref_loss,
     "extra_mark": extra_mark,
     "missing_mark": missing_mark,
@@ -327,11 +361,21 @@ def main():
     parser.add_argument("--phase", type=float, default=0.0,
                         help="reference phase after a loss, in ns")
     parser.add_argument("--index", type=int, default=4,
-                        help="event in whose slot the reference stops")
+                        help="event in whose slot the reference stops, or after whose frame the link stops")
     parser.add_argument("--offset", type=float, default=2000.0,
                         help="time from that slot's start to the reference stop, in ns")
     parser.add_argument("--length", type=float, default=20_000.0,
-                        help="time without the reference, in ns")
+                        help="time without the reference or the stopped link, in ns")
+    parser.add_argument("--after-frame", type=int, default=90,
+                        help="core cycles from the 16 idle symbols after a frame to a link stop")
+    parser.add_argument("--jitter", type=float, default=0.0,
+                        help="data jitter against the forwarded clock, peak to peak in ps, uniform and new for "
+                             "every edge of every pair")
+    parser.add_argument("--jitter-seed", type=int, default=1)
+    parser.add_argument("--skew", type=float, nargs=3, metavar=("LANE0", "LANE1", "LANE2"),
+                        help="pair delays of every link in ns, in place of the default spread")
+    parser.add_argument("--start-delay", type=float, default=START_DELAY,
+                        help="time before the first mark of a case with an event list, in ns")
     parser.add_argument("--cut", type=int, action="append", default=[], metavar="SECTOR",
                         help="a sector whose records the forced stop may cut; also every record whose search "
                              "the model estimates past the stop cycle")
@@ -341,7 +385,12 @@ def main():
     args = parser.parse_args()
     try:
         links, records, events, info = load_case(args.case_dir)
-        schedule = Schedule(events, info, links)
+        schedule = Schedule(events, info, links, args.start_delay)
+        if not 0.0 <= args.jitter <= JITTER_LIMIT:
+            raise ScheduleError(f"lane jitter {args.jitter:.0f} ps outside 0 to {JITTER_LIMIT:.0f} ps")
+        schedule.jitter = args.jitter
+        schedule.jitter_seed = args.jitter_seed
+        schedule.skew = args.skew
         check_frames(schedule, links)
         if "search_end" in json.dumps(info.get("event_list", [])) or args.cut:
             from cut_counts import CutError, cut_lines

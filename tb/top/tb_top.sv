@@ -18,6 +18,9 @@ module tb_top;
   localparam real CLOCK_GAP   = 6.0;        // longer than this between forwarded clock edges is a stop
   localparam int  HEADER_SYMBOLS = 8;
   localparam int  SEED_SYMBOLS = 10;
+  localparam real JITTER_LEAD = 0.5;       // lane bits are set this early when their edges are moved
+  localparam real JITTER_LIMIT = 0.8;
+  localparam int  JITTER_BINS = 10;
 
   // PINS
   logic             ref_clk = 1'b0;
@@ -50,6 +53,9 @@ module tb_top;
   link_loss_t link_losses[$];
   crc_flip_t  crc_flips[$];
   real        relaxed_start[$], relaxed_end[$];
+  real        disturbance_end[$];  // what a relaxed window recovers from ends here, or -1
+  real        jitter_span = 0.0;   // data edges against the forwarded clock, peak to peak
+  int         jitter_seed = 1;
   real        osc_loss_start[$], osc_loss_end[$];
   real        rxc_loss_start[$], rxc_loss_end[$];
   int         flagged_sector[$], flagged_event[$], flagged_mask[$];
@@ -196,8 +202,9 @@ module tb_top;
                        osc_loss_start.push_back(x); osc_loss_end.push_back(y); end
         "rxc_loss":  begin void'($sscanf(line, "%s %f %f", keyword, x, y));
                        rxc_loss_start.push_back(x); rxc_loss_end.push_back(y); end
-        "relaxed":   begin void'($sscanf(line, "%s %f %f", keyword, x, y));
-                       relaxed_start.push_back(x); relaxed_end.push_back(y); end
+        "relaxed":   begin if ($sscanf(line, "%s %f %f %f", keyword, x, y, z) != 4) z = -1.0;
+                       relaxed_start.push_back(x); relaxed_end.push_back(y); disturbance_end.push_back(z); end
+        "jitter":    void'($sscanf(line, "%s %f %d", keyword, jitter_span, jitter_seed));
         "flagged":   begin void'($sscanf(line, "%s %d %d %d", keyword, a, b, c));
                        flagged_sector.push_back(a); flagged_event.push_back(b); flagged_mask.push_back(c); end
         "latency":   void'($sscanf(line, "%s %f %f", keyword, latency_min, latency_max));
@@ -216,6 +223,8 @@ module tb_top;
       for (int s = 0; s < 4; s++) read_vector_file($sformatf("%s/record%0d.txt", case_dir, s), s, 1);
     end
     if (event_number.size() == 0) fail("schedule has no events");
+    if (jitter_span < 0.0 || jitter_span > JITTER_LIMIT)
+      fail($sformatf("schedule: lane jitter %0.3f ns outside 0 to %0.3f ns", jitter_span, JITTER_LIMIT));
     $display("tb_top: case %s, %0d events, %0d marks, end at %0.0f ns", case_name,
              event_number.size(), mark_time.size(), end_time);
   endtask
@@ -371,12 +380,44 @@ module tb_top;
     int  queue[$];
     logic [2:0] lane_bit = '0;
 
+    real clock_seen = -100.0;
+    real data_seen[3] = '{-1.0, -1.0, -1.0};
+
+    // A moved edge is held back by JITTER_LEAD plus its offset, and the serializer sets the lane bit
+    // JITTER_LEAD early to make up for it, so no delay is negative. Arrivals must stay in order,
+    // because a later bit that overtook an earlier one would be lost on the pin.
     for (genvar i = 0; i < 3; i++) begin : lane
+      int unsigned draw = 0;
+      real arrival = -1.0;
+
       always @(lane_bit[i]) begin
         automatic logic value = lane_bit[i];
-        link_data[n][i] <= #(lane_skew[n][i]) value;
+        automatic real  delay = lane_skew[n][i];
+        if (jitter_span > 0.0) begin
+          if (draw == 0) draw = jitter_start(n, i);
+          delay += JITTER_LEAD + jitter_offset(draw);
+          if ($realtime + delay <= arrival)
+            fail($sformatf("link%0d lane %0d: a data edge at %0.3f ns would overtake the one at %0.3f ns",
+                           n, i, $realtime + delay, arrival));
+          arrival = $realtime + delay;
+          jitter_edges++;
+        end
+        link_data[n][i] <= #(delay) value;
       end
+
+      always @(link_data[n][i])
+        if (jitter_span > 0.0) data_seen[i] = $realtime;
     end
+
+    // JITTER MONITOR
+    // Each data edge is measured at the pins against the middle of the two clock edges around it
+    always @(link_clk[n])
+      if (jitter_span > 0.0) begin
+        if ($realtime - clock_seen < 1.5 * BIT_PERIOD)
+          for (int i = 0; i < 3; i++)
+            if (data_seen[i] > clock_seen) measure_edge(data_seen[i] - ($realtime + clock_seen) / 2.0 - lane_skew[n][i]);
+        clock_seen = $realtime;
+      end
 
     // A frame is queued half a bit before the symbol boundary that precedes its start, so its first
     // symbol begins inside the symbol before the scheduled time and never after it. The first symbol
@@ -426,7 +467,7 @@ module tb_top;
         bit_time = BIT_PERIOD / (1.0 + link_ppm(n, t) * 1.0e-6);
         if (entry >> 12 != 0) frame_started(n, (entry >> 12) - 1, t - bit_time / 2.0);
         for (int b = 0; b < 4; b++) begin
-          wait_until(t - bit_time / 2.0);
+          wait_until(t - bit_time / 2.0 - ((jitter_span > 0.0) ? JITTER_LEAD : 0.0));
           for (int i = 0; i < 3; i++) lane_bit[i] = symbol[4 * i + 3 - b];
           wait_until(t);
           link_clk[n] = (b % 2 == 0);
@@ -436,6 +477,64 @@ module tb_top;
       end
     end
   end
+
+  // LANE JITTER
+  int  jitter_edges = 0;
+  int  jitter_measured = 0;
+  int  jitter_outside = 0;
+  real jitter_low = 1.0e9, jitter_high = -1.0e9, jitter_sum = 0.0;
+  int  jitter_bins[JITTER_BINS];
+
+  // xorshift32, one stream a lane, so a schedule's seed gives the same edges in any simulator
+  function automatic int unsigned jitter_start(int n, int i);
+    int unsigned state = 32'(jitter_seed) * 32'h9E3779B9 + 32'(3 * n + i + 1) * 32'h85EBCA6B;
+    if (state == 0) state = 32'h2545F491;
+    repeat (4) void'(jitter_offset(state));
+    return state;
+  endfunction
+
+  function automatic real jitter_offset(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return (real'(state >> 8) / 16777216.0 - 0.5) * jitter_span;
+  endfunction
+
+  function automatic void measure_edge(real offset);
+    int bin = int'($floor((offset / jitter_span + 0.5) * JITTER_BINS));
+    jitter_measured++;
+    jitter_sum += offset;
+    if (offset < jitter_low) jitter_low = offset;
+    if (offset > jitter_high) jitter_high = offset;
+    if (offset < -jitter_span / 2.0 - 0.002 || offset > jitter_span / 2.0 + 0.002) jitter_outside++;
+    if (bin < 0) bin = 0;
+    if (bin >= JITTER_BINS) bin = JITTER_BINS - 1;
+    jitter_bins[bin]++;
+  endfunction
+
+  // Uniform offsets must fill the span and every bin, and none may lie outside it
+  function automatic void report_jitter();
+    string counts = "";
+    int    share;
+    $display("tb_top: lane jitter %0.0f ps peak to peak, seed %0d: %0d data edges moved, %0d measured at the pins from %0.1f to %0.1f ps, mean %0.2f ps",
+             1000.0 * jitter_span, jitter_seed, jitter_edges, jitter_measured, 1000.0 * jitter_low,
+             1000.0 * jitter_high, (jitter_measured > 0) ? 1000.0 * jitter_sum / jitter_measured : 0.0);
+    foreach (jitter_bins[b]) counts = {counts, $sformatf(" %0d", jitter_bins[b])};
+    $display("tb_top: lane jitter, edges per %0.0f ps from %0.0f ps:%s", 1000.0 * jitter_span / JITTER_BINS,
+             -500.0 * jitter_span, counts);
+    if (jitter_measured < 1000 || jitter_outside > 0 || jitter_low > -0.45 * jitter_span ||
+        jitter_high < 0.45 * jitter_span) begin
+      errors++;
+      $display("ERROR lane jitter: %0d edges measured, %0d outside the span", jitter_measured, jitter_outside);
+    end
+    foreach (jitter_bins[b]) begin
+      share = 1000 * jitter_bins[b] / ((jitter_measured > 0) ? jitter_measured : 1);
+      if (share < 80 || share > 120) begin
+        errors++;
+        $display("ERROR lane jitter: bin %0d holds %0.1f%% of the edges", b, share / 10.0);
+      end
+    end
+  endfunction
 
   // A frame must start in the symbol before its scheduled time
   function automatic void frame_started(int n, int e, real start);
@@ -821,9 +920,58 @@ module tb_top;
     return word == 32'h20;
   endfunction
 
-  // Recovery is the first slot of a disturbance window from which every sector is exact to the end
+  // STATUS LIGHTS
+  // The LEDs show the core flags through two flops and their own register, up to 24 ns late
+  real core_locks[$];
+  real links_up_changes[$];
+  bit  links_up_levels[$];
+
+`ifndef ECHO_BOARD
+  initial begin : core_lock_led
+    #0.005;
+    forever begin
+      @(posedge led[0]);
+      core_locks.push_back($realtime);
+    end
+  end
+
+  initial begin : links_up_led
+    #0.005;
+    forever begin
+      @(led[2]);
+      links_up_changes.push_back($realtime);
+      links_up_levels.push_back(led[2] === 1'b1);
+    end
+  end
+`endif
+
+  function automatic void report_links_up(string window, real ended, real limit);
+    string changes = "";
+    string level;
+    foreach (links_up_changes[k])
+      if (links_up_changes[k] >= ended && links_up_changes[k] < limit) begin
+        level = links_up_levels[k] ? "on" : "off";
+        changes = {changes, $sformatf(" %s at %0.3f", level, (links_up_changes[k] - ended) / 1000.0)};
+      end
+    if (changes != "")
+      $display("tb_top: %s: LED 2 (every link up) went%s us after the disturbance ended", window, changes);
+    else if (limit >= end_time)
+      $display("tb_top: %s: LED 2 (every link up) stayed %s after the disturbance ended", window,
+               (links_up_levels.size() > 0 && links_up_levels[$]) ? "on" : "off");
+  endfunction
+
+  // Recovery is the first slot of a disturbance window from which every sector is exact to the end.
+  // A window that names the end of its disturbance must recover from a slot whose mark lies within
+  // the window's allowance of that end, or of the core PLL lock at LED 0 when the reference returned
+  // then. A recovery that the slots cannot place within the allowance fails, so the cases put a mark
+  // just inside it. Slots after the window are checked record by record in any case.
   function automatic void report_recovery(int w);
     real recovered = -1.0;
+    real ended = disturbance_end[w];
+    real allowance = relaxed_end[w] - ended;
+    real locked = -1.0;
+    string window = $sformatf("window %0.0f to %0.0f ns", relaxed_start[w], relaxed_end[w]);
+    string since;
     foreach (event_number[e]) begin
       bit all_exact = 1;
       if (slot_time[e] < relaxed_start[w]) continue;
@@ -831,11 +979,36 @@ module tb_top;
       if (!all_exact) recovered = -1.0;
       else if (recovered < 0.0) recovered = slot_time[e];
     end
-    if (recovered < 0.0)
-      $display("tb_top: window %0.0f to %0.0f ns: records never exact again", relaxed_start[w], relaxed_end[w]);
-    else
-      $display("tb_top: window %0.0f to %0.0f ns: exact in every sector from the slot at %0.0f ns",
-               relaxed_start[w], relaxed_end[w], recovered);
+
+    if (ended < 0.0) begin
+      if (recovered < 0.0)
+        $display("tb_top: %s: records never exact again", window);
+      else
+        $display("tb_top: %s: exact in every sector from the slot at %0.0f ns", window, recovered);
+      return;
+    end
+
+    foreach (segment_start[i])
+      if (i > 0 && segment_start[i] == ended)
+        foreach (core_locks[k])
+          if (locked < 0.0 && core_locks[k] >= ended) locked = core_locks[k];
+    if (recovered < 0.0) begin
+      errors++;
+      $display("ERROR %s: records never exact again after the disturbance ended at %0.0f ns", window, ended);
+      report_links_up(window, ended, end_time);
+      return;
+    end
+    since = $sformatf("%0.3f us after the disturbance ended at %0.0f ns", (recovered - ended) / 1000.0, ended);
+    if (locked >= 0.0)
+      since = {since, $sformatf(" and %0.3f us after the core PLL lock at LED 0 (%0.0f ns)",
+                                (recovered - locked) / 1000.0, locked)};
+    $display("tb_top: %s: exact in every sector from the slot at %0.0f ns, %s", window, recovered, since);
+    report_links_up(window, ended, recovered);
+    if (recovered > ((locked >= 0.0) ? locked : ended) + allowance) begin
+      errors++;
+      $display("ERROR %s: first exact slot at %0.0f ns, %s, over the allowance of %0.0f us", window, recovered,
+               since, allowance / 1000.0);
+    end
   endfunction
 
   // END OF RUN
@@ -862,6 +1035,7 @@ module tb_top;
     end
     for (int s = 0; s < 4; s++)
       $display("tb_top: out%0d saw %0d clock edges and %0d idle symbols", s, clock_edges[s], idle_symbols[s]);
+    if (jitter_span > 0.0) report_jitter();
     foreach (relaxed_start[w]) report_recovery(w);
     $display("tb_top: %0d frames sent on the six links", frames_sent.sum());
     $display("tb_top: %0d records flagged, %0d of them truncated, %0d cut records accepted", records_flagged,
