@@ -49,9 +49,12 @@ $(LINK_BUILD)/rx/obj/Vtb_link_rx: $(LINK_RX_TB) $(LINK_MODELS) tb/link/tb_link_r
 	$(LINK_RX_VERILATE) -Mdir $(LINK_BUILD)/rx/obj $(LINK_RX_TB) $(LINK_MODELS) tb/link/tb_link_rx.sv \
 	  > $(LINK_BUILD)/rx/verilate.log 2>&1 || (tail -40 $(LINK_BUILD)/rx/verilate.log; exit 1)
 
+# The second run moves every lane edge over 300 ps peak to peak, with equal pair delays
 tb-link-rx: $(LINK_BUILD)/rx/obj/Vtb_link_rx
 	cd $(LINK_BUILD)/rx && status=0 && ./obj/Vtb_link_rx > tb_link_rx.log 2>&1 || status=$$?; \
-	  cat tb_link_rx.log; grep -q "^[0-9]* passed, 0 failed" tb_link_rx.log && exit $$status; exit 1
+	  cat tb_link_rx.log; grep -q "^[0-9]* passed, 0 failed" tb_link_rx.log || exit 1; test $$status -eq 0 || exit 1; \
+	  ./obj/Vtb_link_rx +jitter=300 +equal_skew > tb_link_rx_jitter.log 2>&1 || status=$$?; \
+	  cat tb_link_rx_jitter.log; grep -q "^[0-9]* passed, 0 failed" tb_link_rx_jitter.log && exit $$status; exit 1
 
 # Two planted faults must each fail: the receiver that drops every idle at the high-water mark,
 # and one that drops them without the idle guard while the parser's state still lags.

@@ -15,6 +15,7 @@ module link_capture #(
   input  logic        measure_request,
   output logic        measure_done,
   output logic [2:0]  measure_clean,
+  output logic [2:0]  measure_idle,        // idle pattern on either edge of the lane
   output logic [5:0]  measure_signature,   // lane i at [2*i +: 2]
   input  logic        align_request,
   output logic        align_done,
@@ -76,11 +77,15 @@ module link_capture #(
   end
 
   // Every rotation of 0011 and nothing else gives a pair that is the complement of the one before.
-  logic [2:0] pair_clean;
+  // Near a bit edge only the bits taken at the data transitions of 0011 move, which are all rising or
+  // all falling samples, so the other edge still alternates. A frame makes both edges irregular.
+  logic [2:0] rise_alternates, fall_alternates;
 
   always_ff @(posedge clk_link)
-    for (int i = 0; i < 3; i++)
-      pair_clean[i] <= pair[i] == ~pair_prev[i];
+    for (int i = 0; i < 3; i++) begin
+      rise_alternates[i] <= pair[i][1] != pair_prev[i][1];
+      fall_alternates[i] <= pair[i][0] != pair_prev[i][0];
+    end
 
   // REQUEST SYNCHRONIZERS
   logic measure_request_sync, align_request_sync, run_sync;
@@ -94,6 +99,7 @@ module link_capture #(
   // MEASUREMENT WINDOW
   logic [5:0] window_timer;
   logic       measuring, window_open, window_start, window_close;
+  logic [2:0] rise_steady, fall_steady;
 
   always_ff @(posedge clk_link)
     if (rst_link) begin
@@ -104,7 +110,10 @@ module link_capture #(
       window_start      <= 1'b0;
       window_close      <= 1'b0;
       window_timer      <= '0;
+      rise_steady       <= '0;
+      fall_steady       <= '0;
       measure_clean     <= '0;
+      measure_idle      <= '0;
       measure_signature <= '0;
     end else begin
       measure_seen <= measure_request_sync;
@@ -118,13 +127,18 @@ module link_capture #(
         measuring <= 1'b0;
 
       if (window_start) begin
-        window_open   <= 1'b1;
-        measure_clean <= '1;
+        window_open <= 1'b1;
+        rise_steady <= '1;
+        fall_steady <= '1;
       end else if (window_close) begin
-        window_open  <= 1'b0;
-        measure_done <= ~measure_done;
-      end else if (window_open)
-        measure_clean <= measure_clean & pair_clean;
+        window_open   <= 1'b0;
+        measure_clean <= rise_steady & fall_steady;
+        measure_idle  <= rise_steady | fall_steady;
+        measure_done  <= ~measure_done;
+      end else if (window_open) begin
+        rise_steady <= rise_steady & rise_alternates;
+        fall_steady <= fall_steady & fall_alternates;
+      end
 
       if (window_open && phase == 1'b0)
         measure_signature <= {pair[2], pair[1], pair[0]};

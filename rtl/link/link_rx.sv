@@ -21,6 +21,7 @@ module link_rx #(
   input  logic        measure_request,
   output logic        measure_done,      // synchronized
   output logic [2:0]  measure_clean,
+  output logic [2:0]  measure_idle,
   output logic [5:0]  measure_signature,
   input  logic        align_request,
   output logic        align_done,        // synchronized
@@ -53,7 +54,7 @@ module link_rx #(
   logic measure_done_link, align_done_link;
   logic parser_retrain;
 
-  // The clean and signature bits and align_pass hold still from their done toggle to the next
+  // The clean, idle and signature bits and align_pass hold still from their done toggle to the next
   // request, so they are read without synchronizers once the toggle has crossed.
   sync2 #(.WIDTH(2)) u_done (
     .clk(clk_core), .rst(rst_core), .d({measure_done_link, align_done_link}), .q({measure_done, align_done})
@@ -69,7 +70,7 @@ module link_rx #(
     .clk_link(clk_link), .rst_link(rst_link), .lane(lane),
     .delay_loadn(delay_loadn), .delay_step(delay_step),
     .measure_request(measure_request), .measure_done(measure_done_link),
-    .measure_clean(measure_clean), .measure_signature(measure_signature),
+    .measure_clean(measure_clean), .measure_idle(measure_idle), .measure_signature(measure_signature),
     .align_request(align_request), .align_done(align_done_link), .align_pass(align_pass),
     .run(run), .symbol_valid(symbol_valid_link), .symbol(symbol_link)
   );

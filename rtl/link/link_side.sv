@@ -52,7 +52,7 @@ module link_side
 
   // TRAINER
   // One engine trains all six links, each visited every sixth cycle.
-  logic [5:0][2:0] delay_loadn, delay_step, measure_clean;
+  logic [5:0][2:0] delay_loadn, delay_step, measure_clean, measure_idle;
   logic [5:0][5:0] measure_signature;
   logic [5:0]      measure_request, measure_done, align_request, align_done, align_pass;
   logic [5:0]      run, aligned, lost_alignment, retrain;
@@ -61,7 +61,7 @@ module link_side
     .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain),
     .delay_loadn(delay_loadn), .delay_step(delay_step),
     .measure_request(measure_request), .measure_done(measure_done),
-    .measure_clean(measure_clean), .measure_signature(measure_signature),
+    .measure_clean(measure_clean), .measure_idle(measure_idle), .measure_signature(measure_signature),
     .align_request(align_request), .align_done(align_done), .align_pass(align_pass),
     .run(run), .aligned(aligned), .lost_alignment(lost_alignment)
   );
@@ -83,7 +83,7 @@ module link_side
       .retrain_request(retrain_request[n]), .counter_clear(counter_clear),
       .delay_loadn(delay_loadn[n]), .delay_step(delay_step[n]),
       .measure_request(measure_request[n]), .measure_done(measure_done[n]),
-      .measure_clean(measure_clean[n]), .measure_signature(measure_signature[n]),
+      .measure_clean(measure_clean[n]), .measure_idle(measure_idle[n]), .measure_signature(measure_signature[n]),
       .align_request(align_request[n]), .align_done(align_done[n]), .align_pass(align_pass[n]),
       .run(run[n]), .aligned(aligned[n]), .lost_alignment(lost_alignment[n]), .retrain(retrain[n]),
       .entry_valid(entry_valid), .entry_start(entry_start), .entry_stop(entry_stop), .entry_word(entry_word),

@@ -16,6 +16,7 @@ module link_train #(
   output logic [NLINKS-1:0]           measure_request,
   input  logic [NLINKS-1:0]           measure_done,      // synchronized
   input  logic [NLINKS-1:0][2:0]      measure_clean,     // quasi-static, read after measure_done
+  input  logic [NLINKS-1:0][2:0]      measure_idle,
   input  logic [NLINKS-1:0][5:0]      measure_signature,
   output logic [NLINKS-1:0]           align_request,
   input  logic [NLINKS-1:0]           align_done,        // synchronized
@@ -90,7 +91,7 @@ module link_train #(
 
   // VISIT INPUTS
   logic       done_now, align_done_now, align_pass_now, retrain_now;
-  logic [2:0] clean_now;
+  logic [2:0] clean_now, idle_now;
   logic [5:0] signature_now;
   logic [2:0] loadn_now, step_now;
   logic       measure_now, align_now;
@@ -101,6 +102,7 @@ module link_train #(
     align_done_now <= align_done[read_slot];
     align_pass_now <= align_pass[read_slot];
     clean_now      <= measure_clean[read_slot];
+    idle_now       <= measure_idle[read_slot];
     signature_now  <= measure_signature[read_slot];
   end
 
@@ -161,7 +163,7 @@ module link_train #(
 
   assign answer       = current.done_seen != done_now;
   assign align_answer = current.done_seen != align_done_now;
-  assign retry        = clean_now == 3'b000 && current.retries != 7'(RETRY_LIMIT - 1)
+  assign retry        = idle_now == 3'b000 && current.retries != 7'(RETRY_LIMIT - 1)
                         && current.frame_waits != 9'(SWEEP_WAITS - 1);
 
   always_comb begin
@@ -198,8 +200,10 @@ module link_train #(
       end
 
       // TAP MEASUREMENT
-      // A window unclean on all three lanes is taken for a passing frame and measured again,
-      // within the tap and sweep budgets. The first other window decides every lane at once.
+      // A window in which no lane shows the idle pattern on either edge is taken for a passing frame
+      // and measured again, within the tap and sweep budgets. A lane at a bit edge keeps the idle
+      // pattern on one edge, so edges are not measured again. The first other window decides every
+      // lane at once.
       // LOADN is released only once the tap 0 window has come back, which proves that the link
       // clock ran while LOADN was low. A LOADN pulse sent while the clock is stopped is lost.
       T_WAIT:

@@ -17,6 +17,17 @@ module tb_link_rx;
   int lane_skew [NLINKS][3] = '{'{0, 350, 700}, '{500, 100, 250}};
   int clock_delay [NLINKS] = '{600, 1100};
 
+  // LANE JITTER
+  // +jitter=<ps> moves every lane edge by its own uniform draw over that peak to peak, and
+  // +equal_skew gives the three lanes of each link the same delay.
+  int jitter = 0;
+
+  initial begin
+    void'($value$plusargs("jitter=%d", jitter));
+    if ($test$plusargs("equal_skew"))
+      lane_skew = '{'{350, 350, 350}, '{250, 250, 250}};
+  end
+
   logic clk_core = 1'b0;
   always #(CORE_HALF) clk_core = ~clk_core;
 
@@ -76,7 +87,7 @@ module tb_link_rx;
   typedef enum {NO_FAULT, SYNC_WORD, LINK_NUMBER, COUNT_SUM, SYNC_SYMBOL} header_fault_t;
 
   // TRAINER
-  logic [NLINKS-1:0][2:0] delay_loadn, delay_step, measure_clean;
+  logic [NLINKS-1:0][2:0] delay_loadn, delay_step, measure_clean, measure_idle;
   logic [NLINKS-1:0][5:0] measure_signature;
   logic [NLINKS-1:0]      measure_request, measure_done, align_request, align_done, align_pass;
   logic [NLINKS-1:0]      run, aligned, lost_alignment, retrain;
@@ -85,7 +96,7 @@ module tb_link_rx;
     .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain),
     .delay_loadn(delay_loadn), .delay_step(delay_step),
     .measure_request(measure_request), .measure_done(measure_done),
-    .measure_clean(measure_clean), .measure_signature(measure_signature),
+    .measure_clean(measure_clean), .measure_idle(measure_idle), .measure_signature(measure_signature),
     .align_request(align_request), .align_done(align_done), .align_pass(align_pass),
     .run(run), .aligned(aligned), .lost_alignment(lost_alignment)
   );
@@ -115,7 +126,7 @@ module tb_link_rx;
     );
 
     task automatic lane_transport(input int i, input logic value);
-      #(lane_skew[n][i]) rx_lane[i] = value;
+      #(lane_skew[n][i] + (jitter > 0 ? $urandom_range(jitter) : 0)) rx_lane[i] = value;
     endtask
 
     task automatic clock_transport(input logic value);
@@ -153,7 +164,7 @@ module tb_link_rx;
       .expected_event('0), .expected_valid(1'b0), .retrain_request(1'b0), .counter_clear(1'b0),
       .delay_loadn(delay_loadn[n]), .delay_step(delay_step[n]),
       .measure_request(measure_request[n]), .measure_done(measure_done[n]),
-      .measure_clean(measure_clean[n]), .measure_signature(measure_signature[n]),
+      .measure_clean(measure_clean[n]), .measure_idle(measure_idle[n]), .measure_signature(measure_signature[n]),
       .align_request(align_request[n]), .align_done(align_done[n]), .align_pass(align_pass[n]),
       .run(run[n]), .aligned(aligned[n]), .lost_alignment(lost_alignment[n]), .retrain(retrain[n]),
       .entry_valid(entry_valid), .entry_start(entry_start), .entry_stop(entry_stop), .entry_word(entry_word),
@@ -253,8 +264,10 @@ module tb_link_rx;
     repeat (8) @(posedge clk_core);
     rst_core = 1'b0;
 
+    // Two links visited every other cycle train in about 22 us, with or without jitter
     wait (g_link[0].link_up && g_link[1].link_up);
     $display("links up after %0d ns", $time / 1000);
+    check($time < 30us, "both links up within 30 us of the release");
     force g_link[1].u_rx.write_room = 1'b0;
 
     // Gaps of 40 idles, and the 16 of the formats note behind every longest frame

@@ -8,7 +8,7 @@ A lane goes through a DELAYF into an IDDRX1F on the forwarded 240 MHz clock, whi
 
 Training runs on the core clock in one engine for all six links (`link_train`, in `link_side`). The link side of each receiver (`link_capture`) only measures on request and reports back through a toggle. The engine visits link `n` in every sixth cycle and keeps each link's context in LUT RAM: the state, tap, visit timer and retry counts in one RAM, and the current and best run of each lane in RAMs of their own that are written only when they change. The context and the link's answers are read into registers a cycle ahead of the visit and written back at its end, so the engine needs two links at least. The requests, delay controls and `run` and `aligned` stay in per-link flops. A tap takes about five visits (30 cycles) against about 25 cycles in a trainer of its own, because the wait for the link side's window dominates, and the tap steps of the centring go out one a visit. A link therefore comes up about 6 us later than with a trainer of its own.
 
-- Sweep. All three delays start at tap 0 and step through the 128 taps. At each tap the link side watches a window of 16 link cycles. A lane is clean when every bit pair is the complement of the one before, which holds for the four rotations of the idle nibble `0011` and nothing else. Its signature is the pair seen on even cycles. A window that is unclean on all three lanes is taken for a passing frame and repeated, up to 96 times a tap and 384 times a sweep. The first other window decides every lane, so a lane near an edge gets no second chance to look clean. LOADN stays low until the tap 0 window has come back, which proves that the link clock saw it.
+- Sweep. All three delays start at tap 0 and step through the 128 taps. At each tap the link side watches a window of 16 link cycles. A lane is clean when every bit pair is the complement of the one before, which holds for the four rotations of the idle nibble `0011` and nothing else. Its signature is the pair seen on even cycles. The link side also reports, for each lane, whether its rising-edge bits or its falling-edge bits alternate through the window. Near a bit edge only the bits taken at the data transitions of `0011` move, and those are all rising-edge or all falling-edge bits, so a lane at an edge still shows the idle pattern on its other edge however much the data jitters. A frame breaks both. A window in which no lane shows the idle pattern on either edge is therefore taken for a passing frame and repeated, up to 96 times a tap and 384 times a sweep, and an edge is never repeated. The first other window decides every lane, so a lane near an edge gets no second chance to look clean. Frame data that alternates on one edge of one lane for the whole window ends the wait early and costs the lanes that tap, which shortens an eye by one tap at a time. LOADN stays low until the tap 0 window has come back, which proves that the link clock saw it.
 - Eye. For each lane the longest run of clean taps with one signature is the eye, and the delay is set to its centre. The signature changes at every bit boundary, so the edges are found even without jitter. An eye shorter than 16 taps restarts the sweep.
 - Alignment. On an even cycle lane 0 takes the offset from 2 to 5 at which it reads `0011`, and lanes 1 and 2 take the nearest such offset from two bits before to one bit after that of lane 0. This tolerates a lane skew of about one bit on top of the trained delays. The choice must then read idle on every lane for 32 link cycles.
 
@@ -189,4 +189,6 @@ Every accepted layer-2 hit is checked against the previous key of its sector and
 
 `make tb-link-mutant` must fail three times: with one expected layer-2 hit moved out of order, with a copy of `link_hits` whose tie-break between equal indices is turned round, and with a copy of `l2_merge` that never drops a hit above the cut. `make tb-link-models` checks the I/O models alone in Icarus and Verilator.
 
-The testbench does not cover replay injection, a reset of one link or of the core in mid-frame, a host retrain, a wrong link number, a FIFO overflow or jitter on the lanes. The earlier testbench of the single-section frames covered the resets, the retrain and the link number, and the receiver's capture and training are unchanged since.
+`make tb-link` also runs the receiver testbench (`tb_link_rx`) twice, once with the lane skews above and once with every lane edge moved by its own uniform draw over 300 ps peak to peak and equal delays on the three pairs of each link. Both links must be up within 30 us of the release. Both runs bring them up after 22.2 us, and with the earlier frame test, which repeated every window that was unclean on all three lanes, the jitter run took 73.4 us.
+
+The link side testbench does not cover replay injection, a reset of one link or of the core in mid-frame, a host retrain, a wrong link number, a FIFO overflow or jitter on the lanes. The earlier testbench of the single-section frames covered the resets, the retrain and the link number. The training's frame test has changed since, and that testbench was not run on it.
