@@ -40,16 +40,16 @@ Link  Clock pin           Data pins, pair 0-2   Bank
 Input link timing
 ~~~~~~~~~~~~~~~~~
 
-Each forwarded clock reaches the IDDRX1F cells of its three data pairs over a primary clock, with no PLL, and every data pair passes a DELAYF of 128 taps on its way to its IDDRX1F. Training (``link_train``) steps each lane through all 128 taps, takes the longest run of clean taps with one signature as the eye, and sets the delay to its centre. A lane whose longest run is below 16 taps (``MIN_EYE``) sends the whole link back to the start of the sweep. The receiver therefore takes any static phase between a forwarded clock and its data, and the upstream must meet the eye, the skew between the pairs and the frequency offset below. nextpnr does not time the pins, so this budget is the only check of the link inputs.
+Each forwarded clock reaches the IDDRX1F cells of its three data pairs over a primary clock, with no PLL, and every data pair passes a DELAYF of 128 taps on its way to its IDDRX1F. Training (``link_train``) steps each lane through the 128 taps four at a time, takes the longest run of clean steps with one signature as the eye, and sets the delay to its centre step. A lane whose longest run is below five steps (``MIN_EYE``, 16 taps from the first clean step to the last) sends the whole link back to the start of the sweep. The steps are four taps, because at full occupancy only about a quarter of the time is idle and a sweep of single taps would take about 120 us there. The receiver therefore takes any static phase between a forwarded clock and its data, and the upstream must meet the eye, the skew between the pairs and the frequency offset below. nextpnr does not time the pins, so this budget is the only check of the link inputs.
 
-We found no tap step for the ECP5 delay cell in a document, so we take the range that the mark capture assumes, 18 to 32 ps. The eyes of a lane repeat every bit time ``B`` along the sweep. When an eye of ``E`` taps is cut by both ends of the 128 taps, its two parts add up to ``128 - B + E`` taps, and the longer one reaches 16 taps only when ``E >= B - 96``. At 18 ps this rule, and not the 16-tap limit, sets the smallest eye that training always accepts:
+We found no tap step for the ECP5 delay cell in a document, so we take the range that the mark capture assumes, 18 to 32 ps. The eyes of a lane repeat every bit time ``B`` along the sweep. An eye of 20 taps always holds five steps. When an eye of ``E`` taps is cut by both ends of the sweep (taps 0 to 124), its two parts add up to ``124 - B + E`` taps, and the longer one always holds five steps only when it is 20 taps or more, that is when ``E >= B - 84``. At 18 ps this rule, and not the five-step limit, sets the smallest eye that training always accepts:
 
 ============  =====================  ==========  ===========================
 Tap step      Bit time in taps       Sweep       Smallest eye accepted
 ============  =====================  ==========  ===========================
-18 ps (A)     116                    2.30 ns     20 taps, 360 ps
-25 ps (A)     83                     3.20 ns     16 taps, 400 ps
-32 ps (A)     65                     4.10 ns     16 taps, 512 ps
+18 ps (A)     116                    2.23 ns     32 taps, 576 ps
+25 ps (A)     83                     3.10 ns     20 taps, 500 ps
+32 ps (A)     65                     3.97 ns     20 taps, 640 ps
 ============  =====================  ==========  ===========================
 
 The budget of one bit at the IDDRX1F is as follows. Figures marked (A) are assumed, because the upstream transmitter and the cable are not chosen and we found no ECP5 figure for the receive path of a forwarded clock on a primary clock. For the same reason we assume (A) that IDDRX1F is rated for a 240 MHz SCLK.
@@ -62,17 +62,17 @@ Data edges around each clock edge at the upstream's pins       -320       160 ea
 Data jitter against the forwarded clock at our pins, p-p       -300       upstream and cable, with the cable's ISI (A)
 Duty-cycle distortion of the forwarded clock at the IDDRX1F    -100       (A)
 Sampling window of the input buffer, DELAYF and IDDRX1F        -300       setup plus hold (A)
-Eye seen by training                                           1,063      accepted from 360 to 512 ps
-Centring error, half a tap at 32 ps                            -16
-Margin on each side after training                             515
+Eye seen by training                                           1,063      accepted from 576 to 640 ps
+Centring error, under four taps at 32 ps                       -128       a step of four taps
+Margin on each side after training                             403
 Drift of the clock path against the data path after training   -300       temperature and voltage, each way (A)
-Margin on each side in operation                               215
+Margin on each side in operation                               103
 =============================================================  =========  ==============================================
 
 The drift line matters because a link that stays up is never trained again. Its clock runs through the pin buffer and the primary clock tree, several nanoseconds that the DELAYF setting does not follow, and a drift beyond the margin shows as CRC and format errors until the link is retrained.
 
 * Skew between the pairs of a link. The bit alignment lets lanes 1 and 2 take their nibble from two bits before to one bit after that of lane 0. Each lane centres its own eye, and two lanes without skew can settle one bit time apart, so the alignment holds a skew of less than one bit time (2.08 ns) between the pairs at the pins. We allow 0.5 ns (A) for the upstream, the cable and the board together. The link unit testbench runs skews of up to 0.9 ns.
-* Clock to data. Any static skew between a forwarded clock and its pairs is trained out, because the sweep (2.30 ns at least) is longer than a bit time.
+* Clock to data. Any static skew between a forwarded clock and its pairs is trained out, because the sweep (2.23 ns at least) is longer than a bit time.
 * Frequency offset. The symbol FIFO of "Clocks, crossings and resets" carries a link clock 300 ppm fast against ``clk_core`` through about 18 frames with the minimum gaps, and drops the extra idle symbols in the wider gaps between slots. A slow link only leaves empty core cycles, which the parser skips. We require the upstream to stay within 300 ppm of 240 MHz either way.
 
 Output links

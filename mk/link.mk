@@ -38,7 +38,7 @@ tb-link: $(LINK_BUILD)/obj/Vtb_link $(LINK_BUILD)/link_vectors.txt tb-link-rx
 	  cat tb_link.log; grep -q "^[0-9]* passed, 0 failed" tb_link.log && exit $$status; exit 1
 
 # RECEIVER WITH DRIFTING CLOCKS
-LINK_RX_TB := rtl/tsf_pkg.sv rtl/common/crc32_pkg.sv rtl/common/sync2.sv rtl/common/async_fifo.sv \
+LINK_RX_TB := rtl/tsf_pkg.sv rtl/common/crc32_pkg.sv rtl/link/link_pkg.sv rtl/common/sync2.sv rtl/common/async_fifo.sv \
 	rtl/link/link_capture.sv rtl/link/link_train.sv rtl/link/link_parser.sv rtl/link/link_rx.sv \
 	rtl/link/output_link.sv
 LINK_RX_VERILATE := verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -1,7 +1,7 @@
 // Input link capture on the forwarded clock: lane delays, pattern checks and symbol gearing.
 module link_capture #(
   parameter int DWELL  = 16,  // link cycles per measurement window
-  parameter int SETTLE = 6    // link cycles skipped at the start of a window
+  parameter int SETTLE = 12   // link cycles skipped at the start of a window
 ) (
   input  logic        clk_link,
   input  logic        rst_link,
@@ -27,12 +27,19 @@ module link_capture #(
 );
 
   import tsf_pkg::*;
+  import link_pkg::STEP_TAPS;
 
   // DELAY CONTROLS
-  // The IOLOGIC samples LOADN and MOVE on the link clock, so both are re-timed here and a step
-  // becomes exactly one MOVE cycle.
+  // The IOLOGIC samples LOADN and MOVE on the link clock, so both are re-timed here. A step becomes
+  // STEP_TAPS MOVE pulses of one cycle with a low cycle after each, all within the window's settle
+  // time, which must therefore be longer than 2 * STEP_TAPS plus the sample pipeline.
   logic [2:0] loadn_sync, step_sync, step_seen;
   logic [2:0] delay_loadn_q, delay_move;
+  logic [3:0] moves_due [3];
+
+  if (SETTLE < 2 * STEP_TAPS + 4) begin : g_check
+    $error("link_capture: SETTLE is shorter than the MOVE pulses of one step");
+  end
 
   sync2 #(.WIDTH(6)) u_delay_controls (
     .clk(clk_link), .rst(rst_link), .d({delay_loadn, delay_step}), .q({loadn_sync, step_sync})
@@ -43,10 +50,15 @@ module link_capture #(
       step_seen     <= '0;
       delay_loadn_q <= '0;
       delay_move    <= '0;
+      moves_due     <= '{default: '0};
     end else begin
       step_seen     <= step_sync;
       delay_loadn_q <= loadn_sync;
-      delay_move    <= step_sync ^ step_seen;
+      for (int i = 0; i < 3; i++) begin
+        delay_move[i] <= moves_due[i] != 0 && !delay_move[i];
+        moves_due[i]  <= moves_due[i] + 4'((step_sync[i] ^ step_seen[i]) ? STEP_TAPS : 0)
+                         - 4'(moves_due[i] != 0 && !delay_move[i]);
+      end
     end
 
   // I/O PRIMITIVES

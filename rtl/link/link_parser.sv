@@ -222,10 +222,13 @@ module link_parser #(
         link_up <= 1'b1;
 
       // SYMBOLS
+      // Training can end inside a frame, so the first symbols after a halt are taken as a frame
+      // that was given up. Without that, a link that joins in the middle of a long frame goes down
+      // after LOSS_CYCLES and trains again.
       if (halt) begin
         state    <= P_HUNT;
         idle_run <= '0;
-        skip     <= '0;
+        skip     <= $bits(skip)'(FRAME_SYMBOLS);
         stray    <= 1'b0;
         if (!aligned) begin
           quiet      <= '0;

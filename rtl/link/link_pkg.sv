@@ -16,6 +16,10 @@ package link_pkg;
   localparam int CUT_LEAD  = 6;
   localparam int CUT_CYCLE = INPUT_DEADLINE - CUT_LEAD;
 
+  // LANE DELAYS
+  // Training moves a lane by this many DELAYF taps a step, so a sweep takes 32 windows.
+  localparam int STEP_TAPS = 4;
+
   // Frame entry as parsed, spied and replayed. The contract's end bit is called stop here.
   //   start          header word {event, link, flags}
   //   start and stop header word {n13, n2}, always the entry after the one above

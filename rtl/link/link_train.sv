@@ -1,9 +1,9 @@
 // Delay and bit alignment training of the input links, one engine visiting each link in turn.
 module link_train #(
   parameter int NLINKS      = 6,
-  parameter int RETRY_LIMIT = 96,    // windows waited out per tap, longer than one frame
+  parameter int RETRY_LIMIT = 96,    // windows waited out per step, longer than one frame
   parameter int SWEEP_WAITS = 384,   // windows waited out per sweep, about four frames
-  parameter int MIN_EYE     = 16,    // taps
+  parameter int MIN_EYE     = 5,     // steps, 16 taps from the first to the last
   parameter int TIMEOUT     = 1023   // core cycles without an answer from the link domain
 ) (
   input  logic                        clk_core,
@@ -11,7 +11,7 @@ module link_train #(
   input  logic [NLINKS-1:0]           retrain,
 
   output logic [NLINKS-1:0][2:0]      delay_loadn,
-  output logic [NLINKS-1:0][2:0]      delay_step,        // toggles, one per tap
+  output logic [NLINKS-1:0][2:0]      delay_step,        // toggles, one per step of STEP_TAPS taps
 
   output logic [NLINKS-1:0]           measure_request,
   input  logic [NLINKS-1:0]           measure_done,      // synchronized
@@ -27,7 +27,7 @@ module link_train #(
   output logic [NLINKS-1:0]           lost_alignment     // one cycle each time a trained link starts over
 );
 
-  localparam int NTAP = 128;
+  localparam int POSITIONS = 128 / link_pkg::STEP_TAPS;   // delay steps in a sweep
   localparam int SLOT_BITS = NLINKS > 1 ? $clog2(NLINKS) : 1;
   localparam int TIMEOUT_VISITS = (TIMEOUT + NLINKS - 1) / NLINKS;
 
@@ -51,11 +51,11 @@ module link_train #(
 
   typedef struct packed {
     train_state_t state;
-    logic [6:0]   tap;
+    logic [6:0]   position;  // delay step
     logic [9:0]   timer;     // visits
     logic [6:0]   retries;
     logic [8:0]   frame_waits;
-    logic         first_tap;
+    logic         first_position;
     logic         done_seen;
   } control_t;
 
@@ -132,12 +132,12 @@ module link_train #(
       run_next.good      = clean_now[i];
       run_next.signature = signature_now[2*i +: 2];
       run_next.centre    = lane_run.centre;
-      if (clean_now[i] && lane_run.good && !current.first_tap && signature_now[2*i +: 2] == lane_run.signature) begin
+      if (clean_now[i] && lane_run.good && !current.first_position && signature_now[2*i +: 2] == lane_run.signature) begin
         run_next.length = lane_run.length + 1'b1;
         run_next.centre = lane_run.centre + 7'(!lane_run.length[0]);
       end else if (clean_now[i]) begin
         run_next.length = 8'd1;
-        run_next.centre = current.tap;
+        run_next.centre = current.position;
       end else
         run_next.length = '0;
       if (lanes_clear)
@@ -146,7 +146,7 @@ module link_train #(
 
     assign longer        = lane_run.length > best.length;
     assign lane_small[i] = best.length < 8'(MIN_EYE);
-    assign lane_move[i]  = best.centre > current.tap;
+    assign lane_move[i]  = best.centre > current.position;
 
     always_ff @(posedge clk_core) begin
       if (lanes_clear || lanes_track)
@@ -184,27 +184,27 @@ module link_train #(
     case (current.state)
       // SWEEP START
       // The first window is requested at once. The link side skips its first link cycles of every
-      // window, which covers LOADN and the tap steps that cross with the request.
+      // window, which covers LOADN and the steps that cross with the request.
       T_START: begin
-        loadn_next       = '0;
-        run_clear        = 1'b1;
-        lanes_clear      = 1'b1;
-        next.tap         = '0;
-        next.first_tap   = 1'b1;
-        next.retries     = '0;
-        next.frame_waits = '0;
-        next.timer       = '0;
-        measure_next     = !measure_now;
-        next.done_seen   = done_now;
-        next.state       = T_WAIT;
+        loadn_next          = '0;
+        run_clear           = 1'b1;
+        lanes_clear         = 1'b1;
+        next.position       = '0;
+        next.first_position = 1'b1;
+        next.retries        = '0;
+        next.frame_waits    = '0;
+        next.timer          = '0;
+        measure_next        = !measure_now;
+        next.done_seen      = done_now;
+        next.state          = T_WAIT;
       end
 
-      // TAP MEASUREMENT
+      // STEP MEASUREMENT
       // A window in which no lane shows the idle pattern on either edge is taken for a passing frame
-      // and measured again, within the tap and sweep budgets. A lane at a bit edge keeps the idle
+      // and measured again, within the step and sweep budgets. A lane at a bit edge keeps the idle
       // pattern on one edge, so edges are not measured again. The first other window decides every
       // lane at once.
-      // LOADN is released only once the tap 0 window has come back, which proves that the link
+      // LOADN is released only once the window at step 0 has come back, which proves that the link
       // clock ran while LOADN was low. A LOADN pulse sent while the clock is stopped is lost.
       T_WAIT:
         if (answer) begin
@@ -222,16 +222,16 @@ module link_train #(
         end else if (current.timer == 10'(TIMEOUT_VISITS))
           next.state = T_START;
 
-      // BEST RUN AND NEXT TAP
+      // BEST RUN AND NEXT STEP
       T_BEST: begin
-        lanes_best     = 1'b1;
-        next.first_tap = 1'b0;
-        next.retries   = '0;
-        next.timer     = '0;
-        if (current.tap == 7'(NTAP - 1))
+        lanes_best          = 1'b1;
+        next.first_position = 1'b0;
+        next.retries        = '0;
+        next.timer          = '0;
+        if (current.position == 7'(POSITIONS - 1))
           next.state = T_LOAD;
         else begin
-          next.tap       = current.tap + 1'b1;
+          next.position  = current.position + 1'b1;
           step_next      = ~step_now;
           measure_next   = !measure_now;
           next.done_seen = done_now;
@@ -241,19 +241,19 @@ module link_train #(
 
       // CENTRE EACH LANE
       T_LOAD: begin
-        loadn_next = '0;
-        next.tap   = '0;
-        next.timer = '0;
-        next.state = |lane_small ? T_START : T_MOVE;
+        loadn_next    = '0;
+        next.position = '0;
+        next.timer    = '0;
+        next.state    = |lane_small ? T_START : T_MOVE;
       end
 
       // LOADN goes high a visit ahead of the first step, so the two never reach a DELAYF together
       T_MOVE: begin
         loadn_next = '1;
         if (current.timer != 0) begin
-          step_next = step_now ^ lane_move;
-          next.tap  = current.tap + 1'b1;
-          if (current.tap == 7'(NTAP - 1)) begin
+          step_next     = step_now ^ lane_move;
+          next.position = current.position + 1'b1;
+          if (current.position == 7'(POSITIONS - 1)) begin
             next.retries   = '0;
             next.timer     = '0;
             align_next     = !align_now;

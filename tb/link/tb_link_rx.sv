@@ -264,10 +264,10 @@ module tb_link_rx;
     repeat (8) @(posedge clk_core);
     rst_core = 1'b0;
 
-    // Two links visited every other cycle train in about 22 us, with or without jitter
+    // Two links visited every other cycle train in about 7 us, with or without jitter
     wait (g_link[0].link_up && g_link[1].link_up);
     $display("links up after %0d ns", $time / 1000);
-    check($time < 30us, "both links up within 30 us of the release");
+    check($time < 15us, "both links up within 15 us of the release");
     force g_link[1].u_rx.write_room = 1'b0;
 
     // Gaps of 40 idles, and the 16 of the formats note behind every longest frame
@@ -323,6 +323,25 @@ module tb_link_rx;
       check(format == 4, $sformatf("link %0d: one format error for each header fault", n));
       check(downs == 0 && retrains == 0, $sformatf("link %0d: link up through the header faults", n));
     end
+
+    // PARSER START INSIDE A FRAME
+    // Training can end while a frame passes. Here link 0's parser is held as in training while the
+    // header of a frame of 580 symbols without idle words goes by, and started 100 symbols into it. The link must come up
+    // after that frame without a retraining and take the next frame whole. The forced port is
+    // forced back to its level, because a released port keeps its forced value in Verilator.
+    force g_link[0].u_rx.aligned = 1'b0;
+    g_link[0].send(FRAMES + 9, 0);
+    g_link[0].expected.delete();
+    g_link[0].send(FRAMES + 10, 40);
+    repeat (100) @(posedge g_link[0].tx_sclk);
+    force g_link[0].u_rx.aligned = 1'b1;
+    wait (g_link[0].tx_queue.size() == 0);
+    repeat (200) @(posedge clk_core);
+    $display("link 0 after its parser started inside a frame: %0d frames good, %0d losses, %0d retrains",
+             g_link[0].frames_good, g_link[0].downs, g_link[0].retrains);
+    check(g_link[0].retrains == 0 && g_link[0].downs == 1, "link 0: no retraining after a start inside a frame");
+    check(g_link[0].link_up && g_link[0].frames_good == FRAMES + 5, "link 0: up and the next frame received");
+    check(g_link[0].entries_wrong == 0 && g_link[0].expected.size() == 0, "link 0: every entry of that frame as sent");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

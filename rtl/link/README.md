@@ -6,17 +6,17 @@ The link side receives the six input links and delivers their hits to the four s
 
 A lane goes through a DELAYF into an IDDRX1F on the forwarded 240 MHz clock, which gives two bits a cycle, the rising-edge bit first. The last ten bits of each lane are kept, and a symbol is taken on every second link cycle from one nibble per lane. The symbols cross to the core clock through a 16-entry gray-pointer FIFO. When the FIFO holds 10 or more entries the write side drops idle symbols, so a link clock faster than the core clock is absorbed between frames. Hit words and CRCs can hold the idle value `0x333`, so a symbol is dropped only while the parser reports that it waits between frames (`between_frames`) and the last 32 symbols written were idle. The parser's report lags the writes by at most 22 symbols, so it always describes one of those idles. A link clock that is slower simply leaves empty cycles, which the parser skips.
 
-Training runs on the core clock in one engine for all six links (`link_train`, in `link_side`). The link side of each receiver (`link_capture`) only measures on request and reports back through a toggle. The engine visits link `n` in every sixth cycle and keeps each link's context in LUT RAM: the state, tap, visit timer and retry counts in one RAM, and the current and best run of each lane in RAMs of their own that are written only when they change. The context and the link's answers are read into registers a cycle ahead of the visit and written back at its end, so the engine needs two links at least. The requests, delay controls and `run` and `aligned` stay in per-link flops. A tap takes about five visits (30 cycles) against about 25 cycles in a trainer of its own, because the wait for the link side's window dominates, and the tap steps of the centring go out one a visit. A link therefore comes up about 6 us later than with a trainer of its own.
+Training runs on the core clock in one engine for all six links (`link_train`, in `link_side`). The link side of each receiver (`link_capture`) only measures on request and reports back through a toggle. The engine visits link `n` in every sixth cycle and keeps each link's context in LUT RAM: the state, delay step, visit timer and retry counts in one RAM, and the current and best run of each lane in RAMs of their own that are written only when they change. The context and the link's answers are read into registers a cycle ahead of the visit and written back at its end, so the engine needs two links at least. The requests, delay controls and `run` and `aligned` stay in per-link flops. A step takes about five visits (30 cycles) against about 25 cycles in a trainer of its own, because the wait for the link side's window dominates, and the steps of the centring go out one a visit. A link therefore comes up about 2 us later than with a trainer of its own.
 
-- Sweep. All three delays start at tap 0 and step through the 128 taps. At each tap the link side watches a window of 16 link cycles. A lane is clean when every bit pair is the complement of the one before, which holds for the four rotations of the idle nibble `0011` and nothing else. Its signature is the pair seen on even cycles. The link side also reports, for each lane, whether its rising-edge bits or its falling-edge bits alternate through the window. Near a bit edge only the bits taken at the data transitions of `0011` move, and those are all rising-edge or all falling-edge bits, so a lane at an edge still shows the idle pattern on its other edge however much the data jitters. A frame breaks both. A window in which no lane shows the idle pattern on either edge is therefore taken for a passing frame and repeated, up to 96 times a tap and 384 times a sweep, and an edge is never repeated. The first other window decides every lane, so a lane near an edge gets no second chance to look clean. Frame data that alternates on one edge of one lane for the whole window ends the wait early and costs the lanes that tap, which shortens an eye by one tap at a time. LOADN stays low until the tap 0 window has come back, which proves that the link clock saw it.
-- Eye. For each lane the longest run of clean taps with one signature is the eye, and the delay is set to its centre. The signature changes at every bit boundary, so the edges are found even without jitter. An eye shorter than 16 taps restarts the sweep.
+- Sweep. All three delays start at tap 0 and step through the 128 taps four at a time (`STEP_TAPS`), so a sweep takes 32 windows. At each step the link side watches a window of 16 link cycles. Every window costs about 250 ns, and at full occupancy only about a quarter of the time is idle, so a sweep of single taps would take about 120 us there. A lane is clean when every bit pair is the complement of the one before, which holds for the four rotations of the idle nibble `0011` and nothing else. Its signature is the pair seen on even cycles. The link side also reports, for each lane, whether its rising-edge bits or its falling-edge bits alternate through the window. Near a bit edge only the bits taken at the data transitions of `0011` move, and those are all rising-edge or all falling-edge bits, so a lane at an edge still shows the idle pattern on its other edge however much the data jitters. A frame breaks both. A window in which no lane shows the idle pattern on either edge is therefore taken for a passing frame and repeated, up to 96 times a step and 384 times a sweep, and an edge is never repeated. The first other window decides every lane, so a lane near an edge gets no second chance to look clean. Frame data that alternates on one edge of one lane for the whole window ends the wait early and costs the lanes that step, which shortens an eye by one step at a time. LOADN stays low until the window at step 0 has come back, which proves that the link clock saw it.
+- Eye. For each lane the longest run of clean steps with one signature is the eye, and the delay is set to its centre step, which lies less than four taps from the eye's centre. The signature changes at every bit boundary, so the edges are found even without jitter. An eye of fewer than five steps (16 taps from its first to its last) restarts the sweep.
 - Alignment. On an even cycle lane 0 takes the offset from 2 to 5 at which it reads `0011`, and lanes 1 and 2 take the nearest such offset from two bits before to one bit after that of lane 0. This tolerates a lane skew of about one bit on top of the trained delays. The choice must then read idle on every lane for 32 link cycles.
 
-LOADN and the tap steps come from the core domain as a level and a toggle per step. The link side re-times them and turns each step into one MOVE cycle, because the IOLOGIC samples these pins on the link clock.
+LOADN and the steps come from the core domain as a level and a toggle per step. The link side re-times them and turns each step into four MOVE pulses of one cycle, each followed by a low cycle, because the IOLOGIC samples these pins on the link clock. The window skips its first 12 link cycles, which covers the pulses.
 
 The parser (`link_parser`) takes a frame from the symbol `0xB0C` in idle. In the header it checks the sync word, the link number against the `LINK` parameter and the count word `{n13, n2}`, and a cycle later that n13 + n2 is at most `MAX_FRAME_HITS`. In the trailer it checks the end word, a count word equal to the header's and the CRC. Hits are passed on before the trailer arrives. While `expected_valid` is high, a frame whose event number differs from `expected_event` is parsed and counted, and only its header and end entries are passed on. The flywheel holds `expected_valid` low from a lock until the first header has set the event number, because that header arrives after the parser has compared it. A frame whose header or count does not parse is dropped whole and passes nothing on. The parser then hunts for the next idle symbol, and the frame's remaining symbols, up to the 720 of the longest frame, count as symbols that fit. A symbol other than idle or `0xB0C` between frames is a format error, and it starts such a dropped frame when the next symbol is `0x1A5`, the second symbol of the sync word. The CRC, format and event mismatch counters take each count a cycle after the parser decides it.
 
-`link_up` rises after 16 idle symbols in a row once the link is trained. It falls, and a retraining starts, after 1 us (120 core cycles) without a symbol that fits the parser state, after three frames in a row with a format error, or on `retrain_request`. A clock that stops counts as 1 us without symbols. In the link side testbench the six links come up 33 us after reset, and a cut link comes back 33 us after it returns.
+`link_up` rises after 16 idle symbols in a row once the link is trained. It falls, and a retraining starts, after 1 us (120 core cycles) without a symbol that fits the parser state, after three frames in a row with a format error, or on `retrain_request`. A clock that stops counts as 1 us without symbols. Training can end inside a frame, so the parser takes the first 720 symbols after it starts as a dropped frame, and a link that joins a long frame waits for its end instead of training again. In the link side testbench the six links come up 10.5 us after reset, and a cut link comes back 10.2 us after it returns.
 
 ## Frame entries
 
@@ -165,7 +165,7 @@ The symbol is registered on the core clock and sent by three ODDRX2F on the 240 
 |---|---|---|---|
 | symbols | link | core | gray-pointer FIFO, 16 entries |
 | FIFO reset requests and acknowledges | both | both | two-flop synchronizers, four-phase |
-| measure and align requests, `run`, LOADN, tap steps | core | link | two-flop synchronizers on toggles and levels |
+| measure and align requests, `run`, LOADN, delay steps | core | link | two-flop synchronizers on toggles and levels |
 | measure and align done | link | core | two-flop synchronizers on toggles |
 | clean, signature and `align_pass` bits | link | core | not synchronized, read only after their done toggle has crossed and held until the next request |
 
@@ -189,6 +189,6 @@ Every accepted layer-2 hit is checked against the previous key of its sector and
 
 `make tb-link-mutant` must fail three times: with one expected layer-2 hit moved out of order, with a copy of `link_hits` whose tie-break between equal indices is turned round, and with a copy of `l2_merge` that never drops a hit above the cut. `make tb-link-models` checks the I/O models alone in Icarus and Verilator.
 
-`make tb-link` also runs the receiver testbench (`tb_link_rx`) twice, once with the lane skews above and once with every lane edge moved by its own uniform draw over 300 ps peak to peak and equal delays on the three pairs of each link. Both links must be up within 30 us of the release. Both runs bring them up after 22.2 us, and with the earlier frame test, which repeated every window that was unclean on all three lanes, the jitter run took 73.4 us.
+`make tb-link` also runs the receiver testbench (`tb_link_rx`) twice, once with the lane skews above and once with every lane edge moved by its own uniform draw over 300 ps peak to peak and equal delays on the three pairs of each link. Both links must be up within 15 us of the release. Both runs bring them up after 7.1 us. With single-tap steps and the earlier frame test, which repeated every window that was unclean on all three lanes, the jitter run took 73.4 us, and with single-tap steps and the new frame test 22.2 us. A last phase holds link 0's parser, as training does, while the header of a 580-symbol frame goes by and starts it 100 symbols into the frame. The link must come up after that frame without a retraining and take the next frame whole. Before the parser took the first symbols as a dropped frame, the link trained again and lost the next frame.
 
 The link side testbench does not cover replay injection, a reset of one link or of the core in mid-frame, a host retrain, a wrong link number, a FIFO overflow or jitter on the lanes. The earlier testbench of the single-section frames covered the resets, the retrain and the link number. The training's frame test has changed since, and that testbench was not run on it.
