@@ -31,11 +31,12 @@ module link_capture #(
 
   // DELAY CONTROLS
   // The IOLOGIC samples LOADN and MOVE on the link clock, so both are re-timed here. A step becomes
-  // STEP_TAPS MOVE pulses of one cycle with a low cycle after each, all within the window's settle
-  // time, which must therefore be longer than 2 * STEP_TAPS plus the sample pipeline.
+  // STEP_TAPS MOVE pulses of one cycle with a low cycle after each, shifted out of a register. The
+  // trainer steps a link at most once a visit, 12 link cycles apart, so the pulses of two steps never
+  // overlap, and they end within the window's settle time.
   logic [2:0] loadn_sync, step_sync, step_seen;
   logic [2:0] delay_loadn_q, delay_move;
-  logic [3:0] moves_due [3];
+  logic [2*STEP_TAPS-1:0] move_train [3];
 
   if (SETTLE < 2 * STEP_TAPS + 4) begin : g_check
     $error("link_capture: SETTLE is shorter than the MOVE pulses of one step");
@@ -50,14 +51,13 @@ module link_capture #(
       step_seen     <= '0;
       delay_loadn_q <= '0;
       delay_move    <= '0;
-      moves_due     <= '{default: '0};
+      move_train    <= '{default: '0};
     end else begin
       step_seen     <= step_sync;
       delay_loadn_q <= loadn_sync;
       for (int i = 0; i < 3; i++) begin
-        delay_move[i] <= moves_due[i] != 0 && !delay_move[i];
-        moves_due[i]  <= moves_due[i] + 4'((step_sync[i] ^ step_seen[i]) ? STEP_TAPS : 0)
-                         - 4'(moves_due[i] != 0 && !delay_move[i]);
+        move_train[i] <= step_sync[i] ^ step_seen[i] ? {STEP_TAPS{2'b01}} : move_train[i] >> 1;
+        delay_move[i] <= move_train[i][0];
       end
     end
 

@@ -30,6 +30,7 @@ module link_train #(
   localparam int POSITIONS = 128 / link_pkg::STEP_TAPS;   // delay steps in a sweep
   localparam int SLOT_BITS = NLINKS > 1 ? $clog2(NLINKS) : 1;
   localparam int TIMEOUT_VISITS = (TIMEOUT + NLINKS - 1) / NLINKS;
+  localparam int MOVE_VISITS = NLINKS >= 6 ? 1 : NLINKS >= 3 ? 2 : 4;
 
   if (NLINKS < 2) begin : g_check
     $error("link_train needs NLINKS of 2 or more");
@@ -91,26 +92,28 @@ module link_train #(
 
   // VISIT INPUTS
   logic       done_now, align_done_now, align_pass_now, retrain_now;
-  logic [2:0] clean_now, idle_now;
+  logic [2:0] clean_now;
+  logic       frame_now;   // no lane showed the idle pattern
   logic [5:0] signature_now;
   logic [2:0] loadn_now, step_now;
   logic       measure_now, align_now;
 
-  // The answers are taken with the context, a cycle ahead of the visit
+  // The answers and the link's request and delay flops are taken with the context, a cycle ahead
+  // of the visit. The flops were written at the end of the link's previous visit.
   always_ff @(posedge clk_core) begin
+    loadn_now      <= delay_loadn[read_slot];
+    step_now       <= delay_step[read_slot];
+    measure_now    <= measure_request[read_slot];
+    align_now      <= align_request[read_slot];
     done_now       <= measure_done[read_slot];
     align_done_now <= align_done[read_slot];
     align_pass_now <= align_pass[read_slot];
     clean_now      <= measure_clean[read_slot];
-    idle_now       <= measure_idle[read_slot];
+    frame_now      <= measure_idle[read_slot] == 3'b000;
     signature_now  <= measure_signature[read_slot];
   end
 
-  assign retrain_now    = retrain_seen[slot] || retrain[slot];
-  assign loadn_now      = delay_loadn[slot];
-  assign step_now       = delay_step[slot];
-  assign measure_now    = measure_request[slot];
-  assign align_now      = align_request[slot];
+  assign retrain_now = retrain_seen[slot] || retrain[slot];
 
   // LANES
   logic       lanes_clear, lanes_track, lanes_best;
@@ -163,7 +166,7 @@ module link_train #(
 
   assign answer       = current.done_seen != done_now;
   assign align_answer = current.done_seen != align_done_now;
-  assign retry        = idle_now == 3'b000 && current.retries != 7'(RETRY_LIMIT - 1)
+  assign retry        = frame_now && current.retries != 7'(RETRY_LIMIT - 1)
                         && current.frame_waits != 9'(SWEEP_WAITS - 1);
 
   always_comb begin
@@ -247,10 +250,12 @@ module link_train #(
         next.state    = |lane_small ? T_START : T_MOVE;
       end
 
-      // LOADN goes high a visit ahead of the first step, so the two never reach a DELAYF together
+      // LOADN goes high a visit ahead of the first step, so the two never reach a DELAYF together.
+      // The MOVE pulses of one step take 2 * STEP_TAPS link cycles, so steps are MOVE_VISITS
+      // visits apart, at least 12 link cycles.
       T_MOVE: begin
         loadn_next = '1;
-        if (current.timer != 0) begin
+        if (current.timer != 0 && (current.timer & 10'(MOVE_VISITS - 1)) == 0) begin
           step_next     = step_now ^ lane_move;
           next.position = current.position + 1'b1;
           if (current.position == 7'(POSITIONS - 1)) begin

@@ -264,10 +264,23 @@ module tb_link_rx;
     repeat (8) @(posedge clk_core);
     rst_core = 1'b0;
 
-    // Two links visited every other cycle train in about 7 us, with or without jitter
+    // Two links visited every other cycle train in about 9 us, with or without jitter
     wait (g_link[0].link_up && g_link[1].link_up);
     $display("links up after %0d ns", $time / 1000);
     check($time < 15us, "both links up within 15 us of the release");
+
+    // A step that lost one of its MOVE pulses leaves a tap off the step grid
+    begin
+      automatic int taps [6] = '{g_link[0].u_rx.u_capture.g_lane[0].u_delay.tap,
+                                 g_link[0].u_rx.u_capture.g_lane[1].u_delay.tap,
+                                 g_link[0].u_rx.u_capture.g_lane[2].u_delay.tap,
+                                 g_link[1].u_rx.u_capture.g_lane[0].u_delay.tap,
+                                 g_link[1].u_rx.u_capture.g_lane[1].u_delay.tap,
+                                 g_link[1].u_rx.u_capture.g_lane[2].u_delay.tap};
+      foreach (taps[k])
+        check(taps[k] % link_pkg::STEP_TAPS == 0,
+              $sformatf("link %0d lane %0d: tap %0d on the step grid", k / 3, k % 3, taps[k]));
+    end
     force g_link[1].u_rx.write_room = 1'b0;
 
     // Gaps of 40 idles, and the 16 of the formats note behind every longest frame

@@ -12,7 +12,7 @@ Training runs on the core clock in one engine for all six links (`link_train`, i
 - Eye. For each lane the longest run of clean steps with one signature is the eye, and the delay is set to its centre step, which lies less than four taps from the eye's centre. The signature changes at every bit boundary, so the edges are found even without jitter. An eye of fewer than five steps (16 taps from its first to its last) restarts the sweep.
 - Alignment. On an even cycle lane 0 takes the offset from 2 to 5 at which it reads `0011`, and lanes 1 and 2 take the nearest such offset from two bits before to one bit after that of lane 0. This tolerates a lane skew of about one bit on top of the trained delays. The choice must then read idle on every lane for 32 link cycles.
 
-LOADN and the steps come from the core domain as a level and a toggle per step. The link side re-times them and turns each step into four MOVE pulses of one cycle, each followed by a low cycle, because the IOLOGIC samples these pins on the link clock. The window skips its first 12 link cycles, which covers the pulses.
+LOADN and the steps come from the core domain as a level and a toggle per step. The link side re-times them and shifts each step out as four MOVE pulses of one cycle, each followed by a low cycle, because the IOLOGIC samples these pins on the link clock. The window skips its first 12 link cycles, which covers the pulses. During the centring the engine steps a link at most every 12 link cycles (every visit with six links, every fourth with two), so the pulses of two steps never overlap.
 
 The parser (`link_parser`) takes a frame from the symbol `0xB0C` in idle. In the header it checks the sync word, the link number against the `LINK` parameter and the count word `{n13, n2}`, and a cycle later that n13 + n2 is at most `MAX_FRAME_HITS`. In the trailer it checks the end word, a count word equal to the header's and the CRC. Hits are passed on before the trailer arrives. While `expected_valid` is high, a frame whose event number differs from `expected_event` is parsed and counted, and only its header and end entries are passed on. The flywheel holds `expected_valid` low from a lock until the first header has set the event number, because that header arrives after the parser has compared it. A frame whose header or count does not parse is dropped whole and passes nothing on. The parser then hunts for the next idle symbol, and the frame's remaining symbols, up to the 720 of the longest frame, count as symbols that fit. A symbol other than idle or `0xB0C` between frames is a format error, and it starts such a dropped frame when the next symbol is `0x1A5`, the second symbol of the sync word. The CRC, format and event mismatch counters take each count a cycle after the parser decides it.
 
@@ -189,6 +189,6 @@ Every accepted layer-2 hit is checked against the previous key of its sector and
 
 `make tb-link-mutant` must fail three times: with one expected layer-2 hit moved out of order, with a copy of `link_hits` whose tie-break between equal indices is turned round, and with a copy of `l2_merge` that never drops a hit above the cut. `make tb-link-models` checks the I/O models alone in Icarus and Verilator.
 
-`make tb-link` also runs the receiver testbench (`tb_link_rx`) twice, once with the lane skews above and once with every lane edge moved by its own uniform draw over 300 ps peak to peak and equal delays on the three pairs of each link. Both links must be up within 15 us of the release. Both runs bring them up after 7.1 us. With single-tap steps and the earlier frame test, which repeated every window that was unclean on all three lanes, the jitter run took 73.4 us, and with single-tap steps and the new frame test 22.2 us. A last phase holds link 0's parser, as training does, while the header of a 580-symbol frame goes by and starts it 100 symbols into the frame. The link must come up after that frame without a retraining and take the next frame whole. Before the parser took the first symbols as a dropped frame, the link trained again and lost the next frame.
+`make tb-link` also runs the receiver testbench (`tb_link_rx`) twice, once with the lane skews above and once with every lane edge moved by its own uniform draw over 300 ps peak to peak and equal delays on the three pairs of each link. Both links must be up within 15 us of the release, and every lane's tap must be a multiple of four, which a step that lost a MOVE pulse would break. Both runs bring them up after 8.7 us. With single-tap steps and the earlier frame test, which repeated every window that was unclean on all three lanes, the jitter run took 73.4 us, and with single-tap steps and the new frame test 22.2 us. A last phase holds link 0's parser, as training does, while the header of a 580-symbol frame goes by and starts it 100 symbols into the frame. The link must come up after that frame without a retraining and take the next frame whole. Before the parser took the first symbols as a dropped frame, the link trained again and lost the next frame.
 
 The link side testbench does not cover replay injection, a reset of one link or of the core in mid-frame, a host retrain, a wrong link number, a FIFO overflow or jitter on the lanes. The earlier testbench of the single-section frames covered the resets, the retrain and the link number. The training's frame test has changed since, and that testbench was not run on it.
