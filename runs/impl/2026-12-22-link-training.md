@@ -1,0 +1,68 @@
+# Link training with jitter and at full occupancy
+
+Links whose data jitters against their forwarded clock, with equal delays on the three pairs, took up to 99.8 us to train, and the datapath resumed up to 113.5 us after a relock. The trainer repeated every window that was unclean on all three lanes, taking it for a passing frame. With equal pair delays the three lanes meet their bit edges at the same taps, 300 ps of jitter spreads each edge over about twelve taps, and every one of those taps spent up to 96 windows of the sweep's 384.
+
+Looking at the sweep at full occupancy showed two more causes of slow recovery. Only about a quarter of the time is idle there, so a sweep of 128 single taps, about 25 us of windows, stretched over more than 100 us. And a link whose training ended while a frame passed saw that frame without its header, went down after 1 us and trained again.
+
+## Changes
+
+- The link side now reports, for each lane, whether its rising-edge or its falling-edge bits alternated through the window (`measure_idle`). Near a bit edge only the samples at the data transitions of `0011` move, and those are all on one edge, so a lane at an edge still shows the idle pattern on the other edge. A frame breaks both. The trainer repeats a window only when no lane shows the idle pattern, so an edge is never repeated (776fb74).
+- The delays move four taps a step, 32 windows a sweep, and the window skips its first 12 link cycles, which covers the four MOVE pulses of a step. The centre step lies less than four taps from the eye's centre, which the pin and bank plan's budget now carries (71af125).
+- The parser takes the first 720 symbols after a halt as a dropped frame, so a link that joins a frame waits for its end (71af125).
+- The pulses are shifted out of a register, and the trainer takes the link's request and delay flops a cycle ahead of the visit. The centring steps a link at most every 12 link cycles, so two steps never overlap in the shift register (66ba215).
+
+## Unit testbenches
+
+`make tb-link-rx` runs the two-link receiver testbench twice, the second time with `+jitter=300 +equal_skew` (every lane edge moved by its own uniform draw over 300 ps, equal pair delays). `make tb-link` runs the six-link testbench.
+
+| Run | 91d17f2 | 776fb74 | 66ba215 |
+|---|---|---|---|
+| Receiver testbench, links up | 22.2 us | 22.2 us | 8.7 us |
+| Receiver testbench with jitter, links up | 73.4 us, fails the new 30 us check | 22.2 us | 8.7 us |
+| Link side testbench, links up after reset | 32.9 us | not run | 10.5 us |
+| Link side testbench, link up after its return | 32.6 us | not run | 10.2 us |
+
+The new phase of the receiver testbench holds link 0's parser while the header of a 580-symbol frame passes and starts it 100 symbols in. Without the parser change it printed
+
+```
+link 0 after its parser started inside a frame: 28 frames good, 1 losses, 1 retrains
+FAIL 174293 ns: link 0: no retraining after a start inside a frame
+FAIL 174293 ns: link 0: up and the next frame received
+```
+
+and with it `29 frames good, 1 losses, 0 retrains`. The check that every lane's tap is a multiple of four failed on three lanes (taps 34, 34 and 42) with centring steps on every visit of the two-link engine, before the spacing was added.
+
+## Top level
+
+`make tb-ci` passes 26 of 26 at 66ba215. The recovery lines of its disturbance cases, slots whose records are exact in every sector from then on:
+
+| Case | 91d17f2 | 66ba215 |
+|---|---|---|
+| `link_loss_and_return`, after the return | 43 us | 19 us |
+| `ref_loss_in_phase`, after the reference returns | 58 us | 34 us |
+| `ref_loss_spy_record_open`, after the reference returns | 62 us | 38 us |
+
+A directed case with 102 random hits per layer and sector (frames up to 672 symbols), run with `make tb-top` on the `ref_loss` and `link_loss` scenarios, is not in CI:
+
+| Scenario | 91d17f2 | 71af125 without the parser change | 66ba215 |
+|---|---|---|---|
+| Link 3 stopped, exact from its return | 99 us | not run | 35 us |
+| Reference stopped for 20 us, exact from its return | a record flagged as the first after a resynchronisation 108 us after the return | 82 us, links 2 and 3 trained twice | 50 us |
+
+In the reference loss run of 66ba215 the core left reset 12.1 us after the reference returned, and the six links were up 28.1 to 36.2 us after that (a probe of `link_up` in a local copy of the testbench). The testbench also reported the record of the slot before the stop, which was still on its way when the reference stopped, as cut by the stopped clock. The relaxed window starts one slot before the stop, which is too late for the longer records at full occupancy.
+
+## Out of context
+
+`make ooc-link`'s receiver wrapper (one receiver and the six-link trainer, 320 MHz link clock and 160 MHz core clock, static placer):
+
+| RTL | Seed | clk_link (MHz) | clk_core (MHz) | TRELLIS_COMB |
+|---|---|---|---|---|
+| 74fab6a | 1, 2 | 313.6, 328.1 | 170.7, 167.3 | 2,191 |
+| 71af125 | 1, 2 | 298.7, 276.6 | 156.7, 154.7 | 2,143 |
+| 66ba215 | 1, 2, 3, 4 | 338.2, 333.3, 344.0, 344.0 | 173.1, 174.8, 187.4, 171.0 | 2,133 |
+
+At 71af125 the link clock's worst path was the pulse counter and the core clock's ran from the frame test and the slot-indexed request flops into the lane run RAM. The figures in the message of 66ba215 came from the tree before the centring spacing was added (337.5, 316.1, 302.7 and 336.4 MHz, 164.7, 167.5, 164.7 and 163.7 MHz); the table gives the run on 66ba215 itself. `link_hits` was not placed in these runs.
+
+## Not run
+
+The whole image was not placed. The receiver testbench's jitter run is the only unit run with jitter, and the link side testbench has none. No run covers a tap step other than the model's 25 ps.
