@@ -45,6 +45,14 @@ SELFTEST = [
 LANE_JITTER = ["--start-delay", "120000", "--jitter", "300", "--skew", "0", "0", "0"]
 JITTER_LINES = r"(?s)(?=.*tb_top: lane jitter 300 ps peak to peak)(?=.*window [^\n]* after the disturbance ended)"
 
+# Base cases of the directed runs: light events, and events at full occupancy (frames up to 672 symbols)
+DIRECTED = {"directed": [], "directed_full": ["--random", "102"]}
+
+# At full occupancy the reference stops 5 us into a slot, after the longest record of the slot before
+# has left, because a record on its way is cut by the stopped clock. The link stop's length puts a
+# slot's mark 93 us after the return and the next one past the 100 us.
+FULL_OCCUPANCY = LANE_JITTER + ["--offset", "5000"]
+
 CI = [
     ("short_frames", "ci", "normal", []),
     ("decoy_row", "decoy_row", "normal", []),
@@ -76,6 +84,10 @@ CI = [
      JITTER_LINES),
     ("link_stop_lane_jitter", "directed", "link_stop",
      LANE_JITTER + ["--link", "0", "--after-frame", "20", "--length", "18450", "--jitter-seed", "2"], JITTER_LINES),
+    ("ref_stop_full_occupancy", "directed_full", "ref_loss", FULL_OCCUPANCY + ["--length", "20000", "--jitter-seed", "3"],
+     JITTER_LINES),
+    ("link_stop_full_occupancy", "directed_full", "link_stop",
+     LANE_JITTER + ["--link", "2", "--after-frame", "20", "--length", "21450", "--jitter-seed", "4"], JITTER_LINES),
 ]
 
 # Cases that need the host and run with the host cases, listed so the summary names where they are
@@ -104,8 +116,8 @@ def make_case(name, build):
     if (pathlib.Path(name) / "case.json").is_file():
         return pathlib.Path(name).resolve()
     generated = build / "cases" / name
-    if name == "directed":
-        command = [sys.executable, str(HERE / "directed_case.py"), str(generated)]
+    if name in DIRECTED:
+        command = [sys.executable, str(HERE / "directed_case.py"), str(generated)] + DIRECTED[name]
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0:
             raise RuntimeError(f"cannot make the directed case: {result.stderr.strip() or result.stdout.strip()}")
