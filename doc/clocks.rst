@@ -111,16 +111,32 @@ Step after the relock                              Budget       Note
 =================================================  ===========  ===============================================
 Core reset release after lock                      8.2 us       1,024 ``clk_sys`` cycles of steady lock
 Store clear                                        4.3 us       512 cycles, while the links train
-Link training                                      27 to 56 us  unit and top-level testbenches, 70 to 80 us
-                                                                with equal lane skew and jitter
+Link training                                      10 to 37 us  10 us between light events, 28 to 36 us at
+                                                                full occupancy, where a quarter of the time is
+                                                                idle
 Flywheel acquisition, two marks 960 cycles apart   16 us        at most two slot periods, while the links train
 First slot with a frame header                     8 us         one slot period
 First record after that slot's mark                7.80 us      ``L``
-Total                                              51 to 80 us  against 100 us, about 104 us with slow training
+Total                                              34 to 61 us  against 100 us
 =================================================  ===========  ===============================================
 
-The store clear and the acquisition run while the links train, so the total is the release, the training, one slot period and ``L``.
+The store clear and the acquisition run while the links train, so the total is the release, the training, one slot period and ``L``. Training takes 32 windows of about 250 ns when the link is idle. A window in which no lane shows the idle pattern on either edge is a passing frame and is measured again, so at full occupancy the sweep is spread over three or four frames. Jitter on the data does not lengthen it, because a lane at a bit edge still shows the idle pattern on one edge. A link whose training ends inside a frame waits for the end of that frame, at most 6 us.
 
-A returning link needs the same steps except the core reset release, the store clear and the acquisition, so its budget is the training time plus 16 us.
+A returning link needs the same steps except the core reset release, the store clear and the acquisition, so its budget is the training time plus 16 us, 26 to 53 us.
 
-The top-level testbench measures both (``make tb-ci`` at commit b50e770, links without jitter). With the reference stopped for 20 us, every sector was exact again from the slot whose mark came 58 us after the reference returned, for either phase of the returning reference. With link 3 stopped for 23 us, every sector was exact again from the slot 35 us after its return, and 40 us when link 0 sent its next frame 20 ns after its clock returned. The slow training case of the link testbench was not run at the top level. Its budget of about 104 us misses the specification's 100 us.
+The top-level testbench measures both (``make tb-ci`` at commit ab8b731). Each figure is the time from the reference's or the link's return to the slot from which every sector is exact.
+
+=============================================================  ==========================
+Case                                                           Exact again after
+=============================================================  ==========================
+Reference stopped for 20 us, light events, either phase        34.0 us
+Reference stopped with a spy record open                       38.0 us
+Reference stopped, 300 ps of jitter, equal pair delays         37.5 us
+Reference stopped, jitter, full occupancy                      47.0 us
+Link 3 stopped for 23 us, light events                         18.7 us
+Link 0 stopped, its next frame 20 ns after its return          15.8 us
+Link 0 stopped, 300 ps of jitter, equal pair delays            20.0 us
+Link 2 stopped, jitter, full occupancy                         36.6 us
+=============================================================  ==========================
+
+The core PLL locks about 2 to 4 us after the reference returns (``LED 0``).

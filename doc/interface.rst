@@ -57,7 +57,7 @@ A link comes up when its lanes are aligned on the idle pattern and it has seen 1
 Output links
 ------------
 
-An output link has the same electrical form as an input link. Its forwarded clock is a ``1010`` pattern sent through the same kind of gearbox as the data, so its edges are aligned with the data edges and the receiver must centre its own sampling. Each sector sends exactly one record per slot while the flywheel is locked. Between records the link sends the idle symbol. The link sends idle only while the flywheel searches, while the core is in reset, and in a slot after a core reset whose event number is still unknown at cycle 744.
+An output link has the same electrical form as an input link. Its forwarded clock is a ``1010`` pattern sent through the same kind of gearbox as the data, so its edges are aligned with the data edges and the receiver must centre its own sampling. Each sector sends exactly one record per slot while the flywheel is locked. Between records the link sends the idle symbol. The link sends idle only while the flywheel searches, while the core is in reset, and in a slot after a core reset whose event number is still unknown at cycle 744. A record that is on its way when the reference stops is cut short, and the fitter sees the forwarded clock stop inside it. At full occupancy this can be the record of the slot before the one in which the reference stops.
 
 The first symbol of a record leaves the core at cycle ``L = 936`` of the slot and reaches the pins a fixed time later, the same for every slot and after every lock. The specification's latency bar applies to the first seed symbol, the ninth symbol of the record, which must reach the pins within 8 us of the launch of the mark. A record without seeds has no seed symbol, and its start keeps the same time. "Event timing and the mark flywheel" derives ``L``.
 
