@@ -27,9 +27,9 @@ Every figure names the run record and the commit that produced it. The board is 
 | Frame within the 720-cycle and section within the 512-cycle allowance | longest frame 248 hits over 10,000 events, ends by cycle 712, sections by 504 | same | met |
 | Eleven z0 bins, efficiency | 99.29% with 9 and 12 row banks | `runs/model/eleven_bins.md`, commit 73615e3 | model only |
 | First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-21-defect-reruns.md`, RTL of 55fed26, and `runs/impl/2026-12-21-full-length.md`, commit 3a6716c | met in simulation |
-| RTL records equal to the model, bit for bit, CI cases | 26 of 26 cases of `make tb-ci` at 55fed26, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing), moved marks and single-domain resets | `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26, with the cases' own records (`runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
+| RTL records equal to the model, bit for bit, CI cases | 30 of 30 cases of `make tb-ci` at ab8b731, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing, two with 300 ps of lane jitter, two at full occupancy), moved marks and single-domain resets | `runs/impl/2026-12-22-link-training.md`, commit ab8b731 (26 of 26 at 55fed26 in `runs/impl/2026-12-21-defect-reruns.md`), with the cases' own records (`runs/impl/2026-12-22-lane-jitter-cases.md`, `runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
 | Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record), 3,886 s of wall time | `runs/impl/2026-12-21-defect-reruns.md`, RTL of 55fed26 (the same at 3a6716c, `runs/impl/2026-12-21-full-length.md`) | met in simulation |
-| Recovery within 100 us without a host reset | reference loss, link loss and moved marks recover inside the 100 us window; with a spy record open and the SDRAM controller in its power-up wait, records are exact 62 us after the reference returns (`ref_loss_spy_record_open`, 110 us before 7a37cea); a link is up 39.6 to 45.5 us after its clock returns. The clocks note's budget is 51 to 80 us, and about 104 us with the slow link training that it quotes, which no top-level case has | `runs/impl/2026-12-21-defect-reruns.md`, `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-link-return-up.md`, commit 55fed26 | met in the cases run, budget above 100 us with slow training |
+| Recovery within 100 us without a host reset | every sector exact again 34.0 to 47.0 us after the reference returns and 15.8 to 36.6 us after a link returns, with light events, with 300 ps of lane jitter on equal pair delays and at full occupancy (107.6 us after the lock and 183 us after a link's return with jitter, and a resynchronisation-flagged record in the slot 105 us after the reference's return at full occupancy, before the training mends); moved marks within 32.3 us. The clocks note's budget is 34 to 61 us after a relock and 26 to 53 us after a link's return | `runs/impl/2026-12-22-link-training.md`, `runs/impl/2026-12-22-lane-jitter-cases.md`, commit ab8b731 | met in simulation |
 | Host port: protocol, retries, boot numbers, bridge, MAC | four unit testbenches pass, each fails on its planted fault | `rtl/host/README.md`, `runs/ooc/2026-12-20-host.md` | met in simulation |
 | SDRAM: spy, freeze and readout, replay with the empty slot, bandwidth | every `tb-sdram` scenario passes with its planted faults, also lost words, a cut after the sector records, the first slot after a lock, a core reset while the controller is busy and a write burst cut by a system reset; at the top level 1.36 Gb/s spying live events, 2.60 Gb/s spying and replaying at 30 kHz and 1.89 Gb/s replaying during a readout, against 2.8 Gb/s; ring of about 3,330 full-occupancy events | `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-replay-reference-stop.md`, `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation, ring below about 3,400 |
 | Host cases at the top level, through an RGMII peer written from the interface note | 22 of 22 pass and each fails on its planted fault: the retry, boot number and sequence cases, the host-loaded link map, a road disabled through a reference loss, the access after each reset, a reference stop inside a core access, counters, retrain requests and MDIO registers across a system reset, register access and spy readout during losses, the counters against the model, the output links in a core reset, the spy cases (reference loss after a spied mark, event at the allowance, ring wrap, freeze and release, first slot after a lock), the replay cases (replay and spy requests during a reference stop among them) and the bandwidth case | `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation |
@@ -46,7 +46,7 @@ Out-of-context timing of single units, each against a target about a third above
 | match extraction, registered wrapper | 160 MHz | 104.3 and 100.6 MHz | 3,342 | `runs/ooc/2026-12-21-extraction.md`, commit a8eeed5 |
 | binner FIFOs, binners and layer-2 list of one sector, with the stores | 160 MHz | 155.5 and 156.1 MHz (155.4 to 156.7 on four seeds) | 2,022 | `runs/impl/2026-12-21-tail-burst.md`, commit 898fd06 (163.8 and 149.8 MHz, 1,970 cells at abaaa07) |
 | seed unit | 160 MHz | 142.2 and 143.5 MHz | 2,115 | `runs/ooc/2026-12-21-seed-area.md`, commit b78b2bd |
-| link receiver with the shared trainer, core and link clocks | 160 and 320 MHz | 170.7 and 167.3 MHz; link clock 253.9 to 328.1 MHz over four runs, below 320 in three, as with the parser before | 2,001 with the six-link trainer at f73e56d, 190 LUT4 more since dc43b31 | `runs/impl/2026-12-21-header-fault.md`, commit 97bab25, and `runs/ooc/2026-12-21-link-parser.md` |
+| link receiver with the shared trainer, core and link clocks | 160 and 320 MHz | 173.1 and 174.8 MHz, link clock 338.2 and 333.3 MHz (171.0 to 187.4 and 333.3 to 344.0 MHz on four seeds) | 2,133 | `runs/impl/2026-12-22-link-training.md`, commit 66ba215 (09a466e on main) |
 | link hit path of six links | 160 MHz | 141.3 and 148.3 MHz (118.8 and 127.2 at abaaa07) | 8,148 | `runs/impl/2026-12-21-tail-burst.md`, commit 898fd06 |
 | host port, `clk_sys` | 167 MHz | 175.5 and 178.9 MHz | 3,846 | `runs/ooc/2026-12-20-host.md`, commit 05e3784 |
 | SDRAM, spy and replay, core and system clocks | 160 and 167 MHz | 143.9 and 158.8, 158.7 and 140.7 MHz | 6,663 | `runs/impl/2026-12-21-defect-reruns.md`, RTL of 55fed26 (167.4 and 157.6, 159.2 and 149.4 MHz with 6,553 cells at 9f6f9e9, `runs/ooc/2026-12-20-sdram.md`) |
@@ -56,9 +56,10 @@ Out-of-context timing of single units, each against a target about a third above
 * The whole image does not fit the device: 116% of the logic cells and 89% of the flip-flops after packing at f42927a (114% at f9d47e7, 143% and 103% at c3327ab, `runs/impl/2026-12-21-area-pass.md`), 1,214 cells more than in the CI run at 43073ed. The four sectors with their seed units alone come to 66,638 LUT4 equivalents, 80% of the device's LUTs, and the road array and residual shifters of the two-cycle search are most of the plan's share for the whole road finder, so the savings that the unit records still name cannot reach the 80% aim; the engine's structure has to change, with a review of the change before its RTL. The pack stage of CI is listed in `CI_KNOWN_MISSES` for this reason. No place and route was run, so no routed frequency, hold slack, critical path or placement picture exists for this design. The block RAMs are at 206 of 208, so the eleven-bin image, whose stores take four more, does not fit them either.
 * The floorplan bands of `tools/floorplan.py` are sized from the packed logic of abaaa07. On that netlist every band is 100 to 105% full and the script stops before placement, naming the bands. The bands have been placed and routed only on a small stand-in, and any cluster other than a carry chain, a wide multiplexer or a flip-flop with its logic that spans two bands would still fail to place (`runs/impl/2026-12-21-floorplan-bands.md`, commits d4cf61a and 1b8edce).
 * One sector engine reaches 92.1 and 96.7 MHz out of context at 6ff07a8, which misses the 120 MHz core clock itself. Its worst path runs from the extraction's pass decision (`take_after`) into the front end's strobe copies, mostly routing; the extraction alone reaches about 100 MHz, limited by the second cycle's 23-way group read and its counts. The front end's own paths reach 146 to 158 MHz out of context with a registered stand-in for the extraction (`runs/ooc/2026-12-21-search-front.md`). Hold was not checked.
-* The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. One trainer serves the six links; in the link side testbench a link comes up 32.9 us after its own reset and 32.6 us after its return (`runs/ooc/2026-12-21-link-receivers.md`), and at the board pins a link was up 39.6 to 45.5 us after its clock returned in four top-level runs, every sector exact again 42.7 to 47.9 us after the return (`runs/impl/2026-12-21-link-return-up.md`, commit 829815b). The receiver's link clock misses 320 MHz out of context in three of four runs at 97bab25 (253.9 to 328.1 MHz), as it did with the parser before, on a capture flop placed far from its pad and the idle guard's carry, because nothing holds the link-clock logic next to its pins out of context (`runs/impl/2026-12-21-header-fault.md`).
+* The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. One trainer serves the six links; in the link side testbench a link comes up 10.5 us after its own reset and 10.2 us after its return (`runs/impl/2026-12-22-link-training.md`). The receiver's link clock met 320 MHz out of context on four seeds at 66ba215 (333.3 to 344.0 MHz), but it had missed in three of four runs at 97bab25 on a capture flop placed far from its pad, and nothing holds the link-clock logic next to its pins out of context.
 * The binner side of a sector misses 160 MHz out of context on every seed by 3 to 5 MHz since 898fd06 (155.4 to 156.7 MHz, on the FIFO's pointers into its write control and a binner compare). The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) and the SDRAM side (6,663 cells, `clk_core` 143.9 and 158.8 MHz and `clk_sys` 158.7 and 140.7 MHz against 167 on the RTL of 55fed26, limited by the replay injector's fill count into its bank RAM and by the ring writer's core reset into its burst address, `runs/impl/2026-12-21-defect-reruns.md`) miss their shares and targets.
-* After a reference loss the core leaves reset 1,024 `clk_sys` cycles (8.2 us) after the core PLL relocks, so the clocks note's recovery budget is 51 to 80 us, and about 104 us with the slow link training (70 to 80 us) that the note quotes, above the 100 us of the requirements. No top-level case has the slow training, so this stays open until a run shows it met.
+* Link training steps the delays four taps at a time, so the trained sampling point lies up to four taps from the eye's centre, and the pin and bank plan's margin in operation falls from 215 to 103 ps at the assumed 32 ps tap (71af125). Single-tap steps would double the sweep, and at full occupancy the sweep is already spread over three or four frames. A window of frame data that alternates on one edge of one lane is taken for idle and shortens that step's eye by one step. The parser takes the first 720 symbols after training as a dropped frame, so a link trained on a wrong alignment goes down up to about 7 us after its training instead of 1 us. No case trains with a tap step other than the simulation model's 25 ps, and the link side testbench has no jitter (`runs/impl/2026-12-22-link-training.md`).
+* Before the training mends, link 0 stopped 20 cycles after its idles for 18.45 us with jitter came up only after about 183 us, roughly two trainings (`runs/impl/2026-12-22-lane-jitter-cases.md`). That run was not traced; the same case is exact 20.0 us after the return with the mends.
 * The receiver dropped an idle-valued symbol inside a frame when its symbol FIFO stood at the high-water mark of a fast link, which lost one symbol in 14 of the 10,000 events of the run at 834f433. Since 44d344a an idle is dropped only between frames and behind 32 written idles, and the whole 10,000-event run at 3a6716c gave 40,000 of 40,000 records exact (`runs/impl/2026-12-21-full-length.md`). A 16-idle gap, the least that the formats note allows, now drops nothing, so back-to-back frames at minimum gaps rely on the slot timing's 208 idles between slots. The full-length run on the RTL of 55fed26 gave 40,000 of 40,000 records exact as well (`runs/impl/2026-12-21-defect-reruns.md`).
 * After a header that does not parse, the parser skips the rest of the frame, up to 720 symbols, and counts them as valid symbols, so the link stays up (`bad_header`, dc43b31). A link whose alignment slips during such a skip goes down up to about 7 us later instead of 1 us, and an idle symbol followed by `0xB0C` inside a skipped frame is taken for a new header (about one symbol pair in 2^24), which counts one more format error. `bad_header` checks the records only; the parser's counters are checked in the receiver testbench (`runs/impl/2026-12-21-header-fault.md`).
 * The output links' ODDRX2F cells are no longer reset, so they run through a core reset (3f6a9f7). Whether their gearboxes line up without a reset after a relock cannot be shown with the simulation models; the design relies on the clock plan's single core phase. The output links in the microseconds after power-up, before the core is first released, are not covered by a case.
@@ -151,7 +152,7 @@ The testbench in `tb/top/` drives only the pins of `top`:
 * the timing mark, launched 1 ns after a reference edge and one reference cycle wide,
 * six input links at 480 Mb/s DDR with a 240 MHz forwarded clock, the data centred on the clock edges and the idle symbol between frames.
 
-Each link clock has its own offset (`link_ppm` in `case.json`) and drifts around it by up to 10 ppm. The three pairs of a link are skewed by up to 0.25 ns. Case cycles count from the start of the run, and we move them 80 us later and onto the reference grid, so the core PLL has locked and every link has trained before the candidate mark. Links 50 and 100 ppm fast took about 56 us to come up after reset in our runs against the link receiver.
+Each link clock has its own offset (`link_ppm` in `case.json`) and drifts around it by up to 10 ppm. The three pairs of a link are skewed by up to 0.25 ns, and a schedule can set other skews and move every data edge by its own uniform draw (`--skew`, `--jitter`). Case cycles count from the start of the run, and we move them 80 us later and onto the reference grid, so the core PLL has locked and every link has trained before the candidate mark. Links 50 and 100 ppm fast took about 56 us to come up after reset in our runs against the link receiver.
 
 Every frame starts at the cycle that `frame_starts` in `case.json` gives for its link, counted from cycle 0 of the slot. Cycle 0 begins at the third core edge after the reference edge that launches the mark, as in the event timing note. The first symbol of a frame begins in the symbol period before that time and never after it, and the testbench fails any frame that starts outside that period, for example one held behind the previous frame.
 
@@ -172,7 +173,7 @@ A record that the forced stop may cut is compared with the model's record cut sh
 * the seeds built (those sent plus `seeds_over`) are at least the model's count after the finished hits and at most its count after the next hit, which the stop may have cut part-way,
 * the seeds sent are the model's first seeds in the same order, and their number is the seeds built up to the 64-seed limit.
 
-The CI cases are every committed case of `tests/cases/` and nine disturbances of a 24-event base case, which `tb/top/directed_case.py` writes with the model's vectors writer at run time, with frame starts drawn over the start window.
+The CI cases are every committed case of `tests/cases/` and thirteen disturbances of 24-event base cases, which `tb/top/directed_case.py` writes with the model's vectors writer at run time, with frame starts drawn over the start window: `directed` with 10 random hits per layer and sector, and `directed_full` with 102 (frames up to 672 symbols). A recovery window also fails when the first slot from which every sector stays exact starts more than 100 us after the link's return or after the core PLL lock that LED 0 shows.
 
 | Run | Case | Pass condition |
 |---|---|---|
@@ -195,6 +196,10 @@ The CI cases are every committed case of `tests/cases/` and nine disturbances of
 | `ref_loss_in_phase` | reference stopped for 20 us | records resume within 100 us at the same latency |
 | `ref_loss_half_period` | as above, the reference returning 12.5 ns late | as above, which a core divider starting on either 240 MHz edge would break |
 | `ref_loss_spy_record_open` | reference stopped for 5 us, 5 us into the slot of spied event 1008, while its spy record is open and the SDRAM controller is in its power-up wait | as above, exact within 100 us of the return |
+| `ref_stop_lane_jitter` | reference stopped for 24.5 us, every data edge moved over 300 ps peak to peak, equal pair delays | as above, exact within 100 us of the lock |
+| `link_stop_lane_jitter` | link 0 stopped 20 cycles after the idles behind its frame for 18.45 us, jitter as above | flagged empty records for its sectors, exact within 100 us of the return |
+| `ref_stop_full_occupancy` | `directed_full`, reference stopped for 20 us, 5 us into a slot, jitter as above | as `ref_stop_lane_jitter` |
+| `link_stop_full_occupancy` | `directed_full`, link 2 stopped for 21.45 us, jitter as above | as `link_stop_lane_jitter` |
 | `mark_shift` | marks moved by 10 reference cycles for good | flagged empty records (empty, missing mark), then exact on the new marks within 100 us |
 | `system_reset_alone` | oscillator stopped for 10 us | every record exact |
 | `rgmii_rx_reset_alone` | RGMII receive clock stopped for 10 us | every record exact |

@@ -42,7 +42,7 @@ and with it `29 frames good, 1 losses, 0 retrains`. The check that every lane's 
 | `ref_loss_in_phase`, after the reference returns | 58 us | 34 us |
 | `ref_loss_spy_record_open`, after the reference returns | 62 us | 38 us |
 
-A directed case with 102 random hits per layer and sector (frames up to 672 symbols), run with `make tb-top` on the `ref_loss` and `link_loss` scenarios, is not in CI:
+A directed case with 102 random hits per layer and sector (frames up to 672 symbols), run on the `ref_loss` and `link_loss` scenarios without jitter:
 
 | Scenario | 91d17f2 | 71af125 without the parser change | 66ba215 |
 |---|---|---|---|
@@ -50,6 +50,8 @@ A directed case with 102 random hits per layer and sector (frames up to 672 symb
 | Reference stopped for 20 us, exact from its return | a record flagged as the first after a resynchronisation 108 us after the return | 82 us, links 2 and 3 trained twice | 50 us |
 
 In the reference loss run of 66ba215 the core left reset 12.1 us after the reference returned, and the six links were up 28.1 to 36.2 us after that (a probe of `link_up` in a local copy of the testbench). The testbench also reported the record of the slot before the stop, which was still on its way when the reference stopped, as cut by the stopped clock. The relaxed window starts one slot before the stop, which is too late for the longer records at full occupancy.
+
+The two full-occupancy runs went into CI as `ref_stop_full_occupancy` and `link_stop_full_occupancy` (ab8b731), with 300 ps of lane jitter and the reference stop 5 us into its slot, after the slot before has sent its record. On the RTL of 91d17f2 the first fails with every sector's record of event 1020 flagged as the first after a resynchronisation; that record's slot began 105 us after the reference returned, not 113 us as the commit message of ab8b731 gives. The second is exact only from the slot 100.55 us after the return, and stops 1 to 2 us shorter gave 93.05 to 94.05 us, so training there ended 93 to 94 us after the return. With the mends they are exact 47.0 us after the reference returns (43.1 us after the lock) and 36.6 us after the link returns.
 
 ## Out of context
 
