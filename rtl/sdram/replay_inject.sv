@@ -93,6 +93,7 @@ module replay_inject
   // fill writes through port B, because fill and injection never overlap.
   logic [1:0][9:0]  address_a, address_b;
   logic [1:0]       write_b;
+  logic [9:0]       write_address;
   logic [33:0]      write_entry;
   logic [1:0][33:0] read_a, read_b;
 
@@ -114,6 +115,9 @@ module replay_inject
   logic [2:0]  fill_link;
   logic        fill_known;         // the block belongs to a link of the board
   logic [8:0]  fill_count;
+  logic [9:0]  fill_address;
+  logic        fill_open;          // the block has a link and room left, fill_count below REPLAY_REGION
+  logic        fill_started;       // fill_count is not zero
   logic        fill_taken;
   logic [35:0] fill_entry;
   logic [8:0]  fill_hits;
@@ -143,20 +147,35 @@ module replay_inject
   // fill leaves a slot for it after the start entry and writes it when the block has ended, with
   // n13 taken as the hit words before the first layer-2 word. A frame with a hit in the wrong
   // section is therefore replayed with other section lengths than it was sent with.
-  assign count_write = fill_taken && fill_entry[35:34] != KIND_ENTRY && fill_known && fill_count != 0;
+  assign count_write = fill_taken && fill_entry[35:34] != KIND_ENTRY && fill_known && fill_started;
+
+  // Every buffer write is registered once more, so the fill decode stays off the block RAM port.
+  // A write lands a cycle before the injection can start, since that waits for buffer_full.
+  logic [1:0]  store_bank;
+  logic [9:0]  store_address;
+  logic [33:0] store_entry;
 
   always_comb begin
-    write_b     = '0;
-    write_entry = fill_entry[33:0];
+    store_bank    = '0;
+    store_address = fill_address;
+    store_entry   = fill_entry[33:0];
     if (count_write) begin
-      write_b[fill_link >= 3'd3] = 1'b1;
-      write_entry = {2'b11, 7'h0, fill_n13, 7'h0, fill_hits - fill_n13};
-    end else if (fill_taken && fill_entry[35:34] == KIND_ENTRY && fill_count != 9'(REPLAY_REGION) && fill_known) begin
-      write_b[fill_link >= 3'd3] = 1'b1;
+      store_bank[fill_link >= 3'd3] = 1'b1;
+      store_address = region_base(fill_link) + 10'd1;
+      store_entry   = {2'b11, 7'h0, fill_n13, 7'h0, fill_hits - fill_n13};
+    end else if (fill_taken && fill_entry[35:34] == KIND_ENTRY && fill_open) begin
+      store_bank[fill_link >= 3'd3] = 1'b1;
       // The last entry that fits a region closes the frame
       if (fill_count == 9'(REPLAY_REGION - 1))
-        write_entry[32] = 1'b1;
+        store_entry[32] = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) write_b <= '0;
+    else          write_b <= store_bank;
+    write_address <= store_address;
+    write_entry   <= store_entry;
   end
 
   // INJECTION
@@ -165,7 +184,6 @@ module replay_inject
   logic [NLINK-1:0][9:0]  read_address;
   logic [NLINK-1:0][8:0]  left;
   logic [NLINK-1:0]       more;
-  logic [9:0]             fill_address;
   logic                   restore;
   logic [NLINK-1:0][1:0]  queue_count;
   logic [NLINK-1:0]       in_flight;
@@ -188,12 +206,7 @@ module replay_inject
           issue[3 * b + k] = injecting && more[3 * b + k]
                              && 2'(queue_count[3 * b + k]) + 2'(in_flight[3 * b + k]) < 2'd2;
       // Port B: fill writes, or the third link of the bank
-      if (injecting)
-        address_b[b] = read_address[3 * b + 2];
-      else if (count_write)
-        address_b[b] = region_base(fill_link) + 10'd1;
-      else
-        address_b[b] = fill_address;
+      address_b[b] = injecting ? read_address[3 * b + 2] : write_address;
       issue[3 * b + 2] = injecting && phase && more[3 * b + 2]
                          && 2'(queue_count[3 * b + 2]) + 2'(in_flight[3 * b + 2]) < 2'd2;
     end
@@ -227,6 +240,8 @@ module replay_inject
       fill_link       <= '0;
       fill_known      <= 1'b0;
       fill_count      <= '0;
+      fill_open       <= 1'b0;
+      fill_started    <= 1'b0;
       phase           <= 1'b0;
       spacing         <= 16'(REPLAY_MIN_SPACING);
       in_flight       <= '0;
@@ -256,17 +271,21 @@ module replay_inject
             // A block of an unknown link is written to no region
             fill_link    <= fill_entry[30:28];
             fill_known   <= fill_entry[31:28] < 4'(NLINK);
+            fill_open    <= fill_entry[31:28] < 4'(NLINK);
             fill_count   <= '0;
+            fill_started <= 1'b0;
             fill_address <= region_base(fill_entry[30:28]);
             fill_hits    <= '0;
             fill_n13     <= '0;
             fill_layer2  <= 1'b0;
           end
           KIND_ENTRY:
-            if (fill_count != 9'(REPLAY_REGION) && fill_known) begin
+            if (fill_open) begin
               fill_count        <= fill_count + 1'b1;
-              fill_address      <= fill_address + (fill_count == 0 ? 10'd2 : 10'd1);
-              left[fill_link]   <= fill_count + (fill_count == 0 ? 9'd1 : 9'd2);
+              fill_open         <= fill_count != 9'(REPLAY_REGION - 1);
+              fill_started      <= 1'b1;
+              fill_address      <= fill_address + (fill_started ? 10'd1 : 10'd2);
+              left[fill_link]   <= fill_count + (fill_started ? 9'd2 : 9'd1);
               more[fill_link]   <= 1'b1;
               if (!fill_entry[33] && !fill_entry[32]) begin
                 fill_hits <= fill_hits + 1'b1;
@@ -279,6 +298,7 @@ module replay_inject
           KIND_END: begin
             buffer_full <= 1'b1;
             fill_known  <= 1'b0;
+            fill_open   <= 1'b0;
             spacing     <= fill_entry[15:0];
           end
           default: ;

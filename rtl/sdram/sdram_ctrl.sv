@@ -62,16 +62,15 @@ module sdram_ctrl
   // BANK AND BUS TIMERS
   // A bank timer counts the cycles until the bank may be activated. The slot timer keeps ACTIVE
   // commands a burst apart, so an ACTIVE never meets the read or write command of the last burst.
+  // Each timer keeps a flag for zero, updated with it, so that no compare sits in front of accept.
   logic [3:0][3:0] bank_timer;
   logic [3:0]      slot_timer;
   logic [3:0]      turn_timer;       // cycles until a write may follow the last read
   logic [15:0]     refresh_timer;
   logic            refresh_due;
-  logic [3:0]      banks_idle;
-
-  always_comb
-    for (int b = 0; b < BANKS; b++)
-      banks_idle[b] = bank_timer[b] == 0;
+  logic [3:0]      banks_idle;       // bank_timer at zero
+  logic            slot_free;        // slot_timer at zero
+  logic            turn_free;        // turn_timer at zero
 
   // STATE
   state_t      state;
@@ -89,8 +88,8 @@ module sdram_ctrl
 
   logic accept;
 
-  assign req_ready = state == RUN && !refresh_due && slot_timer == 0 && banks_idle[req_bank]
-                     && (!req_write || turn_timer == 0);
+  assign req_ready = state == RUN && !refresh_due && slot_free && banks_idle[req_bank]
+                     && (!req_write || turn_free);
   assign accept    = req_valid && req_ready;
 
   // COMMANDS
@@ -178,24 +177,41 @@ module sdram_ctrl
   always_ff @(posedge clk)
     if (rst || state != RUN) begin
       bank_timer    <= '0;
+      banks_idle    <= '1;
       slot_timer    <= 4'(T_MRD);
+      slot_free     <= 1'b0;
       turn_timer    <= '0;
+      turn_free     <= 1'b1;
       refresh_timer <= '0;
       refresh_due   <= 1'b0;
     end else begin
       for (int b = 0; b < BANKS; b++)
-        if (issue_refresh)
+        if (issue_refresh) begin
           bank_timer[b] <= 4'(T_RFC);
-        else if (accept && req_bank == 2'(b))
+          banks_idle[b] <= 1'b0;
+        end else if (accept && req_bank == 2'(b)) begin
           bank_timer[b] <= 4'(BANK_CYCLES);
-        else if (bank_timer[b] != 0)
+          banks_idle[b] <= 1'b0;
+        end else if (bank_timer[b] != 0) begin
           bank_timer[b] <= bank_timer[b] - 1'b1;
+          banks_idle[b] <= bank_timer[b] == 4'd1;
+        end
 
-      if (accept)                slot_timer <= 4'(BURST - 1);
-      else if (slot_timer != 0)  slot_timer <= slot_timer - 1'b1;
+      if (accept) begin
+        slot_timer <= 4'(BURST - 1);
+        slot_free  <= 1'b0;
+      end else if (slot_timer != 0) begin
+        slot_timer <= slot_timer - 1'b1;
+        slot_free  <= slot_timer == 4'd1;
+      end
 
-      if (accept && !req_write)  turn_timer <= 4'(READ_TO_WRITE - 1);
-      else if (turn_timer != 0)  turn_timer <= turn_timer - 1'b1;
+      if (accept && !req_write) begin
+        turn_timer <= 4'(READ_TO_WRITE - 1);
+        turn_free  <= 1'b0;
+      end else if (turn_timer != 0) begin
+        turn_timer <= turn_timer - 1'b1;
+        turn_free  <= turn_timer == 4'd1;
+      end
 
       if (issue_refresh) begin
         refresh_timer <= '0;

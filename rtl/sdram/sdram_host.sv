@@ -139,6 +139,7 @@ module sdram_host
   logic [22:0] last_word;
   logic [22:2] burst;              // next burst to request
   logic [22:2] last_burst;
+  logic        bursts_left;        // burst is not past last_burst
   logic [8:0]  words_left;         // words still to hand over or take
 
   // Return buffer
@@ -150,6 +151,7 @@ module sdram_host
   logic [1:0]  return_word;        // position of the returned word in its burst
   logic        return_first_burst;
   logic [22:2] return_burst;
+  logic        return_last_burst;  // return_burst is last_burst, a cycle late
 
   // Write burst under assembly
   logic [127:0] write_data;
@@ -175,9 +177,14 @@ module sdram_host
   assign req_data    = write_data;
   assign req_mask    = write_mask;
 
+  // The last-burst test is registered and lags return_burst by a cycle. Only words 1 to 3 of a
+  // burst depend on it, and they come at least a cycle after the burst number steps.
+  always_ff @(posedge clk)
+    return_last_burst <= return_burst == last_burst;
+
   logic returned_word_used;
   assign returned_word_used = rd_valid && (!return_first_burst || return_word >= skip_first)
-                              && !(return_burst == last_burst && return_word > last_word[1:0]);
+                              && !(return_last_burst && return_word > last_word[1:0]);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -226,6 +233,7 @@ module sdram_host
         VERDICT: begin
           bulk_verdict_valid <= 1'b1;
           last_burst         <= last_word[22:2];
+          bursts_left        <= burst <= last_word[22:2];
           skip_first         <= first_word[1:0];
           return_word        <= '0;
           return_first_burst <= 1'b1;
@@ -246,9 +254,11 @@ module sdram_host
 
         READING: begin
           if (req_valid && req_ready) begin
-            req_valid <= 1'b0;
-            burst     <= burst + 1'b1;
-          end else if (!req_valid && burst <= last_burst && buffer_count + in_flight <= 5'd8)
+            req_valid   <= 1'b0;
+            burst       <= burst + 1'b1;
+            // burst + 1 <= last_burst, whose sum wraps after the top burst
+            bursts_left <= burst < last_burst || &burst;
+          end else if (!req_valid && bursts_left && buffer_count + in_flight <= 5'd8)
             req_valid <= 1'b1;
           if (bulk_rdata_valid && bulk_rdata_ready) begin
             words_left <= words_left - 1'b1;
@@ -272,8 +282,8 @@ module sdram_host
             write_address <= write_address + 1'b1;
             words_left    <= words_left - 1'b1;
             words_more    <= words_left != 9'd1;
-            if (write_address[1:0] == 2'd3 || words_left == 9'd1)
-              burst <= write_address[22:2];
+            // Only the closing word's burst is requested, and no word is taken while it waits
+            burst         <= write_address[22:2];
           end
           if (word_taken) begin
             write_data[32*word_position +: 32] <= word_data;

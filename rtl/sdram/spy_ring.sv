@@ -91,13 +91,22 @@ module spy_ring
   logic [2:0] entry_words;
   logic [3:0]   entry_source;
   logic [127:0] entry_data;
-  logic       entry_chunk, entry_close;
+  logic       entry_chunk, entry_close, entry_open;
+  logic [LINK_SOURCES-1:0] entry_link;
   logic       core_reset;        // registered
-  logic       reset_seen;        // a core reset not yet handled by the state machine
+  logic       reset_seen;        // a core reset not yet handled by the state machine, set with core_reset
   logic       pop;
 
-  always_ff @(posedge clk)
+  // The kept reset rises with core_reset and holds until HALTED takes it, so the states test one
+  // register in front of their wide loads instead of an OR of two.
+  always_ff @(posedge clk) begin
     core_reset <= !core_up || fifo_resetting;
+    if (rst)
+      reset_seen <= !core_up || fifo_resetting;
+    else
+      reset_seen <= !core_up || fifo_resetting || (reset_seen && !(state == HALTED && !req_valid && !core_reset));
+  end
+
   assign pop        = fifo_available && !fifo_read && !entry_valid && !entry_taken && !held;
 
   // Each source counts its own words, so no select sits in front of an adder
@@ -152,7 +161,6 @@ module spy_ring
       records           <= '0;
       truncated_records <= '0;
       skipped           <= '0;
-      reset_seen        <= 1'b0;
       claim_wait        <= 1'b0;
       landing           <= '1;
       length_done       <= 1'b0;
@@ -169,6 +177,9 @@ module spy_ring
       if (entry_taken) begin
         entry_chunk <= entry_source < 4'(SPY_SOURCES);
         entry_close <= entry_source == SOURCE_CLOSE;
+        entry_open  <= entry_source == SOURCE_OPEN;
+        for (int i = 0; i < LINK_SOURCES; i++)
+          entry_link[i] <= entry_source == 4'(i);
         held        <= 1'b1;
       end
 
@@ -206,7 +217,7 @@ module spy_ring
 
       case (state)
         IDLE:
-          if (core_reset || reset_seen)
+          if (reset_seen)
             state <= HALTED;
           else if (held)
             state <= TAKE;
@@ -217,9 +228,9 @@ module spy_ring
         TAKE: begin
           held  <= 1'b0;
           state <= IDLE;
-          if (core_reset || reset_seen)
+          if (reset_seen)
             state <= HALTED;
-          else if (entry_source == SOURCE_OPEN) begin
+          else if (entry_open) begin
             if (frozen || freeze_pending || freeze) begin
               state   <= SKIP;
               skipped <= skipped + 1'b1;
@@ -245,7 +256,7 @@ module spy_ring
 
         // A skipped event is dropped up to its close entry, also after a release
         SKIP:
-          if (core_reset || reset_seen)
+          if (reset_seen)
             state <= HALTED;
           else if (held) begin
             held <= 1'b0;
@@ -295,7 +306,7 @@ module spy_ring
           end
 
         RECORD:
-          if (core_reset || reset_seen) begin
+          if (reset_seen) begin
             cut     <= 1'b1;
             closing <= 1'b1;
             state   <= DIRECTORY;
@@ -308,7 +319,7 @@ module spy_ring
               directory_tags <= directory_tags + 1'b1;
               // Sector counts are symbols and come with the close entry only
               for (int i = 0; i < LINK_SOURCES; i++)
-                if (entry_source == 4'(i))
+                if (entry_link[i])
                   source_count[i] <= source_count[i] + 16'(entry_words);
               chunks       <= chunks + 1'b1;
               // Fast path: the burst is at the frontier and overwrites no complete record
@@ -362,7 +373,8 @@ module spy_ring
 
         DIRECTORY:
           if (!req_valid) begin
-            if (directory_used && directory_tags != 6'd32) begin
+            // The tags never pass 32, so bit 5 alone tells a full directory
+            if (directory_used && !directory_tags[5]) begin
               directory      <= {4'hF, directory[127:4]};
               directory_tags <= directory_tags + 1'b1;
             end else if (directory_used) begin
@@ -405,20 +417,17 @@ module spy_ring
 
         // After a core reset nothing is read until the core and the FIFO are out of reset
         HALTED:
-          if (!req_valid && !core_reset) begin
-            reset_seen <= 1'b0;
-            state      <= IDLE;
-          end
+          if (!req_valid && !core_reset)
+            state <= IDLE;
 
         default: state <= IDLE;
       endcase
 
       // CORE RESET
-      // The core does not wait for this writer. A reset is kept until the state machine reaches a
-      // state that handles it, and the entries already popped belong to the FIFO contents that the
-      // reset dropped, so they are dropped too.
+      // The core does not wait for this writer, so reset_seen keeps a reset until the state machine
+      // reaches a state that handles it. The entries already popped belong to the FIFO contents that
+      // the reset dropped, so they are dropped too.
       if (core_reset) begin
-        reset_seen  <= 1'b1;
         fifo_read   <= 1'b0;
         entry_valid <= 1'b0;
         entry_taken <= 1'b0;

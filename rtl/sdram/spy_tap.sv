@@ -34,18 +34,44 @@ module spy_tap
   // RECORD STATE
   typedef enum logic [2:0] {IDLE, LINKS, DRAIN, SECTORS, CLOSING} phase_t;
 
-  phase_t      phase;
+  (* fsm_encoding = "one-hot" *) phase_t phase;
   logic [11:0] slot_cycle;
   logic        open_pending;
   logic [31:0] open_word;
   logic        overrun;
   logic        holding;       // the slot's number is not known yet, nothing is written
   logic        spied_number;
+  logic        open_slot;
   logic        discard;
+
+  // SLOT CYCLE
+  // The compares on the slot cycle are registered with it, so no counter sits in front of the
+  // group clears and the 128-bit group registers.
+  logic        at_link_end;       // slot_cycle is INPUT_DEADLINE - 1
+  logic        at_deadline;       // slot_cycle is INPUT_DEADLINE
+  logic        at_drain_end;      // slot_cycle is DRAIN_END
+  logic        record_window;     // slot_cycle is below RECORD_WAIT
+
+  always_ff @(posedge clk_core)
+    if (!rst_core) begin
+      if (phase == IDLE && open_slot) begin
+        slot_cycle    <= '0;
+        at_link_end   <= 1'b0;
+        at_deadline   <= 1'b0;
+        at_drain_end  <= 1'b0;
+        record_window <= 1'b1;
+      end else if (phase != IDLE && phase != CLOSING && slot_cycle != '1) begin
+        slot_cycle    <= slot_cycle + 1'b1;
+        at_link_end   <= slot_cycle == 12'(INPUT_DEADLINE - 2);
+        at_deadline   <= slot_cycle == 12'(INPUT_DEADLINE - 1);
+        at_drain_end  <= slot_cycle == 12'(DRAIN_END - 1);
+        record_window <= slot_cycle < 12'(RECORD_WAIT - 1);
+      end
+    end
 
   assign spied_number = ev.active && ev.event_number[SPY_PERIOD_LOG2-1:0] == '0;
   assign spying       = phase != IDLE;
-  assign discard      = phase == DRAIN && slot_cycle == 12'(DRAIN_END);
+  assign discard      = phase == DRAIN && at_drain_end;
 
   // EVENT NUMBER
   // After a lock without a candidate number the flywheel counts a number at the slot start and
@@ -54,6 +80,7 @@ module spy_tap
   logic was_active, number_open, open_at_start;
 
   assign open_at_start = !ev.resync && (!was_active || number_open);
+  assign open_slot     = ev.start && ev.active && fifo_ready && (spied_number || open_at_start);
 
   always_ff @(posedge clk_core)
     if (rst_core) begin
@@ -70,7 +97,7 @@ module spy_tap
   // GROUPS
   // Each group gathers four words of one source. A full group waits in its ready register for the
   // FIFO while the next one fills.
-  logic [GROUPS-1:0]        word_valid;
+  logic [GROUPS-1:0]        word_valid;   // a word that the group keeps, none after a lost one
   logic [GROUPS-1:0][31:0]  word_in;
   logic [GROUPS-1:0]        flush;
   logic [GROUPS-1:0]        flush_q;      // a frame's last word reaches its group a cycle before the flush
@@ -78,6 +105,8 @@ module spy_tap
   logic [GROUPS-1:0][127:0] fill_data;
   logic [GROUPS-1:0][2:0]   fill_count;   // words of the source in the group
   logic [GROUPS-1:0][2:0]   fill_slots;   // words shifted in, padding included
+  logic [GROUPS-1:0]        slots_empty;  // fill_slots is 0
+  logic [GROUPS-1:0]        slots_full;   // fill_slots is 4
   logic [GROUPS-1:0]        padding;
   logic [GROUPS-1:0]        ready_valid;
   logic [GROUPS-1:0][127:0] ready_data;
@@ -94,14 +123,15 @@ module spy_tap
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic ready_free, move, shift, pad, accept;
 
-    // A group moves only into an empty ready register, which keeps the grant off the move path
-    assign accept           = word_valid[g] && !lost[g];
+    // A group moves only into an empty ready register, which keeps the grant off the move path.
+    // The empty and full tests of fill_slots are flags kept with it, to keep the shift enables shallow.
+    assign accept           = word_valid[g];
     assign ready_free       = !ready_valid[g];
-    assign move             = ready_free && fill_slots[g] == 3'd4;
-    assign pad              = padding[g] && fill_slots[g] != 0 && fill_slots[g] != 3'd4 && !accept;
-    assign shift            = (accept && (fill_slots[g] != 3'd4 || move)) || pad;
-    assign groups_empty[g]  = fill_slots[g] == 0 && !ready_valid[g] && !accept;
-    assign group_overrun[g] = accept && fill_slots[g] == 3'd4 && !move;
+    assign move             = ready_free && slots_full[g];
+    assign pad              = padding[g] && !slots_empty[g] && !slots_full[g] && !accept;
+    assign shift            = (accept && (!slots_full[g] || move)) || pad;
+    assign groups_empty[g]  = slots_empty[g] && !ready_valid[g] && !accept;
+    assign group_overrun[g] = accept && slots_full[g] && !move;
 
     // Only the first words of a source are kept, so that its count tells which words are real
     always_ff @(posedge clk_core)
@@ -124,34 +154,45 @@ module spy_tap
           fill_data[g][32*w +: 32] <= fill_data[g][32*(w+1) +: 32];
     end
 
+    // The ready data only counts with ready_valid, so it loads on a move alone, clear or not
+    always_ff @(posedge clk_core)
+      if (move) begin
+        ready_data[g]   <= fill_data[g];
+        ready_words[g]  <= fill_count[g];
+        ready_source[g] <= group_source[g];
+      end
+
     always_ff @(posedge clk_core)
       if (rst_core || phase == IDLE || discard) begin
         fill_count[g]  <= '0;
         fill_slots[g]  <= '0;
+        slots_empty[g] <= 1'b1;
+        slots_full[g]  <= 1'b0;
         padding[g]     <= 1'b0;
         ready_valid[g] <= 1'b0;
         flush_q[g]     <= 1'b0;
       end else begin
         flush_q[g] <= flush[g];
-        if (move) begin
-          ready_valid[g]  <= 1'b1;
-          ready_data[g]   <= fill_data[g];
-          ready_words[g]  <= fill_count[g];
-          ready_source[g] <= group_source[g];
-        end else if (granted[g])
+        if (move)
+          ready_valid[g] <= 1'b1;
+        else if (granted[g])
           ready_valid[g] <= 1'b0;
 
         if (move) begin
-          fill_slots[g] <= 3'(shift);
-          fill_count[g] <= 3'(accept);
+          fill_slots[g]  <= 3'(shift);
+          fill_count[g]  <= 3'(accept);
+          slots_empty[g] <= !shift;
+          slots_full[g]  <= 1'b0;
         end else if (shift) begin
-          fill_slots[g] <= fill_slots[g] + 1'b1;
-          fill_count[g] <= fill_count[g] + 3'(accept);
+          fill_slots[g]  <= fill_slots[g] + 1'b1;
+          fill_count[g]  <= fill_count[g] + 3'(accept);
+          slots_empty[g] <= 1'b0;
+          slots_full[g]  <= fill_slots[g] == 3'd3;
         end
 
         if (flush_q[g])
           padding[g] <= 1'b1;
-        else if (move || fill_slots[g] == 0)
+        else if (move || slots_empty[g])
           padding[g] <= 1'b0;
       end
   end
@@ -166,7 +207,7 @@ module spy_tap
   for (genvar n = 0; n < NLINK; n++) begin : g_link
     logic deadline;
     // slot_cycle runs one cycle behind the slot's own count, so this is the entry of cycle 744
-    assign deadline = slot_cycle == 12'(INPUT_DEADLINE - 1);
+    assign deadline = at_link_end;
 
     always_comb begin
       link_word[n]  = 1'b0;
@@ -215,7 +256,7 @@ module spy_tap
     logic        keep_block, sector_lost;
     logic [11:0] symbol;
 
-    assign starting    = phase == SECTORS && sector_state[s] == WAIT_START && slot_cycle < 12'(RECORD_WAIT)
+    assign starting    = phase == SECTORS && sector_state[s] == WAIT_START && record_window
                          && record_symbol[s] == SYNC_RECORD[31:20];
     assign capturing   = phase == SECTORS && sector_state[s] == TAKING;
 
@@ -256,7 +297,7 @@ module spy_tap
           sector_state[s]   <= TAKING;
           block_symbols     <= 3'd1;
           sector_symbols[s] <= 12'd1;
-        end else if (sector_state[s] == WAIT_START && phase == SECTORS && slot_cycle >= 12'(RECORD_WAIT))
+        end else if (sector_state[s] == WAIT_START && phase == SECTORS && !record_window)
           sector_state[s] <= DONE;
 
         if (capturing) begin
@@ -280,39 +321,36 @@ module spy_tap
           pending_words <= pending_words - 1'b1;
       end
 
-    // Word 0 of a block leaves in the cycle its last symbol arrives, words 1 and 2 follow
-    always_comb begin
-      sector_word[s]      = 1'b0;
-      sector_word_data[s] = pending_words == 2'd2 ? pending[63:32] : pending[31:0];
-      if (capturing && last_symbol && keep_block) begin
-        sector_word[s]      = 1'b1;
-        sector_word_data[s] = block[83:52];
-      end else if (pending_words != 0)
-        sector_word[s] = 1'b1;
-    end
+    // Word 0 of a block leaves in the cycle its last symbol arrives, words 1 and 2 follow. Blocks
+    // are eight symbols apart, so no pending word is left when word 0 leaves.
+    assign sector_word[s]      = (capturing && last_symbol && keep_block) || pending_words != 0;
+    assign sector_word_data[s] = pending_words == 2'd0 ? block[83:52]
+                                 : pending_words == 2'd2 ? pending[63:32] : pending[31:0];
 
     assign sector_flush[s] = phase == SECTORS && sector_state[s] == DONE && pending_words == 0;
   end
 
   // GROUP INPUTS
   // Sector s shares group s with link s, because a record starts only after every frame ended.
-  // The inputs are registered, so the phase decode stays off the group shift enables.
+  // The inputs are registered, so the phase decode stays off the group shift enables. A word is
+  // only taken with word_valid, so word_in loads in every cycle. A source that has lost a word,
+  // or loses one now, sends no more valid words, so the lost flag stays off the group logic.
   always_ff @(posedge clk_core)
     for (int g = 0; g < GROUPS; g++) begin
+      word_in[g] <= phase == SECTORS && g < NSECTOR ? sector_word_data[g] : link_entry[g].word;
+
       if (rst_core || phase == IDLE) begin
         word_valid[g] <= 1'b0;
         flush[g]      <= 1'b0;
       end else if (phase == SECTORS && g < NSECTOR) begin
-        word_valid[g]   <= sector_word[g];
-        word_in[g]      <= sector_word_data[g];
+        word_valid[g]   <= sector_word[g] && !lost[g] && !group_overrun[g];
         flush[g]        <= sector_flush[g];
         group_source[g] <= 4'(NLINK + g);
       end else if (phase == CLOSING && g < NSECTOR) begin
         word_valid[g]   <= 1'b0;
         flush[g]        <= 1'b1;
       end else begin
-        word_valid[g]   <= link_word[g];
-        word_in[g]      <= link_entry[g].word;
+        word_valid[g]   <= link_word[g] && !lost[g] && !group_overrun[g];
         flush[g]        <= link_flush[g] || phase == DRAIN;
         group_source[g] <= 4'(g);
       end
@@ -344,43 +382,52 @@ module spy_tap
     left      = ready_valid & ~pick;
     for (int g = 0; g < GROUPS; g++)
       after_turn[g] = 3'(g) >= turn;
-    pick_after = (left & after_turn) & ~((left & after_turn) - 1'b1);
-    pick_any   = left & ~(left - 1'b1);
+
+    // Lowest set bit of each, written out so that it maps to LUTs and not to a carry chain
+    pick_after = '0;
+    pick_any   = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      pick_after[g] = left[g] && after_turn[g] && (left & after_turn & GROUPS'((1 << g) - 1)) == '0;
+      pick_any[g]   = left[g] && (left & GROUPS'((1 << g) - 1)) == '0;
+    end
   end
 
   always_ff @(posedge clk_core)
     if (rst_core) pick <= '0;
     else          pick <= pick_after != 0 ? pick_after : pick_any;
 
-  // The granted group is selected with an AND-OR over the one-hot grant
+  // The picked group is selected with an AND-OR over the one-hot pick. The entry is chosen
+  // without the FIFO flags, because it is written only with write_now.
   spy_entry_t group_entry;
 
   always_comb begin
     group_entry = '0;
     for (int g = 0; g < GROUPS; g++)
-      group_entry = group_entry | ({$bits(spy_entry_t){grant_one[g]}} & {ready_source[g], ready_words[g], ready_data[g]});
+      group_entry = group_entry | ({$bits(spy_entry_t){pick[g]}} & {ready_source[g], ready_words[g], ready_data[g]});
   end
 
   logic       write_now;
   spy_entry_t write_entry;
 
   always_comb begin : arbiter
-    granted     = '0;
-    write_now   = 1'b0;
-    write_entry = group_entry;
+    granted   = '0;
+    write_now = 1'b0;
     if (fifo_ready && !fifo_full && !holding) begin
-      if (open_pending) begin
-        write_now   = 1'b1;
-        write_entry = {SOURCE_OPEN, 3'd1, 96'h0, open_word};
-      end else if (close_now) begin
-        write_now   = 1'b1;
-        write_entry = {SOURCE_CLOSE, 3'd3, 32'h0, 4'h0, kept_symbols[3], 4'h0, kept_symbols[2],
-                       4'h0, kept_symbols[1], 4'h0, kept_symbols[0], 31'h0, overrun};
-      end else if (grant_one != 0) begin
+      if (open_pending || close_now)
+        write_now = 1'b1;
+      else if (grant_one != 0) begin
         granted   = grant_one;
         write_now = 1'b1;
       end
     end
+
+    if (open_pending)
+      write_entry = {SOURCE_OPEN, 3'd1, 96'h0, open_word};
+    else if (close_now)
+      write_entry = {SOURCE_CLOSE, 3'd3, 32'h0, 4'h0, kept_symbols[3], 4'h0, kept_symbols[2],
+                     4'h0, kept_symbols[1], 4'h0, kept_symbols[0], 31'h0, overrun};
+    else
+      write_entry = group_entry;
   end
 
   // The write is registered, which the full flag of the spy FIFO allows for
@@ -407,8 +454,10 @@ module spy_tap
         overrun <= 1'b1;
       if (write_now && open_pending)
         open_pending <= 1'b0;
-      if (slot_cycle != '1 && phase != IDLE && phase != CLOSING)
-        slot_cycle <= slot_cycle + 1'b1;
+
+      // The open word follows the slot until the number is decided
+      if (phase == IDLE || holding)
+        open_word <= {ev.event_number, 6'h00, ev.replay, 1'b0};
 
       if (phase != IDLE && !fifo_ready) begin
         phase        <= IDLE;
@@ -417,25 +466,22 @@ module spy_tap
       end else
         case (phase)
           IDLE:
-            if (ev.start && ev.active && fifo_ready && (spied_number || open_at_start)) begin
+            if (open_slot) begin
               phase        <= LINKS;
-              slot_cycle   <= '0;
               holding      <= open_at_start;
               open_pending <= !open_at_start;
-              open_word    <= {ev.event_number, 6'h00, ev.replay, 1'b0};
               overrun      <= 1'b0;
             end
 
           // A held slot is kept if its number, once set or at the deadline, is spied
           LINKS: begin
-            if (holding && (ev.resync || slot_cycle == 12'(INPUT_DEADLINE))) begin
+            if (holding && (ev.resync || at_deadline)) begin
               holding      <= 1'b0;
               open_pending <= spied_number;
-              open_word    <= {ev.event_number, 6'h00, ev.replay, 1'b0};
               if (!spied_number)
                 phase <= IDLE;
             end
-            if (slot_cycle == 12'(INPUT_DEADLINE) && !(holding && !spied_number))
+            if (at_deadline && !(holding && !spied_number))
               phase <= DRAIN;
           end
 
@@ -450,7 +496,8 @@ module spy_tap
           CLOSING:
             if (close_now && write_now) begin
               phase <= IDLE;
-              if ((overrun || (|group_overrun)) && overruns != '1)
+              // No word enters a group while closing, so overrun already holds every loss
+              if (overrun && overruns != '1)
                 overruns <= overruns + 1'b1;
             end
 

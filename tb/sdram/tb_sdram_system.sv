@@ -702,8 +702,13 @@ module tb_sdram_system;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "spy";
     // Planted faults, each of which its scenario must catch
     if ($test$plusargs("plant_no_oldest")) force u_dut.u_ring.have_record = 1'b0;
-    if ($test$plusargs("plant_no_close")) force u_dut.u_ring.core_reset = 1'b0;
-    if ($test$plusargs("plant_no_reset_seen")) force u_dut.u_ring.reset_seen = 1'b0;
+    // The writer's kept reset is set together with core_reset, so it is forced with it. Without the
+    // kept reset the states would see core_reset alone.
+    if ($test$plusargs("plant_no_close")) begin
+      force u_dut.u_ring.core_reset = 1'b0;
+      force u_dut.u_ring.reset_seen = 1'b0;
+    end
+    if ($test$plusargs("plant_no_reset_seen")) force u_dut.u_ring.reset_seen = u_dut.u_ring.core_reset;
     if ($test$plusargs("plant_number_at_start")) force u_dut.u_tap.open_at_start = 1'b0;
     if ($test$plusargs("plant_no_empty")) force u_dut.u_inject.empty_slot = 1'b0;
     if ($test$plusargs("plant_busy_enable_only")) force u_dut.u_host.replay_busy = 1'b0;
