@@ -128,7 +128,7 @@ Not covered: a system reset in mid-record, replay events longer than 340 entries
 
 ## Resources and timing
 
-Out of context (`make ooc-sdram`, run record of 2026-12-20 for the SDRAM unit), `sdram_system` at 9f6f9e9 packs into 6,553 `TRELLIS_COMB`, 6,142 flip-flops, 8 DP16KD and 26 LUT RAMs. It reaches 167.4 and 157.6 MHz on the core clock against 160, and 159.2 and 149.4 MHz on the system clock against 167, on placer seeds 1 and 2. The pads add 57 IOLOGIC sites and no logic. The module figures below are from 5891627.
+Out of context (`make ooc-sdram`, run record of 2026-12-22 for the SDRAM side), `sdram_system` at a5245c6 packs into 6,664 `TRELLIS_COMB`, 6,283 flip-flops, 8 DP16KD, 4 MULT18X18D and 26 LUT RAMs. It reaches 168.3 and 166.0 MHz on the core clock against 160, and 172.8 and 164.1 MHz on the system clock against 167, on placer seeds 1 and 2. The worst core paths run from a replay buffer block RAM output into the injector's output queue, where 4.26 ns of the 5.9 ns are the block RAM's clock to output, and from the replay slot flag into the spy tap's word inputs. The worst system paths run from the arbiter's handshake into the bulk port's read count and from a spy FIFO pointer into the ring writer's read. The pads add 57 IOLOGIC sites and no logic. The module figures below are from 5891627.
 
 | Module | LUT4 + CCU2C | FF | EBR |
 |---|---|---|---|
@@ -142,10 +142,9 @@ Out of context (`make ooc-sdram`, run record of 2026-12-20 for the SDRAM unit), 
 
 ## Known issues
 
-* The unit takes 6,559 logic cells against the plan's 3,000. Most of it is the spy tap's six four-word groups and their select into the FIFO, and the replay injector's per-link queues and output selects, both forced by taking six links at once.
-* The system clock misses its out-of-context target of 167 MHz on both seeds (159.2 and 149.4 MHz at 9f6f9e9, 165.7 at best). The core clock meets its 160 MHz on both seeds in three of the last four runs and missed it on seed 2 of the last (157.6). The remaining paths are high-fanout enables with about 1.5 ns of logic and 4.7 to 5.4 ns of routing.
+* The unit takes 6,664 logic cells against the plan's 3,000. Most of it is the spy tap's six four-word groups and their select into the FIFO, and the replay injector's per-link queues and output selects, both forced by taking six links at once.
 * The spy record packs chunks with a directory, so the ring holds about 3,330 full-occupancy events (3,170 with 64 seeds a sector) instead of about 3,400 for records packed at their length.
+* The system clock misses its out-of-context target of 167 MHz on seed 2. The arbiter's handshake into the clients' read counts was left as it was, and a run of the same logic in another source order met 167 MHz on both seeds (run record of 2026-12-22 for the SDRAM side), so the miss is within the spread of placement.
 * The SDRAM interface budget leaves 0.4 ns on both setups, on assumed figures for the part, the IOLOGIC paths and the board.
 * `tb-sdram` is not part of CI. It takes 5 min 5 s with two jobs.
-* The count word of the replay injector and the changed deadline of the tap came after the out-of-context run above and have not been placed and routed.
 * The top level ties `link_ready` high, because its link side takes every entry at once, so the injector's back-pressure path is exercised only by this unit's testbench.
