@@ -53,6 +53,17 @@ In the reference loss run of 66ba215 the core left reset 12.1 us after the refer
 
 The two full-occupancy runs went into CI as `ref_stop_full_occupancy` and `link_stop_full_occupancy` (ab8b731), with 300 ps of lane jitter and the reference stop 5 us into its slot, after the slot before has sent its record. On the RTL of 91d17f2 the first fails with every sector's record of event 1020 flagged as the first after a resynchronisation; that record's slot began 105 us after the reference returned, not 113 us as the commit message of ab8b731 gives. The second is exact only from the slot 100.55 us after the return, and stops 1 to 2 us shorter gave 93.05 to 94.05 us, so training there ended 93 to 94 us after the return. With the mends they are exact 47.0 us after the reference returns (43.1 us after the lock) and 36.6 us after the link returns.
 
+## Full-length run
+
+`make full-run` (10,000 full-occupancy events at 125 kHz, seed 41, every record compared with the model) on the RTL of 09a466e, whose power-up training is the only part of the run that the mends change:
+
+```
+tb_top: full_run: 40000 exact, 0 cut, 0 tolerated, 0 lead-in, 4 after the last mark, 0 broken, 0 missing records, record start 7849.000 ns, first seed 7915.667 ns
+full-run: 10000 events, 200 of 200 chunks read, 4675 s (0.47 s an event), model records 40000, flagged 0, truncated 0: PASSED
+```
+
+The wall time is longer than the 3,886 s on the RTL of 55fed26 because the machine ran other simulations and place and route runs beside it.
+
 ## Out of context
 
 `make ooc-link`'s receiver wrapper (one receiver and the six-link trainer, 320 MHz link clock and 160 MHz core clock, static placer):
