@@ -62,6 +62,8 @@ On seed 1 the core side ends at the replay buffer's block RAM output, whose cloc
 
 Four runs on the working tree show how the fixes shared the gain, and how far placement alone moves the result. With the injector, ring writer, slot cycle, ready data and return buffer fixes, `clk_core` reached 153.6 and 152.3 MHz and `clk_sys` 150.0 and 149.9, limited by the tap's lost flag into its phase register and the bulk port's read request compare. The controller flags, the lost flag in `word_valid`, the one-hot phase and the LUT picks brought `clk_core` to 169.0 and 160.1 MHz, but the first versions of the bulk port flags put a 21-bit adder ahead of each compare and held `clk_sys` at 155.2. Without the adders `clk_sys` reached 163.1 and 177.1 MHz, and the group flags then gave 168.7 and 170.9 MHz on `clk_core` and 176.6 and 169.4 MHz on `clk_sys`, with 6,670 logic cells. The committed RTL differs from that last run only in the place of the slot cycle block in `spy_tap.sv` and in comments. Synthesis then packed 6 LUTs fewer, and the placement moved `clk_sys` on seed 2 from 169.4 to 164.1 MHz.
 
+We also tried taking the arbiter's handshake off the in-flight counts of the bulk port and the replay fill engine, with the grant selecting between two counts made beforehand. On the working tree that gave 166.3 and 168.8 MHz on `clk_core` and 180.2 and 168.7 MHz on `clk_sys`. The system clock met 167 MHz on both seeds, but placement put the tap's phase register 4.9 ns of routing away from a sector's symbol counter, and `clk_core` on seed 1 fell below the 167.4 MHz stated for 9f6f9e9. That change was not committed.
+
 | Check at a5245c6 | Command | Result |
 |---|---|---|
 | SDRAM unit testbenches | `make -j2 tb-sdram` | every scenario passes and every planted fault fails with its cause (27 results); bandwidth 2.77 Gb/s, data bus busy 68.9%, controller occupied 79.5%, as before |
