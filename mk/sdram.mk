@@ -24,7 +24,9 @@ endef
 # CONTROLLER AND MODEL
 SDRAM_CTRL_SOURCES := tb/sdram/tb_sdram_ctrl.sv $(SDRAM_TB_MODELS) rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_pads.sv
 
-$(SDRAM_TB_BUILD)/ctrl $(SDRAM_TB_BUILD)/ctrl_trcd $(SDRAM_TB_BUILD)/ctrl_refresh: $(SDRAM_CTRL_SOURCES) mk/sdram.mk
+# One recipe builds all five, so they are a grouped target and a parallel make runs it once
+$(SDRAM_TB_BUILD)/ctrl $(SDRAM_TB_BUILD)/ctrl_slow $(SDRAM_TB_BUILD)/ctrl_fast $(SDRAM_TB_BUILD)/ctrl_trcd \
+		$(SDRAM_TB_BUILD)/ctrl_refresh &: $(SDRAM_CTRL_SOURCES) mk/sdram.mk
 	@mkdir -p $(@D)
 	$(SDRAM_IVERILOG) -o $(SDRAM_TB_BUILD)/ctrl $(SDRAM_CTRL_SOURCES)
 	$(SDRAM_IVERILOG) -DCORNER_SLOW -o $(SDRAM_TB_BUILD)/ctrl_slow $(SDRAM_CTRL_SOURCES)
