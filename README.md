@@ -49,7 +49,7 @@ Out-of-context timing of single units, each against a target about a third above
 | link receiver with the shared trainer, core and link clocks | 160 and 320 MHz | 173.1 and 174.8 MHz, link clock 338.2 and 333.3 MHz (171.0 to 187.4 and 333.3 to 344.0 MHz on four seeds) | 2,133 | `runs/impl/2026-12-22-link-training.md`, commit 66ba215 (09a466e on main) |
 | link hit path of six links | 160 MHz | 141.3 and 148.3 MHz (118.8 and 127.2 at abaaa07) | 8,148 | `runs/impl/2026-12-21-tail-burst.md`, commit 898fd06 |
 | host port, `clk_sys` | 167 MHz | 175.5 and 178.9 MHz | 3,846 | `runs/ooc/2026-12-20-host.md`, commit 05e3784 |
-| SDRAM, spy and replay, core and system clocks | 160 and 167 MHz | 143.9 and 158.8, 158.7 and 140.7 MHz | 6,663 | `runs/impl/2026-12-21-defect-reruns.md`, RTL of 55fed26 (167.4 and 157.6, 159.2 and 149.4 MHz with 6,553 cells at 9f6f9e9, `runs/ooc/2026-12-20-sdram.md`) |
+| SDRAM, spy and replay, core and system clocks | 160 and 167 MHz | 168.3 and 166.0, 172.8 and 164.1 MHz | 6,664 | `runs/impl/2026-12-22-sdram-ooc.md`, commit a5245c6 (143.9 and 158.8, 158.7 and 140.7 MHz with 6,663 cells on the RTL of 55fed26, `runs/impl/2026-12-21-defect-reruns.md`; 167.4 and 157.6, 159.2 and 149.4 MHz at 9f6f9e9) |
 
 ## Known issues
 
@@ -57,7 +57,7 @@ Out-of-context timing of single units, each against a target about a third above
 * The floorplan bands of `tools/floorplan.py` are sized from the packed logic of abaaa07. On that netlist every band is 100 to 105% full and the script stops before placement, naming the bands. The bands have been placed and routed only on a small stand-in, and any cluster other than a carry chain, a wide multiplexer or a flip-flop with its logic that spans two bands would still fail to place (`runs/impl/2026-12-21-floorplan-bands.md`, commits d4cf61a and 1b8edce).
 * One sector engine reaches 92.1 and 96.7 MHz out of context at 6ff07a8, which misses the 120 MHz core clock itself. Its worst path runs from the extraction's pass decision (`take_after`) into the front end's strobe copies, mostly routing; the extraction alone reaches about 100 MHz, limited by the second cycle's 23-way group read and its counts. The front end's own paths reach 146 to 158 MHz out of context with a registered stand-in for the extraction (`runs/ooc/2026-12-21-search-front.md`). Hold was not checked.
 * The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. One trainer serves the six links; in the link side testbench a link comes up 10.5 us after its own reset and 10.2 us after its return (`runs/impl/2026-12-22-link-training.md`). The receiver's link clock met 320 MHz out of context on four seeds at 66ba215 (333.3 to 344.0 MHz), but it had missed in three of four runs at 97bab25 on a capture flop placed far from its pad, and nothing holds the link-clock logic next to its pins out of context.
-* The binner side of a sector misses 160 MHz out of context on every seed by 3 to 5 MHz since 898fd06 (155.4 to 156.7 MHz, on the FIFO's pointers into its write control and a binner compare). The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) and the SDRAM side (6,663 cells, `clk_core` 143.9 and 158.8 MHz and `clk_sys` 158.7 and 140.7 MHz against 167 on the RTL of 55fed26, limited by the replay injector's fill count into its bank RAM and by the ring writer's core reset into its burst address, `runs/impl/2026-12-21-defect-reruns.md`) miss their shares and targets.
+* The binner side of a sector misses 160 MHz out of context on every seed by 3 to 5 MHz since 898fd06 (155.4 to 156.7 MHz, on the FIFO's pointers into its write control and a binner compare). The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) misses its share and its target. The SDRAM side misses its share, and its `clk_sys` misses 167 MHz on placer seed 2 (6,664 cells at a5245c6, `clk_core` 168.3 and 166.0 MHz, `clk_sys` 172.8 and 164.1 MHz, the seed 2 path running from the arbiter's handshake into the bulk port's read count; a change of one block's place in the source moved that figure from 169.4 to 164.1 MHz, `runs/impl/2026-12-22-sdram-ooc.md`). The spy tap's products of ten and the seed count take 4 MULT18X18D, where the plan gives the SDRAM side none.
 * Link training steps the delays four taps at a time, so the trained sampling point lies up to four taps from the eye's centre, and the pin and bank plan's margin in operation falls from 215 to 103 ps at the assumed 32 ps tap (71af125). Single-tap steps would double the sweep, and at full occupancy the sweep is already spread over three or four frames. A window of frame data that alternates on one edge of one lane is taken for idle and shortens that step's eye by one step. The parser takes the first 720 symbols after training as a dropped frame, so a link trained on a wrong alignment goes down up to about 7 us after its training instead of 1 us. No case trains with a tap step other than the simulation model's 25 ps, and the link side testbench has no jitter (`runs/impl/2026-12-22-link-training.md`).
 * Before the training mends, link 0 stopped 20 cycles after its idles for 18.45 us with jitter came up only after about 183 us, roughly two trainings (`runs/impl/2026-12-22-lane-jitter-cases.md`). That run was not traced; the same case is exact 20.0 us after the return with the mends.
 * The receiver dropped an idle-valued symbol inside a frame when its symbol FIFO stood at the high-water mark of a fast link, which lost one symbol in 14 of the 10,000 events of the run at 834f433. Since 44d344a an idle is dropped only between frames and behind 32 written idles, and the whole 10,000-event run at 3a6716c gave 40,000 of 40,000 records exact (`runs/impl/2026-12-21-full-length.md`). A 16-idle gap, the least that the formats note allows, now drops nothing, so back-to-back frames at minimum gaps rely on the slot timing's 208 idles between slots. The full-length run on the RTL of 55fed26 gave 40,000 of 40,000 records exact as well (`runs/impl/2026-12-21-defect-reruns.md`).
@@ -72,6 +72,7 @@ Out-of-context timing of single units, each against a target about a third above
 * The SDRAM command pins are registered in the pads without an asynchronous reset, so after an oscillator stop they hold the last command until `clk_sys` runs again. The PLL simulation model restarts its outputs from the reference phase, so the forwarded SDRAM clock can rise before `clk_sys`, and the SDRAM model then sees that command a second time (`WRITE to closed bank`, `burst interrupted`); in a sweep of 200 stop times 1 ns apart this happened at 104. Whether the device's PLL can restart its outputs in that order has not been looked up, and no case stops the oscillator on an SDRAM command. Since 800d10c the controller holds DQM high through its power-up sequence, so a burst cut by a system reset writes nothing when CKE rises again (`runs/impl/2026-12-21-replay-reference-stop.md`).
 * The replay engine's return to idle at a reference stop (15687c9) is run only with an event buffered; a stop during a fill takes the same path but no case has it.
 * The spy ring holds about 3,330 full-occupancy events (3,170 with 64 seeds per sector) against the requirement's about 3,400, because the chunked spy record spends 4% on its directories.
+* During the SDRAM timing work `make lint` (Verilator) accepted a working-tree version of the SDRAM side with a signal used ahead of its declaration, which `read_slang` and Icarus both rejected, so lint alone does not catch that. The committed RTL passes all three.
 * Core-domain counters are 16 bits and wrap, where the interface note's register table gives 32 bits.
 * A system reset clears `CONTROL` bit 0, as the interface note's reset value gives, so a core that the host holds in reset is released by it.
 * The fakes per sector rose from 24.5 to 32.7 with the wider layer-2 radius range (362 to 384 mm) and the 365 roads that it needs.
