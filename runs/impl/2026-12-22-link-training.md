@@ -53,6 +53,18 @@ In the reference loss run of 66ba215 the core left reset 12.1 us after the refer
 
 The two full-occupancy runs went into CI as `ref_stop_full_occupancy` and `link_stop_full_occupancy` (ab8b731), with 300 ps of lane jitter and the reference stop 5 us into its slot, after the slot before has sent its record. On the RTL of 91d17f2 the first fails with every sector's record of event 1020 flagged as the first after a resynchronisation; that record's slot began 105 us after the reference returned, not 113 us as the commit message of ab8b731 gives. The second is exact only from the slot 100.55 us after the return, and stops 1 to 2 us shorter gave 93.05 to 94.05 us, so training there ended 93 to 94 us after the return. With the mends they are exact 47.0 us after the reference returns (43.1 us after the lock) and 36.6 us after the link returns.
 
+With pair skews instead of equal delays, on 0fe654f's RTL and testbench, five single runs with 300 ps of jitter and every link's pairs skewed by the same three delays were exact in every sector within the 100 us:
+
+| Run | Pair delays (ns) | Exact again after |
+|---|---|---|
+| reference stopped for 24.5 us, light events | 0, 0.25, 0.5 | 35.6 us after the lock |
+| reference stopped for 20 us, light events | 0.5, 0, 0.3 | 32.1 us after the lock |
+| link 0 stopped for 18.45 us, light events | 0, 0.25, 0.5 | 20.0 us after the return |
+| reference stopped for 20 us, full occupancy | 0.5, 0.2, 0 | 43.1 us after the lock |
+| link 4 stopped for 21.45 us, full occupancy | 0.5, 0.2, 0 | 36.5 us after the return |
+
+These were run from a script outside the repository through the case runner's own functions, and are not in CI.
+
 ## Full-length run
 
 `make full-run` (10,000 full-occupancy events at 125 kHz, seed 41, every record compared with the model) on the RTL of 09a466e, whose power-up training is the only part of the run that the mends change:
