@@ -33,7 +33,7 @@ Every figure names the run record and the commit that produced it. The board is 
 | Host port: protocol, retries, boot numbers, bridge, MAC | four unit testbenches pass, each fails on its planted fault | `rtl/host/README.md`, `runs/ooc/2026-12-20-host.md` | met in simulation |
 | SDRAM: spy, freeze and readout, replay with the empty slot, bandwidth | every `tb-sdram` scenario passes with its planted faults, also lost words, a cut after the sector records, the first slot after a lock, a core reset while the controller is busy and a write burst cut by a system reset; at the top level 1.36 Gb/s spying live events, 2.60 Gb/s spying and replaying at 30 kHz and 1.89 Gb/s replaying during a readout, against 2.8 Gb/s; ring of about 3,330 full-occupancy events | `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-replay-reference-stop.md`, `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation, ring below about 3,400 |
 | Host cases at the top level, through an RGMII peer written from the interface note | 22 of 22 pass and each fails on its planted fault: the retry, boot number and sequence cases, the host-loaded link map, a road disabled through a reference loss, the access after each reset, a reference stop inside a core access, counters, retrain requests and MDIO registers across a system reset, register access and spy readout during losses, the counters against the model, the output links in a core reset, the spy cases (reference loss after a spied mark, event at the allowance, ring wrap, freeze and release, first slot after a lock), the replay cases (replay and spy requests during a reference stop among them) and the bandwidth case | `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation |
-| Whole image fits the device | 97,028 of 83,640 logic cells (116%), 74,664 flip-flops (89%), 206 of 208 block RAMs, 54 of 156 multipliers after packing | CI pack stage at f42927a (`runs/impl/2026-12-21-defect-reruns.md`); 95,828 (114%) at f9d47e7 in `runs/impl/2026-12-21-area-pass.md`, 143% at c3327ab | missed |
+| Whole image fits the device | 97,214 of 83,640 logic cells (116%), 74,952 flip-flops (89%), 206 of 208 block RAMs, 54 of 156 multipliers after packing | CI pack stage of the clean-clone run at 1e75c91, `runs/impl/2026-12-22-reruns.md` (97,028 at f42927a in `runs/impl/2026-12-21-defect-reruns.md`, 95,828 at f9d47e7 in `runs/impl/2026-12-21-area-pass.md`, 143% at c3327ab) | missed |
 | Every clock meets timing after routing, hold too, on the release seed and one other | not run, the image does not fit | `runs/impl/2026-12-21-area-pass.md` | missed |
 | Protocol models (spy ring, host requests, replay) | four models pass, 16 planted faults caught; the spy models let the core leave reset while the ring writer still closes a cut record, as the RTL does | `formal/murphi/results.md`, commit d42acce | met |
 | `make pnr-seeds` judges every seed by its own run | a netlist that misses timing on seeds 1 and 2 after one that met it fails the target (`make pnr-seeds-selftest`, in CI) | commit 209bce5 | met |
@@ -53,7 +53,7 @@ Out-of-context timing of single units, each against a target about a third above
 
 ## Known issues
 
-* The whole image does not fit the device: 116% of the logic cells and 89% of the flip-flops after packing at f42927a (114% at f9d47e7, 143% and 103% at c3327ab, `runs/impl/2026-12-21-area-pass.md`), 1,214 cells more than in the CI run at 43073ed. The four sectors with their seed units alone come to 66,638 LUT4 equivalents, 80% of the device's LUTs, and the road array and residual shifters of the two-cycle search are most of the plan's share for the whole road finder, so the savings that the unit records still name cannot reach the 80% aim; the engine's structure has to change, with a review of the change before its RTL. The pack stage of CI is listed in `CI_KNOWN_MISSES` for this reason. No place and route was run, so no routed frequency, hold slack, critical path or placement picture exists for this design. The block RAMs are at 206 of 208, so the eleven-bin image, whose stores take four more, does not fit them either.
+* The whole image does not fit the device: 116% of the logic cells and 89% of the flip-flops after packing at 1e75c91 and at f42927a (114% at f9d47e7, 143% and 103% at c3327ab, `runs/impl/2026-12-21-area-pass.md`), 1,214 cells more than in the CI run at 43073ed. The four sectors with their seed units alone come to 66,638 LUT4 equivalents, 80% of the device's LUTs, and the road array and residual shifters of the two-cycle search are most of the plan's share for the whole road finder, so the savings that the unit records still name cannot reach the 80% aim; the engine's structure has to change, with a review of the change before its RTL. The pack stage of CI is listed in `CI_KNOWN_MISSES` for this reason. No place and route was run, so no routed frequency, hold slack, critical path or placement picture exists for this design. The block RAMs are at 206 of 208, so the eleven-bin image, whose stores take four more, does not fit them either.
 * The floorplan bands of `tools/floorplan.py` are sized from the packed logic of abaaa07. On that netlist every band is 100 to 105% full and the script stops before placement, naming the bands. The bands have been placed and routed only on a small stand-in, and any cluster other than a carry chain, a wide multiplexer or a flip-flop with its logic that spans two bands would still fail to place (`runs/impl/2026-12-21-floorplan-bands.md`, commits d4cf61a and 1b8edce).
 * One sector engine reaches 92.1 and 96.7 MHz out of context at 6ff07a8, which misses the 120 MHz core clock itself. Its worst path runs from the extraction's pass decision (`take_after`) into the front end's strobe copies, mostly routing; the extraction alone reaches about 100 MHz, limited by the second cycle's 23-way group read and its counts. The front end's own paths reach 146 to 158 MHz out of context with a registered stand-in for the extraction (`runs/ooc/2026-12-21-search-front.md`). Hold was not checked.
 * The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. One trainer serves the six links; in the link side testbench a link comes up 10.5 us after its own reset and 10.2 us after its return (`runs/impl/2026-12-22-link-training.md`). The receiver's link clock met 320 MHz out of context on four seeds at 66ba215 (333.3 to 344.0 MHz), but it had missed in three of four runs at 97bab25 on a capture flop placed far from its pad, and nothing holds the link-clock logic next to its pins out of context.
@@ -78,7 +78,7 @@ Out-of-context timing of single units, each against a target about a third above
 * The fakes per sector rose from 24.5 to 32.7 with the wider layer-2 radius range (362 to 384 mm) and the 365 roads that it needs.
 * The RGMII, SDRAM, mark capture and LVDS link budgets rest on assumed figures, each marked in the pin and bank plan. Among them are the 18 to 32 ps tap step of the delay cells, the upstream's skew and jitter, 300 ps of drift of the link clock path after training (a link that stays up is never retrained), and the 160 ps output skew taken from a 400 MHz example. nextpnr does not time the I/O paths (commit c228d2f).
 * Eleven z0 bins are modelled (9 and 12 row banks) but not built.
-* Release checks not run yet: the smoke test on the synthesized netlist (`make gate-smoke`), a four-state run of the whole top level after reset (`make xstate`, on the netlist because Icarus cannot parse the RTL's struct patterns and type parameters; the host port has its own), and the routed bounds of the clock crossings. Both targets exist with tested models of DP16KD, MULT18X18D and TRELLIS_IO, but neither simulator finished building the whole netlist in the time given (Verilator wrote 1.1 GB of C++, Icarus was still elaborating after 39 min, `runs/impl/2026-12-21-gate-checks.md`), so neither check has a result or has been seen to fail on its planted fault. Line coverage (`make coverage`, the CI cases and the host cases) is 96.4% of 4,694 RTL lines on the RTL of 55fed26 (95.0% of 4,614 at f9d47e7, `runs/impl/2026-12-21-defect-reruns.md`); the coverage target builds no small-ring testbench, so `spy_ring_wrap` is reported failed there and its lines are not counted. It has to be run again on the release commit.
+* Release checks not run yet: the smoke test on the synthesized netlist (`make gate-smoke`), a four-state run of the whole top level after reset (`make xstate`, on the netlist because Icarus cannot parse the RTL's struct patterns and type parameters; the host port has its own), and the routed bounds of the clock crossings. Both targets exist with tested models of DP16KD, MULT18X18D and TRELLIS_IO, but neither simulator finished building the whole netlist in the time given (Verilator wrote 1.1 GB of C++, Icarus was still elaborating after 39 min, `runs/impl/2026-12-21-gate-checks.md`), so neither check has a result or has been seen to fail on its planted fault. Line coverage (`make coverage`, the CI cases and the host cases) is 96.5% of 4,752 RTL lines at 1e75c91 (`runs/impl/2026-12-22-reruns.md`; 96.4% of 4,694 on the RTL of 55fed26); the coverage target builds no small-ring testbench, so `spy_ring_wrap` is reported failed there and its lines are not counted. It has to be run again on the release commit.
 
 ## Repository
 
@@ -106,7 +106,7 @@ The whole CI run is one command from a clean checkout:
 
 It installs pytest and numpy for the `python3` on the path (with its own pip, or as Debian packages), stops with a clear message when an EDA tool is missing, and then calls `make ci`. That runs seven stages in four lanes side by side (lint, model tests and planted faults; unit testbenches; top-level testbench; synthesis and packing), because synthesis alone takes most of the run on one core. Every stage runs even after a failure, so one run shows every miss. Each stage writes its own log, the logs are printed in stage order at the end with each stage's time, and the last line gives the count of stages passed and failed. A stage without a result counts as failed. A stage listed in `CI_KNOWN_MISSES` (`mk/ci.mk`) counts as a known miss when it fails and fails the run when it passes. The list holds `pack`, because the whole image does not fit the device (see the known issues).
 
-A clean-clone run of commit f42927a with an empty home folder took 12 min 6 s and passed six stages, with packing as the listed known miss: lint 14 s, model tests 21 s and planted faults 176 s in one lane, unit testbenches 325 s, top-level testbench with the short host cases 698 s, synthesis 710 s and packing 15 s (97,028 logic cells, 116%; `runs/impl/2026-12-21-defect-reruns.md`). The same run with the stages in a row had taken 41 min 29 s at c3327ab.
+A clean-clone run of commit 1e75c91 with an empty home folder took 18 min 8 s and passed six stages, with packing as the listed known miss: lint 18 s, model tests 38 s and planted faults 267 s in one lane, unit testbenches 497 s, top-level testbench with the short host cases 1,084 s, synthesis 868 s and packing 16 s (97,214 logic cells, 116%; `runs/impl/2026-12-22-reruns.md`). A full-length run and the coverage run shared the machine with it; without them the run of f42927a took 12 min 6 s (`runs/impl/2026-12-21-defect-reruns.md`). The same run with the stages in a row had taken 41 min 29 s at c3327ab.
 
 | Stage | Command | Contents |
 |---|---|---|
