@@ -72,7 +72,7 @@ Out-of-context timing of single units, each against a target about a third above
 * The SDRAM command pins are registered in the pads without an asynchronous reset, so after an oscillator stop they hold the last command until `clk_sys` runs again. The PLL simulation model restarts its outputs from the reference phase, so the forwarded SDRAM clock can rise before `clk_sys`, and the SDRAM model then sees that command a second time (`WRITE to closed bank`, `burst interrupted`); in a sweep of 200 stop times 1 ns apart this happened at 104. Whether the device's PLL can restart its outputs in that order has not been looked up, and no case stops the oscillator on an SDRAM command. Since 800d10c the controller holds DQM high through its power-up sequence, so a burst cut by a system reset writes nothing when CKE rises again (`runs/impl/2026-12-21-replay-reference-stop.md`).
 * The replay engine's return to idle at a reference stop (15687c9) is run only with an event buffered; a stop during a fill takes the same path but no case has it.
 * The spy ring holds about 3,330 full-occupancy events (3,170 with 64 seeds per sector) against the requirement's about 3,400, because the chunked spy record spends 4% on its directories.
-* During the SDRAM timing work `make lint` (Verilator) accepted a working-tree version of the SDRAM side with a signal used ahead of its declaration, which `read_slang` and Icarus both rejected, so lint alone does not catch that. The committed RTL passes all three.
+* During the SDRAM timing work `make lint` (Verilator) accepted a working-tree version of the SDRAM side with a signal used ahead of its declaration, which `read_slang` and Icarus both rejected, so lint alone does not catch that. The synthesis stage of CI reads the whole design with `read_slang` and would fail on it. The committed RTL passes all three.
 * Core-domain counters are 16 bits and wrap, where the interface note's register table gives 32 bits.
 * A system reset clears `CONTROL` bit 0, as the interface note's reset value gives, so a core that the host holds in reset is released by it.
 * The fakes per sector rose from 24.5 to 32.7 with the wider layer-2 radius range (362 to 384 mm) and the 365 roads that it needs.
