@@ -59,6 +59,7 @@ Out-of-context timing of single units, each against a target about a third above
 * The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. One trainer serves the six links; in the link side testbench a link comes up 10.5 us after its own reset and 10.2 us after its return (`runs/impl/2026-12-22-link-training.md`). The receiver's link clock met 320 MHz out of context on four seeds at 66ba215 (333.3 to 344.0 MHz), but it had missed in three of four runs at 97bab25 on a capture flop placed far from its pad, and nothing holds the link-clock logic next to its pins out of context.
 * The binner side of a sector misses 160 MHz out of context on every seed by 3 to 5 MHz since 898fd06 (155.4 to 156.7 MHz, on the FIFO's pointers into its write control and a binner compare). The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) misses its share and its target. The SDRAM side misses its share, and its `clk_sys` misses 167 MHz on placer seed 2 (6,664 cells at a5245c6, `clk_core` 168.3 and 166.0 MHz, `clk_sys` 172.8 and 164.1 MHz, the seed 2 path running from the arbiter's handshake into the bulk port's read count; a change of one block's place in the source moved that figure from 169.4 to 164.1 MHz, `runs/impl/2026-12-22-sdram-ooc.md`). The spy tap's products of ten and the seed count take 4 MULT18X18D, where the plan gives the SDRAM side none.
 * Link training steps the delays four taps at a time, so the trained sampling point lies up to four taps from the eye's centre, and the pin and bank plan's margin in operation falls from 215 to 103 ps at the assumed 32 ps tap (71af125). Single-tap steps would double the sweep, and at full occupancy the sweep is already spread over three or four frames. A window of frame data that alternates on one edge of one lane is taken for idle and shortens that step's eye by one step. The parser takes the first 720 symbols after training as a dropped frame, so a link trained on a wrong alignment goes down up to about 7 us after its training instead of 1 us. No case trains with a tap step other than the simulation model's 25 ps, and the link side testbench has no jitter (`runs/impl/2026-12-22-link-training.md`).
+* The top-level testbench's relaxed window of a reference stop starts one slot before the stop. At full occupancy the record of the slot before that can still be on its way when the reference stops, and the testbench fails it as cut by the stopped clock, which the interface note allows. `ref_stop_full_occupancy` therefore stops the reference 5 us into its slot (`runs/impl/2026-12-22-link-training.md`).
 * Before the training mends, link 0 stopped 20 cycles after its idles for 18.45 us with jitter came up only after about 183 us, roughly two trainings (`runs/impl/2026-12-22-lane-jitter-cases.md`). That run was not traced; the same case is exact 20.0 us after the return with the mends.
 * The receiver dropped an idle-valued symbol inside a frame when its symbol FIFO stood at the high-water mark of a fast link, which lost one symbol in 14 of the 10,000 events of the run at 834f433. Since 44d344a an idle is dropped only between frames and behind 32 written idles, and the whole 10,000-event run at 3a6716c gave 40,000 of 40,000 records exact (`runs/impl/2026-12-21-full-length.md`). A 16-idle gap, the least that the formats note allows, now drops nothing, so back-to-back frames at minimum gaps rely on the slot timing's 208 idles between slots. The full-length run on the RTL of 55fed26 gave 40,000 of 40,000 records exact as well (`runs/impl/2026-12-21-defect-reruns.md`).
 * After a header that does not parse, the parser skips the rest of the frame, up to 720 symbols, and counts them as valid symbols, so the link stays up (`bad_header`, dc43b31). A link whose alignment slips during such a skip goes down up to about 7 us later instead of 1 us, and an idle symbol followed by `0xB0C` inside a skipped frame is taken for a new header (about one symbol pair in 2^24), which counts one more format error. `bad_header` checks the records only; the parser's counters are checked in the receiver testbench (`runs/impl/2026-12-21-header-fault.md`).
