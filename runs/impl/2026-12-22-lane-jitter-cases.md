@@ -63,3 +63,5 @@ So on this RTL, a link stop usually comes back in time, and the returns that are
 - The cause of the 183 us training of link 0 was not traced. The testbench sees only the pins and the LEDs.
 - The power-up training with jitter was not timed. The 40 us longer lead-in covers it in every run above.
 - The link case depends on its placement, since 52 of the 54 placements above pass on this RTL. A mend that changes how long a training takes can move the slow placement elsewhere.
+
+The runs with the mended training, and with random pair skew together with jitter, are in the link training record (`runs/impl/2026-12-22-link-training.md`).
