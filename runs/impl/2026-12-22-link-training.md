@@ -65,6 +65,8 @@ With pair skews instead of equal delays, on 0fe654f's RTL and testbench, five si
 
 These were run from a script outside the repository through the case runner's own functions, and are not in CI.
 
+A sweep of link stops with 300 ps of jitter and equal pair delays on the RTL of 0fe654f: every link, stopped 20, 90 and 170 cycles after the idles behind its frame for 5, 18.45 and 40 us with light events (54 runs), and 20 and 170 cycles for 5 and 21.45 us at full occupancy (24 runs). Every run passed. Every sector was exact again 16.0 to 27.4 us after the return with light events and 35.2 to 44.5 us at full occupancy. On the RTL of 91d17f2, 52 of 54 such light runs had come back within 100 us, and the two late ones only after about 183 us (`runs/impl/2026-12-22-lane-jitter-cases.md`).
+
 ## Full-length run
 
 `make full-run` (10,000 full-occupancy events at 125 kHz, seed 41, every record compared with the model) on the RTL of 09a466e, whose power-up training is the only part of the run that the mends change:
