@@ -53,7 +53,7 @@ In the reference loss run of 66ba215 the core left reset 12.1 us after the refer
 
 The two full-occupancy runs went into CI as `ref_stop_full_occupancy` and `link_stop_full_occupancy` (ab8b731), with 300 ps of lane jitter and the reference stop 5 us into its slot, after the slot before has sent its record. On the RTL of 91d17f2 the first fails with every sector's record of event 1020 flagged as the first after a resynchronisation; that record's slot began 105 us after the reference returned, not 113 us as the commit message of ab8b731 gives. The second is exact only from the slot 100.55 us after the return, and stops 1 to 2 us shorter gave 93.05 to 94.05 us, so training there ended 93 to 94 us after the return. With the mends they are exact 47.0 us after the reference returns (43.1 us after the lock) and 36.6 us after the link returns.
 
-With pair skews instead of equal delays, on 0fe654f's RTL and testbench, five single runs with 300 ps of jitter and every link's pairs skewed by the same three delays were exact in every sector within the 100 us:
+With pair skews instead of equal delays, on the RTL and testbench of 1e75c91, five single runs with 300 ps of jitter and every link's pairs skewed by the same three delays were exact in every sector within the 100 us:
 
 | Run | Pair delays (ns) | Exact again after |
 |---|---|---|
@@ -65,7 +65,7 @@ With pair skews instead of equal delays, on 0fe654f's RTL and testbench, five si
 
 These were run from a script outside the repository through the case runner's own functions, and are not in CI.
 
-A sweep of link stops with 300 ps of jitter and equal pair delays on the RTL of 0fe654f: every link, stopped 20, 90 and 170 cycles after the idles behind its frame for 5, 18.45 and 40 us with light events (54 runs), and 20 and 170 cycles for 5 and 21.45 us at full occupancy (24 runs). Every run passed. Every sector was exact again 16.0 to 27.4 us after the return with light events and 35.2 to 44.5 us at full occupancy. On the RTL of 91d17f2, 52 of 54 such light runs had come back within 100 us, and the two late ones only after about 183 us (`runs/impl/2026-12-22-lane-jitter-cases.md`).
+A sweep of link stops with 300 ps of jitter and equal pair delays on the RTL and testbench of 1e75c91: every link, stopped 20, 90 and 170 cycles after the idles behind its frame for 5, 18.45 and 40 us with light events (54 runs), and 20 and 170 cycles for 5 and 21.45 us at full occupancy (24 runs). Every run passed. Every sector was exact again 16.0 to 27.4 us after the return with light events and 35.2 to 44.5 us at full occupancy. On the RTL of 91d17f2, 52 of 54 such light runs had come back within 100 us, and the two late ones only after about 183 us (`runs/impl/2026-12-22-lane-jitter-cases.md`).
 
 ## Full-length run
 
