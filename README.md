@@ -26,9 +26,9 @@ Every figure names the run record and the commit that produced it. The board is 
 | Search end within the forced stop (cycle 927) at full occupancy | model: 759 mean, 780 at most; no event reaches the stop | same | met in the model |
 | Frame within the 720-cycle and section within the 512-cycle allowance | longest frame 248 hits over 10,000 events, ends by cycle 712, sections by 504 | same | met |
 | Eleven z0 bins, efficiency | 99.29% with 9 and 12 row banks | `runs/model/eleven_bins.md`, commit 73615e3 | model only |
-| First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-22-link-training.md`, RTL of 09a466e, and `runs/impl/2026-12-21-defect-reruns.md`, RTL of 55fed26 | met in simulation |
+| First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-22-reruns.md`, commit 1e75c91 | met in simulation |
 | RTL records equal to the model, bit for bit, CI cases | 30 of 30 cases of `make tb-ci` at ab8b731, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing, two with 300 ps of lane jitter, two at full occupancy), moved marks and single-domain resets | `runs/impl/2026-12-22-link-training.md`, commit ab8b731 (26 of 26 at 55fed26 in `runs/impl/2026-12-21-defect-reruns.md`), with the cases' own records (`runs/impl/2026-12-22-lane-jitter-cases.md`, `runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
-| Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record), 4,675 s of wall time | `runs/impl/2026-12-22-link-training.md`, RTL of 09a466e (the same on the RTL of 55fed26 in `runs/impl/2026-12-21-defect-reruns.md` and at 3a6716c in `runs/impl/2026-12-21-full-length.md`) | met in simulation |
+| Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record), 4,625 s of wall time beside other runs | `runs/impl/2026-12-22-reruns.md`, commit 1e75c91 (the same on the RTL of 09a466e in `runs/impl/2026-12-22-link-training.md` and of 55fed26 in `runs/impl/2026-12-21-defect-reruns.md`) | met in simulation |
 | Recovery within 100 us without a host reset | every sector exact again 34.0 to 47.0 us after the reference returns and 15.8 to 36.6 us after a link returns, with light events, with 300 ps of lane jitter on equal pair delays and at full occupancy (107.6 us after the lock and 183 us after a link's return with jitter, and a resynchronisation-flagged record in the slot 105 us after the reference's return at full occupancy, before the training mends); moved marks within 32.3 us. The clocks note's budget is 34 to 61 us after a relock and 26 to 53 us after a link's return | `runs/impl/2026-12-22-link-training.md`, `runs/impl/2026-12-22-lane-jitter-cases.md`, commit ab8b731 | met in simulation |
 | Host port: protocol, retries, boot numbers, bridge, MAC | four unit testbenches pass, each fails on its planted fault | `rtl/host/README.md`, `runs/ooc/2026-12-20-host.md` | met in simulation |
 | SDRAM: spy, freeze and readout, replay with the empty slot, bandwidth | every `tb-sdram` scenario passes with its planted faults, also lost words, a cut after the sector records, the first slot after a lock, a core reset while the controller is busy and a write burst cut by a system reset; at the top level 1.36 Gb/s spying live events, 2.60 Gb/s spying and replaying at 30 kHz and 1.89 Gb/s replaying during a readout, against 2.8 Gb/s; ring of about 3,330 full-occupancy events | `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-replay-reference-stop.md`, `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation, ring below about 3,400 |

@@ -33,6 +33,17 @@ total                                      4585 of   4752   96.5%
 
 As before, the target builds no small-ring testbench, so `spy_ring_wrap` cannot run there and counts as failed, and its lines are left out of the figure. It was 96.4% of 4,694 lines on the RTL of 55fed26. The link training files are at 100% (`link_capture.sv`) and 98.2% (`link_train.sv`), the parser at 92.1%.
 
+## Full-length run
+
+`make full-run` (10,000 full-occupancy events at 125 kHz, seed 41, every record compared with the model) at 1e75c91:
+
+```
+tb_top: full_run: 40000 exact, 0 cut, 0 tolerated, 0 lead-in, 4 after the last mark, 0 broken, 0 missing records, record start 7849.000 ns, first seed 7915.667 ns
+full-run: 10000 events, 200 of 200 chunks read, 4625 s (0.46 s an event), model records 40000, flagged 0, truncated 0: PASSED
+```
+
+The run on the RTL of 09a466e, before the SDRAM side's timing repair, gave the same records and latencies in 4,675 s (`runs/impl/2026-12-22-link-training.md`).
+
 ## Not run
 
 The host cases' planted faults, the SDRAM side out of context on seeds other than 1 and 2, and place and route of the whole image, which does not fit.
