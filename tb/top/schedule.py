@@ -232,18 +232,24 @@ def link_sectors():
     return list(read_sv_package(root / "rtl" / "generated" / "tsf_tables_pkg.sv").link_sectors)
 
 
-def link_loss(schedule, args):
-    schedule.need_events(20, "link_loss")
+# The link is down from start to end, and the sectors that it feeds send flagged empty records for
+# the events given
+def stop_link(schedule, args, start, end, events):
     link = args.link
-    start = schedule.index_time(4) - 2000.0
-    end = schedule.frame[schedule.events[7]][link] - args.gap
     schedule.add(f"link_loss {link} {start:.3f} {end:.3f}")
     sectors = args.sectors if args.sectors is not None else link_sectors()[link]
-    for e in schedule.events[5:7]:
+    for e in events:
         for s in range(4):
             if sectors >> s & 1:
                 schedule.add(f"flagged {s} {e} {FLAG_EMPTY | FLAG_LINK_LOST}")
     schedule.relax(start - SLOT, end + RECOVERY, end)
+
+
+def link_loss(schedule, args):
+    schedule.need_events(20, "link_loss")
+    start = schedule.index_time(4) - 2000.0
+    end = schedule.frame[schedule.events[7]][args.link] - args.gap
+    stop_link(schedule, args, start, end, schedule.events[5:7])
 
 
 # The link stops a number of core cycles into the idle gap that follows its frame of one event
@@ -254,14 +260,7 @@ def link_stop(schedule, args):
     symbols = len(schedule.links[link][event].split())
     start = schedule.frame[event][link] + (symbols + IDLE_GAP + args.after_frame) * SYMBOL
     end = start + args.length
-    schedule.add(f"link_loss {link} {start:.3f} {end:.3f}")
-    sectors = args.sectors if args.sectors is not None else link_sectors()[link]
-    for e in schedule.events:
-        if start <= schedule.frame[e][link] < end:
-            for s in range(4):
-                if sectors >> s & 1:
-                    schedule.add(f"flagged {s} {e} {FLAG_EMPTY | FLAG_LINK_LOST}")
-    schedule.relax(start - SLOT, end + RECOVERY, end)
+    stop_link(schedule, args, start, end, [e for e in schedule.events if start <= schedule.frame[e][link] < end])
 
 
 def ref_loss(schedule, args):
