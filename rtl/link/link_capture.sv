@@ -32,7 +32,7 @@ module link_capture #(
   // DELAY CONTROLS
   // The IOLOGIC samples LOADN and MOVE on the link clock, so both are re-timed here. A step becomes
   // STEP_TAPS MOVE pulses of one cycle with a low cycle after each, shifted out of a register. The
-  // trainer steps a link at most once a visit, 12 link cycles apart, so the pulses of two steps never
+  // trainer's steps of one link are at least 12 link cycles apart, so the pulses of two steps never
   // overlap, and they end within the window's settle time.
   logic [2:0] loadn_sync, step_sync, step_seen;
   logic [2:0] delay_loadn_q, delay_move;
