@@ -10,16 +10,19 @@ module link_capture #(
   // delay controls from the core domain, a level and one toggle per tap step
   input  logic [2:0]  delay_loadn,
   input  logic [2:0]  delay_step,
+  input  logic        delay_direction,     // level, 1 steps towards a shorter delay
 
   // requests are toggles, results hold still from one done toggle to the next request
   input  logic        measure_request,
   output logic        measure_done,
   output logic [2:0]  measure_clean,
-  output logic [2:0]  measure_idle,        // idle pattern on either edge of the lane
+  output logic        measure_frame,       // a frame sign in the window, measure again
+  output logic        measure_quiet,       // no frame sign for QUIET_CYCLES before the window
   output logic [5:0]  measure_signature,   // lane i at [2*i +: 2]
   input  logic        align_request,
   output logic        align_done,
   output logic        align_pass,
+  output logic        align_quiet,
   input  logic        run,
 
   output logic        symbol_valid,
@@ -30,31 +33,35 @@ module link_capture #(
   import link_pkg::STEP_TAPS;
 
   // DELAY CONTROLS
-  // The IOLOGIC samples LOADN and MOVE on the link clock, so both are re-timed here. A step becomes
-  // STEP_TAPS MOVE pulses of one cycle with a low cycle after each, shifted out of a register. The
-  // trainer's steps of one link are at least 12 link cycles apart, so the pulses of two steps never
-  // overlap, and they end within the window's settle time.
+  // The IOLOGIC samples LOADN, MOVE and DIRECTION on the link clock, so all three are re-timed here. A
+  // step becomes STEP_TAPS MOVE pulses of one cycle with a low cycle after each, shifted out of a
+  // register. The trainer's steps of one link are at least 12 link cycles apart, so the pulses of two
+  // steps never overlap, and they end within the window's settle time.
   logic [2:0] loadn_sync, step_sync, step_seen;
   logic [2:0] delay_loadn_q, delay_move;
+  logic       direction_sync, delay_direction_q;
   logic [2*STEP_TAPS-1:0] move_train [3];
 
   if (SETTLE < 2 * STEP_TAPS + 4) begin : g_check
     $error("link_capture: SETTLE is shorter than the MOVE pulses of one step");
   end
 
-  sync2 #(.WIDTH(6)) u_delay_controls (
-    .clk(clk_link), .rst(rst_link), .d({delay_loadn, delay_step}), .q({loadn_sync, step_sync})
+  sync2 #(.WIDTH(7)) u_delay_controls (
+    .clk(clk_link), .rst(rst_link), .d({delay_direction, delay_loadn, delay_step}),
+    .q({direction_sync, loadn_sync, step_sync})
   );
 
   always_ff @(posedge clk_link)
     if (rst_link) begin
-      step_seen     <= '0;
-      delay_loadn_q <= '0;
-      delay_move    <= '0;
-      move_train    <= '{default: '0};
+      step_seen         <= '0;
+      delay_loadn_q     <= '0;
+      delay_direction_q <= 1'b0;
+      delay_move        <= '0;
+      move_train        <= '{default: '0};
     end else begin
-      step_seen     <= step_sync;
-      delay_loadn_q <= loadn_sync;
+      step_seen         <= step_sync;
+      delay_loadn_q     <= loadn_sync;
+      delay_direction_q <= direction_sync;
       for (int i = 0; i < 3; i++) begin
         move_train[i] <= step_sync[i] ^ step_seen[i] ? {STEP_TAPS{2'b01}} : move_train[i] >> 1;
         delay_move[i] <= move_train[i][0];
@@ -66,7 +73,7 @@ module link_capture #(
 
   for (genvar i = 0; i < 3; i++) begin : g_lane
     DELAYF u_delay (
-      .A(lane[i]), .LOADN(delay_loadn_q[i]), .MOVE(delay_move[i]), .DIRECTION(1'b0),
+      .A(lane[i]), .LOADN(delay_loadn_q[i]), .MOVE(delay_move[i]), .DIRECTION(delay_direction_q),
       .Z(delayed[i]), .CFLAG()
     );
     IDDRX1F u_iddr (.D(delayed[i]), .SCLK(clk_link), .RST(rst_link), .Q0(rise[i]), .Q1(fall[i]));
@@ -99,6 +106,50 @@ module link_capture #(
       fall_alternates[i] <= pair[i][0] != pair_prev[i][0];
     end
 
+  // FRAME SIGNS
+  // Wherever a lane samples idle, every other boundary of 0011 lies between equal bits, so one edge
+  // alternates however much the data jitters. Both edges of one lane breaking within SIGN_SPAN
+  // cycles is therefore a frame sign, and the sync word gives one on pair 0 within two symbols at
+  // any sampling phase. Frame data can look like idle on one edge or on both for a long time, so a
+  // missing sign proves nothing inside a frame. It does after QUIET_CYCLES: any frame that started
+  // since has shown its header, and an older one has ended, because a frame is at most 720 symbols.
+  localparam int SIGN_SPAN    = 8;
+  localparam int REPORT_DELAY = 6;             // a frame that starts at the end of the window shows by then
+  localparam int QUIET_CYCLES = 2 * 720 + 32;
+
+  logic [SIGN_SPAN-2:0] rise_breaks [3], fall_breaks [3];
+  logic [2:0]  rise_recent, fall_recent, lane_sign;
+  logic        frame_sign;
+  logic [11:0] quiet_timer;   // counts down to -1 and stops there
+  logic        quiet;
+
+  assign quiet = quiet_timer[11];
+
+  always_ff @(posedge clk_link)
+    if (rst_link) begin
+      rise_breaks <= '{default: '0};
+      fall_breaks <= '{default: '0};
+      rise_recent <= '0;
+      fall_recent <= '0;
+      lane_sign   <= '0;
+      frame_sign  <= 1'b0;
+      quiet_timer <= 12'(QUIET_CYCLES - 2);
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        rise_breaks[i] <= {rise_breaks[i][SIGN_SPAN-3:0], !rise_alternates[i]};
+        fall_breaks[i] <= {fall_breaks[i][SIGN_SPAN-3:0], !fall_alternates[i]};
+        rise_recent[i] <= |{rise_breaks[i], !rise_alternates[i]};
+        fall_recent[i] <= |{fall_breaks[i], !fall_alternates[i]};
+        lane_sign[i]   <= rise_recent[i] && fall_recent[i];
+      end
+      frame_sign <= |lane_sign;
+
+      if (frame_sign)
+        quiet_timer <= 12'(QUIET_CYCLES - 2);
+      else if (!quiet)
+        quiet_timer <= quiet_timer - 1'b1;
+    end
+
   // REQUEST SYNCHRONIZERS
   logic measure_request_sync, align_request_sync, run_sync;
   logic measure_seen, align_seen;
@@ -110,7 +161,8 @@ module link_capture #(
 
   // MEASUREMENT WINDOW
   logic [5:0] window_timer;
-  logic       measuring, window_open, window_start, window_close;
+  logic       measuring, window_open, window_start, window_close, window_report;
+  logic       window_signed, window_quiet;
   logic [2:0] rise_steady, fall_steady;
 
   always_ff @(posedge clk_link)
@@ -121,35 +173,47 @@ module link_capture #(
       window_open       <= 1'b0;
       window_start      <= 1'b0;
       window_close      <= 1'b0;
+      window_report     <= 1'b0;
+      window_signed     <= 1'b0;
       window_timer      <= '0;
       rise_steady       <= '0;
       fall_steady       <= '0;
       measure_clean     <= '0;
-      measure_idle      <= '0;
+      measure_frame     <= 1'b0;
+      measure_quiet     <= 1'b0;
+      window_quiet      <= 1'b0;
       measure_signature <= '0;
     end else begin
-      measure_seen <= measure_request_sync;
-      window_timer <= measuring ? window_timer + 1'b1 : '0;
-      window_start <= measuring && window_timer == 6'(SETTLE - 1);
-      window_close <= measuring && window_timer == 6'(SETTLE + DWELL - 1);
+      measure_seen  <= measure_request_sync;
+      window_timer  <= measuring ? window_timer + 1'b1 : '0;
+      window_start  <= measuring && window_timer == 6'(SETTLE - 1);
+      window_close  <= measuring && window_timer == 6'(SETTLE + DWELL - 1);
+      window_report <= measuring && window_timer == 6'(SETTLE + DWELL + REPORT_DELAY - 1);
 
       if (measure_seen != measure_request_sync)
         measuring <= 1'b1;
-      else if (window_close)
+      else if (window_report)
         measuring <= 1'b0;
 
       if (window_start) begin
         window_open <= 1'b1;
         rise_steady <= '1;
         fall_steady <= '1;
-      end else if (window_close) begin
-        window_open   <= 1'b0;
-        measure_clean <= rise_steady & fall_steady;
-        measure_idle  <= rise_steady | fall_steady;
-        measure_done  <= ~measure_done;
-      end else if (window_open) begin
+      end else if (window_close)
+        window_open <= 1'b0;
+      else if (window_open) begin
         rise_steady <= rise_steady & rise_alternates;
         fall_steady <= fall_steady & fall_alternates;
+      end
+
+      window_signed <= window_start ? frame_sign : window_signed || frame_sign;
+      if (window_start)
+        window_quiet <= quiet;
+      if (window_report) begin
+        measure_clean <= rise_steady & fall_steady;
+        measure_frame <= window_signed || frame_sign;
+        measure_quiet <= window_quiet;
+        measure_done  <= ~measure_done;
       end
 
       if (window_open && phase == 1'b0)
@@ -183,6 +247,7 @@ module link_capture #(
   logic       symbol_idle;
   logic       check_armed, check_last;
   logic       offsets_valid;
+  logic       align_signed;
 
   always_ff @(posedge clk_link)
     if (rst_link) begin
@@ -195,6 +260,8 @@ module link_capture #(
       align_done    <= 1'b0;
       align_pass    <= 1'b0;
       offsets_valid <= 1'b0;
+      align_signed  <= 1'b0;
+      align_quiet   <= 1'b0;
     end else begin
       align_seen  <= align_request_sync;
       lead_step      <= snapshot_wait && phase == 1'b0;
@@ -207,6 +274,10 @@ module link_capture #(
       end else if (phase == 1'b0)
         snapshot_wait <= 1'b0;
 
+      align_signed <= align_seen != align_request_sync ? frame_sign : align_signed || frame_sign;
+      if (align_seen != align_request_sync)
+        align_quiet <= quiet;
+
       if (follow_step) begin
         checking   <= 1'b1;
         align_pass <= 1'b1;
@@ -216,8 +287,10 @@ module link_capture #(
           align_pass <= 1'b0;
         if (check_last) begin
           checking      <= 1'b0;
-          offsets_valid <= align_pass;
+          offsets_valid <= align_pass && !align_signed;
           align_done    <= ~align_done;
+          if (align_signed)
+            align_pass <= 1'b0;
         end
       end
     end
@@ -225,7 +298,7 @@ module link_capture #(
   always_ff @(posedge clk_link) begin
     align_timer <= follow_step ? '0 : align_timer + 1'b1;
     check_armed <= follow_step ? 1'b0 : check_armed || align_timer == 6'd3;
-    check_last  <= checking && align_timer == 6'(2 * DWELL + 2);
+    check_last  <= checking && align_timer == 6'(2 * DWELL + 2 + REPORT_DELAY);
 
     if (snapshot_wait && phase == 1'b0)
       for (int i = 0; i < 3; i++)

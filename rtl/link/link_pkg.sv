@@ -20,6 +20,13 @@ package link_pkg;
   // Training moves a lane by this many DELAYF taps a step, so a sweep takes 32 windows.
   localparam int STEP_TAPS = 4;
 
+  // TRAINING WINDOWS
+  // Slot cycles in which the core may let the trainer ask for a window or an alignment. Every
+  // frame is at the pins by cycle 720 and the next one starts at cycle 960. What a request
+  // measures lies between 9 and 25 cycles after this cycle count, so no frame symbol reaches it.
+  localparam int TRAIN_FIRST = 720;
+  localparam int TRAIN_LAST  = EVENT_CYCLES - 28;
+
   // Frame entry as parsed, spied and replayed. The contract's end bit is called stop here.
   //   start          header word {event, link, flags}
   //   start and stop header word {n13, n2}, always the entry after the one above

@@ -18,14 +18,17 @@ module link_rx #(
   // training handshake with the shared trainer, core clock
   input  logic [2:0]  delay_loadn,
   input  logic [2:0]  delay_step,
+  input  logic        delay_direction,
   input  logic        measure_request,
   output logic        measure_done,      // synchronized
   output logic [2:0]  measure_clean,
-  output logic [2:0]  measure_idle,
+  output logic        measure_frame,
+  output logic        measure_quiet,
   output logic [5:0]  measure_signature,
   input  logic        align_request,
   output logic        align_done,        // synchronized
   output logic        align_pass,
+  output logic        align_quiet,
   input  logic        run,
   input  logic        aligned,
   input  logic        lost_alignment,
@@ -54,7 +57,7 @@ module link_rx #(
   logic measure_done_link, align_done_link;
   logic parser_retrain;
 
-  // The clean, idle and signature bits and align_pass hold still from their done toggle to the next
+  // The clean, frame and signature bits and align_pass hold still from their done toggle to the next
   // request, so they are read without synchronizers once the toggle has crossed.
   sync2 #(.WIDTH(2)) u_done (
     .clk(clk_core), .rst(rst_core), .d({measure_done_link, align_done_link}), .q({measure_done, align_done})
@@ -68,10 +71,10 @@ module link_rx #(
 
   link_capture #(.DWELL(DWELL)) u_capture (
     .clk_link(clk_link), .rst_link(rst_link), .lane(lane),
-    .delay_loadn(delay_loadn), .delay_step(delay_step),
+    .delay_loadn(delay_loadn), .delay_step(delay_step), .delay_direction(delay_direction),
     .measure_request(measure_request), .measure_done(measure_done_link),
-    .measure_clean(measure_clean), .measure_idle(measure_idle), .measure_signature(measure_signature),
-    .align_request(align_request), .align_done(align_done_link), .align_pass(align_pass),
+    .measure_clean(measure_clean), .measure_frame(measure_frame), .measure_quiet(measure_quiet), .measure_signature(measure_signature),
+    .align_request(align_request), .align_done(align_done_link), .align_pass(align_pass), .align_quiet(align_quiet),
     .run(run), .symbol_valid(symbol_valid_link), .symbol(symbol_link)
   );
 

@@ -16,6 +16,8 @@ module link_side
   // SLOTS AND TABLES
   input  event_ctrl_t   event_ctrl,
   input  logic          number_valid,        // event_ctrl.event_number is known
+  input  logic          slots_locked,        // event_ctrl follows the marks
+  input  logic          train_window,        // a training window asked for now falls into a slot's idle time
   input  logic          tbl_we,
   input  logic [15:0]   tbl_addr,
   input  logic [31:0]   tbl_data,
@@ -52,17 +54,19 @@ module link_side
 
   // TRAINER
   // One engine trains all six links, each visited every sixth cycle.
-  logic [5:0][2:0] delay_loadn, delay_step, measure_clean, measure_idle;
+  logic [5:0][2:0] delay_loadn, delay_step, measure_clean;
+  logic [5:0]      delay_direction, measure_frame, measure_quiet, align_quiet;
   logic [5:0][5:0] measure_signature;
   logic [5:0]      measure_request, measure_done, align_request, align_done, align_pass;
   logic [5:0]      run, aligned, lost_alignment, retrain;
 
   link_train #(.NLINKS(NLINK)) u_train (
-    .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain),
-    .delay_loadn(delay_loadn), .delay_step(delay_step),
+    .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain), .slots_locked(slots_locked), .window_open(train_window),
+    .delay_loadn(delay_loadn), .delay_step(delay_step), .delay_direction(delay_direction),
     .measure_request(measure_request), .measure_done(measure_done),
-    .measure_clean(measure_clean), .measure_idle(measure_idle), .measure_signature(measure_signature),
-    .align_request(align_request), .align_done(align_done), .align_pass(align_pass),
+    .measure_clean(measure_clean), .measure_frame(measure_frame), .measure_quiet(measure_quiet),
+    .measure_signature(measure_signature),
+    .align_request(align_request), .align_done(align_done), .align_pass(align_pass), .align_quiet(align_quiet),
     .run(run), .aligned(aligned), .lost_alignment(lost_alignment)
   );
 
@@ -81,10 +85,10 @@ module link_side
       .clk_core(clk_core), .rst_core(rst_core),
       .expected_event(event_ctrl.event_number), .expected_valid(number_valid),
       .retrain_request(retrain_request[n]), .counter_clear(counter_clear),
-      .delay_loadn(delay_loadn[n]), .delay_step(delay_step[n]),
+      .delay_loadn(delay_loadn[n]), .delay_step(delay_step[n]), .delay_direction(delay_direction[n]),
       .measure_request(measure_request[n]), .measure_done(measure_done[n]),
-      .measure_clean(measure_clean[n]), .measure_idle(measure_idle[n]), .measure_signature(measure_signature[n]),
-      .align_request(align_request[n]), .align_done(align_done[n]), .align_pass(align_pass[n]),
+      .measure_clean(measure_clean[n]), .measure_frame(measure_frame[n]), .measure_quiet(measure_quiet[n]), .measure_signature(measure_signature[n]),
+      .align_request(align_request[n]), .align_done(align_done[n]), .align_pass(align_pass[n]), .align_quiet(align_quiet[n]),
       .run(run[n]), .aligned(aligned[n]), .lost_alignment(lost_alignment[n]), .retrain(retrain[n]),
       .entry_valid(entry_valid), .entry_start(entry_start), .entry_stop(entry_stop), .entry_word(entry_word),
       .frame_start(frame_start[n]), .frame_event(frame_event[n]), .frame_end(),

@@ -1,26 +1,30 @@
 // Delay and bit alignment training of the input links, one engine visiting each link in turn.
 module link_train #(
   parameter int NLINKS      = 6,
-  parameter int RETRY_LIMIT = 96,    // windows waited out per step, longer than one frame
-  parameter int SWEEP_WAITS = 384,   // windows waited out per sweep, about four frames
+  parameter int RETRY_LIMIT = 96,    // windows or alignments tried again before the sweep starts over
   parameter int MIN_EYE     = 5,     // steps, 16 taps from the first to the last
   parameter int TIMEOUT     = 1023   // core cycles without an answer from the link domain
 ) (
   input  logic                        clk_core,
   input  logic                        rst_core,
   input  logic [NLINKS-1:0]           retrain,
+  input  logic                        slots_locked,      // the slot timing is known
+  input  logic                        window_open,       // a window asked for now lies in the slot's idle time
 
   output logic [NLINKS-1:0][2:0]      delay_loadn,
   output logic [NLINKS-1:0][2:0]      delay_step,        // toggles, one per step of STEP_TAPS taps
+  output logic [NLINKS-1:0]           delay_direction,   // 1 while the steps shorten the delay
 
   output logic [NLINKS-1:0]           measure_request,
   input  logic [NLINKS-1:0]           measure_done,      // synchronized
   input  logic [NLINKS-1:0][2:0]      measure_clean,     // quasi-static, read after measure_done
-  input  logic [NLINKS-1:0][2:0]      measure_idle,
+  input  logic [NLINKS-1:0]           measure_frame,
+  input  logic [NLINKS-1:0]           measure_quiet,
   input  logic [NLINKS-1:0][5:0]      measure_signature,
   output logic [NLINKS-1:0]           align_request,
   input  logic [NLINKS-1:0]           align_done,        // synchronized
   input  logic [NLINKS-1:0]           align_pass,        // quasi-static, read after align_done
+  input  logic [NLINKS-1:0]           align_quiet,
 
   output logic [NLINKS-1:0]           run,
   output logic [NLINKS-1:0]           aligned,
@@ -55,8 +59,9 @@ module link_train #(
     logic [6:0]   position;  // delay step
     logic [9:0]   timer;     // visits
     logic [6:0]   retries;
-    logic [8:0]   frame_waits;
     logic         first_position;
+    logic         pending;   // request waits for window_open
+    logic         gated;     // request went out while window_open
     logic         done_seen;
   } control_t;
 
@@ -91,26 +96,33 @@ module link_train #(
   end
 
   // VISIT INPUTS
-  logic       done_now, align_done_now, align_pass_now, retrain_now;
+  logic       done_now, align_done_now, align_pass_now, align_quiet_now, retrain_now;
   logic [2:0] clean_now;
-  logic       frame_now;   // no lane showed the idle pattern
+  logic       frame_now, quiet_now;
   logic [5:0] signature_now;
   logic [2:0] loadn_now, step_now;
-  logic       measure_now, align_now;
+  logic       direction_now;
+  logic       measure_now, align_now, open_now;
+  logic       may_ask;      // a request may go out in this visit
 
   // The answers and the link's request and delay flops are taken with the context, a cycle ahead
   // of the visit. The flops were written at the end of the link's previous visit.
   always_ff @(posedge clk_core) begin
     loadn_now      <= delay_loadn[read_slot];
     step_now       <= delay_step[read_slot];
+    direction_now  <= delay_direction[read_slot];
     measure_now    <= measure_request[read_slot];
     align_now      <= align_request[read_slot];
     done_now       <= measure_done[read_slot];
     align_done_now <= align_done[read_slot];
     align_pass_now <= align_pass[read_slot];
+    align_quiet_now <= align_quiet[read_slot];
     clean_now      <= measure_clean[read_slot];
-    frame_now      <= measure_idle[read_slot] == 3'b000;
+    frame_now      <= measure_frame[read_slot];
+    quiet_now      <= measure_quiet[read_slot];
     signature_now  <= measure_signature[read_slot];
+    open_now       <= window_open;
+    may_ask        <= window_open || !slots_locked;
   end
 
   assign retrain_now = retrain_seen[slot] || retrain[slot];
@@ -123,12 +135,15 @@ module link_train #(
     run_t  run_ram [NLINKS];
     best_t best_ram [NLINKS];
     run_t  lane_run, run_next;
-    best_t best;
-    logic  longer;
+    best_t best, best_read;
+    logic  longer, eye_small;
+
+    assign best_read = best_ram[read_slot];
 
     always_ff @(posedge clk_core) begin
-      lane_run <= run_ram[read_slot];
-      best     <= best_ram[read_slot];
+      lane_run  <= run_ram[read_slot];
+      best      <= best_read;
+      eye_small <= best_read.length < 8'(MIN_EYE);
     end
 
     always_comb begin
@@ -148,8 +163,8 @@ module link_train #(
     end
 
     assign longer        = lane_run.length > best.length;
-    assign lane_small[i] = best.length < 8'(MIN_EYE);
-    assign lane_move[i]  = best.centre > current.position;
+    assign lane_small[i] = eye_small;
+    assign lane_move[i]  = best.centre < current.position;
 
     always_ff @(posedge clk_core) begin
       if (lanes_clear || lanes_track)
@@ -161,66 +176,80 @@ module link_train #(
 
   // ENGINE
   logic [2:0] loadn_next, step_next;
+  logic       direction_next;
   logic       measure_next, align_next, run_set, run_clear, aligned_set, lost;
-  logic       answer, align_answer, retry;
+  logic       answer, align_answer, retries_spent, window_clear, align_clear;
 
-  assign answer       = current.done_seen != done_now;
-  assign align_answer = current.done_seen != align_done_now;
-  assign retry        = frame_now && current.retries != 7'(RETRY_LIMIT - 1)
-                        && current.frame_waits != 9'(SWEEP_WAITS - 1);
+  // A window counts when it showed no frame sign, and it either lay in the slot's idle time or the
+  // link had shown no sign for a frame's length before it
+  assign answer        = current.done_seen != done_now;
+  assign align_answer  = current.done_seen != align_done_now;
+  assign retries_spent = current.retries == 7'(RETRY_LIMIT - 1);
+  assign window_clear  = current.gated || quiet_now;
+  assign align_clear   = current.gated || align_quiet_now;
 
   always_comb begin
-    next         = current;
-    next.timer   = current.timer + 1'b1;
-    loadn_next   = loadn_now;
-    step_next    = step_now;
-    measure_next = measure_now;
-    align_next   = align_now;
-    run_set      = 1'b0;
-    run_clear    = 1'b0;
-    aligned_set  = 1'b0;
-    lost         = 1'b0;
-    lanes_clear  = 1'b0;
-    lanes_track  = 1'b0;
-    lanes_best   = 1'b0;
+    next           = current;
+    next.timer     = current.timer + 1'b1;
+    loadn_next     = loadn_now;
+    step_next      = step_now;
+    direction_next = direction_now;
+    measure_next   = measure_now;
+    align_next     = align_now;
+    run_set        = 1'b0;
+    run_clear      = 1'b0;
+    aligned_set    = 1'b0;
+    lost           = 1'b0;
+    lanes_clear    = 1'b0;
+    lanes_track    = 1'b0;
+    lanes_best     = 1'b0;
 
     case (current.state)
       // SWEEP START
-      // The first window is requested at once. The link side skips its first link cycles of every
-      // window, which covers LOADN and the steps that cross with the request.
+      // The first window is asked for a visit later at the earliest, after the delay jump of LOADN.
       T_START: begin
         loadn_next          = '0;
+        direction_next      = 1'b0;
         run_clear           = 1'b1;
         lanes_clear         = 1'b1;
         next.position       = '0;
         next.first_position = 1'b1;
         next.retries        = '0;
-        next.frame_waits    = '0;
         next.timer          = '0;
-        measure_next        = !measure_now;
-        next.done_seen      = done_now;
+        next.pending        = 1'b1;
         next.state          = T_WAIT;
       end
 
       // STEP MEASUREMENT
-      // A window in which no lane shows the idle pattern on either edge is taken for a passing frame
-      // and measured again, within the step and sweep budgets. A lane at a bit edge keeps the idle
-      // pattern on one edge, so edges are not measured again. The first other window decides every
-      // lane at once.
+      // Once the slot timing is known, windows are asked for only in the slot's idle time, and no
+      // frame symbol can reach them. Before that, a window counts only when the link has been
+      // quiet for a frame's length. A window with a frame sign is measured again, and a step that
+      // gets only such windows for RETRY_LIMIT starts the sweep over.
       // LOADN is released only once the window at step 0 has come back, which proves that the link
       // clock ran while LOADN was low. A LOADN pulse sent while the clock is stopped is lost.
       T_WAIT:
-        if (answer) begin
+        if (current.pending) begin
+          next.timer = '0;
+          if (may_ask) begin
+            measure_next   = !measure_now;
+            next.done_seen = done_now;
+            next.pending   = 1'b0;
+            next.gated     = open_now;
+          end
+        end else if (answer) begin
           next.done_seen = done_now;
           next.timer     = '0;
           loadn_next     = '1;
-          if (retry) begin
-            next.retries     = current.retries + 1'b1;
-            next.frame_waits = current.frame_waits + 1'b1;
-            measure_next     = !measure_now;
-          end else begin
+          if (!frame_now && window_clear) begin
             lanes_track = 1'b1;
             next.state  = T_BEST;
+          end else if (frame_now && retries_spent)
+            next.state = T_START;
+          else begin
+            next.retries = current.retries + 7'(frame_now);
+            measure_next = measure_now ^ may_ask;
+            next.pending = !may_ask;
+            next.gated   = open_now;
           end
         end else if (current.timer == 10'(TIMEOUT_VISITS))
           next.state = T_START;
@@ -236,51 +265,60 @@ module link_train #(
         else begin
           next.position  = current.position + 1'b1;
           step_next      = ~step_now;
-          measure_next   = !measure_now;
+          measure_next   = measure_now ^ may_ask;
+          next.pending   = !may_ask;
+          next.gated     = open_now;
           next.done_seen = done_now;
           next.state     = T_WAIT;
         end
       end
 
       // CENTRE EACH LANE
+      // The lanes step back from the last step of the sweep, so no delay jumps.
       T_LOAD: begin
-        loadn_next    = '0;
-        next.position = '0;
-        next.timer    = '0;
-        next.state    = |lane_small ? T_START : T_MOVE;
+        direction_next = 1'b1;
+        next.timer     = '0;
+        next.state     = |lane_small ? T_START : T_MOVE;
       end
 
-      // LOADN goes high a visit ahead of the first step, so the two never reach a DELAYF together.
+      // DIRECTION is set a visit ahead of the first step, so the two never reach a DELAYF together.
       // The MOVE pulses of one step take 2 * STEP_TAPS link cycles, so steps are MOVE_VISITS
       // visits apart, at least 12 link cycles.
-      T_MOVE: begin
-        loadn_next = '1;
+      T_MOVE:
         if (current.timer != 0 && (current.timer & 10'(MOVE_VISITS - 1)) == 0) begin
           step_next     = step_now ^ lane_move;
-          next.position = current.position + 1'b1;
-          if (current.position == 7'(POSITIONS - 1)) begin
-            next.retries   = '0;
-            next.timer     = '0;
-            align_next     = !align_now;
-            next.done_seen = align_done_now;
-            next.state     = T_ALIGN;
+          next.position = current.position - 1'b1;
+          if (current.position == 7'd0) begin
+            next.retries = '0;
+            next.timer   = '0;
+            next.pending = 1'b1;
+            next.state   = T_ALIGN;
           end
         end
-      end
 
       // BIT ALIGNMENT
       T_ALIGN:
-        if (align_answer) begin
+        if (current.pending) begin
+          next.timer = '0;
+          if (may_ask) begin
+            align_next     = !align_now;
+            next.done_seen = align_done_now;
+            next.pending   = 1'b0;
+            next.gated     = open_now;
+          end
+        end else if (align_answer) begin
           next.done_seen = align_done_now;
           next.timer     = '0;
-          if (align_pass_now) begin
+          if (align_pass_now && align_clear) begin
             run_set    = 1'b1;
             next.state = T_RUN;
-          end else if (current.retries == 7'(RETRY_LIMIT - 1))
+          end else if (!align_pass_now && retries_spent)
             next.state = T_START;
           else begin
-            next.retries = current.retries + 1'b1;
-            align_next   = !align_now;
+            next.retries = current.retries + 7'(!align_pass_now);
+            align_next   = align_now ^ may_ask;
+            next.pending = !may_ask;
+            next.gated   = open_now;
           end
         end else if (current.timer == 10'(TIMEOUT_VISITS))
           next.state = T_START;
@@ -308,6 +346,7 @@ module link_train #(
       retrain_seen    <= '0;
       delay_loadn     <= '0;
       delay_step      <= '0;
+      delay_direction <= '0;
       measure_request <= '0;
       align_request   <= '0;
       run             <= '0;
@@ -321,6 +360,7 @@ module link_train #(
       retrain_seen[slot]    <= 1'b0;
       delay_loadn[slot]     <= loadn_next;
       delay_step[slot]      <= step_next;
+      delay_direction[slot] <= direction_next;
       measure_request[slot] <= measure_next;
       align_request[slot]   <= align_next;
       lost_alignment[slot]  <= lost;

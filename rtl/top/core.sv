@@ -67,6 +67,12 @@ module core
   );
 
   // LINK SIDE
+  // The links train only in the idle time at the end of a locked slot
+  logic train_window;
+
+  always_ff @(posedge clk_core)
+    train_window <= slot_locked && event_ctrl.cycle >= 11'(TRAIN_FIRST) && event_ctrl.cycle <= 11'(TRAIN_LAST);
+
   logic [5:0]   frame_start;
   logic [23:0]  frame_event [6];
   logic [5:0]   bin1_valid [4], bin3_valid [4], bin1_ready [4], bin3_ready [4];
@@ -80,7 +86,7 @@ module core
     .clk_core(clk_core), .rst_core(rst_core),
     .clk_link(clk_link), .rst_link(rst_link), .link_lane(link_lane), .retrain_request(link_retrain),
     .counter_clear(counter_clear),
-    .event_ctrl(event_ctrl), .number_valid(number_valid),
+    .event_ctrl(event_ctrl), .number_valid(number_valid), .slots_locked(slot_locked), .train_window(train_window),
     .tbl_we(tbl_we), .tbl_addr(tbl_addr), .tbl_data(tbl_data),
     .spy_valid(live_valid), .spy_entry(live_entry),
     .replay_active(replay_slot), .replay_valid(replay_valid), .replay_entry(replay_entry),

@@ -117,6 +117,12 @@ module tb_link;
         slot_event <= slot_event + 1'b1;
     end
 
+  // Training windows as the core places them while the slots run
+  logic train_window;
+
+  always_ff @(posedge clk_core)
+    train_window <= slots_on && slot_cycle >= 11'(TRAIN_FIRST) && slot_cycle <= 11'(TRAIN_LAST);
+
   always_comb begin
     event_ctrl              = '0;
     event_ctrl.active       = slots_on;
@@ -150,7 +156,7 @@ module tb_link;
     .clk_core(clk_core), .rst_core(rst_core),
     .clk_link(clk_link), .rst_link(rst_link), .link_lane(link_lane), .retrain_request(retrain_request),
     .counter_clear(counter_clear),
-    .event_ctrl(event_ctrl), .number_valid(1'b1),
+    .event_ctrl(event_ctrl), .number_valid(1'b1), .slots_locked(slots_on), .train_window(train_window),
     .tbl_we(tbl_we), .tbl_addr(tbl_addr), .tbl_data(tbl_data),
     .spy_valid(spy_valid), .spy_entry(spy_entry),
     .replay_active(1'b0), .replay_valid(6'h0), .replay_entry(replay_entry),

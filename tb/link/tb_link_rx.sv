@@ -87,17 +87,19 @@ module tb_link_rx;
   typedef enum {NO_FAULT, SYNC_WORD, LINK_NUMBER, COUNT_SUM, SYNC_SYMBOL} header_fault_t;
 
   // TRAINER
-  logic [NLINKS-1:0][2:0] delay_loadn, delay_step, measure_clean, measure_idle;
+  logic [NLINKS-1:0][2:0] delay_loadn, delay_step, measure_clean;
+  logic [NLINKS-1:0]      delay_direction, measure_frame, measure_quiet, align_quiet;
   logic [NLINKS-1:0][5:0] measure_signature;
   logic [NLINKS-1:0]      measure_request, measure_done, align_request, align_done, align_pass;
   logic [NLINKS-1:0]      run, aligned, lost_alignment, retrain;
 
   link_train #(.NLINKS(NLINKS)) u_train (
-    .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain),
-    .delay_loadn(delay_loadn), .delay_step(delay_step),
+    .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain), .slots_locked(1'b0), .window_open(1'b0),
+    .delay_loadn(delay_loadn), .delay_step(delay_step), .delay_direction(delay_direction),
     .measure_request(measure_request), .measure_done(measure_done),
-    .measure_clean(measure_clean), .measure_idle(measure_idle), .measure_signature(measure_signature),
-    .align_request(align_request), .align_done(align_done), .align_pass(align_pass),
+    .measure_clean(measure_clean), .measure_frame(measure_frame), .measure_quiet(measure_quiet),
+    .measure_signature(measure_signature),
+    .align_request(align_request), .align_done(align_done), .align_pass(align_pass), .align_quiet(align_quiet),
     .run(run), .aligned(aligned), .lost_alignment(lost_alignment)
   );
 
@@ -162,10 +164,10 @@ module tb_link_rx;
       .clk_link(rx_clock), .rst_link(rst_link), .lane(rx_lane),
       .clk_core(clk_core), .rst_core(rst_core),
       .expected_event('0), .expected_valid(1'b0), .retrain_request(1'b0), .counter_clear(1'b0),
-      .delay_loadn(delay_loadn[n]), .delay_step(delay_step[n]),
+      .delay_loadn(delay_loadn[n]), .delay_step(delay_step[n]), .delay_direction(delay_direction[n]),
       .measure_request(measure_request[n]), .measure_done(measure_done[n]),
-      .measure_clean(measure_clean[n]), .measure_idle(measure_idle[n]), .measure_signature(measure_signature[n]),
-      .align_request(align_request[n]), .align_done(align_done[n]), .align_pass(align_pass[n]),
+      .measure_clean(measure_clean[n]), .measure_frame(measure_frame[n]), .measure_quiet(measure_quiet[n]), .measure_signature(measure_signature[n]),
+      .align_request(align_request[n]), .align_done(align_done[n]), .align_pass(align_pass[n]), .align_quiet(align_quiet[n]),
       .run(run[n]), .aligned(aligned[n]), .lost_alignment(lost_alignment[n]), .retrain(retrain[n]),
       .entry_valid(entry_valid), .entry_start(entry_start), .entry_stop(entry_stop), .entry_word(entry_word),
       .frame_start(frame_start), .frame_event(frame_event), .frame_end(frame_end),
@@ -264,10 +266,11 @@ module tb_link_rx;
     repeat (8) @(posedge clk_core);
     rst_core = 1'b0;
 
-    // Two links visited every other cycle train in about 9 us, with or without jitter
+    // The reset starts a frame guard of 6.3 us, and two links visited every other cycle then train
+    // in about 10.5 us, with or without jitter
     wait (g_link[0].link_up && g_link[1].link_up);
     $display("links up after %0d ns", $time / 1000);
-    check($time < 15us, "both links up within 15 us of the release");
+    check($time < 18us, "both links up within 18 us of the release");
 
     // A step that lost one of its MOVE pulses leaves a tap off the step grid
     begin
