@@ -72,12 +72,26 @@ $(LINK_BUILD)/rx/%/obj/Vtb_link_rx: $(LINK_RX_TB) $(LINK_MODELS) tb/link/tb_link
 	  $(LINK_MODELS) tb/link/tb_link_rx.sv > $(LINK_BUILD)/rx/$*/verilate.log 2>&1 \
 	  || (tail -40 $(LINK_BUILD)/rx/$*/verilate.log; exit 1)
 
-tb-link-rx-mutant: $(foreach fault,$(LINK_RX_FAULTS),$(LINK_BUILD)/rx/$(fault)/obj/Vtb_link_rx)
+# Three planted inputs must each fail their own check: a trained tap moved 12 taps off, a bit
+# flipped in a frame sent while the link is up, and a forwarded clock stopped for 100 us just after
+# a retraining starts.
+LINK_RX_PLANTS := tap crc stop
+LINK_RX_PLANT_tap := taps of the eye centre
+LINK_RX_PLANT_crc := received as sent
+LINK_RX_PLANT_stop := up within
+
+tb-link-rx-mutant: $(foreach fault,$(LINK_RX_FAULTS),$(LINK_BUILD)/rx/$(fault)/obj/Vtb_link_rx) $(LINK_BUILD)/rx/obj/Vtb_link_rx
 	for fault in $(LINK_RX_FAULTS); do \
 	  if $(LINK_BUILD)/rx/$$fault/obj/Vtb_link_rx > $(LINK_BUILD)/rx/$$fault/tb.log 2>&1; then \
 	    echo "receiver testbench missed the $$fault fault"; exit 1; \
 	  else grep -m1 "FAIL" $(LINK_BUILD)/rx/$$fault/tb.log; echo "receiver testbench caught the $$fault fault"; fi; \
 	done
+	$(foreach plant,$(LINK_RX_PLANTS),\
+	  if $(LINK_BUILD)/rx/obj/Vtb_link_rx +plant=$(plant) > $(LINK_BUILD)/rx/plant_$(plant).log 2>&1; then \
+	    echo "receiver testbench missed the planted $(plant)"; exit 1; fi; \
+	  grep -m1 "FAIL.*$(LINK_RX_PLANT_$(plant))" $(LINK_BUILD)/rx/plant_$(plant).log \
+	    || { echo "receiver testbench failed the planted $(plant) on another check"; exit 1; }; \
+	  echo "receiver testbench caught the planted $(plant)";)
 
 # Four planted faults must each fail: one expected layer-2 hit moved out of key order, the
 # tie-break between equal indices turned round in a copy of l2_merge, a copy of l2_merge that

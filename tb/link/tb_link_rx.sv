@@ -48,6 +48,92 @@ module tb_link_rx;
     end
   endtask
 
+  // PLANTED FAULTS
+  // +plant=tap moves one trained tap 12 taps off before a centre check, +plant=crc flips a bit of
+  // a frame sent while the link is up, and +plant=stop stops a forwarded clock for 100 us after
+  // a retraining starts. Each must fail its own check.
+  string plant = "";
+
+  initial void'($value$plusargs("plant=%s", plant));
+
+  // EYE CENTRES
+  // Clock and data pairs leave the ODDRX2F on the same edge-clock edges, so a sample taken
+  // clock_delay after a clock edge sees the bit launched k bit times earlier while
+  // x = clock_delay - skew - 25 tap + k T lies above the jitter and below T. Each eye is clipped to
+  // the DELAYF range, and the 4-tap steps inside it are the run that training sees. The longest run
+  // wins and the first of equal runs is kept. The margin is the lead of the chosen run over the
+  // next one, in steps.
+  localparam int TAP_PS = 25;
+  localparam int LAST_TAP = 127;
+  localparam int STEP = link_pkg::STEP_TAPS;
+
+  function automatic real eye_centre(input int n, input int i, output int margin, output real worst);
+    real offset, low, high, best_low, best_high, centre, error, reach;
+    int  first, last, best_first, best_last, steps, longest, second, start, stop;
+    offset  = real'(clock_delay[n] - lane_skew[n][i]);
+    longest = 0;
+    second  = 0;
+    for (int k = -1; k <= 4; k++) begin
+      low   = (offset + (k - 1) * real'(tx_half[n])) / TAP_PS;
+      high  = (offset + k * real'(tx_half[n]) - jitter) / TAP_PS;
+      steps = 0;
+      for (int tap = 0; tap <= LAST_TAP; tap += STEP)
+        if (tap > low && tap < high) begin
+          if (steps == 0)
+            first = tap;
+          last = tap;
+          steps++;
+        end
+      if (steps > longest) begin
+        second     = longest;
+        longest    = steps;
+        best_low   = low;
+        best_high  = high;
+        best_first = first;
+        best_last  = last;
+      end else if (steps > second)
+        second = steps;
+    end
+    margin = longest - second;
+    centre = ((best_low < 0.0 ? 0.0 : best_low) + (best_high > LAST_TAP ? real'(LAST_TAP) : best_high)) / 2.0;
+
+    // A window can also look clean at the step just outside either end of the eye, when that
+    // step lies within the jitter of the edge (or on the edge without jitter). The worst error of
+    // an ideal training takes every such run and its lower centre step.
+    reach = real'(jitter) / TAP_PS;
+    worst = 0.0;
+    for (int extra = 0; extra < 4; extra++) begin
+      start = best_first - (extra % 2) * STEP;
+      stop  = best_last + (extra / 2) * STEP;
+      if (start < 0 || stop > LAST_TAP || start < best_low - reach || stop > best_high + reach)
+        continue;
+      error = real'(start + STEP * ((stop - start) / (2 * STEP))) - centre;
+      if (error > worst || -error > worst)
+        worst = error < 0.0 ? -error : error;
+    end
+    return centre;
+  endfunction
+
+  // The pin and bank plan's centring error. An ideal training of 4-tap steps is within 2 taps of
+  // the eye's centre and takes the lower step of an even run, which adds up to 2 taps.
+  localparam real CENTRE_BOUND = 4.0;
+
+  // CORE SLOTS
+  // In the last phase the testbench plays the core's part. Slots of EVENT_CYCLES start at
+  // slot_origin, and the training window is registered from the slot cycle as the core does.
+  localparam longint CORE_PERIOD = 2 * CORE_HALF;
+  localparam longint SLOT_PS = EVENT_CYCLES * CORE_PERIOD;
+
+  bit     slot_phase = 1'b0;       // entries go to the slot checker instead of the expected queue
+  bit     aligned_follow = 1'b0;   // link 0's forced parser port follows its trainer
+  longint slot_origin = 0;
+  bit     slot_lock = 1'b0;
+  logic   train_window = 1'b0;
+
+  function automatic longint slot_time(input longint m);
+    return slot_origin + m * SLOT_PS;
+  endfunction
+
   // FRAME BUILDER
   // Bits after the sync word and before the CRC word are stepped in most significant first.
   function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] word);
@@ -241,7 +327,7 @@ module tb_link_rx;
     end
 
     always @(posedge clk_core)
-      if (!rst_core) begin
+      if (!rst_core && !slot_phase) begin
         if (entry_valid) begin
           if (expected.size() == 0 || expected[0] != {entry_start, entry_stop, entry_word}) begin
             if (entries_wrong < 4)
@@ -255,6 +341,270 @@ module tb_link_rx;
         if (frame_end && frame_crc_ok)
           frames_good++;
       end
+
+    // TRAINED TAPS
+    function automatic int lane_tap(input int i);
+      case (i)
+        0:       return g_link[n].u_rx.u_capture.g_lane[0].u_delay.tap;
+        1:       return g_link[n].u_rx.u_capture.g_lane[1].u_delay.tap;
+        default: return g_link[n].u_rx.u_capture.g_lane[2].u_delay.tap;
+      endcase
+    endfunction
+
+    task automatic check_centres(input string when);
+      int  margin;
+      real centre, error, worst;
+      for (int i = 0; i < 3; i++) begin
+        centre = eye_centre(n, i, margin, worst);
+        error  = real'(lane_tap(i)) - centre;
+        $display("link %0d lane %0d %s: tap %0d, centre %.2f, error %.2f (ideal training within %.2f)",
+                 n, i, when, lane_tap(i), centre, error, worst);
+        check(margin >= 2 && worst < CENTRE_BOUND,
+              $sformatf("link %0d lane %0d: one eye leads by %0d steps and an ideal training is within %.2f taps",
+                        n, i, margin, worst));
+        check(error > -CENTRE_BOUND && error < CENTRE_BOUND,
+              $sformatf("link %0d lane %0d %s: tap %0d within %.0f taps of the eye centre %.2f",
+                        n, i, when, lane_tap(i), CENTRE_BOUND, centre));
+      end
+    endtask
+
+    // SLOT FRAMES
+    // One frame a slot, its first symbol at the pins within the slot's first 32 cycles and its
+    // last by cycle 720. A frame is queued on a falling SCLK edge, where no symbol is taken, so the
+    // time at which each symbol leaves the queue is known, and the queue is empty between frames.
+    // A symbol reaches the pins three SCLK cycles after it leaves the queue (the transmitter's
+    // register, the ODDRX2F capture and its serializer) and is whole a cycle later. The longest
+    // frame sent is therefore 712 symbols.
+    localparam int PIPELINE = 4;
+
+    function automatic longint symbol_ps();
+      return 4 * tx_half[n];
+    endfunction
+
+    bit     feeding = 1'b0;
+    int     next_slot = 0;
+    entry_t sent [int][$];        // frame entries by event number
+    longint sent_time [int];      // when the frame's first symbol leaves the queue
+
+    function automatic logic [31:0] mix(input int j, input int k);
+      logic [31:0] h;
+      h = 32'(j * 7919 + k * 104729 + n * 15485863 + 1);
+      h ^= h << 13;
+      h ^= h >> 17;
+      h ^= h << 5;
+      h *= 32'h9E3779B9;
+      return h ^ (h >> 16);
+    endfunction
+
+    // Slot kinds, j % 6: full occupancy; the same with a layer-3 run whose odd bits read 1000 in
+    // every nibble; five standard deviations with runs of rotated idle nibbles (0110, then 1100);
+    // the same size with a layer-2 section whose even bits read 01 as idle does; the longest
+    // frame with both one-edge runs; a light frame.
+    function automatic int slot_n13(input int j);
+      case (j % 6)
+        0, 1:    return 167;
+        2, 3:    return 176;
+        4:       return 186;
+        default: return 30;
+      endcase
+    endfunction
+
+    function automatic int slot_n2(input int j);
+      return j % 6 == 5 ? 12 : 75;
+    endfunction
+
+    function automatic int slot_symbols(input int j);
+      return 8 * (2 + (slot_n13(j) + slot_n2(j) + 2) / 3);
+    endfunction
+
+    function automatic int slot_offset(input int j);
+      int offset;
+      offset = (7 * j + 11 * n) % 32;
+      return offset + slot_symbols(j) > 720 - PIPELINE - 1 ? 720 - PIPELINE - 1 - slot_symbols(j) : offset;
+    endfunction
+
+    function automatic logic [31:0] slot_hit(input int j, input int k, input int n13);
+      logic [31:0] h, word;
+      int kind;
+      h    = mix(j, k);
+      kind = j % 6;
+      word = {h[31] ? 2'd3 : 2'd1, h[29:0]};
+      if (k < n13) begin
+        if ((kind == 1 && k < 120) || (kind == 4 && k < 150)) begin
+          for (int m = 0; m < 8; m++)
+            word[4*m +: 4] = {1'b1, h[2*m+1], 1'b0, h[2*m]};
+          word[30] = 1'b1;
+        end else if (kind == 2 && k < 60)
+          word = 32'h66666666;
+        else if (kind == 2 && k < 120)
+          word = 32'hCCCCCCCC;
+      end else if (kind == 3 || kind == 4) begin
+        for (int m = 0; m < 8; m++)
+          word[4*m +: 4] = {h[2*m+1], 1'b0, h[2*m], 1'b1};
+        word[31] = 1'b1;
+      end else
+        word = {2'd2, h[29:0]};
+      return word;
+    endfunction
+
+    task automatic queue_frame(input int j, input longint first_pop);
+      logic [31:0] words [$];
+      entry_t      entries [$];
+      logic [31:0] crc;
+      logic [95:0] block;
+      logic [23:0] number;
+      int          n13, n2;
+      number = 24'h200000 + 24'(j);
+      n13    = slot_n13(j);
+      n2     = slot_n2(j);
+      words.push_back(SYNC_FRAME);
+      words.push_back({number, 4'(n), 4'h0});
+      words.push_back({16'(n13), 16'(n2)});
+      entries.push_back({2'b10, number, 4'(n), 4'h0});
+      entries.push_back({2'b11, 16'(n13), 16'(n2)});
+      for (int k = 0; k < n13 + n2; k++) begin
+        words.push_back(slot_hit(j, k, n13));
+        entries.push_back({2'b00, slot_hit(j, k, n13)});
+      end
+      while (words.size() % 3 != 0)
+        words.push_back('0);
+      words.push_back(END_FRAME);
+      words.push_back({16'(n13), 16'(n2)});
+      crc = crc32_pkg::CRC_INIT;
+      for (int w = 1; w < words.size(); w++)
+        crc = crc_word(crc, words[w]);
+      words.push_back(crc);
+      entries.push_back({2'b01, 6'h0, 10'(n13 + n2), 15'h0, 1'b1});
+
+      for (int w = 0; w < words.size(); w += 3) begin
+        block = {words[w], words[w + 1], words[w + 2]};
+        for (int s = 0; s < 8; s++)
+          tx_queue.push_back(block[95 - 12 * s -: 12]);
+      end
+      if (plant == "crc" && j == 0)
+        tx_queue[tx_queue.size() / 2] ^= 12'h010;
+      sent[int'(number)]      = entries;
+      sent_time[int'(number)] = first_pop;
+    endtask
+
+    // The frame goes out at the first pop that puts it at the pins at its offset or later
+    always @(negedge tx_sclk)
+      if (feeding && tx_queue.size() == 0 && $time + 2 * tx_half[n] + (PIPELINE - 1) * symbol_ps()
+                                             >= slot_time(next_slot) + slot_offset(next_slot) * CORE_PERIOD) begin
+        queue_frame(next_slot, $time + 2 * tx_half[n]);
+        next_slot++;
+      end
+
+    // RECEIVED FRAMES
+    entry_t got [$];
+    longint got_time;
+    entry_t received [int][$];
+    longint received_time [int];
+
+    always @(posedge clk_core)
+      if (slot_phase && entry_valid) begin
+        if (entry_start && !entry_stop) begin
+          got.delete();
+          got_time = $time;
+        end
+        got.push_back({entry_start, entry_stop, entry_word});
+        if (entry_stop && !entry_start && got.size() != 0) begin
+          received[int'(got[0][31:8])]      = got;
+          received_time[int'(got[0][31:8])] = got_time;
+          got.delete();
+        end
+      end
+
+    // Frames that leave the queue after since and are through the receiver by deadline must arrive
+    // as sent, and so must every frame whose header arrived after since.
+    localparam int FRAME_THROUGH = 800;   // symbols, the longest frame and the receive path
+
+    task automatic check_frames(input longint since, input longint deadline, input string when);
+      int exact = 0, missing = 0, wrong = 0;
+      int events [$];
+      int e;
+      bit same;
+      if (sent_time.first(e))
+        do
+          if (sent_time[e] > since && sent_time[e] + FRAME_THROUGH * symbol_ps() <= deadline) begin
+            same = received.exists(e) && received[e].size() == sent[e].size();
+            for (int k = 0; same && k < sent[e].size(); k++)
+              same = received[e][k] == sent[e][k];
+            if (!received.exists(e))
+              missing++;
+            else if (!same)
+              wrong++;
+            else
+              exact++;
+            events.push_back(e);
+          end
+        while (sent_time.next(e));
+      if (received_time.first(e))
+        do
+          if (received_time[e] > since && received_time[e] <= deadline && !sent.exists(e)) begin
+            wrong++;
+            events.push_back(e);
+          end
+        while (received_time.next(e));
+      $display("link %0d %s: %0d frames exact, %0d missing, %0d wrong", n, when, exact, missing, wrong);
+      check(exact != 0 && missing == 0 && wrong == 0,
+            $sformatf("link %0d %s: every frame sent while the link was up received as sent", n, when));
+      for (int k = 0; k < events.size(); k++) begin
+        sent.delete(events[k]);
+        sent_time.delete(events[k]);
+        received.delete(events[k]);
+        received_time.delete(events[k]);
+      end
+    endtask
+
+    // RETRAINING
+    // The retraining is asked for through retrain_request, forced high for two core cycles and
+    // then forced back to its tied level, because a released port keeps its forced value.
+    // The datapath must resume within 100 us, and a link that comes up just after a frame start
+    // delivers only the next slot's frame, so link_up is due a slot (8 us) earlier.
+    localparam longint UP_BOUND = 92_000_000;   // ps, from the request to link_up
+
+    longint up_time [$];
+    longint since;
+    int     round_slot, round_point, round;
+    bit     round_go = 1'b0, round_done = 1'b0;
+
+    initial forever begin
+      wait (round_go);
+      round_go = 1'b0;
+      retrain_round();
+      round_done = 1'b1;
+    end
+
+    task automatic retrain_round();
+      longint began;
+      #(slot_time(round_slot) + round_point * CORE_PERIOD - $time);
+      check_frames(since, $time, $sformatf("before the retraining at cycle %0d", round_point));
+
+      began = $time;
+      force g_link[n].u_rx.retrain_request = 1'b1;
+      repeat (2) @(posedge clk_core);
+      force g_link[n].u_rx.retrain_request = 1'b0;
+      if (plant == "stop" && round == 1) begin
+        force rx_clock = 1'b0;
+        #(100us);
+        release rx_clock;
+      end
+      while (link_up && $time - began < 1us)
+        @(posedge clk_core);
+      check(!link_up, $sformatf("link %0d: down after the retrain request", n));
+      while (!link_up && $time - began < 2 * UP_BOUND)
+        @(posedge clk_core);
+      up_time.push_back($time - began);
+      $display("link %0d: retrained from cycle %0d of slot %0d, up after %.1f us (%.2f slots)", n, round_point,
+               round_slot, real'($time - began) / 1e6, real'($time - began) / real'(SLOT_PS));
+      check(link_up && $time - began < UP_BOUND,
+            $sformatf("link %0d: up within 92 us of the retraining at cycle %0d", n, round_point));
+      if (plant == "tap" && round == 0)
+        g_link[n].u_rx.u_capture.g_lane[2].u_delay.tap += 12;
+      check_centres($sformatf("after cycle %0d", round_point));
+      since = $time;
+    endtask
   end
 
   // MAIN SEQUENCE
@@ -284,6 +634,13 @@ module tb_link_rx;
         check(taps[k] % link_pkg::STEP_TAPS == 0,
               $sformatf("link %0d lane %0d: tap %0d on the step grid", k / 3, k % 3, taps[k]));
     end
+
+    // Each lane centred on the eye that the testbench's delays and jitter give
+    if (plant == "tap")
+      g_link[0].u_rx.u_capture.g_lane[1].u_delay.tap += 12;
+    g_link[0].check_centres("at power-up");
+    g_link[1].check_centres("at power-up");
+
     force g_link[1].u_rx.write_room = 1'b0;
 
     // Gaps of 40 idles, and the 16 of the formats note behind every longest frame
@@ -359,14 +716,88 @@ module tb_link_rx;
     check(g_link[0].link_up && g_link[0].frames_good == FRAMES + 5, "link 0: up and the next frame received");
     check(g_link[0].entries_wrong == 0 && g_link[0].expected.size() == 0, "link 0: every entry of that frame as sent");
 
+    // RETRAINING WHILE FRAMES PASS
+    // Both links train again, six times each from different cycles of a slot, while the upstream
+    // sends one frame a slot, and the testbench opens the training window as the core does once
+    // its slots are locked. Rounds 2 and 4 unlock the slots for three slots from the start of the
+    // retraining's slot, as a relock does. Both links now run 240 ppm fast, within the interface's
+    // 300 ppm, because a 712-symbol frame at the 0.3% of the phases above ends 2 cycles late.
+    // Link 0's parser port is forced to follow the trainer again, with a constant at every change.
+    // A force to aligned[0] itself, issued here, undid the hold of the phase above in Verilator.
+    tx_half        = '{2083, 2083};
+    aligned_follow = 1'b1;
+    slot_phase     = 1'b1;
+    @(posedge clk_core);
+    slot_origin = $time;
+    slot_lock   = 1'b1;
+    g_link[0].since   = $time;
+    g_link[1].since   = $time;
+    g_link[0].feeding = 1'b1;
+    g_link[1].feeding = 1'b1;
+    begin
+      automatic int retrains_before [NLINKS] = '{g_link[0].retrains, g_link[1].retrains};
+      automatic int points [NLINKS][6] = '{'{10, 200, 470, 650, 700, 900}, '{60, 330, 560, 690, 780, 20}};
+      automatic longint slot = 2;
+      for (int r = 0; r < 6; r++) begin
+        g_link[0].round       = r;
+        g_link[0].round_slot  = slot;
+        g_link[0].round_point = points[0][r];
+        g_link[1].round       = r;
+        g_link[1].round_slot  = slot;
+        g_link[1].round_point = points[1][r];
+        g_link[0].round_go    = 1'b1;
+        g_link[1].round_go    = 1'b1;
+        if (r == 2 || r == 4) begin
+          #(slot_time(slot) - $time);
+          slot_lock = 1'b0;
+          #(3 * SLOT_PS);
+          slot_lock = 1'b1;
+        end
+        wait (g_link[0].round_done && g_link[1].round_done);
+        g_link[0].round_done = 1'b0;
+        g_link[1].round_done = 1'b0;
+        #(2 * SLOT_PS);
+        slot = ($time - slot_origin) / SLOT_PS + 1;
+      end
+      #(2 * SLOT_PS);
+      g_link[0].check_frames(g_link[0].since, $time, "after the last retraining");
+      g_link[1].check_frames(g_link[1].since, $time, "after the last retraining");
+      g_link[0].feeding = 1'b0;
+      g_link[1].feeding = 1'b0;
+      check(g_link[0].retrains == retrains_before[0] + 6 && g_link[1].retrains == retrains_before[1] + 6,
+            "no retraining other than those requested");
+    end
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "receiver testbench failed");
     $finish;
   end
 
+  always @(posedge clk_core)
+    train_window <= slot_lock && ($time - slot_origin) / CORE_PERIOD % EVENT_CYCLES >= link_pkg::TRAIN_FIRST
+                              && ($time - slot_origin) / CORE_PERIOD % EVENT_CYCLES <= link_pkg::TRAIN_LAST;
+
+  always @(slot_phase or slot_lock or train_window)
+    if (slot_phase) begin
+      if (slot_lock)
+        force u_train.slots_locked = 1'b1;
+      else
+        force u_train.slots_locked = 1'b0;
+      if (train_window)
+        force u_train.window_open = 1'b1;
+      else
+        force u_train.window_open = 1'b0;
+    end
+
+  always @(aligned[0] or aligned_follow)
+    if (aligned_follow && aligned[0])
+      force g_link[0].u_rx.aligned = 1'b1;
+    else if (aligned_follow)
+      force g_link[0].u_rx.aligned = 1'b0;
+
   initial begin
-    #(1ms);
+    #(3ms);
     $display("0 passed, 1 failed");
     $fatal(1, "receiver testbench timed out");
   end
