@@ -15,9 +15,12 @@ TB_VERILATOR := verilator --binary --timing -O2 -j $(TB_JOBS) --timescale 1ns/1p
 
 .PHONY: tb-top tb-ci tb-selftest tb-build
 
+# LANE_TAPS lets the testbench read the DELAYF taps of the RTL hierarchy, which the netlist and the
+# boards around the top do not have.
 $(TB_BUILD)/top/obj/tb_top: $(RTL_PACKAGES) $(RTL_SOURCES) $(SIM_MODELS) $(TB_SOURCES)
 	@mkdir -p $(@D)
-	$(TB_VERILATOR) -Mdir $(TB_BUILD)/top/obj -o tb_top $(SIM_MODELS) $(RTL_PACKAGES) $(RTL_SOURCES) tb/top/tb_top.sv
+	$(TB_VERILATOR) +define+LANE_TAPS -Mdir $(TB_BUILD)/top/obj -o tb_top $(SIM_MODELS) $(RTL_PACKAGES) $(RTL_SOURCES) \
+		tb/top/tb_top.sv
 
 $(TB_BUILD)/echo/obj/tb_echo: rtl/tsf_pkg.sv tb/top/echo_board.sv $(TB_SOURCES)
 	@mkdir -p $(@D)
@@ -77,7 +80,8 @@ COVERAGE_WRAPPER = printf '\043!/bin/sh\nexec %s "$$@" +verilator+coverage+file+
 
 $(COVERAGE_BUILD)/top/tb_top: $(RTL_PACKAGES) $(RTL_SOURCES) $(SIM_MODELS) $(TB_SOURCES)
 	@mkdir -p $(@D)
-	$(TB_VERILATOR) --coverage-line -Mdir $(@D) -o tb_top $(SIM_MODELS) $(RTL_PACKAGES) $(RTL_SOURCES) tb/top/tb_top.sv \
+	$(TB_VERILATOR) --coverage-line +define+LANE_TAPS -Mdir $(@D) -o tb_top $(SIM_MODELS) $(RTL_PACKAGES) $(RTL_SOURCES) \
+		tb/top/tb_top.sv \
 		> $(@D)/build.log 2>&1 || { grep -m 20 "%Error" $(@D)/build.log; exit 1; }
 
 $(COVERAGE_BUILD)/host/tb_host: $(RTL_PACKAGES) $(RTL_SOURCES) $(SIM_MODELS) $(HOSTCASES_SOURCES) $(HOSTCASES_INCLUDES)

@@ -45,13 +45,20 @@ SELFTEST = [
 LANE_JITTER = ["--start-delay", "120000", "--jitter", "300", "--skew", "0", "0", "0"]
 JITTER_LINES = r"(?s)(?=.*tb_top: lane jitter 300 ps peak to peak)(?=.*window [^\n]* after the disturbance ended)"
 
-# Base cases of the directed runs: light events, and events at full occupancy (frames up to 672 symbols)
-DIRECTED = {"directed": [], "directed_full": ["--random", "102"]}
+# Base cases of the directed runs: light events, events at full occupancy (frames up to 672 symbols), and
+# events at full occupancy whose frames open with 35 to 63 layer-3 words that alternate on one edge of
+# every pair as idle does
+DIRECTED = {"directed": [], "directed_full": ["--random", "102"], "directed_mimic": ["--random", "102", "--mimic"]}
 
 # At full occupancy the reference stops 5 us into a slot, after the longest record of the slot before
 # has left, because a record on its way is cut by the stopped clock. The link stop's length puts a
 # slot's mark 93 us after the return and the next one past the 100 us.
 FULL_OCCUPANCY = LANE_JITTER + ["--offset", "5000"]
+
+# Every lane's tap against the centre of its eye at the first slot, after the training at power-up in
+# idle, and a slot before the end, after a training with frames passing
+EYE_CHECKS = ["--eye-check", "trained", "--eye-check", "recovered"]
+EYE_LINES = r"(?=(?:.*?tb_top: eye check at ){2})"
 
 CI = [
     ("short_frames", "ci", "normal", []),
@@ -88,6 +95,11 @@ CI = [
      JITTER_LINES),
     ("link_stop_full_occupancy", "directed_full", "link_stop",
      LANE_JITTER + ["--link", "2", "--after-frame", "20", "--length", "21450", "--jitter-seed", "4"], JITTER_LINES),
+    ("ref_stop_eye_centre", "directed_mimic", "ref_loss",
+     FULL_OCCUPANCY + ["--length", "20000", "--jitter-seed", "5"] + EYE_CHECKS, JITTER_LINES + EYE_LINES),
+    ("link_stop_eye_centre", "directed_mimic", "link_stop",
+     LANE_JITTER + ["--link", "2", "--after-frame", "20", "--length", "21450", "--jitter-seed", "6"] + EYE_CHECKS,
+     JITTER_LINES + EYE_LINES),
 ]
 
 # Cases that need the host and run with the host cases, listed so the summary names where they are
@@ -140,7 +152,7 @@ def run_one(name, case, scenario, options, simulator, build, extra):
     text = (folder / "sim.log").read_text()
     lines = [line for line in text.splitlines()
              if "ERROR" in line or " NOTE " in line or "%Error" in line or line.startswith("tb_top: window")
-             or " PASSED" in line or line.startswith("tb_top: lane jitter")]
+             or " PASSED" in line or line.startswith(("tb_top: lane jitter", "tb_top: eye check"))]
     return result.returncode, lines, text
 
 

@@ -117,6 +117,7 @@ class Schedule:
             raise ScheduleError("case.json link_ppm must have six entries")
         self.alt = {}
         self.loss = []
+        self.recovered = False
         self.ref = [(0.0, 1.0e12, 0.0)]
         if "event_list" in info:
             self.from_case(info, links)
@@ -188,6 +189,18 @@ class Schedule:
             self.add(f"relaxed {start:.3f} {end:.3f}")
         else:
             self.add(f"relaxed {start:.3f} {end:.3f} {ended:.3f}")
+            self.recovered = True
+
+    # The taps are read at the first slot, after the training at power-up, or one slot before the end.
+    # No recovery deadline lies later than that, also one counted from the core PLL's relock.
+    def eye_check(self, when):
+        if when == "trained":
+            self.need_events(0, "eye check")
+            self.add(f"eye_check {self.slot[self.events[0]]:.3f}")
+        elif not self.recovered:
+            raise ScheduleError("an eye check after the recovery needs a scenario whose disturbance ends")
+        else:
+            self.add(f"eye_check {self.end - SLOT:.3f}")
 
     def write(self, case_dir, path):
         out = [f"case_dir {case_dir}"]
@@ -378,6 +391,9 @@ def main():
     parser.add_argument("--cut", type=int, action="append", default=[], metavar="SECTOR",
                         help="a sector whose records the forced stop may cut; also every record whose search "
                              "the model estimates past the stop cycle")
+    parser.add_argument("--eye-check", action="append", default=[], choices=["trained", "recovered"],
+                        help="compare every lane's delay tap with the centre of its eye at the first slot, or "
+                             "a slot before the end, after the disturbance's recovery")
     parser.add_argument("--latency", type=float, nargs=2, metavar=("LOW", "HIGH"),
                         help="record start window in core cycles after the mark's launch, "
                              "by default LATENCY to LATENCY + 8")
@@ -399,6 +415,8 @@ def main():
             except CutError as error:
                 raise ScheduleError(str(error))
         SCENARIOS[args.scenario](schedule, args)
+        for when in args.eye_check:
+            schedule.eye_check(when)
         if args.latency:
             schedule.add(f"latency {args.latency[0] * SYMBOL:.3f} {args.latency[1] * SYMBOL:.3f}")
         args.output.parent.mkdir(parents=True, exist_ok=True)

@@ -56,6 +56,7 @@ module tb_top;
   real        disturbance_end[$];  // what a relaxed window recovers from ends here, or -1
   real        jitter_span = 0.0;   // data edges against the forwarded clock, peak to peak
   int         jitter_seed = 1;
+  real        eye_check_time[$];   // lane taps compared with the eye centres
   real        osc_loss_start[$], osc_loss_end[$];
   real        rxc_loss_start[$], rxc_loss_end[$];
   int         flagged_sector[$], flagged_event[$], flagged_mask[$];
@@ -205,6 +206,7 @@ module tb_top;
         "relaxed":   begin if ($sscanf(line, "%s %f %f %f", keyword, x, y, z) != 4) z = -1.0;
                        relaxed_start.push_back(x); relaxed_end.push_back(y); disturbance_end.push_back(z); end
         "jitter":    void'($sscanf(line, "%s %f %d", keyword, jitter_span, jitter_seed));
+        "eye_check": begin void'($sscanf(line, "%s %f", keyword, x)); eye_check_time.push_back(x); end
         "flagged":   begin void'($sscanf(line, "%s %d %d %d", keyword, a, b, c));
                        flagged_sector.push_back(a); flagged_event.push_back(b); flagged_mask.push_back(c); end
         "latency":   void'($sscanf(line, "%s %f %f", keyword, latency_min, latency_max));
@@ -534,6 +536,135 @@ module tb_top;
         $display("ERROR lane jitter: bin %0d holds %0.1f%% of the edges", b, share / 10.0);
       end
     end
+  endfunction
+
+  // EYE CHECK
+  // The primitive models add no delay besides the DELAYF taps, and the serializer puts each forwarded
+  // clock edge at the centre of its bit at the pins. A lane's data therefore reaches its IDDRX1F late
+  // by its pair delay plus its tap delay, and its eyes are centred where that sum is a whole number of
+  // bits, each a bit wide less the jitter span. Training sees an eye only between taps 0 and 124, its
+  // first and last step, and keeps the one with the most clean steps, the first of equals.
+  localparam int  SWEEP_STEP = 4;            // taps per training step
+  localparam int  SWEEP_LAST = 124;
+  localparam real CENTRING_LIMIT = 4.0;      // taps, the pin and bank plan's centring error
+
+  int  lane_tap[18];                         // DELAYF tap of pair i of link n at 3*n+i
+  int  tap_ps = 0;                           // 0 where the taps cannot be seen
+  int  eye_checks_run = 0;
+
+`ifdef LANE_TAPS
+  for (genvar k = 0; k < 18; k++) begin : taps
+    assign lane_tap[k] = dut.u_core.u_links.g_link[k / 3].u_rx.u_capture.g_lane[k % 3].u_delay.tap;
+  end
+  assign tap_ps = dut.u_core.u_links.g_link[0].u_rx.u_capture.g_lane[0].u_delay.TAP_PS;
+`endif
+
+  initial begin : eye_checks
+    #0.006;
+    eye_check_time.sort();
+    foreach (eye_check_time[c]) begin
+      if (eye_check_time[c] > end_time) break;
+      wait_until(eye_check_time[c]);
+      check_eyes();
+      eye_checks_run++;
+    end
+  end
+
+  // Edges of the clean part of bit k, in taps, before the sweep's ends cut it
+  function automatic void eye_edges(int n, int i, int k, output real low, output real high);
+    real bit_taps = 1000.0 * BIT_PERIOD / (1.0 + link_ppm(n, $realtime) * 1.0e-6) / tap_ps;
+    real centre = k * bit_taps - 1000.0 * lane_skew[n][i] / tap_ps;
+    real half = (bit_taps - 1000.0 * jitter_span / tap_ps) / 2.0;
+    low = centre - half;
+    high = centre + half;
+  endfunction
+
+  function automatic real magnitude(real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  function automatic int clean_steps(real low, real high);
+    if (low < 0.0) low = 0.0;
+    if (high > SWEEP_LAST) high = SWEEP_LAST;
+    return int'($floor(high / SWEEP_STEP)) - int'($ceil(low / SWEEP_STEP)) + 1;
+  endfunction
+
+  // A step just outside an eye but inside the jitter band is clean in some windows, so a faultless
+  // training may add it to the run. With four-tap steps and either middle step of an even run, that
+  // can leave a lane up to six taps from the centre, more than the plan's four. A lane's limit is
+  // therefore the larger of the four taps and the worst of these outcomes. Steps deeper in the band
+  // are taken as unclean, because at 300 ps each is clean in at most one window of a thousand.
+  function automatic real worst_training(real low, real high, real centre, real band);
+    int  first = SWEEP_STEP * int'($ceil(((low < 0.0) ? 0.0 : low) / SWEEP_STEP));
+    int  last = SWEEP_STEP * int'($floor(((high > SWEEP_LAST) ? SWEEP_LAST : high) / SWEEP_STEP));
+    real worst = 0.0;
+    for (int below = 0; below < 2; below++)
+      for (int above = 0; above < 2; above++) begin
+        int  start = first - SWEEP_STEP * below;
+        int  stop = last + SWEEP_STEP * above;
+        real middle = (start + stop) / 2.0;
+        real spread = ((stop - start) / SWEEP_STEP % 2 == 1) ? SWEEP_STEP / 2.0 : 0.0;
+        if (below && (start < 0 || start <= low - band)) continue;
+        if (above && (stop > SWEEP_LAST || stop >= high + band)) continue;
+        if (magnitude(middle - spread - centre) > worst) worst = magnitude(middle - spread - centre);
+        if (magnitude(middle + spread - centre) > worst) worst = magnitude(middle + spread - centre);
+      end
+    return worst;
+  endfunction
+
+  function automatic void check_eyes();
+    string farthest = "";
+    real   farthest_error = -1.0;
+    int    lanes_off = 0;
+    $display("tb_top: eye check at %0.3f ns, bit %0.1f ps, jitter %0.0f ps, tap %0d ps", $realtime,
+             1000.0 * BIT_PERIOD, 1000.0 * jitter_span, tap_ps);
+    if (tap_ps == 0) begin
+      fail("eye check: this build cannot see the lane delays (built without LANE_TAPS)");
+      return;
+    end
+`ifndef ECHO_BOARD
+    if (led[2] !== 1'b1) fail("eye check: LED 2 (every link up) is off, so a link may still be training");
+`endif
+    $display("tb_top: link lane  pair delay  eye taps         centre  tap   error  limit");
+    for (int n = 0; n < 6; n++)
+      for (int i = 0; i < 3; i++) begin
+        real low, high, best_low = 0.0, best_high = -1.0, centre, error, limit;
+        int  best = 0, tap = lane_tap[3 * n + i];
+        for (int k = -1; k <= 3; k++) begin
+          eye_edges(n, i, k, low, high);
+          if (clean_steps(low, high) > best) begin
+            best = clean_steps(low, high);
+            best_low = low;
+            best_high = high;
+          end
+        end
+        if (best == 0) begin
+          $display("tb_top: %4d %4d  %7.0f ps  no eye", n, i, 1000.0 * lane_skew[n][i]);
+          lanes_off++;
+          farthest_error = 1.0e9;
+          farthest = $sformatf("link %0d lane %0d without an eye", n, i);
+          continue;
+        end
+        low = (best_low < 0.0) ? 0.0 : best_low;
+        high = (best_high > SWEEP_LAST) ? SWEEP_LAST : best_high;
+        centre = (low + high) / 2.0;
+        error = tap - centre;
+        limit = worst_training(best_low, best_high, centre, 1000.0 * jitter_span / tap_ps);
+        if (limit < CENTRING_LIMIT) limit = CENTRING_LIMIT;
+        $display("tb_top: %4d %4d  %7.0f ps  %5.1f to %5.1f  %6.1f  %4d  %6.1f  %5.1f", n, i,
+                 1000.0 * lane_skew[n][i], low, high, centre, tap, error, limit);
+        if (magnitude(error) >= CENTRING_LIMIT && magnitude(error) > limit + 0.001) begin
+          lanes_off++;
+          if (magnitude(error) > farthest_error) begin
+            farthest_error = magnitude(error);
+            farthest = $sformatf("link %0d lane %0d at tap %0d, %0.1f taps from the centre %0.1f", n, i, tap, error,
+                                 centre);
+          end
+        end
+      end
+    if (lanes_off > 0)
+      fail($sformatf("eye check: %0d of 18 lanes further from the centre of their eye than the limit, the farthest %s",
+                     lanes_off, farthest));
   endfunction
 
   // A frame must start in the symbol before its scheduled time
@@ -1036,6 +1167,11 @@ module tb_top;
     for (int s = 0; s < 4; s++)
       $display("tb_top: out%0d saw %0d clock edges and %0d idle symbols", s, clock_edges[s], idle_symbols[s]);
     if (jitter_span > 0.0) report_jitter();
+    foreach (eye_check_time[c])
+      if (c >= eye_checks_run) begin
+        errors++;
+        $display("ERROR eye check at %0.3f ns did not run (run ends at %0.3f ns)", eye_check_time[c], end_time);
+      end
     foreach (relaxed_start[w]) report_recovery(w);
     $display("tb_top: %0d frames sent on the six links", frames_sent.sum());
     $display("tb_top: %0d records flagged, %0d of them truncated, %0d cut records accepted", records_flagged,
