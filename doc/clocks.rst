@@ -104,39 +104,38 @@ The datapath must resume within 100 us of a link's return or of the core PLL rel
 
 A link goes down after 1 us (120 core cycles) without a symbol that fits its parser, when its alignment is lost, after three frames in a row with a format error, or when its clock stops. Every sector that the link feeds in the link-to-sector map then sends a flagged empty record for each slot in which the link does not deliver its frame, and the other sectors run on. When the clock and data return, the link retrains on the idle pattern, comes up after 16 idle symbols and rejoins at the next frame whose event number matches its slot.
 
-When the reference is lost, the core PLL unlocks and the core domain is held in reset. The output links send idle symbols, so no record is sent for slots that the board could not time. When the PLL relocks, the core reset is released, the stores are cleared, the links train again and the flywheel acquires the mark. The event number comes from the first frame header after that, so the first record needs a link that is up.
+When the reference is lost, the core PLL unlocks and the core domain is held in reset. The output links send idle symbols, so no record is sent for slots that the board could not time. When the PLL relocks, the core reset is released, the stores are cleared, the flywheel acquires the mark and the links train again in the idle time of its slots. The event number comes from the first frame header after that, so the first record needs a link that is up.
 
 =================================================  ===========  ===============================================
 Step after the relock                              Budget       Note
 =================================================  ===========  ===============================================
 Core reset release after lock                      8.2 us       1,024 ``clk_sys`` cycles of steady lock
-Store clear                                        4.3 us       512 cycles, while the links train
-Link training                                      10 to 37 us  10 us between light events, 28 to 36 us at
-                                                                full occupancy, where a quarter of the time is
-                                                                idle
-Flywheel acquisition, two marks 960 cycles apart   16 us        at most two slot periods, while the links train
+Store clear                                        4.3 us       512 cycles, during the acquisition
+Flywheel acquisition, two marks 960 cycles apart   8 to 16 us   one or two slot periods
+Link training                                      32 to 48 us  windows in five slots, the alignment in the
+                                                                sixth
 First slot with a frame header                     8 us         one slot period
 First record after that slot's mark                7.80 us      ``L``
-Total                                              34 to 61 us  against 100 us
+Total                                              64 to 88 us  against 100 us
 =================================================  ===========  ===============================================
 
-The store clear and the acquisition run while the links train, so the total is the release, the training, one slot period and ``L``. Training takes 32 windows of about 250 ns when the link is idle. A window in which no lane shows the idle pattern on either edge is a passing frame and is measured again, so at full occupancy the sweep is spread over three or four frames. Jitter on the data does not lengthen it, because a lane at a bit edge still shows the idle pattern on one edge. A link whose training ends inside a frame waits for the end of that frame, at most 6 us.
+Training windows must hold no frame symbol, so once the flywheel is locked the links train only between slot cycles 720 and 932, after every frame and before the next (the link unit note gives the rule). About seven windows fit into that time, so the 33 windows of a sweep fall into five slots whatever the occupancy, and the centring and the alignment into the sixth, 32 to 48 us from the first window to the alignment depending on where in a slot the training starts. Before the lock a window counts only after a frame's length without a frame sign, so links that carry no frames or only short ones train during the acquisition, and at full occupancy the training waits for the lock. Jitter on the data does not lengthen the training.
 
-A returning link needs the same steps except the core reset release, the store clear and the acquisition, so its budget is the training time plus 16 us, 26 to 53 us.
+A returning link finds the flywheel locked and needs the training and one slot period, 40 to 56 us.
 
-The top-level testbench measures both (``make tb-ci`` at commit ab8b731). Each figure is the time from the reference's or the link's return to the slot from which every sector is exact.
+The top-level testbench measures both (``make tb-ci`` at commit 7901d1d). Each figure is the time from the reference's or the link's return to the slot from which every sector is exact.
 
 =============================================================  ==========================
 Case                                                           Exact again after
 =============================================================  ==========================
-Reference stopped for 20 us, light events, either phase        34.0 us
-Reference stopped with a spy record open                       38.0 us
-Reference stopped, 300 ps of jitter, equal pair delays         37.5 us
-Reference stopped, jitter, full occupancy                      47.0 us
-Link 3 stopped for 23 us, light events                         18.7 us
-Link 0 stopped, its next frame 20 ns after its return          15.8 us
-Link 0 stopped, 300 ps of jitter, equal pair delays            20.0 us
-Link 2 stopped, jitter, full occupancy                         36.6 us
+Reference stopped for 20 us, light events, either phase        74.0 us
+Reference stopped with a spy record open                       70.0 us
+Reference stopped, 300 ps of jitter, equal pair delays         69.5 us
+Reference stopped, jitter, full occupancy                      79.0 us
+Link 3 stopped for 23 us, light events                         50.7 us
+Link 0 stopped, its next frame 20 ns after its return          39.8 us
+Link 0 stopped, 300 ps of jitter, equal pair delays            44.0 us
+Link 2 stopped, jitter, full occupancy                         44.6 us
 =============================================================  ==========================
 
 The core PLL locks about 2 to 4 us after the reference returns (``LED 0``).

@@ -40,7 +40,7 @@ Link  Clock pin           Data pins, pair 0-2   Bank
 Input link timing
 ~~~~~~~~~~~~~~~~~
 
-Each forwarded clock reaches the IDDRX1F cells of its three data pairs over a primary clock, with no PLL, and every data pair passes a DELAYF of 128 taps on its way to its IDDRX1F. Training (``link_train``) steps each lane through the 128 taps four at a time, takes the longest run of clean steps with one signature as the eye, and sets the delay to its centre step. A lane whose longest run is below five steps (``MIN_EYE``, 16 taps from the first clean step to the last) sends the whole link back to the start of the sweep. The steps are four taps, because at full occupancy only about a quarter of the time is idle and a sweep of single taps would take about 120 us there. The receiver therefore takes any static phase between a forwarded clock and its data, and the upstream must meet the eye, the skew between the pairs and the frequency offset below. nextpnr does not time the pins, so this budget is the only check of the link inputs.
+Each forwarded clock reaches the IDDRX1F cells of its three data pairs over a primary clock, with no PLL, and every data pair passes a DELAYF of 128 taps on its way to its IDDRX1F. Training (``link_train``) steps each lane through the 128 taps four at a time, takes the longest run of clean steps with one signature as the eye, and sets the delay to its centre step. A lane whose longest run is below five steps (``MIN_EYE``, 16 taps from the first clean step to the last) sends the whole link back to the start of the sweep. The windows lie in the idle time at the end of each slot, or before the flywheel's lock after a frame's length without a frame sign, so no frame symbol reaches them and the eye is that of the idle pattern whatever the frames carry. The steps are four taps, because about seven windows fit into one slot's idle time, and a sweep of single taps would take about 20 slots. The receiver therefore takes any static phase between a forwarded clock and its data, and the upstream must meet the eye, the skew between the pairs and the frequency offset below. nextpnr does not time the pins, so this budget is the only check of the link inputs.
 
 We found no tap step for the ECP5 delay cell in a document, so we take the range that the mark capture assumes, 18 to 32 ps. The eyes of a lane repeat every bit time ``B`` along the sweep. An eye of 20 taps always holds five steps. When an eye of ``E`` taps is cut by both ends of the sweep (taps 0 to 124), its two parts add up to ``124 - B + E`` taps, and the longer one always holds five steps only when it is 20 taps or more, that is when ``E >= B - 84``. At 18 ps this rule, and not the five-step limit, sets the smallest eye that training always accepts:
 

@@ -6,17 +6,21 @@ The link side receives the six input links and delivers their hits to the four s
 
 A lane goes through a DELAYF into an IDDRX1F on the forwarded 240 MHz clock, which gives two bits a cycle, the rising-edge bit first. The last ten bits of each lane are kept, and a symbol is taken on every second link cycle from one nibble per lane. The symbols cross to the core clock through a 16-entry gray-pointer FIFO. When the FIFO holds 10 or more entries the write side drops idle symbols, so a link clock faster than the core clock is absorbed between frames. Hit words and CRCs can hold the idle value `0x333`, so a symbol is dropped only while the parser reports that it waits between frames (`between_frames`) and the last 32 symbols written were idle. The parser's report lags the writes by at most 22 symbols, so it always describes one of those idles. A link clock that is slower simply leaves empty cycles, which the parser skips.
 
-Training runs on the core clock in one engine for all six links (`link_train`, in `link_side`). The link side of each receiver (`link_capture`) only measures on request and reports back through a toggle. The engine visits link `n` in every sixth cycle and keeps each link's context in LUT RAM: the state, delay step, visit timer and retry counts in one RAM, and the current and best run of each lane in RAMs of their own that are written only when they change. The context and the link's answers are read into registers a cycle ahead of the visit and written back at its end, so the engine needs two links at least. The requests, delay controls and `run` and `aligned` stay in per-link flops. A step takes about five visits (30 cycles) against about 25 cycles in a trainer of its own, because the wait for the link side's window dominates, and the steps of the centring go out one a visit. A link therefore comes up about 2 us later than with a trainer of its own.
+Training runs on the core clock in one engine for all six links (`link_train`, in `link_side`). The link side of each receiver (`link_capture`) only measures on request and reports back through a toggle. The engine visits link `n` in every sixth cycle and keeps each link's context in LUT RAM: the state, delay step, visit timer and retry counts in one RAM, and the current and best run of each lane in RAMs of their own that are written only when they change. The context and the link's answers are read into registers a cycle ahead of the visit and written back at its end, so the engine needs two links at least. The requests, delay controls and `run` and `aligned` stay in per-link flops. A step takes about five visits (31 cycles), because the wait for the link side's window dominates, and the steps of the centring go out one a visit.
 
-- Sweep. All three delays start at tap 0 and step through the 128 taps four at a time (`STEP_TAPS`), so a sweep takes 32 windows. At each step the link side watches a window of 16 link cycles. Every window costs about 250 ns, and at full occupancy only about a quarter of the time is idle, so a sweep of single taps would take about 120 us there. A lane is clean when every bit pair is the complement of the one before, which holds for the four rotations of the idle nibble `0011` and nothing else. Its signature is the pair seen on even cycles. The link side also reports, for each lane, whether its rising-edge bits or its falling-edge bits alternate through the window. Near a bit edge only the bits taken at the data transitions of `0011` move, and those are all rising-edge or all falling-edge bits, so a lane at an edge still shows the idle pattern on its other edge however much the data jitters. A frame breaks both. A window in which no lane shows the idle pattern on either edge is therefore taken for a passing frame and repeated, up to 96 times a step and 384 times a sweep, and an edge is never repeated. The first other window decides every lane, so a lane near an edge gets no second chance to look clean. Frame data that alternates on one edge of one lane for the whole window ends the wait early and costs the lanes that step, which shortens an eye by one step at a time. LOADN stays low until the window at step 0 has come back, which proves that the link clock saw it.
-- Eye. For each lane the longest run of clean steps with one signature is the eye, and the delay is set to its centre step, which lies less than four taps from the eye's centre. The signature changes at every bit boundary, so the edges are found even without jitter. An eye of fewer than five steps (16 taps from its first to its last) restarts the sweep.
-- Alignment. On an even cycle lane 0 takes the offset from 2 to 5 at which it reads `0011`, and lanes 1 and 2 take the nearest such offset from two bits before to one bit after that of lane 0. This tolerates a lane skew of about one bit on top of the trained delays. The choice must then read idle on every lane for 32 link cycles.
+- Sweep. All three delays start at tap 0 and step through the 128 taps four at a time (`STEP_TAPS`), so a sweep takes 32 windows. At each step the link side watches a window of 16 link cycles. A lane is clean when every bit pair is the complement of the one before, which holds for the four rotations of the idle nibble `0011` and nothing else. Its signature is the pair seen on even cycles. One window that holds frame symbols can split an eye or stretch it, and no test of the samples tells frame data from idle, because legal hit words can imitate idle on one edge of every pair, or on both in a rotated phase, for hundreds of symbols. The windows are therefore placed by time, and so are the alignments below:
+  - Once the flywheel is locked, the core raises `train_window` from slot cycle 720 to 932 (`TRAIN_FIRST`, `TRAIN_LAST`), and the engine asks for a window only then. Every frame is at the pins by cycle 720 and the next one starts at cycle 960, and a request measures what the pins carried 9 to 25 cycles after that count. About seven steps fit into one slot's window, so a sweep takes about five slots at any occupancy.
+  - Before the lock, after power-up or a relock, a window counts only when the link has shown no frame sign for 1,472 link cycles before it (`measure_quiet`). A frame sign is both edges of one lane breaking the alternation within 8 cycles. Wherever a lane samples idle, every other boundary of `0011` lies between equal bits, so one edge keeps alternating however much the data jitters, and idle never gives a sign. The sync word gives one on pair 0 within its first two symbols at any sampling phase. A frame that started within those 1,472 cycles has therefore shown its header, and an older one has ended, because a frame is at most 720 symbols. A link that carries frames of full occupancy is never that quiet and waits for the lock. A reset starts the count, so an idle link starts its sweep 6.1 us after reset.
 
-LOADN and the steps come from the core domain as a level and a toggle per step. The link side re-times them and shifts each step out as four MOVE pulses of one cycle, each followed by a low cycle, because the IOLOGIC samples these pins on the link clock. The window skips its first 12 link cycles, which covers the pulses. During the centring the engine steps a link at most every 12 link cycles (every visit with six links, every fourth with two), so the pulses of two steps never overlap.
+  A window with a sign in it (a frame outside the interface's timing) is measured again, up to 96 times a step before the sweep starts over. LOADN stays low until the window at step 0 has come back, which proves that the link clock saw it.
+- Eye. For each lane the longest run of clean steps with one signature is the eye, and the delay is set to its centre step, which lies less than four taps from the eye's centre. The lanes step back to their centres from the last step of the sweep with DIRECTION high, so no delay jumps after the sweep. The signature changes at every bit boundary, so the edges are found even without jitter. An eye of fewer than five steps (16 taps from its first to its last) restarts the sweep.
+- Alignment. On an even cycle lane 0 takes the offset from 2 to 5 at which it reads `0011`, and lanes 1 and 2 take the nearest such offset from two bits before to one bit after that of lane 0. This tolerates a lane skew of about one bit on top of the trained delays. The choice must then read idle on every lane for 32 link cycles, with no frame sign from the request to the end of that check.
+
+LOADN and DIRECTION come from the core domain as levels and the steps as a toggle per step. The link side re-times them and shifts each step out as four MOVE pulses of one cycle, each followed by a low cycle, because the IOLOGIC samples these pins on the link clock. The window skips its first 12 link cycles, which covers the pulses. During the centring the engine steps a link at most every 12 link cycles (every visit with six links, every fourth with two), so the pulses of two steps never overlap.
 
 The parser (`link_parser`) takes a frame from the symbol `0xB0C` in idle. In the header it checks the sync word, the link number against the `LINK` parameter and the count word `{n13, n2}`, and a cycle later that n13 + n2 is at most `MAX_FRAME_HITS`. In the trailer it checks the end word, a count word equal to the header's and the CRC. Hits are passed on before the trailer arrives. While `expected_valid` is high, a frame whose event number differs from `expected_event` is parsed and counted, and only its header and end entries are passed on. The flywheel holds `expected_valid` low from a lock until the first header has set the event number, because that header arrives after the parser has compared it. A frame whose header or count does not parse is dropped whole and passes nothing on. The parser then hunts for the next idle symbol, and the frame's remaining symbols, up to the 720 of the longest frame, count as symbols that fit. A symbol other than idle or `0xB0C` between frames is a format error, and it starts such a dropped frame when the next symbol is `0x1A5`, the second symbol of the sync word. The CRC, format and event mismatch counters take each count a cycle after the parser decides it.
 
-`link_up` rises after 16 idle symbols in a row once the link is trained. It falls, and a retraining starts, after 1 us (120 core cycles) without a symbol that fits the parser state, after three frames in a row with a format error, or on `retrain_request`. A clock that stops counts as 1 us without symbols. Training can end inside a frame, so the parser takes the first 720 symbols after it starts as a dropped frame, and a link that joins a long frame waits for its end instead of training again. In the link side testbench the six links come up 10.5 us after reset, and a cut link comes back 10.2 us after it returns.
+`link_up` rises after 16 idle symbols in a row once the link is trained. It falls, and a retraining starts, after 1 us (120 core cycles) without a symbol that fits the parser state, after three frames in a row with a format error, or on `retrain_request`. A clock that stops counts as 1 us without symbols. Training can end inside a frame, so the parser takes the first 720 symbols after it starts as a dropped frame, and a link that joins a long frame waits for its end instead of training again. In the link side testbench the six links come up 16.7 us after reset while no slots run, and a cut link comes back 38.5 us after it returns while they do.
 
 ## Frame entries
 
@@ -121,6 +125,7 @@ All ports are on the core clock except the link pins.
 | `retrain_request` | in | 6 | one cycle starts a retraining of link n |
 | `counter_clear` | in | 1 | one cycle clears every counter of the link side |
 | `event_ctrl`, `number_valid` | in | `event_ctrl_t`, 1 | slot state, and `event_number` is known |
+| `slots_locked`, `train_window` | in | 1, 1 | the flywheel is locked, and a training window asked for now falls into the slot's idle time |
 | `tbl_we`, `tbl_addr`, `tbl_data` | in | 1, 16, 32 | table bus |
 | `spy_valid`, `spy_entry` | out | 6, 6 x 34 | parser entries, ahead of the replay injection |
 | `replay_active`, `replay_valid`, `replay_entry` | in | 1, 6, 6 x 34 | replayed frame entries in place of the parsers' |
