@@ -29,6 +29,7 @@ Every figure names the run record and the commit that produced it. The board is 
 | First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-22-reruns.md`, commit 1e75c91 | met in simulation |
 | RTL records equal to the model, bit for bit, CI cases | 30 of 30 cases of `make tb-ci` at 7901d1d, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing, two with 300 ps of lane jitter, two at full occupancy), moved marks and single-domain resets | `runs/impl/2026-12-22-training-windows.md`, commit 7901d1d (30 of 30 at ab8b731 in `runs/impl/2026-12-22-link-training.md`), with the cases' own records (`runs/impl/2026-12-22-lane-jitter-cases.md`, `runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
 | Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record), 4,625 s of wall time beside other runs | `runs/impl/2026-12-22-reruns.md`, commit 1e75c91 (the same on the RTL of 09a466e in `runs/impl/2026-12-22-link-training.md` and of 55fed26 in `runs/impl/2026-12-21-defect-reruns.md`) | met in simulation |
+| Lanes centred within the pin and bank plan's four taps when frames pass during training | receiver testbench: each link retrained six times from different slot cycles while a frame a slot passes, with long runs of hit words that imitate idle on one or both edges, two rounds through three unlocked slots as after a relock; every lane within 3.66 taps of its eye's centre and every frame exact afterwards, links up 32.7 to 39.0 us after a retraining and 55.9 to 58.5 us through a relock. The training of bea9996 left lanes up to 62 taps off there | `runs/impl/2026-12-22-training-windows.md`, commits 7901d1d and 95e15b3 | met in simulation |
 | Recovery within 100 us without a host reset | every sector exact again 69.5 to 79.0 us after the reference returns (75.1 us after the core PLL lock at full occupancy with jitter) and 39.8 to 50.7 us after a link returns, with light events, with 300 ps of lane jitter on equal pair delays and at full occupancy; moved marks within 32.3 us. The links now train only where no frame symbol can reach a window, which adds about 30 us after a relock (34.0 to 47.0 us at ab8b731). The clocks note's budget is 64 to 88 us after a relock and 40 to 56 us after a link's return | `runs/impl/2026-12-22-training-windows.md`, commit 7901d1d | met in simulation |
 | Host port: protocol, retries, boot numbers, bridge, MAC | four unit testbenches pass, each fails on its planted fault | `rtl/host/README.md`, `runs/ooc/2026-12-20-host.md` | met in simulation |
 | SDRAM: spy, freeze and readout, replay with the empty slot, bandwidth | every `tb-sdram` scenario passes with its planted faults, also lost words, a cut after the sector records, the first slot after a lock, a core reset while the controller is busy and a write burst cut by a system reset; at the top level 1.36 Gb/s spying live events, 2.60 Gb/s spying and replaying at 30 kHz and 1.89 Gb/s replaying during a readout, against 2.8 Gb/s; ring of about 3,330 full-occupancy events | `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-replay-reference-stop.md`, `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation, ring below about 3,400 |
@@ -58,7 +59,7 @@ Out-of-context timing of single units, each against a target about a third above
 * One sector engine reaches 92.1 and 96.7 MHz out of context at 6ff07a8, which misses the 120 MHz core clock itself. Its worst path runs from the extraction's pass decision (`take_after`) into the front end's strobe copies, mostly routing; the extraction alone reaches about 100 MHz, limited by the second cycle's 23-way group read and its counts. The front end's own paths reach 146 to 158 MHz out of context with a registered stand-in for the extraction (`runs/ooc/2026-12-21-search-front.md`). Hold was not checked.
 * The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. One trainer serves the six links; in the link side testbench the links come up 16.7 us after their reset while no slots run and a link 38.5 us after its return while they do (`runs/impl/2026-12-22-training-windows.md`). The receiver's link clock misses 320 MHz out of context on placer seed 2 at 7901d1d (315.8 MHz, on the symbol FIFO's write pointer) and meets it on seeds 1, 3 and 4; it had met it on four seeds at 66ba215 and missed in three of four runs at 97bab25 on a capture flop placed far from its pad, and nothing holds the link-clock logic next to its pins out of context.
 * The binner side of a sector misses 160 MHz out of context on every seed by 3 to 5 MHz since 898fd06 (155.4 to 156.7 MHz, on the FIFO's pointers into its write control and a binner compare). The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) misses its share and its target. The SDRAM side misses its share, and its `clk_sys` misses 167 MHz on placer seed 2 (6,664 cells at a5245c6, `clk_core` 168.3 and 166.0 MHz, `clk_sys` 172.8 and 164.1 MHz, the seed 2 path running from the arbiter's handshake into the bulk port's read count; a change of one block's place in the source moved that figure from 169.4 to 164.1 MHz, `runs/impl/2026-12-22-sdram-ooc.md`). The spy tap's products of ten and the seed count take 4 MULT18X18D, where the plan gives the SDRAM side none.
-* Link training steps the delays four taps at a time, so the trained sampling point lies up to four taps from the eye's centre, and the pin and bank plan's margin in operation falls from 215 to 103 ps at the assumed 32 ps tap (71af125). The training windows rest on the interface's frame timing: once the flywheel is locked they lie between slot cycles 720 and 932, and before the lock they need 1,472 link cycles without a frame sign (7901d1d). A frame outside that timing can still reach a window, and only a frame sign in the window catches it, which frame data can avoid. At full occupancy the links wait for the flywheel's lock after a relock, and the recovery takes 79.0 us of the 100 us. A mark that is not the upstream's would place the windows wrongly while the flywheel keeps it. The parser takes the first 720 symbols after training as a dropped frame, so a link trained on a wrong alignment goes down up to about 7 us after its training instead of 1 us. No case trains with a tap step other than the simulation model's 25 ps, and the link side testbench has no jitter (`runs/impl/2026-12-22-training-windows.md`).
+* Link training steps the delays four taps at a time, so the trained sampling point lies up to four taps from the eye's centre, and the pin and bank plan's margin in operation falls from 215 to 103 ps at the assumed 32 ps tap (71af125). The training windows rest on the interface's frame timing: once the flywheel is locked they lie between slot cycles 720 and 932, and before the lock they need 1,472 link cycles without a frame sign (7901d1d). A frame outside that timing can still reach a window, and only a frame sign in the window catches it, which frame data can avoid. At full occupancy the links wait for the flywheel's lock after a relock, and the recovery takes 79.0 us of the 100 us. A mark that is not the upstream's would place the windows wrongly while the flywheel keeps it. The parser takes the first 720 symbols after training as a dropped frame, so a link trained on a wrong alignment goes down up to about 7 us after its training instead of 1 us. The receiver testbench has no case that trains before the slots lock while a frame passes in every slot, where the training waits for the lock by design. No case trains with a tap step other than the simulation model's 25 ps, and the link side testbench has no jitter (`runs/impl/2026-12-22-training-windows.md`).
 * The top-level testbench's relaxed window of a reference stop starts one slot before the stop. At full occupancy the record of the slot before that can still be on its way when the reference stops, and the testbench fails it as cut by the stopped clock, which the interface note allows. `ref_stop_full_occupancy` therefore stops the reference 5 us into its slot (`runs/impl/2026-12-22-link-training.md`).
 * Before the training mends, link 0 stopped 20 cycles after its idles for 18.45 us with jitter came up only after about 183 us, roughly two trainings (`runs/impl/2026-12-22-lane-jitter-cases.md`). That run was not traced; the same case is exact 20.0 us after the return with the mends.
 * The receiver dropped an idle-valued symbol inside a frame when its symbol FIFO stood at the high-water mark of a fast link, which lost one symbol in 14 of the 10,000 events of the run at 834f433. Since 44d344a an idle is dropped only between frames and behind 32 written idles, and the whole 10,000-event run at 3a6716c gave 40,000 of 40,000 records exact (`runs/impl/2026-12-21-full-length.md`). A 16-idle gap, the least that the formats note allows, now drops nothing, so back-to-back frames at minimum gaps rely on the slot timing's 208 idles between slots. The full-length run on the RTL of 55fed26 gave 40,000 of 40,000 records exact as well (`runs/impl/2026-12-21-defect-reruns.md`).
