@@ -27,9 +27,9 @@ Every figure names the run record and the commit that produced it. The board is 
 | Frame within the 720-cycle and section within the 512-cycle allowance | longest frame 248 hits over 10,000 events, ends by cycle 712, sections by 504 | same | met |
 | Eleven z0 bins, efficiency | 99.29% with 9 and 12 row banks | `runs/model/eleven_bins.md`, commit 73615e3 | model only |
 | First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-22-reruns.md`, commit 1e75c91 | met in simulation |
-| RTL records equal to the model, bit for bit, CI cases | 30 of 30 cases of `make tb-ci` at 7901d1d, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing, two with 300 ps of lane jitter, two at full occupancy), moved marks and single-domain resets | `runs/impl/2026-12-22-training-windows.md`, commit 7901d1d (30 of 30 at ab8b731 in `runs/impl/2026-12-22-link-training.md`), with the cases' own records (`runs/impl/2026-12-22-lane-jitter-cases.md`, `runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
+| RTL records equal to the model, bit for bit, CI cases | 32 of 32 cases of `make tb-ci` at fae5629, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing, two with 300 ps of lane jitter, four at full occupancy, two of those with frames that imitate idle on one edge), moved marks and single-domain resets | `runs/impl/2026-12-22-training-windows.md`, commit fae5629 (30 of 30 at 7901d1d, and at ab8b731 in `runs/impl/2026-12-22-link-training.md`), with the cases' own records (`runs/impl/2026-12-22-lane-jitter-cases.md`, `runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
 | Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record), 4,625 s of wall time beside other runs | `runs/impl/2026-12-22-reruns.md`, commit 1e75c91 (the same on the RTL of 09a466e in `runs/impl/2026-12-22-link-training.md` and of 55fed26 in `runs/impl/2026-12-21-defect-reruns.md`) | met in simulation |
-| Lanes centred within the pin and bank plan's four taps when frames pass during training | receiver testbench: each link retrained six times from different slot cycles while a frame a slot passes, with long runs of hit words that imitate idle on one or both edges, two rounds through three unlocked slots as after a relock; every lane within 3.66 taps of its eye's centre and every frame exact afterwards, links up 32.7 to 39.0 us after a retraining and 55.9 to 58.5 us through a relock. The training of bea9996 left lanes up to 62 taps off there | `runs/impl/2026-12-22-training-windows.md`, commits 7901d1d and 95e15b3 | met in simulation |
+| Lanes centred within the pin and bank plan's four taps when frames pass during training | top level (`ref_stop_eye_centre`, `link_stop_eye_centre`, jitter seeds 1 to 8 each): every lane at 80 or 84 taps against a centre of 83.3 after the relock and the link's return with imitating frames at full occupancy, where the training of bea9996 failed 16 of 16 runs (lanes up to 67 taps off); receiver testbench: each link retrained six times from different slot cycles while a frame a slot passes, with long runs of hit words that imitate idle on one or both edges, two rounds through three unlocked slots as after a relock; every lane within 3.66 taps of its eye's centre and every frame exact afterwards, links up 32.7 to 39.0 us after a retraining and 55.9 to 58.5 us through a relock. The training of bea9996 left lanes up to 62 taps off there | `runs/impl/2026-12-22-training-windows.md`, commits 7901d1d, 95e15b3 and fae5629 | met in simulation |
 | Recovery within 100 us without a host reset | every sector exact again 69.5 to 79.0 us after the reference returns (75.1 us after the core PLL lock at full occupancy with jitter) and 39.8 to 50.7 us after a link returns, with light events, with 300 ps of lane jitter on equal pair delays and at full occupancy; moved marks within 32.3 us. The links now train only where no frame symbol can reach a window, which adds about 30 us after a relock (34.0 to 47.0 us at ab8b731). The clocks note's budget is 64 to 88 us after a relock and 40 to 56 us after a link's return | `runs/impl/2026-12-22-training-windows.md`, commit 7901d1d | met in simulation |
 | Host port: protocol, retries, boot numbers, bridge, MAC | four unit testbenches pass, each fails on its planted fault | `rtl/host/README.md`, `runs/ooc/2026-12-20-host.md` | met in simulation |
 | SDRAM: spy, freeze and readout, replay with the empty slot, bandwidth | every `tb-sdram` scenario passes with its planted faults, also lost words, a cut after the sector records, the first slot after a lock, a core reset while the controller is busy and a write burst cut by a system reset; at the top level 1.36 Gb/s spying live events, 2.60 Gb/s spying and replaying at 30 kHz and 1.89 Gb/s replaying during a readout, against 2.8 Gb/s; ring of about 3,330 full-occupancy events | `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-replay-reference-stop.md`, `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation, ring below about 3,400 |
@@ -176,7 +176,7 @@ A record that the forced stop may cut is compared with the model's record cut sh
 * the seeds built (those sent plus `seeds_over`) are at least the model's count after the finished hits and at most its count after the next hit, which the stop may have cut part-way,
 * the seeds sent are the model's first seeds in the same order, and their number is the seeds built up to the 64-seed limit.
 
-The CI cases are every committed case of `tests/cases/` and thirteen disturbances of 24-event base cases, which `tb/top/directed_case.py` writes with the model's vectors writer at run time, with frame starts drawn over the start window: `directed` with 10 random hits per layer and sector, and `directed_full` with 102 (frames up to 672 symbols). A recovery window also fails when the first slot from which every sector stays exact starts more than 100 us after the link's return or after the core PLL lock that LED 0 shows.
+The CI cases are every committed case of `tests/cases/` and fifteen disturbances of 24-event base cases, which `tb/top/directed_case.py` writes with the model's vectors writer at run time, with frame starts drawn over the start window: `directed` with 10 random hits per layer and sector, and `directed_full` with 102 (frames up to 672 symbols). A recovery window also fails when the first slot from which every sector stays exact starts more than 100 us after the link's return or after the core PLL lock that LED 0 shows.
 
 | Run | Case | Pass condition |
 |---|---|---|
@@ -203,11 +203,15 @@ The CI cases are every committed case of `tests/cases/` and thirteen disturbance
 | `link_stop_lane_jitter` | link 0 stopped 20 cycles after the idles behind its frame for 18.45 us, jitter as above | flagged empty records for its sectors, exact within 100 us of the return |
 | `ref_stop_full_occupancy` | `directed_full`, reference stopped for 20 us, 5 us into a slot, jitter as above | as `ref_stop_lane_jitter` |
 | `link_stop_full_occupancy` | `directed_full`, link 2 stopped for 21.45 us, jitter as above | as `link_stop_lane_jitter` |
+| `ref_stop_eye_centre` | `directed_mimic`: full occupancy, every frame opening with 35 to 63 layer-3 hit words that alternate on one edge of every pair as idle does; reference stopped for 20 us, 5 us into a slot, jitter as above | as `ref_stop_lane_jitter`, and every lane's DELAYF tap under four taps from its eye's centre at the first slot and after the relock |
+| `link_stop_eye_centre` | `directed_mimic`, link 2 stopped for 21.45 us, jitter as above | as `link_stop_lane_jitter`, with the eye check as above |
 | `mark_shift` | marks moved by 10 reference cycles for good | flagged empty records (empty, missing mark), then exact on the new marks within 100 us |
 | `system_reset_alone` | oscillator stopped for 10 us | every record exact |
 | `rgmii_rx_reset_alone` | RGMII receive clock stopped for 10 us | every record exact |
 
 A disturbance window runs from one slot before the disturbance to 100 us after it ends. Inside it a record may be missing, flagged and empty, or exact except for the resynchronisation flag. Outside it every record must be exact. The summary gives the first slot from which every sector is exact again.
+
+An `eye_check` line of a schedule (`schedule.py --eye-check trained|recovered`, at the first slot or a slot before the end) compares every lane's trained DELAYF tap with the centre of its eye, worked out from the bit time, the pair delay, the jitter and the 25 ps tap of the model, and prints the table of all 18 lanes. A lane fails at four taps or more from the centre, unless a faultless training could land that far on that lane, which needs more than about 300 ps of jitter. A check that cannot run fails. Only the RTL builds of the testbench define `LANE_TAPS`, which the check needs.
 
 The case `host_access_after_system_reset` needs the host behind its PHY, so it runs with the host cases (`make tb-host-cases`) on the board around the top. `tb-ci` lists it as `ELSEWHERE` and counts it apart from the passed and failed cases, ending in `1 in make tb-host-cases`.
 

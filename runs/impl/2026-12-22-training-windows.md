@@ -58,6 +58,8 @@ Info: 1.26 ns logic, 1.91 ns routing
 
 The receiver testbench's last phase (95e15b3) plays the core's slots with one frame a slot (full occupancy, five standard deviations, 712 symbols and light frames, with runs of hit words that imitate idle on one edge, in idle's own phase on the other edge, or as rotated idle) and retrains each link six times from different slot cycles, twice through three unlocked slots. At bea9996 30 of 36 lane checks failed in each of its two runs, up to 61.7 taps off, and frames were lost after such trainings. At 95e15b3 both runs pass: every lane within 3.66 taps (plain run) and 1.66 taps (jitter run) of its centre, links up 32.7 to 39.0 us after a retraining with the slots locked and 55.9 to 58.5 us through a relock, every frame exact afterwards.
 
+The top-level cases `ref_stop_eye_centre` and `link_stop_eye_centre` (fae5629) check every lane's tap against its eye's centre after a relock and a link's return at full occupancy with 300 ps of jitter, in frames that open with 35 to 63 layer-3 words whose nibbles are all 8, 9, C or D. At bea9996 both failed with each of the jitter seeds 1 to 8: after the relock 18 of 18 lanes off, most at tap 16 (67.3 taps below the centre of 83.3, the training having taken the cut eye at tap 0), and after the link's return link 2's lanes 12.7 or 23.3 taps off, while every record stayed exact. With the mend all 16 runs pass with every lane at tap 80 or 84, exact again 75.05 us after the PLL lock and 44.3 us after the link's return. Without the imitating frames (`directed_full`) the reference stop still failed 8 of 8 at bea9996 and the link stop passed 8 of 8. `make tb-ci` 32 of 32 at fae5629.
+
 ## Not run or unchecked
 
 The whole image was not placed. The DELAYF model steps back exactly as it steps forward; no device figure says whether a tap reached from above equals the same tap reached from below. The training windows' placement against the frames at the pins is derived from the pipeline, not asserted in a testbench.
