@@ -54,6 +54,8 @@ Info: 1.26 ns logic, 1.91 ns routing
 
 ![Placement of the receiver wrapper, seed 2, with its pads at the left edge](2026-12-22-training-windows-seed2.png)
 
+`make tb-host-cases` on 7901d1d with these notes: 22 of 22 pass (the planted host faults were not run again).
+
 ## Cases with frames passing during training
 
 The receiver testbench's last phase (95e15b3) plays the core's slots with one frame a slot (full occupancy, five standard deviations, 712 symbols and light frames, with runs of hit words that imitate idle on one edge, in idle's own phase on the other edge, or as rotated idle) and retrains each link six times from different slot cycles, twice through three unlocked slots. At bea9996 30 of 36 lane checks failed in each of its two runs, up to 61.7 taps off, and frames were lost after such trainings. At 95e15b3 both runs pass: every lane within 3.66 taps (plain run) and 1.66 taps (jitter run) of its centre, links up 32.7 to 39.0 us after a retraining with the slots locked and 55.9 to 58.5 us through a relock, every frame exact afterwards.
