@@ -62,6 +62,15 @@ The receiver testbench's last phase (95e15b3) plays the core's slots with one fr
 
 The top-level cases `ref_stop_eye_centre` and `link_stop_eye_centre` (fae5629) check every lane's tap against its eye's centre after a relock and a link's return at full occupancy with 300 ps of jitter, in frames that open with 35 to 63 layer-3 words whose nibbles are all 8, 9, C or D. At bea9996 both failed with each of the jitter seeds 1 to 8: after the relock 18 of 18 lanes off, most at tap 16 (67.3 taps below the centre of 83.3, the training having taken the cut eye at tap 0), and after the link's return link 2's lanes 12.7 or 23.3 taps off, while every record stayed exact. With the mend all 16 runs pass with every lane at tap 80 or 84, exact again 75.05 us after the PLL lock and 44.3 us after the link's return. Without the imitating frames (`directed_full`) the reference stop still failed 8 of 8 at bea9996 and the link stop passed 8 of 8. `make tb-ci` 32 of 32 at fae5629.
 
+Four more runs on 5e34fe1 (the RTL of 7901d1d) with pair skews as well, `directed_mimic` at full occupancy, 300 ps of jitter and both eye checks (`run_cases.py one`, not in CI):
+
+| Disturbance | Pair delays (ns) | Jitter seed | Exact again after | Largest lane error |
+|---|---|---|---|---|
+| reference stopped 20 us, 5 us into a slot | 0, 0.25, 0.5 | 7 | 79.0 us (75.05 us after the PLL lock) | 3.3 taps |
+| as above | 0.5, 0.2, 0.37 | 8 | 79.0 us (75.05 us) | 3.3 taps |
+| link 2 stopped 21.45 us | 0, 0.25, 0.5 | 9 | 44.3 us | 3.3 taps |
+| link 4 stopped 21.45 us | 0.5, 0.2, 0.37 | 10 | 44.3 us | 3.3 taps |
+
 ## Not run or unchecked
 
 The whole image was not placed. The DELAYF model steps back exactly as it steps forward; no device figure says whether a tap reached from above equals the same tap reached from below. The training windows' placement against the frames at the pins is derived from the pipeline, not asserted in a testbench.
