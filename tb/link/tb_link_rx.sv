@@ -142,6 +142,19 @@ module tb_link_rx;
     return crc;
   endfunction
 
+  // Pad words, trailer and CRC behind the hit words
+  task automatic close_frame(ref logic [31:0] words [$], input int n13, input int n2);
+    logic [31:0] crc;
+    while (words.size() % 3 != 0)
+      words.push_back('0);
+    words.push_back(END_FRAME);
+    words.push_back({16'(n13), 16'(n2)});
+    crc = crc32_pkg::CRC_INIT;
+    for (int w = 1; w < words.size(); w++)
+      crc = crc_word(crc, words[w]);
+    words.push_back(crc);
+  endtask
+
   // Hit words of frame f. Every third word is the idle value. Every fourth frame is the longest
   // allowed and the frame after it follows 16 idles and starts with six idle words right behind the
   // header, while the FIFO is still above its high-water mark and the parser's state still lags.
@@ -276,7 +289,6 @@ module tb_link_rx;
     // A frame with a header fault is sent whole and passes nothing on
     task automatic send(input int f, input int gap, input header_fault_t fault = NO_FAULT);
       logic [31:0] words [$];
-      logic [31:0] crc;
       int          n13, n2;
       logic [95:0] block;
       bit          good;
@@ -295,14 +307,7 @@ module tb_link_rx;
         if (good)
           expected.push_back({2'b00, hit_word(f, n, k)});
       end
-      while (words.size() % 3 != 0)
-        words.push_back('0);
-      words.push_back(END_FRAME);
-      words.push_back({16'(n13), 16'(n2)});
-      crc = crc32_pkg::CRC_INIT;
-      for (int w = 1; w < words.size(); w++)
-        crc = crc_word(crc, words[w]);
-      words.push_back(crc);
+      close_frame(words, n13, n2);
       if (good)
         expected.push_back({2'b01, 6'h0, 10'(n13 + n2), 15'h0, 1'b1});
 
@@ -450,7 +455,6 @@ module tb_link_rx;
     task automatic queue_frame(input int j, input longint first_pop);
       logic [31:0] words [$];
       entry_t      entries [$];
-      logic [31:0] crc;
       logic [95:0] block;
       logic [23:0] number;
       int          n13, n2;
@@ -466,14 +470,7 @@ module tb_link_rx;
         words.push_back(slot_hit(j, k, n13));
         entries.push_back({2'b00, slot_hit(j, k, n13)});
       end
-      while (words.size() % 3 != 0)
-        words.push_back('0);
-      words.push_back(END_FRAME);
-      words.push_back({16'(n13), 16'(n2)});
-      crc = crc32_pkg::CRC_INIT;
-      for (int w = 1; w < words.size(); w++)
-        crc = crc_word(crc, words[w]);
-      words.push_back(crc);
+      close_frame(words, n13, n2);
       entries.push_back({2'b01, 6'h0, 10'(n13 + n2), 15'h0, 1'b1});
 
       for (int w = 0; w < words.size(); w += 3) begin
