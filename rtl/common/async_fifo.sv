@@ -15,7 +15,8 @@ module async_fifo #(
   input  logic                  rd_rst,
   input  logic                  rd_en,
   output logic [WIDTH-1:0]      rd_data,    // first word fall-through
-  output logic                  rd_valid
+  output logic                  rd_valid,
+  output logic                  rd_peer_reset  // write side in reset, or its reset not yet seen here
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -59,18 +60,9 @@ module async_fifo #(
   logic [WIDTH-1:0] mem [DEPTH];
 
   // WRITE SIDE
-  // The next gray pointer is built from the binary pointer with an explicit carry, so it is one
-  // LUT level at 240 MHz instead of a carry chain followed by a LUT.
-  function automatic logic [DEPTH_LOG2:0] gray_after(input logic [DEPTH_LOG2:0] bin);
-    logic [DEPTH_LOG2:0] next;
-    logic                carry;
-    carry = 1'b1;
-    for (int i = 0; i <= DEPTH_LOG2; i++) begin
-      next[i] = bin[i] ^ carry;
-      carry   = carry & bin[i];
-    end
-    return next ^ (next >> 1);
-  endfunction
+  // The pointer's successor is kept in a register of its own, so the gray pointer is one LUT
+  // level from a flop and the increment drives only its own flops.
+  logic [DEPTH_LOG2:0] wr_bin_next;
 
   always_ff @(posedge wr_clk)
     if (wr_en && !wr_full && !wr_hold)
@@ -78,11 +70,13 @@ module async_fifo #(
 
   always_ff @(posedge wr_clk)
     if (wr_hold) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
+      wr_bin      <= '0;
+      wr_bin_next <= (DEPTH_LOG2 + 1)'(1);
+      wr_gray     <= '0;
     end else if (wr_en && !wr_full) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= gray_after(wr_bin);
+      wr_bin      <= wr_bin_next;
+      wr_bin_next <= wr_bin_next + 1'b1;
+      wr_gray     <= wr_bin_next ^ (wr_bin_next >> 1);
     end
 
   sync2 #(.WIDTH(DEPTH_LOG2 + 1)) u_rd_gray (.clk(wr_clk), .rst(wr_hold), .d(rd_gray), .q(rd_gray_at_wr));
@@ -90,23 +84,38 @@ module async_fifo #(
   // The level is registered from pointers one cycle old and the full flag from that level, so
   // full is raised two entries early and no write in the two cycles before it shows can
   // overflow. The read pointer seen here only lags, so both flags err on the full side.
-  logic [DEPTH_LOG2:0] rd_bin_at_wr_q;
+  localparam int PAIRS = (DEPTH_LOG2 + 2) / 2;
+
+  logic [DEPTH_LOG2:0] rd_bin_at_wr_q, rd_gray_at_wr_q;
+  logic [PAIRS-1:0]    rd_pair_at_wr_q;
+  logic [2*PAIRS-1:0]  rd_gray_at_wr_padded;
   logic                wr_full_q;
 
-  // Each binary bit is the parity of the gray bits above it, written out flat to avoid an XOR chain
+  // Each binary bit is the parity of the gray bits above it. The parities of bit pairs are
+  // registered first, so every bit takes one LUT and synthesis cannot chain them.
+  assign rd_gray_at_wr_padded = (2 * PAIRS)'(rd_gray_at_wr);
+
   always_comb
-    for (int i = 0; i <= DEPTH_LOG2; i++)
-      rd_bin_at_wr[i] = ^(rd_gray_at_wr >> i);
+    for (int i = 0; i <= DEPTH_LOG2; i++) begin
+      rd_bin_at_wr[i] = i % 2 == 1 ? rd_gray_at_wr_q[i] : rd_pair_at_wr_q[i / 2];
+      for (int j = i / 2 + 1; j < PAIRS; j++)
+        rd_bin_at_wr[i] ^= rd_pair_at_wr_q[j];
+    end
 
   always_ff @(posedge wr_clk)
     if (wr_hold) begin
-      rd_bin_at_wr_q <= '0;
-      wr_level       <= '0;
-      wr_full_q      <= 1'b0;
+      rd_gray_at_wr_q <= '0;
+      rd_pair_at_wr_q <= '0;
+      rd_bin_at_wr_q  <= '0;
+      wr_level        <= '0;
+      wr_full_q       <= 1'b0;
     end else begin
-      rd_bin_at_wr_q <= rd_bin_at_wr;
-      wr_level       <= wr_bin - rd_bin_at_wr_q;
-      wr_full_q      <= wr_level >= (DEPTH_LOG2 + 1)'(DEPTH - 2);
+      rd_gray_at_wr_q <= rd_gray_at_wr;
+      for (int j = 0; j < PAIRS; j++)
+        rd_pair_at_wr_q[j] <= ^rd_gray_at_wr_padded[2 * j +: 2];
+      rd_bin_at_wr_q  <= rd_bin_at_wr;
+      wr_level        <= wr_bin - rd_bin_at_wr_q;
+      wr_full_q       <= wr_level >= (DEPTH_LOG2 + 1)'(DEPTH - 2);
     end
 
   assign wr_full  = wr_hold || wr_full_q;
@@ -125,7 +134,8 @@ module async_fifo #(
 
   sync2 #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_gray (.clk(rd_clk), .rst(rd_hold), .d(wr_gray), .q(wr_gray_at_rd));
 
-  assign rd_valid = !rd_hold && (rd_gray != wr_gray_at_rd);
+  assign rd_valid      = !rd_hold && (rd_gray != wr_gray_at_rd);
+  assign rd_peer_reset = wr_req_at_rd;
   assign rd_data  = mem[rd_bin[DEPTH_LOG2-1:0]];
 
 endmodule

@@ -127,7 +127,8 @@ module host_logic
   async_fifo #(.WIDTH(10), .DEPTH_LOG2(4)) u_rx_fifo (
     .wr_clk(clk_rx), .wr_rst(rst_rx), .wr_en(rx_fifo_write), .wr_data(rx_fifo_entry),
     .wr_full(rx_fifo_full), .wr_level(), .wr_ready(),
-    .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_en(rx_entry_valid), .rd_data(rx_entry), .rd_valid(rx_entry_valid)
+    .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_en(rx_entry_valid), .rd_data(rx_entry), .rd_valid(rx_entry_valid),
+    .rd_peer_reset()
   );
 
   // RECEIVE PARSER

@@ -46,14 +46,18 @@ module link_capture #(
     $error("link_capture: SETTLE is shorter than the MOVE pulses of one step");
   end
 
-  sync2 #(.WIDTH(7)) u_delay_controls (
-    .clk(clk_link), .rst(rst_link), .d({delay_direction, delay_loadn, delay_step}),
-    .q({direction_sync, loadn_sync, step_sync})
+  // The toggles from the core are followed in reset as well, so the link side's copies match the
+  // core's when the reset ends and no step or request goes out for an edge from before it.
+  // The done toggles are not reset for the same reason.
+  sync2 #(.WIDTH(4)) u_delay_levels (
+    .clk(clk_link), .rst(rst_link), .d({delay_direction, delay_loadn}), .q({direction_sync, loadn_sync})
   );
+
+  sync2 #(.WIDTH(3)) u_delay_steps (.clk(clk_link), .rst(1'b0), .d(delay_step), .q(step_sync));
 
   always_ff @(posedge clk_link)
     if (rst_link) begin
-      step_seen         <= '0;
+      step_seen         <= step_sync;
       delay_loadn_q     <= '0;
       delay_direction_q <= 1'b0;
       delay_move        <= '0;
@@ -154,10 +158,19 @@ module link_capture #(
   logic measure_request_sync, align_request_sync, run_sync;
   logic measure_seen, align_seen;
 
-  sync2 #(.WIDTH(3)) u_requests (
-    .clk(clk_link), .rst(rst_link),
-    .d({measure_request, align_request, run}), .q({measure_request_sync, align_request_sync, run_sync})
+  sync2 #(.WIDTH(2)) u_requests (
+    .clk(clk_link), .rst(1'b0), .d({measure_request, align_request}), .q({measure_request_sync, align_request_sync})
   );
+
+  sync2 u_run (.clk(clk_link), .rst(rst_link), .d(run), .q(run_sync));
+
+  /* verilator lint_off PROCASSINIT */
+  logic measure_done_q = 1'b0;
+  logic align_done_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign measure_done = measure_done_q;
+  assign align_done   = align_done_q;
 
   // MEASUREMENT WINDOW
   logic [5:0] window_timer;
@@ -167,8 +180,7 @@ module link_capture #(
 
   always_ff @(posedge clk_link)
     if (rst_link) begin
-      measure_seen      <= 1'b0;
-      measure_done      <= 1'b0;
+      measure_seen      <= measure_request_sync;
       measuring         <= 1'b0;
       window_open       <= 1'b0;
       window_start      <= 1'b0;
@@ -213,7 +225,7 @@ module link_capture #(
         measure_clean <= rise_steady & fall_steady;
         measure_frame <= window_signed || frame_sign;
         measure_quiet <= window_quiet;
-        measure_done  <= ~measure_done;
+        measure_done_q <= ~measure_done_q;
       end
 
       if (window_open && phase == 1'b0)
@@ -223,10 +235,10 @@ module link_capture #(
   // BIT ALIGNMENT
   // Lane 0 takes its alignment from offsets 2 to 5 and the others the nearest one from two bits
   // before to one bit after, which covers a lane skew of about one bit besides the trained delays.
-  function automatic logic [3:0] lead_offset(input logic [9:0] bits);
+  function automatic logic [3:0] lead_offset(input logic [6:0] hits);
     lead_offset = 4'd2;
     for (int p = 5; p >= 2; p--)
-      if (bits[p +: 4] == 4'b0011)
+      if (hits[p])
         lead_offset = 4'(p);
   endfunction
 
@@ -251,13 +263,12 @@ module link_capture #(
 
   always_ff @(posedge clk_link)
     if (rst_link) begin
-      align_seen    <= 1'b0;
+      align_seen    <= align_request_sync;
       snapshot_wait <= 1'b0;
       lead_step     <= 1'b0;
       candidate_step <= 1'b0;
       follow_step   <= 1'b0;
       checking      <= 1'b0;
-      align_done    <= 1'b0;
       align_pass    <= 1'b0;
       offsets_valid <= 1'b0;
       align_signed  <= 1'b0;
@@ -288,7 +299,7 @@ module link_capture #(
         if (check_last) begin
           checking      <= 1'b0;
           offsets_valid <= align_pass && !align_signed;
-          align_done    <= ~align_done;
+          align_done_q  <= ~align_done_q;
           if (align_signed)
             align_pass <= 1'b0;
         end
@@ -305,15 +316,16 @@ module link_capture #(
         snapshot[i] <= history[i];
 
     // The pattern hits and candidates follow the snapshot freely and settle before they are used
-    for (int i = 1; i < 3; i++) begin
+    for (int i = 0; i < 3; i++)
       for (int p = 0; p < 7; p++)
         pattern_hits[i][p] <= snapshot[i][p +: 4] == 4'b0011;
+
+    for (int i = 1; i < 3; i++)
       for (int l = 0; l < 4; l++)
         candidate[i][l] <= follow_offset(pattern_hits[i], l + 2);
-    end
 
-    if (lead_step)
-      offset[0] <= lead_offset(snapshot[0]);
+    if (candidate_step)
+      offset[0] <= lead_offset(pattern_hits[0]);
 
     if (follow_step) begin
       offset[1] <= candidate[1][offset[0][1:0] - 2'd2];
@@ -323,10 +335,9 @@ module link_capture #(
 
   // SYMBOL GEARING
   // The offsets are turned into one-hot selects and the nibble pick is split over two cycles,
-  // offsets 0 to 3 and 4 to 6 first and their OR after, to keep each cycle at two LUT levels.
+  // pairs of offsets first and their OR after, to keep each cycle at one LUT level.
   logic [6:0] select [3];
-  logic [3:0] pick_low [3];
-  logic [3:0] pick_high [3];
+  logic [3:0] pick_part [3][4];
   logic       take;
 
   function automatic logic [3:0] pick(input logic [9:0] bits, input logic [6:0] one_hot, input int first, input int last);
@@ -338,16 +349,17 @@ module link_capture #(
   always_ff @(posedge clk_link) begin
     take <= run_sync && offsets_valid && phase == 1'b0 && !rst_link;
     for (int i = 0; i < 3; i++) begin
-      select[i]    <= 7'b1 << offset[i];
-      pick_low[i]  <= pick(history[i], select[i], 0, 3);
-      pick_high[i] <= pick(history[i], select[i], 4, 6);
+      select[i] <= 7'b1 << offset[i];
+      for (int k = 0; k < 4; k++)
+        pick_part[i][k] <= pick(history[i], select[i], 2 * k, k == 3 ? 6 : 2 * k + 1);
     end
   end
 
   // Symbols are taken on even phases, the phase on which the offsets were found
   always_ff @(posedge clk_link) begin
     symbol_valid <= take && !rst_link;
-    symbol       <= {pick_low[2] | pick_high[2], pick_low[1] | pick_high[1], pick_low[0] | pick_high[0]};
+    for (int i = 0; i < 3; i++)
+      symbol[4 * i +: 4] <= pick_part[i][0] | pick_part[i][1] | pick_part[i][2] | pick_part[i][3];
     symbol_idle  <= symbol == IDLE_SYMBOL;
   end
 

@@ -33,6 +33,7 @@ module link_rx #(
   input  logic        aligned,
   input  logic        lost_alignment,
   output logic        retrain,
+  output logic        link_restart,      // the link domain is in reset or has just left it
 
   output logic        entry_valid,    // frame entries in link order, never held back
   output logic        entry_start,
@@ -82,8 +83,8 @@ module link_rx #(
   // Idle symbols are dropped at the high-water mark, which absorbs a link clock faster than the
   // core clock. Hit words and CRCs can hold the idle value (0x333), so an idle is dropped only
   // while the parser waits between frames and the last IDLE_GUARD symbols written were idle. The
-  // parser's state lags the writes by at most 22 symbols (16 in the FIFO, its own register and
-  // the flag's, the return synchronizer and the write registers), so with a guard of 32 the flag
+  // parser's state lags the writes by at most 23 symbols (16 in the FIFO, its own register and
+  // the flag's, the return synchronizer and two stages of write registers), so with a guard of 32 the flag
   // always describes one of those idles and no frame symbol can follow it unseen.
   localparam int SYMBOL_DEPTH_LOG2 = 4;
   localparam int HIGH_WATER        = 10;
@@ -93,9 +94,10 @@ module link_rx #(
   logic        symbol_valid_core;
   logic [11:0] symbol_core;
 
-  logic        write_valid, write_idle, write_room, write_enable;
-  logic [11:0] write_symbol;
-  logic [$clog2(IDLE_GUARD)-1:0] idle_run;   // wraps, the guard flag stays
+  logic        write_valid, write_idle, write_room, write_enable, write_go;
+  logic [11:0] write_symbol, write_data;
+  logic [$clog2(IDLE_GUARD)-1:0] idle_run, idle_run_next;   // wraps, the guard flag stays
+  logic        idle_run_full;
   logic        idle_guard;     // the last IDLE_GUARD symbols written were idle
   logic        drop_armed;
   logic        between_frames, between_frames_link;
@@ -113,25 +115,37 @@ module link_rx #(
   // count are registered in the cycle between two writes and are current at the next one.
   always_ff @(posedge clk_link)
     if (rst_link) begin
-      idle_run   <= '0;
-      idle_guard <= 1'b0;
-      drop_armed <= 1'b0;
+      idle_run      <= '0;
+      idle_run_next <= '0;
+      idle_run_full <= 1'b0;
+      idle_guard    <= 1'b0;
+      drop_armed    <= 1'b0;
     end else begin
-      drop_armed <= !write_room && between_frames_link && idle_guard;
+      drop_armed    <= !write_room && between_frames_link && idle_guard;
+      idle_run_next <= idle_run + 1'b1;
+      idle_run_full <= &idle_run;
       if (write_enable) begin
-        idle_run   <= write_idle ? idle_run + 1'b1 : '0;
-        idle_guard <= write_idle && (idle_guard || &idle_run);
+        idle_run   <= write_idle ? idle_run_next : '0;
+        idle_guard <= write_idle && (idle_guard || idle_run_full);
       end
     end
 
   assign write_enable = write_valid && !(write_idle && drop_armed);
 
+  // The write itself is a cycle later, so the FIFO's write enable comes straight from a flop
+  always_ff @(posedge clk_link) begin
+    write_go   <= write_enable;
+    write_data <= write_symbol;
+  end
+
+  // The FIFO's reset handshake also tells the trainer of a reset of the link domain, which loads
+  // every delay to tap 0 and drops the link side's half of the training.
   async_fifo #(.WIDTH(12), .DEPTH_LOG2(SYMBOL_DEPTH_LOG2)) u_symbol_fifo (
     .wr_clk(clk_link), .wr_rst(rst_link),
-    .wr_en(write_enable),
-    .wr_data(write_symbol), .wr_full(), .wr_level(symbol_level), .wr_ready(),
+    .wr_en(write_go),
+    .wr_data(write_data), .wr_full(), .wr_level(symbol_level), .wr_ready(),
     .rd_clk(clk_core), .rd_rst(rst_core), .rd_en(1'b1),
-    .rd_data(symbol_core), .rd_valid(symbol_valid_core)
+    .rd_data(symbol_core), .rd_valid(symbol_valid_core), .rd_peer_reset(link_restart)
   );
 
   // PARSER

@@ -58,10 +58,11 @@ module link_side
   logic [5:0]      delay_direction, measure_frame, measure_quiet, align_quiet;
   logic [5:0][5:0] measure_signature;
   logic [5:0]      measure_request, measure_done, align_request, align_done, align_pass;
-  logic [5:0]      run, aligned, lost_alignment, retrain;
+  logic [5:0]      run, aligned, lost_alignment, retrain, link_restart;
 
   link_train #(.NLINKS(NLINK)) u_train (
-    .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain), .slots_locked(slots_locked), .window_open(train_window),
+    .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain), .link_restart(link_restart),
+    .slots_locked(slots_locked), .window_open(train_window),
     .delay_loadn(delay_loadn), .delay_step(delay_step), .delay_direction(delay_direction),
     .measure_request(measure_request), .measure_done(measure_done),
     .measure_clean(measure_clean), .measure_frame(measure_frame), .measure_quiet(measure_quiet),
@@ -90,6 +91,7 @@ module link_side
       .measure_clean(measure_clean[n]), .measure_frame(measure_frame[n]), .measure_quiet(measure_quiet[n]), .measure_signature(measure_signature[n]),
       .align_request(align_request[n]), .align_done(align_done[n]), .align_pass(align_pass[n]), .align_quiet(align_quiet[n]),
       .run(run[n]), .aligned(aligned[n]), .lost_alignment(lost_alignment[n]), .retrain(retrain[n]),
+      .link_restart(link_restart[n]),
       .entry_valid(entry_valid), .entry_start(entry_start), .entry_stop(entry_stop), .entry_word(entry_word),
       .frame_start(frame_start[n]), .frame_event(frame_event[n]), .frame_end(),
       .frame_crc_ok(), .link_up(link_up[n]),

@@ -3,11 +3,13 @@ module link_train #(
   parameter int NLINKS      = 6,
   parameter int RETRY_LIMIT = 96,    // windows or alignments tried again before the sweep starts over
   parameter int MIN_EYE     = 5,     // steps, 16 taps from the first to the last
-  parameter int TIMEOUT     = 1023   // core cycles without an answer from the link domain
+  parameter int TIMEOUT     = 1023,  // core cycles without an answer from the link domain
+  parameter int START_VISITS = 16    // visits from a link's restart to its first request
 ) (
   input  logic                        clk_core,
   input  logic                        rst_core,
   input  logic [NLINKS-1:0]           retrain,
+  input  logic [NLINKS-1:0]           link_restart,      // the link domain is in reset or has just left it
   input  logic                        slots_locked,      // the slot timing is known
   input  logic                        window_open,       // a window asked for now lies in the slot's idle time
 
@@ -89,9 +91,11 @@ module link_train #(
   always_ff @(posedge clk_core)
     stored <= control_ram[read_slot];
 
+  logic restart_now, fresh_now, start_now;
+
   always_comb begin
     current = stored;
-    if (fresh[slot])
+    if (start_now)
       current.state = T_START;
   end
 
@@ -121,6 +125,9 @@ module link_train #(
     frame_now      <= measure_frame[read_slot];
     quiet_now      <= measure_quiet[read_slot];
     signature_now  <= measure_signature[read_slot];
+    restart_now    <= link_restart[read_slot];
+    fresh_now      <= fresh[read_slot];
+    start_now      <= fresh[read_slot] || link_restart[read_slot];
     open_now       <= window_open;
     may_ask        <= window_open || !slots_locked;
   end
@@ -206,18 +213,28 @@ module link_train #(
 
     case (current.state)
       // SWEEP START
-      // The first window is asked for a visit later at the earliest, after the delay jump of LOADN.
+      // A reset of the link domain loads every delay to tap 0 and clears the link side's half of
+      // the handshakes, so the sweep starts over from step 0 once the reset has ended. A request
+      // that the core sent before it saw the reset, after a reset of a few cycles, is answered
+      // within about 300 ns of the reset's end, so the first request waits START_VISITS visits
+      // and takes its done toggle after that answer. The first window is asked for after the
+      // delay jump of LOADN.
       T_START: begin
         loadn_next          = '0;
         direction_next      = 1'b0;
         run_clear           = 1'b1;
         lanes_clear         = 1'b1;
+        lost                = restart_now && stored.state == T_RUN && !fresh_now;
         next.position       = '0;
         next.first_position = 1'b1;
         next.retries        = '0;
-        next.timer          = '0;
         next.pending        = 1'b1;
-        next.state          = T_WAIT;
+        if (restart_now || fresh_now)
+          next.timer = '0;
+        else if (current.timer >= 10'(START_VISITS)) begin
+          next.timer = '0;
+          next.state = T_WAIT;
+        end
       end
 
       // STEP MEASUREMENT

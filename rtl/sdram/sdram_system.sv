@@ -233,7 +233,8 @@ module sdram_system
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(5)) u_fill_fifo (
     .wr_clk(clk_sys), .wr_rst(rst_sys), .wr_en(fill_write), .wr_data(fill_data),
     .wr_full(), .wr_level(fill_level), .wr_ready(fill_ready),
-    .rd_clk(clk_core), .rd_rst(rst_core), .rd_en(fill_read), .rd_data(fill_out), .rd_valid(fill_valid)
+    .rd_clk(clk_core), .rd_rst(rst_core), .rd_en(fill_read), .rd_data(fill_out), .rd_valid(fill_valid),
+    .rd_peer_reset()
   );
 
   sync2 #(.WIDTH(2)) u_toggles (.clk(clk_sys), .rst(1'b0), .d({dropped_toggle, consumed_toggle}),

@@ -74,7 +74,8 @@ module tb_mac;
   async_fifo #(.WIDTH(10), .DEPTH_LOG2(4)) u_fifo_loop (
     .wr_clk(rgmii_txc), .wr_rst(rst_rx_loop), .wr_en(loop_write), .wr_data(loop_entry_in),
     .wr_full(loop_full), .wr_level(), .wr_ready(),
-    .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_en(loop_valid), .rd_data(loop_entry), .rd_valid(loop_valid)
+    .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_en(loop_valid), .rd_data(loop_entry), .rd_valid(loop_valid),
+    .rd_peer_reset()
   );
 
   // INJECTION CHAIN
@@ -103,7 +104,8 @@ module tb_mac;
   async_fifo #(.WIDTH(10), .DEPTH_LOG2(4)) u_fifo_phy (
     .wr_clk(clk_phy), .wr_rst(rst_rx_phy), .wr_en(phy_write), .wr_data(phy_entry_in),
     .wr_full(phy_full), .wr_level(), .wr_ready(),
-    .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_en(phy_valid), .rd_data(phy_entry), .rd_valid(phy_valid)
+    .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_en(phy_valid), .rd_data(phy_entry), .rd_valid(phy_valid),
+    .rd_peer_reset()
   );
 
   // FRAME SOURCE

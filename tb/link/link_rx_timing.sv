@@ -10,9 +10,9 @@ module link_rx_timing (
 );
 
   // INPUT CHAIN
-  // Bits 27:0 drive the receiver, bits 107:28 the training answers of links 1 to 5, and the top
+  // Bits 27:0 drive the receiver, bits 112:28 the training answers of links 1 to 5, and the top
   // two bits the slot lock and the training window.
-  localparam int IN_WIDTH = 28 + 5 * 16 + 2;
+  localparam int IN_WIDTH = 28 + 5 * 17 + 2;
   logic [IN_WIDTH-1:0] inputs;
 
   always_ff @(posedge clk_core)
@@ -24,15 +24,16 @@ module link_rx_timing (
   logic [5:0]      delay_direction, measure_frame, measure_quiet, align_quiet;
   logic [5:0][5:0] measure_signature;
   logic [5:0]      measure_request, measure_done, align_request, align_done, align_pass;
-  logic [5:0]      run, aligned, lost_alignment, retrain;
+  logic [5:0]      run, aligned, lost_alignment, retrain, link_restart;
 
   for (genvar n = 1; n < 6; n++) begin : g_other
     assign {measure_done[n], measure_clean[n], measure_frame[n], measure_quiet[n], measure_signature[n], align_done[n],
-            align_pass[n], align_quiet[n], retrain[n]} = inputs[28 + 16 * (n - 1) +: 16];
+            align_pass[n], align_quiet[n], retrain[n], link_restart[n]} = inputs[28 + 17 * (n - 1) +: 17];
   end
 
   link_train #(.NLINKS(6)) u_train (
-    .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain), .slots_locked(inputs[IN_WIDTH-2]),
+    .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain), .link_restart(link_restart),
+    .slots_locked(inputs[IN_WIDTH-2]),
     .window_open(inputs[IN_WIDTH-1]),
     .delay_loadn(delay_loadn), .delay_step(delay_step), .delay_direction(delay_direction),
     .measure_request(measure_request), .measure_done(measure_done),
@@ -58,6 +59,7 @@ module link_rx_timing (
     .measure_clean(measure_clean[0]), .measure_frame(measure_frame[0]), .measure_quiet(measure_quiet[0]), .measure_signature(measure_signature[0]),
     .align_request(align_request[0]), .align_done(align_done[0]), .align_pass(align_pass[0]), .align_quiet(align_quiet[0]),
     .run(run[0]), .aligned(aligned[0]), .lost_alignment(lost_alignment[0]), .retrain(retrain[0]),
+    .link_restart(link_restart[0]),
     .entry_valid(entry_valid), .entry_start(entry_start), .entry_stop(entry_stop), .entry_word(entry_word),
     .frame_start(frame_start), .frame_event(frame_event), .frame_end(frame_end),
     .frame_crc_ok(frame_crc_ok), .link_up(link_up),

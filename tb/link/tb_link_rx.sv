@@ -190,10 +190,11 @@ module tb_link_rx;
   logic [NLINKS-1:0]      delay_direction, measure_frame, measure_quiet, align_quiet;
   logic [NLINKS-1:0][5:0] measure_signature;
   logic [NLINKS-1:0]      measure_request, measure_done, align_request, align_done, align_pass;
-  logic [NLINKS-1:0]      run, aligned, lost_alignment, retrain;
+  logic [NLINKS-1:0]      run, aligned, lost_alignment, retrain, link_restart;
 
   link_train #(.NLINKS(NLINKS)) u_train (
-    .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain), .slots_locked(1'b0), .window_open(1'b0),
+    .clk_core(clk_core), .rst_core(rst_core), .retrain(retrain), .link_restart(link_restart),
+    .slots_locked(1'b0), .window_open(1'b0),
     .delay_loadn(delay_loadn), .delay_step(delay_step), .delay_direction(delay_direction),
     .measure_request(measure_request), .measure_done(measure_done),
     .measure_clean(measure_clean), .measure_frame(measure_frame), .measure_quiet(measure_quiet),
@@ -268,6 +269,7 @@ module tb_link_rx;
       .measure_clean(measure_clean[n]), .measure_frame(measure_frame[n]), .measure_quiet(measure_quiet[n]), .measure_signature(measure_signature[n]),
       .align_request(align_request[n]), .align_done(align_done[n]), .align_pass(align_pass[n]), .align_quiet(align_quiet[n]),
       .run(run[n]), .aligned(aligned[n]), .lost_alignment(lost_alignment[n]), .retrain(retrain[n]),
+      .link_restart(link_restart[n]),
       .entry_valid(entry_valid), .entry_start(entry_start), .entry_stop(entry_stop), .entry_word(entry_word),
       .frame_start(frame_start), .frame_event(frame_event), .frame_end(frame_end),
       .frame_crc_ok(frame_crc_ok), .link_up(link_up),
