@@ -134,6 +134,47 @@ module tb_link_rx;
     return slot_origin + m * SLOT_PS;
   endfunction
 
+  function automatic int slot_cycle();
+    return int'(($time - slot_origin) / CORE_PERIOD % EVENT_CYCLES);
+  endfunction
+
+  // LINK RESET CASES
+  // Each case starts a retraining (none in RUNNING), waits for its point of the training, then
+  // for the slot cycle and for the next request toggle where given, and resets the link's own
+  // domain for length. With stop set the forwarded clock is held low for stop first, and the
+  // reset begins reset_after from the stop, as the clock monitor would assert it.
+  typedef enum {SWEEP, CENTRING, ALIGNMENT, RUNNING} reset_point_t;
+
+  typedef struct {
+    reset_point_t point;
+    int           tap;            // sweep, lane 0 tap reached
+    int           cycle;          // slot cycle of the reset, -1 for any
+    int           after_request;  // core cycles after the next request toggle, -1 for none
+    int           link_cycles;    // centring, link cycles after DIRECTION rises
+    longint       length;         // ps
+    longint       stop;           // ps, 0 for a running clock
+    longint       reset_after;    // ps from the stop to the reset
+  } reset_case_t;
+
+  localparam int RESET_CASES = 7;
+
+  reset_case_t reset_cases [NLINKS][RESET_CASES] = '{
+    '{'{SWEEP,      4, 760,  2,   0,    12_500,       0,         0},
+      '{SWEEP,     60, 300, -1,   0, 2_000_000,       0,         0},
+      '{SWEEP,     64, 850,  8,   0,   310_000,       0,         0},
+      '{CENTRING,   0,  -1, -1,  24,   166_000,       0,         0},
+      '{ALIGNMENT,  0,  -1,  2,   0, 2_000_000,       0,         0},
+      '{RUNNING,    0, 100, -1,   0, 1_500_000,       0,         0},
+      '{SWEEP,     32, 500, -1,   0, 2_060_000, 310_000, 1_250_000}},
+    '{'{SWEEP,      8, 900, -1,   0, 1_000_000,       0,         0},
+      '{SWEEP,     48, 730, 10,   0,    33_000,       0,         0},
+      '{SWEEP,     56,  10, -1,   0,   600_000,       0,         0},
+      '{CENTRING,   0,  -1, -1, 100, 2_000_000,       0,         0},
+      '{ALIGNMENT,  0,  -1, 12,   0,    83_000,       0,         0},
+      '{RUNNING,    0, 800, -1,   0,    21_000,       0,         0},
+      '{SWEEP,     40, 880, -1,   0, 2_000_000, 200_000, 1_250_000}}
+  };
+
   // FRAME BUILDER
   // Bits after the sync word and before the CRC word are stepped in most significant first.
   function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] word);
@@ -604,6 +645,153 @@ module tb_link_rx;
       check_centres($sformatf("after cycle %0d", round_point));
       since = $time;
     endtask
+
+    // LINK RESETS
+    // The reset request is registered on the link clock as at power-up, so the reset of a clock
+    // stop is asserted after the clock is back, as the clock monitor finds it.
+    int reset_index;
+    bit reset_go = 1'b0, reset_done = 1'b0;
+
+    initial forever begin
+      wait (reset_go);
+      reset_go = 1'b0;
+      reset_round();
+      reset_done = 1'b1;
+    end
+
+    // Windows and alignment checks that the link side runs in the frame time of a locked slot
+    bit watch_windows = 1'b0;
+    int stray_cycles = 0, stray_first = 0, stray_last = 0;
+
+    always @(posedge rx_clock)
+      if (watch_windows && slot_lock && slot_cycle() < link_pkg::TRAIN_FIRST
+          && (g_link[n].u_rx.u_capture.window_open || g_link[n].u_rx.u_capture.snapshot_wait
+              || g_link[n].u_rx.u_capture.checking)) begin
+        if (stray_cycles == 0)
+          stray_first = slot_cycle();
+        stray_last = slot_cycle();
+        stray_cycles++;
+      end
+
+    function automatic bit sweep_at(input int tap);
+      return g_link[n].u_rx.u_capture.delay_loadn_q == '1 && !g_link[n].u_rx.u_capture.delay_direction_q
+             && lane_tap(0) >= tap;
+    endfunction
+
+    function automatic logic request_level(input reset_point_t point);
+      return point == ALIGNMENT ? align_request[n] : measure_request[n];
+    endfunction
+
+    // Requests on their way through the crossing or the link side, for the log
+    function automatic string outstanding();
+      if (measure_request[n] != g_link[n].u_rx.u_capture.measure_seen || g_link[n].u_rx.u_capture.measuring
+          || g_link[n].u_rx.u_capture.measure_done != measure_done[n])
+        return "a window";
+      if (align_request[n] != g_link[n].u_rx.u_capture.align_seen || g_link[n].u_rx.u_capture.snapshot_wait
+          || g_link[n].u_rx.u_capture.lead_step || g_link[n].u_rx.u_capture.candidate_step
+          || g_link[n].u_rx.u_capture.follow_step || g_link[n].u_rx.u_capture.checking
+          || g_link[n].u_rx.u_capture.align_done != align_done[n])
+        return "an alignment";
+      return "nothing";
+    endfunction
+
+    task automatic reset_round();
+      reset_case_t plan;
+      string       label, stopped;
+      longint      began, back, up;
+      bit          reached;
+      logic        level;
+      plan         = reset_cases[n][reset_index];
+      stray_cycles = 0;
+      reached      = 1'b1;
+      case (plan.point)
+        SWEEP:     label = $sformatf("reset %0d in the sweep", reset_index);
+        CENTRING:  label = $sformatf("reset %0d in the centring", reset_index);
+        ALIGNMENT: label = $sformatf("reset %0d in the alignment", reset_index);
+        default:   label = $sformatf("reset %0d while running", reset_index);
+      endcase
+      stopped = "";
+      if (plan.stop != 0)
+        stopped = $sformatf(" after a clock stop of %.2f us", real'(plan.stop) / 1e6);
+
+      // Retraining
+      began = $time;
+      if (plan.point != RUNNING) begin
+        force g_link[n].u_rx.retrain_request = 1'b1;
+        repeat (2) @(posedge clk_core);
+        force g_link[n].u_rx.retrain_request = 1'b0;
+        while (g_link[n].u_rx.u_capture.delay_loadn_q != '0 && $time - began < 5us)
+          @(posedge clk_core);
+        reached = g_link[n].u_rx.u_capture.delay_loadn_q == '0;
+      end
+
+      // Point of the training, slot cycle and request
+      began = $time;
+      case (plan.point)
+        SWEEP:
+          while (!sweep_at(plan.tap) && $time - began < UP_BOUND)
+            @(posedge clk_core);
+        CENTRING, ALIGNMENT:
+          while (!g_link[n].u_rx.u_capture.delay_direction_q && $time - began < UP_BOUND)
+            @(posedge clk_core);
+        default:
+          while (!link_up && $time - began < UP_BOUND)
+            @(posedge clk_core);
+      endcase
+      reached &= $time - began < UP_BOUND;
+
+      if (plan.point == CENTRING)
+        repeat (plan.link_cycles) @(posedge rx_clock);
+      if (plan.cycle >= 0)
+        for (int k = 0; k <= EVENT_CYCLES && slot_cycle() != plan.cycle; k++)
+          @(posedge clk_core);
+      if (plan.after_request >= 0) begin
+        level = request_level(plan.point);
+        began = $time;
+        while (request_level(plan.point) == level && $time - began < UP_BOUND)
+          @(posedge clk_core);
+        reached &= $time - began < UP_BOUND;
+        repeat (plan.after_request) @(posedge clk_core);
+      end
+      check(reached, $sformatf("link %0d %s: training reached the point of the reset", n, label));
+      $display("link %0d %s: %.3f us from slot cycle %0d%s, taps %0d %0d %0d, %s outstanding", n, label,
+               real'(plan.length) / 1e6, slot_cycle(), stopped, lane_tap(0), lane_tap(1), lane_tap(2),
+               outstanding());
+
+      // Reset
+      back = $time;
+      if (plan.stop != 0) begin
+        force rx_clock = 1'b0;
+        #(plan.stop);
+        release rx_clock;
+        back = $time;
+        #(plan.reset_after - plan.stop);
+      end
+      rst_link_request[n] = 1'b1;
+      #(plan.length);
+      rst_link_request[n] = 1'b0;
+      if (plan.stop == 0)
+        back = $time;
+
+      // Recovery
+      while (link_up && $time - back < 2us)
+        @(posedge clk_core);
+      check(!link_up, $sformatf("link %0d %s: down after the reset", n, label));
+      while (!link_up && $time - back < 2 * UP_BOUND)
+        @(posedge clk_core);
+      $display("link %0d %s: up after %.1f us (%.2f slots)", n, label, real'($time - back) / 1e6,
+               real'($time - back) / real'(SLOT_PS));
+      check(link_up && $time - back < UP_BOUND,
+            $sformatf("link %0d %s: up within 92 us of the link's return", n, label));
+      check_centres($sformatf("after %s", label));
+
+      up = $time;
+      #(3 * SLOT_PS);
+      check_frames(up, $time, $sformatf("after %s", label));
+      check(stray_cycles == 0,
+            $sformatf("link %0d %s: no window or alignment in the frame time (%0d link cycles, slot cycles %0d to %0d)",
+                      n, label, stray_cycles, stray_first, stray_last));
+    endtask
   end
 
   // MAIN SEQUENCE
@@ -765,6 +953,35 @@ module tb_link_rx;
       g_link[1].feeding = 1'b0;
       check(g_link[0].retrains == retrains_before[0] + 6 && g_link[1].retrains == retrains_before[1] + 6,
             "no retraining other than those requested");
+    end
+
+    // LINK RESETS WHILE TRAINING
+    // Each link's own domain is reset in its sweep, centring, alignment and run, and once after a
+    // clock stop, in the slot timing of the phase above. The feeders start again two slots on,
+    // because a feeder that restarts behind its slot count sends its late frames back to back.
+    begin
+      automatic int slot = int'(($time - slot_origin) / SLOT_PS) + 2;
+      g_link[0].next_slot     = slot;
+      g_link[1].next_slot     = slot;
+      g_link[0].feeding       = 1'b1;
+      g_link[1].feeding       = 1'b1;
+      g_link[0].watch_windows = 1'b1;
+      g_link[1].watch_windows = 1'b1;
+      #(slot_time(slot) - $time);
+      for (int r = 0; r < RESET_CASES; r++) begin
+        g_link[0].reset_index = r;
+        g_link[1].reset_index = r;
+        g_link[0].reset_go    = 1'b1;
+        g_link[1].reset_go    = 1'b1;
+        wait (g_link[0].reset_done && g_link[1].reset_done);
+        g_link[0].reset_done = 1'b0;
+        g_link[1].reset_done = 1'b0;
+        #(SLOT_PS);
+      end
+      g_link[0].feeding       = 1'b0;
+      g_link[1].feeding       = 1'b0;
+      g_link[0].watch_windows = 1'b0;
+      g_link[1].watch_windows = 1'b0;
     end
 
     $display("%0d passed, %0d failed", passed, failed);
