@@ -782,7 +782,7 @@ module tb_link_rx;
       $display("link %0d %s: up after %.1f us (%.2f slots)", n, label, real'($time - back) / 1e6,
                real'($time - back) / real'(SLOT_PS));
       check(link_up && $time - back < UP_BOUND,
-            $sformatf("link %0d %s: up within 92 us of the link's return", n, label));
+            $sformatf("link %0d %s: up again within 92 us of the link's return", n, label));
       check_centres($sformatf("after %s", label));
 
       up = $time;
