@@ -5,6 +5,7 @@ TB_RUNS ?= $(TB_JOBS)
 CASE ?= ci
 SCENARIO ?= normal
 OPTIONS ?=
+TB_ONLY ?=
 
 TB_SOURCES := tb/top/tb_top.sv tb/top/tb_top_dut.svh
 
@@ -38,7 +39,8 @@ tb-selftest: $(TB_BUILD)/echo/obj/tb_echo
 # A failed build still runs the case table, so every case is counted and none is skipped
 tb-ci:
 	@$(MAKE) --no-print-directory $(TB_BUILD)/top/obj/tb_top || echo "tb-ci: testbench build failed"
-	$(PYTHON) tb/top/run_cases.py ci --simulator $(TB_BUILD)/top/obj/tb_top --build $(TB_BUILD)/runs --jobs $(TB_RUNS)
+	$(PYTHON) tb/top/run_cases.py ci --simulator $(TB_BUILD)/top/obj/tb_top --build $(TB_BUILD)/runs --jobs $(TB_RUNS) \
+		$(foreach name,$(TB_ONLY),--only $(name))
 
 # CLOCK AND FLYWHEEL UNIT TESTBENCHES
 CLOCKS_BUILD := $(TB_BUILD)/clocks

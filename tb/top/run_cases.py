@@ -60,6 +60,12 @@ FULL_OCCUPANCY = LANE_JITTER + ["--offset", "5000"]
 EYE_CHECKS = ["--eye-check", "trained", "--eye-check", "recovered"]
 EYE_LINES = r"(?=(?:.*?tb_top: eye check at ){2})"
 
+# Link 2 stops as in link_stop_eye_centre and again in the middle of the delay sweep of its
+# retraining, once between two slots' bursts of windows and once inside a burst.
+# Each second stop is long enough for the monitor of the link clock to reset the link domain.
+RESTOP = LANE_JITTER + ["--link", "2", "--after-frame", "20", "--length", "21450"] + EYE_CHECKS
+RESTOP_LINES = JITTER_LINES + EYE_LINES + r"(?=.*tb_top: sweep check: link 2 at [^\n]* is in its delay sweep)"
+
 CI = [
     ("short_frames", "ci", "normal", []),
     ("decoy_row", "decoy_row", "normal", []),
@@ -100,6 +106,10 @@ CI = [
     ("link_stop_eye_centre", "directed_mimic", "link_stop",
      LANE_JITTER + ["--link", "2", "--after-frame", "20", "--length", "21450", "--jitter-seed", "6"] + EYE_CHECKS,
      JITTER_LINES + EYE_LINES),
+    ("link_restop_eye_centre", "directed_mimic", "link_stop",
+     RESTOP + ["--second-after", "22000", "--second-stop", "1000", "--jitter-seed", "7"], RESTOP_LINES),
+    ("link_restop_in_window", "directed_full", "link_stop",
+     RESTOP + ["--second-after", "19500", "--second-stop", "500", "--jitter-seed", "8"], RESTOP_LINES),
 ]
 
 # Cases that need the host and run with the host cases, listed so the summary names where they are
@@ -152,7 +162,7 @@ def run_one(name, case, scenario, options, simulator, build, extra):
     text = (folder / "sim.log").read_text()
     lines = [line for line in text.splitlines()
              if "ERROR" in line or " NOTE " in line or "%Error" in line or line.startswith("tb_top: window")
-             or " PASSED" in line or line.startswith(("tb_top: lane jitter", "tb_top: eye check"))]
+             or " PASSED" in line or line.startswith(("tb_top: lane jitter", "tb_top: eye check", "tb_top: sweep check"))]
     return result.returncode, lines, text
 
 
@@ -177,6 +187,8 @@ def main():
     parser.add_argument("--scenario", default="normal")
     parser.add_argument("--option", action="append", default=[])
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
+    parser.add_argument("--only", action="append", default=[], metavar="NAME",
+                        help="run only the named cases of the suite")
     args = parser.parse_args()
 
     if args.suite == "selftest":
@@ -186,6 +198,11 @@ def main():
     else:
         options = [word for option in args.option for word in option.split()]
         runs = [(f"{pathlib.Path(args.case).name}-{args.scenario}", args.case, args.scenario, options, "pass", [], None)]
+    unknown = sorted(set(args.only) - {run[0] for run in runs})
+    if unknown:
+        sys.exit(f"run_cases.py: no case {', '.join(unknown)} in the {args.suite} suite")
+    if args.only:
+        runs = [run for run in runs if run[0] in args.only]
 
     def extra_for(standin):
         def extra(cases, schedule):
@@ -240,7 +257,7 @@ def main():
             failed.append(name)
             print(f"FAIL {name} ({outcome}, expected {expected}, {seconds:.1f} s, log {args.build / name / 'sim.log'})")
 
-    elsewhere = ELSEWHERE if args.suite == "ci" else []
+    elsewhere = ELSEWHERE if args.suite == "ci" and not args.only else []
     for name, where in elsewhere:
         print(f"ELSEWHERE {name}: runs in {where}")
 

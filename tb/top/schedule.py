@@ -246,8 +246,8 @@ def link_sectors():
 
 
 # The link is down from start to end, and the sectors that it feeds send flagged empty records for
-# the events given
-def stop_link(schedule, args, start, end, events):
+# the events given. A stop that another one follows before its recovery ends has no deadline of its own.
+def stop_link(schedule, args, start, end, events, deadline=True):
     link = args.link
     schedule.add(f"link_loss {link} {start:.3f} {end:.3f}")
     sectors = args.sectors if args.sectors is not None else link_sectors()[link]
@@ -255,7 +255,11 @@ def stop_link(schedule, args, start, end, events):
         for s in range(4):
             if sectors >> s & 1:
                 schedule.add(f"flagged {s} {e} {FLAG_EMPTY | FLAG_LINK_LOST}")
-    schedule.relax(start - SLOT, end + RECOVERY, end)
+    schedule.relax(start - SLOT, end + RECOVERY, end if deadline else None)
+
+
+def frames_between(schedule, link, start, end):
+    return [e for e in schedule.events if start <= schedule.frame[e][link] < end]
 
 
 def link_loss(schedule, args):
@@ -265,7 +269,9 @@ def link_loss(schedule, args):
     stop_link(schedule, args, start, end, schedule.events[5:7])
 
 
-# The link stops a number of core cycles into the idle gap that follows its frame of one event
+# The link stops a number of core cycles into the idle gap that follows its frame of one event. A
+# second stop, given by its time from the first return, must find the link in the delay sweep of its
+# retraining, which the testbench checks from the lane taps, and recover within 100 us of its own return.
 def link_stop(schedule, args):
     schedule.need_events(20, "link_stop")
     link = args.link
@@ -273,7 +279,16 @@ def link_stop(schedule, args):
     symbols = len(schedule.links[link][event].split())
     start = schedule.frame[event][link] + (symbols + IDLE_GAP + args.after_frame) * SYMBOL
     end = start + args.length
-    stop_link(schedule, args, start, end, [e for e in schedule.events if start <= schedule.frame[e][link] < end])
+    again = args.second_stop is not None
+    stop_link(schedule, args, start, end, frames_between(schedule, link, start, end), deadline=not again)
+    if not again:
+        return
+    if args.second_after <= 0.0 or args.second_stop <= 0.0:
+        raise ScheduleError("a second stop needs a positive length and a positive time after the first return")
+    second_start = end + args.second_after
+    second_end = second_start + args.second_stop
+    schedule.add(f"sweep_check {link} {start:.3f} {second_start:.3f}")
+    stop_link(schedule, args, second_start, second_end, frames_between(schedule, link, second_start, second_end))
 
 
 def ref_loss(schedule, args):
@@ -380,6 +395,10 @@ def main():
                         help="time without the reference or the stopped link, in ns")
     parser.add_argument("--after-frame", type=int, default=90,
                         help="core cycles from the 16 idle symbols after a frame to a link stop")
+    parser.add_argument("--second-stop", type=float, metavar="LENGTH",
+                        help="stop the link again for this long, in ns, inside the delay sweep after its return")
+    parser.add_argument("--second-after", type=float, default=20_000.0, metavar="TIME",
+                        help="time from the link's return to its second stop, in ns")
     parser.add_argument("--jitter", type=float, default=0.0,
                         help="data jitter against the forwarded clock, peak to peak in ps, uniform and new for "
                              "every edge of every pair")

@@ -57,6 +57,8 @@ module tb_top;
   real        jitter_span = 0.0;   // data edges against the forwarded clock, peak to peak
   int         jitter_seed = 1;
   real        eye_check_time[$];   // lane taps compared with the eye centres
+  typedef struct { int link; real since; real at; } sweep_check_t;
+  sweep_check_t sweep_checks[$];   // a link that must be in a delay sweep begun since a time
   real        osc_loss_start[$], osc_loss_end[$];
   real        rxc_loss_start[$], rxc_loss_end[$];
   int         flagged_sector[$], flagged_event[$], flagged_mask[$];
@@ -207,6 +209,8 @@ module tb_top;
                        relaxed_start.push_back(x); relaxed_end.push_back(y); disturbance_end.push_back(z); end
         "jitter":    void'($sscanf(line, "%s %f %d", keyword, jitter_span, jitter_seed));
         "eye_check": begin void'($sscanf(line, "%s %f", keyword, x)); eye_check_time.push_back(x); end
+        "sweep_check": begin void'($sscanf(line, "%s %d %f %f", keyword, n, x, y));
+                       sweep_checks.push_back('{n, x, y}); end
         "flagged":   begin void'($sscanf(line, "%s %d %d %d", keyword, a, b, c));
                        flagged_sector.push_back(a); flagged_event.push_back(b); flagged_mask.push_back(c); end
         "latency":   void'($sscanf(line, "%s %f %f", keyword, latency_min, latency_max));
@@ -551,10 +555,20 @@ module tb_top;
   int  lane_tap[18];                         // DELAYF tap of pair i of link n at 3*n+i
   int  tap_ps = 0;                           // 0 where the taps cannot be seen
   int  eye_checks_run = 0;
+  int  sweep_checks_run = 0;
+  real tap_loaded[18] = '{default: -1.0};    // last change to tap 0
+  real tap_lowered[18] = '{default: -1.0};   // last step to a shorter delay above tap 0
+  int  tap_last[18] = '{default: 0};
 
 `ifdef LANE_TAPS
   for (genvar k = 0; k < 18; k++) begin : taps
     assign lane_tap[k] = dut.u_core.u_links.g_link[k / 3].u_rx.u_capture.g_lane[k % 3].u_delay.tap;
+
+    always @(lane_tap[k]) begin
+      if (lane_tap[k] == 0) tap_loaded[k] = $realtime;
+      else if (lane_tap[k] < tap_last[k]) tap_lowered[k] = $realtime;
+      tap_last[k] = lane_tap[k];
+    end
   end
   assign tap_ps = dut.u_core.u_links.g_link[0].u_rx.u_capture.g_lane[0].u_delay.TAP_PS;
 `endif
@@ -569,6 +583,42 @@ module tb_top;
       eye_checks_run++;
     end
   end
+
+  initial begin : sweep_check_runs
+    #0.006;
+    foreach (sweep_checks[c]) begin
+      if (sweep_checks[c].at > end_time) break;
+      wait_until(sweep_checks[c].at);
+      check_sweep(sweep_checks[c]);
+      sweep_checks_run++;
+    end
+  end
+
+  // A sweep starts from tap 0 and steps the three lanes of a link together towards longer delays.
+  // Only the centring after it shortens a delay, so a link is in its sweep when its lanes share one
+  // tap of at least one step and none has been shortened since its load to tap 0.
+  function automatic void check_sweep(sweep_check_t check);
+    int    n = check.link;
+    int    tap = lane_tap[3 * n];
+    bit    sweeping = tap >= SWEEP_STEP && tap <= SWEEP_LAST;
+    string lanes = "";
+    for (int i = 0; i < 3; i++) begin
+      int k = 3 * n + i;
+      sweeping &= lane_tap[k] == tap && tap_loaded[k] >= check.since && tap_lowered[k] < tap_loaded[k];
+      lanes = {lanes, $sformatf(" %0d (tap 0 at %0.3f ns, shortened at %0.3f ns)", lane_tap[k], tap_loaded[k],
+                                tap_lowered[k])};
+    end
+    if (tap_ps == 0) begin
+      fail("sweep check: this build cannot see the lane delays (built without LANE_TAPS)");
+      return;
+    end
+    if (sweeping)
+      $display("tb_top: sweep check: link %0d at %0.3f ns is in its delay sweep at step %0d, lanes at taps%s",
+               n, $realtime, tap / SWEEP_STEP, lanes);
+    else
+      fail($sformatf("sweep check: link %0d at %0.3f ns is not in a delay sweep begun after %0.3f ns, lanes at taps%s",
+                     n, $realtime, check.since, lanes));
+  endfunction
 
   // Edges of the clean part of bit k, in taps, before the sweep's ends cut it
   function automatic void eye_edges(int n, int i, int k, output real low, output real high);
@@ -1172,6 +1222,15 @@ module tb_top;
         errors++;
         $display("ERROR eye check at %0.3f ns did not run (run ends at %0.3f ns)", eye_check_time[c], end_time);
       end
+    foreach (sweep_checks[c]) begin
+      int n = sweep_checks[c].link;
+      if (c >= sweep_checks_run) begin
+        errors++;
+        $display("ERROR sweep check at %0.3f ns did not run (run ends at %0.3f ns)", sweep_checks[c].at, end_time);
+      end else
+        $display("tb_top: sweep check: link %0d lanes last at tap 0 at %0.3f, %0.3f and %0.3f ns", n,
+                 tap_loaded[3 * n], tap_loaded[3 * n + 1], tap_loaded[3 * n + 2]);
+    end
     foreach (relaxed_start[w]) report_recovery(w);
     $display("tb_top: %0d frames sent on the six links", frames_sent.sum());
     $display("tb_top: %0d records flagged, %0d of them truncated, %0d cut records accepted", records_flagged,
