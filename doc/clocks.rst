@@ -83,6 +83,11 @@ Core           core PLL unlocked, host command      Flywheel to search, event nu
                                                     and filled again once the core is back.
 Link ``n``     its clock absent, retraining         Capture logic and delay training restart, the link symbol FIFO is
                                                     reset on both sides, and the link is down until it is aligned again.
+                                                    The FIFO's reset request holds the link's training at its start,
+                                                    from any state, and the sweep begins again at step 0 once the reset
+                                                    has ended, every delay having been loaded to tap 0. The training
+                                                    request and step toggles keep their values through the reset on
+                                                    both sides, so nothing asked for before it is measured.
 System         system PLL unlocked, power-up        Register bus, host request engine, MAC transmit, SDRAM controller
                                                     (with its 200 us power-up sequence), spy ring and replay state.
                                                     The boot number changes, the ring is emptied, and the receive, spy
@@ -123,7 +128,7 @@ Training windows must hold no frame symbol, so once the flywheel is locked the l
 
 A returning link finds the flywheel locked and needs the training and one slot period, 40 to 56 us.
 
-The top-level testbench measures both (``make tb-ci`` at commit 7901d1d). Each figure is the time from the reference's or the link's return to the slot from which every sector is exact.
+The top-level testbench measures both (``make tb-ci`` at commit 7df697a). Each figure is the time from the reference's or the link's return to the slot from which every sector is exact, for a link stopped twice from its second return.
 
 =============================================================  ==========================
 Case                                                           Exact again after
@@ -135,7 +140,9 @@ Reference stopped, jitter, full occupancy                      79.0 us
 Link 3 stopped for 23 us, light events                         50.7 us
 Link 0 stopped, its next frame 20 ns after its return          39.8 us
 Link 0 stopped, 300 ps of jitter, equal pair delays            44.0 us
-Link 2 stopped, jitter, full occupancy                         44.6 us
+Link 2 stopped, jitter, full occupancy                         52.6 us
+Link 2 stopped again for 1 us inside its sweep, as above       45.3 us
+Link 2 stopped again for 0.5 us in a training window           48.6 us
 =============================================================  ==========================
 
 The core PLL locks about 2 to 4 us after the reference returns (``LED 0``).

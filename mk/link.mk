@@ -11,7 +11,7 @@ LINK_LINT_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wn
 LINK_VERILATE := verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--top-module tb_link
 
-.PHONY: tb-link tb-link-rx tb-link-rx-mutant tb-link-mutant tb-link-models lint-link ooc-link
+.PHONY: tb-link tb-link-rx tb-link-rx-mutant tb-link-mutant tb-link-models lint-link ooc-link ooc-link-rx ooc-link-hits
 
 $(LINK_BUILD)/tsf_tables_pkg.sv: tb/link/standin_tables.py
 	mkdir -p $(LINK_BUILD)
@@ -198,10 +198,13 @@ $(LINK_OOC)/link_hits_%.log: $(LINK_OOC)/link_hits.json $(LINK_OOC)/core_clock.p
 	  --pre-pack $(LINK_OOC)/core_clock.py --placer static --seed $* \
 	  --report $(LINK_OOC)/link_hits_$*.report.json > $@ 2>&1 || (tail -5 $@; exit 1)
 
+# Each unit is judged apart by its routed figures, and every seed runs even after one misses
+ooc-link-rx ooc-link-hits: ooc-link-%:
+	status=0; $(MAKE) -k -j 2 $(foreach seed,$(LINK_SEEDS),$(LINK_OOC)/link_$*_$(seed).log) || status=1; \
+	for seed in $(LINK_SEEDS); do \
+	  echo "link_$* seed $$seed:"; \
+	  $(PYTHON) tools/pnr_summary.py $(LINK_OOC)/link_$*_$$seed.log $(LINK_OOC)/link_$*_$$seed.report.json || status=1; \
+	done; exit $$status
+
 ooc-link:
-	$(MAKE) -j 2 $(foreach seed,$(LINK_SEEDS),$(LINK_OOC)/link_rx_$(seed).log)
-	$(MAKE) -j 2 $(foreach seed,$(LINK_SEEDS),$(LINK_OOC)/link_hits_$(seed).log)
-	for log in $(LINK_OOC)/link_rx_*.log $(LINK_OOC)/link_hits_*.log; do \
-	  echo "$$log:"; grep -E "TRELLIS_COMB|DP16KD|MULT18X18D|Max frequency" $$log | tail -6; \
-	done
-	! grep -l "FAIL at" $(LINK_OOC)/link_rx_*.log $(LINK_OOC)/link_hits_*.log
+	status=0; $(MAKE) ooc-link-rx || status=1; $(MAKE) ooc-link-hits || status=1; exit $$status

@@ -4,7 +4,7 @@ The link side receives the six input links and delivers their hits to the four s
 
 ## Input link
 
-A lane goes through a DELAYF into an IDDRX1F on the forwarded 240 MHz clock, which gives two bits a cycle, the rising-edge bit first. The last ten bits of each lane are kept, and a symbol is taken on every second link cycle from one nibble per lane. The symbols cross to the core clock through a 16-entry gray-pointer FIFO. When the FIFO holds 10 or more entries the write side drops idle symbols, so a link clock faster than the core clock is absorbed between frames. Hit words and CRCs can hold the idle value `0x333`, so a symbol is dropped only while the parser reports that it waits between frames (`between_frames`) and the last 32 symbols written were idle. The parser's report lags the writes by at most 22 symbols, so it always describes one of those idles. A link clock that is slower simply leaves empty cycles, which the parser skips.
+A lane goes through a DELAYF into an IDDRX1F on the forwarded 240 MHz clock, which gives two bits a cycle, the rising-edge bit first. The last ten bits of each lane are kept, and a symbol is taken on every second link cycle from one nibble per lane. The symbols cross to the core clock through a 16-entry gray-pointer FIFO. When the FIFO holds 10 or more entries the write side drops idle symbols, so a link clock faster than the core clock is absorbed between frames. Hit words and CRCs can hold the idle value `0x333`, so a symbol is dropped only while the parser reports that it waits between frames (`between_frames`) and the last 32 symbols written were idle. The parser's report lags the writes by at most 23 symbols, so it always describes one of those idles. A link clock that is slower simply leaves empty cycles, which the parser skips.
 
 Training runs on the core clock in one engine for all six links (`link_train`, in `link_side`). The link side of each receiver (`link_capture`) only measures on request and reports back through a toggle. The engine visits link `n` in every sixth cycle and keeps each link's context in LUT RAM: the state, delay step, visit timer and retry counts in one RAM, and the current and best run of each lane in RAMs of their own that are written only when they change. The context and the link's answers are read into registers a cycle ahead of the visit and written back at its end, so the engine needs two links at least. The requests, delay controls and `run` and `aligned` stay in per-link flops. A step takes about five visits (31 cycles), because the wait for the link side's window dominates, and the steps of the centring go out one a visit.
 
@@ -13,6 +13,7 @@ Training runs on the core clock in one engine for all six links (`link_train`, i
   - Before the lock, after power-up or a relock, a window counts only when the link has shown no frame sign for 1,472 link cycles before it (`measure_quiet`). A frame sign is both edges of one lane breaking the alternation within 8 cycles. Wherever a lane samples idle, every other boundary of `0011` lies between equal bits, so one edge keeps alternating however much the data jitters, and idle never gives a sign. The sync word gives one on pair 0 within its first two symbols at any sampling phase. A frame that started within those 1,472 cycles has therefore shown its header, and an older one has ended, because a frame is at most 720 symbols. A link that carries frames of full occupancy is never that quiet and waits for the lock. A reset starts the count, so an idle link starts its sweep 6.1 us after reset.
 
   A window with a sign in it (a frame outside the interface's timing) is measured again, up to 96 times a step before the sweep starts over. LOADN stays low until the window at step 0 has come back, which proves that the link clock saw it.
+- Restart. A reset of the link's own domain (`rst_link`, from the clock monitor when the forwarded clock stops) loads every delay to tap 0 and ends whatever the link side was measuring. The symbol FIFO's reset handshake reports it to the engine (`link_restart`), which holds the link at the start of a sweep until the reset has ended and then starts over from step 0, at any point of the training or of running. A running link counts one retraining. The link side's synchronizers of the step and request toggles are not reset, and in reset its copies of them follow the core's, so when the reset ends no MOVE pulse goes out and no window or alignment starts for a toggle from before it. The done toggles are not reset either, so a reset never looks like an answer. The first request after a restart waits 16 visits (0.6 us), by which time a request that the core sent before it saw a reset of a few cycles has been answered, and the engine takes its done toggle after that answer.
 - Eye. For each lane the longest run of clean steps with one signature is the eye, and the delay is set to its centre step, which lies less than four taps from the eye's centre. The lanes step back to their centres from the last step of the sweep with DIRECTION high, so no delay jumps after the sweep. The signature changes at every bit boundary, so the edges are found even without jitter. An eye of fewer than five steps (16 taps from its first to its last) restarts the sweep.
 - Alignment. On an even cycle lane 0 takes the offset from 2 to 5 at which it reads `0011`, and lanes 1 and 2 take the nearest such offset from two bits before to one bit after that of lane 0. This tolerates a lane skew of about one bit on top of the trained delays. The choice must then read idle on every lane for 32 link cycles, with no frame sign from the request to the end of that check.
 
@@ -20,7 +21,7 @@ LOADN and DIRECTION come from the core domain as levels and the steps as a toggl
 
 The parser (`link_parser`) takes a frame from the symbol `0xB0C` in idle. In the header it checks the sync word, the link number against the `LINK` parameter and the count word `{n13, n2}`, and a cycle later that n13 + n2 is at most `MAX_FRAME_HITS`. In the trailer it checks the end word, a count word equal to the header's and the CRC. Hits are passed on before the trailer arrives. While `expected_valid` is high, a frame whose event number differs from `expected_event` is parsed and counted, and only its header and end entries are passed on. The flywheel holds `expected_valid` low from a lock until the first header has set the event number, because that header arrives after the parser has compared it. A frame whose header or count does not parse is dropped whole and passes nothing on. The parser then hunts for the next idle symbol, and the frame's remaining symbols, up to the 720 of the longest frame, count as symbols that fit. A symbol other than idle or `0xB0C` between frames is a format error, and it starts such a dropped frame when the next symbol is `0x1A5`, the second symbol of the sync word. The CRC, format and event mismatch counters take each count a cycle after the parser decides it.
 
-`link_up` rises after 16 idle symbols in a row once the link is trained. It falls, and a retraining starts, after 1 us (120 core cycles) without a symbol that fits the parser state, after three frames in a row with a format error, or on `retrain_request`. A clock that stops counts as 1 us without symbols. Training can end inside a frame, so the parser takes the first 720 symbols after it starts as a dropped frame, and a link that joins a long frame waits for its end instead of training again. In the link side testbench the six links come up 16.7 us after reset while no slots run, and a cut link comes back 38.5 us after it returns while they do.
+`link_up` rises after 16 idle symbols in a row once the link is trained. It falls, and a retraining starts, after 1 us (120 core cycles) without a symbol that fits the parser state, after three frames in a row with a format error, or on `retrain_request`. A clock that stops counts as 1 us without symbols. Training can end inside a frame, so the parser takes the first 720 symbols after it starts as a dropped frame, and a link that joins a long frame waits for its end instead of training again. In the link side testbench the six links come up 16.6 us after reset while no slots run, and a cut link comes back 38.6 us after it returns while they do.
 
 ## Frame entries
 
@@ -169,9 +170,10 @@ The symbol is registered on the core clock and sent by three ODDRX2F on the 240 
 | Signal | From | To | Method |
 |---|---|---|---|
 | symbols | link | core | gray-pointer FIFO, 16 entries |
-| FIFO reset requests and acknowledges | both | both | two-flop synchronizers, four-phase |
-| measure and align requests, `run`, LOADN, delay steps | core | link | two-flop synchronizers on toggles and levels |
-| measure and align done | link | core | two-flop synchronizers on toggles |
+| FIFO reset requests and acknowledges | both | both | two-flop synchronizers, four-phase; the link side's request is also the trainer's `link_restart` |
+| measure and align requests, delay steps | core | link | two-flop synchronizers on toggles, not reset, followed by the link side's copies through `rst_link` |
+| `run`, LOADN, DIRECTION | core | link | two-flop synchronizers on levels, reset with `rst_link` |
+| measure and align done | link | core | two-flop synchronizers on toggles, which `rst_link` does not reset |
 | clean, signature and `align_pass` bits | link | core | not synchronized, read only after their done toggle has crossed and held until the next request |
 
 ## Verification
@@ -194,6 +196,6 @@ Every accepted layer-2 hit is checked against the previous key of its sector and
 
 `make tb-link-mutant` must fail three times: with one expected layer-2 hit moved out of order, with a copy of `link_hits` whose tie-break between equal indices is turned round, and with a copy of `l2_merge` that never drops a hit above the cut. `make tb-link-models` checks the I/O models alone in Icarus and Verilator.
 
-`make tb-link` also runs the receiver testbench (`tb_link_rx`) twice, once with the lane skews above and once with every lane edge moved by its own uniform draw over 300 ps peak to peak and equal delays on the three pairs of each link. Both links must be up within 15 us of the release, and every lane's tap must be a multiple of four, which a step that lost a MOVE pulse would break. Both runs bring them up after 8.7 us. With single-tap steps and the earlier frame test, which repeated every window that was unclean on all three lanes, the jitter run took 73.4 us, and with single-tap steps and the new frame test 22.2 us. A last phase holds link 0's parser, as training does, while the header of a 580-symbol frame goes by and starts it 100 symbols into the frame. The link must come up after that frame without a retraining and take the next frame whole. Before the parser took the first symbols as a dropped frame, the link trained again and lost the next frame.
+`make tb-link` also runs the receiver testbench (`tb_link_rx`) twice, once with the lane skews above and once with every lane edge moved by its own uniform draw over 300 ps peak to peak and equal delays on the three pairs of each link. Both links must be up within 18 us of the release, and every lane's tap must be a multiple of four, which a step that lost a MOVE pulse would break. Both runs bring them up after 15.6 us. One phase holds link 0's parser, as training does, while the header of a 580-symbol frame goes by and starts it 100 symbols into the frame. The link must come up after that frame without a retraining and take the next frame whole. The last two phases play the core's slots with a frame a slot, with runs of hit words that imitate idle. Each link is retrained six times from different slot cycles, twice through three unlocked slots, and then reset in its own domain seven times: three times in the sweep, in the centring, in the alignment, while running and after a stop of its clock, for 3 link cycles to 2.06 us, seven of them with a request outstanding. After each the link must be up again within 92 us, every lane within four taps of its eye's centre and three slots of frames exact, and no window or alignment may run before slot cycle 720.
 
-The link side testbench does not cover replay injection, a reset of one link or of the core in mid-frame, a host retrain, a wrong link number, a FIFO overflow or jitter on the lanes. The earlier testbench of the single-section frames covered the resets, the retrain and the link number. The training's frame test has changed since, and that testbench was not run on it.
+The link side testbench does not cover replay injection, a reset of one link (which the receiver testbench covers) or of the core in mid-frame, a host retrain, a wrong link number, a FIFO overflow or jitter on the lanes. The earlier testbench of the single-section frames covered the resets, the retrain and the link number. The training's frame test has changed since, and that testbench was not run on it.
