@@ -26,7 +26,8 @@ module link_capture #(
   input  logic        run,
 
   output logic        symbol_valid,
-  output logic [11:0] symbol
+  output logic [11:0] symbol,
+  output logic [2:0]  symbol_idle_lanes   // lane i of symbol holds the idle nibble
 );
 
   import tsf_pkg::*;
@@ -84,17 +85,17 @@ module link_capture #(
   end
 
   // SAMPLE HISTORY
-  // Bits enter at the bottom, so the earliest bit of a nibble is its most significant one.
+  // Bits enter at the bottom, so the earliest bit of a nibble is its most significant one. The
+  // pair register feeds only the history, so the placer can keep it between the pad and the
+  // logic, and the checks below read the pairs from the history a cycle later.
   logic [1:0] pair [3];
-  logic [1:0] pair_prev [3];
   logic [9:0] history [3];
   logic       phase;
 
   always_ff @(posedge clk_link) begin
     for (int i = 0; i < 3; i++) begin
-      pair[i]      <= {rise[i], fall[i]};
-      pair_prev[i] <= pair[i];
-      history[i]   <= {history[i][7:0], pair[i]};
+      pair[i]    <= {rise[i], fall[i]};
+      history[i] <= {history[i][7:0], pair[i]};
     end
     phase <= rst_link ? 1'b0 : ~phase;
   end
@@ -106,8 +107,8 @@ module link_capture #(
 
   always_ff @(posedge clk_link)
     for (int i = 0; i < 3; i++) begin
-      rise_alternates[i] <= pair[i][1] != pair_prev[i][1];
-      fall_alternates[i] <= pair[i][0] != pair_prev[i][0];
+      rise_alternates[i] <= history[i][1] != history[i][3];
+      fall_alternates[i] <= history[i][0] != history[i][2];
     end
 
   // FRAME SIGNS
@@ -118,7 +119,7 @@ module link_capture #(
   // missing sign proves nothing inside a frame. It does after QUIET_CYCLES: any frame that started
   // since has shown its header, and an older one has ended, because a frame is at most 720 symbols.
   localparam int SIGN_SPAN    = 8;
-  localparam int REPORT_DELAY = 6;             // a frame that starts at the end of the window shows by then
+  localparam int REPORT_DELAY = 7;             // a frame that starts at the end of the window shows by then
   localparam int QUIET_CYCLES = 2 * 720 + 32;
 
   logic [SIGN_SPAN-2:0] rise_breaks [3], fall_breaks [3];
@@ -228,8 +229,8 @@ module link_capture #(
         measure_done_q <= ~measure_done_q;
       end
 
-      if (window_open && phase == 1'b0)
-        measure_signature <= {pair[2], pair[1], pair[0]};
+      if (window_open && phase == 1'b1)
+        measure_signature <= {history[2][1:0], history[1][1:0], history[0][1:0]};
     end
 
   // BIT ALIGNMENT
@@ -358,8 +359,10 @@ module link_capture #(
   // Symbols are taken on even phases, the phase on which the offsets were found
   always_ff @(posedge clk_link) begin
     symbol_valid <= take && !rst_link;
-    for (int i = 0; i < 3; i++)
-      symbol[4 * i +: 4] <= pick_part[i][0] | pick_part[i][1] | pick_part[i][2] | pick_part[i][3];
+    for (int i = 0; i < 3; i++) begin
+      symbol[4 * i +: 4]   <= pick_part[i][0] | pick_part[i][1] | pick_part[i][2] | pick_part[i][3];
+      symbol_idle_lanes[i] <= (pick_part[i][0] | pick_part[i][1] | pick_part[i][2] | pick_part[i][3]) == IDLE_SYMBOL[3:0];
+    end
     symbol_idle  <= symbol == IDLE_SYMBOL;
   end
 

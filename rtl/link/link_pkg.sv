@@ -23,7 +23,7 @@ package link_pkg;
   // TRAINING WINDOWS
   // Slot cycles in which the core may let the trainer ask for a window or an alignment. Every
   // frame is at the pins by cycle 720 and the next one starts at cycle 960. What a request
-  // measures lies between 9 and 25 cycles after this cycle count, so no frame symbol reaches it.
+  // measures lies between 8 and 25 cycles after this cycle count, so no frame symbol reaches it.
   localparam int TRAIN_FIRST = 720;
   localparam int TRAIN_LAST  = EVENT_CYCLES - 28;
 

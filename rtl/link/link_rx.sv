@@ -69,6 +69,7 @@ module link_rx #(
   // CAPTURE, LINK DOMAIN
   logic        symbol_valid_link;
   logic [11:0] symbol_link;
+  logic [2:0]  symbol_idle_lanes;
 
   link_capture #(.DWELL(DWELL)) u_capture (
     .clk_link(clk_link), .rst_link(rst_link), .lane(lane),
@@ -76,15 +77,15 @@ module link_rx #(
     .measure_request(measure_request), .measure_done(measure_done_link),
     .measure_clean(measure_clean), .measure_frame(measure_frame), .measure_quiet(measure_quiet), .measure_signature(measure_signature),
     .align_request(align_request), .align_done(align_done_link), .align_pass(align_pass), .align_quiet(align_quiet),
-    .run(run), .symbol_valid(symbol_valid_link), .symbol(symbol_link)
+    .run(run), .symbol_valid(symbol_valid_link), .symbol(symbol_link), .symbol_idle_lanes(symbol_idle_lanes)
   );
 
   // SYMBOL FIFO
   // Idle symbols are dropped at the high-water mark, which absorbs a link clock faster than the
   // core clock. Hit words and CRCs can hold the idle value (0x333), so an idle is dropped only
   // while the parser waits between frames and the last IDLE_GUARD symbols written were idle. The
-  // parser's state lags the writes by at most 23 symbols (16 in the FIFO, its own register and
-  // the flag's, the return synchronizer and two stages of write registers), so with a guard of 32 the flag
+  // parser's state lags the writes by at most 22 symbols (16 in the FIFO, its own register and
+  // the flag's, the return synchronizer and the write registers), so with a guard of 32 the flag
   // always describes one of those idles and no frame symbol can follow it unseen.
   localparam int SYMBOL_DEPTH_LOG2 = 4;
   localparam int HIGH_WATER        = 10;
@@ -94,34 +95,35 @@ module link_rx #(
   logic        symbol_valid_core;
   logic [11:0] symbol_core;
 
-  logic        write_valid, write_idle, write_room, write_enable, write_go;
-  logic [11:0] write_symbol, write_data;
+  logic        symbol_idle_link;
+  logic        write_valid, write_idle, write_room, write_enable;
+  logic [11:0] write_symbol;
   logic [$clog2(IDLE_GUARD)-1:0] idle_run, idle_run_next;   // wraps, the guard flag stays
   logic        idle_run_full;
   logic        idle_guard;     // the last IDLE_GUARD symbols written were idle
-  logic        drop_armed;
   logic        between_frames, between_frames_link;
 
   sync2 u_between_frames (.clk(clk_link), .rst(rst_link), .d(between_frames), .q(between_frames_link));
 
+  // Symbols are written on every second link cycle at most, so the idle count and the guard flag
+  // are updated with one write and current in the cycle before the next, where the drop decision
+  // is taken into the write's valid flag. The FIFO's write enable is then a gate of flops.
+  assign symbol_idle_link = &symbol_idle_lanes;
+
   always_ff @(posedge clk_link) begin
-    write_valid  <= symbol_valid_link;
-    write_idle   <= symbol_link == IDLE_SYMBOL;
+    write_valid  <= symbol_valid_link && !(symbol_idle_link && !write_room && between_frames_link && idle_guard);
+    write_idle   <= symbol_idle_link;
     write_symbol <= symbol_link;
     write_room   <= symbol_level < (SYMBOL_DEPTH_LOG2 + 1)'(HIGH_WATER);
   end
 
-  // Symbols are written on every second link cycle at most, so the drop condition and the idle
-  // count are registered in the cycle between two writes and are current at the next one.
   always_ff @(posedge clk_link)
     if (rst_link) begin
       idle_run      <= '0;
       idle_run_next <= '0;
       idle_run_full <= 1'b0;
       idle_guard    <= 1'b0;
-      drop_armed    <= 1'b0;
     end else begin
-      drop_armed    <= !write_room && between_frames_link && idle_guard;
       idle_run_next <= idle_run + 1'b1;
       idle_run_full <= &idle_run;
       if (write_enable) begin
@@ -130,20 +132,14 @@ module link_rx #(
       end
     end
 
-  assign write_enable = write_valid && !(write_idle && drop_armed);
-
-  // The write itself is a cycle later, so the FIFO's write enable comes straight from a flop
-  always_ff @(posedge clk_link) begin
-    write_go   <= write_enable;
-    write_data <= write_symbol;
-  end
+  assign write_enable = write_valid;
 
   // The FIFO's reset handshake also tells the trainer of a reset of the link domain, which loads
   // every delay to tap 0 and drops the link side's half of the training.
   async_fifo #(.WIDTH(12), .DEPTH_LOG2(SYMBOL_DEPTH_LOG2)) u_symbol_fifo (
     .wr_clk(clk_link), .wr_rst(rst_link),
-    .wr_en(write_go),
-    .wr_data(write_data), .wr_full(), .wr_level(symbol_level), .wr_ready(),
+    .wr_en(write_enable),
+    .wr_data(write_symbol), .wr_full(), .wr_level(symbol_level), .wr_ready(),
     .rd_clk(clk_core), .rd_rst(rst_core), .rd_en(1'b1),
     .rd_data(symbol_core), .rd_valid(symbol_valid_core), .rd_peer_reset(link_restart)
   );

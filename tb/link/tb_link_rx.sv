@@ -318,11 +318,15 @@ module tb_link_rx;
       .retrains(retrains)
     );
 
-    // Idles dropped at the FIFO, to show that the fast link exercised the absorption
+    // Idles dropped at the FIFO, to show that the fast link exercised the absorption. A symbol
+    // from the capture that is not a write in the next cycle was dropped.
     int dropped = 0;
-    always @(posedge rx_clock)
-      if (u_rx.write_valid && !u_rx.write_enable)
+    bit offered = 1'b0;
+    always @(posedge rx_clock) begin
+      if (offered && !u_rx.write_valid)
         dropped++;
+      offered <= u_rx.symbol_valid_link;
+    end
 
     // FRAMES
     entry_t expected [$];

@@ -4,12 +4,12 @@ The link side receives the six input links and delivers their hits to the four s
 
 ## Input link
 
-A lane goes through a DELAYF into an IDDRX1F on the forwarded 240 MHz clock, which gives two bits a cycle, the rising-edge bit first. The last ten bits of each lane are kept, and a symbol is taken on every second link cycle from one nibble per lane. The symbols cross to the core clock through a 16-entry gray-pointer FIFO. When the FIFO holds 10 or more entries the write side drops idle symbols, so a link clock faster than the core clock is absorbed between frames. Hit words and CRCs can hold the idle value `0x333`, so a symbol is dropped only while the parser reports that it waits between frames (`between_frames`) and the last 32 symbols written were idle. The parser's report lags the writes by at most 23 symbols, so it always describes one of those idles. A link clock that is slower simply leaves empty cycles, which the parser skips.
+A lane goes through a DELAYF into an IDDRX1F on the forwarded 240 MHz clock, which gives two bits a cycle, the rising-edge bit first. The last ten bits of each lane are kept, and a symbol is taken on every second link cycle from one nibble per lane. The symbols cross to the core clock through a 16-entry gray-pointer FIFO. When the FIFO holds 10 or more entries the write side drops idle symbols, so a link clock faster than the core clock is absorbed between frames. Hit words and CRCs can hold the idle value `0x333`, so a symbol is dropped only while the parser reports that it waits between frames (`between_frames`) and the last 32 symbols written were idle. The parser's report lags the writes by at most 22 symbols, so it always describes one of those idles. A link clock that is slower simply leaves empty cycles, which the parser skips.
 
 Training runs on the core clock in one engine for all six links (`link_train`, in `link_side`). The link side of each receiver (`link_capture`) only measures on request and reports back through a toggle. The engine visits link `n` in every sixth cycle and keeps each link's context in LUT RAM: the state, delay step, visit timer and retry counts in one RAM, and the current and best run of each lane in RAMs of their own that are written only when they change. The context and the link's answers are read into registers a cycle ahead of the visit and written back at its end, so the engine needs two links at least. The requests, delay controls and `run` and `aligned` stay in per-link flops. A step takes about five visits (31 cycles), because the wait for the link side's window dominates, and the steps of the centring go out one a visit.
 
 - Sweep. All three delays start at tap 0 and step through the 128 taps four at a time (`STEP_TAPS`), so a sweep takes 32 windows. At each step the link side watches a window of 16 link cycles. A lane is clean when every bit pair is the complement of the one before, which holds for the four rotations of the idle nibble `0011` and nothing else. Its signature is the pair seen on even cycles. One window that holds frame symbols can split an eye or stretch it, and no test of the samples tells frame data from idle, because legal hit words can imitate idle on one edge of every pair, or on both in a rotated phase, for hundreds of symbols. The windows are therefore placed by time, and so are the alignments below:
-  - Once the flywheel is locked, the core raises `train_window` from slot cycle 720 to 932 (`TRAIN_FIRST`, `TRAIN_LAST`), and the engine asks for a window only then. Every frame is at the pins by cycle 720 and the next one starts at cycle 960, and a request measures what the pins carried 9 to 25 cycles after that count. About seven steps fit into one slot's window, so a sweep takes about five slots at any occupancy.
+  - Once the flywheel is locked, the core raises `train_window` from slot cycle 720 to 932 (`TRAIN_FIRST`, `TRAIN_LAST`), and the engine asks for a window only then. Every frame is at the pins by cycle 720 and the next one starts at cycle 960, and a request measures what the pins carried 8 to 25 cycles after that count. About seven steps fit into one slot's window, so a sweep takes about five slots at any occupancy.
   - Before the lock, after power-up or a relock, a window counts only when the link has shown no frame sign for 1,472 link cycles before it (`measure_quiet`). A frame sign is both edges of one lane breaking the alternation within 8 cycles. Wherever a lane samples idle, every other boundary of `0011` lies between equal bits, so one edge keeps alternating however much the data jitters, and idle never gives a sign. The sync word gives one on pair 0 within its first two symbols at any sampling phase. A frame that started within those 1,472 cycles has therefore shown its header, and an older one has ended, because a frame is at most 720 symbols. A link that carries frames of full occupancy is never that quiet and waits for the lock. A reset starts the count, so an idle link starts its sweep 6.1 us after reset.
 
   A window with a sign in it (a frame outside the interface's timing) is measured again, up to 96 times a step before the sweep starts over. LOADN stays low until the window at step 0 has come back, which proves that the link clock saw it.
@@ -192,10 +192,10 @@ The symbol is registered on the core clock and sent by three ODDRX2F on the 240 
 - a core reset between slots with a table write in the first cycle after it, the earlier write kept through the reset, and the links back within 100 us,
 - a counter clear at the end, after which every counter of the link side reads zero.
 
-Every accepted layer-2 hit is checked against the previous key of its sector and against the cut, `section_done` and `l2_done` against the hits received so far (`l2_done` also after the deadline), and each slot's `sector_lost`, slot flags, late counts and other counters against the vectors. The last run passed 3,473 checks. With every binner ready a layer-1/3 hit reached its binner at most 27 cycles after the last symbol of its block left the transmitter register. That symbol is complete at the receiver pins about three and a half cycles later (the transmitter's output register, the ODDRX2F input register and the four bit times), so the receive path is about 23.5 cycles against the 24 of the event timing. With link 5 silent `section_done` must rise at cycle 533, three cycles after the layer-1/3 cut.
+Every accepted layer-2 hit is checked against the previous key of its sector and against the cut, `section_done` and `l2_done` against the hits received so far (`l2_done` also after the deadline), and each slot's `sector_lost`, slot flags, late counts and other counters against the vectors. The last run passed 3,473 checks. With every binner ready a layer-1/3 hit reached its binner at most 26 cycles after the last symbol of its block left the transmitter register. That symbol is complete at the receiver pins about three and a half cycles later (the transmitter's output register, the ODDRX2F input register and the four bit times), so the receive path is about 22.5 cycles against the 24 of the event timing. With link 5 silent `section_done` must rise at cycle 533, three cycles after the layer-1/3 cut.
 
 `make tb-link-mutant` must fail three times: with one expected layer-2 hit moved out of order, with a copy of `link_hits` whose tie-break between equal indices is turned round, and with a copy of `l2_merge` that never drops a hit above the cut. `make tb-link-models` checks the I/O models alone in Icarus and Verilator.
 
-`make tb-link` also runs the receiver testbench (`tb_link_rx`) twice, once with the lane skews above and once with every lane edge moved by its own uniform draw over 300 ps peak to peak and equal delays on the three pairs of each link. Both links must be up within 18 us of the release, and every lane's tap must be a multiple of four, which a step that lost a MOVE pulse would break. Both runs bring them up after 15.6 us. One phase holds link 0's parser, as training does, while the header of a 580-symbol frame goes by and starts it 100 symbols into the frame. The link must come up after that frame without a retraining and take the next frame whole. The last two phases play the core's slots with a frame a slot, with runs of hit words that imitate idle. Each link is retrained six times from different slot cycles, twice through three unlocked slots, and then reset in its own domain seven times: three times in the sweep, in the centring, in the alignment, while running and after a stop of its clock, for 3 link cycles to 2.06 us, seven of them with a request outstanding. After each the link must be up again within 92 us, every lane within four taps of its eye's centre and three slots of frames exact, and no window or alignment may run before slot cycle 720.
+`make tb-link` also runs the receiver testbench (`tb_link_rx`) twice, once with the lane skews above and once with every lane edge moved by its own uniform draw over 300 ps peak to peak and equal delays on the three pairs of each link. Both links must be up within 18 us of the release, and every lane's tap must be a multiple of four, which a step that lost a MOVE pulse would break. Both runs bring them up after 16.0 us. One phase holds link 0's parser, as training does, while the header of a 580-symbol frame goes by and starts it 100 symbols into the frame. The link must come up after that frame without a retraining and take the next frame whole. The last two phases play the core's slots with a frame a slot, with runs of hit words that imitate idle. Each link is retrained six times from different slot cycles, twice through three unlocked slots, and then reset in its own domain seven times: three times in the sweep, in the centring, in the alignment, while running and after a stop of its clock, for 3 link cycles to 2.06 us, seven of them with a request outstanding. After each the link must be up again within 92 us, every lane within four taps of its eye's centre and three slots of frames exact, and no window or alignment may run before slot cycle 720.
 
 The link side testbench does not cover replay injection, a reset of one link (which the receiver testbench covers) or of the core in mid-frame, a host retrain, a wrong link number, a FIFO overflow or jitter on the lanes. The earlier testbench of the single-section frames covered the resets, the retrain and the link number. The training's frame test has changed since, and that testbench was not run on it.
