@@ -128,7 +128,7 @@ Training windows must hold no frame symbol, so once the flywheel is locked the l
 
 A returning link finds the flywheel locked and needs the training and one slot period, 40 to 56 us.
 
-The top-level testbench measures both (``make tb-ci`` at commit 7df697a). Each figure is the time from the reference's or the link's return to the slot from which every sector is exact, for a link stopped twice from its second return.
+The top-level testbench measures both (``make tb-ci`` at commit 34d9b3a). Each figure is the time from the reference's or the link's return to the slot from which every sector is exact, for a link stopped twice from its second return.
 
 =============================================================  ==========================
 Case                                                           Exact again after

@@ -27,10 +27,10 @@ Every figure names the run record and the commit that produced it. The board is 
 | Frame within the 720-cycle and section within the 512-cycle allowance | longest frame 248 hits over 10,000 events, ends by cycle 712, sections by 504 | same | met |
 | Eleven z0 bins, efficiency | 99.29% with 9 and 12 row banks | `runs/model/eleven_bins.md`, commit 73615e3 | model only |
 | First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-22-reruns.md`, commit 1e75c91 | met in simulation |
-| RTL records equal to the model, bit for bit, CI cases | 34 of 34 cases of `make tb-ci` at 7df697a, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing, two with 300 ps of lane jitter, six at full occupancy, three of those with frames that imitate idle on one edge), a link stopped again inside the delay sweep of its retraining, moved marks and single-domain resets | `runs/impl/2026-12-25-link-restart.md`, commit 7df697a, with the cases' own records (`runs/impl/2026-12-22-lane-jitter-cases.md`, `runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
+| RTL records equal to the model, bit for bit, CI cases | 34 of 34 cases of `make tb-ci` at 34d9b3a, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing, two with 300 ps of lane jitter, six at full occupancy, three of those with frames that imitate idle on one edge), a link stopped again inside the delay sweep of its retraining, moved marks and single-domain resets | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a, with the cases' own records (`runs/impl/2026-12-22-lane-jitter-cases.md`, `runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
 | Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record), 4,625 s of wall time beside other runs | `runs/impl/2026-12-22-reruns.md`, commit 1e75c91 (the same on the RTL of 09a466e in `runs/impl/2026-12-22-link-training.md` and of 55fed26 in `runs/impl/2026-12-21-defect-reruns.md`) | met in simulation |
-| Lanes centred within the pin and bank plan's four taps when frames pass during training and when a link is reset while it trains | top level (`ref_stop_eye_centre`, `link_stop_eye_centre`, `link_restop_eye_centre`, `link_restop_in_window`, jitter seeds 1 to 8 each): every lane at 80 or 84 taps against a centre of 83.3 after the relock, after the link's return and after a second stop of the returned link inside its delay sweep, at full occupancy; six more runs with pair delays up to 0.5 ns, every lane within 3.3 taps. Receiver testbench: each link retrained six times from different slot cycles while a frame a slot passes, with long runs of hit words that imitate idle on one or both edges, two rounds through three unlocked slots as after a relock, and reset in its own domain seven times (three times in the sweep, in the centring, in the alignment, while running and after a clock stop, for 3 link cycles to 2.06 us, seven of them with a request outstanding); every lane within 3.66 taps of its eye's centre and every frame exact afterwards, links up 32.7 to 39.0 us after a retraining, 56.0 to 58.5 us through a relock and 32.0 to 42.0 us after a reset | `runs/impl/2026-12-25-link-restart.md`, commit 7df697a | met in simulation |
-| Recovery within 100 us without a host reset | every sector exact again 69.5 to 79.0 us after the reference returns (75.1 us after the core PLL lock at full occupancy with jitter), 39.8 to 52.6 us after a link returns and 45.3 and 48.6 us after the second return of a link stopped again inside its sweep, with light events, with 300 ps of lane jitter on equal pair delays or on pair delays up to 0.5 ns, and at full occupancy; moved marks within 32.3 us. The clocks note's budget is 64 to 88 us after a relock and 40 to 56 us after a link's return | `runs/impl/2026-12-25-link-restart.md`, commit 7df697a | met in simulation |
+| Lanes centred within the pin and bank plan's four taps when frames pass during training and when a link is reset while it trains | top level (`ref_stop_eye_centre`, `link_stop_eye_centre`, `link_restop_eye_centre`, `link_restop_in_window`, jitter seeds 1 to 8 each): every lane at 80 or 84 taps against a centre of 83.3 after the relock, after the link's return and after a second stop of the returned link inside its delay sweep, at full occupancy; six more runs with pair delays up to 0.5 ns, every lane within 3.3 taps. Receiver testbench: each link retrained six times from different slot cycles while a frame a slot passes, with long runs of hit words that imitate idle on one or both edges, two rounds through three unlocked slots as after a relock, and reset in its own domain seven times (three times in the sweep, in the centring, in the alignment, while running and after a clock stop, for 3 link cycles to 2.06 us, seven of them with a request outstanding); every lane within 3.66 taps of its eye's centre and every frame exact afterwards, links up 32.7 to 39.0 us after a retraining, 56.0 to 58.5 us through a relock and 32.0 to 42.0 us after a reset | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a | met in simulation |
+| Recovery within 100 us without a host reset | every sector exact again 69.5 to 79.0 us after the reference returns (75.1 us after the core PLL lock at full occupancy with jitter), 39.8 to 52.6 us after a link returns and 45.3 and 48.6 us after the second return of a link stopped again inside its sweep, with light events, with 300 ps of lane jitter on equal pair delays or on pair delays up to 0.5 ns, and at full occupancy; moved marks within 32.3 us. The clocks note's budget is 64 to 88 us after a relock and 40 to 56 us after a link's return | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a | met in simulation |
 | Host port: protocol, retries, boot numbers, bridge, MAC | four unit testbenches pass, each fails on its planted fault | `rtl/host/README.md`, `runs/ooc/2026-12-20-host.md` | met in simulation |
 | SDRAM: spy, freeze and readout, replay with the empty slot, bandwidth | every `tb-sdram` scenario passes with its planted faults, also lost words, a cut after the sector records, the first slot after a lock, a core reset while the controller is busy and a write burst cut by a system reset; at the top level 1.36 Gb/s spying live events, 2.60 Gb/s spying and replaying at 30 kHz and 1.89 Gb/s replaying during a readout, against 2.8 Gb/s; ring of about 3,330 full-occupancy events | `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-replay-reference-stop.md`, `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation, ring below about 3,400 |
 | Host cases at the top level, through an RGMII peer written from the interface note | 22 of 22 pass and each fails on its planted fault: the retry, boot number and sequence cases, the host-loaded link map, a road disabled through a reference loss, the access after each reset, a reference stop inside a core access, counters, retrain requests and MDIO registers across a system reset, register access and spy readout during losses, the counters against the model, the output links in a core reset, the spy cases (reference loss after a spied mark, event at the allowance, ring wrap, freeze and release, first slot after a lock), the replay cases (replay and spy requests during a reference stop among them) and the bandwidth case. All 22 pass again on the training windows' RTL (7901d1d); the planted faults were last run at 55fed26 | `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26, and `runs/impl/2026-12-22-training-windows.md` | met in simulation |
@@ -47,7 +47,7 @@ Out-of-context timing of single units, each against a target about a third above
 | match extraction, registered wrapper | 160 MHz | 104.3 and 100.6 MHz | 3,342 | `runs/ooc/2026-12-21-extraction.md`, commit a8eeed5 |
 | binner FIFOs, binners and layer-2 list of one sector, with the stores | 160 MHz | 155.5 and 156.1 MHz (155.4 to 156.7 on four seeds) | 2,022 | `runs/impl/2026-12-21-tail-burst.md`, commit 898fd06 (163.8 and 149.8 MHz, 1,970 cells at abaaa07) |
 | seed unit | 160 MHz | 142.2 and 143.5 MHz | 2,115 | `runs/ooc/2026-12-21-seed-area.md`, commit b78b2bd |
-| link receiver with the shared trainer, core and link clocks | 160 and 320 MHz | 188.2 and 189.5 MHz, link clock 354.4 and 338.4 MHz (188.2 to 202.2 and 322.7 to 354.4 MHz on four seeds) | 2,191 | `runs/impl/2026-12-25-link-restart.md`, commit 7df697a |
+| link receiver with the shared trainer, core and link clocks | 160 and 320 MHz | 199.2 and 194.0 MHz, link clock 382.1 and 379.8 MHz (194.0 to 199.2 and 348.8 to 382.1 MHz on four seeds) | 2,239 | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a |
 | link hit path of six links | 160 MHz | 141.3 and 148.3 MHz (118.8 and 127.2 at abaaa07) | 8,148 | `runs/impl/2026-12-21-tail-burst.md`, commit 898fd06 |
 | host port, `clk_sys` | 167 MHz | 175.5 and 178.9 MHz | 3,846 | `runs/ooc/2026-12-20-host.md`, commit 05e3784 |
 | SDRAM, spy and replay, core and system clocks | 160 and 167 MHz | 168.3 and 166.0, 172.8 and 164.1 MHz | 6,664 | `runs/impl/2026-12-22-sdram-ooc.md`, commit a5245c6 (143.9 and 158.8, 158.7 and 140.7 MHz with 6,663 cells on the RTL of 55fed26, `runs/impl/2026-12-21-defect-reruns.md`; 167.4 and 157.6, 159.2 and 149.4 MHz at 9f6f9e9) |
@@ -57,10 +57,10 @@ Out-of-context timing of single units, each against a target about a third above
 * The whole image does not fit the device: 116% of the logic cells and 89% of the flip-flops after packing at 1e75c91 and at f42927a (114% at f9d47e7, 143% and 103% at c3327ab, `runs/impl/2026-12-21-area-pass.md`), 1,214 cells more than in the CI run at 43073ed. The four sectors with their seed units alone come to 66,638 LUT4 equivalents, 80% of the device's LUTs, and the road array and residual shifters of the two-cycle search are most of the plan's share for the whole road finder, so the savings that the unit records still name cannot reach the 80% aim; the engine's structure has to change, with a review of the change before its RTL. The pack stage of CI is listed in `CI_KNOWN_MISSES` for this reason. No place and route was run, so no routed frequency, hold slack, critical path or placement picture exists for this design. The block RAMs are at 206 of 208, so the eleven-bin image, whose stores take four more, does not fit them either.
 * The floorplan bands of `tools/floorplan.py` are sized from the packed logic of abaaa07. On that netlist every band is 100 to 105% full and the script stops before placement, naming the bands. The bands have been placed and routed only on a small stand-in, and any cluster other than a carry chain, a wide multiplexer or a flip-flop with its logic that spans two bands would still fail to place (`runs/impl/2026-12-21-floorplan-bands.md`, commits d4cf61a and 1b8edce).
 * One sector engine reaches 92.1 and 96.7 MHz out of context at 6ff07a8, which misses the 120 MHz core clock itself. Its worst path runs from the extraction's pass decision (`take_after`) into the front end's strobe copies, mostly routing; the extraction alone reaches about 100 MHz, limited by the second cycle's 23-way group read and its counts. The front end's own paths reach 146 to 158 MHz out of context with a registered stand-in for the extraction (`runs/ooc/2026-12-21-search-front.md`). Hold was not checked.
-* The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. `make ooc-link` fails for this reason, while its receiver part (`make ooc-link-rx`) passes. One trainer serves the six links; in the link side testbench the links come up 16.6 us after their reset while no slots run and a link 38.6 us after its return while they do (`runs/impl/2026-12-25-link-restart.md`). On three of the receiver's four placer seeds the link clock is limited by the route from a lane's IDDRX1F to its first fabric flop (2.4 to 2.6 ns, 322.7 MHz on seed 4), because the placer puts the link-clock logic 25 to 57 columns from its pads, and nothing holds it next to its pins.
+* The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. `make ooc-link` fails for this reason, while its receiver part (`make ooc-link-rx`) passes. One trainer serves the six links; in the link side testbench the links come up 16.6 us after their reset while no slots run and a link 38.6 us after its return while they do (`runs/impl/2026-12-25-link-restart.md`). Out of context nothing holds the receiver's link-clock logic next to its pins, and the placer puts it far from them. Its pair registers feed only the history, so they can sit between pad and logic, and since 34d9b3a the route from the pads limits none of the four seeds.
 * The binner side of a sector misses 160 MHz out of context on every seed by 3 to 5 MHz since 898fd06 (155.4 to 156.7 MHz, on the FIFO's pointers into its write control and a binner compare). The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) misses its share and its target. The SDRAM side misses its share, and its `clk_sys` misses 167 MHz on placer seed 2 (6,664 cells at a5245c6, `clk_core` 168.3 and 166.0 MHz, `clk_sys` 172.8 and 164.1 MHz, the seed 2 path running from the arbiter's handshake into the bulk port's read count; a change of one block's place in the source moved that figure from 169.4 to 164.1 MHz, `runs/impl/2026-12-22-sdram-ooc.md`). The spy tap's products of ten and the seed count take 4 MULT18X18D, where the plan gives the SDRAM side none.
 * Link training steps the delays four taps at a time, so the trained sampling point lies up to four taps from the eye's centre, and the pin and bank plan's margin in operation falls from 215 to 103 ps at the assumed 32 ps tap (71af125). The training windows rest on the interface's frame timing: once the flywheel is locked they lie between slot cycles 720 and 932, and before the lock they need 1,472 link cycles without a frame sign (7901d1d). A frame outside that timing can still reach a window, and only a frame sign in the window catches it, which frame data can avoid. At full occupancy the links wait for the flywheel's lock after a relock, and the recovery takes 79.0 us of the 100 us. A mark that is not the upstream's would place the windows wrongly while the flywheel keeps it. The parser takes the first 720 symbols after training as a dropped frame, so a link trained on a wrong alignment goes down up to about 7 us after its training instead of 1 us. The receiver testbench has no case that trains before the slots lock while a frame passes in every slot, where the training waits for the lock by design. No case trains with a tap step other than the simulation model's 25 ps, and the link side testbench has no jitter (`runs/impl/2026-12-22-training-windows.md`).
-* A reset of a link's own domain restarts its training from step 0 (f159b65). Requests that the core sent before it saw the reset are absorbed by the link side while the reset lasts; for a reset shorter than the core's view of it (about 60 ns, which the clock monitor does not produce) the first request after the restart waits 0.6 us, which rests on the measurement's length and is not asserted. The receiver testbench asserts its link resets on a link clock edge, while the reset bridge asserts them at once, and no case holds a link in reset while its clock is still stopped. In the top-level cases of a second stop (`link_restop_eye_centre`, `link_restop_in_window`) only the eye check catches the fault, because with equal pair delays tap 0 lies at the centre of the neighbouring bit's eye and every record stays exact; neither testbench drifts the data against its clock after training. Those cases place the second stop by absolute time, which the sweep check fails when the training's timing moves, use stops of 0.5 and 1 us because a 0.2 us stop can fall inside the clock monitor's tolerance, and run at full occupancy on link 2 after a 21.45 us first stop only (`runs/impl/2026-12-25-link-restart.md`).
+* A reset of a link's own domain restarts its training from step 0 (f159b65, 34d9b3a). Requests that the core sent before it saw the reset are absorbed by the link side while the reset lasts; for a reset shorter than the core's view of it (about 60 ns, which the clock monitor does not produce) the first request after the restart waits 0.6 us, which rests on the measurement's length and is not asserted. The receiver testbench asserts its link resets on a link clock edge, while the reset bridge asserts them at once, and no case holds a link in reset while its clock is still stopped. In the top-level cases of a second stop (`link_restop_eye_centre`, `link_restop_in_window`) only the eye check catches the fault, because with equal pair delays tap 0 lies at the centre of the neighbouring bit's eye and every record stays exact; neither testbench drifts the data against its clock after training. Those cases place the second stop by absolute time, which the sweep check fails when the training's timing moves, use stops of 0.5 and 1 us because a 0.2 us stop can fall inside the clock monitor's tolerance, and run at full occupancy on link 2 after a 21.45 us first stop only (`runs/impl/2026-12-25-link-restart.md`).
 * The top-level testbench's relaxed window of a reference stop starts one slot before the stop. At full occupancy the record of the slot before that can still be on its way when the reference stops, and the testbench fails it as cut by the stopped clock, which the interface note allows. `ref_stop_full_occupancy` therefore stops the reference 5 us into its slot (`runs/impl/2026-12-22-link-training.md`).
 * Before the training mends, link 0 stopped 20 cycles after its idles for 18.45 us with jitter came up only after about 183 us, roughly two trainings (`runs/impl/2026-12-22-lane-jitter-cases.md`). That run was not traced; the same case is exact 20.0 us after the return with the mends.
 * The receiver dropped an idle-valued symbol inside a frame when its symbol FIFO stood at the high-water mark of a fast link, which lost one symbol in 14 of the 10,000 events of the run at 834f433. Since 44d344a an idle is dropped only between frames and behind 32 written idles, and the whole 10,000-event run at 3a6716c gave 40,000 of 40,000 records exact (`runs/impl/2026-12-21-full-length.md`). A 16-idle gap, the least that the formats note allows, now drops nothing, so back-to-back frames at minimum gaps rely on the slot timing's 208 idles between slots. The full-length run on the RTL of 55fed26 gave 40,000 of 40,000 records exact as well (`runs/impl/2026-12-21-defect-reruns.md`).
