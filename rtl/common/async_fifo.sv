@@ -136,6 +136,6 @@ module async_fifo #(
 
   assign rd_valid      = !rd_hold && (rd_gray != wr_gray_at_rd);
   assign rd_peer_reset = wr_req_at_rd;
-  assign rd_data  = mem[rd_bin[DEPTH_LOG2-1:0]];
+  assign rd_data       = mem[rd_bin[DEPTH_LOG2-1:0]];
 
 endmodule

@@ -339,6 +339,7 @@ module link_capture #(
   // pairs of offsets first and their OR after, to keep each cycle at one LUT level.
   logic [6:0] select [3];
   logic [3:0] pick_part [3][4];
+  logic [3:0] picked [3];
   logic       take;
 
   function automatic logic [3:0] pick(input logic [9:0] bits, input logic [6:0] one_hot, input int first, input int last);
@@ -356,12 +357,16 @@ module link_capture #(
     end
   end
 
+  always_comb
+    for (int i = 0; i < 3; i++)
+      picked[i] = pick_part[i][0] | pick_part[i][1] | pick_part[i][2] | pick_part[i][3];
+
   // Symbols are taken on even phases, the phase on which the offsets were found
   always_ff @(posedge clk_link) begin
     symbol_valid <= take && !rst_link;
     for (int i = 0; i < 3; i++) begin
-      symbol[4 * i +: 4]   <= pick_part[i][0] | pick_part[i][1] | pick_part[i][2] | pick_part[i][3];
-      symbol_idle_lanes[i] <= (pick_part[i][0] | pick_part[i][1] | pick_part[i][2] | pick_part[i][3]) == IDLE_SYMBOL[3:0];
+      symbol[4 * i +: 4]   <= picked[i];
+      symbol_idle_lanes[i] <= picked[i] == IDLE_SYMBOL[3:0];
     end
     symbol_idle  <= symbol == IDLE_SYMBOL;
   end

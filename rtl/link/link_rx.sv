@@ -96,7 +96,7 @@ module link_rx #(
   logic [11:0] symbol_core;
 
   logic        symbol_idle_link;
-  logic        write_valid, write_idle, write_room, write_enable;
+  logic        write_valid, write_idle, write_room;
   logic [11:0] write_symbol;
   logic [$clog2(IDLE_GUARD)-1:0] idle_run, idle_run_next;   // wraps, the guard flag stays
   logic        idle_run_full;
@@ -126,19 +126,17 @@ module link_rx #(
     end else begin
       idle_run_next <= idle_run + 1'b1;
       idle_run_full <= &idle_run;
-      if (write_enable) begin
+      if (write_valid) begin
         idle_run   <= write_idle ? idle_run_next : '0;
         idle_guard <= write_idle && (idle_guard || idle_run_full);
       end
     end
 
-  assign write_enable = write_valid;
-
   // The FIFO's reset handshake also tells the trainer of a reset of the link domain, which loads
   // every delay to tap 0 and drops the link side's half of the training.
   async_fifo #(.WIDTH(12), .DEPTH_LOG2(SYMBOL_DEPTH_LOG2)) u_symbol_fifo (
     .wr_clk(clk_link), .wr_rst(rst_link),
-    .wr_en(write_enable),
+    .wr_en(write_valid),
     .wr_data(write_symbol), .wr_full(), .wr_level(symbol_level), .wr_ready(),
     .rd_clk(clk_core), .rd_rst(rst_core), .rd_en(1'b1),
     .rd_data(symbol_core), .rd_valid(symbol_valid_core), .rd_peer_reset(link_restart)
