@@ -33,7 +33,7 @@ Every figure names the run record and the commit that produced it. The board is 
 | Recovery within 100 us without a host reset | every sector exact again 69.5 to 79.0 us after the reference returns (75.1 us after the core PLL lock at full occupancy with jitter), 39.8 to 52.6 us after a link returns and 45.3 and 48.6 us after the second return of a link stopped again inside its sweep, with light events, with 300 ps of lane jitter on equal pair delays or on pair delays up to 0.5 ns, and at full occupancy; moved marks within 32.3 us. The clocks note's budget is 64 to 88 us after a relock and 40 to 56 us after a link's return | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a | met in simulation |
 | Host port: protocol, retries, boot numbers, bridge, MAC | four unit testbenches pass, each fails on its planted fault | `rtl/host/README.md`, `runs/ooc/2026-12-20-host.md` | met in simulation |
 | SDRAM: spy, freeze and readout, replay with the empty slot, bandwidth | every `tb-sdram` scenario passes with its planted faults, also lost words, a cut after the sector records, the first slot after a lock, a core reset while the controller is busy and a write burst cut by a system reset; at the top level 1.36 Gb/s spying live events, 2.60 Gb/s spying and replaying at 30 kHz and 1.89 Gb/s replaying during a readout, against 2.8 Gb/s; ring of about 3,330 full-occupancy events | `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-replay-reference-stop.md`, `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation, ring below about 3,400 |
-| Host cases at the top level, through an RGMII peer written from the interface note | 22 of 22 pass and each fails on its planted fault: the retry, boot number and sequence cases, the host-loaded link map, a road disabled through a reference loss, the access after each reset, a reference stop inside a core access, counters, retrain requests and MDIO registers across a system reset, register access and spy readout during losses, the counters against the model, the output links in a core reset, the spy cases (reference loss after a spied mark, event at the allowance, ring wrap, freeze and release, first slot after a lock), the replay cases (replay and spy requests during a reference stop among them) and the bandwidth case. All 22 pass again on the training windows' RTL (7901d1d); the planted faults were last run at 55fed26 | `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26, and `runs/impl/2026-12-22-training-windows.md` | met in simulation |
+| Host cases at the top level, through an RGMII peer written from the interface note | 22 of 22 pass and each fails on its planted fault: the retry, boot number and sequence cases, the host-loaded link map, a road disabled through a reference loss, the access after each reset, a reference stop inside a core access, counters, retrain requests and MDIO registers across a system reset, register access and spy readout during losses, the counters against the model, the output links in a core reset, the spy cases (reference loss after a spied mark, event at the allowance, ring wrap, freeze and release, first slot after a lock), the replay cases (replay and spy requests during a reference stop among them) and the bandwidth case. All 22 pass again at 886b6b6; the planted faults were last run at 55fed26 | `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26, and `runs/impl/2026-12-25-link-restart.md` | met in simulation |
 | Whole image fits the device | 97,214 of 83,640 logic cells (116%), 74,952 flip-flops (89%), 206 of 208 block RAMs, 54 of 156 multipliers after packing | CI pack stage of the clean-clone run at 1e75c91, `runs/impl/2026-12-22-reruns.md` (97,028 at f42927a in `runs/impl/2026-12-21-defect-reruns.md`, 95,828 at f9d47e7 in `runs/impl/2026-12-21-area-pass.md`, 143% at c3327ab) | missed |
 | Every clock meets timing after routing, hold too, on the release seed and one other | not run, the image does not fit | `runs/impl/2026-12-21-area-pass.md` | missed |
 | Protocol models (spy ring, host requests, replay) | four models pass, 16 planted faults caught; the spy models let the core leave reset while the ring writer still closes a cut record, as the RTL does | `formal/murphi/results.md`, commit d42acce | met |

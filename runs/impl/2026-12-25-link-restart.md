@@ -38,7 +38,7 @@ Before the mend every record stayed exact in these runs, because with equal pair
 
 ## Results at 34d9b3a
 
-`make tb-ci`: 34 of 34, one case in `make tb-host-cases`. `make tb-link`: 3,473 checks, six links up 16.6 us after reset with no slots running, link 4 back 38.6 us after its return, the receive path 26 cycles at most. `make tb-link-rx`: 303 of 303 in both runs, links up 16.0 us after the release, every lane within 3.66 taps. `make tb-link-rx-mutant` catches its two faults and three plants.
+`make tb-ci`: 34 of 34, one case in `make tb-host-cases`. `make tb-link`: 3,473 checks, six links up 16.6 us after reset with no slots running, link 4 back 38.6 us after its return, the receive path 26 cycles at most. `make tb-link-rx`: 303 of 303 in both runs, links up 16.0 us after the release, every lane within 3.66 taps. `make tb-link-rx-mutant` catches its two faults and three plants. `make tb-host-cases` at 886b6b6: 22 of 22 (the planted host faults were not run again). A clean-clone `.ci/run` of 34d9b3a with an empty home folder passed six stages in 15 min 54 s, with packing as the listed known miss (97,371 logic cells, 116%, and 75,685 flip-flops, 90%).
 
 Recovery, from the return (the second return for the two new cases) to the slot from which every sector is exact. The figures of f159b65 were the same:
 
