@@ -213,8 +213,8 @@ module link_train #(
 
     case (current.state)
       // SWEEP START
-      // A reset of the link domain loads every delay to tap 0 and clears the link side's half of
-      // the handshakes, so the sweep starts over from step 0 once the reset has ended. A request
+      // A reset of the link domain loads every delay to tap 0 and ends what the link side was
+      // measuring, so the sweep starts over from step 0 once the reset has ended. A request
       // that the core sent before it saw the reset, after a reset of a few cycles, is answered
       // within about 300 ns of the reset's end, so the first request waits START_VISITS visits
       // and takes its done toggle after that answer. The first window is asked for after the
