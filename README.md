@@ -26,15 +26,15 @@ Every figure names the run record and the commit that produced it. The board is 
 | Search end within the forced stop (cycle 927) at full occupancy | model: 759 mean, 780 at most; no event reaches the stop | same | met in the model |
 | Frame within the 720-cycle and section within the 512-cycle allowance | longest frame 248 hits over 10,000 events, ends by cycle 712, sections by 504 | same | met |
 | Eleven z0 bins, efficiency | 99.29% with 9 and 12 row banks | `runs/model/eleven_bins.md`, commit 73615e3 | model only |
-| First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-22-reruns.md`, commit 1e75c91 | met in simulation |
+| First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a | met in simulation |
 | RTL records equal to the model, bit for bit, CI cases | 34 of 34 cases of `make tb-ci` at 34d9b3a, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing, two with 300 ps of lane jitter, six at full occupancy, three of those with frames that imitate idle on one edge), a link stopped again inside the delay sweep of its retraining, moved marks and single-domain resets | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a, with the cases' own records (`runs/impl/2026-12-22-lane-jitter-cases.md`, `runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
-| Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record), 4,625 s of wall time beside other runs | `runs/impl/2026-12-22-reruns.md`, commit 1e75c91 (the same on the RTL of 09a466e in `runs/impl/2026-12-22-link-training.md` and of 55fed26 in `runs/impl/2026-12-21-defect-reruns.md`) | met in simulation |
+| Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record), 4,967 s of wall time beside other runs | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a, whose receiver 886b6b6 only restates (the same on the RTL of 1e75c91 in `runs/impl/2026-12-22-reruns.md`) | met in simulation |
 | Lanes centred within the pin and bank plan's four taps when frames pass during training and when a link is reset while it trains | top level (`ref_stop_eye_centre`, `link_stop_eye_centre`, `link_restop_eye_centre`, `link_restop_in_window`, jitter seeds 1 to 8 each): every lane at 80 or 84 taps against a centre of 83.3 after the relock, after the link's return and after a second stop of the returned link inside its delay sweep, at full occupancy; six more runs with pair delays up to 0.5 ns, every lane within 3.3 taps. Receiver testbench: each link retrained six times from different slot cycles while a frame a slot passes, with long runs of hit words that imitate idle on one or both edges, two rounds through three unlocked slots as after a relock, and reset in its own domain seven times (three times in the sweep, in the centring, in the alignment, while running and after a clock stop, for 3 link cycles to 2.06 us, seven of them with a request outstanding); every lane within 3.66 taps of its eye's centre and every frame exact afterwards, links up 32.7 to 39.0 us after a retraining, 56.0 to 58.5 us through a relock and 32.0 to 42.0 us after a reset | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a | met in simulation |
 | Recovery within 100 us without a host reset | every sector exact again 69.5 to 79.0 us after the reference returns (75.1 us after the core PLL lock at full occupancy with jitter), 39.8 to 52.6 us after a link returns and 45.3 and 48.6 us after the second return of a link stopped again inside its sweep, with light events, with 300 ps of lane jitter on equal pair delays or on pair delays up to 0.5 ns, and at full occupancy; moved marks within 32.3 us. The clocks note's budget is 64 to 88 us after a relock and 40 to 56 us after a link's return | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a | met in simulation |
 | Host port: protocol, retries, boot numbers, bridge, MAC | four unit testbenches pass, each fails on its planted fault | `rtl/host/README.md`, `runs/ooc/2026-12-20-host.md` | met in simulation |
 | SDRAM: spy, freeze and readout, replay with the empty slot, bandwidth | every `tb-sdram` scenario passes with its planted faults, also lost words, a cut after the sector records, the first slot after a lock, a core reset while the controller is busy and a write burst cut by a system reset; at the top level 1.36 Gb/s spying live events, 2.60 Gb/s spying and replaying at 30 kHz and 1.89 Gb/s replaying during a readout, against 2.8 Gb/s; ring of about 3,330 full-occupancy events | `runs/impl/2026-12-21-spy-defects.md`, `runs/impl/2026-12-21-replay-reference-stop.md`, `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26 | met in simulation, ring below about 3,400 |
 | Host cases at the top level, through an RGMII peer written from the interface note | 22 of 22 pass and each fails on its planted fault: the retry, boot number and sequence cases, the host-loaded link map, a road disabled through a reference loss, the access after each reset, a reference stop inside a core access, counters, retrain requests and MDIO registers across a system reset, register access and spy readout during losses, the counters against the model, the output links in a core reset, the spy cases (reference loss after a spied mark, event at the allowance, ring wrap, freeze and release, first slot after a lock), the replay cases (replay and spy requests during a reference stop among them) and the bandwidth case. All 22 pass again at 886b6b6; the planted faults were last run at 55fed26 | `runs/impl/2026-12-21-defect-reruns.md`, commit 55fed26, and `runs/impl/2026-12-25-link-restart.md` | met in simulation |
-| Whole image fits the device | 97,214 of 83,640 logic cells (116%), 74,952 flip-flops (89%), 206 of 208 block RAMs, 54 of 156 multipliers after packing | CI pack stage of the clean-clone run at 1e75c91, `runs/impl/2026-12-22-reruns.md` (97,028 at f42927a in `runs/impl/2026-12-21-defect-reruns.md`, 95,828 at f9d47e7 in `runs/impl/2026-12-21-area-pass.md`, 143% at c3327ab) | missed |
+| Whole image fits the device | 97,435 of 83,640 logic cells (116%), 75,685 flip-flops (90%), 206 of 208 block RAMs, 54 of 156 multipliers after packing | CI pack stage of the clean-clone run at 3939556, `runs/impl/2026-12-25-link-restart.md` (97,214 at 1e75c91 in `runs/impl/2026-12-22-reruns.md`, 95,828 at f9d47e7 in `runs/impl/2026-12-21-area-pass.md`, 143% at c3327ab) | missed |
 | Every clock meets timing after routing, hold too, on the release seed and one other | not run, the image does not fit | `runs/impl/2026-12-21-area-pass.md` | missed |
 | Protocol models (spy ring, host requests, replay) | four models pass, 16 planted faults caught; the spy models let the core leave reset while the ring writer still closes a cut record, as the RTL does | `formal/murphi/results.md`, commit d42acce | met |
 | `make pnr-seeds` judges every seed by its own run | a netlist that misses timing on seeds 1 and 2 after one that met it fails the target (`make pnr-seeds-selftest`, in CI) | commit 209bce5 | met |
@@ -54,7 +54,7 @@ Out-of-context timing of single units, each against a target about a third above
 
 ## Known issues
 
-* The whole image does not fit the device: 116% of the logic cells and 89% of the flip-flops after packing at 1e75c91 and at f42927a (114% at f9d47e7, 143% and 103% at c3327ab, `runs/impl/2026-12-21-area-pass.md`), 1,214 cells more than in the CI run at 43073ed. The four sectors with their seed units alone come to 66,638 LUT4 equivalents, 80% of the device's LUTs, and the road array and residual shifters of the two-cycle search are most of the plan's share for the whole road finder, so the savings that the unit records still name cannot reach the 80% aim; the engine's structure has to change, with a review of the change before its RTL. The pack stage of CI is listed in `CI_KNOWN_MISSES` for this reason. No place and route was run, so no routed frequency, hold slack, critical path or placement picture exists for this design. The block RAMs are at 206 of 208, so the eleven-bin image, whose stores take four more, does not fit them either.
+* The whole image does not fit the device: 116% of the logic cells and 90% of the flip-flops after packing at 3939556 (116% and 89% at 1e75c91, 114% at f9d47e7, 143% and 103% at c3327ab, `runs/impl/2026-12-21-area-pass.md`). The four sectors with their seed units alone come to 66,638 LUT4 equivalents, 80% of the device's LUTs, and the road array and residual shifters of the two-cycle search are most of the plan's share for the whole road finder, so the savings that the unit records still name cannot reach the 80% aim; the engine's structure has to change, with a review of the change before its RTL. The pack stage of CI is listed in `CI_KNOWN_MISSES` for this reason. No place and route was run, so no routed frequency, hold slack, critical path or placement picture exists for this design. The block RAMs are at 206 of 208, so the eleven-bin image, whose stores take four more, does not fit them either.
 * The floorplan bands of `tools/floorplan.py` are sized from the packed logic of abaaa07. On that netlist every band is 100 to 105% full and the script stops before placement, naming the bands. The bands have been placed and routed only on a small stand-in, and any cluster other than a carry chain, a wide multiplexer or a flip-flop with its logic that spans two bands would still fail to place (`runs/impl/2026-12-21-floorplan-bands.md`, commits d4cf61a and 1b8edce).
 * One sector engine reaches 92.1 and 96.7 MHz out of context at 6ff07a8, which misses the 120 MHz core clock itself. Its worst path runs from the extraction's pass decision (`take_after`) into the front end's strobe copies, mostly routing; the extraction alone reaches about 100 MHz, limited by the second cycle's 23-way group read and its counts. The front end's own paths reach 146 to 158 MHz out of context with a registered stand-in for the extraction (`runs/ooc/2026-12-21-search-front.md`). Hold was not checked.
 * The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. `make ooc-link` fails for this reason, while its receiver part (`make ooc-link-rx`) passes. One trainer serves the six links; in the link side testbench the links come up 16.6 us after their reset while no slots run and a link 38.6 us after its return while they do (`runs/impl/2026-12-25-link-restart.md`). Out of context nothing holds the receiver's link-clock logic next to its pins, and the placer puts it far from them. Its pair registers feed only the history, so they can sit between pad and logic, and since 34d9b3a the route from the pads limits none of the four seeds; at 886b6b6 the quiet timer does, on every seed.
@@ -109,7 +109,7 @@ The whole CI run is one command from a clean checkout:
 
 It installs pytest and numpy for the `python3` on the path (with its own pip, or as Debian packages), stops with a clear message when an EDA tool is missing, and then calls `make ci`. That runs seven stages in four lanes side by side (lint, model tests and planted faults; unit testbenches; top-level testbench; synthesis and packing), because synthesis alone takes most of the run on one core. Every stage runs even after a failure, so one run shows every miss. Each stage writes its own log, the logs are printed in stage order at the end with each stage's time, and the last line gives the count of stages passed and failed. A stage without a result counts as failed. A stage listed in `CI_KNOWN_MISSES` (`mk/ci.mk`) counts as a known miss when it fails and fails the run when it passes. The list holds `pack`, because the whole image does not fit the device (see the known issues).
 
-A clean-clone run of commit 1e75c91 with an empty home folder took 18 min 8 s and passed six stages, with packing as the listed known miss: lint 18 s, model tests 38 s and planted faults 267 s in one lane, unit testbenches 497 s, top-level testbench with the short host cases 1,084 s, synthesis 868 s and packing 16 s (97,214 logic cells, 116%; `runs/impl/2026-12-22-reruns.md`). A full-length run and the coverage run shared the machine with it; without them the run of f42927a took 12 min 6 s (`runs/impl/2026-12-21-defect-reruns.md`). The same run with the stages in a row had taken 41 min 29 s at c3327ab.
+A clean-clone run of commit 3939556 with an empty home folder took 16 min 52 s and passed six stages, with packing as the listed known miss: lint 22 s, model tests 26 s and planted faults 212 s in one lane, unit testbenches 401 s, top-level testbench with the short host cases 1,011 s, synthesis 899 s and packing 20 s (97,435 logic cells, 116%; `runs/impl/2026-12-25-link-restart.md`). A full-length run shared the machine with it, and the later commits change comments and documents only.
 
 | Stage | Command | Contents |
 |---|---|---|

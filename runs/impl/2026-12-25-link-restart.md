@@ -38,7 +38,7 @@ Before the mend every record stayed exact in these runs, because with equal pair
 
 ## Results at 34d9b3a
 
-`make tb-ci`: 34 of 34, one case in `make tb-host-cases`. `make tb-link`: 3,473 checks, six links up 16.6 us after reset with no slots running, link 4 back 38.6 us after its return, the receive path 26 cycles at most. `make tb-link-rx`: 303 of 303 in both runs, links up 16.0 us after the release, every lane within 3.66 taps. `make tb-link-rx-mutant` catches its two faults and three plants. `make tb-host-cases` at 886b6b6: 22 of 22 (the planted host faults were not run again). A clean-clone `.ci/run` of 34d9b3a with an empty home folder passed six stages in 15 min 54 s, with packing as the listed known miss (97,371 logic cells, 116%, and 75,685 flip-flops, 90%).
+`make tb-ci`: 34 of 34, one case in `make tb-host-cases`. `make tb-link`: 3,473 checks, six links up 16.6 us after reset with no slots running, link 4 back 38.6 us after its return, the receive path 26 cycles at most. `make tb-link-rx`: 303 of 303 in both runs, links up 16.0 us after the release, every lane within 3.66 taps. `make tb-link-rx-mutant` catches its two faults and three plants. `make full-run` at 34d9b3a: 10,000 full-occupancy events at 125 kHz, 40,000 of 40,000 records exact, record start 7,849.0 ns and first seed symbol 7,915.667 ns in every record, 4,967 s of simulation beside other runs. `make tb-host-cases` at 886b6b6: 22 of 22 (the planted host faults were not run again). A clean-clone `.ci/run` of 34d9b3a with an empty home folder passed six stages in 15 min 54 s, with packing as the listed known miss (97,371 logic cells, 116%, and 75,685 flip-flops, 90%), and one of 3939556 in 16 min 52 s (97,435 logic cells, 75,685 flip-flops, 206 of 208 block RAMs, 54 of 156 multipliers), beside a full-length run.
 
 Recovery, from the return (the second return for the two new cases) to the slot from which every sector is exact. The figures of f159b65 were the same:
 
