@@ -28,7 +28,7 @@ Every figure names the run record and the commit that produced it. The board is 
 | Eleven z0 bins, efficiency | 99.29% with 9 and 12 row banks | `runs/model/eleven_bins.md`, commit 73615e3 | model only |
 | First seed symbol at the pins within 8 us of the mark, constant | 7,915.7 ns; record start 7,849.0 ns; no record off by 0.5 ns in 10,000 events | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a | met in simulation |
 | RTL records equal to the model, bit for bit, CI cases | 34 of 34 cases of `make tb-ci` at 34d9b3a, with drifting link clocks, late frame starts, a link 150 cycles late, allowances, binner bursts (one that ends every section at the allowance among them), skewed links, band ends, a search cut by the forced stop with tokens queued in the seed builder, a frame header that does not parse, link and reference loss (one with a spy record open and the SDRAM controller initializing, two with 300 ps of lane jitter, six at full occupancy, three of those with frames that imitate idle on one edge), a link stopped again inside the delay sweep of its retraining, moved marks and single-domain resets | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a, with the cases' own records (`runs/impl/2026-12-22-lane-jitter-cases.md`, `runs/impl/2026-12-21-tail-burst.md`, `runs/impl/2026-12-21-forced-stop-freeze.md`, `runs/impl/2026-12-21-header-fault.md`, `runs/impl/2026-12-21-spy-defects.md`) | met in simulation |
-| Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record), 4,967 s of wall time beside other runs | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a, whose receiver 886b6b6 only restates (the same on the RTL of 1e75c91 in `runs/impl/2026-12-22-reruns.md`) | met in simulation |
+| Full-length run, 10,000 events at 125 kHz at full occupancy | 40,000 of 40,000 records exact, latency constant (record start 7,849.0 ns, first seed symbol 7,915.7 ns in every record), 4,967 s of wall time beside other runs | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a, whose receiver the later RTL equals, proven with yosys equiv (the same on the RTL of 1e75c91 in `runs/impl/2026-12-22-reruns.md`) | met in simulation |
 | Lanes centred within the pin and bank plan's four taps when frames pass during training and when a link is reset while it trains | top level (`ref_stop_eye_centre`, `link_stop_eye_centre`, `link_restop_eye_centre`, `link_restop_in_window`, jitter seeds 1 to 8 each): every lane at 80 or 84 taps against a centre of 83.3 after the relock, after the link's return and after a second stop of the returned link inside its delay sweep, at full occupancy; six more runs with pair delays up to 0.5 ns, every lane within 3.3 taps. Receiver testbench: each link retrained six times from different slot cycles while a frame a slot passes, with long runs of hit words that imitate idle on one or both edges, two rounds through three unlocked slots as after a relock, and reset in its own domain seven times (three times in the sweep, in the centring, in the alignment, while running and after a clock stop, for 3 link cycles to 2.06 us, seven of them with a request outstanding); every lane within 3.66 taps of its eye's centre and every frame exact afterwards, links up 32.7 to 39.0 us after a retraining, 56.0 to 58.5 us through a relock and 32.0 to 42.0 us after a reset | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a | met in simulation |
 | Recovery within 100 us without a host reset | every sector exact again 69.5 to 79.0 us after the reference returns (75.1 us after the core PLL lock at full occupancy with jitter), 39.8 to 52.6 us after a link returns and 45.3 and 48.6 us after the second return of a link stopped again inside its sweep, with light events, with 300 ps of lane jitter on equal pair delays or on pair delays up to 0.5 ns, and at full occupancy; moved marks within 32.3 us. The clocks note's budget is 64 to 88 us after a relock and 40 to 56 us after a link's return | `runs/impl/2026-12-25-link-restart.md`, commit 34d9b3a | met in simulation |
 | Host port: protocol, retries, boot numbers, bridge, MAC | four unit testbenches pass, each fails on its planted fault | `rtl/host/README.md`, `runs/ooc/2026-12-20-host.md` | met in simulation |
