@@ -368,7 +368,7 @@ module link_capture #(
       symbol[4 * i +: 4]   <= picked[i];
       symbol_idle_lanes[i] <= picked[i] == IDLE_SYMBOL[3:0];
     end
-    symbol_idle  <= symbol == IDLE_SYMBOL;
+    symbol_idle  <= &symbol_idle_lanes;
   end
 
 endmodule

@@ -133,7 +133,7 @@ module link_rx #(
     end
 
   // The FIFO's reset handshake also tells the trainer of a reset of the link domain, which loads
-  // every delay to tap 0 and drops the link side's half of the training.
+  // every delay to tap 0 and ends what the link side was measuring.
   async_fifo #(.WIDTH(12), .DEPTH_LOG2(SYMBOL_DEPTH_LOG2)) u_symbol_fifo (
     .wr_clk(clk_link), .wr_rst(rst_link),
     .wr_en(write_valid),
