@@ -47,7 +47,7 @@ Out-of-context timing of single units, each against a target about a third above
 | match extraction, registered wrapper | 160 MHz | 104.3 and 100.6 MHz | 3,342 | `runs/ooc/2026-12-21-extraction.md`, commit a8eeed5 |
 | binner FIFOs, binners and layer-2 list of one sector, with the stores | 160 MHz | 155.5 and 156.1 MHz (155.4 to 156.7 on four seeds) | 2,022 | `runs/impl/2026-12-21-tail-burst.md`, commit 898fd06 (163.8 and 149.8 MHz, 1,970 cells at abaaa07) |
 | seed unit | 160 MHz | 142.2 and 143.5 MHz | 2,115 | `runs/ooc/2026-12-21-seed-area.md`, commit b78b2bd |
-| link receiver with the shared trainer, core and link clocks | 160 and 320 MHz | 193.6 and 184.8 MHz, link clock 359.6 and 359.6 MHz (184.8 to 201.1 and 348.8 to 368.7 MHz on four seeds) | 2,168 | `runs/impl/2026-12-25-link-restart.md`, commit 886b6b6 |
+| link receiver with the shared trainer, core and link clocks | 160 and 320 MHz | 193.7 and 194.8 MHz, link clock 347.0 and 348.8 MHz (184.8 to 202.9 and 347.0 to 360.0 MHz on four seeds) | 2,154 | `runs/impl/2026-12-25-link-restart.md`, commit e144530 |
 | link hit path of six links | 160 MHz | 141.3 and 148.3 MHz (118.8 and 127.2 at abaaa07) | 8,148 | `runs/impl/2026-12-21-tail-burst.md`, commit 898fd06 |
 | host port, `clk_sys` | 167 MHz | 175.5 and 178.9 MHz | 3,846 | `runs/ooc/2026-12-20-host.md`, commit 05e3784 |
 | SDRAM, spy and replay, core and system clocks | 160 and 167 MHz | 168.3 and 166.0, 172.8 and 164.1 MHz | 6,664 | `runs/impl/2026-12-22-sdram-ooc.md`, commit a5245c6 (143.9 and 158.8, 158.7 and 140.7 MHz with 6,663 cells on the RTL of 55fed26, `runs/impl/2026-12-21-defect-reruns.md`; 167.4 and 157.6, 159.2 and 149.4 MHz at 9f6f9e9) |
@@ -57,7 +57,7 @@ Out-of-context timing of single units, each against a target about a third above
 * The whole image does not fit the device: 116% of the logic cells and 90% of the flip-flops after packing at 3939556 (116% and 89% at 1e75c91, 114% at f9d47e7, 143% and 103% at c3327ab, `runs/impl/2026-12-21-area-pass.md`). The four sectors with their seed units alone come to 66,638 LUT4 equivalents, 80% of the device's LUTs, and the road array and residual shifters of the two-cycle search are most of the plan's share for the whole road finder, so the savings that the unit records still name cannot reach the 80% aim; the engine's structure has to change, with a review of the change before its RTL. The pack stage of CI is listed in `CI_KNOWN_MISSES` for this reason. No place and route was run, so no routed frequency, hold slack, critical path or placement picture exists for this design. The block RAMs are at 206 of 208, so the eleven-bin image, whose stores take four more, does not fit them either.
 * The floorplan bands of `tools/floorplan.py` are sized from the packed logic of abaaa07. On that netlist every band is 100 to 105% full and the script stops before placement, naming the bands. The bands have been placed and routed only on a small stand-in, and any cluster other than a carry chain, a wide multiplexer or a flip-flop with its logic that spans two bands would still fail to place (`runs/impl/2026-12-21-floorplan-bands.md`, commits d4cf61a and 1b8edce).
 * One sector engine reaches 92.1 and 96.7 MHz out of context at 6ff07a8, which misses the 120 MHz core clock itself. Its worst path runs from the extraction's pass decision (`take_after`) into the front end's strobe copies, mostly routing; the extraction alone reaches about 100 MHz, limited by the second cycle's 23-way group read and its counts. The front end's own paths reach 146 to 158 MHz out of context with a registered stand-in for the extraction (`runs/ooc/2026-12-21-search-front.md`). Hold was not checked.
-* The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. `make ooc-link` fails for this reason, while its receiver part (`make ooc-link-rx`) passes. One trainer serves the six links; in the link side testbench the links come up 16.6 us after their reset while no slots run and a link 38.6 us after its return while they do (`runs/impl/2026-12-25-link-restart.md`). Out of context nothing holds the receiver's link-clock logic next to its pins, and the placer puts it far from them. Its pair registers feed only the history, so they can sit between pad and logic, and since 34d9b3a the route from the pads limits none of the four seeds; at 886b6b6 the quiet timer does, on every seed.
+* The link hit path reaches 141.3 and 148.3 MHz out of context against 160 at 898fd06, limited by each layer-2 merge's choice, with 8,148 logic cells; the router's section-cut compare, which had brought it to 118.8 and 127.2 MHz at abaaa07, is registered since 898fd06 (`runs/impl/2026-12-21-tail-burst.md`). The link side is still about twice the plan's 7,000 cells. `make ooc-link` fails for this reason, while its receiver part (`make ooc-link-rx`) passes. One trainer serves the six links; in the link side testbench the links come up 16.6 us after their reset while no slots run and a link 38.6 us after its return while they do (`runs/impl/2026-12-25-link-restart.md`). Out of context nothing holds the receiver's link-clock logic next to its pins, and the placer puts it far from them. Its pair registers feed only the history, so they can sit between pad and logic, and since 34d9b3a the route from the pads limits none of the four seeds; at e144530 the quiet timer does on two of them.
 * The binner side of a sector misses 160 MHz out of context on every seed by 3 to 5 MHz since 898fd06 (155.4 to 156.7 MHz, on the FIFO's pointers into its write control and a binner compare). The seed unit (2,115 cells and 13 block RAMs at b78b2bd, 142 to 144 MHz, limited by the key compare at the meta RAM output) misses its share and its target. The SDRAM side misses its share, and its `clk_sys` misses 167 MHz on placer seed 2 (6,664 cells at a5245c6, `clk_core` 168.3 and 166.0 MHz, `clk_sys` 172.8 and 164.1 MHz, the seed 2 path running from the arbiter's handshake into the bulk port's read count; a change of one block's place in the source moved that figure from 169.4 to 164.1 MHz, `runs/impl/2026-12-22-sdram-ooc.md`). The spy tap's products of ten and the seed count take 4 MULT18X18D, where the plan gives the SDRAM side none.
 * Link training steps the delays four taps at a time, so the trained sampling point lies up to four taps from the eye's centre, and the pin and bank plan's margin in operation falls from 215 to 103 ps at the assumed 32 ps tap (71af125). The training windows rest on the interface's frame timing: once the flywheel is locked they lie between slot cycles 720 and 932, and before the lock they need 1,472 link cycles without a frame sign (7901d1d). A frame outside that timing can still reach a window, and only a frame sign in the window catches it, which frame data can avoid. At full occupancy the links wait for the flywheel's lock after a relock, and the recovery takes 79.0 us of the 100 us. A mark that is not the upstream's would place the windows wrongly while the flywheel keeps it. The parser takes the first 720 symbols after training as a dropped frame, so a link trained on a wrong alignment goes down up to about 7 us after its training instead of 1 us. The receiver testbench has no case that trains before the slots lock while a frame passes in every slot, where the training waits for the lock by design. No case trains with a tap step other than the simulation model's 25 ps, and the link side testbench has no jitter (`runs/impl/2026-12-22-training-windows.md`).
 * A reset of a link's own domain restarts its training from step 0 (f159b65, 34d9b3a). Requests that the core sent before it saw the reset are absorbed by the link side while the reset lasts; for a reset shorter than the core's view of it (about 60 ns, which the clock monitor does not produce) the first request after the restart waits 0.6 us, which rests on the measurement's length and is not asserted. The receiver testbench asserts its link resets on a link clock edge, while the reset bridge asserts them at once, and no case holds a link in reset while its clock is still stopped. In the top-level cases of a second stop (`link_restop_eye_centre`, `link_restop_in_window`) only the eye check catches the fault, because with equal pair delays tap 0 lies at the centre of the neighbouring bit's eye and every record stays exact; neither testbench drifts the data against its clock after training. Those cases place the second stop by absolute time, which the sweep check fails when the training's timing moves, use stops of 0.5 and 1 us because a 0.2 us stop can fall inside the clock monitor's tolerance, and run at full occupancy on link 2 after a 21.45 us first stop only (`runs/impl/2026-12-25-link-restart.md`).
@@ -109,7 +109,7 @@ The whole CI run is one command from a clean checkout:
 
 It installs pytest and numpy for the `python3` on the path (with its own pip, or as Debian packages), stops with a clear message when an EDA tool is missing, and then calls `make ci`. That runs seven stages in four lanes side by side (lint, model tests and planted faults; unit testbenches; top-level testbench; synthesis and packing), because synthesis alone takes most of the run on one core. Every stage runs even after a failure, so one run shows every miss. Each stage writes its own log, the logs are printed in stage order at the end with each stage's time, and the last line gives the count of stages passed and failed. A stage without a result counts as failed. A stage listed in `CI_KNOWN_MISSES` (`mk/ci.mk`) counts as a known miss when it fails and fails the run when it passes. The list holds `pack`, because the whole image does not fit the device (see the known issues).
 
-A clean-clone run of commit 3939556 with an empty home folder took 16 min 52 s and passed six stages, with packing as the listed known miss: lint 22 s, model tests 26 s and planted faults 212 s in one lane, unit testbenches 401 s, top-level testbench with the short host cases 1,011 s, synthesis 899 s and packing 20 s (97,435 logic cells, 116%; `runs/impl/2026-12-25-link-restart.md`). A full-length run shared the machine with it, and the later commits change comments and documents only.
+A clean-clone run of commit 3939556 with an empty home folder took 16 min 52 s and passed six stages, with packing as the listed known miss: lint 22 s, model tests 26 s and planted faults 212 s in one lane, unit testbenches 401 s, top-level testbench with the short host cases 1,011 s, synthesis 899 s and packing 20 s (97,435 logic cells, 116%; `runs/impl/2026-12-25-link-restart.md`). A full-length run shared the machine with it. The later commits change comments, documents and one expression of the receiver that yosys proves equivalent.
 
 | Stage | Command | Contents |
 |---|---|---|

@@ -64,16 +64,16 @@ Six runs with pair delays as well (`run_cases.py one`, not in CI), `directed_mim
 | link 2 stopped again for 1 us 22 us after its return | 0, 0.25, 0.5 | 11 | 45.3 us after the second return | 3.3 taps |
 | link 2, `directed_full`, stopped again for 0.5 us 19.5 us after its return | 0.5, 0.2, 0.37 | 12 | 48.6 us after the second return | 3.3 taps |
 
-Out of context, the receiver wrapper (one receiver with the six-link trainer, static placer, 320 MHz link clock, 160 MHz core clock), `make ooc-link LINK_SEEDS="1 2 3 4"` on checkouts of each commit, in MHz. 886b6b6 only shares the picked nibble between the symbol and its idle flags and drops an alias of `write_valid`; yosys `equiv_simple` proves its receiver equal to 34d9b3a's (1,667 equivalence cells, none unproven, and the same script fails on a copy with one condition inverted), but synthesis maps it differently.
+Out of context, the receiver wrapper (one receiver with the six-link trainer, static placer, 320 MHz link clock, 160 MHz core clock), `make ooc-link LINK_SEEDS="1 2 3 4"` on checkouts of each commit, in MHz. The two later commits change no behaviour: 886b6b6 shares the picked nibble between the symbol and its idle flags and drops an alias of `write_valid`, and e144530 takes the alignment check's idle flag from the per-lane flags instead of comparing the symbol again. yosys `equiv_simple` proves each receiver equal to the one before (1,667 and 1,679 equivalence cells, none unproven; the same script fails on a copy with one condition inverted), but synthesis maps each differently.
 
-| Seed | clk_link 7901d1d | clk_link f159b65 | clk_link 34d9b3a | clk_link 886b6b6 | clk_core 7901d1d | clk_core f159b65 | clk_core 34d9b3a | clk_core 886b6b6 |
+| Seed | clk_link 7901d1d | clk_link f159b65 | clk_link 34d9b3a | clk_link e144530 | clk_core 7901d1d | clk_core f159b65 | clk_core 34d9b3a | clk_core e144530 |
 |---|---|---|---|---|---|---|---|---|
-| 1 | 339.1 | 354.4 | 382.1 | 359.6 | 188.6 | 188.2 | 199.2 | 193.6 |
-| 2 | 315.8 | 338.4 | 379.8 | 359.6 | 181.4 | 189.5 | 194.0 | 184.8 |
-| 3 | 343.6 | 337.3 | 348.8 | 368.7 | 174.4 | 197.1 | 197.7 | 195.9 |
-| 4 | 351.6 | 322.7 | 365.6 | 348.8 | 178.6 | 202.2 | 195.4 | 201.1 |
+| 1 | 339.1 | 354.4 | 382.1 | 347.0 | 188.6 | 188.2 | 199.2 | 193.7 |
+| 2 | 315.8 | 338.4 | 379.8 | 348.8 | 181.4 | 189.5 | 194.0 | 194.8 |
+| 3 | 343.6 | 337.3 | 348.8 | 347.5 | 174.4 | 197.1 | 197.7 | 202.9 |
+| 4 | 351.6 | 322.7 | 365.6 | 360.0 | 178.6 | 202.2 | 195.4 | 184.8 |
 
-Logic cells: 2,221 at 7901d1d, 2,191 at f159b65, 2,239 at 34d9b3a, 2,168 and 1,381 flip-flops at 886b6b6 (2,133 at 66ba215). The working tree of f159b65 before its commit gave 359.7 and 193.9 MHz on seed 1 and the same figures on the other seeds, so nextpnr did not repeat itself exactly there; the checkout and the working tree of 886b6b6 gave the same figures. An intermediate tree with the write back in place but the pair register still shared missed 320 MHz on seeds 1, 3 and 4 (303.4, 308.6, 319.3 MHz), seed 1 on a 2.80 ns route from the pad. At 886b6b6 every seed's link clock is limited by the quiet timer's count and stop, 2.71 to 2.86 ns:
+At 886b6b6 the link clock reached 359.6, 359.6, 368.7 and 348.8 MHz and the core clock 193.6, 184.8, 195.9 and 201.1 MHz. Logic cells: 2,221 at 7901d1d, 2,191 at f159b65, 2,239 at 34d9b3a, 2,168 at 886b6b6, 2,154 and 1,380 flip-flops at e144530 (2,133 at 66ba215). The working tree of f159b65 before its commit gave 359.7 and 193.9 MHz on seed 1 and the same figures on the other seeds, so nextpnr did not repeat itself exactly there; the checkout and the working tree of 886b6b6 gave the same figures. An intermediate tree with the write back in place but the pair register still shared missed 320 MHz on seeds 1, 3 and 4 (303.4, 308.6, 319.3 MHz), seed 1 on a 2.80 ns route from the pad. At e144530 the link clock's worst paths are 2.77 to 2.88 ns: the quiet timer's count and stop on seeds 2 and 4, a step toggle into the MOVE shift register's reset on seed 1 and lane 0's offset register on seed 3.
 
 ```
 Info:   clk-to-q  0.40  0.40 Source u_rx.u_capture.quiet_timer_TRELLIS_FF_Q.Q
@@ -81,9 +81,9 @@ Info:      setup  0.00  2.87 Source u_rx.u_capture.quiet_TRELLIS_FF_Q.DI
 Info: 1.50 ns logic, 1.36 ns routing
 ```
 
-The core clock is limited by the parser on seed 1 (`index` to `push_word`) and by the trainer's context write on seeds 2 to 4, 5.0 to 5.4 ns with 3.3 to 3.9 ns of routing.
+The core clock is limited by the parser on seeds 1 to 3 and by the trainer's context write on seed 4, 4.9 to 5.4 ns with 3.4 to 3.9 ns of routing.
 
-![Placement of the receiver wrapper at 886b6b6, seed 4, with its pads at the left edge](2026-12-25-link-restart-seed4.png)
+![Placement of the receiver wrapper at e144530, seed 1, with its pads at the left edge](2026-12-25-link-restart-seed1.png)
 
 ## Not run or unchecked
 
